@@ -1,0 +1,41 @@
+# bis_view: one of four identical view partitions of Odell-BIS (IHP SG13G2).
+# Port budgets, crossings and paths of this level follow the implementation
+# and stay in the project's own configuration.
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000                  # ceiling: twice the planned 16,000 cells
+
+[limits]
+ir_drop_pct = 2.0              # 2% of the 3% per rail; the top level holds 1%
+
+[routing]
+top_layer = "Metal5"           # signals on Metal1 to Metal5
+top_supply_layer = "TopMetal1" # grid on Metal5 and TopMetal1
+
+# CORECLK 115.2 MHz, setup uncertainty 3% of the period, hold 50 ps
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 8.680
+uncertainty_ns = [0.050, 0.2604]
+
+# CAMCLK 76.8 MHz
+[[timing.clock]]
+name = ["cam_clk"]
+modes = ["func"]
+period_ns = 13.020
+uncertainty_ns = [0.050, 0.3906]
+
+# SCANCLK 25 MHz, scan shift only; every clock of the shift mode
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 40.000
+uncertainty_ns = [0.050, 1.200]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.000
+uncertainty_ns = [0.050, 1.200]
