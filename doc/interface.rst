@@ -1,0 +1,419 @@
+.. ==========================================================================
+.. interface.rst -- Odell-BIS ports, registers and data formats
+.. ==========================================================================
+
+=====================================
+Odell-BIS Interface Specification
+=====================================
+
+Odell-BIS takes four camera streams, an encoder position and configuration
+packets, and sends stitched rows of 1,856 pixels to the host. This document
+defines what is seen at the ports of both levels, the registers, the
+configuration packet, the row format, and the outcome wherever two requests
+meet on one address or resource. It is the reference for the testbench and
+the reference model. The plan (Odell-BIS Specification) gives the
+architecture, clocking and floorplan.
+
+1. Conventions
+==============
+
+Pixels are 10-bit unsigned. Every bus is little-endian (bit 0 is the least
+significant). A transfer on a valid/ready interface happens on a rising edge
+of the interface clock where both valid and ready are 1. Valid never depends
+combinationally on ready, and once valid is 1 the data is held until the
+transfer. Encoder positions are 24-bit unsigned and wrap; a comparison of two
+positions a <= b means that the 24-bit difference b - a, read as a signed
+number, is not negative.
+
+2. Top-Level Ports (``odell_bis``)
+==================================
+
+The top-level ports are listed in the following table. The clock column
+gives the clock that times the port.
+
+=================== ===== ======= ============ =================================================
+Port                Dir   Width   Clock        Function
+=================== ===== ======= ============ =================================================
+``core_clk``        in    1       --           Core clock, 115.2 MHz
+``rst_n``           in    1       async        Chip reset, active low
+``camV_clk``        in    1       --           Camera V forwarded clock, 76.8 MHz (V = 0 to 3)
+``camV_pix``        in    10      ``camV_clk`` Camera V pixel
+``camV_lval``       in    1       ``camV_clk`` Camera V line start, high on the first pixel only
+``enc_pos``         in    24      async        Spindle encoder position, stable around the strobe
+``enc_strobe``      in    1       async        Encoder strobe, a new position on each rising edge
+``host_clk``        in    1       --           Host link clock, 100 MHz
+``host_rst_n``      in    1       async        Link reset from the frame transmitter, active low
+``cfg_data``        in    16      ``host_clk`` Configuration packet word
+``cfg_valid``       in    1       ``host_clk`` Configuration word valid
+``cfg_ready``       out   1       ``host_clk`` Configuration word accepted
+``strip_clk``       out   1       --           Forwarded copy of ``host_clk``
+``strip_data``      out   32      ``strip_clk`` Row output word
+``strip_valid``     out   1       ``strip_clk`` Row output word valid
+``strip_ready``     in    1       ``host_clk`` Host ready for a row word
+``scan_clk``        in    1       --           Scan shift clock, 25 MHz
+``scan_mode``       in    1       static       1 selects ``scan_clk`` at every clock root
+``scan_en``         in    1       ``scan_clk`` Scan shift enable
+``scan_in``         in    10      ``scan_clk`` Scan chain inputs
+``scan_out``        out   10      ``scan_clk`` Scan chain outputs, 0 while ``scan_mode`` is 0
+=================== ===== ======= ============ =================================================
+
+The camera interface sends one pixel on every rising edge of ``camV_clk``.
+``camV_lval`` is 1 with the first pixel of each 512-pixel line and 0 with the
+other 511. Lines may follow each other with no gap. A new ``camV_lval``
+before the 512th pixel of a line ends that line, which is then discarded.
+Pixels after the 512th of a line and before the next ``camV_lval`` are
+ignored.
+
+The encoder position is captured on the rising edge of ``enc_strobe`` after
+it has passed a two-stage synchronizer. ``enc_pos`` must be stable from
+20 ns before the strobe's rising edge until 40 ns after it, and strobes must
+be at least 100 ns apart.
+
+3. Partition Ports (``bis_view``)
+=================================
+
+The partition ports are listed in the following table. ``core_clk`` here is
+the ungated branch; the partition gates its datapath clock itself.
+
+=================== ===== ======= ============ =================================================
+Port                Dir   Width   Clock        Function
+=================== ===== ======= ============ =================================================
+``cam_clk``         in    1       --           Camera clock
+``cam_pix``         in    10      ``cam_clk``  Camera pixel
+``cam_lval``        in    1       ``cam_clk``  Camera line start
+``core_clk``        in    1       --           Core clock, ungated
+``core_clk_en``     in    1       ``core_clk`` Enable of the partition's root clock gate
+``rst_n``           in    1       async        Register bank and activity toggle reset
+``core_rst_n``      in    1       async        Datapath reset
+``cam_rst_n``       in    1       async        Camera domain reset, and flush of the FIFO read half
+``cam_alive``       out   1       ``cam_clk``  Activity toggle, inverts on every ``cam_clk`` edge
+``cfg_wr``          in    1       ``core_clk`` Register write strobe
+``cfg_addr``        in    6       ``core_clk`` Register address
+``cfg_wdata``       in    16      ``core_clk`` Register write data
+``enc_pos``         in    24      ``core_clk`` Broadcast encoder position
+``enc_tick``        in    1       ``core_clk`` 1 for one cycle when ``enc_pos`` is new
+``row_pos``         in    18      ``core_clk`` Grid row that ``row_sched`` awaits
+``row_go``          in    1       ``core_clk`` 1 for one cycle: stream row ``row_pos``
+``row_ready``       out   1       ``core_clk`` The view holds both lines that bracket ``row_pos``
+``row_skip``        out   1       ``core_clk`` The view can never hold both lines for ``row_pos``
+``seam_offset``     in    10      ``core_clk`` Seam offset, signed, in quarter pixels
+``vout_pix``        out   10      ``core_clk`` Warped pixel
+``vout_valid``      out   1       ``core_clk`` Warped pixel valid
+``vout_ready``      in    1       ``core_clk`` Top ready for a warped pixel
+``vout_first``      out   1       ``core_clk`` 1 with the first pixel (x = 0) of a row
+``scan_clk``        in    1       --           Scan shift clock
+``scan_mode``       in    1       static       1 selects ``scan_clk`` at the partition's clock roots
+``scan_en``         in    1       ``scan_clk`` Scan shift enable, also the clock gates' test enable
+``scan_in``         in    2       ``scan_clk`` Scan chain inputs
+``scan_out``        out   2       ``scan_clk`` Scan chain outputs
+=================== ===== ======= ============ =================================================
+
+``row_ready`` and ``row_skip`` are never 1 together, and both are 0 while the
+view streams a row. ``row_pos`` is stable from the cycle before ``row_go``
+until the view has sent the last pixel of that row. After ``row_go`` the view
+sends exactly 512 pixels, x = 0 to 511 in order, with ``vout_first`` on x = 0.
+``seam_offset`` is sampled once at ``row_go`` and holds for the whole row.
+
+4. Configuration Packets
+========================
+
+A configuration packet is two 16-bit words on ``cfg_data``. The first word
+names the target and the register, and the second carries the data. Words
+are counted from the first word after ``rst_n`` or after a host domain reset,
+so the first word after either reset always starts a new packet, and a packet
+that a reset cuts off is discarded.
+
+The fields of the first word are given in the following table.
+
+========= ========== ====================================================
+Bits      Field      Meaning
+========= ========== ====================================================
+[5:0]     address    Register address
+[7:6]     --         Ignored
+[10:8]    target     0 to 3: view 0 to 3; 4: all four views; 7: top; 5 and 6: none
+[15:11]   --         Ignored
+========= ========== ====================================================
+
+A write to an address that the target lacks, or to target 5 or 6, is taken
+and has no effect. A write to a view that is disabled or missing takes effect
+at once, because the view registers run on the ungated core clock and only
+``rst_n`` clears them. The new value applies from the next row released
+after the write reaches the register. Writes take effect in the order that
+their packets were sent.
+
+5. Registers
+============
+
+Every register is write-only and is cleared to its reset value by ``rst_n``
+alone. A field narrower than 16 bits takes the low bits of the data word.
+
+5.1 Top Registers (target 7)
+----------------------------
+
+The top registers are listed in the following table.
+
+======= =============== ===== ======= ============================================================
+Address Name            Bits  Reset   Meaning
+======= =============== ===== ======= ============================================================
+0x00    ``VIEW_ENABLE`` [3:0] 0xF     Bit V enables view V. A disabled view is held in reset and missing
+0x01    ``SEAM_CTRL``   [2:0] 0x5     [0] seam loop on; [2:1] gain G, offset step = residual x 2^G quarter pixels
+0x02    ``FILL``        [9:0] 0x000   Pixel value written to columns that no present view covers
+0x03    ``SEAM_MARGIN`` [15:0] 0x0020 A residual is taken only if it beats the zero-shift sum by more than this
+0x04    ``SEAM_WINDOW`` [8:0] 0x080   Offsets saturate at plus and minus this many quarter pixels
+======= =============== ===== ======= ============================================================
+
+5.2 View Registers (targets 0 to 4)
+-----------------------------------
+
+Each view has the registers in the following table. Target 4 writes the same
+value into all four views in the same cycle.
+
+======= =============== ====== ======= =========================================================
+Address Name            Bits   Reset   Meaning
+======= =============== ====== ======= =========================================================
+0x00    ``K0``          [15:0] 0x0000  Radial shift, signed, 4 fraction bits (1/16 pixel)
+0x01    ``K1``          [15:0] 0x0000  Linear term, signed, 16 fraction bits
+0x02    ``K2``          [15:0] 0x0000  Quadratic term, signed, 24 fraction bits
+0x03    ``CENTRE``      [9:0]  0x100   Radial centre of the warp, in pixels
+0x04    ``GRID_OFFSET`` [15:0] 0x0000  Angular offset of the view, signed, in encoder counts
+======= =============== ====== ======= =========================================================
+
+The view offsets ``GRID_OFFSET`` must differ by less than 64 counts between
+any two views, or a view can fall behind the row grid and stay missing.
+
+6. Row Output
+=============
+
+Each row that the host receives is 582 words on ``strip_data``: two header
+words and 580 pixel words. Rows are sent whole and in increasing row order.
+The header words are defined in the following table.
+
+====== ======= ===================================================================
+Word   Bits    Field
+====== ======= ===================================================================
+0      [17:0]  Row number (grid position divided by 64, modulo 2^18)
+0      [21:18] Missing views, bit V = 1 if view V was not present in this row
+0      [29:22] Dropped rows: rows of the grid between the previous row sent and this one, saturating at 255; 0 for the first row after ``rst_n``
+0      [31:30] 0
+1      [9:0]   Seam offset of view 1 used in this row (signed, quarter pixels)
+1      [19:10] Seam offset of view 2
+1      [29:20] Seam offset of view 3
+1      [31:30] 0
+====== ======= ===================================================================
+
+The 1,856 pixels of a row are packed 16 at a time into five words. Pixel
+16g + i of the row occupies bits 10i + 9 to 10i of a 160-bit group G(g), and
+pixel word 5g + j (j = 0 to 4) is G(g) bits 32j + 31 to 32j. There are 116
+groups.
+
+The dropped count is the difference of the two row numbers less one, modulo
+2^18, saturated at 255. It therefore counts rows dropped for lack of a strip
+row, rows dropped while the host domain was in reset, and grid rows that no
+view could serve.
+
+7. Row Content
+==============
+
+This section defines the value of every pixel of a row, which the reference
+model computes and the testbench compares bit for bit.
+
+7.1 Line Capture and Tags
+-------------------------
+
+Each view stores the last complete camera lines. A line is complete when all
+512 of its pixels have been written to the line store. The tag of a line is
+the broadcast encoder position held in the partition in the cycle that the
+line's first pixel leaves the camera FIFO, plus ``GRID_OFFSET`` sign-extended
+to 24 bits. The broadcast position is the last ``enc_pos`` captured before
+that cycle. The view holds at most three complete lines; a fourth line being
+written replaces the oldest.
+
+A strobe whose rising edge lies within 40 ``core_clk`` cycles before a line's
+first pixel at the camera pins, or within 20 cycles after it, may or may not
+count for that line's tag. Outside that window the tag is exact.
+
+7.2 Bracketing Lines and Angular Weight
+---------------------------------------
+
+Row r lies at grid position R = 64 r (24 bits). The bracketing lines of row
+r are the two complete lines n and n + 1, consecutive in arrival order, for
+which tag(n) <= R and R < tag(n + 1), n being the newest such line. The
+angular weight is
+
+    fa = floor(64 (R - tag(n)) / (tag(n + 1) - tag(n)))
+
+with both differences taken modulo 2^24, so 0 <= fa <= 63. ``row_ready`` is
+1 when a view holds both bracketing lines of ``row_pos``. ``row_skip`` is 1
+when the view holds no complete line, or when its oldest complete line has a
+tag greater than R.
+
+7.3 Warp
+--------
+
+For output pixel x (0 to 511) of view V, with u = x - ``CENTRE``, the source
+position is the signed number with 24 fraction bits
+
+    P(x) = x 2^24 + K0 2^20 + S 2^22 + K1 2^8 u + K2 u^2
+
+where S is the seam offset sampled at ``row_go`` (0 for view 0). The source
+index is s = floor(P / 2^24) and the fraction is fx = floor(P / 2^18) mod 64.
+The two sample indices are a = clamp(s, 0, 511) and b = clamp(s + 1, 0, 511).
+With L0 the older and L1 the newer bracketing line,
+
+    top = L0[a] (64 - fx) + L0[b] fx
+    bot = L1[a] (64 - fx) + L1[b] fx
+    pix = floor((top (64 - fa) + bot fa + 2048) / 4096)
+
+The coefficients must keep the slope dP/dx within 0.5 and 1.5 pixels per
+pixel over the line. Outside that range the result is still as defined, but
+a row may take longer than 768 cycles.
+
+7.4 Blend
+---------
+
+Pixel x of view V lies at row column c = 448 V + x. Seam s (0 to 2) covers
+columns 448 (s + 1) to 448 (s + 1) + 63, where view s is on the left at
+x = 448 + j and view s + 1 on the right at x = j, with j = c - 448 (s + 1).
+Each present view contributes to its columns as follows.
+
+* Outside the seams, its pixel p.
+* In a seam whose other view is present, floor(p j / 64) as the right-hand
+  view and floor(p (64 - j) / 64) as the left-hand view.
+* In a seam whose other view is missing, its pixel p.
+
+Each column holds the sum of the contributions, or ``FILL`` where no present
+view covers it. A row with no present view is never sent.
+
+7.5 Seam Search
+---------------
+
+With N = ``SEAM_SHIFTS``, for each seam whose two views are both present the
+sum of absolute differences for shift d (-N/2 to N/2 - 1) is
+
+    SAD(d) = sum over j = N/2 to 64 - N/2 of | Lp[j] - Rp[j + d] |
+
+where Lp[j] is pixel x = 448 + j of the left view and Rp[k] pixel x = k of
+the right view, both as the views sent them. Let m be the least SAD. The
+residual is the shift with SAD m if exactly one shift has SAD m and
+SAD(0) - m > ``SEAM_MARGIN``; otherwise it is 0.
+
+7.6 Seam Loop
+-------------
+
+After each released row, the offset O(s + 1) of view s + 1 (s = 0 to 2)
+becomes clamp(O + residual 2^G, -W, W), with G and W from ``SEAM_CTRL`` and
+``SEAM_WINDOW``. The offset holds instead if the seam loop is off, or if view
+s or view s + 1 was missing in this row or in either of the two rows released
+before it. The new offsets apply to the next row released, and the header of
+each row carries the offsets that it used. ``rst_n`` sets every offset to 0.
+A dropped row changes no offset.
+
+8. Row Release
+==============
+
+``row_sched`` keeps the awaited row r and broadcasts it on ``row_pos``. A view
+is live when it is enabled, its camera clock runs, and its resets are
+released. Row r is decided once no view is streaming, the offsets of the last
+released row are applied, and every live view shows ``row_ready`` or
+``row_skip``. Then:
+
+* if no live view shows ``row_ready`` (every live view shows ``row_skip``, or
+  no view is live), r is set to E / 64 + 1, where E is the last captured
+  encoder position, and is decided again;
+* else, if no strip row is free or the host domain is in reset, row r is
+  dropped for every view and r advances by one;
+* else ``row_go`` releases row r, its present set is the live views that show
+  ``row_ready``, and r advances by one.
+
+A view shows neither ``row_ready`` nor ``row_skip`` for at most 16 cycles
+after ``row_pos`` changes or a line completes, while it decides. Rows that are
+dropped or passed over appear only in the next header's dropped count.
+
+9. Where Requests Meet
+======================
+
+The outcome, or the free order, wherever two requests meet on one resource
+is given in the following table.
+
+=============================================== ================================================================
+Case                                            Outcome
+=============================================== ================================================================
+Two views write the same seam word              The right-hand view writes its lanes first, and the left-hand view
+                                                merges into them by read-modify-write. Each pixel is the sum of
+                                                the two truncated contributions, whichever lanes share a word
+A strip bank is wanted by ``blend`` and         ``blend`` wins. ``row_out`` waits, and the seam cycles of banks 1
+``row_out`` in one cycle                        and 2 never go to ``row_out``
+The line store is wanted by the resampler       The resampler's write wins, and the warp waits one cycle
+and the warp in one cycle
+A register write and a row release in one cycle The write applies from the next row released
+A write to a disabled or missing view           Taken, and applied at once
+A write to a missing address or target          Taken, with no effect
+Target 4 and a later write to one view          Applied in packet order
+Row r dropped while row r - 1 is still sent     Row r - 1 is sent whole; row r appears only in the dropped count
+A host domain reset during a row                The row is cut off and never resent. Output resumes at the next
+                                                whole row after the reset ends, with a header
+A camera stop while its view streams            The view finishes the row from its line store and is missing from
+                                                the next row on
+A camera stop while ``row_sched`` waits for it  The view is taken out of the wait at once, and the row goes with
+                                                it missing
+=============================================== ================================================================
+
+10. Resets
+==========
+
+Each reset's effect and minimum length are given in the following table. A
+port never accepts a transfer while the logic behind it is in reset:
+``cfg_ready`` and ``strip_valid`` are 0 while the host domain is in reset,
+and a view shows neither ``row_ready`` nor ``vout_valid`` while its datapath
+is in reset.
+
+=================== ========================================== ===================================================
+Reset               Clears                                     Minimum length
+=================== ========================================== ===================================================
+``rst_n``           Everything, registers and offsets included 16 cycles of ``core_clk``, with ``core_clk`` running
+``host_rst_n``      Host domain, both halves of the output and 8 cycles of ``host_clk``, and at least 80 ns
+                    configuration FIFOs, the packet decoder,
+                    and the row being sent
+view disable        The view's camera domain and datapath      Held while the enable bit is 0
+camera clock stop   The view's camera domain at once, its      Held until the clock runs again and the
+                    datapath at the next row boundary          row-boundary reset is done
+host clock stop     As ``host_rst_n``                          Held until the clock runs again
+=================== ========================================== ===================================================
+
+11. Clock Stop and Restart
+==========================
+
+Each camera clock and the host clock drive an activity toggle, which is
+synchronized into ``core_clk``. A clock is taken as stopped when its toggle
+has not changed for 48 ``core_clk`` cycles, which with the synchronizer and
+the toggle's own period detects a stop within 64 cycles of the clock's last
+edge. It is taken as running again after 16 toggle changes in a row with no
+gap of 8 or more cycles.
+
+A camera stop is handled in the following order.
+
+1. The view stops being live at once, so ``row_sched`` no longer waits for
+   it. If it is streaming a row, it finishes that row from its line store.
+2. ``cam_rst_n`` is asserted at once. It resets the camera domain and the
+   write half of the camera FIFO, and inside the partition it also clears
+   the FIFO's read half and the partial line on ``core_clk``, without
+   touching the warp or the stored lines.
+3. Once the view is not streaming, ``core_rst_n`` is asserted, which clears
+   the stored lines and the warp, and four cycles later ``core_clk_en`` is
+   set to 0.
+4. ``cam_rst_n`` and ``core_rst_n`` stay asserted until the clock runs again
+   and step 3 is done, however short the stop.
+5. On restart ``core_clk_en`` is set to 1, and four cycles later
+   ``core_rst_n`` and ``cam_rst_n`` are released together. The view is live
+   from then on. It holds no line, so it shows ``row_skip`` until its first
+   fresh line is complete, and it rejoins at the first row that its fresh
+   lines bracket.
+
+A view disable follows the same steps, with the enable bit in place of the
+clock, and a view enable follows step 5.
+
+A host clock stop, or ``host_rst_n`` at 0, resets the host domain at once,
+resets the core halves of the output and configuration FIFOs and the packet
+decoder, cuts off the row being sent, and makes ``row_sched`` drop every row.
+The reset is released once ``host_rst_n`` is 1 and the host clock runs, and
+output resumes with the next row released after that.
