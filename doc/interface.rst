@@ -21,7 +21,7 @@ Pixels are 10-bit unsigned. Every bus is little-endian (bit 0 is the least
 significant). A transfer on a valid/ready interface happens on a rising edge
 of the interface clock where both valid and ready are 1. Valid never depends
 combinationally on ready, and once valid is 1 the data is held until the
-transfer. Encoder positions are 24-bit unsigned and wrap; a comparison of two
+transfer. Encoder positions are 24-bit unsigned and wrap. A comparison of two
 positions a <= b means that the 24-bit difference b - a, read as a signed
 number, is not negative.
 
@@ -31,31 +31,31 @@ number, is not negative.
 The top-level ports are listed in the following table. The clock column
 gives the clock that times the port.
 
-=================== ===== ======= ============ =================================================
-Port                Dir   Width   Clock        Function
-=================== ===== ======= ============ =================================================
-``core_clk``        in    1       --           Core clock, 115.2 MHz
-``rst_n``           in    1       async        Chip reset, active low
-``camV_clk``        in    1       --           Camera V forwarded clock, 76.8 MHz (V = 0 to 3)
-``camV_pix``        in    10      ``camV_clk`` Camera V pixel
-``camV_lval``       in    1       ``camV_clk`` Camera V line start, high on the first pixel only
-``enc_pos``         in    24      async        Spindle encoder position, stable around the strobe
-``enc_strobe``      in    1       async        Encoder strobe, a new position on each rising edge
-``host_clk``        in    1       --           Host link clock, 100 MHz
-``host_rst_n``      in    1       async        Link reset from the frame transmitter, active low
-``cfg_data``        in    16      ``host_clk`` Configuration packet word
-``cfg_valid``       in    1       ``host_clk`` Configuration word valid
-``cfg_ready``       out   1       ``host_clk`` Configuration word accepted
-``strip_clk``       out   1       --           Forwarded copy of ``host_clk``
+=================== ===== ======= ============= =================================================
+Port                Dir   Width   Clock         Function
+=================== ===== ======= ============= =================================================
+``core_clk``        in    1       --            Core clock, 115.2 MHz
+``rst_n``           in    1       async         Chip reset, active low
+``camV_clk``        in    1       --            Camera V forwarded clock, 76.8 MHz (V = 0 to 3)
+``camV_pix``        in    10      ``camV_clk``  Camera V pixel
+``camV_lval``       in    1       ``camV_clk``  Camera V line start, high on the first pixel only
+``enc_pos``         in    24      async         Spindle encoder position, stable around the strobe
+``enc_strobe``      in    1       async         Encoder strobe, a new position on each rising edge
+``host_clk``        in    1       --            Host link clock, 100 MHz
+``host_rst_n``      in    1       async         Link reset from the frame transmitter, active low
+``cfg_data``        in    16      ``host_clk``  Configuration packet word
+``cfg_valid``       in    1       ``host_clk``  Configuration word valid
+``cfg_ready``       out   1       ``host_clk``  Configuration word accepted
+``strip_clk``       out   1       --            Forwarded copy of ``host_clk``
 ``strip_data``      out   32      ``strip_clk`` Row output word
 ``strip_valid``     out   1       ``strip_clk`` Row output word valid
-``strip_ready``     in    1       ``host_clk`` Host ready for a row word
-``scan_clk``        in    1       --           Scan shift clock, 25 MHz
-``scan_mode``       in    1       static       1 selects ``scan_clk`` at every clock root
-``scan_en``         in    1       ``scan_clk`` Scan shift enable
-``scan_in``         in    10      ``scan_clk`` Scan chain inputs
-``scan_out``        out   10      ``scan_clk`` Scan chain outputs, 0 while ``scan_mode`` is 0
-=================== ===== ======= ============ =================================================
+``strip_ready``     in    1       ``host_clk``  Host ready for a row word
+``scan_clk``        in    1       --            Scan shift clock, 25 MHz
+``scan_mode``       in    1       static        1 selects ``scan_clk`` at every clock root
+``scan_en``         in    1       ``scan_clk``  Scan shift enable
+``scan_in``         in    10      ``scan_clk``  Scan chain inputs
+``scan_out``        out   10      ``scan_clk``  Scan chain outputs, 0 while ``scan_mode`` is 0
+=================== ===== ======= ============= =================================================
 
 The camera interface sends one pixel on every rising edge of ``camV_clk``.
 ``camV_lval`` is 1 with the first pixel of each 512-pixel line and 0 with the
@@ -73,7 +73,7 @@ be at least 100 ns apart.
 =================================
 
 The partition ports are listed in the following table. ``core_clk`` here is
-the ungated branch; the partition gates its datapath clock itself.
+the ungated branch, and the partition gates its datapath clock itself.
 
 =================== ===== ======= ============ =================================================
 Port                Dir   Width   Clock        Function
@@ -108,11 +108,18 @@ Port                Dir   Width   Clock        Function
 ``scan_out``        out   2       ``scan_clk`` Scan chain outputs
 =================== ===== ======= ============ =================================================
 
-``row_ready`` and ``row_skip`` are never 1 together, and both are 0 while the
-view streams a row. ``row_pos`` is stable from the cycle before ``row_go``
-until the view has sent the last pixel of that row. After ``row_go`` the view
-sends exactly 512 pixels, x = 0 to 511 in order, with ``vout_first`` on x = 0.
-``seam_offset`` is sampled once at ``row_go`` and holds for the whole row.
+``row_ready`` and ``row_skip`` are never 1 together. Both are 0 while the
+view streams a row, while its datapath is in reset, and from the cycle after
+the view's registered copy of ``row_pos`` changes until the view has decided
+for the new value. The view latches ``row_pos`` and ``seam_offset`` at
+``row_go``, and both may change from the next cycle on. After ``row_go`` the
+view sends exactly 512 pixels, x = 0 to 511 in order, with ``vout_first`` on
+x = 0. ``cam_alive`` inverts on every rising edge of ``cam_clk``.
+
+``core_rst_n`` is asserted for at least 4 ``core_clk`` cycles with
+``core_clk_en`` at 1, and ``core_clk_en`` rises at least 4 cycles before
+``core_rst_n`` is released. ``cam_rst_n`` is asynchronous and is asserted for
+at least 4 ``core_clk`` cycles.
 
 4. Configuration Packets
 ========================
@@ -152,15 +159,15 @@ alone. A field narrower than 16 bits takes the low bits of the data word.
 
 The top registers are listed in the following table.
 
-======= =============== ===== ======= ============================================================
-Address Name            Bits  Reset   Meaning
-======= =============== ===== ======= ============================================================
-0x00    ``VIEW_ENABLE`` [3:0] 0xF     Bit V enables view V. A disabled view is held in reset and missing
-0x01    ``SEAM_CTRL``   [2:0] 0x5     [0] seam loop on; [2:1] gain G, offset step = residual x 2^G quarter pixels
-0x02    ``FILL``        [9:0] 0x000   Pixel value written to columns that no present view covers
-0x03    ``SEAM_MARGIN`` [15:0] 0x0020 A residual is taken only if it beats the zero-shift sum by more than this
-0x04    ``SEAM_WINDOW`` [8:0] 0x080   Offsets saturate at plus and minus this many quarter pixels
-======= =============== ===== ======= ============================================================
+======= =============== ====== ======= ============================================================
+Address Name            Bits   Reset   Meaning
+======= =============== ====== ======= ============================================================
+0x00    ``VIEW_ENABLE`` [3:0]  0xF     Bit V enables view V. A disabled view is held in reset and missing
+0x01    ``SEAM_CTRL``   [2:0]  0x5     [0] seam loop on; [2:1] gain G, offset step = residual x 2^G quarter pixels
+0x02    ``FILL``        [9:0]  0x000   Pixel value written to columns that no present view covers
+0x03    ``SEAM_MARGIN`` [15:0] 0x0020  A residual is taken only if it beats the zero-shift sum by more than this
+0x04    ``SEAM_WINDOW`` [8:0]  0x080   Offsets saturate at plus and minus this many quarter pixels
+======= =============== ====== ======= ============================================================
 
 5.2 View Registers (targets 0 to 4)
 -----------------------------------
@@ -178,14 +185,16 @@ Address Name            Bits   Reset   Meaning
 0x04    ``GRID_OFFSET`` [15:0] 0x0000  Angular offset of the view, signed, in encoder counts
 ======= =============== ====== ======= =========================================================
 
-The view offsets ``GRID_OFFSET`` must differ by less than 64 counts between
-any two views, or a view can fall behind the row grid and stay missing.
+Each view's ``GRID_OFFSET`` must lie within -63 to +63 counts, and the
+offsets of any two views must differ by less than 64 counts. A view outside
+these bounds can fall behind the row grid and stay missing.
 
 6. Row Output
 =============
 
 Each row that the host receives is 582 words on ``strip_data``: two header
-words and 580 pixel words. Rows are sent whole and in increasing row order.
+words and 580 pixel words. Rows are sent in increasing row order, and whole,
+except a row that a host domain reset cuts off.
 The header words are defined in the following table.
 
 ====== ======= ===================================================================
@@ -225,8 +234,8 @@ Each view stores the last complete camera lines. A line is complete when all
 the broadcast encoder position held in the partition in the cycle that the
 line's first pixel leaves the camera FIFO, plus ``GRID_OFFSET`` sign-extended
 to 24 bits. The broadcast position is the last ``enc_pos`` captured before
-that cycle. The view holds at most three complete lines; a fourth line being
-written replaces the oldest.
+that cycle. The view holds at most three complete lines, and a fourth line
+being written replaces the oldest.
 
 A strobe whose rising edge lies within 40 ``core_clk`` cycles before a line's
 first pixel at the camera pins, or within 20 cycles after it, may or may not
@@ -295,7 +304,7 @@ sum of absolute differences for shift d (-N/2 to N/2 - 1) is
 where Lp[j] is pixel x = 448 + j of the left view and Rp[k] pixel x = k of
 the right view, both as the views sent them. Let m be the least SAD. The
 residual is the shift with SAD m if exactly one shift has SAD m and
-SAD(0) - m > ``SEAM_MARGIN``; otherwise it is 0.
+SAD(0) - m > ``SEAM_MARGIN``, and 0 otherwise.
 
 7.6 Seam Loop
 -------------
@@ -319,15 +328,22 @@ released row are applied, and every live view shows ``row_ready`` or
 
 * if no live view shows ``row_ready`` (every live view shows ``row_skip``, or
   no view is live), r is set to E / 64 + 1, where E is the last captured
-  encoder position, and is decided again;
+  encoder position, if that row lies after r (as an 18-bit signed
+  difference); otherwise r holds. Row r is then decided again;
 * else, if no strip row is free or the host domain is in reset, row r is
   dropped for every view and r advances by one;
 * else ``row_go`` releases row r, its present set is the live views that show
   ``row_ready``, and r advances by one.
 
 A view shows neither ``row_ready`` nor ``row_skip`` for at most 16 cycles
-after ``row_pos`` changes or a line completes, while it decides. Rows that are
+after ``row_pos`` changes or a line completes, while it decides. Because the
+answers cross the die through registers, ``row_sched`` ignores them for 6
+cycles after it changes ``row_pos`` or issues ``row_go``. Rows that are
 dropped or passed over appear only in the next header's dropped count.
+
+At the release of ``rst_n`` every camera clock and the host clock count as
+stopped, so no view is live and the host domain stays in reset until each
+clock has shown 16 toggle changes (Section 11).
 
 9. Where Requests Meet
 ======================
@@ -349,9 +365,10 @@ A register write and a row release in one cycle The write applies from the next 
 A write to a disabled or missing view           Taken, and applied at once
 A write to a missing address or target          Taken, with no effect
 Target 4 and a later write to one view          Applied in packet order
-Row r dropped while row r - 1 is still sent     Row r - 1 is sent whole; row r appears only in the dropped count
-A host domain reset during a row                The row is cut off and never resent. Output resumes at the next
-                                                whole row after the reset ends, with a header
+Row r dropped while row r - 1 is still sent     Row r - 1 is sent whole, and row r appears only in the dropped count
+A host domain reset during a row                The row is cut off and never resent. Rows finished before the
+                                                reset ends are discarded. Output resumes with the next row
+                                                released after the reset ends, with its header
 A camera stop while its view streams            The view finishes the row from its line store and is missing from
                                                 the next row on
 A camera stop while ``row_sched`` waits for it  The view is taken out of the wait at once, and the row goes with
@@ -374,7 +391,8 @@ Reset               Clears                                     Minimum length
 ``host_rst_n``      Host domain, both halves of the output and 8 cycles of ``host_clk``, and at least 80 ns
                     configuration FIFOs, the packet decoder,
                     and the row being sent
-view disable        The view's camera domain and datapath      Held while the enable bit is 0
+view disable        The view's camera domain and datapath      Held while the enable bit is 0, and until the
+                                                               row-boundary reset is done
 camera clock stop   The view's camera domain at once, its      Held until the clock runs again and the
                     datapath at the next row boundary          row-boundary reset is done
 host clock stop     As ``host_rst_n``                          Held until the clock runs again
