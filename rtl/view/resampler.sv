@@ -1,0 +1,356 @@
+// ==========================================================================
+// resampler.sv -- line tags, line packing and row readiness
+// ==========================================================================
+
+module resampler
+  import bis_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   flush_rst_n,
+
+  // camera FIFO read half
+  input  logic                   pix_valid,
+  output logic                   pix_ready,
+  input  logic [PIX_W:0]         pix_data,
+
+  // angular reference
+  input  logic [ENC_W-1:0]       enc_held,
+  input  logic [15:0]            grid_offset,
+  input  logic [ROW_W-1:0]       row_pos,
+  input  logic                   row_go,
+  output logic                   row_ready,
+  output logic                   row_skip,
+
+  // warp
+  input  logic                   warp_busy,
+  output logic                   row_start,
+  output logic [2:0]             old_slot,
+  output logic [2:0]             new_slot,
+  output logic [5:0]             fa,
+
+  // line store writes
+  output logic                   wr_valid,
+  output logic                   wr_bank,
+  output logic [7:0]             wr_addr,
+  output logic [59:0]            wr_data,
+  output logic [5:0]             wr_lanes,
+  output logic                   write_active,
+  output logic [2:0]             write_slot
+);
+
+  // ========================================================================
+  // Line packing
+  // ========================================================================
+
+  // Line n goes to slot n mod 6: memory n & 1, slot (n >> 1) mod 3 of that
+  // memory. Slots are packed back to back at six pixels a word, so slot k
+  // starts in word 85 k at lane 2 k. A discarded line leaves the slot
+  // number unchanged, and the next line overwrites it.
+
+  logic             first;
+  logic [PIX_W-1:0] pixel;
+  logic             pop;
+  logic             in_line;
+  logic [8:0]       pix_count;
+  logic [7:0]       word;
+  logic [2:0]       lane;
+  logic [5:0]       lanes_held;
+  logic [59:0]      pack;
+  logic [ENC_W-1:0] line_tag;
+  logic [7:0]       start_word;
+  logic [2:0]       start_lane;
+  logic [7:0]       put_word;
+  logic [2:0]       put_lane;
+  logic [5:0]       put_lanes;
+  logic [59:0]      put_data;
+  logic             put;
+  logic             word_done;
+  logic             line_done;
+  logic [2:0]       slot;
+
+  assign pix_ready = 1'b1;
+  assign first     = pix_data[PIX_W];
+  assign pixel     = pix_data[PIX_W-1:0];
+  assign pop       = pix_valid;
+
+  always_comb begin
+    case (slot[2:1])
+      2'd1:    begin start_word = 8'd85;  start_lane = 3'd2; end
+      2'd2:    begin start_word = 8'd170; start_lane = 3'd4; end
+      default: begin start_word = 8'd0;   start_lane = 3'd0; end
+    endcase
+  end
+
+  // place the popped pixel
+  always_comb begin
+    put       = pop && (first || in_line);
+    put_word  = first ? start_word : word;
+    put_lane  = first ? start_lane : lane;
+    put_lanes = (first ? 6'd0 : lanes_held) | (6'd1 << put_lane);
+    put_data  = pack;
+    for (int l = 0; l < 6; l++) begin
+      if (put_lane == 3'(l))
+        put_data[10*l +: 10] = pixel;
+    end
+    line_done = pop && !first && in_line && pix_count == 9'(LINE_PIX - 1);
+    word_done = put && (put_lane == 3'd5 || line_done);
+  end
+
+  always_ff @(posedge clk or negedge flush_rst_n) begin
+    if (!flush_rst_n) begin
+      in_line    <= 1'b0;
+      pix_count  <= '0;
+      word       <= '0;
+      lane       <= '0;
+      lanes_held <= '0;
+      line_tag   <= '0;
+      wr_valid   <= 1'b0;
+      wr_bank    <= 1'b0;
+      wr_addr    <= '0;
+      wr_lanes   <= '0;
+    end else begin
+      if (pop && first) begin
+        in_line  <= 1'b1;
+        line_tag <= enc_held + {{(ENC_W-16){grid_offset[15]}}, grid_offset};
+      end else if (line_done) begin
+        in_line  <= 1'b0;
+      end
+
+      if (put) begin
+        pix_count  <= first ? 9'd1 : pix_count + 9'd1;
+        word       <= put_lane == 3'd5 ? put_word + 8'd1 : put_word;
+        lane       <= put_lane == 3'd5 ? 3'd0 : put_lane + 3'd1;
+        lanes_held <= word_done ? 6'd0 : put_lanes;
+      end
+
+      wr_valid <= word_done;
+      if (word_done) begin
+        wr_bank  <= slot[0];
+        wr_addr  <= put_word;
+        wr_lanes <= put_lanes;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (put)
+      pack <= put_data;
+    if (word_done)
+      wr_data <= put_data;
+  end
+
+  assign write_active = in_line;
+  assign write_slot   = slot;
+
+  // ========================================================================
+  // Complete lines
+  // ========================================================================
+
+  // Three newest complete lines, newest first. The slot after the newest is
+  // the one being written, so it never holds a valid line.
+
+  function automatic logic [2:0] slot_back(input logic [2:0] from, input int distance);
+    logic [3:0] back;
+    back = 4'(from) + 4'(6 - distance);
+    return back >= 4'd6 ? 3'(back - 4'd6) : back[2:0];
+  endfunction
+
+  logic [ENC_W-1:0] tag          [3];
+  logic [2:0]       tag_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot      <= '0;
+      tag_valid <= '0;
+      for (int i = 0; i < 3; i++)
+        tag[i] <= '0;
+    end else if (line_done) begin
+      slot      <= slot_back(slot, 5);
+      tag_valid <= {tag_valid[1:0], 1'b1};
+      tag[0]    <= line_tag;
+      tag[1]    <= tag[0];
+      tag[2]    <= tag[1];
+    end
+  end
+
+  // ========================================================================
+  // Row decision
+  // ========================================================================
+
+  // The decision restarts whenever row_pos moves, a line completes or a row
+  // ends. A line completion keeps the published brackets until the new
+  // result is out, because their slots stay intact for two more lines, so
+  // a row_go that meets the restart still streams the row it was sent for.
+
+  typedef enum logic [1:0] {
+    SETTLED,
+    COMPARE,
+    DIVIDE
+  } decide_t;
+
+  decide_t          decide;
+  logic [ROW_W-1:0] seen_row;
+  logic             busy_seen;
+  logic             row_moved;
+  logic             restart;
+  logic [2:0]       divide_step;
+  logic [ENC_W-1:0] grid;
+  logic [ENC_W-1:0] after_new;
+  logic [ENC_W-1:0] after_mid;
+  logic [ENC_W-1:0] after_old;
+  logic [ENC_W-1:0] span_new;
+  logic [ENC_W-1:0] span_old;
+  logic             pair_new;
+  logic             pair_old;
+  logic             before_oldest;
+  logic             choose_ready;
+  logic             choose_skip;
+  logic [2:0]       choose_old;
+  logic [2:0]       choose_new;
+  logic             pending_ready;
+  logic             pending_skip;
+  logic [2:0]       pending_old;
+  logic [2:0]       pending_new;
+  logic [ENC_W-1:0] remainder;
+  logic [ENC_W-1:0] divisor;
+  logic [ENC_W:0]   doubled;
+  logic [ENC_W+1:0] trial;
+  logic             quotient_bit;
+  logic [4:0]       quotient;
+  logic             held_ready;
+  logic             publish;
+
+  assign row_moved = row_pos != seen_row;
+  assign restart   = row_moved || line_done || (busy_seen && !warp_busy);
+  assign grid      = {seen_row, GRID_SHIFT'(0)};
+
+  // tag <= R when R - tag, read as signed, is not negative
+  assign after_new = grid - tag[0];
+  assign after_mid = grid - tag[1];
+  assign after_old = grid - tag[2];
+  assign span_new  = tag[0] - tag[1];
+  assign span_old  = tag[1] - tag[2];
+
+  always_comb begin
+    pair_new = tag_valid[1] && !after_mid[ENC_W-1] && after_new[ENC_W-1];
+    pair_old = tag_valid[2] && !after_old[ENC_W-1] && after_mid[ENC_W-1];
+
+    if (tag_valid[2])
+      before_oldest = after_old[ENC_W-1];
+    else if (tag_valid[1])
+      before_oldest = after_mid[ENC_W-1];
+    else
+      before_oldest = after_new[ENC_W-1];
+
+    choose_ready = pair_new || pair_old;
+    choose_skip  = !choose_ready && (!tag_valid[0] || before_oldest);
+    choose_old   = pair_new ? slot_back(slot, 2) : slot_back(slot, 3);
+    choose_new   = pair_new ? slot_back(slot, 1) : slot_back(slot, 2);
+  end
+
+  // restoring division, one quotient bit a cycle
+  assign doubled      = {remainder, 1'b0};
+  assign trial        = {1'b0, doubled} - {2'b00, divisor};
+  assign quotient_bit = !trial[ENC_W+1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide        <= SETTLED;
+      seen_row      <= '0;
+      busy_seen     <= 1'b0;
+      divide_step   <= '0;
+      pending_ready <= 1'b0;
+      pending_skip  <= 1'b0;
+      pending_old   <= '0;
+      pending_new   <= '0;
+      remainder     <= '0;
+      divisor       <= '0;
+      quotient      <= '0;
+    end else begin
+      busy_seen <= warp_busy;
+
+      if (restart) begin
+        decide   <= COMPARE;
+        seen_row <= row_pos;
+      end else begin
+        case (decide)
+          COMPARE: begin
+            pending_ready <= choose_ready;
+            pending_skip  <= choose_skip;
+            pending_old   <= choose_old;
+            pending_new   <= choose_new;
+            remainder     <= pair_new ? after_mid : after_old;
+            divisor       <= pair_new ? span_new : span_old;
+            divide_step   <= 3'd5;
+            decide        <= DIVIDE;
+          end
+
+          DIVIDE: begin
+            remainder   <= quotient_bit ? trial[ENC_W-1:0] : doubled[ENC_W-1:0];
+            quotient    <= {quotient[3:0], quotient_bit};
+            divide_step <= divide_step - 3'd1;
+            if (divide_step == 3'd0)
+              decide <= SETTLED;
+          end
+
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // published result
+  assign publish   = !restart && decide == DIVIDE && divide_step == 3'd0;
+  assign row_start = row_go && held_ready && !warp_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_ready <= 1'b0;
+      old_slot   <= '0;
+      new_slot   <= '0;
+      fa         <= '0;
+      row_ready  <= 1'b0;
+      row_skip   <= 1'b0;
+    end else begin
+      if (row_start || (restart && row_moved))
+        held_ready <= 1'b0;
+      else if (publish)
+        held_ready <= pending_ready;
+
+      if (publish) begin
+        old_slot <= pending_old;
+        new_slot <= pending_new;
+        fa       <= {quotient, quotient_bit};
+      end
+
+      if (row_start || restart) begin
+        row_ready <= 1'b0;
+        row_skip  <= 1'b0;
+      end else if (publish) begin
+        row_ready <= pending_ready && !warp_busy;
+        row_skip  <= pending_skip && !warp_busy;
+      end
+    end
+  end
+
+  // ========================================================================
+  // Checks
+  // ========================================================================
+
+  a_ready_or_skip: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(row_ready && row_skip)
+  );
+
+  a_quiet_while_streaming: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    warp_busy |-> !row_ready && !row_skip
+  );
+
+  a_fraction_in_range: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    decide == COMPARE && !restart && choose_ready |-> (pair_new ? after_mid < span_new : after_old < span_old)
+  );
+
+endmodule

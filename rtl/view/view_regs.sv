@@ -1,0 +1,43 @@
+// ==========================================================================
+// view_regs.sv -- per-view warp and grid registers
+// ==========================================================================
+
+module view_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        cfg_wr,
+  input  logic [5:0]  cfg_addr,
+  input  logic [15:0] cfg_wdata,
+  output logic [15:0] k0,
+  output logic [15:0] k1,
+  output logic [15:0] k2,
+  output logic [9:0]  centre,
+  output logic [15:0] grid_offset
+);
+
+  localparam logic [5:0] ADDR_K0          = 6'h00;
+  localparam logic [5:0] ADDR_K1          = 6'h01;
+  localparam logic [5:0] ADDR_K2          = 6'h02;
+  localparam logic [5:0] ADDR_CENTRE      = 6'h03;
+  localparam logic [5:0] ADDR_GRID_OFFSET = 6'h04;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      k0          <= 16'h0000;
+      k1          <= 16'h0000;
+      k2          <= 16'h0000;
+      centre      <= 10'h100;
+      grid_offset <= 16'h0000;
+    end else if (cfg_wr) begin
+      case (cfg_addr)
+        ADDR_K0:          k0          <= cfg_wdata;
+        ADDR_K1:          k1          <= cfg_wdata;
+        ADDR_K2:          k2          <= cfg_wdata;
+        ADDR_CENTRE:      centre      <= cfg_wdata[9:0];
+        ADDR_GRID_OFFSET: grid_offset <= cfg_wdata;
+        default: ;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,699 @@
+// ==========================================================================
+// warp.sv -- radial warp and bilinear interpolation
+// ==========================================================================
+
+module warp
+  import bis_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // row start
+  input  logic                 row_start,
+  input  logic [15:0]          k0,
+  input  logic [15:0]          k1,
+  input  logic [15:0]          k2,
+  input  logic [9:0]           centre,
+  input  logic [OFFSET_W-1:0]  seam_offset,
+  input  logic [2:0]           old_slot,
+  input  logic [2:0]           new_slot,
+  input  logic [5:0]           fa,
+  output logic                 busy,
+  output logic [2:0]           row_old_slot,
+  output logic [2:0]           row_new_slot,
+
+  // line store, indexed by memory
+  output logic [1:0]           read_valid,
+  output logic [1:0][7:0]      read_addr,
+  input  logic [1:0]           read_grant,
+  input  logic [1:0]           word_valid,
+  input  logic [1:0][7:0]      word_addr,
+  input  logic [1:0][59:0]     word_data,
+
+  // warped pixels
+  output logic [PIX_W-1:0]     vout_pix,
+  output logic                 vout_valid,
+  input  logic                 vout_ready,
+  output logic                 vout_first
+);
+
+  localparam int POS_W        = 40;
+  localparam int SLOPE_W      = 28;
+  localparam int SQUARE_W     = 38;
+  localparam int SCALED_W     = 27;
+  localparam int BUFFER_SLOTS = 8;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    MULTIPLY,
+    ADD_SQUARE,
+    ADD_LINEAR,
+    RUN
+  } phase_t;
+
+  // ========================================================================
+  // Row parameters
+  // ========================================================================
+
+  logic signed [15:0]          k0_q;
+  logic signed [15:0]          k1_q;
+  logic signed [15:0]          k2_q;
+  logic signed [OFFSET_W-1:0]  seam_q;
+  logic        [5:0]           fa_q;
+  logic        [8:0]           out_count;
+  logic                        out_fire;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      k0_q         <= '0;
+      k1_q         <= '0;
+      k2_q         <= '0;
+      seam_q       <= '0;
+      fa_q         <= '0;
+      row_old_slot <= '0;
+      row_new_slot <= '0;
+    end else if (row_start) begin
+      k0_q         <= k0;
+      k1_q         <= k1;
+      k2_q         <= k2;
+      seam_q       <= seam_offset;
+      fa_q         <= fa;
+      row_old_slot <= old_slot;
+      row_new_slot <= new_slot;
+    end
+  end
+
+  // busy until the 512th pixel leaves
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy      <= 1'b0;
+      out_count <= '0;
+    end else begin
+      if (row_start)
+        busy <= 1'b1;
+      else if (out_fire && out_count == 9'(LINE_PIX - 1))
+        busy <= 1'b0;
+
+      if (out_fire)
+        out_count <= out_count + 9'd1;
+    end
+  end
+
+  // ========================================================================
+  // Source position
+  // ========================================================================
+
+  // P(x) is stepped by forward differences: position += slope, slope += 2 K2.
+  // The start values need K1 C and K2 C^2, which a shift-add over the bits of
+  // CENTRE, highest first, forms in the ten cycles after the row starts.
+
+  phase_t                      phase;
+  logic        [3:0]           step;
+  logic        [9:0]           centre_q;
+  logic signed [SQUARE_W-1:0]  square;
+  logic signed [SCALED_W-1:0]  scaled;
+  logic signed [SCALED_W-1:0]  linear;
+  logic signed [POS_W-1:0]     position;
+  logic signed [SLOPE_W-1:0]   slope;
+  logic        [8:0]           x_count;
+  logic                        front_go;
+  logic                        emit;
+
+  assign emit = front_go && phase == RUN;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase    <= IDLE;
+      step     <= '0;
+      centre_q <= '0;
+      square   <= '0;
+      scaled   <= '0;
+      linear   <= '0;
+      position <= '0;
+      slope    <= '0;
+      x_count  <= '0;
+    end else begin
+      case (phase)
+        IDLE: begin
+          if (row_start) begin
+            phase    <= MULTIPLY;
+            step     <= 4'd9;
+            centre_q <= centre;
+            square   <= '0;
+            scaled   <= '0;
+            linear   <= '0;
+            x_count  <= '0;
+          end
+        end
+
+        MULTIPLY: begin
+          if (step == 4'd9) begin
+            position <= (POS_W'(k0_q) <<< 20) + (POS_W'(seam_q) <<< 22);
+            slope    <= SLOPE_W'(1 << 24) + (SLOPE_W'(k1_q) <<< 8) + SLOPE_W'(k2_q);
+          end
+
+          // (2c + 1)^2 K2 = 4 c^2 K2 + 4 c K2 + K2
+          if (centre_q[9]) begin
+            square <= (square <<< 2) + (SQUARE_W'(scaled) <<< 2) + SQUARE_W'(k2_q);
+            scaled <= (scaled <<< 1) + SCALED_W'(k2_q);
+            linear <= (linear <<< 1) + SCALED_W'(k1_q);
+          end else begin
+            square <= square <<< 2;
+            scaled <= scaled <<< 1;
+            linear <= linear <<< 1;
+          end
+
+          centre_q <= centre_q << 1;
+          step     <= step - 4'd1;
+          if (step == 4'd0)
+            phase <= ADD_SQUARE;
+        end
+
+        ADD_SQUARE: begin
+          position <= position + POS_W'(square);
+          slope    <= slope - (SLOPE_W'(scaled) <<< 1);
+          phase    <= ADD_LINEAR;
+        end
+
+        ADD_LINEAR: begin
+          position <= position - (POS_W'(linear) <<< 8);
+          phase    <= RUN;
+        end
+
+        RUN: begin
+          if (emit) begin
+            position <= position + POS_W'(slope);
+            slope    <= slope + (SLOPE_W'(k2_q) <<< 1);
+            x_count  <= x_count + 9'd1;
+            if (x_count == 9'(LINE_PIX - 1))
+              phase <= IDLE;
+          end
+        end
+
+        default: phase <= IDLE;
+      endcase
+    end
+  end
+
+  // ========================================================================
+  // Sample index
+  // ========================================================================
+
+  logic                        below;
+  logic                        above;
+  logic                        clamp_valid;
+  logic        [8:0]           clamp_index;
+  logic                        clamp_inside;
+  logic        [5:0]           clamp_fx;
+  logic                        clamp_first;
+
+  // clamp s = floor(P / 2^24) to 0..511
+  assign below = position[POS_W-1];
+  assign above = !below && ((|position[POS_W-2:33]) || (&position[32:24]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clamp_valid  <= 1'b0;
+      clamp_index  <= '0;
+      clamp_inside <= 1'b0;
+      clamp_fx     <= '0;
+      clamp_first  <= 1'b0;
+    end else if (front_go) begin
+      clamp_valid  <= emit;
+      clamp_index  <= below ? 9'd0 : above ? 9'(LINE_PIX - 1) : position[32:24];
+      clamp_inside <= !below && !above;
+      clamp_fx     <= position[23:18];
+      clamp_first  <= x_count == 9'd0;
+    end
+  end
+
+  // ========================================================================
+  // Word and lane
+  // ========================================================================
+
+  // Lines are packed six pixels a word, three lines a memory back to back,
+  // so pixel a of slot k sits at q = 512 k + a, in word q / 6 and lane
+  // q mod 6. With a = 6 A + alpha, q = 6 (85 k + A) + 2 k + alpha.
+
+  logic                        split_valid;
+  logic        [6:0]           split_sixth;
+  logic        [1:0]           split_half_low;
+  logic                        split_odd;
+  logic                        split_inside;
+  logic        [5:0]           split_fx;
+  logic                        split_first;
+
+  // A = floor(floor(a / 2) * 171 / 512) for every a below 512
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      split_valid    <= 1'b0;
+      split_sixth    <= '0;
+      split_half_low <= '0;
+      split_odd      <= 1'b0;
+      split_inside   <= 1'b0;
+      split_fx       <= '0;
+      split_first    <= 1'b0;
+    end else if (front_go) begin
+      split_valid    <= clamp_valid;
+      split_sixth    <= 7'((16'(clamp_index[8:1]) * 16'd171) >> 9);
+      split_half_low <= clamp_index[2:1];
+      split_odd      <= clamp_index[0];
+      split_inside   <= clamp_inside;
+      split_fx       <= clamp_fx;
+      split_first    <= clamp_first;
+    end
+  end
+
+  logic        [2:0]           alpha;
+  logic        [1:0]           line_k      [2];
+  logic        [7:0]           slot_word   [2];
+  logic        [3:0]           lane_sum    [2];
+  logic        [1:0]           lane_carry;
+  logic        [1:0][2:0]      lane_next;
+  logic        [1:0][7:0]      word_next;
+  logic                        place_valid;
+  logic        [1:0][7:0]      place_word;
+  logic        [1:0][2:0]      place_lane;
+  logic        [1:0]           place_cross;
+  logic                        place_inside;
+  logic        [5:0]           place_fx;
+  logic                        place_first;
+
+  // alpha = 2 ((a/2 - 3 A) mod 4) + a[0], where -3 = 1 mod 4
+  assign alpha     = {2'(split_half_low + split_sixth[1:0]), split_odd};
+  assign line_k[0] = row_old_slot[2:1];
+  assign line_k[1] = row_new_slot[2:1];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      case (line_k[i])
+        2'd1:    slot_word[i] = 8'd85;
+        2'd2:    slot_word[i] = 8'd170;
+        default: slot_word[i] = 8'd0;
+      endcase
+      lane_sum[i]   = 4'(alpha) + 4'({line_k[i], 1'b0});
+      lane_carry[i] = lane_sum[i] >= 4'd6;
+      lane_next[i]  = lane_carry[i] ? 3'(lane_sum[i] - 4'd6) : lane_sum[i][2:0];
+      word_next[i]  = slot_word[i] + 8'(split_sixth) + 8'(lane_carry[i]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      place_valid  <= 1'b0;
+      place_word   <= '0;
+      place_lane   <= '0;
+      place_cross  <= '0;
+      place_inside <= 1'b0;
+      place_fx     <= '0;
+      place_first  <= 1'b0;
+    end else if (front_go) begin
+      place_valid  <= split_valid;
+      place_word   <= word_next;
+      place_lane   <= lane_next;
+      for (int i = 0; i < 2; i++)
+        place_cross[i] <= split_inside && lane_next[i] == 3'd5;
+      place_inside <= split_inside;
+      place_fx     <= split_fx;
+      place_first  <= split_first;
+    end
+  end
+
+  // ========================================================================
+  // Word windows
+  // ========================================================================
+
+  // Each line keeps the word at base (near) and base + 1 (far). The window
+  // follows the word of sample a, so far is fetched as soon as the samples
+  // enter a word. Returned words are matched by address, because the window
+  // may move while a read is in flight.
+
+  logic                        swap;
+  logic        [1:0]           line_read;
+  logic        [1:0][7:0]      line_addr;
+  logic        [1:0]           line_grant;
+  logic        [1:0]           line_word_valid;
+  logic        [1:0][7:0]      line_word_addr;
+  logic        [1:0][59:0]     line_word_data;
+
+  logic        [1:0][7:0]      window_base;
+  logic        [1:0]           window_live;
+  logic        [1:0]           near_valid;
+  logic        [1:0]           far_valid;
+  logic        [1:0]           near_fetch;
+  logic        [1:0]           far_fetch;
+  logic        [1:0][59:0]     near_data;
+  logic        [1:0][59:0]     far_data;
+
+  logic        [1:0][7:0]      window_base_d;
+  logic        [1:0]           window_live_d;
+  logic        [1:0]           near_valid_d;
+  logic        [1:0]           far_valid_d;
+  logic        [1:0]           near_fetch_d;
+  logic        [1:0]           far_fetch_d;
+  logic        [1:0][59:0]     near_data_d;
+  logic        [1:0][59:0]     far_data_d;
+
+  logic                        fetch_valid;
+  logic        [1:0][2:0]      fetch_lane;
+  logic        [1:0]           fetch_cross;
+  logic                        fetch_inside;
+  logic        [5:0]           fetch_fx;
+  logic                        fetch_first;
+  logic                        enter;
+
+  // older line in the memory of its slot parity
+  assign swap = row_old_slot[0];
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      read_valid[m]      = line_read[m ^ int'(swap)];
+      read_addr[m]       = line_addr[m ^ int'(swap)];
+      line_grant[m]      = read_grant[m ^ int'(swap)];
+      line_word_valid[m] = word_valid[m ^ int'(swap)];
+      line_word_addr[m]  = word_addr[m ^ int'(swap)];
+      line_word_data[m]  = word_data[m ^ int'(swap)];
+    end
+  end
+
+  assign enter = front_go && place_valid;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      logic       near_fill;
+      logic       far_fill;
+      logic       issued;
+      logic [7:0] far_addr;
+
+      far_addr  = window_base[i] + 8'd1;
+      near_fill = line_word_valid[i] && line_word_addr[i] == window_base[i];
+      far_fill  = line_word_valid[i] && line_word_addr[i] == far_addr;
+
+      // read request
+      line_read[i] = near_fetch[i] || far_fetch[i];
+      line_addr[i] = near_fetch[i] ? window_base[i] : far_addr;
+      issued       = line_read[i] && line_grant[i];
+
+      // returns and issues
+      window_base_d[i] = window_base[i];
+      window_live_d[i] = window_live[i];
+      near_valid_d[i]  = near_valid[i] || near_fill;
+      far_valid_d[i]   = far_valid[i] || far_fill;
+      near_data_d[i]   = near_fill ? line_word_data[i] : near_data[i];
+      far_data_d[i]    = far_fill ? line_word_data[i] : far_data[i];
+      near_fetch_d[i]  = near_fetch[i] && !issued;
+      far_fetch_d[i]   = far_fetch[i] && !(issued && !near_fetch[i]);
+
+      // follow the next sample
+      if (enter && !(window_live[i] && place_word[i] == window_base[i])) begin
+        if (window_live[i] && place_word[i] == far_addr) begin
+          window_base_d[i] = far_addr;
+          near_valid_d[i]  = far_valid_d[i];
+          near_data_d[i]   = far_data_d[i];
+          near_fetch_d[i]  = far_fetch_d[i];
+        end else begin
+          window_base_d[i] = place_word[i];
+          near_valid_d[i]  = 1'b0;
+          near_fetch_d[i]  = 1'b1;
+        end
+        window_live_d[i] = 1'b1;
+        far_valid_d[i]   = 1'b0;
+        far_fetch_d[i]   = 1'b1;
+      end
+
+      if (row_start) begin
+        window_live_d[i] = 1'b0;
+        near_fetch_d[i]  = 1'b0;
+        far_fetch_d[i]   = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_base <= '0;
+      window_live <= '0;
+      near_valid  <= '0;
+      far_valid   <= '0;
+      near_fetch  <= '0;
+      far_fetch   <= '0;
+    end else begin
+      window_base <= window_base_d;
+      window_live <= window_live_d;
+      near_valid  <= near_valid_d;
+      far_valid   <= far_valid_d;
+      near_fetch  <= near_fetch_d;
+      far_fetch   <= far_fetch_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    near_data <= near_data_d;
+    far_data  <= far_data_d;
+  end
+
+  // ========================================================================
+  // Sample fetch
+  // ========================================================================
+
+  function automatic logic [PIX_W-1:0] lane_pixel(input logic [59:0] word, input logic [2:0] lane);
+    case (lane)
+      3'd1:    return word[19:10];
+      3'd2:    return word[29:20];
+      3'd3:    return word[39:30];
+      3'd4:    return word[49:40];
+      3'd5:    return word[59:50];
+      default: return word[9:0];
+    endcase
+  endfunction
+
+  logic        [1:0]           line_ready;
+  logic                        credit_ok;
+  logic                        fetch_take;
+  logic        [1:0][9:0]      sample_a;
+  logic        [1:0][9:0]      sample_b;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      line_ready[i] = near_valid[i] && (!fetch_cross[i] || far_valid[i]);
+      sample_a[i]   = lane_pixel(near_data[i], fetch_lane[i]);
+      if (!fetch_inside)
+        sample_b[i] = sample_a[i];
+      else if (fetch_cross[i])
+        sample_b[i] = far_data[i][9:0];
+      else
+        sample_b[i] = lane_pixel(near_data[i], fetch_lane[i] + 3'd1);
+    end
+  end
+
+  assign fetch_take = fetch_valid && (&line_ready) && credit_ok;
+  assign front_go   = !fetch_valid || fetch_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid  <= 1'b0;
+      fetch_lane   <= '0;
+      fetch_cross  <= '0;
+      fetch_inside <= 1'b0;
+      fetch_fx     <= '0;
+      fetch_first  <= 1'b0;
+    end else if (front_go) begin
+      fetch_valid  <= place_valid;
+      fetch_lane   <= place_lane;
+      fetch_cross  <= place_cross;
+      fetch_inside <= place_inside;
+      fetch_fx     <= place_fx;
+      fetch_first  <= place_first;
+    end
+  end
+
+  // ========================================================================
+  // Interpolation
+  // ========================================================================
+
+  // top = 64 L0[a] + fx (L0[b] - L0[a]), likewise bot, and
+  // pix = (64 top + fa (bot - top) + 2048) / 4096, all exact.
+
+  logic                        pick_valid;
+  logic                        pick_first;
+  logic        [5:0]           pick_fx;
+  logic        [1:0][9:0]      pick_a;
+  logic        [1:0][9:0]      pick_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_first <= 1'b0;
+      pick_fx    <= '0;
+      pick_a     <= '0;
+      pick_b     <= '0;
+    end else begin
+      pick_valid <= fetch_take;
+      if (fetch_take) begin
+        pick_first <= fetch_first;
+        pick_fx    <= fetch_fx;
+        pick_a     <= sample_a;
+        pick_b     <= sample_b;
+      end
+    end
+  end
+
+  // sample differences
+  logic                        diff_valid;
+  logic                        diff_first;
+  logic        [5:0]           diff_fx;
+  logic        [1:0][9:0]      diff_a;
+  logic signed [10:0]          diff_value  [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      diff_valid <= 1'b0;
+      diff_first <= 1'b0;
+      diff_fx    <= '0;
+      diff_a     <= '0;
+      for (int i = 0; i < 2; i++)
+        diff_value[i] <= '0;
+    end else begin
+      diff_valid <= pick_valid;
+      diff_first <= pick_first;
+      diff_fx    <= pick_fx;
+      diff_a     <= pick_a;
+      for (int i = 0; i < 2; i++)
+        diff_value[i] <= $signed({1'b0, pick_b[i]}) - $signed({1'b0, pick_a[i]});
+    end
+  end
+
+  // radial blend of each line
+  logic signed [17:0]          radial_sum  [2];
+  logic                        radial_valid;
+  logic                        radial_first;
+  logic        [15:0]          radial_top;
+  logic        [15:0]          radial_bot;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++)
+      radial_sum[i] = $signed({2'b00, diff_a[i], 6'b000000})
+                    + $signed({1'b0, diff_fx}) * diff_value[i];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      radial_valid <= 1'b0;
+      radial_first <= 1'b0;
+      radial_top   <= '0;
+      radial_bot   <= '0;
+    end else begin
+      radial_valid <= diff_valid;
+      radial_first <= diff_first;
+      radial_top   <= radial_sum[0][15:0];
+      radial_bot   <= radial_sum[1][15:0];
+    end
+  end
+
+  // line difference
+  logic                        angular_valid;
+  logic                        angular_first;
+  logic        [15:0]          angular_top;
+  logic signed [16:0]          angular_delta;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angular_valid <= 1'b0;
+      angular_first <= 1'b0;
+      angular_top   <= '0;
+      angular_delta <= '0;
+    end else begin
+      angular_valid <= radial_valid;
+      angular_first <= radial_first;
+      angular_top   <= radial_top;
+      angular_delta <= $signed({1'b0, radial_bot}) - $signed({1'b0, radial_top});
+    end
+  end
+
+  // angular blend and rounding
+  logic        [PIX_W-1:0]     warped;
+
+  assign warped = PIX_W'(($signed({2'b00, angular_top, 6'b000000})
+                         + $signed({1'b0, fa_q}) * angular_delta
+                         + 24'sd2048) >>> 12);
+
+  // ========================================================================
+  // Output buffer
+  // ========================================================================
+
+  // Samples are taken only while the buffer can absorb every pixel already
+  // in the interpolation stages, so the datapath never stalls on vout_ready.
+
+  logic        [PIX_W:0]       buffer_store [BUFFER_SLOTS];
+  logic        [2:0]           buffer_write;
+  logic        [2:0]           buffer_read;
+  logic        [3:0]           buffer_count;
+  logic        [2:0]           in_flight;
+  logic                        buffer_pop;
+  logic                        out_load;
+
+  assign in_flight  = 3'(pick_valid) + 3'(diff_valid) + 3'(radial_valid) + 3'(angular_valid);
+  assign credit_ok  = 4'(in_flight) + buffer_count < 4'(BUFFER_SLOTS);
+  assign out_load   = !vout_valid || vout_ready;
+  assign buffer_pop = out_load && buffer_count != 4'd0;
+  assign out_fire   = vout_valid && vout_ready;
+
+  always_ff @(posedge clk) begin
+    if (angular_valid)
+      buffer_store[buffer_write] <= {angular_first, warped};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_write <= '0;
+      buffer_read  <= '0;
+      buffer_count <= '0;
+    end else begin
+      if (angular_valid)
+        buffer_write <= buffer_write + 3'd1;
+      if (buffer_pop)
+        buffer_read <= buffer_read + 3'd1;
+      buffer_count <= buffer_count + 4'(angular_valid) - 4'(buffer_pop);
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vout_valid <= 1'b0;
+      vout_first <= 1'b0;
+      vout_pix   <= '0;
+    end else if (out_load) begin
+      vout_valid <= buffer_pop;
+      if (buffer_pop) begin
+        vout_first <= buffer_store[buffer_read][PIX_W];
+        vout_pix   <= buffer_store[buffer_read][PIX_W-1:0];
+      end
+    end
+  end
+
+  // ========================================================================
+  // Checks
+  // ========================================================================
+
+  a_start_when_idle: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    row_start |-> !busy
+  );
+
+  a_pixel_in_row: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    vout_valid |-> busy
+  );
+
+  a_first_at_zero: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    vout_valid |-> vout_first == (out_count == 9'd0)
+  );
+
+  a_buffer_room: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    4'(in_flight) + buffer_count <= 4'(BUFFER_SLOTS)
+  );
+
+endmodule
