@@ -1,0 +1,178 @@
+// ==========================================================================
+// seam_search.sv -- sum-of-absolute-differences search of one seam
+// ==========================================================================
+
+module seam_search
+  import bis_pkg::*;
+#(
+  parameter int SHIFTS = SEAM_SHIFTS
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             row_go,
+  input  logic             step_valid,
+  input  logic [9:0]       step_x,
+  input  logic [PIX_W-1:0] left_pix,
+  input  logic [PIX_W-1:0] right_pix,
+  input  logic [15:0]      margin,
+  output logic             done,
+  output logic [4:0]       residual
+);
+
+  // bits that hold every value below the limit
+  function automatic int bits_below(int limit);
+    int count;
+    count = 0;
+    while ((1 << count) < limit) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  localparam int HALF    = SHIFTS / 2;
+  localparam int TERMS   = OVERLAP - SHIFTS + 1;
+  localparam int SAD_W   = bits_below(TERMS * ((1 << PIX_W) - 1) + 1);
+  localparam int LANE_W  = bits_below(SHIFTS);
+  localparam int FIRST_X = VIEW_STEP + HALF;
+  localparam int LAST_X  = VIEW_STEP + OVERLAP - HALF;
+
+  logic [OVERLAP-1:0][PIX_W-1:0] right_line;
+  logic                          right_pass;
+  logic                          left_pass;
+  logic [SHIFTS-1:0][PIX_W-1:0]  diff;
+  logic                          diff_valid;
+  logic                          diff_last;
+  logic [SHIFTS-1:0][SAD_W-1:0]  sad;
+  logic                          scan_active;
+  logic [LANE_W-1:0]             scan_lane;
+  logic                          scan_end;
+  logic [SAD_W-1:0]              best_sad;
+  logic [SAD_W-1:0]              zero_sad;
+  logic [LANE_W-1:0]             best_lane;
+  logic                          best_tie;
+  logic                          beats_margin;
+
+  // ========================================================================
+  // Right view's overlap
+  // ========================================================================
+
+  // The right view's pixels x = 0 to 63 fill the line from the top. During
+  // the left view's pass it moves down one pixel per step, so entry k holds
+  // Rp[j + k - HALF] when the left pixel j arrives.
+  assign right_pass = step_valid && step_x < 10'(OVERLAP);
+  assign left_pass  = step_valid && step_x >= 10'(FIRST_X) && step_x <= 10'(LAST_X);
+
+  always_ff @(posedge clk) begin
+    if (right_pass || left_pass) begin
+      right_line <= {right_pix, right_line[OVERLAP-1:1]};
+    end
+  end
+
+  // ========================================================================
+  // Difference lanes
+  // ========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      diff_valid <= 1'b0;
+      diff_last  <= 1'b0;
+    end else begin
+      diff_valid <= left_pass;
+      diff_last  <= left_pass && step_x == 10'(LAST_X);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SHIFTS; k++) begin
+      if (left_pix > right_line[k]) begin
+        diff[k] <= left_pix - right_line[k];
+      end else begin
+        diff[k] <= right_line[k] - left_pix;
+      end
+    end
+  end
+
+  // ========================================================================
+  // Sums and scan for the least
+  // ========================================================================
+
+  // After the last term the sums shift down one lane per cycle past a
+  // single comparator.
+  always_ff @(posedge clk) begin
+    if (row_go) begin
+      sad <= '0;
+    end else if (diff_valid) begin
+      for (int k = 0; k < SHIFTS; k++) begin
+        sad[k] <= sad[k] + SAD_W'(diff[k]);
+      end
+    end else if (scan_active) begin
+      sad <= {SAD_W'(0), sad[SHIFTS-1:1]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_active <= 1'b0;
+      scan_lane   <= '0;
+      scan_end    <= 1'b0;
+    end else begin
+      scan_end <= 1'b0;
+      if (diff_valid && diff_last) begin
+        scan_active <= 1'b1;
+        scan_lane   <= '0;
+      end else if (scan_active) begin
+        scan_lane <= scan_lane + LANE_W'(1);
+        if (scan_lane == LANE_W'(SHIFTS - 1)) begin
+          scan_active <= 1'b0;
+          scan_end    <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_active) begin
+      if (scan_lane == '0) begin
+        best_sad  <= sad[0];
+        best_lane <= '0;
+        best_tie  <= 1'b0;
+      end else if (sad[0] < best_sad) begin
+        best_sad  <= sad[0];
+        best_lane <= scan_lane;
+        best_tie  <= 1'b0;
+      end else if (sad[0] == best_sad) begin
+        best_tie <= 1'b1;
+      end
+      if (scan_lane == LANE_W'(HALF)) begin
+        zero_sad <= sad[0];
+      end
+    end
+  end
+
+  // ========================================================================
+  // Residual
+  // ========================================================================
+
+  assign beats_margin = 17'(zero_sad - best_sad) > 17'(margin);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done     <= 1'b0;
+      residual <= '0;
+    end else if (row_go) begin
+      done <= 1'b0;
+    end else if (scan_end) begin
+      done <= 1'b1;
+      if (!best_tie && beats_margin) begin
+        residual <= 5'(best_lane) - 5'(HALF);
+      end else begin
+        residual <= '0;
+      end
+    end
+  end
+
+  a_shifts_even: assert property (
+    @(posedge clk) SHIFTS % 2 == 0 && SHIFTS >= 4 && SHIFTS <= 16
+  );
+
+endmodule
