@@ -1,0 +1,92 @@
+# ==========================================================================
+# top.mk -- odell_bis synthesis, floorplan and placement targets
+# ==========================================================================
+
+TOP_DIR    := build/odell_bis
+TOP_CONFIG := flow/top/config.tcl
+TOP_RTL    := rtl/bis_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC    := constraints/odell_bis_func.sdc constraints/odell_bis_shift.sdc constraints/odell_bis_common.sdc
+TOP_VIEW   := rtl/view/bis_view.sv $(sort $(wildcard build/bis_view/abstract/*))
+TOP_BASE   := flow/common/platform.tcl flow/common/load.tcl $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW)
+
+.PHONY: top-synth top-place top-early top-picture
+
+# ==========================================================================
+# Content stamps
+# ==========================================================================
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each stamp holds the sums of the stage's own inputs and of the stamp
+# before it, and is rewritten only when they differ.
+define top_stamp
+$(TOP_DIR)/$(1).md5: $(3) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $$(notdir $$@)"; fi
+endef
+
+$(TOP_DIR)/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@echo $(TOP_RTL) | tr ' ' '\n' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call top_stamp,synth,$(TOP_RTL) tools/synth_top.tcl $(TOP_BASE),$(TOP_DIR)/rtl.f))
+$(eval $(call top_stamp,2_1_floorplan,flow/top/floorplan.tcl $(TOP_BASE),$(TOP_DIR)/synth.md5))
+$(eval $(call top_stamp,2_2_scan,flow/common/scan_replace.tcl $(TOP_BASE),$(TOP_DIR)/2_1_floorplan.md5))
+$(eval $(call top_stamp,2_3_pdn,flow/top/pdn.tcl $(TOP_BASE),$(TOP_DIR)/2_2_scan.md5))
+$(eval $(call top_stamp,3_1_gpl,flow/top/global_place.tcl $(TOP_BASE),$(TOP_DIR)/2_3_pdn.md5))
+$(eval $(call top_stamp,3_2_stitch,flow/top/stitch.tcl flow/top/check_endpoints.tcl $(TOP_BASE),$(TOP_DIR)/3_1_gpl.md5))
+$(eval $(call top_stamp,3_3_place,flow/top/place.tcl flow/top/check_endpoints.tcl flow/common/report_timing.tcl $(TOP_BASE),$(TOP_DIR)/3_2_stitch.md5))
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+# Until the partition's abstract exists, the partition is a black box with
+# the ports of its RTL.
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.md5 $(TOP_DIR)/rtl.f
+	@rm -rf $(TOP_DIR)/synth
+	@mkdir -p $(TOP_DIR)/synth $(TOP_DIR)/logs
+	$(SYNTH) tools/synth_top.tcl $(TOP_DIR)/synth $(TOP_DIR)/rtl.f > $(TOP_DIR)/logs/synth.log 2>&1 \
+	  || (tail -20 $(TOP_DIR)/logs/synth.log; exit 1)
+	@grep -E 'FLOW-04[0-2]|PROOF-001' $(TOP_DIR)/logs/synth.log || true
+	cp $(TOP_DIR)/synth/synth.v $@
+
+top-synth: $(TOP_DIR)/synth.v
+
+# ==========================================================================
+# Floorplan, scan, power grid and placement
+# ==========================================================================
+
+# Stage rule: $(call top_stage,OUTPUT,SCRIPT,INPUT)
+define top_stage
+$(TOP_DIR)/$(1): $(TOP_DIR)/$(basename $(1)).md5 $(TOP_DIR)/$(3)
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	$$(call pnr_stage,$(TOP_CONFIG),$(2),$(TOP_DIR)/logs/$(basename $(1)).log) \
+	  || (tail -30 $(TOP_DIR)/logs/$(basename $(1)).log; exit 1)
+	@$$(call check_matches,$(TOP_DIR)/logs/$(basename $(1)).log)
+endef
+
+$(eval $(call top_stage,2_1_floorplan.odb,flow/top/floorplan.tcl,synth.v))
+$(eval $(call top_stage,2_2_scan.odb,flow/common/scan_replace.tcl,2_1_floorplan.odb))
+$(eval $(call top_stage,2_3_pdn.odb,flow/top/pdn.tcl,2_2_scan.odb))
+$(eval $(call top_stage,3_1_gpl.odb,flow/top/global_place.tcl,2_3_pdn.odb))
+$(eval $(call top_stage,3_2_stitch.odb,flow/top/stitch.tcl,3_1_gpl.odb))
+$(eval $(call top_stage,3_3_place.odb,flow/top/place.tcl,3_2_stitch.odb))
+
+$(TOP_DIR)/3_2_stitch.v: $(TOP_DIR)/3_2_stitch.odb
+$(TOP_DIR)/3_3_place.def: $(TOP_DIR)/3_3_place.odb
+
+top-place: $(TOP_DIR)/3_3_place.odb
+	@cat $(TOP_DIR)/reports/3_3_place_slack.txt $(TOP_DIR)/reports/3_3_place_cells.txt
+
+# ==========================================================================
+# Early sign-off and picture
+# ==========================================================================
+
+top-early: $(TOP_DIR)/synth.v
+	signoff run signoff/odell_bis.toml --early $(TOP_DIR)/synth.v --out build/signoff/odell_bis.early
+
+top-picture: $(TOP_DIR)/3_3_place.def
+	FLOW_CONFIG=$(TOP_CONFIG) $(PICTURE) flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
+	  || (tail -20 $(TOP_DIR)/logs/picture.log; exit 1)
