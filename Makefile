@@ -1,0 +1,140 @@
+# ==========================================================================
+# Makefile -- Odell-BIS flow, views and checks
+# ==========================================================================
+
+SHELL     := /bin/bash
+
+.PHONY: FORCE ci ci-function view-ci view-synth view-floorplan view-gpl view-place view-equiv view-early \
+        view-picture view-abstract check-floorplan check-floorplan-bad
+
+# ==========================================================================
+# Continuous integration
+# ==========================================================================
+
+# Sign-off of the sources and the bench at both levels, the model checks of
+# the crossing wrappers, the partition's flow through placement with its
+# proof against the RTL and its floorplan checks, and the early sign-off of
+# both levels' constraints.
+ci: ci-function formal formal-bad lib-sim view-ci view-abstract top-early
+	@echo "ci: every step passed"
+
+ci-function:
+	signoff lock
+	signoff run signoff/odell_bis.toml --only lock,design,bench --out build/signoff/odell_bis.function
+	signoff run signoff/bis_view.toml --only lock,design,bench --out build/signoff/bis_view.function
+
+# The partition's part: the flow through global placement and its proof
+# against the RTL, the placed partition against the floorplan targets, and
+# the early sign-off of its constraints.
+
+view-ci: view-gpl view-equiv view-place check-floorplan check-floorplan-bad view-early
+
+# ==========================================================================
+# View partition: files
+# ==========================================================================
+
+VIEW_DIR    := build/bis_view
+VIEW_CONFIG := flow/view/config.tcl
+VIEW_RTL    := rtl/bis_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/view/*.sv))
+VIEW_SDC    := constraints/bis_view_func.sdc constraints/bis_view_common.sdc
+VIEW_BASE   := flow/common/platform.tcl flow/common/load.tcl $(VIEW_CONFIG) $(VIEW_SDC)
+
+PDK_REF       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+VIEW_CELL_LIB = $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+VIEW_SRAM_LIB = $(PDK_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+include tools/tools.mk
+-include tools/top.mk
+-include tb/Makefile.inc
+-include formal/Makefile.inc
+
+# ==========================================================================
+# Content stamps
+# ==========================================================================
+
+# A stage reruns when the content of its inputs changes, not their dates,
+# since a fresh checkout dates every file anew. Each stamp holds the sums of
+# the stage's own inputs and of the stamp before it.
+define content_stamp
+$(1): $(3) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $$(notdir $$@)"; fi
+endef
+
+$(VIEW_DIR)/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@echo $(VIEW_RTL) | tr ' ' '\n' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call content_stamp,$(VIEW_DIR)/1_synth.md5,$(VIEW_RTL) tools/synth_view.tcl $(VIEW_BASE),$(VIEW_DIR)/rtl.f))
+$(eval $(call content_stamp,$(VIEW_DIR)/2_1_floorplan.md5,flow/view/floorplan.tcl $(VIEW_BASE),$(VIEW_DIR)/1_synth.md5))
+$(eval $(call content_stamp,$(VIEW_DIR)/2_2_scan.md5,flow/common/scan_replace.tcl $(VIEW_BASE),$(VIEW_DIR)/2_1_floorplan.md5))
+$(eval $(call content_stamp,$(VIEW_DIR)/2_3_pdn.md5,flow/view/pdn.tcl $(VIEW_BASE),$(VIEW_DIR)/2_2_scan.md5))
+$(eval $(call content_stamp,$(VIEW_DIR)/3_1_gpl.md5,flow/common/global_place.tcl $(VIEW_BASE),$(VIEW_DIR)/2_3_pdn.md5))
+$(eval $(call content_stamp,$(VIEW_DIR)/3_2_stitch.md5,flow/common/scan_stitch.tcl flow/common/check_stage.tcl $(VIEW_BASE),$(VIEW_DIR)/3_1_gpl.md5))
+$(eval $(call content_stamp,$(VIEW_DIR)/3_3_place.md5,flow/common/detail_place.tcl flow/common/report_timing.tcl flow/common/check_stage.tcl $(VIEW_BASE),$(VIEW_DIR)/3_2_stitch.md5))
+
+# ==========================================================================
+# View partition: stages
+# ==========================================================================
+
+# Stage rule: $(call view_stage,OUTPUT,SCRIPT,INPUT)
+define view_stage
+$(VIEW_DIR)/$(1): $(VIEW_DIR)/$(basename $(1)).md5 $(VIEW_DIR)/$(3)
+	@mkdir -p $(VIEW_DIR)/logs
+	$$(call pnr_stage,$(VIEW_CONFIG),$(2),$(VIEW_DIR)/logs/$(basename $(1)).log) \
+	  || (tail -30 $(VIEW_DIR)/logs/$(basename $(1)).log; exit 1)
+	@$$(call check_matches,$(VIEW_DIR)/logs/$(basename $(1)).log)
+endef
+
+$(eval $(call view_stage,2_1_floorplan.odb,flow/view/floorplan.tcl,1_synth.v))
+$(eval $(call view_stage,2_2_scan.odb,flow/common/scan_replace.tcl,2_1_floorplan.odb))
+$(eval $(call view_stage,2_3_pdn.odb,flow/view/pdn.tcl,2_2_scan.odb))
+$(eval $(call view_stage,3_1_gpl.odb,flow/common/global_place.tcl,2_3_pdn.odb))
+$(eval $(call view_stage,3_2_stitch.odb,flow/common/scan_stitch.tcl,3_1_gpl.odb))
+$(eval $(call view_stage,3_3_place.odb,flow/common/detail_place.tcl,3_2_stitch.odb))
+
+$(VIEW_DIR)/3_2_stitch.v: $(VIEW_DIR)/3_2_stitch.odb
+$(VIEW_DIR)/3_3_place.def: $(VIEW_DIR)/3_3_place.odb
+
+view-synth:     $(VIEW_DIR)/1_synth.v
+view-floorplan: $(VIEW_DIR)/2_3_pdn.odb
+view-gpl:       $(VIEW_DIR)/3_2_stitch.odb
+view-place:     $(VIEW_DIR)/3_3_place.odb
+	@cat $(VIEW_DIR)/reports/3_3_place_slack.txt $(VIEW_DIR)/reports/3_3_place_cells.txt
+
+# ==========================================================================
+# View partition: checks and views
+# ==========================================================================
+
+view-early: $(VIEW_DIR)/3_3_place.def
+	signoff run signoff/bis_view.toml --early $< --out build/signoff/bis_view.early
+
+view-picture: $(VIEW_DIR)/3_3_place.def
+	FLOW_CONFIG=$(VIEW_CONFIG) DEF_IN=$< PICTURE_OUT=doc/bis_view_place.png \
+	  $(OPENROAD) flow/common/picture.tcl > $(VIEW_DIR)/logs/picture.log 2>&1
+
+VIEW_ABSTRACT := $(foreach corner,slow typ fast,$(VIEW_DIR)/abstract/bis_view_$(corner).lib)
+
+view-abstract: $(VIEW_ABSTRACT)
+
+$(VIEW_DIR)/abstract/bis_view_%.lib: $(VIEW_DIR)/3_3_place.odb flow/common/abstract.tcl
+	@mkdir -p $(@D)
+	ABSTRACT_CORNER=$* $(call pnr_stage,$(VIEW_CONFIG),flow/common/abstract.tcl,$(VIEW_DIR)/logs/abstract_$*.log)
+
+$(VIEW_DIR)/abstract/bis_view.lef: $(VIEW_DIR)/abstract/bis_view_slow.lib
+
+# Floorplan check: the placed partition and its settings against the targets.
+check-floorplan: $(VIEW_DIR)/3_3_place.def
+	CHECK_CONFIG=$(VIEW_CONFIG) CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)|passed'; \
+	  exit $${PIPESTATUS[0]}
+
+# The same check on settings with a wrong floorplan must fail.
+check-floorplan-bad: $(VIEW_DIR)/3_3_place.def
+	@if CHECK_CONFIG=tests/cases/floorplan_bad/config.tcl CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(VIEW_DIR)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a wrong floorplan"; exit 1; \
+	else \
+	  grep -E '^FAIL' $(VIEW_DIR)/logs/check_floorplan_bad.log; echo "check-floorplan-bad: the check refused it"; \
+	fi

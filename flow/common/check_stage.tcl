@@ -1,0 +1,80 @@
+# ==========================================================================
+# check_stage.tcl -- constraints, macros and supplies of a placed stage
+# ==========================================================================
+
+set block  [ord::get_db_block]
+set dbu    [$block getDefUnits]
+set faults {}
+
+# --------------------------------------------------------------------------
+# Unconstrained endpoints
+# --------------------------------------------------------------------------
+
+with_output_to_variable setup_text { check_setup -unconstrained_endpoints -no_clock -verbose }
+if {[string trim $setup_text] ne ""} {
+  lappend faults "constraints leave endpoints untimed:\n$setup_text"
+}
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+set macros [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set inst
+}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend faults "macro $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "macro $name leaves the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend faults "macro $name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set them [$other getBBox]
+    if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+      lappend faults "macro $name overlaps [$other getName]"
+    }
+  }
+}
+
+# --------------------------------------------------------------------------
+# Supplies
+# --------------------------------------------------------------------------
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+      if {$open_supplies <= 10} {
+        lappend faults "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+}
+if {$open_supplies > 10} {
+  lappend faults "[expr {$open_supplies - 10}] more supply pins are unconnected"
+}
+
+# Before legalization the cells stand off their rails, so only the grid
+# itself is checked then.
+set grid_check [expr {[info exists cells_legal] && $cells_legal ? {} : {-floorplanning}}]
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net {*}$grid_check} message]} {
+    lappend faults "supply net $net: $message"
+  }
+}
+
+if {[llength $faults]} {
+  error "Stage check failed:\n[join $faults \n]"
+}
+puts "Stage check: constraints, [llength $macros] macros and supplies pass"

@@ -1,0 +1,133 @@
+# ==========================================================================
+# config.tcl -- odell_bis flow settings by stage
+# ==========================================================================
+
+source flow/common/platform.tcl
+
+# --------------------------------------------------------------------------
+# Design
+# --------------------------------------------------------------------------
+
+set design       odell_bis
+set build_dir    build/odell_bis
+set threads      4
+set sdc_files    {constraints/odell_bis_func.sdc}
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+# The partition enters as its abstract, a LEF and a Liberty view.
+set view_design    bis_view
+set view_rtl       rtl/view/bis_view.sv
+set view_dir       build/bis_view/abstract
+set view_lef       $view_dir/bis_view.lef
+set view_lib(slow) $view_dir/bis_view_slow.lib
+
+set macro_lefs [concat [lmap master $sram_masters { set _ $sram_dir/lef/$master.lef }] [list $view_lef]]
+set macro_libs $sram_masters
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+# The die follows from the partitions: four in a row along the south, a
+# strip below them for the camera port buffers, and a band above them for
+# the top's logic with the strip banks and the output FIFO on its north edge.
+set core_margin      7.56
+set channel_width    40.0
+set south_strip      25.0
+set band_utilization 0.50
+set macro_halo       20.0
+
+# Strip banks and the output FIFO along the north edge, pins facing south,
+# from west to east.
+set north_macros {
+  u_strip0   RM_IHPSG13_1P_512x64_c2_bm_bist
+  u_strip1   RM_IHPSG13_1P_512x64_c2_bm_bist
+  u_out_fifo RM_IHPSG13_2P_256x32_c2_bm_bist
+  u_strip2   RM_IHPSG13_1P_512x64_c2_bm_bist
+  u_strip3   RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+
+# Pins by edge, in order along the edge (west to east, south to north). The
+# camera pins follow their partitions' pins and need no list.
+set pin_layers_vertical   {Metal2 Metal4}
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_pitch             1.44
+set pins_west {
+  enc_strobe enc_pos[*]
+}
+set pins_north_west {
+  host_rst_n host_clk cfg_valid cfg_ready cfg_data[*]
+}
+set pins_north_centre {
+  rst_n core_clk
+}
+set pins_north_east {
+  strip_clk strip_valid strip_ready strip_data[*]
+}
+set pins_east {
+  scan_clk scan_mode scan_en scan_in[*] scan_out[*]
+}
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+# The top's own chains use the last two bits of the scan ports; the lower
+# eight pass through the partitions.
+set scan_chains      2
+set scan_first_bit   8
+set scan_in_port     scan_in
+set scan_out_port    scan_out
+set scan_enable_port scan_en
+set scan_mode_port   scan_mode
+
+# Chains are ordered in columns of this width, alternately up and down.
+set scan_column      60.0
+
+# First stages of synchronizers, each followed in its chain by the flop it
+# feeds.
+set sync_first_stage {*sync_stage1*}
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+
+set rail_width        0.44
+set strap_tm2_width   4.0
+set strap_tm2_spacing 4.0
+set strap_tm2_pitch   60.0
+set strap_tm2_offset  4.0
+set strap_tm1_width   2.2
+set strap_tm1_pitch   75.6
+set strap_m5_width    2.2
+set strap_m5_pitch    30.0
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+set min_signal_layer       Metal1
+set max_signal_layer       TopMetal1
+set place_density          0.55
+set place_seed             1
+set port_buffer            sg13g2_buf_4
+
+# Repair counts the partitions and SRAMs into the core's use, about 65% of
+# the core before any cell is placed.
+set repair_max_utilization 90
+
+# Global routing capacity held back per layer, Metal2 most, since it carries
+# the cells' pin access. The placer reads the same figures for congestion.
+set route_adjustment {
+  Metal2    0.65
+  Metal3    0.50
+  Metal4    0.15
+  Metal5    0.15
+  TopMetal1 0.15
+}
+
+# --------------------------------------------------------------------------
+# Timing report
+# --------------------------------------------------------------------------
+
+set report_clocks {core_clk cam0_clk cam1_clk cam2_clk cam3_clk host_clk strip_clk}

@@ -1,0 +1,126 @@
+# ==========================================================================
+# place.tcl -- odell_bis port buffers, repair, legal placement and timing
+# ==========================================================================
+
+source $::env(FLOW_CONFIG)
+set stage_in $build_dir/3_2_stitch.odb
+read_liberty $view_lib(slow)
+source flow/common/load.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+
+# Every port that switches gets a buffer next to it, the camera ports in the
+# south strip. The forwarded strip_clk already leaves through its own clock
+# buffer, so its net is left alone.
+set strip_clk_net [get_nets -of_objects [get_ports strip_clk]]
+set_dont_touch $strip_clk_net
+buffer_ports -buffer_cell $port_buffer
+unset_dont_touch $strip_clk_net
+
+# The scan ports are constant under the functional constraints, which
+# buffer_ports passes over, yet they switch in test.
+set scan_ports [get_ports [list $scan_mode_port $scan_enable_port $scan_in_port\[*\] $scan_out_port\[*\]]]
+foreach port $scan_ports {
+  set net [get_nets -of_objects $port]
+  if {$net eq ""} continue
+  set buffered [lmap pin [get_pins -of_objects $net] {
+    if {![string match sg13g2_buf_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set pin
+  }]
+  if {[llength $buffered]} continue
+  insert_buffer -buffer_cell $port_buffer -net $net -buffer_name [get_full_name $port]_buffer \
+    -net_name [get_full_name $port]_buffered
+}
+
+# Each port buffer stands at its pin, pulled into the core, and keeps its
+# place and size through repair, so that the long wires behind the ports are
+# buffered from there.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $port_buffer} continue
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "Placement: $port_buffers port buffers at their pins"
+
+# --------------------------------------------------------------------------
+# Repair and legal placement
+# --------------------------------------------------------------------------
+
+# The scan enable reaches every flop, so it gets a buffer tree like any
+# other net of high fanout, though it is constant in this mode.
+repair_design -case_ports
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -max_utilization $repair_max_utilization
+global_connect
+detailed_placement
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+source flow/top/check_endpoints.tcl
+
+# --------------------------------------------------------------------------
+# Timing and results
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report_stage 3_3_place
+source flow/common/report_timing.tcl
+report_failing_paths -format tsv -max_count 40 -file $build_dir/reports/3_3_place_failing.tsv
+
+# Counted as the sign-off figure placed_cells counts them: no fill, tap or
+# decap cells, which this stage has none of.
+set cells 0
+set macros 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    incr macros
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set die [$block getDieArea]
+set count_file [open $build_dir/reports/3_3_place_cells.txt w]
+puts $count_file [format "placed_cells %d" [expr {$cells + $macros}]]
+puts $count_file [format "standard_cells %d" $cells]
+puts $count_file [format "macros %d" $macros]
+puts $count_file [format "cell_area_um2 %.1f" $cell_area]
+puts $count_file [format "macro_area_um2 %.1f" $macro_area]
+puts $count_file [format "die_um %.2f %.2f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+close $count_file
+
+write_db  $build_dir/3_3_place.odb
+write_def $build_dir/3_3_place.def
+write_verilog $build_dir/3_3_place.v
