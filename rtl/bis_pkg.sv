@@ -5,7 +5,7 @@
 package bis_pkg;
 
   // seam search size
-  localparam int SEAM_SHIFTS = 8;
+  localparam int SEAM_SHIFTS = 4;
 
   // pixels and lines
   localparam int PIX_W      = 10;

@@ -87,6 +87,7 @@ module odell_bis
   logic [ROW_W-1:0]                  row_pos;
   logic                              row_go;
   logic [VIEWS-1:0]                  present;
+  logic [VIEWS-1:0]                  view_row_go;
   logic [2:0]                        slot;
   logic                              blend_idle;
   logic                              offsets_ready;
@@ -302,6 +303,10 @@ module odell_bis
     .live        (live[3])
   );
 
+  // Only present views stream: a view that is still ready while it stops
+  // must not start a row that the blend will not take.
+  assign view_row_go = {VIEWS{row_go}} & present;
+
   bis_view u_view0 (
     .cam_clk     (cam_clk[0]),
     .cam_pix     (cam_pix[0]),
@@ -318,7 +323,7 @@ module odell_bis
     .enc_pos     (enc_bcast),
     .enc_tick    (enc_tick),
     .row_pos     (row_pos),
-    .row_go      (row_go),
+    .row_go      (view_row_go[0]),
     .row_ready   (row_ready[0]),
     .row_skip    (row_skip[0]),
     .seam_offset (seam_offset[0]),
@@ -349,7 +354,7 @@ module odell_bis
     .enc_pos     (enc_bcast),
     .enc_tick    (enc_tick),
     .row_pos     (row_pos),
-    .row_go      (row_go),
+    .row_go      (view_row_go[1]),
     .row_ready   (row_ready[1]),
     .row_skip    (row_skip[1]),
     .seam_offset (seam_offset[1]),
@@ -380,7 +385,7 @@ module odell_bis
     .enc_pos     (enc_bcast),
     .enc_tick    (enc_tick),
     .row_pos     (row_pos),
-    .row_go      (row_go),
+    .row_go      (view_row_go[2]),
     .row_ready   (row_ready[2]),
     .row_skip    (row_skip[2]),
     .seam_offset (seam_offset[2]),
@@ -411,7 +416,7 @@ module odell_bis
     .enc_pos     (enc_bcast),
     .enc_tick    (enc_tick),
     .row_pos     (row_pos),
-    .row_go      (row_go),
+    .row_go      (view_row_go[3]),
     .row_ready   (row_ready[3]),
     .row_skip    (row_skip[3]),
     .seam_offset (seam_offset[3]),
