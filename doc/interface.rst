@@ -366,9 +366,9 @@ A write to a disabled or missing view           Taken, and applied at once
 A write to a missing address or target          Taken, with no effect
 Target 4 and a later write to one view          Applied in packet order
 Row r dropped while row r - 1 is still sent     Row r - 1 is sent whole, and row r appears only in the dropped count
-A host domain reset during a row                The row is cut off and never resent. Rows finished before the
-                                                reset ends are discarded. Output resumes with the next row
-                                                released after the reset ends, with its header
+A host domain reset during a row                The row is cut off and never resent. Rows finished while the
+                                                domain is in reset are discarded. Output resumes with the first
+                                                row finished after the reset ends, with its header
 A camera stop while its view streams            The view finishes the row from its line store and is missing from
                                                 the next row on
 A camera stop while ``row_sched`` waits for it  The view is taken out of the wait at once, and the row goes with
@@ -434,4 +434,7 @@ A host clock stop, or ``host_rst_n`` at 0, resets the host domain at once,
 resets the core halves of the output and configuration FIFOs and the packet
 decoder, cuts off the row being sent, and makes ``row_sched`` drop every row.
 The reset is released once ``host_rst_n`` is 1 and the host clock runs, and
-output resumes with the next row released after that.
+output resumes with the first row finished after that. A row counts as sent
+once all its 582 words are in the output FIFO, so a row whose tail is
+flushed from the FIFO by the reset still counts as the previous row sent for
+the next dropped count.
