@@ -1,0 +1,1317 @@
+// ==========================================================================
+// odell_bis_tb.sv -- self-checking testbench of odell_bis
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module odell_bis_tb;
+
+  import bis_pkg::*;
+  import bis_model_pkg::*;
+  import bis_score_pkg::*;
+
+  // ========================================================================
+  // Clocks and fixed timing
+  // ========================================================================
+
+  localparam realtime CAM_PERIOD     = 13.020;
+  localparam realtime HOST_PERIOD    = 10.000;
+  localparam realtime SCAN_PERIOD    = 40.000;
+  localparam realtime LINE_TIME      = CAM_PERIOD * LINE_PIX;
+  localparam realtime SAMPLE_LEAD    = 0.1;
+  localparam realtime DRIVE_DELAY    = 2.0;
+  localparam realtime HOST_RESET_MIN = 80.0;
+
+  realtime core_period = 8.68;
+
+  // ========================================================================
+  // Ports
+  // ========================================================================
+
+  logic        core_clk    = 1'b0;
+  logic        rst_n       = 1'b1;
+  logic        cam_clk  [VIEWS];
+  logic [9:0]  cam_pix  [VIEWS];
+  logic        cam_lval [VIEWS];
+  logic [23:0] enc_pos     = '0;
+  logic        enc_strobe  = 1'b0;
+  logic        host_clk    = 1'b0;
+  logic        host_rst_n  = 1'b1;
+  logic [15:0] cfg_data    = '0;
+  logic        cfg_valid   = 1'b0;
+  wire         cfg_ready;
+  wire         strip_clk;
+  wire  [31:0] strip_data;
+  wire         strip_valid;
+  logic        strip_ready = 1'b0;
+  logic        scan_clk    = 1'b0;
+  logic        scan_mode   = 1'b0;
+  logic        scan_en     = 1'b0;
+  logic [9:0]  scan_in     = '0;
+  wire  [9:0]  scan_out;
+
+  odell_bis dut (
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .cam0_clk    (cam_clk[0]),
+    .cam0_pix    (cam_pix[0]),
+    .cam0_lval   (cam_lval[0]),
+    .cam1_clk    (cam_clk[1]),
+    .cam1_pix    (cam_pix[1]),
+    .cam1_lval   (cam_lval[1]),
+    .cam2_clk    (cam_clk[2]),
+    .cam2_pix    (cam_pix[2]),
+    .cam2_lval   (cam_lval[2]),
+    .cam3_clk    (cam_clk[3]),
+    .cam3_pix    (cam_pix[3]),
+    .cam3_lval   (cam_lval[3]),
+    .enc_pos     (enc_pos),
+    .enc_strobe  (enc_strobe),
+    .host_clk    (host_clk),
+    .host_rst_n  (host_rst_n),
+    .cfg_data    (cfg_data),
+    .cfg_valid   (cfg_valid),
+    .cfg_ready   (cfg_ready),
+    .strip_clk   (strip_clk),
+    .strip_data  (strip_data),
+    .strip_valid (strip_valid),
+    .strip_ready (strip_ready),
+    .scan_clk    (scan_clk),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ========================================================================
+  // Bench state
+  // ========================================================================
+
+  bis_scoreboard score;
+  bench_random   random;
+  string         test_name;
+  int unsigned   seed;
+  realtime       time_limit;
+
+  // scene
+  int          misalign  [VIEWS];
+  bit          flat_seam [SEAMS];
+  int unsigned scene_seed;
+
+  // cameras
+  realtime     cam_phase       [VIEWS];
+  int          cluster_junk;
+  int          lagging_view;
+  realtime     cam_stop_len    [VIEWS];
+  realtime     cam_restart_lag [VIEWS];
+  int          reference_camera;
+  realtime     predicted_start [VIEWS];
+  bench_line   last_started    [VIEWS];
+  int          cam_stops       [VIEWS];
+
+  // encoder
+  int unsigned enc_value;
+  realtime     enc_spacing;
+  realtime     enc_first;
+  int          enc_steps [$];
+  int          enc_step_index;
+  realtime     last_strobe;
+  realtime     last_release;
+  int          strobes;
+
+  // host clock and configuration driver
+  realtime     host_stop_len;
+  bit [15:0]   cfg_heads [$];
+  bit [15:0]   cfg_datas [$];
+  int          cfg_word;
+  bit          cfg_hold_second;
+  bit          cfg_second_blocked;
+  int          cfg_done;
+  realtime     cfg_last_time;
+  bit          cfg_fire;
+  realtime     host_reset_start;
+  int          host_stops;
+
+  // row receiver
+  int          ready_mode;
+  bit          strip_fire;
+  bit [31:0]   sample_data;
+  bit          stall_pending;
+  bit [31:0]   stall_data;
+  bit [31:0]   row_words [$];
+  realtime     row_time;
+  int          words_total;
+
+  // ========================================================================
+  // Scene
+  // ========================================================================
+
+  function automatic int unsigned mix(int unsigned value);
+    int unsigned h;
+    h = value * 32'h9E37_79B1;
+    h ^= h >> 15;
+    h *= 32'h2C1B_3C6D;
+    h ^= h >> 12;
+    return h;
+  endfunction
+
+  function automatic pixel_t scene_pixel(int column, int unsigned angle);
+    int texture;
+    int seam_column;
+    texture = 64 + int'(mix(unsigned'(column) ^ scene_seed) % 640);
+    for (int s = 0; s < SEAMS; s++) begin
+      seam_column = VIEW_STEP * (s + 1);
+      if (flat_seam[s] && column >= seam_column - 24 && column < seam_column + OVERLAP + 24)
+        texture = 400;
+    end
+    return pixel_t'(texture + int'((angle >> 4) % 320));
+  endfunction
+
+  // ========================================================================
+  // Clock processes
+  // ========================================================================
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // One process per camera owns its clock, its pixels and its stops.
+  task automatic camera_process(int v);
+    realtime   half;
+    realtime   stop_len;
+    realtime   target;
+    int        x;
+    int        junk;
+    bench_line line;
+    half = CAM_PERIOD / 2.0;
+    x    = -1;
+    line = null;
+    cam_clk[v]  = 1'b0;
+    cam_pix[v]  = '0;
+    cam_lval[v] = 1'b0;
+    #(cam_phase[v]);
+    junk = cluster_junk >= 0 ? cluster_junk : random.range(1, LINE_PIX - 1);
+    if (v == lagging_view)
+      junk += LINE_PIX / 2;
+    predicted_start[v] = $realtime + half + junk * CAM_PERIOD;
+    forever begin
+      stop_len = 0.0;
+      if (cam_stop_len[v] > 0.0) begin
+        stop_len        = cam_stop_len[v];
+        cam_stop_len[v] = 0.0;
+        cam_stops[v]++;
+        line = null;
+        x    = -1;
+        junk = random.range(100, 500);
+        if (cam_restart_lag[v] >= 0.0) begin
+          target = predicted_start[reference_camera] + cam_restart_lag[v];
+          while (target < $realtime + half + stop_len + 1300.0)
+            target += LINE_TIME;
+          junk = int'((target - ($realtime + half + stop_len)) / CAM_PERIOD);
+          cam_restart_lag[v] = -1.0;
+        end
+        score.camera_stop(v, $realtime);
+        predicted_start[v] = $realtime + half + stop_len + junk * CAM_PERIOD;
+      end
+
+      // pixel for the coming edge
+      if (x >= 0 && x < LINE_PIX - 1)
+        x++;
+      else if (junk > 0) begin
+        x = -1;
+        junk--;
+      end
+      else begin
+        x    = 0;
+        line = new();
+        line.view = v;
+        for (int i = 0; i < LINE_PIX; i++)
+          line.pix[i] = scene_pixel(VIEW_STEP * v + i + misalign[v], enc_value);
+      end
+      if (x >= 0) begin
+        cam_pix[v]  = line.pix[x];
+        cam_lval[v] = x == 0;
+      end
+      else begin
+        cam_pix[v]  = 10'(random.next());
+        cam_lval[v] = 1'b0;
+      end
+
+      #(half + stop_len);
+      cam_clk[v] = 1'b1;
+      if (stop_len > 0.0)
+        score.camera_start(v, $realtime);
+      if (x == 0) begin
+        line.t_start   = $realtime;
+        line.raw_tag   = enc_value;
+        line.tag_exact = $realtime - last_strobe >= 40 * core_period && last_strobe > last_release + 100.0 && rst_n;
+        score.line_start(line);
+        last_started[v]    = line;
+        predicted_start[v] = $realtime + LINE_TIME;
+      end
+      if (x == LINE_PIX - 1) begin
+        score.line_end(line, $realtime);
+        x = -1;
+      end
+      #(half);
+      cam_clk[v] = 1'b0;
+    end
+  endtask
+
+  // ========================================================================
+  // Encoder
+  // ========================================================================
+
+  function automatic bit strobe_conflict(realtime t);
+    for (int v = 0; v < VIEWS; v++)
+      if (t >= predicted_start[v] - 400.0 && t <= predicted_start[v] + 250.0)
+        return 1;
+    return 0;
+  endfunction
+
+  // Strobes keep clear of every line start so that each tag is exact.
+  task automatic encoder_process();
+    realtime t_next;
+    int unsigned next_value;
+    t_next = enc_first > 0.0 ? enc_first : 300.0 + random.fraction() * enc_spacing;
+    forever begin
+      forever begin
+        if (t_next - 500.0 > $realtime)
+          #(t_next - 500.0 - $realtime);
+        if (!strobe_conflict(t_next))
+          break;
+        t_next += 50.0;
+      end
+      #(t_next - 30.0 - $realtime);
+      next_value = (enc_value + unsigned'(enc_steps[enc_step_index])) & POS_MASK;
+      enc_step_index = (enc_step_index + 1) % enc_steps.size();
+      enc_pos = 24'(next_value);
+      #30.0;
+      enc_strobe  = 1'b1;
+      enc_value   = next_value;
+      last_strobe = $realtime;
+      strobes++;
+      for (int v = 0; v < VIEWS; v++)
+        if (last_started[v] != null && $realtime - last_started[v].t_start < 20 * core_period) begin
+          last_started[v].tag_exact = 0;
+          last_started[v].certain   = 0;
+        end
+      #60.0;
+      enc_strobe = 1'b0;
+      t_next = last_strobe + enc_spacing;
+    end
+  endtask
+
+  // ========================================================================
+  // Host side
+  // ========================================================================
+
+  task automatic host_process();
+    realtime half;
+    realtime stop_len;
+    half = HOST_PERIOD / 2.0;
+    #(random.fraction() * HOST_PERIOD);
+    forever begin
+      if (host_stop_len > 0.0) begin
+        stop_len      = host_stop_len;
+        host_stop_len = 0.0;
+        host_stops++;
+        host_domain_cut($realtime + STOP_DETECT);
+        #(stop_len);
+      end
+      #(half - SAMPLE_LEAD);
+      host_sample();
+      #(SAMPLE_LEAD);
+      host_clk = 1'b1;
+      host_commit();
+      #(DRIVE_DELAY);
+      host_drive();
+      #(half - DRIVE_DELAY);
+      host_clk = 1'b0;
+    end
+  endtask
+
+  // Values just ahead of the rising edge decide the transfers at that edge.
+  function automatic void host_sample();
+    bit in_reset;
+    in_reset   = (!host_rst_n || !rst_n) && $realtime - host_reset_start > 2.0 * HOST_PERIOD;
+    cfg_fire   = cfg_valid && cfg_ready === 1'b1 && host_rst_n && rst_n;
+    strip_fire = strip_valid === 1'b1 && strip_ready && host_rst_n && rst_n;
+    sample_data = strip_data;
+    if (in_reset && (cfg_ready !== 1'b0 || strip_valid !== 1'b0))
+      score.error($sformatf("cfg_ready %b strip_valid %b while the host domain is in reset", cfg_ready, strip_valid));
+    if (rst_n && scan_out !== '0)
+      score.error($sformatf("scan_out is %h with scan_mode 0", scan_out));
+    if (host_rst_n && rst_n && strip_clk !== 1'b0)
+      score.error("strip_clk does not follow host_clk");
+    if (stall_pending && host_rst_n && rst_n) begin
+      if (strip_valid !== 1'b1)
+        score.error("strip_valid fell before its word was taken");
+      else if (strip_data !== stall_data)
+        score.error($sformatf("strip_data changed from %h to %h before it was taken", stall_data, strip_data));
+    end
+    stall_pending = strip_valid === 1'b1 && !strip_ready && host_rst_n && rst_n;
+    stall_data    = strip_data;
+  endfunction
+
+  function automatic void host_commit();
+    if (cfg_fire) begin
+      if (cfg_word == 0) begin
+        cfg_word           = 1;
+        cfg_second_blocked = cfg_hold_second;
+      end
+      else begin
+        score.cfg_write(cfg_heads[0], cfg_datas[0], $realtime);
+        void'(cfg_heads.pop_front());
+        void'(cfg_datas.pop_front());
+        cfg_word      = 0;
+        cfg_done++;
+        cfg_last_time = $realtime;
+      end
+    end
+    if (strip_fire) begin
+      if (row_words.size() == 0)
+        row_time = $realtime;
+      row_words.push_back(sample_data);
+      words_total++;
+      if (row_words.size() == ROW_WORDS) begin
+        score.check_row(row_words, 1'b1, row_time);
+        row_words.delete();
+      end
+    end
+  endfunction
+
+  function automatic void host_drive();
+    if (host_rst_n && rst_n && strip_clk !== 1'b1)
+      score.error("strip_clk does not follow host_clk");
+    if (cfg_heads.size() > 0 && !(cfg_word == 1 && cfg_second_blocked)) begin
+      cfg_valid = 1'b1;
+      cfg_data  = cfg_word == 0 ? cfg_heads[0] : cfg_datas[0];
+    end
+    else begin
+      cfg_valid = 1'b0;
+      cfg_data  = 16'(random.next());
+    end
+    case (ready_mode)
+      0:       strip_ready = 1'b1;
+      1:       strip_ready = random.range(0, 3) != 0;
+      default: strip_ready = 1'b0;
+    endcase
+  endfunction
+
+  // A reset of the host domain cuts off the row and the packet in flight.
+  function automatic void host_domain_cut(realtime t_reset);
+    if (row_words.size() > 0) begin
+      score.check_row(row_words, 1'b0, row_time);
+      row_words.delete();
+    end
+    score.host_reset(t_reset);
+    cfg_word      = 0;
+    stall_pending = 0;
+  endfunction
+
+  // ========================================================================
+  // Stimulus tasks
+  // ========================================================================
+
+  function automatic bit [15:0] head(int target, int address);
+    return 16'((target << 8) | address);
+  endfunction
+
+  function automatic void cfg(int target, int address, int data);
+    cfg_heads.push_back(head(target, address));
+    cfg_datas.push_back(16'(data));
+  endfunction
+
+  function automatic void cfg_raw(bit [15:0] word0, bit [15:0] word1);
+    cfg_heads.push_back(word0);
+    cfg_datas.push_back(word1);
+  endfunction
+
+  task automatic cfg_wait();
+    realtime t0;
+    t0 = $realtime;
+    while (cfg_heads.size() > 0) begin
+      @(posedge host_clk);
+      if ($realtime - t0 > 200000.0) begin
+        score.error("configuration packets not accepted");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_rows(int count);
+    int      target;
+    realtime t0;
+    target = score.rows_complete + count;
+    t0     = $realtime;
+    while (score.rows_complete < target) begin
+      #1000.0;
+      if ($realtime - t0 > (count + 6) * LINE_TIME + 20000.0) begin
+        score.error($sformatf("only %0d of %0d rows arrived", score.rows_complete - (target - count), count));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_words(int count);
+    while (row_words.size() <= count)
+      @(posedge host_clk);
+  endtask
+
+  task automatic wait_host_edges(int count);
+    repeat (count)
+      @(posedge host_clk);
+  endtask
+
+  task automatic host_reset_at(realtime t_at, realtime length);
+    if (t_at > $realtime)
+      #(t_at - $realtime);
+    host_rst_n       = 1'b0;
+    host_reset_start = $realtime;
+    host_domain_cut($realtime);
+    #(length);
+    host_rst_n = 1'b1;
+  endtask
+
+  task automatic chip_reset(realtime length, bit with_host);
+    rst_n            = 1'b0;
+    host_reset_start = $realtime;
+    if (with_host)
+      host_rst_n = 1'b0;
+    if (row_words.size() > 0) begin
+      score.check_row(row_words, 1'b0, row_time);
+      row_words.delete();
+    end
+    score.reset_all($realtime);
+    cfg_heads.delete();
+    cfg_datas.delete();
+    cfg_word      = 0;
+    stall_pending = 0;
+    #(length);
+    rst_n = 1'b1;
+    score.release_all($realtime);
+    last_release = $realtime;
+    if (with_host) begin
+      #(HOST_RESET_MIN - length > 0.0 ? HOST_RESET_MIN - length : 0.0);
+      host_rst_n = 1'b1;
+    end
+  endtask
+
+  // Assert host_rst_n a given time after a host_clk rising edge.
+  task automatic host_reset_pulse(realtime length, realtime phase);
+    @(posedge host_clk);
+    host_reset_at($realtime + phase, length);
+  endtask
+
+  function automatic realtime rst_min();
+    return 16 * core_period + 0.5;
+  endfunction
+
+  // A phase after a host edge that keeps clear of the bench's own sample and drive times.
+  function automatic realtime host_phase();
+    realtime phase;
+    phase = 0.3 + random.fraction() * 9.2;
+    if (phase > DRIVE_DELAY - 0.2 && phase < DRIVE_DELAY + 0.2)
+      phase += 0.5;
+    return phase;
+  endfunction
+
+  task automatic stop_camera(int v, realtime length);
+    cam_stop_len[v] = length;
+    #(CAM_PERIOD);
+  endtask
+
+  task automatic stop_host(realtime length);
+    host_stop_len = length;
+    #(HOST_PERIOD);
+  endtask
+
+  // ========================================================================
+  // Start of every run
+  // ========================================================================
+
+  // Clustered cameras start their lines within 800 ns of each other.
+  task automatic start_bench(bit cluster);
+    cluster_junk = cluster ? random.range(1, LINE_PIX - 1) : -1;
+    for (int v = 0; v < VIEWS; v++) begin
+      if (cluster)
+        cam_phase[v] = random.fraction() * 800.0;
+      else
+        cam_phase[v] = random.fraction() * CAM_PERIOD * 37.0;
+      fork
+        automatic int view = v;
+        camera_process(view);
+      join_none
+    end
+    // With one view half a line behind, strobes fall between its line starts and the others'.
+    if (cluster && lagging_view >= 0)
+      enc_first = 800.0 + CAM_PERIOD * (cluster_junk + 0.5) + 0.75 * LINE_TIME;
+    fork
+      encoder_process();
+      host_process();
+    join_none
+    $display("INFO camera clocks start at %0.3f %0.3f %0.3f %0.3f ns", cam_phase[0], cam_phase[1], cam_phase[2],
+             cam_phase[3]);
+  endtask
+
+  task automatic release_resets();
+    score.timing_check = 1;
+    #(rst_min() + 40.0);
+    @(posedge host_clk);
+    #(host_phase());
+    rst_n = 1'b1;
+    score.release_all($realtime);
+    last_release = $realtime;
+    #(HOST_RESET_MIN);
+    host_rst_n = 1'b1;
+  endtask
+
+  // ========================================================================
+  // Model self-check
+  // ========================================================================
+
+  function automatic int expect_equal(string name, longint got, longint expected);
+    if (got != expected) begin
+      $display("ERROR model check %s: got %0d expected %0d", name, got, expected);
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic int model_self_check();
+    int           failures;
+    bis_regs      regs;
+    bis_line      older;
+    bis_line      newer;
+    bis_row_model model;
+    bis_seam_loop loop;
+    bis_row_codec codec;
+    int           residual [SEAMS];
+    int           fa;
+    int           least_shift;
+
+    failures = 0;
+    regs  = new();
+    older = new();
+    newer = new();
+    model = new();
+    loop  = new();
+    codec = new();
+
+    // identity warp gives the blend of the bracketing lines
+    for (int x = 0; x < LINE_PIX; x++) begin
+      older.pix[x] = pixel_t'(x);
+      newer.pix[x] = pixel_t'(x + 64);
+    end
+    fa = bis_row_model::angular_weight(1032, 1000, 1064);
+    failures += expect_equal("angular weight", fa, 32);
+    model.warp(0, older, newer, fa, regs, 0);
+    for (int x = 0; x < LINE_PIX; x++)
+      failures += expect_equal($sformatf("identity x=%0d", x), model.view_pix[0][x], x + 32);
+    older.pix[7] = 100;
+    newer.pix[7] = 200;
+    model.warp(0, older, newer, 16, regs, 0);
+    failures += expect_equal("identity fa=16", model.view_pix[0][7], 125);
+
+    // whole and half pixel shifts
+    for (int x = 0; x < LINE_PIX; x++)
+      older.pix[x] = pixel_t'(2 * x);
+    regs.k0[0] = 16'h0010;
+    model.warp(0, older, newer, 0, regs, 0);
+    failures += expect_equal("k0 one pixel x=0", model.view_pix[0][0], 2);
+    failures += expect_equal("k0 one pixel x=300", model.view_pix[0][300], 602);
+    failures += expect_equal("k0 one pixel x=511", model.view_pix[0][511], 1022);
+    regs.k0[1] = 16'h0000;
+    model.warp(1, older, newer, 0, regs, 4);
+    failures += expect_equal("seam offset one pixel", model.view_pix[1][300], 602);
+    regs.k0[0] = 16'hFFF8;
+    model.warp(0, older, newer, 0, regs, 0);
+    failures += expect_equal("k0 minus half x=0", model.view_pix[0][0], 0);
+    failures += expect_equal("k0 minus half x=1", model.view_pix[0][1], 1);
+    regs.k0[0] = 16'h0000;
+
+    // linear and quadratic terms
+    regs.centre[0] = 10'd0;
+    regs.k1[0]     = 16'h1000;
+    model.warp(0, older, newer, 0, regs, 0);
+    failures += expect_equal("k1 sixteenth x=8", model.view_pix[0][8], 17);
+    regs.k1[0] = 16'h0000;
+    regs.k2[0] = 16'hFFFF;
+    failures += expect_equal("k2 source", bis_row_model::source_position(4, regs, 0, 0), (longint'(4) << 24) - 16);
+    model.warp(0, older, newer, 0, regs, 0);
+    failures += expect_equal("k2 minus one x=4", model.view_pix[0][4], 8);
+    regs.clear();
+
+    // positions across the wrap
+    failures += expect_equal("weight across wrap", bis_row_model::angular_weight(0, 24'hFFFFE0, 24'h000020), 32);
+    failures += expect_equal("weight before wrap", bis_row_model::angular_weight(24'hFFFFF0, 24'hFFFFE0, 24'h000020), 16);
+    failures += expect_equal("le across wrap", pos_le(24'hFFFFF0, 24'h000010), 1);
+    failures += expect_equal("lt across wrap", pos_lt(24'h000010, 24'hFFFFF0), 0);
+
+    // blend weights, missing neighbour and fill
+    for (int v = 0; v < VIEWS; v++)
+      for (int x = 0; x < LINE_PIX; x++)
+        model.view_pix[v][x] = 0;
+    model.view_pix[0][VIEW_STEP + 16] = 640;
+    model.view_pix[1][16]             = 320;
+    model.view_pix[0][VIEW_STEP]      = 500;
+    model.view_pix[1][0]              = 900;
+    model.blend(4'b0011, 10'h155);
+    failures += expect_equal("blend seam j=16", model.row[VIEW_STEP + 16], 560);
+    failures += expect_equal("blend seam j=0", model.row[VIEW_STEP], 500);
+    failures += expect_equal("blend fill", model.row[1200], 10'h155);
+    model.blend(4'b0001, 10'h155);
+    failures += expect_equal("blend missing right", model.row[VIEW_STEP + 16], 640);
+    model.blend(4'b0010, 10'h155);
+    failures += expect_equal("blend missing left", model.row[VIEW_STEP + 16], 320);
+    failures += expect_equal("blend fill left", model.row[100], 10'h155);
+
+    // seam sums with a known residual
+    for (int j = 0; j < OVERLAP; j++) begin
+      model.view_pix[0][VIEW_STEP + j] = pixel_t'(100 + 10 * j);
+      model.view_pix[1][j]             = pixel_t'(80 + 10 * j);
+    end
+    least_shift = SEAM_SHIFTS / 2 - 1 < 2 ? SEAM_SHIFTS / 2 - 1 : 2;
+    model.seam_search(4'b0011, 16'h0020);
+    failures += expect_equal("sad zero shift", model.sad[0][SEAM_SHIFTS / 2], (OVERLAP - SEAM_SHIFTS + 1) * 20);
+    failures += expect_equal("residual", model.residual[0], least_shift);
+    model.seam_search(4'b0011, 16'((OVERLAP - SEAM_SHIFTS + 1) * 20 - (OVERLAP - SEAM_SHIFTS + 1) * 10 * (2 - least_shift)));
+    failures += expect_equal("residual at margin", model.residual[0], 0);
+    model.seam_search(4'b0011, 16'((OVERLAP - SEAM_SHIFTS + 1) * 20 - (OVERLAP - SEAM_SHIFTS + 1) * 10 * (2 - least_shift) - 1));
+    failures += expect_equal("residual beats margin", model.residual[0], least_shift);
+    for (int j = 0; j < OVERLAP; j++) begin
+      model.view_pix[0][VIEW_STEP + j] = 300;
+      model.view_pix[1][j]             = 300;
+    end
+    model.seam_search(4'b0011, 16'h0000);
+    failures += expect_equal("residual on a tie", model.residual[0], 0);
+    model.seam_search(4'b0001, 16'h0000);
+    failures += expect_equal("residual with a view missing", model.residual[0], 0);
+
+    // seam loop gain, window and hold
+    regs.seam_window = 9'd6;
+    residual[0] = 2;
+    residual[1] = -3;
+    residual[2] = 1;
+    loop.update(residual, 4'b0000, regs);
+    failures += expect_equal("loop view 1", loop.offset[1], 6);
+    failures += expect_equal("loop view 2", loop.offset[2], -6);
+    failures += expect_equal("loop view 3", loop.offset[3], 4);
+    loop.update(residual, 4'b0100, regs);
+    loop.update(residual, 4'b0000, regs);
+    loop.update(residual, 4'b0000, regs);
+    failures += expect_equal("loop hold view 2", loop.offset[2], -6);
+    failures += expect_equal("loop hold view 3", loop.offset[3], 4);
+    loop.update(residual, 4'b0000, regs);
+    failures += expect_equal("loop release view 3", loop.offset[3], 6);
+    regs.seam_ctrl = 3'b100;
+    residual[0] = -1;
+    loop.update(residual, 4'b0000, regs);
+    failures += expect_equal("loop off", loop.offset[1], 6);
+    regs.clear();
+
+    // row format
+    for (int c = 0; c < ROW_PIX; c++)
+      codec.row[c] = pixel_t'(c);
+    codec.pack();
+    failures += expect_equal("pixel word 0", codec.words[2], 32'hC020_0400);
+    failures += expect_equal("pixel word 4", codec.words[6], {10'd15, 10'd14, 10'd13, 2'b00});
+    for (int c = 0; c < ROW_PIX; c++)
+      codec.row[c] = 0;
+    codec.unpack();
+    for (int c = 0; c < ROW_PIX; c++)
+      failures += expect_equal($sformatf("unpack column %0d", c), codec.row[c], c & 10'h3FF);
+    failures += expect_equal("header 0", bis_row_codec::header0(5, 4'b0100, 300), 32'h3FD0_0005);
+    failures += expect_equal("header 1", bis_row_codec::header1(-1, 2, -512), 32'h2000_0BFF);
+    failures += expect_equal("offset field", bis_row_codec::offset_field(32'h2000_0BFF, 2), -512);
+
+    // packet decode
+    regs.write(16'hAFC2, 16'hF3AA);
+    failures += expect_equal("ignored head bits", regs.fill, 10'h3AA);
+    regs.write(head(5, 2), 16'h0001);
+    regs.write(head(6, 0), 16'h0001);
+    regs.write(head(7, 5), 16'h0001);
+    regs.write(head(0, 5), 16'h0001);
+    failures += expect_equal("writes with no effect", regs.fill + regs.k0[0] + regs.k0[1], 10'h3AA);
+    regs.write(head(4, 0), 16'h0123);
+    regs.write(head(2, 0), 16'h0456);
+    failures += expect_equal("broadcast view 3", regs.k0[3], 16'h0123);
+    failures += expect_equal("later write view 2", regs.k0[2], 16'h0456);
+
+    return failures;
+  endfunction
+
+  // ========================================================================
+  // Runs
+  // ========================================================================
+
+  // moderate coefficients, slope well inside 0.5 to 1.5
+  task automatic coefficients();
+    cfg(0, 0, 16'h0004);
+    cfg(0, 1, 16'h0300);
+    cfg(0, 2, 16'h0010);
+    cfg(1, 0, 16'hFFF9);
+    cfg(1, 1, 16'hFE00);
+    cfg(1, 3, 10'h0F0);
+    cfg(2, 0, 16'h000A);
+    cfg(2, 2, 16'hFFF0);
+    cfg(2, 3, 10'h118);
+    cfg(3, 0, 16'hFFFC);
+    cfg(3, 1, 16'h0180);
+    cfg(3, 2, 16'h0008);
+  endtask
+
+  task automatic run_workload();
+    int      first;
+    int      last;
+    realtime span;
+    misalign = '{0, 1, -1, 2};
+    start_bench(0);
+    release_resets();
+    coefficients();
+    wait_rows(34);
+    first = 4;
+    last  = score.header_times.size() - 1;
+    if (last - first < 10)
+      score.error("too few rows for the throughput figure");
+    else begin
+      span = score.header_times[last] - score.header_times[first];
+      $display("FIGURE row_cycles %0d", int'(span / core_period / real'(last - first) + 0.5));
+    end
+    for (int i = first; i <= last; i++)
+      if (score.header_missing[i] != 4'h0)
+        score.error($sformatf("row %0d of the workload has missing views %b", score.header_rows[i], score.header_missing[i]));
+  endtask
+
+  // Four stops of every camera and of host_clk at random times.
+  task automatic run_restart();
+    int      order [$];
+    int      round [VIEWS + 1];
+    int      pick;
+    realtime slot;
+    realtime begin_at;
+    realtime event_at;
+    realtime length;
+    realtime free_at [VIEWS + 1];
+    realtime host_quiet_from [$];
+    realtime host_quiet_to   [$];
+    bit      quiet;
+    misalign = '{0, 1, 0, -1};
+    start_bench(0);
+    release_resets();
+    coefficients();
+    cfg(4, 4, 16'h0003);
+    cfg(0, 3, 10'h110);
+    wait_rows(3);
+
+    // four rounds, each a shuffle of the five clocks with no clock twice in a row
+    for (int r = 0; r < 4; r++) begin
+      do begin
+        for (int i = 0; i <= VIEWS; i++)
+          round[i] = i;
+        for (int i = VIEWS; i > 0; i--) begin
+          pick = random.range(0, i);
+          {round[i], round[pick]} = {round[pick], round[i]};
+        end
+      end while (order.size() > 0 && order[order.size() - 1] == round[0]);
+      foreach (round[i])
+        order.push_back(round[i]);
+    end
+    for (int i = 0; i <= VIEWS; i++)
+      free_at[i] = 0.0;
+
+    // the same packets again and again, so that a decoder out of step shows
+    fork
+      forever begin
+        #(1000.0 + random.fraction() * 2000.0);
+        coefficients();
+        cfg_wait();
+      end
+    join_none
+
+    begin_at = $realtime;
+    slot     = (50000.0 * core_period - 9.0 * LINE_TIME - begin_at) / real'(order.size());
+    foreach (order[e]) begin
+      event_at = begin_at + slot * (real'(e) + 0.3 * random.fraction());
+      if (event_at > $realtime)
+        #(event_at - $realtime);
+      if (free_at[order[e]] > $realtime)
+        #(free_at[order[e]] - $realtime);
+      if (random.range(0, 1) == 0)
+        length = 1000.0 + random.fraction() * 4000.0;
+      else
+        length = 5000.0 + random.fraction() * 7000.0;
+      if (order[e] == VIEWS) begin
+        length = 1000.0 + random.fraction() * 3000.0;
+        $display("INFO %0.1f ns: host_clk stops for %0.1f ns", $realtime, length);
+        // stop between the two words of a packet
+        cfg_wait();
+        cfg_hold_second = 1;
+        cfg(0, 0, 16'h0004);
+        while (cfg_word != 1)
+          @(posedge host_clk);
+        host_quiet_from.push_back($realtime);
+        host_quiet_to.push_back($realtime + length + 3.0 * LINE_TIME);
+        stop_host(length);
+        cfg_hold_second    = 0;
+        cfg_second_blocked = 0;
+      end
+      else begin
+        $display("INFO %0.1f ns: cam%0d_clk stops for %0.1f ns", $realtime, order[e], length);
+        stop_camera(order[e], length);
+      end
+      free_at[order[e]] = $realtime + length + 3.0 * LINE_TIME;
+    end
+    if (50000.0 * core_period - 500.0 > $realtime)
+      #(50000.0 * core_period - 500.0 - $realtime);
+
+    for (int v = 0; v < VIEWS; v++)
+      if (cam_stops[v] != 4)
+        score.error($sformatf("camera %0d stopped %0d times", v, cam_stops[v]));
+    if (host_stops != 4)
+      score.error($sformatf("host_clk stopped %0d times", host_stops));
+    if (score.header_missing.size() == 0 || score.header_missing[score.header_missing.size() - 1] != 4'h0)
+      score.error("not every view is present in the last row");
+
+    // no stop may hold up the rows of the other views
+    for (int i = 4; i < score.header_times.size(); i++) begin
+      quiet = 0;
+      foreach (host_quiet_from[h])
+        if (score.header_times[i] > host_quiet_from[h] && score.header_times[i - 1] < host_quiet_to[h])
+          quiet = 1;
+      if (!quiet && score.header_times[i] - score.header_times[i - 1] > 2.2 * LINE_TIME)
+        score.error($sformatf("row %0d arrived %0.0f ns after the row before it", score.header_rows[i],
+                           score.header_times[i] - score.header_times[i - 1]));
+    end
+    $display("INFO restart run ends after %0d core cycles", int'($realtime / core_period));
+  endtask
+
+  // The camera that row_sched waits for stops and comes back lagging the others, and
+  // later a camera stops while its view streams the last row before the grid wraps.
+  task automatic run_waitstop();
+    int          late;
+    int          victim;
+    int unsigned newest [VIEWS];
+    bit          found;
+    bit          all_past;
+    int unsigned waited_row;
+    realtime     t_stop;
+    realtime     t_search;
+    int          seen;
+    misalign     = '{0, 1, -1, 0};
+    enc_value    = ((1 << ENC_W) - 64 * 26 + random.range(0, 63)) & POS_MASK;
+    lagging_view = random.range(0, VIEWS - 1);
+    enc_spacing  = LINE_TIME;
+    enc_steps    = '{64};
+    start_bench(1);
+    release_resets();
+    coefficients();
+    wait_rows(4);
+
+    // find a moment when every view but one holds a newer line
+    late     = -1;
+    t_search = $realtime;
+    while (late < 0 && $realtime - t_search < 4.0 * LINE_TIME) begin
+      #(50.0);
+      for (int v = 0; v < VIEWS; v++) begin
+        newest[v] = 0;
+        foreach (score.lines[v][i])
+          if (score.lines[v][i].complete && score.lines[v][i].tag_exact)
+            newest[v] = score.lines[v][i].tag;
+      end
+      for (int v = 0; v < VIEWS; v++) begin
+        waited_row = ((newest[v] + 63) >> GRID_SHIFT) & ROW_MASK;
+        found = last_started[v] != null && !last_started[v].complete
+             && $realtime - last_started[v].t_start > 800.0
+             && last_started[v].t_start + LINE_TIME - $realtime > 800.0
+             && pos_lt(row_position(waited_row), last_started[v].tag);
+        for (int o = 0; o < VIEWS; o++)
+          if (o != v && !pos_lt(row_position(waited_row), newest[o]))
+            found = 0;
+        if (found && late < 0)
+          late = v;
+      end
+    end
+    if (late < 0) begin
+      score.error("no moment found where a single camera holds the row back");
+      return;
+    end
+
+    waited_row  = ((newest[late] + 63) >> GRID_SHIFT) & ROW_MASK;
+    reference_camera = (late + 1) % VIEWS;
+    cam_restart_lag[late] = 0.7 * LINE_TIME;
+    t_stop = $realtime;
+    $display("INFO %0.1f ns: cam%0d_clk stops mid-line while row %0d waits for it", t_stop, late, waited_row);
+    stop_camera(late, 15000.0);
+
+    // the waited row goes without the stopped view
+    seen = -1;
+    while (seen < 0 && $realtime - t_stop < 20000.0) begin
+      #(100.0);
+      foreach (score.header_rows[i])
+        if (seen < 0 && score.row_distance(waited_row, score.header_rows[i]) >= 0
+            && score.header_times[i] > t_stop)
+          seen = i;
+    end
+    if (seen < 0 || score.header_times[seen] > t_stop + 10000.0)
+      score.error($sformatf("row %0d was held back by the stopped camera", waited_row));
+    else if (!score.header_missing[seen][late])
+      score.error($sformatf("row %0d shows view %0d present after its camera stopped", score.header_rows[seen], late));
+
+    // every view holds a line past the last grid row before the wrap
+    all_past = 0;
+    while (!all_past) begin
+      #(50.0);
+      all_past = 1;
+      for (int v = 0; v < VIEWS; v++) begin
+        found = 0;
+        foreach (score.lines[v][i])
+          if (score.lines[v][i].complete && score.lines[v][i].t_end > t_stop + 15000.0
+              && pos_lt(row_position(ROW_MASK), score.lines[v][i].tag))
+            found = 1;
+        if (!found)
+          all_past = 0;
+      end
+    end
+
+    // so that row is streaming now
+    #(1500.0);
+    victim = random.range(0, VIEWS - 1);
+    $display("INFO %0.1f ns: cam%0d_clk stops while its view streams row %0d", $realtime, victim, ROW_MASK);
+    stop_camera(victim, 4000.0);
+    wait_rows(6);
+    if (score.header_missing[score.header_missing.size() - 1] != 4'h0)
+      score.error("a restarted view has not rejoined");
+  endtask
+
+  task automatic run_resets();
+    bit [15:0] pending;
+    misalign = '{0, 2, -1, 1};
+    score.timing_check = 1;
+    start_bench(0);
+
+    // both resets together at minimum length, from the random start state
+    fork
+      #(HOST_RESET_MIN) host_rst_n = 1'b1;
+    join_none
+    #(rst_min());
+    rst_n = 1'b1;
+    score.release_all($realtime);
+    last_release = $realtime;
+    cfg(0, 0, 16'h0006);
+    ready_mode = 0;
+    wait_rows(3);
+
+    // host_rst_n alone in the middle of a row, then a packet at once
+    wait_words(150);
+    host_reset_pulse(HOST_RESET_MIN, host_phase());
+    cfg(1, 0, 16'hFFF6);
+    wait_rows(2);
+
+    // host_rst_n between the two words of a packet
+    cfg_hold_second = 1;
+    cfg(2, 1, 16'h0400);
+    while (cfg_word != 1)
+      @(posedge host_clk);
+    wait_host_edges(3);
+    host_reset_pulse(HOST_RESET_MIN + 7.0, host_phase());
+    cfg_hold_second    = 0;
+    cfg_second_blocked = 0;
+    wait_rows(2);
+
+    // view disable in the middle of a line, then enable and a write at once
+    #(random.fraction() * LINE_TIME);
+    cfg(7, 0, 4'hD);
+    cfg(1, 2, 16'h0012);
+    wait_rows(3);
+    cfg(7, 0, 4'hF);
+    cfg(1, 1, 16'h0200);
+    wait_rows(5);
+
+    // rst_n alone at minimum length in mid-traffic
+    wait_words(300);
+    #(host_phase());
+    chip_reset(rst_min(), 1'b0);
+    cfg(3, 0, 16'h000C);
+    wait_rows(4);
+
+    // both together at minimum length
+    wait_words(40);
+    #(host_phase());
+    chip_reset(rst_min(), 1'b1);
+    cfg(7, 2, 10'h2A5);
+    cfg(7, 0, 4'h7);
+    wait_rows(4);
+  endtask
+
+  // A host reset stepped across the crossing of a packet and of the row words.
+  task automatic run_crossing();
+    int      steps;
+    realtime delay;
+    string   outcome;
+    misalign = '{0, 0, 1, 0};
+    start_bench(0);
+    release_resets();
+    cfg(7, 0, 4'h7);
+    cfg(7, 2, 10'h0F0);
+    wait_rows(3);
+    steps = 12;
+    for (int i = 0; i < steps; i++) begin
+      wait_words(20 + 23 * i);
+      cfg(7, 2, 10'h100 + 37 * i);
+      cfg_wait();
+      delay = HOST_PERIOD * (i == steps - 1 ? 150 : i) + host_phase();
+      host_reset_at(cfg_last_time + delay, HOST_RESET_MIN);
+      wait_rows(2);
+      outcome = score.settled_regs().fill == 10'(10'h100 + 37 * i) ? "written" : "not written";
+      $display("INFO step %0d: host_rst_n %0.2f ns after the packet, FILL %s", i, delay, outcome);
+      if (score.open_histories() != 1)
+        score.error($sformatf("step %0d: the packet's effect is still undecided", i));
+    end
+  endtask
+
+  // Every register, a view written while disabled, and offsets held for 40 rows.
+  task automatic run_config();
+    int offset_before [VIEWS];
+    int held_from;
+    int rows_before;
+    misalign  = '{0, 3, 0, -2};
+    flat_seam = '{1, 0, 0};
+    start_bench(0);
+    release_resets();
+
+    // first cycle after the reset
+    cfg(4, 0, 16'h0006);
+    cfg(4, 3, 10'h0F0);
+    cfg(1, 0, 16'hFFF4);
+    cfg(0, 1, 16'h0100);
+    cfg(2, 1, 16'hFF00);
+    cfg(3, 2, 16'h0008);
+    cfg(7, 1, 3'h3);
+    cfg(7, 3, 16'h0040);
+    cfg(7, 4, 9'h030);
+    cfg(7, 2, 10'h155);
+    cfg(5, 0, 16'h1234);
+    cfg(6, 2, 16'h03FF);
+    cfg(7, 5, 16'hFFFF);
+    cfg(7, 63, 16'h0000);
+    cfg(0, 5, 16'h7777);
+    cfg(4, 32, 16'h5555);
+    cfg_raw(16'hAFC2, 16'hFC0A);
+    wait_rows(3);
+
+    // view 2 disabled and written while missing
+    cfg(7, 0, 4'hB);
+    cfg(2, 0, 16'h000C);
+    cfg(2, 1, 16'h0080);
+    cfg(2, 2, 16'hFFF8);
+    cfg(2, 3, 10'h120);
+    cfg(2, 4, 16'h0010);
+    wait_rows(2);
+    held_from = score.header_offsets.size();
+    offset_before = score.header_offsets[held_from - 1];
+    for (int i = 0; i < 40; i++) begin
+      case (i)
+        5:  cfg(7, 2, 10'h3C3);
+        10: cfg(7, 4, 9'h010);
+        15: cfg(0, 0, 16'hFFFE);
+        20: cfg(7, 1, 3'h0);
+        25: cfg(7, 1, 3'h7);
+        30: cfg(4, 2, 16'h0004);
+        35: cfg(7, 3, 16'h0000);
+        default: ;
+      endcase
+      wait_rows(1);
+    end
+    for (int i = held_from; i < score.header_offsets.size(); i++) begin
+      if (score.header_missing[i] != 4'b0100)
+        score.error($sformatf("row %0d: views %b missing while view 2 is disabled", score.header_rows[i], score.header_missing[i]));
+      for (int v = 1; v < VIEWS; v++)
+        if (score.header_offsets[i][v] != offset_before[v])
+          score.error($sformatf("row %0d: offset of view %0d moved to %0d with a view missing", score.header_rows[i], v,
+                             score.header_offsets[i][v]));
+    end
+
+    // enable, then every view off and on again
+    cfg(7, 0, 4'hF);
+    wait_rows(6);
+    cfg(7, 0, 4'h0);
+    cfg_wait();
+    #(2.0 * LINE_TIME);
+    rows_before = score.rows_complete + score.rows_cut;
+    #(2.0 * LINE_TIME);
+    if (score.rows_complete + score.rows_cut != rows_before)
+      score.error("a row was sent with every view disabled");
+    cfg(7, 0, 4'hF);
+    wait_rows(4);
+  endtask
+
+  // Capture range at both ends, with rows released back to back.
+  task automatic run_seam();
+    int half;
+    int last;
+    int aligned;
+    half     = SEAM_SHIFTS / 2;
+    misalign = '{0, half, half, 1};
+    enc_spacing = LINE_TIME;
+    enc_steps   = '{128, 0};
+    start_bench(1);
+    release_resets();
+    wait_rows(12);
+
+    // seams at -N/2 and N/2 - 1 are captured, and every view lines up with view 0
+    last = score.header_offsets.size() - 1;
+    for (int v = 1; v < VIEWS; v++) begin
+      aligned = misalign[v] * 4 + score.header_offsets[last][v];
+      if (aligned != 0)
+        score.error($sformatf("view %0d is %0d quarter pixels off view 0 after %0d rows", v, aligned, last + 1));
+    end
+
+    // one step beyond the search range on seam 2
+    misalign[3] = misalign[3] - half;
+    wait_rows(10);
+    foreach (score.header_rows[i])
+      $display("INFO row %0d at %0.0f ns, offsets %0d %0d %0d", score.header_rows[i], score.header_times[i],
+               score.header_offsets[i][1], score.header_offsets[i][2], score.header_offsets[i][3]);
+  endtask
+
+  task automatic run_backpressure();
+    bit dropped_seen;
+    int from;
+    misalign = '{0, 1, 1, 0};
+    start_bench(0);
+    release_resets();
+    coefficients();
+    wait_rows(3);
+    score.timing_check = 0;
+    ready_mode = 1;
+    wait_rows(5);
+    ready_mode = 2;
+    from = score.header_rows.size();
+    #(10.0 * LINE_TIME);
+    ready_mode = 0;
+    wait_rows(9);
+    dropped_seen = 0;
+    for (int i = from; i < score.header_dropped.size(); i++)
+      if (score.header_dropped[i] != 0)
+        dropped_seen = 1;
+    if (!dropped_seen)
+      score.error("no row was dropped while strip_ready was low");
+  endtask
+
+  // ========================================================================
+  // Main
+  // ========================================================================
+
+  initial begin
+    int failures;
+    score   = new();
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    random = new(seed);
+
+    scene_seed     = mix(seed + 17);
+    enc_value      = ((1 << ENC_W) - 64 * random.range(8, 30) + random.range(0, 63)) & POS_MASK;
+    enc_spacing    = LINE_TIME / 2.0;
+    enc_first      = 0.0;
+    enc_steps      = '{32};
+    enc_step_index = 0;
+    last_strobe    = -1.0e6;
+    last_release   = 1.0e18;
+    strobes        = 0;
+    for (int v = 0; v < VIEWS; v++) begin
+      misalign[v]        = 0;
+      cam_stop_len[v]    = 0.0;
+      cam_restart_lag[v] = -1.0;
+      cam_stops[v]       = 0;
+      last_started[v]    = null;
+      predicted_start[v] = 1.0e18;
+      cam_clk[v]         = 1'b0;
+      cam_pix[v]         = '0;
+      cam_lval[v]        = 1'b0;
+    end
+    for (int s = 0; s < SEAMS; s++)
+      flat_seam[s] = 0;
+    host_stop_len      = 0.0;
+    host_stops         = 0;
+    cfg_word           = 0;
+    cfg_hold_second    = 0;
+    cfg_second_blocked = 0;
+    cfg_done           = 0;
+    cfg_fire           = 0;
+    host_reset_start   = 0.0;
+    cluster_junk       = -1;
+    lagging_view       = -1;
+    reference_camera        = 0;
+    ready_mode         = 0;
+    strip_fire         = 0;
+    stall_pending      = 0;
+    words_total        = 0;
+    enc_pos            = 24'(enc_value);
+
+    time_limit = 2.0e6;
+    if (test_name == "restart")
+      time_limit = 50000.0 * core_period + 1000.0;
+
+    fork
+      begin
+        #(time_limit);
+        score.error($sformatf("watchdog: run %s did not finish in %0.0f ns", test_name, time_limit));
+        $display("BENCH FAIL %s: %0d errors", test_name, score.errors);
+        $finish(0);
+      end
+    join_none
+
+    $display("INFO run %s seed %0d, SEAM_SHIFTS %0d, core period %0.3f ns", test_name, seed, SEAM_SHIFTS, core_period);
+
+    // Both resets fall at 1 ns so that every asynchronous reset sees an edge.
+    #1.0;
+    rst_n            = 1'b0;
+    host_rst_n       = 1'b0;
+    host_reset_start = $realtime;
+    case (test_name)
+      "model": begin
+        failures = model_self_check();
+        if (failures != 0)
+          score.error($sformatf("model self-check: %0d failures", failures));
+      end
+      "workload":     run_workload();
+      "restart":      run_restart();
+      "waitstop":     run_waitstop();
+      "resets":       run_resets();
+      "crossing":     run_crossing();
+      "config":       run_config();
+      "seam":         run_seam();
+      "backpressure": run_backpressure();
+      default:        score.error($sformatf("unknown run %s", test_name));
+    endcase
+
+    if (test_name != "model" && score.rows_checked_pixels == 0)
+      score.error("no row was checked");
+    $display("INFO %0d rows whole, %0d cut off, %0d checked against the model, %0d words, %0d packets",
+             score.rows_complete, score.rows_cut, score.rows_checked_pixels, words_total, cfg_done);
+    score.summary();
+    if (score.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, score.errors);
+    $finish(0);
+  end
+
+endmodule
