@@ -256,7 +256,9 @@ module resampler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decide        <= SETTLED;
+      // Decide once after reset too: row_pos may already equal the reset
+      // value of seen_row (row 0), and then no move would start a decision.
+      decide        <= COMPARE;
       seen_row      <= '0;
       busy_seen     <= 1'b0;
       divide_step   <= '0;
