@@ -10,9 +10,9 @@ The architecture plan of Odell-BIS was reviewed before any design work by
 reviewers who had no part in it and were given only the requirements and the
 plan. They worked concrete cases through it step by step, recomputed its
 budgets, and reported only the faults that they could show with a failing
-case. Findings R1 to R14 came from that review and R15 to R20 from a second
-reading of the plan, and the plan was fixed for each, as the Odell-BIS
-Specification and the Odell-BIS Interface Specification now describe. The
+case. Findings R1 to R14 came from that review, R15 to R20 from a second
+reading of the plan and R21 from a unit test of the partition. The plan was
+fixed for each, as the Odell-BIS Specification and the Odell-BIS Interface Specification now describe. The
 following table keeps each finding with its fix, the test or run that covers
 it, and the result.
 
@@ -149,6 +149,14 @@ it, and the result.
 | R20  | moderate | The camera protocol needed a gap       | ``cam_lval`` is high on the first of   | The camera driver of every     | not run yet |
 |      |          | between lines, and the stated pixel    | 512 consecutive pixels only, and lines | run, which sends lines back to |             |
 |      |          | rate leaves none.                      | may follow each other with no gap.     | back.                          |             |
++------+----------+----------------------------------------+----------------------------------------+--------------------------------+-------------+
+| R21  | serious  | With four line slots, a view released  | The line store keeps six slots, three  | Restart and waitstop runs, and | not run yet |
+|      |          | on its two older lines while another   | per memory, packed six pixels a word.  | the line store's assertion     |             |
+|      |          | view held up the row had the older     | Ready and skip still use the three     | that the warp never reads the  |             |
+|      |          | line overwritten by the line after     | newest complete lines, so the          | slot being written.            |             |
+|      |          | next while the row streamed (168 wrong | brackets stay intact for about 1,536   |                                |             |
+|      |          | pixels in a unit run with delayed      | cycles after release.                  |                                |             |
+|      |          | release).                              |                                        |                                |             |
 +------+----------+----------------------------------------+----------------------------------------+--------------------------------+-------------+
 
 The reviewers checked the clock periods and uncertainties, the host link at
