@@ -19,7 +19,6 @@ ci: ci-function formal formal-bad lib-sim view-ci view-abstract top-early
 	@echo "ci: every step passed"
 
 ci-function:
-	signoff lock
 	signoff run signoff/odell_bis.toml --only lock,design,bench --out build/signoff/odell_bis.function
 	signoff run signoff/bis_view.toml --only lock,design,bench --out build/signoff/bis_view.function
 
@@ -36,8 +35,8 @@ view-ci: view-gpl view-equiv view-place check-floorplan check-floorplan-bad view
 VIEW_DIR    := build/bis_view
 VIEW_CONFIG := flow/view/config.tcl
 VIEW_RTL    := rtl/bis_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/view/*.sv))
-VIEW_SDC    := constraints/bis_view_func.sdc constraints/bis_view_common.sdc
-VIEW_BASE   := flow/common/platform.tcl flow/common/load.tcl $(VIEW_CONFIG) $(VIEW_SDC)
+VIEW_SDC    := constraints/bis_view_func.sdc constraints/bis_view_shift.sdc constraints/bis_view_common.sdc
+VIEW_BASE   := flow/common/platform.tcl flow/common/load.tcl flow/common/modes.tcl $(VIEW_CONFIG) $(VIEW_SDC)
 
 PDK_REF       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEW_CELL_LIB = $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -74,6 +73,9 @@ $(eval $(call content_stamp,$(VIEW_DIR)/2_3_pdn.md5,flow/view/pdn.tcl $(VIEW_BAS
 $(eval $(call content_stamp,$(VIEW_DIR)/3_1_gpl.md5,flow/common/global_place.tcl $(VIEW_BASE),$(VIEW_DIR)/2_3_pdn.md5))
 $(eval $(call content_stamp,$(VIEW_DIR)/3_2_stitch.md5,flow/common/scan_stitch.tcl flow/common/check_stage.tcl $(VIEW_BASE),$(VIEW_DIR)/3_1_gpl.md5))
 $(eval $(call content_stamp,$(VIEW_DIR)/3_3_place.md5,flow/common/detail_place.tcl flow/common/report_timing.tcl flow/common/check_stage.tcl $(VIEW_BASE),$(VIEW_DIR)/3_2_stitch.md5))
+$(eval $(call content_stamp,$(VIEW_DIR)/4_1_cts.md5,flow/view/clock_tree.tcl flow/common/report_timing.tcl flow/common/check_stage.tcl $(VIEW_BASE),$(VIEW_DIR)/3_3_place.md5))
+$(eval $(call content_stamp,$(VIEW_DIR)/5_1_grt.md5,flow/common/global_route.tcl flow/common/report_timing.tcl $(VIEW_BASE),$(VIEW_DIR)/4_1_cts.md5))
+$(eval $(call content_stamp,$(VIEW_DIR)/5_2_route.md5,flow/common/detail_route.tcl $(VIEW_BASE),$(VIEW_DIR)/5_1_grt.md5))
 
 # ==========================================================================
 # View partition: stages
@@ -94,6 +96,9 @@ $(eval $(call view_stage,2_3_pdn.odb,flow/view/pdn.tcl,2_2_scan.odb))
 $(eval $(call view_stage,3_1_gpl.odb,flow/common/global_place.tcl,2_3_pdn.odb))
 $(eval $(call view_stage,3_2_stitch.odb,flow/common/scan_stitch.tcl,3_1_gpl.odb))
 $(eval $(call view_stage,3_3_place.odb,flow/common/detail_place.tcl,3_2_stitch.odb))
+$(eval $(call view_stage,4_1_cts.odb,flow/view/clock_tree.tcl,3_3_place.odb))
+$(eval $(call view_stage,5_1_grt.odb,flow/common/global_route.tcl,4_1_cts.odb))
+$(eval $(call view_stage,5_2_route.odb,flow/common/detail_route.tcl,5_1_grt.odb))
 
 $(VIEW_DIR)/3_2_stitch.v: $(VIEW_DIR)/3_2_stitch.odb
 $(VIEW_DIR)/3_3_place.def: $(VIEW_DIR)/3_3_place.odb
