@@ -29,6 +29,13 @@ sdc  = ["constraints/bis_view_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The top's memories, for the bench that tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # --------------------------------------------------------------------------
 # Port budgets of the partition, derived from the top
 # --------------------------------------------------------------------------
