@@ -12,6 +12,10 @@ EQUIV    := eqcheck
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 4 -exit
 PICTURE  := $(OPENROAD)
 
+# The place-and-route tool's own commands and options, which the stage
+# scripts call by proc
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
 # Flow stage: $(call pnr_stage,CONFIG,SCRIPT,LOG)
 pnr_stage = FLOW_CONFIG=$(1) $(PNR) -log $(3) $(2) > /dev/null
 
