@@ -4,8 +4,8 @@
 
 SHELL     := /bin/bash
 
-.PHONY: FORCE ci ci-function view-ci view-synth view-floorplan view-gpl view-place view-equiv view-early \
-        view-picture view-abstract check-floorplan check-floorplan-bad
+.PHONY: FORCE ci ci-function view-ci view-synth view-floorplan view-gpl view-place view-cts view-route view-equiv \
+        view-early view-picture view-abstract view-signoff check-floorplan check-floorplan-bad
 
 # ==========================================================================
 # Continuous integration
@@ -36,7 +36,7 @@ VIEW_DIR    := build/bis_view
 VIEW_CONFIG := flow/view/config.tcl
 VIEW_RTL    := rtl/bis_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/view/*.sv))
 VIEW_SDC    := constraints/bis_view_func.sdc constraints/bis_view_shift.sdc constraints/bis_view_common.sdc
-VIEW_BASE   := flow/common/platform.tcl flow/common/load.tcl flow/common/modes.tcl $(VIEW_CONFIG) $(VIEW_SDC)
+VIEW_BASE   := flow/common/platform.tcl flow/common/load.tcl flow/common/modes.tcl tools/pnr_hooks.tcl $(VIEW_CONFIG) $(VIEW_SDC)
 
 PDK_REF       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEW_CELL_LIB = $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -75,7 +75,8 @@ $(eval $(call content_stamp,$(VIEW_DIR)/3_2_stitch.md5,flow/common/scan_stitch.t
 $(eval $(call content_stamp,$(VIEW_DIR)/3_3_place.md5,flow/common/detail_place.tcl flow/common/report_timing.tcl flow/common/check_stage.tcl $(VIEW_BASE),$(VIEW_DIR)/3_2_stitch.md5))
 $(eval $(call content_stamp,$(VIEW_DIR)/4_1_cts.md5,flow/view/clock_tree.tcl flow/common/report_timing.tcl flow/common/check_stage.tcl $(VIEW_BASE),$(VIEW_DIR)/3_3_place.md5))
 $(eval $(call content_stamp,$(VIEW_DIR)/5_1_grt.md5,flow/common/global_route.tcl flow/common/report_timing.tcl $(VIEW_BASE),$(VIEW_DIR)/4_1_cts.md5))
-$(eval $(call content_stamp,$(VIEW_DIR)/5_2_route.md5,flow/common/detail_route.tcl $(VIEW_BASE),$(VIEW_DIR)/5_1_grt.md5))
+$(eval $(call content_stamp,$(VIEW_DIR)/5_2_route.md5,flow/common/detail_route.tcl flow/common/check_route.tcl $(VIEW_BASE),$(VIEW_DIR)/5_1_grt.md5))
+$(eval $(call content_stamp,$(VIEW_DIR)/6_final.md5,flow/common/final.tcl flow/common/report_timing.tcl $(VIEW_BASE),$(VIEW_DIR)/5_2_route.md5))
 
 # ==========================================================================
 # View partition: stages
@@ -103,11 +104,37 @@ $(eval $(call view_stage,5_2_route.odb,flow/common/detail_route.tcl,5_1_grt.odb)
 $(VIEW_DIR)/3_2_stitch.v: $(VIEW_DIR)/3_2_stitch.odb
 $(VIEW_DIR)/3_3_place.def: $(VIEW_DIR)/3_3_place.odb
 
+# Routed views: database, DEF, netlist, constraints and parasitics by corner
+VIEW_FINAL := $(VIEW_DIR)/final
+
+$(VIEW_FINAL)/bis_view.odb $(VIEW_FINAL)/bis_view.def $(VIEW_FINAL)/bis_view.v &: $(VIEW_DIR)/6_final.md5 $(VIEW_DIR)/5_2_route.odb
+	@mkdir -p $(VIEW_DIR)/logs $(@D)
+	$(call pnr_stage,$(VIEW_CONFIG),flow/common/final.tcl,$(VIEW_DIR)/logs/6_final.log) \
+	  || (tail -30 $(VIEW_DIR)/logs/6_final.log; exit 1)
+	@$(call check_matches,$(VIEW_DIR)/logs/6_final.log)
+
+# The GDS takes every cell's and SRAM's drawn layout from the kit.
+KLAYOUT       := klayout -zz
+PLATFORM_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
+VIEW_LEFS      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                 $(PDK_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+VIEW_LAYOUTS   = $(PDK_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                 $(PDK_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+
+$(VIEW_FINAL)/bis_view.gds: $(VIEW_FINAL)/bis_view.def flow/common/merge_gds.py
+	$(KLAYOUT) -r flow/common/merge_gds.py -rd design=bis_view -rd def_file=$< -rd gds_file=$@ \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd lefs="$(VIEW_LEFS)" -rd cells="$(VIEW_LAYOUTS)" \
+	  > $(VIEW_DIR)/logs/6_gds.log 2>&1 || (tail -20 $(VIEW_DIR)/logs/6_gds.log; exit 1)
+	@tail -1 $(VIEW_DIR)/logs/6_gds.log
+
 view-synth:     $(VIEW_DIR)/1_synth.v
 view-floorplan: $(VIEW_DIR)/2_3_pdn.odb
 view-gpl:       $(VIEW_DIR)/3_2_stitch.odb
 view-place:     $(VIEW_DIR)/3_3_place.odb
 	@cat $(VIEW_DIR)/reports/3_3_place_slack.txt $(VIEW_DIR)/reports/3_3_place_cells.txt
+view-cts:       $(VIEW_DIR)/4_1_cts.odb
+view-route:     $(VIEW_FINAL)/bis_view.gds
+	@cat $(VIEW_DIR)/reports/6_final_slack.txt
 
 # ==========================================================================
 # View partition: checks and views
@@ -115,6 +142,15 @@ view-place:     $(VIEW_DIR)/3_3_place.odb
 
 view-early: $(VIEW_DIR)/3_3_place.def
 	signoff run signoff/bis_view.toml --early $< --out build/signoff/bis_view.early
+
+# The whole sign-off of the routed partition, about 7 minutes on this size.
+# Its decks and gate-level runs take much memory, so only one whole run may
+# go at a time on a machine.
+view-signoff: view-route
+	@if pgrep -af "signoff run" | grep -v -e pgrep -e --only -e --early > /dev/null; then \
+	  echo "view-signoff: another whole sign-off run is going; start this one after it"; exit 1; \
+	fi
+	signoff run signoff/bis_view.toml --out build/signoff/bis_view.full
 
 view-picture: $(VIEW_DIR)/3_3_place.def
 	FLOW_CONFIG=$(VIEW_CONFIG) DEF_IN=$< PICTURE_OUT=doc/bis_view_place.png \
@@ -124,7 +160,7 @@ VIEW_ABSTRACT := $(foreach corner,slow typ fast,$(VIEW_DIR)/abstract/bis_view_$(
 
 view-abstract: $(VIEW_ABSTRACT)
 
-$(VIEW_DIR)/abstract/bis_view_%.lib: $(VIEW_DIR)/3_3_place.odb flow/common/abstract.tcl
+$(VIEW_DIR)/abstract/bis_view_%.lib: $(VIEW_FINAL)/bis_view.odb flow/common/abstract.tcl
 	@mkdir -p $(@D)
 	ABSTRACT_CORNER=$* $(call pnr_stage,$(VIEW_CONFIG),flow/common/abstract.tcl,$(VIEW_DIR)/logs/abstract_$*.log)
 

@@ -187,7 +187,8 @@ verdict [expr {$routed == 0}] layers:wires "$routed routed signal nets; this che
 
 # Each chain is traced from its scan_in port through SCD pins and lockup
 # latches to the gate that drives its scan_out port. Repair may have put
-# buffers, inverter pairs or delay cells on the way, which the trace passes.
+# buffers, inverter pairs or delay cells on the way, and every port has its
+# own buffer, which the trace passes.
 # A synchronizer's first stage must be followed by its own second stage, so
 # that it feeds nothing else.
 set scan_masters [dict values $scan_twin]
@@ -243,6 +244,22 @@ proc source_port {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
+# The net of the gate ahead of a port's buffers
+proc gate_net {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [passes [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 set all_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $scan_masters} {
@@ -265,7 +282,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
   set mode_gated 0
   set split_pairs 0
   while {$ends eq ""} {
-    lassign [scan_next $net [$out_bterm getNet]] kind inst
+    lassign [scan_next $net [gate_net [$out_bterm getNet]]] kind inst
     if {$kind eq "" || [dict exists $seen [$inst getName]]} {
       set ends "a break after [expr {$last eq {} ? {the port} : [$last getName]}]"
       break

@@ -73,6 +73,44 @@ driver  = "sg13g2_buf_4"
 load_ff = 20.0
 
 # --------------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------------
+
+# Camera FIFO between cam_clk and the gated core clock
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cam_fifo.u_fifo.u_ptr.wr_gray", "u_cam_fifo.u_fifo.u_ptr.rd_gray"]
+reason = "Gray pointers of the camera FIFO, each bit through its own two-flop sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cam_fifo.u_fifo.store"]
+reason = "FIFO words are written before the write pointer moves, and the read side selects a word only once the synchronized write pointer shows it"
+
+# Resets: asserted at once, released through a two-flop reset_sync in each
+# domain
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "core_rst_n", "cam_rst_n"]
+reason = "each reset reaches only the stages of its reset_sync, which release it on their own clock"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n"]
+reason = "in scan shift every reset pin takes rst_n through the bypass muxes of reset_sync, and rst_n is held inactive while the chains shift"
+
+# --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the camera clock tree to the core clock tree"
+
+# --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
 

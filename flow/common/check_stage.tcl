@@ -10,9 +10,21 @@ set faults {}
 # Unconstrained endpoints
 # --------------------------------------------------------------------------
 
+# The timer lists an endpoint that only a set_max_delay from an unclocked
+# input reaches, such as the first stage of a synchronizer on a reset pin,
+# although that bound times it. Such an endpoint passes when a path to it
+# has a finite slack.
 with_output_to_variable setup_text { check_setup -unconstrained_endpoints -no_clock -verbose }
-if {[string trim $setup_text] ne ""} {
-  lappend faults "constraints leave endpoints untimed:\n$setup_text"
+set untimed {}
+foreach line [split $setup_text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} continue
+  set paths [find_timing_paths -path_delay max -to [get_pins $name]]
+  if {[llength $paths] && abs([get_property [lindex $paths 0] slack]) < 1e6} continue
+  lappend untimed $name
+}
+if {[llength $untimed]} {
+  lappend faults "constraints leave [llength $untimed] endpoints untimed:\n[join [lrange $untimed 0 19] \n]"
 }
 
 # --------------------------------------------------------------------------

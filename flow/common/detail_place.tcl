@@ -53,8 +53,8 @@ proc build_tree {net iterms} {
     foreach group [slices [lsort -integer -index [expr {1 - $long}] $column] $rows] {
       if {[llength $group] == 1} continue
       incr tree_buffers
-      set buffer [odb::dbInst_create $block $tree_master "reset_tree_$tree_buffers"]
-      set branch [odb::dbNet_create $block "reset_tree_$tree_buffers"]
+      set buffer [odb::dbInst_create $block $tree_master "reset_buffer_$tree_buffers"]
+      set branch [odb::dbNet_create $block "reset_branch_$tree_buffers"]
       lappend tree_nets $branch
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $branch
@@ -143,10 +143,25 @@ global_connect
 # Repair
 # --------------------------------------------------------------------------
 
+# Every port that switches meets a buffer first, and repair keeps it. The
+# scan outputs are constant under the functional constraints that the flow
+# reads, so buffer_ports leaves them out and they get theirs by hand.
+keep_port_buffers
+buffer_ports
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+  set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
+  if {$driver eq "" || [string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer_$name \
+    -net_name port_net_$name
+}
+
 # scan_en and scan_mode are constants in both modes, but their nets must keep
 # the fanout limit, so repair buffers them too.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_with_constant_ports
 
 # Timing repair would size the reset trees down and chain them, since their
 # paths have slack to spare. Once repair_design has sized them for slew, they
@@ -154,7 +169,7 @@ repair_design -case_ports
 foreach net $tree_nets {
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
-    if {[string match reset_tree_* [[$iterm getInst] getName]]} {
+    if {[string match reset_buffer_* [[$iterm getInst] getName]]} {
       [$iterm getInst] setDoNotTouch 1
     }
   }
@@ -166,9 +181,12 @@ repair_timing -setup -max_utilization $repair_max_utilization
 
 # The camera inputs meet hold against the camera insertion that the tree
 # will have. Until it is built, that insertion stands as ideal latency on the
-# clock pins of the camera registers, so only the capture side sees it. The
-# same repair pads the SRAM inputs, whose hold times are long.
+# clock pins of the camera registers, so only the capture side sees it.
+# Hold at the SRAM inputs depends on where the tree taps their clock pins,
+# so it is left out here and repaired after the tree.
 set_clock_latency $camera_insertion [all_registers -clock cam_clk -clock_pins]
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "direction == input"]
+set_false_path -hold -to $sram_inputs
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 
 detailed_placement

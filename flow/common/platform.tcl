@@ -47,6 +47,11 @@ set layer_rc {
 set signal_rc {2.07259E-03 1.73072E-04}
 set clock_rc  {2.48603E-03 1.44812E-04}
 
+# The kit's extraction rules for routed layouts, and the scale on their
+# capacitance at each corner
+set extraction_rules   $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set corner_capacitance {slow 1.12 typ 1.00 fast 0.88}
+
 # --------------------------------------------------------------------------
 # Routing tracks
 # --------------------------------------------------------------------------

@@ -181,10 +181,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       [$latch findITerm D] connect $previous_net
       [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
       set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_${chain}_$position"]
-      set tie_net [odb::dbNet_create $block "scan_lockup_tie_${chain}_$position"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_high_${chain}_$position"]
       [$tie findITerm $tie_high_pin] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
-      set previous_net [odb::dbNet_create $block "scan_lockup_${chain}_$position"]
+      set previous_net [odb::dbNet_create $block "scan_lockup_out_${chain}_$position"]
       [$latch findITerm Q] connect $previous_net
       place_beside $latch $previous_inst
       place_beside $tie $previous_inst

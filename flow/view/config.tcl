@@ -12,6 +12,7 @@ set design      bis_view
 set build_dir   build/bis_view
 set threads     4
 set sdc_files   {constraints/bis_view_func.sdc}
+set main_mode   func
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_lefs  [list $sram_dir/lef/$sram_master.lef]
 set macro_libs  [list $sram_master]
@@ -92,12 +93,61 @@ set reset_sync_centre {u_datapath_reset.* u_flush_reset.*}
 set reset_tree_cell   sg13g2_buf_4
 set reset_tree_fanout 8
 
+# Port buffers that placement adds by hand
+set port_buffer_cell  sg13g2_buf_2
+
 # Planned insertion of the camera tree, for hold at the camera inputs.
 set camera_insertion 4.6
 
 # Repair at placement leaves room for the clock tree and later repair.
 set repair_max_utilization 62
 set hold_margin            0.05
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# The clock muxes and the root gate stand just inside their clock pins, and
+# the trees start from there. Leaves hold at most eight sinks, the library's
+# fanout limit, and the tree is held to a tight skew, since every port
+# register must lie near the mean arrival.
+set clock_ports          {core_clk cam_clk}
+set clock_root_cells     {sg13g2_mux2_2 sg13g2_slgcp_1}
+set tree_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer     sg13g2_buf_16
+set tree_cluster_size    8
+set tree_cluster_span    60
+set tree_buffer_distance 160
+set tree_max_skew        0.15
+
+# Repair after the tree reads the slow and fast corners together, in both
+# modes. The SRAMs' hold times are long, and detailed routing takes some of
+# their margin back, so hold keeps 0.1 ns in hand.
+set tree_corners         {slow fast}
+set tree_modes           {shift {constraints/bis_view_shift.sdc}}
+set tree_hold_margin     0.1
+set delay_cells          {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set camera_inputs        {cam_pix[*] cam_lval}
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Capacity held back on each layer for the global routes. Metal1 carries the
+# rails and the cells' pins, and Metal2 and Metal3 take most of the pin
+# access, so they keep the most room for the detailed router.
+set route_corners    {slow fast}
+set route_adjustment {
+  Metal1 0.80
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+set route_seed       1
+set antenna_cell     sg13g2_antennanp
+set antenna_margin   10
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # --------------------------------------------------------------------------
 # Timing report
