@@ -46,6 +46,7 @@ include tools/tools.mk
 -include tools/top.mk
 -include tb/Makefile.inc
 -include formal/Makefile.inc
+-include scripts/Makefile.inc
 
 # ==========================================================================
 # Content stamps

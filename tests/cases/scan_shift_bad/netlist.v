@@ -1,0 +1,56 @@
+// ==========================================================================
+// netlist.v -- four-flop chain whose third flop is cleared from the first
+// ==========================================================================
+
+// The first flop of the chain also drives the reset pin of the third, so
+// each 0 that the chain shifts through it clears the third flop.
+module scan_demo (scan_clk,
+    scan_mode,
+    scan_en,
+    rst_n,
+    data_in,
+    scan_in,
+    scan_out);
+ input scan_clk;
+ input scan_mode;
+ input scan_en;
+ input rst_n;
+ input data_in;
+ input [0:0] scan_in;
+ output [0:0] scan_out;
+
+ wire stage_0;
+ wire stage_1;
+ wire stage_2;
+ wire stage_3;
+ wire gated;
+
+ sg13g2_sdfrbpq_1 flop_0 (.CLK(scan_clk),
+    .D(data_in),
+    .Q(stage_0),
+    .RESET_B(rst_n),
+    .SCD(scan_in[0]),
+    .SCE(scan_en));
+ sg13g2_sdfrbpq_1 flop_1 (.CLK(scan_clk),
+    .D(stage_0),
+    .Q(stage_1),
+    .RESET_B(rst_n),
+    .SCD(stage_0),
+    .SCE(scan_en));
+ sg13g2_sdfrbpq_1 flop_2 (.CLK(scan_clk),
+    .D(stage_1),
+    .Q(stage_2),
+    .RESET_B(stage_0),
+    .SCD(stage_1),
+    .SCE(scan_en));
+ sg13g2_sdfrbpq_1 flop_3 (.CLK(scan_clk),
+    .D(stage_2),
+    .Q(stage_3),
+    .RESET_B(rst_n),
+    .SCD(stage_2),
+    .SCE(scan_en));
+ sg13g2_and2_1 scan_out_gate (.A(stage_3),
+    .B(scan_mode),
+    .X(gated));
+ assign scan_out[0] = gated;
+endmodule
