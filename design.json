@@ -97,6 +97,8 @@
       "+test=workload +seed=1",
       "+test=restart +seed=3",
       "+test=waitstop +seed=9",
+      "+test=offsets +seed=10",
+      "+test=steep +seed=11",
       "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=crossing +seed=5",
       "+test=config +seed=6",

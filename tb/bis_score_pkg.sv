@@ -18,6 +18,7 @@ package bis_score_pkg;
   localparam realtime LINE_SPAN      = 13.020 * 512;
   localparam realtime STOP_SETTLE    = 1100 * 8.68;
   localparam realtime RELEASE_SLACK  = 7500.0;
+  localparam realtime STREAM_MIN     = 512 * 8.68;
   localparam int      HISTORY_LIMIT    = 64;
   localparam int      REPORT_LIMIT   = 8;
 
@@ -310,10 +311,10 @@ package bis_score_pkg;
             other.drop(k);
             histories.push_back(other);
           end
+          prune_histories();
           count = histories.size();
         end
       end
-      prune_histories();
       host_reset_since_header = 1;
       host_reset_since_rst    = 1;
       timing_last_ok          = 0;
@@ -438,10 +439,14 @@ package bis_score_pkg;
       older    = null;
       newer    = null;
       later    = null;
+      // Lines are paired only with their neighbour in arrival order. A tag
+      // that may have either of two values makes every older pair uncertain.
       for (int i = lines[v].size() - 1; i >= 0; i--) begin
         line = lines[v][i];
-        if (!line.complete || line.span < 0 || line.t_end >= t_header || !(line.tag_exact || any_tag))
+        if (!line.complete || line.span < 0 || line.t_end >= t_header)
           continue;
+        if (!line.tag_exact && !any_tag)
+          return 0;
         if (later != null && later.span == line.span && pos_le(line.tag, position) && pos_lt(position, later.tag)) begin
           older = line;
           newer = later;
@@ -653,6 +658,7 @@ package bis_score_pkg;
             must_miss = 1;
           if (enable_on && span.have_first_row && older[v].certain && newer[v].certain
               && row_distance(span.first_row, row) >= 2
+              && bracket_held(v, older[v], t_header - STREAM_MIN)
               && (!span.ended || t_header < span.t_end_early))
             must_present = 1;
         end
@@ -661,6 +667,19 @@ package bis_score_pkg;
         if (!present[v] && must_present)
           error($sformatf("%s: view %0d missing, expected present", tag, v));
       end
+    endfunction
+
+    // A view keeps three complete lines, so it holds a bracket only until
+    // the third line after the older one completes. The row was decided at
+    // least one stream before its header.
+    function bit bracket_held(int v, bench_line older, realtime t_decided);
+      int after;
+      after = 0;
+      foreach (lines[v][i])
+        if (lines[v][i].complete && lines[v][i].span == older.span && lines[v][i].t_end > older.t_end
+            && lines[v][i].t_end < t_decided)
+          after++;
+      return after <= 2;
     endfunction
 
     function void compute_row(bis_row_model model, int unsigned row, bit [3:0] present, int offsets [VIEWS],

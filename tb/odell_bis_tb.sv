@@ -89,6 +89,8 @@ module odell_bis_tb;
 
   bis_scoreboard score;
   bench_random   random;
+  bench_random   junk_random;
+  bit            random_start;
   string         test_name;
   int unsigned   seed;
   realtime       time_limit;
@@ -96,6 +98,7 @@ module odell_bis_tb;
   // scene
   int          misalign  [VIEWS];
   bit          flat_seam [SEAMS];
+  bit          ramp_seam [SEAMS];
   int unsigned scene_seed;
 
   // cameras
@@ -118,6 +121,12 @@ module odell_bis_tb;
   realtime     last_strobe;
   realtime     last_release;
   int          strobes;
+
+  // warp coefficients of the run
+  bit [15:0]   coef_k0     [VIEWS];
+  bit [15:0]   coef_k1     [VIEWS];
+  bit [15:0]   coef_k2     [VIEWS];
+  bit [9:0]    coef_centre [VIEWS];
 
   // host clock and configuration driver
   realtime     host_stop_len;
@@ -163,6 +172,8 @@ module odell_bis_tb;
       seam_column = VIEW_STEP * (s + 1);
       if (flat_seam[s] && column >= seam_column - 24 && column < seam_column + OVERLAP + 24)
         texture = 400;
+      if (ramp_seam[s] && column >= seam_column - 24 && column < seam_column + OVERLAP + 24)
+        texture = 300 + column - seam_column;
     end
     return pixel_t'(texture + int'((angle >> 4) % 320));
   endfunction
@@ -282,6 +293,18 @@ module odell_bis_tb;
     return 0;
   endfunction
 
+  // Outside its stable window the position bus may carry anything, and it
+  // carries junk here so that a capture away from the strobe shows.
+  task automatic junk_until(realtime t_until);
+    while (t_until - $realtime > 70.0) begin
+      if ($realtime > last_strobe + 40.0)
+        enc_pos = 24'(junk_random.next());
+      #70.0;
+    end
+    if (t_until > $realtime)
+      #(t_until - $realtime);
+  endtask
+
   // Strobes keep clear of every line start so that each tag is exact.
   task automatic encoder_process();
     realtime t_next;
@@ -290,12 +313,12 @@ module odell_bis_tb;
     forever begin
       forever begin
         if (t_next - 500.0 > $realtime)
-          #(t_next - 500.0 - $realtime);
+          junk_until(t_next - 500.0);
         if (!strobe_conflict(t_next))
           break;
         t_next += 50.0;
       end
-      #(t_next - 30.0 - $realtime);
+      junk_until(t_next - 30.0);
       next_value = (enc_value + unsigned'(enc_steps[enc_step_index])) & POS_MASK;
       enc_step_index = (enc_step_index + 1) % enc_steps.size();
       enc_pos = 24'(next_value);
@@ -576,6 +599,7 @@ module odell_bis_tb;
     rst_n = 1'b1;
     score.release_all($realtime);
     last_release = $realtime;
+    assertions_after_reset();
     #(HOST_RESET_MIN);
     host_rst_n = 1'b1;
   endtask
@@ -759,20 +783,26 @@ module odell_bis_tb;
   // Runs
   // ========================================================================
 
-  // moderate coefficients, slope well inside 0.5 to 1.5
+  // Moderate coefficients, drawn once a run, keep the slope within 0.62 and
+  // 1.38. Values that are not round put every low bit of the products in play.
+  function automatic void draw_coefficients(int unsigned draw_seed);
+    bench_random draw;
+    draw = new(draw_seed);
+    for (int v = 0; v < VIEWS; v++) begin
+      coef_k0[v]     = 16'(draw.range(-64, 64));
+      coef_k1[v]     = 16'(draw.range(-12288, 12288));
+      coef_k2[v]     = 16'(draw.range(-3072, 3072));
+      coef_centre[v] = 10'(draw.range(0, LINE_PIX - 1));
+    end
+  endfunction
+
   task automatic coefficients();
-    cfg(0, 0, 16'h0004);
-    cfg(0, 1, 16'h0300);
-    cfg(0, 2, 16'h0010);
-    cfg(1, 0, 16'hFFF9);
-    cfg(1, 1, 16'hFE00);
-    cfg(1, 3, 10'h0F0);
-    cfg(2, 0, 16'h000A);
-    cfg(2, 2, 16'hFFF0);
-    cfg(2, 3, 10'h118);
-    cfg(3, 0, 16'hFFFC);
-    cfg(3, 1, 16'h0180);
-    cfg(3, 2, 16'h0008);
+    for (int v = 0; v < VIEWS; v++) begin
+      cfg(v, 0, coef_k0[v]);
+      cfg(v, 1, coef_k1[v]);
+      cfg(v, 2, coef_k2[v]);
+      cfg(v, 3, coef_centre[v]);
+    end
   endtask
 
   task automatic run_workload();
@@ -790,7 +820,8 @@ module odell_bis_tb;
       score.error("too few rows for the throughput figure");
     else begin
       span = score.header_times[last] - score.header_times[first];
-      $display("FIGURE row_cycles %0d", int'(span / core_period / real'(last - first) + 0.5));
+      // A cast from real already rounds to the nearest integer.
+      $display("FIGURE row_cycles %0d", int'(span / core_period / real'(last - first)));
     end
     for (int i = first; i <= last; i++)
       if (score.header_missing[i] != 4'h0)
@@ -815,7 +846,6 @@ module odell_bis_tb;
     release_resets();
     coefficients();
     cfg(4, 4, 16'h0003);
-    cfg(0, 3, 10'h110);
     wait_rows(3);
 
     // four rounds, each a shuffle of the five clocks with no clock twice in a row
@@ -861,7 +891,7 @@ module odell_bis_tb;
         // stop between the two words of a packet
         cfg_wait();
         cfg_hold_second = 1;
-        cfg(0, 0, 16'h0004);
+        cfg(0, 0, coef_k0[0]);
         while (cfg_word != 1)
           @(posedge host_clk);
         host_quiet_from.push_back($realtime);
@@ -998,6 +1028,95 @@ module odell_bis_tb;
       score.error("a restarted view has not rejoined");
   endtask
 
+  // The camera and gated domains are reset through the views' own sequence,
+  // which holds cam_rst_n and core_rst_n until each camera has shown 16 toggle
+  // changes and core_clk_en has led the release by four cycles. The views are
+  // live within REJOIN_SETTLE of rst_n's release or of the camera's first edge.
+  task automatic assertions_after_reset();
+    if (!random_start)
+      return;
+    fork
+      begin
+        for (int v = 0; v < VIEWS; v++)
+          @(posedge cam_clk[v]);
+        #(REJOIN_SETTLE);
+        $asserton;
+        $display("INFO %0.1f ns: assertions on", $realtime);
+      end
+    join_none
+  endtask
+
+  // Each view in turn has its grid offset a count short of a line ahead of
+  // the others, and then the other views go to the negative bound. The view
+  // ahead still holds an older bracket when its next line completes, and
+  // that line lands while it streams.
+  task automatic run_offsets();
+    int        ahead;
+    int        from;
+    bit [15:0] offset;
+    misalign     = '{0, 1, 0, -1};
+    lagging_view = random.range(0, VIEWS - 1);
+    enc_spacing  = LINE_TIME;
+    enc_steps    = '{64};
+    start_bench(1);
+    release_resets();
+    coefficients();
+    wait_rows(3);
+
+    for (int phase = 0; phase <= VIEWS; phase++) begin
+      ahead = phase < VIEWS ? phase : VIEWS - 1;
+      // The view that was ahead steps back first, so that no two offsets
+      // are ever 64 counts apart.
+      if (phase > 0)
+        cfg(phase - 1, 4, 16'h0000);
+      for (int v = 0; v < VIEWS; v++) begin
+        if (phase < VIEWS)
+          offset = v == ahead ? 16'h003F : 16'h0000;
+        else
+          offset = v == ahead ? 16'h0000 : 16'hFFC1;
+        if (v != phase - 1 || offset != 16'h0000)
+          cfg(v, 4, offset);
+      end
+      $display("INFO %0.1f ns: view %0d ahead", $realtime, ahead);
+      wait_rows(4);
+      from = score.header_missing.size();
+      wait_rows(4);
+      for (int i = from; i < score.header_missing.size(); i++)
+        if (score.header_missing[i] != 4'h0)
+          score.error($sformatf("row %0d: views %b missing with view %0d ahead", score.header_rows[i],
+                                score.header_missing[i], ahead));
+    end
+  endtask
+
+  // Coefficients outside the slope range that the row time is stated for,
+  // where every result is still defined. The source runs at up to 3.5 pixels
+  // a pixel, or turns back, and a row may take longer than 768 cycles.
+  task automatic run_steep();
+    realtime longest;
+    misalign = '{0, 1, -1, 0};
+    start_bench(0);
+    release_resets();
+    score.timing_check = 0;
+    cfg(0, 3, 10'h000);
+    cfg(0, 1, 16'h7FFF);
+    cfg(0, 2, 16'h7FFF);
+    cfg(1, 3, 10'h000);
+    cfg(1, 1, 16'h7FFF);
+    cfg(1, 2, 16'h8000);
+    cfg(2, 3, 10'h1FF);
+    cfg(2, 1, 16'h8000);
+    cfg(2, 2, 16'h7FFF);
+    cfg(3, 3, 10'h100);
+    cfg(3, 1, 16'h8000);
+    cfg(3, 2, 16'h8000);
+    wait_rows(12);
+    longest = 0.0;
+    for (int i = 4; i < score.header_times.size(); i++)
+      if (score.header_times[i] - score.header_times[i - 1] > longest)
+        longest = score.header_times[i] - score.header_times[i - 1];
+    $display("INFO longest gap between rows %0d core cycles", int'(longest / core_period));
+  endtask
+
   task automatic run_resets();
     bit [15:0] pending;
     misalign = '{0, 2, -1, 1};
@@ -1012,6 +1131,7 @@ module odell_bis_tb;
     rst_n = 1'b1;
     score.release_all($realtime);
     last_release = $realtime;
+    assertions_after_reset();
     cfg(0, 0, 16'h0006);
     ready_mode = 0;
     wait_rows(3);
@@ -1046,7 +1166,16 @@ module odell_bis_tb;
     wait_words(300);
     #(host_phase());
     chip_reset(rst_min(), 1'b0);
+
+    // The first packet after it has its words apart, so that nothing left
+    // from the last packet before the reset can be written meanwhile.
+    cfg_hold_second = 1;
     cfg(3, 0, 16'h000C);
+    while (cfg_word != 1)
+      @(posedge host_clk);
+    wait_host_edges(8);
+    cfg_hold_second    = 0;
+    cfg_second_blocked = 0;
     wait_rows(4);
 
     // both together at minimum length
@@ -1062,6 +1191,7 @@ module odell_bis_tb;
   task automatic run_crossing();
     int      steps;
     realtime delay;
+    realtime start;
     string   outcome;
     misalign = '{0, 0, 1, 0};
     start_bench(0);
@@ -1082,6 +1212,14 @@ module odell_bis_tb;
       if (score.open_histories() != 1)
         score.error($sformatf("step %0d: the packet's effect is still undecided", i));
     end
+
+    // Resets that outlast a row, at three phases of the line. A row streams
+    // for over two thirds of a line, so one of them holds a row that finishes
+    // while the host domain is in reset.
+    start = $realtime;
+    for (int i = 0; i < 3; i++)
+      host_reset_at(start + 2.3 * LINE_TIME * i, 5500.0);
+    wait_rows(3);
   endtask
 
   // Every register, a view written while disabled, and offsets held for 40 rows.
@@ -1146,9 +1284,13 @@ module odell_bis_tb;
                              score.header_offsets[i][v]));
     end
 
-    // enable, then every view off and on again
+    // enable, off again within the view's four-cycle enable lead, and on
+    cfg(7, 0, 4'hF);
+    cfg(7, 0, 4'hB);
     cfg(7, 0, 4'hF);
     wait_rows(6);
+
+    // every view off and on again
     cfg(7, 0, 4'h0);
     cfg_wait();
     #(2.0 * LINE_TIME);
@@ -1184,6 +1326,19 @@ module odell_bis_tb;
     // one step beyond the search range on seam 2
     misalign[3] = misalign[3] - half;
     wait_rows(10);
+
+    // Shallow ramps give sums one shift apart that differ by about 61, so
+    // the least sum, the tie and the margin are decided by its low bits.
+    ramp_seam = '{1, 1, 1};
+    cfg(7, 3, 16'h0000);
+    wait_rows(8);
+    cfg(7, 3, 16'h0030);
+    cfg(7, 1, 3'h1);
+    wait_rows(8);
+
+    // a window narrower than the offsets already taken
+    cfg(7, 4, 9'h005);
+    wait_rows(4);
     foreach (score.header_rows[i])
       $display("INFO row %0d at %0.0f ns, offsets %0d %0d %0d", score.header_rows[i], score.header_times[i],
                score.header_offsets[i][1], score.header_offsets[i][2], score.header_offsets[i][3]);
@@ -1224,7 +1379,9 @@ module odell_bis_tb;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    random = new(seed);
+    random      = new(seed);
+    junk_random = new(seed + 1000);
+    draw_coefficients(seed + 2000);
 
     scene_seed     = mix(seed + 17);
     enc_value      = ((1 << ENC_W) - 64 * random.range(8, 30) + random.range(0, 63)) & POS_MASK;
@@ -1246,8 +1403,10 @@ module odell_bis_tb;
       cam_pix[v]         = '0;
       cam_lval[v]        = 1'b0;
     end
-    for (int s = 0; s < SEAMS; s++)
+    for (int s = 0; s < SEAMS; s++) begin
       flat_seam[s] = 0;
+      ramp_seam[s] = 0;
+    end
     host_stop_len      = 0.0;
     host_stops         = 0;
     cfg_word           = 0;
@@ -1280,6 +1439,12 @@ module odell_bis_tb;
 
     $display("INFO run %s seed %0d, SEAM_SHIFTS %0d, core period %0.3f ns", test_name, seed, SEAM_SHIFTS, core_period);
 
+    // A random power-up state is not a state the chip can reach, so a run
+    // that starts from one judges no assertion until every domain is reset.
+    random_start = $test$plusargs("verilator+rand+reset+1") || $test$plusargs("verilator+rand+reset+2");
+    if (random_start)
+      $assertoff;
+
     // Both resets fall at 1 ns so that every asynchronous reset sees an edge.
     #1.0;
     rst_n            = 1'b0;
@@ -1294,6 +1459,8 @@ module odell_bis_tb;
       "workload":     run_workload();
       "restart":      run_restart();
       "waitstop":     run_waitstop();
+      "offsets":      run_offsets();
+      "steep":        run_steep();
       "resets":       run_resets();
       "crossing":     run_crossing();
       "config":       run_config();
