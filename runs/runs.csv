@@ -9,3 +9,19 @@ grt,bis_view,992482a,1.645,0.000,0.100,1,,436805,13892,global routes; overflow i
 route,bis_view,992482a,1.570,0.000,0.049,,0,436805,13892,flow's own extraction with the kit's nominal rules scaled 1.12 and 0.88; 24827 fill cells; one ring within a net
 signoff,bis_view,992482a,2.005,0.000,0.064,,0,436804,13890,whole sign-off in 7 min 13 s: 27 passed; gatesim failed on the top's reset_sync assertion from a random start
 place,bis_view,992482a,1.854,0.000,0.465,,,425865,13139,slow and fast hold left to the tree at the SRAM inputs; port buffers on every port; uncommitted RTL with u_flush_sync
+place,odell_bis,f6e0193,1.233,0.000,,,,705976,39519,routed partition views; tie nets without buffer trees; ideal clocks
+cts,odell_bis,f6e0193,1.427,0.000,0.100,,,,,func and shift at slow and fast; SRAM clocks 0.44 to 0.53 ns ahead of the mean; core_clk top flops 3.29 to 3.56 ns late arrival after extraction
+grt,odell_bis,f6e0193,1.153,0.000,0.097,1232,,,,global routes after repair; overflow in tracks over the adjusted capacity on 271 edges; 467 diodes at the partitions
+route,odell_bis,f6e0193,1.388,0.000,0.059,,0,737917,42375,extracted with capacitance x1.12 slow and x0.88 fast; sign-off slack 1.441 setup and 0.064 hold; IR 0.10%
+check_flat_func,flat,992482a,0.632,0.000,0.078,,,,,routed views of both levels with extracted parasitics; setup at the slow corner and hold at the fast one; 5% OCV; see runs/2026-12-23-project-checks.rst
+check_flat_shift,flat,992482a,14.381,0.000,-0.907,,,,,routed views; hold misses at 118 endpoints (slow) and 190 (fast): partition registers get scan_clk about 1.7 ns before the top's
+check_flat_func,flat,992482a,0.119,0.000,-0.694,,,,,placed views with placement estimates and ideal clocks (estimate); hold misses at the SRAM inputs before the clock tree
+bench,odell_bis,992482a,,,,,,,,11 runs pass; mutants 26 of 30 and 20 of 20 in control; coverage 99.1% lines and 98.6% branches; uncommitted RTL of view and top
+bench,bis_view,992482a,,,,,,,,same 11 runs through the top; mutants 29 of 30 and 20 of 20 in control; coverage 99.7% lines and 99.2% branches; gatesim 22 of 22 from random starts
+check_flat_func,flat,b054edf,0.938,0.000,0.061,,,,,routed views of both levels with extracted parasitics; setup at the slow corner and hold at the fast one; 5% OCV
+check_flat_shift,flat,b054edf,12.706,0.000,0.043,,,,,routed views; hold +0.197 at the slow corner and +0.043 at the fast one
+place,bis_view,b054edf,1.319,0.000,0.690,,,419018,13368,committed RTL placed again with the present flow scripts as the reference for the RTL timing changes; see runs/2026-12-23-rtl-timing-reset-safety.rst
+place,odell_bis,b054edf,1.235,0.000,0.713,,,704983,39454,committed RTL with SEAM_SHIFTS 4 on its own placed abstract (estimate); worst path the u_strip3 read; reference for the RTL timing changes
+synth,bis_view,b054edf,0.19,,,,,380156,11517,synthesis estimate (FLOW-040) of the uncommitted RTL timing and reset-crossing changes; 2237 registers
+place,bis_view,b054edf,1.990,0.000,0.739,,,427072,13240,uncommitted RTL timing and reset-crossing changes; longest path 6.06 ns; utilization 57.7%; datapath reset 786 loads
+place,odell_bis,b054edf,1.018,0.000,0.732,,,722772,39867,uncommitted RTL timing and reset-crossing changes on the new placed abstract (estimate); worst path the u_strip2 read; worst without an SRAM +1.150 in the bank arbiter

@@ -83,6 +83,9 @@ module blend
   } word_state_t;
 
   // view port and buffer
+  logic                          row_go_q;
+  logic                          ready_local;
+  logic                          ready_next;
   logic                          accepted;
   logic                          busy_next;
   logic [8:0]                    rx_count;
@@ -161,11 +164,21 @@ module blend
   // View port
   // ========================================================================
 
-  assign accepted = vout_valid && vout_ready;
+  // The blend starts one cycle after the release, from a copy of row_go
+  // taken here. The first pixel of a view comes many cycles later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_go_q <= 1'b0;
+    end else begin
+      row_go_q <= row_go;
+    end
+  end
+
+  assign accepted = vout_valid && ready_local;
 
   always_comb begin
     busy_next = busy;
-    if (row_go) begin
+    if (row_go_q) begin
       busy_next = row_present;
     end else if (accepted && rx_count == 9'(LINE_PIX - 1)) begin
       busy_next = 1'b0;
@@ -174,17 +187,23 @@ module blend
 
   // Ready counts the pixel in the input register and one more in flight, but
   // not the pop of this cycle, so it never waits on the lockstep decision.
+  // It is held twice: vout_ready drives the partition pin and can stand near
+  // it, and ready_local stays with the logic here.
+  assign ready_next = busy_next && (4'(fifo_count) + 4'(in_valid) + 4'(accepted) <= 4'(FIFO_DEPTH - 1));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy       <= 1'b0;
-      rx_count   <= '0;
-      vout_ready <= 1'b0;
-      in_valid   <= 1'b0;
+      busy        <= 1'b0;
+      rx_count    <= '0;
+      vout_ready  <= 1'b0;
+      ready_local <= 1'b0;
+      in_valid    <= 1'b0;
     end else begin
-      busy       <= busy_next;
-      vout_ready <= busy_next && (4'(fifo_count) + 4'(in_valid) + 4'(accepted) <= 4'(FIFO_DEPTH - 1));
-      in_valid   <= accepted;
-      if (row_go) begin
+      busy        <= busy_next;
+      vout_ready  <= ready_next;
+      ready_local <= ready_next;
+      in_valid    <= accepted;
+      if (row_go_q) begin
         rx_count <= '0;
       end else if (accepted) begin
         rx_count <= rx_count + 9'd1;
@@ -327,7 +346,7 @@ module blend
       word      <= '0;
       lane      <= '0;
       parity    <= 1'b0;
-    end else if (row_go) begin
+    end else if (row_go_q) begin
       streaming <= 1'b1;
       x_head    <= '0;
       bank      <= 2'(START_BANK);
@@ -579,7 +598,7 @@ module blend
 
   a_idle_at_release: assert property (
     @(posedge clk) disable iff (!rst_n)
-    row_go |-> idle && fifo_count == '0 && !in_valid
+    row_go_q |-> idle && fifo_count == '0 && !in_valid
   );
 
 endmodule

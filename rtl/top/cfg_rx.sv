@@ -44,8 +44,12 @@ module cfg_rx
   logic             fifo_rd_valid;
   logic [15:0]      fifo_rd_data;
   logic             second_word;
+  logic             packet_done;
   logic [2:0]       head_target;
   logic [5:0]       head_addr;
+  logic [2:0]       packet_target;
+  logic [5:0]       packet_addr;
+  logic [15:0]      packet_data;
   logic             write_valid;
   logic [2:0]       write_target;
   logic [5:0]       write_addr;
@@ -115,28 +119,43 @@ module cfg_rx
   // a host domain reset therefore starts a new packet.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      second_word  <= 1'b0;
-      head_target  <= '0;
-      head_addr    <= '0;
-      write_valid  <= 1'b0;
-      write_target <= '0;
-      write_addr   <= '0;
-      write_data   <= '0;
+      second_word <= 1'b0;
+      packet_done <= 1'b0;
     end else begin
-      write_valid <= fifo_rd_valid && second_word;
+      packet_done <= fifo_rd_valid && second_word;
       if (fifo_rd_valid) begin
         second_word <= !second_word;
-        if (!second_word) begin
-          head_target <= fifo_rd_data[10:8];
-          head_addr   <= fifo_rd_data[5:0];
-        end else begin
-          write_target <= head_target;
-          write_addr   <= head_addr;
-          write_data   <= fifo_rd_data;
-        end
       end
     end
   end
+
+  // The packet fields have no reset, and only the write strobe passes into
+  // the registers that rst_n alone clears, through a synchronizer. A host
+  // reset that asserts at any moment of a write then drops the write whole
+  // or lets it through whole, and never leaves a register half written.
+  always_ff @(posedge clk) begin
+    if (fifo_rd_valid && !second_word) begin
+      head_target <= fifo_rd_data[10:8];
+      head_addr   <= fifo_rd_data[5:0];
+    end
+    if (fifo_rd_valid && second_word) begin
+      packet_target <= head_target;
+      packet_addr   <= head_addr;
+      packet_data   <= fifo_rd_data;
+    end
+    write_target <= packet_target;
+    write_addr   <= packet_addr;
+    write_data   <= packet_data;
+  end
+
+  sync_bit #(
+    .STAGES (2)
+  ) u_sync_write (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (packet_done),
+    .q     (write_valid)
+  );
 
   // ========================================================================
   // Register writes

@@ -54,6 +54,8 @@ module odell_bis
   // encoder broadcast
   logic [ENC_W-1:0]                  enc_bcast;
   logic                              enc_tick;
+  logic [VIEWS-1:0][ENC_W-1:0]       enc_view;
+  logic [VIEWS-1:0]                  enc_tick_view;
 
   // configuration
   logic [VIEWS-1:0]                  view_cfg_wr;
@@ -85,6 +87,7 @@ module odell_bis
 
   // row release
   logic [ROW_W-1:0]                  row_pos;
+  logic [VIEWS-1:0][ROW_W-1:0]       row_pos_view;
   logic                              row_go;
   logic [VIEWS-1:0]                  present;
   logic [VIEWS-1:0]                  view_row_go;
@@ -216,6 +219,18 @@ module odell_bis
     .enc_tick      (enc_tick)
   );
 
+  // One broadcast register per partition, so that each copy can stand
+  // between the west edge and its partition and no path spans the die. These
+  // copies, like those of row_pos, have no reset: they load on every edge of
+  // the 16 cycles that rst_n is held, and a reset tree across the die would
+  // bring back the long paths.
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VIEWS; v++) begin
+      enc_view[v]      <= enc_bcast;
+      enc_tick_view[v] <= enc_tick;
+    end
+  end
+
   host_ctrl u_host_ctrl (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -307,6 +322,15 @@ module odell_bis
   // must not start a row that the blend will not take.
   assign view_row_go = {VIEWS{row_go}} & present;
 
+  // The awaited row reaches each partition through a register of its own,
+  // like the encoder position. row_pos holds for many cycles before every
+  // release, so the partitions still see the released row at row_go.
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VIEWS; v++) begin
+      row_pos_view[v] <= row_pos;
+    end
+  end
+
   bis_view u_view0 (
     .cam_clk     (cam_clk[0]),
     .cam_pix     (cam_pix[0]),
@@ -320,9 +344,9 @@ module odell_bis
     .cfg_wr      (view_cfg_wr[0]),
     .cfg_addr    (cfg_addr),
     .cfg_wdata   (cfg_wdata),
-    .enc_pos     (enc_bcast),
-    .enc_tick    (enc_tick),
-    .row_pos     (row_pos),
+    .enc_pos     (enc_view[0]),
+    .enc_tick    (enc_tick_view[0]),
+    .row_pos     (row_pos_view[0]),
     .row_go      (view_row_go[0]),
     .row_ready   (row_ready[0]),
     .row_skip    (row_skip[0]),
@@ -351,9 +375,9 @@ module odell_bis
     .cfg_wr      (view_cfg_wr[1]),
     .cfg_addr    (cfg_addr),
     .cfg_wdata   (cfg_wdata),
-    .enc_pos     (enc_bcast),
-    .enc_tick    (enc_tick),
-    .row_pos     (row_pos),
+    .enc_pos     (enc_view[1]),
+    .enc_tick    (enc_tick_view[1]),
+    .row_pos     (row_pos_view[1]),
     .row_go      (view_row_go[1]),
     .row_ready   (row_ready[1]),
     .row_skip    (row_skip[1]),
@@ -382,9 +406,9 @@ module odell_bis
     .cfg_wr      (view_cfg_wr[2]),
     .cfg_addr    (cfg_addr),
     .cfg_wdata   (cfg_wdata),
-    .enc_pos     (enc_bcast),
-    .enc_tick    (enc_tick),
-    .row_pos     (row_pos),
+    .enc_pos     (enc_view[2]),
+    .enc_tick    (enc_tick_view[2]),
+    .row_pos     (row_pos_view[2]),
     .row_go      (view_row_go[2]),
     .row_ready   (row_ready[2]),
     .row_skip    (row_skip[2]),
@@ -413,9 +437,9 @@ module odell_bis
     .cfg_wr      (view_cfg_wr[3]),
     .cfg_addr    (cfg_addr),
     .cfg_wdata   (cfg_wdata),
-    .enc_pos     (enc_bcast),
-    .enc_tick    (enc_tick),
-    .row_pos     (row_pos),
+    .enc_pos     (enc_view[3]),
+    .enc_tick    (enc_tick_view[3]),
+    .row_pos     (row_pos_view[3]),
     .row_go      (view_row_go[3]),
     .row_ready   (row_ready[3]),
     .row_skip    (row_skip[3]),

@@ -24,10 +24,14 @@ module row_sched
 
   // Each move of row_pos, and each release, is followed by this many cycles
   // in which the views' flags, blend_idle and offsets_ready are not read.
-  // It covers the round trip of row_pos to the partitions and back, and the
-  // cycles before blend and the seam loop see a new row_go.
+  // A stale flag can be read for three cycles, one for each register on the
+  // way: the copy of row_pos at the partition, the partition's flag and the
+  // copy of the flag here. Blend and the seam loop answer a new row_go
+  // sooner.
   localparam logic [3:0] SETTLE_CYCLES = 4'd8;
 
+  logic [VIEWS-1:0]      ready_q;
+  logic [VIEWS-1:0]      skip_q;
   logic [STRIP_ROWS-1:0] free_mask;
   logic [STRIP_ROWS-1:0] take_mask;
   logic [STRIP_ROWS-1:0] return_mask;
@@ -46,8 +50,22 @@ module row_sched
   // View flags
   // ========================================================================
 
-  assign all_decided = &(~live | row_ready | row_skip);
-  assign any_ready   = |(live & row_ready);
+  // The flags cross the die from the partitions, and the encoder position
+  // from the west edge, and both are registered before the decision.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q      <= '0;
+      skip_q       <= '0;
+      row_from_enc <= '0;
+    end else begin
+      ready_q      <= row_ready;
+      skip_q       <= row_skip;
+      row_from_enc <= ROW_W'(enc_pos >> GRID_SHIFT) + ROW_W'(1);
+    end
+  end
+
+  assign all_decided = &(~live | ready_q | skip_q);
+  assign any_ready   = |(live & ready_q);
 
   // ========================================================================
   // Strip row slots
@@ -87,7 +105,6 @@ module row_sched
   assign release_row = decide && any_ready && any_free && !host_down;
 
   assign row_next     = row_pos + ROW_W'(1);
-  assign row_from_enc = ROW_W'(enc_pos >> GRID_SHIFT) + ROW_W'(1);
 
   // row_pos holds through the release and the whole stream, and moves to
   // the next row only once blend is idle again.
@@ -118,7 +135,7 @@ module row_sched
         end else if (!any_free || host_down) begin
           row_pos <= row_next;
         end else begin
-          present   <= live & row_ready;
+          present   <= live & ready_q;
           slot      <= first_free;
           streaming <= 1'b1;
         end

@@ -36,6 +36,7 @@ module seam_search
   localparam int FIRST_X = VIEW_STEP + HALF;
   localparam int LAST_X  = VIEW_STEP + OVERLAP - HALF;
 
+  logic                          row_go_q;
   logic [OVERLAP-1:0][PIX_W-1:0] right_line;
   logic                          right_pass;
   logic                          left_pass;
@@ -96,10 +97,21 @@ module seam_search
   // Sums and scan for the least
   // ========================================================================
 
+  // The sums clear one cycle after the release, from a copy of row_go taken
+  // next to the lanes, so that the broadcast drives one flop here instead of
+  // every sum bit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_go_q <= 1'b0;
+    end else begin
+      row_go_q <= row_go;
+    end
+  end
+
   // After the last term the sums shift down one lane per cycle past a
   // single comparator.
   always_ff @(posedge clk) begin
-    if (row_go) begin
+    if (row_go_q) begin
       sad <= '0;
     end else if (diff_valid) begin
       for (int k = 0; k < SHIFTS; k++) begin
@@ -155,6 +167,8 @@ module seam_search
 
   assign beats_margin = 17'(zero_sad - best_sad) > 17'(margin);
 
+  // done drops with the release itself, in the cycle that the seam loop
+  // clears offsets_ready.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done     <= 1'b0;

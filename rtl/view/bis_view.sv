@@ -74,13 +74,11 @@ module bis_view
   logic regs_rst_n;
   logic alive_rst_n;
   logic datapath_rst_n;
+  logic cam_core_rst_n;
+  logic cam_run;
   logic flush_in_n;
   logic flush_rst_n;
   logic camera_rst_n;
-
-  // Both camera and datapath resets clear the FIFO read half and the partial
-  // line, but only the datapath reset clears the stored lines and the warp.
-  assign flush_in_n = core_rst_n && cam_rst_n;
 
   reset_sync u_regs_reset (
     .clk        (clk_free),
@@ -105,6 +103,28 @@ module bis_view
     .scan_rst_n (rst_n),
     .rst_out_n  (datapath_rst_n)
   );
+
+  // Both camera and datapath resets clear the FIFO read half and the partial
+  // line, but only the datapath reset clears the stored lines and the warp.
+  // The camera reset alone is brought into the core clock and synchronized,
+  // so that it flushes the partial line at a clock edge, never in the middle
+  // of a line store write or a line completion, and the read half after it.
+  reset_sync u_camera_core_reset (
+    .clk        (clk_core),
+    .rst_in_n   (cam_rst_n),
+    .scan_mode  (scan_mode),
+    .scan_rst_n (rst_n),
+    .rst_out_n  (cam_core_rst_n)
+  );
+
+  sync_bit u_flush_sync (
+    .clk   (clk_core),
+    .rst_n (datapath_rst_n),
+    .d     (cam_core_rst_n),
+    .q     (cam_run)
+  );
+
+  assign flush_in_n = core_rst_n && cam_run;
 
   reset_sync u_flush_reset (
     .clk        (clk_core),
@@ -222,7 +242,7 @@ module bis_view
   resampler u_resampler (
     .clk          (clk_core),
     .rst_n        (datapath_rst_n),
-    .flush_rst_n  (flush_rst_n),
+    .flush        (!cam_run),
     .pix_valid    (pix_valid),
     .pix_ready    (pix_ready),
     .pix_data     (pix_word),

@@ -7,7 +7,7 @@ module resampler
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   flush_rst_n,
+  input  logic                   flush,
 
   // camera FIFO read half
   input  logic                   pix_valid,
@@ -40,6 +40,35 @@ module resampler
 );
 
   // ========================================================================
+  // Camera FIFO output register
+  // ========================================================================
+
+  // Each popped word is registered before it is placed. The tag base is
+  // registered alongside, so the tag still takes the position held in the
+  // cycle that the first pixel left the FIFO.
+
+  logic             pixel_valid;
+  logic             pixel_first;
+  logic [PIX_W-1:0] pixel;
+  logic [ENC_W-1:0] tag_base;
+
+  assign pix_ready = 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_valid <= 1'b0;
+    end else begin
+      pixel_valid <= pix_valid && !flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pixel_first <= pix_data[PIX_W];
+    pixel       <= pix_data[PIX_W-1:0];
+    tag_base    <= enc_held + {{(ENC_W-16){grid_offset[15]}}, grid_offset};
+  end
+
+  // ========================================================================
   // Line packing
   // ========================================================================
 
@@ -48,8 +77,11 @@ module resampler
   // starts in word 85 k at lane 2 k. A discarded line leaves the slot
   // number unchanged, and the next line overwrites it.
 
+  // A camera reset flushes the partial line through a synchronous clear, so
+  // a line completes, with its last word write, either whole or not at all.
+  // Writes already issued are never cancelled.
+
   logic             first;
-  logic [PIX_W-1:0] pixel;
   logic             pop;
   logic             in_line;
   logic [8:0]       pix_count;
@@ -69,10 +101,8 @@ module resampler
   logic             line_done;
   logic [2:0]       slot;
 
-  assign pix_ready = 1'b1;
-  assign first     = pix_data[PIX_W];
-  assign pixel     = pix_data[PIX_W-1:0];
-  assign pop       = pix_valid;
+  assign first = pixel_first;
+  assign pop   = pixel_valid && !flush;
 
   always_comb begin
     case (slot[2:1])
@@ -97,22 +127,25 @@ module resampler
     word_done = put && (put_lane == 3'd5 || line_done);
   end
 
-  always_ff @(posedge clk or negedge flush_rst_n) begin
-    if (!flush_rst_n) begin
+  // partial line
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       in_line    <= 1'b0;
       pix_count  <= '0;
       word       <= '0;
       lane       <= '0;
       lanes_held <= '0;
       line_tag   <= '0;
-      wr_valid   <= 1'b0;
-      wr_bank    <= 1'b0;
-      wr_addr    <= '0;
-      wr_lanes   <= '0;
+    end else if (flush) begin
+      in_line    <= 1'b0;
+      pix_count  <= '0;
+      word       <= '0;
+      lane       <= '0;
+      lanes_held <= '0;
     end else begin
       if (pop && first) begin
         in_line  <= 1'b1;
-        line_tag <= enc_held + {{(ENC_W-16){grid_offset[15]}}, grid_offset};
+        line_tag <= tag_base;
       end else if (line_done) begin
         in_line  <= 1'b0;
       end
@@ -123,7 +156,17 @@ module resampler
         lane       <= put_lane == 3'd5 ? 3'd0 : put_lane + 3'd1;
         lanes_held <= word_done ? 6'd0 : put_lanes;
       end
+    end
+  end
 
+  // line store write port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+      wr_bank  <= 1'b0;
+      wr_addr  <= '0;
+      wr_lanes <= '0;
+    end else begin
       wr_valid <= word_done;
       if (word_done) begin
         wr_bank  <= slot[0];
@@ -158,11 +201,17 @@ module resampler
 
   logic [ENC_W-1:0] tag          [3];
   logic [2:0]       tag_valid;
+  logic [ENC_W-1:0] span_new;
+  logic [ENC_W-1:0] span_old;
 
+  // Spans between neighbouring tags are formed as each line completes, so
+  // the decision only selects one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot      <= '0;
       tag_valid <= '0;
+      span_new  <= '0;
+      span_old  <= '0;
       for (int i = 0; i < 3; i++)
         tag[i] <= '0;
     end else if (line_done) begin
@@ -171,6 +220,8 @@ module resampler
       tag[0]    <= line_tag;
       tag[1]    <= tag[0];
       tag[2]    <= tag[1];
+      span_new  <= line_tag - tag[0];
+      span_old  <= span_new;
     end
   end
 
@@ -183,43 +234,55 @@ module resampler
   // result is out, because their slots stay intact for two more lines, so
   // a row_go that meets the restart still streams the row it was sent for.
 
+  // Compare, select, then two cycles per quotient bit: the result is out 15
+  // cycles after the restart.
+
+  localparam int LOW_W  = 12;
+  localparam int HIGH_W = ENC_W - LOW_W + 2;
+
   typedef enum logic [1:0] {
     SETTLED,
     COMPARE,
+    SELECT,
     DIVIDE
   } decide_t;
 
-  decide_t          decide;
-  logic [ROW_W-1:0] seen_row;
-  logic             busy_seen;
-  logic             row_moved;
-  logic             restart;
-  logic [2:0]       divide_step;
-  logic [ENC_W-1:0] grid;
-  logic [ENC_W-1:0] after_new;
-  logic [ENC_W-1:0] after_mid;
-  logic [ENC_W-1:0] after_old;
-  logic [ENC_W-1:0] span_new;
-  logic [ENC_W-1:0] span_old;
-  logic             pair_new;
-  logic             pair_old;
-  logic             before_oldest;
-  logic             choose_ready;
-  logic             choose_skip;
-  logic [2:0]       choose_old;
-  logic [2:0]       choose_new;
-  logic             pending_ready;
-  logic             pending_skip;
-  logic [2:0]       pending_old;
-  logic [2:0]       pending_new;
-  logic [ENC_W-1:0] remainder;
-  logic [ENC_W-1:0] divisor;
-  logic [ENC_W:0]   doubled;
-  logic [ENC_W+1:0] trial;
-  logic             quotient_bit;
-  logic [4:0]       quotient;
-  logic             held_ready;
-  logic             publish;
+  decide_t              decide;
+  logic [ROW_W-1:0]     seen_row;
+  logic                 busy_seen;
+  logic                 row_moved;
+  logic                 restart;
+  logic [2:0]           divide_step;
+  logic                 divide_high;
+  logic [ENC_W-1:0]     grid;
+  logic [ENC_W-1:0]     after_new;
+  logic [ENC_W-1:0]     after_mid;
+  logic [ENC_W-1:0]     after_old;
+  logic                 before_new;
+  logic                 before_mid;
+  logic                 before_old;
+  logic                 pair_new;
+  logic                 pair_old;
+  logic                 before_oldest;
+  logic                 choose_ready;
+  logic                 choose_skip;
+  logic [2:0]           choose_old;
+  logic [2:0]           choose_new;
+  logic                 pending_ready;
+  logic                 pending_skip;
+  logic [2:0]           pending_old;
+  logic [2:0]           pending_new;
+  logic [ENC_W-1:0]     remainder;
+  logic [ENC_W-1:0]     divisor;
+  logic [ENC_W:0]       doubled;
+  logic [LOW_W:0]       trial_low_next;
+  logic [LOW_W-1:0]     trial_low;
+  logic                 trial_borrow;
+  logic [HIGH_W-1:0]    trial_high;
+  logic                 quotient_bit;
+  logic [4:0]           quotient;
+  logic                 held_ready;
+  logic                 publish;
 
   assign row_moved = row_pos != seen_row;
   assign restart   = row_moved || line_done || (busy_seen && !warp_busy);
@@ -229,19 +292,17 @@ module resampler
   assign after_new = grid - tag[0];
   assign after_mid = grid - tag[1];
   assign after_old = grid - tag[2];
-  assign span_new  = tag[0] - tag[1];
-  assign span_old  = tag[1] - tag[2];
 
   always_comb begin
-    pair_new = tag_valid[1] && !after_mid[ENC_W-1] && after_new[ENC_W-1];
-    pair_old = tag_valid[2] && !after_old[ENC_W-1] && after_mid[ENC_W-1];
+    pair_new = tag_valid[1] && !before_mid && before_new;
+    pair_old = tag_valid[2] && !before_old && before_mid;
 
     if (tag_valid[2])
-      before_oldest = after_old[ENC_W-1];
+      before_oldest = before_old;
     else if (tag_valid[1])
-      before_oldest = after_mid[ENC_W-1];
+      before_oldest = before_mid;
     else
-      before_oldest = after_new[ENC_W-1];
+      before_oldest = before_new;
 
     choose_ready = pair_new || pair_old;
     choose_skip  = !choose_ready && (!tag_valid[0] || before_oldest);
@@ -249,10 +310,12 @@ module resampler
     choose_new   = pair_new ? slot_back(slot, 1) : slot_back(slot, 2);
   end
 
-  // restoring division, one quotient bit a cycle
-  assign doubled      = {remainder, 1'b0};
-  assign trial        = {1'b0, doubled} - {2'b00, divisor};
-  assign quotient_bit = !trial[ENC_W+1];
+  // restoring division, the trial subtraction split over two cycles
+  assign doubled        = {remainder, 1'b0};
+  assign trial_low_next = {1'b0, doubled[LOW_W-1:0]} - {1'b0, divisor[LOW_W-1:0]};
+  assign trial_high     = {1'b0, doubled[ENC_W:LOW_W]} - {2'b00, divisor[ENC_W-1:LOW_W]}
+                        - HIGH_W'(trial_borrow);
+  assign quotient_bit   = !trial_high[HIGH_W-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -262,12 +325,18 @@ module resampler
       seen_row      <= '0;
       busy_seen     <= 1'b0;
       divide_step   <= '0;
+      divide_high   <= 1'b0;
+      before_new    <= 1'b0;
+      before_mid    <= 1'b0;
+      before_old    <= 1'b0;
       pending_ready <= 1'b0;
       pending_skip  <= 1'b0;
       pending_old   <= '0;
       pending_new   <= '0;
       remainder     <= '0;
       divisor       <= '0;
+      trial_low     <= '0;
+      trial_borrow  <= 1'b0;
       quotient      <= '0;
     end else begin
       busy_seen <= warp_busy;
@@ -278,22 +347,36 @@ module resampler
       end else begin
         case (decide)
           COMPARE: begin
+            before_new <= after_new[ENC_W-1];
+            before_mid <= after_mid[ENC_W-1];
+            before_old <= after_old[ENC_W-1];
+            decide     <= SELECT;
+          end
+
+          SELECT: begin
             pending_ready <= choose_ready;
             pending_skip  <= choose_skip;
             pending_old   <= choose_old;
             pending_new   <= choose_new;
-            remainder     <= pair_new ? after_mid : after_old;
+            remainder     <= grid - (pair_new ? tag[1] : tag[2]);
             divisor       <= pair_new ? span_new : span_old;
             divide_step   <= 3'd5;
+            divide_high   <= 1'b0;
             decide        <= DIVIDE;
           end
 
           DIVIDE: begin
-            remainder   <= quotient_bit ? trial[ENC_W-1:0] : doubled[ENC_W-1:0];
-            quotient    <= {quotient[3:0], quotient_bit};
-            divide_step <= divide_step - 3'd1;
-            if (divide_step == 3'd0)
-              decide <= SETTLED;
+            divide_high <= !divide_high;
+            if (!divide_high) begin
+              trial_low    <= trial_low_next[LOW_W-1:0];
+              trial_borrow <= trial_low_next[LOW_W];
+            end else begin
+              remainder   <= quotient_bit ? {trial_high[HIGH_W-3:0], trial_low} : doubled[ENC_W-1:0];
+              quotient    <= {quotient[3:0], quotient_bit};
+              divide_step <= divide_step - 3'd1;
+              if (divide_step == 3'd0)
+                decide <= SETTLED;
+            end
           end
 
           default: ;
@@ -303,7 +386,7 @@ module resampler
   end
 
   // published result
-  assign publish   = !restart && decide == DIVIDE && divide_step == 3'd0;
+  assign publish   = !restart && decide == DIVIDE && divide_high && divide_step == 3'd0;
   assign row_start = row_go && held_ready && !warp_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -352,7 +435,8 @@ module resampler
 
   a_fraction_in_range: assert property (
     @(posedge clk) disable iff (!rst_n)
-    decide == COMPARE && !restart && choose_ready |-> (pair_new ? after_mid < span_new : after_old < span_old)
+    decide == SELECT && !restart && choose_ready
+      |-> (pair_new ? after_mid < span_new : after_old < span_old)
   );
 
 endmodule

@@ -39,15 +39,17 @@ module warp
 
   localparam int POS_W        = 40;
   localparam int SLOPE_W      = 28;
-  localparam int SQUARE_W     = 38;
-  localparam int SCALED_W     = 27;
+  localparam int LOW_W        = 20;
+  localparam int POS_HIGH_W   = POS_W - LOW_W;
+  localparam int SLOPE_HIGH_W = SLOPE_W - LOW_W;
   localparam int BUFFER_SLOTS = 8;
 
   typedef enum logic [2:0] {
     IDLE,
-    MULTIPLY,
-    ADD_SQUARE,
-    ADD_LINEAR,
+    LINEAR,
+    SQUARE,
+    ADD_LOW,
+    ADD_HIGH,
     RUN
   } phase_t;
 
@@ -104,87 +106,153 @@ module warp
   // ========================================================================
 
   // P(x) is stepped by forward differences: position += slope, slope += 2 K2.
-  // The start values need K1 C and K2 C^2, which a shift-add over the bits of
-  // CENTRE, highest first, forms in the ten cycles after the row starts.
+  // Both are kept as a low half of 20 bits and a high half, and every sum is
+  // split at that bit with its carry registered, so no adder spans more than
+  // 20 bits. While running, the low halves step as each pixel leaves and the
+  // high halves follow one stage later in the high stage below.
 
-  phase_t                      phase;
-  logic        [3:0]           step;
-  logic        [9:0]           centre_q;
-  logic signed [SQUARE_W-1:0]  square;
-  logic signed [SCALED_W-1:0]  scaled;
-  logic signed [SCALED_W-1:0]  linear;
-  logic signed [POS_W-1:0]     position;
-  logic signed [SLOPE_W-1:0]   slope;
-  logic        [8:0]           x_count;
-  logic                        front_go;
-  logic                        emit;
+  // The start values P(0) = (K0 + 4 S) 2^20 - K1 C 2^8 + K2 C^2 and
+  // D(0) = 2^24 + K1 2^8 + K2 - 2 K2 C take three shift-and-add products:
+  // C^2, K2 C and K1 C over the ten bits of CENTRE, then K2 C^2 over the
+  // twenty bits of C^2, two bits a cycle.
+
+  phase_t                        phase;
+  logic        [3:0]               step;
+  logic        [9:0]               centre_bits;
+  logic        [9:0]               centre_value;
+  logic        [9:0]               centre_square_high;
+  logic        [9:0]               centre_square_low;
+  logic signed [15:0]              scaled_high;
+  logic        [9:0]               scaled_low;
+  logic signed [15:0]              linear_high;
+  logic        [9:0]               linear_low;
+  logic signed [15:0]              square_high;
+  logic        [19:0]              square_low;
+  logic signed [17:0]              k2_triple;
+  logic        [8:0]               x_count;
+  logic                            front_go;
+  logic                            emit;
+
+  logic        [LOW_W-1:0]         pos_low;
+  logic        [POS_HIGH_W-1:0]    pos_high;
+  logic                            pos_carry;
+  logic        [LOW_W-1:0]         slope_low;
+  logic        [SLOPE_HIGH_W-1:0]  slope_high;
+  logic                            slope_carry;
 
   assign emit = front_go && phase == RUN;
 
+  // products, one multiplier bit or digit a cycle
+  logic        [10:0]              centre_sum;
+  logic signed [16:0]              scaled_sum;
+  logic signed [16:0]              linear_sum;
+  logic signed [17:0]              square_sum;
+  logic signed [17:0]              square_digit;
+
+  assign centre_sum = {1'b0, centre_square_high} + (centre_bits[0] ? {1'b0, centre_value} : 11'd0);
+  assign scaled_sum = 17'(scaled_high) + (centre_bits[0] ? 17'(k2_q) : 17'sd0);
+  assign linear_sum = 17'(linear_high) + (centre_bits[0] ? 17'(k1_q) : 17'sd0);
+
+  always_comb begin
+    case (centre_square_low[1:0])
+      2'd1:    square_digit = 18'(k2_q);
+      2'd2:    square_digit = 18'(k2_q) <<< 1;
+      2'd3:    square_digit = k2_triple;
+      default: square_digit = '0;
+    endcase
+  end
+
+  assign square_sum = 18'(square_high) + square_digit;
+
+  // operands of the split sums
+  logic signed [POS_W-1:0]         linear_shifted;
+  logic signed [SLOPE_W-1:0]       scaled_doubled;
+  logic signed [SLOPE_W-1:0]       slope_step;
+  logic        [LOW_W-1:0]         pos_low_operand;
+  logic        [POS_HIGH_W-1:0]    pos_high_operand;
+  logic        [LOW_W-1:0]         slope_low_operand;
+  logic        [SLOPE_HIGH_W-1:0]  slope_high_operand;
+  logic                            low_borrow;
+  logic        [LOW_W:0]           pos_low_sum;
+  logic        [POS_HIGH_W-1:0]    pos_high_sum;
+  logic        [LOW_W:0]           slope_low_sum;
+  logic        [SLOPE_HIGH_W-1:0]  slope_high_sum;
+  logic        [19:0]              pos_start;
+  logic        [19:0]              slope_start;
+
+  assign linear_shifted = POS_W'(signed'({linear_high, linear_low})) <<< 8;
+  assign scaled_doubled = SLOPE_W'(signed'({scaled_high, scaled_low})) <<< 1;
+  assign slope_step     = SLOPE_W'(k2_q) <<< 1;
+
+  // Subtractions add the complement with a carry into the low half.
+  always_comb begin
+    low_borrow         = 1'b0;
+    pos_low_operand    = slope_low;
+    pos_high_operand   = POS_HIGH_W'(signed'(slope_high));
+    slope_low_operand  = slope_step[LOW_W-1:0];
+    slope_high_operand = slope_step[SLOPE_W-1:LOW_W];
+    case (phase)
+      SQUARE: begin
+        low_borrow         = 1'b1;
+        pos_low_operand    = ~linear_shifted[LOW_W-1:0];
+        pos_high_operand   = ~linear_shifted[POS_W-1:LOW_W];
+        slope_low_operand  = ~scaled_doubled[LOW_W-1:0];
+        slope_high_operand = ~scaled_doubled[SLOPE_W-1:LOW_W];
+      end
+      ADD_LOW, ADD_HIGH: begin
+        pos_low_operand    = square_low;
+        pos_high_operand   = POS_HIGH_W'(square_high);
+      end
+      default: ;
+    endcase
+  end
+
+  assign pos_low_sum    = {1'b0, pos_low} + {1'b0, pos_low_operand} + (LOW_W+1)'(low_borrow);
+  assign pos_high_sum   = pos_high + pos_high_operand + POS_HIGH_W'(pos_carry);
+  assign slope_low_sum  = {1'b0, slope_low} + {1'b0, slope_low_operand} + (LOW_W+1)'(low_borrow);
+  assign slope_high_sum = slope_high + slope_high_operand + SLOPE_HIGH_W'(slope_carry);
+
+  // (K0 + 4 S) for the high half of the position, and the bits 27:8 of
+  // 2^24 + K1 2^8 + K2 for the slope
+  assign pos_start   = 20'(k0_q) + (20'(seam_q) <<< 2);
+  assign slope_start = 20'(1 << 16) + 20'(k1_q) + 20'(signed'(k2_q[15:8]));
+
+  // sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase    <= IDLE;
-      step     <= '0;
-      centre_q <= '0;
-      square   <= '0;
-      scaled   <= '0;
-      linear   <= '0;
-      position <= '0;
-      slope    <= '0;
-      x_count  <= '0;
+      phase   <= IDLE;
+      step    <= '0;
+      x_count <= '0;
     end else begin
       case (phase)
         IDLE: begin
           if (row_start) begin
-            phase    <= MULTIPLY;
-            step     <= 4'd9;
-            centre_q <= centre;
-            square   <= '0;
-            scaled   <= '0;
-            linear   <= '0;
-            x_count  <= '0;
+            phase   <= LINEAR;
+            step    <= '0;
+            x_count <= '0;
           end
         end
 
-        MULTIPLY: begin
+        LINEAR: begin
+          step <= step + 4'd1;
           if (step == 4'd9) begin
-            position <= (POS_W'(k0_q) <<< 20) + (POS_W'(seam_q) <<< 22);
-            slope    <= SLOPE_W'(1 << 24) + (SLOPE_W'(k1_q) <<< 8) + SLOPE_W'(k2_q);
+            phase <= SQUARE;
+            step  <= '0;
           end
-
-          // (2c + 1)^2 K2 = 4 c^2 K2 + 4 c K2 + K2
-          if (centre_q[9]) begin
-            square <= (square <<< 2) + (SQUARE_W'(scaled) <<< 2) + SQUARE_W'(k2_q);
-            scaled <= (scaled <<< 1) + SCALED_W'(k2_q);
-            linear <= (linear <<< 1) + SCALED_W'(k1_q);
-          end else begin
-            square <= square <<< 2;
-            scaled <= scaled <<< 1;
-            linear <= linear <<< 1;
-          end
-
-          centre_q <= centre_q << 1;
-          step     <= step - 4'd1;
-          if (step == 4'd0)
-            phase <= ADD_SQUARE;
         end
 
-        ADD_SQUARE: begin
-          position <= position + POS_W'(square);
-          slope    <= slope - (SLOPE_W'(scaled) <<< 1);
-          phase    <= ADD_LINEAR;
+        SQUARE: begin
+          step <= step + 4'd1;
+          if (step == 4'd9)
+            phase <= ADD_LOW;
         end
 
-        ADD_LINEAR: begin
-          position <= position - (POS_W'(linear) <<< 8);
-          phase    <= RUN;
-        end
+        ADD_LOW:  phase <= ADD_HIGH;
+        ADD_HIGH: phase <= RUN;
 
         RUN: begin
           if (emit) begin
-            position <= position + POS_W'(slope);
-            slope    <= slope + (SLOPE_W'(k2_q) <<< 1);
-            x_count  <= x_count + 9'd1;
+            x_count <= x_count + 9'd1;
             if (x_count == 9'(LINE_PIX - 1))
               phase <= IDLE;
           end
@@ -194,6 +262,119 @@ module warp
       endcase
     end
   end
+
+  // Every product and sum below is loaded from the row start on before it is
+  // read, so none of them sits on the datapath reset tree.
+  always_ff @(posedge clk) begin
+    case (phase)
+      IDLE: begin
+        if (row_start) begin
+          centre_bits        <= centre;
+          centre_value       <= centre;
+          centre_square_high <= '0;
+          centre_square_low  <= '0;
+          scaled_high        <= '0;
+          scaled_low         <= '0;
+          linear_high        <= '0;
+          linear_low         <= '0;
+          square_high        <= '0;
+          square_low         <= '0;
+        end
+      end
+
+      // C^2, K2 C and K1 C, lowest bit of CENTRE first
+      LINEAR: begin
+        if (step == 4'd0) begin
+          k2_triple  <= 18'(k2_q) + (18'(k2_q) <<< 1);
+          pos_high   <= pos_start;
+          pos_low    <= '0;
+          slope_high <= slope_start[19:12];
+          slope_low  <= {slope_start[11:0], k2_q[7:0]};
+        end
+
+        centre_bits        <= centre_bits >> 1;
+        centre_square_high <= centre_sum[10:1];
+        centre_square_low  <= {centre_sum[0], centre_square_low[9:1]};
+        scaled_high        <= scaled_sum[16:1];
+        scaled_low         <= {scaled_sum[0], scaled_low[9:1]};
+        linear_high        <= linear_sum[16:1];
+        linear_low         <= {linear_sum[0], linear_low[9:1]};
+      end
+
+      // K2 C^2, two bits of C^2 a cycle, while the position and slope take
+      // -K1 C 2^8 and -2 K2 C, low halves first
+      SQUARE: begin
+        {centre_square_high, centre_square_low} <= {2'b00, centre_square_high, centre_square_low[9:2]};
+        square_high <= square_sum[17:2];
+        square_low  <= {square_sum[1:0], square_low[19:2]};
+
+        if (step == 4'd0) begin
+          pos_low     <= pos_low_sum[LOW_W-1:0];
+          pos_carry   <= pos_low_sum[LOW_W];
+          slope_low   <= slope_low_sum[LOW_W-1:0];
+          slope_carry <= slope_low_sum[LOW_W];
+        end else if (step == 4'd1) begin
+          pos_high    <= pos_high_sum;
+          slope_high  <= slope_high_sum;
+        end
+      end
+
+      // + K2 C^2
+      ADD_LOW: begin
+        pos_low   <= pos_low_sum[LOW_W-1:0];
+        pos_carry <= pos_low_sum[LOW_W];
+      end
+
+      ADD_HIGH: begin
+        pos_high <= pos_high_sum;
+      end
+
+      // Pixel x leaves with its low half, and its high half is formed one
+      // pixel later in the high stage from the carries registered here.
+      // Pixel 0 keeps the start values there.
+      RUN: begin
+        if (emit) begin
+          pos_low     <= pos_low_sum[LOW_W-1:0];
+          pos_carry   <= pos_low_sum[LOW_W];
+          slope_low   <= slope_low_sum[LOW_W-1:0];
+          slope_carry <= slope_low_sum[LOW_W];
+        end
+
+        if (emit && x_count != 9'd0) begin
+          pos_high   <= pos_high_sum;
+          slope_high <= slope_high_sum;
+        end
+      end
+
+      default: ;
+    endcase
+  end
+
+  // ========================================================================
+  // High stage
+  // ========================================================================
+
+  logic                            high_valid;
+  logic                            high_first;
+  logic        [LOW_W-1:0]         high_low;
+  logic        [POS_W-1:0]         position;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_valid <= 1'b0;
+      high_first <= 1'b0;
+    end else if (front_go) begin
+      high_valid <= emit;
+      high_first <= x_count == 9'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_go)
+      high_low <= pos_low;
+  end
+
+  assign position = {pos_high, high_low};
 
   // ========================================================================
   // Sample index
@@ -219,11 +400,11 @@ module warp
       clamp_fx     <= '0;
       clamp_first  <= 1'b0;
     end else if (front_go) begin
-      clamp_valid  <= emit;
+      clamp_valid  <= high_valid;
       clamp_index  <= below ? 9'd0 : above ? 9'(LINE_PIX - 1) : position[32:24];
       clamp_inside <= !below && !above;
       clamp_fx     <= position[23:18];
-      clamp_first  <= x_count == 9'd0;
+      clamp_first  <= high_first;
     end
   end
 
@@ -610,12 +791,31 @@ module warp
     end
   end
 
+  // angular weight
+  logic                        product_valid;
+  logic                        product_first;
+  logic        [15:0]          product_top;
+  logic signed [23:0]          product;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+    end else begin
+      product_valid <= angular_valid;
+      product_first <= angular_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_top <= angular_top;
+    product     <= $signed({1'b0, fa_q}) * angular_delta;
+  end
+
   // angular blend and rounding
   logic        [PIX_W-1:0]     warped;
 
-  assign warped = PIX_W'(($signed({2'b00, angular_top, 6'b000000})
-                         + $signed({1'b0, fa_q}) * angular_delta
-                         + 24'sd2048) >>> 12);
+  assign warped = PIX_W'(($signed({2'b00, product_top, 6'b000000}) + product + 24'sd2048) >>> 12);
 
   // ========================================================================
   // Output buffer
@@ -632,15 +832,16 @@ module warp
   logic                        buffer_pop;
   logic                        out_load;
 
-  assign in_flight  = 3'(pick_valid) + 3'(diff_valid) + 3'(radial_valid) + 3'(angular_valid);
+  assign in_flight  = 3'(pick_valid) + 3'(diff_valid) + 3'(radial_valid) + 3'(angular_valid)
+                    + 3'(product_valid);
   assign credit_ok  = 4'(in_flight) + buffer_count < 4'(BUFFER_SLOTS);
   assign out_load   = !vout_valid || vout_ready;
   assign buffer_pop = out_load && buffer_count != 4'd0;
   assign out_fire   = vout_valid && vout_ready;
 
   always_ff @(posedge clk) begin
-    if (angular_valid)
-      buffer_store[buffer_write] <= {angular_first, warped};
+    if (product_valid)
+      buffer_store[buffer_write] <= {product_first, warped};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -649,11 +850,11 @@ module warp
       buffer_read  <= '0;
       buffer_count <= '0;
     end else begin
-      if (angular_valid)
+      if (product_valid)
         buffer_write <= buffer_write + 3'd1;
       if (buffer_pop)
         buffer_read <= buffer_read + 3'd1;
-      buffer_count <= buffer_count + 4'(angular_valid) - 4'(buffer_pop);
+      buffer_count <= buffer_count + 4'(product_valid) - 4'(buffer_pop);
     end
   end
 
