@@ -11,16 +11,17 @@ SHELL     := /bin/bash
 # Continuous integration
 # ==========================================================================
 
-# Sign-off of the sources and the bench at both levels, the model checks of
-# the crossing wrappers, the partition's flow through placement with its
-# proof against the RTL and its floorplan checks, and the early sign-off of
-# both levels' constraints.
-ci: ci-function formal formal-bad lib-sim view-ci view-abstract top-early
+# Sign-off of the sources, the bench, its coverage and its mutants at both
+# levels, the model checks of the crossing wrappers, the partition's flow
+# through placement with its proof against the RTL and its floorplan checks,
+# the early sign-off of both levels' constraints, and the project's own
+# checks on their bad inputs.
+ci: ci-function formal formal-bad lib-sim view-ci view-abstract top-early checks-bad
 	@echo "ci: every step passed"
 
 ci-function:
-	signoff run signoff/odell_bis.toml --only lock,design,bench --out build/signoff/odell_bis.function
-	signoff run signoff/bis_view.toml --only lock,design,bench --out build/signoff/bis_view.function
+	signoff run signoff/odell_bis.toml --only lock,design,bench,coverage,mutants --out build/signoff/odell_bis.function
+	signoff run signoff/bis_view.toml --only lock,design,bench,coverage,mutants --out build/signoff/bis_view.function
 
 # The partition's part: the flow through global placement and its proof
 # against the RTL, the placed partition against the floorplan targets, and
