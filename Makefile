@@ -154,8 +154,8 @@ view-signoff: view-route
 	fi
 	signoff run signoff/bis_view.toml --out build/signoff/bis_view.full
 
-view-picture: $(VIEW_DIR)/3_3_place.def
-	FLOW_CONFIG=$(VIEW_CONFIG) DEF_IN=$< PICTURE_OUT=doc/bis_view_place.png \
+view-picture: $(VIEW_FINAL)/bis_view.def
+	FLOW_CONFIG=$(VIEW_CONFIG) DEF_IN=$< PICTURE_OUT=doc/bis_view_route.png \
 	  $(OPENROAD) flow/common/picture.tcl > $(VIEW_DIR)/logs/picture.log 2>&1
 
 VIEW_ABSTRACT := $(foreach corner,slow typ fast,$(VIEW_DIR)/abstract/bis_view_$(corner).lib)
