@@ -4,7 +4,7 @@
 
 SHELL     := /bin/bash
 
-.PHONY: FORCE ci ci-function view-ci view-synth view-floorplan view-gpl view-place view-cts view-route view-equiv \
+.PHONY: FORCE ci ci-function signoff view-ci view-synth view-floorplan view-gpl view-place view-cts view-route view-equiv \
         view-early view-picture view-abstract view-signoff check-floorplan check-floorplan-bad
 
 # ==========================================================================
@@ -22,6 +22,16 @@ ci: ci-function formal formal-bad lib-sim view-ci view-abstract top-early checks
 ci-function:
 	signoff run signoff/odell_bis.toml --only lock,design,bench,coverage,mutants --out build/signoff/odell_bis.function
 	signoff run signoff/bis_view.toml --only lock,design,bench,coverage,mutants --out build/signoff/bis_view.function
+
+# ==========================================================================
+# Sign-off of every level
+# ==========================================================================
+
+# From a clean checkout: the partition to GDS and its whole sign-off, then
+# the top with the routed partitions and its whole sign-off, then the
+# project's own checks on the routed views. It runs outside CI.
+signoff: view-signoff top-signoff checks
+	@echo "signoff: every level and check has run"
 
 # The partition's part: the flow through global placement and its proof
 # against the RTL, the placed partition against the floorplan targets, and
