@@ -7,9 +7,22 @@ TOP_CONFIG := flow/top/config.tcl
 TOP_RTL    := rtl/bis_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC    := constraints/odell_bis_func.sdc constraints/odell_bis_shift.sdc constraints/odell_bis_common.sdc
 TOP_VIEW   := rtl/view/bis_view.sv $(sort $(wildcard build/bis_view/abstract/*))
-TOP_BASE   := flow/common/platform.tcl flow/common/load.tcl $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW)
+TOP_BASE   := flow/common/platform.tcl flow/common/load.tcl tools/pnr_hooks.tcl $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW)
 
-.PHONY: top-synth top-place top-early top-picture
+# Layouts that the top's GDS takes in: the kit's cells and SRAMs, and the
+# routed partition.
+TOP_PDK_REF   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TOP_SRAMS    := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_GDS_CELLS = $(TOP_PDK_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                $(foreach sram,$(TOP_SRAMS),$(TOP_PDK_REF)/sg13g2_sram/gds/$(sram).gds) \
+                $(abspath build/bis_view/final/bis_view.gds)
+TOP_GDS_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                $(TOP_PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                $(foreach sram,$(TOP_SRAMS),$(TOP_PDK_REF)/sg13g2_sram/lef/$(sram).lef) \
+                $(abspath build/bis_view/abstract/bis_view.lef)
+TOP_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+.PHONY: top-synth top-place top-cts top-route top-signoff top-early top-picture
 
 # ==========================================================================
 # Content stamps
@@ -37,6 +50,16 @@ $(eval $(call top_stamp,2_3_pdn,flow/top/pdn.tcl $(TOP_BASE),$(TOP_DIR)/2_2_scan
 $(eval $(call top_stamp,3_1_gpl,flow/top/global_place.tcl $(TOP_BASE),$(TOP_DIR)/2_3_pdn.md5))
 $(eval $(call top_stamp,3_2_stitch,flow/top/stitch.tcl flow/top/check_endpoints.tcl $(TOP_BASE),$(TOP_DIR)/3_1_gpl.md5))
 $(eval $(call top_stamp,3_3_place,flow/top/place.tcl flow/top/check_endpoints.tcl flow/common/report_timing.tcl $(TOP_BASE),$(TOP_DIR)/3_2_stitch.md5))
+
+# From the clock tree on, every stage reads both modes at both corners.
+TOP_SCENES := flow/top/scenes.tcl flow/top/report.tcl $(TOP_BASE)
+
+$(eval $(call top_stamp,4_1_cts,flow/top/cts.tcl flow/top/scan_clock.tcl $(TOP_SCENES),$(TOP_DIR)/3_3_place.md5))
+$(eval $(call top_stamp,4_2_repair,flow/top/cts_repair.tcl flow/top/check_endpoints.tcl $(TOP_SCENES),$(TOP_DIR)/4_1_cts.md5))
+$(eval $(call top_stamp,5_1_grt,flow/top/global_route.tcl flow/top/scan_clock.tcl $(TOP_SCENES),$(TOP_DIR)/4_2_repair.md5))
+$(eval $(call top_stamp,5_2_route,flow/top/detail_route.tcl $(TOP_SCENES),$(TOP_DIR)/5_1_grt.md5))
+$(eval $(call top_stamp,6_1_final,flow/top/finish.tcl $(TOP_SCENES),$(TOP_DIR)/5_2_route.md5))
+$(eval $(call top_stamp,gds,flow/common/merge_gds.py $(TOP_GDS_CELLS),$(TOP_DIR)/6_1_final.md5))
 
 # ==========================================================================
 # Synthesis
@@ -74,11 +97,49 @@ $(eval $(call top_stage,3_1_gpl.odb,flow/top/global_place.tcl,2_3_pdn.odb))
 $(eval $(call top_stage,3_2_stitch.odb,flow/top/stitch.tcl,3_1_gpl.odb))
 $(eval $(call top_stage,3_3_place.odb,flow/top/place.tcl,3_2_stitch.odb))
 
+$(eval $(call top_stage,4_1_cts.odb,flow/top/cts.tcl,3_3_place.odb))
+$(eval $(call top_stage,4_2_repair.odb,flow/top/cts_repair.tcl,4_1_cts.odb))
+$(eval $(call top_stage,5_1_grt.odb,flow/top/global_route.tcl,4_2_repair.odb))
+$(eval $(call top_stage,5_2_route.odb,flow/top/detail_route.tcl,5_1_grt.odb))
+$(eval $(call top_stage,6_1_final.odb,flow/top/finish.tcl,5_2_route.odb))
+
 $(TOP_DIR)/3_2_stitch.v: $(TOP_DIR)/3_2_stitch.odb
 $(TOP_DIR)/3_3_place.def: $(TOP_DIR)/3_3_place.odb
+$(TOP_DIR)/final/odell_bis.def: $(TOP_DIR)/6_1_final.odb
 
 top-place: $(TOP_DIR)/3_3_place.odb
 	@cat $(TOP_DIR)/reports/3_3_place_slack.txt $(TOP_DIR)/reports/3_3_place_cells.txt
+
+top-cts: $(TOP_DIR)/4_2_repair.odb
+	@cat $(TOP_DIR)/reports/4_2_repair_slack.txt
+
+# ==========================================================================
+# Routing and GDS
+# ==========================================================================
+
+# The LEF paths are absolute, since the DEF reader finds relative ones from
+# the DEF's folder.
+$(TOP_DIR)/final/odell_bis.gds: $(TOP_DIR)/gds.md5 $(TOP_DIR)/6_1_final.odb
+	klayout -zz -r flow/common/merge_gds.py -rd def_file=$(TOP_DIR)/final/odell_bis.def \
+	  -rd "lefs=$(TOP_GDS_LEFS)" -rd "cells=$(TOP_GDS_CELLS)" -rd layer_map=$(TOP_LAYER_MAP) \
+	  -rd design=odell_bis -rd gds_file=$@ > $(TOP_DIR)/logs/gds.log 2>&1 || (tail -20 $(TOP_DIR)/logs/gds.log; exit 1)
+	@tail -1 $(TOP_DIR)/logs/gds.log
+
+top-route: $(TOP_DIR)/final/odell_bis.gds
+	@cat $(TOP_DIR)/reports/6_1_final_slack.txt $(TOP_DIR)/reports/6_1_final_cells.txt
+	@grep -h "violations" $(TOP_DIR)/logs/5_2_route.log | tail -1
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# One whole sign-off runs on the machine at a time, so this waits for any
+# other to end. It needs the partition's own whole run, which the check
+# levels reads under build/signoff.
+top-signoff: top-route
+	@while pgrep -fa '[s]ignoff run' | grep -v -e '--only' -e '--early' | grep -q .; do \
+	  echo "top-signoff: waiting for another whole sign-off run"; sleep 60; done
+	signoff run signoff/odell_bis.toml --out build/signoff/odell_bis.full
 
 # ==========================================================================
 # Early sign-off and picture
