@@ -20,6 +20,8 @@ set view_rtl       rtl/view/bis_view.sv
 set view_dir       build/bis_view/abstract
 set view_lef       $view_dir/bis_view.lef
 set view_lib(slow) $view_dir/bis_view_slow.lib
+set view_lib(typ)  $view_dir/bis_view_typ.lib
+set view_lib(fast) $view_dir/bis_view_fast.lib
 
 set macro_lefs [concat [lmap master $sram_masters { set _ $sram_dir/lef/$master.lef }] [list $view_lef]]
 set macro_libs $sram_masters
@@ -106,11 +108,15 @@ set strap_m5_pitch    30.0
 # Placement
 # --------------------------------------------------------------------------
 
-set min_signal_layer       Metal1
+set min_signal_layer       Metal2
 set max_signal_layer       TopMetal1
 set place_density          0.55
 set place_seed             1
 set port_buffer            sg13g2_buf_4
+set tie_separation         0.0
+
+# The south strip stays open this far beyond each partition's camera pins.
+set camera_gap             20.0
 
 # Repair counts the partitions and SRAMs into the core's use, about 65% of
 # the core before any cell is placed.
@@ -125,6 +131,56 @@ set route_adjustment {
   Metal5    0.15
   TopMetal1 0.15
 }
+
+# --------------------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------------------
+
+# Every clock port gets a buffer at its pin. The trees are held to one skew
+# limit, since the tree builder otherwise spends skew on data paths.
+set clock_ports      {core_clk host_clk cam0_clk cam1_clk cam2_clk cam3_clk}
+set clock_max_skew   0.25
+set clock_cluster    8
+
+# SRAM clock pins hang on the tree this much ahead of the mean register
+# arrival, which the 512x64 read (6.48 ns at the slow corner) needs, and no
+# further, which hold at the SRAM inputs needs.
+set sram_clock_pins {
+  RM_IHPSG13_1P_512x64_c2_bm_bist A_CLK
+  RM_IHPSG13_2P_256x32_c2_bm_bist A_CLK
+  RM_IHPSG13_2P_256x32_c2_bm_bist B_CLK
+}
+set sram_clock_lead  0.40
+set sram_clock_range 0.25
+
+# Buffers that bring scan_clk at each partition to the top's shift tree
+set shift_clock_buffer sg13g2_buf_2
+
+# The SRAMs' hold times are long, so hold repair aims past zero. Setup
+# repair keeps some slack in hand for what routing and extraction add.
+set hold_margin      0.10
+set setup_margin     0.15
+
+# Slew and load limits keep this percentage in hand ahead of routing.
+set electrical_margin 15
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# The partition's abstract has no antenna figures, so a diode stands beside
+# each partition input and beside each gate that a partition output drives.
+set antenna_cell     sg13g2_antennanp
+set antenna_pin      A
+set antenna_margin   10
+set route_seed       1
+
+# --------------------------------------------------------------------------
+# Finishing
+# --------------------------------------------------------------------------
+
+# Plain fill only: decap cells break Metal1 spacing rules of the kit.
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # --------------------------------------------------------------------------
 # Timing report

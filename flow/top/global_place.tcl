@@ -23,6 +23,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Placement: $sync_nets synchronizer nets kept free of buffers"
 
+# The south strip under the partitions holds the camera port buffers alone.
+# Cells placed there would reach the band only across a partition, so the
+# strip is closed to placement until the port buffers stand.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set partition_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $view_design} continue
+  [$inst getBBox] yMin
+}]]
+odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $partition_bottom
+
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 write_db $build_dir/3_1_gpl.odb

@@ -14,6 +14,40 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
+# Tie cells
+# --------------------------------------------------------------------------
+
+# Every flop of the kit has a reset pin, so registers without a reset get it
+# tied high. Global placement buffered some tie nets into trees that cross
+# the die, whose slow edges break the slew limit although they never switch.
+# Those buffers go, and every load gets its own tie cell beside it, which
+# repair then merges with its near neighbours.
+set tie_buffers {}
+set pending {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list $tie_high_cell $tie_low_cell]} {
+    lappend pending [[$inst getFirstOutput] getNet]
+  }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend tie_buffers [$inst getName]
+      lappend pending [[$inst getFirstOutput] getNet]
+    }
+  }
+}
+if {[llength $tie_buffers]} {
+  remove_buffers {*}$tie_buffers
+}
+puts "Placement: [llength $tie_buffers] buffers behind tie cells removed"
+repair_tie_fanout $tie_high_cell/$tie_high_pin -separation $tie_separation
+repair_tie_fanout $tie_low_cell/$tie_low_pin -separation $tie_separation
+
+# --------------------------------------------------------------------------
 # Port buffers
 # --------------------------------------------------------------------------
 
@@ -36,8 +70,11 @@ foreach port $scan_ports {
     set pin
   }]
   if {[llength $buffered]} continue
-  insert_buffer -buffer_cell $port_buffer -net $net -buffer_name [get_full_name $port]_buffer \
-    -net_name [get_full_name $port]_buffered
+
+  # Bus brackets stay out of the new names, since a bracket inside a name
+  # reads as a bus bit in the parasitics.
+  set name [string map {[ _ ] {}} [get_full_name $port]]
+  insert_buffer -buffer_cell $port_buffer -net $net -buffer_name ${name}_buffer -net_name ${name}_buffered
 }
 
 # Each port buffer stands at its pin, pulled into the core, and keeps its
@@ -62,13 +99,53 @@ foreach bterm [$block getBTerms] {
 }
 puts "Placement: $port_buffers port buffers at their pins"
 
+# The south strip opens for the camera port buffers alone: they take its
+# rows and stay there fixed. The strip then closes again for every later
+# cell, but for a gap under each partition's camera pins, where the camera
+# clock buffers of the tree stage join them.
+set partition_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $view_design} continue
+  [$inst getBBox] yMin
+}]]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMin] == [$core yMin] && [$box yMax] == $partition_bottom} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+detailed_placement
+set strip_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $port_buffer || [[$inst getBBox] yMax] > $partition_bottom} continue
+  $inst setPlacementStatus FIRM
+  incr strip_buffers
+}
+
+set gaps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $view_design} continue
+  set pins [lmap iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getBBox] yMin] > [[$inst getBBox] yMin]} continue
+    [$iterm getBBox] xMin
+  }]
+  set gap [expr {round($camera_gap * $dbu)}]
+  lappend gaps [list [expr {[tcl::mathfunc::min {*}$pins] - $gap}] [expr {[tcl::mathfunc::max {*}$pins] + $gap}]]
+}
+set x [$core xMin]
+foreach gap [lsort -integer -index 0 $gaps] {
+  odb::dbBlockage_create $block $x [$core yMin] [lindex $gap 0] $partition_bottom
+  set x [lindex $gap 1]
+}
+odb::dbBlockage_create $block $x [$core yMin] [$core xMax] $partition_bottom
+puts "Placement: $strip_buffers camera port buffers in the south strip"
+
 # --------------------------------------------------------------------------
 # Repair and legal placement
 # --------------------------------------------------------------------------
 
 # The scan enable reaches every flop, so it gets a buffer tree like any
 # other net of high fanout, though it is constant in this mode.
-repair_design -case_ports
+repair_with_constant_ports
 detailed_placement
 
 estimate_parasitics -placement

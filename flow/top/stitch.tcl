@@ -147,8 +147,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set name  "scan_lockup_${bit}_$lockups"
       set latch [odb::dbInst_create $block $lockup $name]
       set tie   [odb::dbInst_create $block $tie_high "${name}_tie"]
-      set tie_net [odb::dbNet_create $block "${name}_tie"]
-      set latch_net [odb::dbNet_create $block $name]
+      set tie_net [odb::dbNet_create $block "${name}_high"]
+      set latch_net [odb::dbNet_create $block "${name}_out"]
       [$tie findITerm $tie_high_pin] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $previous_net
@@ -184,7 +184,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
   set gate [odb::dbInst_create $block $scan_gate "scan_out_gate_$bit"]
-  set out_net [odb::dbNet_create $block "scan_out_gate_$bit"]
+  set out_net [odb::dbNet_create $block "${scan_out_port}_${bit}_gated"]
   [$gate findITerm A] connect $previous_net
   [$gate findITerm B] connect $scan_mode_net
   [$gate findITerm X] connect $out_net

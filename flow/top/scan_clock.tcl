@@ -1,0 +1,85 @@
+# ==========================================================================
+# scan_clock.tcl -- scan_clk trees of the shift mode brought in line
+# ==========================================================================
+
+# Brings the shift arrival of scan_clk at a pin to a target, within half a
+# buffer, by buffers that stand before the pin and carry the given name.
+# Buffers are added while the pin is early, or the last ones taken out while
+# it is late, and the estimates are made anew after each change.
+proc delay_scan_clock {pin_name target location name estimate} {
+  upvar #0 shift_clock_buffer shift_clock_buffer
+  set pin     [get_pins $pin_name]
+  set arrival [clock_arrival $pin scan_clk shift_slow]
+  set start   $arrival
+  set step    0.1
+  set delay   [expr {$arrival < $target}]
+  while {$delay ? $arrival + $step / 2 < $target : $arrival - $step / 2 > $target} {
+    if {$delay} {
+      set buffer [insert_buffer -buffer_cell $shift_clock_buffer -load_pins [list $pin] -location $location \
+                    -buffer_name $name -net_name $name]
+      set_dont_touch $buffer
+    } else {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set last   [expr {[llength $driver] ? [get_full_name [get_cells -of_objects $driver]] : ""}]
+      if {![string match ${name}* $last]} break
+      unset_dont_touch [get_cells $last]
+      remove_buffers $last
+    }
+    estimate_parasitics $estimate
+    set now  [clock_arrival $pin scan_clk shift_slow]
+    set step [expr {max(abs($now - $arrival), 0.02)}]
+    set arrival $now
+  }
+  puts [format "Clock: %s from %.3f to %.3f ns in shift, aim %.3f ns" $pin_name $start $arrival $target]
+}
+
+# The mean shift arrival at the flops that a functional clock drives.
+proc shift_mean {clock_name} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins -edge_triggered] {
+    if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set sum [expr {$sum + [clock_arrival $pin scan_clk shift_slow]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+proc pin_location {iterm} {
+  upvar #0 dbu dbu
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# In shift the host_clk tree is about 2 ns shorter than the core_clk tree
+# behind the same scan_clk net, which puts the registers of the host ports
+# far from the mean arrival of the port registers. Buffers before the host
+# clock mux's scan input make up the difference of the two trees' means.
+proc balance_host_scan_clock {estimate} {
+  upvar #0 block block
+  set mux    [$block findInst u_host_clk_mux.u_mux]
+  set pin    u_host_clk_mux.u_mux/A1
+  set offset [expr {[shift_mean core_clk] - [shift_mean host_clk]}]
+  set target [expr {[clock_arrival [get_pins $pin] scan_clk shift_slow] + $offset}]
+  delay_scan_clock $pin $target [pin_location [$mux findITerm A1]] host_scan_clk_delay $estimate
+}
+
+# Each partition sees scan_clk at its core_clk pin through the top's
+# core_clk tree, and at its scan_clk pin straight from the port. Its trees
+# from either pin are alike, so the scan_clk pin is brought to the shift
+# arrival of the core_clk pin.
+proc balance_view_scan_clock {estimate} {
+  upvar #0 block block dbu dbu view_design view_design
+  set view_master [[ord::get_db] findMaster $view_design]
+  set views [lmap inst [$block getInsts] {
+    if {[$inst getMaster] ne $view_master} continue
+    set inst
+  }]
+  foreach view $views {
+    set name   [$view getName]
+    set target [clock_arrival [get_pins $name/core_clk] scan_clk shift_slow]
+    set box    [[$view findITerm scan_clk] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu)}]]
+    delay_scan_clock $name/scan_clk $target $location ${name}_scan_clk_delay $estimate
+  }
+}
