@@ -26,3 +26,4 @@ synth,bis_view,b054edf,0.19,,,,,380156,11517,synthesis estimate (FLOW-040) of th
 place,bis_view,b054edf,1.990,0.000,0.739,,,427072,13240,uncommitted RTL timing and reset-crossing changes; longest path 6.06 ns; utilization 57.7%; datapath reset 786 loads
 place,odell_bis,b054edf,1.018,0.000,0.732,,,722772,39867,uncommitted RTL timing and reset-crossing changes on the new placed abstract (estimate); worst path the u_strip2 read; worst without an SRAM +1.150 in the bank arbiter
 signoff,bis_view,d951656,2.110,0.000,0.055,0,0,767217,14010,whole sign-off SIGNOFF PASS both modes slow/typ/fast; 0 DRC 0 LVS
+signoff,odell_bis,cff3a29,1.444,0.000,0.061,0,0,5547756,43263,whole sign-off SIGNOFF OPEN: only constrained endpoints/shift (scan_out) listed

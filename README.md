@@ -24,7 +24,7 @@ level are estimates until flat timing confirms them.
 |---|---|---|---|
 | Throughput | at most 768 core cycles a row | 768 (workload run) | bench-signoff, b8daebb |
 | Sign-off, `bis_view` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, both modes, three corners | view-signoff-pass, d951656 |
-| Sign-off, `odell_bis` | SIGNOFF PASS | not signed off (see Status) | top-route |
+| Sign-off, `odell_bis` | SIGNOFF PASS | SIGNOFF OPEN: every check passes but `constrained` (shift-mode `scan_out` endpoints, listed) | top-signoff-open |
 | Setup slack, `bis_view` | not negative | +2.110 ns | view-signoff-pass, d951656 |
 | Hold slack, `bis_view` | not negative | +0.055 ns (fast corner) | view-signoff-pass, d951656 |
 | Flat setup / hold across both levels | not negative | +0.938 / +0.061 ns (func), +12.706 / +0.043 ns (shift) | project-checks, b054edf |
@@ -50,7 +50,7 @@ number.
 | Level | Die (um) | Core (um) | Run |
 |---|---|---|---|
 | `bis_view` | 999.84 x 767.34 | 984.48 x 752.22 | view-signoff-pass |
-| `odell_bis` | 4,134.24 x 1,326.78 | 4,118.88 x 1,311.66 | top-route |
+| `odell_bis` | 4,134.24 x 1,341.90 | see the run record | top-signoff-open |
 
 ## RTL freeze
 
@@ -94,5 +94,7 @@ runs the whole sign-off of each level and the project's own checks
 ## Status
 
 `bis_view` is signed off. `odell_bis` is routed to GDS with the partitions
-as hardened blocks, and its whole sign-off is not yet clean; its open items
-stand in `signoff/pending` with their figures.
+as hardened blocks, and its whole sign-off gives SIGNOFF OPEN: one item, the
+shift-mode `scan_out` endpoints that the partition's timing views leave
+without an arc, stands in `signoff/pending` with its figure. The top is
+therefore not signed off.
