@@ -218,49 +218,45 @@ Setup WNS extracted +1.146 ns                       +1.436 ns
 4. Results
 ==========
 
-The final figures are given in the following table.
+The final figures of the top, from the sign-off run on the layout of this
+flow, are given in the following table.
 
 =============================== =====================================
 Item                            Value
 =============================== =====================================
-Die                             4,134.24 x 1,326.78 um
-Core                            (7.68, 7.56) to (4,126.56, 1,319.22) um
-Placed cells (``placed_cells``) 42,375 (42,366 cells, 9 macros)
-Cell area                       737,917 um2
-Fill cells                      69,328
-Wire                            3,554,737 um, 337,670 vias
+Die                             4,134.24 x 1,341.90 um
+Core                            (7.68, 7.56) to (4,126.56, 1,334.34) um
+Channels between partitions     39.84 um
+Placed cells (``placed_cells``) 43,263 (top), 74,719 over both levels
+Cell area                       745,308 um2
+Fill cells                      66,509
+Wire                            3,238,122 um, 339,385 vias
 Router violations               0
-Antenna violations              0 (467 diodes at the partitions)
-Setup WNS, func slow            +1.388 ns (flow), +1.441 ns (sign-off)
-Hold WNS, func fast             +0.059 ns (flow), +0.064 ns (sign-off)
-Setup WNS, shift slow           +9.948 ns (sign-off)
-Power, workload                 64.9 mW
-Static IR drop                  0.10% (limit 1%)
+Antenna violations              0 (diodes beside every partition pin)
+Setup WNS, func slow            +1.444 ns (flat +0.938 ns)
+Hold WNS, func fast             +0.061 ns (flat +0.054 ns)
+Setup WNS, shift slow           +9.909 ns (flat +14.706 ns)
+Hold WNS, shift fast            +0.061 ns (flat +0.043 ns)
+Power, workload                 129.8 mW, the partitions' 17.34 mW each included
+Static IR drop                  0.076% (limit 1%)
 =============================== =====================================
 
-The sign-off command was run by group with ``--only``. The results are
-given in the following table.
-
-=========================================== =========================================================
-Checks                                      Result
-=========================================== =========================================================
-structure, crossings                        pass (275 crossings, 9 entries)
-placement, macros, grid, routing, antenna   pass
-power, ir                                   pass
-slack, corners, parasitics, clocks,         pass
-electrical, sdc, exceptions
-constrained                                 fail: ``scan_out[0]`` to ``scan_out[7]`` unconstrained in shift
-lvs                                         error: the partition's GDS had no passing run of its own
-=========================================== =========================================================
-
-The eight ``scan_out`` ports of the partitions' chains are unconstrained in
-shift because the partition's timing views carry no arc to its
-``scan_out`` pins. The views are written in the functional mode, where
-``scan_mode`` holds the AND at each ``scan_out`` at 0. A view written with
-``scan_mode`` free would carry those arcs.
+The whole sign-off run ended ``SIGNOFF OPEN``: 29 checks passed, four had
+nothing to judge (frozen, rebuilt, faults, and record, which this run
+wrote), and ``constrained`` is open on its pending row. The eight
+``scan_out`` ports of the partitions' chains are unconstrained in shift
+because the partition's timing views carry no arc to its ``scan_out`` pins.
+The views are written in the functional mode, where ``scan_mode`` holds the
+AND at each ``scan_out`` at 0. A view written with ``scan_mode`` free would
+carry those arcs. The DRC took 36 minutes with the partitions as black
+boxes, whose own run passed on the same GDS file; an earlier run on a
+partition GDS without a passing run of its own took 70 minutes and found
+8,192 ``metal1_pin_Offgrid`` markers inside the partitions' SRAMs, which the
+kit's SRAM layouts carry.
 
 5. Not Checked
 ==============
 
-The whole sign-off run, equivalence with the RTL and gate-level simulation
-were not run at this point. The strict antenna deck of the kit was not run on the top's GDS.
+The strict antenna deck of the kit was not run on the top's GDS, and metal
+density was not checked. The merged GDS carries write dates, so two merges
+of the same DEF differ in their headers alone.

@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
   foreach {sram_master pin} $sram_clock_pins {
     if {$master ne $sram_master} continue
     set iterm [$inst findITerm $pin]
-    lappend sram_pins [list $iterm [[$iterm getNet] getName]]
+    lappend sram_pins $iterm
     $iterm disconnect
   }
 }
@@ -121,8 +121,7 @@ proc rising_tree_nets {root_net} {
 }
 
 set fanout_limit 8
-foreach entry $sram_pins {
-  lassign $entry iterm old_net_name
+foreach iterm $sram_pins {
   set inst    [$iterm getInst]
   set clock   [expr {[[$iterm getMTerm] getName] eq "B_CLK" ? "host_clk" : "core_clk"}]
   set root    [expr {$clock eq "host_clk" ? "u_host_clk_mux.u_mux" : "u_core_clk_mux.u_mux"}]
