@@ -13,6 +13,11 @@ ir_drop_pct = 2.0              # 2% of the 3% per rail; the top level holds 1%
 top_layer = "Metal5"           # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal1" # grid on Metal5 and TopMetal1
 
+# Outline at RTL freeze: 999.84 x 767.34 um, from 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 767300
+
 # CORECLK 115.2 MHz, setup uncertainty 3% of the period, hold 50 ps
 [[timing.clock]]
 name = ["core_clk"]

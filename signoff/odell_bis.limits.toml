@@ -17,6 +17,12 @@ top_supply_layer = "TopMetal2" # power on TopMetal2
 figure = "bench_row_cycles"
 max = 768
 
+# Outline at RTL freeze: 4,134.24 x 1,341.90 um, four partitions in a row
+# with channels of at most 40 um, and the top band above them
+[[goal]]
+figure = "die_area_um2"
+max = 5548000
+
 # CORECLK 115.2 MHz, setup uncertainty 3% of the period, hold 50 ps
 [[timing.clock]]
 name = ["core_clk"]
