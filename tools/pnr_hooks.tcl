@@ -27,8 +27,8 @@ proc keep_port_buffers {} {
 
 # Nets of ports under case analysis keep all their loads unless
 # -case_ports is given (RSZ-9702).
-proc repair_with_constant_ports {} {
-  repair_design -case_ports
+proc repair_with_constant_ports {args} {
+  repair_design -case_ports {*}$args
 }
 
 # --------------------------------------------------------------------------

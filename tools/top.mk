@@ -6,7 +6,9 @@ TOP_DIR    := build/odell_bis
 TOP_CONFIG := flow/top/config.tcl
 TOP_RTL    := rtl/bis_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC    := constraints/odell_bis_func.sdc constraints/odell_bis_shift.sdc constraints/odell_bis_common.sdc
-TOP_VIEW   := rtl/view/bis_view.sv $(sort $(wildcard build/bis_view/abstract/*))
+TOP_VIEW   := rtl/view/bis_view.sv build/bis_view/abstract/bis_view.lef \
+              $(foreach corner,slow typ fast,build/bis_view/abstract/bis_view_$(corner).lib \
+                build/bis_view/abstract/bis_view_$(corner)_insertion.tcl)
 TOP_BASE   := flow/common/platform.tcl flow/common/load.tcl tools/pnr_hooks.tcl $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW)
 
 # Layouts that the top's GDS takes in: the kit's cells and SRAMs, and the
@@ -61,12 +63,14 @@ $(eval $(call top_stamp,5_2_route,flow/top/detail_route.tcl $(TOP_SCENES),$(TOP_
 $(eval $(call top_stamp,6_1_final,flow/top/finish.tcl $(TOP_SCENES),$(TOP_DIR)/5_2_route.md5))
 $(eval $(call top_stamp,gds,flow/common/merge_gds.py $(TOP_GDS_CELLS),$(TOP_DIR)/6_1_final.md5))
 
+# The partition's views are built first, from a clean checkout too.
+$(TOP_DIR)/synth.md5: $(TOP_VIEW)
+$(TOP_DIR)/gds.md5: build/bis_view/final/bis_view.gds
+
 # ==========================================================================
 # Synthesis
 # ==========================================================================
 
-# Until the partition's abstract exists, the partition is a black box with
-# the ports of its RTL.
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.md5 $(TOP_DIR)/rtl.f
 	@rm -rf $(TOP_DIR)/synth
 	@mkdir -p $(TOP_DIR)/synth $(TOP_DIR)/logs
