@@ -172,11 +172,12 @@ VIEW_ABSTRACT := $(foreach corner,slow typ fast,$(VIEW_DIR)/abstract/bis_view_$(
 
 view-abstract: $(VIEW_ABSTRACT)
 
-$(VIEW_DIR)/abstract/bis_view_%.lib: $(VIEW_FINAL)/bis_view.odb flow/common/abstract.tcl
+$(VIEW_DIR)/abstract/bis_view_%.lib: $(VIEW_FINAL)/bis_view.odb flow/common/abstract.tcl constraints/bis_view_abstract.sdc constraints/bis_view_common.sdc
 	@mkdir -p $(@D)
 	ABSTRACT_CORNER=$* $(call pnr_stage,$(VIEW_CONFIG),flow/common/abstract.tcl,$(VIEW_DIR)/logs/abstract_$*.log)
 
 $(VIEW_DIR)/abstract/bis_view.lef: $(VIEW_DIR)/abstract/bis_view_slow.lib
+$(VIEW_DIR)/abstract/bis_view_%_insertion.tcl: $(VIEW_DIR)/abstract/bis_view_%.lib
 
 # Floorplan check: the placed partition and its settings against the targets.
 check-floorplan: $(VIEW_DIR)/3_3_place.def

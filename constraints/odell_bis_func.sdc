@@ -19,6 +19,11 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # does not show. They are 0 in this mode.
 set_case_analysis 0 [get_pins {u_view*/scan_out[*]}]
 
+# scan_clk is held at 0 outside test (Odell-BIS Interface Specification,
+# Section 2). The partition's timing views carry arcs of both modes, and this
+# keeps their scan_clk arcs out of the functional mode.
+set_case_analysis 0 [get_ports scan_clk]
+
 # --------------------------------------------------------------------------
 # core_clk
 # --------------------------------------------------------------------------

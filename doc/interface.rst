@@ -50,7 +50,7 @@ Port                Dir   Width   Clock         Function
 ``strip_data``      out   32      ``strip_clk`` Row output word
 ``strip_valid``     out   1       ``strip_clk`` Row output word valid
 ``strip_ready``     in    1       ``host_clk``  Host ready for a row word
-``scan_clk``        in    1       --            Scan shift clock, 25 MHz
+``scan_clk``        in    1       --            Scan shift clock, 25 MHz, 0 while ``scan_mode`` is 0
 ``scan_mode``       in    1       static        1 selects ``scan_clk`` at every clock root
 ``scan_en``         in    1       ``scan_clk``  Scan shift enable
 ``scan_in``         in    10      ``scan_clk``  Scan chain inputs

@@ -40,5 +40,8 @@ drawn_empty = [name for name in empty if not name.startswith("RM_IHPSG13_") or "
 if drawn_empty:
     raise SystemExit(f"merge_gds: {len(drawn_empty)} cells have no layout, among them {drawn_empty[:5]}")
 
-layout.write(gds_file)
+# No dates in the file, so that a rebuild gives the same bytes.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"merge_gds: {gds_file} with {layout.cells()} cells")

@@ -156,6 +156,12 @@ set sram_clock_range 0.25
 # Buffers that bring scan_clk at each partition to the top's shift tree
 set shift_clock_buffer sg13g2_buf_2
 
+# In shift the partitions' registers are aimed at the mean arrival of the
+# top's own registers, plus this offset (ns). The partition's insertion from
+# its scan_clk pin comes with its timing views.
+set view_insertion_file $view_dir/bis_view_slow_insertion.tcl
+set view_scan_offset    0.0
+
 # The SRAMs' hold times are long, so hold repair aims past zero. Setup
 # repair keeps some slack in hand for what routing and extraction add.
 set hold_margin      0.10

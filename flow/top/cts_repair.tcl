@@ -15,7 +15,9 @@ estimate_parasitics -placement
 # Repair
 # --------------------------------------------------------------------------
 
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+# The scan enable is constant in both modes, and its tree would otherwise
+# be passed over once cells have moved.
+repair_with_constant_ports -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement

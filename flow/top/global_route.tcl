@@ -74,13 +74,13 @@ global_route -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt -
 # The scan clock chains are set again on the routed wires. Routed wires
 # lose a little hold slack against the estimates, and the repair reroutes
 # only the nets that it changed. Slew and load keep a margin for what
-# extraction adds to the global routes.
+# extraction adds to the global routes, on the constant scan enable tree too.
 estimate_parasitics -global_routing
 global_route -start_incremental
 source flow/top/scan_clock.tcl
 balance_host_scan_clock -global_routing
 balance_view_scan_clock -global_routing
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_with_constant_ports -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement

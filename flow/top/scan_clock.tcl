@@ -64,22 +64,32 @@ proc balance_host_scan_clock {estimate} {
   delay_scan_clock $pin $target [pin_location [$mux findITerm A1]] host_scan_clk_delay $estimate
 }
 
-# Each partition sees scan_clk at its core_clk pin through the top's
-# core_clk tree, and at its scan_clk pin straight from the port. Its trees
-# from either pin are alike, so the scan_clk pin is brought to the shift
-# arrival of the core_clk pin.
+# In shift the partitions' registers and the top's registers all take
+# scan_clk, and the chain heads, chain ends and the unselected data pins
+# between the levels hold only if the two sets of registers see it at about
+# the same time. The partition's scan_clk pin is aimed so that scan_clk
+# reaches the partition's core_clk registers at the mean shift arrival of the
+# top's core_clk registers. Inside the partition scan_clk takes longer to
+# those registers than core_clk does, by its mux and tree.
 proc balance_view_scan_clock {estimate} {
-  upvar #0 block block dbu dbu view_design view_design
+  upvar #0 block block dbu dbu view_design view_design view_insertion_file view_insertion_file \
+           view_scan_offset view_scan_offset
+  source $view_insertion_file
+  set insertion [lindex $view_insertion(scan_clk,core_clk) 2]
+  set top_mean  [shift_mean core_clk]
   set view_master [[ord::get_db] findMaster $view_design]
   set views [lmap inst [$block getInsts] {
     if {[$inst getMaster] ne $view_master} continue
     set inst
   }]
   foreach view $views {
-    set name   [$view getName]
-    set target [clock_arrival [get_pins $name/core_clk] scan_clk shift_slow]
-    set box    [[$view findITerm scan_clk] getBBox]
+    set name     [$view getName]
+    set target   [expr {$top_mean + $view_scan_offset - $insertion}]
+    set box      [[$view findITerm scan_clk] getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu)}]]
     delay_scan_clock $name/scan_clk $target $location ${name}_scan_clk_delay $estimate
+    set arrival [clock_arrival [get_pins $name/scan_clk] scan_clk shift_slow]
+    puts [format "Clock: %s registers at %.3f ns in shift (pin %.3f + insertion %.3f), top registers at %.3f ns, difference %+.3f ns" \
+            $name [expr {$arrival + $insertion}] $arrival $insertion $top_mean [expr {$arrival + $insertion - $top_mean}]]
   }
 }
