@@ -143,7 +143,7 @@ top-route: $(TOP_DIR)/final/odell_bis.gds
 top-signoff: top-route
 	@while pgrep -fa '[s]ignoff run' | grep -v -e '--only' -e '--early' | grep -q .; do \
 	  echo "top-signoff: waiting for another whole sign-off run"; sleep 60; done
-	signoff run signoff/odell_bis.toml --out build/signoff/odell_bis.full
+	signoff run signoff/odell_bis.toml $(SIGNOFF_FLAGS) --out build/signoff/odell_bis.full
 
 # ==========================================================================
 # Early sign-off and picture
