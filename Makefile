@@ -30,6 +30,9 @@ ci-function:
 # From a clean checkout: the partition to GDS and its whole sign-off, then
 # the top with the routed partitions and its whole sign-off, then the
 # project's own checks on the routed views. It runs outside CI.
+# SIGNOFF_FLAGS=--record writes each level's main figures to runs/.
+SIGNOFF_FLAGS ?=
+
 signoff: view-signoff top-signoff checks
 	@echo "signoff: every level and check has run"
 
@@ -162,7 +165,7 @@ view-signoff: view-route
 	@if pgrep -af "signoff run" | grep -v -e pgrep -e --only -e --early > /dev/null; then \
 	  echo "view-signoff: another whole sign-off run is going; start this one after it"; exit 1; \
 	fi
-	signoff run signoff/bis_view.toml --out build/signoff/bis_view.full
+	signoff run signoff/bis_view.toml $(SIGNOFF_FLAGS) --out build/signoff/bis_view.full
 
 view-picture: $(VIEW_FINAL)/bis_view.def
 	FLOW_CONFIG=$(VIEW_CONFIG) DEF_IN=$< PICTURE_OUT=doc/bis_view_route.png \
