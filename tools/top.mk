@@ -24,7 +24,7 @@ TOP_GDS_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                 $(abspath build/bis_view/abstract/bis_view.lef)
 TOP_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-.PHONY: top-synth top-place top-cts top-route top-signoff top-early top-picture
+.PHONY: top-synth top-place top-cts top-route top-signoff top-early top-picture top-picture-route
 
 # ==========================================================================
 # Content stamps
@@ -152,6 +152,21 @@ top-signoff: top-route
 top-early: $(TOP_DIR)/synth.v
 	signoff run signoff/odell_bis.toml --early $(TOP_DIR)/synth.v --out build/signoff/odell_bis.early
 
+# The pictures are drawn by the hidden GUI, which alone draws labels. The
+# routed picture's layout and the partition's LEF can be set on the command
+# line, and so can its log.
+TOP_PICTURE_LEF ?= build/bis_view/abstract/bis_view.lef
+TOP_PICTURE_DEF ?= $(TOP_DIR)/final/odell_bis.def
+TOP_PICTURE_LOG ?= $(TOP_DIR)/logs/picture_route.log
+
+# $(call top_picture,DEF,PNG,WIDTH,LOG)
+top_picture = mkdir -p $(dir $(4)) && \
+	FLOW_CONFIG=$(TOP_CONFIG) VIEW_LEF=$(TOP_PICTURE_LEF) DEF_IN=$(1) PICTURE_OUT=$(2) PICTURE_WIDTH=$(3) \
+	  $(PICTURE) -gui flow/top/picture.tcl > $(4) 2>&1 || (tail -20 $(4); exit 1)
+
 top-picture: $(TOP_DIR)/3_3_place.def
-	FLOW_CONFIG=$(TOP_CONFIG) $(PICTURE) flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
-	  || (tail -20 $(TOP_DIR)/logs/picture.log; exit 1)
+	@$(call top_picture,$<,$(TOP_DIR)/reports/odell_bis_place.png,2400,$(TOP_DIR)/logs/picture.log)
+
+top-picture-route: $(TOP_PICTURE_DEF)
+	@$(call top_picture,$<,doc/odell_bis_route.png,1400,$(TOP_PICTURE_LOG))
+	@tail -1 $(TOP_PICTURE_LOG)
