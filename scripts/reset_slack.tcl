@@ -28,10 +28,12 @@ set paths {}
 foreach path [find_timing_paths -path_delay $delay -to $reset_pins -group_path_count 10000000 -endpoint_path_count 1] {
   set start [get_property $path startpoint]
   set clock [get_property $path startpoint_clock]
+  set domain [get_property $path endpoint_clock]
   lappend paths [list [get_full_name [get_property $path endpoint]] [$path check_role] \
     [format %.3f [get_property $path slack]] [expr {[$path data_arrival_time] * 1e9}] \
     [expr {[get_property $start is_port] ? "" : [get_cells -of_objects $start]}] [get_full_name $start] \
-    [expr {$clock in {"" NULL} ? "" : $clock}] [$path is_path_delay]]
+    [expr {$clock in {"" NULL} ? "" : $clock}] [$path is_path_delay] \
+    [expr {$domain in {"" NULL} ? "-" : [get_name $domain]}]]
 }
 
 # The release time counts from the launching clock edge at the clock pin of
@@ -41,7 +43,7 @@ foreach path [find_timing_paths -path_delay $delay -to $reset_pins -group_path_c
 set found {}
 set edges {}
 foreach entry $paths {
-  lassign $entry end_pin role slack arrival start_cell start_name clock bounded
+  lassign $entry end_pin role slack arrival start_cell start_name clock bounded domain
   set clock_name -
   set period -
   set release -
@@ -64,7 +66,7 @@ foreach entry $paths {
       }
     }
   }
-  dict set found $end_pin [list $role $slack $start_name $clock_name $period $release]
+  dict set found $end_pin [list $role $slack $start_name $clock_name $period $release $domain]
 }
 
 # --------------------------------------------------------------------------
@@ -74,7 +76,7 @@ foreach entry $paths {
 # A pin without a path is either tied, such as a lockup latch's reset, or
 # untimed, which the report counts as a fault.
 set channel [open $pin_file w]
-puts $channel [join {pin check slack start clock period release} \t]
+puts $channel [join {pin check slack start clock period release domain} \t]
 set untimed 0
 foreach pin $reset_pins {
   set name [get_full_name $pin]
@@ -84,9 +86,9 @@ foreach pin $reset_pins {
   }
   set value [sta::pin_sim_logic_value $pin]
   if {$value in {0 1}} {
-    puts $channel [join [list $name tied - "constant $value" - - -] \t]
+    puts $channel [join [list $name tied - "constant $value" - - - -] \t]
   } else {
-    puts $channel [join [list $name untimed - - - - -] \t]
+    puts $channel [join [list $name untimed - - - - - -] \t]
     incr untimed
   }
 }

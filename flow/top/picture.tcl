@@ -1,14 +1,83 @@
 # ==========================================================================
-# picture.tcl -- odell_bis placement picture from the DEF
+# picture.tcl -- odell_bis layout picture with its blocks labelled
 # ==========================================================================
 
 source $::env(FLOW_CONFIG)
 
+# Labels are drawn only by the GUI, which runs hidden.
+if {![gui::enabled]} {
+  error "Picture: labels need the GUI; run openroad with -gui"
+}
+
 read_lef $tech_lef
 read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
+foreach master $sram_masters {
+  read_lef $sram_dir/lef/$master.lef
 }
-read_def $build_dir/3_3_place.def
+read_lef $::env(VIEW_LEF)
+read_def $::env(DEF_IN)
 
-save_image -width 2400 $build_dir/reports/odell_bis_place.png
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------
+# Display
+# --------------------------------------------------------------------------
+
+# The power straps cover the whole die at this scale, and the built-in
+# instance names are cut short, so both are hidden and the blocks get
+# labels of their own.
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Shape Types/Pins" visible false
+gui::set_display_controls "Shape Types/Pin Names" visible false
+gui::set_display_controls "Misc/Scale bar" visible false
+
+# --------------------------------------------------------------------------
+# Labels
+# --------------------------------------------------------------------------
+
+set labels {
+  u_view0    u_view0                        bis_view
+  u_view1    u_view1                        bis_view
+  u_view2    u_view2                        bis_view
+  u_view3    u_view3                        bis_view
+  u_strip0   u_strip_store.u_strip0.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+  u_strip1   u_strip_store.u_strip1.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+  u_strip2   u_strip_store.u_strip2.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+  u_strip3   u_strip_store.u_strip3.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+  u_out_fifo u_out_fifo.u_ram.u_macro       RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+
+set width      $::env(PICTURE_WIDTH)
+set label_size [expr {max(12, $width / 64)}]
+foreach {label name master} $labels {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "Picture: no instance $name in $::env(DEF_IN)"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    error "Picture: $name is a [[$inst getMaster] getName], not a $master"
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  add_label -position [list $x $y] -anchor center -size $label_size -color black $label
+}
+
+# --------------------------------------------------------------------------
+# Picture
+# --------------------------------------------------------------------------
+
+# Without an area the picture takes the shape of the hidden window. The
+# image writer only warns when it cannot write, so the file is checked.
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $units} }]
+set picture [file normalize $::env(PICTURE_OUT)]
+file delete $picture
+save_image -area $area -width $width $picture
+if {![file exists $picture] || [file size $picture] == 0} {
+  error "Picture: $picture was not written"
+}
+puts "Picture: $picture, [file size $picture] bytes"
