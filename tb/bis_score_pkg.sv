@@ -79,6 +79,14 @@ package bis_score_pkg;
     int unsigned first_row;
     bit          have_present;
     int unsigned first_present;
+    // rejoin after a camera restart
+    bit          restart;
+    bench_line   last_complete;
+    bit          have_join;
+    int unsigned join_row;
+    bit          have_exact;
+    int unsigned exact_row;
+    realtime     exact_time;
   endclass
 
   // ========================================================================
@@ -168,6 +176,8 @@ package bis_score_pkg;
     bit [3:0]    header_missing [$];
     int          header_dropped [$];
     int          header_offsets [$][VIEWS];
+    bit          header_complete [$];
+    bit          header_exact    [$];
 
     // stimulus record
     bench_line   lines [VIEWS][$];
@@ -276,8 +286,10 @@ package bis_score_pkg;
       settle = last_down[v] + STOP_SETTLE;
       if (t + REJOIN_SETTLE > settle)
         settle = t + REJOIN_SETTLE;
-      if (enabled[v])
+      if (enabled[v]) begin
         begin_span(v, t, settle);
+        spans[v][spans[v].size() - 1].restart = 1;
+      end
     endfunction
 
     function void enable_change(bit [3:0] mask, realtime t);
@@ -350,6 +362,10 @@ package bis_score_pkg;
       span.ended          = 0;
       span.have_first_row = 0;
       span.have_present   = 0;
+      span.restart        = 0;
+      span.last_complete  = null;
+      span.have_join      = 0;
+      span.have_exact     = 0;
       spans[v].push_back(span);
     endfunction
 
@@ -399,6 +415,24 @@ package bis_score_pkg;
       end
       if (line.span >= 0 && line.certain && !spans[line.view][line.span].have_first_row)
         mark_first_row(line);
+      if (line.span >= 0)
+        mark_join_row(line);
+    endfunction
+
+    // The first grid row that two consecutive lines of a span bracket, tags
+    // exact or not. Lines with equal tags bracket no row.
+    function void mark_join_row(bench_line line);
+      view_span    span;
+      int unsigned row;
+      span = spans[line.view][line.span];
+      if (!span.have_join && span.last_complete != null) begin
+        row = ((span.last_complete.tag + 63) >> GRID_SHIFT) & ROW_MASK;
+        if (pos_lt(row_position(row), line.tag)) begin
+          span.have_join = 1;
+          span.join_row  = row;
+        end
+      end
+      span.last_complete = line;
     endfunction
 
     // The first row that certainly captured lines of a span can bracket.
@@ -468,6 +502,8 @@ package bis_score_pkg;
       bench_line   newer [VIEWS];
       realtime     t_release;
       bit          pixels_ok;
+      bit          exact;
+      view_span    span;
       int          low;
       int          high;
       string       tag;
@@ -538,16 +574,31 @@ package bis_score_pkg;
             error($sformatf("%s: view %0d present without both bracketing lines", tag, v));
         end
 
+      exact = 0;
       if (pixels_ok)
-        check_content(words, row, present, offsets, older, newer, low, high, complete, tag);
+        exact = check_content(words, row, present, offsets, older, newer, low, high, complete, tag);
       else
         skip_content(offsets, present, tag);
+
+      // older is null where no pair was found. The simulator dereferenced it
+      // inside a single && condition, so it is read only in the nested one.
+      for (int v = 0; v < VIEWS; v++)
+        if (exact && present[v] && pair_found[v]) begin
+          span = spans[v][older[v].span];
+          if (!span.have_exact) begin
+            span.have_exact = 1;
+            span.exact_row  = row;
+            span.exact_time = t_header;
+          end
+        end
 
       header_times.push_back(t_header);
       header_rows.push_back(row);
       header_missing.push_back(missing);
       header_dropped.push_back(dropped);
       header_offsets.push_back(offsets);
+      header_complete.push_back(complete);
+      header_exact.push_back(exact);
       if (complete)
         rows_complete++;
       else
@@ -714,9 +765,10 @@ package bis_score_pkg;
       return count;
     endfunction
 
-    function void check_content(bit [31:0] words [$], int unsigned row, bit [3:0] present, int offsets [VIEWS],
-                                bench_line older [VIEWS], bench_line newer [VIEWS], int low, int high,
-                                bit complete, string tag);
+    // Returns 1 when every pixel matched the model.
+    function bit check_content(bit [31:0] words [$], int unsigned row, bit [3:0] present, int offsets [VIEWS],
+                               bench_line older [VIEWS], bench_line newer [VIEWS], int low, int high,
+                               bit complete, string tag);
       bis_row_codec got;
       bis_row_model models [$];
       bis_regs      keys   [$];
@@ -814,6 +866,7 @@ package bis_score_pkg;
       history_missing.push_front(~present);
       history_known.push_front(1'b1);
       trim_history();
+      return any;
     endfunction
 
     // The seam history still moves on for a row whose pixels cannot be compared.
@@ -944,6 +997,40 @@ package bis_score_pkg;
             $display("INFO view %0d from %0.0f ns: first certain row %0d, first row present %0d",
                      v, spans[v][k].t_begin, spans[v][k].first_row,
                      spans[v][k].have_present ? int'(spans[v][k].first_present) : -1);
+    endfunction
+
+    // Rejoin after each camera restart: the first grid row that the fresh
+    // lines bracket, the first row in which the view was present and every
+    // pixel matched, and the rows received from the one to the other.
+    function int rejoin_report(int most_late);
+      view_span span;
+      int       late;
+      int       restarts;
+      restarts = 0;
+      $display("RECORD rejoin view  restart (ns)   first row  exact from  grid rows  rows late");
+      for (int v = 0; v < VIEWS; v++)
+        foreach (spans[v][k])
+          if (spans[v][k].restart) begin
+            span = spans[v][k];
+            restarts++;
+            if (!span.have_join)
+              error($sformatf("view %0d restarted at %0.1f ns: no two fresh lines bracket a row", v, span.t_begin));
+            else if (!span.have_exact)
+              error($sformatf("view %0d restarted at %0.1f ns: never present and exact", v, span.t_begin));
+            else begin
+              late = 0;
+              foreach (header_rows[i])
+                if (header_times[i] > span.t_begin && header_times[i] < span.exact_time
+                    && row_distance(span.join_row, header_rows[i]) >= 0)
+                  late++;
+              $display("RECORD rejoin  view %0d  %10.1f  %10d  %10d  %9d  %9d", v, span.t_begin, span.join_row,
+                       span.exact_row, row_distance(span.join_row, span.exact_row), late);
+              if (late > most_late)
+                error($sformatf("view %0d restarted at %0.1f ns: exact from row %0d, %0d rows late", v,
+                                span.t_begin, span.exact_row, late));
+            end
+          end
+      return restarts;
     endfunction
 
     // register state once every write has settled

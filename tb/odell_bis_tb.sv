@@ -21,6 +21,11 @@ module odell_bis_tb;
   localparam realtime SAMPLE_LEAD    = 0.1;
   localparam realtime DRIVE_DELAY    = 2.0;
   localparam realtime HOST_RESET_MIN = 80.0;
+  localparam int      RESTART_CYCLES = 50000;
+  localparam int      REJOIN_ROWS    = 2;
+  localparam int      STOP_LIMIT     = 64;
+  localparam realtime ENABLE_LEAD    = 66.0;
+  localparam realtime RESET_LEAD     = 258.0;
 
   realtime core_period = 8.68;
 
@@ -105,8 +110,10 @@ module odell_bis_tb;
   realtime     cam_phase       [VIEWS];
   int          cluster_junk;
   int          lagging_view;
-  realtime     cam_stop_len    [VIEWS];
-  realtime     cam_restart_lag [VIEWS];
+  realtime     cam_stop_len     [VIEWS];
+  realtime     cam_restart_lag  [VIEWS];
+  int          cam_restart_edge [VIEWS];
+  realtime     cam_line_at      [VIEWS];
   int          reference_camera;
   realtime     predicted_start [VIEWS];
   bench_line   last_started    [VIEWS];
@@ -140,6 +147,12 @@ module odell_bis_tb;
   bit          cfg_fire;
   realtime     host_reset_start;
   int          host_stops;
+
+  // clock stops in order, cameras 0 to 3 and host_clk as 4
+  int          stop_clock   [$];
+  realtime     stop_edge    [$];
+  realtime     stop_restart [$];
+  string       stop_where   [$];
 
   // row receiver
   int          ready_mode;
@@ -206,6 +219,7 @@ module odell_bis_tb;
     realtime   target;
     int        x;
     int        junk;
+    int        record;
     bench_line line;
     half = CAM_PERIOD / 2.0;
     x    = -1;
@@ -224,9 +238,14 @@ module odell_bis_tb;
         stop_len        = cam_stop_len[v];
         cam_stop_len[v] = 0.0;
         cam_stops[v]++;
+        record = note_stop(v, $realtime - half, x >= 0 ? $sformatf("pixel %0d of a line", x) : "between lines");
         line = null;
         x    = -1;
         junk = random.range(100, 500);
+        if (cam_restart_edge[v] > 0) begin
+          junk                = cam_restart_edge[v] - 1;
+          cam_restart_edge[v] = 0;
+        end
         if (cam_restart_lag[v] >= 0.0) begin
           target = predicted_start[reference_camera] + cam_restart_lag[v];
           while (target < $realtime + half + stop_len + 1300.0)
@@ -245,7 +264,12 @@ module odell_bis_tb;
         x = -1;
         junk--;
       end
+      else if (cam_line_at[v] > $realtime + half + stop_len) begin
+        x = -1;
+        predicted_start[v] = cam_line_at[v];
+      end
       else begin
+        cam_line_at[v] = 0.0;
         x    = 0;
         line = new();
         line.view = v;
@@ -263,8 +287,10 @@ module odell_bis_tb;
 
       #(half + stop_len);
       cam_clk[v] = 1'b1;
-      if (stop_len > 0.0)
+      if (stop_len > 0.0) begin
         score.camera_start(v, $realtime);
+        stop_restart[record] = $realtime;
+      end
       if (x == 0) begin
         line.t_start   = $realtime;
         line.raw_tag   = enc_value;
@@ -345,13 +371,17 @@ module odell_bis_tb;
   task automatic host_process();
     realtime half;
     realtime stop_len;
+    int      record;
     half = HOST_PERIOD / 2.0;
     #(random.fraction() * HOST_PERIOD);
     forever begin
+      stop_len = 0.0;
       if (host_stop_len > 0.0) begin
         stop_len      = host_stop_len;
         host_stop_len = 0.0;
         host_stops++;
+        record = note_stop(VIEWS, $realtime - half, $sformatf("packet word %0d, row word %0d", cfg_word,
+                                                              row_words.size()));
         host_domain_cut($realtime + STOP_DETECT);
         #(stop_len);
       end
@@ -359,6 +389,8 @@ module odell_bis_tb;
       host_sample();
       #(SAMPLE_LEAD);
       host_clk = 1'b1;
+      if (stop_len > 0.0)
+        stop_restart[record] = $realtime;
       host_commit();
       #(DRIVE_DELAY);
       host_drive();
@@ -562,6 +594,25 @@ module odell_bis_tb;
     host_stop_len = length;
     #(HOST_PERIOD);
   endtask
+
+  function automatic int note_stop(int clock, realtime t_edge, string where);
+    stop_clock.push_back(clock);
+    stop_edge.push_back(t_edge);
+    stop_restart.push_back(0.0);
+    stop_where.push_back(where);
+    return stop_clock.size() - 1;
+  endfunction
+
+  function automatic string clock_name(int clock);
+    return clock == VIEWS ? "host_clk" : $sformatf("cam%0d_clk", clock);
+  endfunction
+
+  // Fraction of a core_clk period since its last rising edge
+  function automatic real core_phase(realtime t);
+    real cycles;
+    cycles = (t - core_period / 2.0) / core_period;
+    return cycles - $floor(cycles);
+  endfunction
 
   // ========================================================================
   // Start of every run
@@ -874,7 +925,7 @@ module odell_bis_tb;
     join_none
 
     begin_at = $realtime;
-    slot     = (50000.0 * core_period - 9.0 * LINE_TIME - begin_at) / real'(order.size());
+    slot     = (RESTART_CYCLES * core_period - 9.0 * LINE_TIME - begin_at) / real'(order.size());
     foreach (order[e]) begin
       event_at = begin_at + slot * (real'(e) + 0.3 * random.fraction());
       if (event_at > $realtime)
@@ -906,8 +957,8 @@ module odell_bis_tb;
       end
       free_at[order[e]] = $realtime + length + 3.0 * LINE_TIME;
     end
-    if (50000.0 * core_period - 500.0 > $realtime)
-      #(50000.0 * core_period - 500.0 - $realtime);
+    if (RESTART_CYCLES * core_period - 500.0 > $realtime)
+      #(RESTART_CYCLES * core_period - 500.0 - $realtime);
 
     for (int v = 0; v < VIEWS; v++)
       if (cam_stops[v] != 4)
@@ -927,8 +978,75 @@ module odell_bis_tb;
         score.error($sformatf("row %0d arrived %0.0f ns after the row before it", score.header_rows[i],
                            score.header_times[i] - score.header_times[i - 1]));
     end
-    $display("INFO restart run ends after %0d core cycles", int'($realtime / core_period));
+    restart_record();
   endtask
+
+  // Record of the restart run, on lines that start with RECORD
+  function automatic void restart_record();
+    int cycles;
+    int first;
+    int restarts;
+    int exact_all;
+    int exact_rows   [VIEWS];
+    int missing_rows [VIEWS];
+
+    cycles = int'($floor($realtime / core_period));
+    $display("RECORD run restart, seed %0d, %0d core cycles of %0.3f ns (limit %0d)", seed, cycles, core_period,
+             RESTART_CYCLES);
+    if (cycles >= RESTART_CYCLES)
+      score.error($sformatf("restart run took %0d core cycles, limit %0d", cycles, RESTART_CYCLES));
+
+    // stops and restarts
+    $display("RECORD stop   clock     last edge (ns)  phase  restart (ns)  phase  stopped (ns)  where");
+    foreach (stop_clock[i])
+      $display("RECORD stop   %-8s  %14.1f  %5.2f  %12.1f  %5.2f  %12.1f  %s", clock_name(stop_clock[i]),
+               stop_edge[i], core_phase(stop_edge[i]), stop_restart[i], core_phase(stop_restart[i]),
+               stop_restart[i] - stop_edge[i], stop_where[i]);
+
+    // rows compared
+    exact_all = 0;
+    foreach (exact_rows[v]) begin
+      exact_rows[v]   = 0;
+      missing_rows[v] = 0;
+    end
+    for (int i = 0; i < score.header_rows.size(); i++) begin
+      if (score.header_exact[i])
+        exact_all++;
+      for (int v = 0; v < VIEWS; v++) begin
+        if (score.header_missing[i][v])
+          missing_rows[v]++;
+        else if (score.header_exact[i])
+          exact_rows[v]++;
+      end
+    end
+    $display("RECORD rows   %0d received, %0d whole, %0d compared with the model, %0d bit-exact, %0d not compared",
+             score.header_rows.size(), score.rows_complete, score.rows_checked_pixels, exact_all,
+             score.header_rows.size() - score.rows_checked_pixels);
+    for (int v = 0; v < VIEWS; v++)
+      $display("RECORD rows   view %0d present and bit-exact in %0d rows, missing in %0d", v, exact_rows[v],
+               missing_rows[v]);
+
+    // rejoin of every restarted view
+    restarts = score.rejoin_report(REJOIN_ROWS);
+    if (restarts != 4 * VIEWS)
+      score.error($sformatf("%0d camera restarts reported, expected %0d", restarts, 4 * VIEWS));
+
+    // output after each host_clk restart
+    $display("RECORD host   restart (ns)  first whole row  at (ns)");
+    foreach (stop_clock[s]) begin
+      if (stop_clock[s] != VIEWS)
+        continue;
+      first = -1;
+      for (int i = 0; i < score.header_rows.size() && first < 0; i++)
+        if (score.header_times[i] > stop_restart[s] && score.header_complete[i] && score.header_exact[i])
+          first = i;
+      if (first < 0)
+        score.error($sformatf("no whole row after host_clk restarted at %0.1f ns", stop_restart[s]));
+      else
+        $display("RECORD host   %12.1f  %15d  %7.1f", stop_restart[s], score.header_rows[first],
+                 score.header_times[first]);
+    end
+  endfunction
 
   // The camera that row_sched waits for stops and comes back lagging the others, and
   // later a camera stops while its view streams the last row before the grid wraps.
@@ -1185,6 +1303,157 @@ module odell_bis_tb;
     cfg(7, 2, 10'h2A5);
     cfg(7, 0, 4'h7);
     wait_rows(4);
+
+    resets_views();
+    resets_chip_steps();
+    resets_short_stops();
+    resets_restart_edges();
+    void'(score.rejoin_report(REJOIN_ROWS));
+  endtask
+
+  // Each view alone, disabled mid-line for a line, then enabled with a write
+  // to it in the next packet. The camera holds its next line start until a
+  // set time after the enable, one camera cycle later at each step, so that
+  // the lval falls in each cycle around the view's reset release, about
+  // 118 ns after the enable. Then each view is disabled and enabled in
+  // back-to-back packets, the shortest disable there is.
+  task automatic resets_views();
+    int v;
+    cfg(7, 0, 4'hF);
+    wait_rows(3);
+
+    // held for a line, line start stepped
+    for (int step = 0; step < 2 * VIEWS; step++) begin
+      v = step % VIEWS;
+      #(random.fraction() * LINE_TIME);
+      cfg(7, 0, 4'hF & ~(4'h1 << v));
+      cfg_wait();
+      cam_line_at[v] = 1.0e18;
+      #(LINE_TIME);
+      enable_view(v, ENABLE_LEAD + step * CAM_PERIOD);
+      wait_rows(3);
+    end
+
+    // shortest disable
+    for (v = 0; v < VIEWS; v++) begin
+      #(random.fraction() * LINE_TIME);
+      cfg(7, 0, 4'hF & ~(4'h1 << v));
+      enable_view(v, 0.0);
+      wait_rows(3);
+    end
+  endtask
+
+  // Enable view v, write one of its registers in the next packet, and hold
+  // its camera's next line start until lead ns after the enable.
+  task automatic enable_view(int v, realtime lead);
+    realtime t_enable;
+    cfg(7, 0, 4'hF);
+    cfg_wait();
+    t_enable = cfg_last_time;
+    if (lead > 0.0)
+      cam_line_at[v] = t_enable + lead;
+    cfg(v, 2, 16'h0010 * (v + 1));
+    if (lead > 0.0) begin
+      while (cam_line_at[v] != 0.0)
+        @(posedge cam_clk[v]);
+      $display("INFO %0.1f ns: view %0d enabled, its next line starts %0.1f ns later", t_enable, v,
+               last_started[v].t_start - t_enable);
+    end
+  endtask
+
+  // rst_n alone at its minimum length in mid-row, stepped across the crossing
+  // of a packet one host cycle at a time, with a packet in the first cycle
+  // after it. The packet before the reset sets K0 of view 0, so any of it
+  // that survives shows in the pixels. One camera at a time holds its next
+  // line start until a set time after the release, stepped as above across
+  // its reset release, about 310 ns after rst_n. That camera is parked a
+  // step ahead, so that no line of its own is under way then.
+  task automatic resets_chip_steps();
+    int      camera;
+    realtime delay;
+    realtime t_release;
+    cam_line_at[0] = 1.0e18;
+    #(LINE_TIME);
+    for (int step = 0; step < 8; step++) begin
+      camera = step % VIEWS;
+      wait_words(20 + 60 * step);
+      cfg(0, 0, 16'h0040 + step);
+      cfg_wait();
+      delay = HOST_PERIOD * step + host_phase();
+      if (cfg_last_time + delay > $realtime)
+        #(cfg_last_time + delay - $realtime);
+      chip_reset(rst_min(), 1'b0);
+      t_release = $realtime;
+      cam_line_at[camera] = t_release + RESET_LEAD + step * CAM_PERIOD;
+      if (step < 7)
+        cam_line_at[(step + 1) % VIEWS] = 1.0e18;
+      cfg(1, 0, 16'hFFF8);
+      while (cam_line_at[camera] != 0.0)
+        @(posedge cam_clk[camera]);
+      $display("INFO %0.1f ns: rst_n %0.2f ns after the packet, cam%0d_clk line starts %0.1f ns after the release",
+               t_release, delay, camera, last_started[camera].t_start - t_release);
+      wait_rows(3);
+    end
+  endtask
+
+  // Every camera and host_clk stopped for 64 core cycles, the shortest stop
+  // that the specification requires to be detected. host_clk stops between
+  // the two words of a packet.
+  task automatic resets_short_stops();
+    for (int v = 0; v < VIEWS; v++) begin
+      #(random.fraction() * LINE_TIME);
+      stop_camera(v, STOP_LIMIT * core_period - CAM_PERIOD);
+      wait_rows(3);
+    end
+    cfg_hold_second = 1;
+    cfg(7, 2, 10'h0C3);
+    while (cfg_word != 1)
+      @(posedge host_clk);
+    stop_host(STOP_LIMIT * core_period - HOST_PERIOD);
+    cfg_hold_second    = 0;
+    cfg_second_blocked = 0;
+    wait_rows(3);
+  endtask
+
+  // Camera restarts whose first line starts on restart edges 18 to 29, across
+  // the camera reset release at edge 22 or 23. Two cameras stop at a time,
+  // each long enough that the release waits for the clock alone.
+  task automatic resets_restart_edges();
+    int camera;
+    for (int step = 0; step < 12; step += 2) begin
+      for (int j = 0; j < 2; j++) begin
+        camera = (step + j) % VIEWS;
+        cam_restart_edge[camera] = 18 + step + j;
+        $display("INFO %0.1f ns: cam%0d_clk stops, first line on restart edge %0d", $realtime, camera, 18 + step + j);
+        stop_camera(camera, 5000.0 + random.fraction() * 1000.0);
+      end
+      wait_rows(4);
+    end
+    wait_rows(2);
+  endtask
+
+  // Every reset at once: view 3 disabled, cam1_clk and host_clk stopped, and
+  // rst_n and host_rst_n at their minimum length within the stops, with a
+  // packet waiting for the first cycle after. The specification asks no
+  // clock but core_clk to run during rst_n.
+  task automatic run_stopreset();
+    misalign = '{0, 1, 2, -1};
+    start_bench(0);
+    release_resets();
+    coefficients();
+    wait_rows(3);
+    cfg(7, 0, 4'h7);
+    cfg_wait();
+    wait_words(100);
+    fork
+      stop_camera(1, 3000.0);
+      stop_host(3000.0);
+    join
+    #(800.0);
+    chip_reset(rst_min(), 1'b1);
+    cfg(7, 2, 10'h155);
+    wait_rows(4);
+    void'(score.rejoin_report(REJOIN_ROWS));
   endtask
 
   // A host reset stepped across the crossing of a packet and of the row words.
@@ -1393,15 +1662,17 @@ module odell_bis_tb;
     last_release   = 1.0e18;
     strobes        = 0;
     for (int v = 0; v < VIEWS; v++) begin
-      misalign[v]        = 0;
-      cam_stop_len[v]    = 0.0;
-      cam_restart_lag[v] = -1.0;
-      cam_stops[v]       = 0;
-      last_started[v]    = null;
-      predicted_start[v] = 1.0e18;
-      cam_clk[v]         = 1'b0;
-      cam_pix[v]         = '0;
-      cam_lval[v]        = 1'b0;
+      misalign[v]         = 0;
+      cam_stop_len[v]     = 0.0;
+      cam_restart_lag[v]  = -1.0;
+      cam_restart_edge[v] = 0;
+      cam_line_at[v]      = 0.0;
+      cam_stops[v]        = 0;
+      last_started[v]     = null;
+      predicted_start[v]  = 1.0e18;
+      cam_clk[v]          = 1'b0;
+      cam_pix[v]          = '0;
+      cam_lval[v]         = 1'b0;
     end
     for (int s = 0; s < SEAMS; s++) begin
       flat_seam[s] = 0;
@@ -1426,7 +1697,7 @@ module odell_bis_tb;
 
     time_limit = 2.0e6;
     if (test_name == "restart")
-      time_limit = 50000.0 * core_period + 1000.0;
+      time_limit = RESTART_CYCLES * core_period + 1000.0;
 
     fork
       begin
@@ -1462,6 +1733,7 @@ module odell_bis_tb;
       "offsets":      run_offsets();
       "steep":        run_steep();
       "resets":       run_resets();
+      "stopreset":    run_stopreset();
       "crossing":     run_crossing();
       "config":       run_config();
       "seam":         run_seam();
