@@ -33,7 +33,10 @@ ci-function:
 # SIGNOFF_FLAGS=--record writes each level's main figures to runs/.
 SIGNOFF_FLAGS ?=
 
-signoff: view-signoff top-signoff checks
+# The checks run in a make of their own, which finds the routed views that
+# the sign-off runs have just built.
+signoff: view-signoff top-signoff
+	$(MAKE) checks
 	@echo "signoff: every level and check has run"
 
 # The partition's part: the flow through global placement and its proof
