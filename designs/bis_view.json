@@ -89,7 +89,8 @@
       "+test=crossing +seed=5",
       "+test=config +seed=6",
       "+test=seam +seed=7",
-      "+test=backpressure +seed=8"
+      "+test=backpressure +seed=8",
+      "+test=capture +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

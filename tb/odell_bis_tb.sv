@@ -14,10 +14,7 @@ module odell_bis_tb;
   // Clocks and fixed timing
   // ========================================================================
 
-  localparam realtime CAM_PERIOD     = 13.020;
-  localparam realtime HOST_PERIOD    = 10.000;
   localparam realtime SCAN_PERIOD    = 40.000;
-  localparam realtime LINE_TIME      = CAM_PERIOD * LINE_PIX;
   localparam realtime SAMPLE_LEAD    = 0.1;
   localparam realtime DRIVE_DELAY    = 2.0;
   localparam realtime HOST_RESET_MIN = 80.0;
@@ -28,6 +25,24 @@ module odell_bis_tb;
   localparam realtime RESET_LEAD     = 258.0;
 
   realtime core_period = 8.68;
+  realtime cam_period  = 13.020;
+  realtime host_period = 10.000;
+  realtime line_time   = 13.020 * LINE_PIX;
+  realtime wait_slack  = 20000.0;
+
+  // The capture run holds scan_mode at 1 and scan_en at 0 from the start,
+  // so that every clock root takes scan_clk. The pins core_clk, camV_clk and
+  // host_clk then stay at 0, and pixels, packets and row words move on the
+  // edges of scan_clk.
+  bit capture = $test$plusargs("test=capture");
+
+  // enc_pos is held for enc_hold after each strobe. A strobe near a line
+  // start moves on in steps of strobe_step until it lies strobe_before ahead
+  // of or strobe_after behind every line start.
+  realtime enc_hold      = 40.0;
+  realtime strobe_before = 400.0;
+  realtime strobe_after  = 250.0;
+  realtime strobe_step   = 50.0;
 
   // ========================================================================
   // Ports
@@ -114,6 +129,7 @@ module odell_bis_tb;
   realtime     cam_restart_lag  [VIEWS];
   int          cam_restart_edge [VIEWS];
   realtime     cam_line_at      [VIEWS];
+  int          cam_x            [VIEWS];
   int          reference_camera;
   realtime     predicted_start [VIEWS];
   bench_line   last_started    [VIEWS];
@@ -153,6 +169,9 @@ module odell_bis_tb;
   realtime     stop_edge    [$];
   realtime     stop_restart [$];
   string       stop_where   [$];
+
+  // host_clk rising edge, also in capture where the pin stays at 0
+  event        host_edge;
 
   // row receiver
   int          ready_mode;
@@ -197,9 +216,9 @@ module odell_bis_tb;
 
   initial begin
     real period;
-    if ($value$plusargs("period_ns=%f", period))
+    if (!capture && $value$plusargs("period_ns=%f", period))
       core_period = period;
-    forever begin
+    while (!capture) begin
       #(core_period / 2.0);
       core_clk = ~core_clk;
     end
@@ -221,17 +240,19 @@ module odell_bis_tb;
     int        junk;
     int        record;
     bench_line line;
-    half = CAM_PERIOD / 2.0;
+    half = cam_period / 2.0;
     x    = -1;
     line = null;
     cam_clk[v]  = 1'b0;
     cam_pix[v]  = '0;
     cam_lval[v] = 1'b0;
+    if (capture)
+      @(negedge scan_clk);
     #(cam_phase[v]);
     junk = cluster_junk >= 0 ? cluster_junk : random.range(1, LINE_PIX - 1);
     if (v == lagging_view)
       junk += LINE_PIX / 2;
-    predicted_start[v] = $realtime + half + junk * CAM_PERIOD;
+    predicted_start[v] = $realtime + half + junk * cam_period;
     forever begin
       stop_len = 0.0;
       if (cam_stop_len[v] > 0.0) begin
@@ -249,12 +270,12 @@ module odell_bis_tb;
         if (cam_restart_lag[v] >= 0.0) begin
           target = predicted_start[reference_camera] + cam_restart_lag[v];
           while (target < $realtime + half + stop_len + 1300.0)
-            target += LINE_TIME;
-          junk = int'((target - ($realtime + half + stop_len)) / CAM_PERIOD);
+            target += line_time;
+          junk = int'((target - ($realtime + half + stop_len)) / cam_period);
           cam_restart_lag[v] = -1.0;
         end
         score.camera_stop(v, $realtime);
-        predicted_start[v] = $realtime + half + stop_len + junk * CAM_PERIOD;
+        predicted_start[v] = $realtime + half + stop_len + junk * cam_period;
       end
 
       // pixel for the coming edge
@@ -276,6 +297,7 @@ module odell_bis_tb;
         for (int i = 0; i < LINE_PIX; i++)
           line.pix[i] = scene_pixel(VIEW_STEP * v + i + misalign[v], enc_value);
       end
+      cam_x[v] = x;
       if (x >= 0) begin
         cam_pix[v]  = line.pix[x];
         cam_lval[v] = x == 0;
@@ -286,7 +308,7 @@ module odell_bis_tb;
       end
 
       #(half + stop_len);
-      cam_clk[v] = 1'b1;
+      cam_clk[v] = !capture;
       if (stop_len > 0.0) begin
         score.camera_start(v, $realtime);
         stop_restart[record] = $realtime;
@@ -297,7 +319,7 @@ module odell_bis_tb;
         line.tag_exact = $realtime - last_strobe >= 40 * core_period && last_strobe > last_release + 100.0 && rst_n;
         score.line_start(line);
         last_started[v]    = line;
-        predicted_start[v] = $realtime + LINE_TIME;
+        predicted_start[v] = $realtime + line_time;
       end
       if (x == LINE_PIX - 1) begin
         score.line_end(line, $realtime);
@@ -314,7 +336,7 @@ module odell_bis_tb;
 
   function automatic bit strobe_conflict(realtime t);
     for (int v = 0; v < VIEWS; v++)
-      if (t >= predicted_start[v] - 400.0 && t <= predicted_start[v] + 250.0)
+      if (t >= predicted_start[v] - strobe_before && t <= predicted_start[v] + strobe_after)
         return 1;
     return 0;
   endfunction
@@ -323,7 +345,7 @@ module odell_bis_tb;
   // carries junk here so that a capture away from the strobe shows.
   task automatic junk_until(realtime t_until);
     while (t_until - $realtime > 70.0) begin
-      if ($realtime > last_strobe + 40.0)
+      if ($realtime > last_strobe + enc_hold)
         enc_pos = 24'(junk_random.next());
       #70.0;
     end
@@ -338,11 +360,11 @@ module odell_bis_tb;
     t_next = enc_first > 0.0 ? enc_first : 300.0 + random.fraction() * enc_spacing;
     forever begin
       forever begin
-        if (t_next - 500.0 > $realtime)
-          junk_until(t_next - 500.0);
+        if (t_next - strobe_after - 250.0 > $realtime)
+          junk_until(t_next - strobe_after - 250.0);
         if (!strobe_conflict(t_next))
           break;
-        t_next += 50.0;
+        t_next += strobe_step;
       end
       junk_until(t_next - 30.0);
       next_value = (enc_value + unsigned'(enc_steps[enc_step_index])) & POS_MASK;
@@ -370,10 +392,15 @@ module odell_bis_tb;
 
   task automatic host_process();
     realtime half;
+    realtime phase;
     realtime stop_len;
     int      record;
-    half = HOST_PERIOD / 2.0;
-    #(random.fraction() * HOST_PERIOD);
+    half  = host_period / 2.0;
+    phase = random.fraction() * host_period;
+    if (capture)
+      @(negedge scan_clk);
+    else
+      #(phase);
     forever begin
       stop_len = 0.0;
       if (host_stop_len > 0.0) begin
@@ -388,7 +415,8 @@ module odell_bis_tb;
       #(half - SAMPLE_LEAD);
       host_sample();
       #(SAMPLE_LEAD);
-      host_clk = 1'b1;
+      host_clk = !capture;
+      -> host_edge;
       if (stop_len > 0.0)
         stop_restart[record] = $realtime;
       host_commit();
@@ -402,13 +430,13 @@ module odell_bis_tb;
   // Values just ahead of the rising edge decide the transfers at that edge.
   function automatic void host_sample();
     bit in_reset;
-    in_reset   = (!host_rst_n || !rst_n) && $realtime - host_reset_start > 2.0 * HOST_PERIOD;
+    in_reset   = (!host_rst_n || !rst_n) && $realtime - host_reset_start > 2.0 * host_period;
     cfg_fire   = cfg_valid && cfg_ready === 1'b1 && host_rst_n && rst_n;
     strip_fire = strip_valid === 1'b1 && strip_ready && host_rst_n && rst_n;
     sample_data = strip_data;
     if (in_reset && (cfg_ready !== 1'b0 || strip_valid !== 1'b0))
       score.error($sformatf("cfg_ready %b strip_valid %b while the host domain is in reset", cfg_ready, strip_valid));
-    if (rst_n && scan_out !== '0)
+    if (rst_n && !scan_mode && scan_out !== '0)
       score.error($sformatf("scan_out is %h with scan_mode 0", scan_out));
     if (host_rst_n && rst_n && strip_clk !== 1'b0)
       score.error("strip_clk does not follow host_clk");
@@ -500,7 +528,7 @@ module odell_bis_tb;
     realtime t0;
     t0 = $realtime;
     while (cfg_heads.size() > 0) begin
-      @(posedge host_clk);
+      @(host_edge);
       if ($realtime - t0 > 200000.0) begin
         score.error("configuration packets not accepted");
         break;
@@ -515,7 +543,7 @@ module odell_bis_tb;
     t0     = $realtime;
     while (score.rows_complete < target) begin
       #1000.0;
-      if ($realtime - t0 > (count + 6) * LINE_TIME + 20000.0) begin
+      if ($realtime - t0 > (count + 6) * line_time + wait_slack) begin
         score.error($sformatf("only %0d of %0d rows arrived", score.rows_complete - (target - count), count));
         break;
       end
@@ -524,12 +552,12 @@ module odell_bis_tb;
 
   task automatic wait_words(int count);
     while (row_words.size() <= count)
-      @(posedge host_clk);
+      @(host_edge);
   endtask
 
   task automatic wait_host_edges(int count);
     repeat (count)
-      @(posedge host_clk);
+      @(host_edge);
   endtask
 
   task automatic host_reset_at(realtime t_at, realtime length);
@@ -568,7 +596,7 @@ module odell_bis_tb;
 
   // Assert host_rst_n a given time after a host_clk rising edge.
   task automatic host_reset_pulse(realtime length, realtime phase);
-    @(posedge host_clk);
+    @(host_edge);
     host_reset_at($realtime + phase, length);
   endtask
 
@@ -587,12 +615,12 @@ module odell_bis_tb;
 
   task automatic stop_camera(int v, realtime length);
     cam_stop_len[v] = length;
-    #(CAM_PERIOD);
+    #(cam_period);
   endtask
 
   task automatic stop_host(realtime length);
     host_stop_len = length;
-    #(HOST_PERIOD);
+    #(host_period);
   endtask
 
   function automatic int note_stop(int clock, realtime t_edge, string where);
@@ -620,12 +648,14 @@ module odell_bis_tb;
 
   // Clustered cameras start their lines within 800 ns of each other.
   task automatic start_bench(bit cluster);
-    cluster_junk = cluster ? random.range(1, LINE_PIX - 1) : -1;
+    cluster_junk = cluster ? random.range(capture ? 100 : 1, LINE_PIX - 1) : -1;
     for (int v = 0; v < VIEWS; v++) begin
       if (cluster)
         cam_phase[v] = random.fraction() * 800.0;
       else
-        cam_phase[v] = random.fraction() * CAM_PERIOD * 37.0;
+        cam_phase[v] = random.fraction() * cam_period * 37.0;
+      if (capture)
+        cam_phase[v] = SCAN_PERIOD * $floor(cam_phase[v] / SCAN_PERIOD);
       fork
         automatic int view = v;
         camera_process(view);
@@ -633,7 +663,7 @@ module odell_bis_tb;
     end
     // With one view half a line behind, strobes fall between its line starts and the others'.
     if (cluster && lagging_view >= 0)
-      enc_first = 800.0 + CAM_PERIOD * (cluster_junk + 0.5) + 0.75 * LINE_TIME;
+      enc_first = 800.0 + cam_period * (cluster_junk + 0.5) + 0.75 * line_time;
     fork
       encoder_process();
       host_process();
@@ -645,13 +675,16 @@ module odell_bis_tb;
   task automatic release_resets();
     score.timing_check = 1;
     #(rst_min() + 40.0);
-    @(posedge host_clk);
+    @(host_edge);
     #(host_phase());
     rst_n = 1'b1;
     score.release_all($realtime);
     last_release = $realtime;
     assertions_after_reset();
-    #(HOST_RESET_MIN);
+    // In capture every reset synchronizer passes rst_n, so that host_rst_n
+    // holds neither host port in reset. It goes with rst_n there.
+    if (!capture)
+      #(HOST_RESET_MIN);
     host_rst_n = 1'b1;
   endtask
 
@@ -925,7 +958,7 @@ module odell_bis_tb;
     join_none
 
     begin_at = $realtime;
-    slot     = (RESTART_CYCLES * core_period - 9.0 * LINE_TIME - begin_at) / real'(order.size());
+    slot     = (RESTART_CYCLES * core_period - 9.0 * line_time - begin_at) / real'(order.size());
     foreach (order[e]) begin
       event_at = begin_at + slot * (real'(e) + 0.3 * random.fraction());
       if (event_at > $realtime)
@@ -944,9 +977,9 @@ module odell_bis_tb;
         cfg_hold_second = 1;
         cfg(0, 0, coef_k0[0]);
         while (cfg_word != 1)
-          @(posedge host_clk);
+          @(host_edge);
         host_quiet_from.push_back($realtime);
-        host_quiet_to.push_back($realtime + length + 3.0 * LINE_TIME);
+        host_quiet_to.push_back($realtime + length + 3.0 * line_time);
         stop_host(length);
         cfg_hold_second    = 0;
         cfg_second_blocked = 0;
@@ -955,7 +988,7 @@ module odell_bis_tb;
         $display("INFO %0.1f ns: cam%0d_clk stops for %0.1f ns", $realtime, order[e], length);
         stop_camera(order[e], length);
       end
-      free_at[order[e]] = $realtime + length + 3.0 * LINE_TIME;
+      free_at[order[e]] = $realtime + length + 3.0 * line_time;
     end
     if (RESTART_CYCLES * core_period - 500.0 > $realtime)
       #(RESTART_CYCLES * core_period - 500.0 - $realtime);
@@ -974,7 +1007,7 @@ module odell_bis_tb;
       foreach (host_quiet_from[h])
         if (score.header_times[i] > host_quiet_from[h] && score.header_times[i - 1] < host_quiet_to[h])
           quiet = 1;
-      if (!quiet && score.header_times[i] - score.header_times[i - 1] > 2.2 * LINE_TIME)
+      if (!quiet && score.header_times[i] - score.header_times[i - 1] > 2.2 * line_time)
         score.error($sformatf("row %0d arrived %0.0f ns after the row before it", score.header_rows[i],
                            score.header_times[i] - score.header_times[i - 1]));
     end
@@ -1063,7 +1096,7 @@ module odell_bis_tb;
     misalign     = '{0, 1, -1, 0};
     enc_value    = ((1 << ENC_W) - 64 * 26 + random.range(0, 63)) & POS_MASK;
     lagging_view = random.range(0, VIEWS - 1);
-    enc_spacing  = LINE_TIME;
+    enc_spacing  = line_time;
     enc_steps    = '{64};
     start_bench(1);
     release_resets();
@@ -1073,7 +1106,7 @@ module odell_bis_tb;
     // find a moment when every view but one holds a newer line
     late     = -1;
     t_search = $realtime;
-    while (late < 0 && $realtime - t_search < 4.0 * LINE_TIME) begin
+    while (late < 0 && $realtime - t_search < 4.0 * line_time) begin
       #(50.0);
       for (int v = 0; v < VIEWS; v++) begin
         newest[v] = 0;
@@ -1085,7 +1118,7 @@ module odell_bis_tb;
         waited_row = ((newest[v] + 63) >> GRID_SHIFT) & ROW_MASK;
         found = last_started[v] != null && !last_started[v].complete
              && $realtime - last_started[v].t_start > 800.0
-             && last_started[v].t_start + LINE_TIME - $realtime > 800.0
+             && last_started[v].t_start + line_time - $realtime > 800.0
              && pos_lt(row_position(waited_row), last_started[v].tag);
         for (int o = 0; o < VIEWS; o++)
           if (o != v && !pos_lt(row_position(waited_row), newest[o]))
@@ -1101,7 +1134,7 @@ module odell_bis_tb;
 
     waited_row  = ((newest[late] + 63) >> GRID_SHIFT) & ROW_MASK;
     reference_camera = (late + 1) % VIEWS;
-    cam_restart_lag[late] = 0.7 * LINE_TIME;
+    cam_restart_lag[late] = 0.7 * line_time;
     t_stop = $realtime;
     $display("INFO %0.1f ns: cam%0d_clk stops mid-line while row %0d waits for it", t_stop, late, waited_row);
     stop_camera(late, 15000.0);
@@ -1155,7 +1188,7 @@ module odell_bis_tb;
       return;
     fork
       begin
-        for (int v = 0; v < VIEWS; v++)
+        for (int v = 0; v < VIEWS && !capture; v++)
           @(posedge cam_clk[v]);
         #(REJOIN_SETTLE);
         $asserton;
@@ -1174,7 +1207,7 @@ module odell_bis_tb;
     bit [15:0] offset;
     misalign     = '{0, 1, 0, -1};
     lagging_view = random.range(0, VIEWS - 1);
-    enc_spacing  = LINE_TIME;
+    enc_spacing  = line_time;
     enc_steps    = '{64};
     start_bench(1);
     release_resets();
@@ -1264,7 +1297,7 @@ module odell_bis_tb;
     cfg_hold_second = 1;
     cfg(2, 1, 16'h0400);
     while (cfg_word != 1)
-      @(posedge host_clk);
+      @(host_edge);
     wait_host_edges(3);
     host_reset_pulse(HOST_RESET_MIN + 7.0, host_phase());
     cfg_hold_second    = 0;
@@ -1272,7 +1305,7 @@ module odell_bis_tb;
     wait_rows(2);
 
     // view disable in the middle of a line, then enable and a write at once
-    #(random.fraction() * LINE_TIME);
+    #(random.fraction() * line_time);
     cfg(7, 0, 4'hD);
     cfg(1, 2, 16'h0012);
     wait_rows(3);
@@ -1290,7 +1323,7 @@ module odell_bis_tb;
     cfg_hold_second = 1;
     cfg(3, 0, 16'h000C);
     while (cfg_word != 1)
-      @(posedge host_clk);
+      @(host_edge);
     wait_host_edges(8);
     cfg_hold_second    = 0;
     cfg_second_blocked = 0;
@@ -1325,18 +1358,18 @@ module odell_bis_tb;
     // held for a line, line start stepped
     for (int step = 0; step < 2 * VIEWS; step++) begin
       v = step % VIEWS;
-      #(random.fraction() * LINE_TIME);
+      #(random.fraction() * line_time);
       cfg(7, 0, 4'hF & ~(4'h1 << v));
       cfg_wait();
       cam_line_at[v] = 1.0e18;
-      #(LINE_TIME);
-      enable_view(v, ENABLE_LEAD + step * CAM_PERIOD);
+      #(line_time);
+      enable_view(v, ENABLE_LEAD + step * cam_period);
       wait_rows(3);
     end
 
     // shortest disable
     for (v = 0; v < VIEWS; v++) begin
-      #(random.fraction() * LINE_TIME);
+      #(random.fraction() * line_time);
       cfg(7, 0, 4'hF & ~(4'h1 << v));
       enable_view(v, 0.0);
       wait_rows(3);
@@ -1373,18 +1406,18 @@ module odell_bis_tb;
     realtime delay;
     realtime t_release;
     cam_line_at[0] = 1.0e18;
-    #(LINE_TIME);
+    #(line_time);
     for (int step = 0; step < 8; step++) begin
       camera = step % VIEWS;
       wait_words(20 + 60 * step);
       cfg(0, 0, 16'h0040 + step);
       cfg_wait();
-      delay = HOST_PERIOD * step + host_phase();
+      delay = host_period * step + host_phase();
       if (cfg_last_time + delay > $realtime)
         #(cfg_last_time + delay - $realtime);
       chip_reset(rst_min(), 1'b0);
       t_release = $realtime;
-      cam_line_at[camera] = t_release + RESET_LEAD + step * CAM_PERIOD;
+      cam_line_at[camera] = t_release + RESET_LEAD + step * cam_period;
       if (step < 7)
         cam_line_at[(step + 1) % VIEWS] = 1.0e18;
       cfg(1, 0, 16'hFFF8);
@@ -1401,15 +1434,15 @@ module odell_bis_tb;
   // the two words of a packet.
   task automatic resets_short_stops();
     for (int v = 0; v < VIEWS; v++) begin
-      #(random.fraction() * LINE_TIME);
-      stop_camera(v, STOP_LIMIT * core_period - CAM_PERIOD);
+      #(random.fraction() * line_time);
+      stop_camera(v, STOP_LIMIT * core_period - cam_period);
       wait_rows(3);
     end
     cfg_hold_second = 1;
     cfg(7, 2, 10'h0C3);
     while (cfg_word != 1)
-      @(posedge host_clk);
-    stop_host(STOP_LIMIT * core_period - HOST_PERIOD);
+      @(host_edge);
+    stop_host(STOP_LIMIT * core_period - host_period);
     cfg_hold_second    = 0;
     cfg_second_blocked = 0;
     wait_rows(3);
@@ -1473,7 +1506,7 @@ module odell_bis_tb;
       wait_words(20 + 23 * i);
       cfg(7, 2, 10'h100 + 37 * i);
       cfg_wait();
-      delay = HOST_PERIOD * (i == steps - 1 ? 150 : i) + host_phase();
+      delay = host_period * (i == steps - 1 ? 150 : i) + host_phase();
       host_reset_at(cfg_last_time + delay, HOST_RESET_MIN);
       wait_rows(2);
       outcome = score.settled_regs().fill == 10'(10'h100 + 37 * i) ? "written" : "not written";
@@ -1487,7 +1520,7 @@ module odell_bis_tb;
     // while the host domain is in reset.
     start = $realtime;
     for (int i = 0; i < 3; i++)
-      host_reset_at(start + 2.3 * LINE_TIME * i, 5500.0);
+      host_reset_at(start + 2.3 * line_time * i, 5500.0);
     wait_rows(3);
   endtask
 
@@ -1562,9 +1595,9 @@ module odell_bis_tb;
     // every view off and on again
     cfg(7, 0, 4'h0);
     cfg_wait();
-    #(2.0 * LINE_TIME);
+    #(2.0 * line_time);
     rows_before = score.rows_complete + score.rows_cut;
-    #(2.0 * LINE_TIME);
+    #(2.0 * line_time);
     if (score.rows_complete + score.rows_cut != rows_before)
       score.error("a row was sent with every view disabled");
     cfg(7, 0, 4'hF);
@@ -1578,7 +1611,7 @@ module odell_bis_tb;
     int aligned;
     half     = SEAM_SHIFTS / 2;
     misalign = '{0, half, half, 1};
-    enc_spacing = LINE_TIME;
+    enc_spacing = line_time;
     enc_steps   = '{128, 0};
     start_bench(1);
     release_resets();
@@ -1626,7 +1659,7 @@ module odell_bis_tb;
     wait_rows(5);
     ready_mode = 2;
     from = score.header_rows.size();
-    #(10.0 * LINE_TIME);
+    #(10.0 * line_time);
     ready_mode = 0;
     wait_rows(9);
     dropped_seen = 0;
@@ -1635,6 +1668,42 @@ module odell_bis_tb;
         dropped_seen = 1;
     if (!dropped_seen)
       score.error("no row was dropped while strip_ready was low");
+  endtask
+
+  // Capture with every clock root on scan_clk. The release timing checks
+  // stay off, because their bounds are set for the functional clocks. The
+  // first strobe comes before the first line, which would otherwise be
+  // tagged with the position that rst_n left, far ahead of the grid. Every
+  // strobe then falls 10 ns after a scan_clk edge.
+  task automatic run_capture();
+    misalign  = '{0, 1, -1, 1};
+    enc_first = 1510.0;
+    start_bench(1);
+    release_resets();
+    score.timing_check = 0;
+    coefficients();
+    wait_rows(4);
+  endtask
+
+  // Capture as above, then rst_n at its minimum length while camera 3 is at
+  // pixel 32 of a line. The camera FIFOs' write pointers are then half way
+  // round. In scan mode each view's resets follow rst_n directly, so the
+  // read halves leave reset while their gated clock is still stopped.
+  task automatic run_capturereset();
+    misalign  = '{0, 1, -1, 1};
+    enc_first = 1510.0;
+    start_bench(1);
+    release_resets();
+    score.timing_check = 0;
+    coefficients();
+    wait_rows(3);
+    while (cam_x[3] != 32)
+      @(posedge scan_clk);
+    #(host_phase());
+    $display("INFO %0.1f ns: rst_n with camera 3 at pixel 32", $realtime);
+    chip_reset(rst_min(), 1'b1);
+    coefficients();
+    wait_rows(4);
   endtask
 
   // ========================================================================
@@ -1648,13 +1717,29 @@ module odell_bis_tb;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    // In capture every domain runs on scan_clk, and the encoder's hold and
+    // its distance from line starts keep their length in core cycles. The
+    // core then runs at the pixel rate and falls behind the grid, so the
+    // row waits get four more line times.
+    if (capture) begin
+      core_period   = SCAN_PERIOD;
+      cam_period    = SCAN_PERIOD;
+      host_period   = SCAN_PERIOD;
+      line_time     = SCAN_PERIOD * LINE_PIX;
+      enc_hold      = 4.0 * SCAN_PERIOD;
+      strobe_before = 46.0 * SCAN_PERIOD;
+      strobe_after  = 29.0 * SCAN_PERIOD;
+      strobe_step   = SCAN_PERIOD;
+      wait_slack    = 4.0 * line_time;
+      scan_mode     = 1'b1;
+    end
     random      = new(seed);
     junk_random = new(seed + 1000);
     draw_coefficients(seed + 2000);
 
     scene_seed     = mix(seed + 17);
     enc_value      = ((1 << ENC_W) - 64 * random.range(8, 30) + random.range(0, 63)) & POS_MASK;
-    enc_spacing    = LINE_TIME / 2.0;
+    enc_spacing    = line_time / 2.0;
     enc_first      = 0.0;
     enc_steps      = '{32};
     enc_step_index = 0;
@@ -1738,6 +1823,8 @@ module odell_bis_tb;
       "config":       run_config();
       "seam":         run_seam();
       "backpressure": run_backpressure();
+      "capture":      run_capture();
+      "capturereset": run_capturereset();
       default:        score.error($sformatf("unknown run %s", test_name));
     endcase
 
