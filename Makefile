@@ -64,6 +64,7 @@ include tools/tools.mk
 -include tb/Makefile.inc
 -include formal/Makefile.inc
 -include scripts/Makefile.inc
+-include flow/handoff/Makefile.inc
 
 # ==========================================================================
 # Content stamps
