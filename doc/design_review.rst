@@ -6,52 +6,61 @@
 Odell-BIS Design Review
 =========================
 
-The architecture plan of Odell-BIS was reviewed before any design work by
-reviewers who had no part in it and were given only the requirements and the
-plan. They worked concrete cases through it step by step, recomputed its
-budgets, and reported only the faults that they could show with a failing
-case. Findings R1 to R14 came from that review, R15 to R20 from a second
-reading of the plan and R21 from a unit test of the partition. The plan was
-fixed for each, as the Odell-BIS Specification and the Odell-BIS Interface Specification now describe. The
-following table keeps each finding with its fix, the test or run that covers
-it, and the result.
+The architecture plan of Odell-BIS was reviewed before any design work,
+with only the requirements and the plan as inputs. Concrete cases were
+worked through it step by step, its budgets were recomputed, and only
+faults that a failing case shows were kept. Findings R1 to R14 came from
+that review, R15 to R20 from a second reading of the plan and R21 from a
+unit test of the partition. The plan was fixed for each, as the Odell-BIS
+Specification and the Odell-BIS Interface Specification now describe. The
+following table keeps each finding with its fix, the test or run that
+covers it, and the result.
+
+The results are from the clean sign-off run at commit ``51d497b`` (run
+record Clean Sign-off of Both Levels, 2026-12-23), in which
+``make signoff`` from a fresh clone gave SIGNOFF PASS at both levels,
+unless a result names another run. Every bench run of that sign-off also
+passed at gate level, on the synthesized and the routed netlists of both
+levels from three random start states and from all ones, with the same row
+counts as in RTL simulation.
 
 +------+----------+----------------------------------------+----------------------------------------+--------------------------------+--------------------------------+
 | ID   | Severity | Failing case                           | Fix                                    | Test or run                    | Result                         |
 +======+==========+========================================+========================================+================================+================================+
-| R1   | serious  | A link reset with ``host_clk`` running | Both halves of every two-clock FIFO    | Resets run, with               | resets: pass, 26 rows exact, 3 |
-|      |          | cleared only the host halves of        | are reset together. ``host_rst_n``     | ``host_rst_n`` alone mid-row   | cut off by host resets.        |
+| R1   | serious  | A link reset with ``host_clk`` running | Both halves of every two-clock FIFO    | Resets run, with               | resets: pass, 147 rows exact,  |
+|      |          | cleared only the host halves of        | are reset together. ``host_rst_n``     | ``host_rst_n`` alone mid-row   | 11 cut off by resets.          |
 |      |          | ``out_fifo`` and ``cfg_rx``. With the  | takes the same path through            | and mid-packet while the clock | crossing: pass, 15 host        |
-|      |          | write pointer at 300 and the read      | ``host_ctrl`` as a host clock stop,    | runs and a view disable        | resets, 44 rows, a row         |
-|      |          | pointer at 180, the host half          | and a view disable asserts             | mid-line, each with a          | finished in reset discarded.   |
-|      |          | restarted from 0 and sent words again  | ``cam_rst_n`` and ``core_rst_n``.      | scoreboard that fails on a     | Wrapper model checks: pass,    |
-|      |          | that the host already had, and the     |                                        | missed or repeated word.       | and each broken variant        |
-|      |          | configuration FIFO applied stale       |                                        | Assertions in each FIFO        | refuted.                       |
-|      |          | packets. A view disable cleared only   |                                        | wrapper, and its model check   |                                |
+|      |          | write pointer at 300 and the read      | ``host_ctrl`` as a host clock stop,    | runs and a view disable        | resets, 44 rows exact, 14 cut  |
+|      |          | pointer at 180, the host half          | and a view disable asserts             | mid-line, each with a          | off. Wrapper model checks (CI  |
+|      |          | restarted from 0 and sent words again  | ``cam_rst_n`` and ``core_rst_n``.      | scoreboard that fails on a     | run of 2026-12-23, outside the |
+|      |          | that the host already had, and the     |                                        | missed or repeated word.       | sign-off run): pass, 4         |
+|      |          | configuration FIFO applied stale       |                                        | Assertions in each FIFO        | wrappers proved and each       |
+|      |          | packets. A view disable cleared only   |                                        | wrapper, and its model check   | broken variant refuted.        |
 |      |          | the read half of ``cam_fifo``.         |                                        | with a reset in every cycle of |                                |
 |      |          |                                        |                                        | a transfer.                    |                                |
 +------+----------+----------------------------------------+----------------------------------------+--------------------------------+--------------------------------+
 | R2   | serious  | A camera stop mid-row reset the warp   | The present set changes only at        | Restart run, with the other    | restart: pass, 49,942 cycles,  |
 |      |          | at a pixel that depended on the phase, | ``row_go``. A stopping view finishes   | views bit-exact in the stop    | 16 camera stops and 4 host     |
-|      |          | so the present neighbour's seam        | its row from its line store, and a     | row, the rejoin row and every  | clock stops, 56 rows exact.    |
-|      |          | columns held half-merged or            | restarted view rejoins at the first    | row between, and the restarted |                                |
-|      |          | six-row-old data. A rejoining view     | row whose bracketing lines it holds,   | view exact within two rows.    |                                |
+|      |          | so the present neighbour's seam        | its row from its line store, and a     | row, the rejoin row and every  | clock stops, 56 rows exact,    |
+|      |          | columns held half-merged or            | restarted view rejoins at the first    | row between, and the restarted | each restarted view exact      |
+|      |          | six-row-old data. A rejoining view     | row whose bracketing lines it holds,   | view exact within two rows.    | within 2 rows.                 |
 |      |          | held ``row_go`` for up to 2,300 cycles | without holding up the other views     |                                |                                |
 |      |          | while the present views' line stores   | (see R16).                             |                                |                                |
 |      |          | were overwritten.                      |                                        |                                |                                |
 +------+----------+----------------------------------------+----------------------------------------+--------------------------------+--------------------------------+
 | R3   | serious  | ``view_regs`` was in the datapath      | ``view_regs`` runs on the ungated core | Restart run with coefficients  | restart: pass, coefficients in |
 |      |          | reset domain, so a camera power cycle  | clock and is cleared only by the new   | other than the reset values in | every view. config: pass, 56   |
-|      |          | cleared ``K0``, ``K1``, ``K2`` and the | partition pin ``rst_n``.               | every view. Configuration run  | rows exact.                    |
-|      |          | grid settings, and every row after the |                                        | with writes to a disabled and  |                                |
+|      |          | cleared ``K0``, ``K1``, ``K2`` and the | partition pin ``rst_n``.               | every view. Configuration run  | rows exact, view 2 written     |
+|      |          | grid settings, and every row after the |                                        | with writes to a disabled and  | while missing.                 |
 |      |          | rejoin was wrong. A write to a gated   |                                        | missing view and in the first  |                                |
 |      |          | view was taken by ``cfg_rx`` and lost. |                                        | cycle after each reset ends.   |                                |
 +------+----------+----------------------------------------+----------------------------------------+--------------------------------+--------------------------------+
-| R4   | serious  | In shift, ``core_rst_n`` and           | In scan mode every asynchronous reset  | Scan shift simulation through  | not run yet. The scan shift    |
-|      |          | ``cam_rst_n`` of the partitions came   | pin, synchronizer stages included, is  | every chain of the top netlist | simulation of the stitched top |
-|      |          | from scanned flops in ``view_ctrl``,   | driven from the ``rst_n`` port,        | with the partitions in place,  | netlist will run it.           |
-|      |          | so shifted data pulsed them and        | through the partition pin ``rst_n``    | from a random start state.     |                                |
-|      |          | cleared whole partition domains.       | inside a partition.                    |                                |                                |
+| R4   | serious  | In shift, ``core_rst_n`` and           | In scan mode every asynchronous reset  | Scan shift simulation through  | Scan shift check: pass, 10     |
+|      |          | ``cam_rst_n`` of the partitions came   | pin, synchronizer stages included, is  | every chain of the top netlist | chains of the routed top with  |
+|      |          | from scanned flops in ``view_ctrl``,   | driven from the ``rst_n`` port,        | with the partitions in place,  | the partitions in place,       |
+|      |          | so shifted data pulsed them and        | through the partition pin ``rst_n``    | from a random start state.     | 15,532 flops from a random     |
+|      |          | cleared whole partition domains.       | inside a partition.                    |                                | start state, 0 bits wrong in   |
+|      |          |                                        |                                        |                                | 6,600 shift cycles.            |
 +------+----------+----------------------------------------+----------------------------------------+--------------------------------+--------------------------------+
 | R5   | serious  | Each seam pixel needed its own read    | Seam words are merged a word at a      | Assertion in ``blend`` on      | workload: pass, 34 rows.       |
 |      |          | and write, 7 accesses in 6 cycles per  | time. Each is read once ahead of its   | every seam pixel from the      | backpressure: pass, 17 rows.   |
@@ -78,15 +87,16 @@ it, and the result.
 |      |          |                                        |                                        | shallow ramps and a narrowed   |                                |
 |      |          |                                        |                                        | window.                        |                                |
 +------+----------+----------------------------------------+----------------------------------------+--------------------------------+--------------------------------+
-| R8   | serious  | TopMetal2, the top's only supply       | Vertical TopMetal1 straps over the     | The top's first floorplan with | top first placement: every VDD |
-|      |          | layer, runs horizontally like the      | top's cell areas connect TopMetal2 to  | its grid, through the flow's   | and VSS shape connected. The   |
-|      |          | Metal1 rails, so about 90% of the      | the rails.                             | supply check and the grid      | grid check of sign-off is not  |
-|      |          | top's rows had no supply path.         |                                        | check of sign-off.             | run yet.                       |
+| R8   | serious  | TopMetal2, the top's only supply       | Vertical TopMetal1 straps over the     | The top's first floorplan with | top first placement (fe6a3de): |
+|      |          | layer, runs horizontally like the      | top's cell areas connect TopMetal2 to  | its grid, through the flow's   | every VDD and VSS shape        |
+|      |          | Metal1 rails, so about 90% of the      | the rails.                             | supply check and the grid      | connected. Sign-off grid       |
+|      |          | top's rows had no supply path.         |                                        | check of sign-off.             | check: pass at both levels, 0  |
+|      |          |                                        |                                        |                                | VDD or VSS shapes cut off.     |
 +------+----------+----------------------------------------+----------------------------------------+--------------------------------+--------------------------------+
 | R9   | serious  | A missing view left its seam columns   | At a seam whose other view is missing, | Restart run and view disable   | restart: pass, 56 rows exact,  |
 |      |          | with only the neighbour's weighted     | the present view writes its pixel at   | in the resets run, each        | views missing 47 times.        |
-|      |          | contribution and its own columns with  | full weight, the columns of a missing  | checking every column of the   | resets: pass, view 1 disabled  |
-|      |          | a row six rows old, and its seam       | view get ``FILL``, and the seam holds  | row against the model.         | mid-line.                      |
+|      |          | contribution and its own columns with  | full weight, the columns of a missing  | checking every column of the   | resets: pass, every view       |
+|      |          | a row six rows old, and its seam       | view get ``FILL``, and the seam holds  | row against the model.         | disabled mid-line.             |
 |      |          | search still fed ``seam_loop``.        | its offset.                            |                                |                                |
 +------+----------+----------------------------------------+----------------------------------------+--------------------------------+--------------------------------+
 | R10  | moderate | With host back-pressure and the host   | ``row_sched`` releases a row only when | Back-pressure run, with        | backpressure: pass,            |
@@ -108,21 +118,25 @@ it, and the result.
 |      |          |                                        |                                        | the configuration run writes   |                                |
 |      |          |                                        |                                        | each register.                 |                                |
 +------+----------+----------------------------------------+----------------------------------------+--------------------------------+--------------------------------+
-| R13  | moderate | The outline was sized before scan      | The outline is derived from the cell   | The floorplan check in CI,     | view first placement: 55.8% at |
-|      |          | replacement, so a partition reached    | area after scan replacement.           | which reads the partition's    | the start, 57.7% placed.       |
-|      |          | about 60% utilization at its first     |                                        | utilization at the first       |                                |
-|      |          | placement instead of 56%.              |                                        | placement.                     |                                |
+| R13  | moderate | The outline was sized before scan      | The outline is derived from the cell   | The floorplan check in CI,     | Floorplan check: pass, 55.7%   |
+|      |          | replacement, so a partition reached    | area after scan replacement.           | which reads the partition's    | at the start (target 56% ± 1   |
+|      |          | about 60% utilization at its first     |                                        | utilization at the first       | point), 59.1% in the routed    |
+|      |          | placement instead of 56%.              |                                        | placement.                     | layout. View first placement   |
+|      |          |                                        |                                        |                                | (fe6a3de): 55.8% at the start, |
+|      |          |                                        |                                        |                                | 57.7% placed.                  |
 +------+----------+----------------------------------------+----------------------------------------+--------------------------------+--------------------------------+
-| R14  | moderate | Synthesized cells were to be set       | Cells are counted as ``placed_cells``  | The first placement's cell     | first placements: 13,368 cells |
-|      |          | against a target of placed cells, and  | counts them at the first placement,    | count, in the table of runs    | a view and 43,156 at the top   |
-|      |          | ``SEAM_SHIFTS`` moves the total by     | the measured size is recorded beside   | and in the measured size of    | with ``SEAM_SHIFTS`` 8.        |
-|      |          | only a few thousand cells against an   | the planned one with its reason, and   | the Odell-BIS Specification,   |                                |
-|      |          | estimate 32% short. The strip totals   | the strip figures are corrected to 312 | Section 2.                     |                                |
-|      |          | were misstated.                        | words a row and 1,872 in all.          |                                |                                |
+| R14  | moderate | Synthesized cells were to be set       | Cells are counted as ``placed_cells``  | The first placement's cell     | placement: 13,195 cells a view |
+|      |          | against a target of placed cells, and  | counts them at the first placement,    | count, in the table of runs    | and 39,034 at the top,         |
+|      |          | ``SEAM_SHIFTS`` moves the total by     | the measured size is recorded beside   | and in the measured size of    | sign-off ``placed_cells``      |
+|      |          | only a few thousand cells against an   | the planned one with its reason, and   | the Odell-BIS Specification,   | 14,010 and 41,549, with        |
+|      |          | estimate 32% short. The strip totals   | the strip figures are corrected to 312 | Section 2.                     | ``SEAM_SHIFTS`` 4. First       |
+|      |          | were misstated.                        | words a row and 1,872 in all.          |                                | placements (fe6a3de): 13,368   |
+|      |          |                                        |                                        |                                | and 43,156 with                |
+|      |          |                                        |                                        |                                | ``SEAM_SHIFTS`` 8.             |
 +------+----------+----------------------------------------+----------------------------------------+--------------------------------+--------------------------------+
-| R15  | serious  | Nothing told a partition which grid    | ``row_sched`` broadcasts the awaited   | Restart run.                   | restart: pass, every view      |
-|      |          | row was being released, so a restarted | row on the new partition port          |                                | present in the last row after  |
-|      |          | view could stream the wrong row.       | ``row_pos``, and a view answers        |                                | 16 camera stops.               |
+| R15  | serious  | Nothing told a partition which grid    | ``row_sched`` broadcasts the awaited   | Restart run.                   | restart: pass, all 16 camera   |
+|      |          | row was being released, so a restarted | row on the new partition port          |                                | restarts rejoined, none late.  |
+|      |          | view could stream the wrong row.       | ``row_pos``, and a view answers        |                                |                                |
 |      |          |                                        | ``row_ready`` only for that row.       |                                |                                |
 +------+----------+----------------------------------------+----------------------------------------+--------------------------------+--------------------------------+
 | R16  | serious  | A restarted view whose camera lagged   | A view that holds no line, or whose    | Restart run.                   | restart: pass. waitstop: pass, |
@@ -133,9 +147,10 @@ it, and the result.
 |      |          |                                        | for from the first row that its fresh  |                                |                                |
 |      |          |                                        | lines can bracket.                     |                                |                                |
 +------+----------+----------------------------------------+----------------------------------------+--------------------------------+--------------------------------+
-| R17  | serious  | A camera that stopped while            | A stopped view stops being live at     | Restart run.                   | waitstop: pass, the waited row |
-|      |          | ``row_sched`` waited for its line hung | once and leaves the wait.              |                                | went without the stopped view. |
-|      |          | all four views.                        |                                        |                                | restart: pass.                 |
+| R17  | serious  | A camera that stopped while            | A stopped view stops being live at     | Restart run.                   | waitstop: pass, row 262128     |
+|      |          | ``row_sched`` waited for its line hung | once and leaves the wait.              |                                | went without view 1, whose     |
+|      |          | all four views.                        |                                        |                                | camera had stopped. restart:   |
+|      |          |                                        |                                        |                                | pass.                          |
 +------+----------+----------------------------------------+----------------------------------------+--------------------------------+--------------------------------+
 | R18  | serious  | A camera stop reset the FIFO's write   | ``cam_rst_n`` also clears the FIFO's   | Restart run.                   | restart: pass, 16 camera       |
 |      |          | half long before its read half, so the | read half and the partial line on the  |                                | stops, 56 rows exact.          |
@@ -156,9 +171,10 @@ it, and the result.
 |      |          | on its two older lines while another   | per memory, packed six pixels a word.  | runs, and the line store's     | offsets: pass, lines           |
 |      |          | view held up the row had the older     | Ready and skip still use the three     | assertion that the warp never  | completing while a view        |
 |      |          | line overwritten by the line after     | newest complete lines, so the          | reads the slot being written.  | streams an older bracket, 40   |
-|      |          | next while the row streamed (168 wrong | brackets stay intact for about 1,536   |                                | rows exact. The slot assertion |
-|      |          | pixels in a unit run with delayed      | cycles after release.                  |                                | never failed.                  |
-|      |          | release).                              |                                        |                                |                                |
+|      |          | next while the row streamed (168 wrong | brackets stay intact for about 1,536   |                                | rows exact, 3 not compared     |
+|      |          | pixels in a unit run with delayed      | cycles after release.                  |                                | while ``GRID_OFFSET`` changed. |
+|      |          | release).                              |                                        |                                | The slot assertion never       |
+|      |          |                                        |                                        |                                | failed.                        |
 +------+----------+----------------------------------------+----------------------------------------+--------------------------------+--------------------------------+
 
 The reviewers checked the clock periods and uncertainties, the host link at

@@ -27,3 +27,11 @@ place,bis_view,b054edf,1.990,0.000,0.739,,,427072,13240,uncommitted RTL timing a
 place,odell_bis,b054edf,1.018,0.000,0.732,,,722772,39867,uncommitted RTL timing and reset-crossing changes on the new placed abstract (estimate); worst path the u_strip2 read; worst without an SRAM +1.150 in the bank arbiter
 signoff,bis_view,d951656,2.110,0.000,0.055,0,0,767217,14010,whole sign-off SIGNOFF PASS both modes slow/typ/fast; 0 DRC 0 LVS
 signoff,odell_bis,cff3a29,1.444,0.000,0.061,0,0,5547756,43263,whole sign-off SIGNOFF OPEN: only constrained endpoints/shift (scan_out) listed
+signoff_timing,odell_bis,cadc449+,1.037,0.000,0.086,,,,,partition views with both modes' arcs; timing groups only; electrical failed (329 SCE pins over the slew limit behind the scan_en buffer chain) and constrained failed (scan_clk unclocked in func); see runs/2026-12-23-closure-signoff.rst
+signoff_timing,odell_bis,cadc449+,1.258,0.000,0.090,,,,,scan_en tree repaired at every stage and scan_clk held at 0 in func; timing groups pass; pending row removed
+signoff,bis_view,a3ac565,2.110,0.000,0.055,,0,767217,14010,trial make signoff from a fresh clone: SIGNOFF PASS; its checks timed the placed views (fixed in d6a8ed8)
+signoff,odell_bis,a3ac565,1.258,0.000,0.090,,0,5532109,41549,trial make signoff from a fresh clone: SIGNOFF PASS
+signoff,bis_view,51d497b,2.110,0.000,0.055,,0,767217,14010,clean make signoff from a fresh clone: SIGNOFF PASS, 29 checks; see runs/2026-12-23-closure-signoff.rst
+signoff,odell_bis,51d497b,1.258,0.000,0.090,,0,5532109,41549,clean make signoff: SIGNOFF PASS, 30 checks; shift setup +11.127 and hold +0.090; 54 min 46 s with the partition
+check_flat_func,flat,51d497b,0.938,0.000,0.061,,,,,clean make signoff: routed views of both levels, setup at the slow corner and hold at the fast one
+check_flat_shift,flat,51d497b,15.797,0.000,0.043,,,,,clean make signoff: worst hold inside a partition (SRAM input); between the levels at least +0.188 at the fast corner

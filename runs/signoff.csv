@@ -14,16 +14,16 @@ bis_view,synth_cells,11515
 bis_view,timed_endpoints,11440
 bis_view,wire_length_um,618551
 odell_bis,bench_row_cycles,768
-odell_bis,cell_area_um2,745308
-odell_bis,core_area_um2,5.46485e+06
-odell_bis,die_area_um2,5.54774e+06
+odell_bis,cell_area_um2,733377
+odell_bis,core_area_um2,5.44928e+06
+odell_bis,die_area_um2,5.53211e+06
 odell_bis,excepted_endpoints,296
-odell_bis,exceptions,22
-odell_bis,hold_slack_ns,0.061253
+odell_bis,exceptions,23
+odell_bis,hold_slack_ns,0.089828
 odell_bis,max_delays_ns,24.68
 odell_bis,period_ns,8.68
-odell_bis,power_mw,129.819
-odell_bis,setup_slack_ns,1.4436
-odell_bis,synth_cells,33490
-odell_bis,timed_endpoints,30292
-odell_bis,wire_length_um,3.23812e+06
+odell_bis,power_mw,129.665
+odell_bis,setup_slack_ns,1.25815
+odell_bis,synth_cells,32570
+odell_bis,timed_endpoints,30308
+odell_bis,wire_length_um,3.25002e+06

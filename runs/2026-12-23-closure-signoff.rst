@@ -1,0 +1,225 @@
+.. ==========================================================================
+.. 2026-12-23-closure-signoff.rst -- clean sign-off of both levels
+.. ==========================================================================
+
+=====================================
+Clean Sign-off of Both Levels
+=====================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a fresh clone of commit
+``51d497b``, with ``build/`` linked to an empty folder. It rebuilt the
+partition and the top to GDS, ran the whole sign-off of each level and then
+the project's checks. It ended with exit 0 after 54 min 46 s (four threads
+a tool), of which the top's DRC deck took 40 min. Both levels give SIGNOFF
+PASS and every check passes. ``signoff/pending`` is empty. The recorded
+figures are in ``runs/signoff.csv``.
+
+A trial of the same command at commit ``a3ac565`` gave the same layout
+figures and verdicts, but its checks timed the placed views, because the
+checks chose their views when make started (fixed in ``d6a8ed8``, see
+Section 4).
+
+1. Verdicts
+===========
+
+The verdict lines and figures of both whole runs are::
+
+   SIGNOFF PASS bis_view: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: bench_row_cycles=768 synth_cells=11515 die_area_um2=7.6722e+05 core_area_um2=7.4055e+05
+            cell_area_um2=2.5157e+05 wire_length_um=6.1855e+05 power_mw=17.341 period_ns=8.68
+            setup_slack_ns=2.1099 hold_slack_ns=0.055401
+
+   SIGNOFF PASS odell_bis: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: bench_row_cycles=768 synth_cells=32570 die_area_um2=5.5321e+06 core_area_um2=5.4493e+06
+            cell_area_um2=7.3338e+05 wire_length_um=3.25e+06 power_mw=129.67 period_ns=8.68
+            setup_slack_ns=1.2581 hold_slack_ns=0.089828
+
+Some check lines of the top's run are::
+
+   PASS  slack        48 of 48 items passed, 74 s
+   PASS  constrained  19 of 19 items passed, 163 s
+   PASS  gatesim      24 of 24 items passed, 220 s
+   PASS  ir           2 of 2 items passed, 328 s
+   PASS  mutants      2 of 2 items passed, 406 s
+   PASS  lvs          12 of 12 items passed, 458 s
+   PASS  drc          3 of 3 items passed, 2410 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+
+The project's checks end with::
+
+   FLAT TIMING PASS (func and shift, slow and fast corners)
+   CLOCK TREE PASS: every clock within its insertion delay and skew
+   FLOORPLAN TOP PASS
+   RESET SLACK PASS: 48 pin groups, 15537 pins
+   X AFTER RESET PASS
+   SCAN SHIFT PASS (partition chains of 1,119 and 1,118 flops; top chains of 3,292 flops)
+
+2. Figures Before and After
+===========================
+
+The following table compares the top's last whole run before this work
+(commit ``cff3a29``, SIGNOFF OPEN) with this run. The partition's figures
+are those of ``d951656`` again, since its layout did not change.
+
+=================================== ================= ================= ===================
+Figure                              ``cff3a29``       ``51d497b``       Limit or goal
+=================================== ================= ================= ===================
+Verdict, ``odell_bis``              OPEN (1 row)      PASS              PASS
+Setup slack, func, slow (ns)        +1.444            +1.258            not negative
+Hold slack, func, fast (ns)         +0.061            +0.090            not negative
+Setup slack, shift, slow (ns)       no arc to         +11.127           not negative
+                                    ``scan_out``
+Hold slack, shift, fast (ns)        as above          +0.090            not negative
+Flat hold, shift, fast (ns)         +0.043            +0.043            not negative
+Flat hold, partition chain heads,   +0.046            +0.200            not negative
+shift, fast (ns)
+Die (um)                            4,134.24 x        4,134.24 x        5,548,000 um2
+                                    1,341.90          1,338.12
+Die area (um2)                      5,547,756         5,532,109         5,548,000
+Placed cells, top                   43,263            41,549            --
+Synthesized cells, top              33,490            32,570            --
+Static IR drop, top                 0.076%            0.088%            1% (own share)
+Power at the workload (mW)          129.8             129.7             --
+=================================== ================= ================= ===================
+
+The outline of the top is 3.78 um lower than at RTL freeze. The floorplan
+sizes the top band from the synthesized cell area, which fell by 920 cells
+once the partition's new timing views reached synthesis. Both die-area
+goals hold (``bis_view`` 767,217 um2 of 767,300).
+
+3. Partition Timing Views with Shift Arcs
+=========================================
+
+The open row of ``cff3a29`` came from the partition's timing views, which
+were written under the functional constraints. ``scan_mode`` then held
+``scan_out`` at 0, so the Liberty had no ``scan_clk`` arc and the top's
+shift mode could not time the chain ends. The views are now written from
+``constraints/bis_view_abstract.sdc``, which defines ``core_clk``,
+``cam_clk`` and ``scan_clk`` and leaves ``scan_mode`` and ``scan_en`` free,
+one corner a session. The following table counts the arc kinds of the slow
+view before and after (from ``scripts/view_arcs.py`` and a count of the
+timing groups).
+
+======================================== ======== =======
+Arcs of ``bis_view_slow.lib``            Before   After
+======================================== ======== =======
+Timing groups                            227      472
+``scan_clk`` to ``scan_out``             0        2 pins
+``scan_in`` setup and hold, ``scan_clk`` 0        2 pins
+``scan_en`` setup and hold, ``scan_clk`` 0        1 pin
+``scan_clk`` clock tree paths            0        2
+Functional arcs missing                  --       0
+======================================== ======== =======
+
+``make check-view-arcs`` fails on the old views (six items) and passes on
+these. The functional arcs are all present, but their values moved by up to
+12 ps (hold of the ``core_clk`` inputs), since with the select of the clock
+muxes free the timer takes the worse of both select states. The recovery
+arcs of ``rst_n`` now also cover the scan bypass into every reset pin of the
+partition (2.3 ns more setup against ``cam_clk``), which is pessimistic in
+the functional mode. The top's functional mode holds ``scan_clk`` at 0, as
+the interface specification now states, so the views' ``scan_clk`` arcs
+stay out of it.
+
+The first top route with these views failed the ``electrical`` check (329
+pins over the slew limit at the slow corner, all ``SCE`` pins behind a chain
+of ``sg13g2_buf_1`` on ``scan_en``). ``scan_en`` is constant in both modes,
+so only the placement stage repaired its tree. The repairs after the clock
+tree and at global route now include the constant ports (``40d2d8d``), and
+the check passes.
+
+4. Scan Clock Balance and Shift Hold
+====================================
+
+Between the two routes of the last record, the shift hold margin between
+the levels changed by more than 0.9 ns. The cause is that the top aimed each
+partition's ``scan_clk`` pin at the shift arrival of its ``core_clk`` pin,
+as if the partition's trees from both pins were alike. They are not: inside
+the partition, ``scan_clk`` reaches the ``core_clk`` registers 0.39 ns later
+than ``core_clk`` does (mean 2.436 against 2.046 ns at the slow corner,
+from ``bis_view_slow_insertion.tcl``, which each view run now writes). The
+top's scan clock script now has a stated target: scan_clk must reach the
+partition's ``core_clk`` registers at the mean shift arrival of the top's
+own ``core_clk`` registers. After global route it gives::
+
+   Clock: u_view0 registers at 5.619 ns in shift (pin 3.183 + insertion 2.436), top registers at 5.631 ns, difference -0.012 ns
+   Clock: u_view1 registers at 5.658 ns in shift (pin 3.222 + insertion 2.436), top registers at 5.631 ns, difference +0.026 ns
+   Clock: u_view2 registers at 5.659 ns in shift (pin 3.223 + insertion 2.436), top registers at 5.631 ns, difference +0.027 ns
+   Clock: u_view3 registers at 5.619 ns in shift (pin 3.183 + insertion 2.436), top registers at 5.631 ns, difference -0.013 ns
+
+The flat shift hold margin on the final views is given by endpoint class in
+the following table (``make check-flat-timing``, fast corner, ns).
+
+======================================== ========= ======= ===============
+Class                                    Endpoints Worst   Before (``cff3a29``)
+======================================== ========= ======= ===============
+Inside a partition, SRAM input           1,048     +0.043  +0.043
+Inside the top, D pin                    6,488     +0.057  --
+Inside the top, SRAM input               612       +0.085  --
+Port ``scan_in`` to top, SCD pin         2         +0.099  --
+Inside a partition, SCD pin              8,940     +0.101  --
+Inside a partition, D pin                8,786     +0.120  --
+Inside the top, SCD pin                  6,582     +0.123  --
+Port ``host_rst_n`` to top, D pin        1         +0.156  --
+Top to partition, D pin                  90        +0.188  +0.152
+Port ``scan_in`` to partition, SCD pin   8         +0.200  +0.046
+Top to port ``scan_out``                 2         +0.428  --
+Partition to top, D pin                  52        +0.619  +0.178
+Top to partition, clock gate enable      4         +0.767  --
+Partition to port ``scan_out``           8         +0.802  +0.350
+Port ``rst_n`` to partition, D pin       4         +0.906  --
+Unclassified                             0         --      --
+======================================== ========= ======= ===============
+
+Every class between the levels gained margin, and the smallest of them is
+now +0.188 ns. The worst shift hold of the whole design, +0.043 ns, is an
+SRAM data input inside a partition, whose own sign-off gives +0.055 ns; it
+does not depend on the balance between the levels. The "before" column is
+from the class table of the snapshot views of ``cff3a29``.
+
+5. Sign-off Against Flat Timing
+===============================
+
+Sign-off's shift slack of the top, +11.127 ns setup and +0.090 ns hold, and
+the project's flat timing, +11.040 ns on the port bounds ("unclocked") and
++0.043 ns hold, differ for two reasons:
+
+1. Sign-off times the top with the partition's timing views and does not
+   see paths inside a partition, where the flat worst hold lies.
+2. Sign-off reads the cell Liberty of the flow platform (revision 0.1.3),
+   while the flow and the project's checks read the kit's ``libs.ref``
+   (revision 0.1.4). At ``u_cfg_rx.u_fifo.u_ptr.g_rd_gray[0].u_sync``
+   (shift, fast corner) the same netlist, parasitics and constraints give
+   hold +0.109 ns with the platform's Liberty, as sign-off reports, and
+   +0.057 ns with the kit's. Flat timing with sign-off's own extracted
+   parasitics gave +0.057 ns too, and the top alone with the partition's
+   timing views gave +0.057 ns, so neither the parasitics nor the views
+   account for the difference.
+
+The flow repairs against the kit's Liberty, the more pessimistic of the two
+at this endpoint, and was not moved to the platform's copy.
+
+6. Other Runs
+=============
+
+The kit's antenna deck, made stricter as the layout notes of sign-off
+describe (a diode counts only on the net it joins), ran on the top's GDS of
+the trial run, whose layout equals this run's. It found 0 violations in
+13 min 29 s. It is not part of ``make signoff``. Metal density of the top's
+GDS was not checked (the DRC check notes "density was not checked").
+
+``make check-view-arcs`` was added after this run's commit. It passed on
+this run's views, run by hand after the run.
+
+7. What Is Open
+===============
+
+Nothing is pending. The following weaknesses are known and listed:
+
+- Two bench runs are listed misses that fail on the RTL's own assertions
+  (``stopreset`` and ``capturereset``, Odell-BIS Specification, Section
+  10.2). Neither is among the runs that sign-off reads.
+- Four top mutants survive (26 of 30), each with its reason in the
+  specification's test section.
+- ``scan_en`` is untimed, since it is constant in both modes.
