@@ -10,91 +10,120 @@ row of 1,856 pixels, registers each seam by a sum-of-absolute-differences
 search fed back to the warps, and sends the rows to the host. It is built in
 IHP SG13G2 at 115.2 MHz with 13 SRAMs.
 
-![Routed view partition](doc/bis_view_route.png)
+![Routed top level](doc/odell_bis_route.png)
 
-The picture is the routed view partition, drawn by `make view-picture`.
+The picture is the routed top, 4,134.24 x 1,338.12 um, with the four
+partitions along the south edge, the four strip banks and the output FIFO
+along the north edge, drawn by `make top-picture-route`. The partition's own
+picture is `doc/bis_view_route.png`.
+
+**Release 1.0** (tag `v1.0`). Every figure below comes from one clean
+`make signoff` at commit `51d497b` (run record
+`runs/2026-12-23-closure-signoff.rst`), unless the row names another run.
+Both levels give SIGNOFF PASS there, and every project check passes. The
+release bars (`signoff run signoff/NAME.toml --release`) pass at both levels,
+and `make handoff` builds and reads back both sets; their times and checksums
+are in `runs/2026-12-23-release-1.0.rst`.
 
 ## Targets and results
 
-Each measured figure names the run record in `runs/` and the commit it was
-measured on. Figures that rest on the partition's timing views at the top
-level are estimates until flat timing confirms them.
-
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at most 768 core cycles a row | 768 (workload run) | bench-signoff, b8daebb |
-| Sign-off, `bis_view` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, both modes, three corners | view-signoff-pass, d951656 |
-| Sign-off, `odell_bis` | SIGNOFF PASS | SIGNOFF OPEN: every check passes but `constrained` (shift-mode `scan_out` endpoints, listed) | top-signoff-open |
-| Setup slack, `bis_view` | not negative | +2.110 ns | view-signoff-pass, d951656 |
-| Hold slack, `bis_view` | not negative | +0.055 ns (fast corner) | view-signoff-pass, d951656 |
-| Flat setup / hold across both levels | not negative | +0.938 / +0.061 ns (func), +12.706 / +0.043 ns (shift) | project-checks, b054edf |
-| Recovery / removal, every reset pin | not negative | +2.890 / +0.213 ns | project-checks, b054edf |
-| `core_clk` insertion / skew, flat | 5.1 / 0.7 ns | 3.686 / 0.351 ns | project-checks, b054edf |
-| Camera clock insertion / skew, flat | 4.6 / 0.6 ns | about 1.56 / 0.059 ns | project-checks, b054edf |
-| `host_clk` insertion / skew, flat | 2.7 / 0.6 ns | 1.281 / 0.020 ns | project-checks, b054edf |
-| Static IR drop, partition | 2% | 0.053% | view-signoff-pass, d951656 |
-| Partition starting utilization | 56% | 55.8% (placed 59.1%) | view-first-place, view-signoff-pass |
-| Channels between partitions | at most 40 um | 39.84 um | top-first-place, project-checks |
-| Placed cells, both levels | about 77,000 | 92,675 (`SEAM_SHIFTS` 4) | 65f37b9 |
-| Coverage, lines / branches | 90% / 90% | 99.1% / 98.6% top, 99.7% / 99.2% partition | bench-signoff, view-signoff-pass |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 / 20 top, 29 / 20 partition | bench-signoff |
+| Sign-off, `bis_view` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | clean sign-off |
+| Sign-off, `odell_bis` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | clean sign-off |
+| Setup / hold, `bis_view`, func | not negative | +2.110 / +0.055 ns | clean sign-off |
+| Setup / hold, `bis_view`, shift | not negative | +18.098 / +0.055 ns | clean sign-off |
+| Setup / hold, `odell_bis`, func | not negative | +1.258 / +0.090 ns (estimate: partition timing views) | clean sign-off |
+| Setup / hold, `odell_bis`, shift | not negative | +11.127 / +0.090 ns (estimate: partition timing views) | clean sign-off |
+| Flat setup / hold, both levels, func | not negative | +0.938 / +0.061 ns | clean sign-off, `make checks` |
+| Flat setup / hold, both levels, shift | not negative | +15.797 / +0.043 ns (port bounds +11.040 ns) | clean sign-off, `make checks` |
+| Recovery / removal, every reset pin, flat | not negative | +2.619 / +0.114 ns, 15,537 pins | clean sign-off, `make reset-report` |
+| Reset release within one synchronizer cycle | within the cycle | at most 5.300 of 8.680 ns | `runs/reset_slack_summary.rst` |
+| `core_clk` insertion / skew, flat | 5.1 / 0.7 ns | 3.582 / 0.464 ns | clean sign-off, `make checks` |
+| Camera clock insertion / skew, flat | 4.6 / 0.6 ns | 1.559 / 0.059 ns | clean sign-off, `make checks` |
+| `host_clk` insertion / skew, flat | 2.7 / 0.6 ns | 1.149 / 0.021 ns | clean sign-off, `make checks` |
+| Partition starting utilization | 56% | 55.7% (59.1% routed) | clean sign-off, `make checks` |
+| Channels between partitions | at most 40 um | 39.84 um | clean sign-off, `make checks` |
+| Die area, `bis_view` | at most 767,300 um2 | 767,217 um2 (999.84 x 767.34 um) | clean sign-off |
+| Die area, `odell_bis` | at most 5,548,000 um2 | 5,532,109 um2 (4,134.24 x 1,338.12 um) | clean sign-off |
+| Static IR drop, `bis_view` | 2% (its share) | 0.053% | clean sign-off |
+| Static IR drop, `odell_bis` | 1% (its share) | 0.088% | clean sign-off |
+| Cells, both levels | about 77,000 | 78,630 synthesized, 97,589 placed (`SEAM_SHIFTS` 4) | clean sign-off |
+| Throughput | at most 768 core cycles a row | 768 (workload run) | clean sign-off |
+| Clock stop and restart | under 50,000 cycles, 4 stops of each clock, other views exact, rejoin within 2 rows | 49,942 cycles, 20 stops, 56 rows exact, every rejoin 0 rows late | `runs/2026-12-23-restart-sim.rst` |
+| Coverage, lines / branches | 90% / 90% | 99.14% / 98.65% top, 99.70% / 99.16% partition | clean sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 and 20 of 20 top, 30 of 30 and 20 of 20 partition | clean sign-off |
+| Power at the workload | -- | 129.7 mW top with partitions, 17.3 mW a partition | clean sign-off |
 
-The placed total is 20% over the stated size because the top needs about
+The top's slack from sign-off rests on the partition's timing views, so it
+is an estimate. Flat timing of both netlists confirms it: every path between
+the levels meets hold in shift by +0.188 ns or more, and the flat worst of
++0.043 ns lies inside a partition, at an SRAM input. Sign-off reads the flow
+platform's cell Liberty, the flow and the checks the kit's, which explains
+the rest of the difference (run record, Section 5).
+
+The placed total is 27% over the stated size because the top needs about
 three times its planned 13,000 cells, while a partition needs fewer than its
 planned 16,000 (doc/plan.rst, Section 2). `SEAM_SHIFTS` is 4, which brings
-the total nearest the stated size; nothing was added or removed to reach a
-number.
+the synthesized total nearest the stated size; nothing was added or removed
+to reach a number.
 
-## Outlines
+## Closed
 
-| Level | Die (um) | Core (um) | Run |
-|---|---|---|---|
-| `bis_view` | 999.84 x 767.34 | 984.48 x 752.22 | view-signoff-pass |
-| `odell_bis` | 4,134.24 x 1,341.90 | see the run record | top-signoff-open |
+- Both levels signed off in one clean run: `make signoff` from a fresh clone
+  at `51d497b`, 54 min 46 s, SIGNOFF PASS at both levels, every check in
+  `scripts/` passing. `signoff/pending` is empty.
+- The partition's timing views carry the arcs of both modes (`make
+  check-view-arcs`), so the top's shift mode times the chain ends and heads.
+- The balance of `scan_clk` between the levels is a stated target of the
+  top's scan clock script, within 0.03 ns on all four partitions.
+- Hand-off views of both levels (`make handoff`), read back in fresh timer
+  sessions; the restart simulation (`make restart-sim`) and the reset slack
+  report (`make reset-report`) with their records.
 
-## RTL freeze
+## Open
 
-The RTL is frozen at commit `d951656`. Later changes to it go through the
-ECO flow of the requirements.
+- Two bench runs fail on the RTL's own assertions and stay in as listed
+  misses: `stopreset` (`a_release_seen` in `reset_sync`, which samples its
+  input only at clock edges, so a reset pulse during a clock stop trips it)
+  and `capturereset` (the FIFO wrappers' crossing assertions after a reset
+  in capture). The rows of both runs are exact. Neither run is among those
+  that sign-off reads (doc/plan.rst, Section 10.2).
+- Four top mutants survive (26 of 30, the bar is 26); doc/plan.rst, Section
+  10.2, gives why no port shows them.
+- `scan_en` is constant in both modes and so untimed; its tree is repaired
+  for slew only.
+- The stricter antenna deck found nothing on the top's GDS, but it is not
+  part of `make signoff`. Metal density of the top's GDS is not checked.
+
+## Building
+
+The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the synthesis, layout,
+simulation and equivalence tools named in `tools/README.rst`, OpenROAD and
+OpenSTA, KLayout, Yosys, Verilator, SymbiYosys, and the sign-off command
+`signoff`, which judges the design. Only its SIGNOFF PASS counts as signed
+off. `build/` holds every result and is never committed.
+
+| Command | What it does | Time |
+|---|---|---|
+| `make ci` | The test command, which CI runs: sign-off groups lock, design, bench, coverage and mutants at both levels, model checks of the crossing wrappers, the partition's flow with its equivalence proof, floorplan and early sign-off checks, and the project's checks on bad inputs | about 8 min |
+| `make signoff` | Every level from a clean checkout to GDS, the whole sign-off of each level, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/`) | about 55 min |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of both levels into `build/handoff/`, read back in fresh timer sessions | about 4 min |
+| `make restart-sim` | The clock stop and restart simulation and its record | seconds |
+| `make reset-report` | Flat recovery and removal of every reset pin, and `runs/reset_slack_summary.rst` | about 3 min |
+| `make bench` | Every run of the testbench | about 1 min |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog: `bis_pkg`, wrappers in `lib/`, the partition in `view/`, the top in `top/` |
+| `rtl/` | SystemVerilog: `bis_pkg`, wrappers in `lib/`, the partition in `view/`, the top in `top/` (frozen at `d951656`) |
 | `model/`, `tb/` | Reference model and the self-checking top-level testbench |
 | `formal/` | Model checks of the crossing wrappers with two asynchronous clocks |
-| `constraints/` | SDC of each level, by mode (`func`, `shift`) |
-| `flow/` | Stage scripts of the layout flow, one per stage |
+| `constraints/` | SDC of each level by mode (`func`, `shift`), and the constraints of the timing views |
+| `flow/` | Stage scripts of the layout flow, one per stage, and the hand-off views |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations, locked limits and the list of open items |
-| `doc/` | Specification, interface specification, design review |
+| `doc/` | Specification, interface specification, integration notes, design review |
 | `runs/` | Table of runs, recorded sign-off figures, and a record of each run that decided something |
-
-## Building and testing
-
-The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
-KLayout, Verilator, SymbiYosys, and the sign-off command `signoff`, which
-judges the design. Only its SIGNOFF PASS counts as signed off.
-
-The test command, which CI runs, is
-
-    make ci
-
-It runs the sign-off groups lock, design, bench, coverage and mutants at
-both levels, the model checks of the crossing wrappers, the partition's flow
-through placement with its equivalence proof and floorplan checks, the early
-sign-off of both levels' constraints, and the project's checks on their bad
-inputs. `make signoff` rebuilds every level from a clean checkout to GDS,
-runs the whole sign-off of each level and the project's own checks
-(`make checks`). `build/` holds every result and is never committed.
-
-## Status
-
-`bis_view` is signed off. `odell_bis` is routed to GDS with the partitions
-as hardened blocks, and its whole sign-off gives SIGNOFF OPEN: one item, the
-shift-mode `scan_out` endpoints that the partition's timing views leave
-without an arc, stands in `signoff/pending` with its figure. The top is
-therefore not signed off.
