@@ -66,7 +66,7 @@ if {$clock_tree_built} {
 # Parasitics and constraints
 # --------------------------------------------------------------------------
 
-proc read_parasitics {} {
+proc read_parasitics {{which all}} {
   foreach entry $::env(CHECK_SPEF) {
     set path ""
     set spef $entry
@@ -76,7 +76,7 @@ proc read_parasitics {} {
     }
     if {$path eq ""} {
       read_spef $spef
-    } else {
+    } elseif {$which eq "all"} {
       read_spef -path $path $spef
     }
   }
@@ -84,7 +84,9 @@ proc read_parasitics {} {
 
 # The port budgets follow the mean clock arrival, which needs the wires, and
 # a port load set after the parasitics counts only once they are read again.
-read_parasitics
+# A second read with -path adds each block net's wire capacitance again,
+# so the blocks' parasitics are read only the second time.
+read_parasitics top
 foreach sdc $::env(CHECK_SDC) {
   read_sdc $sdc
 }
