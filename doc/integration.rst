@@ -1,0 +1,1073 @@
+.. ==========================================================================
+.. integration.rst -- placing odell_bis and its partitions
+.. ==========================================================================
+
+==================================
+Odell-BIS Integration Notes
+==================================
+
+Odell-BIS is delivered as one hard block, ``odell_bis``, which the chip
+integrator places on the chip. It holds four copies of the hardened view
+partition ``bis_view`` (``u_view0`` to ``u_view3``) in a row along its south
+edge, five SRAMs of its own along its north edge, and its logic in the band
+between them. The top level is the integrator of the partition, so the
+partition's figures below are what the top relies on, and the top's figures
+are what the chip relies on. The ports' function and protocols are those of
+the Odell-BIS Interface Specification, and the architecture is that of the
+Odell-BIS Specification.
+
+The two blocks are given in the following table. Both are signed off, and
+no item of either sign-off is pending.
+
+============= ==================== ===================== ======================= ==============================================
+Block         Placed in            Die (um)              Sign-off                Run
+============= ==================== ===================== ======================= ==============================================
+``odell_bis`` the chip             4,134.24 x 1,338.12   SIGNOFF PASS, 30 checks run record "Clean Sign-off of Both Levels",
+                                                                                 commit 51d497b
+``bis_view``  ``odell_bis``, 4 x   999.84 x 767.34       SIGNOFF PASS, 29 checks same run
+============= ==================== ===================== ======================= ==============================================
+
+Each figure below names the run that produced it. "Commit 51d497b" stands
+for the routed views of both levels that ``make signoff`` built from a fresh
+clone of that commit, and that the whole sign-off of each level and the
+project's checks then judged in the same run (run record "Clean Sign-off of
+Both Levels"). The supply is 1.2 V nominal, and the corners are those of
+sign-off: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+-40 C).
+
+1. Outlines and Pins
+====================
+
+1.1 Partitions in the Top
+-------------------------
+
+The partitions stand in a row at the same height, all in orientation R0, as
+the following table shows. The positions are the lower left corners in the
+top's routed DEF of commit 51d497b. The channels between them are 39.84 um
+wide, within the 40 um that ``make check-floorplan-top`` allows, and the
+south strip below them is 26.46 um high.
+
+=========== ================ ================ ===========
+Instance    x (um)           y (um)           Orientation
+=========== ================ ================ ===========
+``u_view0`` 7.68             34.02            R0
+``u_view1`` 1,047.36         34.02            R0
+``u_view2`` 2,087.04         34.02            R0
+``u_view3`` 3,126.72         34.02            R0
+=========== ================ ================ ===========
+
+Every signal pin of both levels is 0.20 um wide and reaches 0.72 um in from
+the edge, and the pins of a group stand at a pitch of 1.44 um on alternating
+layers. Metal2 and Metal4 carry the north and south pins, Metal3 and Metal5
+the west and east pins.
+
+1.2 Top Pins
+------------
+
+The top has 153 signal pins. They were counted from the PINS section of the
+routed DEF of commit 51d497b, by edge and layer, as the following table shows.
+
+====== ====== ====== ====== ====== =====
+Edge   Metal2 Metal3 Metal4 Metal5 Total
+====== ====== ====== ====== ====== =====
+South  24     0      24     0      48
+West   0      13     0      12     25
+North  29     0      28     0      57
+East   0      12     0      11     23
+All    53     25     52     23     153
+====== ====== ====== ====== ====== =====
+
+The port groups lie along the edges as in the following table, from the same
+DEF. Positions are pin centres along the edge, x on the north and south edges
+and y on the west and east edges, from the die's lower left corner. Each
+camera group stands directly under the camera pins of its partition.
+
+====== ========================================================================== ===== =========================
+Edge   Ports                                                                      Pins  Position (um)
+====== ========================================================================== ===== =========================
+South  ``cam0_clk``, ``cam0_lval``, ``cam0_pix[9:0]``                             12    x 901.92 to 917.76
+South  ``cam1_clk``, ``cam1_lval``, ``cam1_pix[9:0]``                             12    x 1,941.60 to 1,957.44
+South  ``cam2_clk``, ``cam2_lval``, ``cam2_pix[9:0]``                             12    x 2,981.28 to 2,997.12
+South  ``cam3_clk``, ``cam3_lval``, ``cam3_pix[9:0]``                             12    x 4,020.96 to 4,036.80
+West   ``enc_strobe``, ``enc_pos[23:0]``                                          25    y 942.48 to 976.92
+North  ``host_rst_n``, ``host_clk``, ``cfg_valid``, ``cfg_ready``,                20    x 1,667.04 to 1,694.40
+       ``cfg_data[15:0]``
+North  ``rst_n``, ``core_clk``                                                    2     x 2,066.40 to 2,067.84
+North  ``strip_clk``, ``strip_valid``, ``strip_ready``, ``strip_data[31:0]``      35    x 2,428.80 to 2,477.76
+East   ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[9:0]``,                23    y 943.74 to 975.24
+       ``scan_out[9:0]``
+====== ========================================================================== ===== =========================
+
+The supply pins are the top's horizontal TopMetal2 straps (Section 6).
+
+1.3 Partition Pins
+------------------
+
+The partition has 117 signal pins, all in the east corridor of its outline.
+They were counted from its LEF abstract of commit 51d497b, and the routed DEF
+of the same partition gives the same pins. The counts by edge and layer are
+given in the following table.
+
+====== ====== ====== =====
+Edge   Metal2 Metal4 Total
+====== ====== ====== =====
+North  53     52     105
+South  6      6      12
+All    59     58     117
+====== ====== ====== =====
+
+The groups are given in the following table, in order from west to east.
+Positions are x in the partition's own frame. In the top, add the instance's x
+from Section 1.1.
+
+====== ============================================================================= ===== =====================
+Edge   Ports                                                                         Pins  x (um)
+====== ============================================================================= ===== =====================
+North  ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]`` 7     827.52 to 836.16
+North  ``rst_n``, ``core_rst_n``, ``cam_rst_n``, ``core_clk``, ``core_clk_en``,      6     837.60 to 844.80
+       ``cam_alive``
+North  ``cfg_wr``, ``cfg_addr[5:0]``, ``cfg_wdata[15:0]``                            23    846.24 to 877.92
+North  ``enc_tick``, ``enc_pos[23:0]``                                               25    879.36 to 913.92
+North  ``row_go``, ``row_pos[17:0]``, ``row_ready``, ``row_skip``                    21    915.36 to 944.16
+North  ``seam_offset[9:0]``                                                          10    945.60 to 958.56
+North  ``vout_ready``, ``vout_valid``, ``vout_first``, ``vout_pix[9:0]``             13    960.00 to 977.28
+South  ``cam_clk``, ``cam_lval``, ``cam_pix[9:0]``                                   12    894.24 to 910.08
+====== ============================================================================= ===== =====================
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, so at the
+top only TopMetal2 crosses a partition. Over its own area the top uses Metal1
+to TopMetal1 for cells and signals and TopMetal2 for its supply.
+
+2. Clocks
+=========
+
+2.1 Top Clock Ports
+-------------------
+
+Each clock port of the top enters through a buffer at its pin. A clock mux
+that selects ``scan_clk`` in test follows, in the top for ``core_clk`` and
+``host_clk`` and inside each partition for its camera clock. Insertion delay
+is the latest arrival at a register clock pin, with the 5% late derate, flat
+across both levels from the top's port. Skew is the spread of those arrivals.
+SRAM clock pins hang on the trees early by design, so they are kept out of the
+skew. The figures of the following table come from ``make check-clock-tree``
+(slow corner) and the same script at the fast corner, on the routed views of
+commit 51d497b with the flow's parasitics.
+
+============ ====== ====== ==================== ========== ==================== ========== ================
+Clock port   Period Sinks  Insertion, slow (ns) Skew, slow Insertion, fast (ns) Skew, fast Limit, slow (ns)
+             (ns)                               (ns)                            (ns)       insertion, skew
+============ ====== ====== ==================== ========== ==================== ========== ================
+``core_clk`` 8.680  13,499 3.118 to 3.582       0.464      1.344 to 1.509       0.165      5.1, 0.7
+``cam0_clk`` 13.020 402    1.500 to 1.559       0.059      0.623 to 0.643       0.019      4.6, 0.6
+``cam1_clk`` 13.020 402    1.500 to 1.559       0.059      0.623 to 0.642       0.019      4.6, 0.6
+``cam2_clk`` 13.020 402    1.500 to 1.559       0.059      0.624 to 0.643       0.019      4.6, 0.6
+``cam3_clk`` 13.020 402    1.499 to 1.559       0.059      0.623 to 0.642       0.019      4.6, 0.6
+``host_clk`` 10.000 425    1.129 to 1.149       0.021      0.469 to 0.481       0.012      2.7, 0.6
+``scan_clk`` 40.000 15,532 3.149 to 4.140       0.991      1.245 to 1.660       0.415      none
+============ ====== ====== ==================== ========== ==================== ========== ================
+
+The ``core_clk`` sinks are the top's 6,159 registers and the 1,835 of each
+partition. Its SRAM clock pins lie at 2.71 to 3.48 ns (slow) and 1.19 to 1.47
+ns (fast), and the ``host_clk`` pin of the output FIFO at 0.61 ns and 0.24 ns.
+The ``scan_clk`` row is the shift mode, measured with the same arrivals by a
+query on the same views, over every scan flop of both levels. Its spread has
+no limit of its own, and flat timing in shift meets hold with it (Section 10).
+The check counts the partition's wire capacitance twice in the functional
+rows, which makes their insertion and skew pessimistic (Section 10.3).
+
+``strip_clk`` is ``host_clk`` forwarded through the host tree and a
+``sg13g2_buf_8``. It leaves the die 1.104 to 1.263 ns after ``host_clk``
+enters it at the slow corner and 0.457 to 0.529 ns at the fast corner (early
+and late arrivals, from the timing report of ``strip_data[0]`` on the views of
+commit 51d497b).
+
+2.2 Partition Clock Pins
+------------------------
+
+The partition's trees start at clock muxes just inside its pins. The
+``core_clk`` pin runs the ungated core clock and, behind the root clock gate,
+the datapath. The figures of the following table were measured from the
+partition's own pins, with the same arrivals and a ``sg13g2_buf_4`` driving
+each pin as its constraints set, on the routed partition of commit 51d497b. At
+the top, each partition adds them to the top's trunk up to its pin.
+
+============ ===== ==================== ========== ==================== ==========
+Clock pin    Sinks Insertion, slow (ns) Skew, slow Insertion, fast (ns) Skew, fast
+                                        (ns)                            (ns)
+============ ===== ==================== ========== ==================== ==========
+``core_clk`` 1,835 2.100 to 2.172       0.072      0.883 to 0.905       0.023
+``cam_clk``  402   1.226 to 1.255       0.029      0.513 to 0.532       0.019
+``scan_clk`` 2,237 1.706 to 2.496       0.790      0.651 to 0.979       0.328
+============ ===== ==================== ========== ==================== ==========
+
+The two SRAM clock pins of the partition lie at 2.098 to 2.100 ns at the slow
+corner. The ``scan_clk`` row is the shift mode.
+
+The partition's timing views come with the arrivals of each clock pin at the
+partition's registers, which the view run writes beside them for each corner
+(``bis_view_CORNER_insertion.tcl``). They are late rising arrivals of an
+ideal edge at the pin, since the views carry no port driver, so they lie 0.01
+to 0.09 ns below the figures above. In shift ``scan_clk`` reaches the
+registers of each functional clock through that clock's own mux, so its
+arrival is given for each set. The means and ranges of commit 51d497b are
+given in the following table.
+
+============ ============== ===== ====================== ====================== ======================
+Clock pin    Registers      Count Slow (ns)              Typical (ns)           Fast (ns)
+                                  range (mean)           range (mean)           range (mean)
+============ ============== ===== ====================== ====================== ======================
+``core_clk`` ``core_clk``   1,835 2.011 to 2.083 (2.046) 1.261 to 1.311 (1.289) 0.854 to 0.877 (0.865)
+``scan_clk`` ``core_clk``   1,835 2.401 to 2.474 (2.436) 1.460 to 1.510 (1.488) 0.949 to 0.972 (0.960)
+``cam_clk``  ``cam_clk``    402   1.154 to 1.183 (1.172) 0.726 to 0.748 (0.741) 0.489 to 0.507 (0.502)
+``scan_clk`` ``cam_clk``    402   1.683 to 1.712 (1.701) 1.014 to 1.036 (1.029) 0.644 to 0.663 (0.657)
+``scan_clk`` every register 2,237 1.683 to 2.474 (2.304) 1.014 to 1.510 (1.405) 0.644 to 0.972 (0.906)
+============ ============== ===== ====================== ====================== ======================
+
+In shift the partitions' registers and the top's registers all take
+``scan_clk``, and the chain heads, chain ends and unselected data pins
+between the levels hold only if both see it at about the same time. The top's
+flow therefore aims each partition's ``scan_clk`` pin, with ``sg13g2_buf_2``
+delay buffers before it, so that ``scan_clk`` reaches the partition's
+``core_clk`` registers at the mean shift arrival of the top's own
+``core_clk`` registers (``flow/top/scan_clock.tcl``). The partition's part
+of that sum is its slow arrival from ``scan_clk`` to those registers,
+2.436 ns, which is 0.390 ns longer than from ``core_clk`` because of the
+partition's own mux and tree. The top's global routing stage logged the
+figures of the following table, at the slow corner with parasitics estimated
+from the global routes (commit 51d497b). Flat timing in shift then gives at
+least +0.188 ns of hold at the fast corner on every class of path between
+the levels (``make check-flat-timing``, commit 51d497b).
+
+=========== ==================== =================== ===================== ===============
+Instance    ``scan_clk`` pin     Partition registers Top ``core_clk``      Difference (ns)
+            (ns)                 (ns)                registers (ns)
+=========== ==================== =================== ===================== ===============
+``u_view0`` 1.609                4.045               4.010                 +0.035
+``u_view1`` 1.599                4.034               4.010                 +0.024
+``u_view2`` 1.587                4.023               4.010                 +0.013
+``u_view3`` 1.534                3.970               4.010                 -0.041
+=========== ==================== =================== ===================== ===============
+
+``scan_clk`` must be held at 0 while ``scan_mode`` is 0 (Odell-BIS Interface
+Specification, Section 2). The top's functional constraints hold it at 0,
+which keeps the ``scan_clk`` arcs of the partition's timing views out of the
+functional mode.
+
+3. Port Budgets
+===============
+
+3.1 Reference of Each Budget
+----------------------------
+
+A budget is the external part of a port path, as the SDC of each mode gives
+it. The top's functional ports are timed against their clock at the pin, as
+source-synchronous interfaces. The partition's core interface and both levels'
+shift ports use the sign-off command's Tcl procedure ``at_mean_arrival``.
+Before the clock tree it names the clock alone. Once the tree is built it adds
+a reference pin whose arrival is the mean arrival of that clock at the
+registers, at every corner. The budget then counts from that mean arrival, not
+from the clock pin. An input budget of 3.0 ns thus lets the data reach the pin
+3.0 ns after the clock reaches the block's registers. The mean arrivals at the
+port registers, as sign-off measured them, are given in the following table.
+
+============= ============ ===== ============= ================ ============= ==============================================
+Level         Clock        Mode  Slow (ns)     Typical (ns)     Fast (ns)     Run
+============= ============ ===== ============= ================ ============= ==============================================
+``odell_bis`` ``scan_clk`` shift 3.488         2.224            1.510         run record "Clean Sign-off of Both Levels",
+                                                                              commit 51d497b
+``bis_view``  ``core_clk`` func  1.992         1.249            0.833         same run
+``bis_view``  ``scan_clk`` shift 2.174         1.322            0.851         same run
+============= ============ ===== ============= ================ ============= ==============================================
+
+Referred to the ``scan_clk`` pin, the top's shift budgets therefore let
+``scan_in`` change no earlier than 3.488 ns (slow corner) and no later than
+17.510 ns (fast corner) after the edge.
+
+3.2 Top Level
+-------------
+
+The budgets of the top's ports in the functional mode are given in the
+following table, from the constraints of the functional mode. A path bound is
+a ``set_max_delay`` with no hold check, and in the functional mode it ignores
+clock latency.
+
+===== ========================================== ============ ============ ==========================================
+Dir   Ports                                      Max (ns)     Min (ns)     Counts from
+===== ========================================== ============ ============ ==========================================
+in    ``camV_pix[9:0]``, ``camV_lval``           6.5          2.0          ``camV_clk`` edge at its pin
+in    ``cfg_data[15:0]``, ``cfg_valid``,         4.0          0.0          ``host_clk`` edge at its pin
+      ``strip_ready``
+out   ``strip_data[31:0]``, ``strip_valid``,     4.5          0.0          ``strip_clk`` edge at its output pin
+      ``cfg_ready``
+in    ``rst_n``, ``host_rst_n``                  8.680 bound  none         the pin, to each reset synchronizer
+in    ``enc_pos[23:0]``, ``enc_strobe``          8.680 bound  none         the pin, to the encoder synchronizer
+in    ``scan_in[9:0]``, ``scan_mode``,           held at 0    held at 0    not timed
+      ``scan_en``, ``scan_clk``
+out   ``scan_out[9:0]``                          constant 0   constant 0   not timed
+===== ========================================== ============ ============ ==========================================
+
+The encoder port is asynchronous. ``enc_pos`` must be stable from 20 ns before
+to 40 ns after the rising edge of ``enc_strobe``, and strobes must be at least
+100 ns apart (Odell-BIS Interface Specification, Section 2).
+
+The budgets of the shift mode are given in the following table, from the
+constraints of the shift mode.
+
+===== ========================================== ============ ============ ==========================================
+Dir   Ports                                      Max (ns)     Min (ns)     Counts from
+===== ========================================== ============ ============ ==========================================
+in    ``scan_in[9:0]``, ``rst_n``,               16.0         0.0          mean ``scan_clk`` arrival (Section 3.1)
+      ``host_rst_n``
+out   ``scan_out[9:0]``                          16.0         0.0          mean ``scan_clk`` arrival (Section 3.1)
+out   ``strip_data[31:0]``, ``strip_valid``,     16.0 bound   none         ``scan_clk`` edge at its pin
+      ``cfg_ready``
+in    ``scan_mode``, ``scan_en``                 held at 1    held at 1    not timed
+in    ``camV_clk``, ``camV_pix``, ``camV_lval``, held at 0    held at 0    not timed
+      ``enc_pos``, ``enc_strobe``, ``cfg_data``,
+      ``cfg_valid``, ``strip_ready``
+===== ========================================== ============ ============ ==========================================
+
+In shift ``strip_clk`` forwards ``scan_clk``. Every input is driven by a
+``sg13g2_buf_4`` and every output drives 20 fF in both modes.
+
+3.3 Partition
+-------------
+
+The partition's budgets are given in the following table, from its constraints
+of both modes. They bind the partition's own sign-off. At the top, every path
+through a partition pin is timed through the partition's timing views and
+again flat across both netlists, so the budgets are not repeated there.
+
+===== ===== ================================================== ============ ============ =====================================
+Mode  Dir   Ports                                              Max (ns)     Min (ns)     Counts from
+===== ===== ================================================== ============ ============ =====================================
+func  in    ``cam_pix[9:0]``, ``cam_lval``                     6.5          2.0          ``cam_clk`` edge at its pin
+func  in    ``core_clk_en``, ``cfg_wr``, ``cfg_addr[5:0]``,    3.0          0.3          mean ``core_clk`` arrival
+            ``cfg_wdata[15:0]``, ``enc_pos[23:0]``,
+            ``enc_tick``, ``row_pos[17:0]``, ``row_go``,
+            ``seam_offset[9:0]``, ``vout_ready``,
+            ``scan_in[1:0]``
+func  out   ``row_ready``, ``row_skip``, ``vout_pix[9:0]``,    3.0          0.0          mean ``core_clk`` arrival
+            ``vout_valid``, ``vout_first``
+func  in    ``rst_n``, ``core_rst_n``, ``cam_rst_n``           8.680 bound  none         the pin, to each reset synchronizer
+func  out   ``cam_alive``                                      4.340 bound  none         its register, to the pin
+func  in    ``scan_mode``, ``scan_en``                         held at 0    held at 0    not timed
+shift in    every input but the three clocks                   16.0         0.0          mean ``scan_clk`` arrival
+shift out   every output                                       16.0         0.0          mean ``scan_clk`` arrival
+shift in    ``scan_mode``, ``scan_en``                         held at 1    held at 1    not timed
+===== ===== ================================================== ============ ============ =====================================
+
+A boundary path between a top register and a partition register gets 3.0 ns on
+each side of the pin, which leaves the partition about 5.4 ns of the 8.680 ns
+period. ``scan_in`` takes the same budget in the functional mode only so that
+the scan data pins stay timed.
+
+4. Resets
+=========
+
+The minimum lengths below are those of the Odell-BIS Interface Specification,
+Section 10 (top ports) and Section 3 (partition pins). Each reset asserts
+asynchronously and is released in each clock domain by a reset synchronizer
+after two edges of that domain's clock (Odell-BIS Specification, Section 7).
+The top's reset ports are given in the following table.
+
+============== ================================== ===================================== ===========================================
+Port           Clears                             Minimum length                        Released
+============== ================================== ===================================== ===========================================
+``rst_n``      everything, registers and seam     16 cycles of ``core_clk``, with       in every domain after two edges of its
+               offsets included                   ``core_clk`` running                  clock
+``host_rst_n`` host domain, both halves of the    8 cycles of ``host_clk``, and at      once ``host_rst_n`` is 1 and ``host_clk``
+               output and configuration FIFOs,    least 80 ns                           is seen running
+               the packet decoder, the row being
+               sent
+============== ================================== ===================================== ===========================================
+
+The reset pins of the partition, which the top drives, are given in the
+following table.
+
+============== ========================== =========================== =======================================
+Pin            Driven from                Minimum length              Released
+============== ========================== =========================== =======================================
+``rst_n``      the top's ``rst_n``        as the top's ``rst_n``      with the top's ``rst_n``
+``core_rst_n`` ``view_ctrl`` of the view, 4 ``core_clk`` cycles, with at least 4 cycles after ``core_clk_en``
+               in the top                 ``core_clk_en`` at 1        rises
+``cam_rst_n``  ``view_ctrl`` of the view, 4 ``core_clk`` cycles       together with ``core_rst_n``
+               in the top
+============== ========================== =========================== =======================================
+
+The Interface Specification sets no order between ``rst_n`` and
+``host_rst_n``. After ``rst_n`` rises, release follows in this order
+(Odell-BIS Interface Specification, Sections 8 and 11):
+
+1. Every reset synchronizer releases its domain after two edges of its clock.
+   Every camera clock and the host clock then count as stopped.
+2. Each camera clock is taken as running after 16 changes of its activity
+   toggle with no gap of 8 or more ``core_clk`` cycles. For each such view
+   whose ``VIEW_ENABLE`` bit is 1, ``core_clk_en`` rises, and four cycles
+   later ``core_rst_n`` and ``cam_rst_n`` are released together. The view is
+   live from then on.
+3. The host domain is released once ``host_rst_n`` is 1 and ``host_clk`` is
+   taken as running in the same way.
+
+Each reset was run alone, together and at its minimum length, from a random
+start state, by the testbench's resets run (run record "Testbench, Mutants and
+Coverage", RTL of commit 992482a with the changes of that time). In shift
+``rst_n`` drives every reset pin of both levels through the synchronizers'
+bypass and is held at 1 while the chains shift (Section 8).
+
+Every asynchronous reset pin of both levels is timed flat by
+``make check-reset-slack``, and ``make reset-report`` writes its summary by
+pin group (Reset Slack Summary). Both ran on the routed views of commit
+51d497b, the summary at commit 8b67bed. Recovery is the worst slack at the
+slow corner and removal the worst at the fast one. Release runs from the
+clock edge that launches a synchronizer's output to the last pin of its group
+at the slow corner, and must fit in one cycle of that synchronizer's clock.
+The 48 groups are condensed by kind of reset in the following table. Every
+figure is in ns.
+
+======================================== ====== ====== ======== ======= ================
+Reset                                    Groups Pins   Recovery Removal Release / cycle
+======================================== ====== ====== ======== ======= ================
+``rst_n`` and ``host_rst_n`` ports, to   7      22     +4.309   +0.286  none
+the first stage of each synchronizer
+Top synchronizers and                    5      1,021  +2.619   +0.228  5.300 / 8.680
+``u_host_ctrl.running``
+Partition synchronizers, four            23     3,822  +4.108   +0.214  3.933 / 8.680
+partitions
+``core_rst_n`` and ``cam_rst_n`` from    12     26     +4.715   +0.114  3.469 / 8.680
+``u_view_ctrlV``
+Tied to 1                                1      10,646 none     none    none
+======================================== ====== ====== ======== ======= ================
+
+The worst recovery and the longest release are those of the 861 pins behind
+``u_core_rst_sync``, and the worst removal is that of the ``core_clk``
+synchronizer that ``cam_rst_n`` of view 2 resets in its partition
+(``u_view2/u_camera_core_reset``). Removal is not timed from the reset ports
+or across clock domains, because the constraints do not time it there. The
+check ends with ``RESET SLACK PASS: 48 pin groups, 15537 pins``. It counts
+the partition's wire capacitance twice, which moves the partition's figures
+by up to 0.94 ns, mostly to the pessimistic side (Section 10.3).
+
+5. Clock Stop and Restart
+=========================
+
+A camera clock or ``host_clk`` may stop and restart at any time and in any
+phase while ``rst_n`` is released (Odell-BIS Interface Specification, Section
+11). Each drives an activity toggle that is synchronized into ``core_clk``. A
+clock is taken as stopped when its toggle has not changed for 48 ``core_clk``
+cycles, within 64 cycles of its last edge, and as running again after 16
+changes with no gap of 8 or more cycles. Detection counts ``core_clk`` cycles,
+so it needs ``core_clk`` running. The specification defines no stop of
+``core_clk`` itself.
+
+What the chip sees at the top's ports is given in the following table.
+
+=================== =====================================================================================
+Event               At the ports
+=================== =====================================================================================
+camera V stops      ``camV_clk`` stops. A row that view V is streaming is finished from its line store.
+                    From the next row on, view V is flagged missing (bit 18 + V of header word 0), its
+                    columns outside the seams get ``FILL``, and its neighbours write their seam columns
+                    at full weight.
+camera V restarts   ``camV_clk`` runs again. View V captures from the next ``camV_lval`` and rejoins at
+                    the first row that its fresh lines bracket. Its seams take no residual until it has
+                    been present in three consecutive released rows.
+host stop or reset  ``host_clk`` stops or ``host_rst_n`` is 0. ``cfg_ready`` and ``strip_valid`` fall,
+                    the row being sent is cut off and never resent, and every row is dropped.
+host restart        ``host_clk`` runs and ``host_rst_n`` is 1. Output resumes with the first row
+                    finished after the release. Its header counts the rows dropped, and the first
+                    configuration word starts a new packet.
+=================== =====================================================================================
+
+``strip_clk`` is ``host_clk`` forwarded, so it stops with it. ``scan_mode`` is
+static (Interface Specification, Section 2). It selects the clocks at plain
+``sg13g2_mux2_2`` cells, which are not glitch-free, and no switch of it with
+clocks running was simulated.
+
+The top sequences each partition's pins on a camera stop as in the following
+table (Odell-BIS Interface Specification, Section 11). A view disable follows
+the same steps with ``VIEW_ENABLE`` in place of the clock.
+
+==== ============================================== =============== ============== =============
+Step Condition                                      ``core_clk_en`` ``core_rst_n`` ``cam_rst_n``
+==== ============================================== =============== ============== =============
+1    stop detected                                  1               1              0
+2    the view is not streaming                      1               0              0
+3    4 cycles after step 2                          0               0              0
+4    the clock runs again and step 3 is done        1               0              0
+5    4 cycles after step 4                          1               1              1
+==== ============================================== =============== ============== =============
+
+The restart run of the testbench made 16 camera stops and 4 host clock stops
+in 49,942 core cycles with 56 rows exact (run record "Testbench, Mutants and
+Coverage", RTL of commit 992482a with the changes of that time).
+
+6. Power Grid
+=============
+
+6.1 Layers
+----------
+
+The grid of each level is given in the following table, from the grid scripts
+and flow settings of commit 51d497b.
+
+============= ========== ================ ============ ============= ===============================================
+Level         Layer      Direction        Width (um)   Pitch (um)    Where
+============= ========== ================ ============ ============= ===============================================
+``bis_view``  Metal1     rails            0.44         row height    every row
+``bis_view``  Metal5     horizontal       2.2          9.0           over the two SRAMs, crossing their Metal4
+                                                                     supply pins
+``bis_view``  TopMetal1  vertical         2.2          75.6          whole outline, the supply pins
+``odell_bis`` Metal1     rails            0.44         row height    every row of the top
+``odell_bis`` Metal5     horizontal       2.2          30.0          over the five SRAMs
+``odell_bis`` TopMetal1  vertical         2.2          75.6          over the top's rows and SRAMs, joining the
+                                                                     rails to TopMetal2
+``odell_bis`` TopMetal2  horizontal       4.0          60.0, VDD and whole die width, the supply pins
+                                                       VSS 4.0 apart
+============= ========== ================ ============ ============= ===============================================
+
+Each partition's 13 VDD and 13 VSS TopMetal1 straps are its supply pins, and
+the top's TopMetal2 straps cross and join them. The top has 22 VDD straps,
+centred at y = 11.56 + 60 k um (k = 0 to 21), and 22 VSS straps at y = 19.56 +
+60 k um (k = 0 to 21), each 4.0 um wide and 4,134.24 um long (routed DEF of
+commit 51d497b). Each strap is a pin over its whole length and ends at both
+the west and the east edge. The chip grid connects to these straps in
+TopMetal2, at those edges or in line with them. TopMetal2 is the kit's top
+metal, and the top uses every layer below it over its whole area.
+
+6.2 IR Drop
+-----------
+
+The static IR-drop limit of 3% per rail is divided between the levels, because
+their drops add (Odell-BIS Specification, Section 9.3). The limits and the
+measured drops are given in the following table. Each level's figure takes its
+own pins as ideal supplies.
+
+==================== ========= ========================= ============================== ==============================================
+Level                Limit     Measured, VDD / VSS       Ideal supplies                 Run
+==================== ========= ========================= ============================== ==============================================
+``bis_view``         2%        0.046% / 0.053%           13 TopMetal1 pin shapes a net  run record "Clean Sign-off of Both Levels",
+                               (0.556 / 0.636 mV)                                       commit 51d497b
+``odell_bis``        1%        0.088% / 0.083%           66 TopMetal2 pin shapes a net  same run
+                               (1.053 / 0.997 mV),
+                               estimate
+chip grid            none      not measured              none                           none
+==================== ========= ========================= ============================== ==============================================
+
+The top's figure draws the whole 129.7 mW, each partition at its own 17.34 mW,
+and is marked as an estimate because it rests on the partitions' own figures.
+It feeds every TopMetal2 strap over its whole length, so the drop along the
+straps from wherever the chip connects them is in neither figure. That drop,
+and the chip grid's own, are outside the 3% and were not measured, because no
+chip grid exists yet.
+
+7. Memories
+===========
+
+The design holds the 13 SRAMs of the following table, all from the kit's SRAM
+library. Positions are lower left corners from the routed DEFs of commit
+51d497b, in the top's frame for the top's own SRAMs and in the partition's
+frame for the line stores.
+
+============================================ ================================ ===================== ===========
+Instance                                     Model                            Position (um)         Orientation
+============================================ ================================ ===================== ===========
+``u_strip_store.u_strip0.u_macro``           RM_IHPSG13_1P_512x64_c2_bm_bist  (7.68, 1,137.78)      R0
+``u_strip_store.u_strip1.u_macro``           RM_IHPSG13_1P_512x64_c2_bm_bist  (861.60, 1,137.78)    R0
+``u_out_fifo.u_ram.u_macro``                 RM_IHPSG13_2P_256x32_c2_bm_bist  (1,715.52, 1,190.70)  R0
+``u_strip_store.u_strip2.u_macro``           RM_IHPSG13_1P_512x64_c2_bm_bist  (2,487.84, 1,137.78)  R0
+``u_strip_store.u_strip3.u_macro``           RM_IHPSG13_1P_512x64_c2_bm_bist  (3,341.76, 1,137.78)  R0
+``u_viewV/u_line_even.u_macro``, V = 0 to 3  RM_IHPSG13_1P_256x64_c2_bm_bist  (7.68, 7.56)          MX
+``u_viewV/u_line_odd.u_macro``, V = 0 to 3   RM_IHPSG13_1P_256x64_c2_bm_bist  (7.68, 641.00)        R0
+============================================ ================================ ===================== ===========
+
+Every BIST input of every SRAM (``A_BIST_*``, and ``B_BIST_*`` on the two-port
+memory) is tied inactive in the RTL wrappers, and ``A_DLY`` and ``B_DLY`` are
+tied to 1. No memory BIST controller exists, and the arrays are on no scan
+chain, so the SRAMs are untested by any production test of this design. Only
+the output register at each macro's pins is scanned.
+
+8. Scan
+=======
+
+8.1 Chains
+----------
+
+Scan is full, with scan flops swapped in after the floorplan and chains
+stitched by location. Each partition has two chains, the top has two of its
+own, and the top brings all ten to ``scan_in[9:0]`` and ``scan_out[9:0]``. The
+chains of the following table were traced by ``make check-scan-shift`` on the
+routed netlists of commit 51d497b. It shifted through every chain with no
+wrong bit, for 6,600 cycles at the top and 2,254 in the partition alone.
+
+========== ============================== =========== =============== ================
+Chain      Ports                          Level       Scan flops      Lockup latches
+========== ============================== =========== =============== ================
+0, 2, 4, 6 ``scan_in[2V]`` to             ``u_viewV`` 1,119 each      1 each
+           ``scan_out[2V]``
+1, 3, 5, 7 ``scan_in[2V+1]`` to           ``u_viewV`` 1,118 each      0
+           ``scan_out[2V+1]``
+8          ``scan_in[8]`` to              top         3,292           0
+           ``scan_out[8]``
+9          ``scan_in[9]`` to              top         3,292           1
+           ``scan_out[9]``
+All        10 chains                      both        15,532          5
+========== ============================== =========== =============== ================
+
+Inside the partition the same two chains run from its ``scan_in[1:0]`` to its
+``scan_out[1:0]``. The partition's first chain crosses from the camera tree to
+the core tree through its lockup latch. The root clock gate of each partition
+adds its test enable to the 15,532 scan flops, so ``scan_en`` has 15,536
+loads.
+
+8.2 Shift Protocol
+------------------
+
+The shift mode is entered and run as follows (Odell-BIS Interface
+Specification, Section 2, and Odell-BIS Specification, Sections 6, 7 and 10):
+
+1. ``scan_mode`` is set to 1 and held for the whole test. Every clock root
+   then takes ``scan_clk``, every clock gate takes ``scan_en`` as its test
+   enable, and ``rst_n`` drives every reset pin directly.
+2. ``rst_n`` is held at 1 while the chains shift. The top's shift constraints
+   hold the camera clocks and the functional inputs at 0, and the shift
+   simulation held only ``scan_mode``, ``scan_en`` and ``rst_n`` while every
+   other input switched at random.
+3. With ``scan_en`` at 1, ``scan_clk`` runs at up to 25 MHz (40 ns), and
+   ``scan_in`` and ``scan_out`` keep the budgets of Section 3.2.
+4. ``scan_en`` falls for the capture cycles, which no mode of the constraints
+   times.
+
+Outside test ``scan_mode`` is 0, ``scan_clk`` must be held at 0, and
+``scan_out`` is 0 (Odell-BIS Interface Specification, Section 2).
+
+``scan_en`` is constant in both modes of the constraints, so sign-off does not
+time its switching. It reaches its loads through a tree of single-strength
+buffers and inverters, which the flow repairs for slew and load with the
+constant ports included, in the partition after placement and in the top
+after placement, after the clock tree and after global routing. A query on the
+routed views of commit 51d497b, which times ``scan_en`` as an input against
+``scan_clk`` and reads each level's parasitics once (Section 10.3), found
+that it reaches the 15,536 enable pins 0.321 to 11.203 ns after the port at
+the slow corner and 0.118 to 4.242 ns at the fast corner.
+Against the ``scan_clk`` arrivals of Section 2.1, a change of ``scan_en`` at
+the falling edge of ``scan_clk`` at the pin settles after the flops have taken
+one rising edge and before the next at both corners. At the slow corner the
+last enable pin settles 31.203 ns after the rising edge at the pin, and the
+next edge reaches the first flop at 43.149 ns.
+
+8.3 Shift Time
+--------------
+
+The two top chains of 3,292 flops set the shift length. At 25 MHz a pattern
+takes 3,292 x 40 ns = 131.68 us to shift, with the unload of one pattern
+overlapping the load of the next, plus its capture cycles. A partition alone
+shifts in 1,119 x 40 ns = 44.76 us. The number of patterns, the fault coverage
+and the capture timing were not measured, because no test patterns have been
+generated and no capture mode is constrained.
+
+9. Power
+========
+
+The power at the testbench's workload run is given in the following table. It
+is sign-off's figure ``power_mw`` with its breakdown, in the functional mode
+at the typical corner, with activity from the run ``test=workload, seed=1``
+over 255,275.747 ns.
+
+============= ========== ========== =========== ============== ========= ==============================================
+Level         Total (mW) Clock (mW) Registers   Combinational  Macros    Run
+                                    (mW)        (mW)           (mW)
+============= ========== ========== =========== ============== ========= ==============================================
+``odell_bis`` 129.7,     11.70      30.99       6.15           80.81     run record "Clean Sign-off of Both Levels",
+              estimate                                                   commit 51d497b
+``bis_view``  17.34      4.29       9.86        1.21           1.98      same run
+============= ========== ========== =========== ============== ========= ==============================================
+
+The top's macro figure holds the four partitions at 17.34 mW each, taken from
+their own run, and the top's five SRAMs at the remaining 11.45 mW. The top's
+total rests on those partition figures and is therefore an estimate. It is
+about 108 mA at 1.2 V. Leakage is 0.011 mW at the top and 0.004 mW in a
+partition at the typical corner. The activity comes from a simulation without
+cell delays, so glitch power is left out. Power at the slow and fast corners,
+leakage at 125 C and peak current were not measured, because sign-off reports
+power at the typical corner only.
+
+10. Limits of the Views
+=======================
+
+10.1 Items
+----------
+
+The following table lists what the views leave out or take from estimates, and
+what stands in for it.
+
+============================================ ==============================================================================
+Item                                         State
+============================================ ==============================================================================
+Sign-off of both levels                      SIGNOFF PASS at commit 51d497b, 30 checks at the top and 29 in the
+                                             partition. Nothing is pending, and every shift endpoint of the top is
+                                             constrained, ``scan_out[0]`` to ``scan_out[7]`` included.
+Partition timing views                       Carry the arcs of both modes: ``scan_clk`` to ``scan_out``, and setup and
+                                             hold of ``scan_in`` and ``scan_en`` against ``scan_clk``. They are written
+                                             one corner a session from the partition's abstract constraints, which
+                                             define the clocks of both modes and leave ``scan_mode`` and ``scan_en``
+                                             free. ``make check-view-arcs`` passes on them.
+Functional arcs of the partition views       Up to 12 ps away from views written in the functional mode alone, because
+                                             the select of the clock muxes is free and both select states count.
+Recovery arcs of ``rst_n`` in the views      Include the scan bypass into every reset pin of the partition (2.3 ns more
+                                             setup against ``cam_clk``), which is pessimistic in the functional mode.
+Top timing, power and IR at sign-off         Rest on the partition's abstract and its own figures, so they are estimates.
+                                             Flat timing of both netlists covers them (Section 10.2).
+``scan_en`` switching and the capture cycle  Not timed by sign-off. ``scan_en`` was measured by a query (Section 8.2).
+Insertion delay at the typical corner        Not measured at the top. The partition's arrival files give it for the
+                                             partition (Section 2.2).
+Crosstalk                                    Not analysed. Neither sign-off nor the project's checks time it.
+Power at the slow and fast corners, glitches Not measured (Section 9).
+IR drop along the top's TopMetal2 straps     Not measured (Section 6.2).
+SRAM arrays                                  Black boxes in the partition's DRC and LVS, and untested (Section 7).
+Top DRC                                      Run with the partitions as black boxes, whose own DRC passed on the same GDS.
+                                             The strict antenna deck ran once, outside ``make signoff``, on the top's
+                                             GDS of a trial run at commit a3ac565 with the same layout, and found no
+                                             violation. Metal density was not checked on the top's GDS.
+Flat checks in the functional mode           Count the partition's wire capacitance twice (Section 10.3).
+Views of the top for the chip                See Section 12.
+============================================ ==============================================================================
+
+10.2 Sign-off against Flat Timing
+---------------------------------
+
+Sign-off times the top with the partition's timing views, while
+``make check-flat-timing`` times both routed netlists flat with their
+extracted parasitics. Their worst slacks on the views of commit 51d497b are
+given in the following table.
+
+===== ===== ====== ============================ ==============================
+Mode  Check Corner Sign-off of the top (ns)     Flat timing (ns)
+===== ===== ====== ============================ ==============================
+func  setup slow   +1.258                       +0.938 (inside a partition)
+func  hold  fast   +0.090                       +0.061
+shift setup slow   +11.127                      +11.040 (port bounds),
+                                                +15.797 (``scan_clk``)
+shift hold  fast   +0.090                       +0.043 (inside a partition)
+===== ===== ====== ============================ ==============================
+
+The two differ for three reasons. Sign-off of the top does not see the paths
+inside a partition, where the flat worst setup of the functional mode and the
+flat worst hold of the shift mode lie. In the functional mode the flat check
+counts the partition's wire capacitance twice (Section 10.3). Sign-off also
+reads the cell Liberty of the flow platform (revision 0.1.3), while the flow
+and the project's checks read the kit's ``libs.ref`` (revision 0.1.4). At
+the first synchronizer stage of ``u_cfg_rx.u_fifo.u_ptr.g_rd_gray[0]`` in the
+top, the same netlist, parasitics and constraints give a hold slack of
++0.109 ns with the platform's Liberty, as sign-off reports, and +0.057 ns
+with the kit's, as flat timing reports, at the fast corner in shift. The flow
+repairs against the kit's Liberty, which is the more pessimistic of the two
+at that endpoint.
+
+10.3 Parasitics in the Flat Checks
+----------------------------------
+
+The flat checks (``make check-flat-timing``, ``make check-clock-tree`` and
+``make check-reset-slack``) read the parasitics of both levels before and
+again after the constraints. In the functional mode the partition's nets then
+carry twice their extracted wire capacitance. The net ``u_view0/_05658_``
+shows 0.0568 pF at the slow corner, against 0.0284 pF in its SPEF and in a
+session that reads the parasitics once. The top's own nets and the shift mode
+are not affected. A query that reads each level's parasitics once, after the
+constraints, on the same views of commit 51d497b gives the figures of the
+following table. The figures of Sections 2.1 and 4 and the flat figures of
+Section 10.2 are those of the checks.
+
+================================================ ================= =================
+Figure, functional mode                          Check (ns)        Read once (ns)
+================================================ ================= =================
+Flat setup, slow                                 +0.938            +1.039 (top)
+Flat hold, fast                                  +0.061            +0.043 (inside a
+                                                                   partition)
+Camera clock setup, slow                         +4.640            +5.696
+``core_clk`` insertion and skew, slow            3.582, 0.464      3.247, 0.129
+``core_clk`` insertion and skew, fast            1.509, 0.165      1.398, 0.093
+Camera clock insertion and skew, slow            1.559, 0.059      1.397, 0.029
+Camera clock insertion and skew, fast            0.643, 0.019      0.591, 0.019
+Worst recovery of a partition synchronizer       +4.108            +5.044
+Worst removal of a partition synchronizer        +0.214            +0.207
+Worst removal of a ``u_view_ctrlV`` reset        +0.114            +0.171
+================================================ ================= =================
+
+Read once, the worst functional setup lies in the top
+(``u_strip_store.bank_wmask[231]``) and equals the top's figure of the
+hand-off read-back, and the worst functional hold is an SRAM data input of a
+partition's line store and equals the partition's (Section 12.4). The checks
+pass either way. Their functional hold and the removal of the partitions'
+``u_alive_reset`` synchronizers read up to 18 ps optimistic, and the other
+figures of the table pessimistic.
+
+11. Rebuilding the Views
+========================
+
+Each view is rebuilt by the make target of the following table. Every result
+is written under ``build/`` and is never committed. The reset summary is the
+exception, since ``make reset-report`` writes it among the run records.
+
+==================================================== ============================ ====================================
+View                                                 Target                       Folder
+==================================================== ============================ ====================================
+Partition DEF, netlist, parasitics by corner, GDS    ``make view-route``          ``build/bis_view/final``
+Partition LEF abstract, timing views and arrival     ``make view-abstract``       ``build/bis_view/abstract``
+files by corner
+Top DEF, netlist, parasitics by corner, GDS          ``make top-route``           ``build/odell_bis/final``
+Both levels to GDS, whole sign-off of each, checks   ``make signoff``             ``build/signoff``, ``build/checks``
+Partitions in the top (Section 1.1)                  ``make check-floorplan-top`` ``build/checks/floorplan_top``
+Clock insertion and skew (Section 2.1)               ``make check-clock-tree``    ``build/checks/clock_tree``
+Reset pins and their summary (Section 4)             ``make reset-report``        ``build/checks/reset_slack``, Reset
+                                                                                  Slack Summary
+Scan chains (Section 8.1)                            ``make check-scan-shift``    ``build/checks/scan_shift``
+Flat timing of both levels (Section 10)              ``make check-flat-timing``   ``build/checks/flat_timing``
+Arcs of the partition's timing views (Section 10)    ``make check-view-arcs``     ``build/checks/view_arcs.log``
+Hand-off views (Section 12)                          ``make handoff``             ``build/handoff``
+==================================================== ============================ ====================================
+
+The checks read ``build/*/final`` by default, and ``CHECK_VIEW_FINAL`` and
+``CHECK_TOP_FINAL`` name other routed views. ``make signoff`` rebuilds every
+level from a clean checkout. Run from a fresh clone of commit 51d497b, it
+ended with exit 0 after 54 min 46 s with four threads a tool, of which the
+top's DRC deck took 40 min (run record "Clean Sign-off of Both Levels").
+``make check-view-arcs`` was added after that commit and passed on the same
+views after the run.
+
+12. Hand-off Views
+==================
+
+Each level is handed over as one set of files, which ``make handoff`` writes
+into ``build/handoff/bis_view`` and ``build/handoff/odell_bis`` from the
+routed views of the flow. The chip integrator reads the set of
+``odell_bis``, and the top reads the set of ``bis_view`` for its four
+partitions. No file of a set is committed. ``make handoff`` writes only the
+files whose inputs have changed, and then reads both sets back
+(Section 12.4).
+
+By default the sets are made from the flow's own outputs in
+``build/bis_view`` and ``build/odell_bis``. ``HANDOFF_VIEW_FINAL``,
+``HANDOFF_VIEW_ABSTRACT``, ``HANDOFF_TOP_FINAL`` and ``HANDOFF_TOP_DB`` on the
+make command line name other routed views, and a set is written again when
+they change.
+
+12.1 Files
+----------
+
+The files of each set are listed in the following table, where ``LEVEL``
+stands for ``bis_view`` or ``odell_bis``, ``CORNER`` for ``slow``, ``typ``
+and ``fast``, and ``MODE`` for ``func`` and ``shift``.
+
+======================= ============== ========================================== ===============================================
+File                    Form           Content                                    Made by
+======================= ============== ========================================== ===============================================
+``LEVEL.gds``           GDSII          Layout with every cell and SRAM drawn in,  Copy of the flow's merged GDS
+                                       and the top with the partitions' layout
+``LEVEL.lef``           LEF            Outline, signal and supply pins with their The partition's is the flow's abstract. The
+                                       antenna figures, and every layer in use    top's is written from its routed database in
+                                       blocked over the whole outline             the same way.
+``LEVEL_CORNER.lib``    Liberty        One cell with the port checks, output and  Written from the routed database and its
+                                       combinational arcs of both modes, clock    parasitics, one corner a session (Section 12.3)
+                                       tree delays, pin loads and limits
+``LEVEL.v``             Verilog        Gate-level netlist without fill cells. The Copy of the flow's netlist
+                                       top holds the partitions as cells.
+``LEVEL_pwr.v``         Verilog        The same netlist with the supply pins of   Written from the routed database
+                                       every instance (``VDD!``, ``VSS!`` and
+                                       ``VDDARRAY!`` on the SRAMs)
+``LEVEL_CORNER.spef``   SPEF           Extracted parasitics with coupling         Copy of the flow's extraction
+                                       capacitance
+``LEVEL_MODE.sdc``      SDC            Constraints of one mode that stand alone   Written from the routed netlist (Section 12.2)
+``manifest.tsv``        tab-separated  One row for each file above                Written from a record that each file's rule
+                                                                                  keeps
+======================= ============== ========================================== ===============================================
+
+The partition's LEF blocks Metal1 to TopMetal1 and has its supply pins on
+TopMetal1. The top's blocks Metal1 to TopMetal2 and has its supply pins on
+TopMetal2.
+
+The sets of Section 12.4 hold exactly these twelve files and the manifest
+each, 86 MB for the partition and 300 MB for the top. By the checksums of
+their manifests, each GDS and the partition's LEF and three timing views are
+the files that the whole sign-off of commit 51d497b judged.
+
+Each row of the manifest gives the file's name, its content, the file it
+was made from, the commit (``git rev-parse HEAD``) and whether the work tree
+held uncommitted changes when it was written, the make target, and its
+SHA-256 checksum.
+
+The flow extracts the top with the kit's nominal rules, and scales the
+capacitance by 1.12 for the slow corner and 0.88 for the fast one. The
+typical corner's scale is 1.00, so the top's ``odell_bis_typ.spef`` is its
+nominal extraction. Resistance is nominal at every corner of both levels.
+
+12.2 Constraints
+----------------
+
+The constraints of each mode are written by OpenROAD, as sign-off reads
+them. The session reads the routed netlist with the kit's Liberty and the
+parasitics of the slow and fast corners, then the project's constraints of
+the mode as the flow reads them behind the built clock tree, with every
+clock propagated, and writes them with ``write_sdc``. The parasitics are read
+first, because the port budgets are measured on them. In a session of the
+router the partition's shift budgets took an SRAM clock pin
+(``u_line_odd.u_macro/A_CLK``) as their reference, which sign-off does not
+count among the clock's registers, so the router does not write these
+files.
+
+The written file holds plain SDC commands only. Every budget that counts
+from the mean clock arrival (Section 3.1) is written against the clock with
+``-reference_pin`` on the clock pin of the register nearest that mean at the
+slow and fast corners together. The loops, wildcards and the common file of
+drive, load and derates are written out port by port. What the written file
+leaves out is given in the following table.
+
+=========================================== ====================================================================
+Item                                        In the written file
+=========================================== ====================================================================
+Comments                                    None. The reason for each case analysis and exception stays in the
+                                            project's constraints (``constraints/LEVEL_MODE.sdc``).
+Reference register of each budget           Fixed for every corner. Sign-off chooses it again at each corner.
+Units                                       Not stated. Times are in ns and loads in pF, as in the kit's Liberty.
+Derates                                     ``set_timing_derate -early 0.95`` and ``-late 1.05``, without
+                                            ``-cell_delay`` or ``-net_delay``, which applies them to both
+Other mode                                  Absent. Each mode's file is read alone.
+Wire estimates, cells not to use            Absent, since they are not constraints
+=========================================== ====================================================================
+
+Read in OpenROAD one corner a session, as sign-off reads them, the written
+files and the project's constraints gave equal worst setup and hold slacks
+in both modes at the slow and fast corners on both levels. The worst port
+paths differed by at most 1.7 ps, from the reference register that each
+corner chooses (2026-12-23, commit a3ac565, on copies of the routed views of
+that day). The constraints are the same at commit 51d497b.
+
+12.3 Timing Views
+-----------------
+
+The timing views of both levels are written one corner a session, because
+with several corners loaded the fast view takes the slow corner's delays.
+They are written from constraints that define every clock of both modes and
+leave ``scan_mode`` and ``scan_en`` free, and without port drivers, which the
+parent times itself. Each view therefore holds checks and output arcs
+against the functional clocks and against ``scan_clk``. The top's views read
+the partitions by their views in the partition's set. The parent selects one
+mode by its own constraints and holds the clock pins of the other mode at 0,
+as the top does for its partitions.
+
+The arcs that each level's views hold by clock are given in the following
+table, as counted by the read-back (Section 12.4) on the sets of that
+section. The counts are equal at the three corners.
+
+============= ============================ ============= =====================
+Level         Clock                        Setup checks  Clock-to-output arcs
+============= ============================ ============= =====================
+``bis_view``  ``core_clk``                 85            32
+``bis_view``  ``cam_clk``                  16            2
+``bis_view``  ``scan_clk``                 97            34
+``odell_bis`` ``core_clk``                 35            18
+``odell_bis`` ``cam0_clk`` to ``cam3_clk`` 15 each       none
+``odell_bis`` ``host_clk``                 22            70
+``odell_bis`` ``scan_clk``                 101           88
+============= ============================ ============= =====================
+
+``strip_clk`` leaves the top's view as a combinational arc from
+``host_clk`` and from ``scan_clk``, and the parent creates it as a generated
+clock on its own pin.
+
+12.4 Read-back
+--------------
+
+``make handoff`` ends by reading each set in one fresh OpenSTA session
+(``sta``) for each mode and corner, twelve sessions, four at a time. A
+session reads the set's netlist, parasitics and constraints, the kit's cell
+and SRAM Liberty of its corner, and for the top the partition's timing
+views from the partition's set, and nothing else. A session fails for any
+of the causes in the following table.
+
+============================================= ===========================================================
+Cause                                         Seen as
+============================================= ===========================================================
+A file is missing, or a read ends in an error ``FAIL read``
+A read warns, as the timer does of a name     ``FAIL unmatched`` for a name, ``FAIL read`` otherwise
+that matches nothing
+The constraints source a file or call a       ``FAIL read``. The session has no ``source`` while it reads
+procedure of the sign-off command's SDC file  the constraints, and none of those procedures.
+A loaded net has no parasitics                ``FAIL parasitics``
+An endpoint that no setup check or path       ``FAIL unconstrained``
+bound times
+Several clocks on a register, a loop, or a    ``FAIL setup``
+faulty generated clock
+A warning or error anywhere in the log        The make rule fails the session.
+============================================= ===========================================================
+
+The timer lists some endpoints as unconstrained that pass, because a path
+bound or one of their checks times them. These are the synchronizers behind
+asynchronous inputs and the partition pins whose views also check them
+against the other mode's clock. Ports that a path bound times in place of a
+port delay, and the partition clock pins of the other mode, are listed as
+notes. A further session for each level reads its three timing views and
+fails unless each holds setup checks against every clock of both modes,
+output arcs from the clocks that drive outputs, and exactly the signal pins
+of its LEF.
+
+``make handoff-bad`` reads a small set whose constraints name a port that
+its netlist lacks (``tests/cases/handoff_bad``). It passes only when the
+session refuses the set for that name::
+
+   FAIL unmatched: constraints: Warning 366: constraints.sdc line 19, port 'frame_sync' not found.
+
+The read-back of ``make handoff`` on 2026-12-23 at commit 8b67bed is given
+in the following table (run record "Release 1.0"). It ran in the clone of the
+clean sign-off run, whose recorded figures were its only uncommitted change,
+on the routed views of commit 51d497b, in which the top was routed with the
+partition's views of both modes. The slacks are the worst of each session.
+Those of the top rest on the partition's timing views and are estimates.
+
+============= ======= ======== ================ ================ ========
+Level         Mode    Corner   Setup slack (ns) Hold slack (ns)  Result
+============= ======= ======== ================ ================ ========
+``bis_view``  func    slow     +1.773           +0.197           pass
+``bis_view``  func    typ      +3.359           +0.101           pass
+``bis_view``  func    fast     +3.687           +0.043           pass
+``bis_view``  shift   slow     +18.073          +0.197           pass
+``bis_view``  shift   typ      +18.389          +0.101           pass
+``bis_view``  shift   fast     +18.558          +0.043           pass
+``odell_bis`` func    slow     +1.039           +0.228           pass
+``odell_bis`` func    typ      +3.287           +0.136           pass
+``odell_bis`` func    fast     +3.896           +0.085           pass
+``odell_bis`` shift   slow     +11.040          +0.175           pass
+``odell_bis`` shift   typ      +12.917          +0.123           pass
+``odell_bis`` shift   fast     +13.942          +0.057           pass
+============= ======= ======== ================ ================ ========
+
+The same read-back failed the top's earlier set (commit cff3a29), whose
+partition views held the functional mode only. In shift it found
+``scan_out[0]`` to ``scan_out[7]`` unconstrained, with the partitions'
+``scan_in[0]`` pins and the synchronizers of their ``cam_alive`` outputs,
+and the view session found no ``scan_clk`` arcs.
+
+Writing and reading both sets took 3 min 29 s in that run. On copies of the
+views of the same day (commit 51d497b, with uncommitted changes), a first
+``make handoff`` took 105 s, and a second one, which wrote nothing and read
+both sets back, took 28 s. The sessions' logs are in
+``build/handoff/read_back``, with one line a session in ``summary.txt``.
+
+12.5 What the Views Leave Out
+-----------------------------
+
+What each view leaves out is given in the following table.
+
+==================== ==========================================================================================
+View                 Left out
+==================== ==========================================================================================
+GDS                  Metal fill, which the flow does not insert
+LEF                  Every shape inside the outline, since each layer is blocked whole
+Timing views         Paths inside the level, path exceptions given with ``-through`` or ``-to`` (the views
+                     are then tighter than the level), and power tables. The top's view cannot show that
+                     ``u_view0/seam_offset`` is tied to 0.
+Netlists             Fill cells. The plain netlist has no supply pins.
+Parasitics           Corner resistance. Only the capacitance is scaled by corner.
+Constraints          The items of Section 12.2
+==================== ==========================================================================================
