@@ -66,7 +66,7 @@ if {$clock_tree_built} {
 # Parasitics and constraints
 # --------------------------------------------------------------------------
 
-proc read_parasitics {{which all}} {
+proc read_parasitics {} {
   foreach entry $::env(CHECK_SPEF) {
     set path ""
     set spef $entry
@@ -76,21 +76,24 @@ proc read_parasitics {{which all}} {
     }
     if {$path eq ""} {
       read_spef $spef
-    } elseif {$which eq "all"} {
+    } else {
       read_spef -path $path $spef
     }
   }
 }
 
 # The port budgets follow the mean clock arrival, which needs the wires, and
-# a port load set after the parasitics counts only once they are read again.
-# A second read with -path adds each block net's wire capacitance again,
-# so the blocks' parasitics are read only the second time.
-read_parasitics top
+# a port load counts only if it is set before the parasitics are read. The
+# constraints are therefore read once ahead of the parasitics and once after
+# them, and the parasitics only once, since a second read with -path adds
+# each block net's wire capacitance again.
 foreach sdc $::env(CHECK_SDC) {
   read_sdc $sdc
 }
 read_parasitics
+foreach sdc $::env(CHECK_SDC) {
+  read_sdc $sdc
+}
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
