@@ -16,7 +16,7 @@ Specification and the Odell-BIS Interface Specification now describe. The
 following table keeps each finding with its fix, the test or run that
 covers it, and the result.
 
-The results are from the clean sign-off run at commit ``51d497b`` (run
+The results are from the clean sign-off run at commit ``0d1e4d4`` (run
 record Clean Sign-off of Both Levels, 2026-12-23), in which
 ``make signoff`` from a fresh clone gave SIGNOFF PASS at both levels,
 unless a result names another run. Every bench run of that sign-off also

@@ -7,17 +7,31 @@ Clean Sign-off of Both Levels
 =====================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a fresh clone of commit
-``51d497b``, with ``build/`` linked to an empty folder. It rebuilt the
+``0d1e4d4``, with ``build/`` linked to an empty folder. It rebuilt the
 partition and the top to GDS, ran the whole sign-off of each level and then
-the project's checks. It ended with exit 0 after 54 min 46 s (four threads
-a tool), of which the top's DRC deck took 40 min. Both levels give SIGNOFF
-PASS and every check passes. ``signoff/pending`` is empty. The recorded
-figures are in ``runs/signoff.csv``.
+the project's checks. It ended with exit 0 after 50 min 48 s (four threads a
+tool), of which the top's DRC deck took 38 min. Both levels give
+SIGNOFF PASS and every check passes. ``signoff/pending`` is empty. The
+recorded figures are in ``runs/signoff.csv``.
 
-A trial of the same command at commit ``a3ac565`` gave the same layout
-figures and verdicts, but its checks timed the placed views, because the
-checks chose their views when make started (fixed in ``d6a8ed8``, see
-Section 4).
+The same command ran three times before, as the following table shows. The
+flow and its layouts were the same in all of them, and so were the sign-off
+figures; only the project's checks changed.
+
+============ ===================================================================
+Commit       Outcome
+============ ===================================================================
+``a3ac565``  SIGNOFF PASS at both levels; the checks timed the placed views,
+             because they chose their views when make started (fixed in
+             ``d6a8ed8``, which runs them in a make of their own)
+``51d497b``  SIGNOFF PASS at both levels, every check passing, but the flat
+             checks counted each partition net's wire capacitance twice in the
+             functional mode (Section 6)
+``96bced4``  stopped: the first fix read the partitions' parasitics only after
+             the constraints, which moved the shift budgets' reference and gave
+             -0.049 ns of hold at ``scan_in`` as an artifact
+``0d1e4d4``  this run
+============ ===================================================================
 
 1. Verdicts
 ===========
@@ -36,13 +50,13 @@ The verdict lines and figures of both whole runs are::
 
 Some check lines of the top's run are::
 
-   PASS  slack        48 of 48 items passed, 74 s
-   PASS  constrained  19 of 19 items passed, 163 s
-   PASS  gatesim      24 of 24 items passed, 220 s
-   PASS  ir           2 of 2 items passed, 328 s
-   PASS  mutants      2 of 2 items passed, 406 s
-   PASS  lvs          12 of 12 items passed, 458 s
-   PASS  drc          3 of 3 items passed, 2410 s
+   PASS  slack        48 of 48 items passed, 72 s
+   PASS  constrained  19 of 19 items passed, 144 s
+   PASS  gatesim      24 of 24 items passed, 241 s
+   PASS  ir           2 of 2 items passed, 349 s
+   PASS  mutants      2 of 2 items passed, 427 s
+   PASS  lvs          12 of 12 items passed, 500 s
+   PASS  drc          3 of 3 items passed, 2258 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        2 of 2 items passed, 0 s
 
@@ -51,9 +65,10 @@ The project's checks end with::
    FLAT TIMING PASS (func and shift, slow and fast corners)
    CLOCK TREE PASS: every clock within its insertion delay and skew
    FLOORPLAN TOP PASS
-   RESET SLACK PASS: 48 pin groups, 15537 pins
+   RESET SLACK PASS: 45 pin groups, 15537 pins
    X AFTER RESET PASS
    SCAN SHIFT PASS (partition chains of 1,119 and 1,118 flops; top chains of 3,292 flops)
+   VIEW ARCS PASS
 
 2. Figures Before and After
 ===========================
@@ -63,7 +78,7 @@ The following table compares the top's last whole run before this work
 are those of ``d951656`` again, since its layout did not change.
 
 =================================== ================= ================= ===================
-Figure                              ``cff3a29``       ``51d497b``       Limit or goal
+Figure                              ``cff3a29``       ``0d1e4d4``       Limit or goal
 =================================== ================= ================= ===================
 Verdict, ``odell_bis``              OPEN (1 row)      PASS              PASS
 Setup slack, func, slow (ns)        +1.444            +1.258            not negative
@@ -143,10 +158,10 @@ top's scan clock script now has a stated target: scan_clk must reach the
 partition's ``core_clk`` registers at the mean shift arrival of the top's
 own ``core_clk`` registers. After global route it gives::
 
-   Clock: u_view0 registers at 5.619 ns in shift (pin 3.183 + insertion 2.436), top registers at 5.631 ns, difference -0.012 ns
-   Clock: u_view1 registers at 5.658 ns in shift (pin 3.222 + insertion 2.436), top registers at 5.631 ns, difference +0.026 ns
-   Clock: u_view2 registers at 5.659 ns in shift (pin 3.223 + insertion 2.436), top registers at 5.631 ns, difference +0.027 ns
-   Clock: u_view3 registers at 5.619 ns in shift (pin 3.183 + insertion 2.436), top registers at 5.631 ns, difference -0.013 ns
+   Clock: u_view0 registers at 4.045 ns in shift (pin 1.609 + insertion 2.436), top registers at 4.010 ns, difference +0.035 ns
+   Clock: u_view1 registers at 4.034 ns in shift (pin 1.599 + insertion 2.436), top registers at 4.010 ns, difference +0.024 ns
+   Clock: u_view2 registers at 4.023 ns in shift (pin 1.587 + insertion 2.436), top registers at 4.010 ns, difference +0.013 ns
+   Clock: u_view3 registers at 3.970 ns in shift (pin 1.534 + insertion 2.436), top registers at 4.010 ns, difference -0.041 ns
 
 The flat shift hold margin on the final views is given by endpoint class in
 the following table (``make check-flat-timing``, fast corner, ns).
@@ -200,7 +215,37 @@ the project's flat timing, +11.040 ns on the port bounds ("unclocked") and
 The flow repairs against the kit's Liberty, the more pessimistic of the two
 at this endpoint, and was not moved to the platform's copy.
 
-6. Other Runs
+6. Parasitics Counted Twice in the Flat Checks
+==============================================
+
+The flat checks read the parasitics before the constraints, for the mean
+clock arrival that the port budgets count from, and again after them, so
+that the port loads count. In the functional mode the second read with
+``-path`` added each partition net's wire capacitance again: the net
+``u_view0/_05658_`` carried 0.0568 pF against the 0.0284 pF of its SPEF.
+The top's own nets and the shift mode were not affected. The checks now read
+the constraints, the parasitics once, and the constraints again
+(``0d1e4d4``). The following table gives the figures that moved, from the
+runs at ``51d497b`` and ``0d1e4d4`` on the same layout.
+
+=========================================== ================= =================
+Figure (functional mode unless named)       ``51d497b``       ``0d1e4d4``
+=========================================== ================= =================
+Flat setup, slow (ns)                       +0.938            +1.039
+Flat hold, fast (ns)                        +0.061            +0.043
+``core_clk`` insertion / skew, slow (ns)    3.582 / 0.464     3.247 / 0.129
+Camera clock insertion / skew, slow (ns)    1.559 / 0.059     1.397 / 0.029
+Worst reset recovery, slow (ns)             +2.619            +2.619
+Worst reset removal, fast (ns)              +0.114            +0.171
+Reset pin groups                            48                45
+Flat setup / hold, shift (ns)               +15.797 / +0.043  +15.797 / +0.043
+=========================================== ================= =================
+
+The flat setup of +1.039 ns now equals what the hand-off read-back gives
+from the stand-alone SDC. The flat hold of +0.043 ns is 18 ps below the
+figure of the faulty checks, so that figure was optimistic.
+
+7. Other Runs
 =============
 
 The kit's antenna deck, made stricter as the layout notes of sign-off
@@ -209,10 +254,9 @@ the trial run, whose layout equals this run's. It found 0 violations in
 13 min 29 s. It is not part of ``make signoff``. Metal density of the top's
 GDS was not checked (the DRC check notes "density was not checked").
 
-``make check-view-arcs`` was added after this run's commit. It passed on
-this run's views, run by hand after the run.
+``make check-view-arcs`` is part of ``make checks`` and passes in this run.
 
-7. What Is Open
+8. What Is Open
 ===============
 
 Nothing is pending. The following weaknesses are known and listed:

@@ -35,3 +35,7 @@ signoff,bis_view,51d497b,2.110,0.000,0.055,,0,767217,14010,clean make signoff fr
 signoff,odell_bis,51d497b,1.258,0.000,0.090,,0,5532109,41549,clean make signoff: SIGNOFF PASS, 30 checks; shift setup +11.127 and hold +0.090; 54 min 46 s with the partition
 check_flat_func,flat,51d497b,0.938,0.000,0.061,,,,,clean make signoff: routed views of both levels, setup at the slow corner and hold at the fast one
 check_flat_shift,flat,51d497b,15.797,0.000,0.043,,,,,clean make signoff: worst hold inside a partition (SRAM input); between the levels at least +0.188 at the fast corner
+signoff,bis_view,0d1e4d4,2.110,0.000,0.055,,0,767217,14010,final clean make signoff from a fresh clone: SIGNOFF PASS, 29 checks; figures equal to 51d497b's
+signoff,odell_bis,0d1e4d4,1.258,0.000,0.090,,0,5532109,41549,final clean make signoff: SIGNOFF PASS, 30 checks; 50 min 48 s with the partition and the checks
+check_flat_func,flat,0d1e4d4,1.039,0.000,0.043,,,,,final clean make signoff: parasitics read once (the 51d497b figures counted partition wires twice)
+check_flat_shift,flat,0d1e4d4,15.797,0.000,0.043,,,,,final clean make signoff: unchanged by the parasitics fix

@@ -18,7 +18,7 @@ along the north edge, drawn by `make top-picture-route`. The partition's own
 picture is `doc/bis_view_route.png`.
 
 **Release 1.0** (tag `v1.0`). Every figure below comes from one clean
-`make signoff` at commit `51d497b` (run record
+`make signoff` at commit `0d1e4d4` (run record
 `runs/2026-12-23-closure-signoff.rst`), unless the row names another run.
 Both levels give SIGNOFF PASS there, and every project check passes. The
 release bars (`signoff run signoff/NAME.toml --release`) pass at both levels,
@@ -35,12 +35,12 @@ are in `runs/2026-12-23-release-1.0.rst`.
 | Setup / hold, `bis_view`, shift | not negative | +18.098 / +0.055 ns | clean sign-off |
 | Setup / hold, `odell_bis`, func | not negative | +1.258 / +0.090 ns (estimate: partition timing views) | clean sign-off |
 | Setup / hold, `odell_bis`, shift | not negative | +11.127 / +0.090 ns (estimate: partition timing views) | clean sign-off |
-| Flat setup / hold, both levels, func | not negative | +0.938 / +0.061 ns | clean sign-off, `make checks` |
+| Flat setup / hold, both levels, func | not negative | +1.039 / +0.043 ns | clean sign-off, `make checks` |
 | Flat setup / hold, both levels, shift | not negative | +15.797 / +0.043 ns (port bounds +11.040 ns) | clean sign-off, `make checks` |
-| Recovery / removal, every reset pin, flat | not negative | +2.619 / +0.114 ns, 15,537 pins | clean sign-off, `make reset-report` |
+| Recovery / removal, every reset pin, flat | not negative | +2.619 / +0.171 ns, 15,537 pins | clean sign-off, `make reset-report` |
 | Reset release within one synchronizer cycle | within the cycle | at most 5.300 of 8.680 ns | `runs/reset_slack_summary.rst` |
-| `core_clk` insertion / skew, flat | 5.1 / 0.7 ns | 3.582 / 0.464 ns | clean sign-off, `make checks` |
-| Camera clock insertion / skew, flat | 4.6 / 0.6 ns | 1.559 / 0.059 ns | clean sign-off, `make checks` |
+| `core_clk` insertion / skew, flat | 5.1 / 0.7 ns | 3.247 / 0.129 ns | clean sign-off, `make checks` |
+| Camera clock insertion / skew, flat | 4.6 / 0.6 ns | 1.397 / 0.029 ns | clean sign-off, `make checks` |
 | `host_clk` insertion / skew, flat | 2.7 / 0.6 ns | 1.149 / 0.021 ns | clean sign-off, `make checks` |
 | Partition starting utilization | 56% | 55.7% (59.1% routed) | clean sign-off, `make checks` |
 | Channels between partitions | at most 40 um | 39.84 um | clean sign-off, `make checks` |
@@ -71,12 +71,12 @@ to reach a number.
 ## Closed
 
 - Both levels signed off in one clean run: `make signoff` from a fresh clone
-  at `51d497b`, 54 min 46 s, SIGNOFF PASS at both levels, every check in
+  at `0d1e4d4`, SIGNOFF PASS at both levels, every check in
   `scripts/` passing. `signoff/pending` is empty.
 - The partition's timing views carry the arcs of both modes (`make
   check-view-arcs`), so the top's shift mode times the chain ends and heads.
 - The balance of `scan_clk` between the levels is a stated target of the
-  top's scan clock script, within 0.03 ns on all four partitions.
+  top's scan clock script, met within 0.05 ns on all four partitions.
 - Hand-off views of both levels (`make handoff`), read back in fresh timer
   sessions; the restart simulation (`make restart-sim`) and the reset slack
   report (`make reset-report`) with their records.
