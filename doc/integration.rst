@@ -23,17 +23,18 @@ no item of either sign-off is pending.
 Block         Placed in            Die (um)              Sign-off                Run
 ============= ==================== ===================== ======================= ==============================================
 ``odell_bis`` the chip             4,134.24 x 1,338.12   SIGNOFF PASS, 30 checks run record "Clean Sign-off of Both Levels",
-                                                                                 commit 51d497b
+                                                                                 commit 0d1e4d4
 ``bis_view``  ``odell_bis``, 4 x   999.84 x 767.34       SIGNOFF PASS, 29 checks same run
 ============= ==================== ===================== ======================= ==============================================
 
-Each figure below names the run that produced it. "Commit 51d497b" stands
+Each figure below names the run that produced it. "Commit 0d1e4d4" stands
 for the routed views of both levels that ``make signoff`` built from a fresh
 clone of that commit, and that the whole sign-off of each level and the
 project's checks then judged in the same run (run record "Clean Sign-off of
-Both Levels"). The supply is 1.2 V nominal, and the corners are those of
-sign-off: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
--40 C).
+Both Levels"). These views are byte for byte those of the run at commit
+51d497b, since nothing that builds them changed between the two commits.
+The supply is 1.2 V nominal, and the corners are those of sign-off: slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 1. Outlines and Pins
 ====================
@@ -43,7 +44,7 @@ sign-off: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 
 The partitions stand in a row at the same height, all in orientation R0, as
 the following table shows. The positions are the lower left corners in the
-top's routed DEF of commit 51d497b. The channels between them are 39.84 um
+top's routed DEF of commit 0d1e4d4. The channels between them are 39.84 um
 wide, within the 40 um that ``make check-floorplan-top`` allows, and the
 south strip below them is 26.46 um high.
 
@@ -65,7 +66,7 @@ the west and east pins.
 ------------
 
 The top has 153 signal pins. They were counted from the PINS section of the
-routed DEF of commit 51d497b, by edge and layer, as the following table shows.
+routed DEF of commit 0d1e4d4, by edge and layer, as the following table shows.
 
 ====== ====== ====== ====== ====== =====
 Edge   Metal2 Metal3 Metal4 Metal5 Total
@@ -104,7 +105,7 @@ The supply pins are the top's horizontal TopMetal2 straps (Section 6).
 ------------------
 
 The partition has 117 signal pins, all in the east corridor of its outline.
-They were counted from its LEF abstract of commit 51d497b, and the routed DEF
+They were counted from its LEF abstract of commit 0d1e4d4, and the routed DEF
 of the same partition gives the same pins. The counts by edge and layer are
 given in the following table.
 
@@ -152,35 +153,33 @@ across both levels from the top's port. Skew is the spread of those arrivals.
 SRAM clock pins hang on the trees early by design, so they are kept out of the
 skew. The figures of the following table come from ``make check-clock-tree``
 (slow corner) and the same script at the fast corner, on the routed views of
-commit 51d497b with the flow's parasitics.
+commit 0d1e4d4 with the flow's parasitics.
 
 ============ ====== ====== ==================== ========== ==================== ========== ================
 Clock port   Period Sinks  Insertion, slow (ns) Skew, slow Insertion, fast (ns) Skew, fast Limit, slow (ns)
              (ns)                               (ns)                            (ns)       insertion, skew
 ============ ====== ====== ==================== ========== ==================== ========== ================
-``core_clk`` 8.680  13,499 3.118 to 3.582       0.464      1.344 to 1.509       0.165      5.1, 0.7
-``cam0_clk`` 13.020 402    1.500 to 1.559       0.059      0.623 to 0.643       0.019      4.6, 0.6
-``cam1_clk`` 13.020 402    1.500 to 1.559       0.059      0.623 to 0.642       0.019      4.6, 0.6
-``cam2_clk`` 13.020 402    1.500 to 1.559       0.059      0.624 to 0.643       0.019      4.6, 0.6
-``cam3_clk`` 13.020 402    1.499 to 1.559       0.059      0.623 to 0.642       0.019      4.6, 0.6
+``core_clk`` 8.680  13,499 3.118 to 3.247       0.129      1.305 to 1.398       0.093      5.1, 0.7
+``cam0_clk`` 13.020 402    1.368 to 1.397       0.029      0.573 to 0.591       0.019      4.6, 0.6
+``cam1_clk`` 13.020 402    1.368 to 1.397       0.029      0.572 to 0.591       0.019      4.6, 0.6
+``cam2_clk`` 13.020 402    1.368 to 1.397       0.029      0.573 to 0.591       0.019      4.6, 0.6
+``cam3_clk`` 13.020 402    1.368 to 1.397       0.029      0.572 to 0.591       0.019      4.6, 0.6
 ``host_clk`` 10.000 425    1.129 to 1.149       0.021      0.469 to 0.481       0.012      2.7, 0.6
 ``scan_clk`` 40.000 15,532 3.149 to 4.140       0.991      1.245 to 1.660       0.415      none
 ============ ====== ====== ==================== ========== ==================== ========== ================
 
 The ``core_clk`` sinks are the top's 6,159 registers and the 1,835 of each
-partition. Its SRAM clock pins lie at 2.71 to 3.48 ns (slow) and 1.19 to 1.47
+partition. Its SRAM clock pins lie at 2.71 to 3.16 ns (slow) and 1.19 to 1.37
 ns (fast), and the ``host_clk`` pin of the output FIFO at 0.61 ns and 0.24 ns.
 The ``scan_clk`` row is the shift mode, measured with the same arrivals by a
 query on the same views, over every scan flop of both levels. Its spread has
 no limit of its own, and flat timing in shift meets hold with it (Section 10).
-The check counts the partition's wire capacitance twice in the functional
-rows, which makes their insertion and skew pessimistic (Section 10.3).
 
 ``strip_clk`` is ``host_clk`` forwarded through the host tree and a
 ``sg13g2_buf_8``. It leaves the die 1.104 to 1.263 ns after ``host_clk``
 enters it at the slow corner and 0.457 to 0.529 ns at the fast corner (early
 and late arrivals, from the timing report of ``strip_data[0]`` on the views of
-commit 51d497b).
+commit 0d1e4d4).
 
 2.2 Partition Clock Pins
 ------------------------
@@ -189,7 +188,7 @@ The partition's trees start at clock muxes just inside its pins. The
 ``core_clk`` pin runs the ungated core clock and, behind the root clock gate,
 the datapath. The figures of the following table were measured from the
 partition's own pins, with the same arrivals and a ``sg13g2_buf_4`` driving
-each pin as its constraints set, on the routed partition of commit 51d497b. At
+each pin as its constraints set, on the routed partition of commit 0d1e4d4. At
 the top, each partition adds them to the top's trunk up to its pin.
 
 ============ ===== ==================== ========== ==================== ==========
@@ -210,7 +209,7 @@ partition's registers, which the view run writes beside them for each corner
 ideal edge at the pin, since the views carry no port driver, so they lie 0.01
 to 0.09 ns below the figures above. In shift ``scan_clk`` reaches the
 registers of each functional clock through that clock's own mux, so its
-arrival is given for each set. The means and ranges of commit 51d497b are
+arrival is given for each set. The means and ranges of commit 0d1e4d4 are
 given in the following table.
 
 ============ ============== ===== ====================== ====================== ======================
@@ -235,9 +234,9 @@ of that sum is its slow arrival from ``scan_clk`` to those registers,
 2.436 ns, which is 0.390 ns longer than from ``core_clk`` because of the
 partition's own mux and tree. The top's global routing stage logged the
 figures of the following table, at the slow corner with parasitics estimated
-from the global routes (commit 51d497b). Flat timing in shift then gives at
+from the global routes (commit 0d1e4d4). Flat timing in shift then gives at
 least +0.188 ns of hold at the fast corner on every class of path between
-the levels (``make check-flat-timing``, commit 51d497b).
+the levels (``make check-flat-timing``, commit 0d1e4d4).
 
 =========== ==================== =================== ===================== ===============
 Instance    ``scan_clk`` pin     Partition registers Top ``core_clk``      Difference (ns)
@@ -275,7 +274,7 @@ port registers, as sign-off measured them, are given in the following table.
 Level         Clock        Mode  Slow (ns)     Typical (ns)     Fast (ns)     Run
 ============= ============ ===== ============= ================ ============= ==============================================
 ``odell_bis`` ``scan_clk`` shift 3.488         2.224            1.510         run record "Clean Sign-off of Both Levels",
-                                                                              commit 51d497b
+                                                                              commit 0d1e4d4
 ``bis_view``  ``core_clk`` func  1.992         1.249            0.833         same run
 ``bis_view``  ``scan_clk`` shift 2.174         1.322            0.851         same run
 ============= ============ ===== ============= ================ ============= ==============================================
@@ -419,23 +418,24 @@ bypass and is held at 1 while the chains shift (Section 8).
 Every asynchronous reset pin of both levels is timed flat by
 ``make check-reset-slack``, and ``make reset-report`` writes its summary by
 pin group (Reset Slack Summary). Both ran on the routed views of commit
-51d497b, the summary at commit 8b67bed. Recovery is the worst slack at the
-slow corner and removal the worst at the fast one. Release runs from the
-clock edge that launches a synchronizer's output to the last pin of its group
-at the slow corner, and must fit in one cycle of that synchronizer's clock.
-The 48 groups are condensed by kind of reset in the following table. Every
+0d1e4d4, the check within ``make signoff`` and the summary after it.
+Recovery is the worst slack at the slow corner and removal the worst at the
+fast one. Release runs from the clock edge that launches a synchronizer's
+output to the last pin of its group at the slow corner, and must fit in one
+cycle of that synchronizer's clock.
+The 45 groups are condensed by kind of reset in the following table. Every
 figure is in ns.
 
 ======================================== ====== ====== ======== ======= ================
 Reset                                    Groups Pins   Recovery Removal Release / cycle
 ======================================== ====== ====== ======== ======= ================
-``rst_n`` and ``host_rst_n`` ports, to   7      22     +4.309   +0.286  none
+``rst_n`` and ``host_rst_n`` ports, to   7      22     +4.423   +0.286  none
 the first stage of each synchronizer
 Top synchronizers and                    5      1,021  +2.619   +0.228  5.300 / 8.680
 ``u_host_ctrl.running``
-Partition synchronizers, four            23     3,822  +4.108   +0.214  3.933 / 8.680
+Partition synchronizers, four            20     3,816  +5.044   +0.207  3.025 / 8.680
 partitions
-``core_rst_n`` and ``cam_rst_n`` from    12     26     +4.715   +0.114  3.469 / 8.680
+``core_rst_n`` and ``cam_rst_n`` from    12     32     +5.292   +0.171  2.602 / 8.680
 ``u_view_ctrlV``
 Tied to 1                                1      10,646 none     none    none
 ======================================== ====== ====== ======== ======= ================
@@ -445,9 +445,7 @@ The worst recovery and the longest release are those of the 861 pins behind
 synchronizer that ``cam_rst_n`` of view 2 resets in its partition
 (``u_view2/u_camera_core_reset``). Removal is not timed from the reset ports
 or across clock domains, because the constraints do not time it there. The
-check ends with ``RESET SLACK PASS: 48 pin groups, 15537 pins``. It counts
-the partition's wire capacitance twice, which moves the partition's figures
-by up to 0.94 ns, mostly to the pessimistic side (Section 10.3).
+check ends with ``RESET SLACK PASS: 45 pin groups, 15537 pins``.
 
 5. Clock Stop and Restart
 =========================
@@ -510,7 +508,7 @@ Coverage", RTL of commit 992482a with the changes of that time).
 ----------
 
 The grid of each level is given in the following table, from the grid scripts
-and flow settings of commit 51d497b.
+and flow settings of commit 0d1e4d4.
 
 ============= ========== ================ ============ ============= ===============================================
 Level         Layer      Direction        Width (um)   Pitch (um)    Where
@@ -531,7 +529,7 @@ Each partition's 13 VDD and 13 VSS TopMetal1 straps are its supply pins, and
 the top's TopMetal2 straps cross and join them. The top has 22 VDD straps,
 centred at y = 11.56 + 60 k um (k = 0 to 21), and 22 VSS straps at y = 19.56 +
 60 k um (k = 0 to 21), each 4.0 um wide and 4,134.24 um long (routed DEF of
-commit 51d497b). Each strap is a pin over its whole length and ends at both
+commit 0d1e4d4). Each strap is a pin over its whole length and ends at both
 the west and the east edge. The chip grid connects to these straps in
 TopMetal2, at those edges or in line with them. TopMetal2 is the kit's top
 metal, and the top uses every layer below it over its whole area.
@@ -548,7 +546,7 @@ own pins as ideal supplies.
 Level                Limit     Measured, VDD / VSS       Ideal supplies                 Run
 ==================== ========= ========================= ============================== ==============================================
 ``bis_view``         2%        0.046% / 0.053%           13 TopMetal1 pin shapes a net  run record "Clean Sign-off of Both Levels",
-                               (0.556 / 0.636 mV)                                       commit 51d497b
+                               (0.556 / 0.636 mV)                                       commit 0d1e4d4
 ``odell_bis``        1%        0.088% / 0.083%           66 TopMetal2 pin shapes a net  same run
                                (1.053 / 0.997 mV),
                                estimate
@@ -567,7 +565,7 @@ chip grid exists yet.
 
 The design holds the 13 SRAMs of the following table, all from the kit's SRAM
 library. Positions are lower left corners from the routed DEFs of commit
-51d497b, in the top's frame for the top's own SRAMs and in the partition's
+0d1e4d4, in the top's frame for the top's own SRAMs and in the partition's
 frame for the line stores.
 
 ============================================ ================================ ===================== ===========
@@ -598,7 +596,7 @@ Scan is full, with scan flops swapped in after the floorplan and chains
 stitched by location. Each partition has two chains, the top has two of its
 own, and the top brings all ten to ``scan_in[9:0]`` and ``scan_out[9:0]``. The
 chains of the following table were traced by ``make check-scan-shift`` on the
-routed netlists of commit 51d497b. It shifted through every chain with no
+routed netlists of commit 0d1e4d4. It shifted through every chain with no
 wrong bit, for 6,600 cycles at the top and 2,254 in the partition alone.
 
 ========== ============================== =========== =============== ================
@@ -647,8 +645,8 @@ time its switching. It reaches its loads through a tree of single-strength
 buffers and inverters, which the flow repairs for slew and load with the
 constant ports included, in the partition after placement and in the top
 after placement, after the clock tree and after global routing. A query on the
-routed views of commit 51d497b, which times ``scan_en`` as an input against
-``scan_clk`` and reads each level's parasitics once (Section 10.3), found
+routed views of commit 0d1e4d4, which times ``scan_en`` as an input against
+``scan_clk`` and loads the design as the flat checks do, found
 that it reaches the 15,536 enable pins 0.321 to 11.203 ns after the port at
 the slow corner and 0.118 to 4.242 ns at the fast corner.
 Against the ``scan_clk`` arrivals of Section 2.1, a change of ``scan_en`` at
@@ -680,7 +678,7 @@ Level         Total (mW) Clock (mW) Registers   Combinational  Macros    Run
                                     (mW)        (mW)           (mW)
 ============= ========== ========== =========== ============== ========= ==============================================
 ``odell_bis`` 129.7,     11.70      30.99       6.15           80.81     run record "Clean Sign-off of Both Levels",
-              estimate                                                   commit 51d497b
+              estimate                                                   commit 0d1e4d4
 ``bis_view``  17.34      4.29       9.86        1.21           1.98      same run
 ============= ========== ========== =========== ============== ========= ==============================================
 
@@ -705,7 +703,7 @@ what stands in for it.
 ============================================ ==============================================================================
 Item                                         State
 ============================================ ==============================================================================
-Sign-off of both levels                      SIGNOFF PASS at commit 51d497b, 30 checks at the top and 29 in the
+Sign-off of both levels                      SIGNOFF PASS at commit 0d1e4d4, 30 checks at the top and 29 in the
                                              partition. Nothing is pending, and every shift endpoint of the top is
                                              constrained, ``scan_out[0]`` to ``scan_out[7]`` included.
 Partition timing views                       Carry the arcs of both modes: ``scan_clk`` to ``scan_out``, and setup and
@@ -730,7 +728,8 @@ Top DRC                                      Run with the partitions as black bo
                                              The strict antenna deck ran once, outside ``make signoff``, on the top's
                                              GDS of a trial run at commit a3ac565 with the same layout, and found no
                                              violation. Metal density was not checked on the top's GDS.
-Flat checks in the functional mode           Count the partition's wire capacitance twice (Section 10.3).
+Parasitics in the flat checks                Read once for each level in both modes since commit 0d1e4d4. The earlier
+                                             double count is described in Section 10.3.
 Views of the top for the chip                See Section 12.
 ============================================ ==============================================================================
 
@@ -739,25 +738,23 @@ Views of the top for the chip                See Section 12.
 
 Sign-off times the top with the partition's timing views, while
 ``make check-flat-timing`` times both routed netlists flat with their
-extracted parasitics. Their worst slacks on the views of commit 51d497b are
+extracted parasitics. Their worst slacks on the views of commit 0d1e4d4 are
 given in the following table.
 
 ===== ===== ====== ============================ ==============================
 Mode  Check Corner Sign-off of the top (ns)     Flat timing (ns)
 ===== ===== ====== ============================ ==============================
-func  setup slow   +1.258                       +0.938 (inside a partition)
-func  hold  fast   +0.090                       +0.061
+func  setup slow   +1.258                       +1.039
+func  hold  fast   +0.090                       +0.043 (inside a partition)
 shift setup slow   +11.127                      +11.040 (port bounds),
                                                 +15.797 (``scan_clk``)
 shift hold  fast   +0.090                       +0.043 (inside a partition)
 ===== ===== ====== ============================ ==============================
 
-The two differ for three reasons. Sign-off of the top does not see the paths
-inside a partition, where the flat worst setup of the functional mode and the
-flat worst hold of the shift mode lie. In the functional mode the flat check
-counts the partition's wire capacitance twice (Section 10.3). Sign-off also
-reads the cell Liberty of the flow platform (revision 0.1.3), while the flow
-and the project's checks read the kit's ``libs.ref`` (revision 0.1.4). At
+The two differ for two reasons. Sign-off of the top does not see the paths
+inside a partition, where the flat worst hold of both modes lies. Sign-off
+also reads the cell Liberty of the flow platform (revision 0.1.3), while the
+flow and the project's checks read the kit's ``libs.ref`` (revision 0.1.4). At
 the first synchronizer stage of ``u_cfg_rx.u_fifo.u_ptr.g_rd_gray[0]`` in the
 top, the same netlist, parasitics and constraints give a hold slack of
 +0.109 ns with the platform's Liberty, as sign-off reports, and +0.057 ns
@@ -768,21 +765,28 @@ at that endpoint.
 10.3 Parasitics in the Flat Checks
 ----------------------------------
 
-The flat checks (``make check-flat-timing``, ``make check-clock-tree`` and
-``make check-reset-slack``) read the parasitics of both levels before and
-again after the constraints. In the functional mode the partition's nets then
-carry twice their extracted wire capacitance. The net ``u_view0/_05658_``
-shows 0.0568 pF at the slow corner, against 0.0284 pF in its SPEF and in a
-session that reads the parasitics once. The top's own nets and the shift mode
-are not affected. A query that reads each level's parasitics once, after the
-constraints, on the same views of commit 51d497b gives the figures of the
-following table. The figures of Sections 2.1 and 4 and the flat figures of
-Section 10.2 are those of the checks.
+Before commit 9f69fb0 the flat checks (``make check-flat-timing``,
+``make check-clock-tree`` and ``make check-reset-slack``) read the
+parasitics of both levels before and again after the constraints. In the
+functional mode the second read added each partition net's wire capacitance
+again (``u_view0/_05658_`` carried 0.0568 pF at the slow corner against the
+0.0284 pF of its SPEF). Commit 9f69fb0 read the partitions' parasitics only
+after the constraints, which moved the reference of the shift budgets.
+Commit 0d1e4d4 reads the constraints, then the parasitics once, then the
+constraints again. The top's own nets and the shift mode were not affected,
+and the flat reports of the shift mode are identical at commits 51d497b and
+0d1e4d4.
+
+The functional figures that moved are given in the following table, from
+the checks of ``make signoff`` at commit 51d497b and at commit 0d1e4d4 on the
+same views. The fast corner's clock figures come from the same script run
+on those views with the scripts of each commit. Every figure is in ns.
 
 ================================================ ================= =================
-Figure, functional mode                          Check (ns)        Read once (ns)
+Figure, functional mode                          Commit 51d497b    Commit 0d1e4d4
 ================================================ ================= =================
-Flat setup, slow                                 +0.938            +1.039 (top)
+Flat setup, slow                                 +0.938 (inside a  +1.039 (top)
+                                                 partition)
 Flat hold, fast                                  +0.061            +0.043 (inside a
                                                                    partition)
 Camera clock setup, slow                         +4.640            +5.696
@@ -795,13 +799,11 @@ Worst removal of a partition synchronizer        +0.214            +0.207
 Worst removal of a ``u_view_ctrlV`` reset        +0.114            +0.171
 ================================================ ================= =================
 
-Read once, the worst functional setup lies in the top
-(``u_strip_store.bank_wmask[231]``) and equals the top's figure of the
-hand-off read-back, and the worst functional hold is an SRAM data input of a
-partition's line store and equals the partition's (Section 12.4). The checks
-pass either way. Their functional hold and the removal of the partitions'
-``u_alive_reset`` synchronizers read up to 18 ps optimistic, and the other
-figures of the table pessimistic.
+The checks passed in both runs. The double count made the functional hold
+and the removal of the partitions' ``u_alive_reset`` synchronizers up to
+18 ps optimistic, and the other figures of the table pessimistic or equal.
+With it gone, the reset pins fall into 45 groups instead of 48, because the
+worst paths of some pins start at another register.
 
 11. Rebuilding the Views
 ========================
@@ -830,11 +832,10 @@ Hand-off views (Section 12)                          ``make handoff``           
 
 The checks read ``build/*/final`` by default, and ``CHECK_VIEW_FINAL`` and
 ``CHECK_TOP_FINAL`` name other routed views. ``make signoff`` rebuilds every
-level from a clean checkout. Run from a fresh clone of commit 51d497b, it
-ended with exit 0 after 54 min 46 s with four threads a tool, of which the
-top's DRC deck took 40 min (run record "Clean Sign-off of Both Levels").
-``make check-view-arcs`` was added after that commit and passed on the same
-views after the run.
+level from a clean checkout. Run from a fresh clone of commit 0d1e4d4, it
+ended with exit 0 after 50 min 48 s with four threads a tool, of which the
+top's DRC deck took 38 min (run record "Clean Sign-off of Both Levels").
+``make check-view-arcs`` is part of ``make checks`` and passed in that run.
 
 12. Hand-off Views
 ==================
@@ -890,7 +891,7 @@ TopMetal2.
 The sets of Section 12.4 hold exactly these twelve files and the manifest
 each, 86 MB for the partition and 300 MB for the top. By the checksums of
 their manifests, each GDS and the partition's LEF and three timing views are
-the files that the whole sign-off of commit 51d497b judged.
+the files that the whole sign-off of commit 0d1e4d4 judged.
 
 Each row of the manifest gives the file's name, its content, the file it
 was made from, the commit (``git rev-parse HEAD``) and whether the work tree
@@ -941,7 +942,7 @@ files and the project's constraints gave equal worst setup and hold slacks
 in both modes at the slow and fast corners on both levels. The worst port
 paths differed by at most 1.7 ps, from the reference register that each
 corner chooses (2026-12-23, commit a3ac565, on copies of the routed views of
-that day). The constraints are the same at commit 51d497b.
+that day). The constraints are the same at commit 0d1e4d4.
 
 12.3 Timing Views
 -----------------
@@ -1018,12 +1019,14 @@ session refuses the set for that name::
 
    FAIL unmatched: constraints: Warning 366: constraints.sdc line 19, port 'frame_sync' not found.
 
-The read-back of ``make handoff`` on 2026-12-23 at commit 8b67bed is given
-in the following table (run record "Release 1.0"). It ran in the clone of the
-clean sign-off run, whose recorded figures were its only uncommitted change,
-on the routed views of commit 51d497b, in which the top was routed with the
-partition's views of both modes. The slacks are the worst of each session.
-Those of the top rest on the partition's timing views and are estimates.
+The read-back of ``make handoff`` on 2026-12-23 at commit 0d1e4d4 is given
+in the following table. It ran in the clone of the clean sign-off run, with
+no uncommitted change, on the routed views of that run, in which the top was
+routed with the partition's views of both modes. The slacks are the worst of
+each session. Those of the top rest on the partition's timing views and are
+estimates. Every file of both sets has the checksum of the earlier set made
+at commit 8b67bed from the views of commit 51d497b (run record "Release
+1.0"), and every figure of the table is that set's.
 
 ============= ======= ======== ================ ================ ========
 Level         Mode    Corner   Setup slack (ns) Hold slack (ns)  Result
@@ -1048,11 +1051,12 @@ partition views held the functional mode only. In shift it found
 ``scan_in[0]`` pins and the synchronizers of their ``cam_alive`` outputs,
 and the view session found no ``scan_clk`` arcs.
 
-Writing and reading both sets took 3 min 29 s in that run. On copies of the
-views of the same day (commit 51d497b, with uncommitted changes), a first
-``make handoff`` took 105 s, and a second one, which wrote nothing and read
-both sets back, took 28 s. The sessions' logs are in
-``build/handoff/read_back``, with one line a session in ``summary.txt``.
+Writing and reading both sets took 2 min 12 s at commit 0d1e4d4, and 3 min
+29 s at commit 8b67bed. On copies of the views of the same day (commit
+51d497b, with uncommitted changes), a first ``make handoff`` took 105 s, and
+a second one, which wrote nothing and read both sets back, took 28 s. The
+sessions' logs are in ``build/handoff/read_back``, with one line a session in
+``summary.txt``.
 
 12.5 What the Views Leave Out
 -----------------------------
