@@ -7,13 +7,10 @@ Release 1.0
 =====================================
 
 Release 1.0 takes its figures from the clean ``make signoff`` at commit
-``51d497b`` (run record Clean Sign-off of Both Levels), in which both levels
+``0d1e4d4`` (run record Clean Sign-off of Both Levels), in which both levels
 give SIGNOFF PASS and every project check passes. The release bars and the
-hand-off views were run afterwards in the same clone, at commit ``8b67bed``
-with the recorded ``runs/signoff.csv`` of that run as its only change (it is
-committed in ``94da7e1``). The commits between ``51d497b`` and ``8b67bed``
-add the views check, the hand-off rules and notes, and change no stage of
-the flow, so nothing was rebuilt.
+hand-off views were run afterwards in the same clone, on the same build and
+at the same commit, with a clean work tree.
 
 1. Verdicts and Times
 =====================
@@ -23,14 +20,14 @@ The runs are given in the following table.
 ==================================================== ============ ===============================================
 Command                                              Time         Verdict
 ==================================================== ============ ===============================================
-``make signoff SIGNOFF_FLAGS=--record``              54 min 46 s  SIGNOFF PASS at both levels, every check passes
-``signoff run signoff/bis_view.toml --release``      4 min 58 s   ``SIGNOFF PASS bis_view: 30 passed``
-``signoff run signoff/odell_bis.toml --release``     10 min 49 s  ``SIGNOFF PASS odell_bis: 31 passed``
-``make handoff``                                     3 min 29 s   both sets written and read back
+``make signoff SIGNOFF_FLAGS=--record``              50 min 48 s  SIGNOFF PASS at both levels, every check passes
+``signoff run signoff/bis_view.toml --release``      3 min 11 s   ``SIGNOFF PASS bis_view: 30 passed``
+``signoff run signoff/odell_bis.toml --release``     8 min 45 s   ``SIGNOFF PASS odell_bis: 31 passed``
+``make handoff``                                     2 min 12 s   both sets written and read back
 ==================================================== ============ ===============================================
 
-The release runs also pass the ``record`` check (16 of 16 items at each
-level), which holds their figures within 2% of ``runs/signoff.csv``.
+The release runs also pass the ``record`` check, which holds their figures
+within 2% of ``runs/signoff.csv``.
 
 2. Hand-off Read-back
 =====================
@@ -63,7 +60,8 @@ the partition's timing views and are estimates.
 =====================
 
 The files of both hand-off sets are given in the following table with
-their checksums, as each set's ``manifest.tsv`` lists them.
+their checksums, as each set's ``manifest.tsv`` lists them (commit
+``0d1e4d4``, clean work tree).
 
 =========== ======================= ================================================================
 Level       File                    SHA-256
