@@ -267,3 +267,9 @@ Nothing is pending. The following weaknesses are known and listed:
 - Four top mutants survive (26 of 30), each with its reason in the
   specification's test section.
 - ``scan_en`` is untimed, since it is constant in both modes.
+- ``row_sched`` moves the awaited row to the encoder's next row whenever
+  every live view skips, where the interface specification (Section 8)
+  moves it only forward; no bench run reaches the case in which they
+  differ. The RTL is unchanged in this release.
+- The functional bench runs keep ``scan_clk`` running, which the interface
+  specification now rules out while ``scan_mode`` is 0.

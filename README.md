@@ -95,6 +95,18 @@ to reach a number.
   for slew only.
 - The stricter antenna deck found nothing on the top's GDS, but it is not
   part of `make signoff`. Metal density of the top's GDS is not checked.
+- `row_sched` sets the awaited row to the encoder's next row whenever every
+  live view skips, while the interface specification (Section 8) moves it
+  only if that row lies after the awaited one. The two differ only when the
+  encoder's row lies behind the awaited row, for example at a start just
+  before the encoder wraps; no bench run checks that case.
+- The testbench runs `scan_clk` in its functional runs, although the
+  interface specification holds it at 0 while `scan_mode` is 0.
+- The static IR drop assumes that the chip grid feeds every TopMetal2 strap
+  of the top along its length (doc/integration.rst, Section 6).
+- In the flow's own stages the shift budgets' mean arrival can take an SRAM
+  clock pin among the partition's registers; this moves only the flow's
+  repair targets, not what sign-off judges.
 
 ## Building
 
