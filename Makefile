@@ -46,6 +46,44 @@ signoff: view-signoff top-signoff
 view-ci: view-gpl view-equiv view-place check-floorplan check-floorplan-bad view-early
 
 # ==========================================================================
+# Release 1.0 layout, the start of the top's ECO
+# ==========================================================================
+
+# Release 1.0's sources are taken from its commit and built in a folder of
+# their own with release 1.0's own Makefile, so that the ECO starts from the
+# routed top that release 1.0 signed off. This needs the repository's
+# history down to that commit, and the same tools and kit.
+RELEASE_1_0_COMMIT := 6b0bc20
+RELEASE_1_0_DIR    := build/release-1.0
+RELEASE_1_0_TOP    := $(RELEASE_1_0_DIR)/src/build/odell_bis
+
+.PHONY: release-1.0
+
+$(RELEASE_1_0_DIR)/commit: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse --verify $(RELEASE_1_0_COMMIT)^{commit} > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: release 1.0 commit"; fi
+
+$(RELEASE_1_0_DIR)/src/Makefile: $(RELEASE_1_0_DIR)/commit
+	rm -rf $(RELEASE_1_0_DIR)/src && mkdir -p $(RELEASE_1_0_DIR)/src
+	git archive $$(cat $<) | tar -x -m -C $(RELEASE_1_0_DIR)/src
+
+# The routed top with its netlists, and the partition views it was built
+# with. Release 1.0's own content stamps decide what its make redoes,
+# and it takes no settings from this make.
+RELEASE_1_0_VIEWS := $(RELEASE_1_0_DIR)/src/build/bis_view
+RELEASE_1_0_FILES := $(RELEASE_1_0_TOP)/6_1_final.odb $(RELEASE_1_0_TOP)/final/odell_bis.def \
+                     $(RELEASE_1_0_TOP)/final/odell_bis.gds $(RELEASE_1_0_TOP)/synth.v
+
+$(RELEASE_1_0_FILES) &: $(RELEASE_1_0_DIR)/src/Makefile
+	MAKEFLAGS= MFLAGS= $(MAKE) -C $(RELEASE_1_0_DIR)/src top-route > $(RELEASE_1_0_DIR)/build.log 2>&1 \
+	  || (tail -30 $(RELEASE_1_0_DIR)/build.log; exit 1)
+	@tail -4 $(RELEASE_1_0_DIR)/build.log
+	@touch $(RELEASE_1_0_FILES)
+
+release-1.0: $(RELEASE_1_0_FILES)
+
+# ==========================================================================
 # View partition: files
 # ==========================================================================
 
