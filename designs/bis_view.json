@@ -79,18 +79,18 @@
     "seconds": 60,
     "instance": "dut.u_view0",
     "plusargs": [
-      "+test=model",
       "+test=workload +seed=1",
       "+test=restart +seed=3",
       "+test=waitstop +seed=9",
       "+test=offsets +seed=10",
-      "+test=steep +seed=11",
       "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=crossing +seed=5",
       "+test=config +seed=6",
       "+test=seam +seed=7",
       "+test=backpressure +seed=8",
-      "+test=capture +seed=13"
+      "+test=capture +seed=13",
+      "+test=rowwrap +seed=15",
+      "+test=drift +seed=16"
     ]
   },
   "spec": "doc/plan.rst",

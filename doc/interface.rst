@@ -57,6 +57,11 @@ Port                Dir   Width   Clock         Function
 ``scan_out``        out   10      ``scan_clk``  Scan chain outputs, 0 while ``scan_mode`` is 0
 =================== ===== ======= ============= =================================================
 
+The camera clocks and ``host_clk`` are asynchronous to ``core_clk`` and to
+each other. Each may run up to 200 ppm above or below its nominal frequency,
+measured against ``core_clk``, so the phase of every crossing drifts through
+all values.
+
 The camera interface sends one pixel on every rising edge of ``camV_clk``.
 ``camV_lval`` is 1 with the first pixel of each 512-pixel line and 0 with the
 other 511. Lines may follow each other with no gap. A new ``camV_lval``

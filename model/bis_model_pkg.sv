@@ -37,6 +37,19 @@ package bis_model_pkg;
     return (row << GRID_SHIFT) & POS_MASK;
   endfunction
 
+  // Awaited row after a decision in which no live view shows row_ready. The
+  // encoder's row E / 64 + 1 replaces r only if it lies after r as an 18-bit
+  // signed difference.
+  function automatic int unsigned awaited_row(int unsigned row, int unsigned position);
+    int unsigned encoder_row;
+    int unsigned lead;
+    encoder_row = ((position >> GRID_SHIFT) + 1) & ROW_MASK;
+    lead        = (encoder_row - row) & ROW_MASK;
+    if (lead != 0 && lead < (1 << (ROW_W - 1)))
+      return encoder_row;
+    return row & ROW_MASK;
+  endfunction
+
   function automatic int clamp(int value, int low, int high);
     if (value < low)
       return low;

@@ -199,6 +199,11 @@ package bis_score_pkg;
     bit          host_reset_since_header;
     bit          host_reset_since_rst;
 
+    // row that the next header must carry, from the awaited-row rule
+    bit          next_row_set;
+    int unsigned next_row;
+    string       next_row_reason;
+
     // release timing
     bit          timing_check;
     bit          timing_last_ok;
@@ -266,6 +271,13 @@ package bis_score_pkg;
       history_known.delete();
       for (int v = 0; v < VIEWS; v++)
         seam_last_offset[v] = 0;
+      next_row_set = 0;
+    endfunction
+
+    function void expect_next_row(int unsigned row, string reason);
+      next_row_set    = 1;
+      next_row        = row & ROW_MASK;
+      next_row_reason = reason;
     endfunction
 
     function void release_all(realtime t);
@@ -520,6 +532,11 @@ package bis_score_pkg;
       if (missing == 4'hF)
         error($sformatf("%s: sent with no present view", tag));
 
+      if (next_row_set) begin
+        if (row != next_row)
+          error($sformatf("%s: expected row %0d, %s", tag, next_row, next_row_reason));
+        next_row_set = 0;
+      end
       check_passed_over(row, dropped, t_header);
       check_sequence(row, dropped, complete, tag);
 

@@ -23,6 +23,22 @@ module odell_bis_tb;
   localparam int      STOP_LIMIT     = 64;
   localparam realtime ENABLE_LEAD    = 66.0;
   localparam realtime RESET_LEAD     = 258.0;
+  localparam int      SEEK_START     = 180;
+  localparam int      SEEK_CYCLES    = 60;
+  localparam int      HALF_RANGE     = 1 << 23;
+
+  // rowwrap: rows before the wrap at the start, rows of the step back and
+  // of the jump ahead, and the encoder moves while no view is live
+  localparam int      WRAP_ROWS      = 3;
+  localparam int      STEP_BACK      = 4;
+  localparam int      JUMP_ROWS      = 8;
+  localparam int      WRAP_MOVES [6] = '{HALF_RANGE - 64, 32, HALF_RANGE - 64, 32, HALF_RANGE,
+                                         -HALF_RANGE - 64 * STEP_BACK};
+
+  // drift: offsets from nominal frequency, ppm, and the least sweep count
+  localparam real     DRIFT_CAM_PPM [VIEWS] = '{170.0, -150.0, 190.0, -200.0};
+  localparam real     DRIFT_HOST_PPM = 160.0;
+  localparam real     DRIFT_SWEEPS   = 2.0;
 
   realtime core_period = 8.68;
   realtime cam_period  = 13.020;
@@ -135,12 +151,23 @@ module odell_bis_tb;
   bench_line   last_started    [VIEWS];
   int          cam_stops       [VIEWS];
 
+  // clock offsets from nominal, ppm, ideal edge times and pin meters
+  real         cam_ppm     [VIEWS];
+  real         host_ppm;
+  realtime     clock_edge  [VIEWS + 1];
+  int          meter_rises [VIEWS + 2];
+  realtime     meter_first [VIEWS + 2];
+  realtime     meter_last  [VIEWS + 2];
+
   // encoder
   int unsigned enc_value;
   realtime     enc_spacing;
   realtime     enc_first;
   int          enc_steps [$];
+  int          enc_moves [$];
   int          enc_step_index;
+  bit          enc_seek;
+  bit          seek_due;
   realtime     last_strobe;
   realtime     last_release;
   int          strobes;
@@ -224,12 +251,73 @@ module odell_bis_tb;
     end
   end
 
+  // scan_clk stays at 0 while scan_mode is 0. The capture runs raise
+  // scan_mode at time 0, with scan_clk at 0, and the first rising edge of
+  // scan_clk follows half a period later. scan_mode never falls within a run.
   initial begin
     forever begin
+      wait (scan_mode === 1'b1);
       #(SCAN_PERIOD / 2.0);
-      scan_clk = ~scan_clk;
+      while (scan_mode === 1'b1) begin
+        scan_clk = 1'b1;
+        #(SCAN_PERIOD / 2.0);
+        scan_clk = 1'b0;
+        #(SCAN_PERIOD / 2.0);
+      end
     end
   end
+
+  always @(posedge scan_clk)
+    if (scan_mode !== 1'b1)
+      score.error("scan_clk rose while scan_mode is 0");
+
+  // Delay to the next ideal edge of a camera clock or host_clk (VIEWS). The
+  // edges are placed from their ideal times, so that a half period that is
+  // not a whole number of picoseconds still gives its exact mean period.
+  function automatic realtime edge_step(int clock, realtime step);
+    clock_edge[clock] += step;
+    return clock_edge[clock] - $realtime;
+  endfunction
+
+  // Rising edges at the pins, cameras, host_clk as VIEWS and core_clk as
+  // VIEWS + 1. Only the drift run starts the meters.
+  function automatic void meter(int clock);
+    if (meter_rises[clock] == 0)
+      meter_first[clock] = $realtime;
+    meter_last[clock] = $realtime;
+    meter_rises[clock]++;
+  endfunction
+
+  // Constant indices, because the simulator shares one event trigger among
+  // forked copies of a process that waits on an indexed clock.
+  task automatic start_meters();
+    fork
+      forever begin
+        @(posedge cam_clk[0]);
+        meter(0);
+      end
+      forever begin
+        @(posedge cam_clk[1]);
+        meter(1);
+      end
+      forever begin
+        @(posedge cam_clk[2]);
+        meter(2);
+      end
+      forever begin
+        @(posedge cam_clk[3]);
+        meter(3);
+      end
+      forever begin
+        @(posedge host_clk);
+        meter(VIEWS);
+      end
+      forever begin
+        @(posedge core_clk);
+        meter(VIEWS + 1);
+      end
+    join_none
+  endtask
 
   // One process per camera owns its clock, its pixels and its stops.
   task automatic camera_process(int v);
@@ -240,7 +328,7 @@ module odell_bis_tb;
     int        junk;
     int        record;
     bench_line line;
-    half = cam_period / 2.0;
+    half = cam_period / (2.0 * (1.0 + cam_ppm[v] * 1.0e-6));
     x    = -1;
     line = null;
     cam_clk[v]  = 1'b0;
@@ -249,6 +337,7 @@ module odell_bis_tb;
     if (capture)
       @(negedge scan_clk);
     #(cam_phase[v]);
+    clock_edge[v] = $realtime;
     junk = cluster_junk >= 0 ? cluster_junk : random.range(1, LINE_PIX - 1);
     if (v == lagging_view)
       junk += LINE_PIX / 2;
@@ -307,7 +396,7 @@ module odell_bis_tb;
         cam_lval[v] = 1'b0;
       end
 
-      #(half + stop_len);
+      #(edge_step(v, half + stop_len));
       cam_clk[v] = !capture;
       if (stop_len > 0.0) begin
         score.camera_start(v, $realtime);
@@ -325,7 +414,7 @@ module odell_bis_tb;
         score.line_end(line, $realtime);
         x = -1;
       end
-      #(half);
+      #(edge_step(v, half));
       cam_clk[v] = 1'b0;
     end
   endtask
@@ -342,9 +431,16 @@ module odell_bis_tb;
   endfunction
 
   // Outside its stable window the position bus may carry anything, and it
-  // carries junk here so that a capture away from the strobe shows.
-  task automatic junk_until(realtime t_until);
+  // carries junk here so that a capture away from the strobe shows. A seek
+  // that falls due meanwhile is run first, and sets sought.
+  task automatic junk_until(realtime t_until, output bit sought);
+    sought = 0;
     while (t_until - $realtime > 70.0) begin
+      if (seek_due) begin
+        encoder_seek();
+        sought = 1;
+        continue;
+      end
       if ($realtime > last_strobe + enc_hold)
         enc_pos = 24'(junk_random.next());
       #70.0;
@@ -353,38 +449,95 @@ module odell_bis_tb;
       #(t_until - $realtime);
   endtask
 
-  // Strobes keep clear of every line start so that each tag is exact.
+  task automatic strobe_to(int unsigned value);
+    enc_pos = 24'(value);
+    #30.0;
+    enc_strobe  = 1'b1;
+    enc_value   = value;
+    last_strobe = $realtime;
+    strobes++;
+    for (int v = 0; v < VIEWS; v++)
+      if (last_started[v] != null && $realtime - last_started[v].t_start < 20 * core_period) begin
+        last_started[v].tag_exact = 0;
+        last_started[v].certain   = 0;
+      end
+    #60.0;
+    enc_strobe = 1'b0;
+  endtask
+
+  // Strobes keep clear of every line start so that each tag is exact. A
+  // strobe takes its step from enc_moves while that holds any, else from
+  // enc_steps in turn.
   task automatic encoder_process();
-    realtime t_next;
+    realtime     t_next;
     int unsigned next_value;
+    int          move;
+    bit          sought;
     t_next = enc_first > 0.0 ? enc_first : 300.0 + random.fraction() * enc_spacing;
     forever begin
       forever begin
-        if (t_next - strobe_after - 250.0 > $realtime)
-          junk_until(t_next - strobe_after - 250.0);
+        if (t_next - strobe_after - 250.0 > $realtime) begin
+          junk_until(t_next - strobe_after - 250.0, sought);
+          if (sought && t_next < $realtime + SEEK_CYCLES * core_period)
+            t_next = $realtime + SEEK_CYCLES * core_period;
+        end
         if (!strobe_conflict(t_next))
           break;
         t_next += strobe_step;
       end
-      junk_until(t_next - 30.0);
-      next_value = (enc_value + unsigned'(enc_steps[enc_step_index])) & POS_MASK;
-      enc_step_index = (enc_step_index + 1) % enc_steps.size();
-      enc_pos = 24'(next_value);
-      #30.0;
-      enc_strobe  = 1'b1;
-      enc_value   = next_value;
-      last_strobe = $realtime;
-      strobes++;
-      for (int v = 0; v < VIEWS; v++)
-        if (last_started[v] != null && $realtime - last_started[v].t_start < 20 * core_period) begin
-          last_started[v].tag_exact = 0;
-          last_started[v].certain   = 0;
-        end
-      #60.0;
-      enc_strobe = 1'b0;
+      junk_until(t_next - 30.0, sought);
+      if (sought) begin
+        if (t_next < $realtime + SEEK_CYCLES * core_period)
+          t_next = $realtime + SEEK_CYCLES * core_period;
+        continue;
+      end
+      if (enc_moves.size() > 0)
+        move = enc_moves.pop_front();
+      else begin
+        move           = enc_steps[enc_step_index];
+        enc_step_index = (enc_step_index + 1) % enc_steps.size();
+      end
+      next_value = (enc_value + unsigned'(move)) & POS_MASK;
+      strobe_to(next_value);
       t_next = last_strobe + enc_spacing;
     end
   endtask
+
+  // After rst_n the awaited row is row 1, and a position whose row lies
+  // behind it is never taken (Odell-BIS Interface Specification, Section 8),
+  // so r would hold until the encoder wraps. The encoder therefore climbs to
+  // its position in three forward steps of a third of the range at most.
+  // The climb starts once every running camera's view is live and shows
+  // row_skip, and ends before any view holds a line, so that row_sched
+  // follows each step. A view that is still deciding holds the decision back.
+  task automatic seek_watch();
+    forever begin
+      @(posedge rst_n);
+      if (enc_seek && awaited_row(1, enc_value) != row_of(enc_value))
+        seek_due = 1;
+    end
+  endtask
+
+  task automatic encoder_seek();
+    int unsigned target;
+    bit          sought;
+    seek_due = 0;
+    target   = enc_value;
+    if (last_release + SEEK_START * core_period > $realtime)
+      junk_until(last_release + SEEK_START * core_period, sought);
+    if (last_strobe + 150.0 > $realtime)
+      #(last_strobe + 150.0 - $realtime);
+    $display("INFO %0.1f ns: encoder climbs to %06h after rst_n", $realtime, target);
+    for (int step = 1; step <= 3; step++) begin
+      strobe_to(step == 3 ? target : (target / 3) * step);
+      if (step < 3)
+        junk_until($realtime + SEEK_CYCLES * core_period - 90.0, sought);
+    end
+  endtask
+
+  function automatic int unsigned row_of(int unsigned position);
+    return ((position >> GRID_SHIFT) + 1) & ROW_MASK;
+  endfunction
 
   // ========================================================================
   // Host side
@@ -395,12 +548,13 @@ module odell_bis_tb;
     realtime phase;
     realtime stop_len;
     int      record;
-    half  = host_period / 2.0;
+    half  = host_period / (2.0 * (1.0 + host_ppm * 1.0e-6));
     phase = random.fraction() * host_period;
     if (capture)
       @(negedge scan_clk);
     else
       #(phase);
+    clock_edge[VIEWS] = $realtime;
     forever begin
       stop_len = 0.0;
       if (host_stop_len > 0.0) begin
@@ -410,19 +564,19 @@ module odell_bis_tb;
         record = note_stop(VIEWS, $realtime - half, $sformatf("packet word %0d, row word %0d", cfg_word,
                                                               row_words.size()));
         host_domain_cut($realtime + STOP_DETECT);
-        #(stop_len);
+        #(edge_step(VIEWS, stop_len));
       end
-      #(half - SAMPLE_LEAD);
+      #(edge_step(VIEWS, half - SAMPLE_LEAD));
       host_sample();
-      #(SAMPLE_LEAD);
+      #(edge_step(VIEWS, SAMPLE_LEAD));
       host_clk = !capture;
       -> host_edge;
       if (stop_len > 0.0)
         stop_restart[record] = $realtime;
       host_commit();
-      #(DRIVE_DELAY);
+      #(edge_step(VIEWS, DRIVE_DELAY));
       host_drive();
-      #(half - DRIVE_DELAY);
+      #(edge_step(VIEWS, half - DRIVE_DELAY));
       host_clk = 1'b0;
     end
   endtask
@@ -666,6 +820,7 @@ module odell_bis_tb;
       enc_first = 800.0 + cam_period * (cluster_junk + 0.5) + 0.75 * line_time;
     fork
       encoder_process();
+      seek_watch();
       host_process();
     join_none
     $display("INFO camera clocks start at %0.3f %0.3f %0.3f %0.3f ns", cam_phase[0], cam_phase[1], cam_phase[2],
@@ -769,6 +924,16 @@ module odell_bis_tb;
     failures += expect_equal("weight before wrap", bis_row_model::angular_weight(24'hFFFFF0, 24'hFFFFE0, 24'h000020), 16);
     failures += expect_equal("le across wrap", pos_le(24'hFFFFF0, 24'h000010), 1);
     failures += expect_equal("lt across wrap", pos_lt(24'h000010, 24'hFFFFF0), 0);
+
+    // awaited row when no live view is ready
+    failures += expect_equal("awaited row after rst_n", awaited_row(0, 0), 1);
+    failures += expect_equal("awaited row ahead", awaited_row(1, 24'h000FC0), 64);
+    failures += expect_equal("awaited row at the wrap", awaited_row(1, 24'hFFFFC0), 1);
+    failures += expect_equal("awaited row same", awaited_row(64, 24'h000FFF), 64);
+    failures += expect_equal("awaited row behind", awaited_row(64, 24'h000F80), 64);
+    failures += expect_equal("awaited row 2^17 - 1 ahead", awaited_row(5, 24'h800100 - 64), 131076);
+    failures += expect_equal("awaited row 2^17 ahead", awaited_row(5, 24'h800100), 5);
+    failures += expect_equal("awaited row over the row wrap", awaited_row(262140, 24'h000100), 5);
 
     // blend weights, missing neighbour and fill
     for (int v = 0; v < VIEWS; v++)
@@ -1242,11 +1407,9 @@ module odell_bis_tb;
   // Coefficients outside the slope range that the row time is stated for,
   // where every result is still defined. The source runs at up to 3.5 pixels
   // a pixel, or turns back, and a row may take longer than 768 cycles.
-  task automatic run_steep();
+  task automatic config_steep();
     realtime longest;
-    misalign = '{0, 1, -1, 0};
-    start_bench(0);
-    release_resets();
+    int      from;
     score.timing_check = 0;
     cfg(0, 3, 10'h000);
     cfg(0, 1, 16'h7FFF);
@@ -1260,12 +1423,15 @@ module odell_bis_tb;
     cfg(3, 3, 10'h100);
     cfg(3, 1, 16'h8000);
     cfg(3, 2, 16'h8000);
-    wait_rows(12);
+    cfg_wait();
+    wait_rows(2);
+    from = score.header_times.size();
+    wait_rows(8);
     longest = 0.0;
-    for (int i = 4; i < score.header_times.size(); i++)
+    for (int i = from + 1; i < score.header_times.size(); i++)
       if (score.header_times[i] - score.header_times[i - 1] > longest)
         longest = score.header_times[i] - score.header_times[i - 1];
-    $display("INFO longest gap between rows %0d core cycles", int'(longest / core_period));
+    $display("INFO longest gap between rows with steep coefficients %0d core cycles", int'(longest / core_period));
   endtask
 
   task automatic run_resets();
@@ -1602,6 +1768,8 @@ module odell_bis_tb;
       score.error("a row was sent with every view disabled");
     cfg(7, 0, 4'hF);
     wait_rows(4);
+
+    config_steep();
   endtask
 
   // Capture range at both ends, with rows released back to back.
@@ -1706,6 +1874,181 @@ module odell_bis_tb;
     wait_rows(4);
   endtask
 
+  // The strobe after the call moves the encoder by move counts.
+  task automatic move_encoder(int move);
+    int count;
+    count = strobes;
+    enc_moves.push_back(move);
+    while (enc_moves.size() > 0 || strobes == count)
+      #(20.0);
+  endtask
+
+  // Each check below follows the awaited-row rule of the Odell-BIS Interface
+  // Specification, Section 8, as the reference model states it. rst_n
+  // clears r and the captured position, so the first decision takes r to
+  // row 1. The run starts a few rows before the position wraps, where every
+  // position lies behind row 1, so row 1 is the first row sent.
+  task automatic run_rowwrap();
+    int unsigned awaited;
+    int unsigned ahead_position;
+    int          from;
+    int          held;
+    bit          started;
+    realtime     t_ahead;
+    realtime     t_back;
+    bench_line   older;
+    bench_line   newer;
+    misalign  = '{0, 1, -1, 0};
+    enc_seek  = 0;
+    enc_value = ((1 << ENC_W) - 64 * WRAP_ROWS + random.range(8, 55)) & POS_MASK;
+    awaited   = awaited_row(0, 0);
+    if (awaited_row(awaited, enc_value) != awaited)
+      score.error($sformatf("start position %06h does not lie behind row %0d", enc_value, awaited));
+    score.expect_next_row(awaited, "the first row after rst_n, held while the position lies before the wrap");
+    start_bench(1);
+    release_resets();
+    coefficients();
+    wait_rows(3);
+
+    // No view is live, so r follows the encoder until it lies behind. A
+    // lead of exactly 2^17 rows counts as behind, one row less as ahead.
+    cfg(7, 0, 4'h0);
+    cfg_wait();
+    #(2.0 * line_time);
+    awaited = row_of(enc_value);
+    foreach (WRAP_MOVES[i]) begin
+      move_encoder(WRAP_MOVES[i]);
+      awaited = awaited_row(awaited, enc_value);
+      $display("INFO %0.1f ns: encoder at %06h, awaited row %0d", $realtime, enc_value, awaited);
+    end
+    if (awaited_row(awaited, enc_value) != awaited || row_of(enc_value) == awaited)
+      score.error($sformatf("encoder at %06h does not lie behind row %0d", enc_value, awaited));
+
+    // The views come back with no line, so they show row_skip while the
+    // encoder still lies behind, and r holds.
+    score.expect_next_row(awaited, "held while no view was live and then every view showed row_skip");
+    cfg(7, 0, 4'hF);
+    wait_rows(3);
+
+    // The encoder jumps ahead for one line of every view and then steps
+    // back behind the awaited row. Once that line is the oldest a view
+    // holds, every view shows row_skip with the encoder behind, and r holds
+    // until the encoder comes round to it again.
+    from = score.header_rows.size();
+    move_encoder(32 + 64 * JUMP_ROWS);
+    t_ahead        = last_strobe;
+    ahead_position = enc_value;
+    do begin
+      #(100.0);
+      started = 1;
+      for (int v = 0; v < VIEWS; v++)
+        if (last_started[v] == null || last_started[v].t_start < t_ahead)
+          started = 0;
+    end while (!started);
+    move_encoder(32 - 64 * (JUMP_ROWS + STEP_BACK));
+    t_back = last_strobe;
+    $display("INFO %0.1f ns: encoder %0d rows ahead at %06h, back at %06h from %0.1f ns", t_ahead, JUMP_ROWS,
+             ahead_position, enc_value, t_back);
+    wait_rows(2);
+    wait_rows(4);
+
+    held = -1;
+    for (int i = from; i < score.header_rows.size(); i++) begin
+      if (score.row_distance(score.header_rows[i - 1], score.header_rows[i]) != 1)
+        score.error($sformatf("row %0d follows row %0d while the encoder lay behind the awaited row",
+                              score.header_rows[i], score.header_rows[i - 1]));
+      if (held < 0 && score.find_pair(0, score.header_rows[i], score.header_times[i], older, newer)
+          && older.t_start > t_back && pos_lt(row_position(score.header_rows[i]), ahead_position))
+        held = i;
+    end
+    if (held < 0)
+      score.error("no row waited through the skip for lines tagged after the step back");
+    else
+      $display("INFO row %0d waited through the skip and went at %0.1f ns", score.header_rows[held],
+               score.header_times[held]);
+  endtask
+
+  // Every camera clock and host_clk runs off its nominal frequency by its
+  // own amount within the 200 ppm tolerance, while core_clk stays nominal,
+  // so that the phase of every crossing slips against core_clk. A sweep is
+  // a slip of one whole core_clk period.
+  task automatic run_drift();
+    real least;
+    int  from;
+    misalign = '{0, 1, -1, 1};
+    cam_ppm  = DRIFT_CAM_PPM;
+    host_ppm = DRIFT_HOST_PPM;
+    start_meters();
+    start_bench(0);
+    release_resets();
+    coefficients();
+
+    // the same packets again and again, across the drifting host crossing
+    fork
+      forever begin
+        #(1000.0 + random.fraction() * 2000.0);
+        coefficients();
+        cfg_wait();
+      end
+    join_none
+
+    wait_rows(3);
+    from = score.header_rows.size();
+    do begin
+      wait_rows(1);
+      least = 1.0e9;
+      for (int clock = 0; clock <= VIEWS; clock++)
+        if (phase_sweeps(clock) < least)
+          least = phase_sweeps(clock);
+    end while (least < DRIFT_SWEEPS && score.header_rows.size() < from + 40);
+    drift_record(from);
+  endtask
+
+  function automatic realtime mean_period(int clock);
+    return (meter_last[clock] - meter_first[clock]) / real'(meter_rises[clock] - 1);
+  endfunction
+
+  function automatic realtime nominal_period(int clock);
+    return clock < VIEWS ? cam_period : clock == VIEWS ? host_period : core_period;
+  endfunction
+
+  // whole core_clk periods that the clock's edges have slipped, from the
+  // periods measured at the pins
+  function automatic real phase_sweeps(int clock);
+    real ratio;
+    if (meter_rises[clock] < 2 || meter_rises[VIEWS + 1] < 2)
+      return 0.0;
+    ratio = mean_period(clock) / mean_period(VIEWS + 1) - nominal_period(clock) / nominal_period(VIEWS + 1);
+    return real'(meter_rises[clock] - 1) * (ratio < 0.0 ? -ratio : ratio);
+  endfunction
+
+  function automatic void drift_record(int from);
+    real set_ppm;
+    real got_ppm;
+    int  exact;
+    $display("RECORD drift  clock     set (ppm)  mean period (ns)  measured (ppm)  periods  sweeps");
+    for (int clock = 0; clock <= VIEWS + 1; clock++) begin
+      set_ppm = clock < VIEWS ? cam_ppm[clock] : clock == VIEWS ? host_ppm : 0.0;
+      got_ppm = (nominal_period(clock) / mean_period(clock) - 1.0) * 1.0e6;
+      $display("RECORD drift  %-8s  %9.1f  %16.6f  %14.2f  %7d  %6.2f", clock <= VIEWS ? clock_name(clock) : "core_clk",
+               set_ppm, mean_period(clock), got_ppm, meter_rises[clock] - 1, clock <= VIEWS ? phase_sweeps(clock) : 0.0);
+      if (got_ppm - set_ppm > 0.5 || set_ppm - got_ppm > 0.5)
+        score.error($sformatf("%s runs at %0.2f ppm, set to %0.1f ppm", clock_name(clock), got_ppm, set_ppm));
+      if (clock <= VIEWS && phase_sweeps(clock) < DRIFT_SWEEPS)
+        score.error($sformatf("%s slipped %0.2f core_clk periods, %0.1f wanted", clock_name(clock),
+                              phase_sweeps(clock), DRIFT_SWEEPS));
+    end
+    exact = 0;
+    for (int i = from; i < score.header_rows.size(); i++) begin
+      if (score.header_exact[i] && score.header_missing[i] == 4'h0)
+        exact++;
+      else
+        score.error($sformatf("row %0d of the drift run is not whole, present and bit-exact", score.header_rows[i]));
+    end
+    $display("RECORD drift  rows %0d to %0d, %0d present and bit-exact", score.header_rows[from],
+             score.header_rows[score.header_rows.size() - 1], exact);
+  endfunction
+
   // ========================================================================
   // Main
   // ========================================================================
@@ -1743,10 +2086,16 @@ module odell_bis_tb;
     enc_first      = 0.0;
     enc_steps      = '{32};
     enc_step_index = 0;
+    enc_seek       = 1;
+    seek_due       = 0;
     last_strobe    = -1.0e6;
     last_release   = 1.0e18;
     strobes        = 0;
+    host_ppm       = 0.0;
+    for (int clock = 0; clock < VIEWS + 2; clock++)
+      meter_rises[clock] = 0;
     for (int v = 0; v < VIEWS; v++) begin
+      cam_ppm[v]          = 0.0;
       misalign[v]         = 0;
       cam_stop_len[v]     = 0.0;
       cam_restart_lag[v]  = -1.0;
@@ -1795,6 +2144,11 @@ module odell_bis_tb;
 
     $display("INFO run %s seed %0d, SEAM_SHIFTS %0d, core period %0.3f ns", test_name, seed, SEAM_SHIFTS, core_period);
 
+    // model self-check, in every run
+    failures = model_self_check();
+    if (failures != 0)
+      score.error($sformatf("model self-check: %0d failures", failures));
+
     // A random power-up state is not a state the chip can reach, so a run
     // that starts from one judges no assertion until every domain is reset.
     random_start = $test$plusargs("verilator+rand+reset+1") || $test$plusargs("verilator+rand+reset+2");
@@ -1807,16 +2161,10 @@ module odell_bis_tb;
     host_rst_n       = 1'b0;
     host_reset_start = $realtime;
     case (test_name)
-      "model": begin
-        failures = model_self_check();
-        if (failures != 0)
-          score.error($sformatf("model self-check: %0d failures", failures));
-      end
       "workload":     run_workload();
       "restart":      run_restart();
       "waitstop":     run_waitstop();
       "offsets":      run_offsets();
-      "steep":        run_steep();
       "resets":       run_resets();
       "stopreset":    run_stopreset();
       "crossing":     run_crossing();
@@ -1825,10 +2173,12 @@ module odell_bis_tb;
       "backpressure": run_backpressure();
       "capture":      run_capture();
       "capturereset": run_capturereset();
+      "rowwrap":      run_rowwrap();
+      "drift":        run_drift();
       default:        score.error($sformatf("unknown run %s", test_name));
     endcase
 
-    if (test_name != "model" && score.rows_checked_pixels == 0)
+    if (score.rows_checked_pixels == 0)
       score.error("no row was checked");
     $display("INFO %0d rows whole, %0d cut off, %0d checked against the model, %0d words, %0d packets",
              score.rows_complete, score.rows_cut, score.rows_checked_pixels, words_total, cfg_done);
