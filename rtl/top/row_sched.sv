@@ -45,6 +45,8 @@ module row_sched
   logic                  release_row;
   logic [ROW_W-1:0]      row_next;
   logic [ROW_W-1:0]      row_from_enc;
+  logic [ROW_W-1:0]      enc_lead;
+  logic                  enc_ahead;
 
   // ========================================================================
   // View flags
@@ -106,6 +108,11 @@ module row_sched
 
   assign row_next     = row_pos + ROW_W'(1);
 
+  // The encoder's row replaces the awaited one only if it lies ahead of it
+  // as an 18-bit signed difference, so row_pos never moves backwards.
+  assign enc_lead  = row_from_enc - row_pos;
+  assign enc_ahead = enc_lead != '0 && !enc_lead[ROW_W-1];
+
   // row_pos holds through the release and the whole stream, and moves to
   // the next row only once blend is idle again.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -131,7 +138,9 @@ module row_sched
       end else if (decide) begin
         settle <= SETTLE_CYCLES;
         if (!any_ready) begin
-          row_pos <= row_from_enc;
+          if (enc_ahead) begin
+            row_pos <= row_from_enc;
+          end
         end else if (!any_free || host_down) begin
           row_pos <= row_next;
         end else begin
