@@ -32,4 +32,4 @@ sync_bit.sv ../rtl/lib/sync_bit.sv
 kit_cells.sv ../tb/kit_cells.sv
 reset_sync.sv ../rtl/lib/reset_sync.sv
 good: async_fifo_ptr.sv ../rtl/lib/async_fifo_ptr.sv
-bad: async_fifo_ptr.sv ../build/formal/bad/async_fifo_ptr.sv
+bad: async_fifo_ptr.sv ${FORMAL_BAD_DIR}/async_fifo_ptr.sv

@@ -25,4 +25,4 @@ prep -top reset_check
 reset_check.sv
 kit_cells.sv ../tb/kit_cells.sv
 good: reset_sync.sv ../rtl/lib/reset_sync.sv
-bad: reset_sync.sv ../build/formal/bad/reset_sync.sv
+bad: reset_sync.sv ${FORMAL_BAD_DIR}/reset_sync.sv

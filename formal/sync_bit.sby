@@ -26,4 +26,4 @@ prep -top sync_check
 sync_meta.sv
 sync_check.sv
 good: sync_bit.sv ../rtl/lib/sync_bit.sv
-bad: sync_bit.sv ../build/formal/bad/sync_bit.sv
+bad: sync_bit.sv ${FORMAL_BAD_DIR}/sync_bit.sv

@@ -32,6 +32,41 @@ module lib_tb;
   always #4.34 mem_clk  = ~mem_clk;
   always #20.0 scan_clk = ~scan_clk;
 
+  // The reset synchronizer's clock can stop at either level.
+  logic reset_clk    = 1'b0;
+  logic reset_clk_on = 1'b1;
+
+  always #3.7 if (reset_clk_on) reset_clk = ~reset_clk;
+
+  // The FIFO halves and the bit synchronizer run on gated clocks.
+  logic fifo_wr_enable = 1'b1;
+  logic fifo_rd_enable = 1'b1;
+  logic bit_enable     = 1'b1;
+  logic fifo_wr_clk;
+  logic fifo_rd_clk;
+  logic bit_clk;
+
+  clock_gate u_fifo_wr_gate (
+    .clk         (wr_clk),
+    .enable      (fifo_wr_enable),
+    .test_enable (1'b0),
+    .gclk        (fifo_wr_clk)
+  );
+
+  clock_gate u_fifo_rd_gate (
+    .clk         (rd_clk),
+    .enable      (fifo_rd_enable),
+    .test_enable (1'b0),
+    .gclk        (fifo_rd_clk)
+  );
+
+  clock_gate u_bit_gate (
+    .clk         (rd_clk),
+    .enable      (bit_enable),
+    .test_enable (1'b0),
+    .gclk        (bit_clk)
+  );
+
   // ========================================================================
   // FIFO traffic under resets
   // ========================================================================
@@ -46,22 +81,27 @@ module lib_tb;
   logic         rd_ready;
   logic [W-1:0] rd_data;
   logic [W-1:0] expected;
-  logic         writer_on = 1'b1;
-  int           received  = 0;
+  logic         writer_on   = 1'b1;
+  logic         reader_hold = 1'b0;
+  int           received    = 0;
+
+  // In capture the synchronizers pass the reset port straight through.
+  logic         capture_mode  = 1'b0;
+  logic         capture_rst_n = 1'b1;
 
   reset_sync u_wr_reset (
-    .clk        (wr_clk),
+    .clk        (fifo_wr_clk),
     .rst_in_n   (raw_rst_n),
-    .scan_mode  (1'b0),
-    .scan_rst_n (1'b0),
+    .scan_mode  (capture_mode),
+    .scan_rst_n (capture_rst_n),
     .rst_out_n  (wr_rst_n)
   );
 
   reset_sync u_rd_reset (
-    .clk        (rd_clk),
+    .clk        (fifo_rd_clk),
     .rst_in_n   (raw_rst_n),
-    .scan_mode  (1'b0),
-    .scan_rst_n (1'b0),
+    .scan_mode  (capture_mode),
+    .scan_rst_n (capture_rst_n),
     .rst_out_n  (rd_rst_n)
   );
 
@@ -69,12 +109,12 @@ module lib_tb;
     .W  (W),
     .AW (AW)
   ) u_fifo (
-    .wr_clk   (wr_clk),
+    .wr_clk   (fifo_wr_clk),
     .wr_rst_n (wr_rst_n),
     .wr_valid (wr_valid),
     .wr_ready (wr_ready),
     .wr_data  (wr_data),
-    .rd_clk   (rd_clk),
+    .rd_clk   (fifo_rd_clk),
     .rd_rst_n (rd_rst_n),
     .rd_valid (rd_valid),
     .rd_ready (rd_ready),
@@ -82,7 +122,7 @@ module lib_tb;
   );
 
   // writer pushes 0, 1, 2 ... from each reset on
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+  always_ff @(posedge fifo_wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_valid <= 1'b0;
       wr_data  <= '0;
@@ -94,12 +134,12 @@ module lib_tb;
   end
 
   // reader expects the same sequence and restarts at zero
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  always_ff @(posedge fifo_rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_ready <= 1'b0;
       expected <= '0;
     end else begin
-      rd_ready <= ($urandom_range(4) != 0);
+      rd_ready <= !reader_hold && ($urandom_range(4) != 0);
       if (rd_valid && rd_ready) begin
         if (rd_data != expected)
           fail($sformatf("fifo read %0d, expected %0d", rd_data, expected));
@@ -108,7 +148,7 @@ module lib_tb;
     end
   end
 
-  always @(posedge rd_clk) begin
+  always @(posedge fifo_rd_clk) begin
     if (rd_rst_n && rd_valid && rd_ready)
       received <= received + 1;
   end
@@ -127,6 +167,12 @@ module lib_tb;
     end
     wait (received >= WORDS);
 
+    // resets in capture while one half's clock is gated
+    capture_mode = 1'b1;
+    fifo_gated_reset(1'b1);
+    fifo_gated_reset(1'b0);
+    capture_mode = 1'b0;
+
     // drain and compare the counts of the last stretch
     writer_on = 1'b0;
     repeat (30) @(posedge rd_clk);
@@ -134,6 +180,43 @@ module lib_tb;
       fail("fifo not drained");
     if (expected != wr_data)
       fail($sformatf("fifo sent %0d words since reset, read %0d", wr_data, expected));
+  endtask
+
+  // Both halves are reset together while the read or the write clock is
+  // gated, with both Gray pointers two or more bits from zero and, for the
+  // read side, a word shown and not taken at the last edge.
+  task automatic fifo_gated_reset(input bit read_gated);
+    int start;
+
+    do begin
+      reader_hold = 1'b0;
+      @(posedge fifo_rd_clk);
+      reader_hold = 1'b1;
+      repeat (4) @(posedge fifo_rd_clk);
+    end while (!rd_valid || $countones(u_fifo.u_ptr.rd_gray) < 2 || $countones(u_fifo.u_ptr.wr_gray) < 2);
+
+    if (read_gated) begin
+      @(negedge rd_clk);
+      fifo_rd_enable = 1'b0;
+    end else begin
+      @(negedge wr_clk);
+      fifo_wr_enable = 1'b0;
+    end
+    #30;
+    capture_rst_n = 1'b0;
+    #($urandom_range(40) + 13.0);
+    if (wr_rst_n || rd_rst_n)
+      fail("fifo halves not held in reset in capture");
+    capture_rst_n = 1'b1;
+    #30;
+
+    reader_hold = 1'b0;
+    start       = received;
+    @(negedge rd_clk);
+    fifo_rd_enable = 1'b1;
+    @(negedge wr_clk);
+    fifo_wr_enable = 1'b1;
+    wait (received >= start + 40);
   endtask
 
   // ========================================================================
@@ -146,7 +229,7 @@ module lib_tb;
   logic reset_out_n;
 
   reset_sync u_reset_sync (
-    .clk        (wr_clk),
+    .clk        (reset_clk),
     .rst_in_n   (reset_in_n),
     .scan_mode  (reset_scan_mode),
     .scan_rst_n (reset_scan_rst_n),
@@ -157,12 +240,12 @@ module lib_tb;
     int edges;
 
     for (int r = 0; r < 5; r++) begin
-      repeat (4) @(posedge wr_clk);
+      repeat (4) @(posedge reset_clk);
       #($urandom_range(6000) / 1000.0 + 0.5);
       reset_in_n = 1'b1;
       edges = 0;
       while (!reset_out_n) begin
-        @(posedge wr_clk);
+        @(posedge reset_clk);
         #0.1;
         edges++;
       end
@@ -173,6 +256,37 @@ module lib_tb;
       #0.01;
       if (reset_out_n)
         fail("reset assertion not immediate");
+    end
+
+    // a reset pulse while the clock is stopped, first high, then low
+    for (int level = 1; level >= 0; level--) begin
+      repeat (4) @(posedge reset_clk);
+      reset_in_n = 1'b1;
+      repeat (4) @(posedge reset_clk);
+      if (level == 0)
+        @(negedge reset_clk);
+      reset_clk_on = 1'b0;
+      #20;
+      reset_in_n = 1'b0;
+      #0.01;
+      if (reset_out_n)
+        fail("reset assertion not immediate with the clock stopped");
+      #($urandom_range(6000) / 1000.0 + 2.0);
+      reset_in_n = 1'b1;
+      #20;
+      if (reset_out_n)
+        fail("reset released with the clock stopped");
+      reset_clk_on = 1'b1;
+      edges = 0;
+      while (!reset_out_n) begin
+        @(posedge reset_clk);
+        #0.1;
+        edges++;
+      end
+      if (edges != 2)
+        fail($sformatf("reset released after %0d edges from a stopped clock", edges));
+      #1;
+      reset_in_n = 1'b0;
     end
 
     // scan bypass follows the reset port with no clock
@@ -198,22 +312,51 @@ module lib_tb;
   logic bit_q;
 
   sync_bit u_sync_bit (
-    .clk   (rd_clk),
+    .clk   (bit_clk),
     .rst_n (bit_rst_n),
     .d     (bit_d),
     .q     (bit_q)
   );
 
   task automatic sync_bit_run();
-    repeat (2) @(posedge rd_clk);
+    repeat (2) @(posedge bit_clk);
     bit_rst_n = 1'b1;
     for (int t = 0; t < 40; t++) begin
       #($urandom_range(30000) / 1000.0 + 0.3);
       bit_d = ~bit_d;
-      repeat (3) @(posedge rd_clk);
+      repeat (3) @(posedge bit_clk);
       #0.1;
       if (bit_q != bit_d)
         fail("level held three edges not seen");
+    end
+
+    // A reset while the clock is gated, once with the input held at 1 and
+    // once with it rising during the gap. The output holds 0 for one edge
+    // after the gate opens and shows the input from the second.
+    for (int t = 0; t < 2; t++) begin
+      bit_d = (t == 0);
+      repeat (3) @(posedge bit_clk);
+      @(negedge rd_clk);
+      bit_enable = 1'b0;
+      #25;
+      bit_rst_n = 1'b0;
+      #0.01;
+      if (bit_q)
+        fail("bit synchronizer not cleared with its clock gated");
+      bit_d = 1'b1;
+      #($urandom_range(20000) / 1000.0 + 5.0);
+      bit_rst_n = 1'b1;
+      #25;
+      @(negedge rd_clk);
+      bit_enable = 1'b1;
+      @(posedge bit_clk);
+      #0.1;
+      if (bit_q)
+        fail("bit synchronizer output before the second edge after reset");
+      @(posedge bit_clk);
+      #0.1;
+      if (!bit_q)
+        fail("bit synchronizer output missing two edges after reset");
     end
   endtask
 
@@ -438,7 +581,7 @@ module lib_tb;
     join
     if (received < WORDS)
       fail("fifo moved too few words");
-    $display("lib_tb: %0d fifo words read across %0d resets", received, RESETS);
+    $display("lib_tb: %0d fifo words read across %0d resets, and 2 in capture with a clock gated", received, RESETS);
     if (errors == 0)
       $display("BENCH PASS");
     else

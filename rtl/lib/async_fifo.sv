@@ -56,10 +56,30 @@ module async_fifo #(
   assign rd_pop   = rd_valid && rd_ready;
   assign rd_data  = store[rd_addr];
 
-  // read hold check
+  // ========================================================================
+  // Read hold check
+  // ========================================================================
+
+  // Rising edges of rd_clk since rd_rst_n last fell, up to one, and -1
+  // before the first reset. As in reset_sync, the count is kept in the
+  // actions of two assertions, so synthesis never builds it, and the fall of
+  // rd_rst_n clears it at once, also while rd_clk is stopped.
+  int rd_edges_since_reset = -1;
+
+  a_rd_count_reset: assert property (@(negedge rd_rst_n) 1'b1)
+    rd_edges_since_reset <= 0;
+
+  a_rd_count_edge: assert property (@(posedge rd_clk) 1'b1)
+    if (!rd_rst_n || !$sampled(rd_rst_n))
+      rd_edges_since_reset <= 0;
+    else if (rd_edges_since_reset == 0)
+      rd_edges_since_reset <= 1;
+
+  // A word shown and not taken is still shown, unchanged, at the next edge,
+  // when no reset came between them.
   a_rd_data_held: assert property (
     @(posedge rd_clk) disable iff (!rd_rst_n)
-    rd_valid && !rd_ready |=> rd_valid && $stable(rd_data)
+    rd_edges_since_reset > 0 && $past(rd_valid && !rd_ready) |-> rd_valid && $stable(rd_data)
   );
 
 endmodule

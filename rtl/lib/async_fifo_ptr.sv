@@ -110,14 +110,41 @@ module async_fifo_ptr #(
     !(rd_pop && rd_empty)
   );
 
+  // Rising edges of each clock since its reset last fell, up to one, and -1
+  // before the first reset. As in reset_sync, the counts are kept in the
+  // actions of assertions, so synthesis never builds them, and a reset
+  // clears its count at once, also while its clock is stopped.
+  int wr_edges_since_reset = -1;
+  int rd_edges_since_reset = -1;
+
+  a_wr_count_reset: assert property (@(negedge wr_rst_n) 1'b1)
+    wr_edges_since_reset <= 0;
+
+  a_wr_count_edge: assert property (@(posedge wr_clk) 1'b1)
+    if (!wr_rst_n || !$sampled(wr_rst_n))
+      wr_edges_since_reset <= 0;
+    else if (wr_edges_since_reset == 0)
+      wr_edges_since_reset <= 1;
+
+  a_rd_count_reset: assert property (@(negedge rd_rst_n) 1'b1)
+    rd_edges_since_reset <= 0;
+
+  a_rd_count_edge: assert property (@(posedge rd_clk) 1'b1)
+    if (!rd_rst_n || !$sampled(rd_rst_n))
+      rd_edges_since_reset <= 0;
+    else if (rd_edges_since_reset == 0)
+      rd_edges_since_reset <= 1;
+
+  // Each Gray pointer moves at most one bit from one edge to the next, when
+  // no reset came between them.
   a_wr_gray_one_step: assert property (
     @(posedge wr_clk) disable iff (!wr_rst_n)
-    $onehot0(wr_gray ^ $past(wr_gray))
+    wr_edges_since_reset > 0 |-> $onehot0(wr_gray ^ $past(wr_gray))
   );
 
   a_rd_gray_one_step: assert property (
     @(posedge rd_clk) disable iff (!rd_rst_n)
-    $onehot0(rd_gray ^ $past(rd_gray))
+    rd_edges_since_reset > 0 |-> $onehot0(rd_gray ^ $past(rd_gray))
   );
 
   // The synchronized pointer may skip when its source runs faster, but it

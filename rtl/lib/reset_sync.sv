@@ -42,7 +42,28 @@ module reset_sync (
     .X  (rst_out_n)
   );
 
-  // assertion and release checks
+  // ========================================================================
+  // Assertion and release checks
+  // ========================================================================
+
+  // Rising edges of clk since rst_in_n last fell, up to two, and -1 before
+  // the first reset. The count is kept in the actions of two assertions, so
+  // synthesis, which drops assertions, never builds it. The fall of rst_in_n
+  // clears it at once, so a pulse while clk is stopped still counts, and an
+  // edge in the step where rst_in_n moves is not counted, as in the flops.
+  // The actions stop while assertions are off, so a run that turns them on
+  // late judges the release only from the next reset.
+  int release_edges = -1;
+
+  a_count_reset: assert property (@(negedge rst_in_n) 1'b1)
+    release_edges <= 0;
+
+  a_count_edge: assert property (@(posedge clk) 1'b1)
+    if (!rst_in_n || !$sampled(rst_in_n))
+      release_edges <= 0;
+    else if (release_edges >= 0 && release_edges < 2)
+      release_edges <= release_edges + 1;
+
   a_assert_held: assert property (
     @(posedge clk) disable iff (scan_mode)
     !rst_in_n |-> !rst_out_n
@@ -50,12 +71,12 @@ module reset_sync (
 
   a_release_two_edges: assert property (
     @(posedge clk) disable iff (scan_mode)
-    $rose(rst_out_n) |-> $past(rst_in_n) && $past(rst_in_n, 2)
+    rst_out_n && release_edges >= 0 |-> release_edges == 2
   );
 
   a_release_seen: assert property (
     @(posedge clk) disable iff (scan_mode)
-    rst_in_n && $past(rst_in_n) && $past(rst_in_n, 2) |-> rst_out_n
+    release_edges == 2 |-> rst_out_n
   );
 
 endmodule

@@ -29,15 +29,38 @@ module sync_bit #(
 
   assign q = sync_stage_tail[STAGES-1];
 
-  // transfer checks
+  // ========================================================================
+  // Transfer checks
+  // ========================================================================
+
+  // Rising edges of clk since rst_n last fell, up to STAGES + 1, and -1
+  // before the first reset. As in reset_sync, the count is kept in the
+  // actions of two assertions, so synthesis never builds it, and the fall of
+  // rst_n clears it at once, also while clk is stopped.
+  int edges_since_reset = -1;
+
+  a_count_reset: assert property (@(negedge rst_n) 1'b1)
+    edges_since_reset <= 0;
+
+  a_count_edge: assert property (@(posedge clk) 1'b1)
+    if (!rst_n || !$sampled(rst_n))
+      edges_since_reset <= 0;
+    else if (edges_since_reset >= 0 && edges_since_reset <= STAGES)
+      edges_since_reset <= edges_since_reset + 1;
+
+  // q keeps its reset value for STAGES edges, and then changes only to a
+  // level that d held STAGES or STAGES + 1 edges before. The earlier of the
+  // two counts only once it lies after the reset.
   a_no_spurious: assert property (
     @(posedge clk) disable iff (!rst_n)
-    $changed(q) |-> (q == $past(d, STAGES)) || (q == $past(d, STAGES + 1))
+    edges_since_reset >= 0 && ($changed(q) || edges_since_reset < STAGES)
+      |-> q == (edges_since_reset >= STAGES && $past(d, STAGES))
+       || q == (edges_since_reset > STAGES && $past(d, STAGES + 1))
   );
 
   a_no_miss: assert property (
     @(posedge clk) disable iff (!rst_n)
-    $past(rst_n, STAGES + 1) && $past(d, STAGES) == $past(d, STAGES + 1) |-> q == $past(d, STAGES)
+    edges_since_reset > STAGES && $past(d, STAGES) == $past(d, STAGES + 1) |-> q == $past(d, STAGES)
   );
 
 endmodule
