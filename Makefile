@@ -16,7 +16,7 @@ SHELL     := /bin/bash
 # through placement with its proof against the RTL and its floorplan checks,
 # the early sign-off of both levels' constraints, and the project's own
 # checks on their bad inputs.
-ci: ci-function formal formal-bad lib-sim view-ci view-abstract top-early checks-bad
+ci: ci-function formal formal-bad lib-sim lib-sim-bad view-ci view-abstract top-early checks-bad
 	@echo "ci: every step passed"
 
 ci-function:
@@ -97,12 +97,19 @@ PDK_REF       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEW_CELL_LIB = $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 VIEW_SRAM_LIB = $(PDK_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
+# Release 1.1's top is release 1.0's routed top with the ECO of row_sched
+# (flow/eco). The whole flow still builds a top of its own under
+# build/odell_bis/final, which sign-off and the checks do not read.
+TOP_FINAL    := build/odell_bis/eco/final
+TOP_FINAL_DB := build/odell_bis/eco/eco_7_final.odb
+
 include tools/tools.mk
 -include tools/top.mk
 -include tb/Makefile.inc
 -include formal/Makefile.inc
 -include scripts/Makefile.inc
 -include flow/handoff/Makefile.inc
+-include flow/eco/Makefile.inc
 
 # ==========================================================================
 # Content stamps

@@ -1,0 +1,128 @@
+# ==========================================================================
+# Makefile.inc -- odell_bis functional ECO on the release 1.0 layout
+# ==========================================================================
+
+ECO_DIR    := build/odell_bis/eco
+ECO_START  := build/release-1.0/src/build/odell_bis
+ECO_CONFIG := flow/top/config.tcl
+ECO_BASE   := flow/eco/settings.tcl flow/top/scenes.tcl flow/top/config.tcl flow/common/platform.tcl
+
+# Netlists are compared with the slow cell library's functions and the
+# blocks' pin directions.
+ECO_LIBERTY   = $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_LEFS      = $(foreach sram,$(TOP_SRAMS),$(PDK_REF)/sg13g2_sram/lef/$(sram).lef) build/bis_view/abstract/bis_view.lef
+ECO_CELLS     = --liberty $(ECO_LIBERTY) $(foreach lef,$(ECO_LEFS),--lef $(lef))
+ECO_FUNCTIONS = flow/eco/netlist.py flow/eco/diff.py
+
+# The new netlist is the current RTL's synthesis, with the partition's
+# current views.
+ECO_NEW_NETLIST := $(TOP_DIR)/synth.v
+
+.PHONY: eco eco-diff-bad
+
+eco: $(ECO_DIR)/final/odell_bis.gds $(ECO_DIR)/reports/eco_7_summary.txt
+	@cat $(ECO_DIR)/reports/eco_7_final_slack.txt $(ECO_DIR)/reports/eco_7_final_changed.txt
+	@cat $(ECO_DIR)/reports/eco_7_summary.txt
+
+# ECO stage: $(call eco_stage,SCRIPT,LOG)
+eco_stage = mkdir -p $(ECO_DIR)/logs && \
+	{ $(call pnr_stage,$(ECO_CONFIG),flow/eco/$(1).tcl,$(ECO_DIR)/logs/$(2).log) \
+	  || { tail -30 $(ECO_DIR)/logs/$(2).log; exit 1; }; } && \
+	$(call check_matches,$(ECO_DIR)/logs/$(2).log)
+
+# ==========================================================================
+# Start and difference
+# ==========================================================================
+
+# The start database comes from the release 1.0 build, whose rule lies
+# elsewhere. The partition views must equal the ones it was built with.
+$(ECO_DIR)/eco_1_start.odb: $(ECO_START)/6_1_final.odb $(ECO_START)/final/odell_bis.def flow/eco/start.tcl $(ECO_BASE) \
+                             $(TOP_VIEW) build/bis_view/final/bis_view.gds
+	@$(call eco_stage,start,eco_1_start)
+	@grep -h '^Start:' $(ECO_DIR)/logs/eco_1_start.log
+
+$(ECO_DIR)/eco_1_start.v: $(ECO_DIR)/eco_1_start.odb
+
+# Registers whose next state changed, by proof on both synthesized
+# netlists, with the new netlist's cone of each
+$(ECO_DIR)/eco_2_cones.txt: $(ECO_START)/synth.v $(ECO_NEW_NETLIST) $(ECO_FUNCTIONS)
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	python3 flow/eco/diff.py --old $(ECO_START)/synth.v --new $(ECO_NEW_NETLIST) $(ECO_CELLS) \
+	  --work $(ECO_DIR)/diff/synth --cones $@ --report $(ECO_DIR)/reports/eco_2_diff.json \
+	  > $(ECO_DIR)/logs/eco_2_diff.log 2>&1 || (tail -20 $(ECO_DIR)/logs/eco_2_diff.log; exit 1)
+	@head -1 $(ECO_DIR)/logs/eco_2_diff.log
+
+# ==========================================================================
+# Patch, placement and routes
+# ==========================================================================
+
+# The patched netlist must differ from the start at the changed points
+# alone, and equal the new netlist there.
+$(ECO_DIR)/eco_3_plan.txt: $(ECO_DIR)/eco_2_cones.txt $(ECO_DIR)/eco_1_start.v flow/eco/plan.py flow/eco/netlist.py
+	python3 flow/eco/plan.py --cones $(ECO_DIR)/eco_2_cones.txt --netlist $(ECO_DIR)/eco_1_start.v $(ECO_CELLS) \
+	  --plan $@ --report $(ECO_DIR)/reports/eco_3_plan.json > $(ECO_DIR)/logs/eco_3_plan.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/logs/eco_3_plan.log; exit 1)
+	@cat $(ECO_DIR)/logs/eco_3_plan.log
+
+$(ECO_DIR)/eco_3_patch.odb: $(ECO_DIR)/eco_3_plan.txt $(ECO_DIR)/eco_1_start.odb flow/eco/patch.tcl $(ECO_BASE) \
+                             $(ECO_FUNCTIONS) $(ECO_NEW_NETLIST)
+	@$(call eco_stage,patch,eco_3_patch)
+	@grep -h '^Patch:' $(ECO_DIR)/logs/eco_3_patch.log
+	$(call eco_compare,$(ECO_DIR)/eco_3_patch.v,eco_3)
+
+# $(call eco_compare,NETLIST,STAGE)
+eco_compare = \
+	python3 flow/eco/diff.py --old $(ECO_DIR)/eco_1_start.v --new $(1) $(ECO_CELLS) --work $(ECO_DIR)/diff/$(2)_start \
+	  --expect $(ECO_DIR)/eco_2_cones.txt > $(ECO_DIR)/logs/$(2)_start_diff.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/$(2)_start_diff.log; exit 1; }; \
+	head -1 $(ECO_DIR)/logs/$(2)_start_diff.log; \
+	python3 flow/eco/diff.py --old $(ECO_NEW_NETLIST) --new $(1) $(ECO_CELLS) --work $(ECO_DIR)/diff/$(2)_synth \
+	  --only $(ECO_DIR)/eco_2_cones.txt --expect none > $(ECO_DIR)/logs/$(2)_synth_diff.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/$(2)_synth_diff.log; exit 1; }; \
+	head -1 $(ECO_DIR)/logs/$(2)_synth_diff.log
+
+$(ECO_DIR)/eco_4_place.odb: $(ECO_DIR)/eco_3_patch.odb flow/eco/place.tcl $(ECO_BASE)
+	@$(call eco_stage,place,eco_4_place)
+	@grep -h '^Place:' $(ECO_DIR)/logs/eco_4_place.log
+
+$(ECO_DIR)/eco_5_route.odb: $(ECO_DIR)/eco_4_place.odb flow/eco/route.tcl $(ECO_BASE)
+	@$(call eco_stage,route,eco_5_route)
+	@grep -h '^Route:' $(ECO_DIR)/logs/eco_5_route.log
+
+# ==========================================================================
+# Timing and final views
+# ==========================================================================
+
+$(ECO_DIR)/eco_6_check.odb: $(ECO_DIR)/eco_5_route.odb flow/eco/check.tcl flow/top/report.tcl $(ECO_BASE)
+	@$(call eco_stage,check,eco_6_check)
+	@grep -h '^Check:' $(ECO_DIR)/logs/eco_6_check.log
+
+$(ECO_DIR)/final/odell_bis.def $(ECO_DIR)/final/odell_bis.v &: $(ECO_DIR)/eco_6_check.odb flow/eco/final.tcl flow/top/report.tcl $(ECO_BASE) $(ECO_FUNCTIONS)
+	@$(call eco_stage,final,eco_7_final)
+	$(call eco_compare,$(ECO_DIR)/final/odell_bis.v,eco_7)
+
+# The GDS takes the current partition GDS, equal to release 1.0's.
+$(ECO_DIR)/final/odell_bis.gds: $(ECO_DIR)/final/odell_bis.def flow/common/merge_gds.py
+	$(KLAYOUT) -r flow/common/merge_gds.py -rd def_file=$< \
+	  -rd "lefs=$(TOP_GDS_LEFS)" -rd "cells=$(TOP_GDS_CELLS)" -rd layer_map=$(TOP_LAYER_MAP) \
+	  -rd design=odell_bis -rd gds_file=$@ > $(ECO_DIR)/logs/eco_7_gds.log 2>&1 || (tail -20 $(ECO_DIR)/logs/eco_7_gds.log; exit 1)
+	@tail -1 $(ECO_DIR)/logs/eco_7_gds.log
+
+$(ECO_DIR)/reports/eco_7_summary.txt: $(ECO_START)/final/odell_bis.def $(ECO_DIR)/final/odell_bis.def flow/eco/summary.py
+	python3 flow/eco/summary.py --start $(ECO_START)/final/odell_bis.def --final $(ECO_DIR)/final/odell_bis.def \
+	  --fill 'sg13g2_fill_*' --report $(ECO_DIR)/reports/eco_7_summary.json --text $@ > /dev/null
+
+# ==========================================================================
+# Check on a bad input
+# ==========================================================================
+
+# The start's own netlist against the new one at the changed points must
+# fail, since it still holds the old cones.
+eco-diff-bad: $(ECO_DIR)/eco_2_cones.txt $(ECO_DIR)/eco_1_start.v
+	@if python3 flow/eco/diff.py --old $(ECO_NEW_NETLIST) --new $(ECO_DIR)/eco_1_start.v $(ECO_CELLS) \
+	    --work $(ECO_DIR)/diff/bad --only $(ECO_DIR)/eco_2_cones.txt --expect none \
+	    > $(ECO_DIR)/logs/eco_diff_bad.log 2>&1; then \
+	  echo "eco-diff-bad: the comparison passed the unpatched netlist"; exit 1; \
+	else \
+	  tail -1 $(ECO_DIR)/logs/eco_diff_bad.log; echo "eco-diff-bad: the comparison refused it"; \
+	fi
