@@ -139,8 +139,10 @@ top-route: $(TOP_DIR)/final/odell_bis.gds
 
 # One whole sign-off runs on the machine at a time, so this waits for any
 # other to end. It needs the partition's own whole run, which the check
-# levels reads under build/signoff.
-top-signoff: top-route
+# levels reads under build/signoff. The layout it judges is release 1.0's
+# top with the ECO, and the netlist it proves that against is the current
+# RTL's synthesis.
+top-signoff: top-synth eco
 	@while pgrep -fa '[s]ignoff run' | grep -v -e '--only' -e '--early' | grep -q .; do \
 	  echo "top-signoff: waiting for another whole sign-off run"; sleep 60; done
 	signoff run signoff/odell_bis.toml $(SIGNOFF_FLAGS) --out build/signoff/odell_bis.full
@@ -156,7 +158,7 @@ top-early: $(TOP_DIR)/synth.v
 # routed picture's layout and the partition's LEF can be set on the command
 # line, and so can its log.
 TOP_PICTURE_LEF ?= build/bis_view/abstract/bis_view.lef
-TOP_PICTURE_DEF ?= $(TOP_DIR)/final/odell_bis.def
+TOP_PICTURE_DEF ?= $(TOP_FINAL)/odell_bis.def
 TOP_PICTURE_LOG ?= $(TOP_DIR)/logs/picture_route.log
 
 # $(call top_picture,DEF,PNG,WIDTH,LOG)
