@@ -102,7 +102,7 @@
       "+test=config +seed=6",
       "+test=seam +seed=7",
       "+test=backpressure +seed=8",
-      "+test=capture +seed=13",
+      "+test=capturereset +seed=14",
       "+test=rowwrap +seed=15",
       "+test=drift +seed=16"
     ]
