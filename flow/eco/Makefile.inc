@@ -97,7 +97,10 @@ $(ECO_DIR)/eco_6_check.odb: $(ECO_DIR)/eco_5_route.odb flow/eco/check.tcl flow/t
 	@$(call eco_stage,check,eco_6_check)
 	@grep -h '^Check:' $(ECO_DIR)/logs/eco_6_check.log
 
-$(ECO_DIR)/final/odell_bis.def $(ECO_DIR)/final/odell_bis.v &: $(ECO_DIR)/eco_6_check.odb flow/eco/final.tcl flow/top/report.tcl $(ECO_BASE) $(ECO_FUNCTIONS)
+ECO_FINAL_VIEWS := $(ECO_DIR)/eco_7_final.odb \
+                   $(foreach name,def v spef slow.spef fast.spef,$(ECO_DIR)/final/odell_bis$(if $(filter def v spef,$(name)),.,_)$(name))
+
+$(ECO_FINAL_VIEWS) &: $(ECO_DIR)/eco_6_check.odb flow/eco/final.tcl flow/top/report.tcl $(ECO_BASE) $(ECO_FUNCTIONS)
 	@$(call eco_stage,final,eco_7_final)
 	$(call eco_compare,$(ECO_DIR)/final/odell_bis.v,eco_7)
 
