@@ -36,6 +36,14 @@ Both Levels"). These views are byte for byte those of the run at commit
 The supply is 1.2 V nominal, and the corners are those of sign-off: slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
+Release 1.1 changes only the next-state logic of ``row_pos`` in the top, by
+an ECO on the routed top of commit 0d1e4d4 (run record "Row Release ECO of
+the Top Level"). Its die, pins, clock tree, partitions and the places of all
+other cells are those of commit 0d1e4d4, which sign-off's ``frozen`` check
+holds, so the figures below stand for release 1.1 too, except power, which
+follows the workload run of each release. Release 1.1's own sign-off
+figures, power among them, are in run record "Release 1.1".
+
 1. Outlines and Pins
 ====================
 

@@ -17,13 +17,32 @@ partitions along the south edge, the four strip banks and the output FIFO
 along the north edge, drawn by `make top-picture-route`. The partition's own
 picture is `doc/bis_view_route.png`.
 
-**Release 1.0** (tag `v1.0`). Every figure below comes from one clean
-`make signoff` at commit `0d1e4d4` (run record
-`runs/2026-12-23-closure-signoff.rst`), unless the row names another run.
-Both levels give SIGNOFF PASS there, and every project check passes. The
-release bars (`signoff run signoff/NAME.toml --release`) pass at both levels,
-and `make handoff` builds and reads back both sets; their times and checksums
-are in `runs/2026-12-23-release-1.0.rst`.
+**Release 1.1.** Every figure below comes from one clean `make signoff` at
+commit `a9d7bf1` (run record `runs/2026-12-23-release-1.1.rst`), unless
+the row names another run. Both levels give SIGNOFF PASS there, and every
+project check passes. The release bars pass at both levels, and `make
+handoff` builds and reads back both sets. Release 1.1 corrects the row
+release rule of `row_sched` by an ECO on release 1.0's routed top, which
+keeps every other cell where release 1.0 put it (run record
+`runs/2026-12-23-eco-1.1.rst`). The partition is that of release 1.0, with
+the same checksums.
+
+## Releases
+
+Each release is named by the commit of its figures, since a tag does not
+travel with the main branch. The releases are given in the following table.
+
+| Release | Commit of its figures | Run record | What changed |
+|---|---|---|---|
+| 1.0 | `0d1e4d4` (documents at `6b0bc20`) | `runs/2026-12-23-release-1.0.rst` | first release |
+| 1.1 | `a9d7bf1` | `runs/2026-12-23-release-1.1.rst`, `runs/2026-12-23-eco-1.1.rst` | row release rule of Interface Section 8 by an ECO of the top; wrapper assertions; runs `rowwrap` and `drift` |
+
+Release 1.0 is built from its commit in a folder of its own:
+`git worktree add ../odell-bis-1.0 6b0bc20`, link its `build/` to an empty
+folder, and run `make signoff` there. `make release-1.0` does the same for
+the routed top alone under `build/release-1.0`, from `git archive`, and the
+ECO starts from that database, so the repository's history down to
+`6b0bc20` is needed.
 
 ## Targets and results
 
@@ -71,37 +90,47 @@ to reach a number.
 ## Closed
 
 - Both levels signed off in one clean run: `make signoff` from a fresh clone
-  at `0d1e4d4`, SIGNOFF PASS at both levels, every check in
-  `scripts/` passing. `signoff/pending` is empty.
+  at `a9d7bf1`, SIGNOFF PASS at both levels, every check in `scripts/`
+  passing. `signoff/pending` is empty.
+- The row release rule of the interface specification (Section 8): the run
+  `rowwrap` fails on release 1.0's `row_sched` and passes on release 1.1's;
+  the top is patched by `make eco` on release 1.0's routed top, and
+  sign-off's `frozen` check holds placement, pins, pin order, outline and
+  clock tree to release 1.0 (123 cells added, 46 removed, none moved).
+- The former misses `stopreset` and `capturereset` pass: their assertions in
+  the crossing wrappers now look back only over clock edges after the unit's
+  last reset, and `make lib-sim-bad` shows each failing on a broken copy of
+  its unit. The design was right in both.
+- The bench holds `scan_clk` at 0 while `scan_mode` is 0, and the run
+  `drift` runs every camera clock and `host_clk` off nominal, within the 200
+  ppm that the interface specification states, so each crossing slips
+  through every phase of `core_clk`.
 - The partition's timing views carry the arcs of both modes (`make
-  check-view-arcs`), so the top's shift mode times the chain ends and heads.
-- The balance of `scan_clk` between the levels is a stated target of the
-  top's scan clock script, met within 0.05 ns on all four partitions.
-- Hand-off views of both levels (`make handoff`), read back in fresh timer
-  sessions; the restart simulation (`make restart-sim`) and the reset slack
-  report (`make reset-report`) with their records.
+  check-view-arcs`); hand-off views of both levels (`make handoff`), read
+  back in fresh timer sessions.
 
 ## Open
 
-- Two bench runs fail on the RTL's own assertions and stay in as listed
-  misses: `stopreset` (`a_release_seen` in `reset_sync`, which samples its
-  input only at clock edges, so a reset pulse during a clock stop trips it)
-  and `capturereset` (the FIFO wrappers' crossing assertions after a reset
-  in capture). The rows of both runs are exact. Neither run is among those
-  that sign-off reads (doc/plan.rst, Section 10.2).
 - Four top mutants survive (26 of 30, the bar is 26); doc/plan.rst, Section
   10.2, gives why no port shows them.
+- Sign-off's bench runs take about 46 s in all (run record Release 1.1),
+  over the 40 s after which sign-off notes that gate-level runs and mutants
+  slow down. It is a note, not a failure.
+- Sign-off takes twelve runs, so `stopreset` runs in `make bench` only;
+  `capturereset`, which begins as `capture` does, stands for both.
+  `stopreset` also drives `host_rst_n` for less than 8 host cycles while
+  `host_clk` is stopped, which the interface specification does not allow.
+- After `rst_n` the awaited row is row 1. With the encoder in the upper half
+  of its range, Section 8 holds it there until the encoder passes row 1, up
+  to 2^17 rows. This follows the specification as written; the bench lets
+  the encoder climb to row 1 after each `rst_n`.
 - `scan_en` is constant in both modes and so untimed; its tree is repaired
   for slew only.
-- The stricter antenna deck found nothing on the top's GDS, but it is not
-  part of `make signoff`. Metal density of the top's GDS is not checked.
-- `row_sched` sets the awaited row to the encoder's next row whenever every
-  live view skips, while the interface specification (Section 8) moves it
-  only if that row lies after the awaited one. The two differ only when the
-  encoder's row lies behind the awaited row, for example at a start just
-  before the encoder wraps; no bench run checks that case.
-- The testbench runs `scan_clk` in its functional runs, although the
-  interface specification holds it at 0 while `scan_mode` is 0.
+- The stricter antenna deck was run on release 1.0's top GDS only, by hand,
+  and is not part of `make signoff`. Metal density of the top's GDS is not
+  checked.
+- The ECO's steps rerun by file dates, not by content stamps as the flow's
+  stages do; a fresh build makes them all.
 - The static IR drop assumes that the chip grid feeds every TopMetal2 strap
   of the top along its length (doc/integration.rst, Section 6).
 - In the flow's own stages the shift budgets' mean arrival can take an SRAM
@@ -119,7 +148,10 @@ off. `build/` holds every result and is never committed.
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | The test command, which CI runs: sign-off groups lock, design, bench, coverage and mutants at both levels, model checks of the crossing wrappers, the partition's flow with its equivalence proof, floorplan and early sign-off checks, and the project's checks on bad inputs | about 8 min |
-| `make signoff` | Every level from a clean checkout to GDS, the whole sign-off of each level, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/`) | about 55 min |
+| `make signoff` | The partition from a clean checkout to GDS and its whole sign-off, release 1.0's top rebuilt from its commit, the ECO of the top, its whole sign-off, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/`) | about 2 h (partition 30 min, top 100 min) |
+| `make eco` | The top's ECO on release 1.0's routed top, one database a step, in `build/odell_bis/eco/` | about 15 min |
+| `make release-1.0` | Release 1.0's routed top, built from commit `6b0bc20` under `build/release-1.0` | about 8 min |
+| `make lib-sim-bad` | The wrapper self-check on seven broken copies of the wrappers, each of which must fail its named assertions | about 2 min |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of both levels into `build/handoff/`, read back in fresh timer sessions | about 4 min |
 | `make restart-sim` | The clock stop and restart simulation and its record | seconds |
 | `make reset-report` | Flat recovery and removal of every reset pin, and `runs/reset_slack_summary.rst` | about 3 min |
@@ -129,11 +161,11 @@ off. `build/` holds every result and is never committed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog: `bis_pkg`, wrappers in `lib/`, the partition in `view/`, the top in `top/` (frozen at `d951656`) |
+| `rtl/` | SystemVerilog: `bis_pkg`, wrappers in `lib/`, the partition in `view/`, the top in `top/` |
 | `model/`, `tb/` | Reference model and the self-checking top-level testbench |
 | `formal/` | Model checks of the crossing wrappers with two asynchronous clocks |
 | `constraints/` | SDC of each level by mode (`func`, `shift`), and the constraints of the timing views |
-| `flow/` | Stage scripts of the layout flow, one per stage, and the hand-off views |
+| `flow/` | Stage scripts of the layout flow, one per stage, the top's ECO (`flow/eco/`) and the hand-off views |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations, locked limits and the list of open items |
