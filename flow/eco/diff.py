@@ -4,7 +4,6 @@
 # ==========================================================================
 
 import argparse
-import fnmatch
 import json
 import os
 import re
@@ -26,9 +25,6 @@ def arguments():
     parser.add_argument("--cones", help="file for the changed points and the new netlist's cones")
     parser.add_argument("--report", help="JSON summary")
     parser.add_argument("--only", help="compare only the points of this cone file")
-    parser.add_argument("--pins", default="*", help="compare only register and block pins that match")
-    parser.add_argument("--inserted", action="append", default=[],
-                        help="registers that only the new netlist holds (glob)")
     parser.add_argument("--expect", default="any",
                         help="none, or a cone file: fail unless nothing, or exactly its points, changed")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each prover run")
@@ -207,13 +203,10 @@ def main():
     wanted = set(read_points(options.only)) if options.only else None
 
     def kept(point):
-        if wanted is not None:
-            return point in wanted
-        return point[0] == "port" or fnmatch.fnmatchcase(point[2], options.pins)
+        return wanted is None or point in wanted
 
     only_old = sorted(point_name(p) for p in old_points if p not in new_points and kept(p))
-    only_new = sorted(point_name(p) for p in new_points if p not in old_points and kept(p)
-                      and not any(fnmatch.fnmatchcase(p[1], pattern) for pattern in options.inserted))
+    only_new = sorted(point_name(p) for p in new_points if p not in old_points and kept(p))
     if only_old or only_new:
         raise SystemExit(f"diff: unmatched points, old only {only_old[:10]} ({len(only_old)}), "
                          f"new only {only_new[:10]} ({len(only_new)})")

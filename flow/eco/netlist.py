@@ -397,23 +397,3 @@ def evaluate(function, values, mask=1):
 
     return either()
 
-
-def truth_table(cell, output, inputs):
-    """Output value for each input combination, the first input as the lowest bit."""
-    table = 0
-    for row in range(1 << len(inputs)):
-        values = {pin: (row >> bit) & 1 for bit, pin in enumerate(inputs)}
-        table |= evaluate(cell.functions[output], values) << row
-    return table
-
-
-def canonical(table, roots):
-    """Truth table and input signals, with the inputs sorted by signal."""
-    order = sorted(range(len(roots)), key=lambda index: roots[index])
-    sorted_table = 0
-    for row in range(1 << len(roots)):
-        original = 0
-        for new_bit, old_bit in enumerate(order):
-            original |= ((row >> new_bit) & 1) << old_bit
-        sorted_table |= ((table >> original) & 1) << row
-    return (tuple(roots[index] for index in order), sorted_table)

@@ -32,5 +32,4 @@ set start_views {
 # Names
 # --------------------------------------------------------------------------
 
-set eco_prefix      eco_
 set eco_fill_prefix ECO_FILLER_

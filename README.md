@@ -19,9 +19,9 @@ picture is `doc/bis_view_route.png`.
 
 **Release 1.1.** Every figure below comes from one clean `make signoff` at
 commit `a9d7bf1` (run record `runs/2026-12-23-release-1.1.rst`), unless
-the row names another run. Both levels give SIGNOFF PASS there, and every
-project check passes. The release bars pass at both levels, and `make
-handoff` builds and reads back both sets. Release 1.1 corrects the row
+the row names another run. Both levels give SIGNOFF PASS there. The
+partition's release bars pass; the top's release bars, `make handoff` and
+the project's checks on the patched top did not finish and are open. Release 1.1 corrects the row
 release rule of `row_sched` by an ECO on release 1.0's routed top, which
 keeps every other cell where release 1.0 put it (run record
 `runs/2026-12-23-eco-1.1.rst`). The partition is that of release 1.0, with
@@ -91,7 +91,7 @@ to reach a number.
 
 - Both levels signed off in one clean run: `make signoff` from a fresh clone
   at `a9d7bf1`, SIGNOFF PASS at both levels, every check in `scripts/`
-  passing. `signoff/pending` is empty.
+  passing at release 1.0; at release 1.1 the checks did not finish. `signoff/pending` is empty.
 - The row release rule of the interface specification (Section 8): the run
   `rowwrap` fails on release 1.0's `row_sched` and passes on release 1.1's;
   the top is patched by `make eco` on release 1.0's routed top, and
