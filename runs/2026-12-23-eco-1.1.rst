@@ -158,6 +158,15 @@ views have the checksums of the release 1.0 record (run record Release
 7. Not Done or Not Checked
 ==========================
 
+- The check step stops where repair would be needed. It has no repair of
+  its own, and none was needed here.
+- The incremental global route re-guided nets around congestion, and the
+  detailed router moved the wires of 17 nets outside the touched set.
+- The change search compares register inputs with register outputs free,
+  so logic that differs only in unreachable states would also be flagged.
+  Here it flagged exactly the 18 ``row_pos`` inputs. One reused net was
+  matched by random simulation alone, because its support spans more than
+  20 leaves; the full comparison of the final netlist covers it.
 - The ECO's stages rerun by file dates, not by content stamps as the flow's
   stages do. A fresh build makes them all.
 - The start database needs the repository's history down to commit
