@@ -712,7 +712,8 @@ what stands in for it.
 Item                                         State
 ============================================ ==============================================================================
 Sign-off of both levels                      SIGNOFF PASS at commit 0d1e4d4, 30 checks at the top and 29 in the
-                                             partition. Nothing is pending, and every shift endpoint of the top is
+                                             partition; release 1.1 at commit d1a3f61, 31 checks at the top with
+                                             ``frozen``. Nothing is pending, and every shift endpoint of the top is
                                              constrained, ``scan_out[0]`` to ``scan_out[7]`` included.
 Partition timing views                       Carry the arcs of both modes: ``scan_clk`` to ``scan_out``, and setup and
                                              hold of ``scan_in`` and ``scan_en`` against ``scan_clk``. They are written
@@ -733,9 +734,13 @@ Power at the slow and fast corners, glitches Not measured (Section 9).
 IR drop along the top's TopMetal2 straps     Not measured (Section 6.2).
 SRAM arrays                                  Black boxes in the partition's DRC and LVS, and untested (Section 7).
 Top DRC                                      Run with the partitions as black boxes, whose own DRC passed on the same GDS.
-                                             The strict antenna deck ran once, outside ``make signoff``, on the top's
-                                             GDS of a trial run at commit a3ac565 with the same layout, and found no
-                                             violation. Metal density was not checked on the top's GDS.
+                                             The strict antenna deck ran by hand, outside ``make signoff``, on the top's
+                                             GDS of a trial run at commit a3ac565 with release 1.0's layout and on
+                                             release 1.1's GDS, and found no violation either time.
+Metal density and fill                       The top's GDS holds no fill. The kit's density deck, run by hand on release
+                                             1.1's GDS, puts Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 under their
+                                             minimum density (run record "Release 1.1", Section 5). Fill is left to the
+                                             chip assembly.
 Parasitics in the flat checks                Read once for each level in both modes since commit 0d1e4d4. The earlier
                                              double count is described in Section 10.3.
 Views of the top for the chip                See Section 12.

@@ -89,21 +89,28 @@ start       Reads release 1.0's routed database, rebuilt from commit     5 parti
 diff        Proves, point by point, which register and block inputs of   21,641 points, 21,623 equal, 18 changed
             the two synthesized netlists differ (Yosys ``equiv`` and     (``u_row_sched.row_pos[0..17]``), 0
             ``sat`` on cut netlists; an undecided point fails)           undecided; 184 cells in the new cones
-plan, patch Copies the new cones, reconnects the 18 ``D`` pins and        123 cells and nets added, 46 dead cells
+plan, patch Copies the new cones, reconnects the 18 ``D`` pins and       123 cells and nets added, 46 dead cells
             removes what nothing reads; the netlist is then compared     and nets removed, 195 nets touched
             with the start and with the new synthesis
 place       Places the new cells with every start cell fixed, then       no start cell moved; new cells 5.1 um from
             puts fill back                                               their seeds on average; 122 fill cells out,
                                                                          142 in
 route       Incremental global and detailed route of the changed nets    195 nets, 0 markers, 0 unrouted, 0 antenna
-check,      Timing in both modes at slow and fast on extracted wires,    0 scenes with negative slack, 0 limit
-final       slew, load and fanout limits, final views and GDS            faults; final netlist equals the new
+check,final Timing in both modes at slow and fast on extracted wires,    0 scenes with negative slack, 0 limit
+            slew, load and fanout limits, final views and GDS            faults; final netlist equals the new
                                                                          synthesis at the 18 points and the start
                                                                          elsewhere (34,812 points)
 =========== ============================================================ ===========================================
 
 The registers keep their names, so the scan chains and the clock tree are
 those of release 1.0 and no register was added.
+
+``make eco-diff-bad`` gives the change search a bad input: the start's own
+netlist, which still holds the old cones, against the new synthesis at the
+18 changed points, where no difference may remain. In the release 1.1 run
+(commit ``d1a3f61``) it refused it with ``diff: 18 points differ where none
+may``. The ECO's steps ran three times in that clone (run record Release
+1.1, Section 1) and gave the same final DEF and GDS each time.
 
 4. Frozen Figures
 =================

@@ -39,3 +39,8 @@ signoff,bis_view,0d1e4d4,2.110,0.000,0.055,,0,767217,14010,final clean make sign
 signoff,odell_bis,0d1e4d4,1.258,0.000,0.090,,0,5532109,41549,final clean make signoff: SIGNOFF PASS, 30 checks; 50 min 48 s with the partition and the checks
 check_flat_func,flat,0d1e4d4,1.039,0.000,0.043,,,,,final clean make signoff: parasitics read once (the 51d497b figures counted partition wires twice)
 check_flat_shift,flat,0d1e4d4,15.797,0.000,0.043,,,,,final clean make signoff: unchanged by the parasitics fix
+eco,odell_bis,d1a3f61,1.038,0.000,0.085,,0,,41626,release 1.1 clean run: make eco on release 1.0's routed top; flow slack with extracted wires; 123 cells added 46 removed 0 moved
+signoff,bis_view,d1a3f61,2.110,0.000,0.055,,0,767217,14010,release 1.1 clean make signoff: SIGNOFF PASS 29 checks; --release SIGNOFF PASS 30; hand-off views equal to release 1.0's
+signoff,odell_bis,d1a3f61,1.258,0.000,0.090,,0,5532109,41626,release 1.1 clean make signoff: SIGNOFF PASS 31 checks with frozen; 144 min 41 s with the partition and the checks
+check_flat_func,flat,d1a3f61,1.039,0.000,0.043,,,,,release 1.1 clean make signoff: equal to release 1.0
+check_flat_shift,flat,d1a3f61,15.797,0.000,0.043,,,,,release 1.1 clean make signoff: equal to release 1.0

@@ -18,13 +18,14 @@ along the north edge, drawn by `make top-picture-route`. The partition's own
 picture is `doc/bis_view_route.png`.
 
 **Release 1.1.** Every figure below comes from one clean `make signoff` at
-commit `a9d7bf1` (run record `runs/2026-12-23-release-1.1.rst`), unless
-the row names another run. Both levels give SIGNOFF PASS there. The
-partition's release bars pass; the top's release bars, `make handoff` and
-the project's checks on the patched top did not finish and are open. Release 1.1 corrects the row
+commit `d1a3f61` (run record "Release 1.1"), unless
+the row names another run. Both levels give SIGNOFF PASS there and every
+check in `scripts/` passes. The release bars of both levels (`signoff run
+--release`) give SIGNOFF PASS on the same build, and `make handoff` writes
+and reads back both hand-off sets. Release 1.1 corrects the row
 release rule of `row_sched` by an ECO on release 1.0's routed top, which
 keeps every other cell where release 1.0 put it (run record
-`runs/2026-12-23-eco-1.1.rst`). The partition is that of release 1.0, with
+"Row Release ECO of the Top Level"). The partition is that of release 1.0, with
 the same checksums.
 
 ## Releases
@@ -34,8 +35,8 @@ travel with the main branch. The releases are given in the following table.
 
 | Release | Commit of its figures | Run record | What changed |
 |---|---|---|---|
-| 1.0 | `0d1e4d4` (documents at `6b0bc20`) | `runs/2026-12-23-release-1.0.rst` | first release |
-| 1.1 | `a9d7bf1` | `runs/2026-12-23-release-1.1.rst`, `runs/2026-12-23-eco-1.1.rst` | row release rule of Interface Section 8 by an ECO of the top; wrapper assertions; runs `rowwrap` and `drift` |
+| 1.0 | `0d1e4d4` (documents at `6b0bc20`) | "Release 1.0" | first release |
+| 1.1 | `d1a3f61` | "Release 1.1", "Row Release ECO of the Top Level" | row release rule of Interface Section 8 by an ECO of the top; wrapper assertions; runs `rowwrap` and `drift` |
 
 Release 1.0 is built from its commit in a folder of its own:
 `git worktree add ../odell-bis-1.0 6b0bc20`, link its `build/` to an empty
@@ -49,7 +50,8 @@ ECO starts from that database, so the repository's history down to
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, `bis_view` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | clean sign-off |
-| Sign-off, `odell_bis` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | clean sign-off |
+| Sign-off, `odell_bis` | SIGNOFF PASS | SIGNOFF PASS, 31 checks (with `frozen`) | clean sign-off |
+| ECO of the top against release 1.0 | placement, pins, pin order, outline and clock tree kept | 123 cells added, 46 removed, 0 resized, 0 moved; 258 nets rerouted | clean sign-off (`frozen`) |
 | Setup / hold, `bis_view`, func | not negative | +2.110 / +0.055 ns | clean sign-off |
 | Setup / hold, `bis_view`, shift | not negative | +18.098 / +0.055 ns | clean sign-off |
 | Setup / hold, `odell_bis`, func | not negative | +1.258 / +0.090 ns (estimate: partition timing views) | clean sign-off |
@@ -57,7 +59,7 @@ ECO starts from that database, so the repository's history down to
 | Flat setup / hold, both levels, func | not negative | +1.039 / +0.043 ns | clean sign-off, `make checks` |
 | Flat setup / hold, both levels, shift | not negative | +15.797 / +0.043 ns (port bounds +11.040 ns) | clean sign-off, `make checks` |
 | Recovery / removal, every reset pin, flat | not negative | +2.619 / +0.171 ns, 15,537 pins | clean sign-off, `make reset-report` |
-| Reset release within one synchronizer cycle | within the cycle | at most 5.300 of 8.680 ns | `runs/reset_slack_summary.rst` |
+| Reset release within one synchronizer cycle | within the cycle | at most 5.300 of 8.680 ns | run record "Reset Slack Summary" (`make reset-report`) |
 | `core_clk` insertion / skew, flat | 5.1 / 0.7 ns | 3.247 / 0.129 ns | clean sign-off, `make checks` |
 | Camera clock insertion / skew, flat | 4.6 / 0.6 ns | 1.397 / 0.029 ns | clean sign-off, `make checks` |
 | `host_clk` insertion / skew, flat | 2.7 / 0.6 ns | 1.149 / 0.021 ns | clean sign-off, `make checks` |
@@ -67,31 +69,33 @@ ECO starts from that database, so the repository's history down to
 | Die area, `odell_bis` | at most 5,548,000 um2 | 5,532,109 um2 (4,134.24 x 1,338.12 um) | clean sign-off |
 | Static IR drop, `bis_view` | 2% (its share) | 0.053% | clean sign-off |
 | Static IR drop, `odell_bis` | 1% (its share) | 0.088% | clean sign-off |
-| Cells, both levels | about 77,000 | 78,630 synthesized, 97,589 placed (`SEAM_SHIFTS` 4) | clean sign-off |
+| Cells, both levels | about 77,000 | 78,722 synthesized, 97,666 placed (`SEAM_SHIFTS` 4) | clean sign-off |
 | Throughput | at most 768 core cycles a row | 768 (workload run) | clean sign-off |
-| Clock stop and restart | under 50,000 cycles, 4 stops of each clock, other views exact, rejoin within 2 rows | 49,942 cycles, 20 stops, 56 rows exact, every rejoin 0 rows late | `runs/2026-12-23-restart-sim.rst` |
-| Coverage, lines / branches | 90% / 90% | 99.14% / 98.65% top, 99.70% / 99.16% partition | clean sign-off |
+| Clock stop and restart | under 50,000 cycles, 4 stops of each clock, other views exact, rejoin within 2 rows | 49,942 cycles, 20 stops, 56 rows exact, every rejoin 0 rows late | run record "Clock Stop and Restart Simulation" |
+| Coverage, lines / branches | 90% / 90% | 99.15% / 98.68% top, 99.71% / 99.21% partition | clean sign-off |
 | Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 and 20 of 20 top, 30 of 30 and 20 of 20 partition | clean sign-off |
-| Power at the workload | -- | 129.7 mW top with partitions, 17.3 mW a partition | clean sign-off |
+| Power at the workload | -- | 129.4 mW top with partitions, 17.3 mW a partition | clean sign-off |
 
 The top's slack from sign-off rests on the partition's timing views, so it
 is an estimate. Flat timing of both netlists confirms it: every path between
 the levels meets hold in shift by +0.188 ns or more, and the flat worst of
 +0.043 ns lies inside a partition, at an SRAM input. Sign-off reads the flow
 platform's cell Liberty, the flow and the checks the kit's, which explains
-the rest of the difference (run record, Section 5).
+the rest of the difference (run record "Clean Sign-off of Both Levels",
+Section 5).
 
 The placed total is 27% over the stated size because the top needs about
 three times its planned 13,000 cells, while a partition needs fewer than its
-planned 16,000 (doc/plan.rst, Section 2). `SEAM_SHIFTS` is 4, which brings
+planned 16,000 (Odell-BIS Specification, Section 2). `SEAM_SHIFTS` is 4, which brings
 the synthesized total nearest the stated size; nothing was added or removed
 to reach a number.
 
 ## Closed
 
 - Both levels signed off in one clean run: `make signoff` from a fresh clone
-  at `a9d7bf1`, SIGNOFF PASS at both levels, every check in `scripts/`
-  passing at release 1.0; at release 1.1 the checks did not finish. `signoff/pending` is empty.
+  at `d1a3f61`, SIGNOFF PASS at both levels, every check in `scripts/`
+  passing; the release bars of both levels pass, and `make handoff` writes
+  and reads back both sets. `signoff/pending` is empty.
 - The row release rule of the interface specification (Section 8): the run
   `rowwrap` fails on release 1.0's `row_sched` and passes on release 1.1's;
   the top is patched by `make eco` on release 1.0's routed top, and
@@ -111,9 +115,10 @@ to reach a number.
 
 ## Open
 
-- Four top mutants survive (26 of 30, the bar is 26); doc/plan.rst, Section
-  10.2, gives why no port shows them.
-- Sign-off's bench runs take about 46 s in all (run record Release 1.1),
+- Four top mutants survive (26 of 30, the bar is 26); Odell-BIS Specification,
+  Section 10.2, gives why no port shows them.
+- Sign-off's bench runs take 49 s in all at the partition and 50 s at the
+  top (run record Release 1.1),
   over the 40 s after which sign-off notes that gate-level runs and mutants
   slow down. It is a note, not a failure.
 - Sign-off takes twelve runs, so `stopreset` runs in `make bench` only;
@@ -126,13 +131,21 @@ to reach a number.
   the encoder climb to row 1 after each `rst_n`.
 - `scan_en` is constant in both modes and so untimed; its tree is repaired
   for slew only.
-- The stricter antenna deck was run on release 1.0's top GDS only, by hand,
-  and is not part of `make signoff`. Metal density of the top's GDS is not
-  checked.
+- The stricter antenna deck and the kit's density deck are not part of
+  `make signoff`; both were run by hand on release 1.1's top GDS (run record
+  Release 1.1, Section 5). The antenna deck found no violation. The top's
+  GDS holds no fill: its densities lie under the kit's minimum on Activ,
+  Metal1 to Metal5, TopMetal1 and TopMetal2, and fill is left to the chip
+  assembly.
 - The ECO's steps rerun by file dates, not by content stamps as the flow's
-  stages do; a fresh build makes them all.
+  stages do; a fresh build makes them all. In the release 1.1 run a dry run
+  (`make -n`) ran release 1.0's own make, since make runs a line that names
+  `$(MAKE)` even under `-n`; the newer date on release 1.0's database then
+  made `make checks` and `make handoff` redo the ECO's steps. The final DEF,
+  and the GDS where it was remade, came out byte-identical (run record
+  Release 1.1, Section 1).
 - The static IR drop assumes that the chip grid feeds every TopMetal2 strap
-  of the top along its length (doc/integration.rst, Section 6).
+  of the top along its length (Odell-BIS Integration Notes, Section 6).
 - In the flow's own stages the shift budgets' mean arrival can take an SRAM
   clock pin among the partition's registers; this moves only the flow's
   repair targets, not what sign-off judges.
@@ -147,12 +160,12 @@ off. `build/` holds every result and is never committed.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command, which CI runs: sign-off groups lock, design, bench, coverage and mutants at both levels, model checks of the crossing wrappers, the partition's flow with its equivalence proof, floorplan and early sign-off checks, and the project's checks on bad inputs | about 8 min |
-| `make signoff` | The partition from a clean checkout to GDS and its whole sign-off, release 1.0's top rebuilt from its commit, the ECO of the top, its whole sign-off, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/`) | about 2 h (partition 30 min, top 100 min) |
+| `make ci` | The test command, which CI runs: sign-off groups lock, design, bench, coverage and mutants at both levels, model checks of the crossing wrappers, the partition's flow with its equivalence proof, floorplan and early sign-off checks, and the project's checks on bad inputs | about 15 min |
+| `make signoff` | The partition from a clean checkout to GDS and its whole sign-off, release 1.0's top rebuilt from its commit, the ECO of the top, its whole sign-off, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/`) | about 2 h 25 min (partition 16 min, ECO 20 min, top sign-off 90 min, checks 18 min) |
 | `make eco` | The top's ECO on release 1.0's routed top, one database a step, in `build/odell_bis/eco/` | about 15 min |
 | `make release-1.0` | Release 1.0's routed top, built from commit `6b0bc20` under `build/release-1.0` | about 8 min |
 | `make lib-sim-bad` | The wrapper self-check on seven broken copies of the wrappers, each of which must fail its named assertions | about 2 min |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of both levels into `build/handoff/`, read back in fresh timer sessions | about 4 min |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of both levels into `build/handoff/`, read back in fresh timer sessions | about 3 min, and about 13 min when the ECO's steps rerun |
 | `make restart-sim` | The clock stop and restart simulation and its record | seconds |
 | `make reset-report` | Flat recovery and removal of every reset pin, and `runs/reset_slack_summary.rst` | about 3 min |
 | `make bench` | Every run of the testbench | about 1 min |
