@@ -9,6 +9,7 @@ TOP_SDC    := constraints/odell_bis_func.sdc constraints/odell_bis_shift.sdc con
 TOP_VIEW   := rtl/view/bis_view.sv build/bis_view/abstract/bis_view.lef \
               $(foreach corner,slow typ fast,build/bis_view/abstract/bis_view_$(corner).lib \
                 build/bis_view/abstract/bis_view_$(corner)_insertion.tcl)
+VIEW_CHAINS := build/bis_view/3_2_scan_chains.txt
 TOP_BASE   := flow/common/platform.tcl flow/common/load.tcl tools/pnr_hooks.tcl $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW)
 
 # Layouts that the top's GDS takes in: the kit's cells and SRAMs, and the
@@ -50,7 +51,7 @@ $(eval $(call top_stamp,2_1_floorplan,flow/top/floorplan.tcl $(TOP_BASE),$(TOP_D
 $(eval $(call top_stamp,2_2_scan,flow/common/scan_replace.tcl $(TOP_BASE),$(TOP_DIR)/2_1_floorplan.md5))
 $(eval $(call top_stamp,2_3_pdn,flow/top/pdn.tcl $(TOP_BASE),$(TOP_DIR)/2_2_scan.md5))
 $(eval $(call top_stamp,3_1_gpl,flow/top/global_place.tcl $(TOP_BASE),$(TOP_DIR)/2_3_pdn.md5))
-$(eval $(call top_stamp,3_2_stitch,flow/top/stitch.tcl flow/top/check_endpoints.tcl $(TOP_BASE),$(TOP_DIR)/3_1_gpl.md5))
+$(eval $(call top_stamp,3_2_stitch,flow/top/stitch.tcl flow/top/check_endpoints.tcl $(VIEW_CHAINS) $(TOP_BASE),$(TOP_DIR)/3_1_gpl.md5))
 $(eval $(call top_stamp,3_3_place,flow/top/place.tcl flow/top/check_endpoints.tcl flow/common/report_timing.tcl $(TOP_BASE),$(TOP_DIR)/3_2_stitch.md5))
 
 # From the clock tree on, every stage reads both modes at both corners.
@@ -63,8 +64,10 @@ $(eval $(call top_stamp,5_2_route,flow/top/detail_route.tcl $(TOP_SCENES),$(TOP_
 $(eval $(call top_stamp,6_1_final,flow/top/finish.tcl $(TOP_SCENES),$(TOP_DIR)/5_2_route.md5))
 $(eval $(call top_stamp,gds,flow/common/merge_gds.py $(TOP_GDS_CELLS),$(TOP_DIR)/6_1_final.md5))
 
-# The partition's views are built first, from a clean checkout too.
+# The partition's views are built first, from a clean checkout too. Its
+# chain lengths set the top's segments ahead of its chains.
 $(TOP_DIR)/synth.md5: $(TOP_VIEW)
+$(TOP_DIR)/3_2_stitch.md5: $(VIEW_CHAINS)
 $(TOP_DIR)/gds.md5: build/bis_view/final/bis_view.gds
 
 # ==========================================================================
@@ -139,10 +142,8 @@ top-route: $(TOP_DIR)/final/odell_bis.gds
 
 # One whole sign-off runs on the machine at a time, so this waits for any
 # other to end. It needs the partition's own whole run, which the check
-# levels reads under build/signoff. The layout it judges is release 1.0's
-# top with the ECO, and the netlist it proves that against is the current
-# RTL's synthesis.
-top-signoff: top-synth eco
+# levels reads under build/signoff.
+top-signoff: top-route
 	@while pgrep -fa '[s]ignoff run' | grep -v -e '--only' -e '--early' | grep -q .; do \
 	  echo "top-signoff: waiting for another whole sign-off run"; sleep 60; done
 	signoff run signoff/odell_bis.toml $(SIGNOFF_FLAGS) --out build/signoff/odell_bis.full
