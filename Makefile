@@ -97,11 +97,9 @@ PDK_REF       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEW_CELL_LIB = $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 VIEW_SRAM_LIB = $(PDK_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-# Release 1.1's top is release 1.0's routed top with the ECO of row_sched
-# (flow/eco). The whole flow still builds a top of its own under
-# build/odell_bis/final, which sign-off and the checks do not read.
-TOP_FINAL    := build/odell_bis/eco/final
-TOP_FINAL_DB := build/odell_bis/eco/eco_7_final.odb
+# The routed top that sign-off, the checks and the hand-off read
+TOP_FINAL    := build/odell_bis/final
+TOP_FINAL_DB := build/odell_bis/6_1_final.odb
 
 include tools/tools.mk
 -include tools/top.mk
@@ -166,6 +164,7 @@ $(eval $(call view_stage,5_1_grt.odb,flow/common/global_route.tcl,4_1_cts.odb))
 $(eval $(call view_stage,5_2_route.odb,flow/common/detail_route.tcl,5_1_grt.odb))
 
 $(VIEW_DIR)/3_2_stitch.v: $(VIEW_DIR)/3_2_stitch.odb
+$(VIEW_DIR)/3_2_scan_chains.txt: $(VIEW_DIR)/3_2_stitch.odb
 $(VIEW_DIR)/3_3_place.def: $(VIEW_DIR)/3_3_place.odb
 
 # Routed views: database, DEF, netlist, constraints and parasitics by corner

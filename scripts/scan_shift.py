@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -293,7 +294,7 @@ def buffered(design, net):
 def next_links(design, net, mode_nets, out_ports):
     """Scan inputs and scan outputs that a net reaches through the scan path."""
     links = []
-    pending = [(net, 0, 0)]
+    pending = [(net, 0, ())]
     seen = {net}
     while pending:
         current, inverted, lockups = pending.pop()
@@ -313,7 +314,7 @@ def next_links(design, net, mode_nets, out_ports):
             elif INVERTERS.match(master) and pin == "A":
                 step = (pins.get("Y"), inverted ^ 1, lockups)
             elif LATCHES.match(master) and pin == "D":
-                step = (pins.get("Q"), inverted, lockups + 1)
+                step = (pins.get("Q"), inverted, lockups + (index,))
             elif AND_GATES.match(master) and pin in ("A", "B"):
                 other = pins.get("B" if pin == "A" else "A")
                 if other in mode_nets:
@@ -324,7 +325,7 @@ def next_links(design, net, mode_nets, out_ports):
     return links
 
 
-def trace_chains(design, scan_in, scan_out, scan_mode):
+def trace_chains(design, scan_in, scan_out, scan_mode, spares):
     mode_bits = [bit for bit in design.ports if re.sub(r"\[\d+\]$", "", bit) == scan_mode]
     if len(mode_bits) != 1:
         raise NetlistError(f"no single port {scan_mode}")
@@ -344,7 +345,7 @@ def trace_chains(design, scan_in, scan_out, scan_mode):
         if re.sub(r"\[\d+\]$", "", bit) != scan_in or direction != "input":
             continue
         flops = []
-        lockups = 0
+        lockups = []
         inverted = 0
         while True:
             links = next_links(design, net, mode_nets, out_ports)
@@ -354,7 +355,7 @@ def trace_chains(design, scan_in, scan_out, scan_mode):
                 raise NetlistError(f"chain from {bit}: {where} leads to {len(links)} scan inputs {names[:4]}")
             kind, target, link_inverted, link_lockups = links[0]
             inverted ^= link_inverted
-            lockups += link_lockups
+            lockups += [(len(flops), latch) for latch in link_lockups]
             if kind == "port":
                 chains.append({"in": bit, "out": target, "flops": flops, "lockups": lockups, "inverted": inverted})
                 break
@@ -368,9 +369,18 @@ def trace_chains(design, scan_in, scan_out, scan_mode):
     if not chains:
         raise NetlistError(f"no chain starts at {scan_in}")
 
-    loose = [path for index, (path, master, pins) in enumerate(design.cells)
-             if is_scan_flop(design.models[master]) and index not in on_chain]
-    return chains, loose
+    loose = []
+    spare = []
+    for index, (path, master, pins) in enumerate(design.cells):
+        if not is_scan_flop(design.models[master]):
+            continue
+        if any(fnmatch.fnmatchcase(path, pattern) for pattern in spares):
+            if index in on_chain:
+                raise NetlistError(f"spare flop {path} is on a chain")
+            spare.append(path)
+        elif index not in on_chain:
+            loose.append(path)
+    return chains, loose, spare
 
 
 # --------------------------------------------------------------------------
@@ -501,13 +511,15 @@ def main():
     parser.add_argument("--scan-mode", default="scan_mode")
     parser.add_argument("--bench", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--spares", action="append", default=[], help="instance pattern of spare flops, on no chain")
+    parser.add_argument("--spread", type=float, help="largest excess of the longest chain over the mean, percent")
     args = parser.parse_args()
 
     try:
         models = parse_netlists(args.models, ports_only=True)
         modules = parse_netlists(args.netlist)
         design = Design(modules, models, args.top)
-        chains, loose = trace_chains(design, args.scan_in, args.scan_out, args.scan_mode)
+        chains, loose, spare = trace_chains(design, args.scan_in, args.scan_out, args.scan_mode, args.spares)
     except (NetlistError, OSError, ValueError, IndexError) as error:
         print(f"SCAN SHIFT FAIL: {error}")
         return 1
@@ -518,21 +530,40 @@ def main():
         print(f"SCAN SHIFT FAIL: {args.top} has no port {missing}")
         return 1
     with open(args.chains, "w") as report:
+        report.write(f"# Scan chains of {args.top} in shift order, from {args.scan_in} to {args.scan_out}, "
+                     f"traced from the netlist by scripts/scan_shift.py.\n")
+        report.write("# Each flop line gives its position from the scan input; a lockup latch line "
+                     "stands ahead of the flop at its position.\n")
         for index, chain in enumerate(chains):
             report.write(f"chain {index} {chain['in']} -> {chain['out']}: {len(chain['flops'])} flops, "
-                         f"{chain['lockups']} lockup latches, {'inverted' if chain['inverted'] else 'upright'}\n")
-            for position, cell in enumerate(chain["flops"]):
-                report.write(f"  {position:5d} {design.cells[cell][0]}\n")
+                         f"{len(chain['lockups'])} lockup latches, {'inverted' if chain['inverted'] else 'upright'}\n")
+            latches = {}
+            for position, latch in chain["lockups"]:
+                latches.setdefault(position, []).append(latch)
+            for position, cell in enumerate(chain["flops"] + [None]):
+                for latch in latches.get(position, []):
+                    report.write(f"  {position:5d} lockup {design.cells[latch][0]}\n")
+                if cell is not None:
+                    report.write(f"  {position:5d} {design.cells[cell][0]}\n")
     for index, chain in enumerate(chains):
         print(f"chain {index} {chain['in']} -> {chain['out']}: {len(chain['flops'])} flops, "
-              f"{chain['lockups']} lockup latches")
+              f"{len(chain['lockups'])} lockup latches")
     cycles = write_bench(args.bench, design, chains, holds, args.clock)
-    print(f"{sum(len(chain['flops']) for chain in chains)} scan flops on {len(chains)} chains, "
-          f"{cycles} shift cycles")
+    lengths = [len(chain["flops"]) for chain in chains]
+    mean = sum(lengths) / len(lengths)
+    print(f"{sum(lengths)} scan flops on {len(chains)} chains, {cycles} shift cycles, "
+          f"longest {max(lengths)} ({100 * (max(lengths) / mean - 1):+.2f}% over the mean of {mean:.1f})")
+    if args.spares:
+        print(f"{len(spare)} spare flops ({' '.join(args.spares)}) on no chain")
+    status = 0
     if loose:
         print(f"SCAN SHIFT FAIL: {len(loose)} scan flops on no chain, e.g. {loose[:3]}")
-        return 1
-    return 0
+        status = 1
+    if args.spread is not None and max(lengths) > mean * (1 + args.spread / 100):
+        print(f"SCAN SHIFT FAIL: the longest chain holds {max(lengths)} flops, over {args.spread}% above "
+              f"the mean of {mean:.1f}")
+        status = 1
+    return status
 
 
 if __name__ == "__main__":

@@ -74,10 +74,23 @@ set pins_east {
 # Scan
 # --------------------------------------------------------------------------
 
-# The top's own chains use the last two bits of the scan ports; the lower
-# eight pass through the partitions.
+# The top's own chains use the last two bits of the scan ports. Each of the
+# lower eight leads through a segment of top flops near the partition's scan
+# pins into that partition's chain, so all ten chains hold about the same
+# number of flops.
 set scan_chains      2
 set scan_first_bit   8
+set view_chain_file  build/bis_view/3_2_scan_chains.txt
+set view_chain_pins  {
+  0 {u_view0 scan_in[0]}
+  1 {u_view0 scan_in[1]}
+  2 {u_view1 scan_in[0]}
+  3 {u_view1 scan_in[1]}
+  4 {u_view2 scan_in[0]}
+  5 {u_view2 scan_in[1]}
+  6 {u_view3 scan_in[0]}
+  7 {u_view3 scan_in[1]}
+}
 set scan_in_port     scan_in
 set scan_out_port    scan_out
 set scan_enable_port scan_en

@@ -74,6 +74,7 @@ source flow/top/report.tcl
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 set over [regexp -all {VIOLATED} $limits]
 if {$over} {
+  puts $limits
   error "Final: $over pins break a slew, load or fanout limit after extraction"
 }
 

@@ -84,35 +84,162 @@ set held_nets [lmap inst [dict keys $follower] { [$inst findITerm Q] getNet }]
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-
 # --------------------------------------------------------------------------
 # Order
 # --------------------------------------------------------------------------
 
-# Trees in order of size, each walked in columns of scan_column, alternately
-# up and down, so that a chain changes tree as seldom as possible.
 set column [expr {round($scan_column * $dbu)}]
+
+# Flops in columns of scan_column, alternately up and down
+proc snake {insts} {
+  set keyed [lmap inst $insts {
+    lassign [$inst getLocation] x y
+    set index [expr {$x / $::column}]
+    list $index [expr {$index % 2 ? -$y : $y}] $inst
+  }]
+  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+}
+
+# Each synchronizer's first stage is followed by the flop it feeds.
+proc with_followers {heads} {
+  set order {}
+  foreach inst $heads {
+    lappend order $inst
+    if {[dict exists $::follower $inst]} {
+      lappend order [dict get $::follower $inst]
+    }
+  }
+  return $order
+}
+
+proc unit_size {inst} {
+  expr {[dict exists $::follower $inst] ? 2 : 1}
+}
+
 set trees {}
 dict for {inst root} $root_of {
   if {$inst in $followers} continue
   dict lappend trees $root $inst
 }
 set sizes [lmap root [dict keys $trees] { list [llength [dict get $trees $root]] $root }]
-set order {}
-foreach root [lmap item [lsort -integer -decreasing -index 0 $sizes] { lindex $item 1 }] {
-  set keyed [lmap inst [dict get $trees $root] {
-    lassign [$inst getLocation] x y
-    set index [expr {$x / $column}]
-    list $index [expr {$index % 2 ? -$y : $y}] $inst
-  }]
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    set inst [lindex $item 2]
-    lappend order $inst
-    if {[dict exists $follower $inst]} {
-      lappend order [dict get $follower $inst]
-    }
-  }
+set roots [lmap item [lsort -integer -decreasing -index 0 $sizes] { lindex $item 1 }]
+foreach root $roots {
   puts "Stitch: [llength [dict get $trees $root]] flops on the tree of $root"
+}
+
+# --------------------------------------------------------------------------
+# Segments ahead of the partition chains
+# --------------------------------------------------------------------------
+
+# The partition's chain lengths, from its own stitch
+set view_lengths {}
+set chain_file [open $view_chain_file]
+while {[gets $chain_file line] >= 0} {
+  if {![regexp {^(\d+) } $line -> view_chain]} {
+    error "Stitch: unreadable line in $view_chain_file: $line"
+  }
+  dict incr view_lengths $view_chain
+}
+close $chain_file
+
+set total [llength $flops]
+dict for {bit entry} $view_chain_pins {
+  lassign $entry view pin
+  regexp {\[(\d+)\]} $pin -> view_chain
+  incr total [dict get $view_lengths $view_chain]
+}
+set chain_count [expr {[dict size $view_chain_pins] + $scan_chains}]
+set mean [expr {double($total) / $chain_count}]
+puts "Stitch: [format %.1f $mean] flops a chain on average, $total on $chain_count chains"
+
+# Each partition takes the flops of the largest tree nearest its scan pins,
+# split at the pins into a west and an east segment. Each segment runs
+# towards the pins, so its last flop lies next to them.
+set pool [dict get $trees [lindex $roots 0]]
+set taken {}
+set segments {}
+set view_bits {}
+dict for {bit entry} $view_chain_pins {
+  dict lappend view_bits [lindex $entry 0] $bit
+}
+dict for {view bits} $view_bits {
+  set inst [$block findInst $view]
+  set iterm [$inst findITerm [lindex [dict get $view_chain_pins [lindex $bits 0]] 1]]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "Stitch: $view has no placed scan pin"
+  }
+
+  set needs {}
+  foreach bit $bits {
+    regexp {\[(\d+)\]} [lindex [dict get $view_chain_pins $bit] 1] -> view_chain
+    lappend needs [expr {max(0, round($mean) - [dict get $view_lengths $view_chain])}]
+  }
+
+  set near [lsort -integer -index 0 [lmap head $pool {
+    if {[dict exists $taken $head]} continue
+    lassign [$head getLocation] x y
+    list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $head
+  }]]
+  set wanted [tcl::mathop::+ {*}$needs]
+  set chosen {}
+  set count 0
+  foreach item $near {
+    if {$count >= $wanted} break
+    set head [lindex $item 1]
+    lappend chosen $head
+    dict set taken $head 1
+    incr count [unit_size $head]
+  }
+
+  set by_x [lmap item [lsort -integer -index 0 [lmap head $chosen {
+    list [lindex [$head getLocation] 0] $head
+  }]] { lindex $item 1 }]
+  set start 0
+  foreach bit $bits need $needs {
+    set members {}
+    set count 0
+    while {$start < [llength $by_x] && ($count < $need || $bit eq [lindex $bits end])} {
+      set head [lindex $by_x $start]
+      lappend members $head
+      incr count [unit_size $head]
+      incr start
+    }
+    set order [snake $members]
+    lassign [[lindex $order 0] getLocation] first_x first_y
+    lassign [[lindex $order end] getLocation] last_x last_y
+    if {abs($first_x - $pin_x) + abs($first_y - $pin_y) < abs($last_x - $pin_x) + abs($last_y - $pin_y)} {
+      set order [lreverse $order]
+    }
+    set order [with_followers $order]
+    dict set segments $bit $order
+  }
+}
+
+# --------------------------------------------------------------------------
+# The top's own chains
+# --------------------------------------------------------------------------
+
+# The rest, tree by tree in order of size, so that a chain changes tree as
+# seldom as possible
+set order {}
+foreach root $roots {
+  set heads [lmap head [dict get $trees $root] {
+    if {[dict exists $taken $head]} continue
+    set head
+  }]
+  lappend order {*}[with_followers [snake $heads]]
+}
+set per_chain [expr {int(ceil([llength $order] / double($scan_chains)))}]
+set start 0
+set top_chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set stop [expr {min($start + $per_chain, [llength $order])}]
+  while {$stop < [llength $order] && [lindex $order [expr {$stop - 1}]] in [dict keys $follower]} {
+    incr stop
+  }
+  dict set top_chains [expr {$scan_first_bit + $chain}] [lrange $order $start [expr {$stop - 1}]]
+  set start $stop
 }
 
 # --------------------------------------------------------------------------
@@ -123,49 +250,76 @@ set scan_mode_net [net_of $block [$block findBTerm $scan_mode_port]]
 set tie_high      [$db findMaster $tie_high_cell]
 set lockup        [$db findMaster $lockup_cell]
 set scan_gate     [$db findMaster $scan_gate_cell]
-set per_chain     [expr {int(ceil([llength $order] / double($scan_chains)))}]
 set lockups       0
-set start         0
 
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set bit  [expr {$scan_first_bit + $chain}]
-  set stop [expr {min($start + $per_chain, [llength $order])}]
-  while {$stop < [llength $order] && [lindex $order [expr {$stop - 1}]] in [dict keys $follower]} {
-    incr stop
+# A latch open while the launching clock is low holds the bit for half a
+# cycle where the chain crosses into another clock tree.
+proc add_lockup {bit data_net clock_iterm} {
+  set name  "scan_lockup_${bit}_$::lockups"
+  set latch [odb::dbInst_create $::block $::lockup $name]
+  set tie   [odb::dbInst_create $::block $::tie_high "${name}_tie"]
+  set tie_net   [odb::dbNet_create $::block "${name}_high"]
+  set latch_net [odb::dbNet_create $::block "${name}_out"]
+  [$tie findITerm $::tie_high_pin] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$latch findITerm D] connect $data_net
+  [$latch findITerm GATE_N] connect [$clock_iterm getNet]
+  [$latch findITerm Q] connect $latch_net
+  $latch setLocation {*}[[$clock_iterm getInst] getLocation]
+  $tie setLocation {*}[[$clock_iterm getInst] getLocation]
+  $latch setPlacementStatus PLACED
+  $tie setPlacementStatus PLACED
+  incr ::lockups
+  return $latch_net
+}
+
+set scan_wire 0
+foreach bit [lsort -integer [concat [dict keys $segments] [dict keys $top_chains]]] {
+  if {[dict exists $segments $bit]} {
+    set members [dict get $segments $bit]
+    lassign [dict get $view_chain_pins $bit] view pin
+    set sink [[$block findInst $view] findITerm $pin]
+    set previous_net [$sink getNet]
+    set port_net [[$block findBTerm "$scan_in_port\[$bit\]"] getNet]
+    set driver [$previous_net getFirstOutput]
+    if {$previous_net ne $port_net && ($driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" ||
+        [[[$driver getInst] findITerm A] getNet] ne $port_net)} {
+      error "Stitch: $view/$pin is not reached from $scan_in_port\[$bit\]"
+    }
+    $sink disconnect
+  } else {
+    set members [dict get $top_chains $bit]
+    set sink ""
+    set previous_net [net_of $block [$block findBTerm "$scan_in_port\[$bit\]"]]
   }
-  set members [lrange $order $start [expr {$stop - 1}]]
-  set start $stop
 
-  set previous_net  [net_of $block [$block findBTerm "$scan_in_port\[$bit\]"]]
   set previous_root ""
+  set previous_xy   {}
   foreach inst $members {
     set root [dict get $root_of $inst]
-
-    # A latch open while the launching clock is low holds the bit for half a
-    # cycle where the chain crosses into another clock tree.
     if {$previous_root ne "" && $root ne $previous_root} {
-      set name  "scan_lockup_${bit}_$lockups"
-      set latch [odb::dbInst_create $block $lockup $name]
-      set tie   [odb::dbInst_create $block $tie_high "${name}_tie"]
-      set tie_net [odb::dbNet_create $block "${name}_high"]
-      set latch_net [odb::dbNet_create $block "${name}_out"]
-      [$tie findITerm $tie_high_pin] connect $tie_net
-      [$latch findITerm RESET_B] connect $tie_net
-      [$latch findITerm D] connect $previous_net
-      [$latch findITerm GATE_N] connect [$previous_clock getNet]
-      [$latch findITerm Q] connect $latch_net
-      $latch setLocation {*}[[$previous_clock getInst] getLocation]
-      $tie setLocation {*}[[$previous_clock getInst] getLocation]
-      $latch setPlacementStatus PLACED
-      $tie setPlacementStatus PLACED
-      set previous_net $latch_net
-      incr lockups
+      set previous_net [add_lockup $bit $previous_net $previous_clock]
     }
-
     [$inst findITerm SCD] connect $previous_net
     set previous_net   [net_of $block [$inst findITerm Q]]
     set previous_root  $root
     set previous_clock [$inst findITerm CLK]
+    set xy [$inst getLocation]
+    if {[llength $previous_xy]} {
+      incr scan_wire [expr {abs([lindex $xy 0] - [lindex $previous_xy 0]) + abs([lindex $xy 1] - [lindex $previous_xy 1])}]
+    }
+    set previous_xy $xy
+  }
+
+  if {$sink ne ""} {
+    # The partition's chain runs on the partition's own tree.
+    $sink connect [add_lockup $bit $previous_net $previous_clock]
+    lassign [$sink getAvgXY] found pin_x pin_y
+    incr scan_wire [expr {abs($pin_x - [lindex $previous_xy 0]) + abs($pin_y - [lindex $previous_xy 1])}]
+    regexp {\[(\d+)\]} $pin -> view_chain
+    set length [expr {[llength $members] + [dict get $view_lengths $view_chain]}]
+    puts "Stitch: chain $bit of $length flops, [llength $members] of them from [[lindex $members 0] getName] to [[lindex $members end] getName] ahead of $view/$pin"
+    continue
   }
 
   # The chain's output is gated by scan_mode, so the port is 0 outside test.
@@ -195,6 +349,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "Stitch: chain $bit of [llength $members] flops from [[lindex $members 0] getName] to [[lindex $members end] getName]"
 }
 puts "Stitch: $lockups lockup latches"
+puts "Stitch: [format %.0f [expr {double($scan_wire) / $dbu}]] um of scan wire between neighbours in the chains (Manhattan, top flops)"
 
 foreach net $held_nets {
   $net setDoNotTouch 1
