@@ -7,30 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/odell_bis/synth.v"
-def   = "build/odell_bis/eco/final/odell_bis.def"
-gds   = "build/odell_bis/eco/final/odell_bis.gds"
-
-# --------------------------------------------------------------------------
-# ECO on release 1.0
-# --------------------------------------------------------------------------
-
-# Release 1.1 patches release 1.0's routed top. Only the next-state logic
-# of row_pos is replaced, and every other cell keeps its place.
-[frozen]
-start  = "build/release-1.0/src/build/odell_bis/final/odell_bis.def"
-keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-# The gates of the old row_pos logic that nothing reads after the patch,
-# as the patch stage lists them in reports/eco_3_removed.txt
-except = [
-  "_30924_", "_30943_", "_30944_", "_30947_", "_30948_", "_30952_",
-  "_30953_", "_30956_", "_30957_", "_30960_", "_30961_", "_30963_",
-  "_30964_", "_30966_", "_30967_", "_30969_", "_30970_", "_30972_",
-  "_30973_", "_30974_", "_30975_", "_30979_", "_30980_", "_30982_",
-  "_30983_", "_30987_", "_30988_", "_30990_", "_30991_", "_30994_",
-  "_30996_", "_30998_", "_30999_", "_31003_", "_31004_", "_31006_",
-  "_31007_", "_31010_", "_31011_", "fanout18722", "rebuffer20081", "rebuffer20082",
-  "rebuffer20090", "rebuffer20091", "rebuffer7610", "rebuffer7612"]
-reason = "functional ECO of row_sched: row_pos moves to the encoder's row only when that row lies ahead"
+def   = "build/odell_bis/final/odell_bis.def"
+gds   = "build/odell_bis/final/odell_bis.gds"
 
 # --------------------------------------------------------------------------
 # Modes
