@@ -14,18 +14,19 @@ module odell_bis_tb;
   // Clocks and fixed timing
   // ========================================================================
 
-  localparam realtime SCAN_PERIOD    = 40.000;
-  localparam realtime SAMPLE_LEAD    = 0.1;
-  localparam realtime DRIVE_DELAY    = 2.0;
-  localparam realtime HOST_RESET_MIN = 80.0;
-  localparam int      RESTART_CYCLES = 50000;
-  localparam int      REJOIN_ROWS    = 2;
-  localparam int      STOP_LIMIT     = 64;
-  localparam realtime ENABLE_LEAD    = 66.0;
-  localparam realtime RESET_LEAD     = 258.0;
-  localparam int      SEEK_START     = 180;
-  localparam int      SEEK_CYCLES    = 60;
-  localparam int      HALF_RANGE     = 1 << 23;
+  localparam realtime SCAN_PERIOD       = 40.000;
+  localparam realtime SAMPLE_LEAD       = 0.1;
+  localparam realtime DRIVE_DELAY       = 2.0;
+  localparam realtime HOST_RESET_MIN    = 80.0;
+  localparam int      HOST_RESET_CYCLES = 8;
+  localparam int      RESTART_CYCLES    = 50000;
+  localparam int      REJOIN_ROWS       = 2;
+  localparam int      STOP_LIMIT        = 64;
+  localparam realtime ENABLE_LEAD       = 66.0;
+  localparam realtime RESET_LEAD        = 258.0;
+  localparam int      SEEK_START        = 180;
+  localparam int      SEEK_CYCLES       = 60;
+  localparam int      HALF_RANGE        = 1 << 23;
 
   // rowwrap: rows before the wrap at the start, rows of the step back and
   // of the jump ahead, and the encoder moves while no view is live
@@ -1632,10 +1633,13 @@ module odell_bis_tb;
   endtask
 
   // Every reset at once: view 3 disabled, cam1_clk and host_clk stopped, and
-  // rst_n and host_rst_n at their minimum length within the stops, with a
-  // packet waiting for the first cycle after. The specification asks no
-  // clock but core_clk to run during rst_n.
+  // rst_n at its minimum length within the stops, with a packet waiting for
+  // the first cycle after. The specification asks no clock but core_clk to
+  // run during rst_n. host_rst_n falls with rst_n and is held across the
+  // restart, because its minimum counts running host_clk cycles.
   task automatic run_stopreset();
+    realtime held_from;
+    realtime first_edge;
     misalign = '{0, 1, 2, -1};
     start_bench(0);
     release_resets();
@@ -1649,8 +1653,21 @@ module odell_bis_tb;
       stop_host(3000.0);
     join
     #(800.0);
-    chip_reset(rst_min(), 1'b1);
+    host_rst_n = 1'b0;
+    held_from  = $realtime;
+    chip_reset(rst_min(), 1'b0);
     cfg(7, 2, 10'h155);
+
+    // The first edge after the restart opens the count, so the reset spans
+    // whole cycles of the running clock.
+    wait_host_edges(1);
+    first_edge = $realtime;
+    wait_host_edges(HOST_RESET_CYCLES);
+    #(host_phase());
+    host_rst_n = 1'b1;
+    $display("INFO host_rst_n held %0.1f ns, %0.1f ns of them after the first host_clk edge of the restart",
+             $realtime - held_from, $realtime - first_edge);
+
     wait_rows(4);
     void'(score.rejoin_report(REJOIN_ROWS));
   endtask
