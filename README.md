@@ -105,6 +105,12 @@ to reach a number.
   the crossing wrappers now look back only over clock edges after the unit's
   last reset, and `make lib-sim-bad` shows each failing on a broken copy of
   its unit. The design was right in both.
+- `stopreset` holds `host_rst_n` as the reset table of the Odell-BIS
+  Interface Specification (Section 10) asks. The reset falls with `rst_n`
+  while `host_clk` is stopped and is released after eight whole cycles of
+  the restarted clock (2,284.6 ns in all in `make bench`). With release
+  1.0's `a_release_seen` put back in a copy of `reset_sync`, the run still
+  fails at `u_toggle_rst_sync`, as it did at release 1.0.
 - The bench holds `scan_clk` at 0 while `scan_mode` is 0, and the run
   `drift` runs every camera clock and `host_clk` off nominal, within the 200
   ppm that the interface specification states, so each crossing slips
@@ -121,10 +127,9 @@ to reach a number.
   top (run record Release 1.1),
   over the 40 s after which sign-off notes that gate-level runs and mutants
   slow down. It is a note, not a failure.
-- Sign-off takes twelve runs, so `stopreset` runs in `make bench` only;
+- Sign-off takes twelve runs, so `stopreset` is not among them. It runs in
+  `make bench`, and in `make ci` through `make bench-ci`. In sign-off
   `capturereset`, which begins as `capture` does, stands for both.
-  `stopreset` also drives `host_rst_n` for less than 8 host cycles while
-  `host_clk` is stopped, which the interface specification does not allow.
 - After `rst_n` the awaited row is row 1. With the encoder in the upper half
   of its range, Section 8 holds it there until the encoder passes row 1, up
   to 2^17 rows. This follows the specification as written; the bench lets
@@ -160,7 +165,7 @@ off. `build/` holds every result and is never committed.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command, which CI runs: sign-off groups lock, design, bench, coverage and mutants at both levels, model checks of the crossing wrappers, the partition's flow with its equivalence proof, floorplan and early sign-off checks, and the project's checks on bad inputs | about 15 min |
+| `make ci` | The test command, which CI runs: sign-off groups lock, design, bench, coverage and mutants at both levels, the bench run `stopreset`, model checks of the crossing wrappers, the partition's flow with its equivalence proof, floorplan and early sign-off checks, and the project's checks on bad inputs | about 15 min |
 | `make signoff` | The partition from a clean checkout to GDS and its whole sign-off, release 1.0's top rebuilt from its commit, the ECO of the top, its whole sign-off, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/`) | about 2 h 25 min (partition 16 min, ECO 20 min, top sign-off 90 min, checks 18 min) |
 | `make eco` | The top's ECO on release 1.0's routed top, one database a step, in `build/odell_bis/eco/` | about 15 min |
 | `make release-1.0` | Release 1.0's routed top, built from commit `6b0bc20` under `build/release-1.0` | about 8 min |
