@@ -4,7 +4,7 @@
 
 SHELL     := /bin/bash
 
-.PHONY: FORCE ci ci-function signoff view-ci view-synth view-floorplan view-gpl view-place view-cts view-route view-equiv \
+.PHONY: FORCE ci ci-function signoff view-ci view-synth view-floorplan view-gpl view-place view-spares view-cts view-route view-equiv \
         view-early view-picture view-abstract view-signoff check-floorplan check-floorplan-bad
 
 # ==========================================================================
@@ -137,7 +137,8 @@ $(eval $(call content_stamp,$(VIEW_DIR)/2_3_pdn.md5,flow/view/pdn.tcl $(VIEW_BAS
 $(eval $(call content_stamp,$(VIEW_DIR)/3_1_gpl.md5,flow/common/global_place.tcl $(VIEW_BASE),$(VIEW_DIR)/2_3_pdn.md5))
 $(eval $(call content_stamp,$(VIEW_DIR)/3_2_stitch.md5,flow/common/scan_stitch.tcl flow/common/check_stage.tcl $(VIEW_BASE),$(VIEW_DIR)/3_1_gpl.md5))
 $(eval $(call content_stamp,$(VIEW_DIR)/3_3_place.md5,flow/common/detail_place.tcl flow/common/report_timing.tcl flow/common/check_stage.tcl $(VIEW_BASE),$(VIEW_DIR)/3_2_stitch.md5))
-$(eval $(call content_stamp,$(VIEW_DIR)/4_1_cts.md5,flow/view/clock_tree.tcl flow/common/report_timing.tcl flow/common/check_stage.tcl $(VIEW_BASE),$(VIEW_DIR)/3_3_place.md5))
+$(eval $(call content_stamp,$(VIEW_DIR)/3_4_spares.md5,flow/common/spares.tcl $(VIEW_BASE),$(VIEW_DIR)/3_3_place.md5))
+$(eval $(call content_stamp,$(VIEW_DIR)/4_1_cts.md5,flow/view/clock_tree.tcl flow/common/report_timing.tcl flow/common/check_stage.tcl $(VIEW_BASE),$(VIEW_DIR)/3_4_spares.md5))
 $(eval $(call content_stamp,$(VIEW_DIR)/5_1_grt.md5,flow/common/global_route.tcl flow/common/report_timing.tcl $(VIEW_BASE),$(VIEW_DIR)/4_1_cts.md5))
 $(eval $(call content_stamp,$(VIEW_DIR)/5_2_route.md5,flow/common/detail_route.tcl flow/common/check_route.tcl $(VIEW_BASE),$(VIEW_DIR)/5_1_grt.md5))
 $(eval $(call content_stamp,$(VIEW_DIR)/6_final.md5,flow/common/final.tcl flow/common/report_timing.tcl $(VIEW_BASE),$(VIEW_DIR)/5_2_route.md5))
@@ -161,12 +162,14 @@ $(eval $(call view_stage,2_3_pdn.odb,flow/view/pdn.tcl,2_2_scan.odb))
 $(eval $(call view_stage,3_1_gpl.odb,flow/common/global_place.tcl,2_3_pdn.odb))
 $(eval $(call view_stage,3_2_stitch.odb,flow/common/scan_stitch.tcl,3_1_gpl.odb))
 $(eval $(call view_stage,3_3_place.odb,flow/common/detail_place.tcl,3_2_stitch.odb))
-$(eval $(call view_stage,4_1_cts.odb,flow/view/clock_tree.tcl,3_3_place.odb))
+$(eval $(call view_stage,3_4_spares.odb,flow/common/spares.tcl,3_3_place.odb))
+$(eval $(call view_stage,4_1_cts.odb,flow/view/clock_tree.tcl,3_4_spares.odb))
 $(eval $(call view_stage,5_1_grt.odb,flow/common/global_route.tcl,4_1_cts.odb))
 $(eval $(call view_stage,5_2_route.odb,flow/common/detail_route.tcl,5_1_grt.odb))
 
 $(VIEW_DIR)/3_2_stitch.v: $(VIEW_DIR)/3_2_stitch.odb
 $(VIEW_DIR)/3_3_place.def: $(VIEW_DIR)/3_3_place.odb
+$(VIEW_DIR)/3_4_spares.def: $(VIEW_DIR)/3_4_spares.odb
 
 # Routed views: database, DEF, netlist, constraints and parasitics by corner
 VIEW_FINAL := $(VIEW_DIR)/final
@@ -196,6 +199,8 @@ view-floorplan: $(VIEW_DIR)/2_3_pdn.odb
 view-gpl:       $(VIEW_DIR)/3_2_stitch.odb
 view-place:     $(VIEW_DIR)/3_3_place.odb
 	@cat $(VIEW_DIR)/reports/3_3_place_slack.txt $(VIEW_DIR)/reports/3_3_place_cells.txt
+view-spares:    $(VIEW_DIR)/3_4_spares.odb
+	@grep -v '^island ' $(VIEW_DIR)/reports/3_4_spares.txt
 view-cts:       $(VIEW_DIR)/4_1_cts.odb
 view-route:     $(VIEW_FINAL)/bis_view.gds
 	@cat $(VIEW_DIR)/reports/6_final_slack.txt

@@ -13,12 +13,20 @@ set faults {}
 # The timer lists an endpoint that only a set_max_delay from an unclocked
 # input reaches, such as the first stage of a synchronizer on a reset pin,
 # although that bound times it. Such an endpoint passes when a path to it
-# has a finite slack.
+# has a finite slack. The clock pin of a spare flop is tied low by design,
+# so a pin on a tie cell's net passes too.
 with_output_to_variable setup_text { check_setup -unconstrained_endpoints -no_clock -verbose }
 set untimed {}
 foreach line [split $setup_text \n] {
   set name [string trim $line]
   if {$name eq "" || [string match "Warning:*" $name]} continue
+  set tied 0
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] -filter "direction == output"] {
+    if {[get_property [get_cells -of_objects $driver] ref_name] in [list $tie_low_cell $tie_high_cell]} {
+      set tied 1
+    }
+  }
+  if {$tied} continue
   set paths [find_timing_paths -path_delay max -to [get_pins $name]]
   if {[llength $paths] && abs([get_property [lindex $paths 0] slack]) < 1e6} continue
   lappend untimed $name

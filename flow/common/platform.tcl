@@ -79,6 +79,10 @@ set tie_low_pin     L_LO
 set lockup_cell     sg13g2_dllrq_1
 set scan_gate_cell  sg13g2_and2_1
 
+# Spare inputs that the island's tie-high cell holds, so that a spare flop
+# stays out of reset. Every other spare input is tied low.
+set spare_high_pins {RESET_B}
+
 # Cells that synthesis and repair never choose
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 

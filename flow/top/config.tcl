@@ -133,6 +133,36 @@ set route_adjustment {
 }
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+# Islands stand on the free rows of the band, the gaps between the north
+# macros and the openings of the south strip, which hold the camera port
+# buffers. The channels between partitions have no rows. 140 um gives grid
+# squares of 137.3 x 132.3 um, and at most 135 um to an island, which leaves
+# room for the cells that the clock trees and repair add later.
+set spare_pitch  140.0
+set spare_spread 50.0
+
+# Cells of one island, by kind
+set spare_mix {
+  inv   sg13g2_inv_2      2
+  buf   sg13g2_buf_2      1
+  nand2 sg13g2_nand2_1    2
+  nor2  sg13g2_nor2_1     2
+  a21oi sg13g2_a21oi_1    1
+  o21ai sg13g2_o21ai_1    1
+  xor2  sg13g2_xor2_1     1
+  mux2  sg13g2_mux2_1     1
+  flop  sg13g2_sdfrbpq_1  1
+}
+
+# Targets that scripts/spares.py checks on the routed layout
+set spare_islands      98
+set spare_area_share   {1.0 3.0}
+set spare_max_distance 150.0
+
+# --------------------------------------------------------------------------
 # Clock trees
 # --------------------------------------------------------------------------
 

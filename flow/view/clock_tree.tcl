@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source $::env(FLOW_CONFIG)
-set stage_in $build_dir/3_3_place.odb
+set stage_in $build_dir/3_4_spares.odb
 set corners  $tree_corners
 set modes    {}
 source flow/common/load.tcl

@@ -104,6 +104,36 @@ set repair_max_utilization 62
 set hold_margin            0.05
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+# Islands stand at the centres of equal grid squares of at most spare_pitch
+# a side, so no cell lies farther from one than half a square's width plus
+# half its height: 150 um gives squares of 140.6 x 125.4 um here, and 133 um.
+# Squares on an SRAM or its halo with no free row near their centre get no
+# island. A spare may end up at most spare_spread from its island's site.
+set spare_pitch  150.0
+set spare_spread 50.0
+
+# Cells of one island, by kind
+set spare_mix {
+  inv   sg13g2_inv_2      2
+  buf   sg13g2_buf_2      1
+  nand2 sg13g2_nand2_1    2
+  nor2  sg13g2_nor2_1     2
+  a21oi sg13g2_a21oi_1    1
+  o21ai sg13g2_o21ai_1    1
+  xor2  sg13g2_xor2_1     1
+  mux2  sg13g2_mux2_1     1
+  flop  sg13g2_sdfrbpq_1  1
+}
+
+# Targets that scripts/spares.py checks on the routed layout
+set spare_islands      32
+set spare_area_share   {1.0 3.0}
+set spare_max_distance 150.0
+
+# --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
 
