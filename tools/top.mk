@@ -24,7 +24,7 @@ TOP_GDS_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                 $(abspath build/bis_view/abstract/bis_view.lef)
 TOP_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-.PHONY: top-synth top-place top-cts top-route top-signoff top-early top-picture top-picture-route
+.PHONY: top-synth top-place top-spares top-cts top-route top-signoff top-early top-picture top-picture-route
 
 # ==========================================================================
 # Content stamps
@@ -52,11 +52,12 @@ $(eval $(call top_stamp,2_3_pdn,flow/top/pdn.tcl $(TOP_BASE),$(TOP_DIR)/2_2_scan
 $(eval $(call top_stamp,3_1_gpl,flow/top/global_place.tcl $(TOP_BASE),$(TOP_DIR)/2_3_pdn.md5))
 $(eval $(call top_stamp,3_2_stitch,flow/top/stitch.tcl flow/top/check_endpoints.tcl $(TOP_BASE),$(TOP_DIR)/3_1_gpl.md5))
 $(eval $(call top_stamp,3_3_place,flow/top/place.tcl flow/top/check_endpoints.tcl flow/common/report_timing.tcl $(TOP_BASE),$(TOP_DIR)/3_2_stitch.md5))
+$(eval $(call top_stamp,3_4_spares,flow/common/spares.tcl $(TOP_BASE),$(TOP_DIR)/3_3_place.md5))
 
 # From the clock tree on, every stage reads both modes at both corners.
 TOP_SCENES := flow/top/scenes.tcl flow/top/report.tcl $(TOP_BASE)
 
-$(eval $(call top_stamp,4_1_cts,flow/top/cts.tcl flow/top/scan_clock.tcl $(TOP_SCENES),$(TOP_DIR)/3_3_place.md5))
+$(eval $(call top_stamp,4_1_cts,flow/top/cts.tcl flow/top/scan_clock.tcl $(TOP_SCENES),$(TOP_DIR)/3_4_spares.md5))
 $(eval $(call top_stamp,4_2_repair,flow/top/cts_repair.tcl flow/top/check_endpoints.tcl $(TOP_SCENES),$(TOP_DIR)/4_1_cts.md5))
 $(eval $(call top_stamp,5_1_grt,flow/top/global_route.tcl flow/top/scan_clock.tcl $(TOP_SCENES),$(TOP_DIR)/4_2_repair.md5))
 $(eval $(call top_stamp,5_2_route,flow/top/detail_route.tcl $(TOP_SCENES),$(TOP_DIR)/5_1_grt.md5))
@@ -100,8 +101,9 @@ $(eval $(call top_stage,2_3_pdn.odb,flow/top/pdn.tcl,2_2_scan.odb))
 $(eval $(call top_stage,3_1_gpl.odb,flow/top/global_place.tcl,2_3_pdn.odb))
 $(eval $(call top_stage,3_2_stitch.odb,flow/top/stitch.tcl,3_1_gpl.odb))
 $(eval $(call top_stage,3_3_place.odb,flow/top/place.tcl,3_2_stitch.odb))
+$(eval $(call top_stage,3_4_spares.odb,flow/common/spares.tcl,3_3_place.odb))
 
-$(eval $(call top_stage,4_1_cts.odb,flow/top/cts.tcl,3_3_place.odb))
+$(eval $(call top_stage,4_1_cts.odb,flow/top/cts.tcl,3_4_spares.odb))
 $(eval $(call top_stage,4_2_repair.odb,flow/top/cts_repair.tcl,4_1_cts.odb))
 $(eval $(call top_stage,5_1_grt.odb,flow/top/global_route.tcl,4_2_repair.odb))
 $(eval $(call top_stage,5_2_route.odb,flow/top/detail_route.tcl,5_1_grt.odb))
@@ -109,10 +111,14 @@ $(eval $(call top_stage,6_1_final.odb,flow/top/finish.tcl,5_2_route.odb))
 
 $(TOP_DIR)/3_2_stitch.v: $(TOP_DIR)/3_2_stitch.odb
 $(TOP_DIR)/3_3_place.def: $(TOP_DIR)/3_3_place.odb
+$(TOP_DIR)/3_4_spares.def: $(TOP_DIR)/3_4_spares.odb
 $(TOP_DIR)/final/odell_bis.def: $(TOP_DIR)/6_1_final.odb
 
 top-place: $(TOP_DIR)/3_3_place.odb
 	@cat $(TOP_DIR)/reports/3_3_place_slack.txt $(TOP_DIR)/reports/3_3_place_cells.txt
+
+top-spares: $(TOP_DIR)/3_4_spares.odb
+	@grep -v '^island ' $(TOP_DIR)/reports/3_4_spares.txt
 
 top-cts: $(TOP_DIR)/4_2_repair.odb
 	@cat $(TOP_DIR)/reports/4_2_repair_slack.txt
@@ -166,7 +172,7 @@ top_picture = mkdir -p $(dir $(4)) && \
 	FLOW_CONFIG=$(TOP_CONFIG) VIEW_LEF=$(TOP_PICTURE_LEF) DEF_IN=$(1) PICTURE_OUT=$(2) PICTURE_WIDTH=$(3) \
 	  $(PICTURE) -gui flow/top/picture.tcl > $(4) 2>&1 || (tail -20 $(4); exit 1)
 
-top-picture: $(TOP_DIR)/3_3_place.def
+top-picture: $(TOP_DIR)/3_4_spares.def
 	@$(call top_picture,$<,$(TOP_DIR)/reports/odell_bis_place.png,2400,$(TOP_DIR)/logs/picture.log)
 
 top-picture-route: $(TOP_PICTURE_DEF)
