@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source $::env(FLOW_CONFIG)
-set stage_in $build_dir/3_3_place.odb
+set stage_in $build_dir/3_4_spares.odb
 source flow/top/scenes.tcl
 
 set block [ord::get_db_block]
