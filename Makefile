@@ -223,7 +223,8 @@ view-signoff: view-route
 
 view-picture: $(VIEW_FINAL)/bis_view.def
 	FLOW_CONFIG=$(VIEW_CONFIG) DEF_IN=$< PICTURE_OUT=doc/bis_view_route.png \
-	  $(OPENROAD) flow/common/picture.tcl > $(VIEW_DIR)/logs/picture.log 2>&1
+	  $(PICTURE) -gui flow/common/picture.tcl > $(VIEW_DIR)/logs/picture.log 2>&1 || (tail -20 $(VIEW_DIR)/logs/picture.log; exit 1)
+	@tail -2 $(VIEW_DIR)/logs/picture.log
 
 VIEW_ABSTRACT := $(foreach corner,slow typ fast,$(VIEW_DIR)/abstract/bis_view_$(corner).lib)
 

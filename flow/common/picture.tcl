@@ -4,6 +4,11 @@
 
 source $::env(FLOW_CONFIG)
 
+# Highlights are drawn only by the GUI, which runs hidden.
+if {![gui::enabled]} {
+  error "Picture: highlights need the GUI; run openroad with -gui"
+}
+
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
@@ -11,4 +16,31 @@ foreach lef $macro_lefs {
 }
 read_def $::env(DEF_IN)
 
-save_image -width $picture_width $::env(PICTURE_OUT)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------
+# Spare islands
+# --------------------------------------------------------------------------
+
+# The spare cells and their tie nets take the magenta highlight, which
+# stands out best against the routing.
+set spare_cells [select -type Inst -name spare_* -highlight 3]
+select -type Net -name spare_* -highlight 3
+puts "Picture: $spare_cells spare cells marked"
+
+# --------------------------------------------------------------------------
+# Picture
+# --------------------------------------------------------------------------
+
+# Without an area the picture takes the shape of the hidden window. The
+# image writer only warns when it cannot write, so the file is checked.
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $units} }]
+set picture [file normalize $::env(PICTURE_OUT)]
+file delete $picture
+save_image -area $area -width $picture_width $picture
+if {![file exists $picture] || [file size $picture] == 0} {
+  error "Picture: $picture was not written"
+}
+puts "Picture: $picture, [file size $picture] bytes"

@@ -67,6 +67,16 @@ foreach {label name master} $labels {
 }
 
 # --------------------------------------------------------------------------
+# Spare islands
+# --------------------------------------------------------------------------
+
+# The spare cells and their tie nets take the magenta highlight, which
+# stands out best against the cells and the routing.
+set spare_cells [select -type Inst -name spare_* -highlight 3]
+select -type Net -name spare_* -highlight 3
+puts "Picture: $spare_cells spare cells marked"
+
+# --------------------------------------------------------------------------
 # Picture
 # --------------------------------------------------------------------------
 
