@@ -139,7 +139,7 @@ set route_adjustment {
 # Islands stand on the free rows of the band, the gaps between the north
 # macros and the openings of the south strip, which hold the camera port
 # buffers. The channels between partitions have no rows. 140 um gives grid
-# squares of 137.3 x 132.3 um, and at most 135 um to an island, which leaves
+# squares of 137.3 x 132.7 um, and at most 135 um to an island, which leaves
 # room for the cells that the clock trees and repair add later.
 set spare_pitch  140.0
 set spare_spread 50.0
