@@ -169,6 +169,7 @@ off. `build/` holds every result and is never committed.
 | `make restart-sim` | The clock stop and restart simulation and its record | seconds |
 | `make reset-report` | Flat recovery and removal of every reset pin, and `runs/reset_slack_summary.rst` | about 3 min |
 | `make bench` | Every run of the testbench | about 1 min |
+| `make spares` | The spare-cell islands of both routed levels against their targets (Odell-BIS Specification, Section 9.5); `make spares-bad` shows the check refusing a layout with one island removed | seconds |
 
 ## Layout of the repository
 
