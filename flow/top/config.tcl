@@ -39,6 +39,13 @@ set south_strip      25.0
 set band_utilization 0.50
 set macro_halo       20.0
 
+# The band's height is held to release 1.1's outline, 4,134.24 x 1,338.12 um,
+# which integration keeps. The top's synthesized area moves with the
+# partition's timing views, so the rows that band_utilization asks for are
+# only checked against it, up to band_utilization_max.
+set band_height_fixed    529.20
+set band_utilization_max 0.52
+
 # Strip banks and the output FIFO along the north edge, pins facing south,
 # from west to east.
 set north_macros {

@@ -71,6 +71,15 @@ set core_width  [snap_up [expr {3 * $view_step + $view_width}] $site_width]
 set strip_rows  [snap_up $south_strip $row_height]
 set logic_rows  [snap_up [expr {$cell_area / $band_utilization / $core_width}] $row_height]
 set band_height [snap_up [expr {$north_height + $macro_halo + $logic_rows}] $row_height]
+set band_rows   [expr {$band_height_fixed - $north_height - $macro_halo}]
+set band_fill   [expr {$cell_area / ($band_rows * $core_width)}]
+puts [format "Floorplan: band of %.2f um asked, %.2f um held, %.1f%% of its rows after scan replacement" \
+  $band_height $band_height_fixed [expr {100 * $band_fill}]]
+if {$band_fill > $band_utilization_max} {
+  error [format "Floorplan: the held band would be %.1f%% full, over %.0f%%" [expr {100 * $band_fill}] \
+    [expr {100 * $band_utilization_max}]]
+}
+set band_height $band_height_fixed
 set core_height [snap_up [expr {$strip_rows + $view_height + $band_height}] $row_height]
 
 set core_llx [snap_up $core_margin $site_width]
