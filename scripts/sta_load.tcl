@@ -122,7 +122,9 @@ foreach line [split $annotation \n] {
     lappend unannotated $name
     continue
   }
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+  # An open output, such as a spare cell's, has no net to annotate.
+  if {$net eq "" || $net eq "NULL"} continue
+  if {[llength [get_pins -quiet -of_objects $net]] > 1} {
     lappend unannotated $name
   }
 }
