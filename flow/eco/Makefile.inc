@@ -2,10 +2,16 @@
 # Makefile.inc -- odell_bis functional ECO on the release 1.0 layout
 # ==========================================================================
 
-ECO_DIR    := build/odell_bis/eco
+ECO_DIR    := $(TOP_DIR)/eco
 ECO_START  := build/release-1.0/src/build/odell_bis
 ECO_CONFIG := flow/top/config.tcl
-ECO_BASE   := flow/eco/settings.tcl flow/top/scenes.tcl flow/top/config.tcl flow/common/platform.tcl
+ECO_BASE   := flow/eco/settings.tcl flow/top/scenes.tcl $(TOP_BASE)
+
+# Partition views of the start, which must equal the current ones
+ECO_VIEWS       := build/bis_view/abstract/bis_view.lef \
+                   $(foreach corner,slow typ fast,build/bis_view/abstract/bis_view_$(corner).lib) \
+                   build/bis_view/final/bis_view.gds
+ECO_START_VIEWS := $(patsubst build/%,$(dir $(ECO_START))%,$(ECO_VIEWS))
 
 # Netlists are compared with the slow cell library's functions and the
 # blocks' pin directions.
@@ -31,13 +37,38 @@ eco_stage = mkdir -p $(ECO_DIR)/logs && \
 	$(call check_matches,$(ECO_DIR)/logs/$(2).log)
 
 # ==========================================================================
+# Content stamps
+# ==========================================================================
+
+# A step reruns when the content of its inputs changes, not their dates, so
+# a rebuilt start with the same content reruns nothing. Each stamp holds the
+# sums of the step's own inputs and of the stamps before it.
+# $(call eco_stamp,STEP,INPUTS,STAMPS)
+define eco_stamp
+$(ECO_DIR)/$(1).md5: $(2) $(3) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $$(notdir $$@)"; fi
+endef
+
+$(eval $(call eco_stamp,eco_1_start,$(ECO_START)/6_1_final.odb $(ECO_START_VIEWS) $(ECO_VIEWS) flow/eco/start.tcl $(ECO_BASE)))
+$(eval $(call eco_stamp,eco_2_diff,$(ECO_START)/synth.v $(ECO_NEW_NETLIST) $(ECO_FUNCTIONS) $(ECO_LIBERTY) $(ECO_LEFS)))
+$(eval $(call eco_stamp,eco_3_plan,flow/eco/plan.py flow/eco/netlist.py $(ECO_LIBERTY) $(ECO_LEFS),$(ECO_DIR)/eco_1_start.md5 $(ECO_DIR)/eco_2_diff.md5))
+$(eval $(call eco_stamp,eco_3_patch,flow/eco/patch.tcl $(ECO_BASE) $(ECO_FUNCTIONS),$(ECO_DIR)/eco_3_plan.md5))
+$(eval $(call eco_stamp,eco_4_place,flow/eco/place.tcl $(ECO_BASE),$(ECO_DIR)/eco_3_patch.md5))
+$(eval $(call eco_stamp,eco_5_route,flow/eco/route.tcl $(ECO_BASE),$(ECO_DIR)/eco_4_place.md5))
+$(eval $(call eco_stamp,eco_6_check,flow/eco/check.tcl flow/top/report.tcl $(ECO_BASE),$(ECO_DIR)/eco_5_route.md5))
+$(eval $(call eco_stamp,eco_7_final,flow/eco/final.tcl flow/top/report.tcl $(ECO_BASE) $(ECO_FUNCTIONS),$(ECO_DIR)/eco_6_check.md5))
+$(eval $(call eco_stamp,eco_7_gds,flow/common/merge_gds.py $(TOP_GDS_CELLS),$(ECO_DIR)/eco_7_final.md5))
+$(eval $(call eco_stamp,eco_7_summary,flow/eco/summary.py $(ECO_START)/final/odell_bis.def,$(ECO_DIR)/eco_7_final.md5))
+
+# ==========================================================================
 # Start and difference
 # ==========================================================================
 
-# The start database comes from the release 1.0 build, whose rule lies
-# elsewhere. The partition views must equal the ones it was built with.
-$(ECO_DIR)/eco_1_start.odb: $(ECO_START)/6_1_final.odb $(ECO_START)/final/odell_bis.def flow/eco/start.tcl $(ECO_BASE) \
-                             $(TOP_VIEW) build/bis_view/final/bis_view.gds
+# The start database, once the partition views are found equal to the
+# start's own
+$(ECO_DIR)/eco_1_start.odb: $(ECO_DIR)/eco_1_start.md5
 	@$(call eco_stage,start,eco_1_start)
 	@grep -h '^Start:' $(ECO_DIR)/logs/eco_1_start.log
 
@@ -45,11 +76,11 @@ $(ECO_DIR)/eco_1_start.v: $(ECO_DIR)/eco_1_start.odb
 
 # Registers whose next state changed, by proof on both synthesized
 # netlists, with the new netlist's cone of each
-$(ECO_DIR)/eco_2_cones.txt: $(ECO_START)/synth.v $(ECO_NEW_NETLIST) $(ECO_FUNCTIONS)
+$(ECO_DIR)/eco_2_cones.txt: $(ECO_DIR)/eco_2_diff.md5
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	python3 flow/eco/diff.py --old $(ECO_START)/synth.v --new $(ECO_NEW_NETLIST) $(ECO_CELLS) \
 	  --work $(ECO_DIR)/diff/synth --cones $@ --report $(ECO_DIR)/reports/eco_2_diff.json \
-	  > $(ECO_DIR)/logs/eco_2_diff.log 2>&1 || (tail -20 $(ECO_DIR)/logs/eco_2_diff.log; exit 1)
+	  > $(ECO_DIR)/logs/eco_2_diff.log 2>&1 || (rm -f $@; tail -20 $(ECO_DIR)/logs/eco_2_diff.log; exit 1)
 	@head -1 $(ECO_DIR)/logs/eco_2_diff.log
 
 # ==========================================================================
@@ -58,14 +89,13 @@ $(ECO_DIR)/eco_2_cones.txt: $(ECO_START)/synth.v $(ECO_NEW_NETLIST) $(ECO_FUNCTI
 
 # The patched netlist must differ from the start at the changed points
 # alone, and equal the new netlist there.
-$(ECO_DIR)/eco_3_plan.txt: $(ECO_DIR)/eco_2_cones.txt $(ECO_DIR)/eco_1_start.v flow/eco/plan.py flow/eco/netlist.py
+$(ECO_DIR)/eco_3_plan.txt: $(ECO_DIR)/eco_3_plan.md5 $(ECO_DIR)/eco_2_cones.txt $(ECO_DIR)/eco_1_start.v
 	python3 flow/eco/plan.py --cones $(ECO_DIR)/eco_2_cones.txt --netlist $(ECO_DIR)/eco_1_start.v $(ECO_CELLS) \
 	  --plan $@ --report $(ECO_DIR)/reports/eco_3_plan.json > $(ECO_DIR)/logs/eco_3_plan.log 2>&1 \
-	  || (tail -20 $(ECO_DIR)/logs/eco_3_plan.log; exit 1)
+	  || (rm -f $@; tail -20 $(ECO_DIR)/logs/eco_3_plan.log; exit 1)
 	@cat $(ECO_DIR)/logs/eco_3_plan.log
 
-$(ECO_DIR)/eco_3_patch.odb: $(ECO_DIR)/eco_3_plan.txt $(ECO_DIR)/eco_1_start.odb flow/eco/patch.tcl $(ECO_BASE) \
-                             $(ECO_FUNCTIONS) $(ECO_NEW_NETLIST)
+$(ECO_DIR)/eco_3_patch.odb: $(ECO_DIR)/eco_3_patch.md5 $(ECO_DIR)/eco_3_plan.txt $(ECO_DIR)/eco_1_start.odb
 	@$(call eco_stage,patch,eco_3_patch)
 	@grep -h '^Patch:' $(ECO_DIR)/logs/eco_3_patch.log
 	$(call eco_compare,$(ECO_DIR)/eco_3_patch.v,eco_3)
@@ -81,11 +111,11 @@ eco_compare = \
 	  || { tail -20 $(ECO_DIR)/logs/$(2)_synth_diff.log; exit 1; }; \
 	head -1 $(ECO_DIR)/logs/$(2)_synth_diff.log
 
-$(ECO_DIR)/eco_4_place.odb: $(ECO_DIR)/eco_3_patch.odb flow/eco/place.tcl $(ECO_BASE)
+$(ECO_DIR)/eco_4_place.odb: $(ECO_DIR)/eco_4_place.md5 $(ECO_DIR)/eco_3_patch.odb
 	@$(call eco_stage,place,eco_4_place)
 	@grep -h '^Place:' $(ECO_DIR)/logs/eco_4_place.log
 
-$(ECO_DIR)/eco_5_route.odb: $(ECO_DIR)/eco_4_place.odb flow/eco/route.tcl $(ECO_BASE)
+$(ECO_DIR)/eco_5_route.odb: $(ECO_DIR)/eco_5_route.md5 $(ECO_DIR)/eco_4_place.odb
 	@$(call eco_stage,route,eco_5_route)
 	@grep -h '^Route:' $(ECO_DIR)/logs/eco_5_route.log
 
@@ -93,25 +123,25 @@ $(ECO_DIR)/eco_5_route.odb: $(ECO_DIR)/eco_4_place.odb flow/eco/route.tcl $(ECO_
 # Timing and final views
 # ==========================================================================
 
-$(ECO_DIR)/eco_6_check.odb: $(ECO_DIR)/eco_5_route.odb flow/eco/check.tcl flow/top/report.tcl $(ECO_BASE)
+$(ECO_DIR)/eco_6_check.odb: $(ECO_DIR)/eco_6_check.md5 $(ECO_DIR)/eco_5_route.odb
 	@$(call eco_stage,check,eco_6_check)
 	@grep -h '^Check:' $(ECO_DIR)/logs/eco_6_check.log
 
 ECO_FINAL_VIEWS := $(ECO_DIR)/eco_7_final.odb \
                    $(foreach name,def v spef slow.spef fast.spef,$(ECO_DIR)/final/odell_bis$(if $(filter def v spef,$(name)),.,_)$(name))
 
-$(ECO_FINAL_VIEWS) &: $(ECO_DIR)/eco_6_check.odb flow/eco/final.tcl flow/top/report.tcl $(ECO_BASE) $(ECO_FUNCTIONS)
+$(ECO_FINAL_VIEWS) &: $(ECO_DIR)/eco_7_final.md5 $(ECO_DIR)/eco_6_check.odb
 	@$(call eco_stage,final,eco_7_final)
 	$(call eco_compare,$(ECO_DIR)/final/odell_bis.v,eco_7)
 
 # The GDS takes the current partition GDS, equal to release 1.0's.
-$(ECO_DIR)/final/odell_bis.gds: $(ECO_DIR)/final/odell_bis.def flow/common/merge_gds.py
-	$(KLAYOUT) -r flow/common/merge_gds.py -rd def_file=$< \
+$(ECO_DIR)/final/odell_bis.gds: $(ECO_DIR)/eco_7_gds.md5 $(ECO_DIR)/final/odell_bis.def
+	$(KLAYOUT) -r flow/common/merge_gds.py -rd def_file=$(ECO_DIR)/final/odell_bis.def \
 	  -rd "lefs=$(TOP_GDS_LEFS)" -rd "cells=$(TOP_GDS_CELLS)" -rd layer_map=$(TOP_LAYER_MAP) \
 	  -rd design=odell_bis -rd gds_file=$@ > $(ECO_DIR)/logs/eco_7_gds.log 2>&1 || (tail -20 $(ECO_DIR)/logs/eco_7_gds.log; exit 1)
 	@tail -1 $(ECO_DIR)/logs/eco_7_gds.log
 
-$(ECO_DIR)/reports/eco_7_summary.txt: $(ECO_START)/final/odell_bis.def $(ECO_DIR)/final/odell_bis.def flow/eco/summary.py
+$(ECO_DIR)/reports/eco_7_summary.txt: $(ECO_DIR)/eco_7_summary.md5 $(ECO_DIR)/final/odell_bis.def
 	python3 flow/eco/summary.py --start $(ECO_START)/final/odell_bis.def --final $(ECO_DIR)/final/odell_bis.def \
 	  --fill 'sg13g2_fill_*' --report $(ECO_DIR)/reports/eco_7_summary.json --text $@ > /dev/null
 
