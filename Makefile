@@ -46,42 +46,59 @@ signoff: view-signoff top-signoff
 view-ci: view-gpl view-equiv view-place check-floorplan check-floorplan-bad view-early
 
 # ==========================================================================
-# Release 1.0 layout, the start of the top's ECO
+# Start of the top's ECO
 # ==========================================================================
 
-# Release 1.0's sources are taken from its commit and built in a folder of
-# their own with release 1.0's own Makefile, so that the ECO starts from the
-# routed top that release 1.0 signed off. This needs the repository's
-# history down to that commit, and the same tools and kit.
-RELEASE_1_0_COMMIT := 6b0bc20
-RELEASE_1_0_DIR    := build/release-1.0
-RELEASE_1_0_TOP    := $(RELEASE_1_0_DIR)/src/build/odell_bis
+# The ECO patches the routed top that `make top-route` leaves in
+# build/odell_bis at an earlier commit. That commit is unpacked by
+# `git archive` into a folder named by its hash and built there with its own
+# Makefile, so the repository's history must reach it.
+# The start is release 1.0 until release 1.2 lands; then its commit goes here.
+ECO_START_COMMIT := 6b0bc20
+ECO_START_ROOT   := build/eco-start
 
-.PHONY: release-1.0
+# A name that git does not know keeps its own folder, whose rule then fails.
+eco_commit     = $(or $(shell git rev-parse --verify --quiet '$(1)^{commit}' 2> /dev/null),$(1))
+ECO_START_SHA := $(call eco_commit,$(ECO_START_COMMIT))
 
-$(RELEASE_1_0_DIR)/commit: FORCE
-	@mkdir -p $(@D)
-	@git rev-parse --verify $(RELEASE_1_0_COMMIT)^{commit} > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: release 1.0 commit"; fi
+# The routed top and the partition views it was built with
+ECO_START_FILES := odell_bis/6_1_final.odb odell_bis/final/odell_bis.def odell_bis/final/odell_bis.gds \
+                   odell_bis/synth.v bis_view/abstract/bis_view.lef \
+                   $(foreach corner,slow typ fast,bis_view/abstract/bis_view_$(corner).lib) bis_view/final/bis_view.gds
 
-$(RELEASE_1_0_DIR)/src/Makefile: $(RELEASE_1_0_DIR)/commit
-	rm -rf $(RELEASE_1_0_DIR)/src && mkdir -p $(RELEASE_1_0_DIR)/src
-	git archive $$(cat $<) | tar -x -m -C $(RELEASE_1_0_DIR)/src
+.PHONY: eco-start release-1.0
+.PRECIOUS: $(ECO_START_ROOT)/%/src/Makefile
 
-# The routed top with its netlists, and the partition views it was built
-# with. Release 1.0's own content stamps decide what its make redoes,
-# and it takes no settings from this make.
-RELEASE_1_0_VIEWS := $(RELEASE_1_0_DIR)/src/build/bis_view
-RELEASE_1_0_FILES := $(RELEASE_1_0_TOP)/6_1_final.odb $(RELEASE_1_0_TOP)/final/odell_bis.def \
-                     $(RELEASE_1_0_TOP)/final/odell_bis.gds $(RELEASE_1_0_TOP)/synth.v
+$(ECO_START_ROOT)/%/src/Makefile:
+	@git rev-parse --verify --quiet '$*^{commit}' > /dev/null \
+	  || { echo "eco start: $* is no commit of this repository"; exit 1; }
+	rm -rf $(@D) $(@D).new && mkdir -p $(@D).new
+	git archive $* | tar -x -m -C $(@D).new
+	mv $(@D).new $(@D)
 
-$(RELEASE_1_0_FILES) &: $(RELEASE_1_0_DIR)/src/Makefile
-	MAKEFLAGS= MFLAGS= $(MAKE) -C $(RELEASE_1_0_DIR)/src top-route > $(RELEASE_1_0_DIR)/build.log 2>&1 \
-	  || (tail -30 $(RELEASE_1_0_DIR)/build.log; exit 1)
-	@tail -4 $(RELEASE_1_0_DIR)/build.log
-	@touch $(RELEASE_1_0_FILES)
+# The commit's own content stamps decide what its make redoes, and it takes
+# no settings from this make.
+$(addprefix $(ECO_START_ROOT)/%/src/build/,$(ECO_START_FILES)): $(ECO_START_ROOT)/%/src/Makefile
+	MAKEFLAGS= MFLAGS= $(MAKE) -C $(ECO_START_ROOT)/$*/src top-route > $(ECO_START_ROOT)/$*/build.log 2>&1 \
+	  || (tail -30 $(ECO_START_ROOT)/$*/build.log; exit 1)
+	@tail -4 $(ECO_START_ROOT)/$*/build.log
 
-release-1.0: $(RELEASE_1_0_FILES)
+eco-start: $(addprefix $(ECO_START_ROOT)/$(ECO_START_SHA)/src/build/,$(ECO_START_FILES))
+
+# Sign-off's frozen check reads release 1.0's routed top under
+# build/release-1.0, which links to the folder of release 1.0's commit. A
+# folder left there by an older make is removed.
+RELEASE_1_0_SHA := $(call eco_commit,6b0bc20)
+
+release-1.0: $(addprefix $(ECO_START_ROOT)/$(RELEASE_1_0_SHA)/src/build/,$(ECO_START_FILES))
+	@if [ "$$(readlink build/release-1.0)" != eco-start/$(RELEASE_1_0_SHA) ]; then \
+	  rm -rf build/release-1.0 && ln -s eco-start/$(RELEASE_1_0_SHA) build/release-1.0; fi
+
+ifndef ECO_START_DIR
+ifeq ($(ECO_START_SHA),$(RELEASE_1_0_SHA))
+eco: release-1.0
+endif
+endif
 
 # ==========================================================================
 # View partition: files

@@ -1,9 +1,19 @@
 # ==========================================================================
-# Makefile.inc -- odell_bis functional ECO on the release 1.0 layout
+# Makefile.inc -- odell_bis functional ECO on an earlier routed top
 # ==========================================================================
 
-ECO_DIR    := $(TOP_DIR)/eco
-ECO_START  := build/release-1.0/src/build/odell_bis
+# The start is the routed top of ECO_START_COMMIT, or, with ECO_START_DIR,
+# a routed top folder of this tree, whose synth.v must be the netlist that
+# its layout was built from. A folder start is patched under eco_local,
+# which leaves the release's ECO and its stamps alone.
+ifdef ECO_START_DIR
+ECO_START := $(patsubst %/,%,$(ECO_START_DIR))
+ECO_DIR   := $(TOP_DIR)/eco_local
+else
+ECO_START := $(ECO_START_ROOT)/$(ECO_START_SHA)/src/build/odell_bis
+ECO_DIR   := $(TOP_DIR)/eco
+endif
+
 ECO_CONFIG := flow/top/config.tcl
 ECO_BASE   := flow/eco/settings.tcl flow/top/scenes.tcl $(TOP_BASE)
 
@@ -32,7 +42,7 @@ eco: $(ECO_DIR)/final/odell_bis.gds $(ECO_DIR)/reports/eco_7_summary.txt
 
 # ECO stage: $(call eco_stage,SCRIPT,LOG)
 eco_stage = mkdir -p $(ECO_DIR)/logs && \
-	{ $(call pnr_stage,$(ECO_CONFIG),flow/eco/$(1).tcl,$(ECO_DIR)/logs/$(2).log) \
+	{ ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) $(call pnr_stage,$(ECO_CONFIG),flow/eco/$(1).tcl,$(ECO_DIR)/logs/$(2).log) \
 	  || { tail -30 $(ECO_DIR)/logs/$(2).log; exit 1; }; } && \
 	$(call check_matches,$(ECO_DIR)/logs/$(2).log)
 
@@ -134,7 +144,7 @@ $(ECO_FINAL_VIEWS) &: $(ECO_DIR)/eco_7_final.md5 $(ECO_DIR)/eco_6_check.odb
 	@$(call eco_stage,final,eco_7_final)
 	$(call eco_compare,$(ECO_DIR)/final/odell_bis.v,eco_7)
 
-# The GDS takes the current partition GDS, equal to release 1.0's.
+# The GDS takes the current partition GDS, equal to the start's.
 $(ECO_DIR)/final/odell_bis.gds: $(ECO_DIR)/eco_7_gds.md5 $(ECO_DIR)/final/odell_bis.def
 	$(KLAYOUT) -r flow/common/merge_gds.py -rd def_file=$(ECO_DIR)/final/odell_bis.def \
 	  -rd "lefs=$(TOP_GDS_LEFS)" -rd "cells=$(TOP_GDS_CELLS)" -rd layer_map=$(TOP_LAYER_MAP) \

@@ -6,13 +6,14 @@
 # Folders
 # --------------------------------------------------------------------------
 
-set eco_dir     $build_dir/eco
+set eco_dir     $::env(ECO_DIR)
 set eco_reports $eco_dir/reports
 file mkdir $eco_reports
 
-# The start is release 1.0's routed top, rebuilt in a folder of its own.
-set start_build build/release-1.0/src/build
-set start_db    $start_build/$design/6_1_final.odb
+# The start's routed top folder lies beside its partition's folder.
+set start_top   $::env(ECO_START)
+set start_build [file dirname $start_top]
+set start_db    $start_top/6_1_final.odb
 
 # --------------------------------------------------------------------------
 # Partition views

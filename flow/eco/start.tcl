@@ -28,9 +28,9 @@ foreach view $start_views {
   }
 }
 if {[llength $differing]} {
-  error "Start: the partition's [join $differing {, }] differ from release 1.0's"
+  error "Start: the partition's [join $differing {, }] differ from the start's"
 }
-puts "Start: [llength $start_views] partition views equal release 1.0's"
+puts "Start: [llength $start_views] partition views equal the start's"
 
 # --------------------------------------------------------------------------
 # Start database
