@@ -34,9 +34,18 @@ ECO_FUNCTIONS = flow/eco/netlist.py flow/eco/diff.py
 # current views.
 ECO_NEW_NETLIST := $(TOP_DIR)/synth.v
 
-.PHONY: eco eco-diff-bad
+.PHONY: eco eco-patch eco-diff-bad
 
-eco: $(ECO_DIR)/final/odell_bis.gds $(ECO_DIR)/reports/eco_7_summary.txt
+# With no changed point there is nothing to patch, so the steps after the
+# change search do not run.
+eco: $(ECO_DIR)/eco_2_cones.txt
+	@if grep -q '^point ' $(ECO_DIR)/eco_2_cones.txt; then \
+	  $(MAKE) --no-print-directory eco-patch; \
+	else \
+	  echo "eco: the current synthesis has no changed point against $(ECO_START)/synth.v; nothing was patched"; \
+	fi
+
+eco-patch: $(ECO_DIR)/final/odell_bis.gds $(ECO_DIR)/reports/eco_7_summary.txt
 	@cat $(ECO_DIR)/reports/eco_7_final_slack.txt $(ECO_DIR)/reports/eco_7_final_changed.txt
 	@cat $(ECO_DIR)/reports/eco_7_summary.txt
 
@@ -85,7 +94,8 @@ $(ECO_DIR)/eco_1_start.odb: $(ECO_DIR)/eco_1_start.md5
 $(ECO_DIR)/eco_1_start.v: $(ECO_DIR)/eco_1_start.odb
 
 # Registers whose next state changed, by proof on both synthesized
-# netlists, with the new netlist's cone of each
+# netlists, with the new netlist's cone of each. No changed point gives a
+# cone file that lists none.
 $(ECO_DIR)/eco_2_cones.txt: $(ECO_DIR)/eco_2_diff.md5
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	python3 flow/eco/diff.py --old $(ECO_START)/synth.v --new $(ECO_NEW_NETLIST) $(ECO_CELLS) \
@@ -160,8 +170,11 @@ $(ECO_DIR)/reports/eco_7_summary.txt: $(ECO_DIR)/eco_7_summary.md5 $(ECO_DIR)/fi
 # ==========================================================================
 
 # The start's own netlist against the new one at the changed points must
-# fail, since it still holds the old cones.
+# fail, since it still holds the old cones. Without a changed point there
+# is no such input, and the check fails.
 eco-diff-bad: $(ECO_DIR)/eco_2_cones.txt $(ECO_DIR)/eco_1_start.v
+	@grep -q '^point ' $(ECO_DIR)/eco_2_cones.txt \
+	  || { echo "eco-diff-bad: no changed point against the start, so no unpatched netlist to refuse"; exit 1; }
 	@if python3 flow/eco/diff.py --old $(ECO_NEW_NETLIST) --new $(ECO_DIR)/eco_1_start.v $(ECO_CELLS) \
 	    --work $(ECO_DIR)/diff/bad --only $(ECO_DIR)/eco_2_cones.txt --expect none \
 	    > $(ECO_DIR)/logs/eco_diff_bad.log 2>&1; then \

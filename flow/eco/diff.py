@@ -22,7 +22,7 @@ def arguments():
     parser.add_argument("--liberty", required=True, help="cell library")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the blocks")
     parser.add_argument("--work", required=True, help="folder for the cut netlists and logs")
-    parser.add_argument("--cones", help="file for the changed points and the new netlist's cones")
+    parser.add_argument("--cones", help="file for the changed points, if any, and the new netlist's cones")
     parser.add_argument("--report", help="JSON summary")
     parser.add_argument("--only", help="compare only the points of this cone file")
     parser.add_argument("--expect", default="any",
@@ -211,6 +211,8 @@ def main():
         raise SystemExit(f"diff: unmatched points, old only {only_old[:10]} ({len(only_old)}), "
                          f"new only {only_new[:10]} ({len(only_new)})")
     common = sorted(p for p in old_points if p in new_points and kept(p))
+    if wanted is not None and not wanted:
+        raise SystemExit(f"diff: {options.only} lists no point to compare")
     if wanted is not None and len(common) != len(wanted):
         raise SystemExit(f"diff: {len(wanted) - len(common)} of the listed points are missing")
 
@@ -257,7 +259,7 @@ def main():
         "undecided": undecided,
         "seconds": round(time.time() - started, 1),
     }
-    if options.cones and changed:
+    if options.cones:
         cone_cells, cone_leaves = write_cones(new, changed, options.cones)
         summary["cone_cells"] = len(cone_cells)
         summary["cone_leaves"] = len(cone_leaves)
@@ -278,8 +280,6 @@ def main():
         listed = set(read_points(options.expect))
         if set(changed) != listed:
             raise SystemExit(f"diff: {len(changed)} points differ, {len(listed)} are listed")
-    if options.cones and not changed:
-        raise SystemExit("diff: no point changed")
 
 
 if __name__ == "__main__":

@@ -154,6 +154,8 @@ def main():
     for lef in options.lef:
         netlist.read_lef_macros(lef, cells)
     points, cone, leaves = read_cones(options.cones)
+    if not points:
+        raise SystemExit(f"plan: {options.cones} lists no changed point, so there is nothing to patch")
     design = netlist.Netlist(options.netlist, cells)
 
     # Start netlist: every net by the leaves behind it
