@@ -38,12 +38,31 @@ travel with the main branch. The releases are given in the following table.
 | 1.0 | `0d1e4d4` (documents at `6b0bc20`) | "Release 1.0" | first release |
 | 1.1 | `d1a3f61` | "Release 1.1", "Row Release ECO of the Top Level" | row release rule of Interface Section 8 by an ECO of the top; wrapper assertions; runs `rowwrap` and `drift` |
 
-Release 1.0 is built from its commit in a folder of its own:
-`git worktree add ../odell-bis-1.0 6b0bc20`, link its `build/` to an empty
-folder, and run `make signoff` there. `make release-1.0` does the same for
-the routed top alone under `build/release-1.0`, from `git archive`, and the
-ECO starts from that database, so the repository's history down to
-`6b0bc20` is needed.
+A release is built from its commit in a work tree of its own, with its
+`build/` linked to an empty folder, by `make signoff` there. For release 1.1:
+
+```
+git worktree add ../odell-bis-1.1 d1a3f61
+ln -s /path/to/empty/folder ../odell-bis-1.1/build
+make -C ../odell-bis-1.1 signoff
+```
+
+Release 1.0 is built the same way from `6b0bc20`. Release 1.1's make
+builds release 1.0's routed top from `6b0bc20` by itself before its ECO, so
+the repository's history must reach that commit.
+
+The top's ECO starts from the routed top that `make top-route` leaves in
+`build/odell_bis` at an earlier commit, named by `ECO_START_COMMIT` in the
+Makefile. This is release 1.0's `6b0bc20` until release 1.2 lands.
+`make eco` unpacks that commit by `git archive` into
+`build/eco-start/<hash>/src`, builds its routed top there with the commit's
+own Makefile, and patches it in `build/odell_bis/eco/`. With
+`ECO_START_DIR=build/odell_bis` the ECO starts from this tree's own routed
+top instead and works in `build/odell_bis/eco_local/`. When the current
+synthesis has no changed point against the start's, `make eco` says so and
+ends without writing a patched database, DEF or GDS. Its steps rerun when
+the content of their inputs changes, as the flow's stages do, so a rebuilt
+start with the same content reruns none of them.
 
 ## Targets and results
 
@@ -137,13 +156,12 @@ to reach a number.
   GDS holds no fill: its densities lie under the kit's minimum on Activ,
   Metal1 to Metal5, TopMetal1 and TopMetal2, and fill is left to the chip
   assembly.
-- The ECO's steps rerun by file dates, not by content stamps as the flow's
-  stages do; a fresh build makes them all. In the release 1.1 run a dry run
-  (`make -n`) ran release 1.0's own make, since make runs a line that names
-  `$(MAKE)` even under `-n`; the newer date on release 1.0's database then
-  made `make checks` and `make handoff` redo the ECO's steps. The final DEF,
-  and the GDS where it was remade, came out byte-identical (run record
-  Release 1.1, Section 1).
+- A dry run (`make -n`) of `make eco`, or of a target that needs it, still
+  runs the start commit's own make for real, because make runs a line that
+  names `$(MAKE)` even under `-n`. In the release 1.1 run this rebuilt
+  release 1.0's routed top, and the ECO's steps, which then went by file
+  dates, were redone with byte-identical results (run record Release 1.1,
+  Section 1). The steps now go by content stamps and are not redone.
 - The static IR drop assumes that the chip grid feeds every TopMetal2 strap
   of the top along its length (Odell-BIS Integration Notes, Section 6).
 - In the flow's own stages the shift budgets' mean arrival can take an SRAM
@@ -162,8 +180,9 @@ off. `build/` holds every result and is never committed.
 |---|---|---|
 | `make ci` | The test command, which CI runs: sign-off groups lock, design, bench, coverage and mutants at both levels, model checks of the crossing wrappers, the partition's flow with its equivalence proof, floorplan and early sign-off checks, and the project's checks on bad inputs | about 15 min |
 | `make signoff` | The partition from a clean checkout to GDS and its whole sign-off, release 1.0's top rebuilt from its commit, the ECO of the top, its whole sign-off, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/`) | about 2 h 25 min (partition 16 min, ECO 20 min, top sign-off 90 min, checks 18 min) |
-| `make eco` | The top's ECO on release 1.0's routed top, one database a step, in `build/odell_bis/eco/` | about 15 min |
-| `make release-1.0` | Release 1.0's routed top, built from commit `6b0bc20` under `build/release-1.0` | about 8 min |
+| `make eco` | The top's ECO on the routed top of `ECO_START_COMMIT`, one database a step, in `build/odell_bis/eco/`, or only the change search when no point changed | about 11 min, 20 min with the start's own build |
+| `make eco-start` | The routed top of `ECO_START_COMMIT`, built from its commit under `build/eco-start/` | about 9 min |
+| `make release-1.0` | Release 1.0's routed top, built from commit `6b0bc20` under `build/eco-start/` and linked as `build/release-1.0`, where sign-off's `frozen` check reads it | about 9 min |
 | `make lib-sim-bad` | The wrapper self-check on seven broken copies of the wrappers, each of which must fail its named assertions | about 2 min |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of both levels into `build/handoff/`, read back in fresh timer sessions | about 3 min, and about 13 min when the ECO's steps rerun |
 | `make restart-sim` | The clock stop and restart simulation and its record | seconds |
