@@ -4,6 +4,10 @@
 
 SHELL     := /bin/bash
 
+# A stage that fails after writing its database must not leave it looking
+# finished to the next make.
+.DELETE_ON_ERROR:
+
 .PHONY: FORCE ci ci-function signoff view-ci view-synth view-floorplan view-gpl view-place view-spares view-cts view-route view-equiv \
         view-early view-picture view-abstract view-signoff check-floorplan check-floorplan-bad
 
