@@ -90,16 +90,6 @@ from   = ["rst_n", "u_view_ctrl*.cam_rst_n"]
 to     = ["u_view*.rst_n", "u_view*.cam_rst_n"]
 reason = "each partition releases rst_n and cam_rst_n through its own reset_sync on each clock, checked by the partition's sign-off"
 
-# Each top scan segment ends on a lockup latch of the core tree that drives
-# the partition's scan_in pin. Inside, that pin reaches only the scan input
-# of the chain's first flop, on the camera tree in the first chain.
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["scan_lockup_*"]
-to     = ["u_view*.scan_in*"]
-reason = "with scan_en at 0 in the functional mode the partition's scan_in reaches only the scan input of its chain's first flop, which no functional capture selects; the path is a scan shift path, timed in the shift mode where every clock root takes scan_clk"
-
 [[crossing]]
 scheme = "other"
 modes  = ["shift"]

@@ -82,21 +82,22 @@ set pins_east {
 # --------------------------------------------------------------------------
 
 # The top's own chains use the last two bits of the scan ports. Each of the
-# lower eight leads through a segment of top flops near the partition's scan
-# pins into that partition's chain, so all ten chains hold about the same
-# number of flops.
+# lower eight passes one partition chain, whose output then leads through a
+# segment of top flops near the partition's scan pins to its scan_out port,
+# so all ten chains hold about the same number of flops.
 set scan_chains      2
 set scan_first_bit   8
 set view_chain_file  build/bis_view/3_2_scan_chains.txt
-set view_chain_pins  {
-  0 {u_view0 scan_in[0]}
-  1 {u_view0 scan_in[1]}
-  2 {u_view1 scan_in[0]}
-  3 {u_view1 scan_in[1]}
-  4 {u_view2 scan_in[0]}
-  5 {u_view2 scan_in[1]}
-  6 {u_view3 scan_in[0]}
-  7 {u_view3 scan_in[1]}
+set view_scan_clock  scan_clk
+set view_chains {
+  0 {u_view0 0}
+  1 {u_view0 1}
+  2 {u_view1 0}
+  3 {u_view1 1}
+  4 {u_view2 0}
+  5 {u_view2 1}
+  6 {u_view3 0}
+  7 {u_view3 1}
 }
 set scan_in_port     scan_in
 set scan_out_port    scan_out

@@ -128,7 +128,7 @@ foreach root $roots {
 }
 
 # --------------------------------------------------------------------------
-# Segments ahead of the partition chains
+# Segments behind the partition chains
 # --------------------------------------------------------------------------
 
 # The partition's chain lengths, from its own stitch
@@ -143,38 +143,34 @@ while {[gets $chain_file line] >= 0} {
 close $chain_file
 
 set total [llength $flops]
-dict for {bit entry} $view_chain_pins {
-  lassign $entry view pin
-  regexp {\[(\d+)\]} $pin -> view_chain
-  incr total [dict get $view_lengths $view_chain]
+dict for {bit entry} $view_chains {
+  incr total [dict get $view_lengths [lindex $entry 1]]
 }
-set chain_count [expr {[dict size $view_chain_pins] + $scan_chains}]
+set chain_count [expr {[dict size $view_chains] + $scan_chains}]
 set mean [expr {double($total) / $chain_count}]
 puts "Stitch: [format %.1f $mean] flops a chain on average, $total on $chain_count chains"
 
 # Each partition takes the flops of the largest tree nearest its scan pins,
-# split at the pins into a west and an east segment. Each segment runs
-# towards the pins, so its last flop lies next to them.
+# split at the pins into a west and an east segment. Each segment runs away
+# from the pins, so its first flop lies next to them.
 set pool [dict get $trees [lindex $roots 0]]
 set taken {}
 set segments {}
 set view_bits {}
-dict for {bit entry} $view_chain_pins {
+dict for {bit entry} $view_chains {
   dict lappend view_bits [lindex $entry 0] $bit
 }
 dict for {view bits} $view_bits {
   set inst [$block findInst $view]
-  set iterm [$inst findITerm [lindex [dict get $view_chain_pins [lindex $bits 0]] 1]]
+  set iterm [$inst findITerm "$scan_out_port\[[lindex [dict get $view_chains [lindex $bits 0]] 1]\]"]
   lassign [$iterm getAvgXY] found pin_x pin_y
   if {!$found} {
     error "Stitch: $view has no placed scan pin"
   }
 
-  set needs {}
-  foreach bit $bits {
-    regexp {\[(\d+)\]} [lindex [dict get $view_chain_pins $bit] 1] -> view_chain
-    lappend needs [expr {max(0, round($mean) - [dict get $view_lengths $view_chain])}]
-  }
+  set needs [lmap bit $bits {
+    expr {max(0, round($mean) - [dict get $view_lengths [lindex [dict get $view_chains $bit] 1]])}
+  }]
 
   set near [lsort -integer -index 0 [lmap head $pool {
     if {[dict exists $taken $head]} continue
@@ -208,7 +204,7 @@ dict for {view bits} $view_bits {
     set order [snake $members]
     lassign [[lindex $order 0] getLocation] first_x first_y
     lassign [[lindex $order end] getLocation] last_x last_y
-    if {abs($first_x - $pin_x) + abs($first_y - $pin_y) < abs($last_x - $pin_x) + abs($last_y - $pin_y)} {
+    if {abs($first_x - $pin_x) + abs($first_y - $pin_y) > abs($last_x - $pin_x) + abs($last_y - $pin_y)} {
       set order [lreverse $order]
     }
     set order [with_followers $order]
@@ -254,7 +250,7 @@ set lockups       0
 
 # A latch open while the launching clock is low holds the bit for half a
 # cycle where the chain crosses into another clock tree.
-proc add_lockup {bit data_net clock_iterm} {
+proc add_lockup {bit data_net clock_net x y} {
   set name  "scan_lockup_${bit}_$::lockups"
   set latch [odb::dbInst_create $::block $::lockup $name]
   set tie   [odb::dbInst_create $::block $::tie_high "${name}_tie"]
@@ -263,42 +259,83 @@ proc add_lockup {bit data_net clock_iterm} {
   [$tie findITerm $::tie_high_pin] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect $data_net
-  [$latch findITerm GATE_N] connect [$clock_iterm getNet]
+  [$latch findITerm GATE_N] connect $clock_net
   [$latch findITerm Q] connect $latch_net
-  $latch setLocation {*}[[$clock_iterm getInst] getLocation]
-  $tie setLocation {*}[[$clock_iterm getInst] getLocation]
-  $latch setPlacementStatus PLACED
-  $tie setPlacementStatus PLACED
+  foreach inst [list $latch $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
   incr ::lockups
   return $latch_net
 }
 
 set scan_wire 0
 foreach bit [lsort -integer [concat [dict keys $segments] [dict keys $top_chains]]] {
-  if {[dict exists $segments $bit]} {
-    set members [dict get $segments $bit]
-    lassign [dict get $view_chain_pins $bit] view pin
-    set sink [[$block findInst $view] findITerm $pin]
-    set previous_net [$sink getNet]
-    set port_net [[$block findBTerm "$scan_in_port\[$bit\]"] getNet]
-    set driver [$previous_net getFirstOutput]
-    if {$previous_net ne $port_net && ($driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" ||
-        [[[$driver getInst] findITerm A] getNet] ne $port_net)} {
-      error "Stitch: $view/$pin is not reached from $scan_in_port\[$bit\]"
+  # The port leaves what drives it in the netlist: a tie cell, or a
+  # partition's scan_out pin, which then starts the segment.
+  set port [$block findBTerm "$scan_out_port\[$bit\]"]
+  set tied [$port getNet]
+  if {$tied ne "NULL"} {
+    $port disconnect
+    foreach iterm [$tied getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [llength [$tied getITerms]] == 1 && ![[$driver getMaster] isBlock]} {
+        odb::dbInst_destroy $driver
+      }
     }
-    $sink disconnect
-  } else {
-    set members [dict get $top_chains $bit]
-    set sink ""
-    set previous_net [net_of $block [$block findBTerm "$scan_in_port\[$bit\]"]]
+    if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
+      odb::dbNet_destroy $tied
+    } elseif {[$tied getName] eq [$port getName]} {
+      # A net that keeps the port's name would join the port again in a
+      # netlist written from the DEF.
+      $tied rename "${scan_out_port}_${bit}_chain"
+    }
   }
 
   set previous_root ""
   set previous_xy   {}
+  if {[dict exists $segments $bit]} {
+    set members [dict get $segments $bit]
+    lassign [dict get $view_chains $bit] view view_chain
+    set view_inst [$block findInst $view]
+    set source [$view_inst findITerm "$scan_out_port\[$view_chain\]"]
+    if {[$source getNet] eq "NULL"} {
+      error "Stitch: $view/$scan_out_port\[$view_chain\] drives nothing"
+    }
+    lassign [$source getAvgXY] found pin_x pin_y
+
+    # The partition's chain ends on its own trees, which scan_clk at its
+    # pin leads in shift. A buffer of its own beside the pin drives the
+    # latch, so the long scan_clk net keeps its slew.
+    set clock_buffer [odb::dbInst_create $block [$db findMaster $shift_clock_buffer] "scan_lockup_${bit}_clock"]
+    set clock_net [odb::dbNet_create $block "scan_lockup_${bit}_clock_out"]
+    [$clock_buffer findITerm A] connect [[$view_inst findITerm $view_scan_clock] getNet]
+    [$clock_buffer findITerm X] connect $clock_net
+    $clock_buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $clock_buffer setPlacementStatus PLACED
+    set latch_net [add_lockup $bit [$source getNet] $clock_net $pin_x $pin_y]
+
+    # scan_clk is held at 0 outside test, which leaves the latch unclocked.
+    # Gated by scan_mode, the segment's scan input is then 0, as the
+    # partition's scan_out is.
+    set gate [odb::dbInst_create $block $scan_gate "scan_segment_gate_$bit"]
+    set previous_net [odb::dbNet_create $block "scan_segment_${bit}_gated"]
+    [$gate findITerm A] connect $latch_net
+    [$gate findITerm B] connect $scan_mode_net
+    [$gate findITerm X] connect $previous_net
+    $gate setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $gate setPlacementStatus PLACED
+    set previous_xy [list $pin_x $pin_y]
+  } else {
+    set members [dict get $top_chains $bit]
+    set previous_net [net_of $block [$block findBTerm "$scan_in_port\[$bit\]"]]
+  }
+
   foreach inst $members {
     set root [dict get $root_of $inst]
     if {$previous_root ne "" && $root ne $previous_root} {
-      set previous_net [add_lockup $bit $previous_net $previous_clock]
+      set previous_net [add_lockup $bit $previous_net [$previous_clock getNet] \
+        {*}[[$previous_clock getInst] getLocation]]
     }
     [$inst findITerm SCD] connect $previous_net
     set previous_net   [net_of $block [$inst findITerm Q]]
@@ -311,32 +348,7 @@ foreach bit [lsort -integer [concat [dict keys $segments] [dict keys $top_chains
     set previous_xy $xy
   }
 
-  if {$sink ne ""} {
-    # The partition's chain runs on the partition's own tree.
-    $sink connect [add_lockup $bit $previous_net $previous_clock]
-    lassign [$sink getAvgXY] found pin_x pin_y
-    incr scan_wire [expr {abs($pin_x - [lindex $previous_xy 0]) + abs($pin_y - [lindex $previous_xy 1])}]
-    regexp {\[(\d+)\]} $pin -> view_chain
-    set length [expr {[llength $members] + [dict get $view_lengths $view_chain]}]
-    puts "Stitch: chain $bit of $length flops, [llength $members] of them from [[lindex $members 0] getName] to [[lindex $members end] getName] ahead of $view/$pin"
-    continue
-  }
-
   # The chain's output is gated by scan_mode, so the port is 0 outside test.
-  set port [$block findBTerm "$scan_out_port\[$bit\]"]
-  set tied [$port getNet]
-  if {$tied ne "NULL"} {
-    $port disconnect
-    foreach iterm [$tied getITerms] {
-      set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [llength [$tied getITerms]] == 1} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
-      odb::dbNet_destroy $tied
-    }
-  }
   set gate [odb::dbInst_create $block $scan_gate "scan_out_gate_$bit"]
   set out_net [odb::dbNet_create $block "${scan_out_port}_${bit}_gated"]
   [$gate findITerm A] connect $previous_net
@@ -346,7 +358,12 @@ foreach bit [lsort -integer [concat [dict keys $segments] [dict keys $top_chains
   $gate setLocation {*}[[lindex $members end] getLocation]
   $gate setPlacementStatus PLACED
 
-  puts "Stitch: chain $bit of [llength $members] flops from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+  if {[dict exists $segments $bit]} {
+    set length [expr {[llength $members] + [dict get $view_lengths $view_chain]}]
+    puts "Stitch: chain $bit of $length flops, $view's chain $view_chain, then [llength $members] from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+  } else {
+    puts "Stitch: chain $bit of [llength $members] flops from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+  }
 }
 puts "Stitch: $lockups lockup latches"
 puts "Stitch: [format %.0f [expr {double($scan_wire) / $dbu}]] um of scan wire between neighbours in the chains (Manhattan, top flops)"
