@@ -601,31 +601,50 @@ the output register at each macro's pins is scanned.
 ----------
 
 Scan is full, with scan flops swapped in after the floorplan and chains
-stitched by location. Each partition has two chains, the top has two of its
-own, and the top brings all ten to ``scan_in[9:0]`` and ``scan_out[9:0]``. The
-chains of the following table were traced by ``make check-scan-shift`` on the
-routed netlists of commit 0d1e4d4. It shifted through every chain with no
-wrong bit, for 6,600 cycles at the top and 2,254 in the partition alone.
+stitched by location. Each partition has two chains of its own, from its
+``scan_in[1:0]`` to its ``scan_out[1:0]``. At the top, each of
+``scan_in[7:0]`` leads through a segment of top flops, taken from the core
+clock tree nearest the partition's scan pins, and a lockup latch into one
+partition chain, which ends on the matching ``scan_out`` port. The top's
+other flops form two chains of their own on ``scan_in[9:8]`` and
+``scan_out[9:8]``. The ports and their order are those of release 1.1. The
+chains of the following table were traced by ``make check-scan-shift`` on
+the routed netlists of the run record "Release 1.2", which shifted through
+every chain with no wrong bit.
 
-========== ============================== =========== =============== ================
-Chain      Ports                          Level       Scan flops      Lockup latches
-========== ============================== =========== =============== ================
-0, 2, 4, 6 ``scan_in[2V]`` to             ``u_viewV`` 1,119 each      1 each
-           ``scan_out[2V]``
-1, 3, 5, 7 ``scan_in[2V+1]`` to           ``u_viewV`` 1,118 each      0
-           ``scan_out[2V+1]``
-8          ``scan_in[8]`` to              top         3,292           0
+========== ============================== ============ ============ ================
+Chain      Ports                          Top flops    Partition    Lockup latches
+                                                       flops
+========== ============================== ============ ============ ================
+0, 2, 4, 6 ``scan_in[2V]`` to             434 each     1,119 each   2 each
+           ``scan_out[2V]``, ``u_viewV``
+1, 3, 5, 7 ``scan_in[2V+1]`` to           435 each     1,118 each   1 each
+           ``scan_out[2V+1]``, ``u_viewV``
+8          ``scan_in[8]`` to              1,554        --           0
            ``scan_out[8]``
-9          ``scan_in[9]`` to              top         3,292           1
+9          ``scan_in[9]`` to              1,554        --           1
            ``scan_out[9]``
-All        10 chains                      both        15,532          5
-========== ============================== =========== =============== ================
+All        10 chains                      6,584        8,948        13
+========== ============================== ============ ============ ================
 
-Inside the partition the same two chains run from its ``scan_in[1:0]`` to its
-``scan_out[1:0]``. The partition's first chain crosses from the camera tree to
-the core tree through its lockup latch. The root clock gate of each partition
-adds its test enable to the 15,532 scan flops, so ``scan_en`` has 15,536
-loads.
+Every chain holds 1,553 or 1,554 flops, at most 0.05% over the mean of
+1,553.2. A lockup latch stands where each top segment enters its partition,
+where the partition's first chain passes from the camera tree to the core
+tree, and where chain 9 passes from the core tree to the host tree. No chain
+ends on a synchronizer's first stage. The spare flops of both levels are on
+no chain. The root clock gate of each partition adds its test enable to the
+15,532 scan flops, so ``scan_en`` has 15,536 loads.
+
+The hand-off set of each level holds its chain order, with every flop in
+shift order and each lockup latch at its place, as the scan check's script
+traces it from the set's netlist (``odell_bis_scan_chains.txt`` and
+``bis_view_scan_chains.txt``).
+
+The top's scan wiring, estimated by ``make scan-wire`` as the Manhattan
+distance between neighbours in each chain from the ports through the placed
+cells, is 224,788 um on the layout of the run record "Release 1.2" against
+224,511 um on release 1.1's. The segments shorten the top's own chains by
+as much wire as they add ahead of the partitions.
 
 8.2 Shift Protocol
 ------------------
@@ -666,12 +685,13 @@ next edge reaches the first flop at 43.149 ns.
 8.3 Shift Time
 --------------
 
-The two top chains of 3,292 flops set the shift length. At 25 MHz a pattern
-takes 3,292 x 40 ns = 131.68 us to shift, with the unload of one pattern
-overlapping the load of the next, plus its capture cycles. A partition alone
-shifts in 1,119 x 40 ns = 44.76 us. The number of patterns, the fault coverage
-and the capture timing were not measured, because no test patterns have been
-generated and no capture mode is constrained.
+The longest chain sets the shift length. At 25 MHz a pattern takes 1,554 x
+40 ns = 62.16 us to shift, with the unload of one pattern overlapping the
+load of the next, plus its capture cycles, against 3,292 cycles and
+131.68 us in release 1.1. A partition alone shifts in 1,119 x 40 ns =
+44.76 us. The number of patterns, the fault coverage and the capture timing
+were not measured, because no test patterns have been generated and no
+capture mode is constrained.
 
 9. Power
 ========
