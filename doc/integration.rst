@@ -603,34 +603,35 @@ the output register at each macro's pins is scanned.
 Scan is full, with scan flops swapped in after the floorplan and chains
 stitched by location. Each partition has two chains of its own, from its
 ``scan_in[1:0]`` to its ``scan_out[1:0]``. At the top, each of
-``scan_in[7:0]`` leads through a segment of top flops, taken from the core
-clock tree nearest the partition's scan pins, and a lockup latch into one
-partition chain, which ends on the matching ``scan_out`` port. The top's
-other flops form two chains of their own on ``scan_in[9:8]`` and
+``scan_in[7:0]`` enters one partition chain, whose output passes a lockup
+latch into a segment of top flops, taken from the core clock tree nearest
+the partition's scan pins, that ends on the matching ``scan_out`` port. The
+top's other flops form two chains of their own on ``scan_in[9:8]`` and
 ``scan_out[9:8]``. The ports and their order are those of release 1.1. The
 chains of the following table were traced by ``make check-scan-shift`` on
 the routed netlists of the run record "Release 1.2", which shifted through
 every chain with no wrong bit.
 
 ========== ============================== ============ ============ ================
-Chain      Ports                          Top flops    Partition    Lockup latches
-                                                       flops
+Chain      Ports                          Partition    Top flops    Lockup latches
+                                          flops
 ========== ============================== ============ ============ ================
-0, 2, 4, 6 ``scan_in[2V]`` to             434 each     1,119 each   2 each
+0, 2, 4, 6 ``scan_in[2V]`` to             1,119 each   434 each     2 each
            ``scan_out[2V]``, ``u_viewV``
-1, 3, 5, 7 ``scan_in[2V+1]`` to           435 each     1,118 each   1 each
+1, 3, 5, 7 ``scan_in[2V+1]`` to           1,118 each   435 each     1 each
            ``scan_out[2V+1]``, ``u_viewV``
-8          ``scan_in[8]`` to              1,554        --           0
+8          ``scan_in[8]`` to              --           1,554        0
            ``scan_out[8]``
-9          ``scan_in[9]`` to              1,554        --           1
+9          ``scan_in[9]`` to              --           1,554        1
            ``scan_out[9]``
-All        10 chains                      6,584        8,948        13
+All        10 chains                      8,948        6,584        13
 ========== ============================== ============ ============ ================
 
 Every chain holds 1,553 or 1,554 flops, at most 0.05% over the mean of
-1,553.2. A lockup latch stands where each top segment enters its partition,
-where the partition's first chain passes from the camera tree to the core
-tree, and where chain 9 passes from the core tree to the host tree. No chain
+1,553.2. A lockup latch stands where each partition chain leaves its
+partition, clocked from the partition's ``scan_clk`` pin, where the
+partition's first chain passes from the camera tree to the core tree, and
+where chain 9 passes from the core tree to the host tree. No chain
 ends on a synchronizer's first stage. The spare flops of both levels are on
 no chain. The root clock gate of each partition adds its test enable to the
 15,532 scan flops, so ``scan_en`` has 15,536 loads.
