@@ -148,8 +148,16 @@ top-route: $(TOP_DIR)/final/odell_bis.gds
 
 # One whole sign-off runs on the machine at a time, so this waits for any
 # other to end. It needs the partition's own whole run, which the check
-# levels reads under build/signoff.
+# levels reads under build/signoff. Without a passing run on the current
+# partition GDS, the top's DRC checks all four partitions flat inside the
+# top, and its latch-up rules then take four to five times as long.
+VIEW_SIGNOFF_REPORT := build/signoff/bis_view.full/report.json
+
 top-signoff: top-route
+	@python3 -c "import hashlib, json, sys; report = json.load(open('$(VIEW_SIGNOFF_REPORT)')); \
+	  gds = 'build/bis_view/final/bis_view.gds'; digest = hashlib.sha256(open(gds, 'rb').read()).hexdigest(); \
+	  sys.exit(report['verdict'] != 'PASS' or report['inputs'].get(gds) != digest)" \
+	  || { echo "top-signoff: no passing whole run of bis_view on its current GDS; run make view-signoff first"; exit 1; }
 	@while pgrep -fa '[s]ignoff run' | grep -v -e '--only' -e '--early' | grep -q .; do \
 	  echo "top-signoff: waiting for another whole sign-off run"; sleep 60; done
 	signoff run signoff/odell_bis.toml $(SIGNOFF_FLAGS) --out build/signoff/odell_bis.full
