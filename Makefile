@@ -57,8 +57,9 @@ view-ci: view-gpl view-equiv view-place check-floorplan check-floorplan-bad view
 # build/odell_bis at an earlier commit. That commit is unpacked by
 # `git archive` into a folder named by its hash and built there with its own
 # Makefile, so the repository's history must reach it.
-# The start is release 1.0 until release 1.2 lands; then its commit goes here.
-ECO_START_COMMIT := 6b0bc20
+# The start is release 1.2; release 1.1's own Makefile starts from release
+# 1.0's commit 6b0bc20.
+ECO_START_COMMIT := c321fc2
 ECO_START_ROOT   := build/eco-start
 
 # A name that git does not know keeps its own folder, whose rule then fails.
