@@ -86,7 +86,7 @@ rename handoff_source source
 # --------------------------------------------------------------------------
 
 # Drivers without parasitics are allowed only where nothing is loaded, such
-# as unused SRAM outputs.
+# as unused SRAM outputs and the spare cells' open outputs.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set listed   {}
 set reported -1
@@ -108,7 +108,7 @@ foreach name $listed {
     set driver [get_ports -quiet $name]
   }
   set net [expr {$driver eq "" ? "" : [get_nets -quiet -of_objects $driver]}]
-  set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  set loads [expr {$net eq "" || $net eq "NULL" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
                                   + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
   if {$loads} {
     lappend faults "parasitics: $name drives $loads loads without parasitics"
