@@ -44,6 +44,14 @@ holds, so the figures below stand for release 1.1 too, except power, which
 follows the workload run of each release. Release 1.1's own sign-off
 figures, power among them, are in run record "Release 1.1".
 
+Release 1.2 lays both levels out again from release 1.1's RTL, with spare
+cells and balanced scan chains, and keeps the outline, pins and pin order
+of both levels. Section 8 gives its scan figures from run record "Release
+1.2". The other sections still give the figures of commit 0d1e4d4: the
+outlines and pins stand for release 1.2 too, while clock arrivals, port
+budgets' references, IR drop and power moved with the new layout, and
+release 1.2's own sign-off figures are in its run record.
+
 1. Outlines and Pins
 ====================
 
@@ -612,20 +620,20 @@ chains of the following table were traced by ``make check-scan-shift`` on
 the routed netlists of the run record "Release 1.2", which shifted through
 every chain with no wrong bit.
 
-========== ============================== ============ ============ ================
-Chain      Ports                          Partition    Top flops    Lockup latches
-                                          flops
-========== ============================== ============ ============ ================
-0, 2, 4, 6 ``scan_in[2V]`` to             1,119 each   434 each     2 each
+========== ================================= ============ ============ ================
+Chain      Ports                             Partition    Top flops    Lockup latches
+                                             flops
+========== ================================= ============ ============ ================
+0, 2, 4, 6 ``scan_in[2V]`` to                1,119 each   434 each     2 each
            ``scan_out[2V]``, ``u_viewV``
-1, 3, 5, 7 ``scan_in[2V+1]`` to           1,118 each   435 each     1 each
+1, 3, 5, 7 ``scan_in[2V+1]`` to              1,118 each   435 each     1 each
            ``scan_out[2V+1]``, ``u_viewV``
-8          ``scan_in[8]`` to              --           1,554        0
+8          ``scan_in[8]`` to                 --           1,554        0
            ``scan_out[8]``
-9          ``scan_in[9]`` to              --           1,554        1
+9          ``scan_in[9]`` to                 --           1,554        1
            ``scan_out[9]``
-All        10 chains                      8,948        6,584        13
-========== ============================== ============ ============ ================
+All        10 chains                         8,948        6,584        13
+========== ================================= ============ ============ ================
 
 Every chain holds 1,553 or 1,554 flops, at most 0.05% over the mean of
 1,553.2. A lockup latch stands where each partition chain leaves its
@@ -643,9 +651,9 @@ traces it from the set's netlist (``odell_bis_scan_chains.txt`` and
 
 The top's scan wiring, estimated by ``make scan-wire`` as the Manhattan
 distance between neighbours in each chain from the ports through the placed
-cells, is 224,788 um on the layout of the run record "Release 1.2" against
+cells, is 224,082 um on the layout of the run record "Release 1.2" against
 224,511 um on release 1.1's. The segments shorten the top's own chains by
-as much wire as they add ahead of the partitions.
+about as much wire as they add behind the partitions.
 
 8.2 Shift Protocol
 ------------------

@@ -44,3 +44,8 @@ signoff,bis_view,d1a3f61,2.110,0.000,0.055,,0,767217,14010,release 1.1 clean mak
 signoff,odell_bis,d1a3f61,1.258,0.000,0.090,,0,5532109,41626,release 1.1 clean make signoff: SIGNOFF PASS 31 checks with frozen; 144 min 41 s with the partition and the checks
 check_flat_func,flat,d1a3f61,1.039,0.000,0.043,,,,,release 1.1 clean make signoff: equal to release 1.0
 check_flat_shift,flat,d1a3f61,15.797,0.000,0.043,,,,,release 1.1 clean make signoff: equal to release 1.0
+route,odell_bis,c321fc2,1.485,0.000,0.057,,0,763467,43773,release 1.2 clean make signoff: top flow's final stage with extracted wires; 98 spare islands; ten scan chains of 1553 or 1554 flops
+signoff,bis_view,c321fc2,2.047,0.000,0.058,,0,767217,14481,release 1.2 clean make signoff: SIGNOFF PASS 29 checks; --release SIGNOFF PASS 30; 32 spare islands
+signoff,odell_bis,c321fc2,1.516,0.000,0.066,,0,5532109,43773,release 1.2 clean make signoff: SIGNOFF PASS 30 checks; 118 min 48 s with the partition and the checks; DRC 5503 s
+check_flat_func,flat,c321fc2,1.489,0.000,0.046,,,,,release 1.2 clean make signoff
+check_flat_shift,flat,c321fc2,12.836,0.000,0.046,,,,,release 1.2 clean make signoff: worst setup into a lockup latch behind a partition

@@ -14,19 +14,20 @@ IHP SG13G2 at 115.2 MHz with 13 SRAMs.
 
 The picture is the routed top, 4,134.24 x 1,338.12 um, with the four
 partitions along the south edge, the four strip banks and the output FIFO
-along the north edge, drawn by `make top-picture-route`. The partition's own
-picture is `doc/bis_view_route.png`.
+along the north edge, drawn by `make top-picture-route`; the spare-cell
+islands are marked in magenta. The partition's own picture is
+`doc/bis_view_route.png`.
 
-**Release 1.1.** Every figure below comes from one clean `make signoff` at
-commit `d1a3f61` (run record "Release 1.1"), unless
-the row names another run. Both levels give SIGNOFF PASS there and every
-check in `scripts/` passes. The release bars of both levels (`signoff run
---release`) give SIGNOFF PASS on the same build, and `make handoff` writes
-and reads back both hand-off sets. Release 1.1 corrects the row
-release rule of `row_sched` by an ECO on release 1.0's routed top, which
-keeps every other cell where release 1.0 put it (run record
-"Row Release ECO of the Top Level"). The partition is that of release 1.0, with
-the same checksums.
+**Release 1.2.** Every figure below comes from one clean `make signoff` at
+commit `c321fc2` (run record "Release 1.2"), unless the row names another
+run. Both levels give SIGNOFF PASS there and every check in `scripts/`
+passes. The release bars of both levels (`signoff run --release`) give
+SIGNOFF PASS on the same build, and `make handoff` writes and reads back
+both hand-off sets. Release 1.2 lays both levels out again from release
+1.1's RTL, which did not change: it adds spare-cell islands at both levels
+for metal-only fixes (Odell-BIS Specification, Section 9.5) and balances
+the ten scan chains on the same ports (Section 10.1). The ports, pins, pin
+order and outline of both levels are those of release 1.1.
 
 ## Releases
 
@@ -37,6 +38,7 @@ travel with the main branch. The releases are given in the following table.
 |---|---|---|---|
 | 1.0 | `0d1e4d4` (documents at `6b0bc20`) | "Release 1.0" | first release |
 | 1.1 | `d1a3f61` | "Release 1.1", "Row Release ECO of the Top Level" | row release rule of Interface Section 8 by an ECO of the top; wrapper assertions; runs `rowwrap` and `drift` |
+| 1.2 | `c321fc2` | "Release 1.2", "Spare-Cell Islands" | full respin of both levels: spare-cell islands, ten scan chains of 1,553 or 1,554 flops, `stopreset` as the interface states, ECO steps by content and by start commit |
 
 A release is built from its commit in a work tree of its own, with its
 `build/` linked to an empty folder, by `make signoff` there. For release 1.1:
@@ -47,13 +49,15 @@ ln -s /path/to/empty/folder ../odell-bis-1.1/build
 make -C ../odell-bis-1.1 signoff
 ```
 
-Release 1.0 is built the same way from `6b0bc20`. Release 1.1's make
+Release 1.0 is built the same way from `6b0bc20`, and release 1.2 from
+`c321fc2`. Release 1.1's make
 builds release 1.0's routed top from `6b0bc20` by itself before its ECO, so
 the repository's history must reach that commit.
 
 The top's ECO starts from the routed top that `make top-route` leaves in
 `build/odell_bis` at an earlier commit, named by `ECO_START_COMMIT` in the
-Makefile. This is release 1.0's `6b0bc20` until release 1.2 lands.
+Makefile. Since release 1.2 this is `c321fc2`, release 1.2's commit;
+release 1.1's own Makefile starts from release 1.0's `6b0bc20`.
 `make eco` unpacks that commit by `git archive` into
 `build/eco-start/<hash>/src`, builds its routed top there with the commit's
 own Makefile, and patches it in `build/odell_bis/eco/`. With
@@ -68,58 +72,74 @@ start with the same content reruns none of them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, `bis_view` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | clean sign-off |
-| Sign-off, `odell_bis` | SIGNOFF PASS | SIGNOFF PASS, 31 checks (with `frozen`) | clean sign-off |
-| ECO of the top against release 1.0 | placement, pins, pin order, outline and clock tree kept | 123 cells added, 46 removed, 0 resized, 0 moved; 258 nets rerouted | clean sign-off (`frozen`) |
-| Setup / hold, `bis_view`, func | not negative | +2.110 / +0.055 ns | clean sign-off |
-| Setup / hold, `bis_view`, shift | not negative | +18.098 / +0.055 ns | clean sign-off |
-| Setup / hold, `odell_bis`, func | not negative | +1.258 / +0.090 ns (estimate: partition timing views) | clean sign-off |
-| Setup / hold, `odell_bis`, shift | not negative | +11.127 / +0.090 ns (estimate: partition timing views) | clean sign-off |
-| Flat setup / hold, both levels, func | not negative | +1.039 / +0.043 ns | clean sign-off, `make checks` |
-| Flat setup / hold, both levels, shift | not negative | +15.797 / +0.043 ns (port bounds +11.040 ns) | clean sign-off, `make checks` |
-| Recovery / removal, every reset pin, flat | not negative | +2.619 / +0.171 ns, 15,537 pins | clean sign-off, `make reset-report` |
-| Reset release within one synchronizer cycle | within the cycle | at most 5.300 of 8.680 ns | run record "Reset Slack Summary" (`make reset-report`) |
-| `core_clk` insertion / skew, flat | 5.1 / 0.7 ns | 3.247 / 0.129 ns | clean sign-off, `make checks` |
-| Camera clock insertion / skew, flat | 4.6 / 0.6 ns | 1.397 / 0.029 ns | clean sign-off, `make checks` |
-| `host_clk` insertion / skew, flat | 2.7 / 0.6 ns | 1.149 / 0.021 ns | clean sign-off, `make checks` |
-| Partition starting utilization | 56% | 55.7% (59.1% routed) | clean sign-off, `make checks` |
+| Sign-off, `bis_view` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars 30 | clean sign-off |
+| Sign-off, `odell_bis` | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars 31 | clean sign-off |
+| Setup / hold, `bis_view`, func | not negative | +2.047 / +0.058 ns | clean sign-off |
+| Setup / hold, `bis_view`, shift | not negative | +17.923 / +0.058 ns | clean sign-off |
+| Setup / hold, `odell_bis`, func | not negative | +1.516 / +0.066 ns (estimate: partition timing views) | clean sign-off |
+| Setup / hold, `odell_bis`, shift | not negative | +9.732 / +0.066 ns (estimate: partition timing views) | clean sign-off |
+| Flat setup / hold, both levels, func | not negative | +1.489 / +0.046 ns | clean sign-off, `make checks` |
+| Flat setup / hold, both levels, shift | not negative | +12.836 / +0.046 ns (port bounds +9.626 ns) | clean sign-off, `make checks` |
+| Recovery / removal, every reset pin, flat | not negative | +2.448 / +0.207 ns, 15,771 pins | clean sign-off, `make checks` |
+| Reset release within one synchronizer cycle | within the cycle | at most 5.632 of 8.680 ns | clean sign-off, `make checks` |
+| `core_clk` insertion / skew, flat | 5.1 / 0.7 ns | 3.660 / 0.273 ns | clean sign-off, `make checks` |
+| Camera clock insertion / skew, flat | 4.6 / 0.6 ns | 1.403 / 0.035 ns | clean sign-off, `make checks` |
+| `host_clk` insertion / skew, flat | 2.7 / 0.6 ns | 1.171 / 0.028 ns | clean sign-off, `make checks` |
+| Partition starting utilization | 56% | 55.7% at the floorplan, 56.5% with the spare islands (60.0% routed) | clean sign-off, `make checks` |
 | Channels between partitions | at most 40 um | 39.84 um | clean sign-off, `make checks` |
 | Die area, `bis_view` | at most 767,300 um2 | 767,217 um2 (999.84 x 767.34 um) | clean sign-off |
 | Die area, `odell_bis` | at most 5,548,000 um2 | 5,532,109 um2 (4,134.24 x 1,338.12 um) | clean sign-off |
-| Static IR drop, `bis_view` | 2% (its share) | 0.053% | clean sign-off |
-| Static IR drop, `odell_bis` | 1% (its share) | 0.088% | clean sign-off |
-| Cells, both levels | about 77,000 | 78,722 synthesized, 97,666 placed (`SEAM_SHIFTS` 4) | clean sign-off |
+| Static IR drop, `bis_view` | 2% (its share) | 0.060% | clean sign-off |
+| Static IR drop, `odell_bis` | 1% (its share) | 0.099% | clean sign-off |
+| Cells, both levels | about 77,000 | 79,628 synthesized, 101,697 placed with 3,164 spares (`SEAM_SHIFTS` 4) | clean sign-off |
+| Spare islands | count by kind, 1-3% of cell area, 150 um to any logic cell | 32 islands, 2.25%, 131.8 um partition; 98 islands, 2.33%, 136.3 um top | clean sign-off, `make checks` (`make spares`) |
+| Scan chains | ten, longest at most 3% over the mean | 1,553 or 1,554 flops, +0.05%; 1,554 shift cycles, 62.16 us a pattern at 25 MHz | clean sign-off, `make checks` |
 | Throughput | at most 768 core cycles a row | 768 (workload run) | clean sign-off |
-| Clock stop and restart | under 50,000 cycles, 4 stops of each clock, other views exact, rejoin within 2 rows | 49,942 cycles, 20 stops, 56 rows exact, every rejoin 0 rows late | run record "Clock Stop and Restart Simulation" |
+| Clock stop and restart | under 50,000 cycles, 4 stops of each clock, other views exact, rejoin within 2 rows | 49,942 cycles, 20 stops, 57 rows compared and bit-exact, every rejoin 0 rows late | `make restart-sim` on the RTL and bench of commit `c321fc2` |
 | Coverage, lines / branches | 90% / 90% | 99.15% / 98.68% top, 99.71% / 99.21% partition | clean sign-off |
 | Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 and 20 of 20 top, 30 of 30 and 20 of 20 partition | clean sign-off |
-| Power at the workload | -- | 129.4 mW top with partitions, 17.3 mW a partition | clean sign-off |
+| Power at the workload | -- | 129.2 mW top with partitions, 17.3 mW a partition | clean sign-off |
 
 The top's slack from sign-off rests on the partition's timing views, so it
 is an estimate. Flat timing of both netlists confirms it: every path between
-the levels meets hold in shift by +0.188 ns or more, and the flat worst of
-+0.043 ns lies inside a partition, at an SRAM input. Sign-off reads the flow
+the levels meets hold in shift by +0.160 ns or more, and the flat worst of
++0.046 ns lies inside a partition, at an SRAM input. Sign-off reads the flow
 platform's cell Liberty, the flow and the checks the kit's, which explains
 the rest of the difference (run record "Clean Sign-off of Both Levels",
-Section 5).
+Section 5). Every figure is compared with release 1.1's, and the moves are
+explained, in run record "Release 1.2", Section 2.
 
-The placed total is 27% over the stated size because the top needs about
+The placed total is 32% over the stated size because the top needs about
 three times its planned 13,000 cells, while a partition needs fewer than its
-planned 16,000 (Odell-BIS Specification, Section 2). `SEAM_SHIFTS` is 4, which brings
-the synthesized total nearest the stated size; nothing was added or removed
-to reach a number.
+planned 16,000 (Odell-BIS Specification, Section 2), and the spare islands
+add 3,164 cells. `SEAM_SHIFTS` is 4, which brings the synthesized total
+nearest the stated size; nothing was added or removed to reach a number.
 
 ## Closed
 
-- Both levels signed off in one clean run: `make signoff` from a fresh clone
-  at `d1a3f61`, SIGNOFF PASS at both levels, every check in `scripts/`
-  passing; the release bars of both levels pass, and `make handoff` writes
-  and reads back both sets. `signoff/pending` is empty.
-- The row release rule of the interface specification (Section 8): the run
-  `rowwrap` fails on release 1.0's `row_sched` and passes on release 1.1's;
-  the top is patched by `make eco` on release 1.0's routed top, and
-  sign-off's `frozen` check holds placement, pins, pin order, outline and
-  clock tree to release 1.0 (123 cells added, 46 removed, none moved).
+- Release 1.2, both levels laid out again and signed off in one clean run:
+  `make signoff` from a fresh clone at `c321fc2`, SIGNOFF PASS at both
+  levels, every check in `scripts/` passing; the release bars of both
+  levels pass, and `make handoff` writes and reads back both sets.
+  `signoff/pending` is empty.
+- Spare-cell islands at both levels, placed by a stage of their own after
+  placement and before the clock trees (Odell-BIS Specification, Section
+  9.5), checked by `make spares` and marked in magenta in both layout
+  pictures; `make spares-bad` shows the check refusing a layout with one
+  island removed.
+- Ten scan chains of 1,553 or 1,554 flops on `scan_in[9:0]` and
+  `scan_out[9:0]`: each partition chain leads into a segment of top flops
+  near its scan pins (Odell-BIS Specification, Section 10.1). A pattern
+  shifts in 1,554 cycles instead of 3,292. The scan check fails a chain more
+  than 3% over the mean and a spare flop on a chain, and both hand-off sets
+  hold their chain order.
+- The ECO's steps rerun by the content of their inputs, and `make eco`
+  starts from the routed top of `ECO_START_COMMIT`, now release 1.2's
+  commit; started there with the current RTL it reports no changed point
+  and writes no patched database.
+- The row release rule of the interface specification (Section 8), since
+  release 1.1: the run `rowwrap` fails on release 1.0's `row_sched` and
+  passes on release 1.1's.
 - The former misses `stopreset` and `capturereset` pass: their assertions in
   the crossing wrappers now look back only over clock edges after the unit's
   last reset, and `make lib-sim-bad` shows each failing on a broken copy of
@@ -142,13 +162,21 @@ to reach a number.
 
 - Four top mutants survive (26 of 30, the bar is 26); Odell-BIS Specification,
   Section 10.2, gives why no port shows them.
-- Sign-off's bench runs take 49 s in all at the partition and 50 s at the
-  top (run record Release 1.1),
-  over the 40 s after which sign-off notes that gate-level runs and mutants
-  slow down. It is a note, not a failure.
+- Sign-off's bench runs take 44 s in all at the partition and 45 s at the
+  top (run record "Release 1.2"), over the 40 s after which sign-off notes
+  that gate-level runs and mutants slow down. It is a note, not a failure.
 - Sign-off takes twelve runs, so `stopreset` is not among them. It runs in
   `make bench`, and in `make ci` through `make bench-ci`. In sign-off
   `capturereset`, which begins as `capture` does, stands for both.
+- The top's DRC takes 5,503 s in the whole run. Its long pole is the kit's
+  extra rules, which sign-off runs flat on one core each and leaves out of
+  the release bars at this size: one group of 181 rules took 4,700 s and the
+  latch-up rules LU.c and LU.c1 2,575 s (run record "Release 1.2", Section
+  5). Top sign-off now stops unless the partition's passing whole run on its
+  current GDS is present, since without it the partitions are checked flat
+  inside the top and the latch-up rules take four to five times as long.
+  Nothing in the project's layout or settings was found that shortens the
+  extra rules themselves.
 - After `rst_n` the awaited row is row 1. With the encoder in the upper half
   of its range, Section 8 holds it there until the encoder passes row 1, up
   to 2^17 rows. This follows the specification as written; the bench lets
@@ -156,19 +184,23 @@ to reach a number.
 - `scan_en` is constant in both modes and so untimed; its tree is repaired
   for slew only.
 - The stricter antenna deck and the kit's density deck are not part of
-  `make signoff`; both were run by hand on release 1.1's top GDS (run record
-  Release 1.1, Section 5). The antenna deck found no violation. The top's
-  GDS holds no fill: its densities lie under the kit's minimum on Activ,
-  Metal1 to Metal5, TopMetal1 and TopMetal2, and fill is left to the chip
-  assembly.
+  `make signoff`, and were not run on release 1.2's GDS; on release 1.1's
+  top GDS the antenna deck found no violation, and the density deck found
+  every layer under its minimum, since the GDS holds no fill (run record
+  "Release 1.1", Section 5). Fill is left to the chip assembly.
+- Each island's tie-low cell drives 26 inputs, over the library's fanout of
+  8; neither the flow's timer nor sign-off applies that limit to a constant
+  net.
 - A dry run (`make -n`) of `make eco`, or of a target that needs it, still
   runs the start commit's own make for real, because make runs a line that
-  names `$(MAKE)` even under `-n`. In the release 1.1 run this rebuilt
-  release 1.0's routed top, and the ECO's steps, which then went by file
-  dates, were redone with byte-identical results (run record Release 1.1,
-  Section 1). The steps now go by content stamps and are not redone.
+  names `$(MAKE)` even under `-n`.
 - The static IR drop assumes that the chip grid feeds every TopMetal2 strap
   of the top along its length (Odell-BIS Integration Notes, Section 6).
+- The Integration Notes give release 1.2's figures for scan (Section 8);
+  their other sections still give the figures of commit `0d1e4d4`, whose
+  outline and pins release 1.2 keeps, while its clock arrivals, budgets'
+  references and IR figures moved with the new layout (run record "Release
+  1.2" gives release 1.2's).
 - In the flow's own stages the shift budgets' mean arrival can take an SRAM
   clock pin among the partition's registers; this moves only the flow's
   repair targets, not what sign-off judges.
@@ -183,17 +215,18 @@ off. `build/` holds every result and is never committed.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command, which CI runs: sign-off groups lock, design, bench, coverage and mutants at both levels, the bench run `stopreset`, model checks of the crossing wrappers, the partition's flow with its equivalence proof, floorplan and early sign-off checks, and the project's checks on bad inputs | about 15 min |
-| `make signoff` | The partition from a clean checkout to GDS and its whole sign-off, release 1.0's top rebuilt from its commit, the ECO of the top, its whole sign-off, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/`) | about 2 h 25 min (partition 16 min, ECO 20 min, top sign-off 90 min, checks 18 min) |
+| `make ci` | The test command, which CI runs: sign-off groups lock, design, bench, coverage and mutants at both levels, the bench run `stopreset`, model checks of the crossing wrappers, the partition's flow with its equivalence proof, floorplan and early sign-off checks, and the project's checks on bad inputs | about 17 min |
+| `make signoff` | Both levels from a clean checkout to GDS, each with its whole sign-off, the partition first, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/`) | about 2 h (partition 17 min, top flow 4 min, top sign-off 92 min of which DRC 5,503 s, checks 9 min) |
 | `make eco` | The top's ECO on the routed top of `ECO_START_COMMIT`, one database a step, in `build/odell_bis/eco/`, or only the change search when no point changed | about 11 min, 20 min with the start's own build |
 | `make eco-start` | The routed top of `ECO_START_COMMIT`, built from its commit under `build/eco-start/` | about 9 min |
-| `make release-1.0` | Release 1.0's routed top, built from commit `6b0bc20` under `build/eco-start/` and linked as `build/release-1.0`, where sign-off's `frozen` check reads it | about 9 min |
+| `make release-1.0` | Release 1.0's routed top, built from commit `6b0bc20` under `build/eco-start/` and linked as `build/release-1.0` | about 9 min |
 | `make lib-sim-bad` | The wrapper self-check on seven broken copies of the wrappers, each of which must fail its named assertions | about 2 min |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of both levels into `build/handoff/`, read back in fresh timer sessions | about 3 min, and about 13 min when the ECO's steps rerun |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC and scan chain order of both levels into `build/handoff/`, read back in fresh timer sessions | about 3 min |
 | `make restart-sim` | The clock stop and restart simulation and its record | seconds |
 | `make reset-report` | Flat recovery and removal of every reset pin, and `runs/reset_slack_summary.rst` | about 3 min |
 | `make bench` | Every run of the testbench | about 1 min |
 | `make spares` | The spare-cell islands of both routed levels against their targets (Odell-BIS Specification, Section 9.5); `make spares-bad` shows the check refusing a layout with one island removed | seconds |
+| `make scan-wire` | The top's scan wiring estimated from the placed cells in chain order; `SCAN_WIRE_DEF` and `SCAN_WIRE_CHAINS` can name another release's layout | seconds |
 
 ## Layout of the repository
 
