@@ -340,6 +340,16 @@ released row are applied, and every live view shows ``row_ready`` or
 * else ``row_go`` releases row r, its present set is the live views that show
   ``row_ready``, and r advances by one.
 
+The first of these decisions after ``rst_n`` differs. Once an encoder
+position has been captured since ``rst_n``, the first decision that finds no
+live view with ``row_ready`` sets r to E / 64 + 1 whichever way that row lies
+from r, and the rule above holds from then on. Until the first capture E reads
+0, so r moves from its reset value 0 to row 1 and holds there. Only ``rst_n``
+arms this first decision again: neither ``host_rst_n``, a host clock stop nor
+disabling or stopping a view does. With the encoder anywhere in its range, the
+first row after ``rst_n`` is therefore released within a few rows of the first
+strobe, where the rule alone could hold row 1 for up to 2^17 rows.
+
 A view shows neither ``row_ready`` nor ``row_skip`` for at most 16 cycles
 after ``row_pos`` changes or a line completes, while it decides. Because the
 answers cross the die through registers, ``row_sched`` ignores them for 6

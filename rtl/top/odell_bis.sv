@@ -462,6 +462,9 @@ module odell_bis
   // Row release
   // ========================================================================
 
+  // The strobe tick reaches row_sched through the copy for the second
+  // partition, whose register stands nearest to it. It comes one cycle after
+  // the encoder position that it marks, which row_sched allows for.
   row_sched u_row_sched (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -469,6 +472,7 @@ module odell_bis
     .row_ready     (row_ready),
     .row_skip      (row_skip),
     .enc_pos       (enc_bcast),
+    .enc_tick      (enc_tick_view[1]),
     .blend_idle    (blend_idle),
     .offsets_ready (offsets_ready),
     .host_down     (host_down),

@@ -11,6 +11,7 @@ module row_sched
   input  logic [VIEWS-1:0] row_ready,
   input  logic [VIEWS-1:0] row_skip,
   input  logic [ENC_W-1:0] enc_pos,
+  input  logic             enc_tick,
   input  logic             blend_idle,
   input  logic             offsets_ready,
   input  logic             host_down,
@@ -47,6 +48,9 @@ module row_sched
   logic [ROW_W-1:0]      row_from_enc;
   logic [ROW_W-1:0]      enc_lead;
   logic                  enc_ahead;
+  logic                  enc_seen;
+  logic                  resync_done;
+  logic                  resync_first;
 
   // ========================================================================
   // View flags
@@ -113,6 +117,23 @@ module row_sched
   assign enc_lead  = row_from_enc - row_pos;
   assign enc_ahead = enc_lead != '0 && !enc_lead[ROW_W-1];
 
+  // First resynchronisation after rst_n
+  // Until then the encoder's row is taken whichever way it lies, so that a
+  // start with the encoder in the upper half of its range is not held at
+  // row 1 until the encoder wraps. enc_tick comes a cycle after row_from_enc
+  // takes the position that it marks, so enc_seen rises only once it is held.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enc_seen    <= 1'b0;
+      resync_done <= 1'b0;
+    end else begin
+      enc_seen    <= enc_seen | enc_tick;
+      resync_done <= resync_done | (decide && !any_ready && enc_seen);
+    end
+  end
+
+  assign resync_first = enc_seen && !resync_done;
+
   // row_pos holds through the release and the whole stream, and moves to
   // the next row only once blend is idle again.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -138,7 +159,7 @@ module row_sched
       end else if (decide) begin
         settle <= SETTLE_CYCLES;
         if (!any_ready) begin
-          if (enc_ahead) begin
+          if (enc_ahead || resync_first) begin
             row_pos <= row_from_enc;
           end
         end else if (!any_free || host_down) begin
