@@ -90,18 +90,31 @@ $(addprefix $(ECO_START_ROOT)/%/src/build/,$(ECO_START_FILES)): $(ECO_START_ROOT
 
 eco-start: $(addprefix $(ECO_START_ROOT)/$(ECO_START_SHA)/src/build/,$(ECO_START_FILES))
 
-# Sign-off's frozen check reads release 1.0's routed top under
-# build/release-1.0, which links to the folder of release 1.0's commit. A
-# folder left there by an older make is removed.
+# Sign-off's frozen check reads release 1.2's routed top under
+# build/release-1.2, which links to the folder of release 1.2's commit, and
+# `make release-1.0` does the same for release 1.0. A folder left there by
+# an older make is removed.
 RELEASE_1_0_SHA := $(call eco_commit,6b0bc20)
+RELEASE_1_2_SHA := $(call eco_commit,c321fc2)
+
+.PHONY: release-1.2
+
+# $(call release_link,NAME,SHA)
+release_link = @if [ "$$(readlink build/$(1))" != eco-start/$(2) ]; then \
+	  rm -rf build/$(1) && ln -s eco-start/$(2) build/$(1); fi
 
 release-1.0: $(addprefix $(ECO_START_ROOT)/$(RELEASE_1_0_SHA)/src/build/,$(ECO_START_FILES))
-	@if [ "$$(readlink build/release-1.0)" != eco-start/$(RELEASE_1_0_SHA) ]; then \
-	  rm -rf build/release-1.0 && ln -s eco-start/$(RELEASE_1_0_SHA) build/release-1.0; fi
+	$(call release_link,release-1.0,$(RELEASE_1_0_SHA))
+
+release-1.2: $(addprefix $(ECO_START_ROOT)/$(RELEASE_1_2_SHA)/src/build/,$(ECO_START_FILES))
+	$(call release_link,release-1.2,$(RELEASE_1_2_SHA))
 
 ifndef ECO_START_DIR
 ifeq ($(ECO_START_SHA),$(RELEASE_1_0_SHA))
 eco: release-1.0
+endif
+ifeq ($(ECO_START_SHA),$(RELEASE_1_2_SHA))
+eco: release-1.2
 endif
 endif
 
@@ -119,9 +132,12 @@ PDK_REF       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEW_CELL_LIB = $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 VIEW_SRAM_LIB = $(PDK_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-# The routed top that sign-off, the checks and the hand-off read
-TOP_FINAL    := build/odell_bis/final
-TOP_FINAL_DB := build/odell_bis/6_1_final.odb
+# The routed top that sign-off, the checks and the hand-off read: release
+# 1.2's routed top with the metal-only patch of flow/eco. The whole flow
+# still lays out a top of its own under build/odell_bis with `make
+# top-route`, which no release uses.
+TOP_FINAL    := build/odell_bis/eco/final
+TOP_FINAL_DB := build/odell_bis/eco/eco_7_final.odb
 
 include tools/tools.mk
 -include tools/top.mk

@@ -34,6 +34,12 @@ ECO_FUNCTIONS = flow/eco/netlist.py flow/eco/diff.py
 # current views.
 ECO_NEW_NETLIST := $(TOP_DIR)/synth.v
 
+# A patch written for the spare islands is mapped onto them and changes
+# metal alone. With ECO_PATCH empty, the new netlist's cones are copied in
+# as new cells instead.
+ECO_PATCH ?= flow/eco/resync_patch.txt
+ECO_RENAME = $(if $(ECO_PATCH),--rename $(ECO_DIR)/eco_3_rename.txt)
+
 .PHONY: eco eco-patch eco-diff-bad
 
 # With no changed point there is nothing to patch, so the steps after the
@@ -72,7 +78,7 @@ endef
 
 $(eval $(call eco_stamp,eco_1_start,$(ECO_START)/6_1_final.odb $(ECO_START_VIEWS) $(ECO_VIEWS) flow/eco/start.tcl $(ECO_BASE)))
 $(eval $(call eco_stamp,eco_2_diff,$(ECO_START)/synth.v $(ECO_NEW_NETLIST) $(ECO_FUNCTIONS) $(ECO_LIBERTY) $(ECO_LEFS)))
-$(eval $(call eco_stamp,eco_3_plan,flow/eco/plan.py flow/eco/netlist.py $(ECO_LIBERTY) $(ECO_LEFS),$(ECO_DIR)/eco_1_start.md5 $(ECO_DIR)/eco_2_diff.md5))
+$(eval $(call eco_stamp,eco_3_plan,flow/eco/plan.py flow/eco/spare_plan.py flow/eco/netlist.py $(ECO_PATCH) $(ECO_START)/final/odell_bis.def $(ECO_LIBERTY) $(ECO_LEFS),$(ECO_DIR)/eco_1_start.md5 $(ECO_DIR)/eco_2_diff.md5))
 $(eval $(call eco_stamp,eco_3_patch,flow/eco/patch.tcl $(ECO_BASE) $(ECO_FUNCTIONS),$(ECO_DIR)/eco_3_plan.md5))
 $(eval $(call eco_stamp,eco_4_place,flow/eco/place.tcl $(ECO_BASE),$(ECO_DIR)/eco_3_patch.md5))
 $(eval $(call eco_stamp,eco_5_route,flow/eco/route.tcl $(ECO_BASE),$(ECO_DIR)/eco_4_place.md5))
@@ -98,7 +104,7 @@ $(ECO_DIR)/eco_1_start.v: $(ECO_DIR)/eco_1_start.odb
 # cone file that lists none.
 $(ECO_DIR)/eco_2_cones.txt: $(ECO_DIR)/eco_2_diff.md5
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	python3 flow/eco/diff.py --old $(ECO_START)/synth.v --new $(ECO_NEW_NETLIST) $(ECO_CELLS) \
+	python3 flow/eco/diff.py --old $(ECO_START)/synth.v --new $(ECO_NEW_NETLIST) $(ECO_CELLS) --added \
 	  --work $(ECO_DIR)/diff/synth --cones $@ --report $(ECO_DIR)/reports/eco_2_diff.json \
 	  > $(ECO_DIR)/logs/eco_2_diff.log 2>&1 || (rm -f $@; tail -20 $(ECO_DIR)/logs/eco_2_diff.log; exit 1)
 	@head -1 $(ECO_DIR)/logs/eco_2_diff.log
@@ -109,11 +115,20 @@ $(ECO_DIR)/eco_2_cones.txt: $(ECO_DIR)/eco_2_diff.md5
 
 # The patched netlist must differ from the start at the changed points
 # alone, and equal the new netlist there.
+ifdef ECO_PATCH
+$(ECO_DIR)/eco_3_plan.txt: $(ECO_DIR)/eco_3_plan.md5 $(ECO_DIR)/eco_2_cones.txt $(ECO_DIR)/eco_1_start.v
+	python3 flow/eco/spare_plan.py --patch $(ECO_PATCH) --netlist $(ECO_DIR)/eco_1_start.v \
+	  --def $(ECO_START)/final/odell_bis.def $(ECO_CELLS) --plan $@ --rename $(ECO_DIR)/eco_3_rename.txt \
+	  --report $(ECO_DIR)/reports/eco_3_plan.json --text $(ECO_DIR)/reports/eco_3_spares.txt \
+	  > $(ECO_DIR)/logs/eco_3_plan.log 2>&1 || (rm -f $@; tail -20 $(ECO_DIR)/logs/eco_3_plan.log; exit 1)
+	@cat $(ECO_DIR)/logs/eco_3_plan.log
+else
 $(ECO_DIR)/eco_3_plan.txt: $(ECO_DIR)/eco_3_plan.md5 $(ECO_DIR)/eco_2_cones.txt $(ECO_DIR)/eco_1_start.v
 	python3 flow/eco/plan.py --cones $(ECO_DIR)/eco_2_cones.txt --netlist $(ECO_DIR)/eco_1_start.v $(ECO_CELLS) \
 	  --plan $@ --report $(ECO_DIR)/reports/eco_3_plan.json > $(ECO_DIR)/logs/eco_3_plan.log 2>&1 \
 	  || (rm -f $@; tail -20 $(ECO_DIR)/logs/eco_3_plan.log; exit 1)
 	@cat $(ECO_DIR)/logs/eco_3_plan.log
+endif
 
 $(ECO_DIR)/eco_3_patch.odb: $(ECO_DIR)/eco_3_patch.md5 $(ECO_DIR)/eco_3_plan.txt $(ECO_DIR)/eco_1_start.odb
 	@$(call eco_stage,patch,eco_3_patch)
@@ -122,11 +137,11 @@ $(ECO_DIR)/eco_3_patch.odb: $(ECO_DIR)/eco_3_patch.md5 $(ECO_DIR)/eco_3_plan.txt
 
 # $(call eco_compare,NETLIST,STAGE)
 eco_compare = \
-	python3 flow/eco/diff.py --old $(ECO_DIR)/eco_1_start.v --new $(1) $(ECO_CELLS) --work $(ECO_DIR)/diff/$(2)_start \
+	python3 flow/eco/diff.py --old $(ECO_DIR)/eco_1_start.v --new $(1) $(ECO_CELLS) $(ECO_RENAME) --work $(ECO_DIR)/diff/$(2)_start \
 	  --expect $(ECO_DIR)/eco_2_cones.txt > $(ECO_DIR)/logs/$(2)_start_diff.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/$(2)_start_diff.log; exit 1; }; \
 	head -1 $(ECO_DIR)/logs/$(2)_start_diff.log; \
-	python3 flow/eco/diff.py --old $(ECO_NEW_NETLIST) --new $(1) $(ECO_CELLS) --work $(ECO_DIR)/diff/$(2)_synth \
+	python3 flow/eco/diff.py --old $(ECO_NEW_NETLIST) --new $(1) $(ECO_CELLS) $(ECO_RENAME) --work $(ECO_DIR)/diff/$(2)_synth \
 	  --only $(ECO_DIR)/eco_2_cones.txt --expect none > $(ECO_DIR)/logs/$(2)_synth_diff.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/$(2)_synth_diff.log; exit 1; }; \
 	head -1 $(ECO_DIR)/logs/$(2)_synth_diff.log
@@ -172,10 +187,10 @@ $(ECO_DIR)/reports/eco_7_summary.txt: $(ECO_DIR)/eco_7_summary.md5 $(ECO_DIR)/fi
 # The start's own netlist against the new one at the changed points must
 # fail, since it still holds the old cones. Without a changed point there
 # is no such input, and the check fails.
-eco-diff-bad: $(ECO_DIR)/eco_2_cones.txt $(ECO_DIR)/eco_1_start.v
+eco-diff-bad: $(ECO_DIR)/eco_2_cones.txt $(ECO_DIR)/eco_1_start.v $(if $(ECO_PATCH),$(ECO_DIR)/eco_3_plan.txt)
 	@grep -q '^point ' $(ECO_DIR)/eco_2_cones.txt \
 	  || { echo "eco-diff-bad: no changed point against the start, so no unpatched netlist to refuse"; exit 1; }
-	@if python3 flow/eco/diff.py --old $(ECO_NEW_NETLIST) --new $(ECO_DIR)/eco_1_start.v $(ECO_CELLS) \
+	@if python3 flow/eco/diff.py --old $(ECO_NEW_NETLIST) --new $(ECO_DIR)/eco_1_start.v $(ECO_CELLS) $(ECO_RENAME) \
 	    --work $(ECO_DIR)/diff/bad --only $(ECO_DIR)/eco_2_cones.txt --expect none \
 	    > $(ECO_DIR)/logs/eco_diff_bad.log 2>&1; then \
 	  echo "eco-diff-bad: the comparison passed the unpatched netlist"; exit 1; \

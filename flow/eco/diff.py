@@ -28,6 +28,9 @@ def arguments():
     parser.add_argument("--expect", default="any",
                         help="none, or a cone file: fail unless nothing, or exactly its points, changed")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each prover run")
+    parser.add_argument("--added", action="store_true",
+                        help="take registers that only the new netlist holds as changed points")
+    parser.add_argument("--rename", help="file of INSTANCE NAME lines: a spare register read under its RTL name")
     return parser.parse_args()
 
 
@@ -196,6 +199,13 @@ def main():
         netlist.read_lef_macros(lef, cells)
     old = netlist.Netlist(options.old, cells)
     new = netlist.Netlist(options.new, cells)
+    if options.rename:
+        renames = dict(line.split()[:2] for line in open(options.rename) if line.split() and line[0] != "#")
+        if not renames:
+            raise SystemExit(f"diff: {options.rename} lists no name")
+        found = old.rename(renames) | new.rename(renames)
+        if found != set(renames):
+            raise SystemExit(f"diff: no instance {sorted(set(renames) - found)[:5]} in either netlist")
 
     # Matching by name
     old_points = old.points()
@@ -207,6 +217,12 @@ def main():
 
     only_old = sorted(point_name(p) for p in old_points if p not in new_points and kept(p))
     only_new = sorted(point_name(p) for p in new_points if p not in old_points and kept(p))
+    added = []
+    if options.added:
+        added = sorted(p for p in new_points if p not in old_points and kept(p)
+                       and p[0] == "pin" and new.kind(p[1]) == "register")
+        only_new = sorted(point_name(p) for p in new_points if p not in old_points and kept(p) and p not in added)
+    added_registers = {point[1] for point in added}
     if only_old or only_new:
         raise SystemExit(f"diff: unmatched points, old only {only_old[:10]} ({len(only_old)}), "
                          f"new only {only_new[:10]} ({len(only_new)})")
@@ -222,7 +238,8 @@ def main():
         for name in names:
             kind, _, rest = name.partition(":")
             instance = rest.split("/")[0]
-            if kind in ("register", "macro") and instance not in other.instances:
+            if kind in ("register", "macro") and instance not in other.instances \
+                    and not (side == "old" and instance in added_registers):
                 raise SystemExit(f"diff: leaf {name} has no match in the {side} netlist")
 
     leaf_index = {name: index for index, name in enumerate(sorted(old_leaves | new_leaves))}
@@ -244,7 +261,7 @@ def main():
                   os.path.join(options.work, "confirm_new.v"))
         verdicts = confirm(options.work, options.liberty, unproven, options.timeout)
     undecided = [point_name(common[index]) for index, verdict in verdicts.items() if verdict == "undecided"]
-    changed = [common[index] for index, verdict in sorted(verdicts.items()) if verdict == "differs"]
+    changed = [common[index] for index, verdict in sorted(verdicts.items()) if verdict == "differs"] + added
     registers = sorted({point[1] for point in changed if point[0] == "pin"
                         and new.kind(point[1]) == "register"})
 
@@ -256,6 +273,7 @@ def main():
         "proved_equal": len(common) - len(changed) - len(undecided),
         "changed_points": [point_name(point) for point in changed],
         "changed_registers": registers,
+        "added_registers": sorted(added_registers),
         "undecided": undecided,
         "seconds": round(time.time() - started, 1),
     }
@@ -268,8 +286,8 @@ def main():
             json.dump(summary, handle, indent=2)
             handle.write("\n")
 
-    print(f"diff: {len(common)} points, {summary['proved_equal']} equal, {len(changed)} changed, "
-          f"{len(undecided)} undecided, {summary['seconds']} s")
+    print(f"diff: {len(common)} points, {summary['proved_equal']} equal, {len(changed) - len(added)} changed, "
+          f"{len(added)} added, {len(undecided)} undecided, {summary['seconds']} s")
     for point in changed:
         print(f"diff: changed {point_name(point)}")
     if undecided:

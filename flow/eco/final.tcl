@@ -85,6 +85,20 @@ foreach line [split [read $cone_channel] \n] {
   }
 }
 close $cone_channel
+
+# A register on a spare keeps the spare's name in the layout.
+if {[file exists $eco_dir/eco_3_rename.txt]} {
+  set rename_channel [open $eco_dir/eco_3_rename.txt]
+  foreach line [split [read $rename_channel] \n] {
+    if {[llength $line] == 2} {
+      lassign $line spare register
+      set changed_pins [lmap pin $changed_pins {
+        string map [list "$register/" "$spare/"] $pin
+      }]
+    }
+  }
+  close $rename_channel
+}
 set changed_file [open $eco_reports/eco_7_final_changed.txt w]
 foreach {scene side} {func_slow max func_fast min shift_slow max shift_fast min} {
   set path [find_timing_paths -path_delay $side -scenes $scene -to [get_pins $changed_pins] \

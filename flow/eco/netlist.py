@@ -233,6 +233,17 @@ class Netlist:
         self._expect(";")
         self.instances[name] = (master, pins)
 
+    def rename(self, names):
+        """Instances under new names; returns the old names that were found."""
+        found = {name for name in names if name in self.instances}
+        for name in found:
+            if names[name] in self.instances:
+                raise ValueError(f"{self.path}: {names[name]} is already an instance")
+            self.instances[names[name]] = self.instances.pop(name)
+        if found:
+            self._connect()
+        return found
+
     # Connectivity -----------------------------------------------------------
 
     def resolve(self, net):

@@ -35,15 +35,22 @@ close $plan_channel
 set added_nets  0
 set added_cells 0
 set old_nets    {}
+set metal_only  0
 foreach line $plan_lines {
   if {$line eq "" || [string index $line 0] eq "#"} continue
   switch [lindex $line 0] {
+    metal_only {
+      set metal_only 1
+    }
     net {
       odb::dbNet_create $block [lindex $line 1]
       dict set touched [lindex $line 1] 1
       incr added_nets
     }
     cell {
+      if {$metal_only} {
+        error "Patch: a metal-only plan adds a cell: $line"
+      }
       lassign $line - name master_name pins
       set master [$db findMaster $master_name]
       if {$master eq "NULL"} {
@@ -64,8 +71,22 @@ foreach line $plan_lines {
       }
       set iterm [$inst findITerm $pin]
       set old_net [$iterm getNet]
+
+      # Spare cells and their tie nets are dont_touch, which holds only
+      # while the pin is moved.
+      set held [list $inst]
+      if {$old_net ne "NULL"} {
+        lappend held $old_net
+      }
+      set held [lmap object $held { if {![$object isDoNotTouch]} continue; set object }]
+      foreach object $held {
+        $object setDoNotTouch 0
+      }
       $iterm disconnect
       $iterm connect [find_net $net_name]
+      foreach object $held {
+        $object setDoNotTouch 1
+      }
       dict set touched $net_name 1
       if {$old_net ne "NULL"} {
         dict set touched [$old_net getName] 1
@@ -77,7 +98,7 @@ foreach line $plan_lines {
     }
   }
 }
-puts "Patch: $added_cells cells and $added_nets nets added, [llength $old_nets] register pins moved"
+puts "Patch: $added_cells cells and $added_nets nets added, [llength $old_nets] pins moved"
 
 # --------------------------------------------------------------------------
 # Dead logic
@@ -85,11 +106,13 @@ puts "Patch: $added_cells cells and $added_nets nets added, [llength $old_nets] 
 
 # A gate is dead once nothing but antenna diodes reads its output. It goes
 # with its diodes, and the nets that fed it are looked at in turn.
-# Registers and blocks stay, and only the changed cones are swept.
+# Registers and blocks stay, and only the changed cones are swept. A
+# metal-only patch keeps every cell in place, dead or not, with its inputs
+# still driven.
 set removed_file [open $eco_reports/eco_3_removed.txt w]
 set removed 0
 set removed_nets 0
-set queue $old_nets
+set queue [expr {$metal_only ? {} : $old_nets}]
 while {[llength $queue]} {
   set net   [$block findNet [lindex $queue 0]]
   set queue [lrange $queue 1 end]

@@ -12,6 +12,16 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
+# Metal-only patch
+# A patch on spares adds no cell, so the start's placement, fill included,
+# is kept as it is.
+if {[llength [lmap inst [$block getInsts] { if {[$inst isPlaced]} continue; set inst }]] == 0} {
+  close [open $eco_dir/eco_4_nets.txt w]
+  puts "Place: no new cell, so no cell moved and the fill stays"
+  write_db $eco_dir/eco_4_place.odb
+  exit
+}
+
 # --------------------------------------------------------------------------
 # Start cells and fill
 # --------------------------------------------------------------------------

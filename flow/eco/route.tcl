@@ -69,6 +69,9 @@ proc route_details {} {
 
 route_details
 set antenna_count [check_antennas -report_file $eco_reports/eco_5_route_antenna.txt]
+if {$antenna_count && $eco_metal_only} {
+  error "Route: $antenna_count antenna violations, which a metal-only patch may not mend with diodes"
+}
 if {$antenna_count} {
   repair_antennas $antenna_cell
   route_details

@@ -34,3 +34,16 @@ set start_views {
 # --------------------------------------------------------------------------
 
 set eco_fill_prefix ECO_FILLER_
+
+# --------------------------------------------------------------------------
+# Kind of patch
+# --------------------------------------------------------------------------
+
+# A plan on spare cells changes metal and vias alone, so no stage may add,
+# remove or move a cell.
+set eco_metal_only 0
+if {[file exists $eco_dir/eco_3_plan.txt]} {
+  set plan_channel [open $eco_dir/eco_3_plan.txt]
+  set eco_metal_only [regexp -line {^metal_only$} [read $plan_channel]]
+  close $plan_channel
+}
