@@ -153,7 +153,8 @@ top-route: $(TOP_DIR)/final/odell_bis.gds
 # top, and its latch-up rules then take four to five times as long.
 VIEW_SIGNOFF_REPORT := build/signoff/bis_view.full/report.json
 
-top-signoff: top-route
+# Sign-off judges the ECO's patched top, which needs the current synthesis.
+top-signoff: top-synth eco
 	@python3 -c "import hashlib, json, sys; report = json.load(open('$(VIEW_SIGNOFF_REPORT)')); \
 	  gds = 'build/bis_view/final/bis_view.gds'; digest = hashlib.sha256(open(gds, 'rb').read()).hexdigest(); \
 	  sys.exit(report['verdict'] != 'PASS' or report['inputs'].get(gds) != digest)" \
