@@ -22,35 +22,33 @@ no item of either sign-off is pending.
 ============= ==================== ===================== ======================= ==============================================
 Block         Placed in            Die (um)              Sign-off                Run
 ============= ==================== ===================== ======================= ==============================================
-``odell_bis`` the chip             4,134.24 x 1,338.12   SIGNOFF PASS, 30 checks run record "Clean Sign-off of Both Levels",
-                                                                                 commit 0d1e4d4
+``odell_bis`` the chip             4,134.24 x 1,338.12   SIGNOFF PASS, 30 checks release 1.2, commit c321fc2
+                                                         (31 with the release
+                                                         bars)
 ``bis_view``  ``odell_bis``, 4 x   999.84 x 767.34       SIGNOFF PASS, 29 checks same run
+                                                         (30 with the release
+                                                         bars)
 ============= ==================== ===================== ======================= ==============================================
 
-Each figure below names the run that produced it. "Commit 0d1e4d4" stands
-for the routed views of both levels that ``make signoff`` built from a fresh
-clone of that commit, and that the whole sign-off of each level and the
-project's checks then judged in the same run (run record "Clean Sign-off of
-Both Levels"). These views are byte for byte those of the run at commit
-51d497b, since nothing that builds them changed between the two commits.
-The supply is 1.2 V nominal, and the corners are those of sign-off: slow
-(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+Every figure below is that of release 1.2 unless it names another run.
+"Release 1.2, commit c321fc2" stands for the clean run of run record
+"Release 1.2". In a clone of that commit, with ``build/`` on an empty
+folder, ``make signoff SIGNOFF_FLAGS=--record`` built both levels, signed
+each off in a whole run and ran the project's checks, and the release bars
+of both levels and ``make handoff`` then ran on the same build. The supply
+is 1.2 V nominal, and the corners are those of sign-off: slow (1.08 V,
+125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+``make integration-figures`` prints every figure that these notes take
+from a build, by section and table, with the report it was read from
+(Section 11).
 
-Release 1.1 changes only the next-state logic of ``row_pos`` in the top, by
-an ECO on the routed top of commit 0d1e4d4 (run record "Row Release ECO of
-the Top Level"). Its die, pins, clock tree, partitions and the places of all
-other cells are those of commit 0d1e4d4, which sign-off's ``frozen`` check
-holds, so the figures below stand for release 1.1 too, except power, which
-follows the workload run of each release. Release 1.1's own sign-off
-figures, power among them, are in run record "Release 1.1".
-
-Release 1.2 lays both levels out again from release 1.1's RTL, with spare
-cells and balanced scan chains, and keeps the outline, pins and pin order
-of both levels. Section 8 gives its scan figures from run record "Release
-1.2". The other sections still give the figures of commit 0d1e4d4: the
-outlines and pins stand for release 1.2 too, while clock arrivals, port
-budgets' references, IR drop and power moved with the new layout, and
-release 1.2's own sign-off figures are in its run record.
+Releases 1.0 and 1.1 share the layout of commit 0d1e4d4, which release 1.1
+changed only by an ECO of the top. Release 1.2 lays both levels out again
+from release 1.1's RTL, with spare-cell islands and balanced scan chains,
+and keeps the outline, pins and pin order of both levels (run record
+"Release 1.2"). A few figures of release 1.0 were measured by hand on its
+views and have no report in release 1.2's build. They were not measured
+again, and the sections that used them say so.
 
 1. Outlines and Pins
 ====================
@@ -60,7 +58,7 @@ release 1.2's own sign-off figures are in its run record.
 
 The partitions stand in a row at the same height, all in orientation R0, as
 the following table shows. The positions are the lower left corners in the
-top's routed DEF of commit 0d1e4d4. The channels between them are 39.84 um
+top's routed DEF of release 1.2. The channels between them are 39.84 um
 wide, within the 40 um that ``make check-floorplan-top`` allows, and the
 south strip below them is 26.46 um high.
 
@@ -82,7 +80,7 @@ the west and east pins.
 ------------
 
 The top has 153 signal pins. They were counted from the PINS section of the
-routed DEF of commit 0d1e4d4, by edge and layer, as the following table shows.
+routed DEF of release 1.2, by edge and layer, as the following table shows.
 
 ====== ====== ====== ====== ====== =====
 Edge   Metal2 Metal3 Metal4 Metal5 Total
@@ -121,7 +119,7 @@ The supply pins are the top's horizontal TopMetal2 straps (Section 6).
 ------------------
 
 The partition has 117 signal pins, all in the east corridor of its outline.
-They were counted from its LEF abstract of commit 0d1e4d4, and the routed DEF
+They were counted from its LEF abstract of release 1.2, and the routed DEF
 of the same partition gives the same pins. The counts by edge and layer are
 given in the following table.
 
@@ -168,76 +166,69 @@ is the latest arrival at a register clock pin, with the 5% late derate, flat
 across both levels from the top's port. Skew is the spread of those arrivals.
 SRAM clock pins hang on the trees early by design, so they are kept out of the
 skew. The figures of the following table come from ``make check-clock-tree``
-(slow corner) and the same script at the fast corner, on the routed views of
-commit 0d1e4d4 with the flow's parasitics.
+at the slow corner on the routed views of release 1.2 with the flow's
+parasitics, and the periods from the constraints as sign-off read them.
 
-============ ====== ====== ==================== ========== ==================== ========== ================
-Clock port   Period Sinks  Insertion, slow (ns) Skew, slow Insertion, fast (ns) Skew, fast Limit, slow (ns)
-             (ns)                               (ns)                            (ns)       insertion, skew
-============ ====== ====== ==================== ========== ==================== ========== ================
-``core_clk`` 8.680  13,499 3.118 to 3.247       0.129      1.305 to 1.398       0.093      5.1, 0.7
-``cam0_clk`` 13.020 402    1.368 to 1.397       0.029      0.573 to 0.591       0.019      4.6, 0.6
-``cam1_clk`` 13.020 402    1.368 to 1.397       0.029      0.572 to 0.591       0.019      4.6, 0.6
-``cam2_clk`` 13.020 402    1.368 to 1.397       0.029      0.573 to 0.591       0.019      4.6, 0.6
-``cam3_clk`` 13.020 402    1.368 to 1.397       0.029      0.572 to 0.591       0.019      4.6, 0.6
-``host_clk`` 10.000 425    1.129 to 1.149       0.021      0.469 to 0.481       0.012      2.7, 0.6
-``scan_clk`` 40.000 15,532 3.149 to 4.140       0.991      1.245 to 1.660       0.415      none
-============ ====== ====== ==================== ========== ==================== ========== ================
+============ ====== ====== ==================== ========== =================
+Clock port   Period Sinks  Insertion, slow (ns) Skew, slow Limit, slow (ns)
+             (ns)                               (ns)       insertion, skew
+============ ====== ====== ==================== ========== =================
+``core_clk`` 8.680  13,499 3.387 to 3.660       0.273      5.1, 0.7
+``cam0_clk`` 13.020 402    1.369 to 1.403       0.035      4.6, 0.6
+``cam1_clk`` 13.020 402    1.369 to 1.403       0.035      4.6, 0.6
+``cam2_clk`` 13.020 402    1.368 to 1.403       0.035      4.6, 0.6
+``cam3_clk`` 13.020 402    1.368 to 1.403       0.035      4.6, 0.6
+``host_clk`` 10.000 425    1.143 to 1.171       0.028      2.7, 0.6
+``scan_clk`` 40.000 --     not measured         --         none
+============ ====== ====== ==================== ========== =================
 
 The ``core_clk`` sinks are the top's 6,159 registers and the 1,835 of each
-partition. Its SRAM clock pins lie at 2.71 to 3.16 ns (slow) and 1.19 to 1.37
-ns (fast), and the ``host_clk`` pin of the output FIFO at 0.61 ns and 0.24 ns.
-The ``scan_clk`` row is the shift mode, measured with the same arrivals by a
-query on the same views, over every scan flop of both levels. Its spread has
-no limit of its own, and flat timing in shift meets hold with it (Section 10).
+partition. Its SRAM clock pins lie at 3.09 to 3.43 ns, and the ``host_clk``
+pin of the output FIFO at 0.62 ns. The spare flops are clocked by no tree.
+
+The check runs at the slow corner only. The fast corner's insertion and
+skew, and the spread of ``scan_clk`` over the scan flops of both levels in
+shift, were measured by hand with the same script on release 1.0's views
+and have not been measured on release 1.2's. Flat timing in shift meets hold
+on every path of release 1.2 with the ``scan_clk`` tree as built
+(Section 10.2).
 
 ``strip_clk`` is ``host_clk`` forwarded through the host tree and a
-``sg13g2_buf_8``. It leaves the die 1.104 to 1.263 ns after ``host_clk``
-enters it at the slow corner and 0.457 to 0.529 ns at the fast corner (early
-and late arrivals, from the timing report of ``strip_data[0]`` on the views of
-commit 0d1e4d4).
+``sg13g2_buf_8``. Its delay from ``host_clk`` was read by hand from a timing
+report on release 1.0's views and has not been measured on release 1.2's.
+The top's timing view gives it as a combinational arc (Section 12.3).
 
 2.2 Partition Clock Pins
 ------------------------
 
 The partition's trees start at clock muxes just inside its pins. The
 ``core_clk`` pin runs the ungated core clock and, behind the root clock gate,
-the datapath. The figures of the following table were measured from the
-partition's own pins, with the same arrivals and a ``sg13g2_buf_4`` driving
-each pin as its constraints set, on the routed partition of commit 0d1e4d4. At
-the top, each partition adds them to the top's trunk up to its pin.
-
-============ ===== ==================== ========== ==================== ==========
-Clock pin    Sinks Insertion, slow (ns) Skew, slow Insertion, fast (ns) Skew, fast
-                                        (ns)                            (ns)
-============ ===== ==================== ========== ==================== ==========
-``core_clk`` 1,835 2.100 to 2.172       0.072      0.883 to 0.905       0.023
-``cam_clk``  402   1.226 to 1.255       0.029      0.513 to 0.532       0.019
-``scan_clk`` 2,237 1.706 to 2.496       0.790      0.651 to 0.979       0.328
-============ ===== ==================== ========== ==================== ==========
-
-The two SRAM clock pins of the partition lie at 2.098 to 2.100 ns at the slow
-corner. The ``scan_clk`` row is the shift mode.
+the datapath. At the top, each partition adds its arrivals to the top's trunk
+up to its pin.
 
 The partition's timing views come with the arrivals of each clock pin at the
 partition's registers, which the view run writes beside them for each corner
 (``bis_view_CORNER_insertion.tcl``). They are late rising arrivals of an
-ideal edge at the pin, since the views carry no port driver, so they lie 0.01
-to 0.09 ns below the figures above. In shift ``scan_clk`` reaches the
-registers of each functional clock through that clock's own mux, so its
-arrival is given for each set. The means and ranges of commit 0d1e4d4 are
-given in the following table.
+ideal edge at the pin, since the views carry no port driver. In shift
+``scan_clk`` reaches the registers of each functional clock through that
+clock's own mux, so its arrival is given for each set. The means and ranges
+of release 1.2 are given in the following table.
 
 ============ ============== ===== ====================== ====================== ======================
 Clock pin    Registers      Count Slow (ns)              Typical (ns)           Fast (ns)
                                   range (mean)           range (mean)           range (mean)
 ============ ============== ===== ====================== ====================== ======================
-``core_clk`` ``core_clk``   1,835 2.011 to 2.083 (2.046) 1.261 to 1.311 (1.289) 0.854 to 0.877 (0.865)
-``scan_clk`` ``core_clk``   1,835 2.401 to 2.474 (2.436) 1.460 to 1.510 (1.488) 0.949 to 0.972 (0.960)
-``cam_clk``  ``cam_clk``    402   1.154 to 1.183 (1.172) 0.726 to 0.748 (0.741) 0.489 to 0.507 (0.502)
-``scan_clk`` ``cam_clk``    402   1.683 to 1.712 (1.701) 1.014 to 1.036 (1.029) 0.644 to 0.663 (0.657)
-``scan_clk`` every register 2,237 1.683 to 2.474 (2.304) 1.014 to 1.510 (1.405) 0.644 to 0.972 (0.906)
+``core_clk`` ``core_clk``   1,835 1.983 to 2.048 (2.014) 1.259 to 1.295 (1.275) 0.850 to 0.872 (0.861)
+``scan_clk`` ``core_clk``   1,835 2.389 to 2.454 (2.419) 1.463 to 1.500 (1.479) 0.945 to 0.967 (0.956)
+``cam_clk``  ``cam_clk``    402   1.154 to 1.189 (1.172) 0.725 to 0.751 (0.741) 0.488 to 0.508 (0.501)
+``scan_clk`` ``cam_clk``    402   1.695 to 1.730 (1.713) 1.020 to 1.046 (1.035) 0.647 to 0.668 (0.660)
+``scan_clk`` every register 2,237 1.695 to 2.454 (2.292) 1.020 to 1.500 (1.399) 0.647 to 0.967 (0.903)
 ============ ============== ===== ====================== ====================== ======================
+
+Arrivals with a ``sg13g2_buf_4`` driving each pin, as the partition's
+constraints set it, and the arrivals at the partition's two SRAM clock pins
+were measured by hand on release 1.0's partition and have not been measured
+on release 1.2's.
 
 In shift the partitions' registers and the top's registers all take
 ``scan_clk``, and the chain heads, chain ends and unselected data pins
@@ -247,21 +238,21 @@ delay buffers before it, so that ``scan_clk`` reaches the partition's
 ``core_clk`` registers at the mean shift arrival of the top's own
 ``core_clk`` registers (``flow/top/scan_clock.tcl``). The partition's part
 of that sum is its slow arrival from ``scan_clk`` to those registers,
-2.436 ns, which is 0.390 ns longer than from ``core_clk`` because of the
+2.419 ns, which is 0.406 ns longer than from ``core_clk`` because of the
 partition's own mux and tree. The top's global routing stage logged the
 figures of the following table, at the slow corner with parasitics estimated
-from the global routes (commit 0d1e4d4). Flat timing in shift then gives at
-least +0.188 ns of hold at the fast corner on every class of path between
-the levels (``make check-flat-timing``, commit 0d1e4d4).
+from the global routes (release 1.2). Flat timing in shift then gives at
+least +0.160 ns of hold at the fast corner on every class of path between
+the levels (``make check-flat-timing``, release 1.2).
 
 =========== ==================== =================== ===================== ===============
 Instance    ``scan_clk`` pin     Partition registers Top ``core_clk``      Difference (ns)
             (ns)                 (ns)                registers (ns)
 =========== ==================== =================== ===================== ===============
-``u_view0`` 1.609                4.045               4.010                 +0.035
-``u_view1`` 1.599                4.034               4.010                 +0.024
-``u_view2`` 1.587                4.023               4.010                 +0.013
-``u_view3`` 1.534                3.970               4.010                 -0.041
+``u_view0`` 2.861                5.280               5.318                 -0.038
+``u_view1`` 2.880                5.300               5.318                 -0.018
+``u_view2`` 2.876                5.295               5.318                 -0.023
+``u_view3`` 2.938                5.357               5.318                 +0.039
 =========== ==================== =================== ===================== ===============
 
 ``scan_clk`` must be held at 0 while ``scan_mode`` is 0 (Odell-BIS Interface
@@ -284,28 +275,52 @@ a reference pin whose arrival is the mean arrival of that clock at the
 registers, at every corner. The budget then counts from that mean arrival, not
 from the clock pin. An input budget of 3.0 ns thus lets the data reach the pin
 3.0 ns after the clock reaches the block's registers. The mean arrivals at the
-port registers, as sign-off measured them, are given in the following table.
+port registers, as the whole sign-off of release 1.2 measured them, are given
+in the following table.
 
-============= ============ ===== ============= ================ ============= ==============================================
-Level         Clock        Mode  Slow (ns)     Typical (ns)     Fast (ns)     Run
-============= ============ ===== ============= ================ ============= ==============================================
-``odell_bis`` ``scan_clk`` shift 3.488         2.224            1.510         run record "Clean Sign-off of Both Levels",
-                                                                              commit 0d1e4d4
-``bis_view``  ``core_clk`` func  1.992         1.249            0.833         same run
-``bis_view``  ``scan_clk`` shift 2.174         1.322            0.851         same run
-============= ============ ===== ============= ================ ============= ==============================================
+============= ============ ===== ============= ================ =============
+Level         Clock        Mode  Slow (ns)     Typical (ns)     Fast (ns)
+============= ============ ===== ============= ================ =============
+``odell_bis`` ``scan_clk`` shift 4.980         3.050            1.965
+``bis_view``  ``core_clk`` func  1.964         1.235            0.829
+``bis_view``  ``scan_clk`` shift 2.166         1.317            0.849
+============= ============ ===== ============= ================ =============
+
+The reference pin is the clock pin of the register whose arrival lies
+nearest that mean. Sign-off chooses it at each corner, while the
+stand-alone constraints of the hand-off sets fix one register for every
+corner (Section 12.2). The registers of release 1.2 are given in the
+following table, each by its clock pin ``CLK``.
+
+============= ===== ================ =================================================
+Level         Mode  Corner           Reference register
+============= ===== ================ =================================================
+``odell_bis`` shift slow             ``u_cfg_rx.u_fifo.store[1][7]$_DFFE_PP_``
+``odell_bis`` shift typical          ``u_seam2.right_line[80]$_DFFE_PP_``
+``odell_bis`` shift fast             ``u_seam0.right_line[391]$_DFFE_PP_``
+``odell_bis`` shift hand-off, every  ``u_blend2.x_head[5]$_DFFE_PN0P_``
+``bis_view``  func  slow             ``u_warp.slope_high[3]$_DFFE_PP_``
+``bis_view``  func  typical          ``u_warp.buffer_store[0][8]$_DFFE_PP_``
+``bis_view``  func  fast             ``u_resampler.span_new[6]$_DFFE_PN0P_``
+``bis_view``  func  hand-off, every  ``u_warp.pos_high[13]$_DFFE_PP_``
+``bis_view``  shift slow             ``u_warp.radial_top[6]$_DFF_PN0_``
+``bis_view``  shift typical          ``u_warp.radial_top[6]$_DFF_PN0_``
+``bis_view``  shift fast             ``u_warp.centre_square_high[5]$_DFFE_PP_``
+``bis_view``  shift hand-off, every  ``u_warp.radial_top[6]$_DFF_PN0_``
+============= ===== ================ =================================================
 
 Referred to the ``scan_clk`` pin, the top's shift budgets therefore let
-``scan_in`` change no earlier than 3.488 ns (slow corner) and no later than
-17.510 ns (fast corner) after the edge.
+``scan_in`` change no earlier than 4.980 ns (slow corner) and no later than
+17.965 ns (fast corner) after the edge.
 
 3.2 Top Level
 -------------
 
-The budgets of the top's ports in the functional mode are given in the
-following table, from the constraints of the functional mode. A path bound is
-a ``set_max_delay`` with no hold check, and in the functional mode it ignores
-clock latency.
+The constraints of both levels have not changed since release 1.0. The
+budgets of the top's ports in the functional mode are given in the following
+table, as the stand-alone constraints of release 1.2's hand-off set give
+them (Section 12.2). A path bound is a ``set_max_delay`` with no hold check,
+and in the functional mode it ignores clock latency.
 
 ===== ========================================== ============ ============ ==========================================
 Dir   Ports                                      Max (ns)     Min (ns)     Counts from
@@ -327,7 +342,7 @@ to 40 ns after the rising edge of ``enc_strobe``, and strobes must be at least
 100 ns apart (Odell-BIS Interface Specification, Section 2).
 
 The budgets of the shift mode are given in the following table, from the
-constraints of the shift mode.
+same set.
 
 ===== ========================================== ============ ============ ==========================================
 Dir   Ports                                      Max (ns)     Min (ns)     Counts from
@@ -349,8 +364,8 @@ In shift ``strip_clk`` forwards ``scan_clk``. Every input is driven by a
 3.3 Partition
 -------------
 
-The partition's budgets are given in the following table, from its constraints
-of both modes. They bind the partition's own sign-off. At the top, every path
+The partition's budgets are given in the following table, from the
+stand-alone constraints of both modes in its hand-off set. They bind the partition's own sign-off. At the top, every path
 through a partition pin is timed through the partition's timing views and
 again flat across both netlists, so the budgets are not repeated there.
 
@@ -425,43 +440,45 @@ The Interface Specification sets no order between ``rst_n`` and
 3. The host domain is released once ``host_rst_n`` is 1 and ``host_clk`` is
    taken as running in the same way.
 
-Each reset was run alone, together and at its minimum length, from a random
-start state, by the testbench's resets run (run record "Testbench, Mutants and
-Coverage", RTL of commit 992482a with the changes of that time). In shift
-``rst_n`` drives every reset pin of both levels through the synchronizers'
-bypass and is held at 1 while the chains shift (Section 8).
+The testbench's resets run drives each reset alone, together and at its
+minimum length, from a random start state (run record "Testbench, Mutants
+and Coverage"). Sign-off's bench ran it on release 1.2's RTL
+(``test=resets``, seed 4) and it passed. In shift ``rst_n`` drives every
+reset pin of both levels through the synchronizers' bypass and is held at 1
+while the chains shift (Section 8).
 
 Every asynchronous reset pin of both levels is timed flat by
-``make check-reset-slack``, and ``make reset-report`` writes its summary by
-pin group (Reset Slack Summary). Both ran on the routed views of commit
-0d1e4d4, the check within ``make signoff`` and the summary after it.
-Recovery is the worst slack at the slow corner and removal the worst at the
-fast one. Release runs from the clock edge that launches a synchronizer's
-output to the last pin of its group at the slow corner, and must fit in one
-cycle of that synchronizer's clock.
-The 45 groups are condensed by kind of reset in the following table. Every
+``make check-reset-slack``, which ran within ``make signoff`` on the routed
+views of release 1.2. Recovery is the worst slack at the slow corner and
+removal the worst at the fast one. Release runs from the clock edge that
+launches a synchronizer's output to the last pin of its group at the slow
+corner, and must fit in one cycle of that synchronizer's clock. The check's
+45 pin groups are condensed by kind of reset in the following table. Every
 figure is in ns.
 
 ======================================== ====== ====== ======== ======= ================
 Reset                                    Groups Pins   Recovery Removal Release / cycle
 ======================================== ====== ====== ======== ======= ================
-``rst_n`` and ``host_rst_n`` ports, to   7      22     +4.423   +0.286  none
+``rst_n`` and ``host_rst_n`` ports, to   7      22     +5.118   +0.373  none
 the first stage of each synchronizer
-Top synchronizers and                    5      1,021  +2.619   +0.228  5.300 / 8.680
+Top synchronizers and                    5      1,021  +2.448   +0.230  5.632 / 8.680
 ``u_host_ctrl.running``
-Partition synchronizers, four            20     3,816  +5.044   +0.207  3.025 / 8.680
+Partition synchronizers, four            20     3,816  +4.915   +0.207  3.135 / 8.680
 partitions
-``core_rst_n`` and ``cam_rst_n`` from    12     32     +5.292   +0.171  2.602 / 8.680
+``core_rst_n`` and ``cam_rst_n`` from    12     32     +5.582   +0.235  2.181 / 8.680
 ``u_view_ctrlV``
-Tied to 1                                1      10,646 none     none    none
+Tied to 1                                1      10,880 none     none    none
 ======================================== ====== ====== ======== ======= ================
 
-The worst recovery and the longest release are those of the 861 pins behind
-``u_core_rst_sync``, and the worst removal is that of the ``core_clk``
-synchronizer that ``cam_rst_n`` of view 2 resets in its partition
-(``u_view2/u_camera_core_reset``). Removal is not timed from the reset ports
-or across clock domains, because the constraints do not time it there. The
-check ends with ``RESET SLACK PASS: 45 pin groups, 15537 pins``.
+Every group passes, 15,771 pins in all. The tied pins include the reset pins
+of the spare flops. The worst recovery and the longest release are those of
+the 861 pins behind ``u_core_rst_sync``. The worst removal is that of the
+``cam_alive`` register of each partition, which the partition's own
+``cam_clk`` synchronizer ``u_alive_reset`` resets, equal in all four.
+Removal is not timed from the reset ports or across clock domains, because
+the constraints do not time it there. The committed Reset Slack Summary,
+which ``make reset-report`` writes by pin group, still gives release 1.0's
+groups, since it was not written again for release 1.2.
 
 5. Clock Stop and Restart
 =========================
@@ -513,9 +530,9 @@ Step Condition                                      ``core_clk_en`` ``core_rst_n
 5    4 cycles after step 4                          1               1              1
 ==== ============================================== =============== ============== =============
 
-The restart run of the testbench made 16 camera stops and 4 host clock stops
-in 49,942 core cycles with 56 rows exact (run record "Testbench, Mutants and
-Coverage", RTL of commit 992482a with the changes of that time).
+The restart run of sign-off's bench on release 1.2's RTL (``test=restart``,
+seed 3) made 16 camera stops and 4 host clock stops in 49,942 core cycles,
+and every one of the 57 rows it received was bit-exact against the model.
 
 6. Power Grid
 =============
@@ -523,8 +540,9 @@ Coverage", RTL of commit 992482a with the changes of that time).
 6.1 Layers
 ----------
 
-The grid of each level is given in the following table, from the grid scripts
-and flow settings of commit 0d1e4d4.
+The grid of each level is given in the following table, from the routed DEFs
+of release 1.2. The grid scripts and flow settings have not changed since
+release 1.0.
 
 ============= ========== ================ ============ ============= ===============================================
 Level         Layer      Direction        Width (um)   Pitch (um)    Where
@@ -545,7 +563,7 @@ Each partition's 13 VDD and 13 VSS TopMetal1 straps are its supply pins, and
 the top's TopMetal2 straps cross and join them. The top has 22 VDD straps,
 centred at y = 11.56 + 60 k um (k = 0 to 21), and 22 VSS straps at y = 19.56 +
 60 k um (k = 0 to 21), each 4.0 um wide and 4,134.24 um long (routed DEF of
-commit 0d1e4d4). Each strap is a pin over its whole length and ends at both
+release 1.2). Each strap is a pin over its whole length and ends at both
 the west and the east edge. The chip grid connects to these straps in
 TopMetal2, at those edges or in line with them. TopMetal2 is the kit's top
 metal, and the top uses every layer below it over its whole area.
@@ -556,20 +574,21 @@ metal, and the top uses every layer below it over its whole area.
 The static IR-drop limit of 3% per rail is divided between the levels, because
 their drops add (Odell-BIS Specification, Section 9.3). The limits and the
 measured drops are given in the following table. Each level's figure takes its
-own pins as ideal supplies.
+own pins as ideal supplies. The drops are the worst of each net in the
+static analysis of the whole sign-off of release 1.2, commit c321fc2.
 
-==================== ========= ========================= ============================== ==============================================
-Level                Limit     Measured, VDD / VSS       Ideal supplies                 Run
-==================== ========= ========================= ============================== ==============================================
-``bis_view``         2%        0.046% / 0.053%           13 TopMetal1 pin shapes a net  run record "Clean Sign-off of Both Levels",
-                               (0.556 / 0.636 mV)                                       commit 0d1e4d4
-``odell_bis``        1%        0.088% / 0.083%           66 TopMetal2 pin shapes a net  same run
-                               (1.053 / 0.997 mV),
+==================== ========= ========================= ==============================
+Level                Limit     Measured, VDD / VSS       Ideal supplies
+==================== ========= ========================= ==============================
+``bis_view``         2%        0.046% / 0.060%           13 TopMetal1 pin shapes a net
+                               (0.553 / 0.718 mV)
+``odell_bis``        1%        0.098% / 0.099%           66 TopMetal2 pin shapes a net
+                               (1.181 / 1.192 mV),
                                estimate
-chip grid            none      not measured              none                           none
-==================== ========= ========================= ============================== ==============================================
+chip grid            none      not measured              none
+==================== ========= ========================= ==============================
 
-The top's figure draws the whole 129.7 mW, each partition at its own 17.34 mW,
+The top's figure draws the whole 129.25 mW, each partition at its own 17.28 mW,
 and is marked as an estimate because it rests on the partitions' own figures.
 It feeds every TopMetal2 strap over its whole length, so the drop along the
 straps from wherever the chip connects them is in neither figure. That drop,
@@ -580,8 +599,8 @@ chip grid exists yet.
 ===========
 
 The design holds the 13 SRAMs of the following table, all from the kit's SRAM
-library. Positions are lower left corners from the routed DEFs of commit
-0d1e4d4, in the top's frame for the top's own SRAMs and in the partition's
+library. Positions are lower left corners from the routed DEFs of release
+1.2, in the top's frame for the top's own SRAMs and in the partition's
 frame for the line stores.
 
 ============================================ ================================ ===================== ===========
@@ -617,7 +636,7 @@ the partition's scan pins, that ends on the matching ``scan_out`` port. The
 top's other flops form two chains of their own on ``scan_in[9:8]`` and
 ``scan_out[9:8]``. The ports and their order are those of release 1.1. The
 chains of the following table were traced by ``make check-scan-shift`` on
-the routed netlists of the run record "Release 1.2", which shifted through
+the routed netlists of release 1.2, commit c321fc2, which shifted through
 every chain with no wrong bit.
 
 ========== ================================= ============ ============ ================
@@ -651,9 +670,10 @@ traces it from the set's netlist (``odell_bis_scan_chains.txt`` and
 
 The top's scan wiring, estimated by ``make scan-wire`` as the Manhattan
 distance between neighbours in each chain from the ports through the placed
-cells, is 224,082 um on the layout of the run record "Release 1.2" against
-224,511 um on release 1.1's. The segments shorten the top's own chains by
-about as much wire as they add behind the partitions.
+cells, is 224,082 um on the layout of release 1.2 against 224,511 um on
+release 1.1's, as run record "Release 1.2" gives them. The target prints
+its estimate and leaves no report in the build. The segments shorten the
+top's own chains by about as much wire as they add behind the partitions.
 
 8.2 Shift Protocol
 ------------------
@@ -680,16 +700,12 @@ Outside test ``scan_mode`` is 0, ``scan_clk`` must be held at 0, and
 time its switching. It reaches its loads through a tree of single-strength
 buffers and inverters, which the flow repairs for slew and load with the
 constant ports included, in the partition after placement and in the top
-after placement, after the clock tree and after global routing. A query on the
-routed views of commit 0d1e4d4, which times ``scan_en`` as an input against
-``scan_clk`` and loads the design as the flat checks do, found
-that it reaches the 15,536 enable pins 0.321 to 11.203 ns after the port at
-the slow corner and 0.118 to 4.242 ns at the fast corner.
-Against the ``scan_clk`` arrivals of Section 2.1, a change of ``scan_en`` at
-the falling edge of ``scan_clk`` at the pin settles after the flops have taken
-one rising edge and before the next at both corners. At the slow corner the
-last enable pin settles 31.203 ns after the rising edge at the pin, and the
-next edge reaches the first flop at 43.149 ns.
+after placement, after the clock tree and after global routing. How long a
+change of ``scan_en`` takes to reach the 15,536 enable pins was measured by a
+query on release 1.0's views only. That query found that a change at the
+falling edge of ``scan_clk`` settled between two rising edges at the flops at
+both corners. It has not been run on release 1.2's views, whose ``scan_en``
+tree was built again with the new layout.
 
 8.3 Shift Time
 --------------
@@ -708,19 +724,19 @@ capture mode is constrained.
 The power at the testbench's workload run is given in the following table. It
 is sign-off's figure ``power_mw`` with its breakdown, in the functional mode
 at the typical corner, with activity from the run ``test=workload, seed=1``
-over 255,275.747 ns.
+over 256,275.747 ns, in the whole sign-off of release 1.2, commit c321fc2.
 
-============= ========== ========== =========== ============== ========= ==============================================
-Level         Total (mW) Clock (mW) Registers   Combinational  Macros    Run
+============= ========== ========== =========== ============== =========
+Level         Total (mW) Clock (mW) Registers   Combinational  Macros
                                     (mW)        (mW)           (mW)
-============= ========== ========== =========== ============== ========= ==============================================
-``odell_bis`` 129.7,     11.70      30.99       6.15           80.81     run record "Clean Sign-off of Both Levels",
-              estimate                                                   commit 0d1e4d4
-``bis_view``  17.34      4.29       9.86        1.21           1.98      same run
-============= ========== ========== =========== ============== ========= ==============================================
+============= ========== ========== =========== ============== =========
+``odell_bis`` 129.25,    11.58      31.04       6.15           80.48
+              estimate
+``bis_view``  17.28      4.25       9.85        1.20           1.98
+============= ========== ========== =========== ============== =========
 
-The top's macro figure holds the four partitions at 17.34 mW each, taken from
-their own run, and the top's five SRAMs at the remaining 11.45 mW. The top's
+The top's macro figure holds the four partitions at 17.28 mW each, taken from
+their own run, and the top's five SRAMs at the remaining 11.37 mW. The top's
 total rests on those partition figures and is therefore an estimate. It is
 about 108 mA at 1.2 V. Leakage is 0.011 mW at the top and 0.004 mW in a
 partition at the typical corner. The activity comes from a simulation without
@@ -740,22 +756,28 @@ what stands in for it.
 ============================================ ==============================================================================
 Item                                         State
 ============================================ ==============================================================================
-Sign-off of both levels                      SIGNOFF PASS at commit 0d1e4d4, 30 checks at the top and 29 in the
-                                             partition; release 1.1 at commit d1a3f61, 31 checks at the top with
-                                             ``frozen``. Nothing is pending, and every shift endpoint of the top is
-                                             constrained, ``scan_out[0]`` to ``scan_out[7]`` included.
-Partition timing views                       Carry the arcs of both modes: ``scan_clk`` to ``scan_out``, and setup and
+Sign-off of both levels                      SIGNOFF PASS at commit c321fc2, 30 checks at the top and 29 in the
+                                             partition, and with the release bars 31 and 30. Nothing is pending, and
+                                             every shift endpoint of the top is constrained, ``scan_out[0]`` to
+                                             ``scan_out[7]`` included.
+Partition timing views                       Carry the arcs of both modes, ``scan_clk`` to ``scan_out``, and setup and
                                              hold of ``scan_in`` and ``scan_en`` against ``scan_clk``. They are written
                                              one corner a session from the partition's abstract constraints, which
                                              define the clocks of both modes and leave ``scan_mode`` and ``scan_en``
                                              free. ``make check-view-arcs`` passes on them.
 Functional arcs of the partition views       Up to 12 ps away from views written in the functional mode alone, because
-                                             the select of the clock muxes is free and both select states count.
-Recovery arcs of ``rst_n`` in the views      Include the scan bypass into every reset pin of the partition (2.3 ns more
-                                             setup against ``cam_clk``), which is pessimistic in the functional mode.
+                                             the select of the clock muxes is free and both select states count
+                                             (release 1.0's views, run record "Clean Sign-off of Both Levels").
+Recovery arcs of ``rst_n`` in the views      Include the scan bypass into every reset pin of the partition, which is
+                                             pessimistic in the functional mode (2.3 ns more setup against ``cam_clk``
+                                             on release 1.0's views).
 Top timing, power and IR at sign-off         Rest on the partition's abstract and its own figures, so they are estimates.
                                              Flat timing of both netlists covers them (Section 10.2).
-``scan_en`` switching and the capture cycle  Not timed by sign-off. ``scan_en`` was measured by a query (Section 8.2).
+``scan_en`` switching and the capture cycle  Not timed by sign-off. ``scan_en`` was measured by a query on release 1.0's
+                                             views only (Section 8.2).
+Clock trees at the fast corner, ``scan_clk`` Measured on release 1.0's views only (Sections 2.1 and 2.2).
+in shift, ``strip_clk`` delay, partition
+pins with their driver
 Insertion delay at the typical corner        Not measured at the top. The partition's arrival files give it for the
                                              partition (Section 2.2).
 Crosstalk                                    Not analysed. Neither sign-off nor the project's checks time it.
@@ -763,15 +785,16 @@ Power at the slow and fast corners, glitches Not measured (Section 9).
 IR drop along the top's TopMetal2 straps     Not measured (Section 6.2).
 SRAM arrays                                  Black boxes in the partition's DRC and LVS, and untested (Section 7).
 Top DRC                                      Run with the partitions as black boxes, whose own DRC passed on the same GDS.
-                                             The strict antenna deck ran by hand, outside ``make signoff``, on the top's
-                                             GDS of a trial run at commit a3ac565 with release 1.0's layout and on
-                                             release 1.1's GDS, and found no violation either time.
+                                             The strict antenna deck ran by hand, outside ``make signoff``, on release
+                                             1.0's layout and on release 1.1's GDS, and found no violation either
+                                             time. It has not been run on release 1.2's GDS.
 Metal density and fill                       The top's GDS holds no fill. The kit's density deck, run by hand on release
                                              1.1's GDS, puts Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 under their
-                                             minimum density (run record "Release 1.1", Section 5). Fill is left to the
-                                             chip assembly.
-Parasitics in the flat checks                Read once for each level in both modes since commit 0d1e4d4. The earlier
-                                             double count is described in Section 10.3.
+                                             minimum density (run record "Release 1.1", Section 5). It has not been run
+                                             on release 1.2's GDS, which holds no fill either. Fill is left to the chip
+                                             assembly.
+Parasitics in the flat checks                Read once for each level in both modes, since commit 0d1e4d4. The earlier
+                                             double count is described in run record "Clean Sign-off of Both Levels".
 Views of the top for the chip                See Section 12.
 ============================================ ==============================================================================
 
@@ -780,72 +803,34 @@ Views of the top for the chip                See Section 12.
 
 Sign-off times the top with the partition's timing views, while
 ``make check-flat-timing`` times both routed netlists flat with their
-extracted parasitics. Their worst slacks on the views of commit 0d1e4d4 are
+extracted parasitics. Their worst slacks on the views of release 1.2 are
 given in the following table.
 
-===== ===== ====== ============================ ==============================
+===== ===== ====== ============================ ==================================
 Mode  Check Corner Sign-off of the top (ns)     Flat timing (ns)
-===== ===== ====== ============================ ==============================
-func  setup slow   +1.258                       +1.039
-func  hold  fast   +0.090                       +0.043 (inside a partition)
-shift setup slow   +11.127                      +11.040 (port bounds),
-                                                +15.797 (``scan_clk``)
-shift hold  fast   +0.090                       +0.043 (inside a partition)
-===== ===== ====== ============================ ==============================
+===== ===== ====== ============================ ==================================
+func  setup slow   +1.516                       +1.489 (top)
+func  hold  fast   +0.066                       +0.046 (inside a partition)
+shift setup slow   +9.732                       +9.626 (port bounds),
+                                                +12.836 (``scan_clk``, partition
+                                                to a lockup latch of the top)
+shift hold  fast   +0.066                       +0.046 (inside a partition)
+===== ===== ====== ============================ ==================================
 
-The two differ for two reasons. Sign-off of the top does not see the paths
+Both worst setup paths of the functional mode are reads of strip bank 3
+(``u_strip_store.u_strip3.u_macro`` to its output register), and both worst
+setup paths of the shift mode are the port bound of ``strip_data[12]``. The
+hold slacks differ for two reasons. Sign-off of the top does not see the paths
 inside a partition, where the flat worst hold of both modes lies. Sign-off
 also reads the cell Liberty of the flow platform (revision 0.1.3), while the
-flow and the project's checks read the kit's ``libs.ref`` (revision 0.1.4). At
-the first synchronizer stage of ``u_cfg_rx.u_fifo.u_ptr.g_rd_gray[0]`` in the
-top, the same netlist, parasitics and constraints give a hold slack of
-+0.109 ns with the platform's Liberty, as sign-off reports, and +0.057 ns
-with the kit's, as flat timing reports, at the fast corner in shift. The flow
-repairs against the kit's Liberty, which is the more pessimistic of the two
-at that endpoint.
-
-10.3 Parasitics in the Flat Checks
-----------------------------------
-
-Before commit 9f69fb0 the flat checks (``make check-flat-timing``,
-``make check-clock-tree`` and ``make check-reset-slack``) read the
-parasitics of both levels before and again after the constraints. In the
-functional mode the second read added each partition net's wire capacitance
-again (``u_view0/_05658_`` carried 0.0568 pF at the slow corner against the
-0.0284 pF of its SPEF). Commit 9f69fb0 read the partitions' parasitics only
-after the constraints, which moved the reference of the shift budgets.
-Commit 0d1e4d4 reads the constraints, then the parasitics once, then the
-constraints again. The top's own nets and the shift mode were not affected,
-and the flat reports of the shift mode are identical at commits 51d497b and
-0d1e4d4.
-
-The functional figures that moved are given in the following table, from
-the checks of ``make signoff`` at commit 51d497b and at commit 0d1e4d4 on the
-same views. The fast corner's clock figures come from the same script run
-on those views with the scripts of each commit. Every figure is in ns.
-
-================================================ ================= =================
-Figure, functional mode                          Commit 51d497b    Commit 0d1e4d4
-================================================ ================= =================
-Flat setup, slow                                 +0.938 (inside a  +1.039 (top)
-                                                 partition)
-Flat hold, fast                                  +0.061            +0.043 (inside a
-                                                                   partition)
-Camera clock setup, slow                         +4.640            +5.696
-``core_clk`` insertion and skew, slow            3.582, 0.464      3.247, 0.129
-``core_clk`` insertion and skew, fast            1.509, 0.165      1.398, 0.093
-Camera clock insertion and skew, slow            1.559, 0.059      1.397, 0.029
-Camera clock insertion and skew, fast            0.643, 0.019      0.591, 0.019
-Worst recovery of a partition synchronizer       +4.108            +5.044
-Worst removal of a partition synchronizer        +0.214            +0.207
-Worst removal of a ``u_view_ctrlV`` reset        +0.114            +0.171
-================================================ ================= =================
-
-The checks passed in both runs. The double count made the functional hold
-and the removal of the partitions' ``u_alive_reset`` synchronizers up to
-18 ps optimistic, and the other figures of the table pessimistic or equal.
-With it gone, the reset pins fall into 45 groups instead of 48, because the
-worst paths of some pins start at another register.
+flow and the project's checks read the kit's ``libs.ref`` (revision 0.1.4).
+The top's own worst hold endpoint is the same in both, the output FIFO's
+read address from ``u_out_fifo.u_ptr.rd_bin[3]``, where sign-off gives
++0.066 ns and flat timing +0.057 ns at the fast corner in the functional
+mode. On release 1.0's views a query at another endpoint traced a gap of
+this size to the two Liberty revisions, with the same netlist, parasitics
+and constraints. The gap at this endpoint was not traced. The flow repairs
+against the kit's Liberty, the more pessimistic of the two there.
 
 11. Rebuilding the Views
 ========================
@@ -870,14 +855,27 @@ Scan chains (Section 8.1)                            ``make check-scan-shift``  
 Flat timing of both levels (Section 10)              ``make check-flat-timing``   ``build/checks/flat_timing``
 Arcs of the partition's timing views (Section 10)    ``make check-view-arcs``     ``build/checks/view_arcs.log``
 Hand-off views (Section 12)                          ``make handoff``             ``build/handoff``
+Every figure of these notes that a build holds, by   ``make integration-figures`` ``build/checks``
+section and table                                                                 (``integration_figures.txt``)
 ==================================================== ============================ ====================================
 
 The checks read ``build/*/final`` by default, and ``CHECK_VIEW_FINAL`` and
 ``CHECK_TOP_FINAL`` name other routed views. ``make signoff`` rebuilds every
-level from a clean checkout. Run from a fresh clone of commit 0d1e4d4, it
-ended with exit 0 after 50 min 48 s with four threads a tool, of which the
-top's DRC deck took 38 min (run record "Clean Sign-off of Both Levels").
+level from a clean checkout. Run as ``make signoff SIGNOFF_FLAGS=--record``
+in a clone of commit c321fc2, it ended with exit 0 after 118 min 48 s, of
+which the top's DRC took 5,503 s (run record "Release 1.2"). Most of that is
+the kit's extra DRC rules, which sign-off's whole run adds at this size and
+its release bars leave out (run record "Release 1.2", Section 5).
 ``make check-view-arcs`` is part of ``make checks`` and passed in that run.
+
+``make integration-figures`` reads the sign-off reports, the checks' results,
+the hand-off sets and the routed DEF and LEF of ``build/`` and prints each
+figure with its report. ``INTEGRATION_BUILD`` names another build folder. It
+fails with a message, and writes nothing, when a report, a section of a
+report or a line that it reads is missing or does not parse. It is not part
+of ``make checks``. The figures of a later release are brought into these
+notes by running it on that release's build and replacing each table row
+that it names.
 
 12. Hand-off Views
 ==================
@@ -903,37 +901,42 @@ The files of each set are listed in the following table, where ``LEVEL``
 stands for ``bis_view`` or ``odell_bis``, ``CORNER`` for ``slow``, ``typ``
 and ``fast``, and ``MODE`` for ``func`` and ``shift``.
 
-======================= ============== ========================================== ===============================================
-File                    Form           Content                                    Made by
-======================= ============== ========================================== ===============================================
-``LEVEL.gds``           GDSII          Layout with every cell and SRAM drawn in,  Copy of the flow's merged GDS
-                                       and the top with the partitions' layout
-``LEVEL.lef``           LEF            Outline, signal and supply pins with their The partition's is the flow's abstract. The
-                                       antenna figures, and every layer in use    top's is written from its routed database in
-                                       blocked over the whole outline             the same way.
-``LEVEL_CORNER.lib``    Liberty        One cell with the port checks, output and  Written from the routed database and its
-                                       combinational arcs of both modes, clock    parasitics, one corner a session (Section 12.3)
-                                       tree delays, pin loads and limits
-``LEVEL.v``             Verilog        Gate-level netlist without fill cells. The Copy of the flow's netlist
-                                       top holds the partitions as cells.
-``LEVEL_pwr.v``         Verilog        The same netlist with the supply pins of   Written from the routed database
-                                       every instance (``VDD!``, ``VSS!`` and
-                                       ``VDDARRAY!`` on the SRAMs)
-``LEVEL_CORNER.spef``   SPEF           Extracted parasitics with coupling         Copy of the flow's extraction
-                                       capacitance
-``LEVEL_MODE.sdc``      SDC            Constraints of one mode that stand alone   Written from the routed netlist (Section 12.2)
-``manifest.tsv``        tab-separated  One row for each file above                Written from a record that each file's rule
-                                                                                  keeps
-======================= ============== ========================================== ===============================================
+=========================== ============== ========================================== ===============================================
+File                        Form           Content                                    Made by
+=========================== ============== ========================================== ===============================================
+``LEVEL.gds``               GDSII          Layout with every cell and SRAM drawn in,  Copy of the flow's merged GDS
+                                           and the top with the partitions' layout
+``LEVEL.lef``               LEF            Outline, signal and supply pins with their The partition's is the flow's abstract. The
+                                           antenna figures, and every layer in use    top's is written from its routed database in
+                                           blocked over the whole outline             the same way.
+``LEVEL_CORNER.lib``        Liberty        One cell with the port checks, output and  Written from the routed database and its
+                                           combinational arcs of both modes, clock    parasitics, one corner a session (Section 12.3)
+                                           tree delays, pin loads and limits
+``LEVEL.v``                 Verilog        Gate-level netlist without fill cells. The Copy of the flow's netlist
+                                           top holds the partitions as cells.
+``LEVEL_pwr.v``             Verilog        The same netlist with the supply pins of   Written from the routed database
+                                           every instance (``VDD!``, ``VSS!`` and
+                                           ``VDDARRAY!`` on the SRAMs)
+``LEVEL_CORNER.spef``       SPEF           Extracted parasitics with coupling         Copy of the flow's extraction
+                                           capacitance
+``LEVEL_MODE.sdc``          SDC            Constraints of one mode that stand alone   Written from the routed netlist (Section 12.2)
+``LEVEL_scan_chains.txt``   text           Scan chains in shift order, every flop and Traced from the set's netlist by the scan
+                                           lockup latch at its place                  check's script (Section 8.1)
+``manifest.tsv``            tab-separated  One row for each file above                Written from a record that each file's rule
+                                                                                      keeps
+=========================== ============== ========================================== ===============================================
 
 The partition's LEF blocks Metal1 to TopMetal1 and has its supply pins on
 TopMetal1. The top's blocks Metal1 to TopMetal2 and has its supply pins on
 TopMetal2.
 
-The sets of Section 12.4 hold exactly these twelve files and the manifest
-each, 86 MB for the partition and 300 MB for the top. By the checksums of
+The sets of release 1.2 hold exactly these thirteen files and the manifest
+each, 87 MB for the partition and 303 MB for the top. By the checksums of
 their manifests, each GDS and the partition's LEF and three timing views are
-the files that the whole sign-off of commit 0d1e4d4 judged.
+the files that the whole sign-off of release 1.2 judged. Their manifests name
+commit c321fc2 with a changed work tree, because the ``--record`` run had
+rewritten the sign-off record before the hand-off ran (run record "Release
+1.2").
 
 Each row of the manifest gives the file's name, its content, the file it
 was made from, the commit (``git rev-parse HEAD``) and whether the work tree
@@ -979,12 +982,14 @@ Other mode                                  Absent. Each mode's file is read alo
 Wire estimates, cells not to use            Absent, since they are not constraints
 =========================================== ====================================================================
 
+The registers that the sets of release 1.2 fix are given in Section 3.1.
 Read in OpenROAD one corner a session, as sign-off reads them, the written
 files and the project's constraints gave equal worst setup and hold slacks
 in both modes at the slow and fast corners on both levels. The worst port
 paths differed by at most 1.7 ps, from the reference register that each
-corner chooses (2026-12-23, commit a3ac565, on copies of the routed views of
-that day). The constraints are the same at commit 0d1e4d4.
+corner chooses. That comparison was made once, on copies of the routed views
+of release 1.0's layout at commit a3ac565, and has not been repeated on
+release 1.2's sets.
 
 12.3 Timing Views
 -----------------
@@ -1000,8 +1005,8 @@ mode by its own constraints and holds the clock pins of the other mode at 0,
 as the top does for its partitions.
 
 The arcs that each level's views hold by clock are given in the following
-table, as counted by the read-back (Section 12.4) on the sets of that
-section. The counts are equal at the three corners.
+table, as counted by the read-back (Section 12.4) on the sets of release
+1.2. The counts are equal at the three corners.
 
 ============= ============================ ============= =====================
 Level         Clock                        Setup checks  Clock-to-output arcs
@@ -1061,44 +1066,38 @@ session refuses the set for that name::
 
    FAIL unmatched: constraints: Warning 366: constraints.sdc line 19, port 'frame_sync' not found.
 
-The read-back of ``make handoff`` on 2026-12-23 at commit 0d1e4d4 is given
-in the following table. It ran in the clone of the clean sign-off run, with
-no uncommitted change, on the routed views of that run, in which the top was
-routed with the partition's views of both modes. The slacks are the worst of
-each session. Those of the top rest on the partition's timing views and are
-estimates. Every file of both sets has the checksum of the earlier set made
-at commit 8b67bed from the views of commit 51d497b (run record "Release
-1.0"), and every figure of the table is that set's.
+The read-back of release 1.2's sets is given in the following table. The sets
+were written in the clone of the clean run, from its routed views, in which
+the top was routed with the partition's views of both modes. The first
+read-back of these sets failed all twelve timing sessions, because it looked
+up the loads of the spare cells' open outputs, which have no net. The
+read-back was mended after commit c321fc2 so that an open output is left
+unannotated, and ``make handoff`` then read the same sets back in the same
+clone with only that change (run record "Release 1.2", Section 4). The
+slacks are the worst of each session. Those of the top rest on the
+partition's timing views and are estimates.
 
 ============= ======= ======== ================ ================ ========
 Level         Mode    Corner   Setup slack (ns) Hold slack (ns)  Result
 ============= ======= ======== ================ ================ ========
-``bis_view``  func    slow     +1.773           +0.197           pass
-``bis_view``  func    typ      +3.359           +0.101           pass
-``bis_view``  func    fast     +3.687           +0.043           pass
-``bis_view``  shift   slow     +18.073          +0.197           pass
-``bis_view``  shift   typ      +18.389          +0.101           pass
-``bis_view``  shift   fast     +18.558          +0.043           pass
-``odell_bis`` func    slow     +1.039           +0.228           pass
-``odell_bis`` func    typ      +3.287           +0.136           pass
-``odell_bis`` func    fast     +3.896           +0.085           pass
-``odell_bis`` shift   slow     +11.040          +0.175           pass
-``odell_bis`` shift   typ      +12.917          +0.123           pass
-``odell_bis`` shift   fast     +13.942          +0.057           pass
+``bis_view``  func    slow     +1.698           +0.211           pass
+``bis_view``  func    typ      +3.370           +0.106           pass
+``bis_view``  func    fast     +3.695           +0.046           pass
+``bis_view``  shift   slow     +17.778          +0.211           pass
+``bis_view``  shift   typ      +18.373          +0.106           pass
+``bis_view``  shift   fast     +18.551          +0.046           pass
+``odell_bis`` func    slow     +1.489           +0.173           pass
+``odell_bis`` func    typ      +3.567           +0.105           pass
+``odell_bis`` func    fast     +3.875           +0.057           pass
+``odell_bis`` shift   slow     +9.626           +0.173           pass
+``odell_bis`` shift   typ      +12.110          +0.105           pass
+``odell_bis`` shift   fast     +13.468          +0.057           pass
 ============= ======= ======== ================ ================ ========
 
-The same read-back failed the top's earlier set (commit cff3a29), whose
-partition views held the functional mode only. In shift it found
-``scan_out[0]`` to ``scan_out[7]`` unconstrained, with the partitions'
-``scan_in[0]`` pins and the synchronizers of their ``cam_alive`` outputs,
-and the view session found no ``scan_clk`` arcs.
-
-Writing and reading both sets took 2 min 12 s at commit 0d1e4d4, and 3 min
-29 s at commit 8b67bed. On copies of the views of the same day (commit
-51d497b, with uncommitted changes), a first ``make handoff`` took 105 s, and
-a second one, which wrote nothing and read both sets back, took 28 s. The
-sessions' logs are in ``build/handoff/read_back``, with one line a session in
-``summary.txt``.
+The view session of each level passed as well. Writing both sets with the
+first read-back took 4 min 43 s, and the mended read-back 1 min 18 s, as run
+record "Release 1.2" gives them. The sessions' logs are in ``build/handoff/read_back``, with one line a session
+in ``summary.txt``.
 
 12.5 What the Views Leave Out
 -----------------------------
