@@ -67,6 +67,7 @@ def targets_of(settings):
         "share": (low, high),
         "distance": float(settings["spare_max_distance"][0]),
         "high_pins": set(settings["spare_high_pins"]),
+        "used": set(settings.get("spare_used", [])),
     }
 
 
@@ -225,21 +226,9 @@ def measure(args):
     if not islands:
         raise InputError("no spare islands")
 
-    print(f"{args.level}: {len(islands)} islands, {sum(counts.values())} spare cells")
-    print(f"  {'kind':<6} {'cell':<18} {'count':>6} {'target':>7}")
-    wanted = {kind: count * targets["islands"] for kind, (_, count) in targets["kinds"].items()}
-    wanted.update({kind: targets["islands"] for kind in TIES})
-    for kind, target in wanted.items():
-        cell = ",".join(sorted(cells_of[kind])) or "-"
-        status = "" if counts[kind] == target else "  FAIL"
-        print(f"  {kind:<6} {cell:<18} {counts[kind]:>6} {target:>7}{status}")
-        if counts[kind] != target:
-            faults.append(f"count: {counts[kind]} {kind} against {target}")
-    if len(islands) != targets["islands"]:
-        faults.append(f"count: {len(islands)} islands against {targets['islands']}")
-
-    # Ties: every input of a spare hangs on its own island's tie cell, and
-    # every output is open.
+    # A spare is used once an input leaves its island's tie nets or an
+    # output drives a net. The used ones must be exactly those that the
+    # level's spare_used setting lists.
     pins_of = defaultdict(dict)
     for net, pins in nets.items():
         for inst, pin in pins:
@@ -250,9 +239,51 @@ def measure(args):
         for inst, pin in pins:
             if inst in components and masters[components[inst][0]]["pins"].get(pin) == "OUTPUT":
                 drivers.setdefault(net, []).append(inst)
+    used = set()
+    for island, names in islands.items():
+        ties = {f"spare_{island}_low", f"spare_{island}_high"}
+        for name in names:
+            if SPARE.match(name).group(2) in TIES:
+                continue
+            for pin, direction in masters[components[name][0]]["pins"].items():
+                net = pins_of[name].get(pin)
+                if direction == "INPUT" and net not in ties:
+                    used.add(name)
+                elif direction == "OUTPUT" and net is not None and len(nets.get(net, [])) > 1:
+                    used.add(name)
+    for name in sorted(used - targets["used"]):
+        faults.append(f"used: {name} is connected, but spare_used does not list it")
+    for name in sorted(targets["used"] - used):
+        faults.append(f"used: spare_used lists {name}, which is " +
+                      ("unused" if name in components else "not in the layout"))
+    used_counts = Counter(SPARE.match(name).group(2) for name in used)
+    listed_counts = Counter(SPARE.match(name).group(2) for name in targets["used"] if SPARE.match(name))
+
+    if len(islands) != targets["islands"]:
+        faults.append(f"count: {len(islands)} islands against {targets['islands']}")
+    print(f"{args.level}: {len(islands)} islands, {sum(counts.values())} spare cells, {len(used)} used")
+    print(f"  {'kind':<6} {'cell':<18} {'count':>6} {'target':>7} {'used':>5} {'left':>5} {'target':>7}")
+    wanted = {kind: count * targets["islands"] for kind, (_, count) in targets["kinds"].items()}
+    wanted.update({kind: targets["islands"] for kind in TIES})
+    for kind, target in wanted.items():
+        cell = ",".join(sorted(cells_of[kind])) or "-"
+        left = counts[kind] - used_counts[kind]
+        left_target = target - listed_counts[kind]
+        status = "" if counts[kind] == target and left == left_target else "  FAIL"
+        print(f"  {kind:<6} {cell:<18} {counts[kind]:>6} {target:>7} {used_counts[kind]:>5} {left:>5} "
+              f"{left_target:>7}{status}")
+        if counts[kind] != target:
+            faults.append(f"count: {counts[kind]} {kind} against {target}")
+        if left != left_target:
+            faults.append(f"left: {left} unused {kind} against {left_target}")
+
+    # Ties: every input of an unused spare hangs on its own island's tie
+    # cell, and every output is open.
     strays = set()
     for island, names in sorted(islands.items()):
         for name in names:
+            if name in used:
+                continue
             master = masters[components[name][0]]
             for pin, direction in master["pins"].items():
                 net = pins_of[name].get(pin)
