@@ -70,11 +70,43 @@ foreach {label name master} $labels {
 # Spare islands
 # --------------------------------------------------------------------------
 
-# The spare cells and their tie nets take the magenta highlight, which
-# stands out best against the cells and the routing.
-set spare_cells [select -type Inst -name spare_* -highlight 3]
+# Unused spare cells and their tie nets take the magenta highlight, which
+# stands out best against the cells and the routing. Spares that a
+# metal-only patch uses, and the nets that they drive, take the red one
+# and a label.
+source flow/top/spare_use.tcl
+set spare_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name] || $name in $spare_used} continue
+  select -type Inst -name $name -highlight 3
+  incr spare_cells
+}
 select -type Net -name spare_* -highlight 3
-puts "Picture: $spare_cells spare cells marked"
+set used_x 0.0
+set used_y 0.0
+set used_cells 0
+foreach name $spare_used {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  select -type Inst -name $name -highlight 4
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      select -type Net -name [[$iterm getNet] getName] -highlight 4
+    }
+  }
+  set box [$inst getBBox]
+  set used_x [expr {$used_x + ([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set used_y [expr {$used_y + ([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  incr used_cells
+}
+if {$used_cells} {
+  add_label -position [list [expr {$used_x / $used_cells}] [expr {$used_y / $used_cells + 40}]] \
+    -anchor center -size $label_size -color red "used spares"
+}
+puts "Picture: $spare_cells unused and $used_cells used spare cells marked"
 
 # --------------------------------------------------------------------------
 # Picture
@@ -84,6 +116,9 @@ puts "Picture: $spare_cells spare cells marked"
 # image writer only warns when it cannot write, so the file is checked.
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $units} }]
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+  set area $::env(PICTURE_AREA)
+}
 set picture [file normalize $::env(PICTURE_OUT)]
 file delete $picture
 save_image -area $area -width $width $picture
