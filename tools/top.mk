@@ -177,9 +177,12 @@ TOP_PICTURE_LEF ?= build/bis_view/abstract/bis_view.lef
 TOP_PICTURE_DEF ?= $(TOP_FINAL)/odell_bis.def
 TOP_PICTURE_LOG ?= $(TOP_DIR)/logs/picture_route.log
 
-# $(call top_picture,DEF,PNG,WIDTH,LOG)
+# A window of 400 x 200 um around the spares that release 1.3's patch uses
+TOP_PATCH_AREA ?= 1860 760 2260 960
+
+# $(call top_picture,DEF,PNG,WIDTH,LOG[,AREA])
 top_picture = mkdir -p $(dir $(4)) && \
-	FLOW_CONFIG=$(TOP_CONFIG) VIEW_LEF=$(TOP_PICTURE_LEF) DEF_IN=$(1) PICTURE_OUT=$(2) PICTURE_WIDTH=$(3) \
+	FLOW_CONFIG=$(TOP_CONFIG) VIEW_LEF=$(TOP_PICTURE_LEF) DEF_IN=$(1) PICTURE_OUT=$(2) PICTURE_WIDTH=$(3) PICTURE_AREA="$(5)" \
 	  $(PICTURE) -gui flow/top/picture.tcl > $(4) 2>&1 || (tail -20 $(4); exit 1)
 
 top-picture: $(TOP_DIR)/3_4_spares.def
@@ -188,3 +191,5 @@ top-picture: $(TOP_DIR)/3_4_spares.def
 top-picture-route: $(TOP_PICTURE_DEF)
 	@$(call top_picture,$<,doc/odell_bis_route.png,1400,$(TOP_PICTURE_LOG))
 	@tail -1 $(TOP_PICTURE_LOG)
+	@$(call top_picture,$<,doc/odell_bis_patch.png,1000,$(TOP_PICTURE_LOG:.log=_patch.log),$(TOP_PATCH_AREA))
+	@tail -1 $(TOP_PICTURE_LOG:.log=_patch.log)
