@@ -38,14 +38,15 @@ package bis_model_pkg;
   endfunction
 
   // Awaited row after a decision in which no live view shows row_ready. The
-  // encoder's row E / 64 + 1 replaces r only if it lies after r as an 18-bit
-  // signed difference.
-  function automatic int unsigned awaited_row(int unsigned row, int unsigned position);
+  // encoder's row E / 64 + 1 replaces r if it lies after r as an 18-bit
+  // signed difference. In the first such decision after a capture since
+  // rst_n (first set) it replaces r whichever way it lies.
+  function automatic int unsigned awaited_row(int unsigned row, int unsigned position, bit first = 1'b0);
     int unsigned encoder_row;
     int unsigned lead;
     encoder_row = ((position >> GRID_SHIFT) + 1) & ROW_MASK;
     lead        = (encoder_row - row) & ROW_MASK;
-    if (lead != 0 && lead < (1 << (ROW_W - 1)))
+    if (first || (lead != 0 && lead < (1 << (ROW_W - 1))))
       return encoder_row;
     return row & ROW_MASK;
   endfunction
@@ -57,6 +58,51 @@ package bis_model_pkg;
       return high;
     return value;
   endfunction
+
+  // ========================================================================
+  // Row release
+  // ========================================================================
+
+  // Awaited row r and captured position E of row_sched. Neither host_rst_n,
+  // a host clock stop nor a view disable or stop touches them.
+  class bis_row_release;
+
+    int unsigned row;
+    int unsigned position;
+    bit          captured;
+    bit          resynced;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      row      = 0;
+      position = 0;
+      captured = 0;
+      resynced = 0;
+    endfunction
+
+    function void capture(int unsigned value);
+      position = value & POS_MASK;
+      captured = 1;
+    endfunction
+
+    // A decision before the first capture does not use up the first
+    // resynchronisation, since E still reads 0 then.
+    function int unsigned skip();
+      row = awaited_row(row, position, captured && !resynced);
+      if (captured)
+        resynced = 1;
+      return row;
+    endfunction
+
+    // row released or dropped
+    function void advance();
+      row = (row + 1) & ROW_MASK;
+    endfunction
+
+  endclass
 
   // ========================================================================
   // Register file

@@ -28,9 +28,23 @@ module odell_bis_tb;
   localparam int      SEEK_CYCLES       = 60;
   localparam int      HALF_RANGE        = 1 << 23;
 
-  // rowwrap: rows before the wrap at the start, rows of the step back and
-  // of the jump ahead, and the encoder moves while no view is live
-  localparam int      WRAP_ROWS      = 3;
+  // Rows from the first strobe's row E / 64 + 1 to the first row after
+  // rst_n, at most. A line started before that capture is tagged 0, which
+  // lies after every row of the upper half, so its view shows row_skip while
+  // that line is its oldest complete one, and r follows the encoder. The
+  // line is replaced when the third line after it is complete, less than
+  // four lines after the strobe. Strobes of 32 counts come at least half a
+  // line apart, so r stops at most 7 strobes, or four rows, past the
+  // strobe's row, and the row where it stops goes first. The wait for that
+  // row allows six lines more: three for a line that brackets it, one for
+  // the blend before its first word, and two to spare.
+  localparam int      RESYNC_ROWS    = 4;
+  localparam int      RESYNC_LINES   = RESYNC_ROWS + 6;
+
+  // rowwrap: rows before the wrap at the start, enough for the first rows
+  // to lie before it, rows of the step back and of the jump ahead, and the
+  // encoder moves while no view is live
+  localparam int      WRAP_ROWS      = 8;
   localparam int      STEP_BACK      = 4;
   localparam int      JUMP_ROWS      = 8;
   localparam int      WRAP_MOVES [6] = '{HALF_RANGE - 64, 32, HALF_RANGE - 64, 32, HALF_RANGE,
@@ -504,10 +518,10 @@ module odell_bis_tb;
     end
   endtask
 
-  // After rst_n the awaited row is row 1, and a position whose row lies
-  // behind it is never taken (Odell-BIS Interface Specification, Section 8),
-  // so r would hold until the encoder wraps. The encoder therefore climbs to
-  // its position in three forward steps of a third of the range at most.
+  // In every run but resetupper and rowwrap, an encoder position that lies
+  // behind row 1 at rst_n is reached in three forward steps of a third of
+  // the range at most, so that r moves only forward, as under the
+  // awaited-row rule alone (Odell-BIS Interface Specification, Section 8).
   // The climb starts once every running camera's view is live and shows
   // row_skip, and ends before any view holds a line, so that row_sched
   // follows each step. A view that is still deciding holds the decision back.
@@ -857,16 +871,17 @@ module odell_bis_tb;
   endfunction
 
   function automatic int model_self_check();
-    int           failures;
-    bis_regs      regs;
-    bis_line      older;
-    bis_line      newer;
-    bis_row_model model;
-    bis_seam_loop loop;
-    bis_row_codec codec;
-    int           residual [SEAMS];
-    int           fa;
-    int           least_shift;
+    int             failures;
+    bis_regs        regs;
+    bis_line        older;
+    bis_line        newer;
+    bis_row_model   model;
+    bis_seam_loop   loop;
+    bis_row_codec   codec;
+    bis_row_release rows;
+    int             residual [SEAMS];
+    int             fa;
+    int             least_shift;
 
     failures = 0;
     regs  = new();
@@ -875,6 +890,7 @@ module odell_bis_tb;
     model = new();
     loop  = new();
     codec = new();
+    rows  = new();
 
     // identity warp gives the blend of the bracketing lines
     for (int x = 0; x < LINE_PIX; x++) begin
@@ -935,6 +951,30 @@ module odell_bis_tb;
     failures += expect_equal("awaited row 2^17 - 1 ahead", awaited_row(5, 24'h800100 - 64), 131076);
     failures += expect_equal("awaited row 2^17 ahead", awaited_row(5, 24'h800100), 5);
     failures += expect_equal("awaited row over the row wrap", awaited_row(262140, 24'h000100), 5);
+
+    // first resynchronisation after rst_n
+    failures += expect_equal("first resync behind", awaited_row(1, 24'hC00000, 1), 196609);
+    failures += expect_equal("first resync 2^17 ahead", awaited_row(5, 24'h800100, 1), 131077);
+    failures += expect_equal("first resync same", awaited_row(64, 24'h000FFF, 1), 64);
+    failures += expect_equal("release before capture", rows.skip(), 1);
+    failures += expect_equal("release before capture again", rows.skip(), 1);
+    rows.capture(24'hC00000);
+    failures += expect_equal("release first capture", rows.skip(), 196609);
+    rows.capture(24'hBFFF00);
+    failures += expect_equal("release behind after it", rows.skip(), 196609);
+    rows.capture(24'h400000);
+    failures += expect_equal("release 2^17 ahead after it", rows.skip(), 196609);
+    rows.capture(24'hC00040);
+    failures += expect_equal("release ahead after it", rows.skip(), 196610);
+    rows.advance();
+    failures += expect_equal("release advance", rows.row, 196611);
+    rows.reset();
+    repeat (5)
+      rows.advance();
+    rows.capture(24'h000040);
+    failures += expect_equal("release first capture after reset", rows.skip(), 2);
+    rows.capture(24'h000000);
+    failures += expect_equal("release behind after reset", rows.skip(), 2);
 
     // blend weights, missing neighbour and fill
     for (int v = 0; v < VIEWS; v++)
@@ -1900,17 +1940,62 @@ module odell_bis_tb;
       #(20.0);
   endtask
 
+  // Wait for the first row after rst_n and check it against the awaited row
+  // that the reference model gives for the first position captured after
+  // the release. found is 0 when no row came within the bound.
+  task automatic check_first_row(output bit found);
+    bis_row_release release_model;
+    int unsigned    strobe_row;
+    int unsigned    first_row;
+    int             rows_past;
+    int unsigned    strobe_position;
+    realtime        t_strobe;
+    realtime        t_limit;
+    real            lines;
+    found = 0;
+    release_model = new();
+    void'(release_model.skip());
+    while (last_strobe < last_release)
+      #(20.0);
+    t_strobe        = last_strobe;
+    strobe_position = enc_value;
+    release_model.capture(strobe_position);
+    strobe_row = release_model.skip();
+
+    t_limit = t_strobe + RESYNC_LINES * line_time;
+    while (score.header_rows.size() == 0 && $realtime < t_limit)
+      #(100.0);
+    if (score.header_rows.size() == 0) begin
+      score.error($sformatf("no row within %0d lines of the first strobe (%06h at %0.1f ns), model awaits row %0d",
+                            RESYNC_LINES, strobe_position, t_strobe, strobe_row));
+      return;
+    end
+
+    first_row = score.header_rows[0];
+    rows_past = score.row_distance(strobe_row, first_row);
+    lines     = (score.header_times[0] - t_strobe) / line_time;
+    $display("INFO first row %0d at %0.1f ns: %0d past row %0d of the first strobe at %0.1f ns (bound %0d), %0.2f lines later",
+             first_row, score.header_times[0], rows_past, strobe_row, t_strobe, RESYNC_ROWS, lines);
+    if (rows_past < 0 || rows_past > RESYNC_ROWS)
+      score.error($sformatf("first row %0d is %0d rows from row %0d of the first strobe, bound 0 to %0d", first_row,
+                            rows_past, strobe_row, RESYNC_ROWS));
+    else
+      found = 1;
+  endtask
+
   // Each check below follows the awaited-row rule of the Odell-BIS Interface
-  // Specification, Section 8, as the reference model states it. rst_n
-  // clears r and the captured position, so the first decision takes r to
-  // row 1. The run starts a few rows before the position wraps, where every
-  // position lies behind row 1, so row 1 is the first row sent.
+  // Specification, Section 8, as the reference model states it. The run
+  // starts WRAP_ROWS rows before the position wraps, so every position lies
+  // behind row 1, where rst_n leaves r. The first capture takes r back to
+  // the encoder's row all the same, and the first rows sent lie before the
+  // row wrap.
   task automatic run_rowwrap();
     int unsigned awaited;
     int unsigned ahead_position;
     int          from;
     int          held;
     bit          started;
+    bit          found;
     realtime     t_ahead;
     realtime     t_back;
     bench_line   older;
@@ -1921,10 +2006,10 @@ module odell_bis_tb;
     awaited   = awaited_row(0, 0);
     if (awaited_row(awaited, enc_value) != awaited)
       score.error($sformatf("start position %06h does not lie behind row %0d", enc_value, awaited));
-    score.expect_next_row(awaited, "the first row after rst_n, held while the position lies before the wrap");
     start_bench(1);
     release_resets();
     coefficients();
+    check_first_row(found);
     wait_rows(3);
 
     // No view is live, so r follows the encoder until it lies behind. A
@@ -1983,6 +2068,77 @@ module odell_bis_tb;
     else
       $display("INFO row %0d waited through the skip and went at %0.1f ns", score.header_rows[held],
                score.header_times[held]);
+  endtask
+
+  // rst_n with the encoder in the upper half of its range, where the
+  // awaited-row rule alone holds r at row 1 until the encoder wraps. Then
+  // the encoder steps exactly half its range off while no view is live, and
+  // a view enable and disable, host_rst_n and a host clock stop follow. Only
+  // rst_n arms the first resynchronisation again, so r holds through them.
+  task automatic run_resetupper();
+    int unsigned awaited;
+    int          from;
+    bit          found;
+    misalign  = '{0, 1, -1, 1};
+    enc_seek  = 0;
+    enc_value = (HALF_RANGE + random.range(1 << 21, HALF_RANGE - (1 << 21))) & POS_MASK;
+    awaited   = awaited_row(0, 0);
+    if (awaited_row(awaited, enc_value) != awaited)
+      score.error($sformatf("start position %06h does not lie behind row %0d", enc_value, awaited));
+    start_bench(0);
+    release_resets();
+    coefficients();
+    check_first_row(found);
+    if (!found)
+      return;
+    wait_rows(3);
+
+    // No view is live, so r catches up with the encoder. The strobes go on
+    // without a step until the encoder steps back.
+    cfg(7, 0, 4'h0);
+    cfg_wait();
+    #(2.0 * line_time);
+    enc_steps = '{0};
+    move_encoder(32);
+    awaited = row_of(enc_value);
+    move_encoder(HALF_RANGE);
+    awaited = awaited_row(awaited, enc_value);
+    $display("INFO %0.1f ns: encoder at %06h, exactly 2^17 rows from awaited row %0d", $realtime, enc_value,
+             awaited);
+
+    // events that must not arm the first resynchronisation again
+    cfg(7, 0, 4'hF);
+    cfg_wait();
+    #(line_time / 2.0);
+    cfg(7, 0, 4'h0);
+    cfg_wait();
+    #(2000.0);
+    $display("INFO %0.1f ns: views enabled and disabled again", $realtime);
+    host_reset_pulse(HOST_RESET_MIN, host_phase());
+    #(2000.0);
+    $display("INFO %0.1f ns: host_rst_n pulse", $realtime);
+    stop_host(3000.0);
+    #(5000.0);
+    if (host_stops != 1)
+      score.error($sformatf("host_clk stopped %0d times, expected once", host_stops));
+    $display("INFO %0.1f ns: host_clk stopped for 3000 ns", $realtime);
+
+    // encoder back to STEP_BACK rows behind, views on, r still waits
+    enc_steps = '{32};
+    move_encoder(-HALF_RANGE - 64 * STEP_BACK);
+    if (awaited_row(awaited, enc_value) != awaited || row_of(enc_value) == awaited)
+      score.error($sformatf("encoder at %06h does not lie behind row %0d", enc_value, awaited));
+    $display("INFO %0.1f ns: encoder at %06h, %0d rows behind awaited row %0d", $realtime, enc_value,
+             score.row_distance(row_of(enc_value), awaited), awaited);
+    score.expect_next_row(awaited, "held through a view disable, host_rst_n and a host clock stop");
+    from = score.header_rows.size();
+    cfg(7, 0, 4'hF);
+    wait_rows(4);
+
+    for (int i = from + 1; i < score.header_rows.size(); i++)
+      if (score.row_distance(score.header_rows[i - 1], score.header_rows[i]) != 1)
+        score.error($sformatf("row %0d follows row %0d after the held row", score.header_rows[i],
+                              score.header_rows[i - 1]));
   endtask
 
   // Every camera clock and host_clk runs off its nominal frequency by its
@@ -2191,6 +2347,7 @@ module odell_bis_tb;
       "capture":      run_capture();
       "capturereset": run_capturereset();
       "rowwrap":      run_rowwrap();
+      "resetupper":   run_resetupper();
       "drift":        run_drift();
       default:        score.error($sformatf("unknown run %s", test_name));
     endcase
