@@ -16,11 +16,12 @@ SHELL     := /bin/bash
 # ==========================================================================
 
 # Sign-off of the sources, the bench, its coverage and its mutants at both
-# levels, the bench runs that sign-off does not take, the model checks of the
-# crossing wrappers, the partition's flow through placement with its proof
-# against the RTL and its floorplan checks, the early sign-off of both
-# levels' constraints, and the project's own checks on their bad inputs.
-ci: ci-function bench-ci formal formal-bad lib-sim lib-sim-bad view-ci view-abstract top-early checks-bad
+# levels, the bench runs that sign-off does not take, resetupper on release
+# 1.2's RTL, which must fail, the model checks of the crossing wrappers, the
+# partition's flow through placement with its proof against the RTL and its
+# floorplan checks, the early sign-off of both levels' constraints, and the
+# project's own checks on their bad inputs.
+ci: ci-function bench-ci resetupper-bad formal formal-bad lib-sim lib-sim-bad view-ci view-abstract top-early checks-bad
 	@echo "ci: every step passed"
 
 ci-function:
