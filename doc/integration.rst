@@ -22,22 +22,23 @@ no item of either sign-off is pending.
 ============= ==================== ===================== ======================= ==============================================
 Block         Placed in            Die (um)              Sign-off                Run
 ============= ==================== ===================== ======================= ==============================================
-``odell_bis`` the chip             4,134.24 x 1,338.12   SIGNOFF PASS, 30 checks release 1.2, commit c321fc2
-                                                         (31 with the release
+``odell_bis`` the chip             4,134.24 x 1,338.12   SIGNOFF PASS, 31 checks release 1.3, commit 8c3df5e
+                                                         (32 with the release
                                                          bars)
 ``bis_view``  ``odell_bis``, 4 x   999.84 x 767.34       SIGNOFF PASS, 29 checks same run
                                                          (30 with the release
                                                          bars)
 ============= ==================== ===================== ======================= ==============================================
 
-Every figure below is that of release 1.2 unless it names another run.
-"Release 1.2, commit c321fc2" stands for the clean run of run record
-"Release 1.2". In a clone of that commit, with ``build/`` on an empty
-folder, ``make signoff SIGNOFF_FLAGS=--record`` built both levels, signed
-each off in a whole run and ran the project's checks, and the release bars
-of both levels and ``make handoff`` then ran on the same build. The supply
-is 1.2 V nominal, and the corners are those of sign-off: slow (1.08 V,
-125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+Every figure below is that of release 1.3 unless it names another run.
+"Release 1.3, commit 8c3df5e" stands for the clean run of run record
+"Release 1.3". In a clone of that commit, with ``build/`` on an empty
+folder, ``make signoff SIGNOFF_FLAGS=--record`` built the partition, built
+release 1.2's routed top from commit c321fc2 and patched it (``make eco``),
+signed each level off in a whole run and ran the project's checks. The
+release bars of both levels and ``make handoff`` ran on the same build. The
+supply is 1.2 V nominal, and the corners are those of sign-off: slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 ``make integration-figures`` prints every figure that these notes take
 from a build, by section and table, with the report it was read from
 (Section 11).
@@ -46,8 +47,16 @@ Releases 1.0 and 1.1 share the layout of commit 0d1e4d4, which release 1.1
 changed only by an ECO of the top. Release 1.2 lays both levels out again
 from release 1.1's RTL, with spare-cell islands and balanced scan chains,
 and keeps the outline, pins and pin order of both levels (run record
-"Release 1.2"). A few figures of release 1.0 were measured by hand on its
-views and have no report in release 1.2's build. They were not measured
+"Release 1.2"). Release 1.3 is a metal-only ECO of release 1.2's routed top.
+Twelve spare cells of islands r6c14 and r6c15 implement the first
+resynchronisation after ``rst_n`` (Odell-BIS Interface Specification,
+Section 8, and Odell-BIS Specification, Section 9.6). Sign-off's
+``frozen`` check compared the patched top with release 1.2's routed top and
+found no cell added, removed, resized or moved, and no change of the base
+layers, TopMetal1, TopMetal2, the pins, their order or the outline. The
+partition is unchanged, and its GDS, LEF and Liberty views have release
+1.2's checksums. A few figures of release 1.0 were measured by hand on its
+views and have no report in release 1.3's build. They were not measured
 again, and the sections that used them say so.
 
 1. Outlines and Pins
@@ -58,7 +67,7 @@ again, and the sections that used them say so.
 
 The partitions stand in a row at the same height, all in orientation R0, as
 the following table shows. The positions are the lower left corners in the
-top's routed DEF of release 1.2. The channels between them are 39.84 um
+top's routed DEF of release 1.3. The channels between them are 39.84 um
 wide, within the 40 um that ``make check-floorplan-top`` allows, and the
 south strip below them is 26.46 um high.
 
@@ -80,7 +89,7 @@ the west and east pins.
 ------------
 
 The top has 153 signal pins. They were counted from the PINS section of the
-routed DEF of release 1.2, by edge and layer, as the following table shows.
+routed DEF of release 1.3, by edge and layer, as the following table shows.
 
 ====== ====== ====== ====== ====== =====
 Edge   Metal2 Metal3 Metal4 Metal5 Total
@@ -119,7 +128,7 @@ The supply pins are the top's horizontal TopMetal2 straps (Section 6).
 ------------------
 
 The partition has 117 signal pins, all in the east corridor of its outline.
-They were counted from its LEF abstract of release 1.2, and the routed DEF
+They were counted from its LEF abstract of release 1.3, and the routed DEF
 of the same partition gives the same pins. The counts by edge and layer are
 given in the following table.
 
@@ -166,14 +175,14 @@ is the latest arrival at a register clock pin, with the 5% late derate, flat
 across both levels from the top's port. Skew is the spread of those arrivals.
 SRAM clock pins hang on the trees early by design, so they are kept out of the
 skew. The figures of the following table come from ``make check-clock-tree``
-at the slow corner on the routed views of release 1.2 with the flow's
+at the slow corner on the routed views of release 1.3 with the flow's
 parasitics, and the periods from the constraints as sign-off read them.
 
 ============ ====== ====== ==================== ========== =================
 Clock port   Period Sinks  Insertion, slow (ns) Skew, slow Limit, slow (ns)
              (ns)                               (ns)       insertion, skew
 ============ ====== ====== ==================== ========== =================
-``core_clk`` 8.680  13,499 3.387 to 3.660       0.273      5.1, 0.7
+``core_clk`` 8.680  13,501 3.388 to 3.660       0.273      5.1, 0.7
 ``cam0_clk`` 13.020 402    1.369 to 1.403       0.035      4.6, 0.6
 ``cam1_clk`` 13.020 402    1.369 to 1.403       0.035      4.6, 0.6
 ``cam2_clk`` 13.020 402    1.368 to 1.403       0.035      4.6, 0.6
@@ -182,20 +191,32 @@ Clock port   Period Sinks  Insertion, slow (ns) Skew, slow Limit, slow (ns)
 ``scan_clk`` 40.000 --     not measured         --         none
 ============ ====== ====== ==================== ========== =================
 
-The ``core_clk`` sinks are the top's 6,159 registers and the 1,835 of each
+The ``core_clk`` sinks are the top's 6,161 registers and the 1,835 of each
 partition. Its SRAM clock pins lie at 3.09 to 3.43 ns, and the ``host_clk``
-pin of the output FIFO at 0.62 ns. The spare flops are clocked by no tree.
+pin of the output FIFO at 0.62 ns.
+
+Two of the top's registers are the spare flops that release 1.3's patch
+uses, ``spare_r6c14_flop_0`` (``u_row_sched.enc_seen``) and
+``spare_r6c15_flop_0`` (``u_row_sched.resync_done``). Every leaf of the core
+tree drives eight sinks, the library's fanout limit, so the patch took the
+spare buffer ``spare_r6c14_buf_0`` (``sg13g2_buf_2``) as a new leaf,
+``clknet_spare_r6c14``, which clocks both flops. It hangs on
+``clknet_15_56__f__00441_``, a net of the level above the leaves, and the two
+flops are counted in the table. The new leaf has the top's largest clock slew
+at the typical corner, 70.6 ps at ``spare_r6c15_flop_0`` against a limit of
+150 ps (sign-off's ``clocks`` check). The other spare flops are clocked by no
+tree.
 
 The check runs at the slow corner only. The fast corner's insertion and
 skew, and the spread of ``scan_clk`` over the scan flops of both levels in
 shift, were measured by hand with the same script on release 1.0's views
-and have not been measured on release 1.2's. Flat timing in shift meets hold
-on every path of release 1.2 with the ``scan_clk`` tree as built
+and have not been measured since. Flat timing in shift meets hold on every
+path of release 1.3 with the ``scan_clk`` tree as built
 (Section 10.2).
 
 ``strip_clk`` is ``host_clk`` forwarded through the host tree and a
 ``sg13g2_buf_8``. Its delay from ``host_clk`` was read by hand from a timing
-report on release 1.0's views and has not been measured on release 1.2's.
+report on release 1.0's views and has not been measured since.
 The top's timing view gives it as a combinational arc (Section 12.3).
 
 2.2 Partition Clock Pins
@@ -212,7 +233,7 @@ partition's registers, which the view run writes beside them for each corner
 ideal edge at the pin, since the views carry no port driver. In shift
 ``scan_clk`` reaches the registers of each functional clock through that
 clock's own mux, so its arrival is given for each set. The means and ranges
-of release 1.2 are given in the following table.
+of release 1.3 are given in the following table.
 
 ============ ============== ===== ====================== ====================== ======================
 Clock pin    Registers      Count Slow (ns)              Typical (ns)           Fast (ns)
@@ -228,7 +249,7 @@ Clock pin    Registers      Count Slow (ns)              Typical (ns)           
 Arrivals with a ``sg13g2_buf_4`` driving each pin, as the partition's
 constraints set it, and the arrivals at the partition's two SRAM clock pins
 were measured by hand on release 1.0's partition and have not been measured
-on release 1.2's.
+since.
 
 In shift the partitions' registers and the top's registers all take
 ``scan_clk``, and the chain heads, chain ends and unselected data pins
@@ -239,11 +260,14 @@ delay buffers before it, so that ``scan_clk`` reaches the partition's
 ``core_clk`` registers (``flow/top/scan_clock.tcl``). The partition's part
 of that sum is its slow arrival from ``scan_clk`` to those registers,
 2.419 ns, which is 0.406 ns longer than from ``core_clk`` because of the
-partition's own mux and tree. The top's global routing stage logged the
-figures of the following table, at the slow corner with parasitics estimated
-from the global routes (release 1.2). Flat timing in shift then gives at
-least +0.160 ns of hold at the fast corner on every class of path between
-the levels (``make check-flat-timing``, release 1.2).
+partition's own mux and tree. The figures of the following table were
+logged at the slow corner, with parasitics estimated from the global routes,
+by the global routing stage of release 1.2's top, which release 1.3's ECO
+rebuilt as its start and did not rerun. The patch's two flops raised the
+mean shift arrival of the top's ``core_clk`` registers by about 1 ps (run
+record "Release 1.3"), which the table does not include. Flat timing in
+shift gives at least +0.160 ns of hold at the fast corner on every class of
+path between the levels (``make check-flat-timing``, release 1.3).
 
 =========== ==================== =================== ===================== ===============
 Instance    ``scan_clk`` pin     Partition registers Top ``core_clk``      Difference (ns)
@@ -275,13 +299,13 @@ a reference pin whose arrival is the mean arrival of that clock at the
 registers, at every corner. The budget then counts from that mean arrival, not
 from the clock pin. An input budget of 3.0 ns thus lets the data reach the pin
 3.0 ns after the clock reaches the block's registers. The mean arrivals at the
-port registers, as the whole sign-off of release 1.2 measured them, are given
+port registers, as the whole sign-off of release 1.3 measured them, are given
 in the following table.
 
 ============= ============ ===== ============= ================ =============
 Level         Clock        Mode  Slow (ns)     Typical (ns)     Fast (ns)
 ============= ============ ===== ============= ================ =============
-``odell_bis`` ``scan_clk`` shift 4.980         3.050            1.965
+``odell_bis`` ``scan_clk`` shift 4.981         3.051            1.965
 ``bis_view``  ``core_clk`` func  1.964         1.235            0.829
 ``bis_view``  ``scan_clk`` shift 2.166         1.317            0.849
 ============= ============ ===== ============= ================ =============
@@ -289,15 +313,15 @@ Level         Clock        Mode  Slow (ns)     Typical (ns)     Fast (ns)
 The reference pin is the clock pin of the register whose arrival lies
 nearest that mean. Sign-off chooses it at each corner, while the
 stand-alone constraints of the hand-off sets fix one register for every
-corner (Section 12.2). The registers of release 1.2 are given in the
+corner (Section 12.2). The registers of release 1.3 are given in the
 following table, each by its clock pin ``CLK``.
 
 ============= ===== ================ =================================================
 Level         Mode  Corner           Reference register
 ============= ===== ================ =================================================
-``odell_bis`` shift slow             ``u_cfg_rx.u_fifo.store[1][7]$_DFFE_PP_``
-``odell_bis`` shift typical          ``u_seam2.right_line[80]$_DFFE_PP_``
-``odell_bis`` shift fast             ``u_seam0.right_line[391]$_DFFE_PP_``
+``odell_bis`` shift slow             ``u_cfg_rx.u_fifo.store[7][8]$_DFFE_PP_``
+``odell_bis`` shift typical          ``u_blend3.word_data[25]$_DFFE_PP_``
+``odell_bis`` shift fast             ``u_seam0.right_line[400]$_DFFE_PP_``
 ``odell_bis`` shift hand-off, every  ``u_blend2.x_head[5]$_DFFE_PN0P_``
 ``bis_view``  func  slow             ``u_warp.slope_high[3]$_DFFE_PP_``
 ``bis_view``  func  typical          ``u_warp.buffer_store[0][8]$_DFFE_PP_``
@@ -310,7 +334,7 @@ Level         Mode  Corner           Reference register
 ============= ===== ================ =================================================
 
 Referred to the ``scan_clk`` pin, the top's shift budgets therefore let
-``scan_in`` change no earlier than 4.980 ns (slow corner) and no later than
+``scan_in`` change no earlier than 4.981 ns (slow corner) and no later than
 17.965 ns (fast corner) after the edge.
 
 3.2 Top Level
@@ -318,7 +342,7 @@ Referred to the ``scan_clk`` pin, the top's shift budgets therefore let
 
 The constraints of both levels have not changed since release 1.0. The
 budgets of the top's ports in the functional mode are given in the following
-table, as the stand-alone constraints of release 1.2's hand-off set give
+table, as the stand-alone constraints of release 1.3's hand-off set give
 them (Section 12.2). A path bound is a ``set_max_delay`` with no hold check,
 and in the functional mode it ignores clock latency.
 
@@ -365,9 +389,10 @@ In shift ``strip_clk`` forwards ``scan_clk``. Every input is driven by a
 -------------
 
 The partition's budgets are given in the following table, from the
-stand-alone constraints of both modes in its hand-off set. They bind the partition's own sign-off. At the top, every path
-through a partition pin is timed through the partition's timing views and
-again flat across both netlists, so the budgets are not repeated there.
+stand-alone constraints of both modes in its hand-off set. They bind the
+partition's own sign-off. At the top, every path through a partition pin is
+timed through the partition's timing views and again flat across both
+netlists, so the budgets are not repeated there.
 
 ===== ===== ================================================== ============ ============ =====================================
 Mode  Dir   Ports                                              Max (ns)     Min (ns)     Counts from
@@ -440,16 +465,22 @@ The Interface Specification sets no order between ``rst_n`` and
 3. The host domain is released once ``host_rst_n`` is 1 and ``host_clk`` is
    taken as running in the same way.
 
+From release 1.3 the first row released after ``rst_n`` follows the first
+captured encoder position wherever it lies in the encoder's range, and only
+``rst_n`` arms this again (Odell-BIS Interface Specification, Section 8).
+Release 1.2 could hold row 1 for up to 2^17 rows when that position lay in
+the upper half of the range.
+
 The testbench's resets run drives each reset alone, together and at its
 minimum length, from a random start state (run record "Testbench, Mutants
-and Coverage"). Sign-off's bench ran it on release 1.2's RTL
+and Coverage"). Sign-off's bench ran it on release 1.3's RTL
 (``test=resets``, seed 4) and it passed. In shift ``rst_n`` drives every
 reset pin of both levels through the synchronizers' bypass and is held at 1
 while the chains shift (Section 8).
 
 Every asynchronous reset pin of both levels is timed flat by
 ``make check-reset-slack``, which ran within ``make signoff`` on the routed
-views of release 1.2. Recovery is the worst slack at the slow corner and
+views of release 1.3. Recovery is the worst slack at the slow corner and
 removal the worst at the fast one. Release runs from the clock edge that
 launches a synchronizer's output to the last pin of its group at the slow
 corner, and must fit in one cycle of that synchronizer's clock. The check's
@@ -459,26 +490,35 @@ figure is in ns.
 ======================================== ====== ====== ======== ======= ================
 Reset                                    Groups Pins   Recovery Removal Release / cycle
 ======================================== ====== ====== ======== ======= ================
-``rst_n`` and ``host_rst_n`` ports, to   7      22     +5.118   +0.373  none
+``rst_n`` and ``host_rst_n`` ports, to   7      22     +5.117   +0.373  none
 the first stage of each synchronizer
-Top synchronizers and                    5      1,021  +2.448   +0.230  5.632 / 8.680
+Top synchronizers and                    5      1,023  +2.448   +0.230  5.632 / 8.680
 ``u_host_ctrl.running``
 Partition synchronizers, four            20     3,816  +4.915   +0.207  3.135 / 8.680
 partitions
-``core_rst_n`` and ``cam_rst_n`` from    12     32     +5.582   +0.235  2.181 / 8.680
+``core_rst_n`` and ``cam_rst_n`` from    12     32     +5.581   +0.235  2.181 / 8.680
 ``u_view_ctrlV``
-Tied to 1                                1      10,880 none     none    none
+Tied to 1                                1      10,878 none     none    none
 ======================================== ====== ====== ======== ======= ================
 
 Every group passes, 15,771 pins in all. The tied pins include the reset pins
-of the spare flops. The worst recovery and the longest release are those of
-the 861 pins behind ``u_core_rst_sync``. The worst removal is that of the
-``cam_alive`` register of each partition, which the partition's own
-``cam_clk`` synchronizer ``u_alive_reset`` resets, equal in all four.
-Removal is not timed from the reset ports or across clock domains, because
-the constraints do not time it there. The committed Reset Slack Summary,
-which ``make reset-report`` writes by pin group, still gives release 1.0's
-groups, since it was not written again for release 1.2.
+of the unused spare flops. The worst recovery and the longest release are
+those of the 863 pins behind ``u_core_rst_sync``.
+
+Two of these 863 pins are new in release 1.3. They are the ``RESET_B`` pins
+of the patch's spare flops, which were tied to 1 in release 1.2 and now take
+the core reset net of a neighbouring register, ``net8558`` (as
+``u_row_sched.row_pos[13]``) and ``net8543`` (as
+``u_blend3.fifo_wr_ptr[0]``). The check gives them a recovery of +6.024 and
++5.668 ns, a removal of +0.723 and +0.853 ns, and a release of 2.011 and
+2.407 ns of the 8.680 ns cycle, in that order.
+
+The worst removal is that of the ``cam_alive`` register of each partition,
+which the partition's own ``cam_clk`` synchronizer ``u_alive_reset`` resets,
+equal in all four. Removal is not timed from the reset ports or across clock
+domains, because the constraints do not time it there. The committed Reset
+Slack Summary, which ``make reset-report`` writes by pin group, still gives
+release 1.0's groups, because it has not been written again.
 
 5. Clock Stop and Restart
 =========================
@@ -530,7 +570,7 @@ Step Condition                                      ``core_clk_en`` ``core_rst_n
 5    4 cycles after step 4                          1               1              1
 ==== ============================================== =============== ============== =============
 
-The restart run of sign-off's bench on release 1.2's RTL (``test=restart``,
+The restart run of sign-off's bench on release 1.3's RTL (``test=restart``,
 seed 3) made 16 camera stops and 4 host clock stops in 49,942 core cycles,
 and every one of the 57 rows it received was bit-exact against the model.
 
@@ -541,7 +581,7 @@ and every one of the 57 rows it received was bit-exact against the model.
 ----------
 
 The grid of each level is given in the following table, from the routed DEFs
-of release 1.2. The grid scripts and flow settings have not changed since
+of release 1.3. The grid scripts and flow settings have not changed since
 release 1.0.
 
 ============= ========== ================ ============ ============= ===============================================
@@ -563,7 +603,7 @@ Each partition's 13 VDD and 13 VSS TopMetal1 straps are its supply pins, and
 the top's TopMetal2 straps cross and join them. The top has 22 VDD straps,
 centred at y = 11.56 + 60 k um (k = 0 to 21), and 22 VSS straps at y = 19.56 +
 60 k um (k = 0 to 21), each 4.0 um wide and 4,134.24 um long (routed DEF of
-release 1.2). Each strap is a pin over its whole length and ends at both
+release 1.3). Each strap is a pin over its whole length and ends at both
 the west and the east edge. The chip grid connects to these straps in
 TopMetal2, at those edges or in line with them. TopMetal2 is the kit's top
 metal, and the top uses every layer below it over its whole area.
@@ -575,7 +615,7 @@ The static IR-drop limit of 3% per rail is divided between the levels, because
 their drops add (Odell-BIS Specification, Section 9.3). The limits and the
 measured drops are given in the following table. Each level's figure takes its
 own pins as ideal supplies. The drops are the worst of each net in the
-static analysis of the whole sign-off of release 1.2, commit c321fc2.
+static analysis of the whole sign-off of release 1.3, commit 8c3df5e.
 
 ==================== ========= ========================= ==============================
 Level                Limit     Measured, VDD / VSS       Ideal supplies
@@ -588,7 +628,7 @@ Level                Limit     Measured, VDD / VSS       Ideal supplies
 chip grid            none      not measured              none
 ==================== ========= ========================= ==============================
 
-The top's figure draws the whole 129.25 mW, each partition at its own 17.28 mW,
+The top's figure draws the whole 129.27 mW, each partition at its own 17.28 mW,
 and is marked as an estimate because it rests on the partitions' own figures.
 It feeds every TopMetal2 strap over its whole length, so the drop along the
 straps from wherever the chip connects them is in neither figure. That drop,
@@ -600,7 +640,7 @@ chip grid exists yet.
 
 The design holds the 13 SRAMs of the following table, all from the kit's SRAM
 library. Positions are lower left corners from the routed DEFs of release
-1.2, in the top's frame for the top's own SRAMs and in the partition's
+1.3, in the top's frame for the top's own SRAMs and in the partition's
 frame for the line stores.
 
 ============================================ ================================ ===================== ===========
@@ -636,8 +676,10 @@ the partition's scan pins, that ends on the matching ``scan_out`` port. The
 top's other flops form two chains of their own on ``scan_in[9:8]`` and
 ``scan_out[9:8]``. The ports and their order are those of release 1.1. The
 chains of the following table were traced by ``make check-scan-shift`` on
-the routed netlists of release 1.2, commit c321fc2, which shifted through
-every chain with no wrong bit.
+the routed netlists of release 1.3, commit 8c3df5e, which shifted through
+every chain with no wrong bit. Release 1.3's patch changes no scan
+connection, so the chains, their lengths and their order are those of
+release 1.2.
 
 ========== ================================= ============ ============ ================
 Chain      Ports                             Partition    Top flops    Lockup latches
@@ -660,8 +702,9 @@ partition, clocked from the partition's ``scan_clk`` pin, where the
 partition's first chain passes from the camera tree to the core tree, and
 where chain 9 passes from the core tree to the host tree. No chain
 ends on a synchronizer's first stage. The spare flops of both levels are on
-no chain. The root clock gate of each partition adds its test enable to the
-15,532 scan flops, so ``scan_en`` has 15,536 loads.
+no chain, 226 at the top and 32 in each partition, the two that the patch
+uses included (Section 8.4). The root clock gate of each partition adds its
+test enable to the 15,532 scan flops, so ``scan_en`` has 15,536 loads.
 
 The hand-off set of each level holds its chain order, with every flop in
 shift order and each lockup latch at its place, as the scan check's script
@@ -670,10 +713,11 @@ traces it from the set's netlist (``odell_bis_scan_chains.txt`` and
 
 The top's scan wiring, estimated by ``make scan-wire`` as the Manhattan
 distance between neighbours in each chain from the ports through the placed
-cells, is 224,082 um on the layout of release 1.2 against 224,511 um on
-release 1.1's, as run record "Release 1.2" gives them. The target prints
-its estimate and leaves no report in the build. The segments shorten the
-top's own chains by about as much wire as they add behind the partitions.
+cells, is 224,082 um on the layout of release 1.2, whose placement and
+chains release 1.3 keeps, against 224,511 um on release 1.1's, as run record
+"Release 1.2" gives them. The target prints its estimate and leaves no
+report in the build. The segments shorten the top's own chains by about as
+much wire as they add behind the partitions.
 
 8.2 Shift Protocol
 ------------------
@@ -704,8 +748,8 @@ after placement, after the clock tree and after global routing. How long a
 change of ``scan_en`` takes to reach the 15,536 enable pins was measured by a
 query on release 1.0's views only. That query found that a change at the
 falling edge of ``scan_clk`` settled between two rising edges at the flops at
-both corners. It has not been run on release 1.2's views, whose ``scan_en``
-tree was built again with the new layout.
+both corners. It has not been run on the views of release 1.2 or 1.3,
+whose ``scan_en`` tree was built again with release 1.2's layout.
 
 8.3 Shift Time
 --------------
@@ -718,19 +762,55 @@ load of the next, plus its capture cycles, against 3,292 cycles and
 were not measured, because no test patterns have been generated and no
 capture mode is constrained.
 
+8.4 Spare Cells
+---------------
+
+Both levels hold islands of spare cells for metal-only patches (Odell-BIS
+Specification, Section 9.6). The top has 98 islands with 1,372 spare cells
+and the partition 32 islands with 448. Release 1.3's patch uses 12 spares
+of the top, on islands r6c14 and r6c15, and none of the partition, so 1,360
+remain at the top, 96 of them flops (``make spares``, release 1.3). The
+used spares are given in the following table with the net that each drives,
+as the ECO's spare report lists them.
+
+======================= ==================== ==========================================
+Spare                   Cell                 Drives
+======================= ==================== ==========================================
+``spare_r6c14_flop_0``  ``sg13g2_sdfrbpq_1`` ``u_row_sched.enc_seen``
+``spare_r6c15_flop_0``  ``sg13g2_sdfrbpq_1`` ``u_row_sched.resync_done``
+``spare_r6c14_buf_0``   ``sg13g2_buf_2``     ``clknet_spare_r6c14``, clock of both flops
+``spare_r6c14_nor2_0``  ``sg13g2_nor2_1``    ``u_row_sched.enc_seen_hold_n``
+``spare_r6c14_inv_0``   ``sg13g2_inv_2``     ``u_row_sched.enc_seen_next``
+``spare_r6c14_nand2_0`` ``sg13g2_nand2_1``   ``u_row_sched.resync_idle_n``
+``spare_r6c14_nor2_1``  ``sg13g2_nor2_1``    ``u_row_sched.resync_take``
+``spare_r6c15_nor2_0``  ``sg13g2_nor2_1``    ``u_row_sched.resync_done_hold_n``
+``spare_r6c14_inv_1``   ``sg13g2_inv_2``     ``u_row_sched.resync_done_next``
+``spare_r6c15_inv_0``   ``sg13g2_inv_2``     ``u_row_sched.resync_take_n``
+``spare_r6c14_o21ai_0`` ``sg13g2_o21ai_1``   ``u_row_sched.row_load_enc``
+``spare_r6c15_inv_1``   ``sg13g2_inv_2``     ``u_row_sched.row_load_enc_n``
+======================= ==================== ==========================================
+
+The two flops keep ``SCE`` and ``SCD`` tied low, so they are functional
+registers on no scan chain, and no pattern can load or observe them. The
+faults of the twelve cells are therefore not covered by scan. Run record
+"Release 1.3" counts 76 stuck-at faults on their pins, 0.025% of those on
+the pins of the top's standard cells, and no test generator was run. With
+both flops at their reset value of 0, the patch passes ``row_pos``'s old
+load enable through unchanged, so that path stays observable.
+
 9. Power
 ========
 
 The power at the testbench's workload run is given in the following table. It
 is sign-off's figure ``power_mw`` with its breakdown, in the functional mode
 at the typical corner, with activity from the run ``test=workload, seed=1``
-over 256,275.747 ns, in the whole sign-off of release 1.2, commit c321fc2.
+over 256,275.747 ns, in the whole sign-off of release 1.3, commit 8c3df5e.
 
 ============= ========== ========== =========== ============== =========
 Level         Total (mW) Clock (mW) Registers   Combinational  Macros
                                     (mW)        (mW)           (mW)
 ============= ========== ========== =========== ============== =========
-``odell_bis`` 129.25,    11.58      31.04       6.15           80.48
+``odell_bis`` 129.27,    11.59      31.05       6.15           80.48
               estimate
 ``bis_view``  17.28      4.25       9.85        1.20           1.98
 ============= ========== ========== =========== ============== =========
@@ -756,10 +836,12 @@ what stands in for it.
 ============================================ ==============================================================================
 Item                                         State
 ============================================ ==============================================================================
-Sign-off of both levels                      SIGNOFF PASS at commit c321fc2, 30 checks at the top and 29 in the
-                                             partition, and with the release bars 31 and 30. Nothing is pending, and
-                                             every shift endpoint of the top is constrained, ``scan_out[0]`` to
-                                             ``scan_out[7]`` included.
+Sign-off of both levels                      SIGNOFF PASS at commit 8c3df5e, 31 checks at the top and 29 in the
+                                             partition, and with the release bars 32 and 30. The top's checks
+                                             include ``frozen``, which found the cells, base layers, TopMetal1,
+                                             TopVia2, TopMetal2, pins and outline equal to release 1.2's routed top.
+                                             Nothing is pending, and every shift endpoint of the top is constrained,
+                                             ``scan_out[0]`` to ``scan_out[7]`` included.
 Partition timing views                       Carry the arcs of both modes, ``scan_clk`` to ``scan_out``, and setup and
                                              hold of ``scan_in`` and ``scan_en`` against ``scan_clk``. They are written
                                              one corner a session from the partition's abstract constraints, which
@@ -784,15 +866,17 @@ Crosstalk                                    Not analysed. Neither sign-off nor 
 Power at the slow and fast corners, glitches Not measured (Section 9).
 IR drop along the top's TopMetal2 straps     Not measured (Section 6.2).
 SRAM arrays                                  Black boxes in the partition's DRC and LVS, and untested (Section 7).
+Spare cells of release 1.3's patch           Two flops and ten gates at the top, on no scan chain, so their faults are
+                                             not covered by scan (Section 8.4).
 Top DRC                                      Run with the partitions as black boxes, whose own DRC passed on the same GDS.
-                                             The strict antenna deck ran by hand, outside ``make signoff``, on release
-                                             1.0's layout and on release 1.1's GDS, and found no violation either
-                                             time. It has not been run on release 1.2's GDS.
-Metal density and fill                       The top's GDS holds no fill. The kit's density deck, run by hand on release
-                                             1.1's GDS, puts Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 under their
-                                             minimum density (run record "Release 1.1", Section 5). It has not been run
-                                             on release 1.2's GDS, which holds no fill either. Fill is left to the chip
-                                             assembly.
+                                             The strict antenna deck ran outside ``make signoff`` with ``make
+                                             top-decks`` on release 1.3's GDS and found no violation (run record
+                                             "Release 1.3", Section 7), as on release 1.0's layout and release 1.1's
+                                             GDS.
+Metal density and fill                       The top's GDS holds no fill. The kit's density deck, run with ``make
+                                             top-decks`` on release 1.3's GDS, puts Activ, Metal1 to Metal5, TopMetal1
+                                             and TopMetal2 under their minimum density with 132 markers (run record
+                                             "Release 1.3", Section 7). Fill is left to the chip assembly.
 Parasitics in the flat checks                Read once for each level in both modes, since commit 0d1e4d4. The earlier
                                              double count is described in run record "Clean Sign-off of Both Levels".
 Views of the top for the chip                See Section 12.
@@ -803,7 +887,7 @@ Views of the top for the chip                See Section 12.
 
 Sign-off times the top with the partition's timing views, while
 ``make check-flat-timing`` times both routed netlists flat with their
-extracted parasitics. Their worst slacks on the views of release 1.2 are
+extracted parasitics. Their worst slacks on the views of release 1.3 are
 given in the following table.
 
 ===== ===== ====== ============================ ==================================
@@ -811,7 +895,7 @@ Mode  Check Corner Sign-off of the top (ns)     Flat timing (ns)
 ===== ===== ====== ============================ ==================================
 func  setup slow   +1.516                       +1.489 (top)
 func  hold  fast   +0.066                       +0.046 (inside a partition)
-shift setup slow   +9.732                       +9.626 (port bounds),
+shift setup slow   +9.731                       +9.626 (port bounds),
                                                 +12.836 (``scan_clk``, partition
                                                 to a lockup latch of the top)
 shift hold  fast   +0.066                       +0.046 (inside a partition)
@@ -845,13 +929,16 @@ View                                                 Target                     
 Partition DEF, netlist, parasitics by corner, GDS    ``make view-route``          ``build/bis_view/final``
 Partition LEF abstract, timing views and arrival     ``make view-abstract``       ``build/bis_view/abstract``
 files by corner
-Top DEF, netlist, parasitics by corner, GDS          ``make top-route``           ``build/odell_bis/final``
+Release 1.2's routed top, the start of the ECO       ``make release-1.2``         ``build/release-1.2/src/build``
+Top DEF, netlist, parasitics by corner, GDS, made    ``make eco``                 ``build/odell_bis/eco/final``
+from release 1.2's top and the patch
 Both levels to GDS, whole sign-off of each, checks   ``make signoff``             ``build/signoff``, ``build/checks``
 Partitions in the top (Section 1.1)                  ``make check-floorplan-top`` ``build/checks/floorplan_top``
 Clock insertion and skew (Section 2.1)               ``make check-clock-tree``    ``build/checks/clock_tree``
 Reset pins and their summary (Section 4)             ``make reset-report``        ``build/checks/reset_slack``, Reset
                                                                                   Slack Summary
 Scan chains (Section 8.1)                            ``make check-scan-shift``    ``build/checks/scan_shift``
+Spare cells in use (Section 8.4)                     ``make spares``              ``build/checks/spares``
 Flat timing of both levels (Section 10)              ``make check-flat-timing``   ``build/checks/flat_timing``
 Arcs of the partition's timing views (Section 10)    ``make check-view-arcs``     ``build/checks/view_arcs.log``
 Hand-off views (Section 12)                          ``make handoff``             ``build/handoff``
@@ -859,23 +946,29 @@ Every figure of these notes that a build holds, by   ``make integration-figures`
 section and table                                                                 (``integration_figures.txt``)
 ==================================================== ============================ ====================================
 
-The checks read ``build/*/final`` by default, and ``CHECK_VIEW_FINAL`` and
-``CHECK_TOP_FINAL`` name other routed views. ``make signoff`` rebuilds every
-level from a clean checkout. Run as ``make signoff SIGNOFF_FLAGS=--record``
-in a clone of commit c321fc2, it ended with exit 0 after 118 min 48 s, of
-which the top's DRC took 5,503 s (run record "Release 1.2"). Most of that is
-the kit's extra DRC rules, which sign-off's whole run adds at this size and
-its release bars leave out (run record "Release 1.2", Section 5).
+``make top-route`` still lays out a top of its own under ``build/odell_bis``,
+which no release has used since release 1.3. The checks read
+``build/bis_view/final`` and ``build/odell_bis/eco/final`` by default, and
+``CHECK_VIEW_FINAL`` and ``CHECK_TOP_FINAL`` name other routed views.
+``make signoff`` rebuilds every level from a clean checkout, the ECO's start
+included. Run as ``make signoff SIGNOFF_FLAGS=--record`` in a clone of
+commit 8c3df5e, it passed after 117 min 20 s, of which the top's DRC took
+4,568 s (run record "Release 1.3"). Most of that is the kit's extra DRC
+rules, which sign-off's whole run adds at this size and its release bars
+leave out (run record "Release 1.2", Section 5).
 ``make check-view-arcs`` is part of ``make checks`` and passed in that run.
 
 ``make integration-figures`` reads the sign-off reports, the checks' results,
 the hand-off sets and the routed DEF and LEF of ``build/`` and prints each
 figure with its report. ``INTEGRATION_BUILD`` names another build folder. It
 fails with a message, and writes nothing, when a report, a section of a
-report or a line that it reads is missing or does not parse. It is not part
-of ``make checks``. The figures of a later release are brought into these
-notes by running it on that release's build and replacing each table row
-that it names.
+report or a line that it reads is missing or does not parse. In a build
+with the ECO it reads the top from ``build/odell_bis/eco/final`` and the aim
+of the partitions' ``scan_clk`` pins from the global routing log of the
+ECO's start, which the ECO does not rerun. It is not part of ``make
+checks``. The figures of a later release are brought into these notes by
+running it on that release's build and replacing each table row that it
+names.
 
 12. Hand-off Views
 ==================
@@ -889,10 +982,10 @@ files whose inputs have changed, and then reads both sets back
 (Section 12.4).
 
 By default the sets are made from the flow's own outputs in
-``build/bis_view`` and ``build/odell_bis``. ``HANDOFF_VIEW_FINAL``,
-``HANDOFF_VIEW_ABSTRACT``, ``HANDOFF_TOP_FINAL`` and ``HANDOFF_TOP_DB`` on the
-make command line name other routed views, and a set is written again when
-they change.
+``build/bis_view`` and from the ECO's in ``build/odell_bis/eco``.
+``HANDOFF_VIEW_FINAL``, ``HANDOFF_VIEW_ABSTRACT``, ``HANDOFF_TOP_FINAL`` and
+``HANDOFF_TOP_DB`` on the make command line name other routed views, and a
+set is written again when they change.
 
 12.1 Files
 ----------
@@ -930,13 +1023,51 @@ The partition's LEF blocks Metal1 to TopMetal1 and has its supply pins on
 TopMetal1. The top's blocks Metal1 to TopMetal2 and has its supply pins on
 TopMetal2.
 
-The sets of release 1.2 hold exactly these thirteen files and the manifest
+The sets of release 1.3 hold exactly these thirteen files and the manifest
 each, 87 MB for the partition and 303 MB for the top. By the checksums of
 their manifests, each GDS and the partition's LEF and three timing views are
-the files that the whole sign-off of release 1.2 judged. Their manifests name
-commit c321fc2 with a changed work tree, because the ``--record`` run had
+the files that the whole sign-off of release 1.3 judged. Their manifests name
+commit 8c3df5e with a changed work tree, because the ``--record`` run had
 rewritten the sign-off record before the hand-off ran (run record "Release
-1.2").
+1.3").
+
+An integrator must take the views of release 1.3. The partition's set
+equals release 1.2's file for file. At the top the LEF, both constraint
+files and the scan chain order equal release 1.2's, while the GDS, both
+netlists, the parasitics and the timing views carry the patch. The
+checksums of the sets are given in the following table, as their manifests
+give them, each against release 1.2's set.
+
+=============================== ================================================================ ===================
+File                            SHA-256                                                          Against release 1.2
+=============================== ================================================================ ===================
+``bis_view.gds``                4ce0df313ff1405ed8d2af131a54964ea6cab9f6a768448a6402f9692a73930a same
+``bis_view.lef``                a47b0cb73de7d847eb30339dc158968c2b36122adbb0125cf766d2c9b2f4da13 same
+``bis_view_slow.lib``           a3255cf46755bd6fc4fab5cc6ffcecab0b39c1b7c2fca6d71944836ac7d079cf same
+``bis_view_typ.lib``            f4c72678dd6191fdf3cbbd502389e157193a7478a42f225cd07fa7ea824f34a6 same
+``bis_view_fast.lib``           a8844721feac41a390ff991bcdb3ab99dbe5464aff1bc991e7e0510de11a0c7f same
+``bis_view.v``                  68d773c3666a667d4afb2369dbfaf8defd1d68bfee7e8777c10e859e3cf9595d same
+``bis_view_pwr.v``              24801ff1315ed5d82a2a1a241e5b0ba28223ed0968977b5101e81ec47bb5219a same
+``bis_view_slow.spef``          351cf71f7110934557a669c444d88f7a2d41bf1d77d01d77014ab2c3f9190acb same
+``bis_view_typ.spef``           8f633c2550231d085a4ea0c5a29daa98edc95225b1ea647981b176122e0a6d9f same
+``bis_view_fast.spef``          87ab9a30e17f2c363f8dc3aba7f343e4486ee0b5c576740f8798b15eea1c7b3a same
+``bis_view_func.sdc``           4bf2c54c432af0cb66a0da7abe2b97b37eaf8517bc05eb4d2051e6f58b859e23 same
+``bis_view_shift.sdc``          4e8e02deb7f93802240273f6946d0e464e1108429e64a49c7fb37c87d2160dbf same
+``bis_view_scan_chains.txt``    f26b7d2e0f7de67906e5afa7eb9e744d1b6b1e667f822ccc4ab72da4c5ebc9d5 same
+``odell_bis.gds``               3c93d2d95c51fbbecae0f55f9717f7969e1f5f5b4d2299bb8386fa1f55211bcf differs
+``odell_bis.lef``               a5f4d69862972eb69b943b14b2edf7dc2e3dbc94cfff2b8e6be2d331ff5241d1 same
+``odell_bis_slow.lib``          7e1754cc7821ddf808638d6045b58b844566aa97920ddef197bc30c923ad3bc5 differs
+``odell_bis_typ.lib``           d50dd31eea222a06448f34fffc2a95e57eb49bc615900c9620976083ee79f53c differs
+``odell_bis_fast.lib``          0a5ecd0415577917a4a334de7f1f3af2cb78344df7c617b875cad34433fa86a9 differs
+``odell_bis.v``                 0be1b449f8af8fb325bdfb6a4e134116ade30e109a32d0450005b43333d09919 differs
+``odell_bis_pwr.v``             8e15066f1858f8456ce2677b536ddc767284211a779f61d0ef70122b592e67a1 differs
+``odell_bis_slow.spef``         5e5412e0d8feb37012db2b314c42d4e0ecddada31b1d91ef0968a6dc41e20647 differs
+``odell_bis_typ.spef``          47c5db54bd6ff088cef9560d60abea2816a7af5d1413b21f699fd51b0af7aa20 differs
+``odell_bis_fast.spef``         a8b4205657eebc9f54db4e642be7b0f94d01e48152cd117f598b8155af2b2ec1 differs
+``odell_bis_func.sdc``          4d9a917f165965723b179d43862802724daa0b3c5076750119458434a7cabd9f same
+``odell_bis_shift.sdc``         ef460b2450c85bd12c87ecec7aa0e5de8529aa88c63457fad79912822c090724 same
+``odell_bis_scan_chains.txt``   66f435d7063fb2868e43276f75a459ea77ecc8b326c966122d0235ed49f9d9d9 same
+=============================== ================================================================ ===================
 
 Each row of the manifest gives the file's name, its content, the file it
 was made from, the commit (``git rev-parse HEAD``) and whether the work tree
@@ -982,14 +1113,14 @@ Other mode                                  Absent. Each mode's file is read alo
 Wire estimates, cells not to use            Absent, since they are not constraints
 =========================================== ====================================================================
 
-The registers that the sets of release 1.2 fix are given in Section 3.1.
+The registers that the sets of release 1.3 fix are given in Section 3.1.
 Read in OpenROAD one corner a session, as sign-off reads them, the written
 files and the project's constraints gave equal worst setup and hold slacks
 in both modes at the slow and fast corners on both levels. The worst port
 paths differed by at most 1.7 ps, from the reference register that each
 corner chooses. That comparison was made once, on copies of the routed views
-of release 1.0's layout at commit a3ac565, and has not been repeated on
-release 1.2's sets.
+of release 1.0's layout at commit a3ac565, and has not been repeated
+since.
 
 12.3 Timing Views
 -----------------
@@ -1006,7 +1137,7 @@ as the top does for its partitions.
 
 The arcs that each level's views hold by clock are given in the following
 table, as counted by the read-back (Section 12.4) on the sets of release
-1.2. The counts are equal at the three corners.
+1.3. The counts are equal at the three corners.
 
 ============= ============================ ============= =====================
 Level         Clock                        Setup checks  Clock-to-output arcs
@@ -1066,15 +1197,11 @@ session refuses the set for that name::
 
    FAIL unmatched: constraints: Warning 366: constraints.sdc line 19, port 'frame_sync' not found.
 
-The read-back of release 1.2's sets is given in the following table. The sets
-were written in the clone of the clean run, from its routed views, in which
-the top was routed with the partition's views of both modes. The first
-read-back of these sets failed all twelve timing sessions, because it looked
-up the loads of the spare cells' open outputs, which have no net. The
-read-back was mended after commit c321fc2 so that an open output is left
-unannotated, and ``make handoff`` then read the same sets back in the same
-clone with only that change (run record "Release 1.2", Section 4). The
-slacks are the worst of each session. Those of the top rest on the
+The read-back of release 1.3's sets is given in the following table. The sets
+were written and read back by ``make handoff`` in the clone of the clean run,
+from its routed views, in which release 1.2's top had been routed with the
+partition's views of both modes and then patched. The slacks are the worst
+of each session. Those of the top rest on the
 partition's timing views and are estimates.
 
 ============= ======= ======== ================ ================ ========
@@ -1094,10 +1221,10 @@ Level         Mode    Corner   Setup slack (ns) Hold slack (ns)  Result
 ``odell_bis`` shift   fast     +13.468          +0.057           pass
 ============= ======= ======== ================ ================ ========
 
-The view session of each level passed as well. Writing both sets with the
-first read-back took 4 min 43 s, and the mended read-back 1 min 18 s, as run
-record "Release 1.2" gives them. The sessions' logs are in ``build/handoff/read_back``, with one line a session
-in ``summary.txt``.
+The view session of each level passed as well. Writing both sets and
+reading them back took 3 min 46 s (run record "Release 1.3"). The sessions'
+logs are in ``build/handoff/read_back``, with one line a session in
+``summary.txt``.
 
 12.5 What the Views Leave Out
 -----------------------------

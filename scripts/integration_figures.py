@@ -384,11 +384,24 @@ def read_insertion(build, corner):
 
 
 # --------------------------------------------------------------------------
+# Routed top: the flow's own, or a metal-only ECO of an earlier one
+# --------------------------------------------------------------------------
+
+# The ECO reruns no global routing, so the scan clock aim comes from the
+# log of its start, which the first step's stamp names.
+def top_layout(build):
+    if not os.path.isdir(os.path.join(build, "odell_bis/eco")):
+        return "odell_bis/final", "odell_bis/logs/5_1_grt.log"
+    source = "odell_bis/eco/eco_1_start.md5"
+    start = match(r"^[0-9a-f]{32}  build/(\S+)/6_1_final\.odb$", read_text(build, source), source, "start database")
+    return "odell_bis/eco/final", f"{start.group(1)}/logs/5_1_grt.log"
+
+
+# --------------------------------------------------------------------------
 # Aim of each partition's scan clock pin, from the top's global routing log
 # --------------------------------------------------------------------------
 
-def read_scan_clock_aim(build):
-    source = "odell_bis/logs/5_1_grt.log"
+def read_scan_clock_aim(build, source):
     text = read_text(build, source)
     aims = {}
     for found in re.finditer(r"^Clock: (u_view\d) registers at ([\d.]+) ns in shift \(pin ([\d.]+) \+ insertion "
@@ -726,11 +739,12 @@ def main():
     floorplan_source, channels, partition_row = read_floorplan_top(build)
     arcs_source, arcs_passed = read_view_arcs(build)
     insertion = {corner: read_insertion(build, corner) for corner in CORNERS}
-    aim_source, aims = read_scan_clock_aim(build)
+    top_final, grt_log = top_layout(build)
+    aim_source, aims = read_scan_clock_aim(build, grt_log)
     top_srams = ["u_strip_store.u_strip0.u_macro", "u_strip_store.u_strip1.u_macro", "u_out_fifo.u_ram.u_macro",
                  "u_strip_store.u_strip2.u_macro", "u_strip_store.u_strip3.u_macro"]
     view_srams = ["u_line_even.u_macro", "u_line_odd.u_macro"]
-    top_def = read_def(build, "odell_bis/final/odell_bis.def", list(VIEWS) + top_srams)
+    top_def = read_def(build, f"{top_final}/odell_bis.def", list(VIEWS) + top_srams)
     view_def = read_def(build, "bis_view/final/bis_view.def", view_srams)
     view_lef = read_lef(build, "bis_view/abstract/bis_view.lef")
     top_lef = read_lef(build, "handoff/odell_bis/odell_bis.lef")
