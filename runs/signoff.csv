@@ -22,8 +22,8 @@ odell_bis,exceptions,23
 odell_bis,hold_slack_ns,0.066447
 odell_bis,max_delays_ns,24.68
 odell_bis,period_ns,8.68
-odell_bis,power_mw,129.248
+odell_bis,power_mw,129.268
 odell_bis,setup_slack_ns,1.51566
-odell_bis,synth_cells,33568
-odell_bis,timed_endpoints,30308
-odell_bis,wire_length_um,3.20379e+06
+odell_bis,synth_cells,32557
+odell_bis,timed_endpoints,30316
+odell_bis,wire_length_um,3.20544e+06

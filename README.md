@@ -14,20 +14,23 @@ IHP SG13G2 at 115.2 MHz with 13 SRAMs.
 
 The picture is the routed top, 4,134.24 x 1,338.12 um, with the four
 partitions along the south edge, the four strip banks and the output FIFO
-along the north edge, drawn by `make top-picture-route`; the spare-cell
-islands are marked in magenta. The partition's own picture is
-`doc/bis_view_route.png`.
+along the north edge, drawn by `make top-picture-route`. Unused spare-cell
+islands are marked in magenta; the spares that release 1.3's metal-only
+patch uses, and the nets that they drive, are marked in red under the label.
+`doc/odell_bis_patch.png` shows that patch in a window of 400 x 200 um. The
+partition's own picture is `doc/bis_view_route.png`.
 
-**Release 1.2.** Every figure below comes from one clean `make signoff` at
-commit `c321fc2` (run record "Release 1.2"), unless the row names another
-run. Both levels give SIGNOFF PASS there and every check in `scripts/`
-passes. The release bars of both levels (`signoff run --release`) give
-SIGNOFF PASS on the same build, and `make handoff` writes and reads back
-both hand-off sets. Release 1.2 lays both levels out again from release
-1.1's RTL, which did not change: it adds spare-cell islands at both levels
-for metal-only fixes (Odell-BIS Specification, Section 9.5) and balances
-the ten scan chains on the same ports (Section 10.1). The ports, pins, pin
-order and outline of both levels are those of release 1.1.
+**Release 1.3.** Every figure below comes from one clean `make signoff` at
+commit `8c3df5e` (run record "Release 1.3"), unless the row names another
+run. Both levels give SIGNOFF PASS there, the top's with `frozen` against
+release 1.2's routed top, and every check in `scripts/` passes. The release
+bars of both levels give SIGNOFF PASS on the same build, and `make handoff`
+writes and reads back both hand-off sets. Release 1.3 fixes the first row
+after `rst_n` (Odell-BIS Interface Specification, Section 8): the RTL and
+the interface specification change, and the top's layout changes in Metal1
+to Metal5 and Via1 to Via4 alone, on twelve spare cells of release 1.2's
+islands (Odell-BIS Specification, Section 9.6). The partition, the ports,
+pins, pin order and outline of both levels are those of release 1.2.
 
 ## Releases
 
@@ -39,6 +42,7 @@ travel with the main branch. The releases are given in the following table.
 | 1.0 | `0d1e4d4` (documents at `6b0bc20`) | "Release 1.0" | first release |
 | 1.1 | `d1a3f61` | "Release 1.1", "Row Release ECO of the Top Level" | row release rule of Interface Section 8 by an ECO of the top; wrapper assertions; runs `rowwrap` and `drift` |
 | 1.2 | `c321fc2` | "Release 1.2", "Spare-Cell Islands" | full respin of both levels: spare-cell islands, ten scan chains of 1,553 or 1,554 flops, `stopreset` as the interface states, ECO steps by content and by start commit |
+| 1.3 | `8c3df5e` | "Release 1.3" | first resynchronisation after `rst_n` (Interface Section 8) by a metal-only ECO of release 1.2's top on its spare cells; run `resetupper` |
 
 A release is built from its commit in a work tree of its own, with its
 `build/` linked to an empty folder, by `make signoff` there. For release 1.1:
@@ -49,15 +53,21 @@ ln -s /path/to/empty/folder ../odell-bis-1.1/build
 make -C ../odell-bis-1.1 signoff
 ```
 
-Release 1.0 is built the same way from `6b0bc20`, and release 1.2 from
-`c321fc2`. Release 1.1's make
-builds release 1.0's routed top from `6b0bc20` by itself before its ECO, so
-the repository's history must reach that commit.
+Release 1.0 is built the same way from `6b0bc20`, release 1.2 from
+`c321fc2` and release 1.3 from `8c3df5e`. Release 1.1's make builds release
+1.0's routed top from `6b0bc20` by itself before its ECO, and release 1.3's
+make builds release 1.2's from `c321fc2`, so the repository's history must
+reach those commits.
 
 The top's ECO starts from the routed top that `make top-route` leaves in
 `build/odell_bis` at an earlier commit, named by `ECO_START_COMMIT` in the
 Makefile. Since release 1.2 this is `c321fc2`, release 1.2's commit;
-release 1.1's own Makefile starts from release 1.0's `6b0bc20`.
+release 1.1's own Makefile starts from release 1.0's `6b0bc20`. Since
+release 1.3 the ECO maps a gate-level patch written for the spare kinds
+(`ECO_PATCH`, now `flow/eco/resync_patch.txt`) onto the nearest unused
+spares and changes metal alone; with `ECO_PATCH` empty it copies the new
+netlist's cones in as new cells, as release 1.1 did. Sign-off and the
+checks read the ECO's patched top in `build/odell_bis/eco/final`.
 `make eco` unpacks that commit by `git archive` into
 `build/eco-start/<hash>/src`, builds its routed top there with the commit's
 own Makefile, and patches it in `build/odell_bis/eco/`. With
@@ -73,14 +83,16 @@ start with the same content reruns none of them.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, `bis_view` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars 30 | clean sign-off |
-| Sign-off, `odell_bis` | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars 31 | clean sign-off |
+| Sign-off, `odell_bis` | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `frozen`; release bars 32 | clean sign-off |
+| Metal-only change of the top | no cell added, removed, resized or moved; base layers, pins, pin order, outline and TopMetal1 to TopMetal2 held | 0 / 0 / 0 / 0 cells, 26 nets rerouted; Metal1 to Metal5 and Via1 to Via4 changed | clean sign-off (`frozen`), `make gds-layers` |
+| First row after `rst_n`, encoder in the upper half | released within a few rows of the first strobe | at most 4 rows past the strobe's row (`resetupper`); release 1.2's RTL sends none within 10 lines | `make bench`, `make resetupper-bad` |
 | Setup / hold, `bis_view`, func | not negative | +2.047 / +0.058 ns | clean sign-off |
 | Setup / hold, `bis_view`, shift | not negative | +17.923 / +0.058 ns | clean sign-off |
 | Setup / hold, `odell_bis`, func | not negative | +1.516 / +0.066 ns (estimate: partition timing views) | clean sign-off |
 | Setup / hold, `odell_bis`, shift | not negative | +9.732 / +0.066 ns (estimate: partition timing views) | clean sign-off |
 | Flat setup / hold, both levels, func | not negative | +1.489 / +0.046 ns | clean sign-off, `make checks` |
 | Flat setup / hold, both levels, shift | not negative | +12.836 / +0.046 ns (port bounds +9.626 ns) | clean sign-off, `make checks` |
-| Recovery / removal, every reset pin, flat | not negative | +2.448 / +0.207 ns, 15,771 pins | clean sign-off, `make checks` |
+| Recovery / removal, every reset pin, flat | not negative | +2.448 / +0.207 ns, 15,771 pins, the two used spare flops among them | clean sign-off, `make checks` |
 | Reset release within one synchronizer cycle | within the cycle | at most 5.632 of 8.680 ns | clean sign-off, `make checks` |
 | `core_clk` insertion / skew, flat | 5.1 / 0.7 ns | 3.660 / 0.273 ns | clean sign-off, `make checks` |
 | Camera clock insertion / skew, flat | 4.6 / 0.6 ns | 1.403 / 0.035 ns | clean sign-off, `make checks` |
@@ -91,14 +103,15 @@ start with the same content reruns none of them.
 | Die area, `odell_bis` | at most 5,548,000 um2 | 5,532,109 um2 (4,134.24 x 1,338.12 um) | clean sign-off |
 | Static IR drop, `bis_view` | 2% (its share) | 0.060% | clean sign-off |
 | Static IR drop, `odell_bis` | 1% (its share) | 0.099% | clean sign-off |
-| Cells, both levels | about 77,000 | 79,628 synthesized, 101,697 placed with 3,164 spares (`SEAM_SHIFTS` 4) | clean sign-off |
+| Cells, both levels | about 77,000 | 79,628 laid out from release 1.2's synthesis (78,617 in the new RTL's synthesis, which sign-off's `size` reads), 101,697 placed with 3,164 spares (`SEAM_SHIFTS` 4) | clean sign-off |
 | Spare islands | count by kind, 1-3% of cell area, 150 um to any logic cell | 32 islands, 2.25%, 131.8 um partition; 98 islands, 2.33%, 136.3 um top | clean sign-off, `make checks` (`make spares`) |
+| Spares used and left | the top's targets less the listed spares | top: 12 used (4 inv, 3 nor2, 2 flop, buf, nand2, o21ai), 1,164 left; partition: none used | clean sign-off, `make checks` (`make spares`) |
 | Scan chains | ten, longest at most 3% over the mean | 1,553 or 1,554 flops, +0.05%; 1,554 shift cycles, 62.16 us a pattern at 25 MHz | clean sign-off, `make checks` |
 | Throughput | at most 768 core cycles a row | 768 (workload run) | clean sign-off |
-| Clock stop and restart | under 50,000 cycles, 4 stops of each clock, other views exact, rejoin within 2 rows | 49,942 cycles, 20 stops, 57 rows compared and bit-exact, every rejoin 0 rows late | `make restart-sim` on the RTL and bench of commit `c321fc2` |
-| Coverage, lines / branches | 90% / 90% | 99.15% / 98.68% top, 99.71% / 99.21% partition | clean sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 and 20 of 20 top, 30 of 30 and 20 of 20 partition | clean sign-off |
-| Power at the workload | -- | 129.2 mW top with partitions, 17.3 mW a partition | clean sign-off |
+| Clock stop and restart | under 50,000 cycles, 4 stops of each clock, other views exact, rejoin within 2 rows | 49,942 cycles, 20 stops, every rejoin 0 rows late (57 rows bit-exact at `c321fc2`) | sign-off's run `restart` in the clean sign-off; `make restart-sim` at `c321fc2` |
+| Coverage, lines / branches | 90% / 90% | 99.16% / 98.69% top, 99.71% / 99.21% partition | clean sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30 and 20 of 20 top, 30 of 30 and 20 of 20 partition | clean sign-off |
+| Power at the workload | -- | 129.3 mW top with partitions, 17.3 mW a partition | clean sign-off |
 
 The top's slack from sign-off rests on the partition's timing views, so it
 is an estimate. Flat timing of both netlists confirms it: every path between
@@ -106,8 +119,8 @@ the levels meets hold in shift by +0.160 ns or more, and the flat worst of
 +0.046 ns lies inside a partition, at an SRAM input. Sign-off reads the flow
 platform's cell Liberty, the flow and the checks the kit's, which explains
 the rest of the difference (run record "Clean Sign-off of Both Levels",
-Section 5). Every figure is compared with release 1.1's, and the moves are
-explained, in run record "Release 1.2", Section 2.
+Section 5). Every figure is compared with release 1.2's, and the moves are
+explained, in run record "Release 1.3", Section 6.
 
 The placed total is 32% over the stated size because the top needs about
 three times its planned 13,000 cells, while a partition needs fewer than its
@@ -117,6 +130,31 @@ nearest the stated size; nothing was added or removed to reach a number.
 
 ## Closed
 
+- Release 1.3, a metal-only change of release 1.2's routed top, signed off
+  in one clean run: `make signoff` from a fresh clone at `8c3df5e`, SIGNOFF
+  PASS at both levels with `frozen` passing at the top (base layers, pins,
+  pin order, outline, and TopMetal1, TopVia2 and TopMetal2 held), every
+  check in `scripts/` passing; the release bars of both levels pass, and
+  `make handoff` writes and reads back both sets. `signoff/pending` is
+  empty.
+- The first row after `rst_n` (Odell-BIS Interface Specification, Section
+  8): once a position has been captured, the first decision without a ready
+  view takes the encoder's row whichever way it lies, so the first row is
+  released within 4 rows of the first strobe's row instead of up to 2^17
+  rows later. The run `resetupper` checks it against the model; `make
+  resetupper-bad`, which CI runs, shows it failing on release 1.2's RTL.
+- The fix is made on twelve spare cells of two islands next to `row_sched`
+  (Odell-BIS Specification, Section 9.6): no cell was added, removed,
+  resized or moved, and only Metal1 to Metal5 and Via1 to Via4 changed
+  (`make gds-layers`). The patch is proved equal to the new RTL's synthesis
+  at its 24 changed points, and sign-off's `equiv` matches the spare flops
+  to the new registers by function. `make spares` counts the spares used and
+  left by kind against the list in `flow/top/spare_use.tcl`.
+- The stricter antenna deck and the kit's density deck ran on release 1.3's
+  top GDS (`make top-decks`): no antenna violation; the densities are those
+  of a GDS without fill (see Open).
+- The top's shift setup move from release 1.1 to 1.2 (1.395 ns) is traced
+  in full (run record "Top Shift Setup from Release 1.1 to 1.2").
 - Release 1.2, both levels laid out again and signed off in one clean run:
   `make signoff` from a fresh clone at `c321fc2`, SIGNOFF PASS at both
   levels, every check in `scripts/` passing; the release bars of both
@@ -160,15 +198,19 @@ nearest the stated size; nothing was added or removed to reach a number.
 
 ## Open
 
-- Four top mutants survive (26 of 30, the bar is 26); Odell-BIS Specification,
-  Section 10.2, gives why no port shows them.
-- Sign-off's bench runs take 44 s in all at the partition and 45 s at the
-  top (run record "Release 1.2"), over the 40 s after which sign-off notes
-  that gate-level runs and mutants slow down. It is a note, not a failure.
-- Sign-off takes twelve runs, so `stopreset` is not among them. It runs in
-  `make bench`, and in `make ci` through `make bench-ci`. In sign-off
-  `capturereset`, which begins as `capture` does, stands for both.
-- The top's DRC takes 5,503 s in the whole run. Its long pole is the kit's
+- Three top mutants survive (27 of 30, the bar is 26); Odell-BIS
+  Specification, Section 10.2, gives why no port shows them. Release 1.2's
+  fourth survivor is caught since `rowwrap` checks the first row.
+- Sign-off's bench runs take 41.7 s in all at the partition and 35.4 s at
+  the top (run record "Release 1.3"), so the partition's stays over the 40 s
+  after which sign-off notes that gate-level runs and mutants slow down. It
+  is a note, not a failure.
+- Sign-off takes twelve runs, so `stopreset` and `resetupper` are not among
+  them. They run in `make bench`, and in `make ci` through `make bench-ci`.
+  In sign-off `capturereset`, which begins as `capture` does, stands for
+  `capture`, and `rowwrap` checks the first row after `rst_n` too.
+- The top's DRC took 4,568 s in release 1.3's whole run (5,503 s in release
+  1.2's). Its long pole is the kit's
   extra rules, which sign-off runs flat on one core each and leaves out of
   the release bars at this size: one group of 181 rules took 4,700 s and the
   latch-up rules LU.c and LU.c1 2,575 s (run record "Release 1.2", Section
@@ -177,17 +219,31 @@ nearest the stated size; nothing was added or removed to reach a number.
   inside the top and the latch-up rules take four to five times as long.
   Nothing in the project's layout or settings was found that shortens the
   extra rules themselves.
-- After `rst_n` the awaited row is row 1. With the encoder in the upper half
-  of its range, Section 8 holds it there until the encoder passes row 1, up
-  to 2^17 rows. This follows the specification as written; the bench lets
-  the encoder climb to row 1 after each `rst_n`.
+- The two spare flops that now hold `enc_seen` and `resync_done` are on no
+  scan chain, so the patch's 12 cells, with 76 stuck-at faults (0.025% of
+  the top's 298,730, counted on the pins of the final netlist's standard
+  cells), are not tested by scan. With both flops at their reset value the
+  old path into `row_pos`'s load enable is passed through unchanged. No
+  test generator was run.
+- Every leaf of the top's core tree drives eight sinks, the library's
+  fanout limit, so the spare flops take `core_clk` from a spare buffer that
+  hangs on the level above the leaves, not from a leaf itself.
+- The bound of `resetupper`, 4 rows past the first strobe's row, is reached
+  in some seeds; it has no margin.
+- `rowwrap` with seed 59 (not the Makefile's seed) fails on `sync_bit`'s
+  `a_no_miss` assertion at 5,655 ns, with release 1.2's bench as with this
+  one. It was not traced.
+- The lockup latches' clock buffers hang on the `scan_clk` port net ahead
+  of each partition's delay buffers; this loads the port net, which the
+  shift setup trace names as the main cause of release 1.2's move. Their
+  own timing passes in sign-off and was not looked at further.
 - `scan_en` is constant in both modes and so untimed; its tree is repaired
   for slew only.
-- The stricter antenna deck and the kit's density deck are not part of
-  `make signoff`, and were not run on release 1.2's GDS; on release 1.1's
-  top GDS the antenna deck found no violation, and the density deck found
-  every layer under its minimum, since the GDS holds no fill (run record
-  "Release 1.1", Section 5). Fill is left to the chip assembly.
+- The top's density: on release 1.3's GDS the kit's density deck finds
+  Activ at 31.56% and Metal1 to Metal5 at 13.6% to 27.6% (minimum 35%),
+  TopMetal1 and TopMetal2 at 5.84% and 13.15% (minimum 25%), 132 markers in
+  all, because the GDS holds no fill (run record "Release 1.3"). Fill is
+  left to the chip assembly. Neither deck is part of `make signoff`.
 - Each island's tie-low cell drives 26 inputs, over the library's fanout of
   8; neither the flow's timer nor sign-off applies that limit to a constant
   net.
@@ -196,11 +252,11 @@ nearest the stated size; nothing was added or removed to reach a number.
   names `$(MAKE)` even under `-n`.
 - The static IR drop assumes that the chip grid feeds every TopMetal2 strap
   of the top along its length (Odell-BIS Integration Notes, Section 6).
-- The Integration Notes give release 1.2's figures for scan (Section 8);
-  their other sections still give the figures of commit `0d1e4d4`, whose
-  outline and pins release 1.2 keeps, while its clock arrivals, budgets'
-  references and IR figures moved with the new layout (run record "Release
-  1.2" gives release 1.2's).
+- The Integration Notes give release 1.3's figures in every section, read
+  from its clean build by `make integration-figures`. A few figures have no
+  source in the build and say so there: the top's clock trees at the fast
+  corner, the settling of `scan_en`, the `strip_clk` delay, and the Reset
+  Slack Summary, which still gives release 1.0's groups.
 - In the flow's own stages the shift budgets' mean arrival can take an SRAM
   clock pin among the partition's registers; this moves only the flow's
   repair targets, not what sign-off judges.
@@ -215,11 +271,16 @@ off. `build/` holds every result and is never committed.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command, which CI runs: sign-off groups lock, design, bench, coverage and mutants at both levels, the bench run `stopreset`, model checks of the crossing wrappers, the partition's flow with its equivalence proof, floorplan and early sign-off checks, and the project's checks on bad inputs | about 17 min |
-| `make signoff` | Both levels from a clean checkout to GDS, each with its whole sign-off, the partition first, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/`) | about 2 h (partition 17 min, top flow 4 min, top sign-off 92 min of which DRC 5,503 s, checks 9 min) |
-| `make eco` | The top's ECO on the routed top of `ECO_START_COMMIT`, one database a step, in `build/odell_bis/eco/`, or only the change search when no point changed | about 11 min, 20 min with the start's own build |
+| `make ci` | The test command, which CI runs: sign-off groups lock, design, bench, coverage and mutants at both levels, the bench runs `stopreset` and `resetupper`, `resetupper` on release 1.2's RTL, which must fail, model checks of the crossing wrappers, the partition's flow with its equivalence proof, floorplan and early sign-off checks, and the project's checks on bad inputs | about 17 min |
+| `make signoff` | Both levels from a clean checkout to GDS, each with its whole sign-off, the partition first, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/`) | about 2 h (partition 15 min, release 1.2's top and the ECO 17 min, top sign-off 76 min of which DRC 4,568 s, checks 9 min) |
+| `make eco` | The top's ECO on the routed top of `ECO_START_COMMIT`: the change search, the patch of `ECO_PATCH` mapped onto spares, and one database a step in `build/odell_bis/eco/`, or only the change search when no point changed | about 13 min, 17 min with the start's own build |
 | `make eco-start` | The routed top of `ECO_START_COMMIT`, built from its commit under `build/eco-start/` | about 9 min |
 | `make release-1.0` | Release 1.0's routed top, built from commit `6b0bc20` under `build/eco-start/` and linked as `build/release-1.0` | about 9 min |
+| `make release-1.2` | Release 1.2's routed top, built from commit `c321fc2` and linked as `build/release-1.2`, which the top's `frozen` check reads | about 9 min |
+| `make resetupper-bad` | The run `resetupper` on release 1.2's RTL, unpacked from `c321fc2`, which must fail | under 1 min |
+| `make gds-layers` | The top's GDS against release 1.2's, cell by cell and layer by layer; `make gds-layers-bad` shows it refusing a moved cell | under 1 min |
+| `make top-decks` | The kit's density deck and its antenna deck made stricter, on the top's GDS | about 27 min |
+| `make integration-figures` | Every figure that the Integration Notes quote, read from a build | seconds |
 | `make lib-sim-bad` | The wrapper self-check on seven broken copies of the wrappers, each of which must fail its named assertions | about 2 min |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC and scan chain order of both levels into `build/handoff/`, read back in fresh timer sessions | about 3 min |
 | `make restart-sim` | The clock stop and restart simulation and its record | seconds |
