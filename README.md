@@ -257,6 +257,10 @@ nearest the stated size; nothing was added or removed to reach a number.
   source in the build and say so there: the top's clock trees at the fast
   corner, the settling of `scan_en`, the `strip_clk` delay, and the Reset
   Slack Summary, which still gives release 1.0's groups.
+- The Odell-BIS Interface Specification, Section 8, says that `row_sched`
+  ignores the views' answers for 6 cycles after it moves `row_pos` or
+  issues `row_go`; the RTL waits 8 (`SETTLE_CYCLES`). The longer wait only
+  delays a decision, and neither was changed in release 1.3.
 - In the flow's own stages the shift budgets' mean arrival can take an SRAM
   clock pin among the partition's registers; this moves only the flow's
   repair targets, not what sign-off judges.
