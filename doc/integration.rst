@@ -55,8 +55,8 @@ Section 8, and Odell-BIS Specification, Section 9.6). Sign-off's
 found no cell added, removed, resized or moved, and no change of the base
 layers, TopMetal1, TopMetal2, the pins, their order or the outline. The
 partition is unchanged, and its GDS, LEF and Liberty views have release
-1.2's checksums. A few figures of release 1.0 were measured by hand on its
-views and have no report in release 1.3's build. They were not measured
+1.2's checksums. A few figures of release 1.0 were measured outside the build on
+its views and have no report in release 1.3's build. They were not measured
 again, and the sections that used them say so.
 
 1. Outlines and Pins
@@ -209,14 +209,15 @@ tree.
 
 The check runs at the slow corner only. The fast corner's insertion and
 skew, and the spread of ``scan_clk`` over the scan flops of both levels in
-shift, were measured by hand with the same script on release 1.0's views
+shift, were measured with the same script outside the build on release
+1.0's views
 and have not been measured since. Flat timing in shift meets hold on every
 path of release 1.3 with the ``scan_clk`` tree as built
 (Section 10.2).
 
 ``strip_clk`` is ``host_clk`` forwarded through the host tree and a
-``sg13g2_buf_8``. Its delay from ``host_clk`` was read by hand from a timing
-report on release 1.0's views and has not been measured since.
+``sg13g2_buf_8``. Its delay from ``host_clk`` was read from a timing report on
+release 1.0's views, outside the build, and has not been measured since.
 The top's timing view gives it as a combinational arc (Section 12.3).
 
 2.2 Partition Clock Pins
@@ -248,7 +249,7 @@ Clock pin    Registers      Count Slow (ns)              Typical (ns)           
 
 Arrivals with a ``sg13g2_buf_4`` driving each pin, as the partition's
 constraints set it, and the arrivals at the partition's two SRAM clock pins
-were measured by hand on release 1.0's partition and have not been measured
+were measured outside the build on release 1.0's partition and have not been measured
 since.
 
 In shift the partitions' registers and the top's registers all take

@@ -79,8 +79,13 @@ the clock, reset and data pins of the two new registers.
 3. Patch on the Spares
 ======================
 
-The patch is written by hand in spare kinds (``flow/eco/resync_patch.txt``)
-onto three nets of release 1.2's netlist: ``_04606_`` (``!streaming &
+The patch (``flow/eco/resync_patch.txt``) is a gate-level netlist in spare
+kinds. Its source is the new RTL of ``row_sched``: the next-state equations
+of ``enc_seen`` and ``resync_done`` and the new load enable of ``row_pos``,
+each written as nor2, nand2, inv and o21ai gates. Its proof is the change
+search of Section 2 and the comparisons below, which find the patched netlist
+equal to the new synthesis at every changed and added point. It joins
+three nets of release 1.2's netlist: ``_04606_`` (``!streaming &
 !any_ready``), ``_04681_`` (``!decide``) and ``_04698_``, the old
 ``!(decide & !any_ready & enc_ahead)``, which the and3 ``_31683_`` folds into
 ``row_pos``'s load enable. The and3's input moves to the patch's output.
