@@ -16,12 +16,14 @@ SHELL     := /bin/bash
 # ==========================================================================
 
 # Sign-off of the sources, the bench, its coverage and its mutants at both
-# levels, the bench runs that sign-off does not take, resetupper on release
-# 1.2's RTL, which must fail, the model checks of the crossing wrappers, the
-# partition's flow through placement with its proof against the RTL and its
-# floorplan checks, the early sign-off of both levels' constraints, and the
-# project's own checks on their bad inputs.
-ci: ci-function bench-ci resetupper-bad formal formal-bad lib-sim lib-sim-bad view-ci view-abstract top-early checks-bad
+# levels, the bench runs that sign-off does not take, a slice of the seed
+# regression with every named case, resetupper on release 1.2's RTL and
+# strobereset on release 1.3's, which must fail, the model checks of the
+# crossing wrappers, the partition's flow through placement with its proof
+# against the RTL and its floorplan checks, the early sign-off of both
+# levels' constraints, and the project's own checks on their bad inputs.
+ci: ci-function bench-ci seeds-ci resetupper-bad strobereset-bad formal formal-bad lib-sim lib-sim-bad view-ci \
+    view-abstract top-early checks-bad
 	@echo "ci: every step passed"
 
 ci-function:
@@ -54,25 +56,29 @@ view-ci: view-gpl view-equiv view-place check-floorplan check-floorplan-bad view
 # Start of the top's ECO
 # ==========================================================================
 
-# The ECO patches the routed top that `make top-route` leaves in
-# build/odell_bis at an earlier commit. That commit is unpacked by
+# The ECO patches an earlier routed top. That commit is unpacked by
 # `git archive` into a folder named by its hash and built there with its own
-# Makefile, so the repository's history must reach it.
-# The start is release 1.2; release 1.1's own Makefile starts from release
-# 1.0's commit 6b0bc20.
-ECO_START_COMMIT := c321fc2
+# Makefile, so the repository's history must reach it. Release 1.0 and 1.2
+# are the routed tops that `make top-route` leaves in build/odell_bis.
+# Release 1.3 is release 1.2 patched by that commit's own `make eco`, which
+# builds release 1.2 from c321fc2 in turn. The start of this release is 1.3.
+ECO_START_COMMIT := 8c3df5e
 ECO_START_ROOT   := build/eco-start
 
 # A name that git does not know keeps its own folder, whose rule then fails.
 eco_commit     = $(or $(shell git rev-parse --verify --quiet '$(1)^{commit}' 2> /dev/null),$(1))
 ECO_START_SHA := $(call eco_commit,$(ECO_START_COMMIT))
 
+RELEASE_1_0_SHA := $(call eco_commit,6b0bc20)
+RELEASE_1_2_SHA := $(call eco_commit,c321fc2)
+RELEASE_1_3_SHA := $(call eco_commit,8c3df5e)
+
 # The routed top and the partition views it was built with
 ECO_START_FILES := odell_bis/6_1_final.odb odell_bis/final/odell_bis.def odell_bis/final/odell_bis.gds \
                    odell_bis/synth.v bis_view/abstract/bis_view.lef \
                    $(foreach corner,slow typ fast,bis_view/abstract/bis_view_$(corner).lib) bis_view/final/bis_view.gds
 
-.PHONY: eco-start release-1.0
+.PHONY: eco-start release-1.0 release-1.2 release-1.3
 .PRECIOUS: $(ECO_START_ROOT)/%/src/Makefile
 
 $(ECO_START_ROOT)/%/src/Makefile:
@@ -89,34 +95,50 @@ $(addprefix $(ECO_START_ROOT)/%/src/build/,$(ECO_START_FILES)): $(ECO_START_ROOT
 	  || (tail -30 $(ECO_START_ROOT)/$*/build.log; exit 1)
 	@tail -4 $(ECO_START_ROOT)/$*/build.log
 
-eco-start: $(addprefix $(ECO_START_ROOT)/$(ECO_START_SHA)/src/build/,$(ECO_START_FILES))
+# A patched release is built by its own `make eco`, which unpacks its start
+# with git, so GIT_DIR points it at this repository. Its routed top is then
+# laid out under patched/ as a routed top folder: the final database,
+# synth.v, final/ and the partition's build, with the spares that it renamed.
+PATCHED_FILES := odell_bis/6_1_final.odb odell_bis/synth.v odell_bis/final odell_bis/rename.txt bis_view
 
-# Sign-off's frozen check reads release 1.2's routed top under
-# build/release-1.2, which links to the folder of release 1.2's commit, and
-# `make release-1.0` does the same for release 1.0. A folder left there by
-# an older make is removed.
-RELEASE_1_0_SHA := $(call eco_commit,6b0bc20)
-RELEASE_1_2_SHA := $(call eco_commit,c321fc2)
+$(addprefix $(ECO_START_ROOT)/%/patched/,$(PATCHED_FILES)) &: $(ECO_START_ROOT)/%/src/Makefile
+	GIT_DIR=$(abspath .git) MAKEFLAGS= MFLAGS= $(MAKE) -C $(ECO_START_ROOT)/$*/src eco \
+	  > $(ECO_START_ROOT)/$*/build.log 2>&1 || (tail -30 $(ECO_START_ROOT)/$*/build.log; exit 1)
+	@tail -4 $(ECO_START_ROOT)/$*/build.log
+	rm -rf $(ECO_START_ROOT)/$*/patched && mkdir -p $(ECO_START_ROOT)/$*/patched/odell_bis
+	ln -s ../../src/build/odell_bis/eco/eco_7_final.odb $(ECO_START_ROOT)/$*/patched/odell_bis/6_1_final.odb
+	ln -s ../../src/build/odell_bis/synth.v $(ECO_START_ROOT)/$*/patched/odell_bis/synth.v
+	ln -s ../../src/build/odell_bis/eco/final $(ECO_START_ROOT)/$*/patched/odell_bis/final
+	ln -s ../../src/build/odell_bis/eco/eco_3_rename.txt $(ECO_START_ROOT)/$*/patched/odell_bis/rename.txt
+	ln -s ../src/build/bis_view $(ECO_START_ROOT)/$*/patched/bis_view
 
-.PHONY: release-1.2
-
-# $(call release_link,NAME,SHA)
-release_link = @if [ "$$(readlink build/$(1))" != eco-start/$(2) ]; then \
-	  rm -rf build/$(1) && ln -s eco-start/$(2) build/$(1); fi
+# Sign-off's frozen check and the layer comparison read release 1.3's
+# routed top under build/release-1.3, which links to the patched folder of
+# its commit. `make release-1.0` and `make release-1.2` link the folders of
+# their commits likewise. A folder left there by an older make is removed.
+# $(call release_link,NAME,TARGET)
+release_link = @if [ "$$(readlink build/$(1))" != $(2) ]; then \
+	  rm -rf build/$(1) && ln -s $(2) build/$(1); fi
 
 release-1.0: $(addprefix $(ECO_START_ROOT)/$(RELEASE_1_0_SHA)/src/build/,$(ECO_START_FILES))
-	$(call release_link,release-1.0,$(RELEASE_1_0_SHA))
+	$(call release_link,release-1.0,eco-start/$(RELEASE_1_0_SHA))
 
 release-1.2: $(addprefix $(ECO_START_ROOT)/$(RELEASE_1_2_SHA)/src/build/,$(ECO_START_FILES))
-	$(call release_link,release-1.2,$(RELEASE_1_2_SHA))
+	$(call release_link,release-1.2,eco-start/$(RELEASE_1_2_SHA))
+
+release-1.3: $(addprefix $(ECO_START_ROOT)/$(RELEASE_1_3_SHA)/patched/,$(PATCHED_FILES))
+	$(call release_link,release-1.3,eco-start/$(RELEASE_1_3_SHA)/patched)
+
+ifeq ($(ECO_START_SHA),$(RELEASE_1_3_SHA))
+ECO_START_TOP := $(ECO_START_ROOT)/$(ECO_START_SHA)/patched/odell_bis
+eco-start: release-1.3
+else
+ECO_START_TOP := $(ECO_START_ROOT)/$(ECO_START_SHA)/src/build/odell_bis
+eco-start: $(addprefix $(ECO_START_ROOT)/$(ECO_START_SHA)/src/build/,$(ECO_START_FILES))
+endif
 
 ifndef ECO_START_DIR
-ifeq ($(ECO_START_SHA),$(RELEASE_1_0_SHA))
-eco: release-1.0
-endif
-ifeq ($(ECO_START_SHA),$(RELEASE_1_2_SHA))
-eco: release-1.2
-endif
+eco: eco-start
 endif
 
 # ==========================================================================
@@ -134,7 +156,7 @@ VIEW_CELL_LIB = $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 VIEW_SRAM_LIB = $(PDK_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # The routed top that sign-off, the checks and the hand-off read: release
-# 1.2's routed top with the metal-only patch of flow/eco. The whole flow
+# 1.3's routed top with the metal-only patch of flow/eco. The whole flow
 # still lays out a top of its own under build/odell_bis with `make
 # top-route`, which no release uses.
 TOP_FINAL    := build/odell_bis/eco/final

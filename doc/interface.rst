@@ -72,7 +72,9 @@ ignored.
 The encoder position is captured on the rising edge of ``enc_strobe`` after
 it has passed a two-stage synchronizer. ``enc_pos`` must be stable from
 20 ns before the strobe's rising edge until 40 ns after it, and strobes must
-be at least 100 ns apart.
+be at least 100 ns apart. A strobe whose rising edge comes while ``rst_n`` is
+0 is not captured, and one within 4 ``core_clk`` cycles after the release of
+``rst_n`` may or may not be.
 
 3. Partition Ports (``bis_view``)
 =================================
@@ -346,14 +348,27 @@ live view with ``row_ready`` sets r to E / 64 + 1 whichever way that row lies
 from r, and the rule above holds from then on. Until the first capture E reads
 0, so r moves from its reset value 0 to row 1 and holds there. Only ``rst_n``
 arms this first decision again: neither ``host_rst_n``, a host clock stop nor
-disabling or stopping a view does. With the encoder anywhere in its range, the
-first row after ``rst_n`` is therefore released within a few rows of the first
-strobe, where the rule alone could hold row 1 for up to 2^17 rows.
+disabling or stopping a view does. Where the rule alone could hold row 1 for
+up to 2^17 rows, the first row after ``rst_n`` is therefore released close to
+the row of the first captured strobe, with the encoder anywhere in its range.
+
+The bound on that first row follows from the latencies of a view. The lines
+that a view stored before the capture carry positions from before it, so the
+view shows ``row_skip`` for every row ahead of them, and r follows the
+encoder. Such a line stays the oldest that the view holds until three newer
+lines are complete, which takes less than four line times from the capture:
+the line in progress, and three after it. The encoder moves at most one row
+per line time, the rate at which rows are released, so r stops at most 4 rows
+past the row of the first captured strobe, and that row is released first.
 
 A view shows neither ``row_ready`` nor ``row_skip`` for at most 16 cycles
 after ``row_pos`` changes or a line completes, while it decides. Because the
-answers cross the die through registers, ``row_sched`` ignores them for 6
-cycles after it changes ``row_pos`` or issues ``row_go``. Rows that are
+answers cross the die through registers, ``row_sched`` ignores them for 8
+cycles after it changes ``row_pos`` or issues ``row_go``. A stale answer can
+be read for 3 cycles, one for each register on the way: the copy of
+``row_pos`` at the partition, the partition's flag and ``row_sched``'s copy
+of it. The other 5 cycles are margin. A released row takes two such waits,
+16 of the 768 cycles of its slot. Rows that are
 dropped or passed over appear only in the next header's dropped count.
 
 At the release of ``rst_n`` every camera clock and the host clock count as
@@ -440,7 +455,12 @@ A camera stop is handled in the following order.
    ``core_rst_n`` and ``cam_rst_n`` are released together. The view is live
    from then on. It holds no line, so it shows ``row_skip`` until its first
    fresh line is complete, and it rejoins at the first row that its fresh
-   lines bracket.
+   lines bracket. Its first fresh line starts within one line time of the
+   release and its bracketing pair is complete two line times later, and the
+   row is decided once the other live views hold it too, within one more line
+   time. The rejoin row is therefore decided within four line times of the
+   restart, plus the rest of any row that the view was streaming at the
+   stop. A camera that stops again before then is missing from that row.
 
 A view disable follows the same steps, with the enable bit in place of the
 clock, and a view enable follows step 5.

@@ -64,6 +64,9 @@ package bis_score_pkg;
     bit          certain;
     bit          tag_exact;
     int unsigned raw_tag;
+    // the tag that a strobe or GRID_OFFSET write at the line start may give instead
+    int unsigned raw_other;
+    int unsigned other_tag;
     realtime     t_start;
     realtime     t_end;
   endclass
@@ -216,6 +219,8 @@ package bis_score_pkg;
     bit [3:0]    seam_last_present;
     int          seam_last_low;
     bis_row_model seam_last_model;
+    int          window_last_offset [VIEWS];
+    int          window_last_low;
     bit [3:0]    history_missing [$];
     bit          history_known   [$];
 
@@ -269,9 +274,12 @@ package bis_score_pkg;
       seam_last_model         = null;
       history_missing.delete();
       history_known.delete();
-      for (int v = 0; v < VIEWS; v++)
-        seam_last_offset[v] = 0;
-      next_row_set = 0;
+      for (int v = 0; v < VIEWS; v++) begin
+        seam_last_offset[v]   = 0;
+        window_last_offset[v] = 0;
+      end
+      window_last_low = 0;
+      next_row_set    = 0;
     endfunction
 
     function void expect_next_row(int unsigned row, string reason);
@@ -410,7 +418,10 @@ package bis_score_pkg;
       if (early.grid_offset[line.view] != late.grid_offset[line.view])
         line.tag_exact = 0;
       line.certain  = span >= 0 && line.t_start >= spans[line.view][span].t_certain && line.tag_exact;
-      line.tag = (line.raw_tag + late.grid_offset_24(line.view)) & POS_MASK;
+      line.tag       = (line.raw_tag + late.grid_offset_24(line.view)) & POS_MASK;
+      line.other_tag = (line.raw_other + late.grid_offset_24(line.view)) & POS_MASK;
+      if (early.grid_offset[line.view] != late.grid_offset[line.view] && line.other_tag == line.tag)
+        line.other_tag = (line.raw_tag + early.grid_offset_24(line.view)) & POS_MASK;
       lines[line.view].push_back(line);
     endfunction
 
@@ -486,14 +497,17 @@ package bis_score_pkg;
       newer    = null;
       later    = null;
       // Lines are paired only with their neighbour in arrival order. A tag
-      // that may have either of two values makes every older pair uncertain.
+      // that may have either of two values makes every older pair uncertain,
+      // and with any_tag either value may bracket the row.
       for (int i = lines[v].size() - 1; i >= 0; i--) begin
         line = lines[v][i];
         if (!line.complete || line.span < 0 || line.t_end >= t_header)
           continue;
         if (!line.tag_exact && !any_tag)
           return 0;
-        if (later != null && later.span == line.span && pos_le(line.tag, position) && pos_lt(position, later.tag)) begin
+        if (later != null && later.span == line.span
+            && (pos_le(line.tag, position) || any_tag && pos_le(line.other_tag, position))
+            && (pos_lt(position, later.tag) || any_tag && pos_lt(position, later.other_tag))) begin
           older = line;
           newer = later;
           return 1;
@@ -510,8 +524,11 @@ package bis_score_pkg;
       int          dropped;
       int          offsets [VIEWS];
       bit          pair_found [VIEWS];
+      bit          loose_found [VIEWS];
       bench_line   older [VIEWS];
       bench_line   newer [VIEWS];
+      bench_line   loose_older;
+      bench_line   loose_newer;
       realtime     t_release;
       bit          pixels_ok;
       bit          exact;
@@ -551,12 +568,20 @@ package bis_score_pkg;
         offsets[s + 1] = bis_row_codec::offset_field(words[1], s);
 
       // bracketing lines of every view
+      // A present view whose pair rests on a tag of two possible values
+      // still held the row back until its newer line was complete.
       t_release = 0.0;
       for (int v = 0; v < VIEWS; v++) begin
-        pair_found[v] = find_pair(v, row, t_header, older[v], newer[v]);
+        pair_found[v]  = find_pair(v, row, t_header, older[v], newer[v]);
+        loose_found[v] = 0;
         if (pair_found[v] && present[v])
           if (newer[v].t_end > t_release)
             t_release = newer[v].t_end;
+        if (!pair_found[v] && present[v]) begin
+          loose_found[v] = find_pair(v, row, t_header, loose_older, loose_newer, 1'b1);
+          if (loose_found[v] && loose_newer.t_end > t_release)
+            t_release = loose_newer.t_end;
+        end
       end
 
       check_release(present, dropped, complete, t_release, t_header, tag);
@@ -580,13 +605,13 @@ package bis_score_pkg;
             spans[v][older[v].span].first_present = row;
           end
 
-      // A line tagged while GRID_OFFSET changed has two possible tags, and its rows go unchecked.
+      // A line tagged near a strobe or a GRID_OFFSET write has two possible tags, and its rows go unchecked.
       pixels_ok = 1;
       for (int v = 0; v < VIEWS; v++)
         if (present[v] && !pair_found[v]) begin
           pixels_ok = 0;
-          if (find_pair(v, row, t_header, older[v], newer[v], 1'b1))
-            $display("INFO %s: view %0d uses a line tagged while its GRID_OFFSET changed, row not compared", tag, v);
+          if (loose_found[v])
+            $display("INFO %s: view %0d uses a line of two possible tags, row not compared", tag, v);
           else
             error($sformatf("%s: view %0d present without both bracketing lines", tag, v));
         end
@@ -596,6 +621,9 @@ package bis_score_pkg;
         exact = check_content(words, row, present, offsets, older, newer, low, high, complete, tag);
       else
         skip_content(offsets, present, tag);
+      window_last_low = low;
+      foreach (offsets[v])
+        window_last_offset[v] = offsets[v];
 
       // older is null where no pair was found. The simulator dereferenced it
       // inside a single && condition, so it is read only in the nested one.
@@ -858,18 +886,20 @@ package bis_score_pkg;
       end
       rows_checked_pixels++;
 
-      // offsets within the window
-      window_ok = 0;
-      foreach (keys[k]) begin
-        window = int'(keys[k].seam_window);
-        if (offsets[1] >= -window && offsets[1] <= window && offsets[2] >= -window && offsets[2] <= window
-            && offsets[3] >= -window && offsets[3] <= window)
-          window_ok = 1;
+      // Offsets within the window. The update after the previous row saturates
+      // at the window that row used, and a held offset keeps its value, so a
+      // window written since then bounds only the next row.
+      for (int v = 1; v < VIEWS; v++) begin
+        window_ok = offsets[v] == window_last_offset[v];
+        foreach (histories[w])
+          for (int i = window_last_low; i <= high && i < histories[w].version.size(); i++) begin
+            window = int'(histories[w].version[i].seam_window);
+            if (offsets[v] >= -window && offsets[v] <= window)
+              window_ok = 1;
+          end
+        if (!window_ok)
+          error($sformatf("%s: offset %0d of view %0d outside the seam window", tag, offsets[v], v));
       end
-      if (keys.size() == 0)
-        window_ok = 1;
-      if (!window_ok)
-        error($sformatf("%s: offsets %0d %0d %0d outside the seam window", tag, offsets[1], offsets[2], offsets[3]));
 
       check_offsets(offsets, present, high, tag);
 

@@ -21,6 +21,7 @@ module odell_bis_tb;
   localparam int      HOST_RESET_CYCLES = 8;
   localparam int      RESTART_CYCLES    = 50000;
   localparam int      REJOIN_ROWS       = 2;
+  localparam int      REJOIN_LINES      = 4 + REJOIN_ROWS;
   localparam int      STOP_LIMIT        = 64;
   localparam realtime ENABLE_LEAD       = 66.0;
   localparam realtime RESET_LEAD        = 258.0;
@@ -176,6 +177,11 @@ module odell_bis_tb;
 
   // encoder
   int unsigned enc_value;
+  int unsigned enc_before;
+  realtime     strobe_due;
+  bit          junk_after_hold;
+  int unsigned junk_value;
+  realtime     junk_fixed_until;
   realtime     enc_spacing;
   realtime     enc_first;
   int          enc_steps [$];
@@ -256,12 +262,40 @@ module odell_bis_tb;
   // Clock processes
   // ========================================================================
 
+  // Every clock edge is placed on an even picosecond and every drive of an
+  // asynchronous input on an odd one, so that no drive shares a time step
+  // with an edge that samples it. In such a step the first synchronizer flop
+  // may take the new level while the assertions sample the old one.
+  function automatic realtime even_ps(realtime t);
+    return 0.002 * $floor(t / 0.002 + 0.5);
+  endfunction
+
+  // The time is read into a variable first, because the simulator drops
+  // the fraction of $realtime inside a cast.
+  task automatic clear_of_edges();
+    realtime now;
+    now = $realtime;
+    if (longint'(now * 1000.0) % 2 == 0)
+      #0.001;
+  endtask
+
+  // The rule is checked on every asynchronous input after the power-up reset.
+  always @(rst_n or host_rst_n or enc_strobe or enc_pos) begin
+    realtime now;
+    now = $realtime;
+    if (now > 2.0 && longint'(now * 1000.0) % 2 == 0)
+      score.error($sformatf("an asynchronous input changed at %0.3f ns, on an even picosecond", now));
+  end
+
   initial begin
-    real period;
+    real     period;
+    realtime core_edge;
     if (!capture && $value$plusargs("period_ns=%f", period))
       core_period = period;
+    core_edge = 0.0;
     while (!capture) begin
-      #(core_period / 2.0);
+      core_edge += core_period / 2.0;
+      #(even_ps(core_edge) - $realtime);
       core_clk = ~core_clk;
     end
   end
@@ -291,7 +325,7 @@ module odell_bis_tb;
   // not a whole number of picoseconds still gives its exact mean period.
   function automatic realtime edge_step(int clock, realtime step);
     clock_edge[clock] += step;
-    return clock_edge[clock] - $realtime;
+    return even_ps(clock_edge[clock]) - $realtime;
   endfunction
 
   // Rising edges at the pins, cameras, host_clk as VIEWS and core_clk as
@@ -420,6 +454,7 @@ module odell_bis_tb;
       if (x == 0) begin
         line.t_start   = $realtime;
         line.raw_tag   = enc_value;
+        line.raw_other = $realtime - last_strobe < 40 * core_period ? enc_before : enc_value;
         line.tag_exact = $realtime - last_strobe >= 40 * core_period && last_strobe > last_release + 100.0 && rst_n;
         score.line_start(line);
         last_started[v]    = line;
@@ -456,18 +491,23 @@ module odell_bis_tb;
         sought = 1;
         continue;
       end
-      if ($realtime > last_strobe + enc_hold)
+      if ($realtime > last_strobe + enc_hold && $realtime > junk_fixed_until) begin
+        clear_of_edges();
         enc_pos = 24'(junk_random.next());
+      end
       #70.0;
     end
     if (t_until > $realtime)
       #(t_until - $realtime);
   endtask
 
+  // The 30 ns and 60 ns steps keep the strobe's edges on odd picoseconds.
   task automatic strobe_to(int unsigned value);
+    clear_of_edges();
     enc_pos = 24'(value);
     #30.0;
     enc_strobe  = 1'b1;
+    enc_before  = enc_value;
     enc_value   = value;
     last_strobe = $realtime;
     strobes++;
@@ -475,8 +515,17 @@ module odell_bis_tb;
       if (last_started[v] != null && $realtime - last_started[v].t_start < 20 * core_period) begin
         last_started[v].tag_exact = 0;
         last_started[v].certain   = 0;
+        last_started[v].other_tag = (value + last_started[v].tag - last_started[v].raw_tag) & POS_MASK;
       end
-    #60.0;
+    if (junk_after_hold) begin
+      #40.0;
+      enc_pos          = 24'(junk_value);
+      junk_after_hold  = 0;
+      junk_fixed_until = $realtime + 200.0;
+      #20.0;
+    end
+    else
+      #60.0;
     enc_strobe = 1'b0;
   endtask
 
@@ -500,6 +549,7 @@ module odell_bis_tb;
           break;
         t_next += strobe_step;
       end
+      strobe_due = t_next;
       junk_until(t_next - 30.0, sought);
       if (sought) begin
         if (t_next < $realtime + SEEK_CYCLES * core_period)
@@ -620,6 +670,12 @@ module odell_bis_tb;
   endfunction
 
   function automatic void host_commit();
+    // Both resets act at once, so one that fell after the sample and before
+    // the edge takes the transfer back.
+    if (!host_rst_n || !rst_n) begin
+      cfg_fire   = 0;
+      strip_fire = 0;
+    end
     if (cfg_fire) begin
       if (cfg_word == 0) begin
         cfg_word           = 1;
@@ -732,14 +788,17 @@ module odell_bis_tb;
   task automatic host_reset_at(realtime t_at, realtime length);
     if (t_at > $realtime)
       #(t_at - $realtime);
+    clear_of_edges();
     host_rst_n       = 1'b0;
     host_reset_start = $realtime;
     host_domain_cut($realtime);
     #(length);
+    clear_of_edges();
     host_rst_n = 1'b1;
   endtask
 
   task automatic chip_reset(realtime length, bit with_host);
+    clear_of_edges();
     rst_n            = 1'b0;
     host_reset_start = $realtime;
     if (with_host)
@@ -754,11 +813,13 @@ module odell_bis_tb;
     cfg_word      = 0;
     stall_pending = 0;
     #(length);
+    clear_of_edges();
     rst_n = 1'b1;
     score.release_all($realtime);
     last_release = $realtime;
     if (with_host) begin
       #(HOST_RESET_MIN - length > 0.0 ? HOST_RESET_MIN - length : 0.0);
+      clear_of_edges();
       host_rst_n = 1'b1;
     end
   endtask
@@ -847,6 +908,7 @@ module odell_bis_tb;
     #(rst_min() + 40.0);
     @(host_edge);
     #(host_phase());
+    clear_of_edges();
     rst_n = 1'b1;
     score.release_all($realtime);
     last_release = $realtime;
@@ -855,6 +917,7 @@ module odell_bis_tb;
     // holds neither host port in reset. It goes with rst_n there.
     if (!capture)
       #(HOST_RESET_MIN);
+    clear_of_edges();
     host_rst_n = 1'b1;
   endtask
 
@@ -1194,7 +1257,16 @@ module odell_bis_tb;
         $display("INFO %0.1f ns: cam%0d_clk stops for %0.1f ns", $realtime, order[e], length);
         stop_camera(order[e], length);
       end
-      free_at[order[e]] = $realtime + length + 3.0 * line_time;
+      // A restarted view is live a few hundred ns after its camera restarts,
+      // or once the row it streamed at the stop is done. Its first fresh line
+      // starts within a line, the pair that brackets its first row takes two
+      // more, and the other views finish their lines for that row within a
+      // further line. A view that stops before that row is decided goes
+      // missing from it, so the camera runs for that row and REJOIN_ROWS more.
+      if (order[e] == VIEWS)
+        free_at[order[e]] = $realtime + length + 3.0 * line_time;
+      else
+        free_at[order[e]] = $realtime + length + REJOIN_LINES * line_time;
     end
     if (RESTART_CYCLES * core_period - 500.0 > $realtime)
       #(RESTART_CYCLES * core_period - 500.0 - $realtime);
@@ -1483,9 +1555,14 @@ module odell_bis_tb;
 
     // both resets together at minimum length, from the random start state
     fork
-      #(HOST_RESET_MIN) host_rst_n = 1'b1;
+      begin
+        #(HOST_RESET_MIN);
+        clear_of_edges();
+        host_rst_n = 1'b1;
+      end
     join_none
     #(rst_min());
+    clear_of_edges();
     rst_n = 1'b1;
     score.release_all($realtime);
     last_release = $realtime;
@@ -1693,6 +1770,7 @@ module odell_bis_tb;
       stop_host(3000.0);
     join
     #(800.0);
+    clear_of_edges();
     host_rst_n = 1'b0;
     held_from  = $realtime;
     chip_reset(rst_min(), 1'b0);
@@ -1704,6 +1782,7 @@ module odell_bis_tb;
     first_edge = $realtime;
     wait_host_edges(HOST_RESET_CYCLES);
     #(host_phase());
+    clear_of_edges();
     host_rst_n = 1'b1;
     $display("INFO host_rst_n held %0.1f ns, %0.1f ns of them after the first host_clk edge of the restart",
              $realtime - held_from, $realtime - first_edge);
@@ -1931,6 +2010,41 @@ module odell_bis_tb;
     wait_rows(4);
   endtask
 
+  // rst_n is released 25 ns after a strobe's rising edge, while the strobe
+  // is still high, and the position bus turns to a row 2^16 rows ahead for
+  // 200 ns as soon as its 40 ns hold ends. That strobe came during rst_n, so it must
+  // not be captured (Interface Specification, Section 2). A capture of the
+  // bus after the release would send r to that row, where it would wait
+  // for the encoder.
+  task automatic run_strobereset();
+    bit found;
+    int from;
+    misalign = '{0, 1, -1, 1};
+    enc_seek = 0;
+    start_bench(0);
+    release_resets();
+    coefficients();
+    wait_rows(3);
+
+    while (strobe_due < $realtime + 150.0)
+      #(10.0);
+    junk_value      = (enc_value + (1 << 22)) & POS_MASK;
+    junk_after_hold = 1;
+    #(strobe_due - 115.0 - $realtime);
+    $display("INFO %0.1f ns: rst_n across the strobe at %0.1f ns, bus at %06h after its hold", $realtime,
+             strobe_due, junk_value);
+    chip_reset(140.0, 1'b1);
+    from = score.header_rows.size();
+    if (last_strobe < strobe_due - 0.01 || last_strobe > strobe_due + 0.01 || last_release - last_strobe < 20.0
+        || last_release - last_strobe > 30.0)
+      score.error($sformatf("strobe at %0.1f ns and release at %0.1f ns do not overlap as planned", last_strobe,
+                            last_release));
+    coefficients();
+    check_first_row(found, from);
+    if (found)
+      wait_rows(3);
+  endtask
+
   // The strobe after the call moves the encoder by move counts.
   task automatic move_encoder(int move);
     int count;
@@ -1943,7 +2057,7 @@ module odell_bis_tb;
   // Wait for the first row after rst_n and check it against the awaited row
   // that the reference model gives for the first position captured after
   // the release. found is 0 when no row came within the bound.
-  task automatic check_first_row(output bit found);
+  task automatic check_first_row(output bit found, input int from = 0);
     bis_row_release release_model;
     int unsigned    strobe_row;
     int unsigned    first_row;
@@ -1963,19 +2077,19 @@ module odell_bis_tb;
     strobe_row = release_model.skip();
 
     t_limit = t_strobe + RESYNC_LINES * line_time;
-    while (score.header_rows.size() == 0 && $realtime < t_limit)
+    while (score.header_rows.size() == from && $realtime < t_limit)
       #(100.0);
-    if (score.header_rows.size() == 0) begin
+    if (score.header_rows.size() == from) begin
       score.error($sformatf("no row within %0d lines of the first strobe (%06h at %0.1f ns), model awaits row %0d",
                             RESYNC_LINES, strobe_position, t_strobe, strobe_row));
       return;
     end
 
-    first_row = score.header_rows[0];
+    first_row = score.header_rows[from];
     rows_past = score.row_distance(strobe_row, first_row);
-    lines     = (score.header_times[0] - t_strobe) / line_time;
+    lines     = (score.header_times[from] - t_strobe) / line_time;
     $display("INFO first row %0d at %0.1f ns: %0d past row %0d of the first strobe at %0.1f ns (bound %0d), %0.2f lines later",
-             first_row, score.header_times[0], rows_past, strobe_row, t_strobe, RESYNC_ROWS, lines);
+             first_row, score.header_times[from], rows_past, strobe_row, t_strobe, RESYNC_ROWS, lines);
     if (rows_past < 0 || rows_past > RESYNC_ROWS)
       score.error($sformatf("first row %0d is %0d rows from row %0d of the first strobe, bound 0 to %0d", first_row,
                             rows_past, strobe_row, RESYNC_ROWS));
@@ -2348,6 +2462,7 @@ module odell_bis_tb;
       "capturereset": run_capturereset();
       "rowwrap":      run_rowwrap();
       "resetupper":   run_resetupper();
+      "strobereset":  run_strobereset();
       "drift":        run_drift();
       default:        score.error($sformatf("unknown run %s", test_name));
     endcase

@@ -13,31 +13,35 @@ module enc_sync
   output logic             enc_tick
 );
 
-  logic             strobe_sync;
+  logic             strobe_sync_n;
   logic             strobe_last;
   logic             strobe_rise;
   logic [ENC_W-1:0] pos_capture;
   logic             capture_tick;
 
   // strobe crossing
+  // The strobe crosses inverted, so that the cleared flops read as a high
+  // strobe. A strobe that rose during rst_n then shows no rising edge at the
+  // release, when the position bus is no longer held. strobe_last holds the
+  // inverted strobe too, and keeps the register name of earlier releases.
   sync_bit #(
     .STAGES (2)
   ) u_sync_strobe (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (enc_strobe_in),
-    .q     (strobe_sync)
+    .d     (~enc_strobe_in),
+    .q     (strobe_sync_n)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe_last <= 1'b0;
     end else begin
-      strobe_last <= strobe_sync;
+      strobe_last <= strobe_sync_n;
     end
   end
 
-  assign strobe_rise = strobe_sync & ~strobe_last;
+  assign strobe_rise = strobe_last & ~strobe_sync_n;
 
   // position capture
   // The position bus has no synchronizer of its own. It is held from 20 ns
