@@ -79,10 +79,11 @@ the clock, reset and data pins of the two new registers.
 3. Patch on the Spares
 ======================
 
-The patch (``flow/eco/resync_patch.txt``) is a gate-level netlist in spare
-kinds. Its source is the new RTL of ``row_sched``: the next-state equations
-of ``enc_seen`` and ``resync_done`` and the new load enable of ``row_pos``,
-each written as nor2, nand2, inv and o21ai gates. Its proof is the change
+The patch (``flow/eco/resync_patch.txt`` at commit ``8c3df5e``) is a
+gate-level netlist in spare kinds. Its source is the new RTL of
+``row_sched``: the next-state equations of ``enc_seen`` and ``resync_done``
+and the new load enable of ``row_pos``, each written as nor2, nand2, inv and
+o21ai gates. Its proof is the change
 search of Section 2 and the comparisons below, which find the patched netlist
 equal to the new synthesis at every changed and added point. It joins
 three nets of release 1.2's netlist: ``_04606_`` (``!streaming &

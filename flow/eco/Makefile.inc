@@ -10,7 +10,7 @@ ifdef ECO_START_DIR
 ECO_START := $(patsubst %/,%,$(ECO_START_DIR))
 ECO_DIR   := $(TOP_DIR)/eco_local
 else
-ECO_START := $(ECO_START_ROOT)/$(ECO_START_SHA)/src/build/odell_bis
+ECO_START := $(ECO_START_TOP)
 ECO_DIR   := $(TOP_DIR)/eco
 endif
 
@@ -35,9 +35,10 @@ ECO_FUNCTIONS = flow/eco/netlist.py flow/eco/diff.py
 ECO_NEW_NETLIST := $(TOP_DIR)/synth.v
 
 # A patch written for the spare islands is mapped onto them and changes
-# metal alone. With ECO_PATCH empty, the new netlist's cones are copied in
+# metal alone. The spares that a patched start already took keep their
+# names, and are read under their RTL names as this patch's are. With ECO_PATCH empty, the new netlist's cones are copied in
 # as new cells instead.
-ECO_PATCH ?= flow/eco/resync_patch.txt
+ECO_PATCH ?= flow/eco/strobe_patch.txt
 ECO_RENAME = $(if $(ECO_PATCH),--rename $(ECO_DIR)/eco_3_rename.txt)
 
 .PHONY: eco eco-patch eco-diff-bad
@@ -121,6 +122,7 @@ $(ECO_DIR)/eco_3_plan.txt: $(ECO_DIR)/eco_3_plan.md5 $(ECO_DIR)/eco_2_cones.txt 
 	  --def $(ECO_START)/final/odell_bis.def $(ECO_CELLS) --plan $@ --rename $(ECO_DIR)/eco_3_rename.txt \
 	  --report $(ECO_DIR)/reports/eco_3_plan.json --text $(ECO_DIR)/reports/eco_3_spares.txt \
 	  > $(ECO_DIR)/logs/eco_3_plan.log 2>&1 || (rm -f $@; tail -20 $(ECO_DIR)/logs/eco_3_plan.log; exit 1)
+	@if [ -f $(ECO_START)/rename.txt ]; then cat $(ECO_START)/rename.txt >> $(ECO_DIR)/eco_3_rename.txt; fi
 	@cat $(ECO_DIR)/logs/eco_3_plan.log
 else
 $(ECO_DIR)/eco_3_plan.txt: $(ECO_DIR)/eco_3_plan.md5 $(ECO_DIR)/eco_2_cones.txt $(ECO_DIR)/eco_1_start.v

@@ -73,7 +73,12 @@ def write_cut(design, side, points, leaf_index, point_index, path):
                                 if design.cells[master].directions.get(pin) in ("input", "output"))
         body.append(f"  {master} {side}_cell_{number} ({connections});")
     for point, net in points.items():
-        body.append(f"  assign point_{point_index[point]} = {signal(design.resolve(net))};")
+        # The prover proves each point assuming that every other point holds.
+        # Where a point's net lies in another's cone (a register's enable
+        # that is also a register's D), that one could pass on the strength
+        # of a point that differs. An XOR with 0 gives each point a signal
+        # of its own that no cone holds.
+        body.append(f"  assign point_{point_index[point]} = {signal(design.resolve(net))} ^ 1'b0;")
     ports = [f"leaf_{index}" for index in sorted(leaf_index.values())]
     ports += [f"point_{index}" for index in sorted(point_index.values())]
     with open(path, "w") as handle:
