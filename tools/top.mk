@@ -177,8 +177,10 @@ TOP_PICTURE_LEF ?= build/bis_view/abstract/bis_view.lef
 TOP_PICTURE_DEF ?= $(TOP_FINAL)/odell_bis.def
 TOP_PICTURE_LOG ?= $(TOP_DIR)/logs/picture_route.log
 
-# A window of 400 x 200 um around the spares that release 1.3's patch uses
-TOP_PATCH_AREA ?= 1860 760 2260 960
+# Windows of 400 x 200 um around the spares that release 1.3's patch uses,
+# and of 240 x 120 um at the west edge around release 1.4's
+TOP_PATCH_AREA     ?= 1860 760 2260 960
+TOP_PATCH_AREA_1_4 ?= 0 920 240 1040
 
 # $(call top_picture,DEF,PNG,WIDTH,LOG[,AREA])
 top_picture = mkdir -p $(dir $(4)) && \
@@ -193,3 +195,5 @@ top-picture-route: $(TOP_PICTURE_DEF)
 	@tail -1 $(TOP_PICTURE_LOG)
 	@$(call top_picture,$<,doc/odell_bis_patch.png,1000,$(TOP_PICTURE_LOG:.log=_patch.log),$(TOP_PATCH_AREA))
 	@tail -1 $(TOP_PICTURE_LOG:.log=_patch.log)
+	@$(call top_picture,$<,doc/odell_bis_patch_1_4.png,1000,$(TOP_PICTURE_LOG:.log=_patch_1_4.log),$(TOP_PATCH_AREA_1_4))
+	@tail -1 $(TOP_PICTURE_LOG:.log=_patch_1_4.log)
