@@ -83,9 +83,9 @@ foreach inst [$block getInsts] {
   incr spare_cells
 }
 select -type Net -name spare_* -highlight 3
-set used_x 0.0
-set used_y 0.0
+# One label for each island that holds used spares
 set used_cells 0
+set used_islands {}
 foreach name $spare_used {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -97,13 +97,21 @@ foreach name $spare_used {
       select -type Net -name [[$iterm getNet] getName] -highlight 4
     }
   }
+  set island [lindex [split $name _] 1]
   set box [$inst getBBox]
-  set used_x [expr {$used_x + ([$box xMin] + [$box xMax]) / 2.0 / $units}]
-  set used_y [expr {$used_y + ([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  dict lappend used_islands $island [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
   incr used_cells
 }
-if {$used_cells} {
-  add_label -position [list [expr {$used_x / $used_cells}] [expr {$used_y / $used_cells + 40}]] \
+dict for {island places} $used_islands {
+  set x 0.0
+  set y 0.0
+  foreach {place_x place_y} $places {
+    set x [expr {$x + $place_x}]
+    set y [expr {$y + $place_y}]
+  }
+  set count [expr {[llength $places] / 2}]
+  add_label -position [list [expr {$x / $count}] [expr {$y / $count + 40}]] \
     -anchor center -size $label_size -color red "used spares"
 }
 puts "Picture: $spare_cells unused and $used_cells used spare cells marked"
