@@ -95,14 +95,15 @@ $(addprefix $(ECO_START_ROOT)/%/src/build/,$(ECO_START_FILES)): $(ECO_START_ROOT
 	  || (tail -30 $(ECO_START_ROOT)/$*/build.log; exit 1)
 	@tail -4 $(ECO_START_ROOT)/$*/build.log
 
-# A patched release is built by its own `make eco`, which unpacks its start
-# with git, so GIT_DIR points it at this repository. Its routed top is then
+# A patched release is built by its own `make view-route eco`, which unpacks
+# its start with git, so GIT_DIR points it at this repository. Its ECO reads
+# the partition's GDS, which its own make signoff had built before. Its routed top is then
 # laid out under patched/ as a routed top folder: the final database,
 # synth.v, final/ and the partition's build, with the spares that it renamed.
 PATCHED_FILES := odell_bis/6_1_final.odb odell_bis/synth.v odell_bis/final odell_bis/rename.txt bis_view
 
 $(addprefix $(ECO_START_ROOT)/%/patched/,$(PATCHED_FILES)) &: $(ECO_START_ROOT)/%/src/Makefile
-	GIT_DIR=$(abspath .git) MAKEFLAGS= MFLAGS= $(MAKE) -C $(ECO_START_ROOT)/$*/src eco \
+	GIT_DIR=$(abspath .git) MAKEFLAGS= MFLAGS= $(MAKE) -C $(ECO_START_ROOT)/$*/src view-route eco \
 	  > $(ECO_START_ROOT)/$*/build.log 2>&1 || (tail -30 $(ECO_START_ROOT)/$*/build.log; exit 1)
 	@tail -4 $(ECO_START_ROOT)/$*/build.log
 	rm -rf $(ECO_START_ROOT)/$*/patched && mkdir -p $(ECO_START_ROOT)/$*/patched/odell_bis
