@@ -54,3 +54,8 @@ signoff,bis_view,8c3df5e,2.047,0.000,0.058,,0,767217,14481,release 1.3 clean mak
 signoff,odell_bis,8c3df5e,1.516,0.000,0.066,,0,5532109,43773,release 1.3 clean make signoff: SIGNOFF PASS 31 checks with frozen; 117 min 20 s with the partition and the checks; DRC 4568 s
 check_flat_func,flat,8c3df5e,1.489,0.000,0.046,,,,,release 1.3 clean make signoff: equal to release 1.2
 check_flat_shift,flat,8c3df5e,12.836,0.000,0.046,,,,,release 1.3 clean make signoff: equal to release 1.2
+eco,odell_bis,ee9c630,1.485,0.000,0.057,,0,763873,43773,release 1.4 clean make signoff: metal-only ECO of release 1.3's routed top on 1 spare inverter; 0 cells added removed resized or moved; 4 nets rewired and 1 added
+signoff,bis_view,ee9c630,2.047,0.000,0.058,,0,767217,14481,release 1.4 clean make signoff: SIGNOFF PASS 29 checks; --release SIGNOFF PASS 30; equal to release 1.3
+signoff,odell_bis,ee9c630,1.516,0.000,0.066,,0,5532109,43773,release 1.4 clean make signoff: SIGNOFF PASS 31 checks with frozen against release 1.3; 146 min 33 s with the partition and the checks; DRC 5039 s
+check_flat_func,flat,ee9c630,1.489,0.000,0.046,,,,,release 1.4 clean make signoff: equal to release 1.3
+check_flat_shift,flat,ee9c630,12.836,0.000,0.046,,,,,release 1.4 clean make signoff: equal to release 1.3

@@ -24,6 +24,6 @@ odell_bis,max_delays_ns,24.68
 odell_bis,period_ns,8.68
 odell_bis,power_mw,129.268
 odell_bis,setup_slack_ns,1.51566
-odell_bis,synth_cells,32557
+odell_bis,synth_cells,32641
 odell_bis,timed_endpoints,30316
-odell_bis,wire_length_um,3.20544e+06
+odell_bis,wire_length_um,3.20566e+06

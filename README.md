@@ -15,22 +15,27 @@ IHP SG13G2 at 115.2 MHz with 13 SRAMs.
 The picture is the routed top, 4,134.24 x 1,338.12 um, with the four
 partitions along the south edge, the four strip banks and the output FIFO
 along the north edge, drawn by `make top-picture-route`. Unused spare-cell
-islands are marked in magenta; the spares that release 1.3's metal-only
-patch uses, and the nets that they drive, are marked in red under the label.
-`doc/odell_bis_patch.png` shows that patch in a window of 400 x 200 um. The
-partition's own picture is `doc/bis_view_route.png`.
+islands are marked in magenta; the spares that the metal-only patches of
+release 1.3 and 1.4 use, and the nets that they drive, are marked in red
+under a label on each island. `doc/odell_bis_patch.png` shows release 1.3's
+patch in a window of 400 x 200 um, and `doc/odell_bis_patch_1_4.png`
+release 1.4's at the west edge in one of 240 x 120 um. The partition's own
+picture is `doc/bis_view_route.png`.
 
-**Release 1.3.** Every figure below comes from one clean `make signoff` at
-commit `8c3df5e` (run record "Release 1.3"), unless the row names another
+**Release 1.4.** Every figure below comes from one clean `make signoff` at
+commit `ee9c630` (run record "Release 1.4"), unless the row names another
 run. Both levels give SIGNOFF PASS there, the top's with `frozen` against
-release 1.2's routed top, and every check in `scripts/` passes. The release
-bars of both levels give SIGNOFF PASS on the same build, and `make handoff`
-writes and reads back both hand-off sets. Release 1.3 fixes the first row
-after `rst_n` (Odell-BIS Interface Specification, Section 8): the RTL and
-the interface specification change, and the top's layout changes in Metal1
-to Metal5 and Via1 to Via4 alone, on twelve spare cells of release 1.2's
-islands (Odell-BIS Specification, Section 9.6). The partition, the ports,
-pins, pin order and outline of both levels are those of release 1.2.
+release 1.3's routed top, and every check in `scripts/` passes. Release 1.4
+makes the bench's verdict hold over seeds: `make seeds` runs every bench
+run over a range of seeds, and the 43 failures that it found in 3,000 runs
+of release 1.3 were traced to seven causes (run record "Seed Regression of
+Release 1.4"). One was a design fault: a strobe that rose while `rst_n` was
+0 was captured after the release. The encoder strobe now crosses its
+synchronizer inverted (Odell-BIS Interface Specification, Section 2), and
+the top's layout changes in Metal2 to Metal5 and Via1 to Via4 alone, on one
+spare inverter (Odell-BIS Specification, Section 9.6). The six others were
+bench faults, fixed in the bench. The partition, the ports, pins, pin order
+and outline of both levels are those of release 1.2.
 
 ## Releases
 
@@ -43,6 +48,7 @@ travel with the main branch. The releases are given in the following table.
 | 1.1 | `d1a3f61` | "Release 1.1", "Row Release ECO of the Top Level" | row release rule of Interface Section 8 by an ECO of the top; wrapper assertions; runs `rowwrap` and `drift` |
 | 1.2 | `c321fc2` | "Release 1.2", "Spare-Cell Islands" | full respin of both levels: spare-cell islands, ten scan chains of 1,553 or 1,554 flops, `stopreset` as the interface states, ECO steps by content and by start commit |
 | 1.3 | `8c3df5e` | "Release 1.3" | first resynchronisation after `rst_n` (Interface Section 8) by a metal-only ECO of release 1.2's top on its spare cells; run `resetupper` |
+| 1.4 | `ee9c630` | "Release 1.4", "Seed Regression of Release 1.4" | seed regression with every failure traced and fixed at its cause; strobe during `rst_n` not captured (Interface Section 2) by a metal-only ECO of release 1.3's top on one spare; run `strobereset` |
 
 A release is built from its commit in a work tree of its own, with its
 `build/` linked to an empty folder, by `make signoff` there. For release 1.1:
@@ -54,23 +60,25 @@ make -C ../odell-bis-1.1 signoff
 ```
 
 Release 1.0 is built the same way from `6b0bc20`, release 1.2 from
-`c321fc2` and release 1.3 from `8c3df5e`. Release 1.1's make builds release
-1.0's routed top from `6b0bc20` by itself before its ECO, and release 1.3's
-make builds release 1.2's from `c321fc2`, so the repository's history must
-reach those commits.
+`c321fc2`, release 1.3 from `8c3df5e` and release 1.4 from its commit in the
+table. Release 1.1's make builds release 1.0's routed top from `6b0bc20` by
+itself before its ECO, release 1.3's builds release 1.2's from `c321fc2`,
+and release 1.4's builds release 1.3's from `8c3df5e`, which in turn builds
+release 1.2's, so the repository's history must reach those commits.
 
-The top's ECO starts from the routed top that `make top-route` leaves in
-`build/odell_bis` at an earlier commit, named by `ECO_START_COMMIT` in the
-Makefile. Since release 1.2 this is `c321fc2`, release 1.2's commit;
-release 1.1's own Makefile starts from release 1.0's `6b0bc20`. Since
-release 1.3 the ECO maps a gate-level patch written for the spare kinds
-(`ECO_PATCH`, now `flow/eco/resync_patch.txt`) onto the nearest unused
-spares and changes metal alone; with `ECO_PATCH` empty it copies the new
-netlist's cones in as new cells, as release 1.1 did. Sign-off and the
-checks read the ECO's patched top in `build/odell_bis/eco/final`.
-`make eco` unpacks that commit by `git archive` into
-`build/eco-start/<hash>/src`, builds its routed top there with the commit's
-own Makefile, and patches it in `build/odell_bis/eco/`. With
+The top's ECO starts from an earlier routed top, named by
+`ECO_START_COMMIT` in the Makefile. For release 1.0 and 1.2 that is the
+routed top that `make top-route` leaves in `build/odell_bis` at their
+commits. Release 1.4 starts from release 1.3's, which is that commit's own
+`make eco` output (`make release-1.3`). Since release 1.3 the ECO maps a
+gate-level patch written for the spare kinds (`ECO_PATCH`, now
+`flow/eco/strobe_patch.txt`) onto the nearest unused spares and changes
+metal alone; with `ECO_PATCH` empty it copies the new netlist's cones in as
+new cells, as release 1.1 did. Sign-off and the checks read the ECO's
+patched top in `build/odell_bis/eco/final`. `make eco` unpacks the start
+commit by `git archive` into `build/eco-start/<hash>/src`, builds its
+routed top there with the commit's own Makefile, and patches it in
+`build/odell_bis/eco/`. With
 `ECO_START_DIR=build/odell_bis` the ECO starts from this tree's own routed
 top instead and works in `build/odell_bis/eco_local/`. When the current
 synthesis has no changed point against the start's, `make eco` says so and
@@ -84,8 +92,10 @@ start with the same content reruns none of them.
 |---|---|---|---|
 | Sign-off, `bis_view` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars 30 | clean sign-off |
 | Sign-off, `odell_bis` | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `frozen`; release bars 32 | clean sign-off |
-| Metal-only change of the top | no cell added, removed, resized or moved; base layers, pins, pin order, outline and TopMetal1 to TopMetal2 held | 0 / 0 / 0 / 0 cells, 26 nets rerouted; Metal1 to Metal5 and Via1 to Via4 changed | clean sign-off (`frozen`), `make gds-layers` |
-| First row after `rst_n`, encoder in the upper half | released within a few rows of the first strobe | at most 4 rows past the strobe's row (`resetupper`); release 1.2's RTL sends none within 10 lines | `make bench`, `make resetupper-bad` |
+| Metal-only change of the top | no cell added, removed, resized or moved; base layers, pins, pin order, outline and TopMetal1 to TopMetal2 held | 0 / 0 / 0 / 0 cells, 5 nets rerouted against release 1.3; Metal2 to Metal5 and Via1 to Via4 changed | clean sign-off (`frozen`), `make gds-layers` |
+| Bench over seeds | every run passes on every seed | 3,244 runs of seeds 2000 to 2199 and the named cases, 0 failed (43 of 3,000 failed on release 1.3) | `make seeds` at the release commit |
+| First row after `rst_n`, encoder in the upper half | at most 4 rows past the first captured strobe's row (Interface Section 8) | 1 row (`resetupper`, Makefile's seed); at most 3 over seeds 2000 to 2199; release 1.2's RTL sends none within 10 lines | `make bench`, `make seeds`, `make resetupper-bad` |
+| Strobe during `rst_n` | not captured (Interface Section 2) | first row 1 row past the next strobe's (`strobereset`); release 1.3's RTL sends none within 10 lines | `make bench`, `make strobereset-bad` |
 | Setup / hold, `bis_view`, func | not negative | +2.047 / +0.058 ns | clean sign-off |
 | Setup / hold, `bis_view`, shift | not negative | +17.923 / +0.058 ns | clean sign-off |
 | Setup / hold, `odell_bis`, func | not negative | +1.516 / +0.066 ns (estimate: partition timing views) | clean sign-off |
@@ -105,7 +115,7 @@ start with the same content reruns none of them.
 | Static IR drop, `odell_bis` | 1% (its share) | 0.099% | clean sign-off |
 | Cells, both levels | about 77,000 | 79,628 laid out from release 1.2's synthesis (78,617 in the new RTL's synthesis, which sign-off's `size` reads), 101,697 placed with 3,164 spares (`SEAM_SHIFTS` 4) | clean sign-off |
 | Spare islands | count by kind, 1-3% of cell area, 150 um to any logic cell | 32 islands, 2.25%, 131.8 um partition; 98 islands, 2.33%, 136.3 um top | clean sign-off, `make checks` (`make spares`) |
-| Spares used and left | the top's targets less the listed spares | top: 12 used (4 inv, 3 nor2, 2 flop, buf, nand2, o21ai), 1,164 left; partition: none used | clean sign-off, `make checks` (`make spares`) |
+| Spares used and left | the top's targets less the listed spares | top: 13 used (5 inv, 3 nor2, 2 flop, buf, nand2, o21ai), 1,163 left; partition: none used | clean sign-off, `make checks` (`make spares`) |
 | Scan chains | ten, longest at most 3% over the mean | 1,553 or 1,554 flops, +0.05%; 1,554 shift cycles, 62.16 us a pattern at 25 MHz | clean sign-off, `make checks` |
 | Throughput | at most 768 core cycles a row | 768 (workload run) | clean sign-off |
 | Clock stop and restart | under 50,000 cycles, 4 stops of each clock, other views exact, rejoin within 2 rows | 49,942 cycles, 20 stops, every rejoin 0 rows late (57 rows bit-exact at `c321fc2`) | sign-off's run `restart` in the clean sign-off; `make restart-sim` at `c321fc2` |
@@ -119,8 +129,8 @@ the levels meets hold in shift by +0.160 ns or more, and the flat worst of
 +0.046 ns lies inside a partition, at an SRAM input. Sign-off reads the flow
 platform's cell Liberty, the flow and the checks the kit's, which explains
 the rest of the difference (run record "Clean Sign-off of Both Levels",
-Section 5). Every figure is compared with release 1.2's, and the moves are
-explained, in run record "Release 1.3", Section 6.
+Section 5). Every figure is compared with release 1.3's, and the moves are
+explained, in run record "Release 1.4", Section 6.
 
 The placed total is 32% over the stated size because the top needs about
 three times its planned 13,000 cells, while a partition needs fewer than its
@@ -130,6 +140,28 @@ nearest the stated size; nothing was added or removed to reach a number.
 
 ## Closed
 
+- Release 1.4, a metal-only change of release 1.3's routed top, signed off
+  in one clean run: `make signoff` from a fresh clone at `ee9c630`, SIGNOFF
+  PASS at both levels with `frozen` passing at the top against release
+  1.3, every check in `scripts/` passing. `signoff/pending` is empty.
+- The seed regression: 3,000 runs of seeds 100 to 299 on release 1.3 failed
+  43 times in seven causes, each traced with a probe at the failing time and
+  written up in run record "Seed Regression of Release 1.4". Every failing
+  seed is a named case in `tb/seed_cases.txt`, rerun by `make seeds` and by
+  CI. `rowwrap` with seed 59 was a bench drive in the time step of a clock
+  edge, as were four more; the bench now keeps drives and edges on odd and
+  even picoseconds and checks it.
+- A strobe that rose during `rst_n` was captured from an unheld bus after the
+  release (a design fault). The run `strobereset` fails on release 1.3's RTL
+  (`make strobereset-bad`, in CI) and passes now.
+- The change search of the ECO proved each point assuming the others equal,
+  and found 8 of this change's 26 points; each point now has a signal of its
+  own, and release 1.3's search still finds its 18 changed and 6 added.
+- The settle wait of `row_sched` is 8 cycles in the RTL and in the Odell-BIS
+  Interface Specification, Section 8, which gives its reason; that section
+  also derives `resetupper`'s bound of 4 rows, and Section 11 bounds the
+  rejoin after a restart.
+- `runs/reset_slack_summary.rst` gives release 1.4's reset groups.
 - Release 1.3, a metal-only change of release 1.2's routed top, signed off
   in one clean run: `make signoff` from a fresh clone at `8c3df5e`, SIGNOFF
   PASS at both levels with `frozen` passing at the top (base layers, pins,
@@ -228,11 +260,21 @@ nearest the stated size; nothing was added or removed to reach a number.
 - Every leaf of the top's core tree drives eight sinks, the library's
   fanout limit, so the spare flops take `core_clk` from a spare buffer that
   hangs on the level above the leaves, not from a leaf itself.
-- The bound of `resetupper`, 4 rows past the first strobe's row, is reached
-  in some seeds; it has no margin.
-- `rowwrap` with seed 59 (not the Makefile's seed) fails on `sync_bit`'s
-  `a_no_miss` assertion at 5,655 ns, with release 1.2's bench as with this
-  one. It was not traced.
+- The bound of `resetupper`, 4 rows past the first strobe's row, is now
+  derived in the Odell-BIS Interface Specification, Section 8. The run is 1
+  row past it at the Makefile's seed (a margin of 3 rows) and at most 3 rows
+  past over seeds 2000 to 2199 (a margin of 1), but one seed of 100 to 299
+  reached 4 on release 1.3, so the bound has no margin in every seed.
+- The seed regression's weaknesses, listed in run record "Seed Regression of
+  Release 1.4", Section 4: rows with a line of two legal tags skip the pixel
+  comparison, the encoder's strobes can fall on a held camera's line start,
+  the seam window check passes a held offset, two clock edges in one time
+  step are not kept apart, and the specification gives no minimum width of
+  `enc_strobe`. A bad first capture after `rst_n` can still hold output for
+  up to 2^17 rows, as the specification states.
+- Sign-off's bench takes twelve runs, so `strobereset` runs in `make bench`
+  and in CI, not in sign-off, and sign-off's runs each use one seed. The
+  seed regression (`make seeds`) is outside `make signoff`.
 - The lockup latches' clock buffers hang on the `scan_clk` port net ahead
   of each partition's delay buffers; this loads the port net, which the
   shift setup trace names as the main cause of release 1.2's move. Their
@@ -252,15 +294,14 @@ nearest the stated size; nothing was added or removed to reach a number.
   names `$(MAKE)` even under `-n`.
 - The static IR drop assumes that the chip grid feeds every TopMetal2 strap
   of the top along its length (Odell-BIS Integration Notes, Section 6).
-- The Integration Notes give release 1.3's figures in every section, read
-  from its clean build by `make integration-figures`. A few figures have no
-  source in the build and say so there: the top's clock trees at the fast
-  corner, the settling of `scan_en`, the `strip_clk` delay, and the Reset
-  Slack Summary, which still gives release 1.0's groups.
-- The Odell-BIS Interface Specification, Section 8, says that `row_sched`
-  ignores the views' answers for 6 cycles after it moves `row_pos` or
-  issues `row_go`; the RTL waits 8 (`SETTLE_CYCLES`). The longer wait only
-  delays a decision, and neither was changed in release 1.3.
+- The Integration Notes give release 1.3's figures, read from its clean
+  build by `make integration-figures`; release 1.4's clean build gives the
+  same figures except where run record "Release 1.4", Section 6, lists a
+  move. A few figures have no source in the build and say so there: the
+  top's clock trees at the fast corner, the settling of `scan_en` and the
+  `strip_clk` delay.
+- The kit's density deck and the stricter antenna deck (`make top-decks`)
+  have not yet been run on release 1.4's GDS; release 1.3's results stand.
 - In the flow's own stages the shift budgets' mean arrival can take an SRAM
   clock pin among the partition's registers; this moves only the flow's
   repair targets, not what sign-off judges.
@@ -275,14 +316,17 @@ off. `build/` holds every result and is never committed.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command, which CI runs: sign-off groups lock, design, bench, coverage and mutants at both levels, the bench runs `stopreset` and `resetupper`, `resetupper` on release 1.2's RTL, which must fail, model checks of the crossing wrappers, the partition's flow with its equivalence proof, floorplan and early sign-off checks, and the project's checks on bad inputs | about 17 min |
+| `make ci` | The test command, which CI runs: sign-off groups lock, design, bench, coverage and mutants at both levels, the bench runs `stopreset`, `resetupper` and `strobereset`, the seed regression's CI slice (`make seeds-ci`), `resetupper` on release 1.2's RTL and `strobereset` on release 1.3's, which must fail, model checks of the crossing wrappers, the partition's flow with its equivalence proof, floorplan and early sign-off checks, and the project's checks on bad inputs | about 17 min |
 | `make signoff` | Both levels from a clean checkout to GDS, each with its whole sign-off, the partition first, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/`) | about 2 h (partition 15 min, release 1.2's top and the ECO 17 min, top sign-off 76 min of which DRC 4,568 s, checks 9 min) |
 | `make eco` | The top's ECO on the routed top of `ECO_START_COMMIT`: the change search, the patch of `ECO_PATCH` mapped onto spares, and one database a step in `build/odell_bis/eco/`, or only the change search when no point changed | about 13 min, 17 min with the start's own build |
 | `make eco-start` | The routed top of `ECO_START_COMMIT`, built from its commit under `build/eco-start/` | about 9 min |
 | `make release-1.0` | Release 1.0's routed top, built from commit `6b0bc20` under `build/eco-start/` and linked as `build/release-1.0` | about 9 min |
-| `make release-1.2` | Release 1.2's routed top, built from commit `c321fc2` and linked as `build/release-1.2`, which the top's `frozen` check reads | about 9 min |
+| `make release-1.2` | Release 1.2's routed top, built from commit `c321fc2` and linked as `build/release-1.2` | about 9 min |
+| `make release-1.3` | Release 1.3's routed top, built from commit `8c3df5e` by its own `make eco` and linked as `build/release-1.3`, which the top's `frozen` check reads and this release's ECO starts from | about 30 min |
 | `make resetupper-bad` | The run `resetupper` on release 1.2's RTL, unpacked from `c321fc2`, which must fail | under 1 min |
-| `make gds-layers` | The top's GDS against release 1.2's, cell by cell and layer by layer; `make gds-layers-bad` shows it refusing a moved cell | under 1 min |
+| `make strobereset-bad` | The run `strobereset` on release 1.3's RTL, unpacked from `8c3df5e`, which must fail | under 1 min |
+| `make seeds SEEDS=A-B` | Every run of `make bench` over seeds A to B, and every named case of `tb/seed_cases.txt`, at `SEEDS_JOBS` runs side by side (8 unless given); one table in `build/bench/seeds/seeds.tsv`; fails on any failed run. `make seeds-ci` is CI's slice, `make bench-seed TEST=run SEED=n` one case | about 10 min for 200 seeds at 14 jobs |
+| `make gds-layers` | The top's GDS against release 1.3's, cell by cell and layer by layer; `make gds-layers-bad` shows it refusing a moved cell | under 1 min |
 | `make top-decks` | The kit's density deck and its antenna deck made stricter, on the top's GDS | about 27 min |
 | `make integration-figures` | Every figure that the Integration Notes quote, read from a build | seconds |
 | `make lib-sim-bad` | The wrapper self-check on seven broken copies of the wrappers, each of which must fail its named assertions | about 2 min |
