@@ -40,14 +40,20 @@ Command                                              Time          Verdict
                                                                    among them; DRC 5,039 s of it
 - ``make checks``                                    about 10 min  every check passes, ``gds-layers`` among them
 ``signoff run signoff/bis_view.toml --release``      7 min 9 s     ``SIGNOFF PASS bis_view: 30 passed``
+``signoff run signoff/odell_bis.toml --release``     20 min 54 s   ``SIGNOFF PASS odell_bis: 32 passed``, ``frozen``
+                                                                   among them
+``make handoff``                                     4 min 10 s    both sets written and read back
 ``make seeds SEEDS=2000-2199 SEEDS_JOBS=8``          21 min 7 s    3,244 runs, 0 failed (Section 5)
 ==================================================== ============= ==================================================
 
 The partition's release bar ran while release 1.3's top was being built,
 and the seed regression during the top's DRC, so their times and the top's
-are longer than alone. The ``--record`` run rewrote ``runs/signoff.csv``
-with this release's figures. The top's release bar and the hand-off are
-given in Section 8.
+are longer than alone, as is the top's release bar, which ran beside a CI
+run. The ``--record`` run rewrote ``runs/signoff.csv`` with this release's
+figures, and the release runs pass the ``record`` check against them. CI
+(``.ci/run`` with an empty ``HOME``) passed on a clean clone of commit
+``5ddffa8``, which adds only records and documents to ``ee9c630`` and fixes
+the report path of ``make top-decks``, in 19 min 51 s.
 
 2. The Change
 =============
@@ -180,3 +186,39 @@ was not run on this release's GDS by the time of this record: its first run
 stopped at the report's path, which is now absolute. On release 1.3's GDS
 they found 0 antenna markers and 132 density markers, from a GDS without
 fill.
+
+8. Hand-off
+===========
+
+``make handoff`` wrote both sets and read them back in fresh timer
+sessions, with the figures of the following table, equal to release 1.3's.
+
+========== ===== ====== ========== =========
+Level      Mode  Corner Setup (ns) Hold (ns)
+========== ===== ====== ========== =========
+bis_view   func  slow   +1.698     +0.211
+bis_view   func  fast   +3.695     +0.046
+bis_view   shift slow   +17.778    +0.211
+odell_bis  func  slow   +1.489     +0.173
+odell_bis  func  fast   +3.875     +0.057
+odell_bis  shift slow   +9.626     +0.173
+odell_bis  shift fast   +13.468    +0.057
+========== ===== ====== ========== =========
+
+9. Checksums
+============
+
+The layouts that sign-off judged have the SHA-256 checksums of the
+following table. The partition's GDS and LEF keep release 1.2's, and
+release 1.3's top, rebuilt here from ``8c3df5e`` and ``c321fc2``, keeps its
+``3c93d2d9...``.
+
+============================================= ================================================================
+File                                          SHA-256
+============================================= ================================================================
+``build/bis_view/final/bis_view.gds``         4ce0df313ff1405ed8d2af131a54964ea6cab9f6a768448a6402f9692a73930a
+``build/bis_view/abstract/bis_view.lef``      a47b0cb73de7d847eb30339dc158968c2b36122adbb0125cf766d2c9b2f4da13
+``build/odell_bis/eco/final/odell_bis.gds``   25970b3ef72c5065c8e16ab1d3f230833127cc0946eb3e29dfaac7581d59eae9
+``build/odell_bis/eco/final/odell_bis.def``   f50548dce6f6ad1639afb3fbfb687b7e216b25ce33216b6be8ab7df1e4c56ead
+``build/odell_bis/synth.v``                   33b01ee8e3f8302be3e443fef60224fcd64b2a713ed4106d07434f726ade96ac
+============================================= ================================================================

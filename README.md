@@ -143,7 +143,9 @@ nearest the stated size; nothing was added or removed to reach a number.
 - Release 1.4, a metal-only change of release 1.3's routed top, signed off
   in one clean run: `make signoff` from a fresh clone at `ee9c630`, SIGNOFF
   PASS at both levels with `frozen` passing at the top against release
-  1.3, every check in `scripts/` passing. `signoff/pending` is empty.
+  1.3, every check in `scripts/` passing; the release bars of both levels
+  pass, and `make handoff` writes and reads back both sets.
+  `signoff/pending` is empty.
 - The seed regression: 3,000 runs of seeds 100 to 299 on release 1.3 failed
   43 times in seven causes, each traced with a probe at the failing time and
   written up in run record "Seed Regression of Release 1.4". Every failing
