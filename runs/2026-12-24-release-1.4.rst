@@ -181,11 +181,18 @@ while the layout keeps release 1.3's netlist with the patch.
 7. Decks Outside Sign-off
 =========================
 
-``make top-decks`` (the kit's density deck and the stricter antenna deck)
-was not run on this release's GDS by the time of this record: its first run
-stopped at the report's path, which is now absolute. On release 1.3's GDS
-they found 0 antenna markers and 132 density markers, from a GDS without
-fill.
+``make top-decks`` ran the kit's density deck and its antenna deck, made
+stricter as sign-off's layout notes describe, with two threads each, on the
+working tree's top GDS, whose SHA-256 ``25970b3e...`` equals the clean run's.
+Its first run stopped when KLayout wrote its reports beside the GDS, since
+the report paths were relative; they are now absolute.
+
+- The stricter antenna deck found 0 markers in 36 min 12 s.
+- The density deck found 132 markers in 13 of 20 rules in 36 min 39 s, as
+  on release 1.3, because the GDS holds no fill. Fill is left to the chip
+  assembly.
+
+Both ran beside other work, so their times are longer than release 1.3's.
 
 8. Hand-off
 ===========

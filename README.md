@@ -184,9 +184,9 @@ nearest the stated size; nothing was added or removed to reach a number.
   at its 24 changed points, and sign-off's `equiv` matches the spare flops
   to the new registers by function. `make spares` counts the spares used and
   left by kind against the list in `flow/top/spare_use.tcl`.
-- The stricter antenna deck and the kit's density deck ran on release 1.3's
-  top GDS (`make top-decks`): no antenna violation; the densities are those
-  of a GDS without fill (see Open).
+- The stricter antenna deck and the kit's density deck ran on release 1.4's
+  top GDS (`make top-decks`): no antenna violation; 132 density markers, as
+  on release 1.3, from a GDS without fill (see Open).
 - The top's shift setup move from release 1.1 to 1.2 (1.395 ns) is traced
   in full (run record "Top Shift Setup from Release 1.1 to 1.2").
 - Release 1.2, both levels laid out again and signed off in one clean run:
@@ -302,8 +302,6 @@ nearest the stated size; nothing was added or removed to reach a number.
   move. A few figures have no source in the build and say so there: the
   top's clock trees at the fast corner, the settling of `scan_en` and the
   `strip_clk` delay.
-- The kit's density deck and the stricter antenna deck (`make top-decks`)
-  have not yet been run on release 1.4's GDS; release 1.3's results stand.
 - In the flow's own stages the shift budgets' mean arrival can take an SRAM
   clock pin among the partition's registers; this moves only the flow's
   repair targets, not what sign-off judges.
