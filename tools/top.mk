@@ -153,8 +153,8 @@ top-route: $(TOP_DIR)/final/odell_bis.gds
 # top, and its latch-up rules then take four to five times as long.
 VIEW_SIGNOFF_REPORT := build/signoff/bis_view.full/report.json
 
-# Sign-off judges the ECO's patched top, which needs the current synthesis.
-top-signoff: top-synth eco
+# Sign-off judges the whole flow's routed top.
+top-signoff: top-route
 	@python3 -c "import hashlib, json, sys; report = json.load(open('$(VIEW_SIGNOFF_REPORT)')); \
 	  gds = 'build/bis_view/final/bis_view.gds'; digest = hashlib.sha256(open(gds, 'rb').read()).hexdigest(); \
 	  sys.exit(report['verdict'] != 'PASS' or report['inputs'].get(gds) != digest)" \
@@ -177,11 +177,6 @@ TOP_PICTURE_LEF ?= build/bis_view/abstract/bis_view.lef
 TOP_PICTURE_DEF ?= $(TOP_FINAL)/odell_bis.def
 TOP_PICTURE_LOG ?= $(TOP_DIR)/logs/picture_route.log
 
-# Windows of 400 x 200 um around the spares that release 1.3's patch uses,
-# and of 240 x 120 um at the west edge around release 1.4's
-TOP_PATCH_AREA     ?= 1860 760 2260 960
-TOP_PATCH_AREA_1_4 ?= 0 920 240 1040
-
 # $(call top_picture,DEF,PNG,WIDTH,LOG[,AREA])
 top_picture = mkdir -p $(dir $(4)) && \
 	FLOW_CONFIG=$(TOP_CONFIG) VIEW_LEF=$(TOP_PICTURE_LEF) DEF_IN=$(1) PICTURE_OUT=$(2) PICTURE_WIDTH=$(3) PICTURE_AREA="$(5)" \
@@ -193,7 +188,3 @@ top-picture: $(TOP_DIR)/3_4_spares.def
 top-picture-route: $(TOP_PICTURE_DEF)
 	@$(call top_picture,$<,doc/odell_bis_route.png,1400,$(TOP_PICTURE_LOG))
 	@tail -1 $(TOP_PICTURE_LOG)
-	@$(call top_picture,$<,doc/odell_bis_patch.png,1000,$(TOP_PICTURE_LOG:.log=_patch.log),$(TOP_PATCH_AREA))
-	@tail -1 $(TOP_PICTURE_LOG:.log=_patch.log)
-	@$(call top_picture,$<,doc/odell_bis_patch_1_4.png,1000,$(TOP_PICTURE_LOG:.log=_patch_1_4.log),$(TOP_PATCH_AREA_1_4))
-	@tail -1 $(TOP_PICTURE_LOG:.log=_patch_1_4.log)
