@@ -156,14 +156,14 @@ PDK_REF       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEW_CELL_LIB = $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 VIEW_SRAM_LIB = $(PDK_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-# The routed top that sign-off, the checks and the hand-off read: release
-# 1.3's routed top with the metal-only patch of flow/eco. The whole flow
-# still lays out a top of its own under build/odell_bis with `make
-# top-route`, which no release uses.
-TOP_FINAL    := build/odell_bis/eco/final
-TOP_FINAL_DB := build/odell_bis/eco/eco_7_final.odb
+# The routed top that sign-off, the checks and the hand-off read. Release
+# 1.5 lays both levels out again, so it is the whole flow's own routed top.
+# The ECO of flow/eco still patches the routed top of ECO_START_COMMIT.
+TOP_FINAL    := build/odell_bis/final
+TOP_FINAL_DB := build/odell_bis/6_1_final.odb
 
 include tools/tools.mk
+-include tools/equiv.mk
 -include tools/top.mk
 -include tb/Makefile.inc
 -include formal/Makefile.inc

@@ -10,6 +10,11 @@ synth = "build/bis_view/synth/bis_view.v"
 def   = "build/bis_view/final/bis_view.def"
 gds   = "build/bis_view/final/bis_view.gds"
 
+# Power at the workload run, 15% below release 1.4's 17.28 mW
+[[goal]]
+figure = "power_mw"
+max    = 14.69
+
 # --------------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------------

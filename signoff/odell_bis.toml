@@ -7,16 +7,13 @@ design  = "design.json"
 
 [files]
 synth = "build/odell_bis/synth.v"
-def   = "build/odell_bis/eco/final/odell_bis.def"
-gds   = "build/odell_bis/eco/final/odell_bis.gds"
+def   = "build/odell_bis/final/odell_bis.def"
+gds   = "build/odell_bis/final/odell_bis.gds"
 
-# Release 1.4 patches release 1.3's routed top on its spare cells, so every
-# cell and fill stays where it was and only Metal1 to Metal5 and their vias
-# change.
-[frozen]
-start  = "build/release-1.3/odell_bis/final/odell_bis.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopVia2", "TopMetal2"]
+# Power at the workload run, 15% below release 1.4's 129.27 mW
+[[goal]]
+figure = "power_mw"
+max    = 109.88
 
 # --------------------------------------------------------------------------
 # Modes
