@@ -37,8 +37,12 @@ foreach port $clock_ports {
   while {1} {
     set next ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $clock_root_cells} {
-        set next [$iterm getInst]
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $clock_root_cells} continue
+      foreach pattern $clock_root_insts {
+        if {[string match $pattern [$inst getName]]} {
+          set next $inst
+        }
       }
     }
     if {$next eq ""} break

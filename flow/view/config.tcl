@@ -138,11 +138,14 @@ set spare_max_distance 150.0
 # --------------------------------------------------------------------------
 
 # The clock muxes and the root gate stand just inside their clock pins, and
-# the trees start from there. Leaves hold at most eight sinks, the library's
-# fanout limit, and the tree is held to a tight skew, since every port
-# register must lie near the mean arrival.
+# the trees start from there. The units' own clock gates hang in the trees
+# behind the root gate, so only the named root cells are pulled to the pin.
+# Leaves hold at most eight sinks, the library's fanout limit, and the tree
+# is held to a tight skew, since every port register must lie near the mean
+# arrival.
 set clock_ports          {core_clk cam_clk}
 set clock_root_cells     {sg13g2_mux2_2 sg13g2_slgcp_1}
+set clock_root_insts     {u_core_clock_mux.* u_core_clock_gate.* u_cam_clock_mux.*}
 set tree_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer     sg13g2_buf_16
 set tree_cluster_size    8
