@@ -117,6 +117,24 @@ dict for {island places} $used_islands {
 puts "Picture: $spare_cells unused and $used_cells used spare cells marked"
 
 # --------------------------------------------------------------------------
+# Clock gates
+# --------------------------------------------------------------------------
+
+# Each clock gate and the gated clock net at its output take the cyan
+# highlight, which shows the branch that each gate switches.
+set gate_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  select -type Inst -name [$inst getName] -highlight 2
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} {
+    select -type Net -name [$gated getName] -highlight 2
+  }
+  incr gate_cells
+}
+puts "Picture: $gate_cells clock gates marked"
+
+# --------------------------------------------------------------------------
 # Picture
 # --------------------------------------------------------------------------
 
