@@ -166,6 +166,7 @@ TOP_FINAL_DB := build/odell_bis/eco/eco_7_final.odb
 include tools/tools.mk
 -include tools/top.mk
 -include tb/Makefile.inc
+-include tb/power.mk
 -include formal/Makefile.inc
 -include scripts/Makefile.inc
 -include flow/handoff/Makefile.inc
