@@ -121,7 +121,7 @@ start with the same content reruns none of them.
 | Clock stop and restart | under 50,000 cycles, 4 stops of each clock, other views exact, rejoin within 2 rows | 49,942 cycles, 20 stops, every rejoin 0 rows late (57 rows bit-exact at `c321fc2`) | sign-off's run `restart` in the clean sign-off; `make restart-sim` at `c321fc2` |
 | Coverage, lines / branches | 90% / 90% | 99.16% / 98.69% top, 99.71% / 99.21% partition | clean sign-off |
 | Mutants caught | 85% of 30, 70% of 20 control | 27 of 30 and 20 of 20 top, 30 of 30 and 20 of 20 partition | clean sign-off |
-| Power at the workload | -- | 129.3 mW top with partitions, 17.3 mW a partition | clean sign-off |
+| Power at the workload | -- | 129.3 mW top with partitions, 17.3 mW a partition (run record "Power of Release 1.4") | clean sign-off |
 
 The top's slack from sign-off rests on the partition's timing views, so it
 is an estimate. Flat timing of both netlists confirms it: every path between
@@ -332,6 +332,8 @@ off. `build/` holds every result and is never committed.
 | `make lib-sim-bad` | The wrapper self-check on seven broken copies of the wrappers, each of which must fail its named assertions | about 2 min |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC and scan chain order of both levels into `build/handoff/`, read back in fresh timer sessions | about 3 min |
 | `make restart-sim` | The clock stop and restart simulation and its record | seconds |
+| `make power-breakdown` | Sign-off's power of both levels by group, unit and clock, from the sign-off folders in `POWER_SIGNOFF` (`build/signoff` unless given) | seconds |
+| `make power-duty` | The load duty of every register group, SRAM enable and clock gate over the workload run, into `runs/power_duty.tsv` and `runs/power_sram.tsv`, with sign-off's power when both sign-off folders are there; fails on a register that changes outside its group's condition | about 1 min |
 | `make reset-report` | Flat recovery and removal of every reset pin, and `runs/reset_slack_summary.rst` | about 3 min |
 | `make bench` | Every run of the testbench | about 1 min |
 | `make spares` | The spare-cell islands of both routed levels against their targets (Odell-BIS Specification, Section 9.5); `make spares-bad` shows the check refusing a layout with one island removed | seconds |
