@@ -166,6 +166,7 @@ include tools/tools.mk
 -include tools/equiv.mk
 -include tools/top.mk
 -include tb/Makefile.inc
+-include tb/power.mk
 -include formal/Makefile.inc
 -include scripts/Makefile.inc
 -include flow/handoff/Makefile.inc
