@@ -335,6 +335,7 @@ module bis_view
   warp u_warp (
     .clk          (clk_core),
     .rst_n        (datapath_rst_n),
+    .scan_en      (scan_en),
     .row_start    (row_start),
     .k0           (k0),
     .k1           (k1),

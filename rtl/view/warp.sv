@@ -7,6 +7,7 @@ module warp
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // row start
   input  logic                 row_start,
@@ -64,8 +65,22 @@ module warp
   logic        [5:0]           fa_q;
   logic        [8:0]           out_count;
   logic                        out_fire;
+  logic                        row_load;
+  logic                        row_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A gate ahead of registers with a reset also opens during the reset,
+  // because a reset that starts low without a falling edge acts in
+  // simulation only at clock edges.
+  assign row_load = row_start || !rst_n;
+
+  clock_gate u_row_clock_gate (
+    .clk         (clk),
+    .enable      (row_load),
+    .test_enable (scan_en),
+    .gclk        (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
       k0_q         <= '0;
       k1_q         <= '0;
@@ -218,7 +233,19 @@ module warp
   assign slope_start = 20'(1 << 16) + 20'(k1_q) + 20'(signed'(k2_q[15:8]));
 
   // sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sequence_load;
+  logic sequence_clk;
+
+  assign sequence_load = (phase == IDLE && row_start) || (phase != IDLE && phase != RUN) || emit || !rst_n;
+
+  clock_gate u_sequence_clock_gate (
+    .clk         (clk),
+    .enable      (sequence_load),
+    .test_enable (scan_en),
+    .gclk        (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase   <= IDLE;
       step    <= '0;
@@ -265,7 +292,31 @@ module warp
 
   // Every product and sum below is loaded from the row start on before it is
   // read, so none of them sits on the datapath reset tree.
-  always_ff @(posedge clk) begin
+  logic start_load;
+  logic start_clk;
+  logic position_load;
+  logic position_clk;
+
+  assign start_load    = (phase == IDLE && row_start) || phase == LINEAR || phase == SQUARE;
+  assign position_load = (phase == LINEAR && step == 4'd0) || (phase == SQUARE && step <= 4'd1)
+                       || phase == ADD_LOW || phase == ADD_HIGH || emit;
+
+  clock_gate u_start_clock_gate (
+    .clk         (clk),
+    .enable      (start_load),
+    .test_enable (scan_en),
+    .gclk        (start_clk)
+  );
+
+  clock_gate u_position_clock_gate (
+    .clk         (clk),
+    .enable      (position_load),
+    .test_enable (scan_en),
+    .gclk        (position_clk)
+  );
+
+  // start products
+  always_ff @(posedge start_clk) begin
     case (phase)
       IDLE: begin
         if (row_start) begin
@@ -284,13 +335,8 @@ module warp
 
       // C^2, K2 C and K1 C, lowest bit of CENTRE first
       LINEAR: begin
-        if (step == 4'd0) begin
-          k2_triple  <= 18'(k2_q) + (18'(k2_q) <<< 1);
-          pos_high   <= pos_start;
-          pos_low    <= '0;
-          slope_high <= slope_start[19:12];
-          slope_low  <= {slope_start[11:0], k2_q[7:0]};
-        end
+        if (step == 4'd0)
+          k2_triple <= 18'(k2_q) + (18'(k2_q) <<< 1);
 
         centre_bits        <= centre_bits >> 1;
         centre_square_high <= centre_sum[10:1];
@@ -301,13 +347,31 @@ module warp
         linear_low         <= {linear_sum[0], linear_low[9:1]};
       end
 
-      // K2 C^2, two bits of C^2 a cycle, while the position and slope take
-      // -K1 C 2^8 and -2 K2 C, low halves first
+      // K2 C^2, two bits of C^2 a cycle
       SQUARE: begin
         {centre_square_high, centre_square_low} <= {2'b00, centre_square_high, centre_square_low[9:2]};
         square_high <= square_sum[17:2];
         square_low  <= {square_sum[1:0], square_low[19:2]};
+      end
 
+      default: ;
+    endcase
+  end
+
+  // position and slope
+  always_ff @(posedge position_clk) begin
+    case (phase)
+      LINEAR: begin
+        if (step == 4'd0) begin
+          pos_high   <= pos_start;
+          pos_low    <= '0;
+          slope_high <= slope_start[19:12];
+          slope_low  <= {slope_start[11:0], k2_q[7:0]};
+        end
+      end
+
+      // -K1 C 2^8 and -2 K2 C while K2 C^2 forms, low halves first
+      SQUARE: begin
         if (step == 4'd0) begin
           pos_low     <= pos_low_sum[LOW_W-1:0];
           pos_carry   <= pos_low_sum[LOW_W];
@@ -534,6 +598,9 @@ module warp
   logic        [1:0]           far_fetch_d;
   logic        [1:0][59:0]     near_data_d;
   logic        [1:0][59:0]     far_data_d;
+  logic        [1:0]           window_move;
+  logic        [1:0]           near_change;
+  logic        [1:0]           far_change;
 
   logic                        fetch_valid;
   logic        [1:0][2:0]      fetch_lane;
@@ -584,14 +651,19 @@ module warp
       far_data_d[i]    = far_fill ? line_word_data[i] : far_data[i];
       near_fetch_d[i]  = near_fetch[i] && !issued;
       far_fetch_d[i]   = far_fetch[i] && !(issued && !near_fetch[i]);
+      near_change[i]   = near_fill;
+      far_change[i]    = far_fill;
 
       // follow the next sample
-      if (enter && !(window_live[i] && place_word[i] == window_base[i])) begin
+      window_move[i] = enter && !(window_live[i] && place_word[i] == window_base[i]);
+
+      if (window_move[i]) begin
         if (window_live[i] && place_word[i] == far_addr) begin
           window_base_d[i] = far_addr;
           near_valid_d[i]  = far_valid_d[i];
           near_data_d[i]   = far_data_d[i];
           near_fetch_d[i]  = far_fetch_d[i];
+          near_change[i]   = 1'b1;
         end else begin
           window_base_d[i] = place_word[i];
           near_valid_d[i]  = 1'b0;
@@ -612,14 +684,12 @@ module warp
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_base <= '0;
       window_live <= '0;
       near_valid  <= '0;
       far_valid   <= '0;
       near_fetch  <= '0;
       far_fetch   <= '0;
     end else begin
-      window_base <= window_base_d;
       window_live <= window_live_d;
       near_valid  <= near_valid_d;
       far_valid   <= far_valid_d;
@@ -628,9 +698,54 @@ module warp
     end
   end
 
-  always_ff @(posedge clk) begin
+  // These registers load at every edge, but their next values differ only
+  // where the window moves or a word returns, and the gates pass just those
+  // edges.
+  logic window_load;
+  logic window_clk;
+  logic near_load;
+  logic near_clk;
+  logic far_load;
+  logic far_clk;
+
+  assign window_load = |window_move || !rst_n;
+  assign near_load   = |near_change;
+  assign far_load    = |far_change;
+
+  clock_gate u_window_clock_gate (
+    .clk         (clk),
+    .enable      (window_load),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  clock_gate u_near_clock_gate (
+    .clk         (clk),
+    .enable      (near_load),
+    .test_enable (scan_en),
+    .gclk        (near_clk)
+  );
+
+  clock_gate u_far_clock_gate (
+    .clk         (clk),
+    .enable      (far_load),
+    .test_enable (scan_en),
+    .gclk        (far_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n)
+      window_base <= '0;
+    else
+      window_base <= window_base_d;
+  end
+
+  always_ff @(posedge near_clk) begin
     near_data <= near_data_d;
-    far_data  <= far_data_d;
+  end
+
+  always_ff @(posedge far_clk) begin
+    far_data <= far_data_d;
   end
 
   // ========================================================================
@@ -700,22 +815,36 @@ module warp
   logic        [5:0]           pick_fx;
   logic        [1:0][9:0]      pick_a;
   logic        [1:0][9:0]      pick_b;
+  logic                        pick_load;
+  logic                        pick_clk;
+
+  assign pick_load = fetch_take || !rst_n;
+
+  clock_gate u_pick_clock_gate (
+    .clk         (clk),
+    .enable      (pick_load),
+    .test_enable (scan_en),
+    .gclk        (pick_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       pick_valid <= 1'b0;
+    else
+      pick_valid <= fetch_take;
+  end
+
+  always_ff @(posedge pick_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pick_first <= 1'b0;
       pick_fx    <= '0;
       pick_a     <= '0;
       pick_b     <= '0;
-    end else begin
-      pick_valid <= fetch_take;
-      if (fetch_take) begin
-        pick_first <= fetch_first;
-        pick_fx    <= fetch_fx;
-        pick_a     <= sample_a;
-        pick_b     <= sample_b;
-      end
+    end else if (fetch_take) begin
+      pick_first <= fetch_first;
+      pick_fx    <= fetch_fx;
+      pick_a     <= sample_a;
+      pick_b     <= sample_b;
     end
   end
 
@@ -831,6 +960,7 @@ module warp
   logic        [2:0]           in_flight;
   logic                        buffer_pop;
   logic                        out_load;
+  logic                        buffer_clk;
 
   assign in_flight  = 3'(pick_valid) + 3'(diff_valid) + 3'(radial_valid) + 3'(angular_valid)
                     + 3'(product_valid);
@@ -839,7 +969,14 @@ module warp
   assign buffer_pop = out_load && buffer_count != 4'd0;
   assign out_fire   = vout_valid && vout_ready;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_buffer_clock_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gclk        (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (product_valid)
       buffer_store[buffer_write] <= {product_first, warped};
   end
