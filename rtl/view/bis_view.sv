@@ -242,6 +242,7 @@ module bis_view
   resampler u_resampler (
     .clk          (clk_core),
     .rst_n        (datapath_rst_n),
+    .scan_en      (scan_en),
     .flush        (!cam_run),
     .pix_valid    (pix_valid),
     .pix_ready    (pix_ready),

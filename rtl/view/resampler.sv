@@ -7,6 +7,7 @@ module resampler
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   flush,
 
   // camera FIFO read half
@@ -97,6 +98,7 @@ module resampler
   logic [5:0]       put_lanes;
   logic [59:0]      put_data;
   logic             put;
+  logic             line_start;
   logic             word_done;
   logic             line_done;
   logic [2:0]       slot;
@@ -128,14 +130,39 @@ module resampler
   end
 
   // partial line
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic partial_load;
+  logic partial_clk;
+  logic tag_load;
+  logic tag_clk;
+
+  // A gate ahead of registers with a reset also opens during the reset,
+  // because a reset that starts low without a falling edge acts in
+  // simulation only at clock edges.
+  assign line_start   = pop && first;
+  assign partial_load = flush || put || !rst_n;
+  assign tag_load     = line_start || !rst_n;
+
+  clock_gate u_partial_clock_gate (
+    .clk         (clk),
+    .enable      (partial_load),
+    .test_enable (scan_en),
+    .gclk        (partial_clk)
+  );
+
+  clock_gate u_tag_clock_gate (
+    .clk         (clk),
+    .enable      (tag_load),
+    .test_enable (scan_en),
+    .gclk        (tag_clk)
+  );
+
+  always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_line    <= 1'b0;
       pix_count  <= '0;
       word       <= '0;
       lane       <= '0;
       lanes_held <= '0;
-      line_tag   <= '0;
     end else if (flush) begin
       in_line    <= 1'b0;
       pix_count  <= '0;
@@ -143,12 +170,10 @@ module resampler
       lane       <= '0;
       lanes_held <= '0;
     end else begin
-      if (pop && first) begin
-        in_line  <= 1'b1;
-        line_tag <= tag_base;
-      end else if (line_done) begin
-        in_line  <= 1'b0;
-      end
+      if (line_start)
+        in_line <= 1'b1;
+      else if (line_done)
+        in_line <= 1'b0;
 
       if (put) begin
         pix_count  <= first ? 9'd1 : pix_count + 9'd1;
@@ -159,28 +184,62 @@ module resampler
     end
   end
 
+  // The flush leaves the tag, which the next first pixel replaces.
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n)
+      line_tag <= '0;
+    else if (line_start)
+      line_tag <= tag_base;
+  end
+
   // line store write port
+  logic word_load;
+  logic word_clk;
+  logic pack_clk;
+
+  assign word_load = word_done || !rst_n;
+
+  clock_gate u_word_clock_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  clock_gate u_pack_clock_gate (
+    .clk         (clk),
+    .enable      (put),
+    .test_enable (scan_en),
+    .gclk        (pack_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       wr_valid <= 1'b0;
+    else
+      wr_valid <= word_done;
+  end
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
       wr_bank  <= 1'b0;
       wr_addr  <= '0;
       wr_lanes <= '0;
-    end else begin
-      wr_valid <= word_done;
-      if (word_done) begin
-        wr_bank  <= slot[0];
-        wr_addr  <= put_word;
-        wr_lanes <= put_lanes;
-      end
+    end else if (word_done) begin
+      wr_bank  <= slot[0];
+      wr_addr  <= put_word;
+      wr_lanes <= put_lanes;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (put)
-      pack <= put_data;
+  always_ff @(posedge word_clk) begin
     if (word_done)
       wr_data <= put_data;
+  end
+
+  always_ff @(posedge pack_clk) begin
+    if (put)
+      pack <= put_data;
   end
 
   assign write_active = in_line;
@@ -203,10 +262,21 @@ module resampler
   logic [2:0]       tag_valid;
   logic [ENC_W-1:0] span_new;
   logic [ENC_W-1:0] span_old;
+  logic             lines_load;
+  logic             lines_clk;
+
+  assign lines_load = line_done || !rst_n;
+
+  clock_gate u_lines_clock_gate (
+    .clk         (clk),
+    .enable      (lines_load),
+    .test_enable (scan_en),
+    .gclk        (lines_clk)
+  );
 
   // Spans between neighbouring tags are formed as each line completes, so
   // the decision only selects one.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lines_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot      <= '0;
       tag_valid <= '0;
@@ -283,6 +353,10 @@ module resampler
   logic [4:0]           quotient;
   logic                 held_ready;
   logic                 publish;
+  logic                 decide_load;
+  logic                 decide_clk;
+  logic                 result_load;
+  logic                 result_clk;
 
   assign row_moved = row_pos != seen_row;
   assign restart   = row_moved || line_done || (busy_seen && !warp_busy);
@@ -317,13 +391,28 @@ module resampler
                         - HIGH_W'(trial_borrow);
   assign quotient_bit   = !trial_high[HIGH_W-1];
 
+  assign decide_load = restart || decide != SETTLED || !rst_n;
+
+  clock_gate u_decide_clock_gate (
+    .clk         (clk),
+    .enable      (decide_load),
+    .test_enable (scan_en),
+    .gclk        (decide_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      busy_seen <= 1'b0;
+    else
+      busy_seen <= warp_busy;
+  end
+
+  always_ff @(posedge decide_clk or negedge rst_n) begin
     if (!rst_n) begin
       // Decide once after reset too: row_pos may already equal the reset
       // value of seen_row (row 0), and then no move would start a decision.
       decide        <= COMPARE;
       seen_row      <= '0;
-      busy_seen     <= 1'b0;
       divide_step   <= '0;
       divide_high   <= 1'b0;
       before_new    <= 1'b0;
@@ -339,8 +428,6 @@ module resampler
       trial_borrow  <= 1'b0;
       quotient      <= '0;
     end else begin
-      busy_seen <= warp_busy;
-
       if (restart) begin
         decide   <= COMPARE;
         seen_row <= row_pos;
@@ -389,7 +476,16 @@ module resampler
   assign publish   = !restart && decide == DIVIDE && divide_high && divide_step == 3'd0;
   assign row_start = row_go && held_ready && !warp_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign result_load = row_start || restart || publish || !rst_n;
+
+  clock_gate u_result_clock_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_ready <= 1'b0;
       old_slot   <= '0;
