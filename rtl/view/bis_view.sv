@@ -287,6 +287,7 @@ module bis_view
   line_store u_line_store (
     .clk        (clk_core),
     .rst_n      (datapath_rst_n),
+    .scan_en    (scan_en),
     .wr_valid   (wr_valid),
     .wr_bank    (wr_bank),
     .wr_addr    (wr_addr),

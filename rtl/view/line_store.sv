@@ -5,6 +5,7 @@
 module line_store (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // writer
   input  logic              wr_valid,
@@ -37,6 +38,9 @@ module line_store (
   logic [1:0]                        read_here;
   logic [READ_STAGES-1:0][1:0]       read_pipe;
   logic [READ_STAGES-1:0][1:0][7:0]  addr_pipe;
+  logic                              address_load;
+  logic                              address_clk;
+  logic                              write_clk;
 
   // ========================================================================
   // Arbiter
@@ -57,15 +61,34 @@ module line_store (
   // Port registers
   // ========================================================================
 
+  // The address gate also opens during the reset, because a reset that
+  // starts low without a falling edge acts in simulation only at clock edges.
+  assign address_load = |(write_here | read_here) || !rst_n;
+
+  clock_gate u_address_clock_gate (
+    .clk         (clk),
+    .enable      (address_load),
+    .test_enable (scan_en),
+    .gclk        (address_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_enable <= '0;
       mem_write  <= '0;
-      mem_addr   <= '0;
     end else begin
       for (int m = 0; m < 2; m++) begin
         mem_enable[m] <= write_here[m] || read_here[m];
         mem_write[m]  <= write_here[m];
+      end
+    end
+  end
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_addr <= '0;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
         if (write_here[m])
           mem_addr[m] <= wr_addr;
         else if (read_here[m])
@@ -78,7 +101,14 @@ module line_store (
   logic [59:0] write_data;
   logic [5:0]  write_lanes;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_write_clock_gate (
+    .clk         (clk),
+    .enable      (wr_valid),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (wr_valid) begin
       write_data  <= wr_data;
       write_lanes <= wr_lanes;
