@@ -163,6 +163,7 @@ module bis_view
   view_regs u_regs (
     .clk         (clk_free),
     .rst_n       (regs_rst_n),
+    .scan_en     (scan_en),
     .cfg_wr      (cfg_wr),
     .cfg_addr    (cfg_addr),
     .cfg_wdata   (cfg_wdata),

@@ -5,6 +5,7 @@
 module view_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cfg_wr,
   input  logic [5:0]  cfg_addr,
   input  logic [15:0] cfg_wdata,
@@ -21,7 +22,23 @@ module view_regs (
   localparam logic [5:0] ADDR_CENTRE      = 6'h03;
   localparam logic [5:0] ADDR_GRID_OFFSET = 6'h04;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic config_load;
+  logic config_clk;
+
+  // The gate also opens during the reset, because a reset that starts low
+  // without a falling edge acts in simulation only at clock edges.
+  assign config_load = cfg_wr && (cfg_addr == ADDR_K0 || cfg_addr == ADDR_K1 || cfg_addr == ADDR_K2
+                                  || cfg_addr == ADDR_CENTRE || cfg_addr == ADDR_GRID_OFFSET)
+                     || !rst_n;
+
+  clock_gate u_config_clock_gate (
+    .clk         (clk),
+    .enable      (config_load),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       k0          <= 16'h0000;
       k1          <= 16'h0000;
