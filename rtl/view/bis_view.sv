@@ -178,11 +178,25 @@ module bis_view
   // Encoder position
   // ========================================================================
 
-  // The copy runs on the ungated clock and only rst_n clears it, so a line
-  // that starts right after a datapath reset still gets the last position.
+  // The copy runs behind its own gate on the ungated clock, and only rst_n
+  // clears it, so a line that starts right after a datapath reset still gets
+  // the last position.
   logic [ENC_W-1:0] enc_held;
+  logic             encoder_load;
+  logic             encoder_clk;
 
-  always_ff @(posedge clk_free or negedge regs_rst_n) begin
+  // The gate also opens during the reset, because a reset that starts low
+  // without a falling edge acts in simulation only at clock edges.
+  assign encoder_load = enc_tick || !regs_rst_n;
+
+  clock_gate u_encoder_clock_gate (
+    .clk         (clk_free),
+    .enable      (encoder_load),
+    .test_enable (scan_en),
+    .gclk        (encoder_clk)
+  );
+
+  always_ff @(posedge encoder_clk or negedge regs_rst_n) begin
     if (!regs_rst_n)
       enc_held <= '0;
     else if (enc_tick)
