@@ -163,6 +163,7 @@ module bis_view
   view_regs u_regs (
     .clk         (clk_free),
     .rst_n       (regs_rst_n),
+    .scan_en     (scan_en),
     .cfg_wr      (cfg_wr),
     .cfg_addr    (cfg_addr),
     .cfg_wdata   (cfg_wdata),
@@ -177,11 +178,25 @@ module bis_view
   // Encoder position
   // ========================================================================
 
-  // The copy runs on the ungated clock and only rst_n clears it, so a line
-  // that starts right after a datapath reset still gets the last position.
+  // The copy runs behind its own gate on the ungated clock, and only rst_n
+  // clears it, so a line that starts right after a datapath reset still gets
+  // the last position.
   logic [ENC_W-1:0] enc_held;
+  logic             encoder_load;
+  logic             encoder_clk;
 
-  always_ff @(posedge clk_free or negedge regs_rst_n) begin
+  // The gate also opens during the reset, because a reset that starts low
+  // without a falling edge acts in simulation only at clock edges.
+  assign encoder_load = enc_tick || !regs_rst_n;
+
+  clock_gate u_encoder_clock_gate (
+    .clk         (clk_free),
+    .enable      (encoder_load),
+    .test_enable (scan_en),
+    .gclk        (encoder_clk)
+  );
+
+  always_ff @(posedge encoder_clk or negedge regs_rst_n) begin
     if (!regs_rst_n)
       enc_held <= '0;
     else if (enc_tick)
@@ -242,6 +257,7 @@ module bis_view
   resampler u_resampler (
     .clk          (clk_core),
     .rst_n        (datapath_rst_n),
+    .scan_en      (scan_en),
     .flush        (!cam_run),
     .pix_valid    (pix_valid),
     .pix_ready    (pix_ready),
@@ -286,6 +302,7 @@ module bis_view
   line_store u_line_store (
     .clk        (clk_core),
     .rst_n      (datapath_rst_n),
+    .scan_en    (scan_en),
     .wr_valid   (wr_valid),
     .wr_bank    (wr_bank),
     .wr_addr    (wr_addr),
@@ -335,6 +352,7 @@ module bis_view
   warp u_warp (
     .clk          (clk_core),
     .rst_n        (datapath_rst_n),
+    .scan_en      (scan_en),
     .row_start    (row_start),
     .k0           (k0),
     .k1           (k1),
