@@ -694,6 +694,7 @@ module odell_bis
   seam_search u_seam0 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .row_go     (row_go),
     .step_valid (step_valid),
     .step_x     (step_x),
@@ -707,6 +708,7 @@ module odell_bis
   seam_search u_seam1 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .row_go     (row_go),
     .step_valid (step_valid),
     .step_x     (step_x),
@@ -720,6 +722,7 @@ module odell_bis
   seam_search u_seam2 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .row_go     (row_go),
     .step_valid (step_valid),
     .step_x     (step_x),

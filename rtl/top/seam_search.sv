@@ -9,6 +9,7 @@ module seam_search
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             row_go,
   input  logic             step_valid,
   input  logic [9:0]       step_x,
@@ -53,6 +54,13 @@ module seam_search
   logic                          best_tie;
   logic                          beats_margin;
 
+  // clock gates
+  logic                          line_shift;
+  logic                          sum_load;
+  logic                          clk_line;
+  logic                          clk_sum;
+  logic                          clk_best;
+
   // ========================================================================
   // Right view's overlap
   // ========================================================================
@@ -62,8 +70,16 @@ module seam_search
   // Rp[j + k - HALF] when the left pixel j arrives.
   assign right_pass = step_valid && step_x < 10'(OVERLAP);
   assign left_pass  = step_valid && step_x >= 10'(FIRST_X) && step_x <= 10'(LAST_X);
+  assign line_shift = right_pass || left_pass;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_line_clock_gate (
+    .clk         (clk),
+    .enable      (line_shift),
+    .test_enable (scan_en),
+    .gclk        (clk_line)
+  );
+
+  always_ff @(posedge clk_line) begin
     if (right_pass || left_pass) begin
       right_line <= {right_pix, right_line[OVERLAP-1:1]};
     end
@@ -108,9 +124,18 @@ module seam_search
     end
   end
 
+  assign sum_load = row_go_q || diff_valid || scan_active;
+
+  clock_gate u_sum_clock_gate (
+    .clk         (clk),
+    .enable      (sum_load),
+    .test_enable (scan_en),
+    .gclk        (clk_sum)
+  );
+
   // After the last term the sums shift down one lane per cycle past a
   // single comparator.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_sum) begin
     if (row_go_q) begin
       sad <= '0;
     end else if (diff_valid) begin
@@ -142,7 +167,14 @@ module seam_search
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_best_clock_gate (
+    .clk         (clk),
+    .enable      (scan_active),
+    .test_enable (scan_en),
+    .gclk        (clk_best)
+  );
+
+  always_ff @(posedge clk_best) begin
     if (scan_active) begin
       if (scan_lane == '0) begin
         best_sad  <= sad[0];
