@@ -755,6 +755,7 @@ module odell_bis
   row_out u_row_out (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .host_down    (host_down),
     .row_done     (row_done),
     .done_slot    (done_slot),

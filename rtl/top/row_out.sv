@@ -7,6 +7,7 @@ module row_out
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      host_down,
   input  logic                      row_done,
   input  logic [2:0]                done_slot,
@@ -101,15 +102,41 @@ module row_out
   logic [6:0]                bits_added;
   logic [ACC_W-1:0]          acc_added;
 
+  // clock gates
+  logic                      queue_move;
+  logic                      state_load;
+  logic                      read_load;
+  logic                      clk_queue;
+  logic                      clk_queue_pointer;
+  logic                      clk_row;
+  logic                      clk_state;
+  logic                      clk_read;
+  logic                      clk_return;
+
   // ========================================================================
   // Finished row queue
   // ========================================================================
 
   // Six entries suffice because each queued row holds one of the six strip
   // rows.
-  assign queue_pop = state == IDLE && queue_count != '0;
+  assign queue_pop  = state == IDLE && queue_count != '0;
+  assign queue_move = row_done || queue_pop;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_queue_clock_gate (
+    .clk         (clk),
+    .enable      (row_done),
+    .test_enable (scan_en),
+    .gclk        (clk_queue)
+  );
+
+  clock_gate u_queue_pointer_clock_gate (
+    .clk         (clk),
+    .enable      (queue_move),
+    .test_enable (scan_en),
+    .gclk        (clk_queue_pointer)
+  );
+
+  always_ff @(posedge clk_queue) begin
     if (row_done) begin
       queue_slot[queue_tail]    <= done_slot;
       queue_row[queue_tail]     <= done_row;
@@ -118,7 +145,7 @@ module row_out
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_queue_pointer or negedge rst_n) begin
     if (!rst_n) begin
       queue_head  <= '0;
       queue_tail  <= '0;
@@ -167,7 +194,14 @@ module row_out
 
   assign row_end = state == SEND && pop && words_out == LAST_OUT;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_row_clock_gate (
+    .clk         (clk),
+    .enable      (queue_pop),
+    .test_enable (scan_en),
+    .gclk        (clk_row)
+  );
+
+  always_ff @(posedge clk_row) begin
     if (queue_pop) begin
       row_slot    <= queue_slot[queue_head];
       row_num     <= queue_row[queue_head];
@@ -176,10 +210,20 @@ module row_out
     end
   end
 
+  assign state_load = slot_free || queue_pop || state == HEAD || (state == SEND && host_down) || row_end
+                   || (state == CUT && in_flight == '0) || (rd_valid && return_last);
+
+  clock_gate u_state_clock_gate (
+    .clk         (clk),
+    .enable      (state_load),
+    .test_enable (scan_en),
+    .gclk        (clk_state)
+  );
+
   // The slot goes back after its last read has returned. While the host
   // domain is down, queued rows are freed one a cycle and a cut row once
   // its reads in flight have returned.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_state or negedge rst_n) begin
     if (!rst_n) begin
       state     <= IDLE;
       slot_held <= 1'b0;
@@ -246,7 +290,18 @@ module row_out
   assign return_short = return_word == LAST_WORD;
   assign return_last  = return_short && return_bank == LAST_BANK;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A grant needs a request, so rd_req stands in for the grant, which comes
+  // late from the bank arbiters.
+  assign read_load = state == HEAD || (state != SEND && reading) || rd_req || rd_valid;
+
+  clock_gate u_read_clock_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gclk        (clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_n) begin
     if (!rst_n) begin
       reading     <= 1'b0;
       rd_bank     <= '0;
@@ -303,7 +358,14 @@ module row_out
   assign raw_push = rd_valid && state == SEND && !host_down;
   assign raw_word = return_short ? RAW_W'(rd_data[SHORT_W-1:0]) : rd_data[RAW_W-1:0];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_return_clock_gate (
+    .clk         (clk),
+    .enable      (raw_push),
+    .test_enable (scan_en),
+    .gclk        (clk_return)
+  );
+
+  always_ff @(posedge clk_return) begin
     if (raw_push) begin
       raw_data[raw_tail]  <= raw_word;
       raw_short[raw_tail] <= return_short;
