@@ -643,6 +643,7 @@ module odell_bis
   strip_store u_strip_store (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .row_go        (row_go),
     .row_num       (row_pos),
     .present       (present),

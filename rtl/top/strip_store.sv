@@ -7,6 +7,7 @@ module strip_store
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // row release
   input  logic                              row_go,
@@ -105,6 +106,9 @@ module strip_store
   logic [BANKS-1:0][8:0]                    write_word;
   logic [BANKS-1:0][WORD_PIX-1:0]           write_lanes;
 
+  // clock gates
+  logic                                     clk_row;
+
   // ========================================================================
   // Row state
   // ========================================================================
@@ -132,7 +136,14 @@ module strip_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_row_clock_gate (
+    .clk         (clk),
+    .enable      (row_go),
+    .test_enable (scan_en),
+    .gclk        (clk_row)
+  );
+
+  always_ff @(posedge clk_row) begin
     if (row_go) begin
       slot_row    <= slot;
       slot_base   <= 9'(slot) * 9'(BANK_WORDS);
@@ -140,6 +151,9 @@ module strip_store
       fill_row    <= fill;
       offsets_row <= offsets;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (take) begin
       step_x <= x_head;
     end
