@@ -9,6 +9,7 @@ module blend
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // row release
   input  logic                  row_go,
@@ -160,6 +161,14 @@ module blend
   logic [1:0][WORD_PIX-1:0]      word_valid;
   logic [1:0][WORD_PIX-1:0][PIX_W-1:0] word_data;
 
+  // clock gates
+  logic                          step_load;
+  logic                          word_load;
+  logic                          clk_buffer;
+  logic                          clk_step;
+  logic                          clk_port;
+  logic                          clk_word;
+
   // ========================================================================
   // View port
   // ========================================================================
@@ -241,7 +250,14 @@ module blend
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_buffer_clock_gate (
+    .clk         (clk),
+    .enable      (fifo_push),
+    .test_enable (scan_en),
+    .gclk        (clk_buffer)
+  );
+
+  always_ff @(posedge clk_buffer) begin
     if (fifo_push) begin
       fifo_mem[fifo_wr_ptr] <= {in_first, in_pix};
     end
@@ -338,7 +354,18 @@ module blend
   // Step position
   // ========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // take comes from the lockstep decision over all four views, late in the
+  // cycle for a gate enable, and so do the port and word gates below.
+  assign step_load = row_go_q || take;
+
+  clock_gate u_step_clock_gate (
+    .clk         (clk),
+    .enable      (step_load),
+    .test_enable (scan_en),
+    .gclk        (clk_step)
+  );
+
+  always_ff @(posedge clk_step or negedge rst_n) begin
     if (!rst_n) begin
       streaming <= 1'b0;
       x_head    <= '0;
@@ -392,7 +419,14 @@ module blend
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_port_clock_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (clk_port)
+  );
+
+  always_ff @(posedge clk_port) begin
     if (take) begin
       p_pix    <= self ? head_pix : fill_row;
       p_act    <= act;
@@ -484,7 +518,18 @@ module blend
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A read starts only on a grant of rd_req, so the request stands in for
+  // the grant, which comes late from the bank arbiters.
+  assign word_load = (take && first) || rd_req || c_valid || rd_load;
+
+  clock_gate u_word_clock_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gclk        (clk_word)
+  );
+
+  always_ff @(posedge clk_word) begin
     for (int r = 0; r < 2; r++) begin
       if (claim[r]) begin
         word_bank[r]  <= bank;

@@ -493,6 +493,7 @@ module odell_bis
   ) u_blend0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .row_go      (row_go),
     .row_present (present[0]),
     .present_row (present_row),
@@ -530,6 +531,7 @@ module odell_bis
   ) u_blend1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .row_go      (row_go),
     .row_present (present[1]),
     .present_row (present_row),
@@ -567,6 +569,7 @@ module odell_bis
   ) u_blend2 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .row_go      (row_go),
     .row_present (present[2]),
     .present_row (present_row),
@@ -604,6 +607,7 @@ module odell_bis
   ) u_blend3 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .row_go      (row_go),
     .row_present (present[3]),
     .present_row (present_row),
