@@ -790,7 +790,8 @@ module odell_bis
     .host_rst_n  (host_domain_rst_n),
     .strip_data  (strip_data),
     .strip_valid (strip_valid),
-    .strip_ready (strip_ready)
+    .strip_ready (strip_ready),
+    .scan_en     (scan_en)
   );
 
 endmodule

@@ -14,7 +14,8 @@ module out_fifo
   input  logic        host_rst_n,
   output logic [31:0] strip_data,
   output logic        strip_valid,
-  input  logic        strip_ready
+  input  logic        strip_ready,
+  input  logic        scan_en
 );
 
   // Four words in flight or waiting cover the three-cycle read loop (issue,
@@ -46,6 +47,11 @@ module out_fifo
   logic        from_ram;
   logic        load_out;
   logic        queue_push;
+
+  // clock gates
+  logic        spare_load;
+  logic        clk_spare;
+  logic        clk_queue;
 
   // ========================================================================
   // Pointers and storage
@@ -109,6 +115,18 @@ module out_fifo
     if (advance) begin
       word_data <= spare_valid ? spare_data : wr_data;
     end
+  end
+
+  assign spare_load = !advance && accept;
+
+  clock_gate u_spare_clock_gate (
+    .clk         (core_clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gclk        (clk_spare)
+  );
+
+  always_ff @(posedge clk_spare) begin
     if (!advance && accept) begin
       spare_data <= wr_data;
     end
@@ -140,7 +158,14 @@ module out_fifo
   assign queue_push = ram_valid && !from_ram;
 
   // prefetch queue
-  always_ff @(posedge host_clk) begin
+  clock_gate u_queue_clock_gate (
+    .clk         (host_clk),
+    .enable      (queue_push),
+    .test_enable (scan_en),
+    .gclk        (clk_queue)
+  );
+
+  always_ff @(posedge clk_queue) begin
     if (queue_push) begin
       queue_data[queue_tail] <= ram_data;
     end
