@@ -355,8 +355,11 @@ module blend
   // ========================================================================
 
   // take comes from the lockstep decision over all four views, late in the
-  // cycle for a gate enable, and so do the port and word gates below.
-  assign step_load = row_go_q || take;
+  // cycle for a gate enable, and so do the port and word gates below. The
+  // gate stays open while rst_n is low, so that the step registers are
+  // cleared on the clock edges of the reset as before, also where rst_n
+  // shows no falling edge.
+  assign step_load = row_go_q || take || !rst_n;
 
   clock_gate u_step_clock_gate (
     .clk         (clk),

@@ -119,8 +119,11 @@ module row_out
 
   // Six entries suffice because each queued row holds one of the six strip
   // rows.
+  // The gates of registers with a reset stay open while rst_n is low, so
+  // that they are cleared on the clock edges of the reset as before, also
+  // where rst_n shows no falling edge.
   assign queue_pop  = state == IDLE && queue_count != '0;
-  assign queue_move = row_done || queue_pop;
+  assign queue_move = row_done || queue_pop || !rst_n;
 
   clock_gate u_queue_clock_gate (
     .clk         (clk),
@@ -211,7 +214,7 @@ module row_out
   end
 
   assign state_load = slot_free || queue_pop || state == HEAD || (state == SEND && host_down) || row_end
-                   || (state == CUT && in_flight == '0) || (rd_valid && return_last);
+                   || (state == CUT && in_flight == '0) || (rd_valid && return_last) || !rst_n;
 
   clock_gate u_state_clock_gate (
     .clk         (clk),
@@ -292,7 +295,7 @@ module row_out
 
   // A grant needs a request, so rd_req stands in for the grant, which comes
   // late from the bank arbiters.
-  assign read_load = state == HEAD || (state != SEND && reading) || rd_req || rd_valid;
+  assign read_load = state == HEAD || (state != SEND && reading) || rd_req || rd_valid || !rst_n;
 
   clock_gate u_read_clock_gate (
     .clk         (clk),
