@@ -13,6 +13,7 @@ module cfg_rx
   input  logic             clk,
   input  logic             rst_n,
   input  logic             core_rst_n,
+  input  logic             scan_en,
   output logic [VIEWS-1:0] view_cfg_wr,
   output logic [5:0]       cfg_addr,
   output logic [15:0]      cfg_wdata,
@@ -56,6 +57,12 @@ module cfg_rx
   logic [15:0]      write_data;
   logic [VIEWS-1:0] write_views;
 
+  // clock gates
+  logic             spare_load;
+  logic             register_load;
+  logic             clk_spare;
+  logic             clk_register;
+
   // ========================================================================
   // Host side input stage
   // ========================================================================
@@ -86,6 +93,18 @@ module cfg_rx
     if (advance) begin
       word_data <= spare_valid ? spare_data : cfg_data;
     end
+  end
+
+  assign spare_load = !advance && accept;
+
+  clock_gate u_spare_clock_gate (
+    .clk         (host_clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gclk        (clk_spare)
+  );
+
+  always_ff @(posedge clk_spare) begin
     if (!advance && accept) begin
       spare_data <= cfg_data;
     end
@@ -172,8 +191,20 @@ module cfg_rx
     end
   end
 
+  // view_cfg_wr also loads as it falls back to zero. The gate stays open
+  // while rst_n is low, so that the registers are cleared on the clock
+  // edges of the reset as before, also where rst_n shows no falling edge.
+  assign register_load = write_valid || view_cfg_wr != '0 || !rst_n;
+
+  clock_gate u_register_clock_gate (
+    .clk         (clk),
+    .enable      (register_load),
+    .test_enable (scan_en),
+    .gclk        (clk_register)
+  );
+
   // A host domain reset keeps these registers, which only rst_n clears.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_register or negedge rst_n) begin
     if (!rst_n) begin
       view_cfg_wr <= '0;
       cfg_addr    <= '0;

@@ -250,6 +250,7 @@ module odell_bis
     .clk         (clk),
     .rst_n       (core_rst_n),
     .core_rst_n  (fifo_core_rst_n),
+    .scan_en     (scan_en),
     .view_cfg_wr (view_cfg_wr),
     .cfg_addr    (cfg_addr),
     .cfg_wdata   (cfg_wdata),
