@@ -742,6 +742,7 @@ module odell_bis
   seam_loop u_seam_loop (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .row_go        (row_go),
     .present       (present),
     .seam_ctrl     (seam_ctrl),

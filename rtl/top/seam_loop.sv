@@ -7,6 +7,7 @@ module seam_loop
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic                           row_go,
   input  logic [VIEWS-1:0]               present,
   input  logic [2:0]                     seam_ctrl,
@@ -34,13 +35,31 @@ module seam_loop
   logic signed [OFFSET_W:0]              limit;
   logic [SEAMS-1:0][OFFSET_W-1:0]        clamped;
 
+  // clock gates
+  logic                                  row_load;
+  logic                                  offset_load;
+  logic                                  clk_row;
+  logic                                  clk_offset;
+
   // ========================================================================
   // Row settings and present history
   // ========================================================================
 
+  // The gates stay open while rst_n is low, so that the registers are
+  // cleared on the clock edges of the reset as before, also where rst_n
+  // shows no falling edge.
+  assign row_load = row_go || !rst_n;
+
+  clock_gate u_row_clock_gate (
+    .clk         (clk),
+    .enable      (row_load),
+    .test_enable (scan_en),
+    .gclk        (clk_row)
+  );
+
   // Before the first row after reset there is no earlier row that could
   // have missed a view, so the history starts with every view present.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_row or negedge rst_n) begin
     if (!rst_n) begin
       seen_now    <= '1;
       seen_last   <= '1;
@@ -52,7 +71,7 @@ module seam_loop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_row) begin
     if (row_go) begin
       loop_on    <= seam_ctrl[0];
       gain       <= seam_ctrl[2:1];
@@ -85,7 +104,16 @@ module seam_loop
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign offset_load = row_go || update || !rst_n;
+
+  clock_gate u_offset_clock_gate (
+    .clk         (clk),
+    .enable      (offset_load),
+    .test_enable (scan_en),
+    .gclk        (clk_offset)
+  );
+
+  always_ff @(posedge clk_offset or negedge rst_n) begin
     if (!rst_n) begin
       offset        <= '0;
       offsets_ready <= 1'b1;
