@@ -469,6 +469,7 @@ module odell_bis
   row_sched u_row_sched (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .live          (live),
     .row_ready     (row_ready),
     .row_skip      (row_skip),

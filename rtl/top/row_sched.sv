@@ -7,6 +7,7 @@ module row_sched
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [VIEWS-1:0] live,
   input  logic [VIEWS-1:0] row_ready,
   input  logic [VIEWS-1:0] row_skip,
@@ -51,6 +52,10 @@ module row_sched
   logic                  enc_seen;
   logic                  resync_done;
   logic                  resync_first;
+
+  // clock gate
+  logic                  release_load;
+  logic                  clk_release;
 
   // ========================================================================
   // View flags
@@ -134,9 +139,21 @@ module row_sched
 
   assign resync_first = enc_seen && !resync_done;
 
+  // The gate stays open while rst_n is low, so that the registers take
+  // their reset values on the clock edges of the reset as before, also
+  // where rst_n shows no falling edge.
+  assign release_load = row_go || settle != '0 || decide || (streaming && blend_idle) || !rst_n;
+
+  clock_gate u_release_clock_gate (
+    .clk         (clk),
+    .enable      (release_load),
+    .test_enable (scan_en),
+    .gclk        (clk_release)
+  );
+
   // row_pos holds through the release and the whole stream, and moves to
   // the next row only once blend is idle again.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_release or negedge rst_n) begin
     if (!rst_n) begin
       row_pos   <= '0;
       row_go    <= 1'b0;
