@@ -250,6 +250,7 @@ module odell_bis
     .clk         (clk),
     .rst_n       (core_rst_n),
     .core_rst_n  (fifo_core_rst_n),
+    .scan_en     (scan_en),
     .view_cfg_wr (view_cfg_wr),
     .cfg_addr    (cfg_addr),
     .cfg_wdata   (cfg_wdata),
@@ -468,6 +469,7 @@ module odell_bis
   row_sched u_row_sched (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .live          (live),
     .row_ready     (row_ready),
     .row_skip      (row_skip),
@@ -493,6 +495,7 @@ module odell_bis
   ) u_blend0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .row_go      (row_go),
     .row_present (present[0]),
     .present_row (present_row),
@@ -530,6 +533,7 @@ module odell_bis
   ) u_blend1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .row_go      (row_go),
     .row_present (present[1]),
     .present_row (present_row),
@@ -567,6 +571,7 @@ module odell_bis
   ) u_blend2 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .row_go      (row_go),
     .row_present (present[2]),
     .present_row (present_row),
@@ -604,6 +609,7 @@ module odell_bis
   ) u_blend3 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .row_go      (row_go),
     .row_present (present[3]),
     .present_row (present_row),
@@ -643,6 +649,7 @@ module odell_bis
   strip_store u_strip_store (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .row_go        (row_go),
     .row_num       (row_pos),
     .present       (present),
@@ -694,6 +701,7 @@ module odell_bis
   seam_search u_seam0 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .row_go     (row_go),
     .step_valid (step_valid),
     .step_x     (step_x),
@@ -707,6 +715,7 @@ module odell_bis
   seam_search u_seam1 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .row_go     (row_go),
     .step_valid (step_valid),
     .step_x     (step_x),
@@ -720,6 +729,7 @@ module odell_bis
   seam_search u_seam2 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .row_go     (row_go),
     .step_valid (step_valid),
     .step_x     (step_x),
@@ -733,6 +743,7 @@ module odell_bis
   seam_loop u_seam_loop (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .row_go        (row_go),
     .present       (present),
     .seam_ctrl     (seam_ctrl),
@@ -752,6 +763,7 @@ module odell_bis
   row_out u_row_out (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .host_down    (host_down),
     .row_done     (row_done),
     .done_slot    (done_slot),
@@ -781,7 +793,8 @@ module odell_bis
     .host_rst_n  (host_domain_rst_n),
     .strip_data  (strip_data),
     .strip_valid (strip_valid),
-    .strip_ready (strip_ready)
+    .strip_ready (strip_ready),
+    .scan_en     (scan_en)
   );
 
 endmodule
