@@ -10,7 +10,7 @@ from collections import Counter, defaultdict
 
 SPARE  = re.compile(r"spare_(r\d+c\d+)_([a-z0-9]+?)(?:_(\d+))?$")
 TIES   = ("tielo", "tiehi")
-SET    = re.compile(r"set\s+(spare_\w+)\s+(.*)$")
+SET    = re.compile(r"set\s+((?:spare|tie)_\w+|fanout_limit)\s+(.*)$")
 PLACED = re.compile(r"-\s+(\S+)\s+(\S+)(?:\s+\+\s+SOURCE\s+\w+)?"
                     r"(?:\s+\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+))?"
                     r"(?:\s+\+\s+(?:HALO|WEIGHT|REGION)\b[^+;]*)*\s*;$")
@@ -26,7 +26,7 @@ class InputError(Exception):
 # --------------------------------------------------------------------------
 
 def read_settings(paths):
-    """The spare_* settings of Tcl config files, plain or braced values."""
+    """The spare_*, tie_* and fanout_limit settings of Tcl config files, plain or braced values."""
     settings = {}
     for path in paths:
         with open(path) as handle:
@@ -52,7 +52,8 @@ def read_settings(paths):
 
 
 def targets_of(settings):
-    needed = ["spare_mix", "spare_islands", "spare_area_share", "spare_max_distance", "spare_high_pins"]
+    needed = ["spare_mix", "spare_islands", "spare_area_share", "spare_max_distance", "spare_high_pins",
+              "tie_low_cell", "tie_high_cell", "fanout_limit"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise InputError(f"no setting {', '.join(missing)}")
@@ -67,6 +68,8 @@ def targets_of(settings):
         "share": (low, high),
         "distance": float(settings["spare_max_distance"][0]),
         "high_pins": set(settings["spare_high_pins"]),
+        "tie_cells": {settings["tie_low_cell"][0]: "tielo", settings["tie_high_cell"][0]: "tiehi"},
+        "tie_fanout": int(settings["fanout_limit"][0]),
         "used": set(settings.get("spare_used", [])),
     }
 
@@ -216,9 +219,11 @@ def measure(args):
             raise InputError(f"spare {name} does not follow spare_<island>_<kind>[_<n>]")
         island, kind, _ = match.groups()
         expected = targets["kinds"].get(kind, (None,))[0]
-        if kind not in TIES and expected is None:
+        if kind in TIES:
+            expected = next(cell for cell, tie in targets["tie_cells"].items() if tie == kind)
+        if expected is None:
             faults.append(f"{name}: no kind {kind} in the mix")
-        elif kind not in TIES and master != expected:
+        elif master != expected:
             faults.append(f"{name}: {master}, not {expected}")
         islands[island].append(name)
         counts[kind] += 1
@@ -239,15 +244,22 @@ def measure(args):
         for inst, pin in pins:
             if inst in components and masters[components[inst][0]]["pins"].get(pin) == "OUTPUT":
                 drivers.setdefault(net, []).append(inst)
+    def own_tie(net, island, kind):
+        """Whether one tie cell of the island, of the given kind if named, drives the net alone."""
+        driver = drivers.get(net, [])
+        if len(driver) != 1 or not driver[0].startswith(f"spare_{island}_"):
+            return False
+        match = SPARE.match(driver[0])
+        return match is not None and match.group(2) in ((kind,) if kind else TIES)
+
     used = set()
     for island, names in islands.items():
-        ties = {f"spare_{island}_low", f"spare_{island}_high"}
         for name in names:
             if SPARE.match(name).group(2) in TIES:
                 continue
             for pin, direction in masters[components[name][0]]["pins"].items():
                 net = pins_of[name].get(pin)
-                if direction == "INPUT" and net not in ties:
+                if direction == "INPUT" and not own_tie(net, island, None):
                     used.add(name)
                 elif direction == "OUTPUT" and net is not None and len(nets.get(net, [])) > 1:
                     used.add(name)
@@ -264,7 +276,13 @@ def measure(args):
     print(f"{args.level}: {len(islands)} islands, {sum(counts.values())} spare cells, {len(used)} used")
     print(f"  {'kind':<6} {'cell':<18} {'count':>6} {'target':>7} {'used':>5} {'left':>5} {'target':>7}")
     wanted = {kind: count * targets["islands"] for kind, (_, count) in targets["kinds"].items()}
-    wanted.update({kind: targets["islands"] for kind in TIES})
+    # Each island needs as many tie cells of a polarity as its spares have
+    # inputs of it, tie_fanout to a cell.
+    for kind in TIES:
+        inputs = sum(count * sum(1 for pin, direction in masters[cell]["pins"].items()
+                                 if direction == "INPUT" and (pin in targets["high_pins"]) == (kind == "tiehi"))
+                     for cell, count in targets["kinds"].values() if cell in masters)
+        wanted[kind] = targets["islands"] * -(-inputs // targets["tie_fanout"])
     for kind, target in wanted.items():
         cell = ",".join(sorted(cells_of[kind])) or "-"
         left = counts[kind] - used_counts[kind]
@@ -289,14 +307,29 @@ def measure(args):
                 net = pins_of[name].get(pin)
                 kind = SPARE.match(name).group(2)
                 if direction == "INPUT":
-                    tie = f"spare_{island}_" + ("tiehi" if pin in targets["high_pins"] else "tielo")
-                    if net is None or drivers.get(net) != [tie]:
-                        faults.append(f"tie: {name}/{pin} is on {net}, not driven by {tie} alone")
+                    tie = "tiehi" if pin in targets["high_pins"] else "tielo"
+                    if net is None or not own_tie(net, island, tie):
+                        faults.append(f"tie: {name}/{pin} is on {net}, not driven by a {tie} of island {island} alone")
                     elif net not in strays and any(not inst.startswith(f"spare_{island}_") for inst, _ in nets[net]):
                         strays.add(net)
                         faults.append(f"tie: {net} reaches a cell outside island {island}")
                 elif direction == "OUTPUT" and kind not in TIES and net is not None and len(nets[net]) > 1:
                     faults.append(f"open: {name}/{pin} drives {net}")
+
+    # Fanout of every tie cell of the level, spare or not
+    loads = {}
+    for net, pins in nets.items():
+        for inst in drivers.get(net, []):
+            if components[inst][0] in targets["tie_cells"]:
+                loads[inst] = loads.get(inst, 0) + len(pins) - 1
+    if not loads:
+        raise InputError("no tie cell drives a net")
+    tie, fanout = max(sorted(loads.items()), key=lambda item: item[1])
+    print(f"  largest tie fanout {fanout} ({tie}) over {len(loads)} tie cells (limit {targets['tie_fanout']})")
+    if fanout > targets["tie_fanout"]:
+        over = sum(1 for count in loads.values() if count > targets["tie_fanout"])
+        faults.append(f"tie fanout: {tie} drives {fanout} inputs, over {targets['tie_fanout']}; "
+                      f"{over} tie cells over the limit")
 
     # Area share of the standard cells, fill left out
     def area(name):

@@ -79,6 +79,10 @@ set tie_low_pin     L_LO
 set lockup_cell     sg13g2_dllrq_1
 set scan_gate_cell  sg13g2_and2_1
 
+# The library's fanout limit, which the flow also keeps on tie nets, which
+# the timer passes over as constant
+set fanout_limit    8
+
 # Spare inputs that the island's tie-high cell holds, so that a spare flop
 # stays out of reset. Every other spare input is tied low.
 set spare_high_pins {RESET_B}

@@ -138,11 +138,11 @@ puts [format "Spares: %d islands on a grid of %d x %d cells of %.1f x %.1f um, %
 # Islands
 # --------------------------------------------------------------------------
 
-# Every spare input hangs on the island's tie-low or tie-high cell, never on
-# a rail, so that a change only cuts it loose, and every output is open.
-# Gates and tie nets are dont_touch, so no repair buffers or removes them.
-# The tie-low net holds more loads than the library's fanout limit, which
-# the timer passes over on a constant net, and repair then only warns. Flops
+# Every spare input hangs on a tie-low or tie-high cell of its own island,
+# never on a rail, so that a change only cuts it loose, and every output is
+# open. The inputs of each polarity are taken in order, fanout_limit to a
+# tie cell, so that no tie cell is over the library's fanout limit. Gates
+# and tie nets are dont_touch, so no repair buffers or removes them. Flops
 # stay free, since a dont_touch flop stops the clock tree builder. Their
 # clock is tied low, so they are on no tree, and no chain was stitched
 # through them.
@@ -150,17 +150,34 @@ set flop_masters [dict values $scan_twin]
 proc wider_first {first second} {
   expr {[[$second getMaster] getWidth] - [[$first getMaster] getWidth]}
 }
+
+# Tie cells of one island and polarity
+proc tie_inputs {island polarity iterms} {
+  upvar #0 block block db db fanout_limit fanout
+  upvar #0 tie_${polarity}_cell cell_name tie_${polarity}_pin pin_name
+  set kind [dict get {low tielo high tiehi} $polarity]
+  set ties {}
+  set count [expr {int(ceil([llength $iterms] / double($fanout)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set tie [odb::dbInst_create $block [$db findMaster $cell_name] spare_${island}_${kind}_$index]
+    set net [odb::dbNet_create $block spare_${island}_${polarity}_$index]
+    [$tie findITerm $pin_name] connect $net
+    foreach iterm [lrange $iterms [expr {$index * $fanout}] [expr {($index + 1) * $fanout - 1}]] {
+      $iterm connect $net
+    }
+    $net setDoNotTouch 1
+    lappend ties $tie
+  }
+  return $ties
+}
+
 set spares {}
+set tie_count 0
 foreach island $islands {
   lassign $island name x y
-  set low  [odb::dbNet_create $block spare_${name}_low]
-  set high [odb::dbNet_create $block spare_${name}_high]
-  set tie_low  [odb::dbInst_create $block [$db findMaster $tie_low_cell] spare_${name}_tielo]
-  set tie_high [odb::dbInst_create $block [$db findMaster $tie_high_cell] spare_${name}_tiehi]
-  [$tie_low findITerm $tie_low_pin] connect $low
-  [$tie_high findITerm $tie_high_pin] connect $high
-  set members [list $tie_low $tie_high]
-
+  set members {}
+  set low_inputs {}
+  set high_inputs {}
   foreach {kind master_name count} $spare_mix {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
@@ -170,11 +187,18 @@ foreach island $islands {
       set inst [odb::dbInst_create $block $master spare_${name}_${kind}_$index]
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
-        $iterm connect [expr {[[$iterm getMTerm] getName] in $spare_high_pins ? $high : $low}]
+        if {[[$iterm getMTerm] getName] in $spare_high_pins} {
+          lappend high_inputs $iterm
+        } else {
+          lappend low_inputs $iterm
+        }
       }
       lappend members $inst
     }
   }
+  set ties [concat [tie_inputs $name low $low_inputs] [tie_inputs $name high $high_inputs]]
+  incr tie_count [llength $ties]
+  lappend members {*}$ties
 
   # The cells start side by side, widest first, in a block of rows about as
   # wide as it is tall and centred on the site, and the legalizer fits them
@@ -201,8 +225,6 @@ foreach island $islands {
     }
     lappend spares [list $inst $x $y]
   }
-  $low setDoNotTouch 1
-  $high setDoNotTouch 1
 }
 global_connect
 
@@ -236,6 +258,7 @@ foreach spare $spares {
     set farthest [$inst getName]
   }
 }
+puts [format "Spares: %d tie cells, at most %d inputs on each" $tie_count $fanout_limit]
 puts [format "Spares: %d cells, the farthest %.1f um from its island's site (%s)" \
   [llength $spares] [expr {$spread / double($dbu)}] $farthest]
 if {$spread > $spare_spread * $dbu} {

@@ -145,9 +145,11 @@ def main():
         if not match:
             continue
         island, kind, _ = match.groups()
-        ties = {f"spare_{island}_low", f"spare_{island}_high"}
+        if kind in ("tielo", "tiehi"):
+            continue
+        ties = re.compile(rf"spare_{island}_(low|high)(_\d+)?$")
         cell = cells[master]
-        if any(pins.get(pin) not in ties for pin in cell.inputs()):
+        if any(not ties.match(pins.get(pin) or "") for pin in cell.inputs()):
             continue
         if any(pin in pins and design.loads.get(pins[pin]) for pin in cell.outputs()):
             continue
