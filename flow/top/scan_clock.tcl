@@ -5,17 +5,19 @@
 # Brings the shift arrival of scan_clk at a pin to a target, within half a
 # buffer, by buffers that stand before the pin and carry the given name.
 # Buffers are added while the pin is early, or the last ones taken out while
-# it is late, and the estimates are made anew after each change.
-proc delay_scan_clock {pin_name target location name estimate} {
+# it is late, and the estimates are made anew after each change. Pins given
+# as followers share the pin's net and its buffers.
+proc delay_scan_clock {pin_name target location name estimate {followers {}}} {
   upvar #0 shift_clock_buffer shift_clock_buffer
   set pin     [get_pins $pin_name]
+  set loads   [concat [list $pin] [get_pins $followers]]
   set arrival [clock_arrival $pin scan_clk shift_slow]
   set start   $arrival
   set step    0.1
   set delay   [expr {$arrival < $target}]
   while {$delay ? $arrival + $step / 2 < $target : $arrival - $step / 2 > $target} {
     if {$delay} {
-      set buffer [insert_buffer -buffer_cell $shift_clock_buffer -load_pins [list $pin] -location $location \
+      set buffer [insert_buffer -buffer_cell $shift_clock_buffer -load_pins $loads -location $location \
                     -buffer_name $name -net_name $name]
       set_dont_touch $buffer
     } else {
@@ -71,9 +73,14 @@ proc balance_host_scan_clock {estimate} {
 # reaches the partition's core_clk registers at the mean shift arrival of the
 # top's core_clk registers. Inside the partition scan_clk takes longer to
 # those registers than core_clk does, by its mux and tree.
+#
+# The lockup latches behind a partition's chains take scan_clk from the net
+# of the partition's scan_clk pin, behind its delay buffers, so that they
+# open and close with the partition's branch of the scan clock and load the
+# scan_clk port net no more.
 proc balance_view_scan_clock {estimate} {
   upvar #0 block block dbu dbu view_design view_design view_insertion_file view_insertion_file \
-           view_scan_offset view_scan_offset
+           view_scan_offset view_scan_offset view_chains view_chains
   source $view_insertion_file
   set insertion [lindex $view_insertion(scan_clk,core_clk) 2]
   set top_mean  [shift_mean core_clk]
@@ -84,10 +91,27 @@ proc balance_view_scan_clock {estimate} {
   }]
   foreach view $views {
     set name     [$view getName]
+    set view_net [[$view findITerm scan_clk] getNet]
+    set lockups  {}
+    dict for {bit entry} $view_chains {
+      if {[lindex $entry 0] ne $name} continue
+      set clock_buffer [$block findInst scan_lockup_${bit}_clock]
+      if {$clock_buffer eq "NULL"} {
+        error "Clock: no lockup clock buffer scan_lockup_${bit}_clock behind $name"
+      }
+      set input [$clock_buffer findITerm A]
+      if {[$input getNet] ne $view_net} {
+        $input disconnect
+        $input connect $view_net
+      }
+      lappend lockups scan_lockup_${bit}_clock/A
+    }
+    estimate_parasitics $estimate
+
     set target   [expr {$top_mean + $view_scan_offset - $insertion}]
     set box      [[$view findITerm scan_clk] getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu)}]]
-    delay_scan_clock $name/scan_clk $target $location ${name}_scan_clk_delay $estimate
+    delay_scan_clock $name/scan_clk $target $location ${name}_scan_clk_delay $estimate $lockups
     set arrival [clock_arrival [get_pins $name/scan_clk] scan_clk shift_slow]
     puts [format "Clock: %s registers at %.3f ns in shift (pin %.3f + insertion %.3f), top registers at %.3f ns, difference %+.3f ns" \
             $name [expr {$arrival + $insertion}] $arrival $insertion $top_mean [expr {$arrival + $insertion - $top_mean}]]

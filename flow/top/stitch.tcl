@@ -306,7 +306,9 @@ foreach bit [lsort -integer [concat [dict keys $segments] [dict keys $top_chains
 
     # The partition's chain ends on its own trees, which scan_clk at its
     # pin leads in shift. A buffer of its own beside the pin drives the
-    # latch, so the long scan_clk net keeps its slew.
+    # latch, so the long scan_clk net keeps its slew. The clock tree stage
+    # moves the buffer's input behind the partition's scan_clk delay
+    # buffers (flow/top/scan_clock.tcl).
     set clock_buffer [odb::dbInst_create $block [$db findMaster $shift_clock_buffer] "scan_lockup_${bit}_clock"]
     set clock_net [odb::dbNet_create $block "scan_lockup_${bit}_clock_out"]
     [$clock_buffer findITerm A] connect [[$view_inst findITerm $view_scan_clock] getNet]
