@@ -196,7 +196,7 @@ $(eval $(call content_stamp,$(VIEW_DIR)/2_2_scan.md5,flow/common/scan_replace.tc
 $(eval $(call content_stamp,$(VIEW_DIR)/2_3_pdn.md5,flow/view/pdn.tcl $(VIEW_BASE),$(VIEW_DIR)/2_2_scan.md5))
 $(eval $(call content_stamp,$(VIEW_DIR)/3_1_gpl.md5,flow/common/global_place.tcl $(VIEW_BASE),$(VIEW_DIR)/2_3_pdn.md5))
 $(eval $(call content_stamp,$(VIEW_DIR)/3_2_stitch.md5,flow/common/scan_stitch.tcl flow/common/check_stage.tcl $(VIEW_BASE),$(VIEW_DIR)/3_1_gpl.md5))
-$(eval $(call content_stamp,$(VIEW_DIR)/3_3_place.md5,flow/common/detail_place.tcl flow/common/report_timing.tcl flow/common/check_stage.tcl $(VIEW_BASE),$(VIEW_DIR)/3_2_stitch.md5))
+$(eval $(call content_stamp,$(VIEW_DIR)/3_3_place.md5,flow/common/detail_place.tcl flow/common/scan_enable_tree.tcl flow/common/report_timing.tcl flow/common/check_stage.tcl $(VIEW_BASE),$(VIEW_DIR)/3_2_stitch.md5))
 $(eval $(call content_stamp,$(VIEW_DIR)/3_4_spares.md5,flow/common/spares.tcl $(VIEW_BASE),$(VIEW_DIR)/3_3_place.md5))
 $(eval $(call content_stamp,$(VIEW_DIR)/4_1_cts.md5,flow/view/clock_tree.tcl flow/common/report_timing.tcl flow/common/check_stage.tcl $(VIEW_BASE),$(VIEW_DIR)/3_4_spares.md5))
 $(eval $(call content_stamp,$(VIEW_DIR)/5_1_grt.md5,flow/common/global_route.tcl flow/common/report_timing.tcl $(VIEW_BASE),$(VIEW_DIR)/4_1_cts.md5))

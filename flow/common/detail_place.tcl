@@ -158,8 +158,11 @@ foreach bterm [$block getBTerms] {
     -net_name port_net_$name
 }
 
-# scan_en and scan_mode are constants in both modes, but their nets must keep
-# the fanout limit, so repair buffers them too.
+# scan_en reaches every scan flop and clock gate, so it gets a balanced tree
+# of its own. scan_en and scan_mode are constants in both modes, but their
+# nets must keep the slew and fanout limits, so repair takes them too.
+source flow/common/scan_enable_tree.tcl
+build_scan_enable_tree $scan_enable_port
 estimate_parasitics -placement
 repair_with_constant_ports
 

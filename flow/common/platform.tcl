@@ -79,8 +79,12 @@ set tie_low_pin     L_LO
 set lockup_cell     sg13g2_dllrq_1
 set scan_gate_cell  sg13g2_and2_1
 
-# The library's fanout limit, which the flow also keeps on tie nets, which
-# the timer passes over as constant
+# The scan enable tree: buffers that drive its sinks, and those above them
+set scan_enable_leaf   sg13g2_buf_2
+set scan_enable_branch sg13g2_buf_4
+
+# The library's fanout limit, which the flow also keeps on the nets that the
+# timer passes over as constant: tie nets and the scan enable tree
 set fanout_limit    8
 
 # Spare inputs that the island's tie-high cell holds, so that a spare flop

@@ -143,8 +143,11 @@ puts "Placement: $strip_buffers camera port buffers in the south strip"
 # Repair and legal placement
 # --------------------------------------------------------------------------
 
-# The scan enable reaches every flop, so it gets a buffer tree like any
-# other net of high fanout, though it is constant in this mode.
+# The scan enable reaches every scan flop and clock gate and each
+# partition's scan_en pin, so it gets a balanced tree of its own below its
+# port buffer. Repair then takes the constant scan nets for slew and load.
+source flow/common/scan_enable_tree.tcl
+build_scan_enable_tree $scan_enable_port
 repair_with_constant_ports
 detailed_placement
 
