@@ -52,7 +52,7 @@ $(eval $(call top_stamp,2_2_scan,flow/common/scan_replace.tcl $(TOP_BASE),$(TOP_
 $(eval $(call top_stamp,2_3_pdn,flow/top/pdn.tcl $(TOP_BASE),$(TOP_DIR)/2_2_scan.md5))
 $(eval $(call top_stamp,3_1_gpl,flow/top/global_place.tcl $(TOP_BASE),$(TOP_DIR)/2_3_pdn.md5))
 $(eval $(call top_stamp,3_2_stitch,flow/top/stitch.tcl flow/top/check_endpoints.tcl $(VIEW_CHAINS) $(TOP_BASE),$(TOP_DIR)/3_1_gpl.md5))
-$(eval $(call top_stamp,3_3_place,flow/top/place.tcl flow/top/check_endpoints.tcl flow/common/report_timing.tcl $(TOP_BASE),$(TOP_DIR)/3_2_stitch.md5))
+$(eval $(call top_stamp,3_3_place,flow/top/place.tcl flow/common/scan_enable_tree.tcl flow/top/check_endpoints.tcl flow/common/report_timing.tcl $(TOP_BASE),$(TOP_DIR)/3_2_stitch.md5))
 $(eval $(call top_stamp,3_4_spares,flow/common/spares.tcl $(TOP_BASE),$(TOP_DIR)/3_3_place.md5))
 
 # From the clock tree on, every stage reads both modes at both corners.
