@@ -165,6 +165,7 @@ source flow/common/scan_enable_tree.tcl
 build_scan_enable_tree $scan_enable_port
 estimate_parasitics -placement
 repair_with_constant_ports
+keep_scan_enable_tree $scan_enable_port
 
 # Timing repair would size the reset trees down and chain them, since their
 # paths have slack to spare. Once repair_design has sized them for slew, they

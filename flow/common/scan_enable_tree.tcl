@@ -27,39 +27,65 @@ proc scan_enable_groups {points size} {
          [scan_enable_groups [lrange $sorted $first end] $size]
 }
 
-proc build_scan_enable_tree {port_name} {
-  upvar #0 scan_enable_leaf leaf scan_enable_branch branch fanout_limit fanout
-  set block [ord::get_db_block]
-  set db    [ord::get_db]
-
-  # The tree hangs below the port's own buffer where it has one.
-  set root [[$block findBTerm $port_name] getNet]
+# The tree hangs below the port's own buffer where it has one.
+proc scan_enable_root {port_name} {
+  set root [[[ord::get_db_block] findBTerm $port_name] getNet]
   set loads [lmap iterm [$root getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
   if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] isDoNotTouch]} {
     set root [[[lindex $loads 0] getInst] getFirstOutput] getNet]
   }
+  return $root
+}
 
-  # Buffers that earlier steps put on the net
+proc build_scan_enable_tree {port_name} {
+  upvar #0 scan_enable_leaf leaf scan_enable_branch branch fanout_limit fanout
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set root  [scan_enable_root $port_name]
+
+  # Buffers and inverter pairs that earlier steps put on the net go, and
+  # their sinks join the root.
   set earlier {}
-  set pending [list $root]
+  set sinks {}
+  set pending [list [list $root 0]]
   while {[llength $pending]} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending entry]
+    lassign $entry net inverted
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ![$inst isDoNotTouch] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend earlier [$inst getName]
-        lappend pending [[$inst getFirstOutput] getNet]
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set invert [string match sg13g2_inv_* $master]
+      if {![$inst isDoNotTouch] && ($invert || [string match sg13g2_buf_* $master])} {
+        lappend earlier $inst
+        lappend pending [list [[$inst getFirstOutput] getNet] [expr {$inverted ^ $invert}]]
+      } elseif {$inverted} {
+        error "Scan enable: [$inst getName]/[[$iterm getMTerm] getName] takes $port_name inverted"
+      } else {
+        lappend sinks [concat [$inst getLocation] [list $iterm]]
       }
     }
   }
-  if {[llength $earlier]} {
-    remove_buffers {*}$earlier
+  set nets {}
+  foreach inst $earlier {
+    lappend nets [[$inst getFirstOutput] getNet]
+  }
+  foreach sink $sinks {
+    set iterm [lindex $sink 2]
+    if {[$iterm getNet] ne $root} {
+      $iterm disconnect
+      $iterm connect $root
+    }
+  }
+  foreach inst $earlier {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
   }
 
-  set sinks [lmap iterm [$root getITerms] {
-    if {![$iterm isInputSignal]} continue
-    concat [[$iterm getInst] getLocation] [list $iterm]
-  }]
   set points $sinks
   set level 0
   set buffers 0
@@ -94,6 +120,39 @@ proc build_scan_enable_tree {port_name} {
     }
     set points $next
   }
-  puts [format "Scan enable: %d sinks below %s, %d buffers on %d levels, %d earlier buffers removed" \
+  global_connect
+  puts [format "Scan enable: %d sinks below %s, %d buffers on %d levels, %d earlier buffers and inverters removed" \
     [llength $sinks] [$root getName] $buffers $level [llength $earlier]]
+}
+
+# Timing repair would take the tree apart and chain it again, since the net
+# is constant. Once repair has sized it for slew, its buffers and nets are
+# kept as built, in this stage and the ones after it.
+proc keep_scan_enable_tree {port_name} {
+  set root    [scan_enable_root $port_name]
+  set buffers 0
+  set widest  0
+  set depths  {}
+  set pending [list [list $root 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net depth
+    $net setDoNotTouch 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr buffers
+        lappend pending [list [[$inst getFirstOutput] getNet] [expr {$depth + 1}]]
+      } else {
+        dict incr depths $depth
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  puts [format "Scan enable: %d buffers kept, sinks by depth {%s}, at most %d loads a net" \
+    $buffers [lsort -integer -stride 2 -index 0 $depths] $widest]
 }

@@ -149,6 +149,7 @@ puts "Placement: $strip_buffers camera port buffers in the south strip"
 source flow/common/scan_enable_tree.tcl
 build_scan_enable_tree $scan_enable_port
 repair_with_constant_ports
+keep_scan_enable_tree $scan_enable_port
 detailed_placement
 
 estimate_parasitics -placement
