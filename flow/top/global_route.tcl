@@ -19,7 +19,8 @@ set dbu   [$block getDefUnits]
 # antenna check cannot see the gates behind its inputs nor count its
 # drivers. Each partition input gets a diode just outside the pin, and each
 # gate that a partition output drives gets one beside it, before any wire
-# is drawn.
+# is drawn. The scan enable tree is held as built, so its hold is lifted
+# while a diode joins it.
 set diode_master [$db findMaster $antenna_cell]
 set view_master  [$db findMaster $view_design]
 set row_height   [[$diode_master getSite] getHeight]
@@ -29,7 +30,10 @@ proc add_diode {net x y} {
   upvar #0 block block diode_master diode_master antenna_pin antenna_pin diodes diodes
   incr diodes
   set diode [odb::dbInst_create $block $diode_master "view_diode_$diodes"]
+  set held  [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm $antenna_pin] connect $net
+  $net setDoNotTouch $held
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
 }
