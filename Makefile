@@ -72,13 +72,14 @@ ECO_START_SHA := $(call eco_commit,$(ECO_START_COMMIT))
 RELEASE_1_0_SHA := $(call eco_commit,6b0bc20)
 RELEASE_1_2_SHA := $(call eco_commit,c321fc2)
 RELEASE_1_3_SHA := $(call eco_commit,8c3df5e)
+RELEASE_1_4_SHA := $(call eco_commit,ee9c630)
 
 # The routed top and the partition views it was built with
 ECO_START_FILES := odell_bis/6_1_final.odb odell_bis/final/odell_bis.def odell_bis/final/odell_bis.gds \
                    odell_bis/synth.v bis_view/abstract/bis_view.lef \
                    $(foreach corner,slow typ fast,bis_view/abstract/bis_view_$(corner).lib) bis_view/final/bis_view.gds
 
-.PHONY: eco-start release-1.0 release-1.2 release-1.3
+.PHONY: eco-start release-1.0 release-1.2 release-1.3 release-1.4 release-1.4-views
 .PRECIOUS: $(ECO_START_ROOT)/%/src/Makefile
 
 $(ECO_START_ROOT)/%/src/Makefile:
@@ -129,6 +130,30 @@ release-1.2: $(addprefix $(ECO_START_ROOT)/$(RELEASE_1_2_SHA)/src/build/,$(ECO_S
 
 release-1.3: $(addprefix $(ECO_START_ROOT)/$(RELEASE_1_3_SHA)/patched/,$(PATCHED_FILES))
 	$(call release_link,release-1.3,eco-start/$(RELEASE_1_3_SHA)/patched)
+
+# Release 1.4 is release 1.3 patched by ee9c630's own `make eco`, which
+# builds release 1.3 and 1.2 in turn. Its top GDS must be the one that
+# release 1.4 handed off, and the views table that the layout of this
+# release keeps (flow/views_1_4.txt) is written again from it and must equal
+# the committed one. RELEASE_1_4_DIR can name another build of the release.
+RELEASE_1_4_DIR        ?= build/release-1.4
+RELEASE_1_4_GDS_SHA256 := 25970b3ef72c5065c8e16ab1d3f230833127cc0946eb3e29dfaac7581d59eae9
+RELEASE_1_4_VIEWS      := build/checks/views_1_4.txt
+
+release-1.4: $(addprefix $(ECO_START_ROOT)/$(RELEASE_1_4_SHA)/patched/,$(PATCHED_FILES))
+	$(call release_link,release-1.4,eco-start/$(RELEASE_1_4_SHA)/patched)
+	$(MAKE) --no-print-directory release-1.4-views
+
+release-1.4-views:
+	@echo "$(RELEASE_1_4_GDS_SHA256)  $(RELEASE_1_4_DIR)/odell_bis/final/odell_bis.gds" | sha256sum --check --quiet \
+	  || { echo "release-1.4: $(RELEASE_1_4_DIR)/odell_bis/final/odell_bis.gds is not release 1.4's top GDS"; exit 1; }
+	@echo "release-1.4: top GDS SHA-256 $(RELEASE_1_4_GDS_SHA256)"
+	@mkdir -p $(dir $(RELEASE_1_4_VIEWS))
+	@$(call views_run,$(RELEASE_1_4_DIR)/odell_bis/final/odell_bis.def,$(RELEASE_1_4_DIR)/bis_view/final/bis_view.def,\
+	  --write $(RELEASE_1_4_VIEWS) $(VIEWS_HEADER))
+	@diff $(VIEWS_TABLE) $(RELEASE_1_4_VIEWS) > $(RELEASE_1_4_VIEWS).diff \
+	  || { head -20 $(RELEASE_1_4_VIEWS).diff; echo "release-1.4: $(VIEWS_TABLE) differs from the table written anew"; exit 1; }
+	@echo "release-1.4: $(VIEWS_TABLE) equals the table written anew from $(RELEASE_1_4_DIR)"
 
 ifeq ($(ECO_START_SHA),$(RELEASE_1_3_SHA))
 ECO_START_TOP := $(ECO_START_ROOT)/$(ECO_START_SHA)/patched/odell_bis
