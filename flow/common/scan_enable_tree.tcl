@@ -32,19 +32,15 @@ proc scan_enable_root {port_name} {
   set root [[[ord::get_db_block] findBTerm $port_name] getNet]
   set loads [lmap iterm [$root getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
   if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] isDoNotTouch]} {
-    set root [[[lindex $loads 0] getInst] getFirstOutput] getNet]
+    set root [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
   }
   return $root
 }
 
-proc build_scan_enable_tree {port_name} {
-  upvar #0 scan_enable_leaf leaf scan_enable_branch branch fanout_limit fanout
-  set block [ord::get_db_block]
-  set db    [ord::get_db]
-  set root  [scan_enable_root $port_name]
-
-  # Buffers and inverter pairs that earlier steps put on the net go, and
-  # their sinks join the root.
+# Buffers and inverter pairs that earlier steps put on the net go, and
+# their sinks join the root. Returns the sinks as points {x y iterm}.
+proc clear_scan_enable_net {port_name} {
+  set root [scan_enable_root $port_name]
   set earlier {}
   set sinks {}
   set pending [list [list $root 0]]
@@ -85,6 +81,16 @@ proc build_scan_enable_tree {port_name} {
       odb::dbNet_destroy $net
     }
   }
+  puts [format "Scan enable: %d earlier buffers and inverters removed below %s" [llength $earlier] [$root getName]]
+  return $sinks
+}
+
+proc build_scan_enable_tree {port_name} {
+  upvar #0 scan_enable_leaf leaf scan_enable_branch branch fanout_limit fanout
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set root  [scan_enable_root $port_name]
+  set sinks [clear_scan_enable_net $port_name]
 
   set points $sinks
   set level 0
@@ -121,8 +127,7 @@ proc build_scan_enable_tree {port_name} {
     set points $next
   }
   global_connect
-  puts [format "Scan enable: %d sinks below %s, %d buffers on %d levels, %d earlier buffers and inverters removed" \
-    [llength $sinks] [$root getName] $buffers $level [llength $earlier]]
+  puts [format "Scan enable: %d sinks below %s, %d buffers on %d levels" [llength $sinks] [$root getName] $buffers $level]
 }
 
 # Timing repair would take the tree apart and chain it again, since the net

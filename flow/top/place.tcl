@@ -60,7 +60,12 @@ buffer_ports -buffer_cell $port_buffer
 unset_dont_touch $strip_clk_net
 
 # The scan ports are constant under the functional constraints, which
-# buffer_ports passes over, yet they switch in test.
+# buffer_ports passes over, yet they switch in test. Global placement
+# buffered scan_en for slew, in chains of inverter pairs, which go first, so
+# that the port gets a buffer of its own above the tree built below.
+source flow/common/scan_enable_tree.tcl
+clear_scan_enable_net $scan_enable_port
+
 set scan_ports [get_ports [list $scan_mode_port $scan_enable_port $scan_in_port\[*\] $scan_out_port\[*\]]]
 foreach port $scan_ports {
   set net [get_nets -of_objects $port]
@@ -146,7 +151,6 @@ puts "Placement: $strip_buffers camera port buffers in the south strip"
 # The scan enable reaches every scan flop and clock gate and each
 # partition's scan_en pin, so it gets a balanced tree of its own below its
 # port buffer. Repair then takes the constant scan nets for slew and load.
-source flow/common/scan_enable_tree.tcl
 build_scan_enable_tree $scan_enable_port
 repair_with_constant_ports
 keep_scan_enable_tree $scan_enable_port
