@@ -149,8 +149,8 @@ release-1.4-views:
 	  || { echo "release-1.4: $(RELEASE_1_4_DIR)/odell_bis/final/odell_bis.gds is not release 1.4's top GDS"; exit 1; }
 	@echo "release-1.4: top GDS SHA-256 $(RELEASE_1_4_GDS_SHA256)"
 	@mkdir -p $(dir $(RELEASE_1_4_VIEWS))
-	@$(call views_run,$(RELEASE_1_4_DIR)/odell_bis/final/odell_bis.def,$(RELEASE_1_4_DIR)/bis_view/final/bis_view.def,\
-	  --write $(RELEASE_1_4_VIEWS) $(VIEWS_HEADER))
+	@$(call views_run,--top-def $(RELEASE_1_4_DIR)/odell_bis/final/odell_bis.def \
+	  --view-def $(RELEASE_1_4_DIR)/bis_view/final/bis_view.def --write $(RELEASE_1_4_VIEWS) $(VIEWS_HEADER))
 	@diff $(VIEWS_TABLE) $(RELEASE_1_4_VIEWS) > $(RELEASE_1_4_VIEWS).diff \
 	  || { head -20 $(RELEASE_1_4_VIEWS).diff; echo "release-1.4: $(VIEWS_TABLE) differs from the table written anew"; exit 1; }
 	@echo "release-1.4: $(VIEWS_TABLE) equals the table written anew from $(RELEASE_1_4_DIR)"

@@ -192,7 +192,7 @@ def table_rows(views):
                 rows.append([level, "pin", name, layer, *um(x0, y0, x1, y1), places.get(name, "-")])
 
     # The partitions at the top, by the partition's own die
-    top = dict(views)[views[0][0]]
+    top = views[0][1]
     for level, view in views[1:]:
         width = view["die"][2] - view["die"][0]
         height = view["die"][3] - view["die"][1]
@@ -227,14 +227,16 @@ def read_table(path):
 
 
 def compare(current, reference):
-    """Differences by level, kind and name, in the reference's order."""
+    """Differences by level, kind and name, in the reference's order, for
+    the levels that the current rows hold."""
     def grouped(rows):
         groups = {}
         for row in rows:
             groups.setdefault(tuple(row[:3]), []).append(row[3:])
         return groups
 
-    now, then = grouped(current), grouped(reference)
+    levels = {row[0] for row in current}
+    now, then = grouped(current), grouped([row for row in reference if row[0] in levels])
     faults = []
     for key, values in then.items():
         if key not in now:
@@ -254,7 +256,7 @@ def compare(current, reference):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--top-def", help="the top's DEF; without it only the partition is compared")
     parser.add_argument("--view-def", required=True)
     parser.add_argument("--lef", action="append", required=True, help="LEF files that give the row sites")
     parser.add_argument("--write", help="table to write")
@@ -264,13 +266,18 @@ def main():
     args = parser.parse_args()
     if bool(args.write) == bool(args.against):
         parser.error("give exactly one of --write and --against")
+    if args.write and not args.top_def:
+        parser.error("a table is written from both levels")
 
     try:
         sites = read_sites(args.lef)
-        top = read_def(args.top_def, sites)
         view = read_def(args.view_def, sites)
-        rows = table_rows([(top["design"], top), (view["design"], view)])
-        if not any(row[1] == "place" for row in rows):
+        views = [(view["design"], view)]
+        if args.top_def:
+            top = read_def(args.top_def, sites)
+            views.insert(0, (top["design"], top))
+        rows = table_rows(views)
+        if args.top_def and not any(row[1] == "place" for row in rows):
             raise InputError(f"{args.top_def}: no instance of {view['design']}")
         if args.write:
             rule = "# " + "=" * 74
@@ -287,7 +294,7 @@ def main():
         return 1
 
     counts = {kind: sum(1 for row in rows if row[1] == kind) for kind in ("pin", "place")}
-    print(f"views: {top['design']} and {view['design']}, {counts['pin']} pin shapes, "
+    print(f"views: {' and '.join(level for level, _ in views)}, {counts['pin']} pin shapes, "
           f"{counts['place']} partitions, against {args.against}")
     for fault in faults[:30]:
         print(f"FAIL {fault}")
