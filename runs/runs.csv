@@ -59,3 +59,8 @@ signoff,bis_view,ee9c630,2.047,0.000,0.058,,0,767217,14481,release 1.4 clean mak
 signoff,odell_bis,ee9c630,1.516,0.000,0.066,,0,5532109,43773,release 1.4 clean make signoff: SIGNOFF PASS 31 checks with frozen against release 1.3; 146 min 33 s with the partition and the checks; DRC 5039 s
 check_flat_func,flat,ee9c630,1.489,0.000,0.046,,,,,release 1.4 clean make signoff: equal to release 1.3
 check_flat_shift,flat,ee9c630,12.836,0.000,0.046,,,,,release 1.4 clean make signoff: equal to release 1.3
+route,bis_view,5633cd6,1.698,0.000,0.024,,0,,,layout try for release 1.5: flow's final report at the slow corner; scan_en tree of 320 buffers; four tie-low cells an island
+route,odell_bis,5633cd6,1.403,0.000,0.004,,0,770489,43967,layout try for release 1.5: flow's final report; hold is shift at the fast corner; scan_en tree of 943 buffers with the port buffer
+signoff_partial,odell_bis,5633cd6,1.436,0.000,0.039,,,,,layout try for release 1.5: slack electrical clocks PASS on a copy of the configuration reading build/odell_bis/final without frozen
+check_flat_func,flat,5633cd6,1.403,0.000,0.024,,,,,layout try for release 1.5
+check_flat_shift,flat,5633cd6,15.158,0.000,0.000,,,,,layout try for release 1.5: hold +0.000 at the output FIFO's write pointer into its first synchronizer stage

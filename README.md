@@ -140,6 +140,17 @@ nearest the stated size; nothing was added or removed to reach a number.
 
 ## Closed
 
+- For release 1.5, tried on the current RTL in run record "Layout Try for
+  Release 1.5": no tie cell drives more than 8 inputs (four tie-low cells
+  an island), and `make spares` fails above 8; the lockup latches behind the
+  partition chains take `scan_clk` from each partition's `scan_clk` pin
+  net, behind its delay buffers, not from the port net; `scan_en` has a
+  tree of its own at both levels, every sink at one depth, and `make
+  check-scan-enable` times it against `scan_clk` in shift at every `SCE`
+  pin; `make check-views` holds both levels to release 1.4's outlines,
+  pins, pin order and partition places (Odell-BIS Specification, Section
+  9.2), and `make release-1.4` builds release 1.4's routed top and writes
+  that table again. Each check has a bad case in `make checks-bad`.
 - Release 1.4, a metal-only change of release 1.3's routed top, signed off
   in one clean run: `make signoff` from a fresh clone at `ee9c630`, SIGNOFF
   PASS at both levels with `frozen` passing at the top against release
@@ -277,20 +288,20 @@ nearest the stated size; nothing was added or removed to reach a number.
 - Sign-off's bench takes twelve runs, so `strobereset` runs in `make bench`
   and in CI, not in sign-off, and sign-off's runs each use one seed. The
   seed regression (`make seeds`) is outside `make signoff`.
-- The lockup latches' clock buffers hang on the `scan_clk` port net ahead
-  of each partition's delay buffers; this loads the port net, which the
-  shift setup trace names as the main cause of release 1.2's move. Their
-  own timing passes in sign-off and was not looked at further.
-- `scan_en` is constant in both modes and so untimed; its tree is repaired
-  for slew only.
 - The top's density: on release 1.3's GDS the kit's density deck finds
   Activ at 31.56% and Metal1 to Metal5 at 13.6% to 27.6% (minimum 35%),
   TopMetal1 and TopMetal2 at 5.84% and 13.15% (minimum 25%), 132 markers in
   all, because the GDS holds no fill (run record "Release 1.3"). Fill is
   left to the chip assembly. Neither deck is part of `make signoff`.
-- Each island's tie-low cell drives 26 inputs, over the library's fanout of
-  8; neither the flow's timer nor sign-off applies that limit to a constant
-  net.
+- For release 1.5, a full-layer respin, `make checks` still runs
+  `gds-layers`, which holds the top to release 1.3's base layers, and
+  `flow/top/spare_use.tcl` still lists the spares of release 1.3 and 1.4's
+  patches; the layout try ran `make spares` with none listed.
+- In the layout try for release 1.5, the output FIFO's write pointer meets
+  hold into its first synchronizer stage in shift with +0.000 ns in the
+  flat check (+0.039 ns in sign-off, +0.105 ns flat in release 1.4). The
+  net is held free of buffers, so only the balance of the scan clock trees
+  sets it.
 - A dry run (`make -n`) of `make eco`, or of a target that needs it, still
   runs the start commit's own make for real, because make runs a line that
   names `$(MAKE)` even under `-n`.
@@ -334,7 +345,10 @@ off. `build/` holds every result and is never committed.
 | `make restart-sim` | The clock stop and restart simulation and its record | seconds |
 | `make reset-report` | Flat recovery and removal of every reset pin, and `runs/reset_slack_summary.rst` | about 3 min |
 | `make bench` | Every run of the testbench | about 1 min |
-| `make spares` | The spare-cell islands of both routed levels against their targets (Odell-BIS Specification, Section 9.5); `make spares-bad` shows the check refusing a layout with one island removed | seconds |
+| `make release-1.4` | Release 1.4's routed top, built from commit `ee9c630` by its own `make eco` and linked as `build/release-1.4`; its top GDS must have release 1.4's SHA-256, and the views table written from it must equal `flow/views_1_4.txt` | not timed yet |
+| `make check-views` | Die, core, pins, pin order and partition places of both levels against release 1.4's (`flow/views_1_4.txt`); `make check-views-bad` shows it refusing a partition with one pin moved | seconds |
+| `make check-scan-enable` | `scan_en` against `scan_clk` in shift at every `SCE` pin, each level alone and the top flat, at both corners; `make check-scan-enable-bad` shows it refusing `scan_en` 39 ns late | about 2 min |
+| `make spares` | The spare-cell islands of both routed levels against their targets (Odell-BIS Specification, Section 9.5), and the largest fanout of any tie cell against 8; `make spares-bad` shows the check refusing a layout with one island removed and one with an island's tie-low loads on one cell | seconds |
 | `make scan-wire` | The top's scan wiring estimated from the placed cells in chain order; `SCAN_WIRE_DEF` and `SCAN_WIRE_CHAINS` can name another release's layout | seconds |
 
 ## Layout of the repository
@@ -345,7 +359,7 @@ off. `build/` holds every result and is never committed.
 | `model/`, `tb/` | Reference model and the self-checking top-level testbench |
 | `formal/` | Model checks of the crossing wrappers with two asynchronous clocks |
 | `constraints/` | SDC of each level by mode (`func`, `shift`), and the constraints of the timing views |
-| `flow/` | Stage scripts of the layout flow, one per stage, the top's ECO (`flow/eco/`) and the hand-off views |
+| `flow/` | Stage scripts of the layout flow, one per stage, the top's ECO (`flow/eco/`), the hand-off views, and release 1.4's views table |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations, locked limits and the list of open items |
