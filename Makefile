@@ -21,9 +21,11 @@ SHELL     := /bin/bash
 # strobereset on release 1.3's, which must fail, the model checks of the
 # crossing wrappers, the partition's flow through placement with its proof
 # against the RTL and its floorplan checks, the early sign-off of both
-# levels' constraints, and the project's own checks on their bad inputs.
+# levels' constraints, both levels' synthesis against release 1.4's RTL with
+# a bad copy that must fail, and the project's own checks on their bad
+# inputs.
 ci: ci-function bench-ci seeds-ci resetupper-bad strobereset-bad formal formal-bad lib-sim lib-sim-bad view-ci \
-    view-abstract top-early checks-bad
+    view-abstract top-early equiv-1.4 equiv-1.4-bad checks-bad
 	@echo "ci: every step passed"
 
 ci-function:
@@ -188,8 +190,8 @@ TOP_FINAL    := build/odell_bis/final
 TOP_FINAL_DB := build/odell_bis/6_1_final.odb
 
 include tools/tools.mk
--include tools/equiv.mk
 -include tools/top.mk
+-include tools/equiv.mk
 -include tb/Makefile.inc
 -include tb/power.mk
 -include formal/Makefile.inc
