@@ -52,7 +52,7 @@ define eq_job
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > $(1)/job.yaml
 endef
-EQ_HINTS  := "mode: replace" "golden_x: free" "coarse_cells: true" "hints: ['in/stages', 'in/hints']"
+EQ_HINTS   = "mode: replace" "golden_x: $(EQ_X_$(9))" "coarse_cells: true" "hints: ['in/stages', 'in/hints']"
 EQ_PAIRED := "registers: paired" "clock_gates: as_enables"
 
 # $(call eq_run,DIR,EXPECTED) runs the proof in the real folder, since the
@@ -70,6 +70,11 @@ endef
 # exit status EXPECTED.
 EQ_NETLIST_view := bis_view.v
 EQ_NETLIST_top  := synth.v
+
+# The top's RTL has a full_case in view_ctrl, whose x the synthesis may
+# fill with any value, so an x of the reference may take any value there.
+EQ_X_view := free
+EQ_X_top  := dont_care
 
 define eq_level
 	@rm -rf $(EQ_ROOT)/$(1) && mkdir -p $(EQ_ROOT)/$(1)/old/in $(EQ_ROOT)/$(1)/old/synth $(EQ_ROOT)/$(1)/new/in
