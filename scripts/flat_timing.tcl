@@ -139,6 +139,45 @@ if {![dict size $figures]} {
 }
 
 # --------------------------------------------------------------------------
+# Clock gate enables
+# --------------------------------------------------------------------------
+
+# In func every gate's enable must meet the gate's own setup and hold
+# against its clock. Each gate is listed with its worst slack of both, and
+# a gate whose enable is not timed fails.
+set gate_lines {}
+set gate_count 0
+if {$mode eq "func"} {
+  foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell ref_name] ne "sg13g2_slgcp_1"} continue
+    set pin [lindex [lmap pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] ne "GATE"} continue
+      set pin
+    }] 0]
+    if {$pin eq ""} {
+      error "Flat timing: the clock gate [get_full_name $cell] has no GATE pin"
+    }
+    set row [list [get_full_name $cell]]
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -to $pin -path_delay $delay] 0]
+      if {$path eq "" || [get_property $path slack] eq "INF"} {
+        lappend row untimed
+        set failed_gates 1
+        continue
+      }
+      set slack [get_property $path slack]
+      dict lappend figures gate_enable,[expr {$delay eq "max" ? "setup" : "hold"}] $slack
+      lappend row [format %.3f $slack]
+    }
+    lappend gate_lines $row
+    incr gate_count
+  }
+  if {!$gate_count} {
+    error "Flat timing: no clock gate found in mode $mode at the $corner corner"
+  }
+}
+
+# --------------------------------------------------------------------------
 # Report
 # --------------------------------------------------------------------------
 
@@ -165,6 +204,13 @@ foreach clock_name $clocks {
   puts $report [format "%-10s %10s %10s %9s %10s %10s %9s" {*}$row]
 }
 puts $report ""
+if {$gate_count} {
+  puts $report "Clock gate enables: $gate_count gates, worst setup and hold (ns)"
+  foreach row [lsort -real -index 1 [lmap row $gate_lines { expr {[lindex $row 1] eq "untimed" ? [lreplace $row 1 1 -1e9] : $row} }]] {
+    puts $report [format "%9s %9s  %s" {*}[lrange $row 1 2] [lindex $row 0]]
+  }
+  puts $report ""
+}
 foreach clock_name $clocks {
   foreach check {setup hold} {
     if {![dict exists $worst_paths $clock_name,$check]} continue
@@ -235,6 +281,10 @@ if {$mode eq "shift"} {
   }
 }
 
+if {[info exists failed_gates]} {
+  puts "FLAT TIMING FAIL: a clock gate enable is untimed in mode $mode at the $corner corner"
+  exit 1
+}
 if {$failed} {
   puts "FLAT TIMING FAIL: negative slack in mode $mode at the $corner corner"
   exit 1
