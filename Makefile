@@ -58,7 +58,10 @@ view-ci: view-gpl view-equiv view-place check-floorplan check-floorplan-bad view
 
 # The ECO patches an earlier routed top. That commit is unpacked by
 # `git archive` into a folder named by its hash and built there with its own
-# Makefile, so the repository's history must reach it. Release 1.0 and 1.2
+# Makefile, so the repository's history must reach it. The folder gets a
+# .git file that leads to this repository, since a commit whose make builds
+# a patched release in turn (ee9c630 builds 1.3, which builds 1.2) points
+# GIT_DIR at its own .git. Release 1.0 and 1.2
 # are the routed tops that `make top-route` leaves in build/odell_bis.
 # Release 1.3 is release 1.2 patched by that commit's own `make eco`, which
 # builds release 1.2 from c321fc2 in turn. The start of this release is 1.3.
@@ -87,6 +90,7 @@ $(ECO_START_ROOT)/%/src/Makefile:
 	  || { echo "eco start: $* is no commit of this repository"; exit 1; }
 	rm -rf $(@D) $(@D).new && mkdir -p $(@D).new
 	git archive $* | tar -x -m -C $(@D).new
+	echo "gitdir: $$(git rev-parse --absolute-git-dir)" > $(@D).new/.git
 	mv $(@D).new $(@D)
 
 # The commit's own content stamps decide what its make redoes, and it takes
