@@ -62,8 +62,13 @@ and order and partition places, written by ``scripts/views_table.py`` from
 the routed views of release 1.4's clean build at ``ee9c630``, whose top GDS
 has the released SHA-256 ``25970b3e...``. ``make release-1.4-views`` with
 ``RELEASE_1_4_DIR`` on that build wrote the same table again, and refused
-this try's top GDS by its checksum. The nested build of ``make
-release-1.4`` was not run.
+this try's top GDS by its checksum. ``make release-1.4`` then built release
+1.4 from ``ee9c630`` in 38 min 33 s, through release 1.3 and 1.2 in turn:
+its top GDS has release 1.4's SHA-256, and the table written from it equals
+the committed one. Its first run stopped in release 1.3's make ("c321fc2 is
+no commit of this repository"), because ``ee9c630``'s make points
+``GIT_DIR`` at its own unpacked folder, which had no ``.git``. The unpacked
+folder now gets a ``.git`` file that leads to this repository.
 
 2. Figures
 ==========
@@ -117,6 +122,7 @@ Run                       Time            Longest stages
 ``make top-route``        4 min 3 s       clock trees 82 s, global routes 41 s, repair
                                           after the trees 27 s, partition abstracts 14 s
 ``check-scan-enable``     2 min 17 s      the top flat, two corners side by side
+``make release-1.4``      38 min 33 s     releases 1.2, 1.3 and 1.4 built in turn
 Sign-off, three groups    about 5 min     clocks 216 s
 ========================= =============== ================================================
 
@@ -132,7 +138,7 @@ the port itself, without a port buffer, and a misplaced bracket in the tree
 script stopped the top's placement once. The build was then emptied and
 laid out again from ``5633cd6``, with the same figures as the run before.
 
-Not run: the nested build of ``make release-1.4``, the whole ``make checks``
+Not run: the whole ``make checks``
 (its ``gds-layers`` compares with release 1.3 under the metal-only rule,
 which a respin does not keep), a whole sign-off, equivalence and CI.
 ``make spares`` ran with no spares listed as used, since a respin uses

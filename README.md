@@ -345,7 +345,7 @@ off. `build/` holds every result and is never committed.
 | `make restart-sim` | The clock stop and restart simulation and its record | seconds |
 | `make reset-report` | Flat recovery and removal of every reset pin, and `runs/reset_slack_summary.rst` | about 3 min |
 | `make bench` | Every run of the testbench | about 1 min |
-| `make release-1.4` | Release 1.4's routed top, built from commit `ee9c630` by its own `make eco` and linked as `build/release-1.4`; its top GDS must have release 1.4's SHA-256, and the views table written from it must equal `flow/views_1_4.txt` | not timed yet |
+| `make release-1.4` | Release 1.4's routed top, built from commit `ee9c630` by its own `make eco` and linked as `build/release-1.4`; its top GDS must have release 1.4's SHA-256, and the views table written from it must equal `flow/views_1_4.txt` | about 39 min |
 | `make check-views` | Die, core, pins, pin order and partition places of both levels against release 1.4's (`flow/views_1_4.txt`); `make check-views-bad` shows it refusing a partition with one pin moved | seconds |
 | `make check-scan-enable` | `scan_en` against `scan_clk` in shift at every `SCE` pin, each level alone and the top flat, at both corners; `make check-scan-enable-bad` shows it refusing `scan_en` 39 ns late | about 2 min |
 | `make spares` | The spare-cell islands of both routed levels against their targets (Odell-BIS Specification, Section 9.5), and the largest fanout of any tie cell against 8; `make spares-bad` shows the check refusing a layout with one island removed and one with an island's tie-low loads on one cell | seconds |
