@@ -34,6 +34,27 @@ set_input_delay {*}$scan_clock -min $delay_min [get_ports $port]
 set reference [expr {[llength $scan_clock] > 2 ? [get_full_name [lindex $scan_clock 3]] : "none, ideal clock"}]
 
 # --------------------------------------------------------------------------
+# Gates that the mode holds shut
+# --------------------------------------------------------------------------
+
+# A clock gate whose enable the shift case analysis holds at 0 passes its
+# clock through its test enable alone, which is scan_en. With scan_en free
+# the timer stops that clock, and the flops behind the gate have no edge to
+# time their SCE against, so such a gate is held open here as in shift.
+set held_open {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell ref_name] ne "sg13g2_slgcp_1"} continue
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "GATE" && [sta::pin_sim_logic_value $pin] eq "0"} {
+      lappend held_open $pin
+    }
+  }
+}
+if {[llength $held_open]} {
+  set_case_analysis 1 $held_open
+}
+
+# --------------------------------------------------------------------------
 # Tree
 # --------------------------------------------------------------------------
 
@@ -134,6 +155,8 @@ puts $report [format "budget     input delay max %.3f min %.3f ns against scan_c
 puts $report [format "tree       %d buffers and inverters, sinks by depth {%s}, at most %d loads a net, %d antenna diodes" \
   $buffers [lsort -integer -stride 2 -index 0 $depths] $widest $diodes]
 puts $report [format "sce pins   %d of scan flops, %d of clock gates, %d not reached" $flops $gates [llength $missing]]
+puts $report [format "held open  %d clock gates whose enable the mode holds at 0%s" [llength $held_open] \
+  [expr {[llength $held_open] ? ": [join [lmap pin $held_open { get_full_name $pin }] {, }]" : ""}]]
 foreach name [lrange $missing 0 9] {
   puts $report "           not reached: $name"
 }
