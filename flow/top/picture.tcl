@@ -120,15 +120,15 @@ puts "Picture: $spare_cells unused and $used_cells used spare cells marked"
 # Clock gates
 # --------------------------------------------------------------------------
 
-# Each clock gate and the gated clock net at its output take the cyan
+# Each clock gate and the gated clock net at its output take the yellow
 # highlight, which shows the branch that each gate switches.
 set gate_cells 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  select -type Inst -name [$inst getName] -highlight 2
+  select -type Inst -name [$inst getName] -highlight 1
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated ne "NULL"} {
-    select -type Net -name [$gated getName] -highlight 2
+    select -type Net -name [$gated getName] -highlight 1
   }
   incr gate_cells
 }
