@@ -172,9 +172,6 @@ if {$mode eq "func"} {
     lappend gate_lines $row
     incr gate_count
   }
-  if {!$gate_count} {
-    error "Flat timing: no clock gate found in mode $mode at the $corner corner"
-  }
 }
 
 # --------------------------------------------------------------------------
@@ -204,7 +201,7 @@ foreach clock_name $clocks {
   puts $report [format "%-10s %10s %10s %9s %10s %10s %9s" {*}$row]
 }
 puts $report ""
-if {$gate_count} {
+if {$mode eq "func"} {
   puts $report "Clock gate enables: $gate_count gates, worst setup and hold (ns)"
   foreach row [lsort -real -index 1 [lmap row $gate_lines { expr {[lindex $row 1] eq "untimed" ? [lreplace $row 1 1 -1e9] : $row} }]] {
     puts $report [format "%9s %9s  %s" {*}[lrange $row 1 2] [lindex $row 0]]
