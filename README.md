@@ -14,28 +14,25 @@ IHP SG13G2 at 115.2 MHz with 13 SRAMs.
 
 The picture is the routed top, 4,134.24 x 1,338.12 um, with the four
 partitions along the south edge, the four strip banks and the output FIFO
-along the north edge, drawn by `make top-picture-route`. Unused spare-cell
-islands are marked in magenta; the spares that the metal-only patches of
-release 1.3 and 1.4 use, and the nets that they drive, are marked in red
-under a label on each island. `doc/odell_bis_patch.png` shows release 1.3's
-patch in a window of 400 x 200 um, and `doc/odell_bis_patch_1_4.png`
-release 1.4's at the west edge in one of 240 x 120 um. The partition's own
-picture is `doc/bis_view_route.png`.
+along the north edge, drawn by `make top-picture-route`. Spare-cell islands
+are marked in magenta, and the clock gates with the gated clock nets at
+their outputs in yellow. The partition's own picture is
+`doc/bis_view_route.png`. `doc/odell_bis_patch.png` and
+`doc/odell_bis_patch_1_4.png` show the metal-only patches of releases 1.3
+and 1.4 on their spare cells, drawn at those releases.
 
-**Release 1.4.** Every figure below comes from one clean `make signoff` at
-commit `ee9c630` (run record "Release 1.4"), unless the row names another
-run. Both levels give SIGNOFF PASS there, the top's with `frozen` against
-release 1.3's routed top, and every check in `scripts/` passes. Release 1.4
-makes the bench's verdict hold over seeds: `make seeds` runs every bench
-run over a range of seeds, and the 43 failures that it found in 3,000 runs
-of release 1.3 were traced to seven causes (run record "Seed Regression of
-Release 1.4"). One was a design fault: a strobe that rose while `rst_n` was
-0 was captured after the release. The encoder strobe now crosses its
-synchronizer inverted (Odell-BIS Interface Specification, Section 2), and
-the top's layout changes in Metal2 to Metal5 and Via1 to Via4 alone, on one
-spare inverter (Odell-BIS Specification, Section 9.6). The six others were
-bench faults, fixed in the bench. The partition, the ports, pins, pin order
-and outline of both levels are those of release 1.2.
+**Release 1.5.** Every figure below comes from one clean `make signoff` at
+commit `1816b75` (run record "Release 1.5"), unless the row names another
+run. Release 1.5 recovers clock and register power by clock gating, in a
+full-layer respin of both levels: 20 clock gates in each partition beside
+its root gate and 39 at the top, each on its register group's own load
+condition (Odell-BIS Specification, Section 6.1). The workload power falls
+by 30% in the partition and by 28% at the top, both under their targets.
+Each level's synthesis is proved equal to release 1.4's RTL at every output
+and register. The outlines, pins, pin order and partition places are those
+of release 1.4. The partition gives SIGNOFF PASS; the top gives SIGNOFF OPEN,
+with its mutant score of 25 of 30 open, since the draw of mutants follows
+the RTL and the testbench is locked for this release (see Open).
 
 ## Releases
 
@@ -49,6 +46,7 @@ travel with the main branch. The releases are given in the following table.
 | 1.2 | `c321fc2` | "Release 1.2", "Spare-Cell Islands" | full respin of both levels: spare-cell islands, ten scan chains of 1,553 or 1,554 flops, `stopreset` as the interface states, ECO steps by content and by start commit |
 | 1.3 | `8c3df5e` | "Release 1.3" | first resynchronisation after `rst_n` (Interface Section 8) by a metal-only ECO of release 1.2's top on its spare cells; run `resetupper` |
 | 1.4 | `ee9c630` | "Release 1.4", "Seed Regression of Release 1.4" | seed regression with every failure traced and fixed at its cause; strobe during `rst_n` not captured (Interface Section 2) by a metal-only ECO of release 1.3's top on one spare; run `strobereset` |
+| 1.5 | `1816b75` | "Release 1.5", "Power of Release 1.4", "Layout Try for Release 1.5" | clock gating at both levels in a full-layer respin with release 1.4's outlines and pins; proofs against release 1.4's RTL; tie cells within each island, lockup latches on the scan clock tree, a `scan_en` tree with its shift timing; the top's mutant score open |
 
 A release is built from its commit in a work tree of its own, with its
 `build/` linked to an empty folder, by `make signoff` there. For release 1.1:
@@ -60,31 +58,22 @@ make -C ../odell-bis-1.1 signoff
 ```
 
 Release 1.0 is built the same way from `6b0bc20`, release 1.2 from
-`c321fc2`, release 1.3 from `8c3df5e` and release 1.4 from its commit in the
-table. Release 1.1's make builds release 1.0's routed top from `6b0bc20` by
+`c321fc2`, release 1.3 from `8c3df5e`, release 1.4 from `ee9c630` and
+release 1.5 from its commit in the table. `make release-1.4` builds release
+1.4's routed top from `ee9c630` and checks its checksum. Release 1.1's make builds release 1.0's routed top from `6b0bc20` by
 itself before its ECO, release 1.3's builds release 1.2's from `c321fc2`,
 and release 1.4's builds release 1.3's from `8c3df5e`, which in turn builds
 release 1.2's, so the repository's history must reach those commits.
 
-The top's ECO starts from an earlier routed top, named by
-`ECO_START_COMMIT` in the Makefile. For release 1.0 and 1.2 that is the
-routed top that `make top-route` leaves in `build/odell_bis` at their
-commits. Release 1.4 starts from release 1.3's, which is that commit's own
-`make eco` output (`make release-1.3`). Since release 1.3 the ECO maps a
-gate-level patch written for the spare kinds (`ECO_PATCH`, now
-`flow/eco/strobe_patch.txt`) onto the nearest unused spares and changes
-metal alone; with `ECO_PATCH` empty it copies the new netlist's cones in as
-new cells, as release 1.1 did. Sign-off and the checks read the ECO's
-patched top in `build/odell_bis/eco/final`. `make eco` unpacks the start
-commit by `git archive` into `build/eco-start/<hash>/src`, builds its
-routed top there with the commit's own Makefile, and patches it in
-`build/odell_bis/eco/`. With
-`ECO_START_DIR=build/odell_bis` the ECO starts from this tree's own routed
-top instead and works in `build/odell_bis/eco_local/`. When the current
-synthesis has no changed point against the start's, `make eco` says so and
-ends without writing a patched database, DEF or GDS. Its steps rerun when
-the content of their inputs changes, as the flow's stages do, so a rebuilt
-start with the same content reruns none of them.
+Release 1.5 lays both levels out again with the whole flow (`make
+view-route`, `make top-route`), and sign-off, the checks and the hand-off
+read `build/odell_bis/final`. The top's ECO of `flow/eco` is kept for later
+metal-only changes: it starts from the routed top of `ECO_START_COMMIT` in
+the Makefile, unpacked by `git archive` into `build/eco-start/<hash>/src` and
+built there with that commit's own Makefile, maps a gate-level patch written
+for the spare kinds (`ECO_PATCH`) onto the nearest unused spares, and
+patches it in `build/odell_bis/eco/`. Its steps rerun when the content of
+their inputs changes, as the flow's stages do.
 
 ## Targets and results
 
@@ -140,17 +129,38 @@ nearest the stated size; nothing was added or removed to reach a number.
 
 ## Closed
 
-- For release 1.5, tried on the current RTL in run record "Layout Try for
-  Release 1.5": no tie cell drives more than 8 inputs (four tie-low cells
-  an island), and `make spares` fails above 8; the lockup latches behind the
-  partition chains take `scan_clk` from each partition's `scan_clk` pin
-  net, behind its delay buffers, not from the port net; `scan_en` has a
-  tree of its own at both levels, every sink at one depth, and `make
-  check-scan-enable` times it against `scan_clk` in shift at every `SCE`
-  pin; `make check-views` holds both levels to release 1.4's outlines,
-  pins, pin order and partition places (Odell-BIS Specification, Section
-  9.2), and `make release-1.4` builds release 1.4's routed top and writes
-  that table again. Each check has a bad case in `make checks-bad`.
+- Release 1.5, both levels laid out again with clock gates and signed off
+  in one clean run: `make signoff` from a fresh clone at `1816b75`, SIGNOFF
+  PASS for `bis_view` and SIGNOFF OPEN for `odell_bis`, whose one open item
+  is the mutant score (see Open); every check in `scripts/` passes; the
+  partition's release bar passes, and `make handoff` writes and reads back
+  both sets.
+- Clock gating at both levels (Odell-BIS Specification, Section 6.1): 20
+  gates in the partition beside its root gate and 39 at the top, each on
+  its register group's own load condition with `scan_en` as test enable.
+  The workload power is 12.07 mW a partition (target 14.69 mW, release 1.4
+  17.28 mW) and 92.69 mW at the top with its partitions (target 109.88 mW,
+  release 1.4 129.27 mW). Run record "Power of Release 1.4" gives the
+  analysis and plan, and `make power-duty` measures every load condition's
+  and gate's duty over the workload run.
+- Both levels' synthesis is proved equal to release 1.4's RTL at every
+  output and register (`make equiv-1.4`, in CI and `make checks`), and
+  `make equiv-1.4-bad` sees the proof fail on a copy with one gate enable
+  inverted at each level.
+- The logic of release 1.3's and 1.4's patches comes from the RTL's
+  synthesis, so its flops are on the scan chains; no spare is used.
+- No tie cell drives more than 8 inputs (four tie-low cells an island), and
+  `make spares` fails above 8; the lockup latches behind the partition
+  chains take `scan_clk` from each partition's `scan_clk` pin net, behind
+  its delay buffers; `scan_en` has a buffer tree at both levels, every sink
+  at one depth, and `make check-scan-enable` times it against `scan_clk` at
+  every `SCE` pin of flops and gates; `make check-views` holds both levels
+  to release 1.4's outlines, pins, pin order and partition places
+  (Odell-BIS Specification, Section 9.2), and `make release-1.4` builds
+  release 1.4's routed top, checks its checksum and writes that table again.
+  Each check has a bad case in `make checks-bad`.
+- Flat timing lists each clock gate with the worst setup and hold of its
+  enable in func (`make check-flat-timing`).
 - Release 1.4, a metal-only change of release 1.3's routed top, signed off
   in one clean run: `make signoff` from a fresh clone at `ee9c630`, SIGNOFF
   PASS at both levels with `frozen` passing at the top against release
@@ -243,41 +253,36 @@ nearest the stated size; nothing was added or removed to reach a number.
 
 ## Open
 
-- Three top mutants survive (27 of 30, the bar is 26); Odell-BIS
-  Specification, Section 10.2, gives why no port shows them. Release 1.2's
-  fourth survivor is caught since `rowwrap` checks the first row.
-- Sign-off's bench runs take 41.7 s in all at the partition and 35.4 s at
-  the top (run record "Release 1.3"), so the partition's stays over the 40 s
-  after which sign-off notes that gate-level runs and mutants slow down. It
-  is a note, not a failure.
-- Sign-off takes twelve runs, so `stopreset` and `resetupper` are not among
-  them. They run in `make bench`, and in `make ci` through `make bench-ci`.
-  In sign-off `capturereset`, which begins as `capture` does, stands for
-  `capture`, and `rowwrap` checks the first row after `rst_n` too.
-- The top's DRC took 4,568 s in release 1.3's whole run (5,503 s in release
-  1.2's). Its long pole is the kit's
-  extra rules, which sign-off runs flat on one core each and leaves out of
-  the release bars at this size: one group of 181 rules took 4,700 s and the
-  latch-up rules LU.c and LU.c1 2,575 s (run record "Release 1.2", Section
-  5). Top sign-off now stops unless the partition's passing whole run on its
-  current GDS is present, since without it the partitions are checked flat
-  inside the top and the latch-up rules take four to five times as long.
-  Nothing in the project's layout or settings was found that shortens the
-  extra rules themselves.
-- The two spare flops that now hold `enc_seen` and `resync_done` are on no
-  scan chain, so the patch's 12 cells, with 76 stuck-at faults (0.025% of
-  the top's 298,730, counted on the pins of the final netlist's standard
-  cells), are not tested by scan. With both flops at their reset value the
-  old path into `row_pos`'s load enable is passed through unchanged. No
-  test generator was run.
-- Every leaf of the top's core tree drives eight sinks, the library's
-  fanout limit, so the spare flops take `core_clk` from a spare buffer that
-  hangs on the level above the leaves, not from a leaf itself.
-- The bound of `resetupper`, 4 rows past the first strobe's row, is now
-  derived in the Odell-BIS Interface Specification, Section 8. The run is 1
-  row past it at the Makefile's seed (a margin of 3 rows) and at most 3 rows
-  past over seeds 2000 to 2199 (a margin of 1), but one seed of 100 to 299
-  reached 4 on release 1.3, so the bound has no margin in every seed.
+- The top catches 25 of 30 drawn mutants and 19 of 20 control mutants
+  (release 1.4: 27 and 20), under sign-off's bar of 26, so the top's
+  verdict is SIGNOFF OPEN with the score in `signoff/pending`, and its
+  release bar fails on it alone. The draw follows the RTL: beside three of
+  release 1.4's survivors, two new ones are drawn (a bit of the seam
+  search's zero-lane sum, and the flush term of one partition's
+  partial-line gate), and one control mutant survives in the
+  configuration spare word's gate enable (run record "Release 1.5",
+  Section 5). The testbench is locked for this release, so no run was
+  added to catch them.
+- Branch coverage fell to 91.42% in the partition and 93.44% at the top
+  (bar 90%), since the gated registers' own conditions never see a clock
+  edge with the condition false, so their implicit holds go uncovered.
+- Sign-off's bench takes twelve runs, so `stopreset`, `resetupper` and
+  `strobereset` run in `make bench` and in CI (`make bench-ci`), not in
+  sign-off, and sign-off's runs each use one seed. In sign-off
+  `capturereset`, which begins as `capture` does, stands for `capture`.
+  The seed regression (`make seeds`) is outside `make signoff`. The bench
+  runs take about 53 s in sign-off, over the 40 s after which sign-off
+  notes that gate-level runs and mutants slow down; it is a note, not a
+  failure.
+- The top's DRC is the long pole of its sign-off: the kit's extra rules run
+  flat on one core each and are left out of the release bars at this size
+  (run record "Release 1.2", Section 5). Top sign-off stops unless the
+  partition's passing whole run on its current GDS is present, since
+  without it the partitions are checked flat inside the top and the
+  latch-up rules take four to five times as long.
+- The bound of `resetupper`, 4 rows past the first strobe's row, is derived
+  in the Odell-BIS Interface Specification, Section 8. One seed of 100 to
+  299 reached 4 on release 1.3, so the bound has no margin in every seed.
 - The seed regression's weaknesses, listed in run record "Seed Regression of
   Release 1.4", Section 4: rows with a line of two legal tags skip the pixel
   comparison, the encoder's strobes can fall on a held camera's line start,
@@ -285,33 +290,24 @@ nearest the stated size; nothing was added or removed to reach a number.
   step are not kept apart, and the specification gives no minimum width of
   `enc_strobe`. A bad first capture after `rst_n` can still hold output for
   up to 2^17 rows, as the specification states.
-- Sign-off's bench takes twelve runs, so `strobereset` runs in `make bench`
-  and in CI, not in sign-off, and sign-off's runs each use one seed. The
-  seed regression (`make seeds`) is outside `make signoff`.
-- The top's density: on release 1.3's GDS the kit's density deck finds
-  Activ at 31.56% and Metal1 to Metal5 at 13.6% to 27.6% (minimum 35%),
-  TopMetal1 and TopMetal2 at 5.84% and 13.15% (minimum 25%), 132 markers in
-  all, because the GDS holds no fill (run record "Release 1.3"). Fill is
-  left to the chip assembly. Neither deck is part of `make signoff`.
-- For release 1.5, a full-layer respin, `make checks` still runs
-  `gds-layers`, which holds the top to release 1.3's base layers, and
-  `flow/top/spare_use.tcl` still lists the spares of release 1.3 and 1.4's
-  patches; the layout try ran `make spares` with none listed.
-- In the layout try for release 1.5, the output FIFO's write pointer meets
-  hold into its first synchronizer stage in shift with +0.000 ns in the
-  flat check (+0.039 ns in sign-off, +0.105 ns flat in release 1.4). The
-  net is held free of buffers, so only the balance of the scan clock trees
-  sets it.
+- The largest groups left on a free-running clock load on every cycle by
+  their RTL (the strip banks' write data and masks, the seam searches'
+  differences, the interpolation stages), so they cannot be gated on their
+  own conditions (run record "Power of Release 1.4", Section 5).
+- The top's density: the kit's density deck finds Activ and Metal1 to
+  TopMetal2 under their minimum densities (132 markers on release 1.4's
+  GDS), because the GDS holds no fill. Fill is left to the chip assembly.
+  Neither the density deck nor the stricter antenna deck (`make top-decks`)
+  was run on release 1.5's GDS.
+- No test generator was run, so the stuck-at coverage of the chains is not
+  known.
 - A dry run (`make -n`) of `make eco`, or of a target that needs it, still
   runs the start commit's own make for real, because make runs a line that
   names `$(MAKE)` even under `-n`.
 - The static IR drop assumes that the chip grid feeds every TopMetal2 strap
   of the top along its length (Odell-BIS Integration Notes, Section 6).
-- The Integration Notes give release 1.3's figures, read from its clean
-  build by `make integration-figures`; release 1.4's clean build gives the
-  same figures except where run record "Release 1.4", Section 6, lists a
-  move. A few figures have no source in the build and say so there: the
-  top's clock trees at the fast corner, the settling of `scan_en` and the
+- A few figures of the Integration Notes have no source in the build and
+  say so there: the top's clock trees at the fast corner and the
   `strip_clk` delay.
 - In the flow's own stages the shift budgets' mean arrival can take an SRAM
   clock pin among the partition's registers; this moves only the flow's
