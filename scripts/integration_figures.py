@@ -231,6 +231,17 @@ def read_flat(build, mode, corner):
         hold = None if found.group(5) == "-" else float(found.group(5))
         clocks[found.group(1)] = {"setup": float(found.group(2)), "hold": hold}
     need(clocks, f"{source}: no clock rows")
+
+    # Clock gate enables have a table of their own, not worst paths
+    gates = []
+    if "gate_enable" in clocks:
+        del clocks["gate_enable"]
+        table = match(r"^Clock gate enables: (\d+) gates, worst setup and hold \(ns\)\n((?:\s+-?[\d.]+\s+\S+\s+\S+\n?)+)",
+                      text, source, "clock gate enable table")
+        for line in table.group(2).splitlines():
+            setup, hold, gate = line.split()
+            gates.append((float(setup), None if hold == "-" else float(hold), gate))
+        need(len(gates) == int(table.group(1)), f"{source}: {len(gates)} gate rows for {table.group(1)} gates")
     worst = {}
     for found in re.finditer(r"^Worst (setup|hold) paths to (\S+)\n\s+(-?[\d.]+)\s+(\S+) -> (\S+)$", text, re.M):
         worst[(found.group(1), found.group(2))] = (float(found.group(3)), found.group(4), found.group(5))
@@ -238,7 +249,7 @@ def read_flat(build, mode, corner):
         need(("setup", clock) in worst, f"{source}: no worst setup path to {clock}")
         if row["hold"] is not None:
             need(("hold", clock) in worst, f"{source}: no worst hold path to {clock}")
-    return source, clocks, worst
+    return source, clocks, worst, gates
 
 
 def read_hold_classes(build, corner):
@@ -859,6 +870,17 @@ def main():
         registers, pin, view_insertion, top, difference = aims[view]
         out.line("2.2", f"scan clock aim / {view} (pin, registers, top, difference)",
                  f"{ns(pin)}, {ns(registers)}, {ns(top)}, {difference:+.3f}", aim_source)
+    source, _, _, gates = flat[("func", "slow")]
+    if gates:
+        setup, _, gate = min(gates, key=lambda row: row[0])
+        out.line("2.3", "clock gates / flat func enable setup, slow (ns)", f"{setup:+.3f} ({len(gates)} gates, {gate})",
+                 source)
+    source, _, _, gates = flat[("func", "fast")]
+    if gates:
+        timed = [row for row in gates if row[1] is not None]
+        need(timed, f"{source}: no clock gate with a hold slack")
+        _, hold, gate = min(timed, key=lambda row: row[1])
+        out.line("2.3", "clock gates / flat func enable hold, fast (ns)", f"{hold:+.3f} ({gate})", source)
     source, hold_classes = classes["fast"]
     between = {name: row for name, row in hold_classes.items()
                if name.startswith("Partition to top") or name.startswith("Top to partition")}
@@ -1052,7 +1074,7 @@ def main():
         source, slack, start, end = signoff_paths[(mode, kind, corner)]
         out.line("10.2", f"sign-off of the top / {mode} {kind} {corner} / worst path",
                  f"{slack:+.3f}: {start} -> {end}", source)
-        source, clocks, worst = flat[(mode, corner)]
+        source, clocks, worst, _ = flat[(mode, corner)]
         timed = {clock: row[kind] for clock, row in clocks.items() if row[kind] is not None}
         for clock, value in sorted(timed.items()):
             slack, start, end = worst[(kind, clock)]
