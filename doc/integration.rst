@@ -16,48 +16,66 @@ are what the chip relies on. The ports' function and protocols are those of
 the Odell-BIS Interface Specification, and the architecture is that of the
 Odell-BIS Specification.
 
-The two blocks are given in the following table. Both are signed off, and
-no item of either sign-off is pending.
+The two blocks are given in the following table. Release 1.5's sign-off is
+that of its release run (run record "Release 1.5"), which had not ended
+when these notes were brought to release 1.5. The sign-off column gives
+what release 1.5's layout has passed so far.
 
-============= ==================== ===================== ======================= ==============================================
-Block         Placed in            Die (um)              Sign-off                Run
-============= ==================== ===================== ======================= ==============================================
-``odell_bis`` the chip             4,134.24 x 1,338.12   SIGNOFF PASS, 31 checks release 1.3, commit 8c3df5e
-                                                         (32 with the release
-                                                         bars)
-``bis_view``  ``odell_bis``, 4 x   999.84 x 767.34       SIGNOFF PASS, 29 checks same run
-                                                         (30 with the release
-                                                         bars)
-============= ==================== ===================== ======================= ==============================================
+============= ==================== ===================== ========================= =========================
+Block         Placed in            Die (um)              Sign-off so far           Run
+============= ==================== ===================== ========================= =========================
+``odell_bis`` the chip             4,134.24 x 1,338.12   27 checks pass, without   release 1.5's layout
+                                                         DRC. ``mutants`` and
+                                                         ``levels`` fail.
+``bis_view``  ``odell_bis``, 4 x   999.84 x 767.34       29 checks pass.           same run
+                                                         ``record`` fails.
+============= ==================== ===================== ========================= =========================
 
-Every figure below is that of release 1.3 unless it names another run.
-"Release 1.3, commit 8c3df5e" stands for the clean run of run record
-"Release 1.3". In a clone of that commit, with ``build/`` on an empty
-folder, ``make signoff SIGNOFF_FLAGS=--record`` built the partition, built
-release 1.2's routed top from commit c321fc2 and patched it (``make eco``),
-signed each level off in a whole run and ran the project's checks. The
-release bars of both levels and ``make handoff`` ran on the same build. The
-supply is 1.2 V nominal, and the corners are those of sign-off: slow
-(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
-``make integration-figures`` prints every figure that these notes take
-from a build, by section and table, with the report it was read from
-(Section 11).
+Every figure below is that of release 1.5's layout unless it names another
+run. "Release 1.5's layout" stands for a build of exactly the layout
+content of release 1.5. Both levels were laid out from the release's RTL
+(``make view-route`` and ``make top-route``), the partition was signed off
+in a whole run, the top in every group but DRC, and the project's checks
+ran on the routed views. The partition's run fails only ``record``, which
+holds the figures against those recorded for release 1.4 and finds the
+power, setup slack, cell area and wire length moved. The release run
+records them again. The top's run fails ``mutants``, with 25 of 30 mutants
+caught against a bar of 26 on this release's draw, and ``levels``, which
+reads the partition's verdict. ``drc``, ``frozen``, ``rebuilt``, ``faults``
+and ``record`` did not run there. The supply is 1.2 V nominal, and the
+corners are those of sign-off: slow (1.08 V, 125 C), typical (1.20 V,
+25 C) and fast (1.32 V, -40 C). ``make integration-figures`` prints most
+figures that these notes take from a build, by section and table, with the
+report it was read from (Section 11).
 
 Releases 1.0 and 1.1 share the layout of commit 0d1e4d4, which release 1.1
 changed only by an ECO of the top. Release 1.2 lays both levels out again
 from release 1.1's RTL, with spare-cell islands and balanced scan chains,
 and keeps the outline, pins and pin order of both levels (run record
-"Release 1.2"). Release 1.3 is a metal-only ECO of release 1.2's routed top.
-Twelve spare cells of islands r6c14 and r6c15 implement the first
-resynchronisation after ``rst_n`` (Odell-BIS Interface Specification,
-Section 8, and Odell-BIS Specification, Section 9.6). Sign-off's
-``frozen`` check compared the patched top with release 1.2's routed top and
-found no cell added, removed, resized or moved, and no change of the base
-layers, TopMetal1, TopMetal2, the pins, their order or the outline. The
-partition is unchanged, and its GDS, LEF and Liberty views have release
-1.2's checksums. A few figures of release 1.0 were measured outside the build on
-its views and have no report in release 1.3's build. They were not measured
-again, and the sections that used them say so.
+"Release 1.2"). Release 1.3 is a metal-only ECO of release 1.2's routed top
+on twelve spare cells, which implement the first resynchronisation after
+``rst_n`` (Odell-BIS Interface Specification, Section 8). Release 1.4 is a
+metal-only ECO of release 1.3's routed top on one spare inverter, so that a
+strobe that rose during ``rst_n`` is not captured (Odell-BIS Interface
+Specification, Section 2, and run record "Release 1.4").
+
+Release 1.5 lays both levels out again from RTL that holds both fixes and
+adds explicit clock gates, 20 in the partition beside its root gate and 39
+at the top (Section 2.3, and Odell-BIS Specification, Section 6.1). Both
+levels keep release 1.4's outlines, pins, pin order and partition places,
+which ``make check-views`` found equal on release 1.5's layout. Each spare
+island ties its inputs within itself, at most 8 to a tie cell. The top's
+lockup latches behind the partition chains take their clock from each
+partition's ``scan_clk`` pin net, and ``scan_en`` has a buffer tree of its
+own at each level with a shift timing report of its own (Section 8.2). The
+logic of the 1.3 and 1.4 patches now comes from synthesis, so its
+registers are on the scan chains and no spare cell is in use.
+
+A few figures of release 1.0 were measured outside the build on its views
+and have no report in a later build. They were not measured again, and the
+sections that used them say so. The hand-off sets of release 1.5 had not
+been written when these notes were brought to release 1.5, so Section 12
+still gives release 1.3's.
 
 1. Outlines and Pins
 ====================
@@ -67,9 +85,10 @@ again, and the sections that used them say so.
 
 The partitions stand in a row at the same height, all in orientation R0, as
 the following table shows. The positions are the lower left corners in the
-top's routed DEF of release 1.3. The channels between them are 39.84 um
-wide, within the 40 um that ``make check-floorplan-top`` allows, and the
-south strip below them is 26.46 um high.
+top's routed DEF, equal to release 1.4's (``make check-views``). The
+channels between them are 39.84 um wide, within the 40 um that ``make
+check-floorplan-top`` allows, and the south strip below them is 26.46 um
+high.
 
 =========== ================ ================ ===========
 Instance    x (um)           y (um)           Orientation
@@ -89,7 +108,9 @@ the west and east pins.
 ------------
 
 The top has 153 signal pins. They were counted from the PINS section of the
-routed DEF of release 1.3, by edge and layer, as the following table shows.
+routed DEF, by edge and layer, as the following table shows. Every pin's
+layer, shape and place, and the pin order along each edge, equal release
+1.4's (``make check-views``).
 
 ====== ====== ====== ====== ====== =====
 Edge   Metal2 Metal3 Metal4 Metal5 Total
@@ -128,8 +149,9 @@ The supply pins are the top's horizontal TopMetal2 straps (Section 6).
 ------------------
 
 The partition has 117 signal pins, all in the east corridor of its outline.
-They were counted from its LEF abstract of release 1.3, and the routed DEF
-of the same partition gives the same pins. The counts by edge and layer are
+They were counted from its LEF abstract, and the routed DEF of the same
+partition gives the same pins, equal to release 1.4's (``make
+check-views``). The counts by edge and layer are
 given in the following table.
 
 ====== ====== ====== =====
@@ -174,46 +196,43 @@ that selects ``scan_clk`` in test follows, in the top for ``core_clk`` and
 is the latest arrival at a register clock pin, with the 5% late derate, flat
 across both levels from the top's port. Skew is the spread of those arrivals.
 SRAM clock pins hang on the trees early by design, so they are kept out of the
-skew. The figures of the following table come from ``make check-clock-tree``
-at the slow corner on the routed views of release 1.3 with the flow's
-parasitics, and the periods from the constraints as sign-off read them.
+skew. The arrivals of the registers behind a clock gate include the gate and
+the subtree that it drives (Section 2.3). The figures of the following table
+come from ``make check-clock-tree`` at the slow corner on release 1.5's
+layout with the flow's parasitics, and the periods from the constraints as
+sign-off read them.
 
 ============ ====== ====== ==================== ========== =================
 Clock port   Period Sinks  Insertion, slow (ns) Skew, slow Limit, slow (ns)
              (ns)                               (ns)       insertion, skew
 ============ ====== ====== ==================== ========== =================
-``core_clk`` 8.680  13,501 3.388 to 3.660       0.273      5.1, 0.7
-``cam0_clk`` 13.020 402    1.369 to 1.403       0.035      4.6, 0.6
-``cam1_clk`` 13.020 402    1.369 to 1.403       0.035      4.6, 0.6
-``cam2_clk`` 13.020 402    1.368 to 1.403       0.035      4.6, 0.6
-``cam3_clk`` 13.020 402    1.368 to 1.403       0.035      4.6, 0.6
-``host_clk`` 10.000 425    1.143 to 1.171       0.028      2.7, 0.6
+``core_clk`` 8.680  13,501 3.552 to 3.862       0.310      5.1, 0.7
+``cam0_clk`` 13.020 402    1.467 to 1.521       0.053      4.6, 0.6
+``cam1_clk`` 13.020 402    1.466 to 1.520       0.053      4.6, 0.6
+``cam2_clk`` 13.020 402    1.466 to 1.520       0.053      4.6, 0.6
+``cam3_clk`` 13.020 402    1.466 to 1.519       0.053      4.6, 0.6
+``host_clk`` 10.000 425    1.765 to 2.005       0.240      2.7, 0.6
 ``scan_clk`` 40.000 --     not measured         --         none
 ============ ====== ====== ==================== ========== =================
 
 The ``core_clk`` sinks are the top's 6,161 registers and the 1,835 of each
-partition. Its SRAM clock pins lie at 3.09 to 3.43 ns, and the ``host_clk``
-pin of the output FIFO at 0.62 ns.
-
-Two of the top's registers are the spare flops that release 1.3's patch
-uses, ``spare_r6c14_flop_0`` (``u_row_sched.enc_seen``) and
-``spare_r6c15_flop_0`` (``u_row_sched.resync_done``). Every leaf of the core
-tree drives eight sinks, the library's fanout limit, so the patch took the
-spare buffer ``spare_r6c14_buf_0`` (``sg13g2_buf_2``) as a new leaf,
-``clknet_spare_r6c14``, which clocks both flops. It hangs on
-``clknet_15_56__f__00441_``, a net of the level above the leaves, and the two
-flops are counted in the table. The new leaf has the top's largest clock slew
-at the typical corner, 70.6 ps at ``spare_r6c15_flop_0`` against a limit of
-150 ps (sign-off's ``clocks`` check). The other spare flops are clocked by no
-tree.
+partition. Its SRAM clock pins lie at 3.21 to 3.64 ns, and the ``host_clk``
+pin of the output FIFO at 1.36 ns. The clock gates are not counted as
+sinks. Against release 1.3's trees, which release 1.4 kept, the latest
+arrival grew by 0.202 ns on ``core_clk``, 0.118 ns on the camera clocks and
+0.834 ns on ``host_clk``, and the skew by 0.037, 0.018 and 0.212 ns. The
+host tree keeps the least margin, 0.695 ns of insertion and 0.360 ns of
+skew. The largest clock slew at the typical corner is 55.5 ps at the top
+(``u_row_out.queue_row[0][9]``) and 54.7 ps in the partition
+(``u_warp.near_data[9]``), against a limit of 150 ps (sign-off's
+``clocks`` check).
 
 The check runs at the slow corner only. The fast corner's insertion and
 skew, and the spread of ``scan_clk`` over the scan flops of both levels in
 shift, were measured with the same script outside the build on release
-1.0's views
-and have not been measured since. Flat timing in shift meets hold on every
-path of release 1.3 with the ``scan_clk`` tree as built
-(Section 10.2).
+1.0's views and have not been measured since. Flat timing in shift meets
+hold on every path of release 1.5's layout with the ``scan_clk`` tree as
+built (Section 10.2).
 
 ``strip_clk`` is ``host_clk`` forwarded through the host tree and a
 ``sg13g2_buf_8``. Its delay from ``host_clk`` was read from a timing report on
@@ -225,8 +244,8 @@ The top's timing view gives it as a combinational arc (Section 12.3).
 
 The partition's trees start at clock muxes just inside its pins. The
 ``core_clk`` pin runs the ungated core clock and, behind the root clock gate,
-the datapath. At the top, each partition adds its arrivals to the top's trunk
-up to its pin.
+the datapath and its clock gates (Section 2.3). At the top, each partition
+adds its arrivals to the top's trunk up to its pin.
 
 The partition's timing views come with the arrivals of each clock pin at the
 partition's registers, which the view run writes beside them for each corner
@@ -234,17 +253,17 @@ partition's registers, which the view run writes beside them for each corner
 ideal edge at the pin, since the views carry no port driver. In shift
 ``scan_clk`` reaches the registers of each functional clock through that
 clock's own mux, so its arrival is given for each set. The means and ranges
-of release 1.3 are given in the following table.
+of release 1.5's layout are given in the following table.
 
 ============ ============== ===== ====================== ====================== ======================
 Clock pin    Registers      Count Slow (ns)              Typical (ns)           Fast (ns)
                                   range (mean)           range (mean)           range (mean)
 ============ ============== ===== ====================== ====================== ======================
-``core_clk`` ``core_clk``   1,835 1.983 to 2.048 (2.014) 1.259 to 1.295 (1.275) 0.850 to 0.872 (0.861)
-``scan_clk`` ``core_clk``   1,835 2.389 to 2.454 (2.419) 1.463 to 1.500 (1.479) 0.945 to 0.967 (0.956)
-``cam_clk``  ``cam_clk``    402   1.154 to 1.189 (1.172) 0.725 to 0.751 (0.741) 0.488 to 0.508 (0.501)
-``scan_clk`` ``cam_clk``    402   1.695 to 1.730 (1.713) 1.020 to 1.046 (1.035) 0.647 to 0.668 (0.660)
-``scan_clk`` every register 2,237 1.695 to 2.454 (2.292) 1.020 to 1.500 (1.399) 0.647 to 0.967 (0.903)
+``core_clk`` ``core_clk``   1,835 2.325 to 2.443 (2.393) 1.450 to 1.547 (1.510) 0.975 to 1.037 (1.010)
+``scan_clk`` ``core_clk``   1,835 2.458 to 2.576 (2.526) 1.507 to 1.605 (1.567) 0.989 to 1.051 (1.024)
+``cam_clk``  ``cam_clk``    402   1.242 to 1.296 (1.273) 0.786 to 0.822 (0.809) 0.536 to 0.560 (0.553)
+``scan_clk`` ``cam_clk``    402   1.598 to 1.652 (1.629) 0.976 to 1.012 (0.999) 0.634 to 0.659 (0.652)
+``scan_clk`` every register 2,237 1.598 to 2.576 (2.365) 0.976 to 1.605 (1.465) 0.634 to 1.051 (0.957)
 ============ ============== ===== ====================== ====================== ======================
 
 Arrivals with a ``sg13g2_buf_4`` driving each pin, as the partition's
@@ -260,30 +279,69 @@ delay buffers before it, so that ``scan_clk`` reaches the partition's
 ``core_clk`` registers at the mean shift arrival of the top's own
 ``core_clk`` registers (``flow/top/scan_clock.tcl``). The partition's part
 of that sum is its slow arrival from ``scan_clk`` to those registers,
-2.419 ns, which is 0.406 ns longer than from ``core_clk`` because of the
-partition's own mux and tree. The figures of the following table were
-logged at the slow corner, with parasitics estimated from the global routes,
-by the global routing stage of release 1.2's top, which release 1.3's ECO
-rebuilt as its start and did not rerun. The patch's two flops raised the
-mean shift arrival of the top's ``core_clk`` registers by about 1 ps (run
-record "Release 1.3"), which the table does not include. Flat timing in
-shift gives at least +0.160 ns of hold at the fast corner on every class of
-path between the levels (``make check-flat-timing``, release 1.3).
+2.526 ns, which is 0.133 ns longer than from ``core_clk`` (0.406 ns in
+release 1.3). The figures of the following table were logged at the slow
+corner, with parasitics estimated from the global routes, by the global
+routing stage of release 1.5's top. Flat timing in shift gives at least
++0.056 ns of hold at the fast corner on every class of path between the
+levels (``make check-flat-timing``), at a data pin of a partition's
+resampler that a top register drives (``u_view1/u_resampler.seen_row[13]``).
+Release 1.3 had at least +0.160 ns on these classes.
 
 =========== ==================== =================== ===================== ===============
 Instance    ``scan_clk`` pin     Partition registers Top ``core_clk``      Difference (ns)
             (ns)                 (ns)                registers (ns)
 =========== ==================== =================== ===================== ===============
-``u_view0`` 2.861                5.280               5.318                 -0.038
-``u_view1`` 2.880                5.300               5.318                 -0.018
-``u_view2`` 2.876                5.295               5.318                 -0.023
-``u_view3`` 2.938                5.357               5.318                 +0.039
+``u_view0`` 3.100                5.627               5.669                 -0.042
+``u_view1`` 3.091                5.618               5.669                 -0.051
+``u_view2`` 3.154                5.680               5.669                 +0.012
+``u_view3`` 3.163                5.689               5.669                 +0.020
 =========== ==================== =================== ===================== ===============
 
 ``scan_clk`` must be held at 0 while ``scan_mode`` is 0 (Odell-BIS Interface
 Specification, Section 2). The top's functional constraints hold it at 0,
 which keeps the ``scan_clk`` arcs of the partition's timing views out of the
 functional mode.
+
+2.3 Clock Gates
+---------------
+
+Registers that load in only some cycles are clocked through gates of their
+own (Odell-BIS Specification, Section 6.1). Every gate is a ``clock_gate``
+wrapper on ``sg13g2_slgcp_1``, named ``u_GROUP_clock_gate`` in the unit
+that owns its registers. It hangs on a leaf net of its clock's tree and
+drives a subtree of its own, so the gate stands between the trunk and its
+registers in every clock tree figure above. The camera clocks have no gate.
+The gates of each level are given in the following table by the clock that
+they take, as the routed netlists connect them.
+
+============= ================================ ===== ===========================================================
+Level         Clock                            Gates Units
+============= ================================ ===== ===========================================================
+``bis_view``  ``core_clk``, the root gate      1     ``u_core_clock_gate``, enabled by ``core_clk_en``
+              just inside the pin
+``bis_view``  ``core_clk``, behind the root    18    ``u_warp`` 9, ``u_resampler`` 7, ``u_line_store`` 2
+              gate
+``bis_view``  ``core_clk``, ungated            2     ``u_regs``, and the held encoder position
+                                                     (``u_encoder_clock_gate``)
+``odell_bis`` ``core_clk``                     37    ``u_blend0`` to ``u_blend3`` 4 each, ``u_seam0`` to
+                                                     ``u_seam2`` 3 each, ``u_row_out`` 6, ``u_seam_loop`` 2,
+                                                     ``u_cfg_rx``, ``u_out_fifo``, ``u_row_sched`` and
+                                                     ``u_strip_store`` 1 each
+``odell_bis`` ``host_clk``                     2     ``u_cfg_rx`` (spare word), ``u_out_fifo`` (prefetch queue)
+============= ================================ ===== ===========================================================
+
+With its four partitions the top holds 123 gates. The test enable of every
+gate is ``scan_en``, so with ``scan_en`` at 1 every gate is open and every
+scan flop takes each ``scan_clk`` edge. No gate enable is driven from
+outside the top. The chip must hold ``scan_mode`` and ``scan_en`` at 1 for
+the whole shift, and switch ``scan_en`` only within the window of
+Section 8.2. Each gate's enable is formed inside its level and timed
+against its clock in the functional mode. Flat timing gives the enables
+of the 123 gates a worst setup of +2.136 ns at the slow corner
+(``u_seam1.u_line_clock_gate``) and a worst hold of +0.323 ns at the fast
+corner (``u_seam2.u_best_clock_gate``), ``make check-flat-timing`` on
+release 1.5's layout.
 
 3. Port Budgets
 ===============
@@ -300,43 +358,47 @@ a reference pin whose arrival is the mean arrival of that clock at the
 registers, at every corner. The budget then counts from that mean arrival, not
 from the clock pin. An input budget of 3.0 ns thus lets the data reach the pin
 3.0 ns after the clock reaches the block's registers. The mean arrivals at the
-port registers, as the whole sign-off of release 1.3 measured them, are given
-in the following table.
+port registers, as sign-off measured them on release 1.5's layout, are
+given in the following table.
 
 ============= ============ ===== ============= ================ =============
 Level         Clock        Mode  Slow (ns)     Typical (ns)     Fast (ns)
 ============= ============ ===== ============= ================ =============
-``odell_bis`` ``scan_clk`` shift 4.981         3.051            1.965
-``bis_view``  ``core_clk`` func  1.964         1.235            0.829
-``bis_view``  ``scan_clk`` shift 2.166         1.317            0.849
+``odell_bis`` ``scan_clk`` shift 5.177         3.193            2.079
+``bis_view``  ``core_clk`` func  2.312         1.451            0.966
+``bis_view``  ``scan_clk`` shift 2.226         1.374            0.896
 ============= ============ ===== ============= ================ =============
 
 The reference pin is the clock pin of the register whose arrival lies
 nearest that mean. Sign-off chooses it at each corner, while the
 stand-alone constraints of the hand-off sets fix one register for every
-corner (Section 12.2). The registers of release 1.3 are given in the
-following table, each by its clock pin ``CLK``.
+corner (Section 12.2). The registers that sign-off chose on release 1.5's
+layout are given in the following table, each by its clock pin ``CLK``.
+The hand-off rows are those of release 1.3's sets, since release 1.5's
+sets have not been written yet. Release 1.5's netlists differ, so they name
+no register of release 1.5.
 
 ============= ===== ================ =================================================
 Level         Mode  Corner           Reference register
 ============= ===== ================ =================================================
-``odell_bis`` shift slow             ``u_cfg_rx.u_fifo.store[7][8]$_DFFE_PP_``
-``odell_bis`` shift typical          ``u_blend3.word_data[25]$_DFFE_PP_``
-``odell_bis`` shift fast             ``u_seam0.right_line[400]$_DFFE_PP_``
-``odell_bis`` shift hand-off, every  ``u_blend2.x_head[5]$_DFFE_PN0P_``
-``bis_view``  func  slow             ``u_warp.slope_high[3]$_DFFE_PP_``
-``bis_view``  func  typical          ``u_warp.buffer_store[0][8]$_DFFE_PP_``
-``bis_view``  func  fast             ``u_resampler.span_new[6]$_DFFE_PN0P_``
-``bis_view``  func  hand-off, every  ``u_warp.pos_high[13]$_DFFE_PP_``
-``bis_view``  shift slow             ``u_warp.radial_top[6]$_DFF_PN0_``
-``bis_view``  shift typical          ``u_warp.radial_top[6]$_DFF_PN0_``
-``bis_view``  shift fast             ``u_warp.centre_square_high[5]$_DFFE_PP_``
-``bis_view``  shift hand-off, every  ``u_warp.radial_top[6]$_DFF_PN0_``
+``odell_bis`` shift slow             ``u_strip_store.u_strip3.rdata[26]$_DFF_P_``
+``odell_bis`` shift typical          ``enc_view[62]$_DFF_P_``
+``odell_bis`` shift fast             ``u_seam0.right_line[405]$_DFFE_PP_``
+``odell_bis`` shift hand-off, every  ``u_blend2.x_head[5]$_DFFE_PN0P_`` (release 1.3)
+``bis_view``  func  slow             ``u_resampler.seen_row[5]$_DFFE_PN0P_``
+``bis_view``  func  typical          ``u_resampler.pack[50]$_DFFE_PP_``
+``bis_view``  func  fast             ``u_warp.pos_low[5]$_DFFE_PP_``
+``bis_view``  func  hand-off, every  ``u_warp.pos_high[13]$_DFFE_PP_`` (release 1.3)
+``bis_view``  shift slow             ``u_regs_reset.sync_stage1$_DFF_PN0_``
+``bis_view``  shift typical          ``u_regs_reset.sync_stage1$_DFF_PN0_``
+``bis_view``  shift fast             ``u_regs_reset.sync_stage1$_DFF_PN0_``
+``bis_view``  shift hand-off, every  ``u_warp.radial_top[6]$_DFF_PN0_`` (release 1.3)
 ============= ===== ================ =================================================
 
 Referred to the ``scan_clk`` pin, the top's shift budgets therefore let
-``scan_in`` change no earlier than 4.981 ns (slow corner) and no later than
-17.965 ns (fast corner) after the edge.
+``scan_in`` change no earlier than 5.177 ns (slow corner) and no later than
+18.079 ns (fast corner) after the edge. ``scan_en`` keeps a window of its
+own (Section 8.2).
 
 3.2 Top Level
 -------------
@@ -344,7 +406,8 @@ Referred to the ``scan_clk`` pin, the top's shift budgets therefore let
 The constraints of both levels have not changed since release 1.0. The
 budgets of the top's ports in the functional mode are given in the following
 table, as the stand-alone constraints of release 1.3's hand-off set give
-them (Section 12.2). A path bound is a ``set_max_delay`` with no hold check,
+them (Section 12.2). Release 1.5 keeps the same constraints, so its budgets
+are the same. A path bound is a ``set_max_delay`` with no hold check,
 and in the functional mode it ignores clock latency.
 
 ===== ========================================== ============ ============ ==========================================
@@ -384,7 +447,9 @@ in    ``camV_clk``, ``camV_pix``, ``camV_lval``, held at 0    held at 0    not t
 ===== ========================================== ============ ============ ==========================================
 
 In shift ``strip_clk`` forwards ``scan_clk``. Every input is driven by a
-``sg13g2_buf_4`` and every output drives 20 fF in both modes.
+``sg13g2_buf_4`` and every output drives 20 fF in both modes. Sign-off does
+not time ``scan_en``, which the shift constraints hold at 1. ``make
+check-scan-enable`` times it with the budget of ``scan_in`` (Section 8.2).
 
 3.3 Partition
 -------------
@@ -470,18 +535,21 @@ From release 1.3 the first row released after ``rst_n`` follows the first
 captured encoder position wherever it lies in the encoder's range, and only
 ``rst_n`` arms this again (Odell-BIS Interface Specification, Section 8).
 Release 1.2 could hold row 1 for up to 2^17 rows when that position lay in
-the upper half of the range.
+the upper half of the range. From release 1.4 a rise of ``enc_strobe``
+while ``rst_n`` is 0 is not captured after the release (Odell-BIS
+Interface Specification, Section 2).
 
 The testbench's resets run drives each reset alone, together and at its
 minimum length, from a random start state (run record "Testbench, Mutants
-and Coverage"). Sign-off's bench ran it on release 1.3's RTL
-(``test=resets``, seed 4) and it passed. In shift ``rst_n`` drives every
+and Coverage"). Sign-off's bench ran it on release 1.5's RTL
+(``test=resets``, seed 4) in the top's run on release 1.5's layout, and it
+passed. In shift ``rst_n`` drives every
 reset pin of both levels through the synchronizers' bypass and is held at 1
 while the chains shift (Section 8).
 
 Every asynchronous reset pin of both levels is timed flat by
-``make check-reset-slack``, which ran within ``make signoff`` on the routed
-views of release 1.3. Recovery is the worst slack at the slow corner and
+``make check-reset-slack``, which ran on the routed views of release 1.5's
+layout. Recovery is the worst slack at the slow corner and
 removal the worst at the fast one. Release runs from the clock edge that
 launches a synchronizer's output to the last pin of its group at the slow
 corner, and must fit in one cycle of that synchronizer's clock. The check's
@@ -491,35 +559,32 @@ figure is in ns.
 ======================================== ====== ====== ======== ======= ================
 Reset                                    Groups Pins   Recovery Removal Release / cycle
 ======================================== ====== ====== ======== ======= ================
-``rst_n`` and ``host_rst_n`` ports, to   7      22     +5.117   +0.373  none
+``rst_n`` and ``host_rst_n`` ports, to   7      22     +4.704   +0.338  none
 the first stage of each synchronizer
-Top synchronizers and                    5      1,023  +2.448   +0.230  5.632 / 8.680
+Top synchronizers and                    5      1,023  +2.253   +0.245  5.824 / 8.680
 ``u_host_ctrl.running``
-Partition synchronizers, four            20     3,816  +4.915   +0.207  3.135 / 8.680
+Partition synchronizers, four            20     3,816  +5.326   +0.213  2.655 / 8.680
 partitions
-``core_rst_n`` and ``cam_rst_n`` from    12     32     +5.581   +0.235  2.181 / 8.680
+``core_rst_n`` and ``cam_rst_n`` from    12     32     +5.704   +0.288  2.034 / 8.680
 ``u_view_ctrlV``
-Tied to 1                                1      10,878 none     none    none
+Tied to 1                                1      10,880 none     none    none
 ======================================== ====== ====== ======== ======= ================
 
-Every group passes, 15,771 pins in all. The tied pins include the reset pins
-of the unused spare flops. The worst recovery and the longest release are
-those of the 863 pins behind ``u_core_rst_sync``.
-
-Two of these 863 pins are new in release 1.3. They are the ``RESET_B`` pins
-of the patch's spare flops, which were tied to 1 in release 1.2 and now take
-the core reset net of a neighbouring register, ``net8558`` (as
-``u_row_sched.row_pos[13]``) and ``net8543`` (as
-``u_blend3.fifo_wr_ptr[0]``). The check gives them a recovery of +6.024 and
-+5.668 ns, a removal of +0.723 and +0.853 ns, and a release of 2.011 and
-2.407 ns of the 8.680 ns cycle, in that order.
+Every group passes, 15,773 pins in all. The tied pins include the reset pins
+of the spare flops. The worst recovery and the longest release are those of
+the 863 pins behind ``u_core_rst_sync``. Against release 1.3, whose groups
+release 1.4 kept, the worst recovery fell by 0.195 ns and the longest
+release grew by 0.192 ns. Release 1.3's patch registers
+``u_row_sched.enc_seen`` and ``u_row_sched.resync_done`` are now ordinary
+registers among these 863 pins.
 
 The worst removal is that of the ``cam_alive`` register of each partition,
 which the partition's own ``cam_clk`` synchronizer ``u_alive_reset`` resets,
 equal in all four. Removal is not timed from the reset ports or across clock
 domains, because the constraints do not time it there. The committed Reset
-Slack Summary, which ``make reset-report`` writes by pin group, still gives
-release 1.0's groups, because it has not been written again.
+Slack Summary, which ``make reset-report`` writes by pin group, gives
+release 1.4's groups, because it has not been written again for release
+1.5.
 
 5. Clock Stop and Restart
 =========================
@@ -571,9 +636,10 @@ Step Condition                                      ``core_clk_en`` ``core_rst_n
 5    4 cycles after step 4                          1               1              1
 ==== ============================================== =============== ============== =============
 
-The restart run of sign-off's bench on release 1.3's RTL (``test=restart``,
-seed 3) made 16 camera stops and 4 host clock stops in 49,942 core cycles,
-and every one of the 57 rows it received was bit-exact against the model.
+The restart run of sign-off's bench on release 1.5's RTL (``test=restart``,
+seed 3), in the top's run on release 1.5's layout, made 16 camera stops and
+4 host clock stops in 49,942 core cycles, and every one of the 58 rows it
+received was bit-exact against the model (57 in release 1.3).
 
 6. Power Grid
 =============
@@ -582,8 +648,8 @@ and every one of the 57 rows it received was bit-exact against the model.
 ----------
 
 The grid of each level is given in the following table, from the routed DEFs
-of release 1.3. The grid scripts and flow settings have not changed since
-release 1.0.
+of release 1.5's layout. The grid scripts and flow settings have not changed
+since release 1.0.
 
 ============= ========== ================ ============ ============= ===============================================
 Level         Layer      Direction        Width (um)   Pitch (um)    Where
@@ -604,7 +670,7 @@ Each partition's 13 VDD and 13 VSS TopMetal1 straps are its supply pins, and
 the top's TopMetal2 straps cross and join them. The top has 22 VDD straps,
 centred at y = 11.56 + 60 k um (k = 0 to 21), and 22 VSS straps at y = 19.56 +
 60 k um (k = 0 to 21), each 4.0 um wide and 4,134.24 um long (routed DEF of
-release 1.3). Each strap is a pin over its whole length and ends at both
+release 1.5's layout). Each strap is a pin over its whole length and ends at both
 the west and the east edge. The chip grid connects to these straps in
 TopMetal2, at those edges or in line with them. TopMetal2 is the kit's top
 metal, and the top uses every layer below it over its whole area.
@@ -616,21 +682,23 @@ The static IR-drop limit of 3% per rail is divided between the levels, because
 their drops add (Odell-BIS Specification, Section 9.3). The limits and the
 measured drops are given in the following table. Each level's figure takes its
 own pins as ideal supplies. The drops are the worst of each net in the
-static analysis of the whole sign-off of release 1.3, commit 8c3df5e.
+static analysis of sign-off on release 1.5's layout.
 
 ==================== ========= ========================= ==============================
 Level                Limit     Measured, VDD / VSS       Ideal supplies
 ==================== ========= ========================= ==============================
-``bis_view``         2%        0.046% / 0.060%           13 TopMetal1 pin shapes a net
-                               (0.553 / 0.718 mV)
-``odell_bis``        1%        0.098% / 0.099%           66 TopMetal2 pin shapes a net
-                               (1.181 / 1.192 mV),
+``bis_view``         2%        0.043% / 0.052%           13 TopMetal1 pin shapes a net
+                               (0.513 / 0.628 mV)
+``odell_bis``        1%        0.096% / 0.085%           66 TopMetal2 pin shapes a net
+                               (1.147 / 1.022 mV),
                                estimate
 chip grid            none      not measured              none
 ==================== ========= ========================= ==============================
 
-The top's figure draws the whole 129.27 mW, each partition at its own 17.28 mW,
+The top's figure draws the whole 92.69 mW, each partition at its own 12.07 mW,
 and is marked as an estimate because it rests on the partitions' own figures.
+Release 1.3's drops, which release 1.4 kept, were 0.060% in the partition and
+0.099% at the top, each the worse net.
 It feeds every TopMetal2 strap over its whole length, so the drop along the
 straps from wherever the chip connects them is in neither figure. That drop,
 and the chip grid's own, are outside the 3% and were not measured, because no
@@ -641,7 +709,7 @@ chip grid exists yet.
 
 The design holds the 13 SRAMs of the following table, all from the kit's SRAM
 library. Positions are lower left corners from the routed DEFs of release
-1.3, in the top's frame for the top's own SRAMs and in the partition's
+1.5's layout, in the top's frame for the top's own SRAMs and in the partition's
 frame for the line stores.
 
 ============================================ ================================ ===================== ===========
@@ -677,10 +745,8 @@ the partition's scan pins, that ends on the matching ``scan_out`` port. The
 top's other flops form two chains of their own on ``scan_in[9:8]`` and
 ``scan_out[9:8]``. The ports and their order are those of release 1.1. The
 chains of the following table were traced by ``make check-scan-shift`` on
-the routed netlists of release 1.3, commit 8c3df5e, which shifted through
-every chain with no wrong bit. Release 1.3's patch changes no scan
-connection, so the chains, their lengths and their order are those of
-release 1.2.
+the routed netlists of release 1.5's layout, which shifted through every
+chain with no wrong bit.
 
 ========== ================================= ============ ============ ================
 Chain      Ports                             Partition    Top flops    Lockup latches
@@ -690,22 +756,31 @@ Chain      Ports                             Partition    Top flops    Lockup la
            ``scan_out[2V]``, ``u_viewV``
 1, 3, 5, 7 ``scan_in[2V+1]`` to              1,118 each   435 each     1 each
            ``scan_out[2V+1]``, ``u_viewV``
-8          ``scan_in[8]`` to                 --           1,554        0
+8          ``scan_in[8]`` to                 --           1,555        0
            ``scan_out[8]``
-9          ``scan_in[9]`` to                 --           1,554        1
+9          ``scan_in[9]`` to                 --           1,555        1
            ``scan_out[9]``
-All        10 chains                         8,948        6,584        13
+All        10 chains                         8,948        6,586        13
 ========== ================================= ============ ============ ================
 
-Every chain holds 1,553 or 1,554 flops, at most 0.05% over the mean of
-1,553.2. A lockup latch stands where each partition chain leaves its
-partition, clocked from the partition's ``scan_clk`` pin, where the
-partition's first chain passes from the camera tree to the core tree, and
-where chain 9 passes from the core tree to the host tree. No chain
-ends on a synchronizer's first stage. The spare flops of both levels are on
-no chain, 226 at the top and 32 in each partition, the two that the patch
-uses included (Section 8.4). The root clock gate of each partition adds its
-test enable to the 15,532 scan flops, so ``scan_en`` has 15,536 loads.
+Every chain holds 1,553 or 1,555 flops, at most 0.1% over the mean of
+1,553.4. The top has two scan flops more than in release 1.3, the registers
+of release 1.3's patch, now synthesized (``u_row_sched.enc_seen`` and
+``u_row_sched.resync_done``, both in chain 3's segment), and chains 8 and 9
+hold one flop more each. A lockup latch stands where each partition chain
+leaves its partition, where the partition's first chain passes from the
+camera tree to the core tree, and where chain 9 passes from the core tree
+to the host tree. No chain ends on a synchronizer's first stage.
+
+Each latch behind a partition chain is clocked through a ``sg13g2_buf_2``
+of its own from the net of that partition's ``scan_clk`` pin, behind the
+delay buffers that aim the pin (Section 2.2), so it takes the partition's
+own branch of the scan clock, not the ``scan_clk`` port net. Flat timing
+in shift gives these eight latches a hold of at least +1.135 ns at the
+fast corner (``make check-flat-timing``). The spare flops of both levels
+are on no chain, 226 at the top and 32 in each partition, and none is in
+use (Section 8.4). The test enables of the 123 clock gates join the 15,534
+scan flops, so ``scan_en`` has 15,657 loads.
 
 The hand-off set of each level holds its chain order, with every flop in
 shift order and each lockup latch at its place, as the scan check's script
@@ -713,12 +788,12 @@ traces it from the set's netlist (``odell_bis_scan_chains.txt`` and
 ``bis_view_scan_chains.txt``).
 
 The top's scan wiring, estimated by ``make scan-wire`` as the Manhattan
-distance between neighbours in each chain from the ports through the placed
-cells, is 224,082 um on the layout of release 1.2, whose placement and
-chains release 1.3 keeps, against 224,511 um on release 1.1's, as run record
-"Release 1.2" gives them. The target prints its estimate and leaves no
-report in the build. The segments shorten the top's own chains by about as
-much wire as they add behind the partitions.
+distance between neighbours in each chain from the ports through the routed
+top's cells, is 221,249 um on release 1.5's layout, against 224,082 um on
+release 1.2's layout, which releases 1.3 and 1.4 keep, and 224,511 um on
+release 1.1's (run record "Release 1.2"). The target prints its estimate
+and leaves no report in the build. The segments shorten the top's own
+chains by about as much wire as they add behind the partitions.
 
 8.2 Shift Protocol
 ------------------
@@ -727,103 +802,127 @@ The shift mode is entered and run as follows (Odell-BIS Interface
 Specification, Section 2, and Odell-BIS Specification, Sections 6, 7 and 10):
 
 1. ``scan_mode`` is set to 1 and held for the whole test. Every clock root
-   then takes ``scan_clk``, every clock gate takes ``scan_en`` as its test
-   enable, and ``rst_n`` drives every reset pin directly.
+   then takes ``scan_clk``, and ``rst_n`` drives every reset pin directly.
 2. ``rst_n`` is held at 1 while the chains shift. The top's shift constraints
    hold the camera clocks and the functional inputs at 0, and the shift
    simulation held only ``scan_mode``, ``scan_en`` and ``rst_n`` while every
    other input switched at random.
-3. With ``scan_en`` at 1, ``scan_clk`` runs at up to 25 MHz (40 ns), and
-   ``scan_in`` and ``scan_out`` keep the budgets of Section 3.2.
-4. ``scan_en`` falls for the capture cycles, which no mode of the constraints
-   times.
+3. With ``scan_en`` at 1, every clock gate is open, ``scan_clk`` runs at up
+   to 25 MHz (40 ns), and ``scan_in`` and ``scan_out`` keep the budgets of
+   Section 3.2.
+4. ``scan_en`` falls for the capture cycles and rises again before the next
+   shift, each time within its window below. The capture cycles themselves
+   are timed by no mode of the constraints.
 
 Outside test ``scan_mode`` is 0, ``scan_clk`` must be held at 0, and
 ``scan_out`` is 0 (Odell-BIS Interface Specification, Section 2).
 
 ``scan_en`` is constant in both modes of the constraints, so sign-off does not
-time its switching. It reaches its loads through a tree of single-strength
-buffers and inverters, which the flow repairs for slew and load with the
-constant ports included, in the partition after placement and in the top
-after placement, after the clock tree and after global routing. How long a
-change of ``scan_en`` takes to reach the 15,536 enable pins was measured by a
-query on release 1.0's views only. That query found that a change at the
-falling edge of ``scan_clk`` settled between two rising edges at the flops at
-both corners. It has not been run on the views of release 1.2 or 1.3,
-whose ``scan_en`` tree was built again with release 1.2's layout.
+time its switching. It reaches every ``SCE`` pin of the scan flops and clock
+gates through a buffer tree of its own at each level, at most 8 loads a net
+and every sink at the same depth. The partition's tree has 324 buffers and
+inverters and puts its 2,258 sinks at depth 3. The top's has 949, hangs
+below the port's own buffer and puts its 6,629 sinks at depth 5 (its 6,586
+scan flops, its 39 gates and the ``scan_en`` pins of the four partitions).
+``make check-scan-enable`` times ``scan_en`` against ``scan_clk`` in a copy
+of each level's shift constraints without its case analysis, with the
+budget of ``scan_in``: a change from 0.0 to 16.0 ns after the mean arrival
+of ``scan_clk`` at the registers. It times each level alone and the top
+flat with its partitions, at every ``SCE`` pin, and reached every one. The
+worst slacks on release 1.5's layout are given in the following table.
+
+============= ====== ======== ======================= =======================
+Level         Corner SCE pins Setup (ns)              Hold (ns)
+============= ====== ======== ======================= =======================
+``bis_view``  slow   2,258    +19.329                 +0.528
+``bis_view``  fast   2,258    +21.431                 +0.142
+``odell_bis`` slow   15,657   +14.754                 +1.217
+``odell_bis`` fast   15,657   +19.527                 +0.388
+============= ====== ======== ======================= =======================
+
+The top's rows are timed flat with the partitions and count their pins.
+The worst setup at the top, at both corners, is at the root gate of
+``u_view1`` (``u_view1/u_core_clock_gate``), which ``scan_en`` reaches
+5.82 ns after the port at the slow corner. Referred to the ``scan_clk``
+pin, the check let ``scan_en`` change from 5.595 ns (slow corner) to
+17.955 ns (fast corner) after the edge, from the reference register that it
+chose at each corner. The chip must switch ``scan_en`` within that window. The shift constraints hold
+``cfg_valid`` at 0, which holds the enable of ``u_cfg_rx.u_spare_clock_gate``
+at 0, so the check holds that gate open, as ``scan_en`` does in shift, to
+time the flops behind it.
 
 8.3 Shift Time
 --------------
 
-The longest chain sets the shift length. At 25 MHz a pattern takes 1,554 x
-40 ns = 62.16 us to shift, with the unload of one pattern overlapping the
-load of the next, plus its capture cycles, against 3,292 cycles and
-131.68 us in release 1.1. A partition alone shifts in 1,119 x 40 ns =
-44.76 us. The number of patterns, the fault coverage and the capture timing
-were not measured, because no test patterns have been generated and no
-capture mode is constrained.
+The longest chain sets the shift length. At 25 MHz a pattern takes 1,555 x
+40 ns = 62.20 us to shift, with the unload of one pattern overlapping the
+load of the next, plus its capture cycles, against 1,554 cycles and
+62.16 us in releases 1.2 to 1.4 and 3,292 cycles and 131.68 us in release
+1.1. A partition alone shifts in 1,119 x 40 ns = 44.76 us. The number of
+patterns, the fault coverage and the capture timing were not measured,
+because no test patterns have been generated and no capture mode is
+constrained.
 
 8.4 Spare Cells
 ---------------
 
 Both levels hold islands of spare cells for metal-only patches (Odell-BIS
-Specification, Section 9.6). The top has 98 islands with 1,372 spare cells
-and the partition 32 islands with 448. Release 1.3's patch uses 12 spares
-of the top, on islands r6c14 and r6c15, and none of the partition, so 1,360
-remain at the top, 96 of them flops (``make spares``, release 1.3). The
-used spares are given in the following table with the net that each drives,
-as the ECO's spare report lists them.
+Specification, Sections 9.5 and 9.6). Release 1.5 is laid out from RTL that
+holds the fixes of releases 1.3 and 1.4, so no spare is in use. Each island
+holds 17 cells and ties every spare input within itself, on four tie-low
+cells and one tie-high cell, with at most 8 inputs on a tie cell, the
+library's fanout limit. The islands of release 1.5's layout are given in
+the following table, as ``make spares`` measured them.
 
-======================= ==================== ==========================================
-Spare                   Cell                 Drives
-======================= ==================== ==========================================
-``spare_r6c14_flop_0``  ``sg13g2_sdfrbpq_1`` ``u_row_sched.enc_seen``
-``spare_r6c15_flop_0``  ``sg13g2_sdfrbpq_1`` ``u_row_sched.resync_done``
-``spare_r6c14_buf_0``   ``sg13g2_buf_2``     ``clknet_spare_r6c14``, clock of both flops
-``spare_r6c14_nor2_0``  ``sg13g2_nor2_1``    ``u_row_sched.enc_seen_hold_n``
-``spare_r6c14_inv_0``   ``sg13g2_inv_2``     ``u_row_sched.enc_seen_next``
-``spare_r6c14_nand2_0`` ``sg13g2_nand2_1``   ``u_row_sched.resync_idle_n``
-``spare_r6c14_nor2_1``  ``sg13g2_nor2_1``    ``u_row_sched.resync_take``
-``spare_r6c15_nor2_0``  ``sg13g2_nor2_1``    ``u_row_sched.resync_done_hold_n``
-``spare_r6c14_inv_1``   ``sg13g2_inv_2``     ``u_row_sched.resync_done_next``
-``spare_r6c15_inv_0``   ``sg13g2_inv_2``     ``u_row_sched.resync_take_n``
-``spare_r6c14_o21ai_0`` ``sg13g2_o21ai_1``   ``u_row_sched.row_load_enc``
-``spare_r6c15_inv_1``   ``sg13g2_inv_2``     ``u_row_sched.row_load_enc_n``
-======================= ==================== ==========================================
+============= ======= =========== ============ =================== ================ ==============
+Level         Islands Spare cells Spare flops  Share of cell area  Largest distance Largest tie
+                                                                   to an island     fanout
+============= ======= =========== ============ =================== ================ ==============
+``bis_view``  32      544         32           2.47%               133.0 um         8
+``odell_bis`` 98      1,666       98           2.59%               135.4 um         8
+============= ======= =========== ============ =================== ================ ==============
 
-The two flops keep ``SCE`` and ``SCD`` tied low, so they are functional
-registers on no scan chain, and no pattern can load or observe them. The
-faults of the twelve cells are therefore not covered by scan. Run record
-"Release 1.3" counts 76 stuck-at faults on their pins, 0.025% of those on
-the pins of the top's standard cells, and no test generator was run. With
-both flops at their reset value of 0, the patch passes ``row_pos``'s old
-load enable through unchanged, so that path stays observable.
+The targets are 1% to 3% of the standard-cell area, 150 um and a fanout of
+8. The spare flops keep their clock, ``SCE`` and ``SCD`` tied low, so they
+are on no clock tree and no scan chain, and no pattern can load or observe
+them. In release 1.3 and 1.4 twelve and then thirteen spares of the top
+carried the patches, two of them flops on no chain. That logic is now
+synthesized, on the scan chains and on the core tree.
 
 9. Power
 ========
 
-The power at the testbench's workload run is given in the following table. It
-is sign-off's figure ``power_mw`` with its breakdown, in the functional mode
-at the typical corner, with activity from the run ``test=workload, seed=1``
-over 256,275.747 ns, in the whole sign-off of release 1.3, commit 8c3df5e.
+The power at the testbench's workload run is given in the following table,
+against release 1.4's. It is sign-off's figure ``power_mw`` with its
+breakdown, in the functional mode at the typical corner, with activity from
+the run ``test=workload, seed=1`` over 256,275.747 ns. Release 1.5's figures
+come from sign-off on release 1.5's layout, and release 1.4's from its
+clean sign-off at commit ee9c630 (run record "Power of Release 1.4").
 
-============= ========== ========== =========== ============== =========
-Level         Total (mW) Clock (mW) Registers   Combinational  Macros
-                                    (mW)        (mW)           (mW)
-============= ========== ========== =========== ============== =========
-``odell_bis`` 129.27,    11.59      31.05       6.15           80.48
-              estimate
-``bis_view``  17.28      4.25       9.85        1.20           1.98
-============= ========== ========== =========== ============== =========
+============= ======= ========== ========== =========== ============== =========
+Level         Release Total (mW) Clock (mW) Registers   Combinational  Macros
+                                            (mW)        (mW)           (mW)
+============= ======= ========== ========== =========== ============== =========
+``odell_bis`` 1.5     92.69,     9.26       17.77       6.01           59.64
+                      estimate
+``odell_bis`` 1.4     129.27,    11.59      31.05       6.15           80.48
+                      estimate
+``bis_view``  1.5     12.07      3.38       5.52        1.19           1.98
+``bis_view``  1.4     17.28      4.25       9.85        1.20           1.98
+============= ======= ========== ========== =========== ============== =========
 
-The top's macro figure holds the four partitions at 17.28 mW each, taken from
-their own run, and the top's five SRAMs at the remaining 11.37 mW. The top's
-total rests on those partition figures and is therefore an estimate. It is
-about 108 mA at 1.2 V. Leakage is 0.011 mW at the top and 0.004 mW in a
-partition at the typical corner. The activity comes from a simulation without
-cell delays, so glitch power is left out. Power at the slow and fast corners,
-leakage at 125 C and peak current were not measured, because sign-off reports
-power at the typical corner only.
+The top's macro figure holds the four partitions at 12.07 mW each, taken
+from their own run, and the top's five SRAMs at the remaining 11.37 mW, as
+in release 1.4. The top's total rests on those partition figures and is
+therefore an estimate. It is about 77 mA at 1.2 V. Release 1.5 draws
+5.21 mW (30%) less in a partition and 36.58 mW (28%) less at the top with
+its partitions, nearly all of it in the clock and register groups, where
+the clock gates of Section 2.3 act. The SRAMs and the combinational logic
+draw about what they drew in release 1.4. Leakage is 0.012 mW at the top
+and 0.004 mW in a partition at the typical corner. The activity comes from
+a simulation without cell delays, so glitch power is left out. Power at the
+slow and fast corners, leakage at 125 C and peak current were not measured,
+because sign-off reports power at the typical corner only.
 
 10. Limits of the Views
 =======================
@@ -837,17 +936,18 @@ what stands in for it.
 ============================================ ==============================================================================
 Item                                         State
 ============================================ ==============================================================================
-Sign-off of both levels                      SIGNOFF PASS at commit 8c3df5e, 31 checks at the top and 29 in the
-                                             partition, and with the release bars 32 and 30. The top's checks
-                                             include ``frozen``, which found the cells, base layers, TopMetal1,
-                                             TopVia2, TopMetal2, pins and outline equal to release 1.2's routed top.
-                                             Nothing is pending, and every shift endpoint of the top is constrained,
-                                             ``scan_out[0]`` to ``scan_out[7]`` included.
+Sign-off of both levels                      Pending in the release run (run record "Release 1.5"). On release 1.5's
+                                             layout the partition's whole run passes every check but ``record``, and
+                                             the top's run without DRC every group but ``mutants`` (25 of 30) and
+                                             ``levels`` (Introduction). Every shift endpoint of the top is
+                                             constrained, ``scan_out[0]`` to ``scan_out[7]`` included. Release 1.4
+                                             signed off with SIGNOFF PASS at both levels (run record "Release 1.4").
 Partition timing views                       Carry the arcs of both modes, ``scan_clk`` to ``scan_out``, and setup and
                                              hold of ``scan_in`` and ``scan_en`` against ``scan_clk``. They are written
                                              one corner a session from the partition's abstract constraints, which
                                              define the clocks of both modes and leave ``scan_mode`` and ``scan_en``
-                                             free. ``make check-view-arcs`` passes on them.
+                                             free. ``make check-view-arcs`` passed on release 1.3's views and has not
+                                             run on release 1.5's.
 Functional arcs of the partition views       Up to 12 ps away from views written in the functional mode alone, because
                                              the select of the clock muxes is free and both select states count
                                              (release 1.0's views, run record "Clean Sign-off of Both Levels").
@@ -856,8 +956,10 @@ Recovery arcs of ``rst_n`` in the views      Include the scan bypass into every 
                                              on release 1.0's views).
 Top timing, power and IR at sign-off         Rest on the partition's abstract and its own figures, so they are estimates.
                                              Flat timing of both netlists covers them (Section 10.2).
-``scan_en`` switching and the capture cycle  Not timed by sign-off. ``scan_en`` was measured by a query on release 1.0's
-                                             views only (Section 8.2).
+``scan_en`` switching and the capture cycle  Not timed by sign-off. ``make check-scan-enable`` times ``scan_en`` in
+                                             shift (Section 8.2). The capture cycle is not timed.
+Clock gate enables                           Timed in the functional mode by flat timing, and held open by ``scan_en`` in
+                                             shift (Section 2.3).
 Clock trees at the fast corner, ``scan_clk`` Measured on release 1.0's views only (Sections 2.1 and 2.2).
 in shift, ``strip_clk`` delay, partition
 pins with their driver
@@ -867,17 +969,18 @@ Crosstalk                                    Not analysed. Neither sign-off nor 
 Power at the slow and fast corners, glitches Not measured (Section 9).
 IR drop along the top's TopMetal2 straps     Not measured (Section 6.2).
 SRAM arrays                                  Black boxes in the partition's DRC and LVS, and untested (Section 7).
-Spare cells of release 1.3's patch           Two flops and ten gates at the top, on no scan chain, so their faults are
-                                             not covered by scan (Section 8.4).
-Top DRC                                      Run with the partitions as black boxes, whose own DRC passed on the same GDS.
+Spare cells                                  None in use. The spare flops are on no scan chain (Section 8.4).
+Top DRC                                      Not run on release 1.5's layout. The release run's whole sign-off runs it
+                                             with the partitions as black boxes, whose own DRC passed on the same GDS.
                                              The strict antenna deck ran outside ``make signoff`` with ``make
                                              top-decks`` on release 1.3's GDS and found no violation (run record
                                              "Release 1.3", Section 7), as on release 1.0's layout and release 1.1's
-                                             GDS.
+                                             GDS. It has not run on release 1.5's GDS.
 Metal density and fill                       The top's GDS holds no fill. The kit's density deck, run with ``make
                                              top-decks`` on release 1.3's GDS, puts Activ, Metal1 to Metal5, TopMetal1
                                              and TopMetal2 under their minimum density with 132 markers (run record
-                                             "Release 1.3", Section 7). Fill is left to the chip assembly.
+                                             "Release 1.3", Section 7), and has not run on release 1.5's GDS. Fill is
+                                             left to the chip assembly.
 Parasitics in the flat checks                Read once for each level in both modes, since commit 0d1e4d4. The earlier
                                              double count is described in run record "Clean Sign-off of Both Levels".
 Views of the top for the chip                See Section 12.
@@ -888,34 +991,44 @@ Views of the top for the chip                See Section 12.
 
 Sign-off times the top with the partition's timing views, while
 ``make check-flat-timing`` times both routed netlists flat with their
-extracted parasitics. Their worst slacks on the views of release 1.3 are
-given in the following table.
+extracted parasitics. Their worst slacks on release 1.5's layout are given
+in the following table.
 
 ===== ===== ====== ============================ ==================================
 Mode  Check Corner Sign-off of the top (ns)     Flat timing (ns)
 ===== ===== ====== ============================ ==================================
-func  setup slow   +1.516                       +1.489 (top)
-func  hold  fast   +0.066                       +0.046 (inside a partition)
-shift setup slow   +9.731                       +9.626 (port bounds),
-                                                +12.836 (``scan_clk``, partition
-                                                to a lockup latch of the top)
-shift hold  fast   +0.066                       +0.046 (inside a partition)
+func  setup slow   +1.431                       +1.227 (top)
+func  hold  fast   +0.056                       +0.051 (top, SRAM input)
+shift setup slow   +9.396                       +9.303 (port bounds),
+                                                +14.617 (``scan_clk``, ``rst_n``
+                                                to a partition's clock gate
+                                                enable)
+shift hold  fast   +0.056                       +0.043 (top, ``scan_in[9]``)
 ===== ===== ====== ============================ ==================================
 
-Both worst setup paths of the functional mode are reads of strip bank 3
-(``u_strip_store.u_strip3.u_macro`` to its output register), and both worst
-setup paths of the shift mode are the port bound of ``strip_data[12]``. The
-hold slacks differ for two reasons. Sign-off of the top does not see the paths
-inside a partition, where the flat worst hold of both modes lies. Sign-off
-also reads the cell Liberty of the flow platform (revision 0.1.3), while the
-flow and the project's checks read the kit's ``libs.ref`` (revision 0.1.4).
-The top's own worst hold endpoint is the same in both, the output FIFO's
-read address from ``u_out_fifo.u_ptr.rd_bin[3]``, where sign-off gives
-+0.066 ns and flat timing +0.057 ns at the fast corner in the functional
-mode. On release 1.0's views a query at another endpoint traced a gap of
-this size to the two Liberty revisions, with the same netlist, parasitics
-and constraints. The gap at this endpoint was not traced. The flow repairs
-against the kit's Liberty, the more pessimistic of the two there.
+Sign-off's worst setup path of the functional mode is a read of strip bank 2
+(``u_strip_store.u_strip2.u_macro`` to its output register). Flat timing's
+runs from ``u_blend1.word_state[0][1]`` to the strip store's write mask
+(``u_strip_store.bank_wmask[147]``), which sign-off gives +1.475 ns. The
+gap of 0.248 ns on that path was not traced. Both worst setup paths of the
+shift mode are the port bound of ``strip_data[8]``. The worst functional
+hold of both is the strip store's write data into bank 0
+(``u_strip_store.bank_wdata[2]`` to ``u_strip_store.u_strip0.u_macro``),
+where sign-off gives +0.056 ns and flat timing +0.051 ns at the fast corner.
+Sign-off reads the cell Liberty of the flow platform (revision 0.1.3),
+while the flow and the project's checks read the kit's ``libs.ref``
+(revision 0.1.4). On release 1.0's views a query at another endpoint traced
+a gap of this size to the two Liberty revisions, with the same netlist,
+parasitics and constraints. The gap at this endpoint was not traced. The
+flow repairs against the kit's Liberty, the more pessimistic of the two
+there.
+
+Flat timing's worst shift hold is the port path from ``scan_in[9]`` to
+``u_cfg_rx.head_addr[3]``, with the minimum budget of 0.0 ns (Section 3.2).
+Sign-off's worst shift hold is the functional one above. Inside a partition
+flat timing gives at least +0.052 ns of hold in shift, at an SRAM input of
+the line store. Release 1.3's flat worst holds were +0.046 ns in both modes,
+inside a partition.
 
 11. Rebuilding the Views
 ========================
@@ -930,46 +1043,63 @@ View                                                 Target                     
 Partition DEF, netlist, parasitics by corner, GDS    ``make view-route``          ``build/bis_view/final``
 Partition LEF abstract, timing views and arrival     ``make view-abstract``       ``build/bis_view/abstract``
 files by corner
-Release 1.2's routed top, the start of the ECO       ``make release-1.2``         ``build/release-1.2/src/build``
-Top DEF, netlist, parasitics by corner, GDS, made    ``make eco``                 ``build/odell_bis/eco/final``
-from release 1.2's top and the patch
+Top DEF, netlist, parasitics by corner, GDS          ``make top-route``           ``build/odell_bis/final``
+Release 1.4's routed top and its table of outlines,  ``make release-1.4``         ``build/release-1.4``
+pins and partition places
 Both levels to GDS, whole sign-off of each, checks   ``make signoff``             ``build/signoff``, ``build/checks``
+Outlines, pins, pin order and partition places       ``make check-views``         ``build/checks/views.log``
+against release 1.4's (Section 1)
 Partitions in the top (Section 1.1)                  ``make check-floorplan-top`` ``build/checks/floorplan_top``
 Clock insertion and skew (Section 2.1)               ``make check-clock-tree``    ``build/checks/clock_tree``
 Reset pins and their summary (Section 4)             ``make reset-report``        ``build/checks/reset_slack``, Reset
                                                                                   Slack Summary
 Scan chains (Section 8.1)                            ``make check-scan-shift``    ``build/checks/scan_shift``
-Spare cells in use (Section 8.4)                     ``make spares``              ``build/checks/spares``
-Flat timing of both levels (Section 10)              ``make check-flat-timing``   ``build/checks/flat_timing``
+``scan_en`` in shift (Section 8.2)                   ``make check-scan-enable``   ``build/checks/scan_enable``
+Spare cells (Section 8.4)                            ``make spares``              ``build/checks/spares``
+Flat timing of both levels, clock gate enables       ``make check-flat-timing``   ``build/checks/flat_timing``
+(Sections 2.3 and 10)
 Arcs of the partition's timing views (Section 10)    ``make check-view-arcs``     ``build/checks/view_arcs.log``
 Hand-off views (Section 12)                          ``make handoff``             ``build/handoff``
-Every figure of these notes that a build holds, by   ``make integration-figures`` ``build/checks``
+Most figures of these notes that a build holds, by   ``make integration-figures`` ``build/checks``
 section and table                                                                 (``integration_figures.txt``)
 ==================================================== ============================ ====================================
 
-``make top-route`` still lays out a top of its own under ``build/odell_bis``,
-which no release has used since release 1.3. The checks read
-``build/bis_view/final`` and ``build/odell_bis/eco/final`` by default, and
+Release 1.5 takes its top from ``make top-route`` again. ``make eco`` still
+patches the routed top of an earlier release, as releases 1.1, 1.3 and 1.4
+did, and no part of release 1.5 uses it. The checks read
+``build/bis_view/final`` and ``build/odell_bis/final`` by default, and
 ``CHECK_VIEW_FINAL`` and ``CHECK_TOP_FINAL`` name other routed views.
-``make signoff`` rebuilds every level from a clean checkout, the ECO's start
-included. Run as ``make signoff SIGNOFF_FLAGS=--record`` in a clone of
-commit 8c3df5e, it passed after 117 min 20 s, of which the top's DRC took
-4,568 s (run record "Release 1.3"). Most of that is the kit's extra DRC
-rules, which sign-off's whole run adds at this size and its release bars
-leave out (run record "Release 1.2", Section 5).
-``make check-view-arcs`` is part of ``make checks`` and passed in that run.
+``make signoff`` rebuilds every level from a clean checkout, and release
+1.5's run is that of run record "Release 1.5". Release 1.3's, run as
+``make signoff SIGNOFF_FLAGS=--record`` in a clone of commit 8c3df5e,
+passed after 117 min 20 s, of which the top's DRC took 4,568 s (run record
+"Release 1.3"). Most of that is the kit's extra DRC rules, which sign-off's
+whole run adds at this size and its release bars leave out (run record
+"Release 1.2", Section 5). The partition's DRC took 755 s in its whole run
+on release 1.5's layout. ``make check-view-arcs`` is part of ``make
+checks``.
 
 ``make integration-figures`` reads the sign-off reports, the checks' results,
 the hand-off sets and the routed DEF and LEF of ``build/`` and prints each
 figure with its report. ``INTEGRATION_BUILD`` names another build folder. It
 fails with a message, and writes nothing, when a report, a section of a
-report or a line that it reads is missing or does not parse. In a build
-with the ECO it reads the top from ``build/odell_bis/eco/final`` and the aim
-of the partitions' ``scan_clk`` pins from the global routing log of the
-ECO's start, which the ECO does not rerun. It is not part of ``make
-checks``. The figures of a later release are brought into these notes by
-running it on that release's build and replacing each table row that it
-names.
+report or a line that it reads is missing or does not parse. It reads the
+top from ``build/odell_bis/final`` and the aim of the partitions'
+``scan_clk`` pins from that top's global routing log, or in a build with
+the ECO from ``build/odell_bis/eco/final`` and the log of the ECO's start,
+which the ECO does not rerun. It is not part of ``make checks``. The
+figures of ``make check-views``, ``make check-scan-enable``, ``make
+spares`` and ``make scan-wire`` (Sections 1, 8.1, 8.2 and 8.4) are read
+from those targets' own output. The figures of a later release are brought
+into these notes by running it on that release's build and replacing each
+table row that it names.
+
+The build of release 1.5's layout holds no runs of the release bars and no
+hand-off sets, and its top was signed off without DRC, so ``make
+integration-figures`` stops on it. Its figures were read by a copy of the
+script that leaves those sources out and takes the top's sign-off folder in
+place of ``build/signoff/odell_bis.full``. ``make spares``, ``make
+check-views`` and ``make scan-wire`` were run on that build's routed views.
 
 12. Hand-off Views
 ==================
@@ -983,7 +1113,7 @@ files whose inputs have changed, and then reads both sets back
 (Section 12.4).
 
 By default the sets are made from the flow's own outputs in
-``build/bis_view`` and from the ECO's in ``build/odell_bis/eco``.
+``build/bis_view`` and ``build/odell_bis``.
 ``HANDOFF_VIEW_FINAL``, ``HANDOFF_VIEW_ABSTRACT``, ``HANDOFF_TOP_FINAL`` and
 ``HANDOFF_TOP_DB`` on the make command line name other routed views, and a
 set is written again when they change.
@@ -1032,12 +1162,17 @@ commit 8c3df5e with a changed work tree, because the ``--record`` run had
 rewritten the sign-off record before the hand-off ran (run record "Release
 1.3").
 
-An integrator must take the views of release 1.3. The partition's set
-equals release 1.2's file for file. At the top the LEF, both constraint
-files and the scan chain order equal release 1.2's, while the GDS, both
-netlists, the parasitics and the timing views carry the patch. The
-checksums of the sets are given in the following table, as their manifests
-give them, each against release 1.2's set.
+An integrator must take the views of release 1.5, which ``make handoff``
+writes on the release run's build. They had not been written when these
+notes were brought to release 1.5, and their checksums will be those of run
+record "Release 1.5". Both levels are laid out again, so no GDS, netlist,
+parasitics or timing view of an earlier release carries over, while the
+constraints are unchanged and the outlines, pins and pin order equal
+release 1.4's. The checksums of release 1.3's sets are given in the
+following table for reference, as their manifests give them, each against
+release 1.2's set. In release 1.3 the partition's set equalled release
+1.2's file for file, and at the top the LEF, both constraint files and the
+scan chain order equalled release 1.2's.
 
 =============================== ================================================================ ===================
 File                            SHA-256                                                          Against release 1.2
@@ -1115,6 +1250,7 @@ Wire estimates, cells not to use            Absent, since they are not constrain
 =========================================== ====================================================================
 
 The registers that the sets of release 1.3 fix are given in Section 3.1.
+Release 1.5's sets will fix registers of their own.
 Read in OpenROAD one corner a session, as sign-off reads them, the written
 files and the project's constraints gave equal worst setup and hold slacks
 in both modes at the slow and fast corners on both levels. The worst port
@@ -1138,7 +1274,8 @@ as the top does for its partitions.
 
 The arcs that each level's views hold by clock are given in the following
 table, as counted by the read-back (Section 12.4) on the sets of release
-1.3. The counts are equal at the three corners.
+1.3. The counts are equal at the three corners. Release 1.5's sets have not
+been counted yet.
 
 ============= ============================ ============= =====================
 Level         Clock                        Setup checks  Clock-to-output arcs
@@ -1202,8 +1339,8 @@ The read-back of release 1.3's sets is given in the following table. The sets
 were written and read back by ``make handoff`` in the clone of the clean run,
 from its routed views, in which release 1.2's top had been routed with the
 partition's views of both modes and then patched. The slacks are the worst
-of each session. Those of the top rest on the
-partition's timing views and are estimates.
+of each session. Those of the top rest on the partition's timing views and
+are estimates. Release 1.5's sets have not been read back yet.
 
 ============= ======= ======== ================ ================ ========
 Level         Mode    Corner   Setup slack (ns) Hold slack (ns)  Result
