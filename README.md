@@ -307,12 +307,13 @@ nearest the stated size; nothing was added or removed to reach a number.
   names `$(MAKE)` even under `-n`.
 - The static IR drop assumes that the chip grid feeds every TopMetal2 strap
   of the top along its length (Odell-BIS Integration Notes, Section 6).
-- The Integration Notes give release 1.3's figures, read from its clean
-  build by `make integration-figures`; release 1.4's clean build gives the
-  same figures except where run record "Release 1.4", Section 6, lists a
-  move. A few figures have no source in the build and say so there: the
-  top's clock trees at the fast corner, the settling of `scan_en` and the
-  `strip_clk` delay.
+- The Integration Notes give the figures of release 1.5's layout, read
+  from a build of exactly its layout content before the release run ended,
+  in which the top was signed off without DRC; they are to be read again
+  from the release run's build. The hand-off sets, the partition's view
+  arcs, the top's DRC and the kit's decks still give release 1.3's figures,
+  and the top's clock trees at the fast corner and the `strip_clk` delay
+  have no source in the build.
 - In the flow's own stages the shift budgets' mean arrival can take an SRAM
   clock pin among the partition's registers; this moves only the flow's
   repair targets, not what sign-off judges.
