@@ -306,9 +306,12 @@ nearest the stated size; nothing was added or removed to reach a number.
   names `$(MAKE)` even under `-n`.
 - The static IR drop assumes that the chip grid feeds every TopMetal2 strap
   of the top along its length (Odell-BIS Integration Notes, Section 6).
-- A few figures of the Integration Notes have no source in the build and
-  say so there: the top's clock trees at the fast corner and the
-  `strip_clk` delay.
+- The Integration Notes give the figures of release 1.5's layout, read
+  from a build of exactly its layout content before the release run ended,
+  in which the top was signed off without DRC. The hand-off sets, the
+  partition's view arcs, the top's DRC and the kit's decks still give
+  release 1.3's figures, and the top's clock trees at the fast corner and
+  the `strip_clk` delay have no source in the build.
 - In the flow's own stages the shift budgets' mean arrival can take an SRAM
   clock pin among the partition's registers; this moves only the flow's
   repair targets, not what sign-off judges.
