@@ -64,3 +64,7 @@ route,odell_bis,5633cd6,1.403,0.000,0.004,,0,770489,43967,layout try for release
 signoff_partial,odell_bis,5633cd6,1.436,0.000,0.039,,,,,layout try for release 1.5: slack electrical clocks PASS on a copy of the configuration reading build/odell_bis/final without frozen
 check_flat_func,flat,5633cd6,1.403,0.000,0.024,,,,,layout try for release 1.5
 check_flat_shift,flat,5633cd6,15.158,0.000,0.000,,,,,layout try for release 1.5: hold +0.000 at the output FIFO's write pointer into its first synchronizer stage
+signoff,bis_view,1816b75,1.815,0.000,0.073,,0,767217,11589,release 1.5 clean run: SIGNOFF PASS 29; power 12.07 mW at the workload
+signoff,odell_bis,1816b75,1.431,0.000,0.056,,0,5532109,32634,release 1.5 clean run: SIGNOFF OPEN 29 passed, mutants open (25 of 30); power 92.69 mW with the partitions (estimate); DRC 5391 s
+check_flat_func,flat,1816b75,1.227,0.000,0.051,,,,,release 1.5 clean run; 123 clock gate enables at +2.136 setup and +0.323 hold
+check_flat_shift,flat,1816b75,14.617,0.000,0.043,,,,,release 1.5 clean run

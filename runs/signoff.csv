@@ -1,29 +1,29 @@
 name,figure,value
 bis_view,bench_row_cycles,768
-bis_view,cell_area_um2,257648
+bis_view,cell_area_um2,263248
 bis_view,core_area_um2,740546
 bis_view,die_area_um2,767217
 bis_view,excepted_endpoints,100
 bis_view,exceptions,12
-bis_view,hold_slack_ns,0.057598
+bis_view,hold_slack_ns,0.07281
 bis_view,max_delays_ns,13.02
 bis_view,period_ns,8.68
-bis_view,power_mw,17.2787
-bis_view,setup_slack_ns,2.04745
-bis_view,synth_cells,11515
-bis_view,timed_endpoints,11440
-bis_view,wire_length_um,621475
+bis_view,power_mw,12.0674
+bis_view,setup_slack_ns,1.81453
+bis_view,synth_cells,11589
+bis_view,timed_endpoints,11480
+bis_view,wire_length_um,656516
 odell_bis,bench_row_cycles,768
-odell_bis,cell_area_um2,763873
+odell_bis,cell_area_um2,768897
 odell_bis,core_area_um2,5.44928e+06
 odell_bis,die_area_um2,5.53211e+06
 odell_bis,excepted_endpoints,296
 odell_bis,exceptions,23
-odell_bis,hold_slack_ns,0.066447
+odell_bis,hold_slack_ns,0.056061
 odell_bis,max_delays_ns,24.68
 odell_bis,period_ns,8.68
-odell_bis,power_mw,129.268
-odell_bis,setup_slack_ns,1.51566
-odell_bis,synth_cells,32641
-odell_bis,timed_endpoints,30316
-odell_bis,wire_length_um,3.20566e+06
+odell_bis,power_mw,92.6901
+odell_bis,setup_slack_ns,1.43098
+odell_bis,synth_cells,32634
+odell_bis,timed_endpoints,30361
+odell_bis,wire_length_um,3.32629e+06

@@ -79,52 +79,54 @@ their inputs changes, as the flow's stages do.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, `bis_view` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars 30 | clean sign-off |
-| Sign-off, `odell_bis` | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `frozen`; release bars 32 | clean sign-off |
-| Metal-only change of the top | no cell added, removed, resized or moved; base layers, pins, pin order, outline and TopMetal1 to TopMetal2 held | 0 / 0 / 0 / 0 cells, 5 nets rerouted against release 1.3; Metal2 to Metal5 and Via1 to Via4 changed | clean sign-off (`frozen`), `make gds-layers` |
-| Bench over seeds | every run passes on every seed | 3,244 runs of seeds 2000 to 2199 and the named cases, 0 failed (43 of 3,000 failed on release 1.3) | `make seeds` at the release commit |
-| First row after `rst_n`, encoder in the upper half | at most 4 rows past the first captured strobe's row (Interface Section 8) | 1 row (`resetupper`, Makefile's seed); at most 3 over seeds 2000 to 2199; release 1.2's RTL sends none within 10 lines | `make bench`, `make seeds`, `make resetupper-bad` |
-| Strobe during `rst_n` | not captured (Interface Section 2) | first row 1 row past the next strobe's (`strobereset`); release 1.3's RTL sends none within 10 lines | `make bench`, `make strobereset-bad` |
-| Setup / hold, `bis_view`, func | not negative | +2.047 / +0.058 ns | clean sign-off |
-| Setup / hold, `bis_view`, shift | not negative | +17.923 / +0.058 ns | clean sign-off |
-| Setup / hold, `odell_bis`, func | not negative | +1.516 / +0.066 ns (estimate: partition timing views) | clean sign-off |
-| Setup / hold, `odell_bis`, shift | not negative | +9.732 / +0.066 ns (estimate: partition timing views) | clean sign-off |
-| Flat setup / hold, both levels, func | not negative | +1.489 / +0.046 ns | clean sign-off, `make checks` |
-| Flat setup / hold, both levels, shift | not negative | +12.836 / +0.046 ns (port bounds +9.626 ns) | clean sign-off, `make checks` |
-| Recovery / removal, every reset pin, flat | not negative | +2.448 / +0.207 ns, 15,771 pins, the two used spare flops among them | clean sign-off, `make checks` |
-| Reset release within one synchronizer cycle | within the cycle | at most 5.632 of 8.680 ns | clean sign-off, `make checks` |
-| `core_clk` insertion / skew, flat | 5.1 / 0.7 ns | 3.660 / 0.273 ns | clean sign-off, `make checks` |
-| Camera clock insertion / skew, flat | 4.6 / 0.6 ns | 1.403 / 0.035 ns | clean sign-off, `make checks` |
-| `host_clk` insertion / skew, flat | 2.7 / 0.6 ns | 1.171 / 0.028 ns | clean sign-off, `make checks` |
-| Partition starting utilization | 56% | 55.7% at the floorplan, 56.5% with the spare islands (60.0% routed) | clean sign-off, `make checks` |
+| Sign-off, `bis_view` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bar 30 | clean sign-off |
+| Sign-off, `odell_bis` | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, `mutants` open; the release bar fails on it alone | clean sign-off |
+| Power at the workload, `bis_view` | at most 14.69 mW (15% below release 1.4) | 12.07 mW (17.28 mW at release 1.4) | clean sign-off |
+| Power at the workload, `odell_bis` | at most 109.88 mW (15% below release 1.4) | 92.69 mW with the partitions' own figures, an estimate (129.27 mW at release 1.4) | clean sign-off |
+| Function against release 1.4 | equal at every output and register | both levels' synthesis proved equal to release 1.4's RTL; a copy with one gate enable inverted is found unequal | `make equiv-1.4`, `make equiv-1.4-bad` |
+| Outlines, pins, pin order, partition places | release 1.4's | equal | `make check-views` |
+| Bench over seeds | every run passes on every seed | 3,244 runs of seeds 3000 to 3199 and the named cases, 0 failed | `make seeds` at `1816b75` |
+| First row after `rst_n`, encoder in the upper half | at most 4 rows past the first captured strobe's row (Interface Section 8) | 1 row (`resetupper`, Makefile's seed); at most 4 over seeds 3000 to 3199 (seed 3079) | `make bench`, `make seeds` |
+| Setup / hold, `bis_view`, func | not negative | +1.815 / +0.073 ns | clean sign-off |
+| Setup / hold, `bis_view`, shift | not negative | +18.172 / +0.073 ns | clean sign-off |
+| Setup / hold, `odell_bis`, func | not negative | +1.431 / +0.056 ns (estimate: partition timing views) | clean sign-off |
+| Setup / hold, `odell_bis`, shift | not negative | +9.396 / +0.056 ns (estimate: partition timing views) | clean sign-off |
+| Flat setup / hold, both levels, func | not negative | +1.227 / +0.051 ns | clean sign-off, `make checks` |
+| Flat setup / hold, both levels, shift | not negative | +14.617 / +0.043 ns (port bounds +9.303 ns) | clean sign-off, `make checks` |
+| Clock gate enables, flat, func | not negative | 123 gates, setup +2.136 ns (slow), hold +0.323 ns (fast) | clean sign-off, `make checks` |
+| `scan_en` at every `SCE` pin, shift | not negative | +14.754 / +0.388 ns at the top flat, +0.142 ns hold in the partition | clean sign-off, `make checks` |
+| Recovery / removal, every reset pin, flat | not negative | +2.253 / +0.213 ns, 15,773 pins | clean sign-off, `make checks` |
+| Reset release within one synchronizer cycle | within the cycle | at most 5.824 of 8.680 ns | clean sign-off, `make checks` |
+| `core_clk` insertion / skew, flat | 5.1 / 0.7 ns | 3.862 / 0.310 ns | clean sign-off, `make checks` |
+| Camera clock insertion / skew, flat | 4.6 / 0.6 ns | 1.521 / 0.053 ns | clean sign-off, `make checks` |
+| `host_clk` insertion / skew, flat | 2.7 / 0.6 ns | 2.005 / 0.240 ns | clean sign-off, `make checks` |
+| Partition starting utilization | 56% | 55.8% at the floorplan (60.7% routed) | clean sign-off, `make checks` |
 | Channels between partitions | at most 40 um | 39.84 um | clean sign-off, `make checks` |
 | Die area, `bis_view` | at most 767,300 um2 | 767,217 um2 (999.84 x 767.34 um) | clean sign-off |
 | Die area, `odell_bis` | at most 5,548,000 um2 | 5,532,109 um2 (4,134.24 x 1,338.12 um) | clean sign-off |
-| Static IR drop, `bis_view` | 2% (its share) | 0.060% | clean sign-off |
-| Static IR drop, `odell_bis` | 1% (its share) | 0.099% | clean sign-off |
-| Cells, both levels | about 77,000 | 79,628 laid out from release 1.2's synthesis (78,617 in the new RTL's synthesis, which sign-off's `size` reads), 101,697 placed with 3,164 spares (`SEAM_SHIFTS` 4) | clean sign-off |
-| Spare islands | count by kind, 1-3% of cell area, 150 um to any logic cell | 32 islands, 2.25%, 131.8 um partition; 98 islands, 2.33%, 136.3 um top | clean sign-off, `make checks` (`make spares`) |
-| Spares used and left | the top's targets less the listed spares | top: 13 used (5 inv, 3 nor2, 2 flop, buf, nand2, o21ai), 1,163 left; partition: none used | clean sign-off, `make checks` (`make spares`) |
-| Scan chains | ten, longest at most 3% over the mean | 1,553 or 1,554 flops, +0.05%; 1,554 shift cycles, 62.16 us a pattern at 25 MHz | clean sign-off, `make checks` |
+| Static IR drop, `bis_view` | 2% (its share) | 0.052% | clean sign-off |
+| Static IR drop, `odell_bis` | 1% (its share) | 0.096% | clean sign-off |
+| Cells, both levels | about 77,000 | 78,990 in the synthesis, 102,570 placed with 3,842 spares (`SEAM_SHIFTS` 4) | clean sign-off |
+| Spare islands | count by kind, 1-3% of cell area, 150 um to any logic cell, at most 8 inputs a tie cell | 32 islands, 2.47%, 133.0 um partition; 98 islands, 2.59%, 135.4 um top; no spare used; largest tie fanout 8 | clean sign-off, `make checks` (`make spares`) |
+| Scan chains | ten, longest at most 3% over the mean, every flop but the spares | 1,553 or 1,555 flops, +0.10%; 1,555 shift cycles, 62.20 us a pattern at 25 MHz | clean sign-off, `make checks` |
 | Throughput | at most 768 core cycles a row | 768 (workload run) | clean sign-off |
-| Clock stop and restart | under 50,000 cycles, 4 stops of each clock, other views exact, rejoin within 2 rows | 49,942 cycles, 20 stops, every rejoin 0 rows late (57 rows bit-exact at `c321fc2`) | sign-off's run `restart` in the clean sign-off; `make restart-sim` at `c321fc2` |
-| Coverage, lines / branches | 90% / 90% | 99.16% / 98.69% top, 99.71% / 99.21% partition | clean sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30 and 20 of 20 top, 30 of 30 and 20 of 20 partition | clean sign-off |
-| Power at the workload | -- | 129.3 mW top with partitions, 17.3 mW a partition (run record "Power of Release 1.4") | clean sign-off |
+| Clock stop and restart | 4 stops of each clock, other views exact, rejoin within 2 rows | 20 stops, 58 rows checked against the model, each view's first row at most 2 rows after the first certain one, as at release 1.4 | sign-off's run `restart` in the clean sign-off |
+| Coverage, lines / branches | 90% / 90% | 98.93% / 93.44% top, 99.31% / 91.42% partition | clean sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | 25 of 30 and 19 of 20 top (open), 30 of 30 and 20 of 20 partition | clean sign-off |
 
 The top's slack from sign-off rests on the partition's timing views, so it
-is an estimate. Flat timing of both netlists confirms it: every path between
-the levels meets hold in shift by +0.160 ns or more, and the flat worst of
-+0.046 ns lies inside a partition, at an SRAM input. Sign-off reads the flow
+is an estimate. Flat timing of both netlists confirms it; the flat worst
+hold in shift, +0.043 ns, is a scan input into a top flop at the fast
+corner. Sign-off reads the flow
 platform's cell Liberty, the flow and the checks the kit's, which explains
 the rest of the difference (run record "Clean Sign-off of Both Levels",
-Section 5). Every figure is compared with release 1.3's, and the moves are
-explained, in run record "Release 1.4", Section 6.
+Section 5). Every figure is compared with release 1.4's, and the moves are
+explained, in run record "Release 1.5", Section 7.
 
-The placed total is 32% over the stated size because the top needs about
+The placed total is 33% over the stated size because the top needs about
 three times its planned 13,000 cells, while a partition needs fewer than its
 planned 16,000 (Odell-BIS Specification, Section 2), and the spare islands
-add 3,164 cells. `SEAM_SHIFTS` is 4, which brings the synthesized total
+add 3,842 cells. `SEAM_SHIFTS` is 4, which brings the synthesized total
 nearest the stated size; nothing was added or removed to reach a number.
 
 ## Closed
@@ -133,8 +135,8 @@ nearest the stated size; nothing was added or removed to reach a number.
   in one clean run: `make signoff` from a fresh clone at `1816b75`, SIGNOFF
   PASS for `bis_view` and SIGNOFF OPEN for `odell_bis`, whose one open item
   is the mutant score (see Open); every check in `scripts/` passes; the
-  partition's release bar passes, and `make handoff` writes and reads back
-  both sets.
+  partition's release bar passes (30 checks), and `make handoff` writes
+  both sets and reads them back, the top's shift set aside (see Open).
 - Clock gating at both levels (Odell-BIS Specification, Section 6.1): 20
   gates in the partition beside its root gate and 39 at the top, each on
   its register group's own load condition with `scan_en` as test enable.
@@ -263,6 +265,13 @@ nearest the stated size; nothing was added or removed to reach a number.
   configuration spare word's gate enable (run record "Release 1.5",
   Section 5). The testbench is locked for this release, so no run was
   added to catch them.
+- The hand-off read-back of the top in shift finds the 16 flops of
+  `cfg_rx`'s spare word unconstrained: the shift constraints hold
+  `cfg_valid` at 0, so the spare gate's enable is 0, and the timer takes the
+  gate's output as constant although `scan_en` opens it. Sign-off's shift
+  timing passes and the scan shift simulation shifts through these flops,
+  but a timer reading the hand-off set in shift sees them unclocked (run
+  record "Release 1.5", Section 9).
 - Branch coverage fell to 91.42% in the partition and 93.44% at the top
   (bar 90%), since the gated registers' own conditions never see a clock
   edge with the condition false, so their implicit holds go uncovered.
@@ -326,13 +335,14 @@ off. `build/` holds every result and is never committed.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command, which CI runs: sign-off groups lock, design, bench, coverage and mutants at both levels, the bench runs `stopreset`, `resetupper` and `strobereset`, the seed regression's CI slice (`make seeds-ci`), `resetupper` on release 1.2's RTL and `strobereset` on release 1.3's, which must fail, model checks of the crossing wrappers, the partition's flow with its equivalence proof, floorplan and early sign-off checks, and the project's checks on bad inputs | about 17 min |
-| `make signoff` | Both levels from a clean checkout to GDS, each with its whole sign-off, the partition first, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/`) | about 2 h (partition 15 min, release 1.2's top and the ECO 17 min, top sign-off 76 min of which DRC 4,568 s, checks 9 min) |
+| `make ci` | The test command, which CI runs: sign-off groups lock, design, bench, coverage and mutants at both levels, the bench runs `stopreset`, `resetupper` and `strobereset`, the seed regression's CI slice (`make seeds-ci`), `resetupper` on release 1.2's RTL and `strobereset` on release 1.3's, which must fail, model checks of the crossing wrappers, the partition's flow with its equivalence proof, floorplan and early sign-off checks, both levels' synthesis proved against release 1.4's RTL with a bad copy that must fail, and the project's checks on bad inputs | about 27 min |
+| `make signoff` | Both levels from a clean checkout to GDS, each with its whole sign-off, the partition first, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/`) | about 2 h (partition 17 min, top to GDS 4 min, top sign-off 90 min of which DRC 5,391 s, checks 13 min) |
+| `make equiv-1.4` | Both levels' synthesis against release 1.4's RTL, unpacked from `ee9c630`, in two proofs each; `make equiv-1.4-bad` shows the proof failing on a copy with one gate enable inverted at each level | about 5 min |
 | `make eco` | The top's ECO on the routed top of `ECO_START_COMMIT`: the change search, the patch of `ECO_PATCH` mapped onto spares, and one database a step in `build/odell_bis/eco/`, or only the change search when no point changed | about 13 min, 17 min with the start's own build |
 | `make eco-start` | The routed top of `ECO_START_COMMIT`, built from its commit under `build/eco-start/` | about 9 min |
 | `make release-1.0` | Release 1.0's routed top, built from commit `6b0bc20` under `build/eco-start/` and linked as `build/release-1.0` | about 9 min |
 | `make release-1.2` | Release 1.2's routed top, built from commit `c321fc2` and linked as `build/release-1.2` | about 9 min |
-| `make release-1.3` | Release 1.3's routed top, built from commit `8c3df5e` by its own `make eco` and linked as `build/release-1.3`, which the top's `frozen` check reads and this release's ECO starts from | about 30 min |
+| `make release-1.3` | Release 1.3's routed top, built from commit `8c3df5e` by its own `make eco` and linked as `build/release-1.3`, which the ECO of `ECO_START_COMMIT` starts from | about 30 min |
 | `make resetupper-bad` | The run `resetupper` on release 1.2's RTL, unpacked from `c321fc2`, which must fail | under 1 min |
 | `make strobereset-bad` | The run `strobereset` on release 1.3's RTL, unpacked from `8c3df5e`, which must fail | under 1 min |
 | `make seeds SEEDS=A-B` | Every run of `make bench` over seeds A to B, and every named case of `tb/seed_cases.txt`, at `SEEDS_JOBS` runs side by side (8 unless given); one table in `build/bench/seeds/seeds.tsv`; fails on any failed run. `make seeds-ci` is CI's slice, `make bench-seed TEST=run SEED=n` one case | about 10 min for 200 seeds at 14 jobs |
