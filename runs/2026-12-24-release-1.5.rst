@@ -43,7 +43,8 @@ Command                                              Time          Verdict
                                                                    passed; open: mutants``; DRC 5,391 s of it
 - ``make checks``                                    13 min        every check passes, ``equiv-1.4`` among them
 ``signoff run signoff/bis_view.toml --release``      7 min 31 s    ``SIGNOFF PASS bis_view: 30 passed``
-``signoff run signoff/odell_bis.toml --release``     @@TOPREL_TIME@@ @@TOPREL@@
+``signoff run signoff/odell_bis.toml --release``     22 min 31 s   ``SIGNOFF FAIL odell_bis: 30 passed; failed:
+                                                                   mutants``, the bar admitting nothing open
 ``make handoff``                                     4 min 59 s    both sets written; read back passes but for the
                                                                    top in shift (Section 9)
 ``make seeds SEEDS=3000-3199 SEEDS_JOBS=6``          39 min 22 s   3,244 runs, 0 failed (Section 8)
