@@ -6,9 +6,13 @@
 # Mode
 # --------------------------------------------------------------------------
 
-# Shift mode selects scan_clk at every clock root, opens the clock gates and
-# holds every scan flop on its scan input.
+# These two are the mode's only constants. No data port is held, so none
+# can shut a clock gate through its enable.
+
+# scan_mode selects scan_clk at every clock root.
 set_case_analysis 1 [get_ports scan_mode]
+
+# scan_en opens every clock gate and puts every scan flop on its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
 # --------------------------------------------------------------------------

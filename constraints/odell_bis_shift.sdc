@@ -6,13 +6,18 @@
 # Mode
 # --------------------------------------------------------------------------
 
-# Shift mode selects scan_clk at every clock root, opens the clock gates and
-# holds every scan flop on its scan input.
+# No constant of this mode may reach a clock gate's enable. A gate whose
+# enable is held at 0 passes no clock in the timer, although scan_en opens
+# it, and its registers then go untimed.
+
+# scan_mode selects scan_clk at every clock root.
 set_case_analysis 1 [get_ports scan_mode]
+
+# scan_en opens every clock gate and puts every scan flop on its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
 # Each partition takes scan_clk at its camera clock root in shift, so the
-# camera clock ports drive nothing that shifts. They are held at 0.
+# camera clock ports reach no register.
 set_case_analysis 0 [get_ports {cam*_clk}]
 
 # --------------------------------------------------------------------------
@@ -41,7 +46,9 @@ source constraints/odell_bis_common.sdc
 source /opt/signoff/sdc.tcl
 set scan_clock [at_mean_arrival scan_clk]
 
-set scan_inputs [get_ports {scan_in[*] rst_n host_rst_n}]
+# cfg_valid and strip_ready reach clock gate enables (cfg_rx's spare word,
+# out_fifo's queue), so they are timed as scan inputs and never held.
+set scan_inputs [get_ports {scan_in[*] rst_n host_rst_n cfg_valid strip_ready}]
 set_input_delay {*}$scan_clock -max 16.0 $scan_inputs
 set_input_delay {*}$scan_clock -min 0.0  $scan_inputs
 
@@ -53,9 +60,10 @@ set_output_delay {*}$scan_clock -min 0.0  $scan_outputs
 # Functional ports
 # --------------------------------------------------------------------------
 
-# With scan_en at 1 every flop takes its scan input, so the functional inputs
-# reach no register in shift. They are held at 0 here.
-set_case_analysis 0 [get_ports {cam*_pix[*] cam*_lval enc_pos[*] enc_strobe cfg_data[*] cfg_valid strip_ready}]
+# These inputs reach only flops' functional data pins, which scan_en
+# deselects, and no clock gate enable. They are held at 0, since a tester
+# budget at their D pins would time nothing that shifts.
+set_case_analysis 0 [get_ports {cam*_pix[*] cam*_lval enc_pos[*] enc_strobe cfg_data[*]}]
 
 # The strip outputs only show shifting flops in this mode. A bound of 40% of
 # the scan period keeps them timed without a functional budget.

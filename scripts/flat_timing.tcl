@@ -139,6 +139,48 @@ if {![dict size $figures]} {
 }
 
 # --------------------------------------------------------------------------
+# Clocked registers and gates
+# --------------------------------------------------------------------------
+
+# Every register and every clock gate must see a clock in both modes, so a
+# constant that shuts a gate cannot leave its registers untimed. Unused
+# spare flops have their clock tied, and the lockup latches run on scan_clk
+# alone, which func does not define.
+set register_total 0
+set register_clocked 0
+set register_spare 0
+set register_lockup 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  incr register_total
+  if {[llength [get_property $pin clocks]]} {
+    incr register_clocked
+  } elseif {[regexp {(^|/)spare_r\d+c\d+_} $name]} {
+    incr register_spare
+  } elseif {$mode eq "func" && [regexp {(^|/)scan_lockup_} $name]} {
+    incr register_lockup
+  } else {
+    lappend unclocked $name
+  }
+}
+set gate_total 0
+set gate_open 0
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell ref_name] ne "sg13g2_slgcp_1"} continue
+  incr gate_total
+  set output [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
+  if {[llength [get_property $output clocks]]} {
+    incr gate_open
+  } else {
+    lappend unclocked [get_full_name $output]
+  }
+}
+if {!$register_total} {
+  error "Flat timing: no register found in mode $mode"
+}
+
+# --------------------------------------------------------------------------
 # Clock gate enables
 # --------------------------------------------------------------------------
 
@@ -199,6 +241,12 @@ foreach clock_name $clocks {
     lappend row [format %.3f $wns] [format %.3f $tns] [llength $slacks]
   }
   puts $report [format "%-10s %10s %10s %9s %10s %10s %9s" {*}$row]
+}
+puts $report ""
+puts $report "Clocked: $register_clocked of $register_total register clock pins ($register_spare spare flops and\
+  $register_lockup lockup latches without a clock by design), $gate_open of $gate_total clock gate outputs"
+foreach name $unclocked {
+  puts $report "  unclocked: $name"
 }
 puts $report ""
 if {$mode eq "func"} {
@@ -278,6 +326,10 @@ if {$mode eq "shift"} {
   }
 }
 
+if {[llength $unclocked]} {
+  puts "FLAT TIMING FAIL: [llength $unclocked] registers or clock gates without a clock in mode $mode at the $corner corner"
+  exit 1
+}
 if {[info exists failed_gates]} {
   puts "FLAT TIMING FAIL: a clock gate enable is untimed in mode $mode at the $corner corner"
   exit 1

@@ -5,6 +5,7 @@
 source flow/common/platform.tcl
 
 set corner $::env(HANDOFF_CORNER)
+set mode   $::env(HANDOFF_MODE)
 set top    $::env(HANDOFF_TOP)
 set faults {}
 
@@ -187,12 +188,33 @@ if {!$registers} {
   lappend faults "constraints: no clock reaches a register"
 }
 
+# Every flop, latch and clock gate of the kit must see a clock, so that a
+# constant that shuts a gate cannot leave its registers untimed. Unused
+# spare flops have their clock tied, and the lockup latches run on scan_clk
+# alone, which func does not define. SRAMs and partitions are read from
+# their own views.
+set unclocked 0
+set spare_clocks 0
+foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */GCLK]] {
+  if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[llength [get_property $pin clocks]]} continue
+  set name [get_full_name $pin]
+  if {[regexp {(^|/)spare_r\d+c\d+_} $name]} {
+    incr spare_clocks
+  } elseif {$mode eq "func" && [regexp {(^|/)scan_lockup_} $name]} {
+    continue
+  } else {
+    lappend faults "unclocked: $name"
+    incr unclocked
+  }
+}
+
 # --------------------------------------------------------------------------
 # Report
 # --------------------------------------------------------------------------
 
-puts [format "clocks %d, clocked registers %d, unloaded drivers without parasitics %d" \
-  [llength [all_clocks]] $registers $unloaded]
+puts [format "clocks %d, clocked registers %d, unclocked %d (spare flops %d), unloaded drivers without parasitics %d" \
+  [llength [all_clocks]] $registers $unclocked $spare_clocks $unloaded]
 puts [format "worst setup slack %.3f ns, worst hold slack %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts "endpoints timed by only some of their checks $partly_timed, clock outputs $clock_outputs"

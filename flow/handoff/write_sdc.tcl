@@ -53,7 +53,11 @@ foreach timing_corner $corners {
 # from the mean clock arrival gets the register nearest that mean at both
 # corners as its reference pin.
 set clock_tree_built 1
-read_sdc constraints/${design}_$mode.sdc
+if {[info exists ::env(HANDOFF_SDC_SOURCE)]} {
+  read_sdc $::env(HANDOFF_SDC_SOURCE)
+} else {
+  read_sdc constraints/${design}_$mode.sdc
+}
 set_propagated_clock [all_clocks]
 
 write_sdc -no_timestamp $::env(HANDOFF_SDC)
