@@ -28,6 +28,17 @@ name = "shift"
 sdc  = ["constraints/odell_bis_shift.sdc"]
 
 # --------------------------------------------------------------------------
+# Port budgets in shift
+# --------------------------------------------------------------------------
+
+# cfg_valid and strip_ready reach clock gate enables, so shift times them at
+# the scan ports' budget instead of holding them constant.
+[[timing.port]]
+name      = ["cfg_valid", "strip_ready"]
+modes     = ["shift"]
+input_pct = [0.0, 40.0]
+
+# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 
