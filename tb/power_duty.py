@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# power_duty.py -- tables of the power probe's workload run
+# power_duty.py -- tables of the power probe's runs
 # ==========================================================================
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -13,6 +14,10 @@ DUTY  = re.compile(r"POWER duty (\S+) (\d+) (\d+) (\d+) (\d+) (\d+) \| (.*?) \| 
 SRAM  = re.compile(r"POWER sram (\S+) (\d+) (\d+) (\d+) (\d+) (\d+) \| (.*)$")
 VIEW  = re.compile(r"odell_bis_tb\.dut\.(u_view\d+)\.(.*)$")
 INDEX = re.compile(r"^(.*)\[(\d+)\]$")
+GATE  = re.compile(r"GATE duty odell_bis_tb\.dut\.(\S+)\.u_gate_\w+ (u_\w+_clock_gate) (\d+) (\d+) (\d+) (\d+) (\d+) (\d+) (\d+)"
+                   r" \| (.*?) \| (.*)$")
+ENABLE = re.compile(r"POWER duty odell_bis_tb\.dut\.(\S+_clock_gate)\.u_power_enable ")
+FAILED = re.compile(r"BENCH FAIL|%Error|Assertion failed")
 
 LEVELS = ("bis_view", "odell_bis")
 
@@ -215,13 +220,142 @@ def sram_rows(memories, breakdown):
     return header, rows
 
 
+# --------------------------------------------------------------------------
+# Clock gates over the sign-off runs
+# --------------------------------------------------------------------------
+
+def read_run_args(path):
+    runs = {}
+    if not os.path.isfile(path):
+        raise InputError(f"{path}: missing")
+    with open(path) as handle:
+        for line in handle:
+            name, _, plusargs = line.strip().partition(" ")
+            if name:
+                runs[name] = plusargs
+    return runs
+
+
+def read_gate_log(path):
+    """Gate rows of one run, and every gate instance the design holds."""
+    if not os.path.isfile(path):
+        raise InputError(f"{path}: missing")
+    gates, rows, verdict = set(), {}, None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if FAILED.search(line):
+                raise InputError(f"{path}:{number}: the run failed: {line[:80]}")
+            if line.startswith("POWER "):
+                enable = ENABLE.match(line)
+                if enable:
+                    gates.add(enable.group(1))
+                elif not DUTY.match(line) and not SRAM.match(line):
+                    raise InputError(f"{path}:{number}: unparsed line: {line[:80]}")
+            elif line.startswith("GATE "):
+                gate = GATE.match(line)
+                if not gate:
+                    raise InputError(f"{path}:{number}: unparsed line: {line[:80]}")
+                unit, instance = gate.group(1), gate.group(2)
+                name = f"{unit}.{instance}"
+                if name in rows:
+                    raise InputError(f"{path}:{number}: second row of {name}")
+                counts = [int(value) for value in gate.groups()[2:9]]
+                rows[name] = {"bits": counts[0], "counts": counts[1:], "registers": " ".join(gate.group(10).split()),
+                              "held": " ".join(gate.group(11).split())}
+            elif line and not line.startswith("- "):
+                verdict = line
+    if verdict != "BENCH PASS":
+        raise InputError(f"{path}: the run did not end in BENCH PASS")
+    return gates, rows
+
+
+def gate_rows(runs, folder, count):
+    header = ["run", "level", "gate", "registers", "bits", "compared", "cycles", "open", "loads", "closed", "live_holds",
+              "duty", "misses"]
+    rows = []
+    for run in runs:
+        gates, found = read_gate_log(os.path.join(folder, f"{run}.log"))
+        if len(gates) != count:
+            raise InputError(f"{run}: {len(gates)} clock gates in the design, {count} expected")
+        if set(found) != gates:
+            missing = sorted(gates - set(found)) or sorted(set(found) - gates)
+            raise InputError(f"{run}: no row for {', '.join(missing)}")
+        for name in sorted(gates):
+            row = found[name]
+            cycles, opens, loads, closes, live, misses = row["counts"]
+            if misses:
+                raise InputError(f"{run}: {name} changed {misses} times with its gate shut")
+            level = "bis_view" if name.startswith("u_view") else "odell_bis"
+            rows.append([run, level, name, row["registers"], row["bits"], row["held"], cycles, opens, loads, closes,
+                         live, f"{opens / cycles:.4f}" if cycles else "-", misses])
+    return header, rows
+
+
+def never(rows, column):
+    """Gates whose column stays 0 in every run."""
+    by_gate = defaultdict(list)
+    for row in rows:
+        by_gate[row[2]].append(row[column])
+    return sorted(gate for gate, values in by_gate.items() if not any(values))
+
+
+def gates_main(args):
+    runs = args.gates.split()
+    try:
+        arguments = read_run_args(args.args)
+        unknown = [run for run in runs if run not in arguments]
+        if unknown:
+            raise InputError(f"no plusargs for {', '.join(unknown)}")
+        if args.signoff:
+            with open(args.signoff) as handle:
+                signoff = json.load(handle)["bench"]["plusargs"]
+            left = [plusargs for plusargs in signoff if plusargs not in {arguments[run] for run in runs}]
+            if left:
+                raise InputError(f"sign-off runs not taken: {'; '.join(left)}")
+        header, rows = gate_rows(runs, args.logs, args.count)
+    except (InputError, OSError, KeyError, ValueError) as error:
+        print(f"gate_duty: {error}", file=sys.stderr)
+        return 1
+    source = "the runs " + "; ".join(f"{run} ({arguments[run]})" for run in runs)
+    with open(os.path.join(args.out, "gate_duty.tsv"), "w") as handle:
+        handle.write(f"# generated by make gate-duty (tb/power_duty.py --gates) from {source}\n")
+        handle.write("\t".join(header) + "\n")
+        for row in rows:
+            handle.write("\t".join(str(cell) for cell in row) + "\n")
+
+    # per run and overall
+    print(f"{'run':<14} {'gates':>5} {'never open':>10} {'never load':>10} {'no live hold':>12}")
+    for run in runs:
+        part = [row for row in rows if row[0] == run]
+        print(f"{run:<14} {len(part):>5} {sum(1 for row in part if not row[7]):>10} "
+              f"{sum(1 for row in part if not row[8]):>10} {sum(1 for row in part if not row[10]):>12}")
+    for label, column in (("never loads", 8), ("never holds live", 10)):
+        names = never(rows, column)
+        print(f"{label} in any run: {len(names)}")
+        for name in names:
+            print(f"  {name}")
+    print(f"gate_duty: {len(rows)} rows, {len(rows) // len(runs)} gates in {len(runs)} runs, "
+          f"table in {args.out}/gate_duty.tsv")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Tables of the power probe's workload run.")
-    parser.add_argument("log", help="log of the workload run with the probe")
+    parser.add_argument("log", nargs="?", help="log of the workload run with the probe")
     parser.add_argument("--breakdown", help="folder of scripts/power_breakdown.py for the power columns")
     parser.add_argument("--run", default="", help="the run's plusargs, for the tables' first line")
     parser.add_argument("--out", default="runs", help="folder of power_duty.tsv and power_sram.tsv")
+    parser.add_argument("--gates", help="runs whose logs give the clock gate table gate_duty.tsv")
+    parser.add_argument("--args", help="file of run names and their plusargs")
+    parser.add_argument("--logs", help="folder of the runs' logs, RUN.log")
+    parser.add_argument("--signoff", help="design.json, whose sign-off runs must all be among the runs")
+    parser.add_argument("--count", type=int, default=123, help="clock gates in the design")
     args = parser.parse_args()
+    if args.gates:
+        return gates_main(args)
+    if not args.log:
+        parser.error("give the workload log or --gates")
     source = f"the run {args.run or args.log}, partition rows the four views together"
     if args.breakdown:
         source += ", power from sign-off's power/instances.tsv"

@@ -76,6 +76,61 @@ module power_sram #(
 
 endmodule
 
+// Every edge of the gate's own clock after reset counts. An open edge
+// loads when the group's value changes across it. A closed edge is live
+// when DATA, what HELD would take were its load condition true, differs
+// from HELD, so only a right enable keeps the group's value there.
+module gate_duty #(
+  parameter string GATE      = "",
+  parameter string REGISTERS = "",
+  parameter string HELD      = "",
+  parameter int    W         = 1,
+  parameter int    D         = 1
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         enable,
+  input  logic [W-1:0] value,
+  input  logic [D-1:0] held,
+  input  logic [D-1:0] data
+);
+
+  longint unsigned cycles;
+  longint unsigned opens;
+  longint unsigned loads;
+  longint unsigned closes;
+  longint unsigned live;
+  longint unsigned misses;
+  logic [W-1:0]    last;
+  logic            last_enable;
+  bit              armed;
+
+  always @(posedge clk) begin
+    if (armed && rst_n && value != last) begin
+      loads  += longint'(last_enable);
+      misses += longint'(!last_enable);
+    end
+    if (rst_n) begin
+      cycles++;
+      opens  += longint'(enable);
+      closes += longint'(!enable);
+      live   += longint'(!enable && held != data);
+    end
+    armed       = rst_n;
+    last        = value;
+    last_enable = enable;
+  end
+
+  // A reset between two edges clears the group without a load.
+  always @(negedge rst_n)
+    armed = 1'b0;
+
+  final
+    $display("GATE duty %m %s %0d %0d %0d %0d %0d %0d %0d | %s | %s", GATE, W, cycles, opens, loads, closes, live,
+             misses, REGISTERS, HELD);
+
+endmodule
+
 `define POWER_GROUP(TARGET, NAME, CLOCK, RESET, LOAD, VALUE) \
   bind TARGET power_duty #(.REGISTERS(`"VALUE`"), .CONDITION(`"LOAD`"), .W($bits(VALUE))) \
     NAME (.clk(CLOCK), .rst_n(RESET), .load(LOAD), .value(VALUE));
@@ -476,3 +531,161 @@ bind async_fifo power_duty #(.REGISTERS("store"), .CONDITION("wr_push"), .W($bit
 `POWER_GROUP(sram_256x64, u_power_rdata, clk, 1'b1, 1'b1, rdata)
 `POWER_GROUP(sram_512x64, u_power_rdata, clk, 1'b1, 1'b1, rdata)
 `POWER_GROUP(sram_2p_256x32, u_power_rdata, rd_clk, 1'b1, 1'b1, rd_data)
+
+// ==========================================================================
+// Clock gate duty
+// ==========================================================================
+
+// HELD and DATA pair a part of the gated group with the value its load
+// branch writes, for a counter the next count.
+`define GATE_GROUP(TARGET, NAME, INSTANCE, RESET, VALUE, PART, DATA) \
+  bind TARGET gate_duty #(.GATE(`"INSTANCE`"), .REGISTERS(`"VALUE`"), .HELD(`"PART`"), .W($bits(VALUE)), .D($bits(PART))) \
+    NAME (.clk(INSTANCE.clk), .rst_n(RESET), .enable(INSTANCE.enable), .value(VALUE), .held(PART), .data(DATA));
+
+// A group in another unit cannot give its width by $bits.
+`define GATE_GROUP_WIDTH(TARGET, NAME, INSTANCE, RESET, VALUE, PART, DATA, WIDTH, PART_WIDTH) \
+  bind TARGET gate_duty #(.GATE(`"INSTANCE`"), .REGISTERS(`"VALUE`"), .HELD(`"PART`"), .W(WIDTH), .D(PART_WIDTH)) \
+    NAME (.clk(INSTANCE.clk), .rst_n(RESET), .enable(INSTANCE.enable), .value(VALUE), .held(PART), .data(DATA));
+
+// bis_view
+`GATE_GROUP_WIDTH(bis_view, u_gate_core, u_core_clock_gate, rst_n,
+                  {u_resampler.pixel_valid, u_resampler.busy_seen, u_resampler.wr_valid},
+                  {u_resampler.pixel_valid, u_resampler.busy_seen},
+                  {u_resampler.pix_valid && !u_resampler.flush, u_resampler.warp_busy}, 3, 2)
+`GATE_GROUP(bis_view, u_gate_encoder, u_encoder_clock_gate, regs_rst_n, enc_held, enc_held, enc_pos)
+
+// view_regs
+`GATE_GROUP(view_regs, u_gate_config, u_config_clock_gate, rst_n,
+            {k0, k1, k2, centre, grid_offset},
+            {k0, k1, k2, centre, grid_offset},
+            {cfg_addr == ADDR_K0 ? cfg_wdata : k0, cfg_addr == ADDR_K1 ? cfg_wdata : k1,
+             cfg_addr == ADDR_K2 ? cfg_wdata : k2, cfg_addr == ADDR_CENTRE ? cfg_wdata[9:0] : centre,
+             cfg_addr == ADDR_GRID_OFFSET ? cfg_wdata : grid_offset})
+
+// line_store
+`GATE_GROUP(line_store, u_gate_address, u_address_clock_gate, rst_n, mem_addr, mem_addr, {read_addr[1], read_addr[0]})
+`GATE_GROUP(line_store, u_gate_write, u_write_clock_gate, rst_n,
+            {write_data, write_lanes}, {write_data, write_lanes}, {wr_data, wr_lanes})
+
+// resampler
+`GATE_GROUP(resampler, u_gate_partial, u_partial_clock_gate, rst_n,
+            {in_line, pix_count, word, lane, lanes_held},
+            {word, lane, lanes_held},
+            {put_lane == 3'd5 ? put_word + 8'd1 : put_word, put_lane == 3'd5 ? 3'd0 : put_lane + 3'd1,
+             word_done ? 6'd0 : put_lanes})
+`GATE_GROUP(resampler, u_gate_tag, u_tag_clock_gate, rst_n, line_tag, line_tag, tag_base)
+`GATE_GROUP(resampler, u_gate_word, u_word_clock_gate, rst_n,
+            {wr_bank, wr_addr, wr_lanes, wr_data}, {wr_bank, wr_addr, wr_lanes, wr_data},
+            {slot[0], put_word, put_lanes, put_data})
+`GATE_GROUP(resampler, u_gate_pack, u_pack_clock_gate, rst_n, pack, pack, put_data)
+`GATE_GROUP(resampler, u_gate_lines, u_lines_clock_gate, rst_n,
+            {slot, tag_valid, span_new, span_old, tag[0], tag[1], tag[2]},
+            {tag[0], tag[1], tag[2], span_old},
+            {line_tag, tag[0], tag[1], span_new})
+`GATE_GROUP(resampler, u_gate_decide, u_decide_clock_gate, rst_n,
+            {decide, seen_row, divide_step, divide_high, before_new, before_mid, before_old, pending_ready,
+             pending_skip, pending_old, pending_new, remainder, divisor, trial_low, trial_borrow, quotient},
+            {seen_row, before_new, before_mid, before_old},
+            {row_pos, after_new[ENC_W-1], after_mid[ENC_W-1], after_old[ENC_W-1]})
+`GATE_GROUP(resampler, u_gate_result, u_result_clock_gate, rst_n,
+            {held_ready, old_slot, new_slot, fa, row_ready, row_skip},
+            {old_slot, new_slot, fa},
+            {pending_old, pending_new, quotient, quotient_bit})
+
+// warp
+`GATE_GROUP(warp, u_gate_row, u_row_clock_gate, rst_n,
+            {k0_q, k1_q, k2_q, seam_q, fa_q, row_old_slot, row_new_slot},
+            {k0_q, k1_q, k2_q, seam_q, fa_q, row_old_slot, row_new_slot},
+            {k0, k1, k2, seam_offset, fa, old_slot, new_slot})
+`GATE_GROUP(warp, u_gate_sequence, u_sequence_clock_gate, rst_n, {phase, step, x_count}, x_count, x_count + 9'd1)
+`GATE_GROUP(warp, u_gate_start, u_start_clock_gate, rst_n,
+            {centre_bits, centre_value, centre_square_high, centre_square_low, scaled_high, scaled_low,
+             linear_high, linear_low, square_high, square_low, k2_triple},
+            centre_value, centre)
+`GATE_GROUP(warp, u_gate_position, u_position_clock_gate, rst_n,
+            {pos_low, pos_high, pos_carry, slope_low, slope_high, slope_carry},
+            {pos_carry, pos_low}, pos_low_sum)
+`GATE_GROUP(warp, u_gate_window, u_window_clock_gate, rst_n, window_base, window_base, window_base_d)
+`GATE_GROUP(warp, u_gate_near, u_near_clock_gate, rst_n, near_data, near_data, near_data_d)
+`GATE_GROUP(warp, u_gate_far, u_far_clock_gate, rst_n, far_data, far_data, far_data_d)
+`GATE_GROUP(warp, u_gate_pick, u_pick_clock_gate, rst_n,
+            {pick_first, pick_fx, pick_a, pick_b}, {pick_first, pick_fx, pick_a, pick_b},
+            {fetch_first, fetch_fx, sample_a, sample_b})
+`GATE_GROUP(warp, u_gate_buffer, u_buffer_clock_gate, rst_n,
+            {buffer_store[0], buffer_store[1], buffer_store[2], buffer_store[3],
+             buffer_store[4], buffer_store[5], buffer_store[6], buffer_store[7]},
+            buffer_store[buffer_write], {product_first, warped})
+
+// cfg_rx
+`GATE_GROUP(cfg_rx, u_gate_spare, u_spare_clock_gate, host_rst_n, spare_data, spare_data, cfg_data)
+`GATE_GROUP(cfg_rx, u_gate_register, u_register_clock_gate, rst_n,
+            {view_cfg_wr, cfg_addr, cfg_wdata, view_enable, seam_ctrl, fill, seam_margin, seam_window},
+            {view_cfg_wr, cfg_addr, cfg_wdata},
+            {write_views, write_addr, write_data})
+
+// out_fifo
+`GATE_GROUP(out_fifo, u_gate_spare, u_spare_clock_gate, core_rst_n, spare_data, spare_data, wr_data)
+`GATE_GROUP(out_fifo, u_gate_queue, u_queue_clock_gate, host_rst_n,
+            {queue_data[0], queue_data[1], queue_data[2], queue_data[3]}, queue_data[queue_tail], ram_data)
+
+// row_out
+`GATE_GROUP(row_out, u_gate_queue, u_queue_clock_gate, rst_n,
+            {queue_slot[0], queue_row[0], queue_missing[0], queue_offsets[0],
+             queue_slot[1], queue_row[1], queue_missing[1], queue_offsets[1],
+             queue_slot[2], queue_row[2], queue_missing[2], queue_offsets[2],
+             queue_slot[3], queue_row[3], queue_missing[3], queue_offsets[3],
+             queue_slot[4], queue_row[4], queue_missing[4], queue_offsets[4],
+             queue_slot[5], queue_row[5], queue_missing[5], queue_offsets[5]},
+            {queue_slot[queue_tail], queue_row[queue_tail], queue_missing[queue_tail], queue_offsets[queue_tail]},
+            {done_slot, done_row, done_missing, done_offsets})
+`GATE_GROUP(row_out, u_gate_queue_pointer, u_queue_pointer_clock_gate, rst_n,
+            {queue_head, queue_tail, queue_count}, queue_tail,
+            queue_tail == 3'(STRIP_ROWS - 1) ? 3'd0 : queue_tail + 3'd1)
+`GATE_GROUP(row_out, u_gate_row, u_row_clock_gate, rst_n,
+            {row_slot, row_num, row_missing, row_offsets}, {row_slot, row_num, row_missing, row_offsets},
+            {queue_slot[queue_head], queue_row[queue_head], queue_missing[queue_head], queue_offsets[queue_head]})
+`GATE_GROUP(row_out, u_gate_state, u_state_clock_gate, rst_n,
+            {state, slot_held, last_row, row_sent, slot_free, free_slot}, {slot_free, last_row}, {1'b0, row_num})
+`GATE_GROUP(row_out, u_gate_read, u_read_clock_gate, rst_n,
+            {reading, rd_bank, rd_addr, read_word, read_base, in_flight, return_bank, return_word},
+            {in_flight, read_base}, {in_flight + 3'(read_grant) - 3'(rd_valid), slot_base})
+`GATE_GROUP(row_out, u_gate_return, u_return_clock_gate, rst_n,
+            {raw_data[0], raw_short[0], raw_data[1], raw_short[1], raw_data[2], raw_short[2], raw_data[3], raw_short[3]},
+            {raw_data[raw_tail], raw_short[raw_tail]}, {raw_word, return_short})
+
+// row_sched
+`GATE_GROUP(row_sched, u_gate_release, u_release_clock_gate, rst_n,
+            {row_pos, row_go, present, slot, settle, streaming}, {row_go, present, slot},
+            {release_row, live & ready_q, first_free})
+
+// seam_loop
+`GATE_GROUP(seam_loop, u_gate_row, u_row_clock_gate, rst_n,
+            {seen_now, seen_last, seen_before, loop_on, gain, window, margin_row},
+            {seen_now, seen_last, seen_before, loop_on, gain, window, margin_row},
+            {present, seen_now, seen_last, seam_ctrl[0], seam_ctrl[2:1], seam_window, seam_margin})
+`GATE_GROUP(seam_loop, u_gate_offset, u_offset_clock_gate, rst_n, {offset, offsets_ready}, offset, clamped)
+
+// seam_search
+`GATE_GROUP(seam_search, u_gate_line, u_line_clock_gate, rst_n,
+            right_line, right_line, {right_pix, right_line[OVERLAP-1:1]})
+`GATE_GROUP(seam_search, u_gate_sum, u_sum_clock_gate, rst_n, sad, sad, {SAD_W'(0), sad[SHIFTS-1:1]})
+`GATE_GROUP(seam_search, u_gate_best, u_best_clock_gate, rst_n,
+            {best_sad, best_lane, best_tie, zero_sad}, zero_sad, sad[0])
+
+// strip_store
+`GATE_GROUP(strip_store, u_gate_row, u_row_clock_gate, rst_n,
+            {slot_row, slot_base, row_num_row, fill_row, offsets_row},
+            {slot_row, slot_base, row_num_row, fill_row, offsets_row},
+            {slot, 9'(slot) * 9'(BANK_WORDS), row_num, fill, offsets})
+
+// blend
+`GATE_GROUP(blend, u_gate_buffer, u_buffer_clock_gate, rst_n,
+            {fifo_mem[0], fifo_mem[1], fifo_mem[2], fifo_mem[3]}, fifo_mem[fifo_wr_ptr], {in_first, in_pix})
+`GATE_GROUP(blend, u_gate_step, u_step_clock_gate, rst_n,
+            {streaming, x_head, bank, word, lane, parity}, x_head, x_head + 10'd1)
+`GATE_GROUP(blend, u_gate_port, u_port_clock_gate, rst_n,
+            {p_pix, p_act, p_add, p_merge, p_last, p_reg, p_lane, p_weight},
+            {p_pix, p_act, p_add, p_merge, p_last, p_reg, p_lane, p_weight},
+            {self ? head_pix : fill_row, act, add, merge_word, last, head_reg, lane, weight})
+`GATE_GROUP(blend, u_gate_word, u_word_clock_gate, rst_n,
+            {word_bank, word_addr, word_short, word_valid, word_data}, word_data, {rd_word, rd_word})
