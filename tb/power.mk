@@ -1,5 +1,5 @@
 # ==========================================================================
-# power.mk -- power breakdown and load duty of the workload run
+# power.mk -- power breakdown, load duty and clock gate duty
 # ==========================================================================
 
 .PHONY: power-breakdown power-duty
