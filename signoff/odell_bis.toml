@@ -119,3 +119,114 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after the floorplan"
+
+# --------------------------------------------------------------------------
+# Coverage
+# --------------------------------------------------------------------------
+
+# Holds of gated registers. Each gate opens only when the branch's own
+# condition is true, or in reset, where the reset branch wins, so the hold
+# arm takes no clock edge. scan_en also opens every gate, but in shift the
+# flops take the scan chain, which the RTL does not model. A text matches
+# every line of its unit that holds it, so each text here names only the
+# lines in its reason, and a hold whose line text recurs elsewhere in the
+# unit stays counted.
+
+# partition units, as in bis_view.toml
+
+[[coverage.exclude]]
+module = "bis_view"
+text   = ["else if (enc_tick)"]
+reason = "line 202: u_encoder_clock_gate opens only on enc_tick or while regs_rst_n is low, so enc_held takes no edge after reset with enc_tick low"
+
+[[coverage.exclude]]
+module = "line_store"
+text   = ["if (wr_valid) begin"]
+reason = "line 112: u_write_clock_gate opens only on wr_valid, the condition of this if"
+
+[[coverage.exclude]]
+module = "resampler"
+text   = ["if (put)"]
+reason = "lines 178 and 241: u_partial_clock_gate opens only on flush, put or reset, so past the flush branch put is true, and u_pack_clock_gate opens only on put"
+
+[[coverage.exclude]]
+module = "resampler"
+text   = ["else if (line_start)"]
+reason = "line 191: u_tag_clock_gate opens only on line_start or reset"
+
+[[coverage.exclude]]
+module = "resampler"
+text   = ["end else if (word_done) begin"]
+reason = "line 228: u_word_clock_gate opens only on word_done or reset"
+
+[[coverage.exclude]]
+module = "resampler"
+text   = ["end else if (line_done) begin"]
+reason = "line 287: u_lines_clock_gate opens only on line_done or reset"
+
+[[coverage.exclude]]
+module = "resampler"
+text   = ["default: ;"]
+reason = "line 469: u_decide_clock_gate is shut while decide is SETTLED without a restart, the only state this default takes"
+
+[[coverage.exclude]]
+module = "resampler"
+text   = ["end else if (publish) begin"]
+reason = "line 511: u_result_clock_gate opens only on row_start, restart, publish or reset, so past the first branch publish is true"
+
+[[coverage.exclude]]
+module = "view_regs"
+text   = ["end else if (cfg_wr) begin", "default: ;"]
+reason = "lines 48 and 55: u_config_clock_gate opens only on cfg_wr to one of the five register addresses or reset, so cfg_wr is true and the address matches an item"
+
+[[coverage.exclude]]
+module = "warp"
+text   = ["end else if (row_start) begin"]
+reason = "line 92: u_row_clock_gate opens only on row_start or reset"
+
+[[coverage.exclude]]
+module = "warp"
+text   = ["if (emit) begin"]
+reason = "lines 281 and 400: in RUN, u_sequence_clock_gate and u_position_clock_gate open only on emit"
+
+[[coverage.exclude]]
+module = "warp"
+text   = ["end else if (step == 4'd1) begin"]
+reason = "line 380: in SQUARE, u_position_clock_gate opens only at steps 0 and 1"
+
+[[coverage.exclude]]
+module = "warp"
+text   = ["end else if (fetch_take) begin"]
+reason = "line 843: u_pick_clock_gate opens only on fetch_take or reset"
+
+# top units
+
+[[coverage.exclude]]
+module = "blend"
+text   = ["if (take) begin"]
+reason = "lines 386 and 433: u_step_clock_gate opens only on row_go_q, take or reset, so past the row_go_q branch take is true, and u_port_clock_gate opens only on take"
+
+[[coverage.exclude]]
+module = "out_fifo"
+text   = ["if (!advance && accept) begin"]
+reason = "line 130: u_spare_clock_gate opens only on !advance && accept, the condition of this if"
+
+[[coverage.exclude]]
+module = "out_fifo"
+text   = ["if (queue_push) begin"]
+reason = "line 169: u_queue_clock_gate opens only on queue_push, the condition of this if"
+
+[[coverage.exclude]]
+module = "row_out"
+text   = ["if (raw_push) begin"]
+reason = "line 372: u_return_clock_gate opens only on raw_push, the condition of this if"
+
+[[coverage.exclude]]
+module = "seam_loop"
+text   = ["end else if (update) begin"]
+reason = "line 122: u_offset_clock_gate opens only on row_go, update or reset, so past the row_go branch update is true"
+
+[[coverage.exclude]]
+module = "seam_search"
+text   = ["if (right_pass || left_pass) begin"]
+reason = "line 83: u_line_clock_gate opens only on right_pass || left_pass, the condition of this if"
