@@ -354,6 +354,7 @@ off. `build/` holds every result and is never committed.
 | `make restart-sim` | The clock stop and restart simulation and its record | seconds |
 | `make power-breakdown` | Sign-off's power of both levels by group, unit and clock, from the sign-off folders in `POWER_SIGNOFF` (`build/signoff` unless given) | seconds |
 | `make power-duty` | The load duty of every register group, SRAM enable and clock gate over the workload run, into `runs/power_duty.tsv` and `runs/power_sram.tsv`, with sign-off's power when both sign-off folders are there; fails on a register that changes outside its group's condition | about 1 min |
+| `make gate-duty` | Every clock gate's open, loading and live closed cycles in each sign-off run and in `stopreset`, `resetupper` and `strobereset`, into `runs/gate_duty.tsv`; fails on a failed run, a gate without a row, an unparsed probe line or a register that changes behind a shut gate. `make gate-duty-bad` shows the table refusing three broken logs | about 3 min |
 | `make reset-report` | Flat recovery and removal of every reset pin, and `runs/reset_slack_summary.rst` | about 3 min |
 | `make bench` | Every run of the testbench | about 1 min |
 | `make release-1.4` | Release 1.4's routed top, built from commit `ee9c630` by its own `make eco` and linked as `build/release-1.4`; its top GDS must have release 1.4's SHA-256, and the views table written from it must equal `flow/views_1_4.txt` | about 39 min |
