@@ -7,10 +7,12 @@ import argparse
 import collections
 import csv
 import glob
+import hashlib
 import json
 import os
 import re
 import sys
+import xml.etree.ElementTree as ElementTree
 
 CORNERS      = ("slow", "typ", "fast")
 CORNER_NAMES = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
@@ -197,9 +199,9 @@ def read_restart(build):
 # Clock tree check
 # --------------------------------------------------------------------------
 
-def read_clock_tree(build):
-    source = "checks/clock_tree/clock_tree.txt"
+def read_clock_tree(build, source, corner):
     text = read_text(build, source)
+    need(re.search(rf"^Clock trees at the {corner} corner", text, re.M), f"{source}: not a report of the {corner} corner")
     need(re.search(r"^clock\s+sinks\s+insertion", text, re.M), f"{source}: no table header")
     clocks = {}
     for line in text.splitlines():
@@ -352,8 +354,57 @@ def read_scan_chains(build):
 
 
 # --------------------------------------------------------------------------
+# scan_en in shift, each level at each corner
+# --------------------------------------------------------------------------
+
+def read_scan_enable(build, level, corner):
+    source = f"checks/scan_enable/runs/{level}.{corner}.log"
+    text = read_text(build, source)
+    need(re.search(r"^SCAN ENABLE PASS", text, re.M), f"{source}: no SCAN ENABLE PASS")
+    tree = match(r"^tree\s+(\d+) buffers and inverters, sinks by depth \{(\d+) (\d+)\}, at most (\d+) loads a net",
+                 text, source, "tree line")
+    pins = match(r"^sce pins\s+(\d+) of scan flops, (\d+) of clock gates, (\d+) not reached", text, source,
+                 "sce pins line")
+    need(pins.group(3) == "0", f"{source}: {pins.group(3)} SCE pins not reached")
+    worst = {}
+    for kind in ("setup", "hold"):
+        found = match(rf"^{kind}\s+worst ([+-][\d.]+) ns over (\d+) pins, (\d+) negative, at (\S+)$", text, source,
+                      f"{kind} line")
+        worst[kind] = (float(found.group(1)), int(found.group(2)), found.group(4))
+    return {"source": source, "buffers": int(tree.group(1)), "depth": int(tree.group(2)),
+            "sinks": int(tree.group(3)), "fanout": int(tree.group(4)), "flops": int(pins.group(1)),
+            "gates": int(pins.group(2)), "worst": worst}
+
+
+# --------------------------------------------------------------------------
+# Spare cells of one level
+# --------------------------------------------------------------------------
+
+def read_spares(build, level):
+    source = f"checks/spares/{level}.log"
+    text = read_text(build, source)
+    need(re.search(rf"^SPARES PASS {level}$", text, re.M), f"{source}: no SPARES PASS")
+    head = match(rf"^{level}: (\d+) islands, (\d+) spare cells, (\d+) used$", text, source, "island line")
+    flops = match(r"^\s+flop\s+\S+\s+(\d+)\s", text, source, "flop row")
+    tie = match(r"^\s+largest tie fanout (\d+) ", text, source, "tie fanout line")
+    area = match(r"^\s+area .*: ([\d.]+)% \(target", text, source, "area line")
+    distance = match(r"^\s+largest distance ([\d.]+) um", text, source, "distance line")
+    return {"source": source, "islands": int(head.group(1)), "cells": int(head.group(2)), "used": int(head.group(3)),
+            "flops": int(flops.group(1)), "tie": int(tie.group(1)), "area": float(area.group(1)),
+            "distance": float(distance.group(1))}
+
+
+# --------------------------------------------------------------------------
 # Top floorplan check
 # --------------------------------------------------------------------------
+
+def read_views(build):
+    source = "checks/views.log"
+    text = read_text(build, source)
+    need(re.search(r"^VIEWS PASS$", text, re.M), f"{source}: no VIEWS PASS")
+    found = match(r"^views: (.+), (\d+) pin shapes, (\d+) partitions, against (\S+)$", text, source, "summary line")
+    return source, f"equal, {found.group(2)} pin shapes and {found.group(3)} partition places against {found.group(4)}"
+
 
 def read_floorplan_top(build):
     source = "checks/floorplan_top/floorplan_top.txt"
@@ -372,10 +423,174 @@ def read_floorplan_top(build):
 def read_view_arcs(build):
     source = "checks/view_arcs.log"
     text = read_text(build, source)
+    need(re.search(r"^VIEW ARCS PASS$", text, re.M), f"{source}: no VIEW ARCS PASS")
     need(not re.search(r"^FAIL", text, re.M), f"{source}: a FAIL line")
-    passes = re.findall(r"^pass ", text, re.M)
-    need(passes, f"{source}: no pass line")
-    return source, len(passes)
+    views = {}
+    for found in re.finditer(r"^\S*bis_view_(slow|typ|fast)\.lib: (\d+) pins, (\d+) arc kinds$", text, re.M):
+        views[found.group(1)] = (int(found.group(2)), int(found.group(3)))
+    for corner in CORNERS:
+        need(corner in views, f"{source}: no line for the {corner} view")
+    items = []
+    for line in text.splitlines():
+        if not line.startswith("pass "):
+            continue
+        found = re.match(r"^pass  (\S+) (\w+) from (\w+): (\d+) of (\d+) pins$", line) \
+            or re.match(r"^pass  (\w+) (clock tree paths)$", line)
+        need(found, f"{source}: line does not parse: {line}")
+        if found.lastindex == 2:
+            items.append((found.group(1), found.group(2), None, None, None))
+        else:
+            need(found.group(4) == found.group(5), f"{source}: {line}")
+            items.append((found.group(1), found.group(2), found.group(3), int(found.group(4)), None))
+    need(items, f"{source}: no pass line")
+    need(len(items) % len(CORNERS) == 0, f"{source}: {len(items)} pass lines, not the same for each view")
+    return source, views, items[:len(items) // len(CORNERS)], len(items)
+
+
+# --------------------------------------------------------------------------
+# KLayout report database: rules and markers by rule
+# --------------------------------------------------------------------------
+
+def read_lyrdb(build, relative):
+    path = os.path.join(build, relative)
+    need(os.path.isfile(path), f"{relative}: missing")
+    try:
+        root = ElementTree.parse(path).getroot()
+    except ElementTree.ParseError as error:
+        raise FigureError(f"{relative}: not a report database ({error})")
+    categories = root.find("categories")
+    items = root.find("items")
+    need(categories is not None and items is not None, f"{relative}: no categories or items section")
+    rules = {category.findtext("name"): (category.findtext("description") or "").strip()
+             for category in categories.findall("category")}
+    markers = collections.Counter()
+    for item in items.iter("item"):
+        name = (item.findtext("category") or "").strip("'")
+        need(name in rules, f"{relative}: a marker of rule '{name}', which the database does not list")
+        markers[name] += 1
+    return rules, markers
+
+
+# --------------------------------------------------------------------------
+# Sign-off DRC of the top: rules, markers and run time of each deck
+# --------------------------------------------------------------------------
+
+def read_drc(build, report):
+    drc = check(report, "drc")
+    need(isinstance(drc.get("seconds"), (int, float)), f"{report['source']}: drc has no run time")
+    deck = [item for item in drc.get("items", []) if item.get("name") == "deck"]
+    need(len(deck) == 1, f"{report['source']}: drc has {len(deck)} deck items, 1 expected")
+    found = re.match(r"ran (\d+) KLayout rules", deck[0].get("text", ""))
+    need(found, f"{report['source']}: drc deck item does not parse: {deck[0].get('text', '')[:60]}")
+    rules_run = int(found.group(1))
+    folder = os.path.join(os.path.dirname(report["source"]), "drc")
+    logs = sorted(glob.glob(os.path.join(build, folder, "*.log")))
+    need(logs, f"{folder}: no deck log")
+    decks = []
+    for log in logs:
+        name = os.path.basename(log)[:-4]
+        source = f"{folder}/{name}.log"
+        timing = match(r"KLayout DRC run for (.+) completed in ([\d.]+) seconds", read_text(build, source),
+                       source, "completion line")
+        rules, markers = read_lyrdb(build, f"{folder}/{name}.lyrdb")
+        decks.append({"name": name, "source": f"{folder}/{name}.lyrdb", "what": timing.group(1),
+                      "seconds": float(timing.group(2)), "rules": len(rules), "markers": markers})
+    counted = sum(deck["rules"] for deck in decks)
+    need(counted == rules_run, f"{folder}: the report databases list {counted} rules, the report ran {rules_run}")
+    violations = figure_of_check(report, drc, "drc_violations")
+    markers = sum(sum(deck["markers"].values()) for deck in decks)
+    need(markers == violations, f"{folder}: {markers} markers in the databases, {violations} violations in the report")
+    return {"status": drc.get("status"), "seconds": drc["seconds"], "rules": rules_run, "violations": violations,
+            "notes": drc.get("notes", []), "decks": decks}
+
+
+def figure_of_check(report, entry, key):
+    value = entry.get("figures", {}).get(key, {})
+    value = value.get("value") if isinstance(value, dict) else value
+    need(isinstance(value, (int, float)), f"{report['source']}: no figure '{key}' in its check")
+    return value
+
+
+# --------------------------------------------------------------------------
+# Kit decks of make top-decks on the top's GDS
+# --------------------------------------------------------------------------
+
+def sha256_of(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_decks(decks, gds_digest):
+    need(os.path.isdir(decks), f"{decks}: no make top-decks output")
+    source = "gds.sha256"
+    found = match(r"^([0-9a-f]{64})  (\S+)$", read_text("", f"{decks}/{source}"), f"{decks}/{source}", "checksum line")
+    need(found.group(1) == gds_digest,
+         f"{decks}/{source}: the decks ran on {found.group(2)}, which is not the build's top GDS")
+    results = {}
+    for name in ("antenna_strict", "density"):
+        log = read_text("", f"{decks}/{name}.log")
+        time = re.findall(r"^real\s+(\d+)m([\d.]+)s$", log, re.M)
+        need(len(time) == 1, f"{decks}/{name}.log: no run time")
+        need(not re.search(r"^(ERROR|Error)", log, re.M), f"{decks}/{name}.log: an error")
+        rules, markers = read_lyrdb("", f"{decks}/{name}.lyrdb")
+        results[name] = {"source": f"{decks}/{name}.lyrdb", "seconds": int(time[0][0]) * 60 + float(time[0][1]),
+                         "rules": rules, "markers": markers}
+    need(os.path.isfile(os.path.join(decks, "antenna_strict.drc")), f"{decks}: no stricter antenna deck")
+    return results
+
+
+# --------------------------------------------------------------------------
+# Clock trees at the fast corner and the forwarded strip_clk
+# --------------------------------------------------------------------------
+
+def read_clock_runs(clocks, netlist_digests):
+    need(os.path.isdir(clocks), f"{clocks}: no make integration-clocks output")
+    listed = {}
+    for line in read_text("", f"{clocks}/netlists.sha256").splitlines():
+        found = re.match(r"^([0-9a-f]{64})  (\S+)$", line)
+        need(found, f"{clocks}/netlists.sha256: line does not parse: {line[:60]}")
+        listed[found.group(1)] = found.group(2)
+    need(set(listed) == set(netlist_digests),
+         f"{clocks}/netlists.sha256: the runs read {', '.join(sorted(listed.values()))}, not the build's netlists")
+    for run, verdict in (("clock_tree.fast", "CLOCK TREE PASS"), ("strip_clock.slow", "STRIP CLOCK PASS"),
+                         ("strip_clock.fast", "STRIP CLOCK PASS")):
+        need(read_text("", f"{clocks}/{run}.status").strip() == "0", f"{clocks}/{run}.status: not 0")
+        log = read_text("", f"{clocks}/{run}.log")
+        need(re.search(rf"^{verdict}", log, re.M), f"{clocks}/{run}.log: no {verdict}")
+        need(re.search(r"^Load: every driven net has parasitics$", log, re.M),
+             f"{clocks}/{run}.log: not read with extracted parasitics")
+    tree_source, tree = read_clock_tree("", f"{clocks}/clock_tree.fast.txt", "fast")
+    strip = {}
+    for corner in ("slow", "fast"):
+        source = f"strip_clock.{corner}.txt"
+        text = read_text("", f"{clocks}/{source}")
+        need(re.search(rf"^strip_clk from the host_clk port at the {corner} corner", text, re.M),
+             f"{clocks}/{source}: not a report of the {corner} corner")
+        rows = {found.group(1): (float(found.group(2)), int(found.group(3)), found.group(4))
+                for found in re.finditer(r"^(early|late)\s+(-?[\d.]+)\s+(\d+)\s+(.+)$", text, re.M)}
+        need(set(rows) == {"early", "late"}, f"{clocks}/{source}: no early and late rows")
+        strip[corner] = rows
+    return tree_source, tree, {corner: f"{clocks}/strip_clock.{corner}.txt" for corner in strip}, strip
+
+
+# --------------------------------------------------------------------------
+# Failures of a read-back session
+# --------------------------------------------------------------------------
+
+def read_session_failures(build, level, mode, corner):
+    source = f"handoff/read_back/{level}_{mode}_{corner}.log"
+    text = read_text(build, source)
+    failures = re.findall(r"^FAIL (\w+): (\S+)", text, re.M)
+    need(failures, f"{source}: the session failed, and no FAIL line says why")
+    causes = collections.OrderedDict()
+    for cause, name in failures:
+        unit = name.split(".")[0].split("/")[0]
+        causes.setdefault(cause, collections.Counter())[unit] += 1
+    return source, causes
+
 
 
 # --------------------------------------------------------------------------
@@ -734,21 +949,28 @@ def grid_rows(stripes):
 def main():
     parser = argparse.ArgumentParser(description="Print the figures that the Integration Notes quote, by section.")
     parser.add_argument("build", help="build folder, such as build/ or a release's cached build")
-    build = parser.parse_args().build
+    parser.add_argument("--decks", help="output of make top-decks on the build's top GDS (BUILD/checks/decks)")
+    parser.add_argument("--clocks", help="output of make integration-clocks on the build's views "
+                                         "(BUILD/checks/integration_clocks)")
+    args = parser.parse_args()
+    build = args.build
     need(os.path.isdir(build), f"{build}: not a folder")
+    decks_dir = args.decks or os.path.join(build, "checks/decks")
+    clocks_dir = args.clocks or os.path.join(build, "checks/integration_clocks")
 
     # Sources
     reports = {(level, run): read_report(build, level, run)
                for level in ("odell_bis", "bis_view") for run in ("full", "release")}
     top_report, view_report = reports[("odell_bis", "full")], reports[("bis_view", "full")]
-    tree_source, tree = read_clock_tree(build)
+    tree_source, tree = read_clock_tree(build, "checks/clock_tree/clock_tree.txt", "slow")
     flat = {(mode, corner): read_flat(build, mode, corner) for mode in ("func", "shift") for corner in ("slow", "fast")}
     classes = {"fast": read_hold_classes(build, "fast")}
     reset_source, reset_groups, reset_worst = read_reset_report(build)
     scan = {level: read_scan_run(build, level) for level in ("bis_view", "odell_bis")}
     chains_source, chains = read_scan_chains(build)
     floorplan_source, channels, partition_row = read_floorplan_top(build)
-    arcs_source, arcs_passed = read_view_arcs(build)
+    views_source, views_result = read_views(build)
+    arcs_source, arc_views, arc_items, arcs_passed = read_view_arcs(build)
     insertion = {corner: read_insertion(build, corner) for corner in CORNERS}
     top_final, grt_log = top_layout(build)
     aim_source, aims = read_scan_clock_aim(build, grt_log)
@@ -770,11 +992,27 @@ def main():
     manifests = {level: read_manifest(build, level) for level in ("bis_view", "odell_bis")}
     read_back_source, sessions, view_sessions = read_read_back(build)
     views_logs = {level: read_views_log(build, level) for level in ("bis_view", "odell_bis")}
+    scan_enable = {(level, corner): read_scan_enable(build, level, corner)
+                   for level in ("bis_view", "odell_bis") for corner in ("slow", "fast")}
+    spares = {level: read_spares(build, level) for level in ("bis_view", "odell_bis")}
+    failures = {key: read_session_failures(build, *key) for key, (_, _, result) in sessions.items() if result != "pass"}
+    drc = {run: read_drc(build, reports[("odell_bis", run)]) for run in ("full", "release")}
+    top_gds = f"{top_final}/odell_bis.gds"
+    need(os.path.isfile(os.path.join(build, top_gds)), f"{top_gds}: missing")
+    gds_digest = sha256_of(os.path.join(build, top_gds))
+    decks = read_decks(decks_dir, gds_digest)
+    netlists = [f"{top_final}/odell_bis.v", "bis_view/final/bis_view.v"]
+    for netlist in netlists:
+        need(os.path.isfile(os.path.join(build, netlist)), f"{netlist}: missing")
+    fast_tree_source, fast_tree, strip_sources, strip = read_clock_runs(
+        clocks_dir, [sha256_of(os.path.join(build, netlist)) for netlist in netlists])
 
     out = Printer()
     commits = {row["commit"][:7] + ("-dirty" if row["tree"] == "dirty" else "")
                for _, rows, _ in manifests.values() for row in rows.values()}
     out.header = [f"Figures of the Odell-BIS Integration Notes from {os.path.abspath(build)}",
+                  f"Kit decks from {os.path.abspath(decks_dir)}",
+                  f"Fast clock trees and strip_clk from {os.path.abspath(clocks_dir)}",
                   f"Hand-off manifests name commit {', '.join(sorted(commits))}"]
 
     # Blocks
@@ -795,6 +1033,7 @@ def main():
     for left, right, width, limit in channels:
         out.line("1.1", f"channel {left} to {right} (um)", f"{um(width)}, limit {um(limit)}", floorplan_source)
     out.line("1.1", "partition row y (um)", partition_row, floorplan_source)
+    out.line("1.1", "outlines, pins and partition places against release 1.4", views_result, views_source)
     lowest = min(top_def["placed"][view][2] for view in VIEWS)
     out.line("1.1", "south strip below the partitions (um)", um(lowest - top_def["row_y"]), top_def["source"])
 
@@ -850,6 +1089,22 @@ def main():
                      f"{row['insertion_limit']}, {row['skew_limit']} ({row['verdict']})", tree_source)
             if row["srams"] != "-":
                 out.line("2.1", f"top clock ports / {clock} / SRAM clock pins, slow (ns)", row["srams"], tree_source)
+    for clock, row in fast_tree.items():
+        need(row["sinks"] == tree[clock]["sinks"],
+             f"{fast_tree_source}: {clock} has {row['sinks']} sinks, {tree[clock]['sinks']} at the slow corner")
+        out.line("2.1", f"top clock ports / {clock} / insertion, fast (ns)",
+                 f"{ns(row['earliest'])} to {ns(row['insertion'])}", fast_tree_source)
+        out.line("2.1", f"top clock ports / {clock} / skew, fast (ns)", ns(row["skew"]), fast_tree_source)
+        out.line("2.1", f"top clock ports / {clock} / limit at the fast corner",
+                 f"{row['insertion_limit']}, {row['skew_limit']} ({row['verdict']})", fast_tree_source)
+        if row["srams"] != "-":
+            out.line("2.1", f"top clock ports / {clock} / SRAM clock pins, fast (ns)", row["srams"], fast_tree_source)
+    for corner in ("slow", "fast"):
+        rows = strip[corner]
+        out.line("2.1", f"strip_clk from host_clk / {corner} (ns, early to late)",
+                 f"{ns(rows['early'][0])} to {ns(rows['late'][0])}", strip_sources[corner])
+        out.line("2.1", f"strip_clk from host_clk / {corner} / cells, last",
+                 f"{rows['late'][1]}, {rows['late'][2]}", strip_sources[corner])
     view_core = insertion["slow"][1]["core_clk"][0]
     out.line("2.1", "core_clk sinks / top registers",
              f"{tree['core_clk']['sinks'] - len(VIEWS) * view_core:,}", f"{tree_source}, {insertion['slow'][0]}")
@@ -887,6 +1142,18 @@ def main():
     need(between, f"{source}: no class between the levels")
     name, (count, worst, endpoint) = min(between.items(), key=lambda item: item[1][1])
     out.line("2.2", "flat shift hold between the levels, fast (ns)", f"{worst:+.3f} ({name}, {endpoint})", source)
+    for name, (count, worst, endpoint) in sorted(hold_classes.items()):
+        out.line("10.2", f"flat shift hold, fast / {name} (endpoints, ns)", f"{count:,}, {worst:+.3f} at {endpoint}",
+                 source)
+    for level, report in (("odell_bis", top_report), ("bis_view", view_report)):
+        slews = [item for item in check(report, "clocks").get("items", [])
+                 if item.get("name", "").startswith("slew/func/")]
+        need(slews, f"{report['source']}: no clock slew item")
+        for item in slews:
+            found = re.match(r"([\d.]+) ps \(at most ([\d.]+)\), (\S+)/\S+;", item.get("text", ""))
+            need(found, f"{report['source']}: clock slew item does not parse: {item.get('text', '')[:60]}")
+            out.line("2.1", f"largest clock slew / {level} {item['name'].split('/')[-1]} (ps)",
+                     f"{float(found.group(1)):.1f} at {found.group(3)}, limit {found.group(2)}", report["source"])
 
     # Port budgets and their references
     for level, report, clock, mode in (("odell_bis", top_report, "scan_clk", "shift"),
@@ -1035,6 +1302,20 @@ def main():
              f"{sum(chain['partition'] for chain in chains.values()):,}, "
              f"{sum(chain['top'] for chain in chains.values()):,}, "
              f"{sum(chain['lockups'] for chain in chains.values())}", chains_source)
+    for (level, corner), run in scan_enable.items():
+        if corner == "slow":
+            out.line("8.2", f"scan_en tree / {level} (buffers, sinks at depth, loads a net)",
+                     f"{run['buffers']}, {run['sinks']:,} at {run['depth']}, at most {run['fanout']}", run["source"])
+        out.line("8.2", f"scan_en / {level} {corner} SCE pins (scan flops, clock gates)",
+                 f"{run['flops'] + run['gates']:,} ({run['flops']:,}, {run['gates']})", run["source"])
+        for kind in ("setup", "hold"):
+            slack, pins, pin = run["worst"][kind]
+            out.line("8.2", f"scan_en / {level} {corner} {kind} (ns)", f"{slack:+.3f} at {pin}", run["source"])
+    for level, run in spares.items():
+        out.line("8.4", f"spares / {level} (islands, cells, flops, used)",
+                 f"{run['islands']}, {run['cells']:,}, {run['flops']}, {run['used']}", run["source"])
+        out.line("8.4", f"spares / {level} (area share, largest distance, largest tie fanout)",
+                 f"{run['area']:.2f}%, {run['distance']:.1f} um, {run['tie']}", run["source"])
     period = figure(top_report, "period_scan_clk_ns")
     for level in ("odell_bis", "bis_view"):
         longest = scan[level]["longest"]
@@ -1066,7 +1347,40 @@ def main():
             for note in boxes:
                 out.line("10.1", f"{level} {name} / black boxes", note.split(": ", 1)[1].split(" (")[0],
                          reports[(level, "full")]["source"])
-    out.line("10.1", "partition view arcs check / pass lines", f"{arcs_passed}", arcs_source)
+    for corner in CORNERS:
+        pins, kinds = arc_views[corner]
+        out.line("10.1", f"partition view arcs / {corner} view (pins, arc kinds)", f"{pins}, {kinds}", arcs_source)
+    for pattern, kind, related, count, _ in arc_items:
+        if related is None:
+            out.line("10.1", f"partition view arcs / {pattern} {kind}", "pass, every view", arcs_source)
+        else:
+            out.line("10.1", f"partition view arcs / {pattern} {kind} from {related}",
+                     f"{count} of {count} pins, every view", arcs_source)
+    out.line("10.1", "partition view arcs / pass lines", f"{arcs_passed} ({len(arc_items)} a view)", arcs_source)
+
+    # Top DRC in sign-off and the kit's decks outside it
+    for run in ("full", "release"):
+        result = drc[run]
+        source = reports[("odell_bis", run)]["source"]
+        out.line("10.3", f"top DRC / {run} run (status, rules, violations, s)",
+                 f"{result['status']}, {result['rules']}, {result['violations']}, {result['seconds']:,.0f}", source)
+        for note in result["notes"]:
+            if not note.startswith("black boxes"):
+                out.line("10.3", f"top DRC / {run} run / note", note, source)
+    for deck in drc["full"]["decks"]:
+        out.line("10.3", f"top DRC / full run / {deck['name']} (rules, markers, s)",
+                 f"{deck['rules']}, {sum(deck['markers'].values())}, {deck['seconds']:,.0f}", deck["source"])
+    for name, label in (("antenna_strict", "stricter antenna deck"), ("density", "density deck")):
+        result = decks[name]
+        out.line("10.3", f"kit decks / {label} (rules, markers, s)",
+                 f"{len(result['rules'])}, {sum(result['markers'].values())}, {result['seconds']:,.0f}",
+                 result["source"])
+        for rule, count in sorted(result["markers"].items()):
+            out.line("10.3", f"kit decks / {label} / {rule}", f"{count}: {result['rules'][rule][:70]}",
+                     result["source"])
+    out.line("10.3", "kit decks / GDS against the hand-off set's",
+             "equal" if manifests["odell_bis"][1]["odell_bis.gds"]["sha256"] == gds_digest else "differs",
+             f"{decks_dir}/gds.sha256, {manifests['odell_bis'][0]}")
     rows = (("func", "setup", "slow"), ("func", "hold", "fast"), ("shift", "setup", "slow"), ("shift", "hold", "fast"))
     for mode, kind, corner in rows:
         signoff = figure(top_report, f"{kind}_slack_{mode}_{CORNER_NAMES[corner]}_ns")
@@ -1110,6 +1424,10 @@ def main():
                 out.line("12.1", f"set / {name} checksum against sign-off's input",
                          "equal" if reference == row["sha256"] else "differs", f"{source}, {report['source']}")
     for level in ("bis_view", "odell_bis"):
+        source, rows, _ = manifests[level]
+        for name, row in sorted(rows.items()):
+            out.line("12.1", f"checksum / {name}", row["sha256"], source)
+    for level in ("bis_view", "odell_bis"):
         source, level_arcs, pins = views_logs[level]
         counts = {corner: level_arcs[corner] for corner in CORNERS}
         need(counts["slow"] == counts["typ"] == counts["fast"], f"{source}: arc counts differ between corners")
@@ -1128,6 +1446,11 @@ def main():
                 out.line("12.4", f"read-back / {level} {mode} {corner} (setup, hold ns)",
                          f"{setup:+.3f}, {hold:+.3f}, {result}", read_back_source)
         out.line("12.4", f"read-back / {level} views", view_sessions[level], read_back_source)
+    for (level, mode, corner), (source, causes) in sorted(failures.items()):
+        for cause, units in causes.items():
+            out.line("12.4", f"read-back / {level} {mode} {corner} / FAIL {cause}",
+                     f"{sum(units.values())}: " + ", ".join(f"{unit} {count}" for unit, count in units.most_common()),
+                     source)
 
     out.print()
 
