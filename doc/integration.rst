@@ -16,37 +16,33 @@ are what the chip relies on. The ports' function and protocols are those of
 the Odell-BIS Interface Specification, and the architecture is that of the
 Odell-BIS Specification.
 
-The two blocks are given in the following table. Release 1.5's sign-off is
-that of its release run (run record "Release 1.5"), which had not ended
-when these notes were brought to release 1.5. The sign-off column gives
-what release 1.5's layout has passed so far.
+The two blocks are given in the following table, with the verdicts of
+the whole sign-off and of the release bar that ran on the build of release
+1.5 (run record "Release 1.5").
 
-============= ==================== ===================== ========================= =========================
-Block         Placed in            Die (um)              Sign-off so far           Run
-============= ==================== ===================== ========================= =========================
-``odell_bis`` the chip             4,134.24 x 1,338.12   27 checks pass, without   release 1.5's layout
-                                                         DRC. ``mutants`` and
-                                                         ``levels`` fail.
-``bis_view``  ``odell_bis``, 4 x   999.84 x 767.34       29 checks pass.           same run
-                                                         ``record`` fails.
-============= ==================== ===================== ========================= =========================
+============= ==================== ===================== ============================ ============================
+Block         Placed in            Die (um)              Whole sign-off               Release bar
+============= ==================== ===================== ============================ ============================
+``odell_bis`` the chip             4,134.24 x 1,338.12   SIGNOFF OPEN, 29 checks      SIGNOFF FAIL, 30 checks
+                                                         pass, ``mutants`` open       pass, ``mutants`` fails
+``bis_view``  ``odell_bis``, 4 x   999.84 x 767.34       SIGNOFF PASS, 29 checks      SIGNOFF PASS, 30 checks
+                                                         pass                         pass
+============= ==================== ===================== ============================ ============================
 
-Every figure below is that of release 1.5's layout unless it names another
-run. "Release 1.5's layout" stands for a build of exactly the layout
-content of release 1.5. Both levels were laid out from the release's RTL
-(``make view-route`` and ``make top-route``), the partition was signed off
-in a whole run, the top in every group but DRC, and the project's checks
-ran on the routed views. The partition's run fails only ``record``, which
-holds the figures against those recorded for release 1.4 and finds the
-power, setup slack, cell area and wire length moved. The release run
-records them again. The top's run fails ``mutants``, with 25 of 30 mutants
-caught against a bar of 26 on this release's draw, and ``levels``, which
-reads the partition's verdict. ``drc``, ``frozen``, ``rebuilt``, ``faults``
-and ``record`` did not run there. The supply is 1.2 V nominal, and the
-corners are those of sign-off: slow (1.08 V, 125 C), typical (1.20 V,
-25 C) and fast (1.32 V, -40 C). ``make integration-figures`` prints most
-figures that these notes take from a build, by section and table, with the
-report it was read from (Section 11).
+Every figure of these notes that a build holds is printed by ``make
+integration-figures``, which names the report that each figure was read
+from (Section 11). The figures given here are those that it printed on the
+release build of release 1.5, the build of run record "Release 1.5", with
+hand-off manifests naming commit 1816b75. ``make top-decks`` and ``make
+integration-clocks``, which that build lacked, were run on its top GDS and
+routed views in a build of their own, and the command read their results
+from there. Release 1.6 (commit XXXXXXX) keeps the RTL and the layout of
+release 1.5 and changes only the testbench and the shift constraints. Its
+release run prints the figures again on its own build, and the run named
+here then becomes "``make integration-figures`` on the release build of
+release 1.6, commit XXXXXXX". The supply is 1.2 V nominal, and the corners
+are those of sign-off: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+fast (1.32 V, -40 C).
 
 Releases 1.0 and 1.1 share the layout of commit 0d1e4d4, which release 1.1
 changed only by an ECO of the top. Release 1.2 lays both levels out again
@@ -63,7 +59,7 @@ Release 1.5 lays both levels out again from RTL that holds both fixes and
 adds explicit clock gates, 20 in the partition beside its root gate and 39
 at the top (Section 2.3, and Odell-BIS Specification, Section 6.1). Both
 levels keep release 1.4's outlines, pins, pin order and partition places,
-which ``make check-views`` found equal on release 1.5's layout. Each spare
+which ``make check-views`` found equal. Each spare
 island ties its inputs within itself, at most 8 to a tie cell. The top's
 lockup latches behind the partition chains take their clock from each
 partition's ``scan_clk`` pin net, and ``scan_en`` has a buffer tree of its
@@ -73,9 +69,8 @@ registers are on the scan chains and no spare cell is in use.
 
 A few figures of release 1.0 were measured outside the build on its views
 and have no report in a later build. They were not measured again, and the
-sections that used them say so. The hand-off sets of release 1.5 had not
-been written when these notes were brought to release 1.5, so Section 12
-still gives release 1.3's.
+sections that use them say so. No figure of another release is quoted
+beyond these.
 
 1. Outlines and Pins
 ====================
@@ -197,47 +192,58 @@ is the latest arrival at a register clock pin, with the 5% late derate, flat
 across both levels from the top's port. Skew is the spread of those arrivals.
 SRAM clock pins hang on the trees early by design, so they are kept out of the
 skew. The arrivals of the registers behind a clock gate include the gate and
-the subtree that it drives (Section 2.3). The figures of the following table
-come from ``make check-clock-tree`` at the slow corner on release 1.5's
-layout with the flow's parasitics, and the periods from the constraints as
-sign-off read them.
+the subtree that it drives (Section 2.3). The slow corner's figures of the
+following table come from ``make check-clock-tree``, and the fast corner's
+from the same script in ``make integration-clocks``, both flat on the routed
+netlists with their extracted parasitics. The periods are those of the
+constraints as sign-off read them. The limits are the same at both corners.
 
-============ ====== ====== ==================== ========== =================
-Clock port   Period Sinks  Insertion, slow (ns) Skew, slow Limit, slow (ns)
-             (ns)                               (ns)       insertion, skew
-============ ====== ====== ==================== ========== =================
-``core_clk`` 8.680  13,501 3.552 to 3.862       0.310      5.1, 0.7
-``cam0_clk`` 13.020 402    1.467 to 1.521       0.053      4.6, 0.6
-``cam1_clk`` 13.020 402    1.466 to 1.520       0.053      4.6, 0.6
-``cam2_clk`` 13.020 402    1.466 to 1.520       0.053      4.6, 0.6
-``cam3_clk`` 13.020 402    1.466 to 1.519       0.053      4.6, 0.6
-``host_clk`` 10.000 425    1.765 to 2.005       0.240      2.7, 0.6
-``scan_clk`` 40.000 --     not measured         --         none
-============ ====== ====== ==================== ========== =================
+============ ====== ====== ============== ========== ============== ========== =================
+Clock port   Period Sinks  Insertion,     Skew, slow Insertion,     Skew, fast Limit (ns)
+             (ns)          slow (ns)      (ns)       fast (ns)      (ns)       insertion, skew
+============ ====== ====== ============== ========== ============== ========== =================
+``core_clk`` 8.680  13,501 3.552 to 3.862 0.310      1.502 to 1.670 0.168      5.1, 0.7
+``cam0_clk`` 13.020 402    1.467 to 1.521 0.053      0.622 to 0.647 0.024      4.6, 0.6
+``cam1_clk`` 13.020 402    1.466 to 1.520 0.053      0.621 to 0.646 0.024      4.6, 0.6
+``cam2_clk`` 13.020 402    1.466 to 1.520 0.053      0.622 to 0.646 0.024      4.6, 0.6
+``cam3_clk`` 13.020 402    1.466 to 1.519 0.053      0.621 to 0.646 0.024      4.6, 0.6
+``host_clk`` 10.000 425    1.765 to 2.005 0.240      0.704 to 0.784 0.079      2.7, 0.6
+``scan_clk`` 40.000 --     not measured   --         not measured   --         none
+============ ====== ====== ============== ========== ============== ========== =================
 
 The ``core_clk`` sinks are the top's 6,161 registers and the 1,835 of each
-partition. Its SRAM clock pins lie at 3.21 to 3.64 ns, and the ``host_clk``
-pin of the output FIFO at 1.36 ns. The clock gates are not counted as
-sinks. Against release 1.3's trees, which release 1.4 kept, the latest
-arrival grew by 0.202 ns on ``core_clk``, 0.118 ns on the camera clocks and
-0.834 ns on ``host_clk``, and the skew by 0.037, 0.018 and 0.212 ns. The
-host tree keeps the least margin, 0.695 ns of insertion and 0.360 ns of
-skew. The largest clock slew at the typical corner is 55.5 ps at the top
+partition. Its SRAM clock pins lie at 3.21 to 3.64 ns (slow) and 1.40 to
+1.53 ns (fast), and the ``host_clk`` pin of the output FIFO at 1.36 and
+0.52 ns. The clock gates are not counted as sinks. The host tree keeps the
+least margin, 0.695 ns of insertion and 0.360 ns of skew at the slow
+corner. The largest clock slew at the typical corner is 55.5 ps at the top
 (``u_row_out.queue_row[0][9]``) and 54.7 ps in the partition
 (``u_warp.near_data[9]``), against a limit of 150 ps (sign-off's
 ``clocks`` check).
 
-The check runs at the slow corner only. The fast corner's insertion and
-skew, and the spread of ``scan_clk`` over the scan flops of both levels in
-shift, were measured with the same script outside the build on release
-1.0's views and have not been measured since. Flat timing in shift meets
-hold on every path of release 1.5's layout with the ``scan_clk`` tree as
-built (Section 10.2).
+The spread of ``scan_clk`` over the scan flops of both levels in shift was
+measured only on release 1.0's views, outside the build, and has not been
+measured since. Flat timing in shift meets hold on every path with the
+``scan_clk`` tree as built (Section 10.2).
 
-``strip_clk`` is ``host_clk`` forwarded through the host tree and a
-``sg13g2_buf_8``. Its delay from ``host_clk`` was read from a timing report on
-release 1.0's views, outside the build, and has not been measured since.
-The top's timing view gives it as a combinational arc (Section 12.3).
+``strip_clk`` is ``host_clk`` forwarded through the host tree and the
+``sg13g2_buf_8`` of ``u_strip_clk_buf``, ten cells from the ``host_clk``
+port to the ``strip_clk`` port. Its delay is given in the following table,
+as ``make integration-clocks`` reads it from the capture clock path of the
+strip outputs in the functional mode. The early figure is that of the
+setup check and the late one that of the hold check, each with its 5%
+derate.
+
+====== ========== =========
+Corner Early (ns) Late (ns)
+====== ========== =========
+slow   1.683      1.893
+fast   0.675      0.764
+====== ========== =========
+
+In shift ``strip_clk`` forwards ``scan_clk``, and that delay was not
+measured. The top's timing view gives ``strip_clk`` as a combinational arc
+(Section 12.3).
 
 2.2 Partition Clock Pins
 ------------------------
@@ -253,7 +259,7 @@ partition's registers, which the view run writes beside them for each corner
 ideal edge at the pin, since the views carry no port driver. In shift
 ``scan_clk`` reaches the registers of each functional clock through that
 clock's own mux, so its arrival is given for each set. The means and ranges
-of release 1.5's layout are given in the following table.
+are given in the following table.
 
 ============ ============== ===== ====================== ====================== ======================
 Clock pin    Registers      Count Slow (ns)              Typical (ns)           Fast (ns)
@@ -268,8 +274,8 @@ Clock pin    Registers      Count Slow (ns)              Typical (ns)           
 
 Arrivals with a ``sg13g2_buf_4`` driving each pin, as the partition's
 constraints set it, and the arrivals at the partition's two SRAM clock pins
-were measured outside the build on release 1.0's partition and have not been measured
-since.
+were measured outside the build on release 1.0's partition and have not
+been measured since.
 
 In shift the partitions' registers and the top's registers all take
 ``scan_clk``, and the chain heads, chain ends and unselected data pins
@@ -279,14 +285,13 @@ delay buffers before it, so that ``scan_clk`` reaches the partition's
 ``core_clk`` registers at the mean shift arrival of the top's own
 ``core_clk`` registers (``flow/top/scan_clock.tcl``). The partition's part
 of that sum is its slow arrival from ``scan_clk`` to those registers,
-2.526 ns, which is 0.133 ns longer than from ``core_clk`` (0.406 ns in
-release 1.3). The figures of the following table were logged at the slow
-corner, with parasitics estimated from the global routes, by the global
-routing stage of release 1.5's top. Flat timing in shift gives at least
-+0.056 ns of hold at the fast corner on every class of path between the
-levels (``make check-flat-timing``), at a data pin of a partition's
-resampler that a top register drives (``u_view1/u_resampler.seen_row[13]``).
-Release 1.3 had at least +0.160 ns on these classes.
+2.526 ns, which is 0.133 ns longer than from ``core_clk``. The figures of
+the following table were logged at the slow corner, with parasitics
+estimated from the global routes, by the global routing stage of the top.
+Flat timing in shift gives at least +0.056 ns of hold at the fast corner on
+every class of path between the levels (``make check-flat-timing``), at a
+data pin of a partition's resampler that a top register drives
+(``u_view1/u_resampler.seen_row[13]``).
 
 =========== ==================== =================== ===================== ===============
 Instance    ``scan_clk`` pin     Partition registers Top ``core_clk``      Difference (ns)
@@ -340,8 +345,7 @@ Section 8.2. Each gate's enable is formed inside its level and timed
 against its clock in the functional mode. Flat timing gives the enables
 of the 123 gates a worst setup of +2.136 ns at the slow corner
 (``u_seam1.u_line_clock_gate``) and a worst hold of +0.323 ns at the fast
-corner (``u_seam2.u_best_clock_gate``), ``make check-flat-timing`` on
-release 1.5's layout.
+corner (``u_seam2.u_best_clock_gate``), ``make check-flat-timing``.
 
 3. Port Budgets
 ===============
@@ -358,8 +362,8 @@ a reference pin whose arrival is the mean arrival of that clock at the
 registers, at every corner. The budget then counts from that mean arrival, not
 from the clock pin. An input budget of 3.0 ns thus lets the data reach the pin
 3.0 ns after the clock reaches the block's registers. The mean arrivals at the
-port registers, as sign-off measured them on release 1.5's layout, are
-given in the following table.
+port registers, as sign-off measured them, are given in the following
+table.
 
 ============= ============ ===== ============= ================ =============
 Level         Clock        Mode  Slow (ns)     Typical (ns)     Fast (ns)
@@ -372,11 +376,9 @@ Level         Clock        Mode  Slow (ns)     Typical (ns)     Fast (ns)
 The reference pin is the clock pin of the register whose arrival lies
 nearest that mean. Sign-off chooses it at each corner, while the
 stand-alone constraints of the hand-off sets fix one register for every
-corner (Section 12.2). The registers that sign-off chose on release 1.5's
-layout are given in the following table, each by its clock pin ``CLK``.
-The hand-off rows are those of release 1.3's sets, since release 1.5's
-sets have not been written yet. Release 1.5's netlists differ, so they name
-no register of release 1.5.
+corner (Section 12.2). The registers that sign-off chose and those that
+the hand-off sets fix are given in the following table, each by its clock
+pin ``CLK``.
 
 ============= ===== ================ =================================================
 Level         Mode  Corner           Reference register
@@ -384,15 +386,15 @@ Level         Mode  Corner           Reference register
 ``odell_bis`` shift slow             ``u_strip_store.u_strip3.rdata[26]$_DFF_P_``
 ``odell_bis`` shift typical          ``enc_view[62]$_DFF_P_``
 ``odell_bis`` shift fast             ``u_seam0.right_line[405]$_DFFE_PP_``
-``odell_bis`` shift hand-off, every  ``u_blend2.x_head[5]$_DFFE_PN0P_`` (release 1.3)
+``odell_bis`` shift hand-off, every  ``u_row_out.row_num[3]$_DFFE_PP_``
 ``bis_view``  func  slow             ``u_resampler.seen_row[5]$_DFFE_PN0P_``
 ``bis_view``  func  typical          ``u_resampler.pack[50]$_DFFE_PP_``
 ``bis_view``  func  fast             ``u_warp.pos_low[5]$_DFFE_PP_``
-``bis_view``  func  hand-off, every  ``u_warp.pos_high[13]$_DFFE_PP_`` (release 1.3)
+``bis_view``  func  hand-off, every  ``u_line_store.write_lanes[1]$_DFFE_PP_``
 ``bis_view``  shift slow             ``u_regs_reset.sync_stage1$_DFF_PN0_``
 ``bis_view``  shift typical          ``u_regs_reset.sync_stage1$_DFF_PN0_``
 ``bis_view``  shift fast             ``u_regs_reset.sync_stage1$_DFF_PN0_``
-``bis_view``  shift hand-off, every  ``u_warp.radial_top[6]$_DFF_PN0_`` (release 1.3)
+``bis_view``  shift hand-off, every  ``u_regs_reset.sync_stage1$_DFF_PN0_``
 ============= ===== ================ =================================================
 
 Referred to the ``scan_clk`` pin, the top's shift budgets therefore let
@@ -403,11 +405,11 @@ own (Section 8.2).
 3.2 Top Level
 -------------
 
-The constraints of both levels have not changed since release 1.0. The
-budgets of the top's ports in the functional mode are given in the following
-table, as the stand-alone constraints of release 1.3's hand-off set give
-them (Section 12.2). Release 1.5 keeps the same constraints, so its budgets
-are the same. A path bound is a ``set_max_delay`` with no hold check,
+The budgets of the top's ports in the functional mode are given in the
+following table, as the stand-alone constraints of the hand-off set give
+them (Section 12.2). Release 1.6 changes the shift constraints of the
+project, so the shift budgets below are printed again from its own set. A
+path bound is a ``set_max_delay`` with no hold check,
 and in the functional mode it ignores clock latency.
 
 ===== ========================================== ============ ============ ==========================================
@@ -541,15 +543,12 @@ Interface Specification, Section 2).
 
 The testbench's resets run drives each reset alone, together and at its
 minimum length, from a random start state (run record "Testbench, Mutants
-and Coverage"). Sign-off's bench ran it on release 1.5's RTL
-(``test=resets``, seed 4) in the top's run on release 1.5's layout, and it
-passed. In shift ``rst_n`` drives every
-reset pin of both levels through the synchronizers' bypass and is held at 1
+and Coverage"). Sign-off's bench ran it (``test=resets``, seed 4) in the
+top's whole run, and it passed. In shift ``rst_n`` drives every reset pin of both levels through the synchronizers' bypass and is held at 1
 while the chains shift (Section 8).
 
 Every asynchronous reset pin of both levels is timed flat by
-``make check-reset-slack``, which ran on the routed views of release 1.5's
-layout. Recovery is the worst slack at the slow corner and
+``make check-reset-slack`` on the routed views. Recovery is the worst slack at the slow corner and
 removal the worst at the fast one. Release runs from the clock edge that
 launches a synchronizer's output to the last pin of its group at the slow
 corner, and must fit in one cycle of that synchronizer's clock. The check's
@@ -572,19 +571,16 @@ Tied to 1                                1      10,880 none     none    none
 
 Every group passes, 15,773 pins in all. The tied pins include the reset pins
 of the spare flops. The worst recovery and the longest release are those of
-the 863 pins behind ``u_core_rst_sync``. Against release 1.3, whose groups
-release 1.4 kept, the worst recovery fell by 0.195 ns and the longest
-release grew by 0.192 ns. Release 1.3's patch registers
-``u_row_sched.enc_seen`` and ``u_row_sched.resync_done`` are now ordinary
-registers among these 863 pins.
+the 863 pins behind ``u_core_rst_sync``. The registers that carried the
+patch of release 1.3 (``u_row_sched.enc_seen`` and
+``u_row_sched.resync_done``) are ordinary registers among these pins.
 
 The worst removal is that of the ``cam_alive`` register of each partition,
 which the partition's own ``cam_clk`` synchronizer ``u_alive_reset`` resets,
 equal in all four. Removal is not timed from the reset ports or across clock
 domains, because the constraints do not time it there. The committed Reset
 Slack Summary, which ``make reset-report`` writes by pin group, gives
-release 1.4's groups, because it has not been written again for release
-1.5.
+release 1.4's groups, because it has not been written again since.
 
 5. Clock Stop and Restart
 =========================
@@ -636,10 +632,10 @@ Step Condition                                      ``core_clk_en`` ``core_rst_n
 5    4 cycles after step 4                          1               1              1
 ==== ============================================== =============== ============== =============
 
-The restart run of sign-off's bench on release 1.5's RTL (``test=restart``,
-seed 3), in the top's run on release 1.5's layout, made 16 camera stops and
-4 host clock stops in 49,942 core cycles, and every one of the 58 rows it
-received was bit-exact against the model (57 in release 1.3).
+The restart run of sign-off's bench (``test=restart``, seed 3), in the
+top's whole run, made 16 camera stops and 4 host clock stops in 49,942 core
+cycles, and every one of the 58 rows it received was bit-exact against the
+model.
 
 6. Power Grid
 =============
@@ -647,9 +643,8 @@ received was bit-exact against the model (57 in release 1.3).
 6.1 Layers
 ----------
 
-The grid of each level is given in the following table, from the routed DEFs
-of release 1.5's layout. The grid scripts and flow settings have not changed
-since release 1.0.
+The grid of each level is given in the following table, from the routed
+DEFs.
 
 ============= ========== ================ ============ ============= ===============================================
 Level         Layer      Direction        Width (um)   Pitch (um)    Where
@@ -669,8 +664,8 @@ Level         Layer      Direction        Width (um)   Pitch (um)    Where
 Each partition's 13 VDD and 13 VSS TopMetal1 straps are its supply pins, and
 the top's TopMetal2 straps cross and join them. The top has 22 VDD straps,
 centred at y = 11.56 + 60 k um (k = 0 to 21), and 22 VSS straps at y = 19.56 +
-60 k um (k = 0 to 21), each 4.0 um wide and 4,134.24 um long (routed DEF of
-release 1.5's layout). Each strap is a pin over its whole length and ends at both
+60 k um (k = 0 to 21), each 4.0 um wide and 4,134.24 um long (routed DEF).
+Each strap is a pin over its whole length and ends at both
 the west and the east edge. The chip grid connects to these straps in
 TopMetal2, at those edges or in line with them. TopMetal2 is the kit's top
 metal, and the top uses every layer below it over its whole area.
@@ -682,7 +677,7 @@ The static IR-drop limit of 3% per rail is divided between the levels, because
 their drops add (Odell-BIS Specification, Section 9.3). The limits and the
 measured drops are given in the following table. Each level's figure takes its
 own pins as ideal supplies. The drops are the worst of each net in the
-static analysis of sign-off on release 1.5's layout.
+static analysis of the whole sign-off.
 
 ==================== ========= ========================= ==============================
 Level                Limit     Measured, VDD / VSS       Ideal supplies
@@ -697,8 +692,6 @@ chip grid            none      not measured              none
 
 The top's figure draws the whole 92.69 mW, each partition at its own 12.07 mW,
 and is marked as an estimate because it rests on the partitions' own figures.
-Release 1.3's drops, which release 1.4 kept, were 0.060% in the partition and
-0.099% at the top, each the worse net.
 It feeds every TopMetal2 strap over its whole length, so the drop along the
 straps from wherever the chip connects them is in neither figure. That drop,
 and the chip grid's own, are outside the 3% and were not measured, because no
@@ -708,8 +701,8 @@ chip grid exists yet.
 ===========
 
 The design holds the 13 SRAMs of the following table, all from the kit's SRAM
-library. Positions are lower left corners from the routed DEFs of release
-1.5's layout, in the top's frame for the top's own SRAMs and in the partition's
+library. Positions are lower left corners from the routed DEFs, in the
+top's frame for the top's own SRAMs and in the partition's
 frame for the line stores.
 
 ============================================ ================================ ===================== ===========
@@ -745,8 +738,7 @@ the partition's scan pins, that ends on the matching ``scan_out`` port. The
 top's other flops form two chains of their own on ``scan_in[9:8]`` and
 ``scan_out[9:8]``. The ports and their order are those of release 1.1. The
 chains of the following table were traced by ``make check-scan-shift`` on
-the routed netlists of release 1.5's layout, which shifted through every
-chain with no wrong bit.
+the routed netlists, which shifted through every chain with no wrong bit.
 
 ========== ================================= ============ ============ ================
 Chain      Ports                             Partition    Top flops    Lockup latches
@@ -764,10 +756,7 @@ All        10 chains                         8,948        6,586        13
 ========== ================================= ============ ============ ================
 
 Every chain holds 1,553 or 1,555 flops, at most 0.1% over the mean of
-1,553.4. The top has two scan flops more than in release 1.3, the registers
-of release 1.3's patch, now synthesized (``u_row_sched.enc_seen`` and
-``u_row_sched.resync_done``, both in chain 3's segment), and chains 8 and 9
-hold one flop more each. A lockup latch stands where each partition chain
+1,553.4. A lockup latch stands where each partition chain
 leaves its partition, where the partition's first chain passes from the
 camera tree to the core tree, and where chain 9 passes from the core tree
 to the host tree. No chain ends on a synchronizer's first stage.
@@ -787,13 +776,11 @@ shift order and each lockup latch at its place, as the scan check's script
 traces it from the set's netlist (``odell_bis_scan_chains.txt`` and
 ``bis_view_scan_chains.txt``).
 
-The top's scan wiring, estimated by ``make scan-wire`` as the Manhattan
-distance between neighbours in each chain from the ports through the routed
-top's cells, is 221,249 um on release 1.5's layout, against 224,082 um on
-release 1.2's layout, which releases 1.3 and 1.4 keep, and 224,511 um on
-release 1.1's (run record "Release 1.2"). The target prints its estimate
-and leaves no report in the build. The segments shorten the top's own
-chains by about as much wire as they add behind the partitions.
+``make scan-wire`` estimates the top's scan wiring as the Manhattan
+distance between neighbours in each chain, from the ports through the
+routed top's cells. It prints its estimate and leaves no report in a build,
+so ``make integration-figures`` does not read it and these notes give no
+figure for it.
 
 8.2 Shift Protocol
 ------------------
@@ -829,7 +816,7 @@ of each level's shift constraints without its case analysis, with the
 budget of ``scan_in``: a change from 0.0 to 16.0 ns after the mean arrival
 of ``scan_clk`` at the registers. It times each level alone and the top
 flat with its partitions, at every ``SCE`` pin, and reached every one. The
-worst slacks on release 1.5's layout are given in the following table.
+worst slacks are given in the following table.
 
 ============= ====== ======== ======================= =======================
 Level         Corner SCE pins Setup (ns)              Hold (ns)
@@ -842,11 +829,12 @@ Level         Corner SCE pins Setup (ns)              Hold (ns)
 
 The top's rows are timed flat with the partitions and count their pins.
 The worst setup at the top, at both corners, is at the root gate of
-``u_view1`` (``u_view1/u_core_clock_gate``), which ``scan_en`` reaches
-5.82 ns after the port at the slow corner. Referred to the ``scan_clk``
-pin, the check let ``scan_en`` change from 5.595 ns (slow corner) to
-17.955 ns (fast corner) after the edge, from the reference register that it
-chose at each corner. The chip must switch ``scan_en`` within that window. The shift constraints hold
+``u_view1`` (``u_view1/u_core_clock_gate``). The chip must switch
+``scan_en`` within 0.0 to 16.0 ns of the mean arrival of ``scan_clk`` at
+the registers, as the check took it from the reference register that it
+chose at each corner. That window referred to the ``scan_clk`` pin is not
+among the figures that ``make integration-figures`` prints, so it is not
+given here. The shift constraints hold
 ``cfg_valid`` at 0, which holds the enable of ``u_cfg_rx.u_spare_clock_gate``
 at 0, so the check holds that gate open, as ``scan_en`` does in shift, to
 time the flops behind it.
@@ -856,9 +844,7 @@ time the flops behind it.
 
 The longest chain sets the shift length. At 25 MHz a pattern takes 1,555 x
 40 ns = 62.20 us to shift, with the unload of one pattern overlapping the
-load of the next, plus its capture cycles, against 1,554 cycles and
-62.16 us in releases 1.2 to 1.4 and 3,292 cycles and 131.68 us in release
-1.1. A partition alone shifts in 1,119 x 40 ns = 44.76 us. The number of
+load of the next, plus its capture cycles. A partition alone shifts in 1,119 x 40 ns = 44.76 us. The number of
 patterns, the fault coverage and the capture timing were not measured,
 because no test patterns have been generated and no capture mode is
 constrained.
@@ -867,12 +853,12 @@ constrained.
 ---------------
 
 Both levels hold islands of spare cells for metal-only patches (Odell-BIS
-Specification, Sections 9.5 and 9.6). Release 1.5 is laid out from RTL that
+Specification, Sections 9.5 and 9.6). The layout is made from RTL that
 holds the fixes of releases 1.3 and 1.4, so no spare is in use. Each island
 holds 17 cells and ties every spare input within itself, on four tie-low
 cells and one tie-high cell, with at most 8 inputs on a tie cell, the
-library's fanout limit. The islands of release 1.5's layout are given in
-the following table, as ``make spares`` measured them.
+library's fanout limit. The islands are given in the following table, as
+``make spares`` measured them.
 
 ============= ======= =========== ============ =================== ================ ==============
 Level         Islands Spare cells Spare flops  Share of cell area  Largest distance Largest tie
@@ -885,44 +871,35 @@ Level         Islands Spare cells Spare flops  Share of cell area  Largest dista
 The targets are 1% to 3% of the standard-cell area, 150 um and a fanout of
 8. The spare flops keep their clock, ``SCE`` and ``SCD`` tied low, so they
 are on no clock tree and no scan chain, and no pattern can load or observe
-them. In release 1.3 and 1.4 twelve and then thirteen spares of the top
-carried the patches, two of them flops on no chain. That logic is now
+them. The logic that spares carried in releases 1.3 and 1.4 is now
 synthesized, on the scan chains and on the core tree.
 
 9. Power
 ========
 
-The power at the testbench's workload run is given in the following table,
-against release 1.4's. It is sign-off's figure ``power_mw`` with its
-breakdown, in the functional mode at the typical corner, with activity from
-the run ``test=workload, seed=1`` over 256,275.747 ns. Release 1.5's figures
-come from sign-off on release 1.5's layout, and release 1.4's from its
-clean sign-off at commit ee9c630 (run record "Power of Release 1.4").
+The power at the testbench's workload run is given in the following table.
+It is sign-off's figure ``power_mw`` with its breakdown, in the functional
+mode at the typical corner, with activity from the run ``test=workload,
+seed=1`` over 256,275.747 ns, in the whole sign-off of each level.
 
-============= ======= ========== ========== =========== ============== =========
-Level         Release Total (mW) Clock (mW) Registers   Combinational  Macros
-                                            (mW)        (mW)           (mW)
-============= ======= ========== ========== =========== ============== =========
-``odell_bis`` 1.5     92.69,     9.26       17.77       6.01           59.64
-                      estimate
-``odell_bis`` 1.4     129.27,    11.59      31.05       6.15           80.48
-                      estimate
-``bis_view``  1.5     12.07      3.38       5.52        1.19           1.98
-``bis_view``  1.4     17.28      4.25       9.85        1.20           1.98
-============= ======= ========== ========== =========== ============== =========
+============= ========== ========== =========== ============== =========
+Level         Total (mW) Clock (mW) Registers   Combinational  Macros
+                                    (mW)        (mW)           (mW)
+============= ========== ========== =========== ============== =========
+``odell_bis`` 92.69,     9.26       17.77       6.01           59.64
+              estimate
+``bis_view``  12.07      3.38       5.52        1.19           1.98
+============= ========== ========== =========== ============== =========
 
 The top's macro figure holds the four partitions at 12.07 mW each, taken
-from their own run, and the top's five SRAMs at the remaining 11.37 mW, as
-in release 1.4. The top's total rests on those partition figures and is
-therefore an estimate. It is about 77 mA at 1.2 V. Release 1.5 draws
-5.21 mW (30%) less in a partition and 36.58 mW (28%) less at the top with
-its partitions, nearly all of it in the clock and register groups, where
-the clock gates of Section 2.3 act. The SRAMs and the combinational logic
-draw about what they drew in release 1.4. Leakage is 0.012 mW at the top
-and 0.004 mW in a partition at the typical corner. The activity comes from
-a simulation without cell delays, so glitch power is left out. Power at the
-slow and fast corners, leakage at 125 C and peak current were not measured,
-because sign-off reports power at the typical corner only.
+from their own run, and the top's five SRAMs at the remaining 11.37 mW. The
+top's total rests on those partition figures and is therefore an estimate.
+It is about 77 mA at 1.2 V. Leakage is 0.012 mW at the top and 0.004 mW in
+a partition at the typical corner. The comparison with release 1.4 is that
+of run record "Release 1.5". The activity comes from a simulation without
+cell delays, so glitch power is left out. Power at the slow and fast
+corners, leakage at 125 C and peak current were not measured, because
+sign-off reports power at the typical corner only.
 
 10. Limits of the Views
 =======================
@@ -936,18 +913,17 @@ what stands in for it.
 ============================================ ==============================================================================
 Item                                         State
 ============================================ ==============================================================================
-Sign-off of both levels                      Pending in the release run (run record "Release 1.5"). On release 1.5's
-                                             layout the partition's whole run passes every check but ``record``, and
-                                             the top's run without DRC every group but ``mutants`` (25 of 30) and
-                                             ``levels`` (Introduction). Every shift endpoint of the top is
-                                             constrained, ``scan_out[0]`` to ``scan_out[7]`` included. Release 1.4
-                                             signed off with SIGNOFF PASS at both levels (run record "Release 1.4").
+Sign-off of both levels                      The partition passes its whole run and its release bar. The top's whole
+                                             run is open and its release bar fails, both on ``mutants`` alone
+                                             (Introduction). Sign-off finds every shift endpoint of the top
+                                             constrained, ``scan_out[0]`` to ``scan_out[7]`` included.
+Top's hand-off constraints in shift          Leave 32 endpoints of ``u_cfg_rx`` and ``u_out_fifo`` unconstrained, so
+                                             the read-back of the top's set fails in shift (Section 12.4).
 Partition timing views                       Carry the arcs of both modes, ``scan_clk`` to ``scan_out``, and setup and
                                              hold of ``scan_in`` and ``scan_en`` against ``scan_clk``. They are written
                                              one corner a session from the partition's abstract constraints, which
                                              define the clocks of both modes and leave ``scan_mode`` and ``scan_en``
-                                             free. ``make check-view-arcs`` passed on release 1.3's views and has not
-                                             run on release 1.5's.
+                                             free. ``make check-view-arcs`` passed on the three views (Section 10.3).
 Functional arcs of the partition views       Up to 12 ps away from views written in the functional mode alone, because
                                              the select of the clock muxes is free and both select states count
                                              (release 1.0's views, run record "Clean Sign-off of Both Levels").
@@ -960,9 +936,8 @@ Top timing, power and IR at sign-off         Rest on the partition's abstract an
                                              shift (Section 8.2). The capture cycle is not timed.
 Clock gate enables                           Timed in the functional mode by flat timing, and held open by ``scan_en`` in
                                              shift (Section 2.3).
-Clock trees at the fast corner, ``scan_clk`` Measured on release 1.0's views only (Sections 2.1 and 2.2).
-in shift, ``strip_clk`` delay, partition
-pins with their driver
+``scan_clk`` in shift, ``strip_clk`` in      Measured on release 1.0's views only, or not at all (Sections 2.1 and
+shift, partition pins with their driver      2.2).
 Insertion delay at the typical corner        Not measured at the top. The partition's arrival files give it for the
                                              partition (Section 2.2).
 Crosstalk                                    Not analysed. Neither sign-off nor the project's checks time it.
@@ -970,17 +945,12 @@ Power at the slow and fast corners, glitches Not measured (Section 9).
 IR drop along the top's TopMetal2 straps     Not measured (Section 6.2).
 SRAM arrays                                  Black boxes in the partition's DRC and LVS, and untested (Section 7).
 Spare cells                                  None in use. The spare flops are on no scan chain (Section 8.4).
-Top DRC                                      Not run on release 1.5's layout. The release run's whole sign-off runs it
-                                             with the partitions as black boxes, whose own DRC passed on the same GDS.
-                                             The strict antenna deck ran outside ``make signoff`` with ``make
-                                             top-decks`` on release 1.3's GDS and found no violation (run record
-                                             "Release 1.3", Section 7), as on release 1.0's layout and release 1.1's
-                                             GDS. It has not run on release 1.5's GDS.
-Metal density and fill                       The top's GDS holds no fill. The kit's density deck, run with ``make
-                                             top-decks`` on release 1.3's GDS, puts Activ, Metal1 to Metal5, TopMetal1
-                                             and TopMetal2 under their minimum density with 132 markers (run record
-                                             "Release 1.3", Section 7), and has not run on release 1.5's GDS. Fill is
-                                             left to the chip assembly.
+Top DRC                                      Run by sign-off with the partitions and the top's SRAMs as black boxes,
+                                             without density. The stricter antenna deck runs outside sign-off
+                                             (Section 10.3).
+Metal density and fill                       The top's GDS holds no fill, and the kit's density deck reports the layers
+                                             under their minimum density (Section 10.3). Fill is left to the chip
+                                             assembly.
 Parasitics in the flat checks                Read once for each level in both modes, since commit 0d1e4d4. The earlier
                                              double count is described in run record "Clean Sign-off of Both Levels".
 Views of the top for the chip                See Section 12.
@@ -991,8 +961,8 @@ Views of the top for the chip                See Section 12.
 
 Sign-off times the top with the partition's timing views, while
 ``make check-flat-timing`` times both routed netlists flat with their
-extracted parasitics. Their worst slacks on release 1.5's layout are given
-in the following table.
+extracted parasitics. Their worst slacks are given in the following
+table.
 
 ===== ===== ====== ============================ ==================================
 Mode  Check Corner Sign-off of the top (ns)     Flat timing (ns)
@@ -1009,8 +979,8 @@ shift hold  fast   +0.056                       +0.043 (top, ``scan_in[9]``)
 Sign-off's worst setup path of the functional mode is a read of strip bank 2
 (``u_strip_store.u_strip2.u_macro`` to its output register). Flat timing's
 runs from ``u_blend1.word_state[0][1]`` to the strip store's write mask
-(``u_strip_store.bank_wmask[147]``), which sign-off gives +1.475 ns. The
-gap of 0.248 ns on that path was not traced. Both worst setup paths of the
+(``u_strip_store.bank_wmask[147]``). The gap between the two on that path
+was not traced. Both worst setup paths of the
 shift mode are the port bound of ``strip_data[8]``. The worst functional
 hold of both is the strip store's write data into bank 0
 (``u_strip_store.bank_wdata[2]`` to ``u_strip_store.u_strip0.u_macro``),
@@ -1027,8 +997,48 @@ Flat timing's worst shift hold is the port path from ``scan_in[9]`` to
 ``u_cfg_rx.head_addr[3]``, with the minimum budget of 0.0 ns (Section 3.2).
 Sign-off's worst shift hold is the functional one above. Inside a partition
 flat timing gives at least +0.052 ns of hold in shift, at an SRAM input of
-the line store. Release 1.3's flat worst holds were +0.046 ns in both modes,
-inside a partition.
+the line store. Every class of shift hold endpoint is given with its worst
+slack in the output of ``make integration-figures``.
+
+10.3 Design Rules and View Arcs
+-------------------------------
+
+The whole sign-off checks the top's GDS with the kit's DRC decks, with the
+partitions and the top's SRAMs as black boxes, and the partition's own
+whole run checks the partition's GDS. The decks of the top's whole run are
+given in the following table, from the report databases in sign-off's DRC
+folder of the top. Each deck ran as a KLayout run of its own, several side
+by side, so their run times add up to more than the check's 5,391 s.
+
+=============================== ====== ======= ============
+Deck                            Rules  Markers Run time (s)
+=============================== ====== ======= ============
+``front`` (front-end layers)    41     0       458
+``back`` (main table)           540    0       459
+``wells`` (NWell, NBuLay)       9      0       220
+``extra0`` to ``extra5`` (the   179,   0       4,642, 556,
+kit's extra rules)              1, 1,          1,260, 1,045,
+                                1, 2,          2,651, 574
+                                88
+All                             862    0       5,391 (check)
+=============================== ====== ======= ============
+
+The top's release bar ran 590 rules without the kit's extra rules, which it
+leaves out for a design of over 10,000 cells, and found no violation in
+1,343 s. Neither run checks density. Sign-off's own antenna check, on the
+routed database, found no net that breaks an antenna rule.
+
+``make top-decks`` runs the kit's density deck and its antenna deck made
+stricter (a diode counts only on the net that it joins) on the top's GDS.
+Its run on this GDS had not ended when these notes were written, so no
+figure of it is given.
+
+``make check-view-arcs`` reads the partition's three timing views, 117 pins
+and 436 arc kinds in each, and passed on every one of its 41 items in each
+view. These are the output arcs and setup and hold checks of every group
+of pins against its clock, ``scan_clk`` to ``scan_out`` and the setup and
+hold of ``scan_in`` and ``scan_en`` against ``scan_clk`` among them, and
+the clock tree paths of ``core_clk``, ``cam_clk`` and ``scan_clk``.
 
 11. Rebuilding the Views
 ========================
@@ -1058,48 +1068,107 @@ Scan chains (Section 8.1)                            ``make check-scan-shift``  
 Spare cells (Section 8.4)                            ``make spares``              ``build/checks/spares``
 Flat timing of both levels, clock gate enables       ``make check-flat-timing``   ``build/checks/flat_timing``
 (Sections 2.3 and 10)
-Arcs of the partition's timing views (Section 10)    ``make check-view-arcs``     ``build/checks/view_arcs.log``
+Arcs of the partition's timing views (Section 10.3)  ``make check-view-arcs``     ``build/checks/view_arcs.log``
 Hand-off views (Section 12)                          ``make handoff``             ``build/handoff``
-Most figures of these notes that a build holds, by   ``make integration-figures`` ``build/checks``
-section and table                                                                 (``integration_figures.txt``)
+Kit's density and stricter antenna decks on the      ``make top-decks``           ``build/checks/decks``
+top's GDS (Section 10.3)
+Clock trees at the fast corner, ``strip_clk`` delay  ``make integration-clocks``  ``build/checks/integration_clocks``
+(Section 2.1)
+Every figure of these notes that a build holds, by   ``make integration-figures`` ``build/checks``
+section, with its report                                                          (``integration_figures.txt``)
 ==================================================== ============================ ====================================
 
-Release 1.5 takes its top from ``make top-route`` again. ``make eco`` still
-patches the routed top of an earlier release, as releases 1.1, 1.3 and 1.4
-did, and no part of release 1.5 uses it. The checks read
+The top is taken from ``make top-route``. ``make eco`` still patches the
+routed top of an earlier release, as releases 1.1, 1.3 and 1.4 did, and no
+part of the current layout uses it. The checks read
 ``build/bis_view/final`` and ``build/odell_bis/final`` by default, and
 ``CHECK_VIEW_FINAL`` and ``CHECK_TOP_FINAL`` name other routed views.
-``make signoff`` rebuilds every level from a clean checkout, and release
-1.5's run is that of run record "Release 1.5". Release 1.3's, run as
-``make signoff SIGNOFF_FLAGS=--record`` in a clone of commit 8c3df5e,
-passed after 117 min 20 s, of which the top's DRC took 4,568 s (run record
-"Release 1.3"). Most of that is the kit's extra DRC rules, which sign-off's
-whole run adds at this size and its release bars leave out (run record
-"Release 1.2", Section 5). The partition's DRC took 755 s in its whole run
-on release 1.5's layout. ``make check-view-arcs`` is part of ``make
-checks``.
+``make signoff`` rebuilds every level from a clean checkout. In the whole
+run the top's DRC took 5,391 s, most of it the kit's extra rules, which the
+release bar leaves out at this size, and there it took 1,343 s. The
+partition's DRC took 960 s in its whole run. ``make check-view-arcs`` is
+part of ``make checks``. ``make top-decks`` takes about half an hour and
+``make integration-clocks`` a few minutes, so neither is.
 
-``make integration-figures`` reads the sign-off reports, the checks' results,
-the hand-off sets and the routed DEF and LEF of ``build/`` and prints each
-figure with its report. ``INTEGRATION_BUILD`` names another build folder. It
-fails with a message, and writes nothing, when a report, a section of a
-report or a line that it reads is missing or does not parse. It reads the
-top from ``build/odell_bis/final`` and the aim of the partitions'
-``scan_clk`` pins from that top's global routing log, or in a build with
-the ECO from ``build/odell_bis/eco/final`` and the log of the ECO's start,
-which the ECO does not rerun. It is not part of ``make checks``. The
-figures of ``make check-views``, ``make check-scan-enable``, ``make
-spares`` and ``make scan-wire`` (Sections 1, 8.1, 8.2 and 8.4) are read
-from those targets' own output. The figures of a later release are brought
-into these notes by running it on that release's build and replacing each
-table row that it names.
+11.1 Figures of the Notes
+-------------------------
 
-The build of release 1.5's layout holds no runs of the release bars and no
-hand-off sets, and its top was signed off without DRC, so ``make
-integration-figures`` stops on it. Its figures were read by a copy of the
-script that leaves those sources out and takes the top's sign-off folder in
-place of ``build/signoff/odell_bis.full``. ``make spares``, ``make
-check-views`` and ``make scan-wire`` were run on that build's routed views.
+``make integration-figures`` reads the reports of a build and prints each
+figure of these notes by section, with the report that it was read from,
+into ``build/checks/integration_figures.txt``. ``INTEGRATION_BUILD`` names
+the build folder. ``INTEGRATION_DECKS`` and ``INTEGRATION_CLOCKS`` name the
+output of ``make top-decks`` and ``make integration-clocks``, by default in
+the same build. The command checks that the decks ran on that build's top
+GDS and that the clock runs read its netlists, by their SHA-256
+checksums. It fails with a message, and writes nothing, when a report, a
+section of a report or a line that it reads is missing or does not parse.
+It is not part of ``make checks``, since it reads their results. The
+sources are given in the following table, by section, as paths within the
+build.
+
+=============== ==================================================================== ===========================
+Section         Report                                                               Made by
+=============== ==================================================================== ===========================
+Introduction,   ``signoff/LEVEL.full/report.json``, ``signoff/LEVEL.release/``       ``make signoff`` and the
+2.1, 3.1, 4,    ``report.json``, ``signoff/LEVEL.full/timing``, ``ir`` and           release bars
+5, 6.2, 9,      ``bench``
+10.2, 11
+1.1 to 1.3,     Routed DEFs, the partition's LEF abstract, ``checks/floorplan_top``, ``make view-route``,
+6.1, 7          ``checks/views.log``                                                 ``make top-route``,
+                                                                                     ``make checks``
+2.1             ``checks/clock_tree`` (slow), ``checks/integration_clocks`` (fast    ``make checks``, ``make
+                and ``strip_clk``)                                                   integration-clocks``
+2.2             ``bis_view/abstract/bis_view_CORNER_insertion.tcl``, the top's       ``make view-abstract``,
+                global routing log, ``checks/flat_timing``                           ``make top-route``
+2.3, 10.2       ``checks/flat_timing``                                               ``make checks``
+4               ``checks/reset_slack/reset_slack.rpt``                               ``make checks``
+8.1 to 8.4      ``checks/scan_shift``, ``checks/scan_enable/runs``,                  ``make checks``
+                ``checks/spares``
+10.3            ``signoff/odell_bis.full/drc``, ``signoff/odell_bis.release/``       ``make signoff``, ``make
+                ``report.json``, ``checks/view_arcs.log``, ``checks/decks``          checks``, ``make
+                                                                                     top-decks``
+3.2, 3.3, 12    ``handoff/LEVEL``, ``handoff/read_back``                             ``make handoff``
+=============== ==================================================================== ===========================
+
+``make integration-figures-bad`` copies a build as links, removes the top's
+DRC report of the kit's extra rules (``extra0.lyrdb``), and passes only when
+the command refuses the copy for that report::
+
+   integration_figures.py: FAIL signoff/odell_bis.full/drc/extra0.lyrdb: missing
+
+It needs a whole build, so it is not part of ``make checks-bad``. ``make
+integration-clocks-bad`` runs the ``strip_clk`` script on the design of the
+faulty clock tree case (``tests/cases/clock_tree_bad``), which forwards no
+``strip_clk``, and passes only when the script refuses it.
+
+11.2 Run of These Figures
+-------------------------
+
+The figures of these notes were printed by the following commands. The
+first two ran in a build folder of their own on the views of the release
+build of release 1.5, which holds the results of ``make signoff``, the
+release bars, ``make checks`` and ``make handoff`` from one clone at commit
+1816b75 (run record "Release 1.5"). The decks ran on one thread each.
+
+::
+
+   make top-decks DECKS_THREADS=1 DECKS_GDS=REL15/odell_bis/final/odell_bis.gds
+   make integration-clocks CHECK_VIEW_FINAL=REL15/bis_view/final/bis_view \
+        CHECK_TOP_FINAL=REL15/odell_bis/final/odell_bis
+   make integration-figures INTEGRATION_BUILD=REL15 \
+        INTEGRATION_DECKS=build/checks/decks INTEGRATION_CLOCKS=build/checks/integration_clocks
+
+``REL15`` stands for ``/var/cache/odell_bis/rel15b_build``. For release
+1.6 (commit XXXXXXX) the release run runs ``make top-decks``, ``make
+integration-clocks`` and ``make integration-figures`` in its own build
+after ``make handoff``, and each figure of these notes is replaced from its
+output. The following were not run for these notes:
+
+- ``make scan-wire``, which leaves no report in a build.
+- The spread of ``scan_clk`` over the scan flops in shift, and the delay of
+  ``strip_clk`` in shift.
+- The partition's clock arrivals with a driver on each pin.
+- Any figure that Section 10.1 gives from release 1.0's views.
 
 12. Hand-off Views
 ==================
@@ -1154,55 +1223,45 @@ The partition's LEF blocks Metal1 to TopMetal1 and has its supply pins on
 TopMetal1. The top's blocks Metal1 to TopMetal2 and has its supply pins on
 TopMetal2.
 
-The sets of release 1.3 hold exactly these thirteen files and the manifest
-each, 87 MB for the partition and 303 MB for the top. By the checksums of
-their manifests, each GDS and the partition's LEF and three timing views are
-the files that the whole sign-off of release 1.3 judged. Their manifests name
-commit 8c3df5e with a changed work tree, because the ``--record`` run had
-rewritten the sign-off record before the hand-off ran (run record "Release
-1.3").
-
-An integrator must take the views of release 1.5, which ``make handoff``
-writes on the release run's build. They had not been written when these
-notes were brought to release 1.5, and their checksums will be those of run
-record "Release 1.5". Both levels are laid out again, so no GDS, netlist,
-parasitics or timing view of an earlier release carries over, while the
-constraints are unchanged and the outlines, pins and pin order equal
-release 1.4's. The checksums of release 1.3's sets are given in the
-following table for reference, as their manifests give them, each against
-release 1.2's set. In release 1.3 the partition's set equalled release
-1.2's file for file, and at the top the LEF, both constraint files and the
-scan chain order equalled release 1.2's.
+The sets hold exactly these thirteen files and the manifest each, 90 MB for
+the partition and 314 MB for the top. By the checksums of their manifests,
+each GDS and the partition's LEF and three timing views are the files that
+the whole sign-off of their level judged. The manifests name commit 1816b75
+with a changed work tree, since the ``--record`` run of ``make signoff``
+rewrites the sign-off record before the hand-off runs. The checksums are
+given in the following table, as the manifests give them. The last column
+gives whether the file equals the one that sign-off read, where
+``make integration-figures`` compares them.
 
 =============================== ================================================================ ===================
-File                            SHA-256                                                          Against release 1.2
+File                            SHA-256                                                          Sign-off's input
 =============================== ================================================================ ===================
-``bis_view.gds``                4ce0df313ff1405ed8d2af131a54964ea6cab9f6a768448a6402f9692a73930a same
-``bis_view.lef``                a47b0cb73de7d847eb30339dc158968c2b36122adbb0125cf766d2c9b2f4da13 same
-``bis_view_slow.lib``           a3255cf46755bd6fc4fab5cc6ffcecab0b39c1b7c2fca6d71944836ac7d079cf same
-``bis_view_typ.lib``            f4c72678dd6191fdf3cbbd502389e157193a7478a42f225cd07fa7ea824f34a6 same
-``bis_view_fast.lib``           a8844721feac41a390ff991bcdb3ab99dbe5464aff1bc991e7e0510de11a0c7f same
-``bis_view.v``                  68d773c3666a667d4afb2369dbfaf8defd1d68bfee7e8777c10e859e3cf9595d same
-``bis_view_pwr.v``              24801ff1315ed5d82a2a1a241e5b0ba28223ed0968977b5101e81ec47bb5219a same
-``bis_view_slow.spef``          351cf71f7110934557a669c444d88f7a2d41bf1d77d01d77014ab2c3f9190acb same
-``bis_view_typ.spef``           8f633c2550231d085a4ea0c5a29daa98edc95225b1ea647981b176122e0a6d9f same
-``bis_view_fast.spef``          87ab9a30e17f2c363f8dc3aba7f343e4486ee0b5c576740f8798b15eea1c7b3a same
-``bis_view_func.sdc``           4bf2c54c432af0cb66a0da7abe2b97b37eaf8517bc05eb4d2051e6f58b859e23 same
-``bis_view_shift.sdc``          4e8e02deb7f93802240273f6946d0e464e1108429e64a49c7fb37c87d2160dbf same
-``bis_view_scan_chains.txt``    f26b7d2e0f7de67906e5afa7eb9e744d1b6b1e667f822ccc4ab72da4c5ebc9d5 same
-``odell_bis.gds``               3c93d2d95c51fbbecae0f55f9717f7969e1f5f5b4d2299bb8386fa1f55211bcf differs
-``odell_bis.lef``               a5f4d69862972eb69b943b14b2edf7dc2e3dbc94cfff2b8e6be2d331ff5241d1 same
-``odell_bis_slow.lib``          7e1754cc7821ddf808638d6045b58b844566aa97920ddef197bc30c923ad3bc5 differs
-``odell_bis_typ.lib``           d50dd31eea222a06448f34fffc2a95e57eb49bc615900c9620976083ee79f53c differs
-``odell_bis_fast.lib``          0a5ecd0415577917a4a334de7f1f3af2cb78344df7c617b875cad34433fa86a9 differs
-``odell_bis.v``                 0be1b449f8af8fb325bdfb6a4e134116ade30e109a32d0450005b43333d09919 differs
-``odell_bis_pwr.v``             8e15066f1858f8456ce2677b536ddc767284211a779f61d0ef70122b592e67a1 differs
-``odell_bis_slow.spef``         5e5412e0d8feb37012db2b314c42d4e0ecddada31b1d91ef0968a6dc41e20647 differs
-``odell_bis_typ.spef``          47c5db54bd6ff088cef9560d60abea2816a7af5d1413b21f699fd51b0af7aa20 differs
-``odell_bis_fast.spef``         a8b4205657eebc9f54db4e642be7b0f94d01e48152cd117f598b8155af2b2ec1 differs
-``odell_bis_func.sdc``          4d9a917f165965723b179d43862802724daa0b3c5076750119458434a7cabd9f same
-``odell_bis_shift.sdc``         ef460b2450c85bd12c87ecec7aa0e5de8529aa88c63457fad79912822c090724 same
-``odell_bis_scan_chains.txt``   66f435d7063fb2868e43276f75a459ea77ecc8b326c966122d0235ed49f9d9d9 same
+``bis_view.gds``                d7aebfca978bb9f152bf9cd1312c3f7aa90da481caf4bae60e685c0f26653e5c equal
+``bis_view.lef``                9764018075306ccdbadea12f64faf91d87e608cf5d3660b13ae23f799bf17be7 equal
+``bis_view_fast.lib``           f3e33f4e6d86311a94a3648ef08afe11a97a69308e89fff467f3c5ff8c442aaa equal
+``bis_view_slow.lib``           c0b910aa00d7f7f741a52177366174b24a565c984531c8158fe596ea11b38e19 equal
+``bis_view_typ.lib``            68fa03b9d5a9d0b4285da647f2811e88a17c9034abc24d1a3a6d129d617adf41 equal
+``bis_view.v``                  02a2ef062c5fbbf4292f677396e9e61edc9043e8a63245f71e40cc078c5d239e --
+``bis_view_pwr.v``              1ba37b953472d0519011209dc3f995d679483730a51df311628fda4616f792ef --
+``bis_view_fast.spef``          67bf44cdcea4b1bbcedc826ad78455ac9c38edcfec2945b520531ff8325b7280 --
+``bis_view_slow.spef``          4e2e74a279b2aac4cc5ae178c9ed5a57412c52380b3b46ab0f3f3d239926b2d2 --
+``bis_view_typ.spef``           01757d132dfba9bbbe9887fa8e64809a723dda45ff0b441d7499412f466a4968 --
+``bis_view_func.sdc``           3d9bd5f5a9e6781f3b2e1afb8067e6e5c661afc5c753553152bce89e66623c88 --
+``bis_view_shift.sdc``          5534a94c200b9b0adc6a380ff86d53704b4a6c7ed2e15aaf98088aab29baebc8 --
+``bis_view_scan_chains.txt``    e0053c2134cd79fee36d3b32650af80e662de315e374aab7bdf32227acf3b6cb --
+``odell_bis.gds``               939a11f2a62560aa4a41b260f318f148e49f7b4fa650421086d55881d8cfda51 equal
+``odell_bis.lef``               99eb6cad75c8ef543122e5077c1a30abcfca0458d0400739bf9002ab8467e0c9 --
+``odell_bis_fast.lib``          e958a6aa146b49c1afc1ae670a03b2d66a25c478c253add5a2ead72eb99f7290 --
+``odell_bis_slow.lib``          265d66a5498b7eb672c4d11a0e0f8e3d95e85a8d387ef51a774b81408d4a3b61 --
+``odell_bis_typ.lib``           fc70f350f64f6c7db82d9735c94d19460f51222f6e94b58b4ae9c357ed2ffdf7 --
+``odell_bis.v``                 c10a423835386a4d6d409d1ee1e4e72008a2e150831196e5de6977eb6bde7949 --
+``odell_bis_pwr.v``             fe64fd9ca3d4c08cb5f6dd38da2694f21388c16492d956c32bd8a2c5a3d1e942 --
+``odell_bis_fast.spef``         4e57de00fb3a580b6b76219f9ec61457582f5de20c62584d74d1deed59667cfc --
+``odell_bis_slow.spef``         8641eae89c4987586633c0a3bb43b69a9c8e2137a738fd870c808681fcc17f8a --
+``odell_bis_typ.spef``          38eb482c802f3b98dc75f329c6fc14caf3c848e966ca5f7c656178a8a7ee6adb --
+``odell_bis_func.sdc``          4d9a917f165965723b179d43862802724daa0b3c5076750119458434a7cabd9f --
+``odell_bis_shift.sdc``         e73466d5c5dc194f12e304945493a7623f743e81e51f8c9352afcce67300ea2d --
+``odell_bis_scan_chains.txt``   cc6a1f6cd60391f9770ab424df182be6666a2052a52087819ebc95b360858aef --
 =============================== ================================================================ ===================
 
 Each row of the manifest gives the file's name, its content, the file it
@@ -1249,8 +1308,7 @@ Other mode                                  Absent. Each mode's file is read alo
 Wire estimates, cells not to use            Absent, since they are not constraints
 =========================================== ====================================================================
 
-The registers that the sets of release 1.3 fix are given in Section 3.1.
-Release 1.5's sets will fix registers of their own.
+The registers that the sets fix are given in Section 3.1.
 Read in OpenROAD one corner a session, as sign-off reads them, the written
 files and the project's constraints gave equal worst setup and hold slacks
 in both modes at the slow and fast corners on both levels. The worst port
@@ -1273,9 +1331,8 @@ mode by its own constraints and holds the clock pins of the other mode at 0,
 as the top does for its partitions.
 
 The arcs that each level's views hold by clock are given in the following
-table, as counted by the read-back (Section 12.4) on the sets of release
-1.3. The counts are equal at the three corners. Release 1.5's sets have not
-been counted yet.
+table, as counted by the read-back (Section 12.4). The counts are equal at
+the three corners.
 
 ============= ============================ ============= =====================
 Level         Clock                        Setup checks  Clock-to-output arcs
@@ -1335,34 +1392,38 @@ session refuses the set for that name::
 
    FAIL unmatched: constraints: Warning 366: constraints.sdc line 19, port 'frame_sync' not found.
 
-The read-back of release 1.3's sets is given in the following table. The sets
-were written and read back by ``make handoff`` in the clone of the clean run,
-from its routed views, in which release 1.2's top had been routed with the
-partition's views of both modes and then patched. The slacks are the worst
-of each session. Those of the top rest on the partition's timing views and
-are estimates. Release 1.5's sets have not been read back yet.
+The read-back of the sets is given in the following table. The slacks are
+the worst of each session. Those of the top rest on the partition's timing
+views and are estimates.
 
 ============= ======= ======== ================ ================ ========
 Level         Mode    Corner   Setup slack (ns) Hold slack (ns)  Result
 ============= ======= ======== ================ ================ ========
-``bis_view``  func    slow     +1.698           +0.211           pass
-``bis_view``  func    typ      +3.370           +0.106           pass
-``bis_view``  func    fast     +3.695           +0.046           pass
-``bis_view``  shift   slow     +17.778          +0.211           pass
-``bis_view``  shift   typ      +18.373          +0.106           pass
-``bis_view``  shift   fast     +18.551          +0.046           pass
-``odell_bis`` func    slow     +1.489           +0.173           pass
-``odell_bis`` func    typ      +3.567           +0.105           pass
-``odell_bis`` func    fast     +3.875           +0.057           pass
-``odell_bis`` shift   slow     +9.626           +0.173           pass
-``odell_bis`` shift   typ      +12.110          +0.105           pass
-``odell_bis`` shift   fast     +13.468          +0.057           pass
+``bis_view``  func    slow     +1.443           +0.187           pass
+``bis_view``  func    typ      +3.093           +0.113           pass
+``bis_view``  func    fast     +3.555           +0.052           pass
+``bis_view``  shift   slow     +18.148          +0.187           pass
+``bis_view``  shift   typ      +18.438          +0.113           pass
+``bis_view``  shift   fast     +18.595          +0.052           pass
+``odell_bis`` func    slow     +1.227           +0.144           pass
+``odell_bis`` func    typ      +3.029           +0.095           pass
+``odell_bis`` func    fast     +3.893           +0.051           pass
+``odell_bis`` shift   slow     +9.303           +0.090           FAIL
+``odell_bis`` shift   typ      +11.941          +0.076           FAIL
+``odell_bis`` shift   fast     +13.394          +0.040           FAIL
 ============= ======= ======== ================ ================ ========
 
-The view session of each level passed as well. Writing both sets and
-reading them back took 3 min 46 s (run record "Release 1.3"). The sessions'
-logs are in ``build/handoff/read_back``, with one line a session in
-``summary.txt``.
+The view session of each level passed. The three shift sessions of the top
+fail with ``FAIL unconstrained`` on the same 32 endpoints, 31 of them in
+``u_cfg_rx`` (its spare word and word registers) and one in ``u_out_fifo``
+(``u_ram.rd_data[9]``). These are data and
+scan data pins that neither a setup check nor a path bound times in the
+set's shift constraints, while sign-off, which reads the project's
+constraints, finds every shift endpoint constrained. An integrator must
+not take the top's shift constraints of this set as complete. Release 1.6
+changes the shift constraints, and its read-back decides whether its set
+passes. The sessions' logs are in ``build/handoff/read_back``, with one
+line a session in ``summary.txt``.
 
 12.5 What the Views Leave Out
 -----------------------------

@@ -1130,6 +1130,18 @@ def main():
         setup, _, gate = min(gates, key=lambda row: row[0])
         out.line("2.3", "clock gates / flat func enable setup, slow (ns)", f"{setup:+.3f} ({len(gates)} gates, {gate})",
                  source)
+    units = collections.Counter()
+    for _, _, gate in gates:
+        level, _, name = gate.rpartition("/")
+        if level and level != "u_view0":
+            continue
+        units[("bis_view" if level else "odell_bis", name.split(".")[0])] += 1
+    for level in ("bis_view", "odell_bis"):
+        listed = sorted(((unit, count) for (owner, unit), count in units.items() if owner == level),
+                        key=lambda item: (-item[1], item[0]))
+        need(listed, f"{source}: no clock gate of {level}")
+        out.line("2.3", f"clock gates / {level} by unit", f"{sum(count for _, count in listed)}: "
+                 + ", ".join(f"{unit} {count}" for unit, count in listed), source)
     source, _, _, gates = flat[("func", "fast")]
     if gates:
         timed = [row for row in gates if row[1] is not None]
@@ -1367,6 +1379,11 @@ def main():
         for note in result["notes"]:
             if not note.startswith("black boxes"):
                 out.line("10.3", f"top DRC / {run} run / note", note, source)
+    antenna = check(top_report, "antenna")
+    nets = [item.get("text", "") for item in antenna.get("items", []) if item.get("name") == "nets"]
+    need(len(nets) == 1 and re.match(r"\d+ nets break an antenna rule", nets[0]),
+         f"{top_report['source']}: antenna check has no nets item")
+    out.line("10.3", "top antenna check of sign-off", f"{antenna.get('status')}, {nets[0]}", top_report["source"])
     for deck in drc["full"]["decks"]:
         out.line("10.3", f"top DRC / full run / {deck['name']} (rules, markers, s)",
                  f"{deck['rules']}, {sum(deck['markers'].values())}, {deck['seconds']:,.0f}", deck["source"])
