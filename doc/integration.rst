@@ -1029,9 +1029,41 @@ leaves out for a design of over 10,000 cells, and found no violation in
 routed database, found no net that breaks an antenna rule.
 
 ``make top-decks`` runs the kit's density deck and its antenna deck made
-stricter (a diode counts only on the net that it joins) on the top's GDS.
-Its run on this GDS had not ended when these notes were written, so no
-figure of it is given.
+stricter (a diode counts only on the net that it joins) on the top's GDS,
+which by its checksum is the hand-off set's ``odell_bis.gds``. Both decks
+ran side by side on one thread each. Their results are given in the
+following table.
+
+==================== ====== ======= ============
+Deck                 Rules  Markers Run time (s)
+==================== ====== ======= ============
+Stricter antenna     31     0       1,930
+Density              20     132     2,584
+==================== ====== ======= ============
+
+The top's GDS holds no fill, so every layer that the density deck checks
+lies under its minimum, as the following table gives by rule. Fill is left
+to the chip assembly.
+
+=========== ======= ===============================================================
+Rule        Markers Minimum
+=========== ======= ===============================================================
+``AFil.g``  1       global Activ density 35%
+``M1.j``    1       global Metal1 density 35%
+``M1Fil.h`` 4       Metal1 and Metal1 filler coverage in any 800 x 800 um window
+``M2.j``    1       global Metal2 density 35%
+``M2Fil.h`` 30      Metal2 and Metal2 filler coverage in any 800 x 800 um window
+``M3.j``    1       global Metal3 density 35%
+``M3Fil.h`` 30      Metal3 and Metal3 filler coverage in any 800 x 800 um window
+``M4.j``    1       global Metal4 density 35%
+``M4Fil.h`` 30      Metal4 and Metal4 filler coverage in any 800 x 800 um window
+``M5.j``    1       global Metal5 density 35%
+``M5Fil.h`` 30      Metal5 and Metal5 filler coverage in any 800 x 800 um window
+``TM1.c``   1       global TopMetal1 density 25%
+``TM2.c``   1       global TopMetal2 density 25%
+=========== ======= ===============================================================
+
+The stricter antenna deck found no violation.
 
 ``make check-view-arcs`` reads the partition's three timing views, 117 pins
 and 436 arc kinds in each, and passed on every one of its 41 items in each
@@ -1087,7 +1119,7 @@ part of the current layout uses it. The checks read
 run the top's DRC took 5,391 s, most of it the kit's extra rules, which the
 release bar leaves out at this size, and there it took 1,343 s. The
 partition's DRC took 960 s in its whole run. ``make check-view-arcs`` is
-part of ``make checks``. ``make top-decks`` takes about half an hour and
+part of ``make checks``. ``make top-decks`` takes 30 to 45 minutes and
 ``make integration-clocks`` a few minutes, so neither is.
 
 11.1 Figures of the Notes
