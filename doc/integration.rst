@@ -1010,18 +1010,20 @@ given in the following table, from the report databases in sign-off's DRC
 folder of the top. Each deck ran as a KLayout run of its own, several side
 by side, so their run times add up to more than the check's 5,391 s.
 
-=============================== ====== ======= ============
-Deck                            Rules  Markers Run time (s)
-=============================== ====== ======= ============
-``front`` (front-end layers)    41     0       458
-``back`` (main table)           540    0       459
-``wells`` (NWell, NBuLay)       9      0       220
-``extra0`` to ``extra5`` (the   179,   0       4,642, 556,
-kit's extra rules)              1, 1,          1,260, 1,045,
-                                1, 2,          2,651, 574
-                                88
-All                             862    0       5,391 (check)
-=============================== ====== ======= ============
+=================================== ====== ======= ============
+Deck                                Rules  Markers Run time (s)
+=================================== ====== ======= ============
+``front``, front-end layer tables   41     0       458
+``back``, main table                540    0       459
+``wells``, NWell and NBuLay         9      0       220
+``extra0``, the kit's extra rules   179    0       4,642
+``extra1``, the kit's extra rules   1      0       556
+``extra2``, the kit's extra rules   1      0       1,260
+``extra3``, the kit's extra rules   1      0       1,045
+``extra4``, the kit's extra rules   2      0       2,651
+``extra5``, the kit's extra rules   88     0       574
+All, as the check                   862    0       5,391
+=================================== ====== ======= ============
 
 The top's release bar ran 590 rules without the kit's extra rules, which it
 leaves out for a design of over 10,000 cells, and found no violation in
@@ -1062,8 +1064,6 @@ Rule        Markers Minimum
 ``TM1.c``   1       global TopMetal1 density 25%
 ``TM2.c``   1       global TopMetal2 density 25%
 =========== ======= ===============================================================
-
-The stricter antenna deck found no violation.
 
 ``make check-view-arcs`` reads the partition's three timing views, 117 pins
 and 436 arc kinds in each, and passed on every one of its 41 items in each
@@ -1447,9 +1447,8 @@ Level         Mode    Corner   Setup slack (ns) Hold slack (ns)  Result
 
 The view session of each level passed. The three shift sessions of the top
 fail with ``FAIL unconstrained`` on the same 32 endpoints, 31 of them in
-``u_cfg_rx`` (its spare word and word registers) and one in ``u_out_fifo``
-(``u_ram.rd_data[9]``). These are data and
-scan data pins that neither a setup check nor a path bound times in the
+``u_cfg_rx`` and one in ``u_out_fifo``. These are data and scan data pins
+that neither a setup check nor a path bound times in the
 set's shift constraints, while sign-off, which reads the project's
 constraints, finds every shift endpoint constrained. An integrator must
 not take the top's shift constraints of this set as complete. Release 1.6

@@ -589,7 +589,7 @@ def read_session_failures(build, level, mode, corner):
     for cause, name in failures:
         unit = name.split(".")[0].split("/")[0]
         causes.setdefault(cause, collections.Counter())[unit] += 1
-    return source, causes
+    return source, causes, frozenset(failures)
 
 
 
@@ -1463,11 +1463,16 @@ def main():
                 out.line("12.4", f"read-back / {level} {mode} {corner} (setup, hold ns)",
                          f"{setup:+.3f}, {hold:+.3f}, {result}", read_back_source)
         out.line("12.4", f"read-back / {level} views", view_sessions[level], read_back_source)
-    for (level, mode, corner), (source, causes) in sorted(failures.items()):
+    for (level, mode, corner), (source, causes, _) in sorted(failures.items()):
         for cause, units in causes.items():
             out.line("12.4", f"read-back / {level} {mode} {corner} / FAIL {cause}",
                      f"{sum(units.values())}: " + ", ".join(f"{unit} {count}" for unit, count in units.most_common()),
                      source)
+    if failures:
+        lists = {names for _, _, names in failures.values()}
+        out.line("12.4", "read-back / failing sessions, failures",
+                 f"{len(failures)}, " + ("the same in each" if len(lists) == 1 else "differing between sessions"),
+                 read_back_source)
 
     out.print()
 
