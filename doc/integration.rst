@@ -59,8 +59,8 @@ Release 1.5 lays both levels out again from RTL that holds both fixes and
 adds explicit clock gates, 20 in the partition beside its root gate and 39
 at the top (Section 2.3, and Odell-BIS Specification, Section 6.1). Both
 levels keep release 1.4's outlines, pins, pin order and partition places,
-which ``make check-views`` found equal. Each spare
-island ties its inputs within itself, at most 8 to a tie cell. The top's
+which ``make check-views`` found equal. Each spare island ties its inputs
+within itself, at most 8 to a tie cell. The top's
 lockup latches behind the partition chains take their clock from each
 partition's ``scan_clk`` pin net, and ``scan_en`` has a buffer tree of its
 own at each level with a shift timing report of its own (Section 8.2). The
@@ -69,8 +69,8 @@ registers are on the scan chains and no spare cell is in use.
 
 A few figures of release 1.0 were measured outside the build on its views
 and have no report in a later build. They were not measured again, and the
-sections that use them say so. No figure of another release is quoted
-beyond these.
+sections that use them say so. Apart from these and the history above, no
+figure of another release is quoted.
 
 1. Outlines and Pins
 ====================
