@@ -146,6 +146,8 @@ module odell_bis_tb;
   string         test_name;
   int unsigned   seed;
   realtime       time_limit;
+  realtime       scenario_start;
+  bit            scenario_done;
 
   // scene
   int          misalign  [VIEWS];
@@ -537,7 +539,7 @@ module odell_bis_tb;
     int unsigned next_value;
     int          move;
     bit          sought;
-    t_next = enc_first > 0.0 ? enc_first : 300.0 + random.fraction() * enc_spacing;
+    t_next = scenario_start + (enc_first > 0.0 ? enc_first : 300.0 + random.fraction() * enc_spacing);
     forever begin
       forever begin
         if (t_next - strobe_after - 250.0 > $realtime) begin
@@ -2340,29 +2342,9 @@ module odell_bis_tb;
   // Main
   // ========================================================================
 
-  initial begin
-    int failures;
-    score   = new();
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    // In capture every domain runs on scan_clk, and the encoder's hold and
-    // its distance from line starts keep their length in core cycles. The
-    // core then runs at the pixel rate and falls behind the grid, so the
-    // row waits get four more line times.
-    if (capture) begin
-      core_period   = SCAN_PERIOD;
-      cam_period    = SCAN_PERIOD;
-      host_period   = SCAN_PERIOD;
-      line_time     = SCAN_PERIOD * LINE_PIX;
-      enc_hold      = 4.0 * SCAN_PERIOD;
-      strobe_before = 46.0 * SCAN_PERIOD;
-      strobe_after  = 29.0 * SCAN_PERIOD;
-      strobe_step   = SCAN_PERIOD;
-      wait_slack    = 4.0 * line_time;
-      scan_mode     = 1'b1;
-    end
+  // Scenario state, drawn from the scenario's own seed. The first scenario
+  // of a run takes the rest from power-up.
+  function automatic void init_scenario();
     random      = new(seed);
     junk_random = new(seed + 1000);
     draw_coefficients(seed + 2000);
@@ -2419,15 +2401,147 @@ module odell_bis_tb;
     time_limit = 2.0e6;
     if (test_name == "restart")
       time_limit = RESTART_CYCLES * core_period + 1000.0;
+  endfunction
 
+  // A scenario that follows another starts from a chip reset and from the
+  // state of a fresh run, with a scoreboard of its own. The earlier
+  // scenario's processes have ended, and what it left in variables that
+  // power-up leaves at zero is cleared. Both resets fall first, so that the
+  // pins return to their start levels inside the reset.
+  task automatic chain_scenario(string name, int unsigned next_seed);
+    clear_of_edges();
+    rst_n      = 1'b0;
+    host_rst_n = 1'b0;
+    scenario_start = $realtime - 1.0;
+    test_name      = name;
+    seed           = next_seed;
+    random_start   = 0;
+    score          = new();
+    score.reset_all($realtime);
+
+    // left by the earlier scenario
+    enc_before       = 0;
+    strobe_due       = 0.0;
+    junk_after_hold  = 0;
+    junk_value       = 0;
+    junk_fixed_until = 0.0;
+    enc_moves.delete();
+    cfg_heads.delete();
+    cfg_datas.delete();
+    cfg_last_time = 0.0;
+    stop_clock.delete();
+    stop_edge.delete();
+    stop_restart.delete();
+    stop_where.delete();
+    sample_data = '0;
+    stall_data  = '0;
+    row_words.delete();
+    row_time = 0.0;
+    for (int v = 0; v < VIEWS; v++) begin
+      cam_phase[v] = 0.0;
+      cam_x[v]     = 0;
+    end
+    for (int clock = 0; clock <= VIEWS; clock++)
+      clock_edge[clock] = 0.0;
+
+    init_scenario();
+    host_reset_start = $realtime;
+    enc_strobe  = 1'b0;
+    host_clk    = 1'b0;
+    cfg_valid   = 1'b0;
+    cfg_data    = '0;
+    strip_ready = 1'b0;
+    $display("INFO %0.1f ns: run %s seed %0d follows, from a chip reset", $realtime, test_name, seed);
+  endtask
+
+  task automatic start_watchdog();
     fork
       begin
-        #(time_limit);
+        #(scenario_start + time_limit - $realtime);
         score.error($sformatf("watchdog: run %s did not finish in %0.0f ns", test_name, time_limit));
         $display("BENCH FAIL %s: %0d errors", test_name, score.errors);
         $finish(0);
       end
     join_none
+  endtask
+
+  // One scenario to its own verdict. Every process that it forks, its
+  // watchdog among them, ends with it. The scenario runs in a process of
+  // its own that is waited for by level, because the simulator's split of
+  // the main block loses the handle of a fork that is joined.
+  task automatic play_scenario();
+    scenario_done = 0;
+    fork
+      begin
+        start_watchdog();
+        case (test_name)
+          "workload":     run_workload();
+          "restart":      run_restart();
+          "waitstop":     run_waitstop();
+          "offsets":      run_offsets();
+          "resets":       run_resets();
+          "stopreset":    run_stopreset();
+          "crossing":     run_crossing();
+          "config":       run_config();
+          "seam":         run_seam();
+          "backpressure": run_backpressure();
+          "capture":      run_capture();
+          "capturereset": run_capturereset();
+          "rowwrap":      run_rowwrap();
+          "resetupper":   run_resetupper();
+          "strobereset":  run_strobereset();
+          "drift":        run_drift();
+          default:        score.error($sformatf("unknown run %s", test_name));
+        endcase
+        disable fork;
+        scenario_done = 1;
+      end
+    join_none
+    wait (scenario_done);
+
+    if (score.rows_checked_pixels == 0)
+      score.error("no row was checked");
+    $display("INFO %0d rows whole, %0d cut off, %0d checked against the model, %0d words, %0d packets",
+             score.rows_complete, score.rows_cut, score.rows_checked_pixels, words_total, cfg_done);
+    score.summary();
+  endtask
+
+  initial begin
+    int          failures;
+    string       played [$];
+    int          played_errors [$];
+    string       next_name;
+    int unsigned next_seed;
+    bit          chained;
+    int          total;
+    score   = new();
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    // In capture every domain runs on scan_clk, and the encoder's hold and
+    // its distance from line starts keep their length in core cycles. The
+    // core then runs at the pixel rate and falls behind the grid, so the
+    // row waits get four more line times.
+    if (capture) begin
+      core_period   = SCAN_PERIOD;
+      cam_period    = SCAN_PERIOD;
+      host_period   = SCAN_PERIOD;
+      line_time     = SCAN_PERIOD * LINE_PIX;
+      enc_hold      = 4.0 * SCAN_PERIOD;
+      strobe_before = 46.0 * SCAN_PERIOD;
+      strobe_after  = 29.0 * SCAN_PERIOD;
+      strobe_step   = SCAN_PERIOD;
+      wait_slack    = 4.0 * line_time;
+      scan_mode     = 1'b1;
+    end
+    scenario_start = 0.0;
+    init_scenario();
+
+    // +then=RUN +then_seed=N plays run RUN with seed N after this one.
+    chained = $value$plusargs("then=%s", next_name);
+    if (chained && !$value$plusargs("then_seed=%d", next_seed))
+      score.error($sformatf("run %s follows without +then_seed", next_name));
 
     $display("INFO run %s seed %0d, SEAM_SHIFTS %0d, core period %0.3f ns", test_name, seed, SEAM_SHIFTS, core_period);
 
@@ -2447,35 +2561,36 @@ module odell_bis_tb;
     rst_n            = 1'b0;
     host_rst_n       = 1'b0;
     host_reset_start = $realtime;
-    case (test_name)
-      "workload":     run_workload();
-      "restart":      run_restart();
-      "waitstop":     run_waitstop();
-      "offsets":      run_offsets();
-      "resets":       run_resets();
-      "stopreset":    run_stopreset();
-      "crossing":     run_crossing();
-      "config":       run_config();
-      "seam":         run_seam();
-      "backpressure": run_backpressure();
-      "capture":      run_capture();
-      "capturereset": run_capturereset();
-      "rowwrap":      run_rowwrap();
-      "resetupper":   run_resetupper();
-      "strobereset":  run_strobereset();
-      "drift":        run_drift();
-      default:        score.error($sformatf("unknown run %s", test_name));
-    endcase
+    play_scenario();
+    played.push_back(test_name);
+    played_errors.push_back(score.errors);
 
-    if (score.rows_checked_pixels == 0)
-      score.error("no row was checked");
-    $display("INFO %0d rows whole, %0d cut off, %0d checked against the model, %0d words, %0d packets",
-             score.rows_complete, score.rows_cut, score.rows_checked_pixels, words_total, cfg_done);
-    score.summary();
-    if (score.errors == 0)
+    // Capture holds scan_mode for the whole run, and restart counts its
+    // length from time 0, so neither plays after another run.
+    if (chained) begin
+      if (capture || next_name == "capture" || next_name == "capturereset" || next_name == "restart") begin
+        score.error($sformatf("run %s cannot follow run %s", next_name, test_name));
+        played_errors[0] = score.errors;
+      end
+      else begin
+        $display("INFO run %s ends at %0.1f ns with %0d errors", test_name, $realtime, score.errors);
+        chain_scenario(next_name, next_seed);
+        play_scenario();
+        played.push_back(test_name);
+        played_errors.push_back(score.errors);
+        $display("INFO run %s ends at %0.1f ns with %0d errors", test_name, $realtime, score.errors);
+      end
+    end
+
+    total = 0;
+    foreach (played_errors[i])
+      total += played_errors[i];
+    if (total == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %s: %0d errors", test_name, score.errors);
+      foreach (played[i])
+        if (played_errors[i] != 0)
+          $display("BENCH FAIL %s: %0d errors", played[i], played_errors[i]);
     $finish(0);
   end
 
