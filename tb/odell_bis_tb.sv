@@ -2403,21 +2403,16 @@ module odell_bis_tb;
       time_limit = RESTART_CYCLES * core_period + 1000.0;
   endfunction
 
-  // A scenario that follows another starts from a chip reset and from the
-  // state of a fresh run, with a scoreboard of its own. The earlier
-  // scenario's processes have ended, and what it left in variables that
-  // power-up leaves at zero is cleared. Both resets fall first, so that the
-  // pins return to their start levels inside the reset.
+  // A scenario that follows another starts as a run does from power-up.
+  // The earlier scenario's processes have ended, and what it left in
+  // variables that power-up leaves at zero is cleared. The pins take their
+  // start levels, and both resets fall 1 ns later.
   task automatic chain_scenario(string name, int unsigned next_seed);
     clear_of_edges();
-    rst_n      = 1'b0;
-    host_rst_n = 1'b0;
-    scenario_start = $realtime - 1.0;
+    scenario_start = $realtime;
     test_name      = name;
     seed           = next_seed;
     random_start   = 0;
-    score          = new();
-    score.reset_all($realtime);
 
     // left by the earlier scenario
     enc_before       = 0;
@@ -2444,13 +2439,25 @@ module odell_bis_tb;
     for (int clock = 0; clock <= VIEWS; clock++)
       clock_edge[clock] = 0.0;
 
-    init_scenario();
-    host_reset_start = $realtime;
     enc_strobe  = 1'b0;
     host_clk    = 1'b0;
     cfg_valid   = 1'b0;
     cfg_data    = '0;
     strip_ready = 1'b0;
+    init_scenario();
+
+    #1.0;
+    rst_n            = 1'b0;
+    host_rst_n       = 1'b0;
+    host_reset_start = $realtime;
+    score            = new();
+    score.reset_all($realtime);
+
+    // The scenario starts 2 ps after the fall. The simulator takes its
+    // record of rst_n for an edge when a process starts to wait on one, so
+    // seek_watch, started in the step of the fall, would hide the fall from
+    // every flop that it resets.
+    #0.002;
     $display("INFO %0.1f ns: run %s seed %0d follows, from a chip reset", $realtime, test_name, seed);
   endtask
 
@@ -2469,10 +2476,12 @@ module odell_bis_tb;
   // watchdog among them, ends with it. The scenario runs in a process of
   // its own that is waited for by level, because the simulator's split of
   // the main block loses the handle of a fork that is joined.
-  task automatic play_scenario();
+  task automatic play_scenario(bit follows, string name, int unsigned next_seed);
     scenario_done = 0;
     fork
       begin
+        if (follows)
+          chain_scenario(name, next_seed);
         start_watchdog();
         case (test_name)
           "workload":     run_workload();
@@ -2561,7 +2570,7 @@ module odell_bis_tb;
     rst_n            = 1'b0;
     host_rst_n       = 1'b0;
     host_reset_start = $realtime;
-    play_scenario();
+    play_scenario(0, test_name, seed);
     played.push_back(test_name);
     played_errors.push_back(score.errors);
 
@@ -2574,8 +2583,7 @@ module odell_bis_tb;
       end
       else begin
         $display("INFO run %s ends at %0.1f ns with %0d errors", test_name, $realtime, score.errors);
-        chain_scenario(next_name, next_seed);
-        play_scenario();
+        play_scenario(1, next_name, next_seed);
         played.push_back(test_name);
         played_errors.push_back(score.errors);
         $display("INFO run %s ends at %0.1f ns with %0d errors", test_name, $realtime, score.errors);
