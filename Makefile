@@ -16,16 +16,18 @@ SHELL     := /bin/bash
 # ==========================================================================
 
 # Sign-off of the sources, the bench, its coverage and its mutants at both
-# levels, the bench runs that sign-off does not take, a slice of the seed
-# regression with every named case, resetupper on release 1.2's RTL and
-# strobereset on release 1.3's, which must fail, the model checks of the
+# levels, the bench runs that sign-off plays only after another run, a
+# slice of the seed regression with every named case, resetupper on release
+# 1.2's RTL and strobereset on release 1.3's, alone and inside the
+# sign-off runs that hold them, which must fail, the model checks of the
 # crossing wrappers, the partition's flow through placement with its proof
 # against the RTL and its floorplan checks, the early sign-off of both
 # levels' constraints, both levels' synthesis against release 1.4's RTL with
 # a bad copy that must fail, and the project's own checks on their bad
 # inputs.
-ci: ci-function bench-ci seeds-ci resetupper-bad strobereset-bad formal formal-bad lib-sim lib-sim-bad view-ci \
-    view-abstract top-early equiv-1.4 equiv-1.4-bad checks-bad
+ci: ci-function bench-signoff-list bench-ci seeds-ci resetupper-bad strobereset-bad waitstop-resetupper-bad \
+    drift-strobereset-bad formal formal-bad lib-sim lib-sim-bad view-ci view-abstract top-early equiv-1.4 \
+    equiv-1.4-bad checks-bad
 	@echo "ci: every step passed"
 
 ci-function:
