@@ -95,16 +95,16 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=restart +seed=3",
-      "+test=waitstop +seed=9",
+      "+test=waitstop +seed=9 +then=resetupper +then_seed=17",
       "+test=offsets +seed=10",
       "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=crossing +seed=5",
       "+test=config +seed=6",
       "+test=seam +seed=7",
-      "+test=backpressure +seed=8",
+      "+test=backpressure +seed=8 +then=stopreset +then_seed=12",
       "+test=capturereset +seed=14",
       "+test=rowwrap +seed=15",
-      "+test=drift +seed=16"
+      "+test=drift +seed=16 +then=strobereset +then_seed=18"
     ]
   },
   "spec": "doc/plan.rst",
