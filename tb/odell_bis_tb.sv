@@ -2473,9 +2473,10 @@ module odell_bis_tb;
   endtask
 
   // One scenario to its own verdict. Every process that it forks, its
-  // watchdog among them, ends with it. The scenario runs in a process of
-  // its own that is waited for by level, because the simulator's split of
-  // the main block loses the handle of a fork that is joined.
+  // watchdog among them, ends with it. The main block waits for the
+  // scenario's process on a flag, because a joined fork there does not
+  // compile in the simulator (its split of the large block loses the
+  // join's handle).
   task automatic play_scenario(bit follows, string name, int unsigned next_seed);
     scenario_done = 0;
     fork
