@@ -4,7 +4,8 @@
 Runs every bench run over a range of seeds, and every named case of
 tb/seed_cases.txt, with the bench binary that `make bench` builds and each
 run's own arguments, where only the seed changes (for runs that start from
-a random state, Verilator's seed too). Writes one table: run, seed,
+a random state, Verilator's seed too, and for a run that plays a second
+scenario, that scenario's seed too). Writes one table: run, seed,
 verdict, first error, time. Exits 1 when any run fails, when a run cannot
 be started, or when the table cannot be written.
 
@@ -51,6 +52,8 @@ def with_seed(args, seed):
             seen = True
         elif a.startswith("+verilator+seed+"):
             out.append(f"+verilator+seed+{seed}")
+        elif a.startswith("+then_seed="):
+            out.append(f"+then_seed={seed}")
         else:
             out.append(a)
     if not seen:
