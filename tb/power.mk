@@ -53,8 +53,7 @@ power-duty: $(POWER_BIN) $(POWER_JOIN)
 
 GATE_DIR   := build/gates
 GATE_COUNT := 123
-GATE_RUNS  := workload restart waitstop offsets resets crossing config seam backpressure capturereset rowwrap drift \
-              stopreset resetupper strobereset
+GATE_RUNS  := $(BENCH_SIGNOFF_RUNS)
 GATE_TABLE  = python3 tb/power_duty.py --gates "$(GATE_RUNS)" --args $(BENCH_DIR)/run-args.txt \
               --signoff design.json --count $(GATE_COUNT)
 
