@@ -8,7 +8,7 @@ SHELL     := /bin/bash
 # finished to the next make.
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE ci ci-function signoff view-ci view-synth view-floorplan view-gpl view-place view-spares view-cts view-route view-equiv \
+.PHONY: FORCE ci ci-steps ci-function ci-function-top ci-function-view signoff view-ci view-synth view-floorplan view-gpl view-place view-spares view-cts view-route view-equiv \
         view-early view-picture view-abstract view-signoff check-floorplan check-floorplan-bad
 
 # ==========================================================================
@@ -25,13 +25,25 @@ SHELL     := /bin/bash
 # levels' constraints, both levels' synthesis against release 1.4's RTL with
 # a bad copy that must fail, and the project's own checks on their bad
 # inputs.
-ci: ci-function bench-signoff-list bench-ci seeds-ci resetupper-bad strobereset-bad waitstop-resetupper-bad \
-    drift-strobereset-bad formal formal-bad lib-sim lib-sim-bad view-ci view-abstract top-early equiv-1.4 \
-    equiv-1.4-bad checks-bad
+# The steps are independent but for the builds they share, so they run
+# CI_JOBS at a time, each with its own threads pinned (4 for the simulator,
+# the router and the timer). Each step's output is printed whole when it ends.
+CI_JOBS ?= 4
+
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-steps
 	@echo "ci: every step passed"
 
-ci-function:
+ci-steps: ci-function-top ci-function-view bench-signoff-list bench-ci seeds-ci resetupper-bad strobereset-bad \
+    waitstop-resetupper-bad drift-strobereset-bad formal formal-bad lib-sim lib-sim-bad view-ci view-abstract \
+    top-early equiv-1.4 equiv-1.4-bad checks-bad
+
+ci-function: ci-function-top ci-function-view
+
+ci-function-top:
 	signoff run signoff/odell_bis.toml --only lock,design,bench,coverage,mutants --out build/signoff/odell_bis.function
+
+ci-function-view:
 	signoff run signoff/bis_view.toml --only lock,design,bench,coverage,mutants --out build/signoff/bis_view.function
 
 # ==========================================================================
