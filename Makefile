@@ -342,7 +342,9 @@ $(VIEW_DIR)/abstract/bis_view_%.lib: $(VIEW_FINAL)/bis_view.odb flow/common/abst
 	ABSTRACT_CORNER=$* $(call pnr_stage,$(VIEW_CONFIG),flow/common/abstract.tcl,$(VIEW_DIR)/logs/abstract_$*.log)
 
 $(VIEW_DIR)/abstract/bis_view.lef: $(VIEW_DIR)/abstract/bis_view_slow.lib
-$(VIEW_DIR)/abstract/bis_view_%_insertion.tcl: $(VIEW_DIR)/abstract/bis_view_%.lib
+$(foreach corner,slow typ fast,$(VIEW_DIR)/abstract/bis_view_$(corner)_insertion.tcl): \
+  $(VIEW_DIR)/abstract/bis_view_%_insertion.tcl: $(VIEW_DIR)/abstract/bis_view_%.lib
+	@test -f $@ || { echo "$@: not written with $<"; exit 1; }
 
 # Floorplan check: the placed partition and its settings against the targets.
 check-floorplan: $(VIEW_DIR)/3_3_place.def
