@@ -18,13 +18,14 @@ SHELL     := /bin/bash
 # Sign-off of the sources, the bench, its coverage and its mutants at both
 # levels, the bench runs that sign-off does not take, a slice of the seed
 # regression with every named case, resetupper on release 1.2's RTL and
-# strobereset on release 1.3's, which must fail, the model checks of the
+# strobereset on release 1.3's, which must fail, the runs that must fail on
+# the top's surviving mutants, the model checks of the
 # crossing wrappers, the partition's flow through placement with its proof
 # against the RTL and its floorplan checks, the early sign-off of both
 # levels' constraints, both levels' synthesis against release 1.4's RTL with
 # a bad copy that must fail, and the project's own checks on their bad
 # inputs.
-ci: ci-function bench-ci seeds-ci resetupper-bad strobereset-bad formal formal-bad lib-sim lib-sim-bad view-ci \
+ci: ci-function bench-ci seeds-ci resetupper-bad strobereset-bad mutants-bad formal formal-bad lib-sim lib-sim-bad view-ci \
     view-abstract top-early equiv-1.4 equiv-1.4-bad checks-bad
 	@echo "ci: every step passed"
 

@@ -151,6 +151,8 @@ module odell_bis_tb;
   int          misalign  [VIEWS];
   bit          flat_seam [SEAMS];
   bit          ramp_seam [SEAMS];
+  bit          still_seam [SEAMS];
+  int unsigned still_seed;
   int unsigned scene_seed;
 
   // cameras
@@ -254,6 +256,8 @@ module odell_bis_tb;
         texture = 400;
       if (ramp_seam[s] && column >= seam_column - 24 && column < seam_column + OVERLAP + 24)
         texture = 300 + column - seam_column;
+      if (still_seam[s] && column >= seam_column - 24 && column < seam_column + OVERLAP + 24)
+        return pixel_t'(64 + int'(mix(unsigned'(column) ^ still_seed) % 640));
     end
     return pixel_t'(texture + int'((angle >> 4) % 320));
   endfunction
@@ -1945,10 +1949,82 @@ module odell_bis_tb;
     // a window narrower than the offsets already taken
     cfg(7, 4, 9'h005);
     wait_rows(4);
+
+    seam_margin_edge();
     foreach (score.header_rows[i])
       $display("INFO row %0d at %0.0f ns, offsets %0d %0d %0d", score.header_rows[i], score.header_times[i],
                score.header_offsets[i][1], score.header_offsets[i][2], score.header_offsets[i][3]);
   endtask
+
+  // Seam 2 gets a still texture, the same in every line, and after rst_n the
+  // margin is set one below the lead of the best shift over shift 0, whose
+  // sum has bit 2 set. The residual is then taken only while every bit of
+  // that sum counts (Interface Specification, Section 7.5). With zero
+  // coefficients and offset 0 after rst_n each view sends its camera pixels
+  // unchanged (Section 7.3), so the sums follow from the scene alone.
+  task automatic seam_margin_edge();
+    int half;
+    int sums [SEAM_SHIFTS];
+    int least;
+    int count;
+    int best;
+    int margin;
+    int from;
+    bit found;
+    bit moved;
+    half          = SEAM_SHIFTS / 2;
+    misalign[2]   = half;
+    misalign[3]   = half - 1;
+    still_seam[2] = 1;
+    found         = 0;
+    for (int attempt = 0; attempt < 64 && !found; attempt++) begin
+      still_seed = mix(seed + 101 + attempt);
+      for (int d = 0; d < SEAM_SHIFTS; d++) begin
+        sums[d] = 0;
+        for (int j = half; j <= OVERLAP - half; j++)
+          sums[d] += abs_difference(scene_pixel(3 * VIEW_STEP + j + misalign[2], 0),
+                                    scene_pixel(3 * VIEW_STEP + j + d - half + misalign[3], 0));
+      end
+      least = sums[0];
+      for (int d = 1; d < SEAM_SHIFTS; d++)
+        if (sums[d] < least)
+          least = sums[d];
+      count = 0;
+      for (int d = 0; d < SEAM_SHIFTS; d++)
+        if (sums[d] == least) begin
+          count++;
+          best = d;
+        end
+      margin = sums[half] - least - 1;
+      found  = count == 1 && best != half && sums[half][2] && margin >= 0 && margin <= 16'hFFFF;
+    end
+    if (!found) begin
+      score.error("bench: no still texture gives seam 2 a zero-shift sum with bit 2 set");
+      return;
+    end
+    $display("INFO seam 2 sums %0d %0d %0d %0d, margin %0d", sums[0], sums[1], sums[2], sums[3], margin);
+
+    // lines of the still texture before the reset
+    #(3.0 * line_time);
+    #(host_phase());
+    chip_reset(rst_min(), 1'b0);
+    from = score.header_offsets.size();
+    cfg(7, 3, margin);
+    wait_rows(4);
+
+    // The default SEAM_CTRL has the loop on with gain 2 (Section 5.1), so
+    // view 3 moves by four times the residual (Section 7.6).
+    moved = 0;
+    for (int i = from; i < score.header_offsets.size(); i++)
+      if (score.header_offsets[i][3] == 4 * (best - half))
+        moved = 1;
+    if (!moved)
+      score.error($sformatf("seam 2: view 3 never took residual %0d with margin %0d", best - half, margin));
+  endtask
+
+  function automatic int abs_difference(int a, int b);
+    return a > b ? a - b : b - a;
+  endfunction
 
   task automatic run_backpressure();
     bit dropped_seen;
@@ -2398,6 +2474,7 @@ module odell_bis_tb;
     for (int s = 0; s < SEAMS; s++) begin
       flat_seam[s] = 0;
       ramp_seam[s] = 0;
+      still_seam[s] = 0;
     end
     host_stop_len      = 0.0;
     host_stops         = 0;
