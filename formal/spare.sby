@@ -21,13 +21,17 @@ refute: smtbmc yices
 reach: smtbmc yices
 
 [script]
-read_slang --ignore-assertions kit_cells.sv bis_pkg.sv clock_gate.sv sync_bit.sv reset_sync.sv async_fifo_ptr.sv async_fifo.sv cfg_rx_mutant.sv --top cfg_rx_mutant --top reset_sync
+read_slang --ignore-assertions sync_bit.sv --top sync_bit
+rename sync_bit sync_bit_core
+read_verilog -formal -sv sync_meta.sv
+read_slang --ignore-assertions kit_cells.sv bis_pkg.sv clock_gate.sv reset_sync.sv async_fifo_ptr.sv async_fifo.sv cfg_rx_mutant.sv --top cfg_rx_mutant --top reset_sync
 refute: read_verilog -formal -sv -DHOST_FASTER spare_check.sv
 ~refute: read_verilog -formal -sv spare_check.sv
 prep -top spare_check
 
 [files]
 spare_check.sv
+sync_meta.sv
 kit_cells.sv ../tb/kit_cells.sv
 bis_pkg.sv ../rtl/bis_pkg.sv
 clock_gate.sv ../rtl/lib/clock_gate.sv

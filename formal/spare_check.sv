@@ -7,7 +7,9 @@
 // of the core clock lies between any two of host_clk. The raw host reset,
 // rst_n and the host words are left free, which covers every legal sequence
 // of Section 4 and Section 10 and more. Both FIFO halves take the raw reset
-// through their own synchronizers, as in the top.
+// through their own synchronizers, as in the top, and the first stage of
+// every bit synchronizer may take the old or the new level of an input that
+// has just changed.
 
 module spare_check;
 
