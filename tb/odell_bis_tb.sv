@@ -2004,13 +2004,12 @@ module odell_bis_tb;
     end
     $display("INFO seam 2 sums %0d %0d %0d %0d, margin %0d", sums[0], sums[1], sums[2], sums[3], margin);
 
-    // lines of the still texture before the reset
-    #(3.0 * line_time);
+    // The reset clears the stored lines, so every line after it is still.
     #(host_phase());
     chip_reset(rst_min(), 1'b0);
     from = score.header_offsets.size();
     cfg(7, 3, margin);
-    wait_rows(4);
+    wait_rows(2);
 
     // The default SEAM_CTRL has the loop on with gain 2 (Section 5.1), so
     // view 3 moves by four times the residual (Section 7.6).
