@@ -19,12 +19,14 @@ SHELL     := /bin/bash
 # levels, the bench runs that sign-off plays only after another run, a
 # slice of the seed regression with every named case, resetupper on release
 # 1.2's RTL and strobereset on release 1.3's, alone and inside the
-# sign-off runs that hold them, which must fail, the model checks of the
+# sign-off runs that hold them, which must fail, the runs that must fail on
+# the top's surviving mutants, the model checks of the
 # crossing wrappers, the partition's flow through placement with its proof
 # against the RTL and its floorplan checks, the early sign-off of both
 # levels' constraints, both levels' synthesis against release 1.4's RTL with
 # a bad copy that must fail, and the project's own checks on their bad
 # inputs.
+#
 # The steps are independent but for the builds they share, so they run
 # CI_JOBS at a time, each with its own threads pinned (4 for the simulator,
 # the router and the timer). Each step's output is printed whole when it ends.
@@ -35,7 +37,7 @@ ci:
 	@echo "ci: every step passed"
 
 ci-steps: ci-function-top ci-function-view bench-signoff-list bench-ci seeds-ci resetupper-bad strobereset-bad \
-    waitstop-resetupper-bad drift-strobereset-bad formal formal-bad lib-sim lib-sim-bad view-ci view-abstract \
+    waitstop-resetupper-bad drift-strobereset-bad mutants-bad formal formal-bad lib-sim lib-sim-bad view-ci view-abstract \
     top-early equiv-1.4 equiv-1.4-bad checks-bad
 
 ci-function: ci-function-top ci-function-view
