@@ -15,14 +15,16 @@ holds them shut while their load data differs from what they hold. It then
 lists the gates that never load and accounts for the branches that the
 gates leave without coverage.
 
-``make gate-duty`` ran at commit ``2ffad46`` on the RTL of release 1.5. It
-builds the bench of ``make bench`` with the probe ``tb/power_duty.sv``
-bound in, runs the twelve runs of design.json (``bench.plusargs``) and the
-runs ``stopreset``, ``resetupper`` and ``strobereset`` of ``make bench``
-with their seeds, and writes ``runs/gate_duty.tsv`` (1,845 rows, one per
-gate and run). No row has a miss, so no register changed behind a shut gate
-in any run. The 15 runs took 2 min 51 s with the build, and every run
-passed. ``make gate-duty-bad`` then fed the table three broken copies of
+``make gate-duty`` ran at commit ``9c43d79``, on the RTL of release 1.5
+and the bench of release 1.6. It builds the bench of ``make bench`` with
+the probe ``tb/power_duty.sv`` bound in, runs the twelve sign-off runs of
+design.json (``bench.plusargs``), three of which play ``resetupper``,
+``stopreset`` and ``strobereset`` after their own scenario, and writes
+``runs/gate_duty.tsv`` (1,476 rows, one per gate and run). An earlier run at
+commit ``2ffad46``, before those scenarios were chained and before the seam
+run gained its margin step, ran the three scenarios alone and gave the same
+gates in every list below. No row has a miss, so no register changed behind a shut gate
+in any run, and every run passed. ``make gate-duty-bad`` then fed the table three broken copies of
 the ``workload`` log and saw each refused::
 
    gate_duty: build/gates/bad/failed/workload.log:11: the run failed: BENCH FAIL
@@ -68,25 +70,22 @@ reset of a group behind a shut gate is not taken for a load.
 The number of gates that never open, never load and never hold live in
 each run is given in the following table (123 gates in each run).
 
-============== ========== ========== ============
-Run            Never open Never load No live hold
-============== ========== ========== ============
-workload       3          3          29
-restart        3          3          25
-waitstop       3          3          27
-offsets        3          3          29
-resets         3          3          22
-crossing       27         27         49
-config         3          3          25
-seam           7          7          37
-backpressure   1          1          29
-capturereset   3          3          25
-rowwrap        3          3          25
-drift          3          3          29
-stopreset      3          3          24
-resetupper     3          3          25
-strobereset    3          3          24
-============== ========== ========== ============
+====================== ========== ========== ============
+Run                    Never open Never load No live hold
+====================== ========== ========== ============
+workload               3          3          29
+restart                3          3          25
+waitstop-resetupper    3          3          25
+offsets                3          3          29
+resets                 3          3          22
+crossing               27         27         49
+config                 3          3          25
+seam                   7          7          32
+backpressure-stopreset 1          1          24
+capturereset           3          3          25
+rowwrap                3          3          25
+drift-strobereset      3          3          24
+====================== ========== ========== ============
 
 Every gate that opens in a run also loads in it. The three gates that
 stay shut in most runs are ``cfg_rx``'s spare word gate and both gates of
@@ -99,9 +98,11 @@ four configuration gates stay shut.
 3. Gates That Never Load
 ========================
 
-Over all 15 runs, only one gate never loads, ``u_cfg_rx.u_spare_clock_gate``.
-It needs a configuration word refused by a full FIFO, and its test is being
-added in another change. Every other gate loads in at least one sign-off
+Over all twelve runs, only one gate never loads, ``u_cfg_rx.u_spare_clock_gate``.
+It needs a configuration word refused by a full FIFO, which no legal input
+gives: the proof of run record "Surviving Mutants of the Top", Section 3,
+shows that the spare word never loads while the core clock outruns
+``host_clk``. Every other gate loads in at least one sign-off
 run, so no test was added for a gate that never loads.
 
 The resampler's partial-line gate loads in every run that streams (1.29
@@ -109,8 +110,9 @@ million loads over the runs, with ``put``). What no run reaches is the
 flush term of its enable, a flush that clears a line begun without a
 further pixel, which is the case of mutant 24 of release 1.5 (run record
 "Release 1.5", Section 5). The table counts a gate, not each term of its
-enable, so such a term is not shown by it. That test is also being added in
-another change.
+enable, so such a term is not shown by it. Run record "Surviving Mutants of
+the Top", Section 3, proves that this term changes nothing that the top
+can show, since every flush ends with a datapath reset.
 
 The gates whose closed edges are never live over all runs are given in the
 following table, with the reason for each. No input can make them live
