@@ -335,7 +335,7 @@ off. `build/` holds every result and is never committed.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command, which CI runs: sign-off groups lock, design, bench, coverage and mutants at both levels, the bench runs `stopreset`, `resetupper` and `strobereset`, the seed regression's CI slice (`make seeds-ci`), `resetupper` on release 1.2's RTL and `strobereset` on release 1.3's, which must fail, model checks of the crossing wrappers, the partition's flow with its equivalence proof, floorplan and early sign-off checks, both levels' synthesis proved against release 1.4's RTL with a bad copy that must fail, and the project's checks on bad inputs | about 27 min |
+| `make ci` | The test command, which CI runs, four steps at a time (`CI_JOBS`): sign-off groups lock, design, bench, coverage and mutants at both levels, the list of sign-off's runs against `make bench-signoff`, the bench runs `stopreset`, `resetupper` and `strobereset` alone, the seed regression's CI slice (`make seeds-ci`), `resetupper` on release 1.2's RTL and `strobereset` on release 1.3's, alone and inside the sign-off runs that play them, which must fail, the runs that must fail on the top's surviving mutants (`make mutants-bad`), model checks of the crossing wrappers and the proofs of the unobservable mutants, the partition's flow with its equivalence proof, floorplan and early sign-off checks, both levels' synthesis proved against release 1.4's RTL with a bad copy that must fail, and the project's checks on bad inputs | see the run record "Release 1.6" |
 | `make signoff` | Both levels from a clean checkout to GDS, each with its whole sign-off, the partition first, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/`) | about 2 h (partition 17 min, top to GDS 4 min, top sign-off 90 min of which DRC 5,391 s, checks 13 min) |
 | `make equiv-1.4` | Both levels' synthesis against release 1.4's RTL, unpacked from `ee9c630`, in two proofs each; `make equiv-1.4-bad` shows the proof failing on a copy with one gate enable inverted at each level | about 5 min |
 | `make eco` | The top's ECO on the routed top of `ECO_START_COMMIT`: the change search, the patch of `ECO_PATCH` mapped onto spares, and one database a step in `build/odell_bis/eco/`, or only the change search when no point changed | about 13 min, 17 min with the start's own build |
@@ -348,15 +348,18 @@ off. `build/` holds every result and is never committed.
 | `make seeds SEEDS=A-B` | Every run of `make bench` over seeds A to B, and every named case of `tb/seed_cases.txt`, at `SEEDS_JOBS` runs side by side (8 unless given); one table in `build/bench/seeds/seeds.tsv`; fails on any failed run. `make seeds-ci` is CI's slice, `make bench-seed TEST=run SEED=n` one case | about 10 min for 200 seeds at 14 jobs |
 | `make gds-layers` | The top's GDS against release 1.3's, cell by cell and layer by layer; `make gds-layers-bad` shows it refusing a moved cell | under 1 min |
 | `make top-decks` | The kit's density deck and its antenna deck made stricter, on the top's GDS | about 27 min |
-| `make integration-figures` | Every figure that the Integration Notes quote, read from a build | seconds |
+| `make integration-figures` | Every figure that the Integration Notes quote, read from one release build, with the decks of `make top-decks` and the clocks of `make integration-clocks` (fast-corner clock trees and the `strip_clk` delay); `make integration-figures-bad` shows it refusing a build with one DRC report removed | seconds |
 | `make lib-sim-bad` | The wrapper self-check on seven broken copies of the wrappers, each of which must fail its named assertions | about 2 min |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC and scan chain order of both levels into `build/handoff/`, read back in fresh timer sessions | about 3 min |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC and scan chain order of both levels into `build/handoff/`, read back in fresh timer sessions, which fail on an unclocked flop or gate; `make handoff-shift-1.5-bad`, part of it, shows the top's set refused with release 1.5's shift constraints, and `make handoff-unclocked-bad` a small set with a gate's enable held at 0 | about 5 min |
 | `make restart-sim` | The clock stop and restart simulation and its record | seconds |
 | `make power-breakdown` | Sign-off's power of both levels by group, unit and clock, from the sign-off folders in `POWER_SIGNOFF` (`build/signoff` unless given) | seconds |
 | `make power-duty` | The load duty of every register group, SRAM enable and clock gate over the workload run, into `runs/power_duty.tsv` and `runs/power_sram.tsv`, with sign-off's power when both sign-off folders are there; fails on a register that changes outside its group's condition | about 1 min |
-| `make gate-duty` | Every clock gate's open, loading and live closed cycles in each sign-off run and in `stopreset`, `resetupper` and `strobereset`, into `runs/gate_duty.tsv`; fails on a failed run, a gate without a row, an unparsed probe line or a register that changes behind a shut gate. `make gate-duty-bad` shows the table refusing three broken logs | about 3 min |
+| `make gate-duty` | Every clock gate's open, loading and live closed cycles in each of sign-off's twelve runs, into `runs/gate_duty.tsv`; fails on a failed run, a gate without a row, an unparsed probe line or a register that changes behind a shut gate. `make gate-duty-bad`, after it, shows the table refusing three broken logs | about 3 min |
 | `make reset-report` | Flat recovery and removal of every reset pin, and `runs/reset_slack_summary.rst` | about 3 min |
-| `make bench` | Every run of the testbench | about 1 min |
+| `make bench` | Every run of the testbench, each scenario alone | about 1 min |
+| `make bench-signoff` | The twelve runs that sign-off takes, three of which play a second scenario after their own (`+then=RUN +then_seed=N`); `make bench-signoff-list` checks that both levels' design files list exactly these | about 1 min |
+| `make mutants-bad` | The run that catches each caught survivor of release 1.5 on a copy of the RTL with that mutant patched in (`tests/mutants/`), which must fail, and on the design, which must pass | about 3 min |
+| `make formal-mutants` | The proofs that mutants 6, 16, 24 and 100 change no output under legal inputs, each on its patched copy and each seen to fail with the legal-input assumption dropped (part of `make formal`) | about 5 min |
 | `make release-1.4` | Release 1.4's routed top, built from commit `ee9c630` by its own `make eco` and linked as `build/release-1.4`; its top GDS must have release 1.4's SHA-256, and the views table written from it must equal `flow/views_1_4.txt` | about 39 min |
 | `make check-views` | Die, core, pins, pin order and partition places of both levels against release 1.4's (`flow/views_1_4.txt`); `make check-views-bad` shows it refusing a partition with one pin moved | seconds |
 | `make check-scan-enable` | `scan_en` against `scan_clk` in shift at every `SCE` pin, each level alone and the top flat, at both corners; `make check-scan-enable-bad` shows it refusing `scan_en` 39 ns late | about 2 min |
