@@ -255,34 +255,29 @@ nearest the stated size; nothing was added or removed to reach a number.
 
 ## Open
 
-- The top catches 25 of 30 drawn mutants and 19 of 20 control mutants
-  (release 1.4: 27 and 20), under sign-off's bar of 26, so the top's
-  verdict is SIGNOFF OPEN with the score in `signoff/pending`, and its
-  release bar fails on it alone. The draw follows the RTL: beside three of
-  release 1.4's survivors, two new ones are drawn (a bit of the seam
-  search's zero-lane sum, and the flush term of one partition's
-  partial-line gate), and one control mutant survives in the
-  configuration spare word's gate enable (run record "Release 1.5",
-  Section 5). The testbench is locked for this release, so no run was
-  added to catch them.
-- The hand-off read-back of the top in shift finds the 16 flops of
-  `cfg_rx`'s spare word unconstrained: the shift constraints hold
-  `cfg_valid` at 0, so the spare gate's enable is 0, and the timer takes the
-  gate's output as constant although `scan_en` opens it. Sign-off's shift
-  timing passes and the scan shift simulation shifts through these flops,
-  but a timer reading the hand-off set in shift sees them unclocked (run
-  record "Release 1.5", Section 9).
-- Branch coverage fell to 91.42% in the partition and 93.44% at the top
-  (bar 90%), since the gated registers' own conditions never see a clock
-  edge with the condition false, so their implicit holds go uncovered.
-- Sign-off's bench takes twelve runs, so `stopreset`, `resetupper` and
-  `strobereset` run in `make bench` and in CI (`make bench-ci`), not in
-  sign-off, and sign-off's runs each use one seed. In sign-off
-  `capturereset`, which begins as `capture` does, stands for `capture`.
-  The seed regression (`make seeds`) is outside `make signoff`. The bench
-  runs take about 53 s in sign-off, over the 40 s after which sign-off
-  notes that gate-level runs and mutants slow down; it is a note, not a
-  failure.
+- The top catches 26 of 30 drawn mutants and 19 of 20 control mutants,
+  which passes sign-off's bars (26 and 14) but not this release's aim of 29
+  and 20. Of the survivors, mutants 6, 16, 24 and 100 are proved to change
+  no output under legal inputs, each on its patched copy with `scan_mode` at
+  0 (`make formal-mutants`). Capture mode is not proved. Mutant 33 releases
+  `host_down` three cycles early, which the Odell-BIS Interface
+  Specification, Section 11, allows, so no check of the specification sees
+  it (run record "Surviving Mutants of the Top"). The top's score sits at
+  sign-off's bar with no margin.
+- 22 gates never hold their registers against different load data in any
+  sign-off run, and 14 unreachable holds of gated registers stay counted as
+  uncovered branches, because their line text also stands on reachable
+  lines (run record "Clock Gate Duty over Sign-off"). One reachable branch
+  lost its coverage with the gates: `row_out`'s cut of a row whose last
+  read is in flight when `host_down` rises. The exclusions hold for func
+  only: with `scan_en` at 1 every gate opens.
+- Sign-off's twelve runs take about 75 s together in the simulator, over
+  the 40 s after which sign-off notes that gate-level runs and mutants slow
+  down; it is a note, not a failure. In every run the first fall of `rst_n`
+  at 1 ns does not reach the design in the simulator, which starts from its
+  power-up state; a second scenario of a run starts 2 ps after its reset
+  falls for that reason. Moving the first run's reset the same way would
+  change every run and seed case, and was not done.
 - The top's DRC is the long pole of its sign-off: the kit's extra rules run
   flat on one core each and are left out of the release bars at this size
   (run record "Release 1.2", Section 5). Top sign-off stops unless the
@@ -315,12 +310,10 @@ nearest the stated size; nothing was added or removed to reach a number.
   names `$(MAKE)` even under `-n`.
 - The static IR drop assumes that the chip grid feeds every TopMetal2 strap
   of the top along its length (Odell-BIS Integration Notes, Section 6).
-- The Integration Notes give the figures of release 1.5's layout, read
-  from a build of exactly its layout content before the release run ended,
-  in which the top was signed off without DRC. The hand-off sets, the
-  partition's view arcs, the top's DRC and the kit's decks still give
-  release 1.3's figures, and the top's clock trees at the fast corner and
-  the `strip_clk` delay have no source in the build.
+- The Integration Notes give release 1.6's figures from its release build.
+  Not measured there: the scan wiring, the spread of `scan_clk` and the
+  `strip_clk` delay in shift, and the partition's clock arrivals with a
+  driver on each pin.
 - In the flow's own stages the shift budgets' mean arrival can take an SRAM
   clock pin among the partition's registers; this moves only the flow's
   repair targets, not what sign-off judges.
