@@ -68,3 +68,7 @@ signoff,bis_view,1816b75,1.815,0.000,0.073,,0,767217,11589,release 1.5 clean run
 signoff,odell_bis,1816b75,1.431,0.000,0.056,,0,5532109,32634,release 1.5 clean run: SIGNOFF OPEN 29 passed, mutants open (25 of 30); power 92.69 mW with the partitions (estimate); DRC 5391 s
 check_flat_func,flat,1816b75,1.227,0.000,0.051,,,,,release 1.5 clean run; 123 clock gate enables at +2.136 setup and +0.323 hold
 check_flat_shift,flat,1816b75,14.617,0.000,0.043,,,,,release 1.5 clean run
+signoff,bis_view,ea4eb50,1.815,0.000,0.073,,0,767217,11589,release 1.6 clean run: SIGNOFF PASS 29; power 12.07 mW; coverage 99.55/97.06 with 14 exclusions; mutants 30/30 and 20/20
+signoff,odell_bis,ea4eb50,1.431,0.000,0.056,,0,5532109,32634,release 1.6 clean run: SIGNOFF PASS 30; mutants 26 of 30 and 19 of 20; power 92.69 mW with the partitions (estimate); DRC 5499 s
+check_flat_func,flat,ea4eb50,1.227,0.000,0.051,,,,,release 1.6 clean run; 123 clock gate enables at +2.136 setup and +0.323 hold; 15553 of 15787 register clock pins clocked
+check_flat_shift,flat,ea4eb50,14.619,0.000,0.039,,,,,release 1.6 clean run; 15561 of 15787 register clock pins clocked, the rest spare flops

@@ -25,5 +25,5 @@ odell_bis,period_ns,8.68
 odell_bis,power_mw,92.6901
 odell_bis,setup_slack_ns,1.43098
 odell_bis,synth_cells,32634
-odell_bis,timed_endpoints,30361
+odell_bis,timed_endpoints,30398
 odell_bis,wire_length_um,3.32629e+06
