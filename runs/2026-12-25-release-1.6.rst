@@ -30,7 +30,30 @@ same commit.
 1. Verdicts and Times
 =====================
 
-@VERDICTS@
+The runs are given in the following table.
+
+==================================================== ============= ==================================================
+Command                                              Time          Verdict
+==================================================== ============= ==================================================
+``make signoff SIGNOFF_FLAGS=--record``              127 min 32 s  both levels PASS, every check passes
+- partition sign-off                                               ``SIGNOFF PASS bis_view: 29 passed``
+- top sign-off, DRC 5,499 s                                        ``SIGNOFF PASS odell_bis: 30 passed``
+- ``make checks``                                    about 15 min  every check passes
+``signoff run signoff/bis_view.toml --release``      8 min 15 s    ``SIGNOFF PASS bis_view: 30 passed``
+``signoff run signoff/odell_bis.toml --release``     @TOPBARTIME@  @TOPBAR@
+``make handoff``                                     6 min 26 s    both sets written, every read-back passes
+``make integration-clocks``                          3 min 41 s    every run passes
+``make top-decks``                                   @DECKSTIME@   @DECKS@
+``make seeds SEEDS=4000-4199 SEEDS_JOBS=6``          47 min 46 s   3,244 runs, 0 failed
+==================================================== ============= ==================================================
+
+``signoff/pending`` is empty, and the top's verdict moves from SIGNOFF
+OPEN at release 1.5 to SIGNOFF PASS. The handoff, decks and clock runs
+went beside the release bars, which ran one at a time. The layout of both
+levels equals release 1.5's: the GDS and DEF of both levels and the top's
+synthesis have release 1.5's SHA-256 (``d7aebfca…`` and ``c66d368c…`` for
+the partition, ``939a11f2…`` and ``f35c39ea…`` for the top, ``cf20b4da…``
+for the top's synthesis).
 
 2. Changes to the Testbench
 ===========================
@@ -245,12 +268,42 @@ hand-off read-back does the same for each set. The bad cases are:
 The constraint change does not move the layout: the flow rebuilt from it
 gives release 1.5's DEF and GDS of both levels, byte for byte (Section 7).
 
-@SHIFT@
-
 7. Figures against Release 1.5
 ===============================
 
-@FIGURES@
+Every figure of both levels' sign-off reports equals release 1.5's but
+those in the following table (both ``report.json`` files compared key by
+key). The layout, the power and every slack of the functional mode are
+unchanged, so power is within 1% of release 1.5's, in fact equal.
+
+================================================ ================ ================ ======================================
+Figure                                           Release 1.5      Release 1.6      Why it moved
+================================================ ================ ================ ======================================
+Top verdict                                      OPEN             PASS             mutant score at the bar
+Top mutants, drawn / control                     25/30, 19/20     26/30, 19/20     seam margin step (mutant 7)
+Coverage, partition lines / branches             99.31 / 91.42%   99.55 / 97.06%   exclusions of unreachable holds
+Coverage, top lines / branches                   98.93 / 93.44%   99.01 / 96.50%   exclusions of unreachable holds
+Runs' simulation time, partition / top           58.2 / 58.7 s    75.9 / 75.1 s    chained scenarios, seam step, load
+Top timed endpoints                              30,361           30,398           spare word flops timed in shift
+Top ``scan_clk`` mean arrival, slow (shift)      5.17737 ns       5.17757 ns       16 more flops in the mean
+Top port skew                                    0.27796 ns       0.27776 ns       as above
+Flat shift setup, slow                           +14.617 ns       +14.619 ns       budgets count from the mean arrival
+Flat shift hold, fast                            +0.043 ns        +0.039 ns        as above (``scan_in[9]`` to
+                                                                                   ``u_cfg_rx.head_addr[3]``)
+Flat shift, register clock pins clocked          not counted      15,561 of 15,787 new count; the rest are spare flops
+Hand-off read-back, top in shift                 FAIL (3 corners) pass             ``cfg_valid`` no longer held
+================================================ ================ ================ ======================================
+
+Unchanged, as read in this run: power 12.07 mW a partition and 92.69 mW at
+the top with its partitions (an estimate, as the partitions count at their
+own figure), against targets of 14.69 and 109.88 mW; top func setup and
+hold +1.431 / +0.056 ns; top shift +9.396 / +0.056 ns; partition +1.815 /
++0.073 ns and shift +18.172 / +0.073 ns; flat func +1.227 / +0.051 ns with
+123 gate enables at +2.136 / +0.323 ns; ``core_clk`` insertion and skew
+3.862 / 0.310 ns; IR drop 0.052% and 0.096%; 768 cycles a row; die areas,
+spare islands and chains as at release 1.5. The top's ``scan_en`` check
+reads +14.755 / +0.385 ns flat (release 1.5: +14.754 / +0.388 ns), since
+its budget also counts from the mean arrival.
 
 8. Seed Regression
 ==================
@@ -279,14 +332,80 @@ seed 3079 at release 1.5, so it still has no margin over every seed.
 9. Hand-off and Integration Notes
 =================================
 
-@HANDOFF@
+``make handoff`` wrote both sets and read each back in a fresh timer
+session per mode and corner. Every session passes, the top's shift
+sessions among them, and no flop or gate is unclocked in any (the top in
+shift: 6,595 clocked registers, 98 spare flops unclocked). Release 1.5's
+top failed all three shift sessions. ``handoff-shift-1.5-bad``, part of
+``make handoff``, read the same set with release 1.5's shift constraints
+and refused it::
+
+   FAIL unclocked: u_cfg_rx.u_spare_clock_gate.u_gate/GCLK
+   handoff-shift-1.5-bad: the reader refused release 1.5's shift constraints (16 spare word flops unclocked)
+
+The read-back's summary is given below.
+
+.. code-block:: text
+
+   level      mode   corner   setup_ns    hold_ns  result
+   bis_view   func   slow       1.443      0.187  pass
+   bis_view   func   typ        3.093      0.113  pass
+   bis_view   func   fast       3.555      0.052  pass
+   bis_view   shift  slow      18.148      0.187  pass
+   bis_view   shift  typ       18.438      0.113  pass
+   bis_view   shift  fast      18.595      0.052  pass
+   odell_bis  func   slow       1.227      0.144  pass
+   odell_bis  func   typ        3.029      0.095  pass
+   odell_bis  func   fast       3.893      0.051  pass
+   odell_bis  shift  slow       9.303      0.090  pass
+   odell_bis  shift  typ       11.941      0.076  pass
+   odell_bis  shift  fast      13.394      0.040  pass
+   bis_view   views  all            -          -  pass
+   odell_bis  views  all            -          -  pass
+
+The Integration Notes now give this release's figures wholly, as ``make
+integration-figures`` read them from the release build after ``make
+top-decks`` and ``make integration-clocks`` had run there: the hand-off
+sets, the partition's view arcs, the top's DRC, the kit's density and
+stricter antenna decks on this release's top GDS, the top's clock trees at
+the fast corner, and the ``strip_clk`` delay.
 
 10. Continuous Integration
 ==========================
 
-@CI@
+``make ci`` runs its independent steps four at a time (``CI_JOBS``,
+``make -j 4 --output-sync=target``), each with its own threads pinned, and
+each sign-off function run is a step of its own. No check was dropped; the
+chained runs' bad cases, ``make mutants-bad``, the proofs of the mutants and
+the new bad cases of flat timing, the read-back and the ``strip_clk``
+figure were added. Two rules that worked only in order were mended on the
+way: the partition's insertion files and ``spares-bad``'s DEF now have
+rules of their own.
+
+On a clean clone of ``ea4eb50`` with an empty HOME, ``.ci/run`` passed in
+19 min 3 s (``ci: every step passed``), sharing the machine with the
+release run's partition sign-off. Release 1.5's CI took 24 min 19 s on
+this machine and 23 min 13 s on the CI host.
 
 11. Not Run and Open
 ====================
 
-@OPEN@
+The following were not run, or stay open.
+
+* The aims of 29 of 30 and 20 of 20 mutants at the top are not met
+  (Section 4). The score sits at sign-off's bar of 26 with no margin.
+* The proofs of mutants 6, 16, 24 and 100 take ``scan_mode`` at 0, and the
+  spare word proof models ``cfg_rx`` and its synchronizers alone.
+* 22 gates never hold live in a sign-off run, 14 unreachable holds stay
+  counted as uncovered, and one reachable branch of ``row_out`` lost its
+  coverage with the gates (Section 5).
+* The first fall of ``rst_n`` at 1 ns does not reach the design in any
+  run's simulation, which starts from its power-up state; only a chained
+  scenario starts 2 ps after its reset for that reason.
+* The twelve runs take about 75 s together, over sign-off's note of 40 s.
+* No test generator was run. The top's density stays under the kit's
+  minimum until the chip assembly adds fill.
+* ``gate-duty`` and ``integration-figures`` run outside CI, since they need
+  a run or a release build; their bad cases ran once each
+  (``gate-duty-bad``, ``integration-figures-bad``), and
+  ``integration-clocks-bad`` runs in ``make checks-bad``.

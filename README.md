@@ -21,18 +21,17 @@ their outputs in yellow. The partition's own picture is
 `doc/odell_bis_patch_1_4.png` show the metal-only patches of releases 1.3
 and 1.4 on their spare cells, drawn at those releases.
 
-**Release 1.5.** Every figure below comes from one clean `make signoff` at
-commit `1816b75` (run record "Release 1.5"), unless the row names another
-run. Release 1.5 recovers clock and register power by clock gating, in a
-full-layer respin of both levels: 20 clock gates in each partition beside
-its root gate and 39 at the top, each on its register group's own load
-condition (Odell-BIS Specification, Section 6.1). The workload power falls
-by 30% in the partition and by 28% at the top, both under their targets.
-Each level's synthesis is proved equal to release 1.4's RTL at every output
-and register. The outlines, pins, pin order and partition places are those
-of release 1.4. The partition gives SIGNOFF PASS; the top gives SIGNOFF OPEN,
-with its mutant score of 25 of 30 open, since the draw of mutants follows
-the RTL and the testbench is locked for this release (see Open).
+**Release 1.6.** Every figure below comes from one clean `make signoff` at
+commit `ea4eb50` (run record "Release 1.6"), unless the row names another
+run. Release 1.6 keeps release 1.5's RTL and layout, byte for byte, and
+strengthens what judges them. Sign-off's twelve runs now play all fifteen
+scenarios of the testbench, the seam run catches one more of release 1.5's
+surviving mutants, and four survivors are proved to change no output under
+legal inputs. Every clock gate's duty is measured in every sign-off run.
+The shift constraints hold no port that reaches a clock gate enable, so
+every flop is timed in shift, and flat timing and the hand-off read-back
+fail on any unclocked flop or gate. Both levels give SIGNOFF PASS, with
+`signoff/pending` empty.
 
 ## Releases
 
@@ -47,6 +46,7 @@ travel with the main branch. The releases are given in the following table.
 | 1.3 | `8c3df5e` | "Release 1.3" | first resynchronisation after `rst_n` (Interface Section 8) by a metal-only ECO of release 1.2's top on its spare cells; run `resetupper` |
 | 1.4 | `ee9c630` | "Release 1.4", "Seed Regression of Release 1.4" | seed regression with every failure traced and fixed at its cause; strobe during `rst_n` not captured (Interface Section 2) by a metal-only ECO of release 1.3's top on one spare; run `strobereset` |
 | 1.5 | `1816b75` | "Release 1.5", "Power of Release 1.4", "Layout Try for Release 1.5" | clock gating at both levels in a full-layer respin with release 1.4's outlines and pins; proofs against release 1.4's RTL; tie cells within each island, lockup latches on the scan clock tree, a `scan_en` tree with its shift timing; the top's mutant score open |
+| 1.6 | `ea4eb50` | "Release 1.6", "Surviving Mutants of the Top", "Clock Gate Duty over Sign-off" | release 1.5's layout judged anew: fifteen scenarios in sign-off's twelve runs, a test or a proof for each surviving mutant, every clock gate's duty, every flop timed in shift; both levels SIGNOFF PASS |
 
 A release is built from its commit in a work tree of its own, with its
 `build/` linked to an empty folder, by `make signoff` there. For release 1.1:
@@ -58,8 +58,8 @@ make -C ../odell-bis-1.1 signoff
 ```
 
 Release 1.0 is built the same way from `6b0bc20`, release 1.2 from
-`c321fc2`, release 1.3 from `8c3df5e`, release 1.4 from `ee9c630` and
-release 1.5 from its commit in the table. `make release-1.4` builds release
+`c321fc2`, release 1.3 from `8c3df5e`, release 1.4 from `ee9c630`, and
+releases 1.5 and 1.6 from their commits in the table. `make release-1.4` builds release
 1.4's routed top from `ee9c630` and checks its checksum. Release 1.1's make builds release 1.0's routed top from `6b0bc20` by
 itself before its ECO, release 1.3's builds release 1.2's from `c321fc2`,
 and release 1.4's builds release 1.3's from `8c3df5e`, which in turn builds
@@ -80,21 +80,21 @@ their inputs changes, as the flow's stages do.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, `bis_view` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bar 30 | clean sign-off |
-| Sign-off, `odell_bis` | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, `mutants` open; the release bar fails on it alone | clean sign-off |
-| Power at the workload, `bis_view` | at most 14.69 mW (15% below release 1.4) | 12.07 mW (17.28 mW at release 1.4) | clean sign-off |
-| Power at the workload, `odell_bis` | at most 109.88 mW (15% below release 1.4) | 92.69 mW with the partitions' own figures, an estimate (129.27 mW at release 1.4) | clean sign-off |
+| Sign-off, `odell_bis` | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bar @TOPBAR@ | clean sign-off |
+| Power at the workload, `bis_view` | at most 14.69 mW (15% below release 1.4) | 12.07 mW, as at release 1.5 (17.28 mW at release 1.4) | clean sign-off |
+| Power at the workload, `odell_bis` | at most 109.88 mW (15% below release 1.4) | 92.69 mW with the partitions' own figures, an estimate, as at release 1.5 (129.27 mW at release 1.4) | clean sign-off |
 | Function against release 1.4 | equal at every output and register | both levels' synthesis proved equal to release 1.4's RTL; a copy with one gate enable inverted is found unequal | `make equiv-1.4`, `make equiv-1.4-bad` |
 | Outlines, pins, pin order, partition places | release 1.4's | equal | `make check-views` |
-| Bench over seeds | every run passes on every seed | 3,244 runs of seeds 3000 to 3199 and the named cases, 0 failed | `make seeds` at `1816b75` |
-| First row after `rst_n`, encoder in the upper half | at most 4 rows past the first captured strobe's row (Interface Section 8) | 1 row (`resetupper`, Makefile's seed); at most 4 over seeds 3000 to 3199 (seed 3079) | `make bench`, `make seeds` |
+| Bench over seeds | every run passes on every seed | 3,244 runs of seeds 4000 to 4199 and the named cases, 0 failed | `make seeds` at `ea4eb50` |
+| First row after `rst_n`, encoder in the upper half | at most 4 rows past the first captured strobe's row (Interface Section 8) | 1 row (`resetupper`, Makefile's seed); at most 4 over seeds 4000 to 4199 (seeds 4009, 4132, 4145, 4158) | `make bench`, `make seeds` |
 | Setup / hold, `bis_view`, func | not negative | +1.815 / +0.073 ns | clean sign-off |
 | Setup / hold, `bis_view`, shift | not negative | +18.172 / +0.073 ns | clean sign-off |
 | Setup / hold, `odell_bis`, func | not negative | +1.431 / +0.056 ns (estimate: partition timing views) | clean sign-off |
 | Setup / hold, `odell_bis`, shift | not negative | +9.396 / +0.056 ns (estimate: partition timing views) | clean sign-off |
 | Flat setup / hold, both levels, func | not negative | +1.227 / +0.051 ns | clean sign-off, `make checks` |
-| Flat setup / hold, both levels, shift | not negative | +14.617 / +0.043 ns (port bounds +9.303 ns) | clean sign-off, `make checks` |
+| Flat setup / hold, both levels, shift | not negative, every flop clocked | +14.619 / +0.039 ns (port bounds +9.303 ns); 15,561 of 15,787 register clock pins clocked, the rest spare flops | clean sign-off, `make checks` |
 | Clock gate enables, flat, func | not negative | 123 gates, setup +2.136 ns (slow), hold +0.323 ns (fast) | clean sign-off, `make checks` |
-| `scan_en` at every `SCE` pin, shift | not negative | +14.754 / +0.388 ns at the top flat, +0.142 ns hold in the partition | clean sign-off, `make checks` |
+| `scan_en` at every `SCE` pin, shift | not negative | +14.755 / +0.385 ns at the top flat, +0.142 ns hold in the partition | clean sign-off, `make checks` |
 | Recovery / removal, every reset pin, flat | not negative | +2.253 / +0.213 ns, 15,773 pins | clean sign-off, `make checks` |
 | Reset release within one synchronizer cycle | within the cycle | at most 5.824 of 8.680 ns | clean sign-off, `make checks` |
 | `core_clk` insertion / skew, flat | 5.1 / 0.7 ns | 3.862 / 0.310 ns | clean sign-off, `make checks` |
@@ -111,17 +111,21 @@ their inputs changes, as the flow's stages do.
 | Scan chains | ten, longest at most 3% over the mean, every flop but the spares | 1,553 or 1,555 flops, +0.10%; 1,555 shift cycles, 62.20 us a pattern at 25 MHz | clean sign-off, `make checks` |
 | Throughput | at most 768 core cycles a row | 768 (workload run) | clean sign-off |
 | Clock stop and restart | 4 stops of each clock, other views exact, rejoin within 2 rows | 20 stops, 58 rows checked against the model, each view's first row at most 2 rows after the first certain one, as at release 1.4 | sign-off's run `restart` in the clean sign-off |
-| Coverage, lines / branches | 90% / 90% | 98.93% / 93.44% top, 99.31% / 91.42% partition | clean sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | 25 of 30 and 19 of 20 top (open), 30 of 30 and 20 of 20 partition | clean sign-off |
+| Coverage, lines / branches | 90% / 90%, and not below release 1.5 | 99.01% / 96.50% top, 99.55% / 97.06% partition, with 20 and 14 exclusions of unreachable gated holds | clean sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control; aim 29 of 30 and 20 of 20 at the top | 26 of 30 and 19 of 20 top, with 6, 16, 24 and 100 proved unobservable and 33 open; 30 of 30 and 20 of 20 partition | clean sign-off, `make formal-mutants` |
+| Scenarios in sign-off's runs | all fifteen in twelve runs | all fifteen; `stopreset`, `resetupper` and `strobereset` play after `backpressure`, `waitstop` and `drift` | clean sign-off |
+| Clock gates loading in sign-off's runs | all 123 | 122; `cfg_rx`'s spare word gate is proved never to load under legal inputs | `make gate-duty` at `9c43d79` |
+| Hand-off read-back, both levels, both modes | every session passes, no unclocked flop | every session passes; the top's set with release 1.5's shift constraints is refused for its 16 spare word flops | `make handoff` in the release clone |
+| CI | about 20 min | 19 min 3 s on a clean clone, beside the release run | `.ci/run` at `ea4eb50` |
 
 The top's slack from sign-off rests on the partition's timing views, so it
 is an estimate. Flat timing of both netlists confirms it; the flat worst
-hold in shift, +0.043 ns, is a scan input into a top flop at the fast
+hold in shift, +0.039 ns, is a scan input into a top flop at the fast
 corner. Sign-off reads the flow
 platform's cell Liberty, the flow and the checks the kit's, which explains
 the rest of the difference (run record "Clean Sign-off of Both Levels",
-Section 5). Every figure is compared with release 1.4's, and the moves are
-explained, in run record "Release 1.5", Section 7.
+Section 5). Every figure is compared with release 1.5's, and the moves are
+explained, in run record "Release 1.6", Section 7.
 
 The placed total is 33% over the stated size because the top needs about
 three times its planned 13,000 cells, while a partition needs fewer than its
@@ -131,12 +135,39 @@ nearest the stated size; nothing was added or removed to reach a number.
 
 ## Closed
 
+- Release 1.6, release 1.5's RTL and layout signed off in one clean run:
+  `make signoff` from a fresh clone at `ea4eb50`, SIGNOFF PASS at both
+  levels with `signoff/pending` empty; every check in `scripts/` passes;
+  the release bars of both levels pass; `make handoff` writes both sets and
+  reads them back in both modes; the GDS and DEF of both levels equal
+  release 1.5's.
+- All fifteen scenarios of the testbench play inside sign-off's twelve runs
+  (`+then=RUN +then_seed=N`), each with its own checks, bounds and verdict,
+  and the chained runs fail on release 1.2's and 1.3's RTL by the added
+  scenario alone (in CI). The workload run is unchanged.
+- Each surviving mutant of release 1.5's top has an answer: mutant 7 fails
+  the seam run (`make mutants-bad`, in CI), and mutants 6, 16, 24 and 100
+  are proved to change no output under legal inputs, each on its patched
+  copy (`make formal-mutants`, in CI); mutant 33 stays open (see Open).
+- Every clock gate's duty in every sign-off run is measured (`make
+  gate-duty`, `runs/gate_duty.tsv`); every gate but `cfg_rx`'s spare word
+  gate loads, and the gates that never hold live have their reasons (run
+  record "Clock Gate Duty over Sign-off"). The unreachable holds of gated
+  registers take sign-off coverage exclusions with their reasons, and
+  coverage is above release 1.5's at both levels.
+- Every flop is timed in shift: the shift constraints hold no port that
+  reaches a clock gate enable, each constant has its reason, and sign-off's
+  shift timing now clocks `cfg_rx`'s 16 spare word flops, which it did not
+  at release 1.5 (run record "Release 1.6", Section 6). Flat timing and the
+  hand-off read-back fail on an unclocked flop or gate, with bad cases in
+  `make checks-bad` and in `make handoff` (release 1.5's constraints).
+- CI runs its independent steps four at a time and passed in 19 min 3 s on
+  a clean clone (release 1.5: 24 min 19 s).
+- The Integration Notes give release 1.6's figures wholly, read by `make
+  integration-figures` from the release build.
 - Release 1.5, both levels laid out again with clock gates and signed off
-  in one clean run: `make signoff` from a fresh clone at `1816b75`, SIGNOFF
-  PASS for `bis_view` and SIGNOFF OPEN for `odell_bis`, whose one open item
-  is the mutant score (see Open); every check in `scripts/` passes; the
-  partition's release bar passes (30 checks), and `make handoff` writes
-  both sets and reads them back, the top's shift set aside (see Open).
+  in one clean run at `1816b75`: SIGNOFF PASS for `bis_view` and SIGNOFF
+  OPEN for `odell_bis` on its mutant score, closed at release 1.6.
 - Clock gating at both levels (Odell-BIS Specification, Section 6.1): 20
   gates in the partition beside its root gate and 39 at the top, each on
   its register group's own load condition with `scan_en` as test enable.
