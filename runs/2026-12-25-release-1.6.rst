@@ -40,10 +40,11 @@ Command                                              Time          Verdict
 - top sign-off, DRC 5,499 s                                        ``SIGNOFF PASS odell_bis: 30 passed``
 - ``make checks``                                    about 15 min  every check passes
 ``signoff run signoff/bis_view.toml --release``      8 min 15 s    ``SIGNOFF PASS bis_view: 30 passed``
-``signoff run signoff/odell_bis.toml --release``     @TOPBARTIME@  @TOPBAR@
+``signoff run signoff/odell_bis.toml --release``     18 min 44 s   ``SIGNOFF PASS odell_bis: 31 passed``
 ``make handoff``                                     6 min 26 s    both sets written, every read-back passes
 ``make integration-clocks``                          3 min 41 s    every run passes
-``make top-decks``                                   @DECKSTIME@   @DECKS@
+``make top-decks``                                   28 min 37 s   stricter antenna 0 markers (31 rules); density
+                                                                   132 markers in 13 of 20 rules (no fill)
 ``make seeds SEEDS=4000-4199 SEEDS_JOBS=6``          47 min 46 s   3,244 runs, 0 failed
 ==================================================== ============= ==================================================
 

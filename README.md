@@ -80,7 +80,7 @@ their inputs changes, as the flow's stages do.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, `bis_view` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bar 30 | clean sign-off |
-| Sign-off, `odell_bis` | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bar @TOPBAR@ | clean sign-off |
+| Sign-off, `odell_bis` | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bar 31 | clean sign-off |
 | Power at the workload, `bis_view` | at most 14.69 mW (15% below release 1.4) | 12.07 mW, as at release 1.5 (17.28 mW at release 1.4) | clean sign-off |
 | Power at the workload, `odell_bis` | at most 109.88 mW (15% below release 1.4) | 92.69 mW with the partitions' own figures, an estimate, as at release 1.5 (129.27 mW at release 1.4) | clean sign-off |
 | Function against release 1.4 | equal at every output and register | both levels' synthesis proved equal to release 1.4's RTL; a copy with one gate enable inverted is found unequal | `make equiv-1.4`, `make equiv-1.4-bad` |
@@ -330,10 +330,10 @@ nearest the stated size; nothing was added or removed to reach a number.
   differences, the interpolation stages), so they cannot be gated on their
   own conditions (run record "Power of Release 1.4", Section 5).
 - The top's density: the kit's density deck finds Activ and Metal1 to
-  TopMetal2 under their minimum densities (132 markers on release 1.4's
-  GDS), because the GDS holds no fill. Fill is left to the chip assembly.
-  Neither the density deck nor the stricter antenna deck (`make top-decks`)
-  was run on release 1.5's GDS.
+  TopMetal2 under their minimum densities (132 markers in 13 of 20 rules on
+  release 1.6's GDS, `make top-decks` in the release clone), because the GDS
+  holds no fill. Fill is left to the chip assembly. The stricter antenna
+  deck finds no marker.
 - No test generator was run, so the stuck-at coverage of the chains is not
   known.
 - A dry run (`make -n`) of `make eco`, or of a target that needs it, still
