@@ -102,22 +102,22 @@ pass criteria and the bounds of its standalone run. Any scenario's errors
 fail the run (``BENCH FAIL scenario``). The workload run is unchanged. The
 runs are given in the following table.
 
-=== ================================================================= ==============================
-No. Sign-off plusargs                                                 Scenarios
-=== ================================================================= ==============================
-1   ``+test=workload +seed=1``                                        workload
-2   ``+test=restart +seed=3``                                         restart
-3   ``+test=waitstop +seed=9 +then=resetupper +then_seed=17``         waitstop, then resetupper
-4   ``+test=offsets +seed=10``                                        offsets
+=== =================================================================== ==============================
+No. Sign-off plusargs                                                   Scenarios
+=== =================================================================== ==============================
+1   ``+test=workload +seed=1``                                          workload
+2   ``+test=restart +seed=3``                                           restart
+3   ``+test=waitstop +seed=9 +then=resetupper +then_seed=17``           waitstop, then resetupper
+4   ``+test=offsets +seed=10``                                          offsets
 5   ``+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+11`` resets
-6   ``+test=crossing +seed=5``                                        crossing
-7   ``+test=config +seed=6``                                          config
-8   ``+test=seam +seed=7``                                            seam
-9   ``+test=backpressure +seed=8 +then=stopreset +then_seed=12``      backpressure, then stopreset
-10  ``+test=capturereset +seed=14``                                   capturereset, for capture too
-11  ``+test=rowwrap +seed=15``                                        rowwrap
-12  ``+test=drift +seed=16 +then=strobereset +then_seed=18``          drift, then strobereset
-=== ================================================================= ==============================
+6   ``+test=crossing +seed=5``                                          crossing
+7   ``+test=config +seed=6``                                            config
+8   ``+test=seam +seed=7``                                              seam
+9   ``+test=backpressure +seed=8 +then=stopreset +then_seed=12``        backpressure, then stopreset
+10  ``+test=capturereset +seed=14``                                     capturereset, for capture too
+11  ``+test=rowwrap +seed=15``                                          rowwrap
+12  ``+test=drift +seed=16 +then=strobereset +then_seed=18``            drift, then strobereset
+=== =================================================================== ==============================
 
 Each host passes on the old RTL by itself, so the chained runs' bad cases
 fail by the added scenario alone: ``make waitstop-resetupper-bad`` on
