@@ -48,6 +48,21 @@ Command                                              Time          Verdict
 ``make seeds SEEDS=4000-4199 SEEDS_JOBS=6``          47 min 46 s   3,244 runs, 0 failed
 ==================================================== ============= ==================================================
 
+The top's sign-off ended as follows (excerpt of its log, checks in the
+order they finished)::
+
+   PASS  bench        21 of 21 items passed, 186 s
+   PASS  slack        48 of 48 items passed, 210 s
+   PASS  coverage     23 of 23 items passed, 308 s
+   PASS  sdc          26 of 26 items passed, 482 s
+   PASS  constrained  19 of 19 items passed, 482 s
+   PASS  gatesim      24 of 24 items passed, 686 s
+   PASS  power        8 of 8 items passed, 784 s
+   PASS  mutants      2 of 2 items passed, 1198 s
+   PASS  lvs          12 of 12 items passed, 1350 s
+   PASS  drc          3 of 3 items passed, 5499 s
+   SIGNOFF PASS odell_bis: 30 passed; not applicable: frozen, rebuilt, faults, record
+
 ``signoff/pending`` is empty, and the top's verdict moves from SIGNOFF
 OPEN at release 1.5 to SIGNOFF PASS. The handoff, decks and clock runs
 went beside the release bars, which ran one at a time. The layout of both
