@@ -17,14 +17,14 @@ the Odell-BIS Interface Specification, and the architecture is that of the
 Odell-BIS Specification.
 
 The two blocks are given in the following table, with the verdicts of
-the whole sign-off and of the release bar that ran on the build of release
-1.5 (run record "Release 1.5").
+the whole sign-off and of the release bar that ran on the release build of
+release 1.6 (run record "Release 1.6").
 
 ============= ==================== ===================== ============================ ============================
 Block         Placed in            Die (um)              Whole sign-off               Release bar
 ============= ==================== ===================== ============================ ============================
-``odell_bis`` the chip             4,134.24 x 1,338.12   SIGNOFF OPEN, 29 checks      SIGNOFF FAIL, 30 checks
-                                                         pass, ``mutants`` open       pass, ``mutants`` fails
+``odell_bis`` the chip             4,134.24 x 1,338.12   SIGNOFF PASS, 30 checks      SIGNOFF PASS, 31 checks
+                                                         pass                         pass
 ``bis_view``  ``odell_bis``, 4 x   999.84 x 767.34       SIGNOFF PASS, 29 checks      SIGNOFF PASS, 30 checks
                                                          pass                         pass
 ============= ==================== ===================== ============================ ============================
@@ -32,17 +32,14 @@ Block         Placed in            Die (um)              Whole sign-off         
 Every figure of these notes that a build holds is printed by ``make
 integration-figures``, which names the report that each figure was read
 from (Section 11). The figures given here are those that it printed on the
-release build of release 1.5, the build of run record "Release 1.5", with
-hand-off manifests naming commit 1816b75. ``make top-decks`` and ``make
-integration-clocks``, which that build lacked, were run on its top GDS and
-routed views in a build of their own, and the command read their results
-from there. Release 1.6 (commit XXXXXXX) keeps the RTL and the layout of
-release 1.5 and changes only the testbench and the shift constraints. Its
-release run prints the figures again on its own build, and the run named
-here then becomes "``make integration-figures`` on the release build of
-release 1.6, commit XXXXXXX". The supply is 1.2 V nominal, and the corners
-are those of sign-off: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-fast (1.32 V, -40 C).
+release build of release 1.6, commit ea4eb50, the build of run record
+"Release 1.6", after ``make top-decks`` and ``make integration-clocks`` had
+run in the same build. Its hand-off manifests name commit ea4eb50. Release
+1.6 keeps the RTL and the layout of release 1.5, byte for byte, and changes
+the testbench, the project's checks and the shift constraints, which no
+longer hold an input that reaches a clock gate enable (Section 3.2). The
+supply is 1.2 V nominal, and the corners are those of sign-off: slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 Releases 1.0 and 1.1 share the layout of commit 0d1e4d4, which release 1.1
 changed only by an ECO of the top. Release 1.2 lays both levels out again
@@ -368,7 +365,7 @@ table.
 ============= ============ ===== ============= ================ =============
 Level         Clock        Mode  Slow (ns)     Typical (ns)     Fast (ns)
 ============= ============ ===== ============= ================ =============
-``odell_bis`` ``scan_clk`` shift 5.177         3.193            2.079
+``odell_bis`` ``scan_clk`` shift 5.178         3.193            2.079
 ``bis_view``  ``core_clk`` func  2.312         1.451            0.966
 ``bis_view``  ``scan_clk`` shift 2.226         1.374            0.896
 ============= ============ ===== ============= ================ =============
@@ -398,7 +395,7 @@ Level         Mode  Corner           Reference register
 ============= ===== ================ =================================================
 
 Referred to the ``scan_clk`` pin, the top's shift budgets therefore let
-``scan_in`` change no earlier than 5.177 ns (slow corner) and no later than
+``scan_in`` change no earlier than 5.178 ns (slow corner) and no later than
 18.079 ns (fast corner) after the edge. ``scan_en`` keeps a window of its
 own (Section 8.2).
 
@@ -407,10 +404,8 @@ own (Section 8.2).
 
 The budgets of the top's ports in the functional mode are given in the
 following table, as the stand-alone constraints of the hand-off set give
-them (Section 12.2). Release 1.6 changes the shift constraints of the
-project, so the shift budgets below are printed again from its own set. A
-path bound is a ``set_max_delay`` with no hold check,
-and in the functional mode it ignores clock latency.
+them (Section 12.2). A path bound is a ``set_max_delay`` with no hold
+check, and in the functional mode it ignores clock latency.
 
 ===== ========================================== ============ ============ ==========================================
 Dir   Ports                                      Max (ns)     Min (ns)     Counts from
@@ -438,15 +433,21 @@ same set.
 Dir   Ports                                      Max (ns)     Min (ns)     Counts from
 ===== ========================================== ============ ============ ==========================================
 in    ``scan_in[9:0]``, ``rst_n``,               16.0         0.0          mean ``scan_clk`` arrival (Section 3.1)
-      ``host_rst_n``
+      ``host_rst_n``, ``cfg_valid``,
+      ``strip_ready``
 out   ``scan_out[9:0]``                          16.0         0.0          mean ``scan_clk`` arrival (Section 3.1)
 out   ``strip_data[31:0]``, ``strip_valid``,     16.0 bound   none         ``scan_clk`` edge at its pin
       ``cfg_ready``
 in    ``scan_mode``, ``scan_en``                 held at 1    held at 1    not timed
 in    ``camV_clk``, ``camV_pix``, ``camV_lval``, held at 0    held at 0    not timed
-      ``enc_pos``, ``enc_strobe``, ``cfg_data``,
-      ``cfg_valid``, ``strip_ready``
+      ``enc_pos``, ``enc_strobe``, ``cfg_data``
 ===== ========================================== ============ ============ ==========================================
+
+``cfg_valid`` and ``strip_ready`` reach the enables of the spare word gate
+of ``u_cfg_rx`` and the prefetch queue gate of ``u_out_fifo``, so in shift
+they take the budget of ``scan_in`` and are never held. A gate whose enable
+is held at 0 passes no clock in the timer, although ``scan_en`` opens it,
+and the registers behind it would go untimed.
 
 In shift ``strip_clk`` forwards ``scan_clk``. Every input is driven by a
 ``sg13g2_buf_4`` and every output drives 20 fF in both modes. Sign-off does
@@ -791,7 +792,9 @@ Specification, Section 2, and Odell-BIS Specification, Sections 6, 7 and 10):
 1. ``scan_mode`` is set to 1 and held for the whole test. Every clock root
    then takes ``scan_clk``, and ``rst_n`` drives every reset pin directly.
 2. ``rst_n`` is held at 1 while the chains shift. The top's shift constraints
-   hold the camera clocks and the functional inputs at 0, and the shift
+   hold the camera clocks and the functional inputs at 0, except
+   ``cfg_valid`` and ``strip_ready``, which are timed as scan inputs
+   (Section 3.2), and the shift
    simulation held only ``scan_mode``, ``scan_en`` and ``rst_n`` while every
    other input switched at random.
 3. With ``scan_en`` at 1, every clock gate is open, ``scan_clk`` runs at up
@@ -823,8 +826,8 @@ Level         Corner SCE pins Setup (ns)              Hold (ns)
 ============= ====== ======== ======================= =======================
 ``bis_view``  slow   2,258    +19.329                 +0.528
 ``bis_view``  fast   2,258    +21.431                 +0.142
-``odell_bis`` slow   15,657   +14.754                 +1.217
-``odell_bis`` fast   15,657   +19.527                 +0.388
+``odell_bis`` slow   15,657   +14.755                 +1.219
+``odell_bis`` fast   15,657   +19.524                 +0.385
 ============= ====== ======== ======================= =======================
 
 The top's rows are timed flat with the partitions and count their pins.
@@ -834,10 +837,9 @@ The worst setup at the top, at both corners, is at the root gate of
 the registers, as the check took it from the reference register that it
 chose at each corner. That window referred to the ``scan_clk`` pin is not
 among the figures that ``make integration-figures`` prints, so it is not
-given here. The shift constraints hold
-``cfg_valid`` at 0, which holds the enable of ``u_cfg_rx.u_spare_clock_gate``
-at 0, so the check holds that gate open, as ``scan_en`` does in shift, to
-time the flops behind it.
+given here. The shift constraints hold no input that reaches a clock gate
+enable (Section 3.2). Were a gate's enable held at 0, the check would hold
+that gate open, as ``scan_en`` does in shift, to time the flops behind it.
 
 8.3 Shift Time
 --------------
@@ -913,12 +915,9 @@ what stands in for it.
 ============================================ ==============================================================================
 Item                                         State
 ============================================ ==============================================================================
-Sign-off of both levels                      The partition passes its whole run and its release bar. The top's whole
-                                             run is open and its release bar fails, both on ``mutants`` alone
-                                             (Introduction). Sign-off finds every shift endpoint of the top
-                                             constrained, ``scan_out[0]`` to ``scan_out[7]`` included.
-Top's hand-off constraints in shift          Leave 32 endpoints of ``u_cfg_rx`` and ``u_out_fifo`` unconstrained, so
-                                             the read-back of the top's set fails in shift (Section 12.4).
+Sign-off of both levels                      Both levels pass their whole run and their release bar (Introduction).
+                                             Sign-off finds every shift endpoint of the top constrained,
+                                             ``scan_out[0]`` to ``scan_out[7]`` included.
 Partition timing views                       Carry the arcs of both modes, ``scan_clk`` to ``scan_out``, and setup and
                                              hold of ``scan_in`` and ``scan_en`` against ``scan_clk``. They are written
                                              one corner a session from the partition's abstract constraints, which
@@ -970,10 +969,10 @@ Mode  Check Corner Sign-off of the top (ns)     Flat timing (ns)
 func  setup slow   +1.431                       +1.227 (top)
 func  hold  fast   +0.056                       +0.051 (top, SRAM input)
 shift setup slow   +9.396                       +9.303 (port bounds),
-                                                +14.617 (``scan_clk``, ``rst_n``
+                                                +14.619 (``scan_clk``, ``rst_n``
                                                 to a partition's clock gate
                                                 enable)
-shift hold  fast   +0.056                       +0.043 (top, ``scan_in[9]``)
+shift hold  fast   +0.056                       +0.039 (top, ``scan_in[9]``)
 ===== ===== ====== ============================ ==================================
 
 Sign-off's worst setup path of the functional mode is a read of strip bank 2
@@ -1008,39 +1007,39 @@ partitions and the top's SRAMs as black boxes, and the partition's own
 whole run checks the partition's GDS. The decks of the top's whole run are
 given in the following table, from the report databases in sign-off's DRC
 folder of the top. Each deck ran as a KLayout run of its own, several side
-by side, so their run times add up to more than the check's 5,391 s.
+by side, so their run times add up to more than the check's 5,499 s.
 
 =================================== ====== ======= ============
 Deck                                Rules  Markers Run time (s)
 =================================== ====== ======= ============
-``front``, front-end layer tables   41     0       458
-``back``, main table                540    0       459
-``wells``, NWell and NBuLay         9      0       220
-``extra0``, the kit's extra rules   179    0       4,642
-``extra1``, the kit's extra rules   1      0       556
-``extra2``, the kit's extra rules   1      0       1,260
-``extra3``, the kit's extra rules   1      0       1,045
-``extra4``, the kit's extra rules   2      0       2,651
-``extra5``, the kit's extra rules   88     0       574
-All, as the check                   862    0       5,391
+``front``, front-end layer tables   41     0       407
+``back``, main table                540    0       401
+``wells``, NWell and NBuLay         9      0       217
+``extra0``, the kit's extra rules   179    0       4,625
+``extra1``, the kit's extra rules   1      0       602
+``extra2``, the kit's extra rules   1      0       1,292
+``extra3``, the kit's extra rules   1      0       1,097
+``extra4``, the kit's extra rules   2      0       2,748
+``extra5``, the kit's extra rules   88     0       602
+All, as the check                   862    0       5,499
 =================================== ====== ======= ============
 
 The top's release bar ran 590 rules without the kit's extra rules, which it
 leaves out for a design of over 10,000 cells, and found no violation in
-1,343 s. Neither run checks density. Sign-off's own antenna check, on the
+1,118 s. Neither run checks density. Sign-off's own antenna check, on the
 routed database, found no net that breaks an antenna rule.
 
 ``make top-decks`` runs the kit's density deck and its antenna deck made
 stricter (a diode counts only on the net that it joins) on the top's GDS,
 which by its checksum is the hand-off set's ``odell_bis.gds``. Both decks
-ran side by side on one thread each. Their results are given in the
+ran side by side on two threads each. Their results are given in the
 following table.
 
 ==================== ====== ======= ============
 Deck                 Rules  Markers Run time (s)
 ==================== ====== ======= ============
-Stricter antenna     31     0       1,930
-Density              20     132     2,584
+Stricter antenna     31     0       1,609
+Density              20     132     1,716
 ==================== ====== ======= ============
 
 The top's GDS holds no fill, so every layer that the density deck checks
@@ -1116,11 +1115,11 @@ part of the current layout uses it. The checks read
 ``build/bis_view/final`` and ``build/odell_bis/final`` by default, and
 ``CHECK_VIEW_FINAL`` and ``CHECK_TOP_FINAL`` name other routed views.
 ``make signoff`` rebuilds every level from a clean checkout. In the whole
-run the top's DRC took 5,391 s, most of it the kit's extra rules, which the
-release bar leaves out at this size, and there it took 1,343 s. The
-partition's DRC took 960 s in its whole run. ``make check-view-arcs`` is
-part of ``make checks``. ``make top-decks`` takes 30 to 45 minutes and
-``make integration-clocks`` a few minutes, so neither is.
+run the top's DRC took 5,499 s, most of it the kit's extra rules, which the
+release bar leaves out at this size, and there it took 1,118 s. The
+partition's DRC took 1,152 s in its whole run. ``make check-view-arcs`` is
+part of ``make checks``. On the release build ``make top-decks`` took
+28 min 37 s and ``make integration-clocks`` 3 min 41 s, so neither is.
 
 11.1 Figures of the Notes
 -------------------------
@@ -1176,25 +1175,19 @@ faulty clock tree case (``tests/cases/clock_tree_bad``), which forwards no
 11.2 Run of These Figures
 -------------------------
 
-The figures of these notes were printed by the following commands. The
-first two ran in a build folder of their own on the views of the release
-build of release 1.5, which holds the results of ``make signoff``, the
-release bars, ``make checks`` and ``make handoff`` from one clone at commit
-1816b75 (run record "Release 1.5"). The decks ran on one thread each.
+The figures of these notes were printed by the following commands, with
+their defaults, in the clone of the release build of release 1.6 at commit
+ea4eb50 (run record "Release 1.6"). The same build holds the results of
+``make signoff``, which ran ``make checks``, of the release bars of both
+levels and of ``make handoff``.
 
 ::
 
-   make top-decks DECKS_THREADS=1 DECKS_GDS=REL15/odell_bis/final/odell_bis.gds
-   make integration-clocks CHECK_VIEW_FINAL=REL15/bis_view/final/bis_view \
-        CHECK_TOP_FINAL=REL15/odell_bis/final/odell_bis
-   make integration-figures INTEGRATION_BUILD=REL15 \
-        INTEGRATION_DECKS=build/checks/decks INTEGRATION_CLOCKS=build/checks/integration_clocks
+   make top-decks
+   make integration-clocks
+   make integration-figures
 
-``REL15`` stands for ``/var/cache/odell_bis/rel15b_build``. For release
-1.6 (commit XXXXXXX) the release run runs ``make top-decks``, ``make
-integration-clocks`` and ``make integration-figures`` in its own build
-after ``make handoff``, and each figure of these notes is replaced from its
-output. The following were not run for these notes:
+The following were not run for these notes:
 
 - ``make scan-wire``, which leaves no report in a build.
 - The spread of ``scan_clk`` over the scan flops in shift, and the delay of
@@ -1258,7 +1251,7 @@ TopMetal2.
 The sets hold exactly these thirteen files and the manifest each, 90 MB for
 the partition and 314 MB for the top. By the checksums of their manifests,
 each GDS and the partition's LEF and three timing views are the files that
-the whole sign-off of their level judged. The manifests name commit 1816b75
+the whole sign-off of their level judged. The manifests name commit ea4eb50
 with a changed work tree, since the ``--record`` run of ``make signoff``
 rewrites the sign-off record before the hand-off runs. The checksums are
 given in the following table, as the manifests give them. The last column
@@ -1292,7 +1285,7 @@ File                            SHA-256                                         
 ``odell_bis_slow.spef``         8641eae89c4987586633c0a3bb43b69a9c8e2137a738fd870c808681fcc17f8a --
 ``odell_bis_typ.spef``          38eb482c802f3b98dc75f329c6fc14caf3c848e966ca5f7c656178a8a7ee6adb --
 ``odell_bis_func.sdc``          4d9a917f165965723b179d43862802724daa0b3c5076750119458434a7cabd9f --
-``odell_bis_shift.sdc``         e73466d5c5dc194f12e304945493a7623f743e81e51f8c9352afcce67300ea2d --
+``odell_bis_shift.sdc``         f8e794a1b4a6f5137ec609c7b511587e4c0d12f7fc4d5175297ee8305e8b431f --
 ``odell_bis_scan_chains.txt``   cc6a1f6cd60391f9770ab424df182be6666a2052a52087819ebc95b360858aef --
 =============================== ================================================================ ===================
 
@@ -1401,6 +1394,9 @@ that matches nothing
 The constraints source a file or call a       ``FAIL read``. The session has no ``source`` while it reads
 procedure of the sign-off command's SDC file  the constraints, and none of those procedures.
 A loaded net has no parasitics                ``FAIL parasitics``
+A flop, latch or clock gate that no clock     ``FAIL unclocked``. Unused spare flops, whose clock is
+reaches                                       tied, and the lockup latches in the functional mode are
+                                              only listed.
 An endpoint that no setup check or path       ``FAIL unconstrained``
 bound times
 Several clocks on a register, a loop, or a    ``FAIL setup``
@@ -1424,6 +1420,19 @@ session refuses the set for that name::
 
    FAIL unmatched: constraints: Warning 366: constraints.sdc line 19, port 'frame_sync' not found.
 
+``make handoff-unclocked-bad`` reads a small set whose shift constraints
+hold a clock gate's enable at 0 (``tests/cases/unclocked_bad``), and passes
+only when the session refuses it with ``FAIL unclocked: data_reg/CLK``.
+``make handoff`` ends with ``handoff-shift-1.5-bad``, which writes the top's
+shift constraints of release 1.5 (commit 1816b75) for the top's set and
+reads them back at the slow corner. Those constraints hold ``cfg_valid`` at
+0, which shuts the spare word gate of ``u_cfg_rx``, and the target passes
+only when the session refuses them for exactly the 16 spare word flops.
+Its last lines on the release build were::
+
+   FAIL unclocked: u_cfg_rx.u_spare_clock_gate.u_gate/GCLK
+   handoff-shift-1.5-bad: the reader refused release 1.5's shift constraints (16 spare word flops unclocked)
+
 The read-back of the sets is given in the following table. The slacks are
 the worst of each session. Those of the top rest on the partition's timing
 views and are estimates.
@@ -1440,21 +1449,15 @@ Level         Mode    Corner   Setup slack (ns) Hold slack (ns)  Result
 ``odell_bis`` func    slow     +1.227           +0.144           pass
 ``odell_bis`` func    typ      +3.029           +0.095           pass
 ``odell_bis`` func    fast     +3.893           +0.051           pass
-``odell_bis`` shift   slow     +9.303           +0.090           FAIL
-``odell_bis`` shift   typ      +11.941          +0.076           FAIL
-``odell_bis`` shift   fast     +13.394          +0.040           FAIL
+``odell_bis`` shift   slow     +9.303           +0.090           pass
+``odell_bis`` shift   typ      +11.941          +0.076           pass
+``odell_bis`` shift   fast     +13.394          +0.040           pass
 ============= ======= ======== ================ ================ ========
 
-The view session of each level passed. The three shift sessions of the top
-fail with ``FAIL unconstrained`` on the same 32 endpoints, 31 of them in
-``u_cfg_rx`` and one in ``u_out_fifo``. These are data and scan data pins
-that neither a setup check nor a path bound times in the
-set's shift constraints, while sign-off, which reads the project's
-constraints, finds every shift endpoint constrained. An integrator must
-not take the top's shift constraints of this set as complete. Release 1.6
-changes the shift constraints, and its read-back decides whether its set
-passes. The sessions' logs are in ``build/handoff/read_back``, with one
-line a session in ``summary.txt``.
+Every session passed, the top's shift sessions and the view session of
+each level included. No endpoint was unconstrained in any, and the unused
+spare flops were the only unclocked ones. The sessions' logs are in
+``build/handoff/read_back``, with one line a session in ``summary.txt``.
 
 12.5 What the Views Leave Out
 -----------------------------
