@@ -400,7 +400,9 @@ rules of their own.
 
 On a clean clone of ``ea4eb50`` with an empty HOME, ``.ci/run`` passed in
 19 min 3 s (``ci: every step passed``), sharing the machine with the
-release run's partition sign-off. Release 1.5's CI took 24 min 19 s on
+release run's partition sign-off. On a clean clone of ``44e3a6e``, which
+adds only records and documents, it passed in 13 min 52 s with the release
+run done. Release 1.5's CI took 24 min 19 s on
 this machine and 23 min 13 s on the CI host.
 
 11. Not Run and Open

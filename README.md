@@ -116,7 +116,7 @@ their inputs changes, as the flow's stages do.
 | Scenarios in sign-off's runs | all fifteen in twelve runs | all fifteen; `stopreset`, `resetupper` and `strobereset` play after `backpressure`, `waitstop` and `drift` | clean sign-off |
 | Clock gates loading in sign-off's runs | all 123 | 122; `cfg_rx`'s spare word gate is proved never to load under legal inputs | `make gate-duty` at `9c43d79` |
 | Hand-off read-back, both levels, both modes | every session passes, no unclocked flop | every session passes; the top's set with release 1.5's shift constraints is refused for its 16 spare word flops | `make handoff` in the release clone |
-| CI | about 20 min | 19 min 3 s on a clean clone, beside the release run | `.ci/run` at `ea4eb50` |
+| CI | about 20 min | 13 min 52 s on a clean clone (19 min 3 s beside the release run) | `.ci/run` at `44e3a6e` and `ea4eb50` |
 
 The top's slack from sign-off rests on the partition's timing views, so it
 is an estimate. Flat timing of both netlists confirms it; the flat worst
@@ -161,8 +161,8 @@ nearest the stated size; nothing was added or removed to reach a number.
   at release 1.5 (run record "Release 1.6", Section 6). Flat timing and the
   hand-off read-back fail on an unclocked flop or gate, with bad cases in
   `make checks-bad` and in `make handoff` (release 1.5's constraints).
-- CI runs its independent steps four at a time and passed in 19 min 3 s on
-  a clean clone (release 1.5: 24 min 19 s).
+- CI runs its independent steps four at a time and passed in 13 min 52 s
+  on a clean clone (release 1.5: 24 min 19 s).
 - The Integration Notes give release 1.6's figures wholly, read by `make
   integration-figures` from the release build.
 - Release 1.5, both levels laid out again with clock gates and signed off
@@ -359,7 +359,7 @@ off. `build/` holds every result and is never committed.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command, which CI runs, four steps at a time (`CI_JOBS`): sign-off groups lock, design, bench, coverage and mutants at both levels, the list of sign-off's runs against `make bench-signoff`, the bench runs `stopreset`, `resetupper` and `strobereset` alone, the seed regression's CI slice (`make seeds-ci`), `resetupper` on release 1.2's RTL and `strobereset` on release 1.3's, alone and inside the sign-off runs that play them, which must fail, the runs that must fail on the top's surviving mutants (`make mutants-bad`), model checks of the crossing wrappers and the proofs of the unobservable mutants, the partition's flow with its equivalence proof, floorplan and early sign-off checks, both levels' synthesis proved against release 1.4's RTL with a bad copy that must fail, and the project's checks on bad inputs | see the run record "Release 1.6" |
+| `make ci` | The test command, which CI runs, four steps at a time (`CI_JOBS`): sign-off groups lock, design, bench, coverage and mutants at both levels, the list of sign-off's runs against `make bench-signoff`, the bench runs `stopreset`, `resetupper` and `strobereset` alone, the seed regression's CI slice (`make seeds-ci`), `resetupper` on release 1.2's RTL and `strobereset` on release 1.3's, alone and inside the sign-off runs that play them, which must fail, the runs that must fail on the top's surviving mutants (`make mutants-bad`), model checks of the crossing wrappers and the proofs of the unobservable mutants, the partition's flow with its equivalence proof, floorplan and early sign-off checks, both levels' synthesis proved against release 1.4's RTL with a bad copy that must fail, and the project's checks on bad inputs | about 14 min |
 | `make signoff` | Both levels from a clean checkout to GDS, each with its whole sign-off, the partition first, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/`) | about 2 h (partition 17 min, top to GDS 4 min, top sign-off 90 min of which DRC 5,391 s, checks 13 min) |
 | `make equiv-1.4` | Both levels' synthesis against release 1.4's RTL, unpacked from `ee9c630`, in two proofs each; `make equiv-1.4-bad` shows the proof failing on a copy with one gate enable inverted at each level | about 5 min |
 | `make eco` | The top's ECO on the routed top of `ECO_START_COMMIT`: the change search, the patch of `ECO_PATCH` mapped onto spares, and one database a step in `build/odell_bis/eco/`, or only the change search when no point changed | about 13 min, 17 min with the start's own build |
