@@ -38,7 +38,7 @@ ci:
 
 ci-steps: ci-function-top ci-function-view bench-signoff-list bench-ci seeds-ci resetupper-bad strobereset-bad \
     waitstop-resetupper-bad drift-strobereset-bad mutants-bad formal formal-bad lib-sim lib-sim-bad view-ci view-abstract \
-    top-early equiv-1.4 equiv-1.4-bad checks-bad
+    top-early equiv-1.4 equiv-1.4-bad checks-bad grade-designs-check grade-designs-check-bad
 
 ci-function: ci-function-top ci-function-view
 
@@ -47,6 +47,36 @@ ci-function-top:
 
 ci-function-view:
 	signoff run signoff/bis_view.toml --only lock,design,bench,coverage,mutants --out build/signoff/bis_view.function
+
+# ==========================================================================
+# Speed grade 138
+# ==========================================================================
+
+# The grade's design descriptions are made from the 115.2 MHz grade's by
+# scripts/grade_design.py. The check fails when a committed one differs
+# from the script's output, and its bad case changes one period in a copy.
+GRADE_DESIGNS     := designs/odell_bis_138.json designs/bis_view_138.json
+GRADE_BENCH_ARGS  := +cam_period_ns=10.850 +host_period_ns=8.333
+GRADE_BAD_DIR     := build/checks/bad/grade_designs
+
+.PHONY: grade-designs grade-designs-check grade-designs-check-bad bench-signoff-list-138
+
+grade-designs:
+	python3 scripts/grade_design.py
+
+grade-designs-check:
+	@python3 scripts/grade_design.py --check
+
+grade-designs-check-bad:
+	@rm -rf $(GRADE_BAD_DIR) && mkdir -p $(GRADE_BAD_DIR)/designs
+	@cp $(GRADE_DESIGNS) $(GRADE_BAD_DIR)/designs/
+	@sed -i '0,/"period_ns": 7.233/s//"period_ns": 7.5/' $(GRADE_BAD_DIR)/designs/odell_bis_138.json
+	@python3 scripts/grade_design.py --check --target $(GRADE_BAD_DIR) > $(GRADE_BAD_DIR)/check.log 2>&1; \
+	$(call check_refused,$@,$(GRADE_BAD_DIR)/check.log,FAIL $(GRADE_BAD_DIR)/designs/odell_bis_138.json differs)
+
+# The bench runs of the grade's designs, which carry the grade's periods.
+bench-signoff-list-138:
+	@$(MAKE) --no-print-directory bench-signoff-list SIGNOFF_DESIGNS="$(GRADE_DESIGNS)" SIGNOFF_EXTRA_ARGS="$(GRADE_BENCH_ARGS)"
 
 # ==========================================================================
 # Sign-off of every level
