@@ -326,6 +326,11 @@ if {$mode eq "shift"} {
   }
 }
 
+# Slack by path class, for a study
+if {[info exists ::env(CHECK_PATHS)] && $::env(CHECK_PATHS) ne ""} {
+  source scripts/path_classes.tcl
+}
+
 if {[llength $unclocked]} {
   puts "FLAT TIMING FAIL: [llength $unclocked] registers or clock gates without a clock in mode $mode at the $corner corner"
   exit 1
