@@ -55,6 +55,10 @@ proc path_class {path} {
   lassign [region $start] launch launch_name
   lassign [region $end] capture capture_name
   set from_sram [expr {[cell_kind [get_cells -of_objects $start]] eq "sram"}]
+
+  # The seam loop runs through the top's seam searches and its seam_loop
+  # (instances u_seam*), from the partitions' outputs back to their warps.
+  set seam [expr {[string match u_seam* [get_full_name $start]] || [string match u_seam* [get_full_name $end]]}]
   if {$launch eq "partition" && $capture eq "partition"} {
     if {$launch_name ne $capture_name} {
       return "Partition to another partition"
@@ -62,12 +66,15 @@ proc path_class {path} {
     return [expr {$from_sram ? "Inside a partition, SRAM read" : "Inside a partition"}]
   }
   if {$launch eq "top" && $capture eq "top"} {
-    return [expr {$from_sram ? "Inside the top, SRAM read" : "Inside the top"}]
+    if {$from_sram} {
+      return "Inside the top, SRAM read"
+    }
+    return [expr {$seam ? "Inside the top, seam loop" : "Inside the top"}]
   }
   if {$launch eq "partition"} {
-    return "Partition to top"
+    return [expr {$seam ? "Partition to top, seam loop" : "Partition to top"}]
   }
-  return "Top to partition"
+  return [expr {$seam ? "Top to partition, seam loop" : "Top to partition"}]
 }
 
 # --------------------------------------------------------------------------
