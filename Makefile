@@ -9,7 +9,7 @@ SHELL     := /bin/bash
 .DELETE_ON_ERROR:
 
 .PHONY: FORCE ci ci-steps ci-function ci-function-top ci-function-view signoff view-ci view-synth view-floorplan view-gpl view-place view-spares view-cts view-route view-equiv \
-        view-early view-picture view-abstract view-signoff check-floorplan check-floorplan-bad
+        view-early view-picture view-abstract view-abstract-138 view-signoff check-floorplan check-floorplan-bad
 
 # ==========================================================================
 # Continuous integration
@@ -372,6 +372,16 @@ view-abstract: $(VIEW_ABSTRACT)
 $(VIEW_DIR)/abstract/bis_view_%.lib: $(VIEW_FINAL)/bis_view.odb flow/common/abstract.tcl constraints/bis_view_abstract.sdc constraints/bis_view_common.sdc
 	@mkdir -p $(@D)
 	ABSTRACT_CORNER=$* $(call pnr_stage,$(VIEW_CONFIG),flow/common/abstract.tcl,$(VIEW_DIR)/logs/abstract_$*.log)
+
+# The partition's timing views at grade 138, written from the grade's
+# abstract constraints for comparison with the 115.2 MHz views
+VIEW_ABSTRACT_138 := $(foreach corner,slow typ fast,$(VIEW_DIR)/abstract_138/bis_view_$(corner).lib)
+
+view-abstract-138: $(VIEW_ABSTRACT_138)
+
+$(VIEW_DIR)/abstract_138/bis_view_%.lib: $(VIEW_FINAL)/bis_view.odb flow/common/abstract.tcl constraints/bis_view_138_abstract.sdc constraints/bis_view_common.sdc
+	@mkdir -p $(@D)
+	ABSTRACT_GRADE=138 ABSTRACT_CORNER=$* $(call pnr_stage,$(VIEW_CONFIG),flow/common/abstract.tcl,$(VIEW_DIR)/logs/abstract_138_$*.log)
 
 $(VIEW_DIR)/abstract/bis_view.lef: $(VIEW_DIR)/abstract/bis_view_slow.lib
 $(foreach corner,slow typ fast,$(VIEW_DIR)/abstract/bis_view_$(corner)_insertion.tcl): \

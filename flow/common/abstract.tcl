@@ -12,11 +12,15 @@ set corner           $::env(ABSTRACT_CORNER)
 set abstract_views   1
 set clock_tree_built 1
 set stage_in         $build_dir/final/$design.odb
-set sdc_files        [list constraints/${design}_abstract.sdc]
+
+# A speed grade (ABSTRACT_GRADE=138) writes views from its own constraints
+# into a folder of its own.
+set grade            [expr {[info exists ::env(ABSTRACT_GRADE)] ? "_$::env(ABSTRACT_GRADE)" : ""}]
+set sdc_files        [list constraints/${design}${grade}_abstract.sdc]
 unset -nocomplain modes
 source flow/common/load.tcl
 
-set abstract_dir $build_dir/abstract
+set abstract_dir $build_dir/abstract$grade
 file mkdir $abstract_dir
 
 read_spef $build_dir/final/${design}_$corner.spef
