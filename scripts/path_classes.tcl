@@ -4,7 +4,8 @@
 
 # Sourced by flat_timing.tcl once its design is loaded. Every endpoint's
 # worst path of each check is put in one class, and the worst setup paths
-# are split into cell and wire delay.
+# are split into cell and wire delay. Beside the table go every endpoint
+# with its class (.tsv) and the five worst paths of each check in full.
 
 set class_file $::env(CHECK_PATHS)
 set worst_count 20
@@ -85,6 +86,7 @@ proc path_class {path} {
 # early ones. Each endpoint counts once in each check that it has.
 set class_slacks {}
 set class_worst_end {}
+set endpoint_rows {}
 foreach delay {max min} {
   foreach path [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack] {
     set slack [get_property $path slack]
@@ -97,6 +99,8 @@ foreach delay {max min} {
     }
     set class [path_class $path]
     dict lappend class_slacks $class|$check $slack
+    lappend endpoint_rows [list $class $check [format %.3f $slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
     if {![dict exists $class_worst_end $class|$check]} {
       dict set class_worst_end $class|$check \
         "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
@@ -196,3 +200,14 @@ close $channel
 set channel [open $class_file]
 puts [read $channel]
 close $channel
+
+# Every endpoint with its class, and the worst paths in full, beside the table
+set root [file rootname $class_file]
+set channel [open $root.tsv w]
+puts $channel [join {class check slack start end} \t]
+foreach row $endpoint_rows {
+  puts $channel [join $row \t]
+}
+close $channel
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout cap slew} -digits 3 > $root.setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {fanout cap slew} -digits 3 > $root.hold.rpt
