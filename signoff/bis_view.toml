@@ -2,7 +2,7 @@
 # bis_view.toml -- sign-off configuration of the view partition
 # ==========================================================================
 
-include = ["signoff/bis_view.limits.toml", "signoff/bis_view.shared.toml"]
+include = ["signoff/bis_view.limits.toml", "signoff/bis_view.common.toml"]
 design  = "designs/bis_view.json"
 
 [files]

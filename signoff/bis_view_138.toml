@@ -2,7 +2,7 @@
 # bis_view_138.toml -- sign-off configuration of the partition, grade 138
 # ==========================================================================
 
-include = ["signoff/bis_view_138.limits.toml", "signoff/bis_view.shared.toml"]
+include = ["signoff/bis_view_138.limits.toml", "signoff/bis_view.common.toml"]
 design  = "designs/bis_view_138.json"
 
 # Release 1.6's layout, timed at the grade's clocks

@@ -2,7 +2,7 @@
 # odell_bis.toml -- sign-off configuration of the top level
 # ==========================================================================
 
-include = ["signoff/odell_bis.limits.toml", "signoff/odell_bis.shared.toml"]
+include = ["signoff/odell_bis.limits.toml", "signoff/odell_bis.common.toml"]
 design  = "design.json"
 
 [files]

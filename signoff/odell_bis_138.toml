@@ -2,7 +2,7 @@
 # odell_bis_138.toml -- sign-off configuration of the top level, grade 138
 # ==========================================================================
 
-include = ["signoff/odell_bis_138.limits.toml", "signoff/odell_bis.shared.toml"]
+include = ["signoff/odell_bis_138.limits.toml", "signoff/odell_bis.common.toml"]
 design  = "designs/odell_bis_138.json"
 
 # Release 1.6's layout, timed at the grade's clocks

@@ -1,79 +1,77 @@
 # ==========================================================================
-# bis_view.shared.toml -- partition settings common to both speed grades
+# odell_bis.common.toml -- top-level settings common to both speed grades
 # ==========================================================================
+
+# --------------------------------------------------------------------------
+# Port budgets in shift
+# --------------------------------------------------------------------------
+
+# cfg_valid and strip_ready reach clock gate enables, so shift times them at
+# the scan ports' budget instead of holding them constant.
+[[timing.port]]
+name      = ["cfg_valid", "strip_ready"]
+modes     = ["shift"]
+input_pct = [0.0, 40.0]
 
 # --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# The top's memories, for the bench that tests the partition where it stands
-[[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# --------------------------------------------------------------------------
-# Port budgets of the partition, derived from the top
-# --------------------------------------------------------------------------
-
-# Camera: source-synchronous to cam_clk at the pin, as at the top
-[[timing.port]]
-name     = ["cam_pix*", "cam_lval"]
-modes    = ["func"]
-input_ns = [2.0, 6.5]
-against  = "pin"
-
-# Inputs from top registers, across up to 4 mm of repeated wire
-[[timing.port]]
-name     = ["core_clk_en", "cfg_*", "enc_*", "row_pos*", "row_go", "seam_offset*", "vout_ready", "scan_in*"]
-modes    = ["func"]
-input_ns = [0.3, 3.0]
-
-# Outputs captured by top registers
-[[timing.port]]
-name      = ["row_ready", "row_skip", "vout_*"]
-modes     = ["func"]
-output_ns = [0.0, 3.0]
-
-# Scan shift
-[[timing.port]]
-name       = ["*"]
-modes      = ["shift"]
-input_pct  = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-# Every port, every mode
-[[timing.port]]
-name    = ["*"]
-driver  = "sg13g2_buf_4"
-load_ff = 20.0
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # --------------------------------------------------------------------------
 # Crossings
 # --------------------------------------------------------------------------
 
-# Camera FIFO between cam_clk and the gated core clock
+# Encoder, west edge
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cam_fifo.u_fifo.u_ptr.wr_gray", "u_cam_fifo.u_fifo.u_ptr.rd_gray"]
-reason = "Gray pointers of the camera FIFO, each bit through its own two-flop sync_bit"
+from   = ["enc_strobe"]
+reason = "the encoder strobe is an outside asynchronous pin, taken through a two-flop sync_bit"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cam_fifo.u_fifo.store"]
-reason = "FIFO words are written before the write pointer moves, and the read side selects a word only once the synchronized write pointer shows it"
+from   = ["enc_pos"]
+reason = "enc_pos is held stable from 20 ns before to 40 ns after the strobe, and is captured only on the strobe's synchronized rising edge"
+
+# Activity toggles and FIFO pointers
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_view*.cam_alive", "u_host_ctrl.host_alive",
+  "u_cfg_rx.u_fifo.u_ptr.wr_gray", "u_cfg_rx.u_fifo.u_ptr.rd_gray",
+  "u_out_fifo.u_ptr.wr_gray", "u_out_fifo.u_ptr.rd_gray"]
+reason = "each activity toggle and each Gray pointer bit passes its own two-flop sync_bit into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_rx.u_fifo.store"]
+reason = "configuration words are written before the write pointer moves, and the core side reads a word only once the synchronized write pointer shows it"
 
 # Resets: asserted at once, released through a two-flop reset_sync in each
 # domain
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["rst_n", "core_rst_n", "cam_rst_n"]
-reason = "each reset reaches only the stages of its reset_sync, which release it on their own clock"
+from   = ["rst_n", "host_rst_n", "u_host_ctrl.running"]
+to     = ["u_core_rst_sync.*", "u_toggle_rst_sync.*", "u_host_rst_sync.*", "u_fifo_rst_sync.*",
+  "u_host_ctrl.u_sync_link.*"]
+reason = "rst_n, the link reset and the host stop detector's reset reach only the stages of a reset_sync, which release them on their own clock"
+
+# The partition pins rst_n and cam_rst_n lead only to reset_sync stages
+# inside the partition, which its own sign-off checks.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_n", "u_view_ctrl*.cam_rst_n"]
+to     = ["u_view*.rst_n", "u_view*.cam_rst_n"]
+reason = "each partition releases rst_n and cam_rst_n through its own reset_sync on each clock, checked by the partition's sign-off"
 
 [[crossing]]
 scheme = "other"
@@ -88,7 +86,7 @@ reason = "in scan shift every reset pin takes rst_n through the bypass muxes of 
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from the camera clock tree to the core clock tree"
+reason = "lockup latches where a top scan chain passes from one clock tree to another"
 
 # --------------------------------------------------------------------------
 # Scan
@@ -111,6 +109,8 @@ reason = "scan flops and chains are added after the floorplan"
 # every line of its unit that holds it, so each text here names only the
 # lines in its reason, and a hold whose line text recurs elsewhere in the
 # unit stays counted.
+
+# partition units, as in bis_view.toml
 
 [[coverage.exclude]]
 module = "bis_view"
@@ -176,3 +176,35 @@ reason = "line 380: in SQUARE, u_position_clock_gate opens only at steps 0 and 1
 module = "warp"
 text   = ["end else if (fetch_take) begin"]
 reason = "line 843: u_pick_clock_gate opens only on fetch_take or reset"
+
+# top units
+
+[[coverage.exclude]]
+module = "blend"
+text   = ["if (take) begin"]
+reason = "lines 386 and 433: u_step_clock_gate opens only on row_go_q, take or reset, so past the row_go_q branch take is true, and u_port_clock_gate opens only on take"
+
+[[coverage.exclude]]
+module = "out_fifo"
+text   = ["if (!advance && accept) begin"]
+reason = "line 130: u_spare_clock_gate opens only on !advance && accept, the condition of this if"
+
+[[coverage.exclude]]
+module = "out_fifo"
+text   = ["if (queue_push) begin"]
+reason = "line 169: u_queue_clock_gate opens only on queue_push, the condition of this if"
+
+[[coverage.exclude]]
+module = "row_out"
+text   = ["if (raw_push) begin"]
+reason = "line 372: u_return_clock_gate opens only on raw_push, the condition of this if"
+
+[[coverage.exclude]]
+module = "seam_loop"
+text   = ["end else if (update) begin"]
+reason = "line 122: u_offset_clock_gate opens only on row_go, update or reset, so past the row_go branch update is true"
+
+[[coverage.exclude]]
+module = "seam_search"
+text   = ["if (right_pass || left_pass) begin"]
+reason = "line 83: u_line_clock_gate opens only on right_pass || left_pass, the condition of this if"
