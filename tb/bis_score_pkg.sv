@@ -11,16 +11,37 @@ package bis_score_pkg;
   // Bench timing bounds, ns
   // ========================================================================
 
-  // A packet sent this long before a row's lines were complete has reached its register.
-  localparam realtime CFG_LATENCY    = 1000.0;
-  localparam realtime STOP_DETECT    = 80 * 8.68;
-  localparam realtime REJOIN_SETTLE  = 1000.0;
-  localparam realtime LINE_SPAN      = 13.020 * 512;
-  localparam realtime STOP_SETTLE    = 1100 * 8.68;
-  localparam realtime RELEASE_SLACK  = 7500.0;
-  localparam realtime STREAM_MIN     = 512 * 8.68;
+  // The bounds follow the run's clock periods through set_bench_periods,
+  // which the testbench calls before its first scoreboard. Their values
+  // here are those of the 115.2 MHz grade. A packet sent CFG_LATENCY before
+  // a row's lines were complete has reached its register.
+  realtime CFG_LATENCY    = 1000.0;
+  realtime STOP_DETECT    = 80 * 8.68;
+  realtime REJOIN_SETTLE  = 1000.0;
+  realtime LINE_SPAN      = 13.020 * 512;
+  realtime STOP_SETTLE    = 1100 * 8.68;
+  realtime RELEASE_SLACK  = 7500.0;
+  realtime STREAM_MIN     = 512 * 8.68;
   localparam int      HISTORY_LIMIT    = 64;
   localparam int      REPORT_LIMIT   = 8;
+
+  // Bounds that are no whole number of cycles scale with the ratio of their
+  // clock's period to that grade's, which leaves them exact at that grade.
+  function automatic void set_bench_periods(realtime core_period, realtime cam_period, realtime host_period);
+    real core_ratio;
+    real cam_ratio;
+    real host_ratio;
+    core_ratio    = core_period / 8.68;
+    cam_ratio     = cam_period / 13.020;
+    host_ratio    = host_period / 10.000;
+    CFG_LATENCY   = 1000.0 * (host_ratio > core_ratio ? host_ratio : core_ratio);
+    STOP_DETECT   = 80 * core_period;
+    REJOIN_SETTLE = 1000.0 * cam_ratio;
+    LINE_SPAN     = cam_period * 512;
+    STOP_SETTLE   = 1100 * core_period;
+    RELEASE_SLACK = 7500.0 * cam_ratio;
+    STREAM_MIN    = 512 * core_period;
+  endfunction
 
   // ========================================================================
   // Random numbers

@@ -56,10 +56,22 @@ module odell_bis_tb;
   localparam real     DRIFT_HOST_PPM = 160.0;
   localparam real     DRIFT_SWEEPS   = 2.0;
 
-  realtime core_period = 8.68;
-  realtime cam_period  = 13.020;
-  realtime host_period = 10.000;
-  realtime line_time   = 13.020 * LINE_PIX;
+  // The periods of the 115.2 MHz grade are the defaults. A bench time that
+  // follows a clock but is no whole number of its cycles is stated at that
+  // grade and scaled by its clock's ratio, which leaves the default grade's
+  // times exact. Capture keeps ratios of 1.
+  localparam realtime CORE_PERIOD_DEFAULT = 8.68;
+  localparam realtime CAM_PERIOD_DEFAULT  = 13.020;
+  localparam realtime HOST_PERIOD_DEFAULT = 10.000;
+  localparam real     CLOCK_TOLERANCE_PPM = 200.0;
+
+  realtime core_period = CORE_PERIOD_DEFAULT;
+  realtime cam_period  = CAM_PERIOD_DEFAULT;
+  realtime host_period = HOST_PERIOD_DEFAULT;
+  real     core_ratio  = 1.0;
+  real     cam_ratio   = 1.0;
+  real     host_ratio  = 1.0;
+  realtime line_time   = CAM_PERIOD_DEFAULT * LINE_PIX;
   realtime wait_slack  = 20000.0;
 
   // The capture run holds scan_mode at 1 and scan_en at 0 from the start,
@@ -70,7 +82,8 @@ module odell_bis_tb;
 
   // enc_pos is held for enc_hold after each strobe. A strobe near a line
   // start moves on in steps of strobe_step until it lies strobe_before ahead
-  // of or strobe_after behind every line start.
+  // of or strobe_after behind every line start, clear of the window of 40
+  // and 20 core cycles where its tag may go either way.
   realtime enc_hold      = 40.0;
   realtime strobe_before = 400.0;
   realtime strobe_after  = 250.0;
@@ -293,11 +306,61 @@ module odell_bis_tb;
       score.error($sformatf("an asynchronous input changed at %0.3f ns, on an even picosecond", now));
   end
 
-  initial begin
-    real     period;
-    realtime core_edge;
-    if (!capture && $value$plusargs("period_ns=%f", period))
+  // Both initial blocks read the periods, since their order at time 0 is free.
+  function automatic void read_periods();
+    real period;
+    if (capture)
+      return;
+    if ($value$plusargs("period_ns=%f", period))
       core_period = period;
+    if ($value$plusargs("cam_period_ns=%f", period))
+      cam_period = period;
+    if ($value$plusargs("host_period_ns=%f", period))
+      host_period = period;
+    core_ratio    = core_period / CORE_PERIOD_DEFAULT;
+    cam_ratio     = cam_period / CAM_PERIOD_DEFAULT;
+    host_ratio    = host_period / HOST_PERIOD_DEFAULT;
+    line_time     = cam_period * LINE_PIX;
+    wait_slack    = 20000.0 * cam_ratio;
+    strobe_before = 400.0 * core_ratio;
+    strobe_after  = 250.0 * core_ratio;
+    strobe_step   = 50.0 * core_ratio;
+  endfunction
+
+  // Every camera clock runs at two thirds of the rate of core_clk within the
+  // tolerance of the Interface Specification, Section 2, its offset in ppm
+  // included. host_clk is no faster than core_clk, as the proof of cfg_rx's
+  // spare word assumes, and no slower than 10 ns, up to which the 80 ns host
+  // reset spans its 8 cycles.
+  function automatic bit periods_legal();
+    real offset;
+    real host_actual;
+    bit  legal;
+    legal = 1;
+    for (int v = 0; v < VIEWS; v++) begin
+      offset = (1.5 * core_period * (1.0 + cam_ppm[v] * 1.0e-6) / cam_period - 1.0) * 1.0e6;
+      if (offset > CLOCK_TOLERANCE_PPM + 1.0e-6 || offset < -CLOCK_TOLERANCE_PPM - 1.0e-6) begin
+        score.error($sformatf("bench: cam%0d_clk at %0.3f ns and %0.1f ppm is %0.1f ppm off 1.5 core_clk periods of %0.3f ns, more than %0.0f ppm",
+                              v, cam_period, cam_ppm[v], offset, core_period, CLOCK_TOLERANCE_PPM));
+        legal = 0;
+      end
+    end
+    host_actual = host_period / (1.0 + host_ppm * 1.0e-6);
+    if (host_actual < core_period) begin
+      score.error($sformatf("bench: host_clk at %0.3f ns is faster than core_clk at %0.3f ns", host_actual, core_period));
+      legal = 0;
+    end
+    if (HOST_RESET_CYCLES * host_actual > HOST_RESET_MIN) begin
+      score.error($sformatf("bench: %0d host_clk cycles of %0.3f ns outlast the bench's host reset of %0.1f ns",
+                            HOST_RESET_CYCLES, host_actual, HOST_RESET_MIN));
+      legal = 0;
+    end
+    return legal;
+  endfunction
+
+  initial begin
+    realtime core_edge;
+    read_periods();
     core_edge = 0.0;
     while (!capture) begin
       core_edge += core_period / 2.0;
@@ -413,7 +476,7 @@ module odell_bis_tb;
         end
         if (cam_restart_lag[v] >= 0.0) begin
           target = predicted_start[reference_camera] + cam_restart_lag[v];
-          while (target < $realtime + half + stop_len + 1300.0)
+          while (target < $realtime + half + stop_len + 1300.0 * cam_ratio)
             target += line_time;
           junk = int'((target - ($realtime + half + stop_len)) / cam_period);
           cam_restart_lag[v] = -1.0;
@@ -461,7 +524,7 @@ module odell_bis_tb;
         line.t_start   = $realtime;
         line.raw_tag   = enc_value;
         line.raw_other = $realtime - last_strobe < 40 * core_period ? enc_before : enc_value;
-        line.tag_exact = $realtime - last_strobe >= 40 * core_period && last_strobe > last_release + 100.0 && rst_n;
+        line.tag_exact = $realtime - last_strobe >= 40 * core_period && last_strobe > last_release + 100.0 * core_ratio && rst_n;
         score.line_start(line);
         last_started[v]    = line;
         predicted_start[v] = $realtime + line_time;
@@ -527,7 +590,7 @@ module odell_bis_tb;
       #40.0;
       enc_pos          = 24'(junk_value);
       junk_after_hold  = 0;
-      junk_fixed_until = $realtime + 200.0;
+      junk_fixed_until = $realtime + 200.0 * core_ratio;
       #20.0;
     end
     else
@@ -543,11 +606,11 @@ module odell_bis_tb;
     int unsigned next_value;
     int          move;
     bit          sought;
-    t_next = scenario_start + (enc_first > 0.0 ? enc_first : 300.0 + random.fraction() * enc_spacing);
+    t_next = scenario_start + (enc_first > 0.0 ? enc_first : 300.0 * core_ratio + random.fraction() * enc_spacing);
     forever begin
       forever begin
-        if (t_next - strobe_after - 250.0 > $realtime) begin
-          junk_until(t_next - strobe_after - 250.0, sought);
+        if (t_next - strobe_after - 250.0 * core_ratio > $realtime) begin
+          junk_until(t_next - strobe_after - 250.0 * core_ratio, sought);
           if (sought && t_next < $realtime + SEEK_CYCLES * core_period)
             t_next = $realtime + SEEK_CYCLES * core_period;
         end
@@ -760,7 +823,7 @@ module odell_bis_tb;
     t0 = $realtime;
     while (cfg_heads.size() > 0) begin
       @(host_edge);
-      if ($realtime - t0 > 200000.0) begin
+      if ($realtime - t0 > 200000.0 * host_ratio) begin
         score.error("configuration packets not accepted");
         break;
       end
@@ -843,7 +906,7 @@ module odell_bis_tb;
   // A phase after a host edge that keeps clear of the bench's own sample and drive times.
   function automatic realtime host_phase();
     realtime phase;
-    phase = 0.3 + random.fraction() * 9.2;
+    phase = 0.3 + random.fraction() * 9.2 * host_ratio;
     if (phase > DRIVE_DELAY - 0.2 && phase < DRIVE_DELAY + 0.2)
       phase += 0.5;
     return phase;
@@ -887,7 +950,7 @@ module odell_bis_tb;
     cluster_junk = cluster ? random.range(capture ? 100 : 1, LINE_PIX - 1) : -1;
     for (int v = 0; v < VIEWS; v++) begin
       if (cluster)
-        cam_phase[v] = random.fraction() * 800.0;
+        cam_phase[v] = random.fraction() * 800.0 * cam_ratio;
       else
         cam_phase[v] = random.fraction() * cam_period * 37.0;
       if (capture)
@@ -899,7 +962,7 @@ module odell_bis_tb;
     end
     // With one view half a line behind, strobes fall between its line starts and the others'.
     if (cluster && lagging_view >= 0)
-      enc_first = 800.0 + cam_period * (cluster_junk + 0.5) + 0.75 * line_time;
+      enc_first = 800.0 * cam_ratio + cam_period * (cluster_junk + 0.5) + 0.75 * line_time;
     fork
       encoder_process();
       seek_watch();
@@ -911,7 +974,7 @@ module odell_bis_tb;
 
   task automatic release_resets();
     score.timing_check = 1;
-    #(rst_min() + 40.0);
+    #(rst_min() + 40.0 * core_ratio);
     @(host_edge);
     #(host_phase());
     clear_of_edges();
@@ -1226,7 +1289,7 @@ module odell_bis_tb;
     // the same packets again and again, so that a decoder out of step shows
     fork
       forever begin
-        #(1000.0 + random.fraction() * 2000.0);
+        #((1000.0 + random.fraction() * 2000.0) * host_ratio);
         coefficients();
         cfg_wait();
       end
@@ -1241,11 +1304,11 @@ module odell_bis_tb;
       if (free_at[order[e]] > $realtime)
         #(free_at[order[e]] - $realtime);
       if (random.range(0, 1) == 0)
-        length = 1000.0 + random.fraction() * 4000.0;
+        length = (1000.0 + random.fraction() * 4000.0) * cam_ratio;
       else
-        length = 5000.0 + random.fraction() * 7000.0;
+        length = (5000.0 + random.fraction() * 7000.0) * cam_ratio;
       if (order[e] == VIEWS) begin
-        length = 1000.0 + random.fraction() * 3000.0;
+        length = (1000.0 + random.fraction() * 3000.0) * host_ratio;
         $display("INFO %0.1f ns: host_clk stops for %0.1f ns", $realtime, length);
         // stop between the two words of a packet
         cfg_wait();
@@ -1274,8 +1337,8 @@ module odell_bis_tb;
       else
         free_at[order[e]] = $realtime + length + REJOIN_LINES * line_time;
     end
-    if (RESTART_CYCLES * core_period - 500.0 > $realtime)
-      #(RESTART_CYCLES * core_period - 500.0 - $realtime);
+    if (RESTART_CYCLES * core_period - 500.0 * core_ratio > $realtime)
+      #(RESTART_CYCLES * core_period - 500.0 * core_ratio - $realtime);
 
     for (int v = 0; v < VIEWS; v++)
       if (cam_stops[v] != 4)
@@ -1401,8 +1464,8 @@ module odell_bis_tb;
       for (int v = 0; v < VIEWS; v++) begin
         waited_row = ((newest[v] + 63) >> GRID_SHIFT) & ROW_MASK;
         found = last_started[v] != null && !last_started[v].complete
-             && $realtime - last_started[v].t_start > 800.0
-             && last_started[v].t_start + line_time - $realtime > 800.0
+             && $realtime - last_started[v].t_start > 800.0 * cam_ratio
+             && last_started[v].t_start + line_time - $realtime > 800.0 * cam_ratio
              && pos_lt(row_position(waited_row), last_started[v].tag);
         for (int o = 0; o < VIEWS; o++)
           if (o != v && !pos_lt(row_position(waited_row), newest[o]))
@@ -1421,18 +1484,18 @@ module odell_bis_tb;
     cam_restart_lag[late] = 0.7 * line_time;
     t_stop = $realtime;
     $display("INFO %0.1f ns: cam%0d_clk stops mid-line while row %0d waits for it", t_stop, late, waited_row);
-    stop_camera(late, 15000.0);
+    stop_camera(late, 15000.0 * cam_ratio);
 
     // the waited row goes without the stopped view
     seen = -1;
-    while (seen < 0 && $realtime - t_stop < 20000.0) begin
+    while (seen < 0 && $realtime - t_stop < 20000.0 * cam_ratio) begin
       #(100.0);
       foreach (score.header_rows[i])
         if (seen < 0 && score.row_distance(waited_row, score.header_rows[i]) >= 0
             && score.header_times[i] > t_stop)
           seen = i;
     end
-    if (seen < 0 || score.header_times[seen] > t_stop + 10000.0)
+    if (seen < 0 || score.header_times[seen] > t_stop + 10000.0 * cam_ratio)
       score.error($sformatf("row %0d was held back by the stopped camera", waited_row));
     else if (!score.header_missing[seen][late])
       score.error($sformatf("row %0d shows view %0d present after its camera stopped", score.header_rows[seen], late));
@@ -1445,7 +1508,7 @@ module odell_bis_tb;
       for (int v = 0; v < VIEWS; v++) begin
         found = 0;
         foreach (score.lines[v][i])
-          if (score.lines[v][i].complete && score.lines[v][i].t_end > t_stop + 15000.0
+          if (score.lines[v][i].complete && score.lines[v][i].t_end > t_stop + 15000.0 * cam_ratio
               && pos_lt(row_position(ROW_MASK), score.lines[v][i].tag))
             found = 1;
         if (!found)
@@ -1454,10 +1517,10 @@ module odell_bis_tb;
     end
 
     // so that row is streaming now
-    #(1500.0);
+    #(1500.0 * cam_ratio);
     victim = random.range(0, VIEWS - 1);
     $display("INFO %0.1f ns: cam%0d_clk stops while its view streams row %0d", $realtime, victim, ROW_MASK);
-    stop_camera(victim, 4000.0);
+    stop_camera(victim, 4000.0 * cam_ratio);
     wait_rows(6);
     if (score.header_missing[score.header_missing.size() - 1] != 4'h0)
       score.error("a restarted view has not rejoined");
@@ -1653,7 +1716,7 @@ module odell_bis_tb;
       cfg_wait();
       cam_line_at[v] = 1.0e18;
       #(line_time);
-      enable_view(v, ENABLE_LEAD + step * cam_period);
+      enable_view(v, ENABLE_LEAD * core_ratio + step * cam_period);
       wait_rows(3);
     end
 
@@ -1707,7 +1770,7 @@ module odell_bis_tb;
         #(cfg_last_time + delay - $realtime);
       chip_reset(rst_min(), 1'b0);
       t_release = $realtime;
-      cam_line_at[camera] = t_release + RESET_LEAD + step * cam_period;
+      cam_line_at[camera] = t_release + RESET_LEAD * cam_ratio + step * cam_period;
       if (step < 7)
         cam_line_at[(step + 1) % VIEWS] = 1.0e18;
       cfg(1, 0, 16'hFFF8);
@@ -1748,7 +1811,7 @@ module odell_bis_tb;
         camera = (step + j) % VIEWS;
         cam_restart_edge[camera] = 18 + step + j;
         $display("INFO %0.1f ns: cam%0d_clk stops, first line on restart edge %0d", $realtime, camera, 18 + step + j);
-        stop_camera(camera, 5000.0 + random.fraction() * 1000.0);
+        stop_camera(camera, (5000.0 + random.fraction() * 1000.0) * cam_ratio);
       end
       wait_rows(4);
     end
@@ -1772,10 +1835,10 @@ module odell_bis_tb;
     cfg_wait();
     wait_words(100);
     fork
-      stop_camera(1, 3000.0);
-      stop_host(3000.0);
+      stop_camera(1, 3000.0 * cam_ratio);
+      stop_host(3000.0 * host_ratio);
     join
-    #(800.0);
+    #(800.0 * core_ratio);
     clear_of_edges();
     host_rst_n = 1'b0;
     held_from  = $realtime;
@@ -1828,7 +1891,7 @@ module odell_bis_tb;
     // while the host domain is in reset.
     start = $realtime;
     for (int i = 0; i < 3; i++)
-      host_reset_at(start + 2.3 * line_time * i, 5500.0);
+      host_reset_at(start + 2.3 * line_time * i, 5500.0 * host_ratio);
     wait_rows(3);
   endtask
 
@@ -2058,7 +2121,7 @@ module odell_bis_tb;
   // strobe then falls 10 ns after a scan_clk edge.
   task automatic run_capture();
     misalign  = '{0, 1, -1, 1};
-    enc_first = 1510.0;
+    enc_first = 37.75 * SCAN_PERIOD;
     start_bench(1);
     release_resets();
     score.timing_check = 0;
@@ -2072,7 +2135,7 @@ module odell_bis_tb;
   // read halves leave reset while their gated clock is still stopped.
   task automatic run_capturereset();
     misalign  = '{0, 1, -1, 1};
-    enc_first = 1510.0;
+    enc_first = 37.75 * SCAN_PERIOD;
     start_bench(1);
     release_resets();
     score.timing_check = 0;
@@ -2087,15 +2150,17 @@ module odell_bis_tb;
     wait_rows(4);
   endtask
 
-  // rst_n is released 25 ns after a strobe's rising edge, while the strobe
-  // is still high, and the position bus turns to a row 2^16 rows ahead for
+  // rst_n, a little over its 16 core cycles long, is released 25 ns after a
+  // strobe's rising edge, within its hold and while it is still high, and
+  // the position bus turns to a row 2^16 rows ahead for
   // 200 ns as soon as its 40 ns hold ends. That strobe came during rst_n, so it must
   // not be captured (Interface Specification, Section 2). A capture of the
   // bus after the release would send r to that row, where it would wait
   // for the encoder.
   task automatic run_strobereset();
-    bit found;
-    int from;
+    bit      found;
+    int      from;
+    realtime length;
     misalign = '{0, 1, -1, 1};
     enc_seek = 0;
     start_bench(0);
@@ -2103,14 +2168,15 @@ module odell_bis_tb;
     coefficients();
     wait_rows(3);
 
-    while (strobe_due < $realtime + 150.0)
+    length = 140.0 * core_ratio;
+    while (strobe_due < $realtime + length + 10.0)
       #(10.0);
     junk_value      = (enc_value + (1 << 22)) & POS_MASK;
     junk_after_hold = 1;
-    #(strobe_due - 115.0 - $realtime);
+    #(strobe_due - (length - 25.0) - $realtime);
     $display("INFO %0.1f ns: rst_n across the strobe at %0.1f ns, bus at %06h after its hold", $realtime,
              strobe_due, junk_value);
-    chip_reset(140.0, 1'b1);
+    chip_reset(length, 1'b1);
     from = score.header_rows.size();
     if (last_strobe < strobe_due - 0.01 || last_strobe > strobe_due + 0.01 || last_release - last_strobe < 20.0
         || last_release - last_strobe > 30.0)
@@ -2303,16 +2369,16 @@ module odell_bis_tb;
     #(line_time / 2.0);
     cfg(7, 0, 4'h0);
     cfg_wait();
-    #(2000.0);
+    #(2000.0 * core_ratio);
     $display("INFO %0.1f ns: views enabled and disabled again", $realtime);
     host_reset_pulse(HOST_RESET_MIN, host_phase());
-    #(2000.0);
+    #(2000.0 * host_ratio);
     $display("INFO %0.1f ns: host_rst_n pulse", $realtime);
-    stop_host(3000.0);
-    #(5000.0);
+    stop_host(3000.0 * host_ratio);
+    #(5000.0 * host_ratio);
     if (host_stops != 1)
       score.error($sformatf("host_clk stopped %0d times, expected once", host_stops));
-    $display("INFO %0.1f ns: host_clk stopped for 3000 ns", $realtime);
+    $display("INFO %0.1f ns: host_clk stopped for %0.0f ns", $realtime, 3000.0 * host_ratio);
 
     // encoder back to STEP_BACK rows behind, views on, r still waits
     enc_steps = '{32};
@@ -2335,13 +2401,19 @@ module odell_bis_tb;
   // Every camera clock and host_clk runs off its nominal frequency by its
   // own amount within the 200 ppm tolerance, while core_clk stays nominal,
   // so that the phase of every crossing slips against core_clk. A sweep is
-  // a slip of one whole core_clk period.
+  // a slip of one whole core_clk period. The cameras' nominal period is 1.5
+  // core_clk periods here, since their tolerance is measured against
+  // core_clk.
   task automatic run_drift();
     real least;
     int  from;
-    misalign = '{0, 1, -1, 1};
-    cam_ppm  = DRIFT_CAM_PPM;
-    host_ppm = DRIFT_HOST_PPM;
+    misalign   = '{0, 1, -1, 1};
+    cam_period = 1.5 * core_period;
+    line_time  = cam_period * LINE_PIX;
+    cam_ppm    = DRIFT_CAM_PPM;
+    host_ppm   = DRIFT_HOST_PPM;
+    if (!periods_legal())
+      return;
     start_meters();
     start_bench(0);
     release_resets();
@@ -2350,7 +2422,7 @@ module odell_bis_tb;
     // the same packets again and again, across the drifting host crossing
     fork
       forever begin
-        #(1000.0 + random.fraction() * 2000.0);
+        #((1000.0 + random.fraction() * 2000.0) * host_ratio);
         coefficients();
         cfg_wait();
       end
@@ -2474,9 +2546,9 @@ module odell_bis_tb;
     words_total        = 0;
     enc_pos            = 24'(enc_value);
 
-    time_limit = 2.0e6;
+    time_limit = 2.0e6 * cam_ratio;
     if (test_name == "restart")
-      time_limit = RESTART_CYCLES * core_period + 1000.0;
+      time_limit = RESTART_CYCLES * core_period + 1000.0 * core_ratio;
   endfunction
 
   // A scenario that follows another starts as a run does from power-up.
@@ -2514,6 +2586,7 @@ module odell_bis_tb;
     end
     for (int clock = 0; clock <= VIEWS; clock++)
       clock_edge[clock] = 0.0;
+    read_periods();
 
     enc_strobe  = 1'b0;
     host_clk    = 1'b0;
@@ -2605,6 +2678,7 @@ module odell_bis_tb;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    read_periods();
     // In capture every domain runs on scan_clk, and the encoder's hold and
     // its distance from line starts keep their length in core cycles. The
     // core then runs at the pixel rate and falls behind the grid, so the
@@ -2621,6 +2695,8 @@ module odell_bis_tb;
       wait_slack    = 4.0 * line_time;
       scan_mode     = 1'b1;
     end
+    else
+      set_bench_periods(core_period, cam_period, host_period);
     scenario_start = 0.0;
     init_scenario();
 
@@ -2630,6 +2706,14 @@ module odell_bis_tb;
       score.error($sformatf("run %s follows without +then_seed", next_name));
 
     $display("INFO run %s seed %0d, SEAM_SHIFTS %0d, core period %0.3f ns", test_name, seed, SEAM_SHIFTS, core_period);
+    if (!capture && (cam_period != CAM_PERIOD_DEFAULT || host_period != HOST_PERIOD_DEFAULT))
+      $display("INFO camera period %0.3f ns, host period %0.3f ns", cam_period, host_period);
+
+    // A set of periods that the Interface Specification does not allow ends the run at once.
+    if (!capture && !periods_legal()) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, score.errors);
+      $finish(0);
+    end
 
     // model self-check, in every run
     failures = model_self_check();
