@@ -38,7 +38,7 @@ ci:
 
 ci-steps: ci-function-top ci-function-view bench-signoff-list bench-ci seeds-ci resetupper-bad strobereset-bad \
     waitstop-resetupper-bad drift-strobereset-bad mutants-bad formal formal-bad lib-sim lib-sim-bad view-ci view-abstract \
-    top-early equiv-1.4 equiv-1.4-bad checks-bad
+    top-early equiv-1.4 equiv-1.4-bad checks-bad bench-periods-bad
 
 ci-function: ci-function-top ci-function-view
 

@@ -11,7 +11,11 @@ be started, or when the table cannot be written.
 
 Usage:
   seeds.py --bin BIN --args FILE --period NS --out DIR --jobs N
+           [--cam-period NS] [--host-period NS]
            [--seeds A-B] [--runs R1,R2] [--cases FILE]
+
+--period is core_clk's, --cam-period and --host-period those of the
+cameras and host_clk (13.020 and 10.000 unless given).
 
 --args FILE holds one line per run: RUN ARG ARG ... (written by make).
 A run passes when its last line of its own is BENCH PASS and no line says
@@ -78,8 +82,10 @@ def parse_cases(path):
     return cases
 
 
-def run_one(binary, args, period, log):
-    cmd = [binary] + args + [f"+period_ns={period}"]
+def run_one(binary, args, periods, log):
+    period, cam_period, host_period = periods
+    cmd = [binary] + args + [f"+cam_period_ns={cam_period}", f"+host_period_ns={host_period}",
+                             f"+period_ns={period}"]
     start = time.time()
     try:
         with open(log, "w") as f:
@@ -109,6 +115,8 @@ def main():
     ap.add_argument("--bin", required=True)
     ap.add_argument("--args", required=True)
     ap.add_argument("--period", required=True)
+    ap.add_argument("--cam-period", default="13.020")
+    ap.add_argument("--host-period", default="10.000")
     ap.add_argument("--out", required=True)
     ap.add_argument("--jobs", type=int, required=True)
     ap.add_argument("--seeds", default="")
@@ -146,7 +154,8 @@ def main():
         futs = {}
         for r, s, name in jobs:
             log = os.path.join(o.out, "logs", f"{r}-{s}.log")
-            futs[ex.submit(run_one, o.bin, with_seed(runs[r], s), o.period, log)] = (r, s, name)
+            periods = (o.period, o.cam_period, o.host_period)
+            futs[ex.submit(run_one, o.bin, with_seed(runs[r], s), periods, log)] = (r, s, name)
         for fut in cf.as_completed(futs):
             results[futs[fut]] = fut.result()
 
