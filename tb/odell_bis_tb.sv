@@ -644,7 +644,13 @@ module odell_bis_tb;
   // The climb starts once every running camera's view is live and shows
   // row_skip, and ends before any view holds a line, so that row_sched
   // follows each step. A view that is still deciding holds the decision back.
+  // The watch starts to wait a picosecond after it starts, clear of the
+  // step in which rst_n falls. The simulator keeps one record of the last
+  // value of rst_n for every edge that is waited on, and a process that
+  // starts to wait renews it, so a wait begun in the step of the fall would
+  // hide that fall from every asynchronous reset in the design.
   task automatic seek_watch();
+    #0.001;
     forever begin
       @(posedge rst_n);
       if (enc_seek && awaited_row(1, enc_value) != row_of(enc_value))
@@ -2602,10 +2608,9 @@ module odell_bis_tb;
     score            = new();
     score.reset_all($realtime);
 
-    // The scenario starts 2 ps after the fall. The simulator takes its
-    // record of rst_n for an edge when a process starts to wait on one, so
-    // seek_watch, started in the step of the fall, would hide the fall from
-    // every flop that it resets.
+    // The scenario starts 2 ps after the fall, so that seek_watch keeps
+    // clear of the step of the fall twice over and the chained runs keep
+    // their times.
     #0.002;
     $display("INFO %0.1f ns: run %s seed %0d follows, from a chip reset", $realtime, test_name, seed);
   endtask
