@@ -24,8 +24,10 @@ SHELL     := /bin/bash
 # crossing wrappers, the partition's flow through placement with its proof
 # against the RTL and its floorplan checks, the early sign-off of both
 # levels' constraints, both levels' synthesis against release 1.4's RTL with
-# a bad copy that must fail, and the project's own checks on their bad
-# inputs.
+# a bad copy that must fail, the project's own checks on their bad
+# inputs, the bench's refusal of clock periods that the specification does
+# not allow, and the capture run on a copy of the RTL with a fault that only
+# the first fall of rst_n shows.
 #
 # The steps are independent but for the builds they share, so they run
 # CI_JOBS at a time, each with its own threads pinned (4 for the simulator,
@@ -38,7 +40,7 @@ ci:
 
 ci-steps: ci-function-top ci-function-view bench-signoff-list bench-ci seeds-ci resetupper-bad strobereset-bad \
     waitstop-resetupper-bad drift-strobereset-bad mutants-bad formal formal-bad lib-sim lib-sim-bad view-ci view-abstract \
-    top-early equiv-1.4 equiv-1.4-bad checks-bad bench-periods-bad
+    top-early equiv-1.4 equiv-1.4-bad checks-bad bench-periods-bad powerup-reset-bad
 
 ci-function: ci-function-top ci-function-view
 
