@@ -8,7 +8,7 @@ SHELL     := /bin/bash
 # finished to the next make.
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE ci ci-steps ci-function ci-function-top ci-function-view signoff view-ci view-synth view-floorplan view-gpl view-place view-spares view-cts view-route view-equiv \
+.PHONY: FORCE ci ci-steps ci-function ci-function-top ci-function-view ci-grade-top ci-grade-view signoff view-ci view-synth view-floorplan view-gpl view-place view-spares view-cts view-route view-equiv \
         view-early view-picture view-abstract view-abstract-138 view-signoff check-floorplan check-floorplan-bad
 
 # ==========================================================================
@@ -26,8 +26,9 @@ SHELL     := /bin/bash
 # levels' constraints, both levels' synthesis against release 1.4's RTL with
 # a bad copy that must fail, the project's own checks on their bad
 # inputs, the bench's refusal of clock periods that the specification does
-# not allow, and the capture run on a copy of the RTL with a fault that only
-# the first fall of rst_n shows.
+# not allow, the crossing run on a copy of the RTL with a fault that only
+# the first fall of rst_n shows, and speed grade 138's sources, design
+# descriptions and bench at both levels.
 #
 # The steps are independent but for the builds they share, so they run
 # CI_JOBS at a time, each with its own threads pinned (4 for the simulator,
@@ -41,7 +42,7 @@ ci:
 ci-steps: ci-function-top ci-function-view bench-signoff-list bench-ci seeds-ci resetupper-bad strobereset-bad \
     waitstop-resetupper-bad drift-strobereset-bad mutants-bad formal formal-bad lib-sim lib-sim-bad view-ci view-abstract \
     top-early equiv-1.4 equiv-1.4-bad checks-bad grade-designs-check grade-designs-check-bad bench-periods-bad \
-    powerup-reset-bad
+    powerup-reset-bad ci-grade-top ci-grade-view bench-signoff-list-138
 
 ci-function: ci-function-top ci-function-view
 
@@ -50,6 +51,13 @@ ci-function-top:
 
 ci-function-view:
 	signoff run signoff/bis_view.toml --only lock,design,bench,coverage,mutants --out build/signoff/bis_view.function
+
+# Speed grade 138: its sources and its bench at the grade's periods
+ci-grade-top:
+	signoff run signoff/odell_bis_138.toml --only lock,design,bench --out build/signoff/odell_bis_138.ci
+
+ci-grade-view:
+	signoff run signoff/bis_view_138.toml --only lock,design,bench --out build/signoff/bis_view_138.ci
 
 # ==========================================================================
 # Speed grade 138
