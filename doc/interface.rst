@@ -398,7 +398,8 @@ Target 4 and a later write to one view          Applied in packet order
 Row r dropped while row r - 1 is still sent     Row r - 1 is sent whole, and row r appears only in the dropped count
 A host domain reset during a row                The row is cut off and never resent. Rows finished while the
                                                 domain is in reset are discarded. Output resumes with the first
-                                                row finished after the reset ends, with its header
+                                                row decided from the release edge on (Section 11.1), with its
+                                                header
 A camera stop while its view streams            The view finishes the row from its line store and is missing from
                                                 the next row on
 A camera stop while ``row_sched`` waits for it  The view is taken out of the wait at once, and the row goes with
@@ -468,8 +469,67 @@ clock, and a view enable follows step 5.
 A host clock stop, or ``host_rst_n`` at 0, resets the host domain at once,
 resets the core halves of the output and configuration FIFOs and the packet
 decoder, cuts off the row being sent, and makes ``row_sched`` drop every row.
-The reset is released once ``host_rst_n`` is 1 and the host clock runs, and
-output resumes with the first row finished after that. A row counts as sent
-once all its 582 words are in the output FIFO, so a row whose tail is
-flushed from the FIFO by the reset still counts as the previous row sent for
-the next dropped count.
+A row counts as sent once all its 582 words are in the output FIFO, so a row
+whose tail is flushed from the FIFO by the reset still counts as the
+previous row sent for the next dropped count.
+
+11.1 Host Domain Release
+------------------------
+
+The host domain is released once ``host_rst_n`` is 1 and the host clock
+runs. ``host_rst_n`` is seen on the second rising edge of ``core_clk`` after
+it rises, through a two-stage synchronizer. Every rising edge of
+``host_clk`` is a toggle change, and the host clock is seen running on the
+third rising edge of ``core_clk`` after the ``host_clk`` edge that makes the
+16th change of the run (Section 11). After ``rst_n`` the toggle is held by a
+reset synchronizer of its own, so the first change is the third rising edge
+of ``host_clk`` after ``rst_n`` rises. The release edge is the fourth rising
+edge of ``core_clk`` after both are seen. The release edge of each case is
+given in the following table.
+
+=============================================== ==================================================================
+Case                                            Release edge
+=============================================== ==================================================================
+``host_rst_n`` rises, ``host_clk`` running      6th rising edge of ``core_clk`` after ``host_rst_n`` rises
+``host_clk`` restarts, ``host_rst_n`` at 1      7th rising edge of ``core_clk`` after the 16th rising edge of
+                                                ``host_clk`` of the restart
+``rst_n`` released, ``host_rst_n`` at 1         7th rising edge of ``core_clk`` after the 18th rising edge of
+                                                ``host_clk`` after ``rst_n`` rises
+``host_rst_n`` rises while the clock restarts   The later of the two edges above
+=============================================== ==================================================================
+
+A rise of ``host_rst_n``, or a ``host_clk`` edge, that falls within the
+setup and hold window of a ``core_clk`` edge may be taken one edge later, so
+the release edge can then come one ``core_clk`` cycle later.
+
+A row is decided in the ``core_clk`` cycle in which ``row_sched`` takes the
+decision of Section 8. A row decided in the cycle that begins on the release
+edge, or in a later cycle, goes out with its number in header word 0. A row
+decided in an earlier cycle is dropped and counts only in the dropped count
+of the next header (Section 6). The first row sent after the release is
+therefore the first row decided from the release edge on.
+
+When the camera of the one view that a row waits for stops, the row is
+decided in the cycle that begins on the 52nd rising edge of ``core_clk``
+after the last rising edge of that camera clock. The last toggle change is
+seen on the third of these edges, the stop is taken 48 cycles later, and the
+view stops being live on the edge after that.
+
+The host ports have a reset of their own, which rises with ``host_rst_n``
+while the host clock is seen running, or on the ``core_clk`` edge on which
+the host clock is seen running while ``host_rst_n`` is 1. It passes a
+two-stage synchronizer on ``host_clk``. The first transfer of each host port
+after the release is given in the following table.
+
+=============== ===================================================================================
+Port            First transfer
+=============== ===================================================================================
+``cfg_ready``   Rises on the 3rd rising edge of ``host_clk`` after the host ports' reset rises, so
+                the first configuration word is taken on the 4th
+``strip_valid`` Rises with header word 0 of the first row decided from the release edge on, which
+                is taken on the first ``host_clk`` edge at which ``strip_ready`` is also 1
+=============== ===================================================================================
+
+The two releases are independent, so ``cfg_ready`` can rise before or after
+the release edge of ``core_clk``. A configuration word taken before the
+release edge is written to its register as any other.
