@@ -673,6 +673,7 @@ module odell_bis_tb;
     end
     stall_pending = strip_valid === 1'b1 && !strip_ready && host_rst_n && rst_n;
     stall_data    = strip_data;
+    release_sample();
   endfunction
 
   function automatic void host_commit();
@@ -724,6 +725,7 @@ module odell_bis_tb;
       1:       strip_ready = random.range(0, 3) != 0;
       default: strip_ready = 1'b0;
     endcase
+    release_drive();
   endfunction
 
   // A reset of the host domain cuts off the row and the packet in flight.
@@ -735,6 +737,241 @@ module odell_bis_tb;
     score.host_reset(t_reset);
     cfg_word      = 0;
     stall_pending = 0;
+  endfunction
+
+  // ========================================================================
+  // Host domain release
+  // ========================================================================
+
+  // The host controller sees host_rst_n through two core_clk flops and the
+  // host clock running at the third core_clk edge after the host_clk edge of
+  // its 16th toggle change. host_down falls four edges after both are seen.
+  // The bench counts these edges itself, since it places every one of them.
+  localparam int RELEASE_COUNT     = 4;
+  localparam int LINK_EDGES        = 2;
+  localparam int RUN_CHANGES       = 16;
+  localparam int RUN_EDGES         = 3;
+  localparam int RUN_GAP_CYCLES    = 8;
+  localparam int STOP_GAP_CYCLES   = 52;
+  localparam int CFG_READY_EDGES   = 3;
+  localparam int CAM_DECIDE_EDGES  = 52;
+
+  // A packet to target 6, taken with no effect, fills cfg_ready's first
+  // cycle when no packet of the run waits.
+  localparam bit [15:0] FILL_HEAD = 16'h063F;
+
+  int          core_rises;
+  realtime     core_rise_at = -1.0;
+  realtime     host_rise_at = -1.0;
+  realtime     cam_rise_at   [VIEWS];
+  int          cam_rise_core [VIEWS];
+  bit          cam_rise_tie  [VIEWS];
+
+  // link and clock as the controller sees them, as core_clk edge numbers
+  int          rst_rise_edge;
+  int          link_rise_edge;
+  int          run_edge;
+  int          run_changes;
+  int          host_edges_after_rst;
+  realtime     last_change_at;
+  realtime     run_change_at;
+
+  // predicted release and the ports after it
+  bit          release_waits;
+  bit          release_loose;
+  int          release_edge;
+  realtime     raw_release_at;
+  int          raw_host_edges;
+  bit          cfg_first_due;
+  bit          strip_first_due;
+  int          host_releases;
+
+  always @(posedge core_clk) begin
+    core_rises++;
+    core_rise_at = $realtime;
+    if (host_rise_at == $realtime && run_change_at == $realtime)
+      release_loose = 1;
+    for (int v = 0; v < VIEWS; v++)
+      if (cam_rise_at[v] == $realtime)
+        cam_rise_tie[v] = 1;
+    if (!capture && rst_n)
+      release_edge_step();
+  end
+
+  always @(negedge rst_n)
+    release_reset();
+
+  always @(posedge rst_n)
+    rst_rise_edge = core_rises;
+
+  always @(negedge host_rst_n) begin
+    link_rise_edge = 0;
+    if (!capture)
+      release_wait();
+  end
+
+  always @(posedge host_rst_n) begin
+    link_rise_edge = core_rises + LINK_EDGES;
+    if (!capture && rst_n && run_edge > 0 && core_rises >= run_edge)
+      raw_release(1'b0);
+  end
+
+  always @(posedge host_clk) begin
+    host_rise_at = $realtime;
+    if (!capture && rst_n)
+      release_host_edge();
+  end
+
+  // Constant indices, as for the meters
+  always @(posedge cam_clk[0]) cam_rise(0);
+  always @(posedge cam_clk[1]) cam_rise(1);
+  always @(posedge cam_clk[2]) cam_rise(2);
+  always @(posedge cam_clk[3]) cam_rise(3);
+
+  function automatic void cam_rise(int v);
+    cam_rise_at[v]   = $realtime;
+    cam_rise_tie[v]  = core_rise_at == $realtime;
+    cam_rise_core[v] = cam_rise_tie[v] ? core_rises - 1 : core_rises;
+  endfunction
+
+  // core_clk edges before the current time step
+  function automatic int edges_before_now();
+    return core_rise_at == $realtime ? core_rises - 1 : core_rises;
+  endfunction
+
+  function automatic void release_wait();
+    release_waits   = 1;
+    release_loose   = 0;
+    release_edge    = 0;
+    raw_release_at  = -1.0;
+    raw_host_edges  = 0;
+    cfg_first_due   = 0;
+    strip_first_due = 0;
+  endfunction
+
+  function automatic void release_reset();
+    run_edge             = 0;
+    run_changes          = 0;
+    link_rise_edge       = host_rst_n ? 1 : 0;
+    host_edges_after_rst = 0;
+    last_change_at       = -1.0;
+    release_wait();
+  endfunction
+
+  function automatic void raw_release(bit tie);
+    raw_release_at = $realtime;
+    raw_host_edges = 0;
+    cfg_first_due  = 1;
+    if (tie)
+      release_loose = 1;
+  endfunction
+
+  // Each host_clk edge after the toggle's own reset is a change. A gap long
+  // enough for a stop to be seen starts a new run of changes.
+  function automatic void release_host_edge();
+    realtime gap;
+    if (raw_release_at >= 0.0 && $realtime > raw_release_at)
+      raw_host_edges++;
+    else if (raw_release_at == $realtime)
+      release_loose = 1;
+    host_edges_after_rst++;
+    if (host_edges_after_rst < 3)
+      return;
+    gap = $realtime - last_change_at;
+    last_change_at = $realtime;
+    if (host_edges_after_rst == 3 || gap >= STOP_GAP_CYCLES * core_period) begin
+      if (host_edges_after_rst > 3) begin
+        run_edge = 0;
+        release_wait();
+      end
+      run_changes = 1;
+      return;
+    end
+    if (gap >= (RUN_GAP_CYCLES - 1) * core_period) begin
+      $display("INFO %0.1f ns: host_clk gap of %0.1f ns, release not predicted", $realtime, gap);
+      release_loose = 1;
+      run_changes   = 1;
+      return;
+    end
+    run_changes++;
+    if (run_changes == RUN_CHANGES && run_edge == 0) begin
+      run_edge      = edges_before_now() + RUN_EDGES;
+      run_change_at = $realtime;
+      if (core_rise_at == $realtime)
+        release_loose = 1;
+    end
+  endfunction
+
+  // On every core_clk edge: the clock seen running, the release predicted
+  // once link and clock are both seen, and the release itself.
+  function automatic void release_edge_step();
+    int link_edge;
+    if (run_edge > 0 && core_rises == run_edge && host_rst_n && raw_release_at < 0.0)
+      raw_release(host_rise_at == $realtime);
+    if (!release_waits || run_edge == 0 || link_rise_edge == 0 || !host_rst_n)
+      return;
+    link_edge = link_rise_edge > rst_rise_edge + 2 + LINK_EDGES ? link_rise_edge : rst_rise_edge + 2 + LINK_EDGES;
+    release_edge = (link_edge > run_edge ? link_edge : run_edge) + RELEASE_COUNT;
+    if (core_rises == release_edge) begin
+      release_waits   = 0;
+      strip_first_due = 1;
+      host_releases++;
+      $display("INFO %0.1f ns: host domain release %0d on core_clk edge %0d (link %0d, clock %0d)%s", $realtime,
+               host_releases, release_edge, link_edge, run_edge, loose_note());
+    end
+  endfunction
+
+  // Just ahead of each host_clk edge. cfg_ready rises on the third host_clk
+  // edge after the raw reset of the host domain rises, and a word is offered
+  // for the edge after, where it must be taken. A random start leaves the
+  // controller's power-up state unknown, so its first release is not judged.
+  function automatic void release_sample();
+    if (capture || !host_rst_n || !rst_n)
+      return;
+    if (cfg_first_due && !(random_start && host_releases == 0)) begin
+      if (raw_host_edges == CFG_READY_EDGES - 1 && cfg_heads.size() == 0) begin
+        cfg_raw(FILL_HEAD, 16'h0000);
+        $display("INFO %0.1f ns: no packet waits for cfg_ready's first cycle, one to target 6 offered", $realtime);
+      end
+      if (raw_host_edges < CFG_READY_EDGES && cfg_ready === 1'b1 && !release_loose)
+        score.error($sformatf("cfg_ready rose %0d host_clk edges after the host domain's raw reset, expected %0d",
+                              raw_host_edges, CFG_READY_EDGES));
+      if (raw_host_edges == CFG_READY_EDGES) begin
+        if (cfg_ready !== 1'b1 && !release_loose)
+          score.error($sformatf("cfg_ready is %b on host_clk edge %0d after the host domain's raw reset",
+                                cfg_ready, CFG_READY_EDGES));
+        if (cfg_ready === 1'b1 && cfg_valid !== 1'b1)
+          score.error("no configuration word offered in cfg_ready's first cycle");
+        else if (cfg_ready === 1'b1)
+          $display("INFO %0.1f ns: cfg_ready's first cycle after the host ports' reset, word %0d of a packet taken",
+                   $realtime, cfg_word);
+      end
+    end
+    if (raw_host_edges >= CFG_READY_EDGES + 1)
+      cfg_first_due = 0;
+    if (strip_first_due && strip_valid === 1'b1) begin
+      if (strip_ready !== 1'b1)
+        score.error("strip_ready low for the first word after a host domain release");
+      if (row_words.size() != 0)
+        score.error("the first word after a host domain release does not start a row");
+      $display("INFO %0.1f ns: first word after host domain release %0d, row %0d, dropped %0d", $realtime,
+               host_releases, strip_data[17:0], strip_data[29:22]);
+      strip_first_due = 0;
+    end
+  endfunction
+
+  function automatic string loose_note();
+    return release_loose ? ", one edge loose" : "";
+  endfunction
+
+  // strip_ready stays high from the release to the first word. The random
+  // draw of the idle cfg_data is still made while the filling packet is
+  // offered, so that the run's stimulus after it stays as it was.
+  function automatic void release_drive();
+    if (strip_first_due)
+      strip_ready = 1'b1;
+    if (cfg_valid && cfg_heads.size() > 0 && cfg_heads[0] == FILL_HEAD)
+      void'(random.next());
   endfunction
 
   // ========================================================================
@@ -1461,6 +1698,113 @@ module odell_bis_tb;
     wait_rows(6);
     if (score.header_missing[score.header_missing.size() - 1] != 4'h0)
       score.error("a restarted view has not rejoined");
+    waitstop_host_release();
+  endtask
+
+  // A row that waits for one camera alone is decided in the cycle that
+  // begins on the 52nd core_clk edge after that camera's last edge. The
+  // cameras are first lined up, one of them half a line behind the others.
+  // That camera then stops twice while a row waits for it, with host_rst_n
+  // released so that the host domain comes up on that edge, when the row
+  // goes out, and one edge after it, when the row is dropped and the next
+  // one goes first.
+  task automatic waitstop_host_release();
+    int          late;
+    int unsigned newest [VIEWS];
+    int unsigned waited_row;
+    int unsigned current_row;
+    realtime     current_at;
+    realtime     t_search;
+    realtime     rise_at;
+    realtime     length;
+    realtime     stop_length;
+    int          decide_edge;
+    int          lead;
+    int          tries;
+    bit          found;
+    stop_length      = 400 * core_period;
+    reference_camera = random.range(0, VIEWS - 1);
+    late             = (reference_camera + random.range(1, VIEWS - 1)) % VIEWS;
+    $display("INFO %0.1f ns: cameras restart with cam%0d_clk, cam%0d_clk half a line behind", $realtime,
+             reference_camera, late);
+    for (int v = 0; v < VIEWS; v++)
+      if (v != reference_camera) begin
+        cam_restart_lag[v] = v == late ? 0.5 * line_time : 0.0;
+        cam_stop_len[v]    = stop_length;
+      end
+    #(cam_period);
+
+    lead  = 0;
+    tries = 0;
+    while (lead < 2 && tries < 6) begin
+      tries++;
+      wait_rows(4);
+
+      // One view holds the row back, and the row before it has left row_sched.
+      // Its header reaches the port about 10 cycles after its stream ends, and
+      // the flags of the next row settle within 30 cycles of that.
+      found    = 0;
+      t_search = $realtime;
+      while (!found && $realtime - t_search < 4.0 * line_time) begin
+        #(8 * core_period);
+        if (row_words.size() > 0) begin
+          current_row = row_words[0][17:0];
+          current_at  = row_time;
+        end
+        else if (score.header_rows.size() > 0) begin
+          current_row = score.header_rows[score.header_rows.size() - 1];
+          current_at  = score.header_times[score.header_times.size() - 1];
+        end
+        else
+          continue;
+        for (int v = 0; v < VIEWS; v++) begin
+          newest[v] = 0;
+          foreach (score.lines[v][i])
+            if (score.lines[v][i].complete && score.lines[v][i].tag_exact)
+              newest[v] = score.lines[v][i].tag;
+        end
+        waited_row = ((newest[late] + 63) >> GRID_SHIFT) & ROW_MASK;
+        found = last_started[late] != null && !last_started[late].complete && last_started[late].tag_exact
+             && $realtime - last_started[late].t_start > 64 * cam_period
+             && last_started[late].t_start + line_time - $realtime > 16 * cam_period
+             && pos_lt(row_position(waited_row), last_started[late].tag)
+             && current_row == ((waited_row - 1) & ROW_MASK) && $realtime - current_at > 10 * core_period;
+        for (int o = 0; o < VIEWS; o++)
+          if (o != late && !pos_lt(row_position(waited_row), newest[o]))
+            found = 0;
+      end
+      if (!found) begin
+        score.error($sformatf("no moment found where cam%0d_clk alone holds the row back", late));
+        return;
+      end
+
+      cam_restart_lag[late] = 0.5 * line_time;
+      stop_camera(late, stop_length);
+      if (cam_rise_tie[late]) begin
+        $display("INFO %0.1f ns: cam%0d_clk's last edge meets a core_clk edge, step played again", $realtime, late);
+        continue;
+      end
+
+      // host_rst_n rises mid-cycle, so that the sixth edge after it is the release
+      decide_edge = cam_rise_core[late] + CAM_DECIDE_EDGES;
+      rise_at     = core_rise_at + (decide_edge + lead - 6 - core_rises + 0.5) * core_period;
+      length      = HOST_RESET_MIN > (HOST_RESET_CYCLES + 1) * host_period ? HOST_RESET_MIN
+                                                                           : (HOST_RESET_CYCLES + 1) * host_period;
+      $display("INFO %0.1f ns: cam%0d_clk stops while row %0d waits for it, decided on core_clk edge %0d, %s",
+               $realtime, late, waited_row, decide_edge, $sformatf("host domain released %0d edges later", lead));
+      host_reset_at(rise_at - length, length);
+      score.expect_next_row(lead == 0 ? waited_row : waited_row + 1,
+                            lead == 0 ? "decided on the host domain's release edge"
+                                      : "the row before was decided one edge ahead of the host domain's release");
+      wait (!release_waits);
+      if (release_edge != decide_edge + lead)
+        score.error($sformatf("host domain release predicted on edge %0d, planned %0d", release_edge,
+                              decide_edge + lead));
+      wait_rows(2);
+      lead++;
+    end
+    if (lead < 2)
+      score.error("the camera's last edge met a core_clk edge at every try");
   endtask
 
   // The camera and gated domains are reset through the views' own sequence,
