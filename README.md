@@ -291,10 +291,12 @@ nearest the stated size; nothing was added or removed to reach a number.
   and 20. Of the survivors, mutants 6, 16, 24 and 100 are proved to change
   no output under legal inputs, each on its patched copy with `scan_mode` at
   0 (`make formal-mutants`). Capture mode is not proved. Mutant 33 releases
-  `host_down` three cycles early, which the Odell-BIS Interface
-  Specification, Section 11, allows, so no check of the specification sees
-  it (run record "Surviving Mutants of the Top"). The top's score sits at
-  sign-off's bar with no margin.
+  `host_down` three cycles early. The Odell-BIS Interface Specification,
+  Section 11.1, now gives the release edge, and the sign-off run
+  `waitstop-resetupper` fails on the mutant's copy (`make mutant-bad-33`,
+  part of `make mutants-bad`). Sign-off's mutant step has not been run
+  since, so the top's score above is still release 1.6's, at sign-off's bar
+  with no margin.
 - 22 gates never hold their registers against different load data in any
   sign-off run, and 14 unreachable holds of gated registers stay counted as
   uncovered branches, because their line text also stands on reachable
