@@ -1703,11 +1703,14 @@ module odell_bis_tb;
 
   // A row that waits for one camera alone is decided in the cycle that
   // begins on the 52nd core_clk edge after that camera's last edge. The
-  // cameras are first lined up, one of them half a line behind the others.
-  // That camera then stops twice while a row waits for it, with host_rst_n
-  // released so that the host domain comes up on that edge, when the row
-  // goes out, and one edge after it, when the row is dropped and the next
-  // one goes first.
+  // cameras are first placed against the strobes, which come once a line.
+  // The reference camera already starts its lines clear of them and well
+  // ahead of 0.8 of a line after a strobe. Two cameras restart 0.3 of a line
+  // after a strobe and the late one 0.2 of a line before the next, so that
+  // its lines carry the same tags as the others' and complete last. The late camera then stops twice while a row waits for
+  // it, with host_rst_n released so that the host domain comes up on that
+  // edge, when the row goes out, and one edge after it, when the row is
+  // dropped and the next one goes first.
   task automatic waitstop_host_release();
     int          late;
     int unsigned newest [VIEWS];
@@ -1718,18 +1721,32 @@ module odell_bis_tb;
     realtime     rise_at;
     realtime     length;
     realtime     stop_length;
+    realtime     ref_phase;
+    realtime     late_lag;
     int          decide_edge;
     int          lead;
     int          tries;
     bit          found;
-    stop_length      = 400 * core_period;
-    reference_camera = random.range(0, VIEWS - 1);
-    late             = (reference_camera + random.range(1, VIEWS - 1)) % VIEWS;
-    $display("INFO %0.1f ns: cameras restart with cam%0d_clk, cam%0d_clk half a line behind", $realtime,
+    stop_length = 400 * core_period;
+
+    reference_camera = -1;
+    for (int v = 0; v < VIEWS && reference_camera < 0; v++) begin
+      ref_phase = strobe_phase(predicted_start[v]);
+      if (ref_phase >= 500.0 && ref_phase <= 0.8 * line_time - 700.0)
+        reference_camera = v;
+    end
+    if (reference_camera < 0) begin
+      score.error("no camera starts its lines clear of the strobes");
+      return;
+    end
+    ref_phase = strobe_phase(predicted_start[reference_camera]);
+    late      = (reference_camera + 1) % VIEWS;
+    late_lag  = 0.8 * line_time - ref_phase;
+    $display("INFO %0.1f ns: cameras placed against the strobes from cam%0d_clk, cam%0d_clk last", $realtime,
              reference_camera, late);
     for (int v = 0; v < VIEWS; v++)
       if (v != reference_camera) begin
-        cam_restart_lag[v] = v == late ? 0.5 * line_time : 0.0;
+        cam_restart_lag[v] = v == late ? late_lag : 0.3 * line_time - ref_phase + line_time;
         cam_stop_len[v]    = stop_length;
       end
     #(cam_period);
@@ -1778,7 +1795,7 @@ module odell_bis_tb;
         return;
       end
 
-      cam_restart_lag[late] = 0.5 * line_time;
+      cam_restart_lag[late] = late_lag;
       stop_camera(late, stop_length);
       if (cam_rise_tie[late]) begin
         $display("INFO %0.1f ns: cam%0d_clk's last edge meets a core_clk edge, step played again", $realtime, late);
@@ -1806,6 +1823,13 @@ module odell_bis_tb;
     if (lead < 2)
       score.error("the camera's last edge met a core_clk edge at every try");
   endtask
+
+  // Time from the last strobe's phase to t, within one line
+  function automatic realtime strobe_phase(realtime t);
+    realtime lines;
+    lines = (t - last_strobe) / line_time;
+    return (lines - $floor(lines)) * line_time;
+  endfunction
 
   // The camera and gated domains are reset through the views' own sequence,
   // which holds cam_rst_n and core_rst_n until each camera has shown 16 toggle
