@@ -478,7 +478,9 @@ previous row sent for the next dropped count.
 
 The host domain is released once ``host_rst_n`` is 1 and the host clock
 runs. ``host_rst_n`` is seen on the second rising edge of ``core_clk`` after
-it rises, through a two-stage synchronizer. Every rising edge of
+it rises, through a two-stage synchronizer, and never before the fourth
+edge after ``rst_n`` rises, because the synchronizer is cleared with the
+core domain. Every rising edge of
 ``host_clk`` is a toggle change, and the host clock is seen running on the
 third rising edge of ``core_clk`` after the ``host_clk`` edge that makes the
 16th change of the run (Section 11). After ``rst_n`` the toggle is held by a
