@@ -760,7 +760,7 @@ module odell_bis_tb;
   // cycle when no packet of the run waits.
   localparam bit [15:0] FILL_HEAD = 16'h063F;
 
-  int          core_rises;
+  int          core_rises   = 0;
   realtime     core_rise_at = -1.0;
   realtime     host_rise_at = -1.0;
   realtime     cam_rise_at   [VIEWS];
@@ -768,23 +768,23 @@ module odell_bis_tb;
   bit          cam_rise_tie  [VIEWS];
 
   // link and clock as the controller sees them, as core_clk edge numbers
-  int          rst_rise_edge;
-  int          link_rise_edge;
-  int          run_edge;
-  int          run_changes;
-  int          host_edges_after_rst;
-  realtime     last_change_at;
-  realtime     run_change_at;
+  int          rst_rise_edge        = 0;
+  int          link_rise_edge       = 0;
+  int          run_edge             = 0;
+  int          run_changes          = 0;
+  int          host_edges_after_rst = 0;
+  realtime     last_change_at       = -1.0;
+  realtime     run_change_at        = -1.0;
 
   // predicted release and the ports after it
-  bit          release_waits;
-  bit          release_loose;
-  int          release_edge;
-  realtime     raw_release_at;
-  int          raw_host_edges;
-  bit          cfg_first_due;
-  bit          strip_first_due;
-  int          host_releases;
+  bit          release_waits   = 1;
+  bit          release_loose   = 0;
+  int          release_edge    = 0;
+  realtime     raw_release_at  = -1.0;
+  int          raw_host_edges  = 0;
+  bit          cfg_first_due   = 0;
+  bit          strip_first_due = 0;
+  int          host_releases   = 0;
 
   always @(posedge core_clk) begin
     core_rises++;
@@ -923,12 +923,11 @@ module odell_bis_tb;
 
   // Just ahead of each host_clk edge. cfg_ready rises on the third host_clk
   // edge after the raw reset of the host domain rises, and a word is offered
-  // for the edge after, where it must be taken. A random start leaves the
-  // controller's power-up state unknown, so its first release is not judged.
+  // for the edge after, where it must be taken.
   function automatic void release_sample();
     if (capture || !host_rst_n || !rst_n)
       return;
-    if (cfg_first_due && !(random_start && host_releases == 0)) begin
+    if (cfg_first_due) begin
       if (raw_host_edges == CFG_READY_EDGES - 1 && cfg_heads.size() == 0) begin
         cfg_raw(FILL_HEAD, 16'h0000);
         $display("INFO %0.1f ns: no packet waits for cfg_ready's first cycle, one to target 6 offered", $realtime);
