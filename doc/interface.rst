@@ -480,13 +480,12 @@ The host domain is released once ``host_rst_n`` is 1 and the host clock
 runs. ``host_rst_n`` is seen on the second rising edge of ``core_clk`` after
 it rises, through a two-stage synchronizer, and never before the fourth
 edge after ``rst_n`` rises, because the synchronizer is cleared with the
-core domain. Every rising edge of
-``host_clk`` is a toggle change, and the host clock is seen running on the
-third rising edge of ``core_clk`` after the ``host_clk`` edge that makes the
-16th change of the run (Section 11). After ``rst_n`` the toggle is held by a
-reset synchronizer of its own, so the first change is the third rising edge
-of ``host_clk`` after ``rst_n`` rises. The release edge is the fourth rising
-edge of ``core_clk`` after both are seen. The release edge of each case is
+core domain. Every rising edge of ``host_clk`` is a toggle change, and the
+host clock is seen running on the third rising edge of ``core_clk`` after the
+``host_clk`` edge that makes the 16th change of the run (Section 11). After
+``rst_n`` the toggle is held by a reset synchronizer of its own, so the first
+change is the third rising edge of ``host_clk`` after ``rst_n`` rises. The
+release edge is the fourth rising edge of ``core_clk`` after both are seen. The release edge of each case is
 given in the following table.
 
 =============================================== ==================================================================
