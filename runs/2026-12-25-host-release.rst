@@ -47,7 +47,9 @@ predicted release edge must equal the planned one.
 2. Results
 ==========
 
-The runs below were made at commit ``4c565dd``. The host releases checked
+The runs below were made at commit ``4c565dd``, and ``make bench``, ``make
+bench-signoff``, ``make mutants-bad`` and ``make seeds`` were repeated at
+``a0a2a1c`` with the same figures. The host releases checked
 in each run of ``make bench`` and ``make bench-signoff`` are given in the
 following table, counted from the ``INFO`` lines of the logs.
 
@@ -129,9 +131,8 @@ waitstop-resetupper      391 us, 4.2 s       487 us, 5.3 s
   step again. No run of this record met such a step.
 * A gap of ``host_clk`` between 7 and 52 ``core_clk`` cycles is not
   predicted, and no run makes one.
-* The first release of ``resets``, which starts from a random state, is
-  not judged for ``cfg_ready``, and neither are the capture runs, where
-  every reset synchronizer passes ``rst_n``.
+* The capture runs are not judged, because every reset synchronizer there
+  passes ``rst_n``.
 * The strip word check was not seen to fail on a bad copy.
 * The faster grade (``core_clk`` 7.233 ns, ``host_clk`` 8.333 ns, camera
   10.850 ns) was run only with ``core_clk`` changed, in ``waitstop``,
