@@ -134,8 +134,8 @@ waitstop-resetupper      391 us, 4.2 s       487 us, 5.3 s
 * The capture runs are not judged, because every reset synchronizer there
   passes ``rst_n``.
 * The strip word check was not seen to fail on a bad copy.
-* The faster grade (``core_clk`` 7.233 ns, ``host_clk`` 8.333 ns, camera
-  10.850 ns) was run only with ``core_clk`` changed, in ``waitstop``,
-  ``crossing``, ``restart`` and ``stopreset``, which pass. The bench takes
-  no plusarg for the other periods yet.
-* Sign-off's mutant step was not run again.
+* The checks were written before the bench took the camera and host
+  periods. Once both changes were in one tree (commit ``e391aa5``), ``make
+  bench-signoff GRADE=138`` passed all twelve runs, and ``make mutant-bad-33
+  GRADE=138`` failed ``waitstop-resetupper`` on the mutant's copy at the
+  grade (``ERROR 255867.554 ns: row 16: expected row 17``).
