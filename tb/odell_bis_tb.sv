@@ -1803,6 +1803,20 @@ module odell_bis_tb;
       if (ref_phase >= 500.0 && ref_phase <= 0.8 * line_time - 700.0)
         reference_camera = v;
     end
+
+    // With no camera clear of the strobes, camera 0 first restarts 0.3 of a
+    // line after a strobe, as the others will, and rejoins.
+    if (reference_camera < 0) begin
+      reference_camera   = 0;
+      cam_restart_lag[0] = 0.3 * line_time - strobe_phase(predicted_start[0]) + line_time;
+      cam_stop_len[0]    = stop_length;
+      $display("INFO %0.1f ns: cam0_clk moved clear of the strobes first", $realtime);
+      wait_rows(6);
+      reference_camera = -1;
+      ref_phase        = strobe_phase(predicted_start[0]);
+      if (ref_phase >= 500.0 && ref_phase <= 0.8 * line_time - 700.0)
+        reference_camera = 0;
+    end
     if (reference_camera < 0) begin
       score.error("no camera starts its lines clear of the strobes");
       return;
