@@ -75,3 +75,7 @@ check_flat_shift,flat,ea4eb50,14.619,0.000,0.039,,,,,release 1.6 clean run; 1556
 signoff_timing,bis_view_138,8f77cc8,0.411,0.000,0.073,,,,,grade 138 study on release 1.6's layout: --only timing of signoff/bis_view_138.toml; SIGNOFF PARTIAL 8 passed
 signoff_timing,odell_bis_138,8f77cc8,-0.115,-0.234,0.056,,,,,grade 138 study on release 1.6's layout: --only timing of signoff/odell_bis_138.toml; 3 endpoints miss (cfg_valid to cfg_rx spare word); partition views of release 1.6 (estimate)
 check_flat_func_138,flat,bbc8367,-0.196,-1.670,0.051,,,,,grade 138 study on release 1.6's layout: make check-flat-timing-138; 11 endpoints miss at the top (host inputs 3, top internal 7, strip bank read 1)
+signoff,bis_view,e391aa5,1.815,0.000,0.073,,0,767217,11589,release 1.7 clean run: SIGNOFF PASS 29; release bar 30; power 12.07 mW; coverage 99.55/97.06; mutants 30/30 and 20/20 (grade 138 the same)
+signoff,odell_bis,e391aa5,1.431,0.000,0.056,,0,5532109,32634,release 1.7 clean run: SIGNOFF PASS 30; release bar 31; mutants 27 of 30 and 19 of 20 (grade 138 the same); power 92.69 mW with the partitions (estimate); DRC 6079 s
+check_flat_func,flat,e391aa5,1.227,0.000,0.051,,,,,release 1.7 clean run; layout equal to release 1.6
+check_flat_shift,flat,e391aa5,14.619,0.000,0.039,,,,,release 1.7 clean run; layout equal to release 1.6

@@ -8,7 +8,7 @@ bis_view,exceptions,12
 bis_view,hold_slack_ns,0.07281
 bis_view,max_delays_ns,13.02
 bis_view,period_ns,8.68
-bis_view,power_mw,12.0674
+bis_view,power_mw,12.0672
 bis_view,setup_slack_ns,1.81453
 bis_view,synth_cells,11589
 bis_view,timed_endpoints,11480
@@ -22,7 +22,7 @@ odell_bis,exceptions,23
 odell_bis,hold_slack_ns,0.056061
 odell_bis,max_delays_ns,24.68
 odell_bis,period_ns,8.68
-odell_bis,power_mw,92.6901
+odell_bis,power_mw,92.6893
 odell_bis,setup_slack_ns,1.43098
 odell_bis,synth_cells,32634
 odell_bis,timed_endpoints,30398
