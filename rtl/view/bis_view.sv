@@ -180,8 +180,11 @@ module bis_view
 
   // The copy runs behind its own gate on the ungated clock, and only rst_n
   // clears it, so a line that starts right after a datapath reset still gets
-  // the last position.
+  // the last position. Until a position has been captured since rst_n the
+  // resampler discards every pixel, since a line tagged then would carry a
+  // position from before the first strobe.
   logic [ENC_W-1:0] enc_held;
+  logic             enc_seen;
   logic             encoder_load;
   logic             encoder_clk;
 
@@ -197,10 +200,13 @@ module bis_view
   );
 
   always_ff @(posedge encoder_clk or negedge regs_rst_n) begin
-    if (!regs_rst_n)
+    if (!regs_rst_n) begin
       enc_held <= '0;
-    else if (enc_tick)
+      enc_seen <= 1'b0;
+    end else if (enc_tick) begin
       enc_held <= enc_pos;
+      enc_seen <= 1'b1;
+    end
   end
 
   // ========================================================================
@@ -258,7 +264,7 @@ module bis_view
     .clk          (clk_core),
     .rst_n        (datapath_rst_n),
     .scan_en      (scan_en),
-    .flush        (!cam_run),
+    .flush        (!cam_run || !enc_seen),
     .pix_valid    (pix_valid),
     .pix_ready    (pix_ready),
     .pix_data     (pix_word),
