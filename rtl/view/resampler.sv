@@ -73,10 +73,11 @@ module resampler
   // Line packing
   // ========================================================================
 
-  // Line n goes to slot n mod 6: memory n & 1, slot (n >> 1) mod 3 of that
-  // memory. Slots are packed back to back at six pixels a word, so slot k
-  // starts in word 85 k at lane 2 k. A discarded line leaves the slot
-  // number unchanged, and the next line overwrites it.
+  // Complete lines alternate between the two memories, so both lines of a
+  // pair can be read at once. Slot k is memory k & 1, slot k >> 1 of that
+  // memory, and slots are packed back to back at six pixels a word, so slot
+  // k starts in word 85 (k >> 1) at lane 2 (k >> 1). A discarded line leaves
+  // the slot unchanged, and the next line overwrites it.
 
   // A camera reset flushes the partial line through a synchronous clear, so
   // a line completes, with its last word write, either whole or not at all.
@@ -249,23 +250,62 @@ module resampler
   // Complete lines
   // ========================================================================
 
-  // Three newest complete lines, newest first. The slot after the newest is
-  // the one being written, so it never holds a valid line.
+  // Three newest complete lines, newest first, and the pair held for the
+  // awaited row. Each line is written to a slot of the other memory than the
+  // line before it that holds neither the newest line there nor the held
+  // pair, so none of them is overwritten.
 
-  function automatic logic [2:0] slot_back(input logic [2:0] from, input int distance);
-    logic [3:0] back;
-    back = 4'(from) + 4'(6 - distance);
-    return back >= 4'd6 ? 3'(back - 4'd6) : back[2:0];
+  localparam logic [10:0] LINE_WAIT = 11'd1152;
+
+  function automatic logic [2:0] slot_step(input logic [2:0] from, input int distance);
+    logic [3:0] ahead;
+    ahead = 4'(from) + 4'(distance);
+    return ahead >= 4'd6 ? 3'(ahead - 4'd6) : ahead[2:0];
   endfunction
 
   logic [ENC_W-1:0] tag          [3];
+  logic [2:0]       tag_slot     [3];
   logic [2:0]       tag_valid;
   logic [ENC_W-1:0] span_new;
   logic [ENC_W-1:0] span_old;
+  logic             pin_valid;
+  logic [2:0]       pin_old;
+  logic [2:0]       pin_new;
+  logic [5:0]       pin_fa;
+  logic [2:0]       next_slot;
+  logic [10:0]      line_wait;
+  logic             lines_lost;
   logic             lines_load;
   logic             lines_clk;
 
-  assign lines_load = line_done || !rst_n;
+  function automatic logic slot_taken(input logic [2:0] candidate, input logic newest_valid,
+                                      input logic [2:0] newest, input logic pinned,
+                                      input logic [2:0] older, input logic [2:0] newer);
+    return (newest_valid && candidate == newest) || (pinned && (candidate == older || candidate == newer));
+  endfunction
+
+  always_comb begin
+    next_slot = slot_step(slot, 5);
+    for (int step = 5; step >= 1; step -= 2) begin
+      if (!slot_taken(slot_step(slot, step), tag_valid[0], tag_slot[0], pin_valid, pin_old, pin_new))
+        next_slot = slot_step(slot, step);
+    end
+  end
+
+  // A view whose camera sends no complete line for 1.5 line times drops its
+  // lines, so that row_sched does not wait for it, and rejoins from fresh
+  // lines as after a restart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      line_wait <= LINE_WAIT;
+    else if (line_done)
+      line_wait <= '0;
+    else if (line_wait != LINE_WAIT)
+      line_wait <= line_wait + 11'd1;
+  end
+
+  assign lines_lost = !line_done && line_wait == LINE_WAIT - 11'd1;
+  assign lines_load = line_done || lines_lost || !rst_n;
 
   clock_gate u_lines_clock_gate (
     .clk         (clk),
@@ -282,16 +322,23 @@ module resampler
       tag_valid <= '0;
       span_new  <= '0;
       span_old  <= '0;
-      for (int i = 0; i < 3; i++)
-        tag[i] <= '0;
+      for (int i = 0; i < 3; i++) begin
+        tag[i]      <= '0;
+        tag_slot[i] <= '0;
+      end
     end else if (line_done) begin
-      slot      <= slot_back(slot, 5);
-      tag_valid <= {tag_valid[1:0], 1'b1};
-      tag[0]    <= line_tag;
-      tag[1]    <= tag[0];
-      tag[2]    <= tag[1];
-      span_new  <= line_tag - tag[0];
-      span_old  <= span_new;
+      slot        <= next_slot;
+      tag_valid   <= {tag_valid[1:0], 1'b1};
+      tag[0]      <= line_tag;
+      tag[1]      <= tag[0];
+      tag[2]      <= tag[1];
+      tag_slot[0] <= slot;
+      tag_slot[1] <= tag_slot[0];
+      tag_slot[2] <= tag_slot[1];
+      span_new    <= line_tag - tag[0];
+      span_old    <= span_new;
+    end else begin
+      tag_valid <= '0;
     end
   end
 
@@ -299,10 +346,11 @@ module resampler
   // Row decision
   // ========================================================================
 
-  // The decision restarts whenever row_pos moves, a line completes or a row
-  // ends. A line completion keeps the published brackets until the new
-  // result is out, because their slots stay intact for two more lines, so
-  // a row_go that meets the restart still streams the row it was sent for.
+  // The decision restarts whenever row_pos moves, lines complete or are
+  // dropped, or a row ends. A published pair is held until row_pos moves,
+  // so a row_go that meets the restart still streams the row it was sent
+  // for, and a view that has answered row_ready keeps its answer however
+  // long the other views take.
 
   // Compare, select, then two cycles per quotient bit: the result is out 15
   // cycles after the restart.
@@ -334,11 +382,13 @@ module resampler
   logic                 pair_new;
   logic                 pair_old;
   logic                 before_oldest;
+  logic                 table_ready;
   logic                 choose_ready;
   logic                 choose_skip;
   logic [2:0]           choose_old;
   logic [2:0]           choose_new;
   logic                 pending_ready;
+  logic                 pending_pinned;
   logic                 pending_skip;
   logic [2:0]           pending_old;
   logic [2:0]           pending_new;
@@ -359,7 +409,7 @@ module resampler
   logic                 result_clk;
 
   assign row_moved = row_pos != seen_row;
-  assign restart   = row_moved || line_done || (busy_seen && !warp_busy);
+  assign restart   = row_moved || line_done || lines_lost || (busy_seen && !warp_busy);
   assign grid      = {seen_row, GRID_SHIFT'(0)};
 
   // tag <= R when R - tag, read as signed, is not negative
@@ -378,10 +428,19 @@ module resampler
     else
       before_oldest = before_new;
 
-    choose_ready = pair_new || pair_old;
+    table_ready  = pair_new || pair_old;
+    choose_ready = table_ready || pin_valid;
     choose_skip  = !choose_ready && (!tag_valid[0] || before_oldest);
-    choose_old   = pair_new ? slot_back(slot, 2) : slot_back(slot, 3);
-    choose_new   = pair_new ? slot_back(slot, 1) : slot_back(slot, 2);
+    if (pin_valid) begin
+      choose_old = pin_old;
+      choose_new = pin_new;
+    end else if (pair_new) begin
+      choose_old = tag_slot[1];
+      choose_new = tag_slot[0];
+    end else begin
+      choose_old = tag_slot[2];
+      choose_new = tag_slot[1];
+    end
   end
 
   // restoring division, the trial subtraction split over two cycles
@@ -419,6 +478,7 @@ module resampler
       before_mid    <= 1'b0;
       before_old    <= 1'b0;
       pending_ready <= 1'b0;
+      pending_pinned <= 1'b0;
       pending_skip  <= 1'b0;
       pending_old   <= '0;
       pending_new   <= '0;
@@ -442,6 +502,7 @@ module resampler
 
           SELECT: begin
             pending_ready <= choose_ready;
+            pending_pinned <= pin_valid;
             pending_skip  <= choose_skip;
             pending_old   <= choose_old;
             pending_new   <= choose_new;
@@ -502,7 +563,7 @@ module resampler
       if (publish) begin
         old_slot <= pending_old;
         new_slot <= pending_new;
-        fa       <= {quotient, quotient_bit};
+        fa       <= pending_pinned ? pin_fa : {quotient, quotient_bit};
       end
 
       if (row_start || restart) begin
@@ -512,6 +573,35 @@ module resampler
         row_ready <= pending_ready && !warp_busy;
         row_skip  <= pending_skip && !warp_busy;
       end
+    end
+  end
+
+  // held pair
+  logic pin_load;
+  logic pin_clk;
+
+  assign pin_load = (restart && row_moved) || (publish && pending_ready) || !rst_n;
+
+  clock_gate u_pin_clock_gate (
+    .clk         (clk),
+    .enable      (pin_load),
+    .test_enable (scan_en),
+    .gclk        (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+      pin_old   <= '0;
+      pin_new   <= '0;
+      pin_fa    <= '0;
+    end else if (restart && row_moved) begin
+      pin_valid <= 1'b0;
+    end else if (publish && pending_ready) begin
+      pin_valid <= 1'b1;
+      pin_old   <= pending_old;
+      pin_new   <= pending_new;
+      pin_fa    <= pending_pinned ? pin_fa : {quotient, quotient_bit};
     end
   end
 
@@ -531,8 +621,18 @@ module resampler
 
   a_fraction_in_range: assert property (
     @(posedge clk) disable iff (!rst_n)
-    decide == SELECT && !restart && choose_ready
+    decide == SELECT && !restart && !pin_valid && table_ready
       |-> (pair_new ? after_mid < span_new : after_old < span_old)
+  );
+
+  a_pair_kept: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    write_active && pin_valid |-> slot != pin_old && slot != pin_new
+  );
+
+  a_newest_kept: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    write_active && tag_valid[0] |-> slot != tag_slot[0]
   );
 
 endmodule
