@@ -54,15 +54,16 @@ scheme = "qualified"
 from   = ["u_cfg_rx.u_fifo.store"]
 reason = "configuration words are written before the write pointer moves, and the core side reads a word only once the synchronized write pointer shows it"
 
-# Resets: asserted at once, released through a two-flop reset_sync in each
-# domain
+# Resets: released through two flops in each domain. The core halves of the
+# output and configuration FIFOs feed registers that only rst_n clears, so
+# their reset is also asserted through two flops on core_clk.
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "host_rst_n", "u_host_ctrl.running"]
 to     = ["u_core_rst_sync.*", "u_toggle_rst_sync.*", "u_host_rst_sync.*", "u_fifo_rst_sync.*",
   "u_host_ctrl.u_sync_link.*"]
-reason = "rst_n, the link reset and the host stop detector's reset reach only the stages of a reset_sync, which release them on their own clock"
+reason = "rst_n, the link reset and the host stop detector's reset reach only two-flop stages: those of a reset_sync, asserted at once and released on their own clock, and the sync_bit stages of the link reset and of the FIFO core halves' reset, which assert and release it on core_clk"
 
 # The partition pins rst_n and cam_rst_n lead only to reset_sync stages
 # inside the partition, which its own sign-off checks.

@@ -149,9 +149,10 @@ module cfg_rx
   end
 
   // The packet fields have no reset, and only the write strobe passes into
-  // the registers that rst_n alone clears, through a synchronizer. A host
-  // reset that asserts at any moment of a write then drops the write whole
-  // or lets it through whole, and never leaves a register half written.
+  // the registers that rst_n alone clears, through two flops. The decoder's
+  // reset is asserted on a core_clk edge, so a host reset during a write
+  // drops the write whole or lets it through whole, and never leaves a
+  // register half written.
   always_ff @(posedge clk) begin
     if (fifo_rd_valid && !second_word) begin
       head_target <= fifo_rd_data[10:8];

@@ -47,6 +47,7 @@ module odell_bis
   logic                              core_rst_n;
   logic                              host_domain_rst_n;
   logic                              host_raw_rst_n;
+  logic                              fifo_sync_rst_n;
   logic                              fifo_core_rst_n;
   logic                              toggle_rst_n;
   logic                              host_down;
@@ -190,12 +191,24 @@ module odell_bis
     .rst_out_n  (host_domain_rst_n)
   );
 
-  reset_sync u_fifo_rst_sync (
-    .clk        (clk),
-    .rst_in_n   (host_raw_rst_n),
-    .scan_mode  (scan_mode),
-    .scan_rst_n (rst_n),
-    .rst_out_n  (fifo_core_rst_n)
+  // The core halves of the output and configuration FIFOs feed registers
+  // that only rst_n clears, so their reset is asserted on a core_clk edge as
+  // well as released on one. The raw host reset passes a two-flop
+  // synchronizer, and in scan modes rst_n takes over as in reset_sync.
+  sync_bit #(
+    .STAGES (2)
+  ) u_fifo_rst_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (host_raw_rst_n),
+    .q     (fifo_sync_rst_n)
+  );
+
+  sg13g2_mux2_2 u_fifo_rst_mux (
+    .A0 (fifo_sync_rst_n),
+    .A1 (rst_n),
+    .S  (scan_mode),
+    .X  (fifo_core_rst_n)
   );
 
   reset_sync u_toggle_rst_sync (
