@@ -23,7 +23,12 @@ set macro_libs  [list $sram_master]
 
 # Core = (cell area after scan replacement + SRAM area) / utilization. The
 # width is held by the SRAM row, its halo and the pin corridor on the east.
+# The outline was frozen with the RTL at 999.84 x 767.34 um, so the core
+# keeps its 199 rows, and the area at the starting utilization must fit them
+# within starting_utilization_max.
 set core_utilization 0.56
+set core_rows_frozen 199
+set starting_utilization_max 0.57
 set core_margin      7.56
 set macro_halo       20.0
 set corridor_width   180.0

@@ -44,10 +44,18 @@ set sram        [$db findMaster $sram_master]
 set sram_width  [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
 
-# The SRAM row, its halo and the pin corridor set the width, and the area at
-# the starting utilization sets the height.
+# The SRAM row, its halo and the pin corridor set the width, and the frozen
+# rows the height, which the area at the starting utilization must fit.
 set core_width  [expr {ceil(($sram_width + $macro_halo + $corridor_width) / $site_width) * $site_width}]
-set core_height [expr {ceil(($cell_area + $sram_area) / $core_utilization / $core_width / $row_height) * $row_height}]
+set core_asked  [expr {ceil(($cell_area + $sram_area) / $core_utilization / $core_width / $row_height) * $row_height}]
+set core_height [expr {$core_rows_frozen * $row_height}]
+set starting_utilization [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]
+puts [format "Floorplan: core height %.2f um asked, %.2f um held, starting utilization %.1f%%" \
+  $core_asked $core_height [expr {100 * $starting_utilization}]]
+if {$starting_utilization > $starting_utilization_max} {
+  error [format "Floorplan: starting utilization %.1f%% in the frozen outline, over %.0f%%" \
+    [expr {100 * $starting_utilization}] [expr {100 * $starting_utilization_max}]]
+}
 
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]

@@ -269,15 +269,13 @@ module resampler
   logic [ENC_W-1:0] span_new;
   logic [ENC_W-1:0] span_old;
   logic             pin_valid;
-  logic [2:0]       pin_old;
-  logic [2:0]       pin_new;
-  logic [5:0]       pin_fa;
   logic [2:0]       next_slot;
   logic [10:0]      line_wait;
   logic             lines_lost;
   logic             lines_load;
   logic             lines_clk;
 
+  // While a pair is held, the published slots are its slots.
   function automatic logic slot_taken(input logic [2:0] candidate, input logic newest_valid,
                                       input logic [2:0] newest, input logic pinned,
                                       input logic [2:0] older, input logic [2:0] newer);
@@ -287,7 +285,7 @@ module resampler
   always_comb begin
     next_slot = slot_step(slot, 5);
     for (int step = 5; step >= 1; step -= 2) begin
-      if (!slot_taken(slot_step(slot, step), tag_valid[0], tag_slot[0], pin_valid, pin_old, pin_new))
+      if (!slot_taken(slot_step(slot, step), tag_valid[0], tag_slot[0], pin_valid, old_slot, new_slot))
         next_slot = slot_step(slot, step);
     end
   end
@@ -432,8 +430,8 @@ module resampler
     choose_ready = table_ready || pin_valid;
     choose_skip  = !choose_ready && (!tag_valid[0] || before_oldest);
     if (pin_valid) begin
-      choose_old = pin_old;
-      choose_new = pin_new;
+      choose_old = old_slot;
+      choose_new = new_slot;
     end else if (pair_new) begin
       choose_old = tag_slot[1];
       choose_new = tag_slot[0];
@@ -549,6 +547,7 @@ module resampler
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_ready <= 1'b0;
+      pin_valid  <= 1'b0;
       old_slot   <= '0;
       new_slot   <= '0;
       fa         <= '0;
@@ -560,10 +559,16 @@ module resampler
       else if (publish)
         held_ready <= pending_ready;
 
+      if (restart && row_moved)
+        pin_valid <= 1'b0;
+      else if (publish && pending_ready)
+        pin_valid <= 1'b1;
+
       if (publish) begin
         old_slot <= pending_old;
         new_slot <= pending_new;
-        fa       <= pending_pinned ? pin_fa : {quotient, quotient_bit};
+        if (!pending_pinned)
+          fa <= {quotient, quotient_bit};
       end
 
       if (row_start || restart) begin
@@ -573,35 +578,6 @@ module resampler
         row_ready <= pending_ready && !warp_busy;
         row_skip  <= pending_skip && !warp_busy;
       end
-    end
-  end
-
-  // held pair
-  logic pin_load;
-  logic pin_clk;
-
-  assign pin_load = (restart && row_moved) || (publish && pending_ready) || !rst_n;
-
-  clock_gate u_pin_clock_gate (
-    .clk         (clk),
-    .enable      (pin_load),
-    .test_enable (scan_en),
-    .gclk        (pin_clk)
-  );
-
-  always_ff @(posedge pin_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pin_valid <= 1'b0;
-      pin_old   <= '0;
-      pin_new   <= '0;
-      pin_fa    <= '0;
-    end else if (restart && row_moved) begin
-      pin_valid <= 1'b0;
-    end else if (publish && pending_ready) begin
-      pin_valid <= 1'b1;
-      pin_old   <= pending_old;
-      pin_new   <= pending_new;
-      pin_fa    <= pending_pinned ? pin_fa : {quotient, quotient_bit};
     end
   end
 
@@ -627,7 +603,7 @@ module resampler
 
   a_pair_kept: assert property (
     @(posedge clk) disable iff (!rst_n)
-    write_active && pin_valid |-> slot != pin_old && slot != pin_new
+    write_active && pin_valid |-> slot != old_slot && slot != new_slot
   );
 
   a_newest_kept: assert property (
