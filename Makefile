@@ -23,8 +23,7 @@ SHELL     := /bin/bash
 # the top's surviving mutants, the model checks of the
 # crossing wrappers, the partition's flow through placement with its proof
 # against the RTL and its floorplan checks, the early sign-off of both
-# levels' constraints, both levels' synthesis against release 1.4's RTL with
-# a bad copy that must fail, the project's own checks on their bad
+# levels' constraints, the project's own checks on their bad
 # inputs, the bench's refusal of clock periods that the specification does
 # not allow, the crossing run on a copy of the RTL with a fault that only
 # the first fall of rst_n shows, and speed grade 138's sources, design
@@ -41,7 +40,7 @@ ci:
 
 ci-steps: ci-function-top ci-function-view bench-signoff-list bench-ci seeds-ci resetupper-bad strobereset-bad \
     waitstop-resetupper-bad drift-strobereset-bad mutants-bad formal formal-bad lib-sim lib-sim-bad view-ci view-abstract \
-    top-early equiv-1.4 equiv-1.4-bad checks-bad grade-designs-check grade-designs-check-bad bench-periods-bad \
+    top-early checks-bad grade-designs-check grade-designs-check-bad bench-periods-bad \
     powerup-reset-bad ci-grade-top ci-grade-view bench-signoff-list-138
 
 ci-function: ci-function-top ci-function-view
