@@ -494,7 +494,11 @@ The minimum lengths below are those of the Odell-BIS Interface Specification,
 Section 10 (top ports) and Section 3 (partition pins). Each reset asserts
 asynchronously and is released in each clock domain by a reset synchronizer
 after two edges of that domain's clock (Odell-BIS Specification, Section 7).
-The top's reset ports are given in the following table.
+The core halves of the output and configuration FIFOs and the packet
+decoder are the exception. ``host_rst_n`` reaches them through a two-flop
+synchronizer that also asserts it, on the second ``core_clk`` edge (Odell-BIS
+Interface Specification, Section 11). The top's reset ports are given in the
+following table.
 
 ============== ================================== ===================================== ===========================================
 Port           Clears                             Minimum length                        Released

@@ -236,13 +236,20 @@ model computes and the testbench compares bit for bit.
 7.1 Line Capture and Tags
 -------------------------
 
-Each view stores the last complete camera lines. A line is complete when all
-512 of its pixels have been written to the line store. The tag of a line is
-the broadcast encoder position held in the partition in the cycle that the
-line's first pixel leaves the camera FIFO, plus ``GRID_OFFSET`` sign-extended
-to 24 bits. The broadcast position is the last ``enc_pos`` captured before
-that cycle. The view holds at most three complete lines, and a fourth line
-being written replaces the oldest.
+Each view stores its newest complete camera lines. A line is complete when
+all 512 of its pixels have been written to the line store. Pixels that leave
+the camera FIFO before the view holds an encoder position captured since
+``rst_n`` are discarded, and a line whose first pixel is discarded is
+discarded whole. The tag of a line is the broadcast encoder position held in
+the partition in the cycle that the line's first pixel leaves the camera
+FIFO, plus ``GRID_OFFSET`` sign-extended to 24 bits. The broadcast position
+is the last ``enc_pos`` captured before that cycle.
+
+The view holds its three newest complete lines. Once it shows ``row_ready``
+for the awaited row, it also holds that row's bracketing pair and angular
+weight until ``row_pos`` moves, whatever lines complete meanwhile. Each line
+is written to a slot of the other line memory than the last complete line,
+and never to the slot of the newest line in that memory or of the held pair.
 
 A strobe whose rising edge lies within 40 ``core_clk`` cycles before a line's
 first pixel at the camera pins, or within 20 cycles after it, may or may not
@@ -253,15 +260,15 @@ count for that line's tag. Outside that window the tag is exact.
 
 Row r lies at grid position R = 64 r (24 bits). The bracketing lines of row
 r are the two complete lines n and n + 1, consecutive in arrival order, for
-which tag(n) <= R and R < tag(n + 1), n being the newest such line. The
-angular weight is
+which tag(n) <= R and R < tag(n + 1), n being the newest such line when the
+view first holds a pair for row r. The angular weight is
 
     fa = floor(64 (R - tag(n)) / (tag(n + 1) - tag(n)))
 
 with both differences taken modulo 2^24, so 0 <= fa <= 63. ``row_ready`` is
 1 when a view holds both bracketing lines of ``row_pos``. ``row_skip`` is 1
-when the view holds no complete line, or when its oldest complete line has a
-tag greater than R.
+when the view holds no pair for ``row_pos`` and either holds no complete line
+or its oldest complete line has a tag greater than R.
 
 7.3 Warp
 --------
@@ -352,24 +359,43 @@ disabling or stopping a view does. Where the rule alone could hold row 1 for
 up to 2^17 rows, the first row after ``rst_n`` is therefore released close to
 the row of the first captured strobe, with the encoder anywhere in its range.
 
-The bound on that first row follows from the latencies of a view. The lines
-that a view stored before the capture carry positions from before it, so the
-view shows ``row_skip`` for every row ahead of them, and r follows the
-encoder. Such a line stays the oldest that the view holds until three newer
-lines are complete, which takes less than four line times from the capture:
-the line in progress, and three after it. The encoder moves at most one row
-per line time, the rate at which rows are released, so r stops at most 4 rows
-past the row of the first captured strobe, and that row is released first.
+The bound on that first row follows from the latencies of a view that is
+live at the capture and whose camera sends lines back to back. The view
+stores no line before the capture (Section 7.1), so until then it shows
+``row_skip`` with no line, and r follows the encoder. Its first line is the
+first one whose first pixel leaves the camera FIFO after the capture, and it
+is complete less than two line times after the capture. If its tag is at most
+R, the view holds r where it is, less than two line times of encoder motion
+past the capture. Otherwise r follows the encoder until R reaches the tag,
+which lies less than one row past the encoder's row at the start of the line,
+less than one line time of motion past the capture. The encoder moves at most
+one row per line time, the rate at which rows are released, and a row
+boundary can fall anywhere in that motion, so r stops at most 3 rows past the
+row E / 64 + 1 of the first captured strobe. A view that shows ``row_ready``
+for that row holds its pair until ``row_pos`` moves, so that row is released
+first.
 
 A view shows neither ``row_ready`` nor ``row_skip`` for at most 16 cycles
-after ``row_pos`` changes or a line completes, while it decides. Because the
-answers cross the die through registers, ``row_sched`` ignores them for 8
-cycles after it changes ``row_pos`` or issues ``row_go``. A stale answer can
-be read for 3 cycles, one for each register on the way: the copy of
-``row_pos`` at the partition, the partition's flag and ``row_sched``'s copy
-of it. The other 5 cycles are margin. A released row takes two such waits,
-16 of the 768 cycles of its slot. Rows that are
-dropped or passed over appear only in the next header's dropped count.
+after ``row_pos`` changes, a line completes or its lines are dropped, while it
+decides. A view that holds no pair for the awaited row, and whose newest line
+lies at or before R, also shows neither while it waits for its next line, for
+at most 1,168 cycles after its newest line completed. Because the answers
+cross the die through registers, ``row_sched`` ignores them for 8 cycles after
+it changes ``row_pos`` or issues ``row_go``. A stale answer can be read for 3
+cycles, one for each register on the way: the copy of ``row_pos`` at the
+partition, the partition's flag and ``row_sched``'s copy of it. The other 5
+cycles are margin. A released row takes two such waits, 16 of the 768 cycles
+of its slot. Rows that are dropped or passed over appear only in the next
+header's dropped count.
+
+When a view completes no line for 1,152 ``core_clk`` cycles (1.5 line times)
+after its newest one, it drops its complete lines and, unless it holds a pair
+for the awaited row, shows ``row_skip``. A live view whose camera sends no
+complete line therefore holds a row back no longer than the bound above, and
+it rejoins from two fresh lines, as after a restart (Section 11, step 5). A
+pair that a view holds for the awaited row is kept until ``row_pos`` moves, so
+a view that has shown ``row_ready`` answers ``row_ready`` again after every
+decision, however long the other views take.
 
 At the release of ``rst_n`` every camera clock and the host clock count as
 stopped, so no view is live and the host domain stays in reset until each
@@ -404,16 +430,22 @@ A camera stop while its view streams            The view finishes the row from i
                                                 the next row on
 A camera stop while ``row_sched`` waits for it  The view is taken out of the wait at once, and the row goes with
                                                 it missing
+A live view whose camera sends no complete line The view drops its lines after the wait of Section 8 and shows
+                                                ``row_skip``, so the rows go with it missing, except a row whose
+                                                pair it already holds. It rejoins from two fresh lines, as after a
+                                                restart
 =============================================== ================================================================
 
 10. Resets
 ==========
 
-Each reset's effect and minimum length are given in the following table. A
-port never accepts a transfer while the logic behind it is in reset:
-``cfg_ready`` and ``strip_valid`` are 0 while the host domain is in reset,
-and a view shows neither ``row_ready`` nor ``vout_valid`` while its datapath
-is in reset.
+Each reset's effect and minimum length are given in the following table.
+``host_rst_n`` and a host clock stop reach the core halves of the output and
+configuration FIFOs and the packet decoder through a synchronizer on
+``core_clk``, two edges after the host domain (Section 11). A port never
+accepts a transfer while the logic behind it is in reset: ``cfg_ready`` and
+``strip_valid`` are 0 while the host domain is in reset, and a view shows
+neither ``row_ready`` nor ``vout_valid`` while its datapath is in reset.
 
 =================== ========================================== ===================================================
 Reset               Clears                                     Minimum length
@@ -467,11 +499,14 @@ A view disable follows the same steps, with the enable bit in place of the
 clock, and a view enable follows step 5.
 
 A host clock stop, or ``host_rst_n`` at 0, resets the host domain at once,
-resets the core halves of the output and configuration FIFOs and the packet
-decoder, cuts off the row being sent, and makes ``row_sched`` drop every row.
-A row counts as sent once all its 582 words are in the output FIFO, so a row
-whose tail is flushed from the FIFO by the reset still counts as the
-previous row sent for the next dropped count.
+cuts off the row being sent, and makes ``row_sched`` drop every row. The core
+halves of the output and configuration FIFOs and the packet decoder take the
+reset through a two-stage synchronizer on ``core_clk``. It is asserted on the
+second rising edge of ``core_clk`` after ``host_rst_n`` falls, or after the
+edge on which the stop is taken, and released before the release edge of
+Section 11.1. A row counts as sent once all its 582 words are in the output
+FIFO, so a row whose tail is flushed from the FIFO by the reset still counts
+as the previous row sent for the next dropped count.
 
 11.1 Host Domain Release
 ------------------------
