@@ -72,9 +72,9 @@ ignored.
 The encoder position is captured on the rising edge of ``enc_strobe`` after
 it has passed a two-stage synchronizer. ``enc_pos`` must be stable from
 20 ns before the strobe's rising edge until 40 ns after it, and strobes must
-be at least 100 ns apart. A strobe whose rising edge comes while ``rst_n`` is
-0 is not captured, and one within 4 ``core_clk`` cycles after the release of
-``rst_n`` may or may not be.
+be at least 100 ns apart. ``enc_strobe`` stays high for at least 20 ns. A
+strobe whose rising edge comes while ``rst_n`` is 0 is not captured, and one
+within 4 ``core_clk`` cycles after the release of ``rst_n`` may or may not be.
 
 3. Partition Ports (``bis_view``)
 =================================
@@ -135,7 +135,10 @@ A configuration packet is two 16-bit words on ``cfg_data``. The first word
 names the target and the register, and the second carries the data. Words
 are counted from the first word after ``rst_n`` or after a host domain reset,
 so the first word after either reset always starts a new packet, and a packet
-that a reset cuts off is discarded.
+that a reset cuts off is discarded. A packet whose data word was taken less
+than 37 ns before ``host_rst_n`` falls, or on the last rising edge of
+``host_clk`` before it stops, may be lost. It is then lost whole, and never
+written in part.
 
 The fields of the first word are given in the following table.
 
@@ -151,8 +154,10 @@ Bits      Field      Meaning
 A write to an address that the target lacks, or to target 5 or 6, is taken
 and has no effect. A write to a view that is disabled or missing takes effect
 at once, because the view registers run on the ungated core clock and only
-``rst_n`` clears them. The new value applies from the next row released
-after the write reaches the register. Writes take effect in the order that
+``rst_n`` clears them. A write reaches its register at most 10 ``core_clk``
+cycles after its data word is taken. The new value applies from the next row
+released after the write reaches the register, except a new ``GRID_OFFSET``,
+which applies to lines (Section 7.1). Writes take effect in the order that
 their packets were sent.
 
 5. Registers
@@ -243,17 +248,22 @@ the camera FIFO before the view holds an encoder position captured since
 discarded whole. The tag of a line is the broadcast encoder position held in
 the partition in the cycle that the line's first pixel leaves the camera
 FIFO, plus ``GRID_OFFSET`` sign-extended to 24 bits. The broadcast position
-is the last ``enc_pos`` captured before that cycle.
+is the last ``enc_pos`` captured before that cycle. A new ``GRID_OFFSET``
+applies to lines whose first pixel leaves the FIFO after the write reaches
+the register.
 
-The view holds its three newest complete lines. Once it shows ``row_ready``
-for the awaited row, it also holds that row's bracketing pair and angular
-weight until ``row_pos`` moves, whatever lines complete meanwhile. Each line
-is written to a slot of the other line memory than the last complete line,
-and never to the slot of the newest line in that memory or of the held pair.
+The view holds its three newest complete lines, and the oldest leaves them
+when a fourth line is complete. Once it shows ``row_ready`` for the awaited
+row, it also holds that row's bracketing pair and angular weight until
+``row_pos`` moves, whatever lines complete meanwhile. Each line is written to
+a slot of the other line memory than the last complete line, and never to the
+slot of the newest line in that memory or of the held pair.
 
 A strobe whose rising edge lies within 40 ``core_clk`` cycles before a line's
 first pixel at the camera pins, or within 20 cycles after it, may or may not
-count for that line's tag. Outside that window the tag is exact.
+count for that line's tag. If ``camV_clk`` pauses right after a line's first
+pixel, before its next rising edge, the window after the pixel is lengthened
+by the pause. Outside that window the tag is exact.
 
 7.2 Bracketing Lines and Angular Weight
 ---------------------------------------
@@ -327,9 +337,11 @@ After each released row, the offset O(s + 1) of view s + 1 (s = 0 to 2)
 becomes clamp(O + residual 2^G, -W, W), with G and W from ``SEAM_CTRL`` and
 ``SEAM_WINDOW``. The offset holds instead if the seam loop is off, or if view
 s or view s + 1 was missing in this row or in either of the two rows released
-before it. The new offsets apply to the next row released, and the header of
-each row carries the offsets that it used. ``rst_n`` sets every offset to 0.
-A dropped row changes no offset.
+before it. Rows before the first row after ``rst_n`` count as having every
+view present. The new offsets apply to the next row released, and the header
+of each row carries the offsets that it used. ``rst_n`` sets every offset to
+0. A dropped row changes no offset. A row released and then cut off or
+discarded by a host domain reset counts as released.
 
 8. Row Release
 ==============
@@ -397,6 +409,12 @@ pair that a view holds for the awaited row is kept until ``row_pos`` moves, so
 a view that has shown ``row_ready`` answers ``row_ready`` again after every
 decision, however long the other views take.
 
+When no earlier row waits to be sent, a released row's header is sent within
+768 ``core_clk`` cycles of the last pixel, at the camera pins, of the newest
+line that brackets it or that any live view completes before the row is
+decided (Section 11.1). A view that waits for a line that does not come holds
+the row back beyond that, until it drops its lines or stops being live.
+
 At the release of ``rst_n`` every camera clock and the host clock count as
 stopped, so no view is live and the host domain stays in reset until each
 clock has shown 16 toggle changes (Section 11).
@@ -417,15 +435,17 @@ A strip bank is wanted by ``blend`` and         ``blend`` wins. ``row_out`` wait
 ``row_out`` in one cycle                        and 2 never go to ``row_out``
 The line store is wanted by the resampler       The resampler's write wins, and the warp waits one cycle
 and the warp in one cycle
-A register write and a row release in one cycle The write applies from the next row released
+A register write and a row release in one cycle The write applies from the next row released, except a
+                                                ``GRID_OFFSET`` write (Section 7.1)
 A write to a disabled or missing view           Taken, and applied at once
 A write to a missing address or target          Taken, with no effect
 Target 4 and a later write to one view          Applied in packet order
 Row r dropped while row r - 1 is still sent     Row r - 1 is sent whole, and row r appears only in the dropped count
-A host domain reset during a row                The row is cut off and never resent. Rows finished while the
-                                                domain is in reset are discarded. Output resumes with the first
-                                                row decided from the release edge on (Section 11.1), with its
-                                                header
+A host domain reset during a row                The row is cut off and never resent. Rows waiting to be sent,
+                                                and rows that finish before the release edge, are discarded.
+                                                Output resumes with the first row that finishes on or after the
+                                                release edge (Section 11.1), with its header
+A host domain reset just after a packet         The packet is written whole or lost whole (Section 4)
 A camera stop while its view streams            The view finishes the row from its line store and is missing from
                                                 the next row on
 A camera stop while ``row_sched`` waits for it  The view is taken out of the wait at once, and the row goes with
@@ -445,7 +465,9 @@ configuration FIFOs and the packet decoder through a synchronizer on
 ``core_clk``, two edges after the host domain (Section 11). A port never
 accepts a transfer while the logic behind it is in reset: ``cfg_ready`` and
 ``strip_valid`` are 0 while the host domain is in reset, and a view shows
-neither ``row_ready`` nor ``vout_valid`` while its datapath is in reset.
+neither ``row_ready`` nor ``vout_valid`` while its datapath is in reset. While
+the host domain is up, from the first rise of ``cfg_ready`` (Section 11.1)
+until the next host domain reset, ``cfg_ready`` is 1.
 
 =================== ========================================== ===================================================
 Reset               Clears                                     Minimum length
@@ -478,7 +500,8 @@ A camera stop is handled in the following order.
 2. ``cam_rst_n`` is asserted at once. It resets the camera domain and the
    write half of the camera FIFO, and inside the partition it also clears
    the FIFO's read half and the partial line on ``core_clk``, without
-   touching the warp or the stored lines.
+   touching the warp or the stored lines. A line is complete only if
+   ``camV_clk`` gives one more rising edge after its 512th pixel.
 3. Once the view is not streaming, ``core_rst_n`` is asserted, which clears
    the stored lines and the warp, and four cycles later ``core_clk_en`` is
    set to 0.
@@ -539,11 +562,19 @@ setup and hold window of a ``core_clk`` edge may be taken one edge later, so
 the release edge can then come one ``core_clk`` cycle later.
 
 A row is decided in the ``core_clk`` cycle in which ``row_sched`` takes the
-decision of Section 8. A row decided in the cycle that begins on the release
-edge, or in a later cycle, goes out with its number in header word 0. A row
-decided in an earlier cycle is dropped and counts only in the dropped count
-of the next header (Section 6). The first row sent after the release is
-therefore the first row decided from the release edge on.
+decision of Section 8. A row decided while the host domain is in reset, up to
+the cycle that ends on the release edge, is dropped and counts only in the
+dropped count of the next header (Section 6). A row decided in the cycle that
+begins on the release edge, or in a later cycle, is released.
+
+A released row finishes on the ``core_clk`` edge on which ``row_out`` queues
+it for output, one or two edges after its last column is written to its
+strip bank. A row that finishes on the release edge or on a later edge is
+sent whole, with its header, whether it was released before the host domain
+reset or after it. A row that finishes while the domain is in reset, before
+the release edge, is discarded, as is a row that waits to be sent when the
+reset begins. Output therefore resumes with the first row that finishes on or
+after the release edge.
 
 When the camera of the one view that a row waits for stops, the row is
 decided in the cycle that begins on the 52nd rising edge of ``core_clk``
@@ -562,8 +593,8 @@ Port            First transfer
 =============== ===================================================================================
 ``cfg_ready``   Rises on the 3rd rising edge of ``host_clk`` after the host ports' reset rises, so
                 the first configuration word is taken on the 4th
-``strip_valid`` Rises with header word 0 of the first row decided from the release edge on, which
-                is taken on the first ``host_clk`` edge at which ``strip_ready`` is also 1
+``strip_valid`` Rises with header word 0 of the first row that finishes on or after the release
+                edge, which is taken on the first ``host_clk`` edge at which ``strip_ready`` is also 1
 =============== ===================================================================================
 
 The two releases are independent, so ``cfg_ready`` can rise before or after
