@@ -7,9 +7,10 @@
 // of the core clock lies between any two of host_clk. The raw host reset,
 // rst_n and the host words are left free, which covers every legal sequence
 // of Section 4 and Section 10 and more. Both FIFO halves take the raw reset
-// through their own synchronizers, as in the top, and the first stage of
-// every bit synchronizer may take the old or the new level of an input that
-// has just changed.
+// through their own synchronizers, as in the top: a reset_sync on host_clk,
+// and on the core clock a sync_bit that asserts and releases it on an edge.
+// The first stage of every bit synchronizer may take the old or the new
+// level of an input that has just changed.
 
 module spare_check;
 
@@ -70,12 +71,11 @@ module spare_check;
     .rst_out_n  (host_rst_n)
   );
 
-  reset_sync u_fifo_reset (
-    .clk        (clk),
-    .rst_in_n   (raw_rst_n),
-    .scan_mode  (1'b0),
-    .scan_rst_n (1'b0),
-    .rst_out_n  (fifo_rst_n)
+  sync_bit u_fifo_reset (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (raw_rst_n),
+    .q     (fifo_rst_n)
   );
 
   // ========================================================================
