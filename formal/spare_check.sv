@@ -5,8 +5,9 @@
 // The core clock (115.2 MHz) outruns host_clk (100 MHz) even with both 200
 // ppm off (Odell-BIS Interface Specification, Section 2), so a rising edge
 // of the core clock lies between any two of host_clk. The raw host reset,
-// rst_n and the host words are left free, which covers every legal sequence
-// of Section 4 and Section 10 and more. Both FIFO halves take the raw reset
+// rst_n and the host words are left free but for the reset's least length
+// and its tie to rst_n, which covers every legal sequence of Section 4 and
+// Section 10 and more. Both FIFO halves take the raw reset
 // through their own synchronizers, as in the top: a reset_sync on host_clk,
 // and on the core clock a sync_bit that asserts and releases it on an edge.
 // The first stage of every bit synchronizer may take the old or the new
@@ -29,6 +30,12 @@ module spare_check;
   always @*
     if (init)
       assume (!raw_rst_n && !rst_n);
+
+  // host_ctrl's running is cleared with the core domain, so the raw host
+  // reset is low while rst_n is
+  always @*
+    if (!rst_n)
+      assume (!raw_rst_n);
 
   // ========================================================================
   // Clock order
@@ -55,6 +62,24 @@ module spare_check;
     if (host_rise)
       assume (core_since || core_rise);
 `endif
+
+  // A host domain reset lasts at least 80 ns (Section 10), and a detected
+  // clock stop longer, so the raw reset stays low over three core clock
+  // edges, which the core half's synchronizer needs to see it.
+  reg [1:0] low_edges = 2'd3;
+  reg       raw_last  = 1'b0;
+
+  always @($global_clock) begin
+    raw_last <= raw_rst_n;
+    if (raw_rst_n)
+      low_edges <= 2'd0;
+    else if (core_rise && low_edges != 2'd3)
+      low_edges <= low_edges + 2'd1;
+  end
+
+  always @*
+    if (!raw_last && raw_rst_n)
+      assume (low_edges == 2'd3);
 
   // ========================================================================
   // Host reset synchronizers of both FIFO halves
