@@ -161,9 +161,13 @@ set route_adjustment {
 # macros and the openings of the south strip, which hold the camera port
 # buffers. The channels between partitions have no rows. 140 um gives grid
 # squares of 137.3 x 132.7 um, and at most 135 um to an island, which leaves
-# room for the cells that the clock trees and repair add later.
+# room for the cells that the clock trees and repair add later. The island
+# on the output FIFO's east edge stands in the 70 um gap before strip bank
+# 2, among that corner's logic, and its flops legalize up to 71 um away, so
+# a spare may end up 80 um from its island's site. The distance from every
+# logic cell to an island is held by the spares check.
 set spare_pitch  140.0
-set spare_spread 50.0
+set spare_spread 80.0
 
 # Cells of one island, by kind
 set spare_mix {
