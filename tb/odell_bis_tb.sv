@@ -238,6 +238,16 @@ module odell_bis_tb;
   // host_clk rising edge, also in capture where the pin stays at 0
   event        host_edge;
 
+  // Probes bound into the design by a file of their own, which sign-off's
+  // bench does not build, count themselves here and report through
+  // probe_error.
+  int          fifo_probes = 0;
+  int          fifo_link_falls;
+
+  function automatic void probe_error(string text);
+    score.error(text);
+  endfunction
+
   // row receiver
   int          ready_mode;
   bit          strip_fire;
@@ -2931,6 +2941,7 @@ module odell_bis_tb;
     strip_fire         = 0;
     stall_pending      = 0;
     words_total        = 0;
+    fifo_link_falls    = 0;
     enc_pos            = 24'(enc_value);
 
     time_limit = 2.0e6 * cam_ratio;
@@ -3046,6 +3057,10 @@ module odell_bis_tb;
 
     if (score.rows_checked_pixels == 0)
       score.error("no row was checked");
+    if (fifo_probes == 0)
+      $display("INFO FIFO reset timing not checked: no probe is bound into this build");
+    else
+      $display("INFO FIFO resets: %0d probes, %0d falls of host_rst_n followed", fifo_probes, fifo_link_falls);
     $display("INFO %0d rows whole, %0d cut off, %0d checked against the model, %0d words, %0d packets",
              score.rows_complete, score.rows_cut, score.rows_checked_pixels, words_total, cfg_done);
     score.summary();
