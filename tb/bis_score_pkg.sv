@@ -22,6 +22,7 @@ package bis_score_pkg;
   realtime STOP_SETTLE    = 1100 * 8.68;
   realtime RELEASE_SLACK  = 7500.0;
   realtime STREAM_MIN     = 512 * 8.68;
+  realtime HOLD_MARGIN    = 100 * 8.68;
   localparam int      HISTORY_LIMIT    = 64;
   localparam int      REPORT_LIMIT   = 8;
 
@@ -41,6 +42,7 @@ package bis_score_pkg;
     STOP_SETTLE   = 1100 * core_period;
     RELEASE_SLACK = 7500.0 * cam_ratio;
     STREAM_MIN    = 512 * core_period;
+    HOLD_MARGIN   = 100 * core_period;
   endfunction
 
   // ========================================================================
@@ -218,6 +220,7 @@ package bis_score_pkg;
     // row sequence
     bit          have_header;
     int unsigned last_header_row;
+    realtime     last_header_at;
     bit          have_complete;
     int unsigned last_complete_row;
     bit          host_reset_since_header;
@@ -551,6 +554,7 @@ package bis_score_pkg;
       bench_line   loose_older;
       bench_line   loose_newer;
       realtime     t_release;
+      realtime     awaited_from;
       bit          pixels_ok;
       bit          exact;
       view_span    span;
@@ -576,7 +580,14 @@ package bis_score_pkg;
         next_row_set = 0;
       end
       check_passed_over(row, dropped, t_header);
+
+      // Row r is awaited from the end of row r - 1's stream, which comes
+      // before that row's header.
+      awaited_from = -1.0;
+      if (have_header && !host_reset_since_header && dropped == 0 && row_distance(last_header_row, row) == 1)
+        awaited_from = last_header_at;
       check_sequence(row, dropped, complete, tag);
+      last_header_at = t_header;
 
       if (words.size() < 2) begin
         rows_cut++;
@@ -617,7 +628,7 @@ package bis_score_pkg;
           low = i;
       end
 
-      check_presence(row, present, pair_found, older, newer, t_release, t_header, low, high, tag);
+      check_presence(row, present, pair_found, older, newer, t_release, t_header, awaited_from, low, high, tag);
 
       for (int v = 0; v < VIEWS; v++)
         if (present[v] && pair_found[v])
@@ -750,7 +761,7 @@ package bis_score_pkg;
 
     function void check_presence(int unsigned row, bit [3:0] present, bit pair_found [VIEWS],
                                  bench_line older [VIEWS], bench_line newer [VIEWS],
-                                 realtime t_release, realtime t_header,
+                                 realtime t_release, realtime t_header, realtime awaited_from,
                                  int low, int high, string tag);
       bit       enable_on;
       bit       enable_off;
@@ -775,7 +786,7 @@ package bis_score_pkg;
             must_miss = 1;
           if (enable_on && span.have_first_row && older[v].certain && newer[v].certain
               && row_distance(span.first_row, row) >= 2
-              && bracket_held(v, older[v], t_header - STREAM_MIN)
+              && bracket_held(v, older[v], newer[v], t_header - STREAM_MIN, awaited_from)
               && (!span.ended || t_header < span.t_end_early))
             must_present = 1;
         end
@@ -786,17 +797,33 @@ package bis_score_pkg;
       end
     endfunction
 
-    // A view keeps three complete lines, so it holds a bracket only until
-    // the third line after the older one completes. The row was decided at
-    // least one stream before its header.
-    function bit bracket_held(int v, bench_line older, realtime t_decided);
+    // A view keeps its three newest complete lines, and once it shows
+    // row_ready it keeps that row's pair until row_pos moves. It holds the
+    // pair for certain if the pair is among its three newest lines when the
+    // row is decided, at least one stream before its header, or when the
+    // view can first answer for the row. That is within HOLD_MARGIN of the
+    // later of the newer line's end and the move of row_pos to the row,
+    // which comes before the header of the row before (awaited_from, or -1
+    // where that is not known).
+    function bit bracket_held(int v, bench_line older, bench_line newer, realtime t_decided, realtime awaited_from);
+      realtime t_ready;
+      if (lines_after(v, older, t_decided) <= 2)
+        return 1;
+      if (awaited_from < 0.0)
+        return 0;
+      t_ready = (newer.t_end > awaited_from ? newer.t_end : awaited_from) + HOLD_MARGIN;
+      return lines_after(v, older, t_ready) <= 2;
+    endfunction
+
+    // complete lines of the span that ended after the given line, before t
+    function int lines_after(int v, bench_line line, realtime t);
       int after;
       after = 0;
       foreach (lines[v][i])
-        if (lines[v][i].complete && lines[v][i].span == older.span && lines[v][i].t_end > older.t_end
-            && lines[v][i].t_end < t_decided)
+        if (lines[v][i].complete && lines[v][i].span == line.span && lines[v][i].t_end > line.t_end
+            && lines[v][i].t_end < t)
           after++;
-      return after <= 2;
+      return after;
     endfunction
 
     function void compute_row(bis_row_model model, int unsigned row, bit [3:0] present, int offsets [VIEWS],

@@ -1983,6 +1983,80 @@ module odell_bis_tb;
     end
   endtask
 
+  // Camera v's next line start is held to lag[v] after a common time one
+  // line past every camera's coming line start, and the task returns once
+  // every camera has started that line.
+  task automatic place_line_starts(realtime lag [VIEWS]);
+    realtime common;
+    bit      waiting;
+    common = 0.0;
+    for (int v = 0; v < VIEWS; v++)
+      if (predicted_start[v] > common)
+        common = predicted_start[v];
+    common += line_time;
+    for (int v = 0; v < VIEWS; v++)
+      cam_line_at[v] = common + lag[v];
+    do begin
+      #(50.0);
+      waiting = 0;
+      for (int v = 0; v < VIEWS; v++)
+        if (last_started[v] == null || last_started[v].t_start < common)
+          waiting = 1;
+    end while (waiting);
+    $display("INFO %0.1f ns: line starts placed at %0.1f %0.1f %0.1f %0.1f ns", $realtime, last_started[0].t_start,
+             last_started[1].t_start, last_started[2].t_start, last_started[3].t_start);
+  endtask
+
+  // View 0 at the negative bound of GRID_OFFSET waits 63 counts longer than
+  // the others for its bracketing lines, about a line at 0.9 rows a line
+  // time and four lines at 0.25, while camera 3 starts its lines a twentieth
+  // of a line ahead of the others. Each view must be present in every row.
+  task automatic run_spindle();
+    realtime lag [VIEWS];
+    bit      placed;
+    misalign    = '{0, 1, -1, 0};
+    enc_spacing = line_time / 2.0;
+    enc_steps   = '{29, 29, 29, 29, 28};
+    for (int v = 0; v < VIEWS; v++)
+      lag[v] = v == 3 ? 0.0 : line_time / 20.0;
+    placed = 0;
+    start_bench(1);
+    fork
+      begin
+        #(800.0 * cam_ratio + cam_period);
+        place_line_starts(lag);
+        placed = 1;
+      end
+    join_none
+    release_resets();
+    coefficients();
+    cfg(0, 4, 16'hFFC1);
+    wait_rows(4);
+    wait (placed);
+
+    spindle_rows("0.9 rows a line time", 30, 24);
+    enc_steps      = '{8};
+    enc_step_index = 0;
+    #(2.0 * line_time);
+    spindle_rows("0.25 rows a line time", 32, 6);
+  endtask
+
+  task automatic spindle_rows(string speed, int lines, int least);
+    int      from;
+    int      count;
+    realtime start;
+    start = $realtime;
+    from  = score.header_rows.size();
+    #(lines * line_time);
+    count = score.header_rows.size() - from;
+    $display("INFO %0.1f ns: %0d rows in %0d line times at %s", start, count, lines, speed);
+    for (int i = from; i < score.header_rows.size(); i++)
+      if (score.header_missing[i] != 4'h0)
+        score.error($sformatf("row %0d at %s: views %b missing", score.header_rows[i], speed, score.header_missing[i]));
+    if (count < least)
+      score.error($sformatf("%0d rows in %0d line times at %s, at least %0d expected", count, lines, speed, least));
+  endtask
+
   // Coefficients outside the slope range that the row time is stated for,
   // where every result is still defined. The source runs at up to 3.5 pixels
   // a pixel, or turns back, and a row may take longer than 768 cycles.
@@ -3047,6 +3121,7 @@ module odell_bis_tb;
           "resetupper":   run_resetupper();
           "strobereset":  run_strobereset();
           "drift":        run_drift();
+          "spindle":      run_spindle();
           default:        score.error($sformatf("unknown run %s", test_name));
         endcase
         disable fork;
