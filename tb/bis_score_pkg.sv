@@ -23,6 +23,8 @@ package bis_score_pkg;
   realtime RELEASE_SLACK  = 7500.0;
   realtime STREAM_MIN     = 512 * 8.68;
   realtime HOLD_MARGIN    = 100 * 8.68;
+  realtime LINE_WAIT      = 1152 * 8.68;
+  realtime WAIT_TOLERANCE = 40 * 8.68;
   localparam int      HISTORY_LIMIT    = 64;
   localparam int      REPORT_LIMIT   = 8;
 
@@ -42,7 +44,14 @@ package bis_score_pkg;
     STOP_SETTLE   = 1100 * core_period;
     RELEASE_SLACK = 7500.0 * cam_ratio;
     STREAM_MIN    = 512 * core_period;
-    HOLD_MARGIN   = 100 * core_period;
+    set_line_waits(core_period);
+  endfunction
+
+  // Capture runs the core on scan_clk and sets these alone.
+  function automatic void set_line_waits(realtime core_period);
+    HOLD_MARGIN    = 100 * core_period;
+    LINE_WAIT      = 1152 * core_period;
+    WAIT_TOLERANCE = 40 * core_period;
   endfunction
 
   // ========================================================================
@@ -616,6 +625,16 @@ package bis_score_pkg;
         end
       end
 
+      // A view forgets its lines LINE_WAIT after its newest one completed
+      // if no other has completed since, so no pair spans such a pause.
+      for (int v = 0; v < VIEWS; v++)
+        if (present[v]) begin
+          if (pair_found[v])
+            check_pair_gap(v, older[v], newer[v], tag);
+          else if (loose_found[v] && find_pair(v, row, t_header, loose_older, loose_newer, 1'b1))
+            check_pair_gap(v, loose_older, loose_newer, tag);
+        end
+
       check_release(present, dropped, complete, t_release, t_header, tag);
 
       // version range that the row may use
@@ -682,6 +701,20 @@ package bis_score_pkg;
         rows_cut++;
     endfunction
 
+    function void check_pair_gap(int v, bench_line older, bench_line newer, string tag);
+      if (newer.t_end - older.t_end > LINE_WAIT + WAIT_TOLERANCE)
+        error($sformatf("%s: view %0d present with lines that completed %0.0f ns apart, at %0.0f and %0.0f ns, over a line wait of %0.0f ns",
+                        tag, v, newer.t_end - older.t_end, older.t_end, newer.t_end, LINE_WAIT));
+    endfunction
+
+    // newest complete line of a view before t, or null
+    function bench_line newest_line(int v, realtime t);
+      for (int i = lines[v].size() - 1; i >= 0; i--)
+        if (lines[v][i].complete && lines[v][i].span >= 0 && lines[v][i].t_end < t)
+          return lines[v][i];
+      return null;
+    endfunction
+
     // A grid row is passed over only when no live view can serve it.
     function void check_passed_over(int unsigned row, int dropped, realtime t_header);
       int unsigned skipped;
@@ -704,18 +737,28 @@ package bis_score_pkg;
       end
     endfunction
 
-    // A row goes once its lines are complete, unless a view that stopped held it until then.
+    // A row goes once its lines are complete, unless a view that stopped held
+    // it until then, or a live view that had no new line until it forgot its
+    // lines, LINE_WAIT after its newest one. Only a view that had no line
+    // for that long before the row's latest decision counts as idle.
     function void check_release(bit [3:0] present, int dropped, bit complete, realtime t_release,
                                 realtime t_header, string tag);
-      realtime limit;
+      realtime   limit;
+      bench_line idle;
       if (timing_check && timing_last_ok && dropped == 0 && t_release > 0.0) begin
         limit = t_release;
         for (int v = 0; v < VIEWS; v++)
-          if (!present[v])
+          if (!present[v]) begin
             foreach (spans[v][k])
               if (spans[v][k].ended && spans[v][k].t_end_late > t_release - 2.0 * LINE_SPAN
                   && spans[v][k].t_end_early < t_header && spans[v][k].t_end_late + STOP_DETECT > limit)
                 limit = spans[v][k].t_end_late + STOP_DETECT;
+            idle = newest_line(v, t_header);
+            if (idle != null)
+              if (!spans[v][idle.span].ended && idle.t_end + LINE_WAIT - WAIT_TOLERANCE < t_header - STREAM_MIN
+                  && idle.t_end + LINE_WAIT + WAIT_TOLERANCE > limit)
+                limit = idle.t_end + LINE_WAIT + WAIT_TOLERANCE;
+          end
         if (timing_last_header > limit)
           limit = timing_last_header;
         if (t_header > limit + RELEASE_SLACK)
@@ -786,6 +829,7 @@ package bis_score_pkg;
             must_miss = 1;
           if (enable_on && span.have_first_row && older[v].certain && newer[v].certain
               && row_distance(span.first_row, row) >= 2
+              && newer[v].t_end - older[v].t_end < LINE_WAIT - WAIT_TOLERANCE
               && bracket_held(v, older[v], newer[v], t_header - STREAM_MIN, awaited_from)
               && (!span.ended || t_header < span.t_end_early))
             must_present = 1;

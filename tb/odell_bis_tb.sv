@@ -178,6 +178,8 @@ module odell_bis_tb;
   realtime     cam_restart_lag  [VIEWS];
   int          cam_restart_edge [VIEWS];
   realtime     cam_line_at      [VIEWS];
+  int          cam_short_lines  [VIEWS];
+  int          cam_short_length;
   int          cam_x            [VIEWS];
   int          reference_camera;
   realtime     predicted_start [VIEWS];
@@ -453,12 +455,14 @@ module odell_bis_tb;
     realtime   stop_len;
     realtime   target;
     int        x;
+    int        length;
     int        junk;
     int        record;
     bench_line line;
     half = cam_period / (2.0 * (1.0 + cam_ppm[v] * 1.0e-6));
-    x    = -1;
-    line = null;
+    x      = -1;
+    length = LINE_PIX;
+    line   = null;
     cam_clk[v]  = 1'b0;
     cam_pix[v]  = '0;
     cam_lval[v] = 1'b0;
@@ -496,7 +500,7 @@ module odell_bis_tb;
       end
 
       // pixel for the coming edge
-      if (x >= 0 && x < LINE_PIX - 1)
+      if (x >= 0 && x < length - 1)
         x++;
       else if (junk > 0) begin
         x = -1;
@@ -508,7 +512,12 @@ module odell_bis_tb;
       end
       else begin
         cam_line_at[v] = 0.0;
-        x    = 0;
+        x      = 0;
+        length = LINE_PIX;
+        if (cam_short_lines[v] > 0) begin
+          length = cam_short_length;
+          cam_short_lines[v]--;
+        end
         line = new();
         line.view = v;
         for (int i = 0; i < LINE_PIX; i++)
@@ -537,10 +546,12 @@ module odell_bis_tb;
         line.tag_exact = $realtime - last_strobe >= 40 * core_period && last_strobe > last_release + 100.0 * core_ratio && rst_n;
         score.line_start(line);
         last_started[v]    = line;
-        predicted_start[v] = $realtime + line_time;
+        predicted_start[v] = $realtime + length * cam_period;
       end
-      if (x == LINE_PIX - 1) begin
-        score.line_end(line, $realtime);
+      // A short line is ended by the next lval and never completes.
+      if (x == length - 1) begin
+        if (length == LINE_PIX)
+          score.line_end(line, $realtime);
         x = -1;
       end
       #(edge_step(v, half));
@@ -2057,6 +2068,105 @@ module odell_bis_tb;
       score.error($sformatf("%0d rows in %0d line times at %s, at least %0d expected", count, lines, speed, least));
   endtask
 
+  // Camera 1 keeps its clock running with cam1_lval at 0 for eight line
+  // times from a line boundary, and later camera 0 sends 14 lines of 300
+  // pixels. Each view so held leaves the rows a line wait after its last
+  // complete line and comes back with two fresh lines, while the rows go on
+  // at the row rate with the other views present.
+  task automatic run_linepause();
+    misalign = '{0, 1, -1, 1};
+    start_bench(1);
+    release_resets();
+    coefficients();
+    wait_rows(4);
+    line_pause(1, 0);
+    line_pause(0, 14);
+  endtask
+
+  // With no short lines, lval is held at 0 for eight line times instead.
+  task automatic line_pause(int idle, int short_lines);
+    bench_line last;
+    bench_line fresh;
+    realtime   t_fresh;
+    realtime   t_left;
+    realtime   gap;
+    int        from;
+    int        left;
+    int        back;
+
+    // from the middle of a line
+    while (cam_x[idle] < 100 || cam_x[idle] > 400)
+      #(50.0);
+    last = last_started[idle];
+    if (short_lines > 0) begin
+      cam_short_length      = 300;
+      cam_short_lines[idle] = short_lines;
+    end
+    else
+      cam_line_at[idle] = last.t_start + 9.0 * line_time;
+    while (!last.complete)
+      #(50.0);
+    from = score.header_rows.size();
+    $display("INFO %0.1f ns: camera %0d completes no line after this one, %s", last.t_end, idle,
+             short_lines > 0 ? $sformatf("%0d lines of %0d pixels follow", short_lines, cam_short_length)
+                             : "lval held at 0 for eight line times");
+
+    // first complete line after the pause
+    fresh = null;
+    while (fresh == null && $realtime < last.t_end + 12.0 * line_time) begin
+      #(100.0);
+      foreach (score.lines[idle][i])
+        if (fresh == null && score.lines[idle][i].complete && score.lines[idle][i].t_end > last.t_end)
+          fresh = score.lines[idle][i];
+    end
+    if (fresh == null) begin
+      score.error($sformatf("camera %0d completed no line after the pause", idle));
+      return;
+    end
+    // Rows are recorded once all their words are in, so the last one here
+    // may lag its header by most of a line.
+    t_fresh = fresh.t_start;
+    while ($realtime < t_fresh + 8.0 * line_time
+           && (score.header_times.size() == 0
+               || score.header_times[score.header_times.size() - 1] < t_fresh + 4.0 * line_time))
+      #(100.0);
+
+    // rows go on at the row rate
+    for (int i = from; i < score.header_times.size(); i++) begin
+      gap = i > 0 ? score.header_times[i] - score.header_times[i - 1] : 0.0;
+      if (gap > 2.2 * line_time)
+        score.error($sformatf("row %0d came %0.2f line times after the row before it, while camera %0d sent no line",
+                              score.header_rows[i], gap / line_time, idle));
+    end
+
+    // the held view leaves no sooner than a line wait after its last line,
+    // and rejoins within four line times of its first fresh line
+    left = -1;
+    back = -1;
+    for (int i = from; i < score.header_times.size(); i++) begin
+      if (left < 0 && score.header_missing[i][idle])
+        left = i;
+      if (back < 0 && score.header_times[i] > t_fresh + 4.0 * line_time)
+        back = i;
+      for (int v = 0; v < VIEWS; v++)
+        if (score.header_missing[i][v] && (v != idle || back >= 0))
+          score.error($sformatf("row %0d: view %0d missing while camera %0d paused and rejoined", score.header_rows[i],
+                                v, idle));
+    end
+    if (left < 0) begin
+      score.error($sformatf("view %0d was present in every row while its camera sent no line", idle));
+      return;
+    end
+    t_left = score.header_times[left] - STREAM_MIN;
+    $display("INFO row %0d without view %0d, header %0d core cycles after its last line, fresh lines from %0.1f ns",
+             score.header_rows[left], idle, int'((score.header_times[left] - last.t_end) / core_period), t_fresh);
+    if (t_left < last.t_end + LINE_WAIT - WAIT_TOLERANCE)
+      score.error($sformatf("row %0d went without view %0d at most %0d core cycles after its last line, before the line wait",
+                            score.header_rows[left], idle, int'((t_left - last.t_end) / core_period)));
+    if (back < 0)
+      score.error($sformatf("no row came four line times after camera %0d resumed", idle));
+  endtask
+
   // Coefficients outside the slope range that the row time is stated for,
   // where every result is still defined. The source runs at up to 3.5 pixels
   // a pixel, or turns back, and a row may take longer than 768 cycles.
@@ -2988,6 +3098,7 @@ module odell_bis_tb;
       cam_restart_lag[v]  = -1.0;
       cam_restart_edge[v] = 0;
       cam_line_at[v]      = 0.0;
+      cam_short_lines[v]  = 0;
       cam_stops[v]        = 0;
       last_started[v]     = null;
       predicted_start[v]  = 1.0e18;
@@ -3009,6 +3120,7 @@ module odell_bis_tb;
     cfg_fire           = 0;
     host_reset_start   = 0.0;
     cluster_junk       = -1;
+    cam_short_length   = LINE_PIX;
     lagging_view       = -1;
     reference_camera        = 0;
     ready_mode         = 0;
@@ -3122,6 +3234,7 @@ module odell_bis_tb;
           "strobereset":  run_strobereset();
           "drift":        run_drift();
           "spindle":      run_spindle();
+          "linepause":    run_linepause();
           default:        score.error($sformatf("unknown run %s", test_name));
         endcase
         disable fork;
@@ -3170,6 +3283,7 @@ module odell_bis_tb;
       strobe_step   = SCAN_PERIOD;
       wait_slack    = 4.0 * line_time;
       scan_mode     = 1'b1;
+      set_line_waits(SCAN_PERIOD);
     end
     else
       set_bench_periods(core_period, cam_period, host_period);
