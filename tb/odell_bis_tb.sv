@@ -212,6 +212,18 @@ module odell_bis_tb;
   realtime     last_release;
   int          strobes;
 
+  // Strobes can be held back until enc_resume, after which they start at
+  // enc_origin and follow enc_rate counts a ns. enc_spread widens each
+  // spacing by a random part. A new plan (enc_replan) moves the next strobe
+  // to enc_resume, earlier or later.
+  realtime     enc_resume;
+  bit          enc_replan;
+  bit          enc_restart;
+  int unsigned enc_origin;
+  realtime     enc_origin_at;
+  real         enc_rate;
+  realtime     enc_spread;
+
   // warp coefficients of the run
   bit [15:0]   coef_k0     [VIEWS];
   bit [15:0]   coef_k1     [VIEWS];
@@ -629,6 +641,9 @@ module odell_bis_tb;
     bit          sought;
     t_next = scenario_start + (enc_first > 0.0 ? enc_first : 300.0 * core_ratio + random.fraction() * enc_spacing);
     forever begin
+      if (enc_replan || enc_resume > t_next)
+        t_next = enc_resume;
+      enc_replan = 0;
       forever begin
         if (t_next - strobe_after - 250.0 * core_ratio > $realtime) begin
           junk_until(t_next - strobe_after - 250.0 * core_ratio, sought);
@@ -646,15 +661,27 @@ module odell_bis_tb;
           t_next = $realtime + SEEK_CYCLES * core_period;
         continue;
       end
-      if (enc_moves.size() > 0)
-        move = enc_moves.pop_front();
-      else begin
-        move           = enc_steps[enc_step_index];
-        enc_step_index = (enc_step_index + 1) % enc_steps.size();
+      if (enc_replan || enc_resume > t_next)
+        continue;
+      if (enc_restart) begin
+        enc_restart   = 0;
+        enc_origin_at = t_next;
       end
-      next_value = (enc_value + unsigned'(move)) & POS_MASK;
+      if (enc_rate > 0.0)
+        next_value = (enc_origin + unsigned'(longint'($floor(enc_rate * (t_next - enc_origin_at))))) & POS_MASK;
+      else begin
+        if (enc_moves.size() > 0)
+          move = enc_moves.pop_front();
+        else begin
+          move           = enc_steps[enc_step_index];
+          enc_step_index = (enc_step_index + 1) % enc_steps.size();
+        end
+        next_value = (enc_value + unsigned'(move)) & POS_MASK;
+      end
       strobe_to(next_value);
       t_next = last_strobe + enc_spacing;
+      if (enc_spread > 0.0)
+        t_next += random.fraction() * enc_spread;
     end
   endtask
 
@@ -2769,6 +2796,117 @@ module odell_bis_tb;
       wait_rows(3);
   endtask
 
+  // The encoder starts six line times after rst_n while every camera sends
+  // lines back to back, with strobes 100 to 400 ns apart at 64 counts a line
+  // time, first in the upper half of the position range and then, after
+  // rst_n alone, in the lower half. A line that began before its view held
+  // a captured position is no line of this encoder, so the first row must
+  // lie 1 to 4 rows past the row of the first strobe and be built from lines
+  // that began after it. Last, the first strobe comes 2.5 core cycles after
+  // rst_n rises, where it may or may not be captured, with the spindle at 16
+  // counts a line time. That position and the next lie in one row, so the
+  // bound is the same either way.
+  localparam int unsigned LATE_UPPER = 24'hE52376;
+  localparam int unsigned LATE_LOWER = 24'h1D744E;
+  localparam int          LATE_LINES = 6;
+
+  task automatic run_lateencoder();
+    int unsigned early;
+    realtime     t_strobe;
+    int          from;
+    bit          found;
+    misalign = '{0, 1, -1, 1};
+    enc_seek = 0;
+
+    // Upper half, from the reset that starts the run. rst_n rises within
+    // two host cycles of its minimum.
+    plan_strobes(LATE_UPPER, $realtime + rst_min() + 40.0 * core_ratio + 2.0 * host_period + LATE_LINES * line_time,
+                 64.0, 100.0, 300.0);
+    start_bench(1);
+    release_resets();
+    late_first_row(0, LATE_LINES, found);
+    if (found)
+      wait_rows(3);
+
+    // lower half, after rst_n alone
+    plan_strobes(LATE_LOWER, $realtime + 400.0 + rst_min() + 1.0 + LATE_LINES * line_time, 64.0, 100.0, 300.0);
+    #(400.0);
+    chip_reset(rst_min(), 1'b0);
+    from = score.header_rows.size();
+    late_first_row(from, LATE_LINES, found);
+    if (found)
+      wait_rows(3);
+
+    // first strobe right after rst_n, with every camera in mid-line
+    while (cam_x[0] < 100 || cam_x[0] > 250 || cam_x[1] < 100 || cam_x[1] > 250 || cam_x[2] < 100 || cam_x[2] > 250
+           || cam_x[3] < 100 || cam_x[3] > 250)
+      #(50.0);
+    early = (random.next() & POS_MASK & ~32'h3F) | 32'h8;
+    t_strobe = $realtime + 1000.0;
+    plan_strobes(early, t_strobe, 16.0, line_time, 0.0);
+    #(t_strobe - 2.5 * core_period - rst_min() - $realtime);
+    chip_reset(rst_min(), 1'b0);
+    from = score.header_rows.size();
+    while (last_strobe < last_release)
+      #(20.0);
+    if (last_strobe - last_release > 4 * core_period)
+      score.error($sformatf("bench: first strobe %0.1f ns after rst_n rose", last_strobe - last_release));
+    late_first_row(from, 0, found);
+    if (found)
+      wait_rows(2);
+  endtask
+
+  // Strobes held until t_first and from then on at rate counts a line time,
+  // spacing plus up to spread apart, from position.
+  function automatic void plan_strobes(int unsigned position, realtime t_first, real rate, realtime spacing,
+                                       realtime spread);
+    enc_resume  = t_first;
+    enc_replan  = 1;
+    enc_restart = 1;
+    enc_origin  = position & POS_MASK;
+    enc_rate    = rate / line_time;
+    enc_spacing = spacing;
+    enc_spread  = spread;
+  endfunction
+
+  // The first row after rst_n 1 to 4 rows past the row of the first
+  // strobe's position, each of its present views with both lines begun
+  // after that strobe, which came at least quiet line times after the
+  // release.
+  task automatic late_first_row(int from, int quiet, output bit found);
+    realtime     t_first;
+    int unsigned first_row;
+    int unsigned row;
+    int          past;
+    bench_line   older;
+    bench_line   newer;
+    while (last_strobe < last_release)
+      #(20.0);
+    t_first   = last_strobe;
+    first_row = (enc_value >> GRID_SHIFT) & ROW_MASK;
+    if (t_first - last_release < quiet * line_time - 1.0)
+      score.error($sformatf("bench: first strobe %0.1f ns after rst_n rose, %0d line times planned",
+                            t_first - last_release, quiet));
+    check_first_row(found, from);
+    if (!found)
+      return;
+    row  = score.header_rows[from];
+    past = score.row_distance(first_row, row);
+    if (past < 1 || past > 4)
+      score.error($sformatf("first row %0d is %0d rows past row %0d of the first strobe, 1 to 4 expected", row, past,
+                            first_row));
+    for (int v = 0; v < VIEWS; v++)
+      if (!score.header_missing[from][v]) begin
+        if (!score.find_pair(v, row, score.header_times[from], older, newer))
+          score.error($sformatf("first row %0d: view %0d has no pair of lines with exact tags", row, v));
+        else if (older.t_start < t_first)
+          score.error($sformatf("first row %0d: view %0d's line began at %0.1f ns, before the first strobe at %0.1f ns",
+                                row, v, older.t_start, t_first));
+      end
+    if (!score.header_exact[from])
+      score.error($sformatf("first row %0d was not compared bit-exact with the model", row));
+  endtask
+
   // The strobe after the call moves the encoder by move counts.
   task automatic move_encoder(int move);
     int count;
@@ -3088,6 +3226,13 @@ module odell_bis_tb;
     last_strobe    = -1.0e6;
     last_release   = 1.0e18;
     strobes        = 0;
+    enc_resume     = 0.0;
+    enc_replan     = 0;
+    enc_restart    = 0;
+    enc_origin     = 0;
+    enc_origin_at  = 0.0;
+    enc_rate       = 0.0;
+    enc_spread     = 0.0;
     host_ppm       = 0.0;
     for (int clock = 0; clock < VIEWS + 2; clock++)
       meter_rises[clock] = 0;
@@ -3235,6 +3380,7 @@ module odell_bis_tb;
           "drift":        run_drift();
           "spindle":      run_spindle();
           "linepause":    run_linepause();
+          "lateencoder":  run_lateencoder();
           default:        score.error($sformatf("unknown run %s", test_name));
         endcase
         disable fork;
