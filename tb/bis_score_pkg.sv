@@ -521,7 +521,7 @@ package bis_score_pkg;
     endfunction
 
     function bit find_pair(int v, int unsigned row, realtime t_header, output bench_line older, output bench_line newer,
-                           input bit any_tag = 1'b0);
+                           input bit any_tag = 1'b0, input bit across_wait = 1'b0);
       int unsigned position;
       bench_line   line;
       bench_line   later;
@@ -531,7 +531,9 @@ package bis_score_pkg;
       later    = null;
       // Lines are paired only with their neighbour in arrival order. A tag
       // that may have either of two values makes every older pair uncertain,
-      // and with any_tag either value may bracket the row.
+      // and with any_tag either value may bracket the row. Two lines that
+      // completed more than a line wait apart are no pair, since the view
+      // dropped the older one first, unless across_wait asks for them too.
       for (int i = lines[v].size() - 1; i >= 0; i--) begin
         line = lines[v][i];
         if (!line.complete || line.span < 0 || line.t_end >= t_header)
@@ -539,6 +541,7 @@ package bis_score_pkg;
         if (!line.tag_exact && !any_tag)
           return 0;
         if (later != null && later.span == line.span
+            && (across_wait || later.t_end - line.t_end <= LINE_WAIT + WAIT_TOLERANCE)
             && (pos_le(line.tag, position) || any_tag && pos_le(line.other_tag, position))
             && (pos_lt(position, later.tag) || any_tag && pos_lt(position, later.other_tag))) begin
           older = line;
@@ -625,16 +628,6 @@ package bis_score_pkg;
         end
       end
 
-      // A view forgets its lines LINE_WAIT after its newest one completed
-      // if no other has completed since, so no pair spans such a pause.
-      for (int v = 0; v < VIEWS; v++)
-        if (present[v]) begin
-          if (pair_found[v])
-            check_pair_gap(v, older[v], newer[v], tag);
-          else if (loose_found[v] && find_pair(v, row, t_header, loose_older, loose_newer, 1'b1))
-            check_pair_gap(v, loose_older, loose_newer, tag);
-        end
-
       check_release(present, dropped, complete, t_release, t_header, tag);
 
       // version range that the row may use
@@ -663,6 +656,9 @@ package bis_score_pkg;
           pixels_ok = 0;
           if (loose_found[v])
             $display("INFO %s: view %0d uses a line of two possible tags, row not compared", tag, v);
+          else if (find_pair(v, row, t_header, loose_older, loose_newer, 1'b1, 1'b1))
+            error($sformatf("%s: view %0d present with lines that completed %0.0f ns apart, at %0.0f and %0.0f ns, over a line wait of %0.0f ns",
+                            tag, v, loose_newer.t_end - loose_older.t_end, loose_older.t_end, loose_newer.t_end, LINE_WAIT));
           else
             error($sformatf("%s: view %0d present without both bracketing lines", tag, v));
         end
@@ -701,12 +697,6 @@ package bis_score_pkg;
         rows_cut++;
     endfunction
 
-    function void check_pair_gap(int v, bench_line older, bench_line newer, string tag);
-      if (newer.t_end - older.t_end > LINE_WAIT + WAIT_TOLERANCE)
-        error($sformatf("%s: view %0d present with lines that completed %0.0f ns apart, at %0.0f and %0.0f ns, over a line wait of %0.0f ns",
-                        tag, v, newer.t_end - older.t_end, older.t_end, newer.t_end, LINE_WAIT));
-    endfunction
-
     // newest complete line of a view before t, or null
     function bench_line newest_line(int v, realtime t);
       for (int i = lines[v].size() - 1; i >= 0; i--)
@@ -728,7 +718,8 @@ package bis_score_pkg;
         for (int v = 0; v < VIEWS; v++)
           if (find_pair(v, skipped, t_header - RELEASE_SLACK, older, newer)) begin
             span = spans[v][older.span];
-            if (span.t_begin < timing_last_header && (!span.ended || span.t_end_early > t_header)) begin
+            if (span.t_begin < timing_last_header && (!span.ended || span.t_end_early > t_header)
+                && pair_kept(v, older, newer, t_header - RELEASE_SLACK)) begin
               error($sformatf("row %0d: passed over although view %0d held both its lines from %0.0f ns",
                               skipped, v, newer.t_end));
               break;
@@ -829,7 +820,6 @@ package bis_score_pkg;
             must_miss = 1;
           if (enable_on && span.have_first_row && older[v].certain && newer[v].certain
               && row_distance(span.first_row, row) >= 2
-              && newer[v].t_end - older[v].t_end < LINE_WAIT - WAIT_TOLERANCE
               && bracket_held(v, older[v], newer[v], t_header - STREAM_MIN, awaited_from)
               && (!span.ended || t_header < span.t_end_early))
             must_present = 1;
@@ -843,20 +833,38 @@ package bis_score_pkg;
 
     // A view keeps its three newest complete lines, and once it shows
     // row_ready it keeps that row's pair until row_pos moves. It holds the
-    // pair for certain if the pair is among its three newest lines when the
-    // row is decided, at least one stream before its header, or when the
-    // view can first answer for the row. That is within HOLD_MARGIN of the
-    // later of the newer line's end and the move of row_pos to the row,
-    // which comes before the header of the row before (awaited_from, or -1
-    // where that is not known).
+    // pair for certain if the pair is among its three newest lines, and not
+    // dropped after a line wait, when the row is decided, at least one
+    // stream before its header, or when the view can first answer for the
+    // row. That is within HOLD_MARGIN of the later of the newer line's end
+    // and the move of row_pos to the row, which comes before the header of
+    // the row before (awaited_from, or -1 where that is not known).
     function bit bracket_held(int v, bench_line older, bench_line newer, realtime t_decided, realtime awaited_from);
       realtime t_ready;
-      if (lines_after(v, older, t_decided) <= 2)
+      if (lines_after(v, older, t_decided) <= 2 && pair_kept(v, older, newer, t_decided))
         return 1;
       if (awaited_from < 0.0)
         return 0;
       t_ready = (newer.t_end > awaited_from ? newer.t_end : awaited_from) + HOLD_MARGIN;
-      return lines_after(v, older, t_ready) <= 2;
+      return lines_after(v, older, t_ready) <= 2 && pair_kept(v, older, newer, t_ready);
+    endfunction
+
+    // The view drops its lines once none has completed for a line wait. It
+    // still holds the pair at t for certain if no two of its lines from the
+    // older one on, nor the newest of them and t, lie a line wait apart.
+    function bit pair_kept(int v, bench_line older, bench_line newer, realtime t);
+      realtime last;
+      if (newer.t_end - older.t_end >= LINE_WAIT - WAIT_TOLERANCE)
+        return 0;
+      last = newer.t_end;
+      foreach (lines[v][i])
+        if (lines[v][i].complete && lines[v][i].span == newer.span && lines[v][i].t_end > newer.t_end
+            && lines[v][i].t_end < t) begin
+          if (lines[v][i].t_end - last >= LINE_WAIT - WAIT_TOLERANCE)
+            return 0;
+          last = lines[v][i].t_end;
+        end
+      return t - last < LINE_WAIT - WAIT_TOLERANCE;
     endfunction
 
     // complete lines of the span that ended after the given line, before t
