@@ -2112,14 +2112,20 @@ module odell_bis_tb;
 
   // With no short lines, lval is held at 0 for eight line times instead.
   task automatic line_pause(int idle, int short_lines);
-    bench_line last;
-    bench_line fresh;
-    realtime   t_fresh;
-    realtime   t_left;
-    realtime   gap;
-    int        from;
-    int        left;
-    int        back;
+    bench_line   last;
+    bench_line   fresh;
+    bench_line   previous;
+    realtime     t_fresh;
+    realtime     t_left;
+    realtime     t_rejoin;
+    realtime     gap;
+    int unsigned join_row;
+    bit          have_join;
+    int unsigned row;
+    int          from;
+    int          left;
+    int          back;
+    int          rejoin;
 
     // from the middle of a line
     while (cam_x[idle] < 100 || cam_x[idle] > 400)
@@ -2138,25 +2144,46 @@ module odell_bis_tb;
              short_lines > 0 ? $sformatf("%0d lines of %0d pixels follow", short_lines, cam_short_length)
                              : "lval held at 0 for eight line times");
 
-    // first complete line after the pause
-    fresh = null;
-    while (fresh == null && $realtime < last.t_end + 12.0 * line_time) begin
+    // first row that two fresh lines bracket
+    fresh     = null;
+    have_join = 0;
+    while (!have_join && $realtime < last.t_end + 14.0 * line_time) begin
       #(100.0);
+      previous = null;
       foreach (score.lines[idle][i])
-        if (fresh == null && score.lines[idle][i].complete && score.lines[idle][i].t_end > last.t_end)
-          fresh = score.lines[idle][i];
+        if (!have_join && score.lines[idle][i].complete && score.lines[idle][i].t_end > last.t_end) begin
+          if (fresh == null)
+            fresh = score.lines[idle][i];
+          if (previous != null) begin
+            row = ((previous.tag + 63) >> GRID_SHIFT) & ROW_MASK;
+            if (pos_lt(row_position(row), score.lines[idle][i].tag)) begin
+              have_join = 1;
+              join_row  = row;
+            end
+          end
+          previous = score.lines[idle][i];
+        end
     end
-    if (fresh == null) begin
-      score.error($sformatf("camera %0d completed no line after the pause", idle));
+    if (!have_join) begin
+      score.error($sformatf("camera %0d completed no two lines after the pause that bracket a row", idle));
       return;
     end
-    // Rows are recorded once all their words are in, so the last one here
-    // may lag its header by most of a line.
-    t_fresh = fresh.t_start;
-    while ($realtime < t_fresh + 8.0 * line_time
-           && (score.header_times.size() == 0
-               || score.header_times[score.header_times.size() - 1] < t_fresh + 4.0 * line_time))
+
+    // The view rejoins as after a restart, taking the first fresh line's
+    // start as the release. Its row is then decided within three line times
+    // and sent at most 768 core cycles later. Rows are recorded once all
+    // their words are in, so the wait runs to the row after that one.
+    t_fresh  = fresh.t_start;
+    t_rejoin = t_fresh + 3.0 * line_time + 768 * core_period;
+    rejoin   = -1;
+    while (rejoin < 0 || rejoin == score.header_rows.size() - 1) begin
+      if ($realtime > t_rejoin + 2.0 * line_time)
+        break;
       #(100.0);
+      for (int i = from; i < score.header_rows.size() && rejoin < 0; i++)
+        if (score.row_distance(join_row, score.header_rows[i]) >= 0 && !score.header_missing[i][idle])
+          rejoin = i;
+    end
 
     // rows go on at the row rate
     for (int i = from; i < score.header_times.size(); i++) begin
@@ -2166,14 +2193,14 @@ module odell_bis_tb;
                               score.header_rows[i], gap / line_time, idle));
     end
 
-    // the held view leaves no sooner than a line wait after its last line,
-    // and rejoins within four line times of its first fresh line
+    // The held view leaves no sooner than a line wait after its last line,
+    // and is present from the first row that its fresh lines bracket.
     left = -1;
     back = -1;
     for (int i = from; i < score.header_times.size(); i++) begin
       if (left < 0 && score.header_missing[i][idle])
         left = i;
-      if (back < 0 && score.header_times[i] > t_fresh + 4.0 * line_time)
+      if (back < 0 && score.row_distance(join_row, score.header_rows[i]) >= 0)
         back = i;
       for (int v = 0; v < VIEWS; v++)
         if (score.header_missing[i][v] && (v != idle || back >= 0))
@@ -2190,8 +2217,17 @@ module odell_bis_tb;
     if (t_left < last.t_end + LINE_WAIT - WAIT_TOLERANCE)
       score.error($sformatf("row %0d went without view %0d at most %0d core cycles after its last line, before the line wait",
                             score.header_rows[left], idle, int'((t_left - last.t_end) / core_period)));
-    if (back < 0)
-      score.error($sformatf("no row came four line times after camera %0d resumed", idle));
+    if (rejoin < 0) begin
+      score.error($sformatf("view %0d was in no row from row %0d on, the first that its fresh lines bracket, by %0.1f ns",
+                            idle, join_row, $realtime));
+      return;
+    end
+    $display("INFO view %0d rejoins in row %0d (first bracketed %0d), header %0.2f line times after its first fresh line began",
+             idle, score.header_rows[rejoin], join_row, (score.header_times[rejoin] - t_fresh) / line_time);
+    if (score.header_times[rejoin] > t_rejoin)
+      score.error($sformatf("row %0d: view %0d rejoined %0.2f line times after its first fresh line began, over %0.2f",
+                            score.header_rows[rejoin], idle, (score.header_times[rejoin] - t_fresh) / line_time,
+                            (t_rejoin - t_fresh) / line_time));
   endtask
 
   // Coefficients outside the slope range that the row time is stated for,
