@@ -80,16 +80,16 @@
     "instance": "dut.u_view0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=restart +seed=3",
+      "+test=restart +seed=3 +then=linepause +then_seed=20",
       "+test=waitstop +seed=9 +then=resetupper +then_seed=17",
-      "+test=offsets +seed=10",
+      "+test=offsets +seed=10 +then=spindle +then_seed=19",
       "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=crossing +seed=5",
       "+test=config +seed=6",
       "+test=seam +seed=7",
       "+test=backpressure +seed=8 +then=stopreset +then_seed=12",
       "+test=capturereset +seed=14",
-      "+test=rowwrap +seed=15",
+      "+test=rowwrap +seed=15 +then=lateencoder +then_seed=21",
       "+test=drift +seed=16 +then=strobereset +then_seed=18"
     ]
   },

@@ -81,16 +81,16 @@
     "instance": "dut.u_view0",
     "plusargs": [
       "+test=workload +seed=1 +cam_period_ns=10.850 +host_period_ns=8.333",
-      "+test=restart +seed=3 +cam_period_ns=10.850 +host_period_ns=8.333",
+      "+test=restart +seed=3 +then=linepause +then_seed=20 +cam_period_ns=10.850 +host_period_ns=8.333",
       "+test=waitstop +seed=9 +then=resetupper +then_seed=17 +cam_period_ns=10.850 +host_period_ns=8.333",
-      "+test=offsets +seed=10 +cam_period_ns=10.850 +host_period_ns=8.333",
+      "+test=offsets +seed=10 +then=spindle +then_seed=19 +cam_period_ns=10.850 +host_period_ns=8.333",
       "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+11 +cam_period_ns=10.850 +host_period_ns=8.333",
       "+test=crossing +seed=5 +cam_period_ns=10.850 +host_period_ns=8.333",
       "+test=config +seed=6 +cam_period_ns=10.850 +host_period_ns=8.333",
       "+test=seam +seed=7 +cam_period_ns=10.850 +host_period_ns=8.333",
       "+test=backpressure +seed=8 +then=stopreset +then_seed=12 +cam_period_ns=10.850 +host_period_ns=8.333",
       "+test=capturereset +seed=14 +cam_period_ns=10.850 +host_period_ns=8.333",
-      "+test=rowwrap +seed=15 +cam_period_ns=10.850 +host_period_ns=8.333",
+      "+test=rowwrap +seed=15 +then=lateencoder +then_seed=21 +cam_period_ns=10.850 +host_period_ns=8.333",
       "+test=drift +seed=16 +then=strobereset +then_seed=18 +cam_period_ns=10.850 +host_period_ns=8.333"
     ]
   },
