@@ -19,7 +19,9 @@ SHELL     := /bin/bash
 # levels, the bench runs that sign-off plays only after another run, a
 # slice of the seed regression with every named case, resetupper on release
 # 1.2's RTL and strobereset on release 1.3's, alone and inside the
-# sign-off runs that hold them, which must fail, the runs that must fail on
+# sign-off runs that hold them, which must fail, the runs of release 1.8's
+# mends and the FIFO reset probe on release 1.7's RTL, which must fail too,
+# the runs that must fail on
 # the top's surviving mutants, the model checks of the
 # crossing wrappers, the partition's flow through placement with its proof
 # against the RTL and its floorplan checks, the early sign-off of both
@@ -39,7 +41,7 @@ ci:
 	@echo "ci: every step passed"
 
 ci-steps: ci-function-top ci-function-view bench-signoff-list bench-ci seeds-ci resetupper-bad strobereset-bad \
-    waitstop-resetupper-bad drift-strobereset-bad mutants-bad formal formal-bad lib-sim lib-sim-bad view-ci view-abstract \
+    waitstop-resetupper-bad drift-strobereset-bad release-1.7-bad mutants-bad formal formal-bad lib-sim lib-sim-bad view-ci view-abstract \
     top-early checks-bad grade-designs-check grade-designs-check-bad bench-periods-bad \
     powerup-reset-bad ci-grade-top ci-grade-view bench-signoff-list-138
 
