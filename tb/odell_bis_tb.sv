@@ -2046,9 +2046,11 @@ module odell_bis_tb;
   endtask
 
   // View 0 at the negative bound of GRID_OFFSET waits 63 counts longer than
-  // the others for its bracketing lines, about a line at 0.9 rows a line
-  // time and four lines at 0.25, while camera 3 starts its lines a twentieth
-  // of a line ahead of the others. Each view must be present in every row.
+  // the others for its bracketing lines: about a line at 0.9 rows a line
+  // time, three or four at 0.3 and nine at 0.11. Camera 3 starts its lines a
+  // twentieth of a line ahead of the others, and from the second speed on
+  // cameras 1 and 2 start theirs a fifth and two fifths of a line after
+  // camera 0. Each view must be present in every row.
   task automatic run_spindle();
     realtime lag [VIEWS];
     bit      placed;
@@ -2073,10 +2075,47 @@ module odell_bis_tb;
     wait (placed);
 
     spindle_rows("0.9 rows a line time", 30, 24);
-    enc_steps      = '{8};
+
+    // A writer that overwrites the line before its newest after a skip shows
+    // only when a hold ends at that line, since the next row then holds it.
+    // Steps of 10 counts with every seventh of 9 give holds of three and
+    // four lines in a pattern that shifts from row to row, and the later
+    // cameras give each view its own slot sequence.
+    lag = '{0.0, 0.2 * line_time, 0.4 * line_time, 0.0};
+    delay_line_starts(lag);
+    enc_steps.delete();
+    for (int i = 0; i < 26; i++)
+      enc_steps.push_back(i % 7 == 6 ? 9 : 10);
     enc_step_index = 0;
     #(2.0 * line_time);
-    spindle_rows("0.25 rows a line time", 32, 6);
+    spindle_rows("0.3 rows a line time", 32, 8);
+
+    // The views other than view 0 hold each pair through about nine lines.
+    enc_steps      = '{3, 4};
+    enc_step_index = 0;
+    #(2.0 * line_time);
+    spindle_rows("0.11 rows a line time", 30, 3);
+  endtask
+
+  // Each camera's next line start is held back by delay[v], less than half
+  // a line so that no view waits a line wait for its next line.
+  task automatic delay_line_starts(realtime delay [VIEWS]);
+    realtime due [VIEWS];
+    bit      waiting;
+    for (int v = 0; v < VIEWS; v++) begin
+      due[v] = predicted_start[v] + delay[v];
+      if (delay[v] > 0.0) begin
+        cam_line_at[v]     = due[v];
+        predicted_start[v] = due[v];
+      end
+    end
+    do begin
+      #(50.0);
+      waiting = 0;
+      for (int v = 0; v < VIEWS; v++)
+        if (last_started[v].t_start < due[v] - 1.0)
+          waiting = 1;
+    end while (waiting);
   endtask
 
   task automatic spindle_rows(string speed, int lines, int least);
