@@ -697,14 +697,6 @@ package bis_score_pkg;
         rows_cut++;
     endfunction
 
-    // newest complete line of a view before t, or null
-    function bench_line newest_line(int v, realtime t);
-      for (int i = lines[v].size() - 1; i >= 0; i--)
-        if (lines[v][i].complete && lines[v][i].span >= 0 && lines[v][i].t_end < t)
-          return lines[v][i];
-      return null;
-    endfunction
-
     // A grid row is passed over only when no live view can serve it.
     function void check_passed_over(int unsigned row, int dropped, realtime t_header);
       int unsigned skipped;
@@ -730,12 +722,13 @@ package bis_score_pkg;
 
     // A row goes once its lines are complete, unless a view that stopped held
     // it until then, or a live view that had no new line until it forgot its
-    // lines, LINE_WAIT after its newest one. Only a view that had no line
-    // for that long before the row's latest decision counts as idle.
+    // lines, LINE_WAIT after a line. Only a view that had no line for that
+    // long before the row's latest decision counts as idle, and its next
+    // line may have come since.
     function void check_release(bit [3:0] present, int dropped, bit complete, realtime t_release,
                                 realtime t_header, string tag);
       realtime   limit;
-      bench_line idle;
+      realtime   expiry;
       if (timing_check && timing_last_ok && dropped == 0 && t_release > 0.0) begin
         limit = t_release;
         for (int v = 0; v < VIEWS; v++)
@@ -744,11 +737,9 @@ package bis_score_pkg;
               if (spans[v][k].ended && spans[v][k].t_end_late > t_release - 2.0 * LINE_SPAN
                   && spans[v][k].t_end_early < t_header && spans[v][k].t_end_late + STOP_DETECT > limit)
                 limit = spans[v][k].t_end_late + STOP_DETECT;
-            idle = newest_line(v, t_header);
-            if (idle != null)
-              if (!spans[v][idle.span].ended && idle.t_end + LINE_WAIT - WAIT_TOLERANCE < t_header - STREAM_MIN
-                  && idle.t_end + LINE_WAIT + WAIT_TOLERANCE > limit)
-                limit = idle.t_end + LINE_WAIT + WAIT_TOLERANCE;
+            expiry = wait_expiry(v, t_release, t_header);
+            if (expiry > limit)
+              limit = expiry;
           end
         if (timing_last_header > limit)
           limit = timing_last_header;
@@ -758,6 +749,28 @@ package bis_score_pkg;
       end
       timing_last_ok     = complete;
       timing_last_header = t_header;
+    endfunction
+
+    // Latest end, with tolerance, of a line wait of view v that ran out at
+    // least a stream before t_header: the wait after its newest line, or
+    // after an older one whose next line came only once the wait was over.
+    // Lines whose wait ended before t_from are not searched.
+    function realtime wait_expiry(int v, realtime t_from, realtime t_header);
+      bench_line line;
+      bench_line later;
+      later = null;
+      for (int i = lines[v].size() - 1; i >= 0; i--) begin
+        line = lines[v][i];
+        if (!line.complete || line.span < 0 || line.t_end >= t_header)
+          continue;
+        if (line.t_end + LINE_WAIT + WAIT_TOLERANCE < t_from)
+          break;
+        if (!spans[v][line.span].ended && line.t_end + LINE_WAIT - WAIT_TOLERANCE < t_header - STREAM_MIN
+            && (later == null || later.t_end - line.t_end >= LINE_WAIT - WAIT_TOLERANCE))
+          return line.t_end + LINE_WAIT + WAIT_TOLERANCE;
+        later = line;
+      end
+      return 0.0;
     endfunction
 
     function void check_sequence(int unsigned row, int dropped, bit complete, string tag);

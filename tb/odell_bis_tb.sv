@@ -29,6 +29,12 @@ module odell_bis_tb;
   localparam int      SEEK_CYCLES       = 60;
   localparam int      HALF_RANGE        = 1 << 23;
 
+  // Camera cycles from one line's last pixel to the next one's: 1,149 and
+  // 1,155 core cycles, 3 either side of the line wait. Both last pixels meet
+  // core_clk in the same phase, so the view sees the same gap (at grade 138
+  // the phase moves by 0.4 ns, under a tenth of a cycle).
+  localparam int      WAIT_EDGE_CAM [2] = '{766, 770};
+
   // Rows from the first strobe's row E / 64 + 1 to the first row after
   // rst_n, at most. A line started before that capture is tagged 0, which
   // lies after every row of the upper half, so its view shows row_skip while
@@ -2138,7 +2144,9 @@ module odell_bis_tb;
   // times from a line boundary, and later camera 0 sends 14 lines of 300
   // pixels. Each view so held leaves the rows a line wait after its last
   // complete line and comes back with two fresh lines, while the rows go on
-  // at the row rate with the other views present.
+  // at the row rate with the other views present. Last, camera 3 ends a
+  // line 3 core cycles within the line wait after the one before it, and
+  // later one 3 cycles past it.
   task automatic run_linepause();
     misalign = '{0, 1, -1, 1};
     start_bench(1);
@@ -2147,6 +2155,87 @@ module odell_bis_tb;
     wait_rows(4);
     line_pause(1, 0);
     line_pause(0, 14);
+    line_wait_edge(3, WAIT_EDGE_CAM[0], 1'b1);
+    line_wait_edge(3, WAIT_EDGE_CAM[1], 1'b0);
+  endtask
+
+  // Camera v's next line ends gap camera cycles after the line before it
+  // ends. A view that keeps its lines must be present in every row that the
+  // two lines bracket. One that drops them must be missing from every row
+  // between the two lines' tags and present again from the first row that
+  // the line after the gap and the next one bracket.
+  task automatic line_wait_edge(int v, int gap, bit kept);
+    bench_line   last;
+    bench_line   fresh [2];
+    int unsigned position;
+    int          from;
+    int          count;
+    int          found;
+    bit          rejoined;
+    string       verdict;
+    string       bound;
+
+    // from the middle of a line
+    while (cam_x[v] < 100 || cam_x[v] > 400)
+      #(50.0);
+    last = last_started[v];
+    cam_line_at[v]     = predicted_start[v] + (gap - LINE_PIX - 0.5) * cam_period;
+    predicted_start[v] = cam_line_at[v];
+    while (!last.complete)
+      #(50.0);
+    from = score.header_rows.size();
+
+    // the two lines after the gap and the rows that they bracket
+    found = 0;
+    while (found < 2 && $realtime < last.t_end + 6.0 * line_time) begin
+      #(100.0);
+      found = 0;
+      foreach (score.lines[v][i])
+        if (found < 2 && score.lines[v][i].complete && score.lines[v][i].t_end > last.t_end)
+          fresh[found++] = score.lines[v][i];
+    end
+    if (found < 2) begin
+      score.error($sformatf("line wait edge: camera %0d completed %0d lines after its gap", v, found));
+      return;
+    end
+    if (int'((fresh[0].t_end - last.t_end) / cam_period) != gap) begin
+      score.error($sformatf("line wait edge: camera %0d ended its lines %0.3f ns apart, not %0d camera cycles", v,
+                            fresh[0].t_end - last.t_end, gap));
+      return;
+    end
+    #(3.0 * line_time);
+
+    // rows between the two lines around the gap, then rows after them
+    verdict  = kept ? "kept" : "dropped";
+    bound    = kept ? "within" : "past";
+    count    = 0;
+    rejoined = 0;
+    for (int i = from; i < score.header_rows.size(); i++) begin
+      position = row_position(score.header_rows[i]);
+      for (int u = 0; u < VIEWS; u++)
+        if (u != v && score.header_missing[i][u])
+          score.error($sformatf("row %0d: view %0d missing at the line wait edge of camera %0d", score.header_rows[i],
+                                u, v));
+      if (pos_le(last.tag, position) && pos_lt(position, fresh[0].tag)) begin
+        count++;
+        if (score.header_missing[i][v] == kept)
+          score.error($sformatf("row %0d: view %0d %s with lines %0d core cycles apart, %s the line wait",
+                                score.header_rows[i], v, kept ? "missing" : "present",
+                                int'((fresh[0].t_end - last.t_end) / core_period), bound));
+      end
+      else if (pos_le(fresh[0].tag, position) && pos_lt(position, fresh[1].tag)) begin
+        rejoined = 1;
+        if (score.header_missing[i][v])
+          score.error($sformatf("row %0d: view %0d missing, bracketed by the two lines after its gap",
+                                score.header_rows[i], v));
+      end
+    end
+    $display("INFO %0.1f ns: camera %0d lines end %0d camera cycles apart, at %0.1f ns, view %s in the rows between, %0d",
+             last.t_end, v, gap, fresh[0].t_end, verdict, count);
+    if (count == 0)
+      score.error($sformatf("line wait edge: no row lies between the lines of camera %0d around its gap", v));
+    if (!rejoined)
+      score.error($sformatf("line wait edge: no row that the two lines of camera %0d after its gap bracket arrived", v));
   endtask
 
   // With no short lines, lval is held at 0 for eight line times instead.
