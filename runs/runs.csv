@@ -79,3 +79,10 @@ signoff,bis_view,e391aa5,1.815,0.000,0.073,,0,767217,11589,release 1.7 clean run
 signoff,odell_bis,e391aa5,1.431,0.000,0.056,,0,5532109,32634,release 1.7 clean run: SIGNOFF PASS 30; release bar 31; mutants 27 of 30 and 19 of 20 (grade 138 the same); power 92.69 mW with the partitions (estimate); DRC 6079 s
 check_flat_func,flat,e391aa5,1.227,0.000,0.051,,,,,release 1.7 clean run; layout equal to release 1.6
 check_flat_shift,flat,e391aa5,14.619,0.000,0.039,,,,,release 1.7 clean run; layout equal to release 1.6
+signoff,bis_view,a08d8a1,1.986,0.000,0.091,,0,767217,11733,release 1.8 clean run: SIGNOFF PASS 29; power 12.22 mW; coverage 99.57/97.18; mutants 29 of 30 and 18 of 20 (survivors 27 110 111)
+signoff,odell_bis,a08d8a1,1.343,0.000,0.038,,0,5532109,32763,release 1.8 clean run: SIGNOFF PASS 30; mutants 27 of 30 and 19 of 20 (survivors 6 10 16 100 proved); power 91.96 mW with the partitions (estimate); DRC 2539 s
+check_flat_func,flat,a08d8a1,1.244,0.000,0.036,,,,,release 1.8 clean run; both levels laid out again
+check_flat_shift,flat,a08d8a1,13.341,0.000,0.036,,,,,release 1.8 clean run; both levels laid out again
+signoff_timing,bis_view_138,a08d8a1,0.582,0.000,0.091,,,,,grade 138 study on release 1.8's layout: --only timing of signoff/bis_view_138.toml; SIGNOFF PARTIAL 8 passed
+signoff_timing,odell_bis_138,a08d8a1,-0.137,-0.291,0.038,,,,,grade 138 study on release 1.8's layout: --only timing of signoff/odell_bis_138.toml; 6 endpoints miss (strip_ready to strip_valid worst); partition views of release 1.8 (estimate)
+check_flat_func_138,flat,a08d8a1,-0.234,-0.900,0.036,,,,,grade 138 study on release 1.8's layout: make check-flat-timing-138; 7 endpoints miss (host input 1; top internal 5; strip bank read 1)

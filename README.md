@@ -18,51 +18,60 @@ the four partitions along the south edge, the strip banks and the output
 FIFO along the north edge, spare-cell islands in magenta and clock gates
 with their gated nets in yellow.
 
-**Release 1.7** keeps release 1.6's RTL and layout and prepares speed grade
-138: the testbench takes every clock period, the grade has its own
-constraints and sign-off configurations, and release 1.6's layout is timed
-at the grade as a study. The Interface Specification now gives the exact
-release of the host domain (Section 11.1), which the bench checks at every
-host reset and restart. Figures of the 115.2 MHz grade come from one clean
-`make signoff` at commit `e391aa5` (run record "Release 1.7") unless a
-row names another run.
+**Release 1.8** mends four defects of release 1.7's RTL and lays both
+levels out again. A view takes no camera pixel before the first encoder
+position after `rst_n`, drops its lines when its camera sends no complete
+line for 1.5 line times, and holds the bracketing pair of the awaited row
+until the row is decided. The output and configuration FIFOs' core halves
+are reset on a `core_clk` edge. Each defect has a run of the testbench that
+fails on release 1.7's RTL. Figures come from one clean `make signoff` at
+commit `a08d8a1` (run record "Release 1.8") unless a row names another run.
 
 ## Targets and results
 
-The targets of both grades against the measured results are given below.
-Rows marked *study* time release 1.6's layout at grade 138, which has no
-layout of its own yet. Slack at the top from sign-off rests on the
-partition's timing views and is an estimate.
+The targets against the measured results are given below. Slack at the top
+from sign-off rests on the partitions' timing views and is an estimate. Rows
+marked *study* time a layout at speed grade 138, which has no layout of its
+own.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, `bis_view` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bar 30 | clean sign-off |
 | Sign-off, `odell_bis` | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bar 31 | clean sign-off |
-| Layout against release 1.6 | unchanged | GDS and DEF of both levels equal release 1.6's (SHA-256) | clean sign-off |
-| Power at the workload, `bis_view` / `odell_bis` | at most 14.69 / 109.88 mW | 12.07 / 92.69 mW (top: an estimate with the partitions' own figures) | clean sign-off |
-| Setup / hold, `bis_view`, func / shift | not negative | +1.815 / +0.073 ns; +18.172 / +0.073 ns | clean sign-off |
-| Setup / hold, `odell_bis`, func / shift | not negative | +1.431 / +0.056 ns; +9.396 / +0.056 ns | clean sign-off |
-| Flat setup / hold, func / shift | not negative, every flop clocked | +1.227 / +0.051 ns; +14.619 / +0.039 ns, 15,561 of 15,787 clock pins clocked (the rest spare flops) | `make checks` in the clean sign-off |
-| Clock gate enables, flat, func | not negative | 123 gates, +2.136 / +0.323 ns | `make checks` |
-| `scan_en` at every `SCE` pin, shift | not negative | +14.755 / +0.385 ns flat | `make checks` |
-| Recovery / removal, flat | not negative | +2.253 / +0.213 ns | `make checks` |
-| `core_clk` insertion / skew, flat | 5.1 / 0.7 ns | 3.862 / 0.310 ns | `make checks` |
-| Die area, `bis_view` / `odell_bis` | 767,300 / 5,548,000 um2 | 767,217 / 5,532,109 um2 | clean sign-off |
-| Static IR drop, `bis_view` / `odell_bis` | 2% / 1% | 0.052% / 0.096% | clean sign-off |
+| Power at the workload, `bis_view` / `odell_bis` | at most 14.69 / 109.88 mW | 12.22 / 91.96 mW (top: an estimate with the partitions' own figures) | clean sign-off |
+| Setup / hold, `bis_view`, func / shift | not negative | +1.986 / +0.091 ns; +17.510 / +0.091 ns | clean sign-off |
+| Setup / hold, `odell_bis`, func / shift | not negative | +1.343 / +0.038 ns; +9.169 / +0.038 ns | clean sign-off |
+| Flat setup / hold, func / shift | not negative, every flop clocked | +1.244 / +0.036 ns; +13.341 / +0.036 ns; 15,661 of 15,887 register clock pins clocked in shift, the rest spare flops | `make checks` in the clean sign-off |
+| Clock gate enables, flat, func | not negative | 123 gates, +1.562 ns (slow) / +0.311 ns (fast) | `make checks` |
+| `scan_en` at every `SCE` pin, shift | not negative | +14.460 / +0.405 ns at the top, +19.299 / +0.160 ns in the partition | `make checks` |
+| Recovery / removal, every reset pin, flat | not negative | +2.290 / +0.209 ns, 15,873 pins in 44 groups | `make checks` |
+| Each reset releases at every flop of its domain within one cycle of its synchronizer | within the cycle | at most 5.754 of 8.680 ns (`core_clk`), 2.552 of 13.020 ns (camera), 2.361 of 10.000 ns (`host_clk`) | `make checks` |
+| `core_clk` insertion / skew, flat | 5.1 / 0.7 ns | 4.118 / 0.447 ns | `make checks` |
+| Camera clock insertion / skew, flat | 4.6 / 0.6 ns | 1.415 / 0.030 ns | `make checks` |
+| `host_clk` insertion / skew, flat | 2.7 / 0.6 ns | 1.455 / 0.048 ns | `make checks` |
+| Partition starting utilization | 56% | 56.2% at the floorplan in the frozen outline, 58.0% placed, 61.3% routed | clean sign-off, `make checks` |
+| Channels between partitions | at most 40 um | 39.84 um | clean sign-off, `make checks` |
+| Die area, `bis_view` / `odell_bis` | 767,300 / 5,548,000 um2 | 767,217 / 5,532,109 um2 (999.84 x 767.34, 4,134.24 x 1,338.12 um) | clean sign-off |
+| Static IR drop, `bis_view` / `odell_bis` | 2% / 1% | 0.049% / 0.092% | clean sign-off |
+| Cells, both levels | about 77,000 | 79,695 in the synthesis, 103,828 placed with 3,842 spares (`SEAM_SHIFTS` 4) | clean sign-off |
+| Scan chains | ten, longest at most 3% over the mean, every flop but the spares | ten at the top, 1,563 or 1,565 flops, +0.10% over the mean; two in each partition, 1,131 flops; every chain flushed without a wrong bit | `make checks` |
 | Throughput | at most 768 core cycles a row | 768 | workload run |
-| Host domain release (Interface Section 11.1) | exact edge at every host reset and restart | checked in 14 of 16 runs (not the capture runs); mutant 33 fails `waitstop-resetupper` | `make bench`, `make mutant-bad-33` |
-| Coverage, lines / branches | 90% / 90%, not below release 1.6 | 99.01% / 96.50% top, 99.55% / 97.06% partition, at both grades | clean sign-off |
-| Mutants caught | 85% of 30, 70% of 20; aim 27 of 30 and 19 of 20 at the top | 27 of 30 and 19 of 20 top, at both grades (6, 16, 24 and 100 proved unobservable); 30 of 30 and 20 of 20 partition | clean sign-off |
-| Bench over seeds | every run passes | 3,245 runs, 0 failed, at `f1d6ce3`; seed 4318 of `waitstop` failed on a bench fault at `e391aa5` and is now a named case | `make seeds SEEDS=4300-4499` |
-| Grade 138: bench, coverage, mutants | pass, scores not below 115.2 MHz | both levels pass, with the 115.2 MHz grade's coverage and mutant scores | `signoff run signoff/*_138.toml --only lock,design,bench,coverage,mutants` |
-| Grade 138: bench over seeds | every run passes | 1,645 runs, 0 failed | `make seeds SEEDS=4200-4299 GRADE=138` |
-| Grade 138: setup / hold, `bis_view` (*study*) | not negative | +0.411 / +0.073 ns | `signoff run signoff/bis_view_138.toml --only timing` |
-| Grade 138: setup / hold, `odell_bis` (*study*) | not negative | -0.115 ns (3 endpoints, `cfg_valid`) / +0.056 ns | `signoff run signoff/odell_bis_138.toml --only timing` |
-| Grade 138: flat setup / hold, func (*study*) | not negative | -0.196 ns, 11 endpoints at the top, TNS -1.670 ns / +0.051 ns | `make check-flat-timing-138` |
-| CI | about 20 min | 16 min 4 s on a clean clone of `f1d6ce3` (24 min 54 s beside the release runs) | `.ci/run` on a clean clone |
-
-Run record "Release 1.6 at Grade 138" gives the grade's slack by path class
-and the fix that the grade's layout will take for each.
+| Spare islands | 1-3% of cell area, 150 um to any logic cell, at most 8 inputs a tie cell | 32 islands, 2.43%, 133.6 um in the partition; 98 islands, 2.60%, 134.7 um at the top; no spare used; largest tie fanout 8 | `make checks` |
+| Hand-off read-back, both levels, both modes, three corners | every session passes, no unclocked flop | every session passes; release 1.5's shift constraints still refused | `make handoff` in the release clone |
+| Clock stop and restart | four random-phase stops and restarts of each camera clock and of the host clock in under 50,000 cycles, the other views bit-exact, the restarted view exact within two rows | 20 stops, 58 rows checked against the model, each restarted view's first row at most 2 rows after its first certain one | sign-off's run `restart` (`restart-linepause`) |
+| First row after `rst_n` (Interface Section 8) | 1 to 4 rows past the first captured strobe's row, from lines captured after it | 2, 1 and 0 rows past the first strobe's row: encoder in the upper half, in the lower half, and a first strobe 2.5 cycles after the release on a slow spindle; bit-exact from lines begun after the strobe | `make bench` |
+| A live camera that sends no complete line (Interface Sections 8, 9) | rows at the row rate from the other views, the idle view back from two fresh lines | each idle view leaves after the line wait and rejoins in the first row that its fresh lines bracket, 2.83 and 2.86 line times after they began; a line 1,149 cycles after the one before keeps the view, one 1,155 cycles after drops it; the other views in every row | `make bench` |
+| Views within the `GRID_OFFSET` bounds (Interface Section 5.2) | every view present at any spindle speed | every view in every row at 0.9, 0.3 and 0.11 rows per line time with offsets -63 and 0 | `make bench` |
+| FIFO core halves' reset | asserted and released on `core_clk` edges | in every run of `make bench`: it moves only on an edge, and falls on the second edge after `host_rst_n` falls | `make bench` |
+| Runs of the mends on release 1.7's RTL | each fails | lateencoder, linepause, spindle and the reset probe fail on `e391aa5`'s RTL, alone and in their sign-off runs | `make release-1.7-bad` |
+| Host domain release (Interface Section 11.1) | exact edge at every host reset and restart | checked in every run but the two capture runs; mutant 33 fails `waitstop-resetupper` | `make bench`, `make mutant-bad-33` |
+| Coverage, lines / branches | 90% / 90% | 99.03% / 96.55% top, 99.57% / 97.18% partition | clean sign-off |
+| Mutants caught, `bis_view` | 85% of 30, 70% of 20 control | 29 of 30 and 18 of 20 in the clean sign-off; 30 of 30 and 19 of 20 with the runs added after it at `52693d4` (survivor 110 drops the lines on the design's cycle, shown by a search that is not committed) | clean sign-off |
+| Mutants caught, `odell_bis` | 85% of 30, 70% of 20 control; aim 29 of 30 and 20 of 20 | 27 of 30 and 19 of 20: the aim is missed; survivors 6, 10, 16 and 100 are proved unobservable with `scan_mode` at 0 | clean sign-off, `make formal-mutants` |
+| Bench over seeds | every run passes | 1,945 runs, 0 failed, at `d2a01b7` | `make seeds SEEDS=4600-4699` |
+| Grade 138: setup / hold, `bis_view` / `odell_bis` (*study*) | not negative | +0.582 / +0.091 ns; -0.137 ns (6 endpoints, `strip_ready` worst) / +0.038 ns | `signoff run signoff/*_138.toml --only timing` |
+| Grade 138: flat setup / hold, func (*study*) | not negative | -0.234 ns, 7 endpoints at the top, TNS -0.900 ns / +0.036 ns | `make check-flat-timing-138` |
+| CI | about 20 min | 19 min 0 s on a clean clone of `d2a01b7`, beside the release runs | `.ci/run` on a clean clone |
 
 ## Releases
 
@@ -80,16 +89,23 @@ Releases 1.0 to 1.6" keeps the items closed up to release 1.6.
 | 1.5 | `1816b75` | "Release 1.5" | clock gating at both levels, full-layer respin |
 | 1.6 | `ea4eb50` | "Release 1.6" | fifteen scenarios in sign-off's runs; every flop timed in shift |
 | 1.7 | `e391aa5` | "Release 1.7", "Release 1.6 at Grade 138", "Host Domain Release" | speed grade 138 prepared; host release latency specified and tested |
-| 138 (study) | `facfd4c` | "Release 1.6 at Grade 138" | release 1.6's layout timed at grade 138; not a product |
+| 1.8 | `a08d8a1` | "Release 1.8" | four RTL defects mended; both levels laid out again |
 
 A release is built from its commit in a work tree of its own, with its
 `build/` linked to an empty folder:
 
 ```
-git worktree add ../odell-bis-1.6 ea4eb50
-ln -s /path/to/empty/folder ../odell-bis-1.6/build
-make -C ../odell-bis-1.6 signoff
+git worktree add ../odell-bis-1.7 e391aa5
+ln -s /path/to/empty/folder ../odell-bis-1.7/build
+make -C ../odell-bis-1.7 signoff
 ```
+
+The scripts of the earlier releases' ECOs and proofs that release 1.8's
+layout no longer needs stay in the tree, outside the sign-off build and CI.
+`make eco` patches the routed top of release 1.3 and runs as it did at
+`ee9c630`. `make equiv-1.4`, which proves a level's synthesis equal to
+release 1.4's RTL, and `make formal-mutant-24`, the proof of release 1.7's
+top mutant 24, run at `e391aa5`.
 
 ## Building
 
@@ -102,37 +118,50 @@ Makefile's comments describe the rest.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command that CI runs: both grades' sources and bench, the 115.2 MHz grade's coverage and mutants, bench slices, bad cases, proofs, the partition's flow through placement and the project's checks on bad inputs | about 16 min |
-| `make signoff` | Both levels from a clean checkout to GDS with their whole sign-off, then `make checks` | about 2 h |
+| `make ci` | The test command that CI runs: both grades' sources and bench, the 115.2 MHz grade's coverage and mutants, bench slices, bad cases on earlier releases' RTL, proofs, the partition's flow through placement and the project's checks on bad inputs | about 20 min |
+| `make signoff` | Both levels from a clean checkout to GDS with their whole sign-off, then `make checks` | about 65 min |
 | `make bench` / `make bench-signoff` | Every run of the testbench, or sign-off's twelve; `GRADE=138` runs them at the grade's periods | about 1 min |
-| `make seeds SEEDS=A-B` | Every run over a range of seeds and the named cases of `tb/seed_cases.txt`; `GRADE=138` as above | about 50 min for 200 seeds at 6 jobs |
-| `make mutants-bad` | The runs that catch the top's former survivors (7, 33), each failing on its patched copy | about 3 min |
-| `make formal` | Model checks of the crossing wrappers and the proofs of the unobservable mutants | about 5 min |
+| `make seeds SEEDS=A-B` | Every run over a range of seeds and the named cases of `tb/seed_cases.txt`; `GRADE=138` as above | about 21 min for 100 seeds at 6 jobs |
+| `make release-1.7-bad` | The runs of release 1.8's mends on release 1.7's RTL, each of which must fail | about 2 min |
+| `make mutants-bad` | The runs that catch the top's former survivors (7, 33), the partition's mutants 27 and 111 and line waits 4 cycles off, each failing on its patched copy | about 11 min |
+| `make formal` | Model checks of the crossing wrappers and the proofs of the unobservable mutants | about 4 min |
 | `make checks` | The project's own checks on the routed views: flat timing, clock trees, resets, scan, spares, views | about 15 min |
 | `make check-flat-timing-138` | Flat timing of the routed views at grade 138, by path class (a study) | about 2 min |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and scan order of both levels, read back in fresh timer sessions | about 5 min |
-| `make eco` | The top's metal-only ECO on the spare cells, from the routed top of `ECO_START_COMMIT` | about 13 min |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and scan order of both levels, read back in fresh timer sessions | about 10 min |
 | `make top-decks` | The kit's density deck and a stricter antenna deck on the top's GDS | about 28 min |
 
 ## Open
 
-- Grade 138 has no layout yet. On release 1.6's layout the top misses setup
-  at the grade on 11 endpoints flat (host inputs and the strip banks' write
-  masks), and the study gives each class's fix.
+- Grade 138 has no layout of its own. The study on release 1.8's layout is
+  in run record "Release 1.8", Section 7, and run record "Release 1.6 at
+  Grade 138" gives each path class's fix.
+- The top's mutant aim of 29 of 30 and 20 of 20 is not met: 27 of 30 and
+  19 of 20. Survivors 6, 10, 16 and 100 are proved to change no output under
+  legal inputs with `scan_mode` at 0 (`make formal-mutants`); capture mode
+  is not proved.
+- The partition's control mutant 110 (bit 3 of the line-wait counter's output
+  inverted) survives. It drops the lines on the same cycle as the design,
+  which a search of the counter's reachable states showed; that search is
+  not committed, and no proof of it stands.
+- The row latency of the Interface Specification, Section 8 (a header
+  within 768 cycles), rests on the longest measured, 754 cycles with `K1`
+  at its slope limit, not on a worst-case count of the warp's stalls. The
+  specification gives no maximum high time or minimum low time of
+  `enc_strobe`.
+- A raw host reset shorter than three `core_clk` cycles, which the 80 ns
+  minimum of Interface Section 10 excludes, could reset the host halves of
+  the FIFOs alone: the core halves' synchronizer may not see it.
 - The first row after a host release is checked exactly only in `waitstop`,
   where the bench knows the cycle of the row's decision; elsewhere the
   dropped count is bounded.
-- The top's mutant aim of 29 of 30 and 20 of 20 is not met: 27 and 19 at
-  both grades. Survivors 6, 16, 24 and 100 are proved to change no output
-  under legal inputs with `scan_mode` at 0; capture mode is not proved (run
-  record "Surviving Mutants of the Top").
-- 22 clock gates never hold live in a sign-off run, and 14 unreachable holds
-  of gated registers stay counted as uncovered (run record "Clock Gate Duty
-  over Sign-off").
-- Sign-off's twelve runs take 61 to 65 s together in the simulator, over the 40 s
-  after which sign-off notes that gate-level runs and mutants slow down.
-- The top's DRC takes most of its sign-off (about 90 minutes), and the top's
-  density stays under the kit's minimum until the chip assembly adds fill.
+- 22 clock gates never held live in release 1.7's sign-off runs, and 14
+  unreachable holds of gated registers stay counted as uncovered (run record
+  "Clock Gate Duty over Sign-off"); the duty was not run again on release
+  1.8's gates.
+- Sign-off's twelve runs take 56.5 s at the top and 57.6 s in the partition (at `52693d4`) together in the simulator, over the
+  40 s after which sign-off notes that gate-level runs and mutants slow down.
+- The top's density stays under the kit's minimum until the chip assembly
+  adds fill.
 - No test generator was run, so the stuck-at coverage of the chains is not
   known.
 - `make -n` of `make eco` still runs the start commit's own make, and the
