@@ -43,6 +43,8 @@ Command                                               Time          Verdict
 ``signoff run signoff/bis_view.toml --release``      8 min 32 s    ``SIGNOFF PASS bis_view: 30 passed``
 ``signoff run signoff/odell_bis.toml --release``     12 min 24 s   ``SIGNOFF PASS odell_bis: 31 passed``
 ``make seeds SEEDS=4600-4699 SEEDS_JOBS=6``          20 min 32 s   1,945 runs, 0 failed
+``make top-decks``                                   about 15 min  density 128 markers in 12 of 19 rules (no fill),
+                                                                   stricter antenna deck 0 markers
 ``make release-1.7-bad``                              1 min 30 s    each run of a mend fails on ``e391aa5``'s RTL
 ``make formal``                                       3 min 47 s    every proof holds (Section 5)
 ==================================================== ============= ==================================================

@@ -125,10 +125,10 @@ Makefile's comments describe the rest.
 | `make release-1.7-bad` | The runs of release 1.8's mends on release 1.7's RTL, each of which must fail | about 2 min |
 | `make mutants-bad` | The runs that catch the top's former survivors (7, 33), the partition's mutants 27 and 111 and line waits 4 cycles off, each failing on its patched copy | about 11 min |
 | `make formal` | Model checks of the crossing wrappers and the proofs of the unobservable mutants | about 4 min |
-| `make checks` | The project's own checks on the routed views: flat timing, clock trees, resets, scan, spares, views | about 15 min |
+| `make checks` | The project's own checks on the routed views: flat timing, clock trees, resets, scan, spares, views | about 7 min |
 | `make check-flat-timing-138` | Flat timing of the routed views at grade 138, by path class (a study) | about 2 min |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and scan order of both levels, read back in fresh timer sessions | about 10 min |
-| `make top-decks` | The kit's density deck and a stricter antenna deck on the top's GDS | about 28 min |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and scan order of both levels, read back in fresh timer sessions | about 3 min |
+| `make top-decks` | The kit's density deck and a stricter antenna deck on the top's GDS | about 15 min |
 
 ## Open
 
@@ -158,10 +158,14 @@ Makefile's comments describe the rest.
   unreachable holds of gated registers stay counted as uncovered (run record
   "Clock Gate Duty over Sign-off"); the duty was not run again on release
   1.8's gates.
-- Sign-off's twelve runs take 56.5 s at the top and 57.6 s in the partition (at `52693d4`) together in the simulator, over the
-  40 s after which sign-off notes that gate-level runs and mutants slow down.
+- Sign-off's twelve runs take about 57 s together in the simulator (56.5 s
+  in the top's release run, 57.6 s in the partition's function run at
+  `52693d4`), over the 40 s after which sign-off notes that gate-level runs
+  and mutants slow down.
 - The top's density stays under the kit's minimum until the chip assembly
-  adds fill.
+  adds fill: the kit's density deck finds 128 markers in 12 of 19 rules on
+  release 1.8's GDS, and the stricter antenna deck none (`make top-decks`
+  in the release clone).
 - No test generator was run, so the stuck-at coverage of the chains is not
   known.
 - `make -n` of `make eco` still runs the start commit's own make, and the
