@@ -18,7 +18,7 @@ Odell-BIS Specification.
 
 The two blocks are given in the following table, with the verdicts of
 the whole sign-off and of the release bar that ran on the release build of
-release 1.6 (run record "Release 1.6").
+release 1.8 (run record "Release 1.8").
 
 ============= ==================== ===================== ============================ ============================
 Block         Placed in            Die (um)              Whole sign-off               Release bar
@@ -32,12 +32,9 @@ Block         Placed in            Die (um)              Whole sign-off         
 Every figure of these notes that a build holds is printed by ``make
 integration-figures``, which names the report that each figure was read
 from (Section 11). The figures given here are those that it printed on the
-release build of release 1.6, commit ea4eb50, the build of run record
-"Release 1.6", after ``make top-decks`` and ``make integration-clocks`` had
-run in the same build. Its hand-off manifests name commit ea4eb50. Release
-1.6 keeps the RTL and the layout of release 1.5, byte for byte, and changes
-the testbench, the project's checks and the shift constraints, which no
-longer hold an input that reaches a clock gate enable (Section 3.2). The
+release build of release 1.8, commit a08d8a1, the build of run record
+"Release 1.8", after ``make top-decks`` and ``make integration-clocks`` had
+run in the same build. Its hand-off manifests name commit a08d8a1. The
 supply is 1.2 V nominal, and the corners are those of sign-off: slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
@@ -63,6 +60,19 @@ partition's ``scan_clk`` pin net, and ``scan_en`` has a buffer tree of its
 own at each level with a shift timing report of its own (Section 8.2). The
 logic of the 1.3 and 1.4 patches now comes from synthesis, so its
 registers are on the scan chains and no spare cell is in use.
+
+Release 1.6 keeps release 1.5's RTL and layout byte for byte, and changes
+the testbench, the project's checks and the shift constraints, which no
+longer hold an input that reaches a clock gate enable (Section 3.2).
+Release 1.7 keeps release 1.6's RTL and layout and prepares speed grade 138
+(run record "Release 1.7"). Release 1.8 lays both levels out again from
+RTL in which each partition discards camera pixels until it has captured an
+encoder position since ``rst_n``, bounds the wait for a camera's next line
+and holds the pair of the awaited row, and in which the top asserts the
+reset of the FIFO core halves on a ``core_clk`` edge (Section 4, and
+Odell-BIS Interface Specification, Sections 7, 8, 10 and 11). Both levels
+keep the outlines, pins, pin order and partition places of release 1.4
+(Section 1).
 
 A few figures of release 1.0 were measured outside the build on its views
 and have no report in a later build. They were not measured again, and the
@@ -199,23 +209,23 @@ constraints as sign-off read them. The limits are the same at both corners.
 Clock port   Period Sinks  Insertion,     Skew, slow Insertion,     Skew, fast Limit (ns)
              (ns)          slow (ns)      (ns)       fast (ns)      (ns)       insertion, skew
 ============ ====== ====== ============== ========== ============== ========== =================
-``core_clk`` 8.680  13,501 3.552 to 3.862 0.310      1.502 to 1.670 0.168      5.1, 0.7
-``cam0_clk`` 13.020 402    1.467 to 1.521 0.053      0.622 to 0.647 0.024      4.6, 0.6
-``cam1_clk`` 13.020 402    1.466 to 1.520 0.053      0.621 to 0.646 0.024      4.6, 0.6
-``cam2_clk`` 13.020 402    1.466 to 1.520 0.053      0.622 to 0.646 0.024      4.6, 0.6
-``cam3_clk`` 13.020 402    1.466 to 1.519 0.053      0.621 to 0.646 0.024      4.6, 0.6
-``host_clk`` 10.000 425    1.765 to 2.005 0.240      0.704 to 0.784 0.079      2.7, 0.6
+``core_clk`` 8.680  13,601 3.671 to 4.118 0.447      1.548 to 1.679 0.132      5.1, 0.7
+``cam0_clk`` 13.020 402    1.384 to 1.415 0.030      0.583 to 0.598 0.016      4.6, 0.6
+``cam1_clk`` 13.020 402    1.383 to 1.413 0.030      0.582 to 0.597 0.016      4.6, 0.6
+``cam2_clk`` 13.020 402    1.383 to 1.413 0.030      0.582 to 0.598 0.016      4.6, 0.6
+``cam3_clk`` 13.020 402    1.383 to 1.413 0.030      0.582 to 0.597 0.016      4.6, 0.6
+``host_clk`` 10.000 425    1.408 to 1.455 0.048      0.585 to 0.598 0.013      2.7, 0.6
 ``scan_clk`` 40.000 --     not measured   --         not measured   --         none
 ============ ====== ====== ============== ========== ============== ========== =================
 
-The ``core_clk`` sinks are the top's 6,161 registers and the 1,835 of each
-partition. Its SRAM clock pins lie at 3.21 to 3.64 ns (slow) and 1.40 to
-1.53 ns (fast), and the ``host_clk`` pin of the output FIFO at 1.36 and
-0.52 ns. The clock gates are not counted as sinks. The host tree keeps the
-least margin, 0.695 ns of insertion and 0.360 ns of skew at the slow
-corner. The largest clock slew at the typical corner is 55.5 ps at the top
-(``u_row_out.queue_row[0][9]``) and 54.7 ps in the partition
-(``u_warp.near_data[9]``), against a limit of 150 ps (sign-off's
+The ``core_clk`` sinks are the top's 6,161 registers and the 1,860 of each
+partition. Its SRAM clock pins lie at 3.43 to 3.80 ns (slow) and 1.40 to
+1.60 ns (fast), and the ``host_clk`` pin of the output FIFO at 0.76 and
+0.31 ns. The clock gates are not counted as sinks. The ``core_clk`` tree
+keeps the least margin, 0.982 ns of insertion and 0.253 ns of skew at the
+slow corner. The largest clock slew at the typical corner is 66.9 ps at the
+top (``u_strip_store.bank_wdata[184]``) and 53.6 ps in the partition
+(``u_cam_fifo.u_fifo.store[24][0]``), against a limit of 150 ps (sign-off's
 ``clocks`` check).
 
 The spread of ``scan_clk`` over the scan flops of both levels in shift was
@@ -224,7 +234,7 @@ measured since. Flat timing in shift meets hold on every path with the
 ``scan_clk`` tree as built (Section 10.2).
 
 ``strip_clk`` is ``host_clk`` forwarded through the host tree and the
-``sg13g2_buf_8`` of ``u_strip_clk_buf``, ten cells from the ``host_clk``
+``sg13g2_buf_8`` of ``u_strip_clk_buf``, nine cells from the ``host_clk``
 port to the ``strip_clk`` port. Its delay is given in the following table,
 as ``make integration-clocks`` reads it from the capture clock path of the
 strip outputs in the functional mode. The early figure is that of the
@@ -234,8 +244,8 @@ derate.
 ====== ========== =========
 Corner Early (ns) Late (ns)
 ====== ========== =========
-slow   1.683      1.893
-fast   0.675      0.764
+slow   1.379      1.558
+fast   0.569      0.649
 ====== ========== =========
 
 In shift ``strip_clk`` forwards ``scan_clk``, and that delay was not
@@ -262,11 +272,11 @@ are given in the following table.
 Clock pin    Registers      Count Slow (ns)              Typical (ns)           Fast (ns)
                                   range (mean)           range (mean)           range (mean)
 ============ ============== ===== ====================== ====================== ======================
-``core_clk`` ``core_clk``   1,835 2.325 to 2.443 (2.393) 1.450 to 1.547 (1.510) 0.975 to 1.037 (1.010)
-``scan_clk`` ``core_clk``   1,835 2.458 to 2.576 (2.526) 1.507 to 1.605 (1.567) 0.989 to 1.051 (1.024)
-``cam_clk``  ``cam_clk``    402   1.242 to 1.296 (1.273) 0.786 to 0.822 (0.809) 0.536 to 0.560 (0.553)
-``scan_clk`` ``cam_clk``    402   1.598 to 1.652 (1.629) 0.976 to 1.012 (0.999) 0.634 to 0.659 (0.652)
-``scan_clk`` every register 2,237 1.598 to 2.576 (2.365) 0.976 to 1.605 (1.465) 0.634 to 1.051 (0.957)
+``core_clk`` ``core_clk``   1,860 2.351 to 2.475 (2.417) 1.478 to 1.567 (1.530) 0.985 to 1.057 (1.025)
+``scan_clk`` ``core_clk``   1,860 2.610 to 2.734 (2.676) 1.610 to 1.699 (1.661) 1.040 to 1.112 (1.080)
+``cam_clk``  ``cam_clk``    402   1.168 to 1.198 (1.181) 0.736 to 0.757 (0.746) 0.498 to 0.513 (0.505)
+``scan_clk`` ``cam_clk``    402   1.625 to 1.655 (1.638) 0.985 to 1.006 (0.995) 0.630 to 0.646 (0.638)
+``scan_clk`` every register 2,262 1.625 to 2.734 (2.492) 0.985 to 1.699 (1.543) 0.630 to 1.112 (1.002)
 ============ ============== ===== ====================== ====================== ======================
 
 Arrivals with a ``sg13g2_buf_4`` driving each pin, as the partition's
@@ -282,22 +292,22 @@ delay buffers before it, so that ``scan_clk`` reaches the partition's
 ``core_clk`` registers at the mean shift arrival of the top's own
 ``core_clk`` registers (``flow/top/scan_clock.tcl``). The partition's part
 of that sum is its slow arrival from ``scan_clk`` to those registers,
-2.526 ns, which is 0.133 ns longer than from ``core_clk``. The figures of
+2.676 ns, which is 0.259 ns longer than from ``core_clk``. The figures of
 the following table were logged at the slow corner, with parasitics
 estimated from the global routes, by the global routing stage of the top.
-Flat timing in shift gives at least +0.056 ns of hold at the fast corner on
+Flat timing in shift gives at least +0.039 ns of hold at the fast corner on
 every class of path between the levels (``make check-flat-timing``), at a
-data pin of a partition's resampler that a top register drives
-(``u_view1/u_resampler.seen_row[13]``).
+data pin of a partition's warp that a top register drives
+(``u_view1/u_warp.vout_valid``).
 
 =========== ==================== =================== ===================== ===============
 Instance    ``scan_clk`` pin     Partition registers Top ``core_clk``      Difference (ns)
             (ns)                 (ns)                registers (ns)
 =========== ==================== =================== ===================== ===============
-``u_view0`` 3.100                5.627               5.669                 -0.042
-``u_view1`` 3.091                5.618               5.669                 -0.051
-``u_view2`` 3.154                5.680               5.669                 +0.012
-``u_view3`` 3.163                5.689               5.669                 +0.020
+``u_view0`` 3.276                5.952               5.934                 +0.018
+``u_view1`` 3.219                5.895               5.934                 -0.039
+``u_view2`` 3.208                5.885               5.934                 -0.049
+``u_view3`` 3.239                5.915               5.934                 -0.019
 =========== ==================== =================== ===================== ===============
 
 ``scan_clk`` must be held at 0 while ``scan_mode`` is 0 (Odell-BIS Interface
@@ -340,9 +350,9 @@ outside the top. The chip must hold ``scan_mode`` and ``scan_en`` at 1 for
 the whole shift, and switch ``scan_en`` only within the window of
 Section 8.2. Each gate's enable is formed inside its level and timed
 against its clock in the functional mode. Flat timing gives the enables
-of the 123 gates a worst setup of +2.136 ns at the slow corner
-(``u_seam1.u_line_clock_gate``) and a worst hold of +0.323 ns at the fast
-corner (``u_seam2.u_best_clock_gate``), ``make check-flat-timing``.
+of the 123 gates a worst setup of +1.562 ns at the slow corner
+(``u_blend1.u_word_clock_gate``) and a worst hold of +0.311 ns at the fast
+corner (``u_blend0.u_buffer_clock_gate``), ``make check-flat-timing``.
 
 3. Port Budgets
 ===============
@@ -365,9 +375,9 @@ table.
 ============= ============ ===== ============= ================ =============
 Level         Clock        Mode  Slow (ns)     Typical (ns)     Fast (ns)
 ============= ============ ===== ============= ================ =============
-``odell_bis`` ``scan_clk`` shift 5.178         3.193            2.079
-``bis_view``  ``core_clk`` func  2.312         1.451            0.966
-``bis_view``  ``scan_clk`` shift 2.226         1.374            0.896
+``odell_bis`` ``scan_clk`` shift 5.423         3.306            2.106
+``bis_view``  ``core_clk`` func  2.336         1.470            0.980
+``bis_view``  ``scan_clk`` shift 2.346         1.446            0.937
 ============= ============ ===== ============= ================ =============
 
 The reference pin is the clock pin of the register whose arrival lies
@@ -380,23 +390,23 @@ pin ``CLK``.
 ============= ===== ================ =================================================
 Level         Mode  Corner           Reference register
 ============= ===== ================ =================================================
-``odell_bis`` shift slow             ``u_strip_store.u_strip3.rdata[26]$_DFF_P_``
-``odell_bis`` shift typical          ``enc_view[62]$_DFF_P_``
-``odell_bis`` shift fast             ``u_seam0.right_line[405]$_DFFE_PP_``
-``odell_bis`` shift hand-off, every  ``u_row_out.row_num[3]$_DFFE_PP_``
-``bis_view``  func  slow             ``u_resampler.seen_row[5]$_DFFE_PN0P_``
-``bis_view``  func  typical          ``u_resampler.pack[50]$_DFFE_PP_``
-``bis_view``  func  fast             ``u_warp.pos_low[5]$_DFFE_PP_``
-``bis_view``  func  hand-off, every  ``u_line_store.write_lanes[1]$_DFFE_PP_``
-``bis_view``  shift slow             ``u_regs_reset.sync_stage1$_DFF_PN0_``
-``bis_view``  shift typical          ``u_regs_reset.sync_stage1$_DFF_PN0_``
-``bis_view``  shift fast             ``u_regs_reset.sync_stage1$_DFF_PN0_``
-``bis_view``  shift hand-off, every  ``u_regs_reset.sync_stage1$_DFF_PN0_``
+``odell_bis`` shift slow             ``u_row_out.acc[22]$_DFFE_PN0P_``
+``odell_bis`` shift typical          ``u_blend0.word_data[101]$_DFFE_PP_``
+``odell_bis`` shift fast             ``u_blend1.in_pix[5]$_DFF_P_``
+``odell_bis`` shift hand-off, every  ``u_cfg_rx.u_fifo.u_ptr.rd_gray[3]$_DFFE_PN0P_``
+``bis_view``  func  slow             ``u_line_even.rdata[21]$_DFF_P_``
+``bis_view``  func  typical          ``u_resampler.wr_data[12]$_DFFE_PP_``
+``bis_view``  func  fast             ``u_resampler.tag[2][9]$_DFFE_PN0P_``
+``bis_view``  func  hand-off, every  ``u_warp.buffer_store[2][6]$_DFFE_PP_``
+``bis_view``  shift slow             ``u_line_even.rdata[37]$_DFF_P_``
+``bis_view``  shift typical          ``u_line_even.rdata[37]$_DFF_P_``
+``bis_view``  shift fast             ``u_regs_reset.sync_stage2$_DFF_PN0_``
+``bis_view``  shift hand-off, every  ``u_line_even.rdata[37]$_DFF_P_``
 ============= ===== ================ =================================================
 
 Referred to the ``scan_clk`` pin, the top's shift budgets therefore let
-``scan_in`` change no earlier than 5.178 ns (slow corner) and no later than
-18.079 ns (fast corner) after the edge. ``scan_en`` keeps a window of its
+``scan_in`` change no earlier than 5.423 ns (slow corner) and no later than
+18.106 ns (fast corner) after the edge. ``scan_en`` keeps a window of its
 own (Section 8.2).
 
 3.2 Top Level
@@ -557,26 +567,26 @@ Every asynchronous reset pin of both levels is timed flat by
 removal the worst at the fast one. Release runs from the clock edge that
 launches a synchronizer's output to the last pin of its group at the slow
 corner, and must fit in one cycle of that synchronizer's clock. The check's
-45 pin groups are condensed by kind of reset in the following table. Every
+44 pin groups are condensed by kind of reset in the following table. Every
 figure is in ns.
 
 ======================================== ====== ====== ======== ======= ================
 Reset                                    Groups Pins   Recovery Removal Release / cycle
 ======================================== ====== ====== ======== ======= ================
-``rst_n`` and ``host_rst_n`` ports, to   7      22     +4.704   +0.338  none
+``rst_n`` and ``host_rst_n`` ports, to   6      20     +4.208   none    none
 the first stage of each synchronizer
-Top synchronizers and                    5      1,023  +2.253   +0.245  5.824 / 8.680
+Top synchronizers and                    5      1,025  +2.290   +0.246  5.754 / 8.680
 ``u_host_ctrl.running``
-Partition synchronizers, four            20     3,816  +5.326   +0.213  2.655 / 8.680
+Partition synchronizers, four            20     3,916  +5.165   +0.209  2.926 / 8.680
 partitions
-``core_rst_n`` and ``cam_rst_n`` from    12     32     +5.704   +0.288  2.034 / 8.680
+``core_rst_n`` and ``cam_rst_n`` from    12     32     +4.009   +0.230  3.632 / 8.680
 ``u_view_ctrlV``
 Tied to 1                                1      10,880 none     none    none
 ======================================== ====== ====== ======== ======= ================
 
-Every group passes, 15,773 pins in all. The tied pins include the reset pins
+Every group passes, 15,873 pins in all. The tied pins include the reset pins
 of the spare flops. The worst recovery and the longest release are those of
-the 863 pins behind ``u_core_rst_sync``. The registers that carried the
+the 865 pins behind ``u_core_rst_sync``. The registers that carried the
 patch of release 1.3 (``u_row_sched.enc_seen`` and
 ``u_row_sched.resync_done``) are ordinary registers among these pins.
 
@@ -584,8 +594,8 @@ The worst removal is that of the ``cam_alive`` register of each partition,
 which the partition's own ``cam_clk`` synchronizer ``u_alive_reset`` resets,
 equal in all four. Removal is not timed from the reset ports or across clock
 domains, because the constraints do not time it there. The committed Reset
-Slack Summary, which ``make reset-report`` writes by pin group, gives
-release 1.4's groups, because it has not been written again since.
+Slack Summary, which ``make reset-report`` writes by pin group, gives the
+same groups, as it was written on the release build.
 
 5. Clock Stop and Restart
 =========================
@@ -637,10 +647,11 @@ Step Condition                                      ``core_clk_en`` ``core_rst_n
 5    4 cycles after step 4                          1               1              1
 ==== ============================================== =============== ============== =============
 
-The restart run of sign-off's bench (``test=restart``, seed 3), in the
-top's whole run, made 16 camera stops and 4 host clock stops in 49,942 core
-cycles, and every one of the 58 rows it received was bit-exact against the
-model.
+Sign-off's bench plays the restart run (``test=restart``, seed 3) in the
+top's whole run, followed by ``linepause`` (seed 20), and the run passed.
+Its restart part made 16 camera stops and 4 host clock stops in 49,942
+core cycles, and every one of the 58 rows that it received was bit-exact
+against the model.
 
 6. Power Grid
 =============
@@ -687,15 +698,15 @@ static analysis of the whole sign-off.
 ==================== ========= ========================= ==============================
 Level                Limit     Measured, VDD / VSS       Ideal supplies
 ==================== ========= ========================= ==============================
-``bis_view``         2%        0.043% / 0.052%           13 TopMetal1 pin shapes a net
-                               (0.513 / 0.628 mV)
-``odell_bis``        1%        0.096% / 0.085%           66 TopMetal2 pin shapes a net
-                               (1.147 / 1.022 mV),
+``bis_view``         2%        0.049% / 0.046%           13 TopMetal1 pin shapes a net
+                               (0.583 / 0.552 mV)
+``odell_bis``        1%        0.092% / 0.080%           66 TopMetal2 pin shapes a net
+                               (1.107 / 0.960 mV),
                                estimate
 chip grid            none      not measured              none
 ==================== ========= ========================= ==============================
 
-The top's figure draws the whole 92.69 mW, each partition at its own 12.07 mW,
+The top's figure draws the whole 91.96 mW, each partition at its own 12.22 mW,
 and is marked as an estimate because it rests on the partitions' own figures.
 It feeds every TopMetal2 strap over its whole length, so the drop along the
 straps from wherever the chip connects them is in neither figure. That drop,
@@ -749,19 +760,19 @@ the routed netlists, which shifted through every chain with no wrong bit.
 Chain      Ports                             Partition    Top flops    Lockup latches
                                              flops
 ========== ================================= ============ ============ ================
-0, 2, 4, 6 ``scan_in[2V]`` to                1,119 each   434 each     2 each
+0, 2, 4, 6 ``scan_in[2V]`` to                1,131 each   432 each     2 each
            ``scan_out[2V]``, ``u_viewV``
-1, 3, 5, 7 ``scan_in[2V+1]`` to              1,118 each   435 each     1 each
+1, 3, 5, 7 ``scan_in[2V+1]`` to              1,131 each   432 each     1 each
            ``scan_out[2V+1]``, ``u_viewV``
-8          ``scan_in[8]`` to                 --           1,555        0
+8          ``scan_in[8]`` to                 --           1,565        0
            ``scan_out[8]``
-9          ``scan_in[9]`` to                 --           1,555        1
+9          ``scan_in[9]`` to                 --           1,565        1
            ``scan_out[9]``
-All        10 chains                         8,948        6,586        13
+All        10 chains                         9,048        6,586        13
 ========== ================================= ============ ============ ================
 
-Every chain holds 1,553 or 1,555 flops, at most 0.1% over the mean of
-1,553.4. A lockup latch stands where each partition chain
+Every chain holds 1,563 or 1,565 flops, at most 0.1% over the mean of
+1,563.4. A lockup latch stands where each partition chain
 leaves its partition, where the partition's first chain passes from the
 camera tree to the core tree, and where chain 9 passes from the core tree
 to the host tree. No chain ends on a synchronizer's first stage.
@@ -770,11 +781,11 @@ Each latch behind a partition chain is clocked through a ``sg13g2_buf_2``
 of its own from the net of that partition's ``scan_clk`` pin, behind the
 delay buffers that aim the pin (Section 2.2), so it takes the partition's
 own branch of the scan clock, not the ``scan_clk`` port net. Flat timing
-in shift gives these eight latches a hold of at least +1.135 ns at the
+in shift gives these eight latches a hold of at least +1.180 ns at the
 fast corner (``make check-flat-timing``). The spare flops of both levels
 are on no chain, 226 at the top and 32 in each partition, and none is in
-use (Section 8.4). The test enables of the 123 clock gates join the 15,534
-scan flops, so ``scan_en`` has 15,657 loads.
+use (Section 8.4). The test enables of the 123 clock gates join the 15,634
+scan flops, so ``scan_en`` has 15,757 loads.
 
 The hand-off set of each level holds its chain order, with every flop in
 shift order and each lockup latch at its place, as the scan check's script
@@ -814,8 +825,8 @@ Outside test ``scan_mode`` is 0, ``scan_clk`` must be held at 0, and
 ``scan_en`` is constant in both modes of the constraints, so sign-off does not
 time its switching. It reaches every ``SCE`` pin of the scan flops and clock
 gates through a buffer tree of its own at each level, at most 8 loads a net
-and every sink at the same depth. The partition's tree has 324 buffers and
-inverters and puts its 2,258 sinks at depth 3. The top's has 949, hangs
+and every sink at the same depth. The partition's tree has 327 buffers and
+inverters and puts its 2,283 sinks at depth 3. The top's has 949, hangs
 below the port's own buffer and puts its 6,629 sinks at depth 5 (its 6,586
 scan flops, its 39 gates and the ``scan_en`` pins of the four partitions).
 ``make check-scan-enable`` times ``scan_en`` against ``scan_clk`` in a copy
@@ -828,15 +839,15 @@ worst slacks are given in the following table.
 ============= ====== ======== ======================= =======================
 Level         Corner SCE pins Setup (ns)              Hold (ns)
 ============= ====== ======== ======================= =======================
-``bis_view``  slow   2,258    +19.329                 +0.528
-``bis_view``  fast   2,258    +21.431                 +0.142
-``odell_bis`` slow   15,657   +14.755                 +1.219
-``odell_bis`` fast   15,657   +19.524                 +0.385
+``bis_view``  slow   2,283    +19.299                 +0.533
+``bis_view``  fast   2,283    +21.418                 +0.160
+``odell_bis`` slow   15,757   +14.460                 +1.178
+``odell_bis`` fast   15,757   +19.480                 +0.405
 ============= ====== ======== ======================= =======================
 
 The top's rows are timed flat with the partitions and count their pins.
 The worst setup at the top, at both corners, is at the root gate of
-``u_view1`` (``u_view1/u_core_clock_gate``). The chip must switch
+``u_view2`` (``u_view2/u_core_clock_gate``). The chip must switch
 ``scan_en`` within 0.0 to 16.0 ns of the mean arrival of ``scan_clk`` at
 the registers, as the check took it from the reference register that it
 chose at each corner. That window referred to the ``scan_clk`` pin is not
@@ -848,12 +859,12 @@ that gate open, as ``scan_en`` does in shift, to time the flops behind it.
 8.3 Shift Time
 --------------
 
-The longest chain sets the shift length. At 25 MHz a pattern takes 1,555 x
-40 ns = 62.20 us to shift, with the unload of one pattern overlapping the
-load of the next, plus its capture cycles. A partition alone shifts in 1,119 x 40 ns = 44.76 us. The number of
-patterns, the fault coverage and the capture timing were not measured,
-because no test patterns have been generated and no capture mode is
-constrained.
+The longest chain sets the shift length. At 25 MHz a pattern takes 1,565 x
+40 ns = 62.60 us to shift, with the unload of one pattern overlapping the
+load of the next, plus its capture cycles. A partition alone shifts in
+1,131 x 40 ns = 45.24 us. The number of patterns, the fault coverage and
+the capture timing were not measured, because no test patterns have been
+generated and no capture mode is constrained.
 
 8.4 Spare Cells
 ---------------
@@ -870,8 +881,8 @@ library's fanout limit. The islands are given in the following table, as
 Level         Islands Spare cells Spare flops  Share of cell area  Largest distance Largest tie
                                                                    to an island     fanout
 ============= ======= =========== ============ =================== ================ ==============
-``bis_view``  32      544         32           2.47%               133.0 um         8
-``odell_bis`` 98      1,666       98           2.59%               135.4 um         8
+``bis_view``  32      544         32           2.43%               133.6 um         8
+``odell_bis`` 98      1,666       98           2.60%               134.7 um         8
 ============= ======= =========== ============ =================== ================ ==============
 
 The targets are 1% to 3% of the standard-cell area, 150 um and a fanout of
@@ -892,15 +903,15 @@ seed=1`` over 256,275.747 ns, in the whole sign-off of each level.
 Level         Total (mW) Clock (mW) Registers   Combinational  Macros
                                     (mW)        (mW)           (mW)
 ============= ========== ========== =========== ============== =========
-``odell_bis`` 92.69,     9.26       17.77       6.01           59.64
+``odell_bis`` 91.96,     7.88       17.69       6.15           60.24
               estimate
-``bis_view``  12.07      3.38       5.52        1.19           1.98
+``bis_view``  12.22      3.44       5.58        1.22           1.98
 ============= ========== ========== =========== ============== =========
 
-The top's macro figure holds the four partitions at 12.07 mW each, taken
+The top's macro figure holds the four partitions at 12.22 mW each, taken
 from their own run, and the top's five SRAMs at the remaining 11.37 mW. The
 top's total rests on those partition figures and is therefore an estimate.
-It is about 77 mA at 1.2 V. Leakage is 0.012 mW at the top and 0.004 mW in
+It is about 77 mA at 1.2 V. Leakage is 0.011 mW at the top and 0.004 mW in
 a partition at the typical corner. The comparison with release 1.4 is that
 of run record "Release 1.5". The activity comes from a simulation without
 cell delays, so glitch power is left out. Power at the slow and fast
@@ -970,38 +981,38 @@ table.
 ===== ===== ====== ============================ ==================================
 Mode  Check Corner Sign-off of the top (ns)     Flat timing (ns)
 ===== ===== ====== ============================ ==================================
-func  setup slow   +1.431                       +1.227 (top)
-func  hold  fast   +0.056                       +0.051 (top, SRAM input)
-shift setup slow   +9.396                       +9.303 (port bounds),
-                                                +14.619 (``scan_clk``, ``rst_n``
+func  setup slow   +1.343                       +1.244 (top)
+func  hold  fast   +0.038                       +0.036 (top, SRAM input)
+shift setup slow   +9.169                       +9.066 (port bounds),
+                                                +13.341 (``scan_clk``, ``rst_n``
                                                 to a partition's clock gate
                                                 enable)
-shift hold  fast   +0.056                       +0.039 (top, ``scan_in[9]``)
+shift hold  fast   +0.038                       +0.036 (top, SRAM input)
 ===== ===== ====== ============================ ==================================
 
-Sign-off's worst setup path of the functional mode is a read of strip bank 2
-(``u_strip_store.u_strip2.u_macro`` to its output register). Flat timing's
-runs from ``u_blend1.word_state[0][1]`` to the strip store's write mask
-(``u_strip_store.bank_wmask[147]``). The gap between the two on that path
-was not traced. Both worst setup paths of the
-shift mode are the port bound of ``strip_data[8]``. The worst functional
-hold of both is the strip store's write data into bank 0
-(``u_strip_store.bank_wdata[2]`` to ``u_strip_store.u_strip0.u_macro``),
-where sign-off gives +0.056 ns and flat timing +0.051 ns at the fast corner.
+Sign-off and flat timing find the same worst setup path in the functional
+mode, from the output register of strip bank 3 to a blend unit
+(``u_strip_store.u_strip3.rdata[49]`` to ``u_blend2.word_data[109]``).
+Both worst setup paths of the shift mode are the port bound of
+``strip_data[14]``. The worst hold of
+both, in both modes, is the strip store's write data into bank 0
+(``u_strip_store.bank_wdata[0]`` to ``u_strip_store.u_strip0.u_macro``),
+where sign-off gives +0.038 ns and flat timing +0.036 ns at the fast corner.
 Sign-off reads the cell Liberty of the flow platform (revision 0.1.3),
 while the flow and the project's checks read the kit's ``libs.ref``
 (revision 0.1.4). On release 1.0's views a query at another endpoint traced
 a gap of this size to the two Liberty revisions, with the same netlist,
-parasitics and constraints. The gap at this endpoint was not traced. The
-flow repairs against the kit's Liberty, the more pessimistic of the two
-there.
+parasitics and constraints. The gaps at these two endpoints were not
+traced. The flow repairs against the kit's Liberty, the more pessimistic of
+the two there.
 
-Flat timing's worst shift hold is the port path from ``scan_in[9]`` to
-``u_cfg_rx.head_addr[3]``, with the minimum budget of 0.0 ns (Section 3.2).
-Sign-off's worst shift hold is the functional one above. Inside a partition
-flat timing gives at least +0.052 ns of hold in shift, at an SRAM input of
-the line store. Every class of shift hold endpoint is given with its worst
-slack in the output of ``make integration-figures``.
+Among the port paths, flat timing's worst shift hold is +0.138 ns, from
+``scan_in`` to the scan data pin of a partition's chain head
+(``u_view2/u_warp.near_valid[1]``), with the minimum budget of 0.0 ns
+(Section 3.2). Inside a partition flat timing gives at least +0.084 ns of
+hold in shift, at an SRAM input of the line store. Every class of shift
+hold endpoint is given with its worst slack in the output of ``make
+integration-figures``.
 
 10.3 Design Rules and View Arcs
 -------------------------------
@@ -1011,26 +1022,26 @@ partitions and the top's SRAMs as black boxes, and the partition's own
 whole run checks the partition's GDS. The decks of the top's whole run are
 given in the following table, from the report databases in sign-off's DRC
 folder of the top. Each deck ran as a KLayout run of its own, several side
-by side, so their run times add up to more than the check's 5,499 s.
+by side, so their run times add up to more than the check's 2,539 s.
 
 =================================== ====== ======= ============
 Deck                                Rules  Markers Run time (s)
 =================================== ====== ======= ============
-``front``, front-end layer tables   41     0       407
-``back``, main table                540    0       401
-``wells``, NWell and NBuLay         9      0       217
-``extra0``, the kit's extra rules   179    0       4,625
-``extra1``, the kit's extra rules   1      0       602
-``extra2``, the kit's extra rules   1      0       1,292
-``extra3``, the kit's extra rules   1      0       1,097
-``extra4``, the kit's extra rules   2      0       2,748
-``extra5``, the kit's extra rules   88     0       602
-All, as the check                   862    0       5,499
+``front``, front-end layer tables   41     0       216
+``back``, main table                540    0       220
+``wells``, NWell and NBuLay         9      0       121
+``extra0``, the kit's extra rules   179    0       2,075
+``extra1``, the kit's extra rules   1      0       227
+``extra2``, the kit's extra rules   1      0       488
+``extra3``, the kit's extra rules   1      0       464
+``extra4``, the kit's extra rules   2      0       1,089
+``extra5``, the kit's extra rules   88     0       255
+All, as the check                   862    0       2,539
 =================================== ====== ======= ============
 
 The top's release bar ran 590 rules without the kit's extra rules, which it
 leaves out for a design of over 10,000 cells, and found no violation in
-1,118 s. Neither run checks density. Sign-off's own antenna check, on the
+718 s. Neither run checks density. Sign-off's own antenna check, on the
 routed database, found no net that breaks an antenna rule.
 
 ``make top-decks`` runs the kit's density deck and its antenna deck made
@@ -1042,8 +1053,8 @@ following table.
 ==================== ====== ======= ============
 Deck                 Rules  Markers Run time (s)
 ==================== ====== ======= ============
-Stricter antenna     31     0       1,609
-Density              20     132     1,716
+Stricter antenna     31     0       796
+Density              19     128     719
 ==================== ====== ======= ============
 
 The top's GDS holds no fill, so every layer that the density deck checks
@@ -1055,7 +1066,6 @@ Rule        Markers Minimum
 =========== ======= ===============================================================
 ``AFil.g``  1       global Activ density 35%
 ``M1.j``    1       global Metal1 density 35%
-``M1Fil.h`` 4       Metal1 and Metal1 filler coverage in any 800 x 800 um window
 ``M2.j``    1       global Metal2 density 35%
 ``M2Fil.h`` 30      Metal2 and Metal2 filler coverage in any 800 x 800 um window
 ``M3.j``    1       global Metal3 density 35%
@@ -1119,11 +1129,11 @@ part of the current layout uses it. The checks read
 ``build/bis_view/final`` and ``build/odell_bis/final`` by default, and
 ``CHECK_VIEW_FINAL`` and ``CHECK_TOP_FINAL`` name other routed views.
 ``make signoff`` rebuilds every level from a clean checkout. In the whole
-run the top's DRC took 5,499 s, most of it the kit's extra rules, which the
-release bar leaves out at this size, and there it took 1,118 s. The
-partition's DRC took 1,152 s in its whole run. ``make check-view-arcs`` is
+run the top's DRC took 2,539 s, most of it the kit's extra rules, which the
+release bar leaves out at this size, and there it took 718 s. The
+partition's DRC took 422 s in its whole run. ``make check-view-arcs`` is
 part of ``make checks``. On the release build ``make top-decks`` took
-28 min 37 s and ``make integration-clocks`` 3 min 41 s, so neither is.
+13 min 16 s and ``make integration-clocks`` 1 min 44 s, so neither is.
 
 11.1 Figures of the Notes
 -------------------------
@@ -1180,8 +1190,8 @@ faulty clock tree case (``tests/cases/clock_tree_bad``), which forwards no
 -------------------------
 
 The figures of these notes were printed by the following commands, with
-their defaults, in the clone of the release build of release 1.6 at commit
-ea4eb50 (run record "Release 1.6"). The same build holds the results of
+their defaults, in the clone of the release build of release 1.8 at commit
+a08d8a1 (run record "Release 1.8"). The same build holds the results of
 ``make signoff``, which ran ``make checks``, of the release bars of both
 levels and of ``make handoff``.
 
@@ -1252,10 +1262,10 @@ The partition's LEF blocks Metal1 to TopMetal1 and has its supply pins on
 TopMetal1. The top's blocks Metal1 to TopMetal2 and has its supply pins on
 TopMetal2.
 
-The sets hold exactly these thirteen files and the manifest each, 90 MB for
-the partition and 314 MB for the top. By the checksums of their manifests,
+The sets hold exactly these thirteen files and the manifest each, 91 MB for
+the partition and 315 MB for the top. By the checksums of their manifests,
 each GDS and the partition's LEF and three timing views are the files that
-the whole sign-off of their level judged. The manifests name commit ea4eb50
+the whole sign-off of their level judged. The manifests name commit a08d8a1
 with a changed work tree, since the ``--record`` run of ``make signoff``
 rewrites the sign-off record before the hand-off runs. The checksums are
 given in the following table, as the manifests give them. The last column
@@ -1265,32 +1275,32 @@ gives whether the file equals the one that sign-off read, where
 =============================== ================================================================ ===================
 File                            SHA-256                                                          Sign-off's input
 =============================== ================================================================ ===================
-``bis_view.gds``                d7aebfca978bb9f152bf9cd1312c3f7aa90da481caf4bae60e685c0f26653e5c equal
-``bis_view.lef``                9764018075306ccdbadea12f64faf91d87e608cf5d3660b13ae23f799bf17be7 equal
-``bis_view_fast.lib``           f3e33f4e6d86311a94a3648ef08afe11a97a69308e89fff467f3c5ff8c442aaa equal
-``bis_view_slow.lib``           c0b910aa00d7f7f741a52177366174b24a565c984531c8158fe596ea11b38e19 equal
-``bis_view_typ.lib``            68fa03b9d5a9d0b4285da647f2811e88a17c9034abc24d1a3a6d129d617adf41 equal
-``bis_view.v``                  02a2ef062c5fbbf4292f677396e9e61edc9043e8a63245f71e40cc078c5d239e --
-``bis_view_pwr.v``              1ba37b953472d0519011209dc3f995d679483730a51df311628fda4616f792ef --
-``bis_view_fast.spef``          67bf44cdcea4b1bbcedc826ad78455ac9c38edcfec2945b520531ff8325b7280 --
-``bis_view_slow.spef``          4e2e74a279b2aac4cc5ae178c9ed5a57412c52380b3b46ab0f3f3d239926b2d2 --
-``bis_view_typ.spef``           01757d132dfba9bbbe9887fa8e64809a723dda45ff0b441d7499412f466a4968 --
-``bis_view_func.sdc``           3d9bd5f5a9e6781f3b2e1afb8067e6e5c661afc5c753553152bce89e66623c88 --
-``bis_view_shift.sdc``          5534a94c200b9b0adc6a380ff86d53704b4a6c7ed2e15aaf98088aab29baebc8 --
-``bis_view_scan_chains.txt``    e0053c2134cd79fee36d3b32650af80e662de315e374aab7bdf32227acf3b6cb --
-``odell_bis.gds``               939a11f2a62560aa4a41b260f318f148e49f7b4fa650421086d55881d8cfda51 equal
-``odell_bis.lef``               99eb6cad75c8ef543122e5077c1a30abcfca0458d0400739bf9002ab8467e0c9 --
-``odell_bis_fast.lib``          e958a6aa146b49c1afc1ae670a03b2d66a25c478c253add5a2ead72eb99f7290 --
-``odell_bis_slow.lib``          265d66a5498b7eb672c4d11a0e0f8e3d95e85a8d387ef51a774b81408d4a3b61 --
-``odell_bis_typ.lib``           fc70f350f64f6c7db82d9735c94d19460f51222f6e94b58b4ae9c357ed2ffdf7 --
-``odell_bis.v``                 c10a423835386a4d6d409d1ee1e4e72008a2e150831196e5de6977eb6bde7949 --
-``odell_bis_pwr.v``             fe64fd9ca3d4c08cb5f6dd38da2694f21388c16492d956c32bd8a2c5a3d1e942 --
-``odell_bis_fast.spef``         4e57de00fb3a580b6b76219f9ec61457582f5de20c62584d74d1deed59667cfc --
-``odell_bis_slow.spef``         8641eae89c4987586633c0a3bb43b69a9c8e2137a738fd870c808681fcc17f8a --
-``odell_bis_typ.spef``          38eb482c802f3b98dc75f329c6fc14caf3c848e966ca5f7c656178a8a7ee6adb --
+``bis_view.gds``                1c9bfb27f560e2b510d4ab293070d98e819dd6af450d22937000a752f25b3211 equal
+``bis_view.lef``                78fea61f19e4fb76ef3d139b6516bc7b188fdc9742c697fdcd163dcf2f91c349 equal
+``bis_view_fast.lib``           d836660b1fb1d781ecc5cf260f83f31b0bad0d83f7c09c548bcb3eafa1788e06 equal
+``bis_view_slow.lib``           3ac0e57ea0c7bef463a24920e49861c25300e9d115221c6e9a830fe36108e35f equal
+``bis_view_typ.lib``            5de442b846f5b2156a0064ca310d25b42ae22521c33e58abfd7dff8f88eab037 equal
+``bis_view.v``                  2f21da8411d95dae0010f74de4c382d55683317a812d416c665a643e15a91018 --
+``bis_view_pwr.v``              1ee1989f7562db77a9f4440640cadcae9eb3252fd433884701b34dc80e19cf0c --
+``bis_view_fast.spef``          574681819b83f0e4b9d90a8eaae45ca2a558288c57827301433e716d9be4eeac --
+``bis_view_slow.spef``          d66f86544aac8eca6b6e713d164a7451cd94a81ffabcffa52be4b4233e899d81 --
+``bis_view_typ.spef``           75fc3784fe478318211ddd4567ad884fb0e1aa58503945bcbf3ec1163b8d4fb7 --
+``bis_view_func.sdc``           798520367c436f2baba1413e6efad4995d6443a0a7dec667c8d13514555f4aed --
+``bis_view_shift.sdc``          d045ef70e8d0b0a1cbb90975542e4ee454f6739eeca5580d2204597b0ab29dc9 --
+``bis_view_scan_chains.txt``    ceba9d606a273f96ed1a6f66be8c1dbffb9e7793b96a4b793b664e6f093849bd --
+``odell_bis.gds``               6c0498700f86bf38a5e215ecd769b40b781b2d7b45413a234a8e8b3df1fff3af equal
+``odell_bis.lef``               8cadfb8f438dd1507bab3e471ea8da6ab1a0538e6df1fdf8285736949c7547a6 --
+``odell_bis_fast.lib``          d028cefe0704ea93f3b8892278606622c711d3a94a5b9ccf0e3c335cc9b200a5 --
+``odell_bis_slow.lib``          d8c472811e0a1a0bb1f49949949bedfc36bf5af0b1b17a202b5f8bfddeef4a4d --
+``odell_bis_typ.lib``           6d732ad669e1c76153cb9d5d66a076e8afcdfe981ba1b1f719bfc40072dce726 --
+``odell_bis.v``                 6985af7c364c8c455cb75ded83b3c8f90bdbc257439dceefd735da8ad9e70ce1 --
+``odell_bis_pwr.v``             4bd6c396fe85114eed9923a277acf0d560ea73ed9d00cf1ae0fd9c2984a247de --
+``odell_bis_fast.spef``         d3b446a915d5308eba54f774fe87b4a894d9a42997e1dd94fff7dc7e8bb2df42 --
+``odell_bis_slow.spef``         d4454f16c05320aeb3b2505a5ce120bf726644d037ac2eb2c7a5c520d7a59644 --
+``odell_bis_typ.spef``          58da9009dd3a795b02e488e9a337ebf775b685670f7daeaed8677e3b7f4266c2 --
 ``odell_bis_func.sdc``          4d9a917f165965723b179d43862802724daa0b3c5076750119458434a7cabd9f --
-``odell_bis_shift.sdc``         f8e794a1b4a6f5137ec609c7b511587e4c0d12f7fc4d5175297ee8305e8b431f --
-``odell_bis_scan_chains.txt``   cc6a1f6cd60391f9770ab424df182be6666a2052a52087819ebc95b360858aef --
+``odell_bis_shift.sdc``         d73d130acde83b13f895563cd26f149e0538859840587abbf510696a1146bd8d --
+``odell_bis_scan_chains.txt``   d7840e2647180d8c18a850acb5d9d732d917643a536b2b18c2f6c89c43447143 --
 =============================== ================================================================ ===================
 
 Each row of the manifest gives the file's name, its content, the file it
@@ -1444,18 +1454,18 @@ views and are estimates.
 ============= ======= ======== ================ ================ ========
 Level         Mode    Corner   Setup slack (ns) Hold slack (ns)  Result
 ============= ======= ======== ================ ================ ========
-``bis_view``  func    slow     +1.443           +0.187           pass
-``bis_view``  func    typ      +3.093           +0.113           pass
-``bis_view``  func    fast     +3.555           +0.052           pass
-``bis_view``  shift   slow     +18.148          +0.187           pass
-``bis_view``  shift   typ      +18.438          +0.113           pass
-``bis_view``  shift   fast     +18.595          +0.052           pass
-``odell_bis`` func    slow     +1.227           +0.144           pass
-``odell_bis`` func    typ      +3.029           +0.095           pass
-``odell_bis`` func    fast     +3.893           +0.051           pass
-``odell_bis`` shift   slow     +9.303           +0.090           pass
-``odell_bis`` shift   typ      +11.941          +0.076           pass
-``odell_bis`` shift   fast     +13.394          +0.040           pass
+``bis_view``  func    slow     +1.659           +0.235           pass
+``bis_view``  func    typ      +3.023           +0.150           pass
+``bis_view``  func    fast     +3.461           +0.084           pass
+``bis_view``  shift   slow     +17.347          +0.235           pass
+``bis_view``  shift   typ      +18.513          +0.150           pass
+``bis_view``  shift   fast     +18.618          +0.084           pass
+``odell_bis`` func    slow     +1.244           +0.158           pass
+``odell_bis`` func    typ      +3.010           +0.081           pass
+``odell_bis`` func    fast     +3.865           +0.036           pass
+``odell_bis`` shift   slow     +9.066           +0.158           pass
+``odell_bis`` shift   typ      +11.777          +0.081           pass
+``odell_bis`` shift   fast     +13.263          +0.036           pass
 ============= ======= ======== ================ ================ ========
 
 Every session passed, the top's shift sessions and the view session of
