@@ -409,7 +409,9 @@ CI gains ``make release-1.7-bad`` and the five new patched copies of ``make
 mutants-bad``, and plays the three new runs alone through ``bench-ci``.
 ``equiv-1.4`` and ``equiv-1.4-bad`` leave it (Section 5). ``.ci/run`` on a
 clean clone of ``d2a01b7`` passed in 19 min 0 s with an empty ``HOME``,
-beside the release sign-off and the seed regression. @CIFINAL@
+beside the release sign-off and the seed regression. On a clean clone of ``71af3ba``, with
+the records and the README of this release, it passed in 14 min 33 s (``ci:
+every step passed``) on a quiet machine.
 
 10. What Was Not Run
 ====================

@@ -71,7 +71,7 @@ own.
 | Bench over seeds | every run passes | 1,945 runs, 0 failed, at `d2a01b7` | `make seeds SEEDS=4600-4699` |
 | Grade 138: setup / hold, `bis_view` / `odell_bis` (*study*) | not negative | +0.582 / +0.091 ns; -0.137 ns (6 endpoints, `strip_ready` worst) / +0.038 ns | `signoff run signoff/*_138.toml --only timing` |
 | Grade 138: flat setup / hold, func (*study*) | not negative | -0.234 ns, 7 endpoints at the top, TNS -0.900 ns / +0.036 ns | `make check-flat-timing-138` |
-| CI | about 20 min | 19 min 0 s on a clean clone of `d2a01b7`, beside the release runs | `.ci/run` on a clean clone |
+| CI | about 20 min | 14 min 33 s on a clean clone of `71af3ba` (19 min 0 s at `d2a01b7` beside the release runs) | `.ci/run` on a clean clone |
 
 ## Releases
 
@@ -118,7 +118,7 @@ Makefile's comments describe the rest.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command that CI runs: both grades' sources and bench, the 115.2 MHz grade's coverage and mutants, bench slices, bad cases on earlier releases' RTL, proofs, the partition's flow through placement and the project's checks on bad inputs | about 20 min |
+| `make ci` | The test command that CI runs: both grades' sources and bench, the 115.2 MHz grade's coverage and mutants, bench slices, bad cases on earlier releases' RTL, proofs, the partition's flow through placement and the project's checks on bad inputs | about 15 min |
 | `make signoff` | Both levels from a clean checkout to GDS with their whole sign-off, then `make checks` | about 65 min |
 | `make bench` / `make bench-signoff` | Every run of the testbench, or sign-off's twelve; `GRADE=138` runs them at the grade's periods | about 1 min |
 | `make seeds SEEDS=A-B` | Every run over a range of seeds and the named cases of `tb/seed_cases.txt`; `GRADE=138` as above | about 21 min for 100 seeds at 6 jobs |
