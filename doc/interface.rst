@@ -72,9 +72,10 @@ ignored.
 The encoder position is captured on the rising edge of ``enc_strobe`` after
 it has passed a two-stage synchronizer. ``enc_pos`` must be stable from
 20 ns before the strobe's rising edge until 40 ns after it, and strobes must
-be at least 100 ns apart. ``enc_strobe`` stays high for at least 20 ns. A
-strobe whose rising edge comes while ``rst_n`` is 0 is not captured, and one
-within 4 ``core_clk`` cycles after the release of ``rst_n`` may or may not be.
+be at least 100 ns apart. ``enc_strobe`` stays high for at least 20 ns, and
+low for at least 20 ns before each rising edge. A strobe whose rising edge
+comes while ``rst_n`` is 0 is not captured, and one within 4 ``core_clk``
+cycles after the release of ``rst_n`` may or may not be.
 
 3. Partition Ports (``bis_view``)
 =================================

@@ -59,7 +59,7 @@ own.
 | Spare islands | 1-3% of cell area, 150 um to any logic cell, at most 8 inputs a tie cell | 32 islands, 2.43%, 133.6 um in the partition; 98 islands, 2.60%, 134.7 um at the top; no spare used; largest tie fanout 8 | `make checks` |
 | Hand-off read-back, both levels, both modes, three corners | every session passes, no unclocked flop | every session passes; release 1.5's shift constraints still refused | `make handoff` in the release clone |
 | Clock stop and restart | four random-phase stops and restarts of each camera clock and of the host clock in under 50,000 cycles, the other views bit-exact, the restarted view exact within two rows | 20 stops, 58 rows checked against the model, each restarted view's first row at most 2 rows after its first certain one | sign-off's run `restart` (`restart-linepause`) |
-| First row after `rst_n` (Interface Section 8) | 1 to 4 rows past the first captured strobe's row, from lines captured after it | 2, 1 and 0 rows past the first strobe's row: encoder in the upper half, in the lower half, and a first strobe 2.5 cycles after the release on a slow spindle; bit-exact from lines begun after the strobe | `make bench` |
+| First row after `rst_n` (Interface Section 8) | 1 to 4 rows past the first captured strobe's row, from lines captured after it | 3, 2 and 1 rows past the first strobe's row E / 64: encoder in the upper half, in the lower half, and a first strobe 2.5 cycles after the release on a slow spindle; bit-exact from lines begun after the strobe | `make bench` |
 | A live camera that sends no complete line (Interface Sections 8, 9) | rows at the row rate from the other views, the idle view back from two fresh lines | each idle view leaves after the line wait and rejoins in the first row that its fresh lines bracket, 2.83 and 2.86 line times after they began; a line 1,149 cycles after the one before keeps the view, one 1,155 cycles after drops it; the other views in every row | `make bench` |
 | Views within the `GRID_OFFSET` bounds (Interface Section 5.2) | every view present at any spindle speed | every view in every row at 0.9, 0.3 and 0.11 rows per line time with offsets -63 and 0 | `make bench` |
 | FIFO core halves' reset | asserted and released on `core_clk` edges | in every run of `make bench`: it moves only on an edge, and falls on the second edge after `host_rst_n` falls | `make bench` |
@@ -145,9 +145,10 @@ Makefile's comments describe the rest.
   not committed, and no proof of it stands.
 - The row latency of the Interface Specification, Section 8 (a header
   within 768 cycles), rests on the longest measured, 754 cycles with `K1`
-  at its slope limit, not on a worst-case count of the warp's stalls. The
-  specification gives no maximum high time or minimum low time of
-  `enc_strobe`.
+  at its slope limit, not on a worst-case count of the warp's stalls.
+- The bench's check of the first row after `rst_n` accepts 0 to 4 rows past
+  row E / 64 + 1, one row more than Interface Section 8 allows; the first
+  rows of its runs lie within the section's bound.
 - A raw host reset shorter than three `core_clk` cycles, which the 80 ns
   minimum of Interface Section 10 excludes, could reset the host halves of
   the FIFOs alone: the core halves' synchronizer may not see it.
