@@ -236,8 +236,12 @@ module odell_bis_tb;
   bit [15:0]   coef_k2     [VIEWS];
   bit [9:0]    coef_centre [VIEWS];
 
-  // host clock and configuration driver
+  // host clock and configuration driver. A host_gap_edges above 0 holds the
+  // next rising edge of host_clk until that many rising edges of core_clk
+  // lie between it and the rising edge before, and places it a quarter
+  // period after a falling edge of core_clk.
   realtime     host_stop_len;
+  int          host_gap_edges;
   bit [15:0]   cfg_heads [$];
   bit [15:0]   cfg_datas [$];
   int          cfg_word;
@@ -741,6 +745,8 @@ module odell_bis_tb;
     realtime half;
     realtime phase;
     realtime stop_len;
+    realtime gap_rise;
+    realtime gap_len;
     int      record;
     half  = host_period / (2.0 * (1.0 + host_ppm * 1.0e-6));
     phase = random.fraction() * host_period;
@@ -759,6 +765,15 @@ module odell_bis_tb;
                                                               row_words.size()));
         host_domain_cut($realtime + STOP_DETECT);
         #(edge_step(VIEWS, stop_len));
+      end
+      else if (host_gap_edges > 0) begin
+        gap_rise       = (host_rise_core + host_gap_edges) * core_period + core_period / 4.0;
+        gap_len        = gap_rise - half - clock_edge[VIEWS];
+        host_gap_edges = 0;
+        if (gap_len < 0.0)
+          score.error($sformatf("bench: host_clk gap of %0.3f ns", gap_len));
+        else
+          #(edge_step(VIEWS, gap_len));
       end
       #(edge_step(VIEWS, half - SAMPLE_LEAD));
       host_sample();
@@ -875,7 +890,7 @@ module odell_bis_tb;
   localparam int RUN_CHANGES       = 16;
   localparam int RUN_EDGES         = 3;
   localparam int RUN_GAP_CYCLES    = 8;
-  localparam int STOP_GAP_CYCLES   = 52;
+  localparam int STOP_CYCLES       = 48;
   localparam int CFG_READY_EDGES   = 3;
   localparam int CAM_DECIDE_EDGES  = 52;
 
@@ -886,6 +901,7 @@ module odell_bis_tb;
   int          core_rises   = 0;
   realtime     core_rise_at = -1.0;
   realtime     host_rise_at = -1.0;
+  int          host_rise_core = 0;
   realtime     cam_rise_at   [VIEWS];
   int          cam_rise_core [VIEWS];
   bit          cam_rise_tie  [VIEWS];
@@ -897,9 +913,13 @@ module odell_bis_tb;
   int          run_changes          = 0;
   int          host_edges_after_rst = 0;
   realtime     last_change_at       = -1.0;
+  int          last_change_core     = 0;
+  int          last_gap_edges       = 0;
+  bit          last_change_tie      = 0;
   realtime     run_change_at        = -1.0;
 
-  // predicted release and the ports after it
+  // predicted release and the ports after it, known from the first rst_n
+  bit          release_known   = 0;
   bit          release_waits   = 1;
   bit          release_loose   = 0;
   int          release_edge    = 0;
@@ -914,6 +934,11 @@ module odell_bis_tb;
     core_rise_at = $realtime;
     if (host_rise_at == $realtime && run_change_at == $realtime)
       release_loose = 1;
+    if (host_rise_at == $realtime && last_change_at == $realtime) begin
+      last_change_tie = 1;
+      if (gap_near_bound(last_gap_edges))
+        release_loose = 1;
+    end
     for (int v = 0; v < VIEWS; v++)
       if (cam_rise_at[v] == $realtime)
         cam_rise_tie[v] = 1;
@@ -940,7 +965,8 @@ module odell_bis_tb;
   end
 
   always @(posedge host_clk) begin
-    host_rise_at = $realtime;
+    host_rise_at   = $realtime;
+    host_rise_core = edges_before_now();
     if (!capture && rst_n)
       release_host_edge();
   end
@@ -978,6 +1004,8 @@ module odell_bis_tb;
     link_rise_edge       = host_rst_n ? 1 : 0;
     host_edges_after_rst = 0;
     last_change_at       = -1.0;
+    last_change_tie      = 0;
+    release_known        = 1;
     release_wait();
   endfunction
 
@@ -989,10 +1017,26 @@ module odell_bis_tb;
       release_loose = 1;
   endfunction
 
-  // Each host_clk edge after the toggle's own reset is a change. A gap long
-  // enough for a stop to be seen starts a new run of changes.
+  // The controller sees a change on the third core_clk edge after its
+  // host_clk edge and counts the cycles in between that bring no change.
+  // With k core_clk edges between two host_clk edges, the later change comes
+  // after k - 1 such cycles. A gap of RUN_GAP_CYCLES or more opens a new run,
+  // which that change begins. After STOP_CYCLES cycles with no change the
+  // clock is taken as stopped, before the next change is seen when k is
+  // STOP_CYCLES + 1 or more.
+  function automatic bit gap_near_bound(int edges);
+    return edges == RUN_GAP_CYCLES || edges == RUN_GAP_CYCLES + 1 || edges == STOP_CYCLES
+           || edges == STOP_CYCLES + 1;
+  endfunction
+
+  // Each host_clk edge after the toggle's own reset is a change. A host_clk
+  // edge in the same time step as a core_clk edge leaves open on which side
+  // of it the synchronizer takes the change, so a gap next to a bound then
+  // leaves the release unjudged.
   function automatic void release_host_edge();
-    realtime gap;
+    int now_core;
+    int edges;
+    bit tie;
     if (raw_release_at >= 0.0 && $realtime > raw_release_at)
       raw_host_edges++;
     else if (raw_release_at == $realtime)
@@ -1000,9 +1044,19 @@ module odell_bis_tb;
     host_edges_after_rst++;
     if (host_edges_after_rst < 3)
       return;
-    gap = $realtime - last_change_at;
-    last_change_at = $realtime;
-    if (host_edges_after_rst == 3 || gap >= STOP_GAP_CYCLES * core_period) begin
+    now_core         = edges_before_now();
+    edges            = now_core - last_change_core;
+    tie              = core_rise_at == $realtime || last_change_tie;
+    last_change_at   = $realtime;
+    last_change_core = now_core;
+    last_gap_edges   = edges;
+    last_change_tie  = core_rise_at == $realtime;
+    if (host_edges_after_rst > 3 && tie && gap_near_bound(edges)) begin
+      $display("INFO %0.1f ns: host_clk gap of %0d core_clk edges next to a bound, in a core_clk edge's time step, release not judged",
+               $realtime, edges);
+      release_loose = 1;
+    end
+    if (host_edges_after_rst == 3 || edges > STOP_CYCLES) begin
       if (host_edges_after_rst > 3) begin
         run_edge = 0;
         release_wait();
@@ -1010,10 +1064,10 @@ module odell_bis_tb;
       run_changes = 1;
       return;
     end
-    if (gap >= (RUN_GAP_CYCLES - 1) * core_period) begin
-      $display("INFO %0.1f ns: host_clk gap of %0.1f ns, release not predicted", $realtime, gap);
-      release_loose = 1;
-      run_changes   = 1;
+    if (edges > RUN_GAP_CYCLES) begin
+      $display("INFO %0.1f ns: host_clk gap of %0d core_clk edges (%0d cycles with no change), a new run of changes",
+               $realtime, edges, edges - 1);
+      run_changes = 1;
       return;
     end
     run_changes++;
@@ -1044,12 +1098,17 @@ module odell_bis_tb;
     end
   endfunction
 
-  // Just ahead of each host_clk edge. cfg_ready rises on the third host_clk
-  // edge after the raw reset of the host domain rises, and a word is offered
-  // for the edge after, where it must be taken.
+  // Just ahead of each host_clk edge. From the first rst_n on, cfg_ready and
+  // strip_valid stay 0 while the bench holds the raw reset of the host
+  // domain asserted. cfg_ready rises on the third host_clk edge after the
+  // raw reset rises, and a word is offered for the edge after, where it
+  // must be taken.
   function automatic void release_sample();
     if (capture || !host_rst_n || !rst_n)
       return;
+    if (release_known && raw_release_at < 0.0 && !release_loose && (cfg_ready !== 1'b0 || strip_valid !== 1'b0))
+      score.error($sformatf("cfg_ready %b strip_valid %b before the host domain's raw reset is released", cfg_ready,
+                            strip_valid));
     if (cfg_first_due) begin
       if (raw_host_edges == CFG_READY_EDGES - 1 && cfg_heads.size() == 0) begin
         cfg_raw(FILL_HEAD, 16'h0000);
@@ -2466,6 +2525,7 @@ module odell_bis_tb;
     resets_chip_steps();
     resets_short_stops();
     resets_restart_edges();
+    resets_host_gaps();
     void'(score.rejoin_report(REJOIN_ROWS));
   endtask
 
@@ -2588,6 +2648,53 @@ module odell_bis_tb;
       wait_rows(4);
     end
     wait_rows(2);
+  endtask
+
+  // Two host_clk restarts, each with a gap after its 10th edge: 8 and then 9
+  // rising edges of core_clk between two host_clk edges, one short of and
+  // then at a gap of 8 cycles with no change (Interface Specification,
+  // Section 11). The first run goes on across its gap, and the clock is seen
+  // running at the 16th edge of the restart. The second gap begins a new
+  // run, and the clock is seen running at the 16th edge from the gap's end,
+  // the restart's 26th. An edge that shares its time step with a core_clk
+  // edge moves the gap one edge on. The ports are checked at each release as
+  // at every other.
+  localparam int HOST_GAP_AFTER = 10;
+
+  task automatic resets_host_gaps();
+    int    restart_edge;
+    int    planned;
+    real   phase;
+    for (int edges = RUN_GAP_CYCLES; edges <= RUN_GAP_CYCLES + 1; edges++) begin
+      stop_host(2 * STOP_LIMIT * core_period);
+      @(host_edge);
+      restart_edge = 1;
+      while (restart_edge < HOST_GAP_AFTER) begin
+        @(host_edge);
+        restart_edge++;
+      end
+      phase = core_phase(host_rise_at);
+      while (phase < 0.001 || phase > 0.999) begin
+        @(host_edge);
+        restart_edge++;
+        phase = core_phase(host_rise_at);
+      end
+      host_gap_edges = edges;
+      planned = edges > RUN_GAP_CYCLES ? restart_edge + RUN_CHANGES : RUN_CHANGES;
+      $display("INFO %0.1f ns: host_clk restarted, a gap of %0d core_clk edges after its edge %0d", $realtime, edges,
+               restart_edge);
+      while (run_edge == 0 && restart_edge < planned + 4) begin
+        @(host_edge);
+        #(1.0);
+        restart_edge++;
+      end
+      if (run_edge == 0 || restart_edge != planned)
+        score.error($sformatf("bench: host_clk predicted running at edge %0d of the restart, planned %0d",
+                              run_edge == 0 ? 0 : restart_edge, planned));
+      else
+        $display("INFO %0.1f ns: host_clk predicted running at edge %0d of the restart", $realtime, restart_edge);
+      wait_rows(3);
+    end
   endtask
 
   // Every reset at once: view 3 disabled, cam1_clk and host_clk stopped, and
@@ -3421,6 +3528,7 @@ module odell_bis_tb;
       still_seam[s] = 0;
     end
     host_stop_len      = 0.0;
+    host_gap_edges     = 0;
     host_stops         = 0;
     cfg_word           = 0;
     cfg_hold_second    = 0;
