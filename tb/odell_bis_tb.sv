@@ -1134,7 +1134,11 @@ module odell_bis_tb;
       if (strip_ready !== 1'b1)
         score.error("strip_ready low for the first word after a host domain release");
       if (row_words.size() != 0)
-        score.error("the first word after a host domain release does not start a row");
+        score.error($sformatf("the first word after a host domain release does not start a row: %0d words came before it",
+                              row_words.size()));
+      else if (strip_data[31:30] !== 2'b00)
+        score.error($sformatf("the first word after a host domain release does not start a row: bits 31:30 are %b",
+                              strip_data[31:30]));
       $display("INFO %0.1f ns: first word after host domain release %0d, row %0d, dropped %0d", $realtime,
                host_releases, strip_data[17:0], strip_data[29:22]);
       strip_first_due = 0;
