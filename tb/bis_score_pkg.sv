@@ -47,7 +47,6 @@ package bis_score_pkg;
     set_line_waits(core_period);
   endfunction
 
-  // Capture runs the core on scan_clk and sets these alone.
   function automatic void set_line_waits(realtime core_period);
     HOLD_MARGIN    = 100 * core_period;
     LINE_WAIT      = 1152 * core_period;

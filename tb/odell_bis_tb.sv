@@ -3693,11 +3693,16 @@ module odell_bis_tb;
     // In capture every domain runs on scan_clk, and the encoder's hold and
     // its distance from line starts keep their length in core cycles. The
     // core then runs at the pixel rate and falls behind the grid, so the
-    // row waits get four more line times.
+    // row waits get four more line times. The scoreboard's bounds and the
+    // bench's own follow the scan_clk period as they follow the periods of
+    // any other run.
     if (capture) begin
       core_period   = SCAN_PERIOD;
       cam_period    = SCAN_PERIOD;
       host_period   = SCAN_PERIOD;
+      core_ratio    = SCAN_PERIOD / CORE_PERIOD_DEFAULT;
+      cam_ratio     = SCAN_PERIOD / CAM_PERIOD_DEFAULT;
+      host_ratio    = SCAN_PERIOD / HOST_PERIOD_DEFAULT;
       line_time     = SCAN_PERIOD * LINE_PIX;
       enc_hold      = 4.0 * SCAN_PERIOD;
       strobe_before = 46.0 * SCAN_PERIOD;
@@ -3705,10 +3710,12 @@ module odell_bis_tb;
       strobe_step   = SCAN_PERIOD;
       wait_slack    = 4.0 * line_time;
       scan_mode     = 1'b1;
-      set_line_waits(SCAN_PERIOD);
+      set_bench_periods(SCAN_PERIOD, SCAN_PERIOD, SCAN_PERIOD);
     end
     else
       set_bench_periods(core_period, cam_period, host_period);
+    $display("INFO bounds, ns: configuration %0.1f, stop seen %0.1f, line wait %0.1f, row stream %0.1f, release slack %0.1f",
+             CFG_LATENCY, STOP_DETECT, LINE_WAIT, STREAM_MIN, RELEASE_SLACK);
     scenario_start = 0.0;
     init_scenario();
 
