@@ -492,7 +492,10 @@ synchronized into ``core_clk``. A clock is taken as stopped when its toggle
 has not changed for 48 ``core_clk`` cycles, which with the synchronizer and
 the toggle's own period detects a stop within 64 cycles of the clock's last
 edge. It is taken as running again after 16 toggle changes in a row with no
-gap of 8 or more cycles.
+gap of 8 or more cycles. A change comes after a gap of N cycles when N + 1
+rising edges of ``core_clk`` fall between its clock edge and the clock edge
+of the change before it. A change after a gap of 8 or more cycles begins a
+new run, as its first change.
 
 A camera stop is handled in the following order.
 

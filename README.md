@@ -64,7 +64,7 @@ own.
 | Views within the `GRID_OFFSET` bounds (Interface Section 5.2) | every view present at any spindle speed | every view in every row at 0.9, 0.3 and 0.11 rows per line time with offsets -63 and 0 | `make bench` |
 | FIFO core halves' reset | asserted and released on `core_clk` edges | in every run of `make bench`: it moves only on an edge, and falls on the second edge after `host_rst_n` falls | `make bench` |
 | Runs of the mends on release 1.7's RTL | each fails | lateencoder, linepause, spindle and the reset probe fail on `e391aa5`'s RTL, alone and in their sign-off runs | `make release-1.7-bad` |
-| Host domain release (Interface Section 11.1) | exact edge at every host reset and restart | checked in every run but the two capture runs; mutant 33 fails `waitstop-resetupper` | `make bench`, `make mutant-bad-33` |
+| Host domain release (Interface Sections 11, 11.1) | exact edge at every host reset and restart | checked in every run but the two capture runs, with `host_clk` gaps of 8 and 9 `core_clk` edges in `resets`; mutant 33 fails `waitstop-resetupper`, a gap fault in `host_ctrl` fails `resets`, and `cfg_ready` one edge late and a cut row left in the output FIFO fail the two port checks (run record "Host Clock Gaps and Release Checks") | `make bench`, `make mutants-bad` |
 | Coverage, lines / branches | 90% / 90% | 99.03% / 96.55% top, 99.57% / 97.18% partition | clean sign-off |
 | Mutants caught, `bis_view` | 85% of 30, 70% of 20 control | 29 of 30 and 18 of 20 in the clean sign-off; 30 of 30 and 19 of 20 with the runs added after it at `52693d4` (survivor 110 drops the lines on the design's cycle, shown by a search that is not committed) | clean sign-off |
 | Mutants caught, `odell_bis` | 85% of 30, 70% of 20 control; aim 29 of 30 and 20 of 20 | 27 of 30 and 19 of 20: the aim is missed; survivors 6, 10, 16 and 100 are proved unobservable with `scan_mode` at 0 | clean sign-off, `make formal-mutants` |
@@ -123,7 +123,7 @@ Makefile's comments describe the rest.
 | `make bench` / `make bench-signoff` | Every run of the testbench, or sign-off's twelve; `GRADE=138` runs them at the grade's periods | about 1 min |
 | `make seeds SEEDS=A-B` | Every run over a range of seeds and the named cases of `tb/seed_cases.txt`; `GRADE=138` as above | about 21 min for 100 seeds at 6 jobs |
 | `make release-1.7-bad` | The runs of release 1.8's mends on release 1.7's RTL, each of which must fail | about 2 min |
-| `make mutants-bad` | The runs that catch the top's former survivors (7, 33), the partition's mutants 27 and 111 and line waits 4 cycles off, each failing on its patched copy | about 11 min |
+| `make mutants-bad` | The runs that catch the top's former survivors (7, 33), the partition's mutants 27 and 111, line waits 4 cycles off, a gap fault in `host_ctrl` and two faults of the host ports, each failing on its patched copy | about 10 min |
 | `make formal` | Model checks of the crossing wrappers and the proofs of the unobservable mutants | about 4 min |
 | `make checks` | The project's own checks on the routed views: flat timing, clock trees, resets, scan, spares, views | about 7 min |
 | `make check-flat-timing-138` | Flat timing of the routed views at grade 138, by path class (a study) | about 2 min |
@@ -159,10 +159,16 @@ Makefile's comments describe the rest.
   unreachable holds of gated registers stay counted as uncovered (run record
   "Clock Gate Duty over Sign-off"); the duty was not run again on release
   1.8's gates.
-- Sign-off's twelve runs take about 57 s together in the simulator (56.5 s
-  in the top's release run, 57.6 s in the partition's function run at
-  `52693d4`), over the 40 s after which sign-off notes that gate-level runs
-  and mutants slow down.
+- Sign-off's twelve runs take 62 s together in the simulator in the top's
+  function run and 69 s in the partition's (`make ci-function-top` and
+  `make ci-function-view` at `3985cbe`), over the 40 s after which sign-off
+  notes that gate-level runs and mutants slow down.
+- The camera clocks' stop detector in `view_ctrl` has the same gap rule as
+  the host clock's (Interface Section 11), but no run makes a camera gap of
+  8 or 9 cycles, so the fault caught in `host_ctrl` is not known to be
+  caught there. No run makes a `host_clk` gap at the bound of a stop.
+- The first-word check after a host release also reads `strip_ready`,
+  which the bench drives itself; that part has not been seen to fail.
 - The top's density stays under the kit's minimum until the chip assembly
   adds fill: the kit's density deck finds 128 markers in 12 of 19 rules on
   release 1.8's GDS, and the stricter antenna deck none (`make top-decks`
