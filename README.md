@@ -71,7 +71,7 @@ own.
 | Bench over seeds | every run passes | 1,945 runs, 0 failed, at `d2a01b7` | `make seeds SEEDS=4600-4699` |
 | Grade 138: setup / hold, `bis_view` / `odell_bis` (*study*) | not negative | +0.582 / +0.091 ns; -0.137 ns (6 endpoints, `strip_ready` worst) / +0.038 ns | `signoff run signoff/*_138.toml --only timing` |
 | Grade 138: flat setup / hold, func (*study*) | not negative | -0.234 ns, 7 endpoints at the top, TNS -0.900 ns / +0.036 ns | `make check-flat-timing-138` |
-| CI | about 20 min | 14 min 33 s on a clean clone of `71af3ba` (19 min 0 s at `d2a01b7` beside the release runs) | `.ci/run` on a clean clone |
+| CI | about 20 min | 18 min 42 s on a clean clone of `41b5ee0`, with an empty HOME | `.ci/run` on a clean clone |
 
 ## Releases
 
